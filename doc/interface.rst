@@ -1,0 +1,555 @@
+Moraine-FMT interface
+=====================
+
+Moraine-FMT sits between the buffer manager on the north edge and the read channel on the south edge. Sectors
+from the buffer manager leave as 16-bit NRZ records, and records coming back leave as sectors in LBA order with
+a verdict each. A register port on the west edge and the band cache's pending-write port on the east edge
+complete the block. This note gives what is seen at the ports and in the registers, in enough detail to build a
+self-checking testbench from it. The architecture behind it is in the specification.
+
+All ports are active high unless the name ends in ``_n``. Every data input and output is registered at the pin,
+so each one is one flop away from the pin on its own clock. An input is sampled at the rising edge of its
+clock, and a transfer on a valid/ready pair takes place at a rising edge where both are high.
+
+Ports
+-----
+
+Clocks, resets and test (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========== ===== ===== ========== ===========================================================================
+Port       Dir   Width Clock      Meaning
+========== ===== ===== ========== ===========================================================================
+core_clk   in    1                Core clock, 117.5 MHz
+cpu_clk    in    1                Firmware clock, core_clk divided by 2, rising edges aligned with core_clk
+rc_clk     in    1                Read-channel clock, 40 to 80 MHz, asynchronous to the others
+scan_clk   in    1                Tester clock, 25 MHz, used only when scan_mode is 1
+core_rst_n in    1     async pin  Core domain reset, active low
+cpu_rst_n  in    1     async pin  Register file reset, active low
+rc_rst_n   in    1     async pin  Read-channel domain reset, active low
+scan_mode  in    1     static     1 selects scan_clk for every domain and lets the reset pins act directly
+scan_en    in    1     scan_clk   1 shifts the scan chains, also the test enable of every clock gate
+scan_in    in    8     scan_clk   Chain inputs, bit k feeds chain k
+scan_out   out   8     scan_clk   Chain outputs, bit k ends chain k (0 until the chains are stitched)
+========== ===== ===== ========== ===========================================================================
+
+Chains 0 to 5 hold core_clk flops, chain 6 the cpu_clk flops and chain 7 the rc_clk flops. In functional mode
+scan_mode and scan_en are 0. scan_mode changes only while the clocks are stopped.
+
+North edge: buffer manager (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== ======= ======================================================================
+Port               Dir   Width Reset   Meaning
+================== ===== ===== ======= ======================================================================
+bm_wr_valid        in    1             A write word is offered
+bm_wr_ready        out   1     0       The block takes the offered word
+bm_wr_data         in    64            Write word, words 0 to 511 of a sector in order
+bm_wr_lba          in    48            LBA of the sector, sampled with word 0 only
+bm_rd_valid        out   1     0       A read word is offered
+bm_rd_ready        in    1             The buffer manager takes the offered word
+bm_rd_data         out   64    none    Read word
+bm_rd_lba          out   48    none    Descriptor LBA of the sector, constant over its 512 words
+bm_rd_last         out   1     0       High with word 511
+bm_rd_status       out   8     none    Descriptor status after the verdict, constant over the sector
+bm_vd_valid        out   1     0       One-cycle pulse for each verdict
+bm_vd_index        out   8     none    Read descriptor index of the record (0 to 127)
+bm_vd_misdirected  out   1     none    The record's tag LBA differs from its descriptor's LBA
+bm_vd_crc_error    out   1     none    The recomputed CRC differs from the received CRC
+================== ===== ===== ======= ======================================================================
+
+South edge: read channel (rc_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== ======= ======================================================================
+Port               Dir   Width Reset   Meaning
+================== ===== ===== ======= ======================================================================
+nrz_tx_valid       out   1     0       A write transfer is offered
+nrz_tx_ready       in    1             The read channel takes the offered transfer
+nrz_tx_start       out   1     0       High with the first transfer of each record
+nrz_tx_data        out   16    none    Write transfer
+nrz_rx_valid       in    1             A read transfer is offered (taken at every edge where it is high)
+nrz_rx_ready       out   1     0       A bank is reserved for the next record, so a record may start
+nrz_rx_start       in    1             High with the first transfer of each record
+nrz_rx_data        in    16            Read transfer
+================== ===== ===== ======= ======================================================================
+
+West edge: register port (cpu_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== ======= ======================================================================
+Port               Dir   Width Reset   Meaning
+================== ===== ===== ======= ======================================================================
+reg_req            in    1             Request, held until reg_ack
+reg_write          in    1             1 for a write, 0 for a read
+reg_addr           in    8             Byte address, bits [1:0] are ignored
+reg_wdata          in    32            Write data
+reg_ack            out   1     0       One-cycle acknowledge
+reg_rdata          out   32    none    Read data, valid in the cycle of reg_ack for a read
+reg_irq            out   1     0       Interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)`` through one register
+================== ===== ===== ======= ======================================================================
+
+East edge: band cache (core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ===== ======= ======================================================================
+Port               Dir   Width Reset   Meaning
+================== ===== ===== ======= ======================================================================
+bc_push            in    1             Adds a pending write
+bc_start_lba       in    48            First LBA of the pending write, sampled with bc_push
+bc_count           in    8             Number of LBAs of the pending write, sampled with bc_push
+bc_retire          in    1             Frees the oldest pending write
+bc_full            out   1     1       The band cache must not push
+================== ===== ===== ======= ======================================================================
+
+In the tables, "none" means that the output is not reset and is defined only while its valid (or reg_ack) is
+high. The testbench must compare these outputs only then.
+
+Write direction
+---------------
+
+Buffer-manager write port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sector is 512 words. The word taken while the block waits for a sector is word 0, and bm_wr_lba is sampled
+with it and nowhere else. The buffer manager need not hold a word while bm_wr_ready is low, because only a
+rising edge with both signals high moves a word.
+
+bm_wr_ready is high for word 0 only while all of these hold: a track-buffer bank is free for staging,
+CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. After word 0 is taken,
+bm_wr_ready is low for three cycles while the hazard lookup runs. If the lookup finds no overlap, bm_wr_ready
+then stays high until word 511 has been taken, whatever bm_wr_valid does. If it finds an overlap, bm_wr_ready
+stays low, the lookup is repeated every cycle, and the sector continues within 5 core_clk cycles of the edge
+that samples the retire which removes the overlap. A sector that has passed its lookup is never stopped by a
+later push.
+
+With a free bank and no overlap, a sector takes exactly 515 core_clk cycles at the port (512 words and the three
+lookup cycles), and word 0 of the next sector can be taken in the cycle after word 511.
+
+The block counts sectors from core reset. Each sector gets the count of sectors taken before it as its write
+count, and the count advances when word 0 is taken. FORMAT and BAND_SEQ are also sampled when word 0 is taken.
+
+NRZ write port
+~~~~~~~~~~~~~~
+
+A staged sector leaves as one record of 2,058 transfers. A record starts only when its sector is fully staged,
+so nrz_tx_valid stays high from the first transfer of a record to its last. nrz_tx_start is high with the first
+transfer, and both stay as they are while nrz_tx_ready is low. The read channel may lower nrz_tx_ready at any
+time. When the next sector is already staged, its first transfer follows the previous record's last transfer
+at the next rc_clk edge, so back-to-back records take 2,058 rc_clk cycles each. For the testbench's time-outs, a
+record starts within 32 core_clk cycles plus 8 rc_clk cycles after both its sector's word 511 has been taken
+and the previous record has left.
+
+Records leave in the order their sectors were taken. A sector keeps its bank until the block has seen the read
+channel take the record's last transfer, and it is then written to the write log (see Descriptor table).
+The only exception is a reset, which can cut a record (see Resets at the ports).
+
+Read direction
+--------------
+
+NRZ read port
+~~~~~~~~~~~~~
+
+The read channel drives nrz_rx_valid with each transfer and nrz_rx_start with the first transfer of a record.
+nrz_rx_start counts only together with nrz_rx_valid. The read channel starts a record only at an edge where
+nrz_rx_ready is high. Inside a record it sends regardless of nrz_rx_ready, and it may leave gaps of up to 63
+rc_clk cycles between transfers.
+
+nrz_rx_ready is high only while a bank is reserved for the next record, which needs read mode, the next read
+descriptor fetched into the release window, and a free bank. It goes low after a record starts and rises again
+when the next bank has been reserved, which can happen while the current record is still arriving. It is always
+low in write mode.
+
+A record is closed in one of these ways:
+
+* The 2,058th transfer arrives. This is the normal end.
+* 64 rc_clk cycles pass inside the record without nrz_rx_valid. The record is short and gets framing_error.
+* nrz_rx_start arrives before the 2,058th transfer. The open record gets framing_error, and the new record
+  opens at this transfer and is checked on its own.
+* A transfer finds the read elastic buffer full. It is lost but still counted, so the count stays aligned, and
+  the record gets framing_error at its end. Because the core side reads faster than any rc_clk, this is not
+  reached while the read channel keeps to nrz_rx_ready.
+* rc_rst_n or core_rst_n asserts before the core side has read the record's last transfer. The record gets
+  framing_error.
+
+Transfers with nrz_rx_valid high outside a record (after a record is closed and before the next
+nrz_rx_start) are ignored. A record started while nrz_rx_ready is low breaks the protocol, and its outcome is
+not specified. No testbench run does it.
+
+The k-th record of a band read belongs to the k-th read descriptor fetched for that band.
+
+Verdict
+~~~~~~~
+
+Each record gets one verdict. bm_vd_valid is high for one core_clk cycle, with bm_vd_index, bm_vd_misdirected
+and bm_vd_crc_error valid in that cycle. There is no ready. framing_error is given only in the descriptor status,
+and when it is set, misdirected and crc_error are reported as 0, since the record's content cannot be trusted.
+
+The verdict comes at most 5 core_clk cycles after the read elastic buffer delivers the record's 2,058th transfer
+on the core side, or its closing mark for a record closed early. At the pins, the testbench checks that
+bm_vd_valid rises within 4 rc_clk cycles plus 12 core_clk cycles after the edge that samples the record's
+2,058th transfer (or the edge that closes it).
+
+The checker writes the verdict into the descriptor's status byte at the same time (``valid``, ``done``,
+``last_in_band`` as fetched, and the three error bits) and counts it in the counters of the register map.
+
+Buffer-manager read port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Released sectors leave on bm_rd as 512 words each. bm_rd_valid stays high and bm_rd_data stays constant until
+the word is taken, and bm_rd_ready may change at any time. bm_rd_lba is the descriptor's LBA (not the tag) and
+bm_rd_status is the descriptor status after the verdict, and both are constant over the sector. bm_rd_last is
+high with word 511. bm_rd_valid may drop between sectors. A sector with framing_error still leaves as 512
+words, and the words that the record did not deliver are not specified.
+
+With bm_rd_ready held high, released sectors leave back to back in at most 515 core_clk cycles each.
+
+Release order
+~~~~~~~~~~~~~
+
+The release window holds the six oldest read descriptors that have not been released, fetched from the table
+ahead of their records. The block releases the descriptor with the lowest LBA in the window as soon as its
+verdict is out, and repeats while the new lowest also has its verdict. Equal LBAs leave in descriptor order.
+A descriptor with ``last_in_band`` closes the window, so no descriptor after it is fetched until every
+descriptor of the band has been released. A band of fewer than six records therefore drains, and two bands
+never interleave. When a release leaves room, the next descriptor is fetched into the window.
+
+Examples, which the reference model checks:
+
+=========================================== ==========================================================
+Descriptor LBAs in record order              Release order
+=========================================== ==========================================================
+103, 101, 105, 100, 102, 104 (last)          100, 101, 102, 103, 104, 105
+200, 203, 201, 202 (last), 150, 152, 151     200, 201, 202, 203, 150, 151, 152
+(last)
+107 down to 100, one band of eight           102, 101, 100, 103, 104, 105, 106, 107
+=========================================== ==========================================================
+
+The third case shows that a band longer than the window leaves in LBA order only within each window.
+
+Longest hold-off of nrz_rx_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold-off is longest when six banks hold the window and the window's lowest record arrives last. The next
+bank is then free only after that record's sector has been released. With bm_rd_ready held high and the next
+descriptor valid in the table, nrz_rx_ready is low for at most 5.0 us after the last transfer of the record
+that completes the window. The derivation is in the specification.
+
+Band-read mode
+--------------
+
+The block starts in write mode. Firmware requests a band read by setting CTRL.BAND_READ. The block then closes
+write intake at the next sector boundary (a sector whose word 0 has been taken is completed first), sends every
+staged sector and logs it, then enters read mode. On entry it sets IRQ_STATUS.READ_READY and STATUS.READ_MODE
+and starts fetching read descriptors at RD_NEXT. All six banks serve the release window in read mode.
+
+When the descriptor with ``last_in_band`` has been released on bm_rd, the band is done. The block sets
+IRQ_STATUS.BAND_DONE, clears CTRL.BAND_READ and STATUS.READ_MODE, and write intake opens again if
+CTRL.WRITE_ENABLE is 1. A bank is never held by both directions at once.
+
+The block starts a band read when it sees CTRL.BAND_READ at 1 in write mode. Once started, a band read ends
+only at band done or by core reset. Writing 0 to CTRL.BAND_READ, or a cpu reset, does not cancel it. After band
+done the block waits until it has seen CTRL.BAND_READ at 0 before it can start another band read.
+
+Band-cache port and hazard lookup
+---------------------------------
+
+bc_push with bc_start_lba and bc_count adds a pending write that covers the LBAs ``start <= LBA < end``, with
+``end = start + count`` computed in 49 bits when the push is taken, so a range never wraps. A count of 0 adds an
+entry that occupies a place and never matches. bc_retire frees the oldest entry, whatever its range. The table
+has HAZARD_ENTRIES places (24 unless the parameter is changed).
+
+Each sector is looked up once, with its LBA against every valid entry. It hits when any entry has
+``start <= LBA < end``. A hit holds the sector as described for the write port.
+
+bc_full is high while the valid entries plus the pushes still in the two register stages are at least
+HAZARD_ENTRIES - 2, and during core reset (see Resets at the ports). The band cache must not push in a cycle in
+which bc_full is high. The two places of margin cover the pushes already in flight when bc_full rises, so a
+push made while bc_full was low is never lost. A retire is allowed at any time.
+
+Requests that meet in the hazard tracker:
+
+===================================================== ==================================================================
+Case                                                  Outcome
+===================================================== ==================================================================
+Push and retire sampled at one edge                   Both are done, the retire first. A full table then takes the
+                                                      push, and an empty table ignores the retire (RETIRE_EMPTY is set)
+                                                      and takes the push.
+Push sampled at or before the edge that samples       Seen by that sector's lookup
+word 0
+Push sampled after that edge                          Not seen by the first lookup. If the first lookup hit, a later
+                                                      repeated lookup sees it. If it missed, the sector goes on.
+Retire sampled at or before the edge that samples     Applied before that sector's lookup
+word 0
+Retire with an empty table                            Ignored, sets IRQ_STATUS.RETIRE_EMPTY
+Push with HAZARD_ENTRIES valid entries                Dropped, sets IRQ_STATUS.PUSH_OVERFLOW. Reached only if the band
+                                                      cache ignores bc_full.
+===================================================== ==================================================================
+
+For the testbench: an overlapping push sampled 3, 2 or 1 cycles before the edge that samples word 0, or at that
+edge, stalls the sector. One sampled a cycle after that edge does not.
+
+Record format and CRC
+---------------------
+
+A record is header word 0, header word 1, 512 data words and a 32-bit CRC.
+
+=========== ================================================================================================
+Word        Content
+=========== ================================================================================================
+header 0    ``{format[15:0], lba[47:0]}``, format from the FORMAT register (reset 16'h4D46)
+header 1    ``{24'h0, band_seq[7:0], write_count[31:0]}``, band_seq from the BAND_SEQ register
+data        bm_wr_data words 0 to 511 in order
+CRC         32 bits over header 0, header 1 and the 512 data words
+=========== ================================================================================================
+
+The CRC register is initialised to the seed, each 64-bit word is fed most significant bit first, the polynomial
+is 0x04C11DB7 and nothing is reflected or inverted. For each bit, from bit 63 down to bit 0 of each word, the
+feedback is ``crc[31] ^ word[bit]``, the register shifts left by one, and the polynomial is XORed in when the
+feedback is 1. The CRC sent is the register after the last data word.
+
+The seed folds the 48-bit LBA into 32 bits: ``seed = lba[31:0] ^ {16'h0, lba[47:32]}``. The transmitter uses
+the sector's LBA. The checker uses the tag, which is ``header0[47:0]`` as received.
+
+On NRZ, each 64-bit word is sent as four transfers, bits [63:48] first and [15:0] last. The CRC follows as
+[31:16] and then [15:0]. A record is therefore ``2 + 512`` words of four transfers and two more, which is
+2,058 transfers. Numbering the transfers from 1, header 0 is transfers 1 to 4, header 1 is 5 to 8, data
+word j is ``9 + 4j`` to ``12 + 4j``, and the CRC is 2,057 and 2,058.
+
+Check values from the reference model (data pattern "count" is word j = ``j * 64'h0001_0001_0001_0001``):
+
+================== ======== ======== ============ ============ ========
+LBA                Data     band_seq write_count  Seed         CRC
+================== ======== ======== ============ ============ ========
+48'h000000000064   count    8'h01    32'h00000000 32'h00000064 05AEE4C5
+48'h123456789ABC   random   8'h5A    32'h00000007 32'h56788888 546CE492
+48'hFFFFFFFFFFFF   all ones 8'hFF    32'hFFFFFFFF 32'hFFFF0000 CD7C8CB8
+48'h000000000000   zero     8'h00    32'h00000001 32'h00000000 515CB5E7
+================== ======== ======== ============ ============ ========
+
+The words of these records are in the CRC vector file of the test cases. The model gives the "random"
+pattern, and format is 16'h4D46 in every case.
+
+The checker computes three flags for each record:
+
+* ``crc_error`` is 1 when the CRC recomputed from the tag's seed over the received header and data words
+  differs from the received CRC.
+* ``misdirected`` is 1 when the tag LBA differs from the LBA of the record's descriptor. A record written for
+  another LBA therefore has a good CRC and is misdirected.
+* ``framing_error`` is 1 when the record was closed before its 2,058th transfer, by an early nrz_rx_start, by
+  a transfer lost to a full buffer, or by a reset. Both other flags are then 0.
+
+The checker does not compare the format field or the band sequence.
+
+Descriptor table
+----------------
+
+The table has 256 entries of 64 bits, ``{status[7:0], band_seq[7:0], lba[47:0]}``.
+
+===== ============== ===========================================================================================
+Bit   Name           Meaning
+===== ============== ===========================================================================================
+0     valid          The entry holds a descriptor
+1     last_in_band   Last descriptor of a band, closes the release window
+2     done           The verdict has been written (read) or the sector has been sent (write log)
+3     misdirected    Verdict flag
+4     crc_error      Verdict flag
+5     framing_error  Verdict flag, or a write sector lost to a reset
+6     write_log      Entry written by the write log
+7     reserved       0
+===== ============== ===========================================================================================
+
+Entries 0 to 127 are read descriptors. Firmware writes them with valid 1 and done 0, in the order of the
+records that will arrive. They form a ring consumed in order from entry 0 after core reset, and RD_NEXT gives
+the next one to fetch. The window fetches an entry when it is valid and not done. An entry that is not ready is
+read again every 32 core_clk cycles. Fetching runs only in read mode. After the verdict, the checker writes the
+whole entry with the band sequence and LBA fetched earlier and the new status byte, so a released read
+descriptor reads back with done 1.
+
+Entries 128 to 255 are the write log, a ring from entry 128 after core reset (WLOG_NEXT gives the next entry,
+and 255 wraps to 128). Each sent sector writes one entry, ``{status, band_seq, lba}`` with the band sequence
+and LBA from the sector's header. The status is 8'h45 (valid, done, write_log) for a sector the read channel has
+taken completely, and 8'h65 (framing_error added) for a sector lost to a reset. Log entries are written in the
+order of the records.
+
+The table survives every reset. After a core reset the firmware rewrites the read descriptors it still needs,
+since RD_NEXT and WLOG_NEXT start again from 0 and 128.
+
+The table has one port, and four requesters share it. In order of priority they are the checker (status
+write-back), the release window (prefetch read), the write log (write) and the register port (read or write).
+One access is made per core_clk cycle. When two requests meet on one entry in one cycle, the one of higher
+priority is done first and the other in a later cycle.
+
+============================================ ===================================================================
+Requests on one entry in one cycle           Outcome
+============================================ ===================================================================
+checker write and register read              The register read returns the verdict status
+checker write and register write             The register's value lands last and stays
+prefetch read and register write             The prefetch gets the entry as it was. The window keeps that copy,
+                                             and the checker writes it back with the verdict later.
+write log write and register read            The register read returns the new log entry
+write log write and register write           The register's value lands last and stays
+checker and prefetch                         Never on one entry (the checker writes only fetched entries)
+checker or prefetch and write log            Never on one entry (entries 0 to 127 against 128 to 255)
+============================================ ===================================================================
+
+The firmware must not rewrite a read descriptor between its fetch and its release, because the write-back
+overwrites it.
+
+The register port reaches an entry through DESC_INDEX, DESC_LO and DESC_HI, and moves all 64 bits in one table
+access in each direction:
+
+* Read: write DESC_INDEX, read DESC_LO, read DESC_HI. The DESC_LO read copies the whole entry into a snapshot
+  in one access and returns bits [31:0]. The DESC_HI read returns bits [63:32] of the snapshot, even if the
+  entry has changed since.
+* Write: write DESC_INDEX, write DESC_LO, write DESC_HI. The DESC_LO write only stages bits [31:0]. The DESC_HI
+  write commits ``{wdata, staged}`` to entry DESC_INDEX (as it is at that moment) in one access. A DESC_LO write
+  alone changes nothing in the table, and a second DESC_HI write commits the same staged half again.
+
+A DESC_LO read or DESC_HI write is acknowledged only after its table access, so its reg_ack comes later than
+that of other registers (see Register port).
+
+Register port
+-------------
+
+The port is four-phase. The requester raises reg_req with reg_write, reg_addr and reg_wdata and holds them
+until reg_ack rises. reg_ack is high for exactly one cpu_clk cycle, and for a read reg_rdata is valid in that
+cycle. The requester drops reg_req in the cycle after reg_ack and may raise it again one cycle later.
+
+There is no fixed latency. Outside a cpu reset, reg_ack comes within 4 cpu_clk cycles after the edge that
+first samples reg_req high. A DESC_LO read or DESC_HI write needs the core domain, and outside a core reset it is
+acknowledged within 32 cpu_clk cycles. During a core reset it waits and completes after the core is released.
+
+Addresses are byte addresses of 32-bit registers at multiples of 4, and reg_addr[1:0] is ignored. An unmapped
+address reads 0, and writes to it or to read-only registers are ignored. Unused bits read 0. reg_rdata is not
+defined for writes.
+
+Register map
+~~~~~~~~~~~~
+
+===== ================== ====== ============= ================================================================
+Addr  Name               Access Reset         Fields
+===== ================== ====== ============= ================================================================
+0x00  ID                 RO     32'h4D465400  Block identifier
+0x04  CTRL               RW     32'h00000001  [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done)
+0x08  STATUS             RO     32'h00000002  [0] READ_MODE, [1] WRITE_IDLE, [2] BC_FULL, [3] HAZARD_STALL,
+                                              [6:4] banks in use
+0x0C  IRQ_STATUS         W1C    0             [0] VERDICT, [1] MISDIRECTED, [2] CRC_ERROR, [3] FRAMING_ERROR,
+                                              [4] RETIRE_EMPTY, [5] PUSH_OVERFLOW, [6] READ_READY,
+                                              [7] BAND_DONE
+0x10  IRQ_ENABLE         RW     0             Same bits as IRQ_STATUS
+0x14  FORMAT             RW     32'h00004D46  [15:0] format field of header 0
+0x18  BAND_SEQ           RW     0             [7:0] band sequence of header 1
+0x1C  WRITE_COUNT        RO     0             [31:0] write count of the next sector's header
+0x20  DESC_INDEX         RW     0             [7:0] table entry for DESC_LO and DESC_HI
+0x24  DESC_LO            RW     0             Write: stage bits [31:0]. Read: snapshot entry DESC_INDEX,
+                                              return [31:0].
+0x28  DESC_HI            RW     0             Write: commit ``{wdata, staged}`` to entry DESC_INDEX. Read:
+                                              snapshot [63:32].
+0x2C  RD_NEXT            RO     0             [6:0] next read descriptor to fetch
+0x30  WLOG_NEXT          RO     32'h00000080  [7:0] next write-log entry
+0x34  CNT_MISDIRECTED    RO     0             [15:0] verdicts with misdirected
+0x38  CNT_CRC_ERROR      RO     0             [15:0] verdicts with crc_error
+0x3C  CNT_FRAMING_ERROR  RO     0             [15:0] verdicts with framing_error and write sectors lost
+0x40  CNT_SECTORS_SENT   RO     0             [31:0] write sectors logged as sent (status 8'h45)
+0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd
+===== ================== ====== ============= ================================================================
+
+CTRL, IRQ_STATUS, IRQ_ENABLE, FORMAT, BAND_SEQ and DESC_INDEX, with the DESC_LO stage and the DESC_HI snapshot,
+are cleared by cpu reset. STATUS,
+WRITE_COUNT, RD_NEXT, WLOG_NEXT and the counters live in the core domain and are cleared by core reset. The
+STATUS reset value is the one read after core reset, once bc_full has fallen, and BC_FULL may read either value
+while the core is in reset. Counters wrap at their width.
+
+STATUS fields:
+
+* READ_MODE is 1 from the entry into read mode to band done.
+* WRITE_IDLE is 1 when no write sector is being taken, staged, or sent and not yet logged.
+* BC_FULL follows bc_full. HAZARD_STALL is 1 while a sector is held by a hazard.
+* Banks in use counts the banks held by either direction (0 to 6).
+
+IRQ_STATUS bits are set by events and cleared by writing 1. A bit set by an event in the same cycle as a write
+that clears it stays set. Events that come closer together than one cpu_clk cycle may set a bit once, and every
+event sets its bit.
+
+================== =================================================================================================
+Bit                Set by
+================== =================================================================================================
+VERDICT            Every verdict on bm_vd
+MISDIRECTED        A verdict with misdirected
+CRC_ERROR          A verdict with crc_error
+FRAMING_ERROR      A verdict with framing_error, or a write sector logged as lost to a reset
+RETIRE_EMPTY       A retire with an empty hazard table
+PUSH_OVERFLOW      A push dropped because the hazard table is full
+READ_READY         The entry into read mode
+BAND_DONE          Band done
+================== =================================================================================================
+
+reg_irq is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one register, so it follows a change one cpu_clk cycle later.
+
+Resets at the ports
+-------------------
+
+Each reset pin is asserted low for at least 400 ns, and every clock runs during a reset. A reset is asserted
+and released in each domain whose flops it clears through a three-stage synchroniser on that domain's clock.
+In scan_mode the pins act directly. The specification derives the minimum length and gives the reasons.
+
+While the logic behind a port is in reset, the port takes no transfer. Inputs sampled then are ignored, and the
+outputs hold the reset values of the port tables. bc_full is the exception that is set at once by the
+core_rst_n pin itself.
+
+A reset of one domain alone does the following.
+
+========== =========================================================================================================
+Reset      Outcome
+========== =========================================================================================================
+core_rst_n Clears the core domain: write intake, the hazard table, staging, the tx sequencer, both gearboxes, the
+           checker, the release window, the descriptor pointers, WRITE_COUNT, the counters and the event toggles.
+           It also clears both ends of both elastic buffers. Sectors being taken, staged or sent are lost and not
+           logged. Read records in banks are lost without a verdict. On the south edge, nrz_tx_valid drops even
+           inside a record, so the read channel sees the record cut, and nrz_rx_ready goes low and a record
+           arriving is dropped. bc_full is high from the assertion of the pin. The register port keeps working,
+           and core-domain registers read their reset values. Because the event toggles return to 0, a core
+           reset alone can set IRQ_STATUS bits whose events had come an odd number of times, so the firmware
+           clears IRQ_STATUS after a core reset. After release the block is in write mode, and if CTRL.BAND_READ
+           is still 1 it starts a new band read from read descriptor 0.
+rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elastic buffers with their mark queues.
+           nrz_tx_valid and nrz_rx_ready go low. A write sector whose record had started into the write elastic
+           buffer and had not been logged as sent is logged with framing_error, and its bank is freed (the sector
+           is lost). Staged sectors whose records had not started stay in their banks and are sent after the
+           release. A read record whose last transfer the core side had not read gets a framing_error verdict and
+           is released in order. The buffer-manager, band-cache and register ports keep working.
+cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, BAND_SEQ and IRQ_ENABLE return to
+           their reset values, so sectors taken afterwards use the reset FORMAT and BAND_SEQ. A band read in
+           progress goes on. A descriptor write that the core had already performed stays, and one it had not
+           begun is dropped, never half written. The other ports keep working.
+========== =========================================================================================================
+
+All three together clear the whole block.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset ends at the rising edge of its pin. In the first cycle after that, every port behind the reset is still
+closed, because the release passes a three-stage synchroniser and the port register. A port takes no transfer
+before the fourth rising edge of its clock after the pin rises, and is open by the eighth edge if its other
+conditions hold. The south ports need both ends of their elastic buffer released, so they open within 8 rc_clk
+plus 8 core_clk edges.
+
+========== ============ ================================================================================================
+Reset      Port         First cycle after the pin rises, and after
+========== ============ ================================================================================================
+core_rst_n bm_wr        bm_wr_ready is low and an offered word waits. The port opens when the core is released, in
+                        write mode with CTRL.WRITE_ENABLE 1.
+core_rst_n bc           bc_full is high and the band cache must not push. A retire is ignored. bc_full falls when the
+                        tracker and the east stages are released, and a push and a retire sampled in the first cycle
+                        with bc_full low are both taken (the retire first, so with the empty table it sets
+                        RETIRE_EMPTY).
+core_rst_n bm_rd, bm_vd bm_rd_valid and bm_vd_valid are low. Nothing is released before new records arrive.
+core_rst_n nrz_tx,      nrz_tx_valid and nrz_rx_ready are low until both ends of the elastic buffers are released and
+           nrz_rx       there is a staged sector or a reserved bank.
+rc_rst_n   nrz_tx,      As above. The first record after the release starts with nrz_tx_start, and the first read
+           nrz_rx       record must wait for nrz_rx_ready.
+cpu_rst_n  reg          reg_ack is low. A request raised in the first cycle is held by the requester and acknowledged
+                        after the release, within 8 cpu_clk cycles plus the normal latency.
+========== ============ ================================================================================================
