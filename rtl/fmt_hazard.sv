@@ -1,0 +1,219 @@
+// Pending band-cache writes with a one-cycle range lookup for each outgoing sector.
+module fmt_hazard #(
+  parameter int HAZARD_ENTRIES = 24
+) (
+  input  logic        clk,
+  input  logic        rst_n,             // core reset, synchronised
+  input  logic        rst_n_raw,         // core reset pin, sets bc_full at once
+  input  logic        test_enable,
+
+  // band-cache port
+  input  logic        bc_push,
+  input  logic [47:0] bc_start_lba,
+  input  logic [7:0]  bc_count,
+  input  logic        bc_retire,
+  output logic        bc_full,
+
+  // lookup
+  input  logic [47:0] lookup_lba,        // second register stage of the sector LBA
+  output logic        lookup_hit,        // result of the previous cycle's compare
+
+  // events
+  output logic        ev_retire_empty,
+  output logic        ev_push_overflow
+);
+
+  localparam int INDEX_WIDTH = $clog2(HAZARD_ENTRIES);
+  localparam int COUNT_WIDTH = $clog2(HAZARD_ENTRIES + 1);
+  localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(HAZARD_ENTRIES - 1);
+  localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(HAZARD_ENTRIES);
+  localparam logic [COUNT_WIDTH:0]   FULL_MARK  = (COUNT_WIDTH+1)'(HAZARD_ENTRIES - 2);
+
+  // PIN REGISTERS
+  logic        push_pin;
+  logic        retire_pin;
+  logic [47:0] start_pin;
+  logic [7:0]  count_pin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_pin <= 1'b0;
+      retire_pin <= 1'b0;
+    end else begin
+      push_pin <= bc_push;
+      retire_pin <= bc_retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_pin <= bc_start_lba;
+    count_pin <= bc_count;
+  end
+
+  // TRANSPORT STAGE
+  // The end of the range is formed here in 49 bits, so a range never wraps.
+  logic        push_transport;
+  logic        retire_transport;
+  logic [47:0] start_transport;
+  logic [48:0] end_transport;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_transport <= 1'b0;
+      retire_transport <= 1'b0;
+    end else begin
+      push_transport <= push_pin;
+      retire_transport <= retire_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_pin) begin
+      start_transport <= start_pin;
+      end_transport <= {1'b0, start_pin} + {41'd0, count_pin};
+    end
+  end
+
+  // TABLE POINTERS
+  // A retire is applied before a push sampled at the same edge.
+  logic [INDEX_WIDTH-1:0] head;
+  logic [INDEX_WIDTH-1:0] tail;
+  logic [COUNT_WIDTH-1:0] occupied;
+  logic                   table_empty;
+  logic                   table_full;
+  logic                   retire_apply;
+  logic                   retire_empty;
+  logic                   push_apply;
+  logic                   push_overflow;
+
+  assign table_empty = (occupied == '0);
+  assign table_full = (occupied == FULL_COUNT);
+  assign retire_apply = retire_transport && !table_empty;
+  assign retire_empty = retire_transport && table_empty;
+  assign push_apply = push_transport && (!table_full || retire_apply);
+  assign push_overflow = push_transport && table_full && !retire_apply;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      occupied <= '0;
+    end else begin
+      if (retire_apply) begin
+        head <= (head == LAST_INDEX) ? '0 : head + 1'b1;
+      end
+
+      if (push_apply) begin
+        tail <= (tail == LAST_INDEX) ? '0 : tail + 1'b1;
+      end
+
+      if (push_apply && !retire_apply) begin
+        occupied <= occupied + 1'b1;
+      end else if (retire_apply && !push_apply) begin
+        occupied <= occupied - 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES
+  logic [HAZARD_ENTRIES-1:0] entry_valid;
+  logic [HAZARD_ENTRIES-1:0] entry_write;
+  logic [HAZARD_ENTRIES-1:0] entry_retire;
+  logic [HAZARD_ENTRIES-1:0] entry_match;
+
+  for (genvar entry = 0; entry < HAZARD_ENTRIES; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [47:0] entry_start;
+    logic [48:0] entry_end;
+
+    assign entry_write[entry] = push_apply && (tail == INDEX_WIDTH'(entry));
+    assign entry_retire[entry] = retire_transport && (head == INDEX_WIDTH'(entry));
+
+    fmt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[entry]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_start <= start_transport;
+      entry_end <= end_transport;
+    end
+
+    // a push into the place just retired keeps it valid
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (entry_write[entry]) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (entry_retire[entry]) begin
+        entry_valid[entry] <= 1'b0;
+      end
+    end
+
+    // range compare, with the entry a retire in transport is about to free left out
+    assign entry_match[entry] = entry_valid[entry]
+                              && !entry_retire[entry]
+                              && (entry_start <= lookup_lba)
+                              && ({1'b0, lookup_lba} < entry_end);
+  end
+
+  // LOOKUP
+  // The push in the transport stage is compared as well, so a push sampled at
+  // the edge of a sector's first word is seen by that sector's lookup.
+  logic transport_match;
+
+  assign transport_match = push_apply
+                         && (start_transport <= lookup_lba)
+                         && ({1'b0, lookup_lba} < end_transport);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_hit <= 1'b0;
+    end else begin
+      lookup_hit <= (|entry_match) || transport_match;
+    end
+  end
+
+  // FULL FLAG
+  // Pushes still in the two register stages count against the table, and the
+  // band cache gets two places of margin for the pushes it makes meanwhile.
+  logic [COUNT_WIDTH:0] committed;
+  logic                 released;
+
+  assign committed = {1'b0, occupied} + {{COUNT_WIDTH{1'b0}}, push_pin} + {{COUNT_WIDTH{1'b0}}, push_transport};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n_raw) begin
+    if (!rst_n_raw) begin
+      bc_full <= 1'b1;
+    end else begin
+      bc_full <= !released || (committed >= FULL_MARK);
+    end
+  end
+
+  // EVENT TOGGLES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_retire_empty <= 1'b0;
+      ev_push_overflow <= 1'b0;
+    end else begin
+      if (retire_empty) begin
+        ev_retire_empty <= !ev_retire_empty;
+      end
+
+      if (push_overflow) begin
+        ev_push_overflow <= !ev_push_overflow;
+      end
+    end
+  end
+
+endmodule
