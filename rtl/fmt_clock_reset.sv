@@ -1,0 +1,85 @@
+// Test clock selection and reset synchronisation for every clock domain.
+module fmt_clock_reset (
+  input  logic core_clk,
+  input  logic cpu_clk,
+  input  logic rc_clk,
+  input  logic scan_clk,
+  input  logic core_rst_n,
+  input  logic cpu_rst_n,
+  input  logic rc_rst_n,
+  input  logic scan_mode,
+  output logic core_gclk,
+  output logic cpu_gclk,
+  output logic rc_gclk,
+  output logic core_rst_n_core,
+  output logic rc_rst_n_core,
+  output logic rc_rst_n_rc,
+  output logic core_rst_n_rc,
+  output logic cpu_rst_n_cpu,
+  output logic core_rst_n_raw
+);
+
+  // CLOCK MUXES
+  fmt_clock_mux u_core_clock_mux (
+    .clk_func (core_clk),
+    .clk_test (scan_clk),
+    .select   (scan_mode),
+    .clk_out  (core_gclk)
+  );
+
+  fmt_clock_mux u_cpu_clock_mux (
+    .clk_func (cpu_clk),
+    .clk_test (scan_clk),
+    .select   (scan_mode),
+    .clk_out  (cpu_gclk)
+  );
+
+  fmt_clock_mux u_rc_clock_mux (
+    .clk_func (rc_clk),
+    .clk_test (scan_clk),
+    .select   (scan_mode),
+    .clk_out  (rc_gclk)
+  );
+
+  // CORE CLOCK RESETS
+  fmt_reset_sync u_core_reset_core (
+    .clk       (core_gclk),
+    .rst_n_pin (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n_core)
+  );
+
+  fmt_reset_sync u_rc_reset_core (
+    .clk       (core_gclk),
+    .rst_n_pin (rc_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rc_rst_n_core)
+  );
+
+  // RC CLOCK RESETS
+  fmt_reset_sync u_rc_reset_rc (
+    .clk       (rc_gclk),
+    .rst_n_pin (rc_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rc_rst_n_rc)
+  );
+
+  fmt_reset_sync u_core_reset_rc (
+    .clk       (rc_gclk),
+    .rst_n_pin (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n_rc)
+  );
+
+  // CPU CLOCK RESET
+  fmt_reset_sync u_cpu_reset_cpu (
+    .clk       (cpu_gclk),
+    .rst_n_pin (cpu_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (cpu_rst_n_cpu)
+  );
+
+  // Only the band-cache full flag takes the raw pin, as its asynchronous set.
+  assign core_rst_n_raw = core_rst_n;
+
+endmodule
