@@ -173,8 +173,10 @@ A record is closed in one of these ways:
   framing_error.
 
 Transfers with nrz_rx_valid high outside a record (after a record is closed and before the next
-nrz_rx_start) are ignored. A record started while nrz_rx_ready is low breaks the protocol, and its outcome is
-not specified. No testbench run does it.
+nrz_rx_start) are ignored. A record started while nrz_rx_ready is low breaks the protocol and is refused. Its
+transfers are ignored and it gets no verdict, and a record still open at that nrz_rx_start is closed with
+framing_error as for an early start. The descriptors are not advanced, so the next record started with
+nrz_rx_ready high belongs to the descriptor the refused one would have taken.
 
 The k-th record of a band read belongs to the k-th read descriptor fetched for that band.
 

@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements alone, by working concrete cases through
+it. Only faults that could be shown with a failing case were kept. A first review found DR-1 to DR-9, and a
+second review of the revised plan found S1 to S5. Each fault below is fixed in the
+specification unless the row says otherwise. No target was eased.
+
+Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The release stage learned a record's LBA only on arrival. Records 103, 101, 105, 100, 102, 104 at
+       80 MHz left in arrival order, because a bank drains in 515 core cycles and records arrive about 3,023
+       core cycles apart. Waiting for six full banks instead kept the last five records of a six-record band in
+       the banks for good.
+     - high
+     - The window holds the LBAs of the six oldest unreleased read descriptors, fetched ahead, and releases the
+       lowest once its verdict is out. ``last_in_band`` closes the window, so a short band drains.
+     - reorder (that order with no seventh record, and a four-record band followed by lower LBAs). The
+       reference model's self-test checks both orders.
+   * - DR-2
+     - A band-cache push sampled at the edge of a sector's word 0 was still in the east pin or transport
+       register during the lookup, so the sector went out while the write was pending. Every sector had a
+       two-cycle blind window.
+     - high
+     - The LBA passes the same two register stages as a push before the lookup, so a push sampled at or before
+       word 0's edge is seen.
+     - hazard (an overlapping push from 3 cycles before to 1 cycle after word 0)
+   * - DR-3
+     - Record boundaries did not cross the 16-bit elastic buffers. Since 2,058 = 4 x 514 + 2, the CRC half word
+       waited for transfers that never came after the last record, and a short record, an overflow or an
+       rc-only reset misframed every later record.
+     - high
+     - Record marks cross each buffer in a four-entry queue with its own Gray pointer. The reader closes a
+       record at 2,058 transfers or at a mark, flags framing_error, and starts the next record clean.
+     - framing (one record then idle with the verdict in time, three back to back, a record cut at transfer
+       1,000 followed by good ones), reset_rc (rc_rst_n alone inside a record)
+   * - DR-4
+     - After rc_rst_n alone, the core ends of the elastic buffers were released by an rc_clk synchroniser at any
+       phase of core_clk, so a pointer and its Gray copy could resolve differently and slip by one transfer.
+     - medium
+     - Every reset is released in each domain it clears by a synchroniser on that domain's clock, and both ends
+       are out of reset before either port takes a transfer. The minimum length counts the slowest release at
+       40 MHz.
+     - reset_rc (release at stepped phases of core_clk), and recovery and removal at sign-off with no exception
+       on the release synchronisers
+   * - DR-5
+     - core_rst_n alone emptied the hazard table while the band cache kept its pending writes. A sector
+       overlapping a write from before the reset went out, and later retires freed the wrong entries.
+     - medium
+     - The band cache clears its pending list with core_rst_n (integration notes). bc_full is high from the
+       assertion of core_rst_n until the tracker and east stages are released. A retire on an empty table is
+       ignored and sets a sticky interrupt.
+     - reset_core (three entries, core_rst_n alone, overlapping sectors, pushes and retires in the first cycle
+       after the reset)
+   * - DR-6
+     - A descriptor of a 48-bit LBA, a 32-bit band sequence and an 8-bit status needs 88 bits, and the table is
+       64 bits wide.
+     - high
+     - The descriptor is ``{status[7:0], band_seq[7:0], lba[47:0]}``, and header word 1 carries the same 8-bit
+       band sequence.
+     - regs (an all-ones LBA and band sequence 255, read back through the register port and compared with the
+       header on nrz_tx_data)
+   * - DR-7
+     - At 80 MHz, when the window's lowest record arrives last and a seventh follows back to back, the seventh
+       delivers about 356 transfers while the first bank drains, against about 272 places in the buffer.
+     - medium
+     - nrz_rx_ready is flow control at record boundaries, high only while a bank is reserved for the next
+       record, and the read channel starts no record while it is low. The specification gives the longest
+       hold-off (5.0 us).
+     - overflow (80 MHz, that order, a seventh record back to back: no overflow, correct data and verdicts,
+       hold-off measured)
+   * - DR-8
+     - The framer took one word a cycle, but the gearbox writes the write buffer 16 bits a cycle, so the write
+       port moved one word every four cycles, about 3,023 core cycles a sector at 80 MHz. The planned figure
+       measured only read drains and could not see it.
+     - high
+     - Sectors are staged in free banks at one word a cycle (515 cycles a sector), and the tx sequencer drains a
+       fully staged bank at the NRZ rate. A third goal measures the write port.
+     - workload and rate40 (``bm_wr_cycles_per_sector`` at rc_clk 80 and 40 MHz)
+   * - DR-9
+     - The plan put the macro input hold on the shared bus ahead of a register at each bank's pins, where it
+       changes nothing. About 1,054 macro input pins each needed about 0.84 ns at the slow corner.
+     - medium
+     - No register at the bank pins on the write side, so the bus route counts. Delay cells at each pin are
+       budgeted (about 590 pins with the masks tied, about 3% of the cell area, an estimate) and reported
+       apart. The launch moves to the falling edge if the share passes 7%.
+     - Min-delay report to every macro DIN, BM and ADDR pin at the slow and fast corners, the hold-share
+       script, and sign-off hold (runs, not a testbench test)
+   * - S1
+     - A short read record never closed when no bank was free to take the next one, because the reader waited
+       for transfers that never came, and the read path hung.
+     - high
+     - Every record end crosses as an END mark. fmt_nrz_rx writes it after the 2,058th transfer, after 64
+       rc_clk cycles without a transfer inside a record, or at an early start.
+     - framing
+   * - S2
+     - Write intake during a band read put write sectors into banks that the release window needed. The LBA
+       order of the release broke, and six staged writes left no bank for the window, a deadlock.
+     - high
+     - Band-read mode. Each band is read or written, never both. Intake closes and staged sectors drain before
+       read mode starts, and nrz_rx_ready is low in write mode.
+     - errors (writes offered during a band read are held, and the release order stays correct)
+   * - S3
+     - A record's first data could cross the elastic buffer ahead of its START mark, because the mark and the
+       data pointer pass separate synchronisers, and the record was misframed.
+     - medium
+     - START is published one writing-clock cycle before the pointer exposes the first transfer, and every
+       crossing has a 5.0 ns maximum delay, so the two can only be seen in order.
+     - No testbench run. The testbench cannot vary synchroniser delay without reaching inside the design, so
+       this case rests on the design rule and the timing bound at sign-off. We list it as a weakness.
+   * - S4
+     - An asynchronous assertion of one reset cleared one end of a crossing at any phase of the other domain's
+       clock, and the other domain's logic, still running, could capture a half-cleared value.
+     - high
+     - Each reset is asserted as well as released through a synchroniser on every clock whose flops it clears.
+       Only bc_full is set at once by the pin, and it drives only the port.
+     - reset_cpu, reset_rc, and recovery and removal at sign-off
+   * - S5
+     - rc_rst_n could lose the end of a sector that had already been logged as sent, because the sector was
+       logged once its last transfer was written into the write buffer.
+     - high
+     - A sector is logged only when the synchronised rc-side read pointer has passed its last transfer. On
+       rc_rst_n every sector not yet logged is logged with framing_error and its bank is freed.
+     - reset_rc
+
+Weaknesses
+----------
+
+* S3 has no test of its own. The order of the START mark and the first data rests on the one-cycle lead in the
+  design and on the maximum-delay bound on the crossings, which sign-off checks.
+* The error flag of an END mark (a transfer lost to a full read buffer) is not reached while the read channel
+  keeps to nrz_rx_ready, because the core side reads faster than any rc_clk writes. No testbench run reaches it.

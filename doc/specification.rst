@@ -1,0 +1,524 @@
+Moraine-FMT specification
+=========================
+
+Moraine-FMT is the sector format and integrity path of the disk controller, one flat block in IHP SG13G2 with
+nine SRAM macros. In the write direction it takes 512-word sectors with their LBA from the buffer manager,
+stages each in a track-buffer bank, adds two header words and a CRC-32 seeded with the LBA, and sends the record
+to the read channel as 16-bit NRZ. In the read direction it takes records back through an elastic buffer, checks
+tag and CRC against the read descriptors, flags misdirected writes, and returns the sectors to the buffer
+manager in LBA order. Everything seen at the ports and in the registers is specified in the interface note,
+which this plan does not repeat.
+
+The block runs core_clk at 117.5 MHz, its register file on cpu_clk (core_clk divided by 2), and its NRZ side on
+rc_clk from the read channel, 40 to 80 MHz and asynchronous. Two practices come from
+*Design Challenges for a Differential-Power-Analysis Aware GALS-based AES Crypto ASIC*. Its section 4,
+"Challenges of Designing GALS Compatible Systems", asks for registers at both data inputs and outputs of an
+island (repeated under "One-Sided Port Controllers"), and we register every crossing between rc_clk and
+core_clk on both sides. Its "Test Coverage" part of the same section multiplexes a test clock into every local
+clock in test mode so that all chains are reached by one tester, and we switch all three functional clocks to
+scan_clk in shift mode.
+
+Units
+-----
+
+=================== ================ ===============================================================================
+Module              Clock            Job
+=================== ================ ===============================================================================
+fmt_clock_reset     all              Test clock muxes, reset synchronisers with the scan bypass
+fmt_regs            cpu_clk          Register port, control and status, descriptor access, interrupt
+fmt_wr_ingress      core_clk         bm_wr port registers, word count, LBA stages towards the lookup
+fmt_hazard          core_clk         Pending band-cache writes, one-cycle range lookup, stall, bc_full
+fmt_framer          core_clk         Header words, CRC on intake, staging into a bank
+fmt_tx_sequencer    core_clk         Drains staged banks in intake order, write log of sent sectors
+fmt_crc64           core_clk         CRC-32 over 64 bits a cycle (one in the framer, one in the checker)
+fmt_wr_gearbox      core_clk         64 to 16 bits into the write elastic buffer, START marks
+fmt_elastic         core_clk, rc_clk Two-port macro, Gray pointers, mark queue, synchronisers (two instances)
+fmt_nrz_tx          rc_clk           NRZ write port registers, nrz_tx_start
+fmt_nrz_rx          rc_clk           NRZ read port registers, record count, START and END marks, nrz_rx_ready
+fmt_rd_gearbox      core_clk         16 to 64 bits out of the read elastic buffer
+fmt_checker         core_clk         Tag and seed recovery, CRC, descriptor compare, verdict, bm_vd port
+fmt_desc_table      core_clk         Descriptor macro and its four-way arbiter
+fmt_track_buffer    core_clk         Six banks for both directions, allocation, registered read data
+fmt_reorder         core_clk         Release window, bm_rd port
+=================== ================ ===============================================================================
+
+The SRAMs, clock gates, clock muxes and synchronisers sit behind the wrappers fmt_sram_sp_512x64,
+fmt_sram_sp_256x64, fmt_sram_2p_256x16, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync. The hazard
+tracker has HAZARD_ENTRIES entries, planned at 24 and allowed from 16 to 32. The count is set after the first
+synthesis to bring the block nearest 32,000 cells. Fewer entries make bc_full rise sooner but do not change the
+per-word rate.
+
+Write path
+----------
+
+The write path runs on core_clk from the north pins to the write elastic buffer. Cycles count from the edge t
+that takes word 0 of a sector.
+
+============ ===============================================================================================
+Cycle        Step
+============ ===============================================================================================
+t            Word 0 and bm_wr_lba enter the port registers. bm_wr_ready falls at the same edge, because its
+             register's next state is formed from the bm_wr_valid pin (5.1 ns of the cycle are left after the
+             3.4 ns input budget). This is the only north input that reaches logic before its pin register.
+t+1, t+2     The LBA passes two register stages, the same two that a band-cache push passes on the east side.
+             The framer feeds header 0 and header 1 to its CRC unit.
+t+2 to t+3   Lookup of the LBA against every entry, registered into bm_wr_ready at t+3
+t+4          Word 1 is taken if the lookup missed, otherwise the lookup repeats every cycle
+t+4 to t+514 Words 1 to 511, one a cycle, each written into the staging bank two cycles after the pin
+t+515        Word 0 of the next sector can be taken if another bank is free
+============ ===============================================================================================
+
+A sector therefore takes 512 + 3 = 515 cycles at the port. The header words and the CRC are held in registers
+beside the bank, and the CRC is ready one cycle after word 511. Because a push sampled at the edge t is in the
+table after two stages, and the LBA reaches the lookup after the same two, a push at or before t is seen by the
+sector's lookup. A retire follows the same path.
+
+The bank write bus runs east along the channel from one shared launch stage and has no register at the bank
+pins, so its route delay counts towards the macro input hold. Only one direction writes banks at a time (see
+Band-read mode), so the framer and the checker never compete for the bus.
+
+The tx sequencer drains staged banks in intake order and starts a record only when its sector is fully staged,
+so a buffer-manager stall can never underrun the NRZ side inside a record. It reads one word every four cycles
+through the register beside the bank and, for the far banks, one transport stage. The gearbox then writes 16 bits
+a core cycle into the write elastic buffer while the buffer has room, header 0 first and the CRC last. It puts
+the record's START mark into the mark queue one core cycle before the write pointer exposes the record's first
+transfer. fmt_nrz_tx reads one transfer an rc_clk cycle and raises nrz_tx_start with the first.
+
+A sent sector keeps its bank until the synchronised rc-side read pointer has passed the record's last transfer.
+Only then is the sector written to the write log and its bank freed (see Write logging).
+
+Read path
+---------
+
+=================================== ======================================================================
+Step                                 Clock and latency
+=================================== ======================================================================
+NRZ input registers                  rc_clk, 1 cycle
+fmt_nrz_rx: count, marks, buffer     rc_clk, 1 cycle. The first transfer of a record is held one cycle so that
+write                                its START mark is published first.
+Gray write pointer to core_clk       Two-stage synchroniser, 2 to 3 core cycles
+Buffer read and register at the      core_clk, 2 cycles
+macro pins
+fmt_rd_gearbox, four transfers a     core_clk
+word
+fmt_checker                          Header 0 gives the tag and seed, each word feeds the CRC and is written into
+                                     the reserved bank, the verdict follows the CRC
+=================================== ======================================================================
+
+The verdict must come at most 5 core cycles after the read elastic buffer delivers the record's 2,058th
+transfer. We plan it in 3. The last data word reaches the CRC unit two cycles before the last CRC half word is
+delivered, so the recomputed CRC is ready when the received one is complete. The compare is registered one
+cycle after delivery, the verdict register follows, and bm_vd_valid leaves its pin register in the third cycle.
+The checker's status write-back has the highest priority at the table and is done in the same cycle.
+
+The checker consumes read descriptors in the order the release window fetched them, so the k-th record of a
+band belongs to the k-th descriptor. It writes the record's 512 data words into the bank reserved for it.
+
+fmt_reorder holds the six oldest unreleased read descriptors, fetched ahead of their records, in six slots. It
+keeps the order between the slots as a matrix that is updated when a slot is loaded, so only one LBA compare a
+slot is made in a cycle, and it releases the lowest as soon as its verdict is out. The bank is read at one word a
+cycle through the register beside its pins and one transport stage, and a short queue at the bm_rd port keeps
+one word a cycle although bm_rd_ready is registered at the pin. A sector takes at most 515 cycles back to back (512 words and up to 3 cycles to turn to the next bank).
+
+A ``last_in_band`` descriptor closes the window until its band has been released, so a band of fewer than six
+records drains and bands never interleave. Records arrive in descriptor order, and a record starts only with a
+bank reserved for it. When six banks hold read records they therefore hold exactly the window, and the window's
+lowest is among them, so the window always makes progress. The reference model checks the release order for
+the cases listed in the interface note.
+
+Throughput
+----------
+
+=============================================== ========================= ====================================
+Figure                                          Derivation                Value
+=============================================== ========================= ====================================
+Transfers a record                              2 + 512 words x 4 + 2     2,058
+Record time at 80 MHz                           2,058 x 12.5 ns           25.7 us
+Record time at 40 MHz                           2,058 x 25 ns             51.5 us
+Core-side writes of a record                    2,058 x 8.51 ns           17.5 us, 1.47 times faster than
+                                                                          the NRZ side at 80 MHz
+Buffer-manager write port, a bank free          512 words + 3 lookup      515 cycles, 4.38 us
+Read release, bm_rd_ready high                  512 words + 3 turn        at most 515 cycles, 4.38 us
+Banks that keep the NRZ side busy               4.38 us staging against   2
+                                                25.7 us draining
+=============================================== ========================= ====================================
+
+The core side fills a record 1.47 times faster than 80 MHz drains it, and a record starts only when fully
+staged, so the write elastic buffer never runs dry inside a record. On the read side the core reads the elastic
+buffer at 117.5 million transfers a second against at most 80 million written, so the buffer holds only the few
+transfers in the pointer synchronisers and cannot overflow while the read channel keeps to nrz_rx_ready.
+
+The workload run prints three figures that are held to the specification's goals:
+
+========================== ========================================================================== =======
+Figure                     Measured over                                                              Limit
+========================== ========================================================================== =======
+nrz_cycles_per_sector      rc_clk cycles a record over back-to-back writes                            2,058
+bm_wr_cycles_per_sector    core_clk cycles a sector at the write port, back to back, a bank free,     515
+                           no hazard
+bm_rd_cycles_per_sector    core_clk cycles a sector while six reordered sectors drain with             515
+                           bm_rd_ready high
+========================== ========================================================================== =======
+
+Longest hold-off of nrz_rx_ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold-off is longest when the window's lowest record arrives last and a seventh record is waiting. The
+seventh bank is free only after that record has been checked and its sector released. At 80 MHz:
+
+================================================== ============= =========
+Step                                               Cycles        Time (ns)
+================================================== ============= =========
+Pin register and buffer write                      2 rc          25
+Write pointer synchroniser to core                 3 core        26
+Buffer read and gearbox                            2 core        17
+Verdict                                            5 core        43
+Window selects and starts the release              3 core        26
+Drain of the bank                                  515 core      4,383
+Next bank reserved                                 2 core        17
+rx_slot_ready to nrz_rx_ready                      4 rc          50
+Total                                                            4,587
+================================================== ============= =========
+
+The figure is about 4.6 us (367 rc_clk cycles at 80 MHz, and 4.7 us at 40 MHz). We set the specification's
+limit at 5.0 us with bm_rd_ready held high. A buffer manager that holds bm_rd_ready low lengthens the hold-off
+by the same time.
+
+Memories
+--------
+
+Macro sizes and read times are from the kit's macro views. The read times are at the slow corner and, like every
+figure below that rests on the SRAM model, are estimates until sign-off measures them.
+
+==================== ================================ ===== =============== ======================= ==========
+Use                  Macro                            Count Size (um)       Ports and clocks        Read (ns)
+==================== ================================ ===== =============== ======================= ==========
+Track-buffer bank    RM_IHPSG13_1P_512x64_c2_bm_bist  6     784.48 x 191.34 single, core_clk        6.42-6.56
+Descriptor table     RM_IHPSG13_1P_256x64_c2_bm_bist  1     784.48 x 118.78 single, core_clk        5.15-5.29
+Write elastic buffer RM_IHPSG13_2P_256x16_c2_bm_bist  1     419.95 x 136.97 A write core_clk,       5.07-5.21
+                                                                            B read rc_clk
+Read elastic buffer  RM_IHPSG13_2P_256x16_c2_bm_bist  1     419.95 x 136.97 A write rc_clk,         5.07-5.21
+                                                                            B read core_clk
+==================== ================================ ===== =============== ======================= ==========
+
+The macros cover 1.109 mm2. The banks are used by fmt_track_buffer (written by the framer or the checker, read
+by the tx sequencer or the release window), the descriptor table by fmt_desc_table, and the two-port macros by
+the two fmt_elastic instances. The BIST inputs are tied off, A_DLY and B_DLY are tied to 1, and the bit masks are
+tied high, since every write is a whole word.
+
+Read latency budgets at the slow corner (estimates):
+
+================================ ========= ================ ====================== ======================
+Macro and reading clock          Period    Read, 5% derate  Uncertainty            Left for setup, skew
+================================ ========= ================ ====================== ======================
+512x64 on core_clk               8.51 ns   6.89 ns          0.256 ns               1.36 ns
+256x64 on core_clk               8.51 ns   5.55 ns          0.256 ns               2.70 ns
+256x16 read port on core_clk     8.51 ns   5.47 ns          0.256 ns               2.78 ns
+256x16 read port on rc_clk       12.5 ns   5.47 ns          0.375 ns               6.66 ns
+================================ ========= ================ ====================== ======================
+
+About 1.1 ns is left at the banks once setup and clock skew are taken, so every macro output goes straight into
+a register beside its pins. If that is still short, the bank clock branch can be tapped early.
+
+Macro input hold is up to 1.05 ns at the slow corner (DIN and BM of the 512x64) and 0.41 ns at the fast corner,
+against about 0.26 ns of clock-to-output. The route of the shared write bus covers part of it, and delay cells at
+each pin make up the rest. With the bit masks tied, about 590 macro input pins remain, which is near 19,000 um2
+of delay cells or 3% of the cell area (an estimate). The hold-share script reports macro-pin hold cells
+separately. If the share passes 7%, the stage that launches into the macros moves to the falling edge of
+core_clk, which gives 4.25 ns of hold and still more than 3 ns of setup. Hold buffers and delay cells must stay
+under 10% of the standard-cell area.
+
+Clocking
+--------
+
+========= ============================ ============ ======================= ============================================
+Clock     Source                       Period       Uncertainty hold/setup  Contents
+========= ============================ ============ ======================= ============================================
+core_clk  SoC clock generator          8.51 ns      0.05 / 0.256 ns         Everything but the two below
+cpu_clk   core_clk divided by 2        17.02 ns     0.05 / 0.511 ns         Register file
+rc_clk    Read channel, 40 to 80 MHz   12.5 ns      0.05 / 0.375 ns         NRZ registers, rc sides of the elastic
+                                                                            buffers
+scan_clk  SoC test controller          40 ns        0.05 / 1.2 ns           Every register, in shift mode only
+========= ============================ ============ ======================= ============================================
+
+Each functional clock passes one fmt_clock_mux near the west edge, which selects scan_clk when scan_mode is 1.
+scan_mode is static and changes only with the clocks stopped. Clock gating uses sg13g2_slgcp_1 behind
+fmt_clock_gate, with scan_en as the test enable.
+
+cpu_clk comes from the same generator as core_clk, divided by 2 and edge-aligned. It is declared at its own port
+as a clock generated from core_clk, and the register port is timed against it at the boundary. Paths between the
+two domains are timed both ways with no synchroniser and no exception. Each has one core period, because a
+cpu_clk edge always coincides with a core_clk edge. The two trees start at separate ports with no common path,
+so the cpu_clk tree is built to the core_clk insertion delay. The core domain signals each event to the register
+file by toggling a level. A toggle must change at most once in a cpu_clk cycle, because two changes between cpu
+edges would cancel, so the core side holds back a second event of the same kind for one core cycle.
+
+rc_clk is asynchronous to both. Every crossing is registered on both sides, with Gray-coded buffer and mark-queue
+pointers and two-stage synchronisers (fmt_sync). We constrain each crossing from its launching register to its
+first synchroniser stage with a maximum delay of 5.0 ns that ignores clock latency, which is less than one
+period of the faster clock. There is no clock-group exception between the domains. The bound keeps the bits of a Gray pointer
+together, and keeps the skew between a mark pointer and its data pointer well under the one writing-clock cycle
+by which the mark leads (see Record marks).
+
+All three functional trees are built to one insertion delay, planned at 2.3 ns at the slow corner against a limit
+of 2.7 ns, with skew within a domain planned at 0.4 ns against a limit of 0.6 ns. In shift mode scan_clk then
+sees one balanced tree through the three muxes, and the port registers stay near the mean arrival, which the
+port budgets assume.
+
+Resets
+------
+
+The three reset pins are active low and asynchronous to every clock. Each reset is asserted and released
+through a three-stage synchroniser (fmt_reset_sync) on the clock of every domain whose flops it clears. The
+synchroniser's input is fed from the pin, and no functional flop has an asynchronous clear from a pin. Every flop
+therefore sees a synchronous, timed assertion and release. Clocks must run during a reset. In scan_mode the pin
+drives each domain reset directly through a mux in the wrapper.
+
+============ ============================ ===================================================================
+Pin          Domain resets                Clears
+============ ============================ ===================================================================
+core_rst_n   core_rst_n_core,             The core domain, and the rc ends of both elastic buffers and the NRZ
+             core_rst_n_rc                record in flight
+rc_rst_n     rc_rst_n_rc, rc_rst_n_core   The NRZ port logic, and the core ends of both elastic buffers, their
+                                          mark queues and the read record in flight
+cpu_rst_n    cpu_rst_n_cpu                The register file
+============ ============================ ===================================================================
+
+A unit that needs two resets ANDs them itself. The one exception to synchronised assertion is bc_full, whose
+port register is set at once by the core_rst_n pin, because the band cache must stop pushing before any clock
+edge. It drives only the port.
+
+A reset of one domain alone clears both ends of every crossing it touches and drops the record in flight there
+with a framing error, and no port accepts a transfer while the logic behind it is in reset. The interface note
+gives what each port shows during and after each reset. In short:
+
+* core_rst_n alone loses every sector being taken, staged or sent without a log entry, and every read record
+  in the banks without a verdict. The read channel sees nrz_tx_valid drop inside a record. The band cache must
+  clear its pending list with core_rst_n, because the hazard table is emptied (see the integration notes).
+  The register port stays up.
+* rc_rst_n alone logs every write sector whose record had entered the write elastic buffer and was not yet
+  logged as sent with framing_error and frees its bank. Staged sectors whose records had not started are kept
+  and sent afterwards. The read record in flight gets a framing_error verdict. The buffer-manager port keeps
+  working.
+* cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on.
+
+Synchronised assertion
+~~~~~~~~~~~~~~~~~~~~~~
+
+An asynchronous assertion of one reset would clear part of a crossing at any phase of the clock of logic that is
+still running. For example, rc_rst_n would clear the core end of the write elastic buffer while the gearbox and
+the tx sequencer, which rc_rst_n does not reset, are sampling its pointers, so a running register could capture
+a half-cleared value. Asserting every domain reset on its own clock makes the clear an ordinary timed event that
+running logic sees before or after an edge, never during it. Releasing it the same way lets sign-off check
+recovery and removal on every flop with no exception on the release synchronisers, and lets the release of the
+core ends of the elastic buffers land on a core_clk edge, so a pointer and its Gray copy cannot resolve
+differently.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Because assertion is synchronised, a pulse shorter than the slowest synchroniser can miss a domain altogether.
+The minimum length of every reset pin is 400 ns, counted at the slowest release synchroniser, rc_clk at 40 MHz
+(25 ns):
+
+=================================================================================== ========== ==========
+Step                                                                                rc_clk     Time (ns)
+=================================================================================== ========== ==========
+Pin captured by the first synchroniser stage, worst phase                           1          25
+Stages two and three, the domain reset asserts                                      2          50
+Lag of the rc ends behind the core ends, which the overlap of both ends must cover   3          75
+Two-stage pointer, mark and ready synchronisers settle with both ends held          3          75
+Return handshakes cleared (rx_slot_ready to nrz_rx_ready, bc_full, abort pulses)    3          75
+Margin for the cpu_clk half rate and clock jitter                                   4          100
+Total                                                                               16         400
+=================================================================================== ========== ==========
+
+The same 400 ns covers cpu_rst_n (three cpu_clk cycles are 51 ns) and every reset together. At 80 MHz the steps
+take half as long. After the pin rises, each port stays closed until its domain reset has been released by the
+three-stage synchroniser, and both ends of an elastic buffer are out of reset before either port accepts a
+transfer.
+
+Modes and test
+--------------
+
+The block has two modes, each with its own constraints:
+
+========= =========== ===================================================================================
+Mode      scan_mode   Clocks and what is timed
+========= =========== ===================================================================================
+func      0           core_clk, cpu_clk, rc_clk. scan_en is held at 0.
+shift     1           scan_clk through all three muxes, with scan_en at 1. The reset pins act directly and
+                      are held high while scan_clk runs.
+========= =========== ===================================================================================
+
+The design has full scan and clock gating throughout. The flops are swapped to scan flops after the floorplan
+and stitched by location after a first global placement, into eight chains that never cross a domain:
+
+========= ========== ==============================================================================
+Chain     Clock      Contents
+========= ========== ==============================================================================
+0 to 5    core_clk   Core-domain flops, balanced in length, stitched by location along the block
+6         cpu_clk    Register file
+7         rc_clk     NRZ port logic and the rc ends of the elastic buffers
+========= ========== ==============================================================================
+
+No chain ends on a synchroniser's first stage. scan_in[k] starts chain k and scan_out[k] ends it. The scan ports
+have their own budgets, since the requirements leave them to us. In shift mode the tester takes 40% of the
+40 ns period on each side, so scan_in has an input delay of 0 to 16.0 ns and scan_out an output delay of 16.0 ns
+against scan_clk. This leaves the first and last segment of each chain 8 ns beside the insertion delay. In
+functional mode the scan ports are timed on their chain's clock. scan_mode and scan_en are constants in each
+mode.
+
+Shift-mode hold between domains whose functional trees differ is the main test risk, because the long outline
+stretches the scan_clk tree along the block. Building the three functional trees to one insertion delay is our
+answer.
+
+Band-read mode
+--------------
+
+Each band is read or written, never both at once. The block starts in write mode. Firmware sets CTRL.BAND_READ
+to request a band read. Write intake then closes at the next sector boundary (bm_wr_ready stays low), staged
+sectors drain to the NRZ side and are logged, and the block enters read mode, sets READ_READY and READ_MODE,
+and starts fetching read descriptors. In read mode all six banks serve the release window, and nrz_rx_ready can
+rise. When the ``last_in_band`` descriptor has been released, the band is done. The block sets BAND_DONE,
+CTRL.BAND_READ clears itself, read mode ends, and intake reopens if CTRL.WRITE_ENABLE is 1. nrz_rx_ready is low
+in write mode.
+
+We take three decisions beyond this. The block starts a band read when it sees CTRL.BAND_READ at 1 in write
+mode, and once started the band read ends only at band done or core reset, so writing 0 or a cpu reset does not
+cancel it. After band done the block waits to see CTRL.BAND_READ at 0 before it starts another, so the one-cycle
+delay of the self-clear cannot start a second band read. Read descriptors are fetched only in read mode.
+
+The mode keeps every bank with one direction. A write sector staged during a band read would break the LBA
+order of the release and, with six staged writes, leave no bank for the window. In write mode the read side is
+closed by nrz_rx_ready, and in read mode intake is closed by bm_wr_ready.
+
+Record marks
+------------
+
+Record boundaries cross both elastic buffers beside the data, in a four-entry mark queue with its own Gray
+pointer and synchronisers. An entry is ``{kind, error, pointer[8:0]}`` with kind START or END.
+
+On the write side the gearbox writes a START mark for each record, and fmt_nrz_tx raises nrz_tx_start when its
+read pointer reaches the marked transfer.
+
+On the read side fmt_nrz_rx counts the transfers of a record. It writes a START mark at nrz_rx_start and an END
+mark after the 2,058th transfer. It also writes an END mark for a short record after 64 rc_clk cycles inside a
+record without nrz_rx_valid, and one when nrz_rx_start comes early, before the new record's START. A transfer lost
+to a full buffer inside a record is still counted, so the count stays aligned, and the record's END mark carries
+error 1. The core side opens a record at each START and closes it at each END. A record whose END comes before
+its 2,058th delivered transfer, or carries error, is closed with framing_error, and the next record starts clean
+at its own START.
+
+A START mark is published at least one writing-clock cycle before the write pointer exposes the record's first
+transfer (the writer holds that transfer for one cycle). The reader therefore never sees a record's data before
+its START. This rests on the rule and on the 5.0 ns bound on the crossings, since the two synchronisers can only
+reorder changes that are closer together than the path skew. The testbench cannot vary synchroniser delay
+without reaching inside the design, so this case is not covered by a test.
+
+With the read channel keeping to nrz_rx_ready, at most three marks are outstanding (the END of one record and
+the START and END of the next), so the queue of four never fills.
+
+Write logging
+-------------
+
+A sent write sector keeps its bank and is logged only when the synchronised rc-side read pointer of the write
+elastic buffer has passed the record's last transfer. The log entry goes into the next write-log entry of the
+descriptor table with status 8'h45, and CNT_SECTORS_SENT counts it. On rc_rst_n, every sector whose record had
+entered the write elastic buffer and not yet been logged is logged with framing_error (status 8'h65), counted
+in CNT_FRAMING_ERROR, and its bank is freed, because the read channel may not have received its end. Logging on
+the last transfer instead of the last write into the buffer keeps a sector from being logged as sent when an rc
+reset loses its end.
+
+Floorplan
+---------
+
+The outline is 4:1, pressed between the buffer manager on the north and the read channel on the south, at 52%
+utilization. Utilization is placed cell area plus macro area over core area, measured at global placement of
+the scan netlist before the clock tree and repair. The cell area comes from the first synthesis, and the outline
+is fixed at RTL freeze. For a cell area A\ :sub:`cells` and the macro area A\ :sub:`macros` = 1.109 mm2:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad H = \sqrt{A_{core} / 4}, \qquad W = 4H
+
+With about 0.65 mm2 of cells this gives a core of about 3.66 x 0.92 mm (the formula gives 3.38 mm2 and
+3.68 x 0.920 mm at exactly 0.65 mm2). This is a plan estimate until the first synthesis.
+
+Macros are placed flush with the north and south core edges, in R0 on the north row and MX on the south row, so
+every macro's pin edge faces the central channel. There is no rotation, so the SRAMs' vertical Metal4 supply pins
+cross the horizontal Metal5 stripes.
+
+::
+
+                    north: bm_* pins in the gap
+    +-----------+------+-----------+-----------+-----------+
+    | desc  R0  | gap  | bank0 R0  | bank1 R0  | bank2 R0  |
+    +-----------+      +-----------+-----------+-----------+
+    W clocks, regs, checker, write path, hazard table, reorder   E bc_*
+    +-------+---+-------+-----------+-----------+-----------+--+
+    | EBW MX|nrz|EBR MX | bank3 MX  | bank4 MX  | bank5 MX  |  |
+    +-------+---+-------+-----------+-----------+-----------+--+
+                    south: nrz_* pins between the elastic buffers
+
+Sizes at the planned 3.66 x 0.92 mm core (estimates):
+
+=============================================== ===================================================
+Item                                            Size
+=============================================== ===================================================
+North row: descriptor table and banks 0 to 2    4 x 784.48 = 3,137.9 um, leaving 522 um for the gap
+                                                and the spacing between macros
+South row: two elastic buffers and banks 3 to 5 2 x 419.95 + 3 x 784.48 = 3,193.3 um, leaving 467 um
+                                                for the nrz gap, spacing and the east margin
+Central channel under the banks                 920 - 2 x 191.34 = 537 um, 142 rows of 3.78 um
+Spacing between macros in a row                 none, the macros abut
+Halo on the channel side of each macro          12 um for pin access, no halo on the other sides
+North gap between the table and bank 0          about 520 um, for 248 ``bm_`` pins
+nrz gap between the elastic buffers             161.28 um (336 sites), for 38 ``nrz_`` pins and the
+                                                rc_clk port logic
+East margin of the south row                    about 305 um, cells
+Core to die margin                              10.08 um (21 sites) east and west, 11.34 um (3 rows)
+                                                north and south
+=============================================== ===================================================
+
+The cells cover 0.65 of the 2.26 mm2 left beside the macros, a local density near 29%. The rc_clk logic sits
+between the two elastic buffers, close to the west clock ports. The write intake and the hazard table sit under
+the north gap, the table as one compact region next to the lookup stage, because the lookup fans each LBA bit out
+to 2 x HAZARD_ENTRIES comparators within one cycle. The checker and the release window sit in the channel
+between the table and the banks. Read data is registered at each bank's pins, and one transport stage serves
+the far banks on the way to the bm_rd port and the tx sequencer.
+
+Pin edges
+~~~~~~~~~
+
+====== ================================================ ====== ===================================================
+Edge   Interface                                        Pins   Place
+====== ================================================ ====== ===================================================
+North  Buffer manager, bm_wr, bm_rd, bm_vd              248    In the gap between the descriptor table and bank 0
+South  Read channel, nrz_tx, nrz_rx                     38     Between the two elastic buffers
+West   Clocks, resets, scan, register port (``reg_``)   101    Between the write elastic buffer and the
+                                                               descriptor table, outside their halos and
+                                                               20 um from each corner, about 600 um
+East   Band cache, ``bc_``                              59     Along the channel, outside the bank halos
+====== ================================================ ====== ===================================================
+
+Port budgets: ``bm_`` inputs 0.4 ns minimum and 3.4 ns maximum, outputs 3.4 ns with 0.5 ns of hold at the
+neighbour. ``nrz_`` inputs 0.8 and 5.6 ns, outputs 5.6 ns. ``reg_`` 8.5 ns in and out against cpu_clk. ``bc_`` 3.8 ns in
+and out. The scan budgets are in Modes and test.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails along the cell rows, horizontal Metal5 stripes over cells and macros, and vertical
+TopMetal1 stripes that are the block's supply pins. TopMetal2 is left to the top level. Signals route on Metal1
+to Metal5. The plan is a VDD and VSS pair of 1.8 um Metal5 stripes every 22.68 um (six rows), each stripe
+centred on a rail of its own net, and a pair of 3.2 um TopMetal1 stripes every 75.6 um. Every bank is crossed
+by eight pairs of Metal5 stripes, which reach its Metal4 supply pins.
+
+The static IR drop limit is 3% of 1.2 V, 36 mV, per rail. We estimate the block at about 30 mW (cells at a
+toggle rate of 15% and the macros from their typical-only power views), which is about 25 mA a rail over
+3.37 mm2 (7.4 mA/mm2). With the TopMetal1 stripes as ideal sources, a Metal5 stripe (0.103 ohm/sq) carries the
+current of a 22.68 um band over 75.6 um between TopMetal1 stripes, and a Metal1 rail (0.135 ohm/sq) the current
+of its row over 22.68 um between Metal5 stripes. Both drops are well below 1 mV, so the limit leaves room for the macro current, which enters through
+the few stripes crossing each macro, and for a top level that feeds the TopMetal1 stripes from one side only.
+These figures are estimates until sign-off measures the drop.
