@@ -1,0 +1,280 @@
+// Sends staged banks in intake order through the write gearbox and logs each sector once it has left.
+module fmt_tx_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // staging
+  output logic [2:0]  stage_bank,
+  output logic        bank_available,
+  input  logic        stage_alloc,
+  input  logic        stage_done,
+  input  logic [2:0]  stage_done_bank,
+
+  // header and CRC of the bank being sent
+  output logic [2:0]  send_bank,
+  input  logic [63:0] send_header0,
+  input  logic [63:0] send_header1,
+  input  logic [31:0] send_crc,
+
+  // track-buffer reads
+  output logic        drain_read_valid,
+  output logic [2:0]  drain_read_bank,
+  output logic [8:0]  drain_read_addr,
+  input  logic [63:0] read_data,
+
+  // write gearbox
+  output logic        gear_valid,
+  output logic [63:0] gear_data,
+  output logic        gear_half,         // CRC: two transfers from bits [63:32]
+  output logic        gear_first,
+  output logic        gear_last,
+  input  logic        gear_pop,
+  output logic        gear_flush,
+
+  // write elastic buffer
+  input  logic        tx_record_sent,
+  input  logic        tx_abort,
+
+  // write log
+  output logic [2:0]  log_bank,
+  output logic        log_req,
+  output logic        log_lost,
+  input  logic        log_grant,
+
+  // status
+  output logic        write_busy,        // a bank is held by the write direction
+  output logic [2:0]  banks_in_use,
+  output logic        write_lost,        // a sector logged as lost
+  output logic [31:0] cnt_sectors_sent
+);
+
+  localparam int BANKS = 6;
+  localparam int DEPTH = 4;              // gearbox queue entries
+
+  typedef enum logic [2:0] {
+    BANK_FREE    = 3'd0,
+    BANK_STAGING = 3'd1,
+    BANK_STAGED  = 3'd2,
+    BANK_SENDING = 3'd3,
+    BANK_SENT    = 3'd4,                 // in the elastic buffer, not yet reported sent
+    BANK_LOG     = 3'd5
+  } bank_state_t;
+
+  // Banks are taken, sent, reported and logged in one order, so each step
+  // keeps a pointer that goes round the six banks.
+  bank_state_t      bank_state [BANKS];
+  logic [BANKS-1:0] bank_lost;
+  logic [2:0]       alloc_pointer;
+  logic [2:0]       send_pointer;
+  logic [2:0]       sent_pointer;
+  logic [2:0]       log_pointer;
+
+  function automatic logic [2:0] following(input logic [2:0] pointer);
+    return (pointer == 3'(BANKS - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  assign stage_bank = alloc_pointer;
+  assign bank_available = (bank_state[alloc_pointer] == BANK_FREE);
+
+  // RECORD ISSUE
+  // Entry 0 and 1 are the headers, 2 to 513 the data words, 514 the CRC.
+  logic       sending;
+  logic [9:0] entry;
+  logic [2:0] reserved;                    // entries in flight and queued
+  logic       issue;
+  logic       issue_end;
+  logic       send_start;
+  logic       sent_apply;
+
+  assign send_start = !sending && (bank_state[send_pointer] == BANK_STAGED);
+  assign issue = sending && (reserved < 3'(DEPTH)) && !tx_abort;
+  assign issue_end = issue && (entry == 10'd514);
+  assign sent_apply = tx_record_sent && (bank_state[sent_pointer] == BANK_SENT);
+
+  assign send_bank = send_pointer;
+  assign drain_read_valid = issue && (entry >= 10'd2) && (entry <= 10'd513);
+  assign drain_read_bank = send_pointer;
+  assign drain_read_addr = 9'(entry - 10'd2);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      entry <= '0;
+    end else begin
+      if (tx_abort || issue_end) begin
+        sending <= 1'b0;
+      end else if (send_start) begin
+        sending <= 1'b1;
+      end
+
+      if (send_start) begin
+        entry <= '0;
+      end else if (issue) begin
+        entry <= entry + 1'b1;
+      end
+    end
+  end
+
+  // ENTRY TAGS
+  // Bank data comes four cycles after the request, and the header and CRC
+  // entries travel the same way so the order holds.
+  typedef enum logic [1:0] {
+    KIND_HEADER0 = 2'd0,
+    KIND_HEADER1 = 2'd1,
+    KIND_DATA    = 2'd2,
+    KIND_CRC     = 2'd3
+  } kind_t;
+
+  logic [3:0] tag_valid;
+  kind_t      tag_kind [4];
+  kind_t      issue_kind;
+
+  always_comb begin
+    if (entry == 10'd0) begin
+      issue_kind = KIND_HEADER0;
+    end else if (entry == 10'd1) begin
+      issue_kind = KIND_HEADER1;
+    end else if (entry == 10'd514) begin
+      issue_kind = KIND_CRC;
+    end else begin
+      issue_kind = KIND_DATA;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      for (int stage = 0; stage < 4; stage++) begin
+        tag_kind[stage] <= KIND_HEADER0;
+      end
+    end else begin
+      tag_valid <= tx_abort ? 4'b0 : {tag_valid[2:0], issue};
+      tag_kind[0] <= issue_kind;
+      for (int stage = 1; stage < 4; stage++) begin
+        tag_kind[stage] <= tag_kind[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else if (tx_abort) begin
+      reserved <= '0;
+    end else if (issue && !gear_pop) begin
+      reserved <= reserved + 1'b1;
+    end else if (!issue && gear_pop) begin
+      reserved <= reserved - 1'b1;
+    end
+  end
+
+  always_comb begin
+    case (tag_kind[3])
+      KIND_HEADER0: gear_data = send_header0;
+      KIND_HEADER1: gear_data = send_header1;
+      KIND_CRC:     gear_data = {send_crc, 32'h0};
+      default:      gear_data = read_data;
+    endcase
+  end
+
+  assign gear_valid = tag_valid[3];
+  assign gear_half = (tag_kind[3] == KIND_CRC);
+  assign gear_first = (tag_kind[3] == KIND_HEADER0);
+  assign gear_last = (tag_kind[3] == KIND_CRC);
+  assign gear_flush = tx_abort;
+
+  // BANK STATES
+  // An abort drops every record that has entered the elastic buffer and has
+  // not been reported sent, the one being sent included.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_state[bank] <= BANK_FREE;
+        bank_lost[bank] <= 1'b0;
+      end else begin
+        if (stage_alloc && (alloc_pointer == 3'(bank))) begin
+          bank_state[bank] <= BANK_STAGING;
+        end else if (stage_done && (stage_done_bank == 3'(bank))) begin
+          bank_state[bank] <= BANK_STAGED;
+        end else if (send_start && (send_pointer == 3'(bank))) begin
+          bank_state[bank] <= BANK_SENDING;
+        end else if (sent_apply && (sent_pointer == 3'(bank))) begin
+          bank_state[bank] <= BANK_LOG;
+          bank_lost[bank] <= 1'b0;
+        end else if (tx_abort && ((bank_state[bank] == BANK_SENDING) || (bank_state[bank] == BANK_SENT))) begin
+          bank_state[bank] <= BANK_LOG;
+          bank_lost[bank] <= 1'b1;
+        end else if (issue_end && (send_pointer == 3'(bank))) begin
+          bank_state[bank] <= BANK_SENT;
+        end else if (log_grant && (log_pointer == 3'(bank))) begin
+          bank_state[bank] <= BANK_FREE;
+        end
+      end
+    end
+  end
+
+  // POINTERS
+  // After an abort the report pointer moves past every dropped record, so it
+  // meets the send pointer again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_pointer <= '0;
+      send_pointer <= '0;
+      sent_pointer <= '0;
+      log_pointer <= '0;
+    end else begin
+      if (stage_alloc) begin
+        alloc_pointer <= following(alloc_pointer);
+      end
+
+      if (tx_abort) begin
+        send_pointer <= sending ? following(send_pointer) : send_pointer;
+        sent_pointer <= sending ? following(send_pointer) : send_pointer;
+      end else begin
+        if (issue_end) begin
+          send_pointer <= following(send_pointer);
+        end
+
+        if (sent_apply) begin
+          sent_pointer <= following(sent_pointer);
+        end
+      end
+
+      if (log_grant) begin
+        log_pointer <= following(log_pointer);
+      end
+    end
+  end
+
+  // WRITE LOG
+  assign log_bank = log_pointer;
+  assign log_req = (bank_state[log_pointer] == BANK_LOG);
+  assign log_lost = bank_lost[log_pointer];
+
+  // STATUS
+  logic [2:0] held_count;
+
+  always_comb begin
+    held_count = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      held_count = held_count + 3'(bank_state[bank] != BANK_FREE);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      banks_in_use <= '0;
+      write_busy <= 1'b0;
+      write_lost <= 1'b0;
+      cnt_sectors_sent <= '0;
+    end else begin
+      banks_in_use <= held_count;
+      write_busy <= (held_count != '0) || stage_alloc;
+      write_lost <= log_grant && log_lost;
+      if (log_grant && !log_lost) begin
+        cnt_sectors_sent <= cnt_sectors_sent + 1'b1;
+      end
+    end
+  end
+
+endmodule
