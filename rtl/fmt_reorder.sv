@@ -17,7 +17,7 @@ module fmt_reorder (
   output logic [2:0]  arrival_slot,
   output logic [47:0] arrival_lba,
   output logic [7:0]  arrival_band_seq,
-  output logic [7:0]  arrival_status,
+  output logic        arrival_last,
   output logic [6:0]  arrival_index,
   output logic        slot_reserved,     // a bank is reserved for the next record
   input  logic        record_open,
@@ -172,7 +172,7 @@ module fmt_reorder (
   assign arrival_slot = arrival_queue[arrival_head];
   assign arrival_lba = slot_lba[arrival_slot];
   assign arrival_band_seq = slot_band_seq[arrival_slot];
-  assign arrival_status = slot_status[arrival_slot];
+  assign arrival_last = slot_status[arrival_slot][1];
   assign arrival_index = slot_index[arrival_slot];
   assign slot_reserved = read_mode && arrival_valid && !bank_busy[arrival_slot];
 

@@ -1,0 +1,230 @@
+// Checks each read record against its tag, CRC and descriptor, stores its data and gives the verdict.
+module fmt_checker (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rc_rst_n,          // rc reset in the core domain
+
+  // record words
+  input  logic        record_start,
+  input  logic        word_valid,
+  input  logic [9:0]  word_index,
+  input  logic [63:0] word_data,
+  input  logic        crc_valid,
+  input  logic [31:0] crc_data,
+  input  logic        record_end,        // END mark, also after a cut record
+
+  // release window
+  input  logic        slot_reserved,
+  input  logic [2:0]  arrival_slot,
+  input  logic [47:0] arrival_lba,
+  input  logic [7:0]  arrival_band_seq,
+  input  logic        arrival_last,
+  input  logic [6:0]  arrival_index,
+  output logic        record_open,
+  output logic        verdict_valid,
+  output logic [2:0]  verdict_slot,
+  output logic [7:0]  verdict_status,
+
+  // track-buffer writes
+  output logic        record_write_valid,
+  output logic [2:0]  record_write_bank,
+  output logic [8:0]  record_write_addr,
+  output logic [63:0] record_write_data,
+
+  // status write-back
+  output logic        check_req,
+  output logic [6:0]  check_index,
+  output logic [63:0] check_entry,
+  input  logic        check_grant,
+
+  // flow control towards the read channel
+  output logic        rx_slot_ready,
+
+  // verdict port
+  output logic        bm_vd_valid,
+  output logic [7:0]  bm_vd_index,
+  output logic        bm_vd_misdirected,
+  output logic        bm_vd_crc_error,
+
+  // counters and events
+  input  logic        write_lost,
+  output logic [15:0] cnt_misdirected,
+  output logic [15:0] cnt_crc_error,
+  output logic [15:0] cnt_framing_error,
+  output logic        ev_verdict,
+  output logic        ev_misdirected,
+  output logic        ev_crc_error,
+  output logic        ev_framing_error
+);
+
+  // OPEN RECORD
+  // A record that starts without a reserved bank breaks the protocol and is
+  // not taken.
+  logic        open;
+  logic [2:0]  slot;
+  logic [47:0] descriptor_lba;
+  logic [7:0]  descriptor_band_seq;
+  logic        descriptor_last;
+  logic [6:0]  descriptor_index;
+  logic [47:0] tag_lba;
+  logic        take;
+  logic        cut;                        // closed before its 2,058th transfer
+  logic        complete;
+  logic        close;
+
+  assign take = record_start && slot_reserved;
+  assign cut = open && (record_start || record_end || !rc_rst_n);
+  assign complete = open && crc_valid && !cut;
+  assign close = cut || complete;
+  assign record_open = take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open <= 1'b0;
+      slot <= '0;
+    end else begin
+      if (take) begin
+        open <= 1'b1;
+        slot <= arrival_slot;
+      end else if (close) begin
+        open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      descriptor_lba <= arrival_lba;
+      descriptor_band_seq <= arrival_band_seq;
+      descriptor_last <= arrival_last;
+      descriptor_index <= arrival_index;
+    end
+
+    if (open && word_valid && (word_index == '0)) begin
+      tag_lba <= word_data[47:0];
+    end
+  end
+
+  // CRC
+  // The seed comes from the tag as received.
+  logic [31:0] crc_value;
+
+  fmt_crc64 u_crc (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (open && word_valid),
+    .in_start (word_index == '0),
+    .in_seed  (word_data[31:0] ^ {16'h0, word_data[47:32]}),
+    .in_data  (word_data),
+    .crc      (crc_value)
+  );
+
+  // BANK WRITES
+  assign record_write_valid = open && word_valid && (word_index >= 10'd2) && !cut;
+  assign record_write_bank = slot;
+  assign record_write_addr = 9'(word_index - 10'd2);
+  assign record_write_data = word_data;
+
+  // VERDICT
+  // A framing error hides the other two flags, since the content is not
+  // trusted.
+  logic       framing_error;
+  logic       crc_error;
+  logic       misdirected;
+  logic [7:0] status;
+
+  assign framing_error = cut;
+  assign crc_error = !cut && (crc_value != crc_data);
+  assign misdirected = !cut && (tag_lba != descriptor_lba);
+  assign status = {2'b00, framing_error, crc_error, misdirected, 1'b1, descriptor_last, 1'b1};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+      verdict_slot <= '0;
+      verdict_status <= '0;
+      check_req <= 1'b0;
+      bm_vd_valid <= 1'b0;
+    end else begin
+      verdict_valid <= close;
+      bm_vd_valid <= close;
+      if (close) begin
+        verdict_slot <= slot;
+        verdict_status <= status;
+      end
+
+      if (close) begin
+        check_req <= 1'b1;
+      end else if (check_grant) begin
+        check_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close) begin
+      check_index <= descriptor_index;
+      check_entry <= {status, descriptor_band_seq, descriptor_lba};
+      bm_vd_index <= {1'b0, descriptor_index};
+      bm_vd_misdirected <= misdirected;
+      bm_vd_crc_error <= crc_error;
+    end
+  end
+
+  // SLOT READY
+  // Low for at least eight cycles after each record start, so the read
+  // channel side sees a fresh rise for the next record.
+  logic [3:0] holdoff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+      rx_slot_ready <= 1'b0;
+    end else begin
+      if (record_start) begin
+        holdoff <= 4'd9;
+      end else if (holdoff != '0) begin
+        holdoff <= holdoff - 1'b1;
+      end
+
+      rx_slot_ready <= slot_reserved && (holdoff == '0) && !record_start;
+    end
+  end
+
+  // COUNTERS AND EVENTS
+  logic framing_count;
+
+  assign framing_count = (close && framing_error) || write_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_misdirected <= '0;
+      cnt_crc_error <= '0;
+      cnt_framing_error <= '0;
+      ev_verdict <= 1'b0;
+      ev_misdirected <= 1'b0;
+      ev_crc_error <= 1'b0;
+      ev_framing_error <= 1'b0;
+    end else begin
+      if (close) begin
+        ev_verdict <= !ev_verdict;
+      end
+
+      if (close && misdirected) begin
+        cnt_misdirected <= cnt_misdirected + 1'b1;
+        ev_misdirected <= !ev_misdirected;
+      end
+
+      if (close && crc_error) begin
+        cnt_crc_error <= cnt_crc_error + 1'b1;
+        ev_crc_error <= !ev_crc_error;
+      end
+
+      if (framing_count) begin
+        cnt_framing_error <= cnt_framing_error + 16'(close && framing_error) + 16'(write_lost);
+        ev_framing_error <= !ev_framing_error;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Write mode and band-read mode of the block, and the status that spans both directions.
+module fmt_mode_ctrl (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // control from the register file
+  input  logic       ctl_write_enable,
+  input  logic       ctl_band_read,
+
+  // write direction
+  input  logic       bm_wr_ready,         // a first word may be on offer
+  input  logic       sector_busy,
+  input  logic       write_busy,
+  input  logic [2:0] write_banks,
+
+  // read direction
+  input  logic       band_done,
+  input  logic [2:0] read_banks,
+
+  // mode
+  output logic       read_mode,
+  output logic       intake_open,
+
+  // status and events
+  output logic       stat_read_mode,
+  output logic       stat_write_idle,
+  output logic [2:0] stat_banks,
+  output logic       ev_read_ready,
+  output logic       ev_band_done
+);
+
+  typedef enum logic [1:0] {
+    MODE_WRITE   = 2'd0,
+    MODE_CLOSING = 2'd1,                  // intake closed, staged sectors draining
+    MODE_READ    = 2'd2
+  } mode_t;
+
+  mode_t mode;
+  logic  armed;                           // BAND_READ seen at 0 since the last band
+  logic  write_idle;
+  logic  start_band;
+
+  assign write_idle = !sector_busy && !write_busy;
+  assign start_band = (mode == MODE_WRITE) && ctl_band_read && armed;
+
+  // MODE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_WRITE;
+      armed <= 1'b1;
+      intake_open <= 1'b0;
+      ev_read_ready <= 1'b0;
+      ev_band_done <= 1'b0;
+    end else begin
+      case (mode)
+        MODE_WRITE: begin
+          if (start_band) begin
+            mode <= MODE_CLOSING;
+          end
+        end
+        MODE_CLOSING: begin
+          // an offer of a first word may still be answered in the next cycle
+          if (write_idle && !bm_wr_ready && !intake_open) begin
+            mode <= MODE_READ;
+            ev_read_ready <= !ev_read_ready;
+          end
+        end
+        default: begin
+          if (band_done) begin
+            mode <= MODE_WRITE;
+            ev_band_done <= !ev_band_done;
+          end
+        end
+      endcase
+
+      if (!ctl_band_read) begin
+        armed <= 1'b1;
+      end else if (start_band) begin
+        armed <= 1'b0;
+      end
+
+      intake_open <= (mode == MODE_WRITE) && !start_band && ctl_write_enable;
+    end
+  end
+
+  assign read_mode = (mode == MODE_READ);
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_read_mode <= 1'b0;
+      stat_write_idle <= 1'b1;
+      stat_banks <= '0;
+    end else begin
+      stat_read_mode <= read_mode;
+      stat_write_idle <= write_idle;
+      stat_banks <= write_banks + read_banks;
+    end
+  end
+
+endmodule
