@@ -10,7 +10,8 @@ module fmt_elastic #(
 
   // WRITE SIDE
   input  logic        write_clk,
-  input  logic        write_rst_n,
+  input  logic        write_core_rst_n,  // core reset on the write clock
+  input  logic        write_rc_rst_n,    // rc reset on the write clock
   input  logic        write_valid,
   input  logic [15:0] write_data,
   input  logic        write_first,
@@ -27,7 +28,8 @@ module fmt_elastic #(
 
   // READ SIDE
   input  logic        read_clk,
-  input  logic        read_rst_n,
+  input  logic        read_core_rst_n,   // core reset on the read clock
+  input  logic        read_rc_rst_n,     // rc reset on the read clock
   output logic        read_valid,
   output logic [15:0] read_data,
   output logic        read_first,
@@ -69,12 +71,17 @@ module fmt_elastic #(
   // A reset first freezes both ends (write_rst_n low), and clears the pointers
   // only after the other end has frozen too, because its synchroniser would
   // otherwise see a pointer jump back to zero while it still runs.
+  /* verilator lint_off SYNCASYNCNET */
+  logic                          write_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [WRITE_CLEAR_STAGES-1:0] write_clear_delay;
   logic                          write_clear_n;
   logic                          write_live;
   logic                          write_peer_live;
   logic                          write_run;
   logic                          write_rst_n_previous;
+
+  assign write_rst_n = write_core_rst_n & write_rc_rst_n;
 
   always_ff @(posedge write_clk) begin
     write_clear_delay <= {write_clear_delay[WRITE_CLEAR_STAGES-2:0], write_rst_n};
@@ -100,12 +107,17 @@ module fmt_elastic #(
   // ---------------------------------------------------------------------------
   // READ SIDE RESET
   // ---------------------------------------------------------------------------
+  /* verilator lint_off SYNCASYNCNET */
+  logic                         read_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic [READ_CLEAR_STAGES-1:0] read_clear_delay;
   logic                         read_clear_n;
   logic                         read_live;
   logic                         read_peer_live;
   logic                         read_run;
   logic                         read_rst_n_previous;
+
+  assign read_rst_n = read_core_rst_n & read_rc_rst_n;
 
   always_ff @(posedge read_clk) begin
     read_clear_delay <= {read_clear_delay[READ_CLEAR_STAGES-2:0], read_rst_n};
