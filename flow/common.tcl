@@ -1,0 +1,132 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+file mkdir $build_dir/reports
+
+# LIBRARIES
+proc read_libraries {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# CHECKPOINTS
+proc read_checkpoint {name} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_db $::build_dir/$name.odb
+}
+
+proc write_checkpoint {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# CONSTRAINTS
+# Every object query of the SDC must match something; an empty match is
+# collected and stops the stage.
+proc read_constraints {} {
+  set ::flow_unmatched {}
+  foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename ::$command ::flow_plain_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set result [::flow_plain_COMMAND {*}$args]
+      if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::flow_unmatched "COMMAND $args"
+      }
+      return $result
+    }]
+  }
+  read_sdc $::sdc_file
+  foreach command {get_ports get_pins get_cells get_nets get_clocks} {
+    rename ::$command {}
+    rename ::flow_plain_$command ::$command
+  }
+  if {[llength $::flow_unmatched] > 0} {
+    foreach query $::flow_unmatched {
+      puts "FLOW-ERROR constraint matches nothing: $query"
+    }
+    exit 1
+  }
+  set_timing_derate -early [expr {1.0 - $::ocv_derate}]
+  set_timing_derate -late [expr {1.0 + $::ocv_derate}]
+  source $::rc_script
+}
+
+# REPORTS
+proc write_report {name text} {
+  set handle [open $::build_dir/reports/$name w]
+  puts -nonewline $handle $text
+  close $handle
+  puts -nonewline $text
+}
+
+proc fail {message} {
+  puts "FLOW-ERROR $message"
+  exit 1
+}
+
+# SUPPLIES
+proc connect_supplies {} {
+  add_global_connection -net $::power_net -pin_pattern {^VDD$} -power
+  add_global_connection -net $::power_net -pin_pattern {^VDD!$} -power
+  add_global_connection -net $::power_net -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net $::ground_net -pin_pattern {^VSS$} -ground
+  add_global_connection -net $::ground_net -pin_pattern {^VSS!$} -ground
+  global_connect
+}
+
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    fail "unconnected supply pins: [lrange $open 0 9] ([llength $open] in all)"
+  }
+}
+
+# MACROS
+# Fixed, inside the core, on the manufacturing grid, in an allowed
+# orientation and clear of one another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {round([[[ord::get_db] getTech] getManufacturingGrid])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro $name is [$inst getPlacementStatus]"
+    }
+    if {[$inst getOrient] ni [list $::north_orientation $::south_orientation]} {
+      fail "macro $name is in orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    foreach {other left bottom right top} $boxes {
+      if {[$box xMin] < $right && $left < [$box xMax] && [$box yMin] < $top && $bottom < [$box yMax]} {
+        fail "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}

@@ -1,0 +1,109 @@
+# DESIGN
+set design_name moraine_fmt
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/pnr"}]
+set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/syn/moraine_fmt.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+
+# KIT
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set kit_dir $pdk_root/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+}
+set macro_lefs {}
+set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+  lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set rc_script $flow_home/platforms/ihp-sg13g2/setRC.tcl
+set site_name CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# FLOORPLAN
+# Utilization is counted with every flop as its scan twin, so that the
+# share holds at global placement of the scan netlist.
+set target_utilization 0.52
+set utilization_tolerance 0.015
+set aspect_ratio 4.0
+# Margins in whole sites and whole rows from the die origin
+set core_margin_x 10.08
+set core_margin_y 11.34
+set halo_channel 12.0
+set nrz_gap 161.28
+
+# Macros by master and instance path; the first match of each pattern, in
+# natural order of the path, takes the next slot.
+set macro_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_desc_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_buffer_master RM_IHPSG13_2P_256x16_c2_bm_bist
+set macro_write_buffer_pattern "*u_ebw*"
+set macro_read_buffer_pattern "*u_ebr*"
+set north_orientation R0
+set south_orientation MX
+
+# PINS
+set pin_prefix_north {bm_}
+set pin_prefix_south {nrz_}
+set pin_prefix_west {reg_ core_clk cpu_clk rc_clk core_rst_n cpu_rst_n rc_rst_n scan_}
+set pin_prefix_east {bc_}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_corner_clearance 20.0
+
+# TRACKS AND LAYERS
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layer_min Metal1
+set signal_layer_max Metal5
+set forbidden_layers {TopMetal2}
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set stripe_layer_horizontal Metal5
+set stripe_width_horizontal 1.8
+set stripe_pitch_horizontal 22.68
+set stripe_layer_vertical TopMetal1
+set stripe_width_vertical 3.2
+set stripe_pitch_vertical 75.6
+set stripe_offset_vertical 30.0
+
+# SCAN
+set scan_swap_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chain_clocks {
+  0 core_clk
+  1 core_clk
+  2 core_clk
+  3 core_clk
+  4 core_clk
+  5 core_clk
+  6 cpu_clk
+  7 rc_clk
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# PLACEMENT
+set place_density 0.60
+set place_seed 1
+
+# TIMING
+set ocv_derate 0.05
