@@ -1,0 +1,270 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_checkpoint 4_global_place
+read_constraints
+set db [ord::get_db]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
+}
+
+# Items are {object x y}. Rows of about the given height alternate in
+# direction, and an even number of rows brings the order back to the west.
+proc serpentine_objects {items row_height} {
+  set low [lindex [lsort -real -index 2 $items] 0 2]
+  set high [lindex [lsort -real -index 2 $items] end 2]
+  set count [expr {max(2, 2 * round(($high - $low) / $row_height / 2.0))}]
+  set pitch [expr {max(1e-3, ($high - $low) / $count)}]
+  set keyed {}
+  foreach item $items {
+    set row [expr {min($count - 1, int(([lindex $item 2] - $low) / $pitch))}]
+    set x [lindex $item 1]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] [lindex $item 0]]
+  }
+  # lsort is stable, so rows keep the order in x
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# DOMAINS
+# Each scan flop belongs to exactly one functional clock of the chains.
+set scan_masters [dict values $scan_swap_map]
+set domain_of [dict create]
+foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
+  foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+      continue
+    }
+    if {[dict exists $domain_of [$inst getName]]} {
+      fail "[$inst getName] is clocked by [dict get $domain_of [$inst getName]] and $clock"
+    }
+    dict set domain_of [$inst getName] $clock
+  }
+}
+set unassigned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $domain_of [$inst getName]]} {
+    lappend unassigned [$inst getName]
+  }
+}
+if {[llength $unassigned] > 0} {
+  fail "scan flops on no chain clock: [lrange $unassigned 0 9]"
+}
+
+# SYNCHRONISER FIRST STAGES
+# A flop whose data input comes, through buffers only, from an input port or
+# from a flop of another clock is the first stage of a synchroniser.
+proc net_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      foreach term [$net getBTerms] {
+        if {[$term getIoType] eq "INPUT"} {
+          return [list port [$term getName]]
+        }
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return {none {}}
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return [list cell [$inst getName]]
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {none {}}
+}
+
+set first_stages {}
+dict for {name clock} $domain_of {
+  set source [net_source [[[$block findInst $name] findITerm D] getNet]]
+  if {[lindex $source 0] eq "port"} {
+    lappend first_stages $name
+  } elseif {[lindex $source 0] eq "cell" && [dict exists $domain_of [lindex $source 1]]} {
+    if {[dict get $domain_of [lindex $source 1]] ne $clock} {
+      lappend first_stages $name
+    }
+  }
+}
+
+# CHAINS
+# The chains of one clock share its flops in bands of equal count by height,
+# matched in height order to their scan inputs on the west edge, and each
+# runs east and back west in rows.
+set scan_row_height 40.0
+set chains [dict create]
+foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
+  set indexes [dict keys [dict filter $scan_chain_clocks value $clock]]
+  set items {}
+  dict for {name domain} $domain_of {
+    if {$domain eq $clock} {
+      lappend items [list $name {*}[center [$block findInst $name]]]
+    }
+  }
+  set items [lsort -real -index 2 $items]
+  set pins {}
+  foreach index $indexes {
+    set term [$block findBTerm "$scan_in_port\[$index\]"]
+    lappend pins [list $index [[$term getBBox] yMin]]
+  }
+  set ordered_indexes [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
+  set count [llength $indexes]
+  set total [llength $items]
+  for {set part 0} {$part < $count} {incr part} {
+    set from [expr {$part * $total / $count}]
+    set to [expr {($part + 1) * $total / $count - 1}]
+    set chain [serpentine_objects [lrange $items $from $to] $scan_row_height]
+    # No chain ends on a synchroniser's first stage
+    set last [expr {[llength $chain] - 1}]
+    while {$last >= 0 && [lindex $chain $last] in $first_stages} {
+      incr last -1
+    }
+    if {$last < 0} {
+      fail "chain of $clock has only synchroniser first stages"
+    }
+    set tail [lindex $chain $last]
+    set chain [concat [lreplace $chain $last $last] [list $tail]]
+    dict set chains [lindex $ordered_indexes $part] $chain
+  }
+}
+
+# STITCH
+proc output_net {inst} {
+  set output [$inst findITerm Q]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+  }
+  return [$output getNet]
+}
+
+proc port_net {name} {
+  set term [$::block findBTerm $name]
+  if {[$term getNet] eq "NULL"} {
+    $term connect [odb::dbNet_create $::block $name]
+  }
+  return [$term getNet]
+}
+
+set buffer_master [$db findMaster $scan_enable_buffer]
+set report {}
+foreach index [lsort -integer [dict keys $chains]] {
+  set chain [dict get $chains $index]
+  set previous [port_net "$scan_in_port\[$index\]"]
+  foreach name $chain {
+    set inst [$block findInst $name]
+    set data [$inst findITerm SCD]
+    $data disconnect
+    $data connect $previous
+    set previous [output_net $inst]
+  }
+
+  # Scan output through a buffer; the tie that held it low goes
+  set out_net [port_net "$scan_out_port\[$index\]"]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old [$iterm getInst]
+      $iterm disconnect
+      foreach input [$old getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set input_net [$input getNet]
+          $input disconnect
+          if {[llength [$input_net getITerms]] == 1 && [llength [$input_net getBTerms]] == 0} {
+            set tie [[lindex [$input_net getITerms] 0] getInst]
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $input_net
+          }
+        }
+      }
+      odb::dbInst_destroy $old
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm X] connect $out_net
+  lassign [center [$block findInst [lindex $chain end]]] x y
+  $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $buffer setPlacementStatus PLACED
+
+  lappend report [format "chain %d clock %s length %d first %s last %s" $index \
+    [dict get $scan_chain_clocks $index] [llength $chain] [lindex $chain 0] [lindex $chain end]]
+}
+
+# SCAN ENABLE TREE
+# Loads are taken in rows by place, eight to a buffer at their centre, level
+# by level until the port drives no more than eight.
+set enable_net [port_net $scan_enable_port]
+set level_items {}
+foreach iterm [$enable_net getITerms] {
+  lappend level_items [list $iterm {*}[center [$iterm getInst]]]
+}
+set level 0
+set row_height $scan_row_height
+while {[llength $level_items] > $scan_enable_fanout} {
+  set ordered [serpentine_objects $level_items $row_height]
+  set position [dict create]
+  foreach item $level_items {
+    dict set position [lindex $item 0] [lrange $item 1 2]
+  }
+  set next_items {}
+  for {set start 0} {$start < [llength $ordered]} {incr start $scan_enable_fanout} {
+    set group [lrange $ordered $start [expr {$start + $scan_enable_fanout - 1}]]
+    set name "scan_enable_buffer_${level}_[expr {$start / $scan_enable_fanout}]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [dict get $position $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    [$buffer findITerm X] connect $net
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    lappend next_items [list [$buffer findITerm A] $x $y]
+  }
+  foreach item $next_items {
+    [lindex $item 0] connect $enable_net
+  }
+  set level_items $next_items
+  set row_height [expr {$row_height * 2}]
+  incr level
+}
+lappend report "scan_enable levels $level"
+
+connect_supplies
+check_supplies
+write_report scan_chains.txt "[join $report \n]\n"
+
+# CHAIN LISTS
+set handle [open $build_dir/scan_chains.txt w]
+foreach index [lsort -integer [dict keys $chains]] {
+  puts $handle "chain $index [dict get $scan_chain_clocks $index] scan_in\[$index\] scan_out\[$index\]"
+  foreach name [dict get $chains $index] {
+    puts $handle "  $name"
+  }
+}
+close $handle
+
+write_checkpoint 5_scan_stitch

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_checkpoint 6_detail_place
+read_constraints
+estimate_parasitics -placement
+
+# PER CLOCK
+# Worst and total negative setup slack by capturing clock, and of the
+# recovery checks, from the worst path to each endpoint
+set lines {}
+foreach clock [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous] {
+  set file $build_dir/reports/endpoints_$clock.txt
+  report_checks -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1 \
+    -format end > $file
+  set handle [open $file]
+  set worst ""
+  set total 0.0
+  set count 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line match slack]} {
+      incr count
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  close $handle
+  lappend lines [format "%-10s endpoints %6d  wns %8s  tns %10.3f" $clock $count $worst $total]
+}
+write_report placed_timing_summary.txt "[join $lines \n]\n"
+
+# WORST PATHS
+report_wns > $build_dir/reports/placed_wns.txt
+report_tns > $build_dir/reports/placed_tns.txt
+report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 \
+  > $build_dir/reports/placed_setup_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $build_dir/reports/placed_hold_paths.txt
+report_design_area > $build_dir/reports/placed_area.txt
