@@ -1,0 +1,78 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+PYTHON3 ?= python3
+PNR_DIR ?= build/pnr
+EQ_NETLIST ?= $(PNR_DIR)/netlist/moraine_fmt.v
+
+include tools/tools.mk
+include tools/layout.mk
+
+# LAYOUT INPUTS
+PNR_NETLIST ?= $(SYN_NETLIST)
+PNR_SDC ?= constraints/func.sdc
+FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_THREADS=$(PNR_THREADS)
+STAMPS = $(PNR_DIR)/stamps
+LOGS = $(PNR_DIR)/logs
+
+# STAGES
+# A stage runs again only when the content of one of its inputs changes. Its
+# stamp holds their hashes and is rewritten only when these differ, so file
+# dates alone never start a stage.
+define stage
+$(STAMPS)/$(1): FORCE $(3)
+	@flow/stamp.sh $$@ flow/$(2).tcl $(FLOW_COMMON) $(3)
+
+$(4): $(STAMPS)/$(1)
+	@mkdir -p $(LOGS)
+	@echo "layout stage $(1)"
+	@$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || (tail -25 $(LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
+$(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb,$(PNR_DIR)/3_power_grid.odb))
+$(eval $(call stage,4_global_place,place,$(PNR_DIR)/3_power_grid.odb $(PNR_SDC),$(PNR_DIR)/4_global_place.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb $(PNR_SDC),$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC),$(PNR_DIR)/6_detail_place.odb))
+$(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/placed_timing_summary.txt))
+
+.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan-swap: $(PNR_DIR)/2_scan_swap.odb
+power-grid: $(PNR_DIR)/3_power_grid.odb
+global-place: $(PNR_DIR)/4_global_place.odb
+scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
+detail-place: $(PNR_DIR)/6_detail_place.odb
+timing place: $(PNR_DIR)/reports/placed_timing_summary.txt
+	@cat $<
+
+# PICTURE
+$(PNR_DIR)/floorplan.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
+	FLOW_BUILD=$(PNR_DIR) FLOW_PICTURE_DEF=$(PNR_DIR)/6_detail_place.def FLOW_PICTURE=$@ \
+		$(VIEWER) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -25 $(LOGS)/picture.log; exit 1)
+
+.PHONY: picture
+picture: $(PNR_DIR)/floorplan.png
+
+# CHECKS
+CHECK_FLOORPLAN = $(PYTHON3) flow/check_floorplan.py --settings flow/settings.tcl
+
+.PHONY: check-floorplan check-floorplan-cases ci-flow
+check-floorplan: $(PNR_DIR)/4_global_place.odb $(PNR_DIR)/6_detail_place.odb
+	$(CHECK_FLOORPLAN) --global-placement $(PNR_DIR)/4_global_place.def --placed $(PNR_DIR)/6_detail_place.def
+
+# Each case must fail the check
+check-floorplan-cases:
+	! $(CHECK_FLOORPLAN) --only macros,halos --placed tests/cases/floorplan_macro_flipped.def
+	@echo "the flipped macro was caught"
+
+# Through global placement; the stages stop on an unmatched constraint, an
+# unconstrained endpoint, an illegal macro or an unconnected supply
+ci-flow: $(PNR_DIR)/4_global_place.odb
+	@cat $(PNR_DIR)/reports/utilization.txt
+
+.PHONY: FORCE
+FORCE:
