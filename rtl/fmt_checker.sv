@@ -2,7 +2,6 @@
 module fmt_checker (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rc_rst_n,          // rc reset in the core domain
 
   // record words
   input  logic        record_start,
@@ -59,8 +58,13 @@ module fmt_checker (
 
   // OPEN RECORD
   // A record that starts without a reserved bank breaks the protocol and is
-  // not taken.
+  // not taken. Every record ends with an END mark: after a complete record it
+  // is expected, and an END with no record open is a record whose transfers
+  // were all lost, which takes the next descriptor with a framing error.
   logic        open;
+  logic        end_expected;
+  logic        empty_record;
+  logic        empty_pending;
   logic [2:0]  slot;
   logic [47:0] descriptor_lba;
   logic [7:0]  descriptor_band_seq;
@@ -72,8 +76,9 @@ module fmt_checker (
   logic        complete;
   logic        close;
 
-  assign take = record_start && slot_reserved;
-  assign cut = open && (record_start || record_end || !rc_rst_n);
+  assign empty_record = record_end && !open && !end_expected && !empty_pending;
+  assign take = (record_start || empty_record) && slot_reserved;
+  assign cut = open && (record_start || record_end || empty_pending);
   assign complete = open && crc_valid && !cut;
   assign close = cut || complete;
   assign record_open = take;
@@ -82,6 +87,8 @@ module fmt_checker (
     if (!rst_n) begin
       open <= 1'b0;
       slot <= '0;
+      end_expected <= 1'b0;
+      empty_pending <= 1'b0;
     end else begin
       if (take) begin
         open <= 1'b1;
@@ -89,6 +96,14 @@ module fmt_checker (
       end else if (close) begin
         open <= 1'b0;
       end
+
+      if (complete) begin
+        end_expected <= 1'b1;
+      end else if (record_end || record_start) begin
+        end_expected <= 1'b0;
+      end
+
+      empty_pending <= empty_record && slot_reserved;
     end
   end
 

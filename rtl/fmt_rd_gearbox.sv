@@ -1,8 +1,7 @@
 // Gathers 16-bit transfers from the read elastic buffer into record words and the CRC.
 module fmt_rd_gearbox (
   input  logic        clk,
-  input  logic        rst_n,             // core reset, synchronised
-  input  logic        rc_rst_n,          // rc reset in the core domain
+  input  logic        rst_n,
 
   // read elastic buffer, core side
   input  logic        rx_valid,
@@ -26,11 +25,6 @@ module fmt_rd_gearbox (
   // The checker never stalls the buffer.
   assign rx_ready = 1'b1;
 
-  // Both resets clear the partial word.
-  logic clear_n;
-
-  assign clear_n = rst_n && rc_rst_n;
-
   // TRANSFER COUNT
   logic        in_record;
   logic [11:0] transfer;                   // number of the incoming transfer in its record
@@ -41,8 +35,8 @@ module fmt_rd_gearbox (
   assign this_transfer = rx_first ? 12'd0 : transfer;
   assign accept = rx_valid && (rx_first || in_record);
 
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_record <= 1'b0;
       transfer <= '0;
     end else begin
@@ -62,8 +56,8 @@ module fmt_rd_gearbox (
   end
 
   // OUTPUTS
-  always_ff @(posedge clk or negedge clear_n) begin
-    if (!clear_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_start <= 1'b0;
       word_valid <= 1'b0;
       crc_valid <= 1'b0;

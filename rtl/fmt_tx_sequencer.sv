@@ -91,7 +91,6 @@ module fmt_tx_sequencer (
   assign issue_end = issue && (entry == 10'd514);
   assign sent_apply = tx_record_sent && (bank_state[sent_pointer] == BANK_SENT);
 
-  assign send_bank = send_pointer;
   assign drain_read_valid = issue && (entry >= 10'd2) && (entry <= 10'd513);
   assign drain_read_bank = send_pointer;
   assign drain_read_addr = 9'(entry - 10'd2);
@@ -127,6 +126,7 @@ module fmt_tx_sequencer (
 
   logic [3:0] tag_valid;
   kind_t      tag_kind [4];
+  logic [2:0] tag_bank [4];
   kind_t      issue_kind;
 
   always_comb begin
@@ -146,15 +146,21 @@ module fmt_tx_sequencer (
       tag_valid <= '0;
       for (int stage = 0; stage < 4; stage++) begin
         tag_kind[stage] <= KIND_HEADER0;
+        tag_bank[stage] <= '0;
       end
     end else begin
       tag_valid <= tx_abort ? 4'b0 : {tag_valid[2:0], issue};
       tag_kind[0] <= issue_kind;
+      tag_bank[0] <= send_pointer;
       for (int stage = 1; stage < 4; stage++) begin
         tag_kind[stage] <= tag_kind[stage-1];
+        tag_bank[stage] <= tag_bank[stage-1];
       end
     end
   end
+
+  // the header and CRC registers are read as the entry arrives
+  assign send_bank = tag_bank[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
