@@ -29,16 +29,38 @@ proc write_checkpoint {name} {
 }
 
 # CONSTRAINTS
-# Every object query of the SDC must match something; an empty match is
-# collected and stops the stage.
+# Every pattern of every object query in the SDC must match something; an
+# empty match is collected and stops the stage.
+proc pattern_index {arguments} {
+  set found -1
+  set skip 0
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set argument [lindex $arguments $index]
+    if {$skip} {
+      set skip 0
+    } elseif {$argument in {-filter -of_objects -hsc}} {
+      set skip 1
+    } elseif {![string match -* $argument]} {
+      set found $index
+    }
+  }
+  return $found
+}
+
 proc read_constraints {} {
   set ::flow_unmatched {}
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::flow_plain_$command
     proc ::$command {args} [string map [list COMMAND $command] {
       set result [::flow_plain_COMMAND {*}$args]
-      if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
-        lappend ::flow_unmatched "COMMAND $args"
+      if {[lsearch -exact $args -quiet] < 0 && [lsearch -exact $args -of_objects] < 0} {
+        set index [pattern_index $args]
+        set options [lreplace $args $index $index]
+        foreach pattern [expr {$index < 0 ? {} : [lindex $args $index]}] {
+          if {[llength [::flow_plain_COMMAND -quiet {*}$options $pattern]] == 0} {
+            lappend ::flow_unmatched "COMMAND $pattern"
+          }
+        }
       }
       return $result
     }]
