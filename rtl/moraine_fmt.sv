@@ -451,7 +451,7 @@ module moraine_fmt #(
     .EXPOSE_DELAY       (4),
     .WRITE_CLEAR_STAGES (8),
     .READ_CLEAR_STAGES  (2),
-    .START_FILL         (16),
+    .START_FILL         (8),
     .END_GAP            (1'b0)
   ) u_ebw (
     .scan_mode         (scan_mode),
