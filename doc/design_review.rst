@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before any design work, against the requirements alone, by working concrete cases through
 it. Only faults that could be shown with a failing case were kept. A first review found DR-1 to DR-9, and a
-second review of the revised plan found S1 to S5. Each fault below is fixed in the
-specification unless the row says otherwise. No target was eased.
+second review of the revised plan found S1 to S5. The protocol models then found M1 to M5 in the plan as
+reviewed, each with a counterexample trace (see the specification, section Protocol models). Each fault below
+is fixed in the specification unless the row says otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
 
@@ -33,7 +34,7 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        two-cycle blind window.
      - high
      - The LBA passes the same two register stages as a push before the lookup, so a push sampled at or before
-       word 0's edge is seen.
+       word 0's edge is seen. M1 corrects the count of stages.
      - hazard (an overlapping push from 3 cycles before to 1 cycle after word 0)
    * - DR-3
      - Record boundaries did not cross the 16-bit elastic buffers. Since 2,058 = 4 x 514 + 2, the CRC half word
@@ -132,6 +133,38 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - A sector is logged only when the synchronised rc-side read pointer has passed its last transfer. On
        rc_rst_n every sector not yet logged is logged with framing_error and its bank is freed.
      - reset_rc
+   * - M1
+     - With the compare on the LBA's second register, a push sampled at word 0's edge was still in the
+       transport register during the compare and reached the table one edge later, so the overlapping sector
+       went out (push of LBA 0 count 1 with word 0 of LBA 0).
+     - high
+     - The compare reads a third LBA register, loaded at the edge that writes the push into the table, with no
+       bypass.
+     - hazard (push at -2 to +1 edges from word 0, word 1 four edges after word 0)
+   * - M2
+     - bc_full is computed from registers and is itself registered, so with a threshold of HAZARD_ENTRIES
+       pushes on consecutive edges overflowed the table, and with HAZARD_ENTRIES - 1 a band cache that
+       registers bc_full still dropped one.
+     - high
+     - Threshold HAZARD_ENTRIES - 2 over valid entries and pushes in flight. The band cache may push at the
+       first edge after bc_full rises and must stop at the second.
+     - overflow (pushes at every edge, the table fills exactly, PUSH_OVERFLOW clear)
+   * - M3
+     - The window released its lowest LBA while a slot was still unfetched, so a band 1, 0 left as 1, 0.
+     - high
+     - Release only while the window holds six descriptors or is closed by ``last_in_band``.
+     - reorder (descriptor 0 written after record 1's verdict)
+   * - M4
+     - Band done at the release of the ``last_in_band`` descriptor ended read mode and reopened intake while a
+       band 1, 0 still had sector 1 in a bank.
+     - high
+     - Band done when the window is closed and empty.
+     - reorder (BAND_DONE and a waiting write only after the second release)
+   * - M5
+     - A band longer than the window left out of LBA order (band 1, 2, 0 at two banks left as 1, 0, 2).
+     - medium
+     - A band holds at most six descriptors, which firmware keeps to. The block does not check it.
+     - reorder (six-record band with its lowest LBA last)
 
 Weaknesses
 ----------

@@ -49,8 +49,9 @@ Band cache
 * The band cache must clear its pending-write list with core_rst_n. A core reset empties the block's hazard
   table, so a pending write kept across it would no longer hold back overlapping sectors, and later retires
   would free the wrong entries.
-* The band cache must not push while bc_full is high. The threshold leaves room for the pushes already in
-  flight, so a push made while bc_full was low is never lost.
+* The band cache must stop pushing by the second rising edge after bc_full rises, and push again only once it
+  has fallen. A push at the first edge is still taken, so the band cache may register bc_full once before
+  acting on it. The threshold leaves room for the pushes in flight, so no push is lost.
 * bc_retire frees the oldest pending write. The band cache retires in the order it pushed.
 
 Read channel
@@ -72,8 +73,9 @@ Firmware
 The block starts in write mode with CTRL.WRITE_ENABLE set. A band read follows these steps:
 
 #. Write one read descriptor for each record of the band, from RD_NEXT on in the order the records will arrive
-   (entries 0 to 127 form a ring). Each entry is ``{status, band_seq, lba}`` with status valid set, done clear
-   and last_in_band set on the band's last entry. Write DESC_INDEX, then DESC_LO, then DESC_HI, which commits
+   (entries 0 to 127 form a ring). A band has at most six records. Each entry is ``{status, band_seq, lba}``
+   with status valid set, done clear and last_in_band set on the band's last entry. Nothing of the band is
+   released before its last descriptor has been written, unless the band has six. Write DESC_INDEX, then DESC_LO, then DESC_HI, which commits
    the whole entry.
 #. Enable the interrupts needed in IRQ_ENABLE (at least READ_READY and BAND_DONE).
 #. Set CTRL.BAND_READ. Write intake closes at the next sector boundary and staged sectors are sent first.

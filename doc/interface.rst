@@ -116,7 +116,8 @@ with it and nowhere else. The buffer manager need not hold a word while bm_wr_re
 rising edge with both signals high moves a word.
 
 bm_wr_ready is high for word 0 only while all of these hold: a track-buffer bank is free for staging,
-CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. After word 0 is taken,
+CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. While no sector is in progress
+it may be high only every other cycle, so an offered word 0 can wait one cycle more. After word 0 is taken,
 bm_wr_ready is low for three cycles while the hazard lookup runs. If the lookup finds no overlap, bm_wr_ready
 then stays high until word 511 has been taken, whatever bm_wr_valid does. If it finds an overlap, bm_wr_ready
 stays low, the lookup is repeated every cycle, and the sector continues within 5 core_clk cycles of the edge
@@ -156,9 +157,11 @@ nrz_rx_ready is high. Inside a record it sends regardless of nrz_rx_ready, and i
 rc_clk cycles between transfers.
 
 nrz_rx_ready is high only while a bank is reserved for the next record, which needs read mode, the next read
-descriptor fetched into the release window, and a free bank. It goes low after a record starts and rises again
-when the next bank has been reserved, which can happen while the current record is still arriving. It is always
-low in write mode.
+descriptor fetched into the release window, and a free bank. It goes low at the edge after a record starts and
+rises again when the next bank has been reserved, which can happen while the current record is still arriving.
+It is low for at least one rc_clk cycle after every record start, even when the next bank was already
+reserved, so the read channel always sees a new rise before it may start the next record. It is always low in
+write mode.
 
 A record is closed in one of these ways:
 
@@ -168,7 +171,8 @@ A record is closed in one of these ways:
   opens at this transfer and is checked on its own.
 * A transfer finds the read elastic buffer full. It is lost but still counted, so the count stays aligned, and
   the record gets framing_error at its end. Because the core side reads faster than any rc_clk, this is not
-  reached while the read channel keeps to nrz_rx_ready.
+  reached while the read channel keeps to nrz_rx_ready. A record whose transfers were all lost still takes its
+  descriptor and gets a framing_error verdict, so the records after it keep their descriptors.
 * rc_rst_n or core_rst_n asserts before the core side has read the record's last transfer. The record gets
   framing_error.
 
@@ -202,7 +206,8 @@ Released sectors leave on bm_rd as 512 words each. bm_rd_valid stays high and bm
 the word is taken, and bm_rd_ready may change at any time. bm_rd_lba is the descriptor's LBA (not the tag) and
 bm_rd_status is the descriptor status after the verdict, and both are constant over the sector. bm_rd_last is
 high with word 511. bm_rd_valid may drop between sectors. A sector with framing_error still leaves as 512
-words, and the words that the record did not deliver are not specified.
+words, and the words that the record did not deliver are not specified. This holds for a record that
+delivered no transfer at all.
 
 With bm_rd_ready held high, released sectors leave back to back in at most 515 core_clk cycles each.
 
@@ -210,13 +215,22 @@ Release order
 ~~~~~~~~~~~~~
 
 The release window holds the six oldest read descriptors that have not been released, fetched from the table
-ahead of their records. The block releases the descriptor with the lowest LBA in the window as soon as its
-verdict is out, and repeats while the new lowest also has its verdict. Equal LBAs leave in descriptor order.
-A descriptor with ``last_in_band`` closes the window, so no descriptor after it is fetched until every
-descriptor of the band has been released. A band of fewer than six records therefore drains, and two bands
-never interleave. When a release leaves room, the next descriptor is fetched into the window.
+ahead of their records. The block releases the descriptor with the lowest LBA in the window once that
+descriptor's own verdict is out, and repeats while the new lowest also has its verdict. A higher LBA whose
+verdict is out waits in its bank for every lower LBA of the window. Equal LBAs leave in descriptor order.
 
-Examples, which the reference model checks:
+The window releases only while it is complete, which means that it holds six descriptors or that its
+``last_in_band`` descriptor has been fetched. A descriptor with ``last_in_band`` closes the window, so no
+descriptor after it is fetched until every descriptor of the band has been released. A band of fewer than six
+records therefore drains, and two bands never interleave. While a descriptor of the band is not yet written, or
+not yet valid, nothing of the band is released, even when verdicts are out. When a release leaves room, the
+next descriptor is fetched into the window.
+
+A band holds at most six descriptors, and firmware must set ``last_in_band`` on the sixth at the latest. The
+block does not check this. A longer band is released in LBA order only within each window (107 down to 100 as
+one band of eight leaves as 102, 101, 100, 103 to 107).
+
+Examples (the reference model checks the first two, and the reorder run the third):
 
 =========================================== ==========================================================
 Descriptor LBAs in record order              Release order
@@ -224,10 +238,9 @@ Descriptor LBAs in record order              Release order
 103, 101, 105, 100, 102, 104 (last)          100, 101, 102, 103, 104, 105
 200, 203, 201, 202 (last), 150, 152, 151     200, 201, 202, 203, 150, 151, 152
 (last)
-107 down to 100, one band of eight           102, 101, 100, 103, 104, 105, 106, 107
+1, 0 (last), with descriptor 0 written       Nothing until descriptor 0 is fetched, then 0, 1
+after record 1's verdict
 =========================================== ==========================================================
-
-The third case shows that a band longer than the window leaves in LBA order only within each window.
 
 Longest hold-off of nrz_rx_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -245,9 +258,12 @@ write intake at the next sector boundary (a sector whose word 0 has been taken i
 staged sector and logs it, then enters read mode. On entry it sets IRQ_STATUS.READ_READY and STATUS.READ_MODE
 and starts fetching read descriptors at RD_NEXT. All six banks serve the release window in read mode.
 
-When the descriptor with ``last_in_band`` has been released on bm_rd, the band is done. The block sets
+The band is done when the window has been closed by the ``last_in_band`` descriptor and every descriptor of the
+band has been released, and the last word of the band's last sector has been taken on bm_rd. This is not the
+release of the ``last_in_band`` descriptor itself, which may have any LBA in the band. The block then sets
 IRQ_STATUS.BAND_DONE, clears CTRL.BAND_READ and STATUS.READ_MODE, and write intake opens again if
-CTRL.WRITE_ENABLE is 1. A bank is never held by both directions at once.
+CTRL.WRITE_ENABLE is 1. A bank is never held by both directions at once. A band read requested in the first
+cycle after BAND_DONE starts with an empty window.
 
 The block starts a band read when it sees CTRL.BAND_READ at 1 in write mode. Once started, a band read ends
 only at band done or by core reset. Writing 0 to CTRL.BAND_READ, or a cpu reset, does not cancel it. After band
@@ -265,18 +281,22 @@ Each sector is looked up once, with its LBA against every valid entry. It hits w
 ``start <= LBA < end``. A hit holds the sector as described for the write port.
 
 bc_full is high while the valid entries plus the pushes still in the two register stages are at least
-HAZARD_ENTRIES - 2, and during core reset (see Resets at the ports). The band cache must not push in a cycle in
-which bc_full is high. The two places of margin cover the pushes already in flight when bc_full rises, so a
-push made while bc_full was low is never lost. A retire is allowed at any time.
+HAZARD_ENTRIES - 2, and during core reset (see Resets at the ports). Retires still in the register stages are
+not counted. bc_full comes from a register, so it changes just after a rising edge. When it rises after edge E,
+a push sampled at E + 1 is still taken, and pushes sampled at E + 2 and every later edge while bc_full stays
+high are not allowed. A band cache that registers bc_full once before acting on it meets this. The two places
+of margin cover the push in flight at E and that at E + 1, so no push is lost while the band cache keeps to the
+rule. A retire is allowed at any time.
 
 Requests that meet in the hazard tracker:
 
 ===================================================== ==================================================================
 Case                                                  Outcome
 ===================================================== ==================================================================
-Push and retire sampled at one edge                   Both are done, the retire first. A full table then takes the
-                                                      push, and an empty table ignores the retire (RETIRE_EMPTY is set)
-                                                      and takes the push.
+Push and retire sampled at one edge                   Both are done. The retire frees the oldest entry of the table as
+                                                      it stood before the push. A full table then takes the push
+                                                      without overflow, and an empty table ignores the retire
+                                                      (RETIRE_EMPTY is set) and takes the push.
 Push sampled at or before the edge that samples       Seen by that sector's lookup
 word 0
 Push sampled after that edge                          Not seen by the first lookup. If the first lookup hit, a later
@@ -289,7 +309,9 @@ Push with HAZARD_ENTRIES valid entries                Dropped, sets IRQ_STATUS.P
 ===================================================== ==================================================================
 
 For the testbench: an overlapping push sampled 3, 2 or 1 cycles before the edge that samples word 0, or at that
-edge, stalls the sector. One sampled a cycle after that edge does not.
+edge, stalls the sector. One sampled a cycle after that edge does not, and word 1 is then taken exactly four
+edges after word 0. With pushes at every edge from an empty table and the band cache stopping at E + 2, the
+table holds exactly HAZARD_ENTRIES entries and PUSH_OVERFLOW stays clear.
 
 Record format and CRC
 ---------------------

@@ -57,11 +57,10 @@ that takes word 0 of a sector.
 ============ ===============================================================================================
 Cycle        Step
 ============ ===============================================================================================
-t            Word 0 and bm_wr_lba enter the port registers. bm_wr_ready falls at the same edge, because its
-             register's next state is formed from the bm_wr_valid pin (5.1 ns of the cycle are left after the
-             3.4 ns input budget). This is the only north input that reaches logic before its pin register.
-t+1, t+2     The LBA passes two register stages, the same two that a band-cache push passes on the east side.
-             The framer feeds header 0 and header 1 to its CRC unit.
+t            Word 0 and bm_wr_lba enter the port registers, and bm_wr_ready falls at the same edge
+t+1          The LBA enters its second stage while a push sampled at t enters the transport register. The
+             framer feeds header 0 and header 1 to its CRC unit.
+t+2          The LBA enters the lookup register at the edge that writes a push sampled at t into the table
 t+2 to t+3   Lookup of the LBA against every entry, registered into bm_wr_ready at t+3
 t+4          Word 1 is taken if the lookup missed, otherwise the lookup repeats every cycle
 t+4 to t+514 Words 1 to 511, one a cycle, each written into the staging bank two cycles after the pin
@@ -69,9 +68,12 @@ t+515        Word 0 of the next sector can be taken if another bank is free
 ============ ===============================================================================================
 
 A sector therefore takes 512 + 3 = 515 cycles at the port. The header words and the CRC are held in registers
-beside the bank, and the CRC is ready one cycle after word 511. Because a push sampled at the edge t is in the
-table after two stages, and the LBA reaches the lookup after the same two, a push at or before t is seen by the
-sector's lookup. A retire follows the same path.
+beside the bank, and the CRC is ready one cycle after word 511.
+
+bm_wr_ready is set one cycle ahead of the word it offers, without knowing whether the word now on offer is
+taken. While the block waits for word 0 it therefore offers a word only every other cycle, and after word 511
+it offers word 0 of the next sector at once if a bank is free. bm_wr_valid reaches logic only through its pin
+register.
 
 The bank write bus runs east along the channel from one shared launch stage and has no register at the bank
 pins, so its route delay counts towards the macro input hold. Only one direction writes banks at a time (see
@@ -86,6 +88,29 @@ transfer. fmt_nrz_tx reads one transfer an rc_clk cycle and raises nrz_tx_start 
 
 A sent sector keeps its bank until the synchronised rc-side read pointer has passed the record's last transfer.
 Only then is the sector written to the write log and its bank freed (see Write logging).
+
+Hazard tracker
+~~~~~~~~~~~~~~
+
+A push and a retire pass the same three registers on the east side: the pin register, the transport stage,
+which forms ``end = start + count`` in 49 bits, and the table itself. The sector's LBA passes three registers
+as well: the pin register, the second stage and the lookup register. The lookup compares the lookup register
+against the table with no bypass. Because the lookup register is loaded at the edge that writes a push
+sampled at t into the table, a push or retire sampled at or before t is seen by the sector's first lookup and
+one sampled at t+1 is not. The protocol models found that comparing the second stage instead, as a first
+plan had it, misses a push sampled at t, which is still in the transport register.
+
+A push and a retire applied in one cycle both take effect, and the retire applies to the table as it stood
+before that push. A retire on an empty table is ignored and sets RETIRE_EMPTY, and a push in the same cycle is
+kept. A full table that takes a push and a retire in one cycle does not overflow.
+
+bc_full is a registered output, high while the valid entries plus the pushes in the two east stages are at
+least HAZARD_ENTRIES - 2. Retires in flight are not subtracted. When bc_full rises at an edge, one more push
+is always on its way past it, and a band cache that registers bc_full once before acting on it adds a second.
+The band cache may therefore still push at the first edge after bc_full rises and must not push at the second
+or any later edge while bc_full stays high. With that obligation no push is ever dropped. A margin of one
+place is enough only for a band cache that acts on bc_full in the cycle it sees it, and the model fails with
+it for a registered band cache (see Protocol models).
 
 Read path
 ---------
@@ -116,15 +141,34 @@ band belongs to the k-th descriptor. It writes the record's 512 data words into 
 
 fmt_reorder holds the six oldest unreleased read descriptors, fetched ahead of their records, in six slots. It
 keeps the order between the slots as a matrix that is updated when a slot is loaded, so only one LBA compare a
-slot is made in a cycle, and it releases the lowest as soon as its verdict is out. The bank is read at one word a
-cycle through the register beside its pins and one transport stage, and a short queue at the bm_rd port keeps
-one word a cycle although bm_rd_ready is registered at the pin. A sector takes at most 515 cycles back to back (512 words and up to 3 cycles to turn to the next bank).
+slot is made in a cycle. The window releases its lowest LBA, and only after that descriptor's own verdict is
+out. A higher LBA whose verdict came first stays in its bank. The window also releases only while it is
+complete, that is while it holds six descriptors or has been closed by ``last_in_band``. A window with a slot
+still unfetched, because the next descriptor is not yet written or not yet read from the table, could later
+receive a lower LBA, so it waits.
+
+The bank is read at one word a cycle through the register beside its pins and one transport stage, and a short
+queue at the bm_rd port keeps one word a cycle although bm_rd_ready is registered at the pin. A sector takes at
+most 515 cycles back to back (512 words and up to 3 cycles to turn to the next bank).
 
 A ``last_in_band`` descriptor closes the window until its band has been released, so a band of fewer than six
-records drains and bands never interleave. Records arrive in descriptor order, and a record starts only with a
-bank reserved for it. When six banks hold read records they therefore hold exactly the window, and the window's
-lowest is among them, so the window always makes progress. The reference model checks the release order for
-the cases listed in the interface note.
+records drains and bands never interleave. A band holds at most six descriptors. In a longer band the window
+fills, releases its lowest and can then fetch a still lower LBA, so the release is in LBA order only within
+each window. The block does not check the limit, and the firmware keeps to it. Records arrive in descriptor
+order, and a record starts only with a bank reserved for it. When six banks hold read records they therefore
+hold exactly the window, and the window's lowest is among them, so the window always makes progress. The
+reference model checks the release order for the cases listed in the interface note.
+
+A record whose transfers were all lost to a full buffer reaches the core side as an END mark with error and no
+transfer. The checker takes the next descriptor for it, gives it framing_error, and the window releases it in
+order as 512 words of undefined data.
+
+rx_slot_ready is the core side's level that a bank is reserved for the next record. The checker holds it low
+for at least 8 core cycles after each record start, even when the next bank is already reserved.
+fmt_nrz_rx samples the synchronised level at every rc_clk edge and, after a record start, raises nrz_rx_ready
+again only once it has seen the level low and then high. The low level must outlast one rc_clk period and the
+synchroniser (8 core cycles are 68 ns, against 25 ns at 40 MHz). A shorter low level could pass unseen, and
+nrz_rx_ready would then stay low for good.
 
 Throughput
 ----------
@@ -380,9 +424,16 @@ Each band is read or written, never both at once. The block starts in write mode
 to request a band read. Write intake then closes at the next sector boundary (bm_wr_ready stays low), staged
 sectors drain to the NRZ side and are logged, and the block enters read mode, sets READ_READY and READ_MODE,
 and starts fetching read descriptors. In read mode all six banks serve the release window, and nrz_rx_ready can
-rise. When the ``last_in_band`` descriptor has been released, the band is done. The block sets BAND_DONE,
+rise. The band is done when the window is closed by ``last_in_band`` and empty, that is when every descriptor
+of the band has been released and the last sector has left the bm_rd port. The block then sets BAND_DONE,
 CTRL.BAND_READ clears itself, read mode ends, and intake reopens if CTRL.WRITE_ENABLE is 1. nrz_rx_ready is low
 in write mode.
+
+Band done does not come at the release of the ``last_in_band`` descriptor itself. That descriptor need not have
+the highest LBA, and a band whose last descriptor has the lowest LBA would end read mode while its other sectors
+still sat in the banks, which the protocol models found. The window's per-band state is cleared when read mode ends at
+band done, before a new band read can fetch, so a band read requested in the first cycle after BAND_DONE starts
+with an open window.
 
 We take three decisions beyond this. The block starts a band read when it sees CTRL.BAND_READ at 1 in write
 mode, and once started the band read ends only at band done or core reset, so writing 0 or a cpu reset does not
@@ -397,18 +448,25 @@ Record marks
 ------------
 
 Record boundaries cross both elastic buffers beside the data, in a four-entry mark queue with its own Gray
-pointer and synchronisers. An entry is ``{kind, error, pointer[8:0]}`` with kind START or END.
+pointer and synchronisers. An entry is ``{start, end, error, pointer[8:0]}``. It holds a START, an END, or both
+where one record ends at the transfer with which the next begins.
 
 On the write side the gearbox writes a START mark for each record, and fmt_nrz_tx raises nrz_tx_start when its
 read pointer reaches the marked transfer.
 
 On the read side fmt_nrz_rx counts the transfers of a record. It writes a START mark at nrz_rx_start and an END
 mark after the 2,058th transfer. It also writes an END mark for a short record after 64 rc_clk cycles inside a
-record without nrz_rx_valid, and one when nrz_rx_start comes early, before the new record's START. A transfer lost
-to a full buffer inside a record is still counted, so the count stays aligned, and the record's END mark carries
-error 1. The core side opens a record at each START and closes it at each END. A record whose END comes before
-its 2,058th delivered transfer, or carries error, is closed with framing_error, and the next record starts clean
-at its own START.
+record without nrz_rx_valid, and one when nrz_rx_start comes early. An early start writes one entry with both
+the old record's END and the new record's START, and the reader takes the END first, so the checker never
+sees a START inside an open record. A transfer lost to a full buffer inside a record is still counted, so the
+count stays aligned, and the record's END mark carries error 1. The core side opens a record at each START and
+closes it at each END. A record whose END comes before its 2,058th delivered transfer, or carries error, is
+closed with framing_error, and the next record starts clean at its own START.
+
+An END with error may follow a START with no transfer in between, when every transfer of the record was lost.
+Both marks then point at the same place in the buffer. The reader drops the empty START and delivers the END
+alone. The checker treats an END that arrives with no record open, and is not the END of a record that has
+just completed, as such a record (see Read path).
 
 A START mark is published at least one writing-clock cycle before the write pointer exposes the record's first
 transfer (the writer holds that transfer for one cycle). The reader therefore never sees a record's data before
@@ -429,6 +487,95 @@ entered the write elastic buffer and not yet been logged is logged with framing_
 in CNT_FRAMING_ERROR, and its bank is freed, because the read channel may not have received its end. Logging on
 the last transfer instead of the last write into the buffer keeps a sector from being logged as sent when an rc
 reset loses its end.
+
+The write elastic buffer reports each sent record to the core side as a tx_record_sent pulse, in the order the
+records were sent, when its END mark leaves the mark queue. Each report frees the one bank waiting for that
+record, the oldest sent bank, so the write log is written in record order.
+
+Protocol models
+---------------
+
+The hazard ordering of the write path and the bank protocol of both directions were model-checked in Murphi
+before their RTL was written. ``make model`` runs both models outside CI with the Rumur checker, whose C is
+compiled with -O2 -mcx16 and searched on four threads. Every property must hold, and a model with no result
+within 300 s fails. A second target builds weakened variants of the models, each with one rule undone, and
+requires the checker to catch each of them.
+
+========= ============================================= ======================== ================================
+Model     Contents and properties                       Size                     Left out
+========= ============================================= ======================== ================================
+hazard    The write path cycle by cycle, one step a     Two entries, LBAs 0 to   Resets, the 511 body words (the
+          core_clk edge: east pin and transport         3, counts 0 to 2. A      next word 0 may come at any
+          registers, the table, the three LBA           second run has three     later edge), bm_wr_valid gaps,
+          registers, the registered bc_full, and a      entries and a band cache bank availability, wider LBAs
+          band cache that keeps its own list. No        that registers bc_full   and counts
+          sector passes its lookup while a covering     once.
+          write is pending, the first lookup hits
+          exactly when the band cache's list covers
+          the LBA, the table equals that list,
+          RETIRE_EMPTY is set exactly, no push is
+          dropped, and a stalled sector always goes
+          on again.
+bank      A message model of the banks with the tx      Two banks, so a window   Resets, the real record length
+          sequencer, the release window, the checker,   of two, bands of one or  and buffer depth, CRC, tag and
+          rx_slot_ready, fmt_nrz_tx, fmt_nrz_rx and the two records, LBAs 0 to   verdict values (only the
+          read channel. The two elastic buffers and the 2, records of two        framing outcome), bm_rd_ready
+          sent-record path are queues of two messages,  transfers                stalls, the descriptor port's
+          and a message that a state does not expect                             arbitration (a fetch may come
+          is an error. Records may be cut short, cut                             late), the write log and the
+          by an early start or lose transfers. It                                register port
+          checks bank ownership, data, write and read
+          order, LBA order within a band, and that
+          every band read completes and the block
+          returns to idle.
+========= ============================================= ======================== ================================
+
+Deadlock is checked as progress. From every reachable state a state in which the stalled sector goes on, or
+the band read is done with every bank free, must be reachable.
+
+Results, as measured in the notes beside the models (*Protocol models*, section Results):
+
+======================== ==================================== =========== ======== ===========
+Run                      Configuration                        States      Time     Result
+======================== ==================================== =========== ======== ===========
+hazard                   2 entries, margin 1, no delay        52,048      2 s      all hold
+hazard_registered_full   3 entries, margin 2, delay 1         693,672     49 s     all hold
+bank                     2 banks, bands of up to 2            33,344      1 s      all hold
+======================== ==================================== =========== ======== ===========
+
+The three runs take about 65 s together. The weakened variants take about two minutes with compilation, and
+every one of them is caught.
+
+Each counterexample, whether it showed a fault of the plan or a slip in a model, forced a decision and became a
+directed test in the named testbench run:
+
+================================================= ======================================== ==========
+Counterexample                                    Decision (section)                       Test run
+================================================= ======================================== ==========
+Lookup on the second LBA register misses a push   Lookup on the third register, no bypass  hazard
+sampled with word 0                               (Hazard tracker)
+Three pushes on consecutive edges overflow two    bc_full at HAZARD_ENTRIES - 2, the band  overflow
+entries                                           cache stops at the second edge (Hazard
+                                                  tracker)
+Window released before it was full                Release only while full or closed        reorder
+                                                  (Read path)
+Lowest LBA among those with a verdict released    Release the lowest LBA after its own     reorder
+                                                  verdict (Read path)
+Band done at the ``last_in_band`` release left    Band done when closed and empty          reorder
+a sector in a bank                                (Band-read mode)
+Band longer than the window left out of order     At most six descriptors a band           reorder
+                                                  (Read path)
+A short low level of rx_slot_ready passed unseen  Low for at least 8 core cycles, sampled  reorder at
+                                                  every rc_clk edge (Read path)            40 MHz
+A record with all transfers lost, START then END  The checker takes it with framing_error  overflow
+                                                  (Read path, Record marks)
+Per-band state cleared after band done, a new     Cleared before a new band can fetch      reorder
+band never fetched                                (Band-read mode)
+================================================= ======================================== ==========
+
+The models also fixed three rules that no counterexample broke but that the RTL must keep: a push and a retire
+in one cycle (Hazard tracker), an early start sending its END before the new START (Record marks), and
+tx_record_sent in sent order (Write logging).
 
 Floorplan
 ---------
