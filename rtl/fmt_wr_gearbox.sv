@@ -53,8 +53,8 @@ module fmt_wr_gearbox (
   assign head_data = queue_data[queue_read];
   assign final_phase = queue_half[queue_read] ? (phase == 2'd1) : (phase == 2'd3);
   assign wr_valid = queue_nonempty && wr_ready && !gear_flush;
-  assign wr_first = queue_first[queue_read] && (phase == 2'd0);
-  assign wr_last = queue_last[queue_read] && final_phase;
+  assign wr_first = wr_valid && queue_first[queue_read] && (phase == 2'd0);
+  assign wr_last = wr_valid && queue_last[queue_read] && final_phase;
   assign gear_pop = wr_valid && final_phase;
 
   always_comb begin
