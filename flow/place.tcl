@@ -19,30 +19,32 @@ foreach check {unconstrained_endpoints no_clock} {
 check_macros
 check_supplies
 
-# GLOBAL PLACEMENT
-global_placement -density $place_density -random_seed $place_seed
-
 # UTILIZATION
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set box [[$inst getMaster] getWidth]
-  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $units / $units}]
-  if {[[$inst getMaster] isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+proc utilization {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
   }
+  set core [$block getCoreArea]
+  return [expr {$area * $units * $units / (double([$core dx]) * [$core dy])}]
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
-set utilization [expr {($cell_area + $macro_area) / $core_area}]
-write_report utilization.txt [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\ncore_area_um2 %.1f\nutilization %.4f\n" \
-  $cell_area $macro_area $core_area $utilization]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization %.4f is outside %.3f +- %.3f" $utilization $target_utilization $utilization_tolerance]
+set scan_utilization [utilization]
+
+# GLOBAL PLACEMENT
+# Timing-driven; the placer sizes and buffers on its own, which the second
+# utilization figure includes
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+set placed_utilization [utilization]
+
+write_report utilization.txt [format "scan_netlist %.4f\nglobal_placement %.4f\ntarget %.3f\ntolerance %.3f\n" \
+  $scan_utilization $placed_utilization $target_utilization $utilization_tolerance]
+foreach value [list $scan_utilization $placed_utilization] {
+  if {abs($value - $target_utilization) > $utilization_tolerance} {
+    fail [format "utilization %.4f is outside %.3f +- %.3f" $value $target_utilization $utilization_tolerance]
+  }
 }
 
 write_checkpoint 4_global_place

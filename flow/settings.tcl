@@ -29,9 +29,10 @@ set row_height 3.78
 
 # FLOORPLAN
 # Utilization is counted with every flop as its scan twin, so that the
-# share holds at global placement of the scan netlist.
+# share holds at global placement of the scan netlist; the tolerance leaves
+# room for the sizing that timing-driven placement does.
 set target_utilization 0.52
-set utilization_tolerance 0.015
+set utilization_tolerance 0.02
 set aspect_ratio 4.0
 # Margins in whole sites and whole rows from the die origin
 set core_margin_x 10.08
