@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+
+# Models of the kit cells and macros that the RTL instantiates
+MODELS = [
+    "sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+    "sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+    "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="build/sim")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
+    arguments = parser.parse_args()
+
+    with open(os.path.join(ROOT, "design.json")) as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    period = design["clocks"][0]["period_ns"]
+
+    sources = [arguments.netlist] if arguments.netlist else design["files"]
+    words = []
+    for folder in design.get("inc") or []:
+        words.append(f"+incdir+{folder}")
+    for folder in bench.get("inc") or []:
+        words.append(f"+incdir+{folder}")
+    for name in (design.get("defines") or []) + (bench.get("defines") or []):
+        words.append(f"-D{name}")
+    words += sources + bench["files"] + [os.path.join(KIT, model) for model in MODELS]
+
+    os.makedirs(arguments.out, exist_ok=True)
+    files = os.path.join(arguments.out, "files.f")
+    with open(files, "w") as handle:
+        handle.write("\n".join(words) + "\n")
+
+    passed = []
+    failed = []
+    for plusargs in bench["plusargs"]:
+        name = plusargs.replace("+", "").replace(" ", ",") or "default"
+        log = os.path.join(arguments.out, name + ".log")
+        command = ["poppy", "sim", "-f", files, "-DFUNCTIONAL", "--timescale", "1ns/1ps",
+                   "--top", bench["top"], "--seed", str(arguments.seed)]
+        command += plusargs.split() + [f"+period_ns={period}"]
+        with open(log, "w") as handle:
+            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT).returncode
+        with open(log) as handle:
+            lines = [line.strip() for line in handle if line.strip()]
+        good = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
+        (passed if good else failed).append(name)
+        print(f"{'PASS' if good else 'FAIL'} {name} ({log})")
+
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,58 @@
+# SYNTHESIS, SIMULATION AND EQUIVALENCE
+
+PYTHON3 ?= python3
+DESIGN_JSON ?= design.json
+
+# The RTL in design.json's order; until that file exists, every file of rtl/
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON3) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"),$(sort $(wildcard rtl/*.sv)))
+
+# Parameters of the top for synthesis and its reference, as NAME=VALUE
+SYN_PARAMETERS ?=
+
+# SYNTHESIS
+
+SYN_DIR ?= build/syn
+SYN_NETLIST := $(SYN_DIR)/moraine_fmt.v
+SYN_SDC := $(SYN_DIR)/moraine_fmt.sdc
+SYN_CONSTRAINTS ?= constraints/func.sdc
+
+.PHONY: synth
+synth: $(SYN_NETLIST) $(SYN_SDC)
+
+$(SYN_NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(SYN_CONSTRAINTS) tools/synth.tcl
+	rm -rf $(SYN_DIR)/stages $(SYN_DIR)/reports
+	mkdir -p $(SYN_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYN_DIR)/files.f
+	gatesyn --run-record $(SYN_DIR)/run.json tools/synth.tcl $(SYN_DIR) $(SYN_DIR)/files.f \
+		$(SYN_CONSTRAINTS) $(SYN_PARAMETERS) > $(SYN_DIR)/synth.log 2>&1 \
+		|| (tail -30 $(SYN_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|FLOW-042|PROOF-001' $(SYN_DIR)/synth.log || true
+
+$(SYN_SDC): $(SYN_CONSTRAINTS)
+	mkdir -p $(SYN_DIR)
+	cp $< $@
+
+# EQUIVALENCE
+
+# The last placed netlist, with its scan chains stitched; the layout's makefile may set it
+EQ_NETLIST ?= build/pnr/moraine_fmt.v
+EQ_WALL_S ?= 3600
+EQ_OPTIONS = --files $(SYN_DIR)/files.f --stages $(SYN_DIR)/stages --wall $(EQ_WALL_S) --threads 4 \
+	$(foreach parameter,$(SYN_PARAMETERS),--parameter $(parameter))
+
+.PHONY: eqcheck-synth eqcheck
+eqcheck-synth: $(SYN_NETLIST)
+	$(PYTHON3) tools/eqcheck/check.py $(SYN_NETLIST) build/eq/synth $(EQ_OPTIONS)
+
+eqcheck: $(EQ_NETLIST)
+	$(PYTHON3) tools/eqcheck/check.py $(EQ_NETLIST) build/eq/pnr $(EQ_OPTIONS)
+
+# SIMULATION
+
+# Each bench run of design.json in the four-state simulator
+SIM_DIR ?= build/sim
+SIM_SEED ?= 1
+
+.PHONY: sim
+sim:
+	$(PYTHON3) tools/sim.py --out $(SIM_DIR) --seed $(SIM_SEED)
