@@ -561,7 +561,6 @@ module moraine_fmt #(
   fmt_rd_gearbox u_rd_gearbox (
     .clk              (core_gclk),
     .rst_n            (core_rst_n_core),
-    .rc_rst_n         (rc_rst_n_core),
     .rx_valid         (rx_valid),
     .rx_data          (rx_data),
     .rx_first         (rx_first),
@@ -580,7 +579,6 @@ module moraine_fmt #(
   fmt_checker u_checker (
     .clk                (core_gclk),
     .rst_n              (core_rst_n_core),
-    .rc_rst_n           (rc_rst_n_core),
     .record_start       (record_start),
     .word_valid         (record_word_valid),
     .word_index         (record_word_index),
