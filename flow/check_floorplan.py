@@ -6,7 +6,7 @@ import re
 import sys
 from collections import defaultdict
 
-CHECKS = ("settings", "utilization", "macros", "halos", "pins", "chains")
+CHECKS = ("settings", "utilization", "macros", "halos", "pins", "rc_logic", "chains")
 
 
 # SETTINGS
@@ -427,6 +427,37 @@ def buffer_input(inst, layout, masters):
     return None
 
 
+def check_rc_logic(layout, masters, settings, report):
+    """Registers of the read channel's clock lie between and above the elastic buffers, near the west."""
+    units = layout["units"]
+    if "macro_boxes" not in layout:
+        check_macros(layout, masters, settings, Report())
+    names = layout.get("macro_names", {})
+    if not names:
+        report.fail("rc_logic", "the elastic buffers were not found")
+        return
+    boxes = layout["macro_boxes"]
+    east = boxes[names["read_buffer"][0]][2]
+    top = max(boxes[names["write_buffer"][0]][3], boxes[names["read_buffer"][0]][3])
+    top += round(float(settings["rc_logic_reach"]) * units)
+    scan_masters = set(settings["scan_swap_map"][1::2])
+    clock = settings["rc_logic_clock"]
+    pin_net, drivers, loads = build_connectivity(layout, masters)
+    count = 0
+    for name, component in layout["components"].items():
+        if component["master"] not in scan_masters:
+            continue
+        if clock_of(name, layout, masters, pin_net, drivers, scan_masters) != clock:
+            continue
+        count += 1
+        if component["x"] > east or component["y"] > top:
+            report.fail("rc_logic", f"{name} on {clock} lies at ({component['x'] / units:.0f}, "
+                        f"{component['y'] / units:.0f}), outside the west corner of the elastic buffers")
+    if count == 0:
+        report.fail("rc_logic", f"no register on {clock}")
+    report.note("rc_logic", f"{count} registers on {clock}")
+
+
 def check_chains(layout, masters, settings, report):
     scan_masters = set(settings["scan_swap_map"][1::2])
     chain_clocks = dict(zip(settings["scan_chain_clocks"][0::2], settings["scan_chain_clocks"][1::2]))
@@ -529,7 +560,7 @@ def main():
             report.fail("utilization", "no global placement DEF given")
         else:
             check_utilization(read_def(arguments.global_placement), masters, settings, report)
-    placed_checks = [check for check in checks if check in ("macros", "halos", "pins", "chains")]
+    placed_checks = [check for check in checks if check in ("macros", "halos", "pins", "rc_logic", "chains")]
     if placed_checks or "settings" in checks:
         if not arguments.placed:
             report.fail("placed", "no placed DEF given")

@@ -40,6 +40,13 @@ set core_margin_y 11.34
 set halo_channel 12.0
 set nrz_gap 161.28
 
+# Registers of the read channel's clock gather between and above the elastic
+# buffers by the pins and macro ports alone; a region for them, or for the
+# hazard table under the north gap, cost the core clock 0.4 to 3.5 ns at
+# placement. The check holds them within this height above the buffers.
+set rc_logic_clock rc_clk
+set rc_logic_reach 250.0
+
 # Macros by master and instance path; the first match of each pattern, in
 # natural order of the path, takes the next slot.
 set macro_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
