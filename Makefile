@@ -27,8 +27,10 @@ $(STAMPS)/$(1): FORCE $(3)
 
 $(4): $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
-	@echo "layout stage $(1)"
-	@$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || (tail -25 $(LOGS)/$(1).log; exit 1)
+	@start=$$$$(date +%s.%N); \
+	$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; \
+	awk -v start=$$$$start -v end=$$$$(date +%s.%N) 'BEGIN {printf "layout stage %-16s %6.1f s\n", "$(1)", end - start}' \
+		| tee -a $(LOGS)/times.txt
 endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_DIR)/1_floorplan.odb))
