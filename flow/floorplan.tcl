@@ -50,6 +50,9 @@ if {$macro_count != 9} {
 set core_area [expr {($scan_cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_left $core_margin_x
@@ -66,7 +69,7 @@ initialize_floorplan \
 foreach layer $track_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
 }
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks $stripe_layer_vertical
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
 # MACROS
