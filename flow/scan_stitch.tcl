@@ -108,7 +108,6 @@ dict for {name clock} $domain_of {
 # The chains of one clock share its flops in bands of equal count by height,
 # matched in height order to their scan inputs on the west edge, and each
 # runs east and back west in rows.
-set scan_row_height 40.0
 set chains [dict create]
 foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
   set indexes [dict keys [dict filter $scan_chain_clocks value $clock]]
@@ -175,8 +174,21 @@ foreach index [lsort -integer [dict keys $chains]] {
     set previous [output_net $inst]
   }
 
-  # Scan output through a buffer; the tie that held it low goes
-  set out_net [port_net "$scan_out_port\[$index\]"]
+  # Scan output through a buffer; the tie that held it low goes, unless its
+  # net feeds other pins too, and then the port takes a net of its own
+  set out_term [$block findBTerm "$scan_out_port\[$index\]"]
+  set out_net [port_net [$out_term getName]]
+  set shared 0
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set shared 1
+    }
+  }
+  if {$shared} {
+    $out_term disconnect
+    set out_net [odb::dbNet_create $block "scan_out_net_$index"]
+    $out_term connect $out_net
+  }
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set old [$iterm getInst]

@@ -111,6 +111,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
+set scan_row_height 40.0
 
 # PLACEMENT
 set place_density 0.60
