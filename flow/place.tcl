@@ -35,7 +35,10 @@ set scan_utilization [utilization]
 
 # GLOBAL PLACEMENT
 # Timing-driven; the placer sizes and buffers on its own, which the second
-# utilization figure includes
+# utilization figure includes. The scan enable is left to the stitching,
+# which builds its tree by place.
+set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
+set_dont_touch [sta::db_net_to_sta $enable_net]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placed_utilization [utilization]
 
