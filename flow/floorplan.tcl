@@ -189,7 +189,8 @@ set_io_pin_constraint -pin_names $north_ports -region top:$north_from-$north_to
 set_io_pin_constraint -pin_names $south_ports -region bottom:$south_from-$south_to
 set_io_pin_constraint -pin_names $west_ports -region left:$west_from-$west_to
 set_io_pin_constraint -pin_names $east_ports -region right:$east_from-$east_to
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -write_pin_placement $build_dir/pin_order.tcl
 
 # OUTLINE REPORT
 set placed_utilization [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height)}]

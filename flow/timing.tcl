@@ -5,12 +5,12 @@ read_constraints
 estimate_parasitics -placement
 
 # PER CLOCK
-# Worst and total negative setup slack by capturing clock, and of the
-# recovery checks, from the worst path to each endpoint
-set lines {}
-foreach clock [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous] {
-  set file $build_dir/reports/endpoints_$clock.txt
-  report_checks -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1 \
+# Worst and total negative slack by capturing clock, and of the recovery and
+# removal checks, from the worst path to each endpoint; hold with ideal clocks
+# is shown for the record only, before the tree and hold repair
+proc slack_summary {group delay} {
+  set file $::build_dir/reports/endpoints_${delay}_$group.txt
+  report_checks -path_delay $delay -path_group $group -group_path_count 100000 -endpoint_path_count 1 \
     -format end > $file
   set handle [open $file]
   set worst ""
@@ -28,7 +28,14 @@ foreach clock [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynch
     }
   }
   close $handle
-  lappend lines [format "%-10s endpoints %6d  wns %8s  tns %10.3f" $clock $count $worst $total]
+  return [format "%-12s %-4s endpoints %6d  wns %8s  tns %10.3f" $group $delay $count $worst $total]
+}
+
+set lines {}
+foreach delay {max min} {
+  foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous] {
+    lappend lines [slack_summary $group $delay]
+  }
 }
 write_report placed_timing_summary.txt "[join $lines \n]\n"
 
