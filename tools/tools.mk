@@ -40,11 +40,11 @@ EQ_WALL_S ?= 3600
 EQ_OPTIONS = --files $(SYN_DIR)/files.f --stages $(SYN_DIR)/stages --wall $(EQ_WALL_S) --threads 4 \
 	$(foreach parameter,$(SYN_PARAMETERS),--parameter $(parameter))
 
-.PHONY: eqcheck-synth eqcheck
-eqcheck-synth: $(SYN_NETLIST)
+.PHONY: equivalence-synth equivalence
+equivalence-synth: $(SYN_NETLIST)
 	$(PYTHON3) tools/eqcheck/check.py $(SYN_NETLIST) build/eq/synth $(EQ_OPTIONS)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	$(PYTHON3) tools/eqcheck/check.py $(EQ_NETLIST) build/eq/pnr $(EQ_OPTIONS)
 
 # SIMULATION
