@@ -87,7 +87,7 @@ set stripe_pitch_horizontal 22.68
 set stripe_layer_vertical TopMetal1
 set stripe_width_vertical 3.2
 set stripe_pitch_vertical 75.6
-set stripe_offset_vertical 30.0
+set stripe_offset_vertical 37.8
 
 # SCAN
 set scan_swap_map {
