@@ -86,8 +86,12 @@ set stripe_width_horizontal 1.8
 set stripe_pitch_horizontal 22.68
 set stripe_layer_vertical TopMetal1
 set stripe_width_vertical 3.2
-set stripe_pitch_vertical 75.6
-set stripe_offset_vertical 37.8
+# A rail reaches a vertical stripe of its net within 12.6 um, which keeps the
+# estimated drop under 2 %; with 75.6 um it read 12.9 %. The offset keeps the
+# stripes clear of the row ends beside the descriptor table and read buffer.
+set stripe_pitch_vertical 25.2
+set stripe_offset_vertical 15.6
+set slow_supply 1.08
 
 # SCAN
 set scan_swap_map {

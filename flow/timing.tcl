@@ -46,3 +46,13 @@ report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fano
   > $build_dir/reports/placed_setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $build_dir/reports/placed_hold_paths.txt
 report_design_area > $build_dir/reports/placed_area.txt
+
+# STATIC DROP
+# An estimate with the tool's default activity at the slow corner; the
+# sign-off figure comes from the workload
+set_pdnsim_net_voltage -net $power_net -voltage $slow_supply
+set_pdnsim_net_voltage -net $ground_net -voltage 0
+report_power > $build_dir/reports/placed_power.txt
+foreach net [list $power_net $ground_net] {
+  analyze_power_grid -net $net -voltage_file $build_dir/reports/placed_voltage_$net.csv
+}
