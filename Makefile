@@ -12,6 +12,7 @@ include tools/layout.mk
 # LAYOUT INPUTS
 PNR_NETLIST ?= $(SYN_NETLIST)
 PNR_SDC ?= constraints/func.sdc
+PNR_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_COMMON = flow/settings.tcl flow/common.tcl
 FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_THREADS=$(PNR_THREADS)
 STAMPS = $(PNR_DIR)/stamps
@@ -28,8 +29,8 @@ $(STAMPS)/$(1): FORCE $(3)
 $(4): $(STAMPS)/$(1)
 	@mkdir -p $(LOGS)
 	@start=$$$$(date +%s.%N); \
-	$(FLOW_ENV) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; \
-	awk -v start=$$$$start -v end=$$$$(date +%s.%N) 'BEGIN {printf "layout stage %-16s %6.1f s\n", "$(1)", end - start}' \
+	$(FLOW_ENV) $(5) $(PNR) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || { tail -25 $(LOGS)/$(1).log; exit 1; }; \
+	awk -v start=$$$$start -v end=$$$$(date +%s.%N) 'BEGIN {printf "layout stage %-22s %6.1f s\n", "$(1)", end - start}' \
 		| tee -a $(LOGS)/times.txt
 endef
 
@@ -39,7 +40,8 @@ $(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb,$(PNR_DIR)/3_pow
 $(eval $(call stage,4_global_place,place,$(PNR_DIR)/3_power_grid.odb $(PNR_SDC),$(PNR_DIR)/4_global_place.odb))
 $(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb $(PNR_SDC),$(PNR_DIR)/5_scan_stitch.odb))
 $(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC),$(PNR_DIR)/6_detail_place.odb))
-$(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/placed_timing_summary.txt))
+$(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/func_placed_timing_summary.txt))
+$(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SHIFT_SDC),$(PNR_DIR)/reports/shift_placed_timing_summary.txt,FLOW_SDC=$(PNR_SHIFT_SDC) FLOW_MODE=shift))
 
 .PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -48,8 +50,8 @@ power-grid: $(PNR_DIR)/3_power_grid.odb
 global-place: $(PNR_DIR)/4_global_place.odb
 scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
 detail-place: $(PNR_DIR)/6_detail_place.odb
-timing place: $(PNR_DIR)/reports/placed_timing_summary.txt
-	@cat $<
+timing place: $(PNR_DIR)/reports/func_placed_timing_summary.txt $(PNR_DIR)/reports/shift_placed_timing_summary.txt
+	@cat $^
 
 # PICTURE
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl

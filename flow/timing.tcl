@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # removal checks, from the worst path to each endpoint; hold with ideal clocks
 # is shown for the record only, before the tree and hold repair
 proc slack_summary {group delay} {
-  set file $::build_dir/reports/endpoints_${delay}_$group.txt
+  set file $::build_dir/reports/${::mode}_endpoints_${delay}_$group.txt
   report_checks -path_delay $delay -path_group $group -group_path_count 100000 -endpoint_path_count 1 \
     -format end > $file
   set handle [open $file]
@@ -37,15 +37,19 @@ foreach delay {max min} {
     lappend lines [slack_summary $group $delay]
   }
 }
-write_report placed_timing_summary.txt "[join $lines \n]\n"
+write_report ${mode}_placed_timing_summary.txt "[join $lines \n]\n"
 
 # WORST PATHS
-report_wns > $build_dir/reports/placed_wns.txt
-report_tns > $build_dir/reports/placed_tns.txt
+report_wns > $build_dir/reports/${mode}_placed_wns.txt
+report_tns > $build_dir/reports/${mode}_placed_tns.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 \
-  > $build_dir/reports/placed_setup_paths.txt
-report_checks -path_delay min -group_path_count 3 -digits 3 > $build_dir/reports/placed_hold_paths.txt
+  > $build_dir/reports/${mode}_placed_setup_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $build_dir/reports/${mode}_placed_hold_paths.txt
 report_design_area > $build_dir/reports/placed_area.txt
+
+if {$mode ne "func"} {
+  exit 0
+}
 
 # STATIC DROP
 # An estimate with the tool's default activity at the slow corner; the
