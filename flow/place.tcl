@@ -37,8 +37,7 @@ set scan_utilization [utilization]
 # Timing-driven; the placer sizes and buffers on its own, which the second
 # utilization figure includes. The scan enable is left to the stitching,
 # which builds its tree by place.
-set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
-set_dont_touch [sta::db_net_to_sta $enable_net]
+set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placed_utilization [utilization]
 

@@ -222,7 +222,7 @@ foreach index [lsort -integer [dict keys $chains]] {
 # Loads are taken in rows by place, eight to a buffer at their centre, level
 # by level until the port drives no more than eight.
 set enable_net [port_net $scan_enable_port]
-unset_dont_touch [sta::db_net_to_sta $enable_net]
+unset_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 set level_items {}
 foreach iterm [$enable_net getITerms] {
   lappend level_items [list $iterm {*}[center [$iterm getInst]]]
