@@ -45,8 +45,9 @@ fmt_reorder         core_clk         Release window, bm_rd port
 The SRAMs, clock gates, clock muxes and synchronisers sit behind the wrappers fmt_sram_sp_512x64,
 fmt_sram_sp_256x64, fmt_sram_2p_256x16, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync. The hazard
 tracker has HAZARD_ENTRIES entries, planned at 24 and allowed from 16 to 32. The count is set after the first
-synthesis to bring the block nearest 32,000 cells. Fewer entries make bc_full rise sooner but do not change the
-per-word rate.
+synthesis to bring the block nearest 32,000 cells. A trial synthesis at 16, 17, 18, 20 and 24 entries gave
+32,287 to 34,800 cells, so the block is built with 16 entries (see the hazard table record in runs/). Fewer
+entries make bc_full rise sooner but do not change the per-word rate.
 
 Write path
 ----------

@@ -1,6 +1,6 @@
 // Pending band-cache writes with a one-cycle range lookup for each outgoing sector.
 module fmt_hazard #(
-  parameter int HAZARD_ENTRIES = 24
+  parameter int HAZARD_ENTRIES = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,             // core reset, synchronised

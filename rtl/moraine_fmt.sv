@@ -1,6 +1,6 @@
 // Sector format and integrity path between the buffer manager and the read channel.
 module moraine_fmt #(
-  parameter int HAZARD_ENTRIES = 24
+  parameter int HAZARD_ENTRIES = 16
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        core_clk,
