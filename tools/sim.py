@@ -25,9 +25,11 @@ def main():
     parser.add_argument("--out", default="build/sim")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--only", action="append", default=[], help="a run's plusargs, as in design.json")
     arguments = parser.parse_args()
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(arguments.design) as handle:
         design = json.load(handle)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
@@ -49,7 +51,7 @@ def main():
 
     passed = []
     failed = []
-    for plusargs in bench["plusargs"]:
+    for plusargs in arguments.only or bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",") or "default"
         log = os.path.join(arguments.out, name + ".log")
         command = ["poppy", "sim", "-f", files, "-DFUNCTIONAL", "--timescale", "1ns/1ps",
