@@ -42,6 +42,9 @@ six-entry arrays at indexes that can pass their end (framer, tx sequencer, reord
 writes as x, so the job lets the netlist take any value there (``golden_x: dont_care``); the script prints
 that assumption with the verdict.
 
+The layout's placed netlist of this synthesis, with the scan flops swapped in and the eight chains stitched,
+was proved equivalent as well by ``make equivalence``, in 11 s, with scan_out taken off both designs.
+
 Early sign-off
 --------------
 
