@@ -49,6 +49,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Where a choice's select is unknown after reset but both arms agree, the netlist gives their value as the
+# RTL does, so that a four-state simulation of the netlist shows no unknown that the RTL lacks
+set_design_rules -needed_arms
+
 # Clock gates only where the RTL places them, with scan_en on their test pins. Inferred gates would have
 # no test enable, and the registers behind a closed one would not shift.
 set_clock_gating -off
