@@ -1,0 +1,84 @@
+# SCAN SHIFT AND UNKNOWN-OUTPUT SIMULATIONS
+
+# Poppy in four states, cells without delay; the SRAM models run on their
+# behavioural core. Poppy keeps every bit of a shift behind the clock gates
+# with zero-delay cell models, so Q needs no delay here.
+PDK_ROOT ?= /opt/pdk
+GATE_SIM = poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads 4
+KIT_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(addprefix $(KIT_MODEL_DIR)/, \
+	sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	sg13g2_stdcell/verilog/sg13g2_udp.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+# gate_sim folder, sources, bench top, more arguments, line that passes: one
+# shell command, which keeps the log, prints its result lines and its time, and
+# passes only with exit status 0 and the bench's own pass line
+define gate_sim
+rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(2) $(KIT_MODELS) > $(1)/files.f && \
+TIMEFORMAT="$(1): %1R s" && time { \
+	$(GATE_SIM) -f $(1)/files.f $(4) --top $(3) > $(1)/run.log 2>&1; \
+	status=$$?; \
+	grep -E 'PASS|FAIL|ERROR|[Ee]rror|[Ff]atal|expected|unknown in| is [xz]$$' $(1)/run.log | head -40; \
+	[ $$status -eq 0 ] && grep -q '$(5)$$' $(1)/run.log; \
+}
+endef
+
+# SCAN SHIFT
+# The netlist is the last one of the layout; give the routed one by
+# SCAN_NETLIST, with the chain list written when the chains were stitched
+SCAN_NETLIST ?= build/pnr/netlist/moraine_fmt.v
+SCAN_CHAINS ?= build/pnr/scan_chains.txt
+SCAN_SIM_DIR ?= build/dft/scan
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim:
+	mkdir -p $(dir $(SCAN_SIM_DIR))
+	$(PYTHON3) tests/scan/chain_lengths.py $(SCAN_CHAINS) > $(SCAN_SIM_DIR).lengths
+	@$(call gate_sim,$(SCAN_SIM_DIR),$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,-f $(SCAN_SIM_DIR).lengths,SCAN SHIFT PASS)
+
+# A copy with one flop of chain 3 bypassed must fail on chain 3 alone
+scan-sim-bad:
+	rm -rf $(SCAN_SIM_DIR)_bad
+	mkdir -p $(SCAN_SIM_DIR)_bad
+	$(PYTHON3) tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_DIR)_bad/moraine_fmt.v --chain 3
+	! $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(SCAN_SIM_DIR)_bad/moraine_fmt.v SCAN_SIM_DIR=$(SCAN_SIM_DIR)_bad/run
+	grep -q 'chain 3: .*FAIL$$' $(SCAN_SIM_DIR)_bad/run/run.log
+	test $$(grep -c '^chain [0-7]: .*PASS$$' $(SCAN_SIM_DIR)_bad/run/run.log) -eq 7
+	@echo "the bypassed flop of chain 3 was caught"
+
+# UNKNOWN CONTROL OUTPUTS
+# The RTL, the synthesized netlist and, by its own target, the placed netlist,
+# whose scan outputs the chains drive
+XPROP_SIM_DIR ?= build/dft/xprop
+XPROP_PLACED_NETLIST ?= $(SCAN_NETLIST)
+
+.PHONY: xprop-sim xprop-sim-rtl xprop-sim-synth xprop-sim-placed xprop-sim-bad
+xprop-sim: xprop-sim-rtl xprop-sim-synth
+
+xprop-sim-rtl:
+	@$(call gate_sim,$(XPROP_SIM_DIR)/rtl,$(RTL_FILES) tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS)
+
+xprop-sim-synth: $(SYN_NETLIST)
+	@$(call gate_sim,$(XPROP_SIM_DIR)/synth,$(SYN_NETLIST) tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS)
+
+xprop-sim-placed:
+	@$(call gate_sim,$(XPROP_SIM_DIR)/placed,$(XPROP_PLACED_NETLIST) tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS)
+
+# The valid flop of the NRZ transmit port without its reset, in the RTL and in
+# the synthesized netlist, must leave nrz_tx_valid unknown
+XPROP_BAD_DIR = $(XPROP_SIM_DIR)_bad
+xprop-sim-bad: $(SYN_NETLIST)
+	rm -rf $(XPROP_BAD_DIR)
+	mkdir -p $(XPROP_BAD_DIR)
+	$(PYTHON3) tests/xprop/remove_reset.py rtl rtl/fmt_nrz_tx.sv nrz_tx_valid $(XPROP_BAD_DIR)/fmt_nrz_tx.sv
+	@! ( $(call gate_sim,$(XPROP_BAD_DIR)/rtl,$(filter-out rtl/fmt_nrz_tx.sv,$(RTL_FILES)) $(XPROP_BAD_DIR)/fmt_nrz_tx.sv tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS) )
+	grep -q 'nrz_tx_valid is x$$' $(XPROP_BAD_DIR)/rtl/run.log
+	$(PYTHON3) tests/xprop/remove_reset.py netlist $(SYN_NETLIST) u_nrz_tx.nrz_tx_valid $(XPROP_BAD_DIR)/moraine_fmt.v
+	@! ( $(call gate_sim,$(XPROP_BAD_DIR)/synth,$(XPROP_BAD_DIR)/moraine_fmt.v tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS) )
+	grep -q 'nrz_tx_valid is x$$' $(XPROP_BAD_DIR)/synth/run.log
+	@echo "the register without reset was caught in the RTL and in the netlist"
