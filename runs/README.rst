@@ -7,9 +7,9 @@ high-fan-out nets counted as buffered, no repair. Hold is not timed at synthesis
 cells and the nine SRAM macros, which take 1,108,836 um2. Each row that decided something has a record
 beside this file.
 
-====================  =========  ========  ========  =========  ========  ===  ======  ==========  ===========================
+====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 Run                   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)  Record
-====================  =========  ========  ========  =========  ========  ===  ======  ==========  ===========================
+====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 syn-trial, no margin  synthesis  -1.081    -141.392  --         --        --   34,459  1,753,643   `synthesis_margin.rst`_
 syn-trial, 5% margin  synthesis  -0.545    -37.445   --         --        --   34,933  1,756,074   `synthesis_margin.rst`_
 syn-2a5146f           synthesis  -0.737    -52.510   --         --        --   34,800  1,754,835   `synthesis_first.rst`_
@@ -18,9 +18,11 @@ syn-2a5146f, 17 ent.  synthesis  -0.916    -74.956   --         --        --   3
 syn-2a5146f, 18 ent.  synthesis  -0.773    -47.012   --         --        --   32,802  1,714,074   `hazard_entries.rst`_
 syn-2a5146f, 20 ent.  synthesis  -0.510    -31.071   --         --        --   33,812  1,731,637   `hazard_entries.rst`_
 syn-8c3e661           synthesis  -0.696    -54.107   --         --        --   32,287  1,700,776   `synthesis_16_entries.rst`_
-====================  =========  ========  ========  =========  ========  ===  ======  ==========  ===========================
+syn-8c3e661, arms     synthesis  -0.779    -68.745   --         --        --   32,599  1,704,040   `synthesis_needed_arms.rst`_
+====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
 .. _synthesis_first.rst: synthesis_first.rst
 .. _hazard_entries.rst: hazard_entries.rst
 .. _synthesis_16_entries.rst: synthesis_16_entries.rst
+.. _synthesis_needed_arms.rst: synthesis_needed_arms.rst
