@@ -8,6 +8,7 @@ EQ_NETLIST ?= $(PNR_DIR)/netlist/moraine_fmt.v
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/sim.mk
 
 # LAYOUT INPUTS
 PNR_NETLIST ?= $(SYN_NETLIST)
