@@ -1,5 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC [PARAMETER=VALUE ..]
-
 lassign $argv out_dir file_list sdc_file
 set parameters [lrange $argv 3 end]
 file mkdir $out_dir/reports
