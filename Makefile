@@ -81,3 +81,59 @@ ci-flow: $(PNR_DIR)/4_global_place.odb
 
 .PHONY: FORCE
 FORCE:
+
+# CI
+# The sign-off of the sources runs beside the flow. Every step runs that can,
+# and the whole fails when a step fails or could not run. Coverage joins the
+# sign-off checks at RTL freeze.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+CI_JOBS ?= 2
+SIGNOFF_CORES ?= 4
+CI_DIR = build/ci
+CI_STEPS = ci-signoff ci-layout ci-equivalence ci-simulation ci-early
+
+# ci_step name, command: runs and times the command and keeps its verdict
+define ci_step
+@mkdir -p $(CI_DIR); \
+start=$$(date +%s); \
+$(2); \
+status=$$?; \
+verdict=$$([ $$status -eq 0 ] && echo pass || echo FAIL); \
+printf '%-16s %-5s %6d s\n' $(1) $$verdict $$(( $$(date +%s) - start )) | tee $(CI_DIR)/$(1).result; \
+exit $$status
+endef
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@rm -rf $(CI_DIR)
+	@$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) $(CI_STEPS); \
+	status=$$?; \
+	passed=0; \
+	failed=0; \
+	echo "CI STEPS"; \
+	for step in $(CI_STEPS); do \
+		if grep -qs ' pass ' $(CI_DIR)/$$step.result; then \
+			passed=$$((passed + 1)); \
+			cat $(CI_DIR)/$$step.result; \
+		else \
+			failed=$$((failed + 1)); \
+			cat $(CI_DIR)/$$step.result 2> /dev/null || printf '%-16s not run\n' $$step; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+ci-signoff:
+	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci)
+
+ci-layout:
+	$(call ci_step,$@,$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-cases)
+
+ci-equivalence: ci-layout
+	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence)
+
+ci-simulation: ci-layout
+	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-bad)
+
+ci-early: ci-layout
+	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
