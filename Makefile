@@ -14,8 +14,9 @@ include tools/sim.mk
 PNR_NETLIST ?= $(SYN_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
-FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_THREADS=$(PNR_THREADS)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/reports.tcl
+FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_SHIFT_SDC=$(PNR_SHIFT_SDC) \
+	FLOW_THREADS=$(PNR_THREADS)
 STAMPS = $(PNR_DIR)/stamps
 LOGS = $(PNR_DIR)/logs
 
@@ -43,14 +44,16 @@ $(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb $(PN
 $(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC),$(PNR_DIR)/6_detail_place.odb))
 $(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/func_placed_timing_summary.txt))
 $(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SHIFT_SDC),$(PNR_DIR)/reports/shift_placed_timing_summary.txt,FLOW_SDC=$(PNR_SHIFT_SDC) FLOW_MODE=shift))
+$(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/8_cts.odb))
 
-.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing
+.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan_swap.odb
 power-grid: $(PNR_DIR)/3_power_grid.odb
 global-place: $(PNR_DIR)/4_global_place.odb
 scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
 detail-place: $(PNR_DIR)/6_detail_place.odb
+cts: $(PNR_DIR)/8_cts.odb
 timing place: $(PNR_DIR)/reports/func_placed_timing_summary.txt $(PNR_DIR)/reports/shift_placed_timing_summary.txt
 	@cat $^
 

@@ -4,6 +4,16 @@ set_thread_count $thread_count
 file mkdir $build_dir/reports
 
 # LIBRARIES
+proc corner_libraries {corner} {
+  lassign [dict get $::corner_views $corner] cell_suffix macro_suffix
+  set libraries [list $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+  foreach master $::macro_masters {
+    lappend libraries $::kit_dir/sg13g2_sram/lib/${master}_$macro_suffix.lib
+  }
+  return $libraries
+}
+set slow_libs [corner_libraries slow]
+
 proc read_libraries {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
@@ -16,10 +26,21 @@ proc read_libraries {} {
 }
 
 # CHECKPOINTS
-proc read_checkpoint {name} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# With several corners each gets a scene of the first mode read
+proc read_checkpoint {name {corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libraries $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libraries $corners] {
+      read_liberty $lib
+    }
   }
+  set ::session_corners $corners
   read_db $::build_dir/$name.odb
 }
 
@@ -47,7 +68,10 @@ proc pattern_index {arguments} {
   return $found
 }
 
-proc read_constraints {} {
+proc read_constraints {{file ""} {mode ""}} {
+  if {$file eq ""} {
+    set file $::sdc_file
+  }
   set ::flow_unmatched {}
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command ::flow_plain_$command
@@ -65,7 +89,11 @@ proc read_constraints {} {
       return $result
     }]
   }
-  read_sdc $::sdc_file
+  if {$mode eq ""} {
+    read_sdc $file
+  } else {
+    read_sdc -mode $mode $file
+  }
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command {}
     rename ::flow_plain_$command ::$command
@@ -79,6 +107,29 @@ proc read_constraints {} {
   set_timing_derate -early [expr {1.0 - $::ocv_derate}]
   set_timing_derate -late [expr {1.0 + $::ocv_derate}]
   source $::rc_script
+}
+
+# Both modes, each with a scene for every corner of the session: the
+# functional one takes the corners' own scenes, the shift mode new ones
+# named shift_CORNER. The stage's steps then see every mode and corner.
+proc read_mode_constraints {} {
+  read_constraints $::sdc_file func
+  # The scenes come first, so that the port budgets find the tree's arrivals
+  set_mode shift
+  foreach corner $::session_corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  read_constraints $::shift_sdc_file shift
+  set_mode func
+  set_dont_use $::dont_use_cells
+}
+
+proc scene_mode {scene} {
+  return [expr {[string match shift_* $scene] ? "shift" : "func"}]
+}
+
+proc scene_corner {scene} {
+  return [string map {shift_ ""} $scene]
 }
 
 # REPORTS

@@ -3,6 +3,7 @@ set design_name moraine_fmt
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/pnr"}]
 set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/syn/moraine_fmt.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "constraints/shift.sdc"}]
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -17,10 +18,18 @@ set macro_masters {
   RM_IHPSG13_2P_256x16_c2_bm_bist
 }
 set macro_lefs {}
-set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
   lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
-  lappend slow_libs $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set cell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds_dir $kit_dir/sg13g2_sram/gds
+
+# Corner name, cell library suffix, SRAM library suffix; the SRAMs are
+# characterised at -55 C for the fast corner
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set rc_script $flow_home/platforms/ihp-sg13g2/setRC.tcl
@@ -124,3 +133,30 @@ set place_seed 1
 
 # TIMING
 set ocv_derate 0.05
+# Corners that repairs see after the tree; typical is timed in reports only
+set repair_corners {slow fast}
+set report_corners {slow typ fast}
+# Cells that no repair or tree may add: clock gates, latches, three-state
+# drivers, the bus keeper and plain flops (every flop is a scan flop)
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_decap_* sg13g2_fill_*
+}
+
+# CLOCK TREE
+set tree_clocks {core_clk cpu_clk rc_clk}
+set tree_reference_clock core_clk
+# IHP's fanout limit of 8 holds on clock nets too
+set tree_cluster_size 8
+set tree_buffer_distance 1500
+set tree_max_skew 0.3
+set tree_balance_buffer sg13g2_buf_4
+set macro_clock_pins {A_CLK B_CLK}
+set insertion_delay_limit 2.7
+set skew_limit 0.6
+
+# TIMING REPAIR
+# Hold into the SRAMs needs a margin that survives extraction
+set hold_margin 0.1
+set setup_margin 0.0

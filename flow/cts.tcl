@@ -1,0 +1,276 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_checkpoint 6_detail_place $repair_corners
+read_constraints $sdc_file func
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
+}
+
+proc is_buffer {inst} {
+  set cell [sta::db_inst_to_sta $inst]
+  return [[$cell liberty_cell] is_buffer]
+}
+
+# CLOCK MUXES
+# Each functional clock passes one clock mux, whose other input is scan_clk.
+# Placement pulls the muxes towards their trees; they go back beside their
+# ports on the west edge and stay there, so that scan_clk reaches the three
+# at one time and the trees start from the ports.
+proc clock_mux {clock} {
+  foreach iterm [[$::block findNet $clock] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  fail "$clock drives no clock mux"
+}
+
+foreach clock $tree_clocks {
+  set mux [clock_mux $clock]
+  set port_box [[$block findBTerm $clock] getBBox]
+  set x [expr {[[$block getCoreArea] xMin] + 2 * $site_width * $units}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  $mux setLocation [expr {round($x)}] [expr {round($y)}]
+}
+detailed_placement
+foreach clock $tree_clocks {
+  [clock_mux $clock] setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder gives the SRAMs a branch of their own near the root, which
+# clocked them about 1.9 ns ahead of the registers on a first trial. Their
+# clock pins leave its view here and join the register tree below.
+set macro_clock_loads {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin_name $macro_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clocks [lmap clock [get_property [[sta::db_inst_to_sta $inst] find_pin $pin_name] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      fail "[$inst getName]/$pin_name is clocked by {$clocks}"
+    }
+    lappend macro_clock_loads [list $iterm [lindex $clocks 0]]
+    $iterm disconnect
+  }
+}
+
+# TREES
+clock_tree_synthesis \
+  -sink_clustering_size $tree_cluster_size \
+  -distance_between_buffers $tree_buffer_distance \
+  -max_skew $tree_max_skew \
+  -no_inverters \
+  -no_gate_clones
+estimate_parasitics -placement
+
+# TREE ROOTS
+# Each functional clock enters one clock mux near the west edge; the mux's
+# output net carries the functional clock and, in shift, scan_clk.
+proc mux_output_net {clock} {
+  set net [$::block findNet $clock]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [lindex $loads 0]
+    set net [[$inst getFirstOutput] getNet]
+    if {![is_buffer $inst]} {
+      return $net
+    }
+  }
+  fail "no clock mux on $clock"
+}
+
+proc mean_latency {clock} {
+  return [lindex [latency_figures [clock_arrivals $clock slow]] 1]
+}
+
+# BALANCE
+# The trees come from separate ports and are built to one insertion delay,
+# the largest, which is core_clk's: a chain of buffers behind each other
+# mux brings its mean register arrival at the slow corner to within half a
+# buffer of that. scan_clk then sees one balanced tree behind the three muxes.
+set reference [mean_latency $tree_reference_clock]
+set balance_lines [list [format "%s mean %.3f ns" $tree_reference_clock $reference]]
+foreach clock $tree_clocks {
+  if {$clock eq $tree_reference_clock} {
+    continue
+  }
+  set net [mux_output_net $clock]
+  set mux [[$net getFirstOutput] getInst]
+  set latency [mean_latency $clock]
+  set step 0.08
+  set count 0
+  set start $latency
+  while {$reference - $latency > $step / 2.0} {
+    insert_buffer -net [$net getName] -buffer_cell $tree_balance_buffer -location [location $mux] \
+      -buffer_name clock_balance_${clock}_$count -net_name clock_balance_${clock}_${count}_net
+    estimate_parasitics -placement
+    set previous $latency
+    set latency [mean_latency $clock]
+    set step [expr {max(0.01, $latency - $previous)}]
+    incr count
+    if {$count > 60} {
+      fail "$clock does not reach the insertion delay of $tree_reference_clock"
+    }
+  }
+  lappend balance_lines [format "%s mean %.3f ns before, %.3f ns after %d buffers" $clock $start $latency $count]
+}
+write_report clock_balance.txt "[join $balance_lines \n]\n"
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
+# ungated leaf of its clock whose parent net has room under the fanout
+# limit, fed from that parent and placed at the pin. It arrives with the
+# registers of that leaf.
+proc tree_roots {} {
+  set roots {}
+  foreach clock $::tree_clocks {
+    lappend roots [[mux_output_net $clock] getName]
+  }
+  return $roots
+}
+
+# An ungated leaf reaches a tree root through buffers alone
+proc ungated {inst roots} {
+  while {1} {
+    if {![is_buffer $inst]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] in $roots} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
+proc input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set roots [tree_roots]
+set leaves [dict create]
+foreach clock $tree_clocks {
+  dict set leaves $clock {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend leaves $clock [$driver getInst]
+    }
+  }
+  dict set leaves $clock [lsort -unique [dict get $leaves $clock]]
+}
+
+set macro_lines {}
+set index 0
+foreach load $macro_clock_loads {
+  lassign $load iterm clock
+  set macro [$iterm getInst]
+  lassign [location $macro] macro_x macro_y
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+  set ranked {}
+  foreach leaf [dict get $leaves $clock] {
+    lassign [location $leaf] x y
+    lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf]
+  }
+  set chosen ""
+  foreach entry [lsort -real -index 0 $ranked] {
+    set leaf [lindex $entry 1]
+    set parent [[$leaf findITerm A] getNet]
+    if {[input_count $parent] < $tree_cluster_size && [ungated $leaf $roots]} {
+      set chosen $leaf
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    fail "no leaf of $clock can take [$macro getName]/[[$iterm getMTerm] getName]"
+  }
+  set name clock_macro_$index
+  set buffer [odb::dbInst_create $block [$chosen getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$chosen findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  # Beside the pin, past the halo on the channel side
+  set side [expr {$pin_y < $macro_y ? -1 : 1}]
+  set y [expr {$pin_y + $side * ($halo_channel + 2 * $row_height)}]
+  $buffer setLocation [expr {round($pin_x * $units)}] [expr {round($y * $units)}]
+  $buffer setPlacementStatus PLACED
+  lappend macro_lines [format "%-44s %-6s %-9s leaf %-28s %.1f um" [$macro getName] \
+    [[$iterm getMTerm] getName] $clock [$chosen getName] [lindex $entry 0]]
+  incr index
+}
+write_report macro_clock_leaves.txt "[join $macro_lines \n]\n"
+connect_supplies
+detailed_placement
+
+# PROPAGATED CONSTRAINTS
+# Port budgets move to the mean register arrival, and both modes join, so
+# that hold in shift is repaired with the functional hold.
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+report_clock_trees cts_clock_trees_before_repair.txt
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $build_dir/reports/cts_check_placement.txt} message]} {
+  fail "placement is not legal: $message"
+}
+connect_supplies
+check_supplies
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_trees cts_clock_trees.txt
+report_timing_summary cts_timing_summary.txt
+report_cell_area cts_cell_area.txt
+report_checks -scene slow -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 \
+  > $build_dir/reports/cts_setup_paths.txt
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+  set_mode [scene_mode $scene]
+  report_checks -scene $scene -path_delay min -group_path_count 3 -digits 3 > $build_dir/reports/cts_hold_paths_$scene.txt
+}
+set_mode func
+
+write_checkpoint 8_cts
