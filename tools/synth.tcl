@@ -4,24 +4,35 @@ file mkdir $out_dir/reports
 
 # LIBRARIES
 
-# The slow corner alone, cells first: the first Liberty file sets the units
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The views that the sign-off reads: the layout platform's cells and single-port SRAMs, and the kit's own
+# two-port SRAM, which the platform lacks. The slow corner alone, cells first: the first Liberty file sets
+# the units.
+set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner slow_1p08V_125C
-set macros {
+set platform_macros {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+set kit_macros {
     RM_IHPSG13_2P_256x16_c2_bm_bist
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach macro $macros {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+foreach macro $platform_macros {
+    read_liberty $platform/lib/${macro}_$corner.lib
+}
+foreach macro $kit_macros {
+    read_liberty $kit/lib/${macro}_$corner.lib
 }
 
-# Wires of the kit's metal stack in place of the library's wire load model
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-    read_lef -library $kit/sg13g2_sram/lef/$macro.lef
+# Wires of the metal stack in place of the library's wire load model
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+foreach macro $platform_macros {
+    read_lef -library $platform/lef/$macro.lef
+}
+foreach macro $kit_macros {
+    read_lef -library $kit/lef/$macro.lef
 }
 
 # CELLS
