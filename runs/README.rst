@@ -19,6 +19,7 @@ syn-2a5146f, 18 ent.  synthesis  -0.773    -47.012   --         --        --   3
 syn-2a5146f, 20 ent.  synthesis  -0.510    -31.071   --         --        --   33,812  1,731,637   `hazard_entries.rst`_
 syn-8c3e661           synthesis  -0.696    -54.107   --         --        --   32,287  1,700,776   `synthesis_16_entries.rst`_
 syn-8c3e661, arms     synthesis  -0.779    -68.745   --         --        --   32,599  1,704,040   `synthesis_needed_arms.rst`_
+syn-8c3e661, views    synthesis  -0.616    -51.055   --         --        --   32,330  1,702,414   `synthesis_views.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -26,3 +27,4 @@ syn-8c3e661, arms     synthesis  -0.779    -68.745   --         --        --   3
 .. _hazard_entries.rst: hazard_entries.rst
 .. _synthesis_16_entries.rst: synthesis_16_entries.rst
 .. _synthesis_needed_arms.rst: synthesis_needed_arms.rst
+.. _synthesis_views.rst: synthesis_views.rst
