@@ -45,8 +45,10 @@ $(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(P
 $(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/func_placed_timing_summary.txt))
 $(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SHIFT_SDC),$(PNR_DIR)/reports/shift_placed_timing_summary.txt,FLOW_SDC=$(PNR_SHIFT_SDC) FLOW_MODE=shift))
 $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/8_cts.odb))
+$(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
+$(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
 
-.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts
+.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan_swap.odb
 power-grid: $(PNR_DIR)/3_power_grid.odb
@@ -54,6 +56,8 @@ global-place: $(PNR_DIR)/4_global_place.odb
 scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
 detail-place: $(PNR_DIR)/6_detail_place.odb
 cts: $(PNR_DIR)/8_cts.odb
+global-route: $(PNR_DIR)/9_global_route.odb
+route: $(PNR_DIR)/10_route.odb
 timing place: $(PNR_DIR)/reports/func_placed_timing_summary.txt $(PNR_DIR)/reports/shift_placed_timing_summary.txt
 	@cat $^
 

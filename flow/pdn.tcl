@@ -13,8 +13,10 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # for channels to repair.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $stripe_layer_vertical -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+# The stripes run to the die edge: stopped at the last rail, the top
+# stripe's vias to TopMetal1 were cut short and overlapped the rail's own.
 add_pdn_stripe -grid core_grid -layer $stripe_layer_vertical -width $stripe_width_vertical \
-  -pitch $stripe_pitch_vertical -offset $stripe_offset_vertical -starts_with POWER
+  -pitch $stripe_pitch_vertical -offset $stripe_offset_vertical -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core_grid -layers [list Metal1 $stripe_layer_vertical]
 
 # STRIPE GRID

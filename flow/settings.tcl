@@ -156,6 +156,22 @@ set macro_clock_pins {A_CLK B_CLK}
 set insertion_delay_limit 2.7
 set skew_limit 0.6
 
+# ROUTING
+# Capacity held back on each layer at global routing. Metal1 carries the
+# rails and the cells' pins; Metal2 is kept light because crowding it slows
+# detailed routing most.
+set routing_adjustments {
+  Metal1 0.80
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $flow_home/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # TIMING REPAIR
 # Hold into the SRAMs needs a margin that survives extraction
 set hold_margin 0.1
