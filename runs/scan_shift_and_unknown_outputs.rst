@@ -1,0 +1,60 @@
+Scan shift and unknown outputs after reset
+==========================================
+
+We ran the two simulations that the sign-off does not make on two placements, one of the RTL of commit
+2a5146f (24 hazard entries) and one at commit 1bbb8bf (16 entries): ``make scan-sim`` on the placed netlist,
+and ``make xprop-sim`` on the RTL and on the synthesized netlist, with ``make xprop-sim-placed`` on the placed
+one. Both run in the four-state simulator with the kit's cell models and no cell delay.
+
+Scan shift
+----------
+
+With scan_mode and scan_en at 1, the bench shifts zeros, ones, alternating bits, a walking one and a
+pseudo-random stream through all eight chains at once, one segment each, and compares every bit at scan_out
+with the bit that entered exactly the chain's length of shifts earlier. The lengths come from the chain list
+that the stitching writes. The functional clocks run during the shift, so a clock mux that let one through
+would show as extra shifts.
+
+========================  ==============================  ===========  =======  ======
+Netlist                   Chains (flops)                  Shifts       Result   Time
+========================  ==============================  ===========  =======  ======
+placed, 24 entries        4 x 1,201, 2 x 1,200, 268, 366  8,503        pass     5.0 s
+placed, 16 entries        4 x 1,070, 2 x 1,069, 268, 366  7,586        pass     5.3 s
+16 entries, chain 3 cut   as above                        7,586        fail     5.3 s
+========================  ==============================  ===========  =======  ======
+
+In the cut copy (``make scan-sim-bad``) the middle flop of chain 3 takes its scan input from where its
+predecessor takes its own, so the chain is one flop short. Chain 3 failed with the walking one one shift
+early, and the other seven passed.
+
+The chain's flops sit behind clock gates and, after the clock tree, behind buffers of different depth. With
+zero-delay cell models an event-driven simulator can clock a flop after its predecessor has already changed.
+In a check of three flops with five buffers and a gate on the later clocks, Icarus moved a bit through two
+flops on one edge and the four-state simulator did not, so the cells need no output delay here.
+
+Unknown control outputs
+-----------------------
+
+The bench holds the inputs at idle values through a 600 ns reset and 200 core cycles after it, then sends
+one sector on bm_wr, takes its 2,058-transfer record from nrz_tx, writes a read descriptor, and sends the
+record back on nrz_rx in a band read until the verdict, the 512 released words and BAND_DONE. From the end of
+the shortest reset (400 ns) on, every valid, ready, start, last, ack, irq and full output and scan_out is
+sampled in the middle of each cycle of its clock, with scan_mode and scan_en at 0.
+
+=============================  =======  =================  =========================================
+Design                         Samples  Unknown samples    Result
+=============================  =======  =================  =========================================
+RTL                            77,362   0                  pass
+synthesized netlist            77,362   0                  pass
+placed netlist                 77,362   11,450             fail: scan_out[0] 7,567, scan_out[1] 3,883
+RTL, nrz_tx_valid no reset     77,362   174                fail, as it must
+netlist, nrz_tx_valid no reset 77,362   174                fail, as it must
+=============================  =======  =================  =========================================
+
+Each run takes 1 to 3 s. The placed netlist fails because chains 0 and 1 end on data registers without a
+reset (``u_reorder.info_lba`` and ``u_reorder.slot_lba`` in the first placement, ``u_reorder.info_lba`` and
+``u_desc_table.pin_data`` in the second), whose output reaches scan_out unknown until traffic loads them.
+The stitching should end each chain on a register with a reset. Until then ``xprop-sim-placed`` stays out of
+CI and is listed as a miss.
+
+The routed netlist has not been run yet. Both targets take it by ``SCAN_NETLIST``.
