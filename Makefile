@@ -47,8 +47,10 @@ $(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $
 $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/8_cts.odb))
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
+$(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/11_eco.odb))
+$(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
-.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route
+.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route eco final
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan_swap.odb
 power-grid: $(PNR_DIR)/3_power_grid.odb
@@ -58,16 +60,43 @@ detail-place: $(PNR_DIR)/6_detail_place.odb
 cts: $(PNR_DIR)/8_cts.odb
 global-route: $(PNR_DIR)/9_global_route.odb
 route: $(PNR_DIR)/10_route.odb
+eco: $(PNR_DIR)/11_eco.odb
+final: $(PNR_DIR)/final.odb
 timing place: $(PNR_DIR)/reports/func_placed_timing_summary.txt $(PNR_DIR)/reports/shift_placed_timing_summary.txt
 	@cat $^
 
-# PICTURE
+# GDS
+# The routed DEF streamed with the kit's cell and SRAM layouts
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+GDS_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/gds/$(master).gds)
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
+	$(PYTHON3) flow/gds.py --def $(PNR_DIR)/final.def $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+		$(foreach gds,$(GDS_CELLS),--cells $(gds)) --layer-map $(LAYER_MAP) --top moraine_fmt --output $@ \
+		> $(LOGS)/gds.log 2>&1 || (tail -25 $(LOGS)/gds.log; exit 1)
+	@tail -1 $(LOGS)/gds.log
+
+.PHONY: gds
+gds: $(PNR_DIR)/final.gds
+
+# PICTURES
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
 	FLOW_BUILD=$(PNR_DIR) FLOW_PICTURE_DEF=$(PNR_DIR)/6_detail_place.def FLOW_PICTURE=$@ \
 		$(VIEWER) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || (tail -25 $(LOGS)/picture.log; exit 1)
 
-.PHONY: picture
+$(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	FLOW_BUILD=$(PNR_DIR) FLOW_PICTURE_DEF=$(PNR_DIR)/final.def FLOW_PICTURE=$@ FLOW_PICTURE_ROUTES=1 \
+		$(VIEWER) flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1 || (tail -25 $(LOGS)/layout_picture.log; exit 1)
+
+.PHONY: picture layout-picture
 picture: $(PNR_DIR)/floorplan.png
+layout-picture: $(PNR_DIR)/layout.png
 
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON3) flow/check_floorplan.py --settings flow/settings.tcl
