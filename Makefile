@@ -85,6 +85,48 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 .PHONY: gds
 gds: $(PNR_DIR)/final.gds
 
+# HAND-OFF VIEWS
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS = slow typ fast
+HANDOFF_VIEWS = $(HANDOFF_DIR)/moraine_fmt.gds $(HANDOFF_DIR)/moraine_fmt.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(corner).lib) \
+	$(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt.spef \
+	$(HANDOFF_DIR)/moraine_fmt_func.sdc $(HANDOFF_DIR)/moraine_fmt_shift.sdc $(HANDOFF_DIR)/pin_order.tcl
+VIEW_ENV = $(FLOW_ENV) FLOW_HANDOFF=$(HANDOFF_DIR)
+
+$(HANDOFF_DIR)/moraine_fmt.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/moraine_fmt.lef: $(PNR_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	$(VIEW_ENV) FLOW_VIEW=lef $(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || (tail -25 $(LOGS)/view_lef.log; exit 1)
+
+# The timing views take the functional constraints without the driving cells
+$(HANDOFF_DIR)/views_func.sdc: $(PNR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/moraine_fmt_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(HANDOFF_DIR)/views_func.sdc
+	$(VIEW_ENV) FLOW_VIEW=$* FLOW_VIEW_SDC=$(HANDOFF_DIR)/views_func.sdc $(PNR) flow/views.tcl \
+		> $(LOGS)/view_$*.log 2>&1 || (tail -25 $(LOGS)/view_$*.log; exit 1)
+
+$(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt.spef: $(HANDOFF_DIR)/moraine_fmt.%: $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/final/moraine_fmt.$* $@
+
+$(HANDOFF_DIR)/moraine_fmt_%.sdc: $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/final/moraine_fmt_$*.sdc $@
+
+$(HANDOFF_DIR)/pin_order.tcl: $(PNR_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/pin_order.tcl $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $^
+
 # PICTURES
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
 	FLOW_BUILD=$(PNR_DIR) FLOW_PICTURE_DEF=$(PNR_DIR)/6_detail_place.def FLOW_PICTURE=$@ \
