@@ -7,8 +7,16 @@ file mkdir $out_dir/reports
 # The views that the sign-off reads: the layout platform's cells and single-port SRAMs, and the kit's own
 # two-port SRAM, which the platform lacks. The slow corner alone, cells first: the first Liberty file sets
 # the units.
-set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_home /opt/orfs/flow
+if {[info exists env(FLOW_HOME)]} {
+    set flow_home $env(FLOW_HOME)
+}
+set pdk_root /opt/pdk
+if {[info exists env(PDK_ROOT)]} {
+    set pdk_root $env(PDK_ROOT)
+}
+set platform $flow_home/platforms/ihp-sg13g2
+set kit $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner slow_1p08V_125C
 set platform_macros {
     RM_IHPSG13_1P_512x64_c2_bm_bist
