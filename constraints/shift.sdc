@@ -33,8 +33,8 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# The tester launches scan_in and samples scan_out at the west edge. Each side takes 40% of the period,
-# which leaves the first and last segment of every chain 8 ns beside the tree's insertion delay.
+# The tester launches scan_in and samples scan_out at the west edge. Outside the block each side takes 40%
+# of the period, which leaves 24 ns to the first and last segment of a chain that spans the whole outline.
 set_input_delay {*}$scan -max 16.0 [get_ports scan_in*]
 set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$scan -max 16.0 [get_ports scan_out*]
