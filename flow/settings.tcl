@@ -10,7 +10,10 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 # KIT
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set kit_dir $pdk_root/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+# The platform's technology LEF, which the sign-off reads the DEF with; the
+# kit's copy names its TopMetal1 via rule differently
+set tech_lef $flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set macro_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -31,7 +34,6 @@ set corner_views {
   typ  {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set rc_script $flow_home/platforms/ihp-sg13g2/setRC.tcl
 set site_name CoreSite
 set site_width 0.48
