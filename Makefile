@@ -157,6 +157,63 @@ check-floorplan-cases:
 ci-flow: $(PNR_DIR)/4_global_place.odb
 	@cat $(PNR_DIR)/reports/utilization.txt
 
+# OWN SIGN-OFF CHECKS
+# Each mode at each corner timed from the final netlist and its parasitics,
+# one session each, then judged by the project's own scripts
+CHECK_DIR ?= build/checks
+TIMER = sta -no_init -exit
+CHECK_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
+CHECK_TABLES = $(foreach session,$(CHECK_SESSIONS),$(CHECK_DIR)/$(session)/clock_pins.tsv)
+CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+$(CHECK_DIR)/%/clock_pins.tsv: $(PNR_DIR)/final.odb flow/measure_timing.tcl flow/settings.tcl flow/corners.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
+	@mkdir -p $(@D)
+	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_OUT=$(@D) \
+		CHECK_NETLIST=$(PNR_DIR)/final/moraine_fmt.v CHECK_SPEF=$(PNR_DIR)/final/moraine_fmt.spef \
+		FLOW_SDC=$(PNR_SDC) FLOW_SHIFT_SDC=$(PNR_SHIFT_SDC) $(TIMER) flow/measure_timing.tcl \
+		> $(@D)/measure.log 2>&1 || (tail -25 $(@D)/measure.log; exit 1)
+
+.PHONY: signoff-own signoff-own-cases
+signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(PNR_DIR)/4_global_place.odb $(PNR_DIR)/6_detail_place.odb
+	@status=0; \
+	$(PYTHON3) flow/check_clock_tree.py $(CHECK_DIR) || status=1; \
+	$(PYTHON3) flow/check_clock_slew.py $(CHECK_DIR) --constraints func=$(PNR_SDC) shift=$(PNR_SHIFT_SDC) || status=1; \
+	$(PYTHON3) flow/check_hold_share.py --netlist $(PNR_DIR)/final/moraine_fmt.v --lef $(CELL_LEF) \
+		--slack $(CHECK_DIR)/func_typ/slack.txt --slack $(CHECK_DIR)/shift_typ/slack.txt || status=1; \
+	$(PYTHON3) flow/check_top_metal.py $(PNR_DIR)/final.gds || status=1; \
+	$(CHECK_FLOORPLAN) --global-placement $(PNR_DIR)/4_global_place.def --placed $(PNR_DIR)/6_detail_place.def || status=1; \
+	exit $$status
+
+# Each own check must fail on its bad input
+signoff-own-cases: check-floorplan-cases
+	! $(PYTHON3) flow/check_clock_tree.py tests/cases/clock_tree_skewed
+	! $(PYTHON3) flow/check_clock_slew.py tests/cases/clock_slew_over --constraints func=tests/cases/clock_slew_over/limit.sdc
+	! $(PYTHON3) flow/check_hold_share.py --netlist tests/cases/hold_share_heavy/netlist.v --lef $(CELL_LEF) \
+		--slack tests/cases/hold_share_heavy/slack.txt
+	@mkdir -p $(CHECK_DIR)/cases
+	$(PYTHON3) tests/cases/top_metal2_lines.py $(CHECK_DIR)/cases/top_metal2_lines.gds
+	! $(PYTHON3) flow/check_top_metal.py $(CHECK_DIR)/cases/top_metal2_lines.gds
+	@echo "each own check failed on its bad input"
+
+# SIGN-OFF
+# The layout is built again from the netlist, to GDS and the views, then
+# the sign-off command and the own checks run; the simulations join when
+# their targets exist. Synthesis reruns whenever its inputs changed.
+SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
+
+.PHONY: signoff
+signoff:
+	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
+	$(MAKE) gds handoff layout-picture
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	for target in scan-sim xprop-sim; do \
+		if $(MAKE) -n $$target > /dev/null 2>&1; then $(MAKE) $$target || status=1; \
+		else echo "no $$target target yet"; fi; \
+	done; \
+	exit $$status
+
 .PHONY: FORCE
 FORCE:
 

@@ -4,14 +4,7 @@ set_thread_count $thread_count
 file mkdir $build_dir/reports
 
 # LIBRARIES
-proc corner_libraries {corner} {
-  lassign [dict get $::corner_views $corner] cell_suffix macro_suffix
-  set libraries [list $::kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
-  foreach master $::macro_masters {
-    lappend libraries $::kit_dir/sg13g2_sram/lib/${master}_$macro_suffix.lib
-  }
-  return $libraries
-}
+source [file join [file dirname [info script]] corners.tcl]
 set slow_libs [corner_libraries slow]
 
 proc read_libraries {} {
