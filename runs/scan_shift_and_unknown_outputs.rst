@@ -2,7 +2,8 @@ Scan shift and unknown outputs after reset
 ==========================================
 
 We ran the two simulations that the sign-off does not make on two placements, one of the RTL of commit
-2a5146f (24 hazard entries) and one at commit 1bbb8bf (16 entries): ``make scan-sim`` on the placed netlist,
+2a5146f (24 hazard entries) and one at commit 1bbb8bf (16 entries), and on the routed netlist of a layout of
+the 16-entry design: ``make scan-sim`` on the placed netlist,
 and ``make xprop-sim`` on the RTL and on the synthesized netlist, with ``make xprop-sim-placed`` on the placed
 one. Both run in the four-state simulator with the kit's cell models and no cell delay.
 
@@ -20,6 +21,7 @@ Netlist                   Chains (flops)                  Shifts       Result   
 ========================  ==============================  ===========  =======  ======
 placed, 24 entries        4 x 1,201, 2 x 1,200, 268, 366  8,503        pass     5.0 s
 placed, 16 entries        4 x 1,070, 2 x 1,069, 268, 366  7,586        pass     5.3 s
+routed, 16 entries        as above                        7,586        pass     6.3 s
 16 entries, chain 3 cut   as above                        7,586        fail     5.3 s
 ========================  ==============================  ===========  =======  ======
 
@@ -47,6 +49,7 @@ Design                         Samples  Unknown samples    Result
 RTL                            77,362   0                  pass
 synthesized netlist            77,362   0                  pass
 placed netlist                 77,362   11,450             fail: scan_out[0] 7,567, scan_out[1] 3,883
+routed netlist                 77,362   18,386             fail: scan_out[0], [1] and [2]
 RTL, nrz_tx_valid no reset     77,362   174                fail, as it must
 netlist, nrz_tx_valid no reset 77,362   174                fail, as it must
 =============================  =======  =================  =========================================
@@ -57,4 +60,5 @@ reset (``u_reorder.info_lba`` and ``u_reorder.slot_lba`` in the first placement,
 The stitching should end each chain on a register with a reset. Until then ``xprop-sim-placed`` stays out of
 CI and is listed as a miss.
 
-The routed netlist has not been run yet. Both targets take it by ``SCAN_NETLIST``.
+The routed netlist, with its clock tree, delay cells, diodes and fill, shifts as the placed one does, and
+its chains 0, 1 and 2 end on registers without reset. Both targets take it by ``SCAN_NETLIST``.
