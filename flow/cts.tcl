@@ -45,6 +45,51 @@ foreach clock $tree_clocks {
 }
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# A port that meets logic other than a register, without a buffer between,
+# gets one beside it; the stitching and repairs buffered most ports already.
+# The test-mode ports are held by case analysis in every mode.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+proc is_logic {inst} {
+  if {[[$inst getMaster] isBlock] || [dict exists $::registers [$inst getName]]} {
+    return 0
+  }
+  return [expr {![is_buffer $inst]}]
+}
+
+set port_buffer_count 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$term getName] in $port_buffer_skip || [$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set logic 0
+  if {[$term getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_logic [$iterm getInst]]} {
+        set logic 1
+      }
+    }
+  } else {
+    set driver [$net getFirstOutput]
+    set logic [expr {$driver ne "NULL" && [is_logic [$driver getInst]]}]
+  }
+  if {$logic} {
+    set box [$term getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
+    incr port_buffer_count
+  }
+}
+write_report port_buffers.txt "port_buffers $port_buffer_count\n"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder gives the SRAMs a branch of their own near the root, which
 # clocked them about 1.9 ns ahead of the registers on a first trial. Their

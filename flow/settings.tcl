@@ -146,6 +146,10 @@ set dont_use_cells {
   sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1 sg13g2_decap_* sg13g2_fill_*
 }
 
+# PORTS
+set port_buffer sg13g2_buf_4
+set port_buffer_skip {scan_mode scan_en}
+
 # CLOCK TREE
 set tree_clocks {core_clk cpu_clk rc_clk}
 set tree_reference_clock core_clk
