@@ -38,7 +38,7 @@ SCAN_SIM_DIR ?= build/dft/scan
 .PHONY: scan-sim scan-sim-bad
 scan-sim:
 	mkdir -p $(dir $(SCAN_SIM_DIR))
-	$(PYTHON3) tests/scan/chain_lengths.py $(SCAN_CHAINS) > $(SCAN_SIM_DIR).lengths
+	$(PYTHON3) tests/scan/chain_lengths.py $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) > $(SCAN_SIM_DIR).lengths
 	@$(call gate_sim,$(SCAN_SIM_DIR),$(SCAN_NETLIST) tests/scan/scan_shift_tb.sv,scan_shift_tb,-f $(SCAN_SIM_DIR).lengths,SCAN SHIFT PASS)
 
 # A copy with one flop of chain 3 bypassed must fail on chain 3 alone
