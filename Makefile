@@ -71,7 +71,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACRO_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
-GDS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+GDS_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
 GDS_CELLS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/gds/$(master).gds)
 LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
@@ -164,7 +164,7 @@ CHECK_DIR ?= build/checks
 TIMER = sta -no_init -exit
 CHECK_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode)_$(corner)))
 CHECK_TABLES = $(foreach session,$(CHECK_SESSIONS),$(CHECK_DIR)/$(session)/clock_pins.tsv)
-CELL_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 $(CHECK_DIR)/%/clock_pins.tsv: $(PNR_DIR)/final.odb flow/measure_timing.tcl flow/settings.tcl flow/corners.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
 	@mkdir -p $(@D)
@@ -197,8 +197,9 @@ signoff-own-cases: check-floorplan-cases
 
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
-# the sign-off command and the own checks run; the simulations join when
-# their targets exist. Synthesis reruns whenever its inputs changed.
+# the sign-off command, the own checks and the scan and unknown-state
+# simulations of the final netlist run. Synthesis reruns whenever its
+# inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 
 .PHONY: signoff
@@ -208,10 +209,8 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) signoff-own || status=1; \
-	for target in scan-sim xprop-sim; do \
-		if $(MAKE) -n $$target > /dev/null 2>&1; then $(MAKE) $$target || status=1; \
-		else echo "no $$target target yet"; fi; \
-	done; \
+	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
+		|| status=1; \
 	exit $$status
 
 .PHONY: FORCE

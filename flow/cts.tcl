@@ -80,9 +80,11 @@ foreach term [$block getBTerms] {
   }
   if {$logic} {
     set box [$term getBBox]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
       -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
-      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
+      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net]
+    # Repairs would take it out again
+    set_dont_touch $buffer
     incr port_buffer_count
   }
 }

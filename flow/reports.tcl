@@ -52,8 +52,8 @@ proc report_clock_trees {name} {
 # Worst and total negative slack by capturing clock in every scene, from the
 # worst path to each endpoint
 proc slack_figures {scene group delay} {
-  set file $::build_dir/reports/endpoints/${scene}_${delay}_$group.txt
-  report_checks -scene $scene -path_delay $delay -path_group $group -group_path_count 100000 \
+  set file $::build_dir/reports/endpoints/${scene}_${delay}_[string map {" " _} $group].txt
+  report_checks -scene $scene -path_delay $delay -path_group [list $group] -group_path_count 100000 \
     -endpoint_path_count 1 -format end > $file
   set handle [open $file]
   set worst ""
@@ -81,7 +81,7 @@ proc report_timing_summary {name} {
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
     set mode [scene_mode $scene]
     set_mode $mode
-    set groups [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous]
+    set groups [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] asynchronous [list {path delay}]]
     foreach delay {max min} {
       foreach group $groups {
         lassign [slack_figures $scene $group $delay] count worst total

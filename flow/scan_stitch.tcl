@@ -104,6 +104,19 @@ dict for {name clock} $domain_of {
   }
 }
 
+# A register has a reset when its reset pin is not tied off
+proc has_reset {name} {
+  set iterm [[$::block findInst $name] findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  lassign [net_source [$iterm getNet]] kind source
+  if {$kind eq "cell"} {
+    return [expr {![string match sg13g2_tie* [[[$::block findInst $source] getMaster] getName]]}]
+  }
+  return [expr {$kind eq "port"}]
+}
+
 # CHAINS
 # The chains of one clock share its flops in bands of equal count by height,
 # matched in height order to their scan inputs on the west edge, and each
@@ -130,13 +143,14 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
     set from [expr {$part * $total / $count}]
     set to [expr {($part + 1) * $total / $count - 1}]
     set chain [serpentine_objects [lrange $items $from $to] $scan_row_height]
-    # No chain ends on a synchroniser's first stage
+    # No chain ends on a synchroniser's first stage, and each ends on a
+    # register that reset clears, so that scan_out is known after reset
     set last [expr {[llength $chain] - 1}]
-    while {$last >= 0 && [lindex $chain $last] in $first_stages} {
+    while {$last >= 0 && ([lindex $chain $last] in $first_stages || ![has_reset [lindex $chain $last]])} {
       incr last -1
     }
     if {$last < 0} {
-      fail "chain of $clock has only synchroniser first stages"
+      fail "chain of $clock has no register with a reset that is not a synchroniser's first stage"
     }
     set tail [lindex $chain $last]
     set chain [concat [lreplace $chain $last $last] [list $tail]]

@@ -11,10 +11,11 @@ set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS)
 set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
 set kit_dir $pdk_root/ihp-sg13g2/libs.ref
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-# The platform's technology LEF, which the sign-off reads the DEF with; the
-# kit's copy names its TopMetal1 via rule differently
-set tech_lef $flow_home/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform_dir $flow_home/platforms/ihp-sg13g2
+# The platform's LEF, which the sign-off reads the DEF with; the kit's
+# technology LEF names its TopMetal1 via rule differently
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set macro_masters {
   RM_IHPSG13_1P_512x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -24,8 +25,6 @@ set macro_lefs {}
 foreach master $macro_masters {
   lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
 }
-set cell_gds $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-set macro_gds_dir $kit_dir/sg13g2_sram/gds
 
 # Corner name, cell library suffix, SRAM library suffix; the SRAMs are
 # characterised at -55 C for the fast corner
@@ -34,7 +33,7 @@ set corner_views {
   typ  {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
-set rc_script $flow_home/platforms/ihp-sg13g2/setRC.tcl
+set rc_script $platform_dir/setRC.tcl
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -176,7 +175,7 @@ set routing_adjustments {
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set extraction_rules $flow_home/platforms/ihp-sg13g2/rcx_patterns.rules
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # TIMING REPAIR
 # Hold into the SRAMs needs a margin that survives extraction
