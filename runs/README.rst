@@ -3,8 +3,11 @@ Runs
 
 One row for each run of the flow that we kept. The synthesis rows give the synthesis tool's own timing at
 the slow corner (1.08 V, 125 C) with the functional constraints: ideal clocks, wires estimated by fan-out,
-high-fan-out nets counted as buffered, no repair. Hold is not timed at synthesis. Area counts the standard
-cells and the nine SRAM macros, which take 1,108,836 um2. Each row that decided something has a record
+high-fan-out nets counted as buffered, no repair. Hold is not timed at synthesis. The layout rows give the
+worst setup slack of core_clk at the slow corner and the worst hold slack over both modes at the slow and
+fast corners, on placement estimates for the tree stage and on the flow's extraction for routed runs; DRC
+is the detailed router's count. Area counts the standard cells without fill and the nine SRAM macros,
+which take 1,108,836 um2. Each row that decided something has a record
 beside this file.
 
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
@@ -20,6 +23,11 @@ syn-2a5146f, 20 ent.  synthesis  -0.510    -31.071   --         --        --   3
 syn-8c3e661           synthesis  -0.696    -54.107   --         --        --   32,287  1,700,776   `synthesis_16_entries.rst`_
 syn-8c3e661, arms     synthesis  -0.779    -68.745   --         --        --   32,599  1,704,040   `synthesis_needed_arms.rst`_
 syn-8c3e661, views    synthesis  -0.616    -51.055   --         --        --   32,330  1,702,414   `synthesis_views.rst`_
+layout, first tree    tree       0.000     0.000     -2.176     --        --   42,698  1,908,120   `clock_tree.rst`_
+layout, muxes fixed   tree       +0.500    0.000     +0.100     --        --   41,445  1,887,812   `clock_tree.rst`_
+layout, first route   route      --        --        --         0         69   --      --          `routing_first.rst`_
+layout, stripes       route      +0.300    0.000     +0.070     0         0    41,510  1,892,414   `routing_first.rst`_
+layout, final         route      +0.680    0.000     +0.090     0         0    41,222  1,889,402   `routing_first.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -28,3 +36,5 @@ syn-8c3e661, views    synthesis  -0.616    -51.055   --         --        --   3
 .. _synthesis_16_entries.rst: synthesis_16_entries.rst
 .. _synthesis_needed_arms.rst: synthesis_needed_arms.rst
 .. _synthesis_views.rst: synthesis_views.rst
+.. _clock_tree.rst: clock_tree.rst
+.. _routing_first.rst: routing_first.rst
