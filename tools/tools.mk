@@ -40,12 +40,19 @@ EQ_WALL_S ?= 3600
 EQ_OPTIONS = --files $(SYN_DIR)/files.f --stages $(SYN_DIR)/stages --wall $(EQ_WALL_S) --threads 4 \
 	$(foreach parameter,$(SYN_PARAMETERS),--parameter $(parameter))
 
-.PHONY: equivalence-synth equivalence
+.PHONY: equivalence-synth equivalence equivalence-final
 equivalence-synth: $(SYN_NETLIST)
 	$(PYTHON3) tools/eqcheck/check.py $(SYN_NETLIST) build/eq/synth $(EQ_OPTIONS)
 
 equivalence: $(EQ_NETLIST)
 	$(PYTHON3) tools/eqcheck/check.py $(EQ_NETLIST) build/eq/pnr $(EQ_OPTIONS)
+
+# The routed netlist against the synthesized one, register by register. Repair renames its nets, so a search
+# from the RTL finds no relation in an hour, where this one takes seconds; equivalence-synth closes the chain.
+EQ_FINAL_NETLIST ?= build/pnr/final/moraine_fmt.v
+equivalence-final: $(EQ_FINAL_NETLIST) $(SYN_NETLIST)
+	$(PYTHON3) tools/eqcheck/check.py $(EQ_FINAL_NETLIST) build/eq/final --golden $(SYN_NETLIST) \
+		--wall $(EQ_WALL_S) --threads 4
 
 # SIMULATION
 

@@ -59,18 +59,11 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--files", help="a list of the RTL files, one a line, in place of design.json's")
     parser.add_argument("--stages", help="the folder of synthesis stages, as hints")
+    parser.add_argument("--golden", help="compare with this netlist, register by register, in place of the RTL")
     parser.add_argument("--parameter", action="append", default=[], help="NAME=VALUE of the top")
     parser.add_argument("--wall", type=int, default=3600, help="budget_wall_s")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
-
-    if arguments.files:
-        with open(arguments.files) as handle:
-            sources = [os.path.abspath(line.strip()) for line in handle if line.strip()]
-    else:
-        with open(os.path.join(ROOT, "design.json")) as handle:
-            design = json.load(handle)
-        sources = [os.path.join(ROOT, path) for path in design["files"]]
 
     # eqcheck refuses paths through links and inputs in its own folder
     out = os.path.realpath(arguments.out)
@@ -80,47 +73,51 @@ def main():
         os.makedirs(os.path.join(out, folder))
 
     reference = os.path.join(out, "reference", f"{TOP}.v")
-    command = ["gatesyn", "ref", "--top", TOP, "-o", reference, "--findings", reference + ".findings",
-               "--threads", str(arguments.threads)]
-    for library in libraries():
-        command += ["--lib", library]
-    for name in REMOVED_OUTPUTS:
-        command += ["--remove-port", name]
-    for parameter in arguments.parameter:
-        command += ["-G", parameter]
-    command += sources
-    if run(command, os.path.join(out, "reference.log")) != 0:
-        print(open(os.path.join(out, "reference.log")).read()[-3000:])
-        sys.exit("the reference could not be written")
+    if arguments.golden:
+        # A netlist of the layout against the synthesized one, which is proved against the RTL on its own
+        with open(arguments.golden) as handle:
+            golden = handle.read()
+        with open(reference, "w") as handle:
+            handle.write(without_outputs(golden, REMOVED_OUTPUTS))
+        loose = []
+    else:
+        if arguments.files:
+            with open(arguments.files) as handle:
+                sources = [os.path.abspath(line.strip()) for line in handle if line.strip()]
+        else:
+            with open(os.path.join(ROOT, "design.json")) as handle:
+                design = json.load(handle)
+            sources = [os.path.join(ROOT, path) for path in design["files"]]
 
-    # An x of the RTL (a read past the end of an array, an undriven net) may be any value in the netlist
-    with open(reference + ".findings") as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
-    loose = sorted(kinds & {"x", "undriven", "full_case", "parallel_case"})
-    golden_x = "dont_care" if loose else "free"
+        command = ["gatesyn", "ref", "--top", TOP, "-o", reference, "--findings", reference + ".findings",
+                   "--threads", str(arguments.threads)]
+        for library in libraries():
+            command += ["--lib", library]
+        for name in REMOVED_OUTPUTS:
+            command += ["--remove-port", name]
+        for parameter in arguments.parameter:
+            command += ["-G", parameter]
+        command += sources
+        if run(command, os.path.join(out, "reference.log")) != 0:
+            print(open(os.path.join(out, "reference.log")).read()[-3000:])
+            sys.exit("the reference could not be written")
+
+        # An x of the RTL (a read past the end of an array, an undriven net) may be any value in the netlist
+        with open(reference + ".findings") as handle:
+            kinds = {line.split()[0] for line in handle if line.strip()}
+        loose = sorted(kinds & {"x", "undriven", "full_case", "parallel_case"})
+        golden_x = "dont_care" if loose else "free"
 
     with open(arguments.netlist) as handle:
         netlist = handle.read()
     with open(os.path.join(out, "netlist", f"{TOP}.v"), "w") as handle:
         handle.write(without_outputs(netlist, REMOVED_OUTPUTS))
 
-    hints = []
-    if arguments.stages:
-        hints = ["stages"]
-        shutil.copytree(os.path.realpath(arguments.stages), os.path.join(out, "stages"))
-
     quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
-    boxes = f"reference/{TOP}.v.boxes"
     job = [
-        "input_paths:",
-        f"  - ['reference/{TOP}.v', '{boxes}']",
-        f"  - ['netlist/{TOP}.v', '{boxes}']",
         f"verilog_design1_top: '{TOP}'",
         f"verilog_design2_top: '{TOP}'",
         f"liberty_files: {quoted(libraries())}",
-        "mode: replace",
-        f"golden_x: {golden_x}",
-        "coarse_cells: true",
         f"clock: {quoted(CLOCKS)}",
         "constants: {scan_en: 0}",
         "control_rule: off",
@@ -128,8 +125,27 @@ def main():
         f"threads: {arguments.threads}",
         "report_json: report.json",
     ]
-    if hints:
-        job.append(f"hints: {quoted(hints)}")
+    if arguments.golden:
+        job = [
+            "input_paths:",
+            f"  - ['reference/{TOP}.v']",
+            f"  - ['netlist/{TOP}.v']",
+            "registers: paired",
+        ] + job
+    else:
+        boxes = f"reference/{TOP}.v.boxes"
+        job = [
+            "input_paths:",
+            f"  - ['reference/{TOP}.v', '{boxes}']",
+            f"  - ['netlist/{TOP}.v', '{boxes}']",
+            "mode: replace",
+            f"golden_x: {golden_x}",
+            "coarse_cells: true",
+        ] + job
+        if arguments.stages:
+            shutil.copytree(os.path.realpath(arguments.stages), os.path.join(out, "stages"))
+            job.append("hints: ['stages']")
+
     with open(os.path.join(out, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
 
@@ -140,7 +156,8 @@ def main():
     if loose:
         print(f"golden_x: dont_care, as the reference holds {', '.join(loose)} (reference/{TOP}.v.findings)")
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(status, "not run")
-    print(f"equivalence of {arguments.netlist}: {verdict} (eqcheck exit {status})")
+    golden = arguments.golden or "the RTL"
+    print(f"equivalence of {arguments.netlist} with {golden}: {verdict} (eqcheck exit {status})")
     sys.exit(status)
 
 
