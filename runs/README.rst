@@ -8,7 +8,8 @@ worst setup slack of core_clk at the slow corner and the worst hold slack over b
 fast corners, on placement estimates for the tree stage and on the flow's extraction for routed runs; DRC
 is the detailed router's count. Area counts the standard cells without fill and the nine SRAM macros,
 which take 1,108,836 um2. Each row that decided something has a record
-beside this file.
+beside this file. Checks that decided something without a layout run of their own, such as the equivalence
+of the routed netlist (`equivalence_routed.rst`_), have a record but no row.
 
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 Run                   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)  Record
@@ -38,3 +39,4 @@ layout, final         route      +0.680    0.000     +0.090     0         0    4
 .. _synthesis_views.rst: synthesis_views.rst
 .. _clock_tree.rst: clock_tree.rst
 .. _routing_first.rst: routing_first.rst
+.. _equivalence_routed.rst: equivalence_routed.rst
