@@ -39,26 +39,25 @@ Unknown control outputs
 
 The bench holds the inputs at idle values through a 600 ns reset and 200 core cycles after it, then sends
 one sector on bm_wr, takes its 2,058-transfer record from nrz_tx, writes a read descriptor, and sends the
-record back on nrz_rx in a band read until the verdict, the 512 released words and BAND_DONE. From the end of
-the shortest reset (400 ns) on, every valid, ready, start, last, ack, irq and full output and scan_out is
-sampled in the middle of each cycle of its clock, with scan_mode and scan_en at 0.
+record back on nrz_rx in a band read until the verdict, the 512 released words and BAND_DONE. Then it asserts
+rc_rst_n, cpu_rst_n and core_rst_n one at a time for the shortest length (400 ns) with idle inputs, and sends
+one more sector. From the end of the first 400 ns on, every valid, ready, start, last, ack, irq and full output
+and scan_out is sampled in the middle of each cycle of its clock, with scan_mode and scan_en at 0.
 
-=============================  =======  =================  =========================================
-Design                         Samples  Unknown samples    Result
-=============================  =======  =================  =========================================
-RTL                            77,362   0                  pass
-synthesized netlist            77,362   0                  pass
-placed netlist                 77,362   11,450             fail: scan_out[0] 7,567, scan_out[1] 3,883
-routed netlist                 77,362   18,386             fail: scan_out[0], [1] and [2]
-RTL, nrz_tx_valid no reset     77,362   174                fail, as it must
-netlist, nrz_tx_valid no reset 77,362   174                fail, as it must
-=============================  =======  =================  =========================================
+===============================  ========  ===============  ===============================================
+Design                           Samples   Unknown samples  Result
+===============================  ========  ===============  ===============================================
+RTL                              121,433   0                pass
+synthesized netlist              121,433   0                pass
+placed netlist at 3d52ff5        121,433   22,697           fail: scan_out[0] 6,936, [1] 3,883, [2] 11,878
+routed netlist                   121,433   22,697           fail: the same three outputs
+RTL, nrz_tx_valid no reset       121,433   174              fail, as it must
+netlist, nrz_tx_valid no reset   121,433   174              fail, as it must
+===============================  ========  ===============  ===============================================
 
-Each run takes 1 to 3 s. The placed netlist fails because chains 0 and 1 end on data registers without a
-reset (``u_reorder.info_lba`` and ``u_reorder.slot_lba`` in the first placement, ``u_reorder.info_lba`` and
-``u_desc_table.pin_data`` in the second), whose output reaches scan_out unknown until traffic loads them.
-The stitching should end each chain on a register with a reset. Until then ``xprop-sim-placed`` stays out of
-CI and is listed as a miss.
-
-The routed netlist, with its clock tree, delay cells, diodes and fill, shifts as the placed one does, and
-its chains 0, 1 and 2 end on registers without reset. Both targets take it by ``SCAN_NETLIST``.
+Each run takes 1 to 5 s. The layout netlists fail because chains 0, 1 and 2 end on data registers without a
+reset (``u_reorder.bm_rd_lba``, ``u_desc_table.pin_data`` and ``u_reorder.slot_band_seq`` in the routed one),
+whose output reaches scan_out unknown until traffic loads them. A shorter form of the bench, without the
+resets alone, found the same on the placements of 2a5146f and 1bbb8bf at scan_out[0] and scan_out[1]. The
+stitching should end each chain on a register with a reset. Until then ``xprop-sim-placed`` stays out of CI
+and is listed as a miss.

@@ -211,6 +211,49 @@ module xprop_tb;
     end
   endtask
 
+  task automatic send_sector(input logic [47:0] lba);
+    bit taken;
+    bit done;
+    sent = 0;
+    @(posedge core_clk);
+    bm_wr_valid <= 1'b1;
+    bm_wr_lba <= lba;
+    for (int word = 0; word < SECTOR_WORDS; ) begin
+      bm_wr_data <= {32'(word) ^ 32'hA5A5_0F0F, 32'(word)};
+      @(negedge core_clk);
+      taken = bm_wr_ready === 1'b1;
+      @(posedge core_clk);
+      if (taken)
+        word++;
+    end
+    bm_wr_valid <= 1'b0;
+    done = 1'b0;
+    fork
+      begin
+        wait (sent == RECORD_TRANSFERS);
+        done = 1'b1;
+      end
+      wait_core("the record on nrz_tx", done);
+    join
+    $display("%0t: record of %0d transfers sent", $time, sent);
+  endtask
+
+  // Each reset alone, at the specification's shortest length, with the
+  // inputs idle and every clock running
+  task automatic reset_alone(input string name);
+    case (name)
+      "core_rst_n": core_rst_n = 1'b0;
+      "cpu_rst_n": cpu_rst_n = 1'b0;
+      default: rc_rst_n = 1'b0;
+    endcase
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+    cpu_rst_n = 1'b1;
+    rc_rst_n = 1'b1;
+    repeat (200) @(posedge core_clk);
+    $display("%0t: %s alone, %0d unknown bits in %0d samples", $time, name, unknown, samples);
+  endtask
+
   bit condition;
 
   initial begin
@@ -245,27 +288,7 @@ module xprop_tb;
     // One sector out on the write side
     nrz_tx_ready <= 1'b1;
     bm_rd_ready <= 1'b1;
-    @(posedge core_clk);
-    bm_wr_valid <= 1'b1;
-    bm_wr_lba <= SECTOR_LBA;
-    for (int word = 0; word < SECTOR_WORDS; ) begin
-      bm_wr_data <= {32'(word) ^ 32'hA5A5_0F0F, 32'(word)};
-      @(negedge core_clk);
-      condition = bm_wr_ready === 1'b1;
-      @(posedge core_clk);
-      if (condition)
-        word++;
-    end
-    bm_wr_valid <= 1'b0;
-    condition = 1'b0;
-    fork
-      begin
-        wait (sent == RECORD_TRANSFERS);
-        condition = 1'b1;
-      end
-      wait_core("the record on nrz_tx", condition);
-    join
-    $display("%0t: record of %0d transfers sent", $time, sent);
+    send_sector(SECTOR_LBA);
 
     // The same record back in a band read
     register_poll(8'h08, 1, "STATUS.WRITE_IDLE");
@@ -301,6 +324,12 @@ module xprop_tb;
     $display("%0t: one verdict and %0d words released", $time, released);
     register_poll(8'h0C, 7, "IRQ_STATUS.BAND_DONE");
     register_write(8'h0C, 32'h0000_00FF);
+
+    // Resets one at a time, then one more sector
+    reset_alone("rc_rst_n");
+    reset_alone("cpu_rst_n");
+    reset_alone("core_rst_n");
+    send_sector(SECTOR_LBA + 48'd1);
     repeat (100) @(posedge core_clk);
 
     // RESULT
