@@ -1,11 +1,11 @@
 Scan shift and unknown outputs after reset
 ==========================================
 
-We ran the two simulations that the sign-off does not make on two placements, one of the RTL of commit
-2a5146f (24 hazard entries) and one at commit 1bbb8bf (16 entries), and on the routed netlist of a layout of
-the 16-entry design: ``make scan-sim`` on the placed and routed netlists, and ``make xprop-sim`` on the RTL
-and on the synthesized netlist, with ``make xprop-sim-placed`` on the placed and routed ones. Both run in the
-four-state simulator with the kit's cell models and no cell delay.
+We ran the two simulations that the sign-off does not make on placements at commits 2a5146f (24 hazard
+entries), 1bbb8bf and 3d52ff5 (16 entries), and on the routed netlist of a layout of the 16-entry design:
+``make scan-sim`` on the placed and routed netlists, and ``make xprop-sim`` on the RTL and on the synthesized
+netlist, with ``make xprop-sim-placed`` on the placed and routed ones. Both run in the four-state simulator
+with the kit's cell models and no cell delay.
 
 Scan shift
 ----------
