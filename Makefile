@@ -14,7 +14,7 @@ include tools/sim.mk
 PNR_NETLIST ?= $(SYN_NETLIST)
 PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
-FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/reports.tcl
+FLOW_COMMON = flow/settings.tcl flow/corners.tcl flow/common.tcl flow/reports.tcl
 FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_SHIFT_SDC=$(PNR_SHIFT_SDC) \
 	FLOW_THREADS=$(PNR_THREADS)
 STAMPS = $(PNR_DIR)/stamps
