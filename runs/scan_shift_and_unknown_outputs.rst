@@ -22,6 +22,7 @@ Netlist                   Chains (flops)                  Shifts       Result   
 placed, 24 entries        4 x 1,201, 2 x 1,200, 268, 366  8,503        pass     5.0 s
 placed, 16 entries        4 x 1,070, 2 x 1,069, 268, 366  7,586        pass     5.3 s
 routed, 16 entries        as above                        7,586        pass     6.3 s
+routed, chains end reset  as above                        7,586        pass     4.7 s
 16 entries, chain 3 cut   as above                        7,586        fail     5.3 s
 ========================  ==============================  ===========  =======  ======
 
@@ -51,13 +52,15 @@ RTL                              121,433   0                pass
 synthesized netlist              121,433   0                pass
 placed netlist at 3d52ff5        121,433   22,697           fail: scan_out[0] 6,936, [1] 3,883, [2] 11,878
 routed netlist                   121,433   22,697           fail: the same three outputs
+placed, chains end on reset      121,433   0                pass
+routed, chains end on reset      121,433   0                pass
 RTL, nrz_tx_valid no reset       121,433   174              fail, as it must
 netlist, nrz_tx_valid no reset   121,433   174              fail, as it must
 ===============================  ========  ===============  ===============================================
 
-Each run takes 1 to 5 s. The layout netlists fail because chains 0, 1 and 2 end on data registers without a
-reset (``u_reorder.bm_rd_lba``, ``u_desc_table.pin_data`` and ``u_reorder.slot_band_seq`` in the routed one),
-whose output reaches scan_out unknown until traffic loads them. A shorter form of the bench, without the
+Each run takes 1 to 5 s. The first layout netlists failed because chains 0, 1 and 2 ended on data registers
+without a reset (``u_reorder.bm_rd_lba``, ``u_desc_table.pin_data`` and ``u_reorder.slot_band_seq`` in the routed
+one), whose output reached scan_out unknown until traffic loaded them. A shorter form of the bench, without the
 resets alone, found the same on the placements of 2a5146f and 1bbb8bf at scan_out[0] and scan_out[1]. The
-stitching should end each chain on a register with a reset. Until then ``xprop-sim-placed`` stays out of CI
-and is listed as a miss.
+stitching now ends each chain on a register that a reset clears, and both layout netlists then pass (the
+last two rows). ``xprop-sim-placed`` joined CI with that change.
