@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] reports.tcl]
 read_checkpoint 6_detail_place $repair_corners
 read_constraints $sdc_file func
 set_dont_use $dont_use_cells
+set db [ord::get_db]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
@@ -46,47 +47,59 @@ foreach clock $tree_clocks {
 estimate_parasitics -placement
 
 # PORT BUFFERS
-# A port that meets logic other than a register, without a buffer between,
-# gets one beside it; the stitching and repairs buffered most ports already.
-# The test-mode ports are held by case analysis in every mode.
-set registers [dict create]
-foreach cell [all_registers -cells] {
-  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
-}
-
-proc is_logic {inst} {
-  if {[[$inst getMaster] isBlock] || [dict exists $::registers [$inst getName]]} {
-    return 0
-  }
-  return [expr {![is_buffer $inst]}]
+# Every port that switches meets a buffer first: an input drives only
+# buffers, an output is driven by one. A register at the pin counts as
+# logic here. The test-mode ports are held by case analysis in every mode.
+proc port_location {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
 }
 
 set port_buffer_count 0
+set port_buffers {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [$term getName] in $port_buffer_skip || [$term getSigType] in {POWER GROUND}} {
     continue
   }
-  set logic 0
+  set name port_buffer_$port_buffer_count
   if {[$term getIoType] eq "INPUT"} {
+    set unbuffered 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [is_logic [$iterm getInst]]} {
-        set logic 1
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne $antenna_diode && ([[$inst getMaster] isBlock] || ![is_buffer $inst])} {
+        set unbuffered 1
       }
     }
+    if {!$unbuffered} {
+      continue
+    }
+    lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [port_location $term] \
+      -buffer_name $name -net_name ${name}_net]
   } else {
     set driver [$net getFirstOutput]
-    set logic [expr {$driver ne "NULL" && [is_logic [$driver getInst]]}]
+    if {$driver eq "NULL" || [is_buffer [$driver getInst]]} {
+      continue
+    }
+    # The port keeps its net; the driver and the inner loads move to a new one
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] $name]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    lassign [port_location $term] x y
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers [sta::db_inst_to_sta $buffer]
   }
-  if {$logic} {
-    set box [$term getBBox]
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
-      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net]
-    # Repairs would take it out again
-    set_dont_touch $buffer
-    incr port_buffer_count
-  }
+  incr port_buffer_count
+}
+# Repairs would take them out again
+foreach buffer $port_buffers {
+  set_dont_touch $buffer
 }
 write_report port_buffers.txt "port_buffers $port_buffer_count\n"
 detailed_placement
