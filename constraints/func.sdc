@@ -113,6 +113,7 @@ set_false_path -hold -to [get_pins {u_ebw.*_sync.stage[0]*/D u_ebr.*_sync.stage[
 set_max_delay 5.0 -ignore_clock_latency -from [get_cells {u_ebw.mark_entry*}] -to [get_clocks rc_clk]
 set_max_delay 5.0 -ignore_clock_latency -from [get_cells {u_ebr.mark_entry*}] -to [get_clocks core_clk]
 
-# The entries do not change while the other side reads them, so these paths have no hold requirement
+# An entry is used only once it has stopped changing for two reading cycles, so these paths have no hold
+# requirement
 set_false_path -hold -from [get_cells {u_ebw.mark_entry*}] -to [get_clocks rc_clk]
 set_false_path -hold -from [get_cells {u_ebr.mark_entry*}] -to [get_clocks core_clk]
