@@ -29,7 +29,8 @@ layout, first tree    tree       0.000     0.000     -2.176     --        --   4
 layout, muxes fixed   tree       +0.500    0.000     +0.100     --        --   41,445  1,887,812   `clock_tree.rst`_
 layout, first route   route      --        --        --         0         69   --      --          `routing_first.rst`_
 layout, stripes       route      +0.300    0.000     +0.070     0         0    41,510  1,892,414   `routing_first.rst`_
-layout, final         route      +0.680    0.000     +0.090     0         0    41,222  1,889,402   `routing_first.rst`_
+layout, platform LEF  route      +0.680    0.000     +0.090     0         0    41,222  1,889,402   `routing_first.rst`_
+layout, port buffers  route      +0.620    0.000     +0.080     0         0    41,518  1,892,840   `routing_first.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst

@@ -32,9 +32,19 @@ Two faults showed only in a trial sign-off on the routed block:
   layout check stopped at ODB-0421. The flow now reads the platform's LEF and cell views, and keeps the
   kit's SRAM Liberty, whose platform copies give the read data a capacitance limit of 6.4e-14 pF.
 - The electrical check found five ports that meet logic with no buffer between: bm_rd_ready,
-  nrz_tx_ready, bc_start_lba[45], cpu_rst_n and scan_clk. The clock tree stage buffers every such port
-  beside its pin before the tree. Repairs removed three of the eight buffers again in the next trial, so
-  they are now kept from repair.
+  nrz_tx_ready, bc_start_lba[45], cpu_rst_n and scan_clk. A first fix buffered only ports that met
+  gates; repairs then removed three of those buffers, and the next whole run listed 29 ports, among them
+  bc_retire and reg_rdata[0], whose only neighbour is the register at the pin:
+
+  ::
+
+    port  bc_retire  input   0  0  0  logic u_hazard.retire_pin$_DFF_PP0_/D
+    port  reg_ack    output  0  0  0  logic u_regs.reg_ack$_DFF_PP0_/Q
+
+  The sign-off counts that register as logic. The clock tree stage now gives every switching port a
+  buffer of its own beside the pin (416 of them, the test-mode ports under case analysis aside) and keeps
+  them from repair. Setup at the slow corner went from +0.68 to +0.62 ns and fast hold from +0.09 to
+  +0.08 ns.
 
 With the first two fixes the trial passed placement, grid, macros, antenna, parasitics, slack, corners,
 clocks and routing (setup +0.448 ns, hold +0.060 ns at the sign-off's corners with RC at plus and minus
