@@ -4,9 +4,9 @@ file mkdir $out_dir/reports
 
 # LIBRARIES
 
-# The views that the sign-off reads: the layout platform's cells and single-port SRAMs, and the kit's own
-# two-port SRAM, which the platform lacks. The slow corner alone, cells first: the first Liberty file sets
-# the units.
+# The views of the layout and the sign-off: the layout platform's cells, and the kit's SRAMs, whose
+# single-port views differ from the platform's copies only by a read-data capacitance limit that the
+# platform writes in farads. The slow corner alone, cells first: the first Liberty file sets the units.
 set flow_home /opt/orfs/flow
 if {[info exists env(FLOW_HOME)]} {
     set flow_home $env(FLOW_HOME)
@@ -18,28 +18,20 @@ if {[info exists env(PDK_ROOT)]} {
 set platform $flow_home/platforms/ihp-sg13g2
 set kit $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner slow_1p08V_125C
-set platform_macros {
+set macros {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_256x64_c2_bm_bist
-}
-set kit_macros {
     RM_IHPSG13_2P_256x16_c2_bm_bist
 }
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-foreach macro $platform_macros {
-    read_liberty $platform/lib/${macro}_$corner.lib
-}
-foreach macro $kit_macros {
+foreach macro $macros {
     read_liberty $kit/lib/${macro}_$corner.lib
 }
 
 # Wires of the metal stack in place of the library's wire load model
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
-foreach macro $platform_macros {
-    read_lef -library $platform/lef/$macro.lef
-}
-foreach macro $kit_macros {
+foreach macro $macros {
     read_lef -library $kit/lef/$macro.lef
 }
 

@@ -12,9 +12,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 CORNER = "slow_1p08V_125C"
 
-# The views of synthesis and the sign-off: the platform's cells and single-port SRAMs, the kit's two-port SRAM
-PLATFORM_MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
-KIT_MACROS = ["RM_IHPSG13_2P_256x16_c2_bm_bist"]
+# The views of synthesis and the layout: the platform's cells and the kit's SRAMs
+MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"]
 CLOCKS = ["core_clk", "cpu_clk", "rc_clk", "scan_clk"]
 
 # Scan is compared in functional mode: scan_en is held at 0, and scan_out, which the RTL ties low and
@@ -25,9 +24,8 @@ TOP = "moraine_fmt"
 
 def libraries():
     cells = os.path.join(PLATFORM, "lib", f"sg13g2_stdcell_{CORNER}.lib")
-    platform = [os.path.join(PLATFORM, "lib", f"{name}_{CORNER}.lib") for name in PLATFORM_MACROS]
-    kit = [os.path.join(KIT, "lib", f"{name}_{CORNER}.lib") for name in KIT_MACROS]
-    return [cells] + platform + kit
+    macros = [os.path.join(KIT, "lib", f"{name}_{CORNER}.lib") for name in MACROS]
+    return [cells] + macros
 
 
 def without_outputs(text, names):
