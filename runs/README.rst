@@ -25,6 +25,7 @@ syn-2a5146f, 20 ent.  synthesis  -0.510    -31.071   --         --        --   3
 syn-8c3e661           synthesis  -0.696    -54.107   --         --        --   32,287  1,700,776   `synthesis_16_entries.rst`_
 syn-8c3e661, arms     synthesis  -0.779    -68.745   --         --        --   32,599  1,704,040   `synthesis_needed_arms.rst`_
 syn-8c3e661, views    synthesis  -0.616    -51.055   --         --        --   32,330  1,702,414   `synthesis_views.rst`_
+syn-8c3e661, kit RAM  synthesis  -0.707    -57.478   --         --        --   32,250  1,700,070   `synthesis_views.rst`_
 layout, first tree    tree       0.000     0.000     -2.176     --        --   42,698  1,908,120   `clock_tree.rst`_
 layout, muxes fixed   tree       +0.500    0.000     +0.100     --        --   41,445  1,887,812   `clock_tree.rst`_
 layout, first route   route      --        --        --         0         69   --      --          `routing_first.rst`_
