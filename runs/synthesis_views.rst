@@ -34,6 +34,7 @@ leaves to the layout. Worst paths of the last run::
     -0.534  26     u_framer.u_crc.crc[30]         u_framer.u_crc.crc[26]
     -0.283  --     u_hazard.end_transport[1]      u_hazard.lookup_hit
 
-``make equivalence-synth`` proved each netlist equivalent to the RTL. The early sign-off, with the
-project's configuration and a draft design description in place of the missing ``design.json``, passed
-lock, constrained, exceptions and sdc in both modes on the second one.
+``make equivalence-synth`` proved each netlist equivalent to the RTL. The early sign-off with the
+project's configuration, ``signoff run signoff/moraine_fmt.toml --early build/syn/moraine_fmt.v``, passed
+lock, constrained, exceptions and sdc in both modes on the last one (SIGNOFF PARTIAL, 18,101 timed
+endpoints, 14 exceptions).
