@@ -388,6 +388,9 @@ module moraine_fmt_tb;
   int rx_open_id = -1;
   int rx_open_count = 0;
   int rx_idle_count = 0;
+  real holdoff_from = 0.0;
+  real holdoff_ns = -1.0;
+  bit holdoff_armed = 1'b0;
   bit rx_enable = 1'b1;
   bit rx_abort = 1'b0;
 
@@ -979,10 +982,6 @@ module moraine_fmt_tb;
 
   // RC MONITOR
 
-  bit rx_ready_previous = 1'b0;
-  real holdoff_from = 0.0;
-  real holdoff_ns = -1.0;
-  bit holdoff_armed = 1'b0;
 
   always @(posedge rc_clk)
     if (monitors_on)
