@@ -70,3 +70,37 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32 bits wide at word-aligned byte addresses, so the two low address bits are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebr.write_gray", "u_ebr.read_gray", "u_ebr.mark_write_gray", "u_ebr.mark_read_gray", "u_ebw.write_gray", "u_ebw.read_gray", "u_ebw.mark_write_gray", "u_ebw.mark_read_gray"]
+reason = "elastic-buffer and mark-queue pointers, Gray coded, each through a two-stage synchroniser in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebr.read_slot_ready_held"]
+reason = "the core side's slot-ready level, held at least eight core cycles, through a two-stage synchroniser to rc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ebr.read_live", "u_ebr.write_live", "u_ebw.read_live", "u_ebw.write_live"]
+reason = "each end's out-of-reset flag reaches the other end through a two-stage synchroniser that opens that end's port"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cpu_rst_n", "rc_rst_n"]
+to = ["u_clock_reset.*"]
+modes = ["func"]
+reason = "reset pins, asserted and released through a three-stage synchroniser on every clock whose registers they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_hazard.bc_full"]
+reason = "bc_full is set asynchronously by the pin so that the band cache stops pushing from the assertion of the reset; the register drives only the port and its own release follows the synchronised reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ebr.mark_entry", "u_ebw.mark_entry"]
+reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser"
