@@ -1591,7 +1591,10 @@ module moraine_fmt_tb;
       core_rst_n = 1'b0;
       cpu_rst_n = 1'b0;
       rc_rst_n = 1'b0;
-      @(posedge core_clk);
+      bc_push <= #1 1'b0;
+      bc_retire <= #1 1'b0;
+      repeat (2)
+        @(posedge core_clk);
     end else begin
       #(1.0);
       core_rst_n = 1'b0;
@@ -1765,6 +1768,7 @@ module moraine_fmt_tb;
     bc_push <= #1 1'b0;
     while (write_word == 0)
       @(posedge core_clk);
+    core_cycles(3);
     expect_equal($sformatf("edge of word 0 for the push at offset %0d", offset), sectors[$].first_edge,
                  word_zero_edge);
     expect_equal($sformatf("edge of the push at offset %0d", offset), hazard_table[$].push_edge,
