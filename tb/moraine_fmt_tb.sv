@@ -4,6 +4,7 @@ module moraine_fmt_tb;
 
   // RUN SETTINGS
 
+  bit main_ready = 1'b0;
   string test_name = "workload";
   real core_period = 8.51;
   real rc_period = 12.5;
@@ -2629,28 +2630,131 @@ module moraine_fmt_tb;
 
   // MAIN
 
+  bit test_known;
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     $timeformat(-9, 1, " ns", 12);
     note($sformatf("test %s, core_clk %0.3f ns, rc_clk %0.1f ns", test_name, core_period,
                    (test_name == "rate40") ? 25.0 : 12.5));
     check_crc_vectors();
-    case (test_name)
-      "workload": test_workload();
-      "rate40": test_rate40();
-      "hazard": test_hazard();
-      "reorder": test_reorder();
-      "framing": test_framing();
-      "overflow": test_overflow();
-      "regs": test_regs();
-      "reset_core": test_reset_core();
-      "reset_rc": test_reset_rc();
-      "reset_cpu": test_reset_cpu();
-      "reset_all": test_reset_all();
-      "errors": test_errors();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    test_known = 1'b0;
+    test_known |= (test_name == "workload");
+    test_known |= (test_name == "rate40");
+    test_known |= (test_name == "hazard");
+    test_known |= (test_name == "reorder");
+    test_known |= (test_name == "framing");
+    test_known |= (test_name == "overflow");
+    test_known |= (test_name == "regs");
+    test_known |= (test_name == "reset_core");
+    test_known |= (test_name == "reset_rc");
+    test_known |= (test_name == "reset_cpu");
+    test_known |= (test_name == "reset_all");
+    test_known |= (test_name == "errors");
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    main_ready = 1'b1;
+  end
+
+  // RUNS
+  // Each run has a process of its own, so that no generated procedure holds every run.
+
+  initial begin : run_workload
+    wait (main_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_rate40
+    wait (main_ready);
+    if (test_name == "rate40") begin
+      test_rate40();
+      finish_run();
+    end
+  end
+
+  initial begin : run_hazard
+    wait (main_ready);
+    if (test_name == "hazard") begin
+      test_hazard();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reorder
+    wait (main_ready);
+    if (test_name == "reorder") begin
+      test_reorder();
+      finish_run();
+    end
+  end
+
+  initial begin : run_framing
+    wait (main_ready);
+    if (test_name == "framing") begin
+      test_framing();
+      finish_run();
+    end
+  end
+
+  initial begin : run_overflow
+    wait (main_ready);
+    if (test_name == "overflow") begin
+      test_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin : run_regs
+    wait (main_ready);
+    if (test_name == "regs") begin
+      test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_core
+    wait (main_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_rc
+    wait (main_ready);
+    if (test_name == "reset_rc") begin
+      test_reset_rc();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_cpu
+    wait (main_ready);
+    if (test_name == "reset_cpu") begin
+      test_reset_cpu();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_all
+    wait (main_ready);
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      finish_run();
+    end
+  end
+
+  initial begin : run_errors
+    wait (main_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
   end
 
   task automatic finish_run();
