@@ -32,7 +32,8 @@ bank:
 
 # Each variant weakens one rule and must be caught.
 broken:
-	$(call verify,hazard_short_lookup,hazard,-e 's/^  LOOKUP_DEPTH : 3;/  LOOKUP_DEPTH : 2;/',first lookup differs from the writes pending)
+	$(call verify,hazard_no_bypass,hazard,-e 's/^  PUSH_BYPASS : true;/  PUSH_BYPASS : false;/',first lookup differs from the writes pending)
+	$(call verify,hazard_no_retire_mask,hazard,-e 's/^  RETIRE_MASK : true;/  RETIRE_MASK : false;/',first lookup differs from the writes pending)
 	$(call verify,hazard_no_margin,hazard,-e 's/^  FULL_MARGIN : 1;/  FULL_MARGIN : 0;/',no push dropped while the band cache honours bc_full)
 	$(call verify,hazard_registered_full_short,hazard,-e 's/^  ENTRIES : 2;/  ENTRIES : 3;/' -e 's/^  BC_FULL_DELAY : 0;/  BC_FULL_DELAY : 1;/',no push dropped while the band cache honours bc_full)
 	$(call verify,bank_any_verdict,bank,-e 's/^  RELEASE_LOWEST_ONLY : true;/  RELEASE_LOWEST_ONLY : false;/',releases of a band out of LBA order)

@@ -5,8 +5,17 @@ const
   LBA_TOP : 3;
   COUNT_TOP : 2;
 
-  -- LBA registers up to the compare (pin register and two stages)
-  LOOKUP_DEPTH : 3;
+  -- LBA registers up to the compare (pin register and second stage)
+  LOOKUP_DEPTH : 2;
+
+  -- the compare also sees the push in the transport stage
+  PUSH_BYPASS : true;
+
+  -- the compare leaves out the entry that the retire in transport frees
+  RETIRE_MASK : true;
+
+  -- the compare is registered before the sector acts on it
+  HIT_REGISTERED : true;
 
   -- bc_full is high while entries and pushes in flight reach ENTRIES - FULL_MARGIN
   FULL_MARGIN : 1;
@@ -63,6 +72,8 @@ var
   -- SECTOR LOOKUP PIPELINE
   lba_valid : array [depth_t] of boolean;
   lba_stage : array [depth_t] of lba_t;
+  hit_register : boolean;
+  armed : boolean;
   compared : boolean;
   hit_expected : boolean;
 
@@ -87,6 +98,28 @@ begin
       endif;
     endif;
   endfor;
+  return false;
+end;
+
+-- Table as the lookup sees it, with the bypass and the retire mask.
+function lookup_hit(lba : lba_t) : boolean;
+begin
+  for i := 0 to ENTRIES - 1 do
+    if i < used then
+      if !(RETIRE_MASK & transport.retire & i = 0) then
+        if covers(table[i].start, table[i].stop, lba) then
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if PUSH_BYPASS & transport.push then
+    if used < ENTRIES | (transport.retire & used > 0) then
+      if covers(transport.start, transport.stop, lba) then
+        return true;
+      endif;
+    endif;
+  endif;
   return false;
 end;
 
@@ -197,13 +230,28 @@ ruleset push : boolean; start : lba_t; count : count_t; retire : boolean;
     & (!first | sector_idle())
   ==>
   var
+    deciding : boolean;
     hit : boolean;
+    released : boolean;
     full_next : boolean;
   begin
     -- LOOKUP
+    -- The sector acts on the compare of this cycle, or of the previous one
+    -- when the hit is registered.
+    deciding := false;
     hit := false;
-    if lba_valid[LOOKUP_DEPTH] then
-      hit := table_hit(lba_stage[LOOKUP_DEPTH]);
+    if HIT_REGISTERED then
+      if armed then
+        deciding := true;
+        hit := hit_register;
+      endif;
+    else
+      if lba_valid[LOOKUP_DEPTH] then
+        deciding := true;
+        hit := lookup_hit(lba_stage[LOOKUP_DEPTH]);
+      endif;
+    endif;
+    if deciding then
       if !compared then
         assert hit = hit_expected
           "first lookup differs from the writes pending at the first word's edge";
@@ -216,6 +264,18 @@ ruleset push : boolean; start : lba_t; count : count_t; retire : boolean;
               "sector released over a write pushed at or before its first word";
           endif;
         endfor;
+      endif;
+    endif;
+    released := deciding & !hit;
+
+    -- HIT REGISTER
+    if HIT_REGISTERED then
+      if lba_valid[LOOKUP_DEPTH] & !released then
+        hit_register := lookup_hit(lba_stage[LOOKUP_DEPTH]);
+        armed := true;
+      else
+        undefine hit_register;
+        armed := false;
       endif;
     endif;
 
@@ -291,7 +351,7 @@ ruleset push : boolean; start : lba_t; count : count_t; retire : boolean;
     endif;
 
     -- SECTOR PIPELINE
-    if lba_valid[LOOKUP_DEPTH] & !hit then
+    if released then
       lba_valid[LOOKUP_DEPTH] := false;
       undefine lba_stage[LOOKUP_DEPTH];
       compared := false;
@@ -351,6 +411,8 @@ begin
     lba_valid[d] := false;
   endfor;
   undefine lba_stage;
+  undefine hit_register;
+  armed := false;
   compared := false;
   undefine hit_expected;
   undefine pending;
