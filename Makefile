@@ -271,3 +271,12 @@ ci-simulation: ci-layout
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
+
+# PROTOCOL MODELS
+# Outside CI. Every property must hold, and every weakened variant must be caught.
+.PHONY: model model-broken
+model:
+	$(MAKE) -C model/murphi
+
+model-broken:
+	$(MAKE) -C model/murphi broken
