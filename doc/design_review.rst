@@ -34,7 +34,7 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        two-cycle blind window.
      - high
      - The LBA passes the same two register stages as a push before the lookup, so a push sampled at or before
-       word 0's edge is seen. M1 corrects the count of stages.
+       word 0's edge is seen. M1 corrects how the lookup sees a push still in transport.
      - hazard (an overlapping push from 3 cycles before to 1 cycle after word 0)
    * - DR-3
      - Record boundaries did not cross the 16-bit elastic buffers. Since 2,058 = 4 x 514 + 2, the CRC half word
@@ -115,8 +115,11 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - A record's first data could cross the elastic buffer ahead of its START mark, because the mark and the
        data pointer pass separate synchronisers, and the record was misframed.
      - medium
-     - START is published one writing-clock cycle before the pointer exposes the first transfer, and every
-       crossing has a 5.0 ns maximum delay, so the two can only be seen in order.
+     - The mark pointer is published one writing-clock cycle after the mark, and the data pointer only
+       EXPOSE_DELAY writing-clock cycles after the write (4 core_clk cycles in the write buffer, 2 rc_clk cycles
+       in the read buffer). This covers the one reading-clock cycle by which two independent synchronisers can
+       resolve apart, which a one-cycle lead did not. The reader gives a visible mark priority over data at the
+       same pointer, and every crossing has a 5.0 ns maximum delay.
      - No testbench run. The testbench cannot vary synchroniser delay without reaching inside the design, so
        this case rests on the design rule and the timing bound at sign-off. We list it as a weakness.
    * - S4
@@ -138,9 +141,13 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        transport register during the compare and reached the table one edge later, so the overlapping sector
        went out (push of LBA 0 count 1 with word 0 of LBA 0).
      - high
-     - The compare reads a third LBA register, loaded at the edge that writes the push into the table, with no
-       bypass.
-     - hazard (push at -2 to +1 edges from word 0, word 1 four edges after word 0)
+     - The plan moved the compare to a third LBA register with no bypass. The RTL keeps the second register and
+       compares it against the table and the push still in the transport stage, leaves out the entry that a
+       retire in transport is about to free, and registers the hit. The port timing is the same. The hazard
+       model checks this form at two and three entries, and fails when the bypass or the retire mask is
+       removed.
+     - hazard (push at -2 to +1 edges from word 0, word 1 four edges after word 0). No run samples a retire at
+       word 0's edge, which the model's retire-mask case needs.
    * - M2
      - bc_full is computed from registers and is itself registered, so with a threshold of HAZARD_ENTRIES
        pushes on consecutive edges overflowed the table, and with HAZARD_ENTRIES - 1 a band cache that
@@ -169,7 +176,9 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
 Weaknesses
 ----------
 
-* S3 has no test of its own. The order of the START mark and the first data rests on the one-cycle lead in the
-  design and on the maximum-delay bound on the crossings, which sign-off checks.
+* S3 has no test of its own. The order of a mark and the data beside it rests on the exposure delay of the data
+  pointer in the design and on the maximum-delay bound on the crossings, which sign-off checks.
+* The retire mask of the hazard lookup (M1) is proved in the hazard model, but no testbench run samples a retire
+  at word 0's edge.
 * The error flag of an END mark (a transfer lost to a full read buffer) is not reached while the read channel
   keeps to nrz_rx_ready, because the core side reads faster than any rc_clk writes. No testbench run reaches it.

@@ -121,7 +121,9 @@ Prefix      Clock            Input delay Output delay             Note
 ``bc_``     core_clk         3.8         3.8
 =========== ================ =========== ======================== ============================
 
-Delays are in ns, given as minimum / maximum where the two differ. Every data port is registered at the pin.
+Delays are in ns, given as minimum / maximum where the two differ. Every data port is registered at the pin,
+except bm_rd_ready and nrz_tx_ready, which drive the load enable of their port's output registers directly and
+are held to the same budgets.
 
 Pin edges
 ---------

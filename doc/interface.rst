@@ -8,8 +8,11 @@ complete the block. This note gives what is seen at the ports and in the registe
 self-checking testbench from it. The architecture behind it is in the specification.
 
 All ports are active high unless the name ends in ``_n``. Every data input and output is registered at the pin,
-so each one is one flop away from the pin on its own clock. An input is sampled at the rising edge of its
-clock, and a transfer on a valid/ready pair takes place at a rising edge where both are high.
+so each one is one flop away from the pin on its own clock. The exceptions are bm_rd_ready and nrz_tx_ready,
+which drive the load enable of their port's output registers directly, because a registered copy would arrive
+one cycle late and halve the rate. Their timing is held to the port budgets like any other input. An input is
+sampled at the rising edge of its clock, and a transfer on a valid/ready pair takes place at a rising edge
+where both are high.
 
 Ports
 -----
@@ -47,7 +50,7 @@ bm_wr_ready        out   1     0       The block takes the offered word
 bm_wr_data         in    64            Write word, words 0 to 511 of a sector in order
 bm_wr_lba          in    48            LBA of the sector, sampled with word 0 only
 bm_rd_valid        out   1     0       A read word is offered
-bm_rd_ready        in    1             The buffer manager takes the offered word
+bm_rd_ready        in    1             The buffer manager takes the offered word (not registered at the pin)
 bm_rd_data         out   64    none    Read word
 bm_rd_lba          out   48    none    Descriptor LBA of the sector, constant over its 512 words
 bm_rd_last         out   1     0       High with word 511
@@ -65,7 +68,7 @@ South edge: read channel (rc_clk)
 Port               Dir   Width Reset   Meaning
 ================== ===== ===== ======= ======================================================================
 nrz_tx_valid       out   1     0       A write transfer is offered
-nrz_tx_ready       in    1             The read channel takes the offered transfer
+nrz_tx_ready       in    1             The read channel takes the offered transfer (not registered at the pin)
 nrz_tx_start       out   1     0       High with the first transfer of each record
 nrz_tx_data        out   16    none    Write transfer
 nrz_rx_valid       in    1             A read transfer is offered (taken at every edge where it is high)
@@ -139,7 +142,8 @@ transfer, and both stay as they are while nrz_tx_ready is low. The read channel 
 time. When the next sector is already staged, its first transfer follows the previous record's last transfer
 at the next rc_clk edge, so back-to-back records take 2,058 rc_clk cycles each. For the testbench's time-outs, a
 record starts within 32 core_clk cycles plus 8 rc_clk cycles after both its sector's word 511 has been taken
-and the previous record has left.
+and the previous record has left. The block starts a record on nrz_tx only once its first 8 transfers have
+crossed the write elastic buffer, so nrz_tx_valid does not drop early in a record.
 
 Records leave in the order their sectors were taken. A sector keeps its bank until the block has seen the read
 channel take the record's last transfer, and it is then written to the write log (see Descriptor table).
@@ -203,7 +207,8 @@ Buffer-manager read port
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Released sectors leave on bm_rd as 512 words each. bm_rd_valid stays high and bm_rd_data stays constant until
-the word is taken, and bm_rd_ready may change at any time. bm_rd_lba is the descriptor's LBA (not the tag) and
+the word is taken, and bm_rd_ready may change at any time. A word is taken at every edge that sees both high,
+so the next word can follow in the next cycle. bm_rd_lba is the descriptor's LBA (not the tag) and
 bm_rd_status is the descriptor status after the verdict, and both are constant over the sector. bm_rd_last is
 high with word 511. bm_rd_valid may drop between sectors. A sector with framing_error still leaves as 512
 words, and the words that the record did not deliver are not specified. This holds for a record that
@@ -398,6 +403,11 @@ order of the records.
 
 The table survives every reset. After a core reset the firmware rewrites the read descriptors it still needs,
 since RD_NEXT and WLOG_NEXT start again from 0 and 128.
+
+The table is not cleared at power-up either, so an entry that has never been written can read as a ready
+descriptor (valid 1 and done 0). In read mode the window fetches every entry from RD_NEXT on until it has
+fetched the band's ``last_in_band`` descriptor. Firmware therefore writes every descriptor of a band before it
+sets CTRL.BAND_READ, and writes an entry whose descriptor comes only later with valid 0 first.
 
 The table has one port, and four requesters share it. In order of priority they are the checker (status
 write-back), the release window (prefetch read), the write log (write) and the register port (read or write).

@@ -44,9 +44,9 @@ fmt_reorder         core_clk         Release window, bm_rd port
 
 The SRAMs, clock gates, clock muxes and synchronisers sit behind the wrappers fmt_sram_sp_512x64,
 fmt_sram_sp_256x64, fmt_sram_2p_256x16, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync. The hazard
-tracker has HAZARD_ENTRIES entries, planned at 24 and allowed from 16 to 32. The count is set after the first
-synthesis to bring the block nearest 32,000 cells. A trial synthesis at 16, 17, 18, 20 and 24 entries gave
-32,287 to 34,800 cells, so the block is built with 16 entries (see the hazard table record in runs/). Fewer
+tracker is built with 16 entries (HAZARD_ENTRIES, which may be set from 16 to 32). The count was chosen after
+the first synthesis to bring the block nearest 32,000 cells. A trial synthesis at 16, 17, 18, 20 and 24 entries
+gave 32,287 to 34,800 cells, where the plan had assumed 24 (see the run record *Hazard table size*). Fewer
 entries make bc_full rise sooner but do not change the per-word rate.
 
 Write path
@@ -61,8 +61,9 @@ Cycle        Step
 t            Word 0 and bm_wr_lba enter the port registers, and bm_wr_ready falls at the same edge
 t+1          The LBA enters its second stage while a push sampled at t enters the transport register. The
              framer feeds header 0 and header 1 to its CRC unit.
-t+2          The LBA enters the lookup register at the edge that writes a push sampled at t into the table
-t+2 to t+3   Lookup of the LBA against every entry, registered into bm_wr_ready at t+3
+t+1 to t+2   Lookup of the second stage against every entry and the push in transport, registered as the hit
+             at t+2, the edge that writes that push into the table
+t+3          bm_wr_ready is set from the registered hit
 t+4          Word 1 is taken if the lookup missed, otherwise the lookup repeats every cycle
 t+4 to t+514 Words 1 to 511, one a cycle, each written into the staging bank two cycles after the pin
 t+515        Word 0 of the next sector can be taken if another bank is free
@@ -83,9 +84,12 @@ Band-read mode), so the framer and the checker never compete for the bus.
 The tx sequencer drains staged banks in intake order and starts a record only when its sector is fully staged,
 so a buffer-manager stall can never underrun the NRZ side inside a record. It reads one word every four cycles
 through the register beside the bank and, for the far banks, one transport stage. The gearbox then writes 16 bits
-a core cycle into the write elastic buffer while the buffer has room, header 0 first and the CRC last. It puts
-the record's START mark into the mark queue one core cycle before the write pointer exposes the record's first
-transfer. fmt_nrz_tx reads one transfer an rc_clk cycle and raises nrz_tx_start with the first.
+a core cycle into the write elastic buffer while the buffer has room, header 0 first and the CRC last, and puts
+the record's START mark into the mark queue with its first transfer (see Record marks for the order of the
+two). The rc side starts the record once 8 of its transfers, or its END, have become visible, so a short pause
+of the gearbox early in a record cannot make nrz_tx_valid drop. fmt_nrz_tx then sends one transfer an rc_clk
+cycle and raises nrz_tx_start with the first. From word 511 at the port to nrz_tx_valid takes 30 core cycles
+at 80 MHz in the testbench.
 
 A sent sector keeps its bank until the synchronised rc-side read pointer has passed the record's last transfer.
 Only then is the sector written to the write log and its bank freed (see Write logging).
@@ -94,12 +98,21 @@ Hazard tracker
 ~~~~~~~~~~~~~~
 
 A push and a retire pass the same three registers on the east side: the pin register, the transport stage,
-which forms ``end = start + count`` in 49 bits, and the table itself. The sector's LBA passes three registers
-as well: the pin register, the second stage and the lookup register. The lookup compares the lookup register
-against the table with no bypass. Because the lookup register is loaded at the edge that writes a push
-sampled at t into the table, a push or retire sampled at or before t is seen by the sector's first lookup and
-one sampled at t+1 is not. The protocol models found that comparing the second stage instead, as a first
-plan had it, misses a push sampled at t, which is still in the transport register.
+which forms ``end = start + count`` in 49 bits, and the table itself. The sector's LBA passes two registers,
+the pin register and the second stage. In the cycle after t+1 the lookup compares the second stage against
+every valid entry and against the push in the transport stage, which the table takes at the next edge. The
+entry at the head of the table is left out while a retire is in the transport stage, since that retire
+frees it at the same edge. The result is registered beside the table as the hit, and bm_wr_ready is set from
+it one cycle later. A push or retire sampled at or before t is therefore seen by the sector's first lookup,
+and one sampled at t+1 is not.
+
+The protocol models found that the second stage compared against the table alone misses a push sampled at
+t, which is still in the transport register. The plan then compared a third LBA register, loaded at the edge
+that writes the push into the table, with no bypass. We built the bypass instead, so that the lookup ends
+in a register beside the table rather than running on into the bm_wr_ready pin register at the north edge.
+Both forms give the same timing at the ports. The bypass adds one range compare to the lookup, and the
+retire mask a decode of the head pointer. The hazard model checks the form as built, and it fails when
+either the bypass or the retire mask is removed (see Protocol models).
 
 A push and a retire applied in one cycle both take effect, and the retire applies to the table as it stood
 before that push. A retire on an empty table is ignored and sets RETIRE_EMPTY, and a push in the same cycle is
@@ -120,8 +133,10 @@ Read path
 Step                                 Clock and latency
 =================================== ======================================================================
 NRZ input registers                  rc_clk, 1 cycle
-fmt_nrz_rx: count, marks, buffer     rc_clk, 1 cycle. The first transfer of a record is held one cycle so that
-write                                its START mark is published first.
+fmt_nrz_rx: count, marks, buffer     rc_clk, 1 cycle
+write
+Write pointer published              rc_clk, 2 cycles after the write (the mark pointer 1 cycle after the mark,
+                                     see Record marks)
 Gray write pointer to core_clk       Two-stage synchroniser, 2 to 3 core cycles
 Buffer read and register at the      core_clk, 2 cycles
 macro pins
@@ -148,9 +163,11 @@ complete, that is while it holds six descriptors or has been closed by ``last_in
 still unfetched, because the next descriptor is not yet written or not yet read from the table, could later
 receive a lower LBA, so it waits.
 
-The bank is read at one word a cycle through the register beside its pins and one transport stage, and a short
-queue at the bm_rd port keeps one word a cycle although bm_rd_ready is registered at the pin. A sector takes at
-most 515 cycles back to back (512 words and up to 3 cycles to turn to the next bank).
+The bank is read at one word a cycle through the register beside its pins and one transport stage into a short
+queue at the bm_rd port. bm_rd_ready is not registered at the pin. It drives the load enable of the bm_rd
+output registers and the pop of the queue directly, because a registered copy would arrive one cycle late and
+halve the rate (see Pin edges). A sector takes at most 515 cycles back to back (512 words and up to 3 cycles to
+turn to the next bank).
 
 A ``last_in_band`` descriptor closes the window until its band has been released, so a band of fewer than six
 records drains and bands never interleave. A band holds at most six descriptors. In a longer band the window
@@ -214,7 +231,7 @@ seventh bank is free only after that record has been checked and its sector rele
 ================================================== ============= =========
 Step                                               Cycles        Time (ns)
 ================================================== ============= =========
-Pin register and buffer write                      2 rc          25
+Pin register, buffer write and pointer exposure    4 rc          50
 Write pointer synchroniser to core                 3 core        26
 Buffer read and gearbox                            2 core        17
 Verdict                                            5 core        43
@@ -222,10 +239,10 @@ Window selects and starts the release              3 core        26
 Drain of the bank                                  515 core      4,383
 Next bank reserved                                 2 core        17
 rx_slot_ready to nrz_rx_ready                      4 rc          50
-Total                                                            4,587
+Total                                                            4,612
 ================================================== ============= =========
 
-The figure is about 4.6 us (367 rc_clk cycles at 80 MHz, and 4.7 us at 40 MHz). We set the specification's
+The figure is about 4.6 us (369 rc_clk cycles at 80 MHz, and 4.7 us at 40 MHz). We set the specification's
 limit at 5.0 us with bm_rd_ready held high. A buffer manager that holds bm_rd_ready low lengthens the hold-off
 by the same time.
 
@@ -301,9 +318,10 @@ edges would cancel, so the core side holds back a second event of the same kind 
 rc_clk is asynchronous to both. Every crossing is registered on both sides, with Gray-coded buffer and mark-queue
 pointers and two-stage synchronisers (fmt_sync). We constrain each crossing from its launching register to its
 first synchroniser stage with a maximum delay of 5.0 ns that ignores clock latency, which is less than one
-period of the faster clock. There is no clock-group exception between the domains. The bound keeps the bits of a Gray pointer
-together, and keeps the skew between a mark pointer and its data pointer well under the one writing-clock cycle
-by which the mark leads (see Record marks).
+period of the faster clock. There is no clock-group exception between the domains. The bound keeps the bits of a
+Gray pointer together. It cannot by itself keep a mark pointer and its data pointer in order, because two
+independent synchronisers can resolve up to one reading-clock cycle apart, whatever the path skew. The elastic
+buffers cover that with a delay on the data pointer (see Record marks).
 
 All three functional trees are built to one insertion delay, planned at 2.3 ns at the slow corner against a limit
 of 2.7 ns, with skew within a domain planned at 0.4 ns against a limit of 0.6 ns. In shift mode scan_clk then
@@ -329,9 +347,28 @@ rc_rst_n     rc_rst_n_rc, rc_rst_n_core   The NRZ port logic, and the core ends 
 cpu_rst_n    cpu_rst_n_cpu                The register file
 ============ ============================ ===================================================================
 
-A unit that needs two resets ANDs them itself. The one exception to synchronised assertion is bc_full, whose
-port register is set at once by the core_rst_n pin, because the band cache must stop pushing before any clock
-edge. It drives only the port.
+A unit that needs two resets ANDs them itself. Each end of an elastic buffer ANDs its two domain resets and
+freezes at once when the result asserts. It then writes, reads and marks nothing, and wr_ready and
+nrz_rx_ready are low, but it keeps its pointers. The pointers are cleared only some cycles later, when the
+other end is frozen as well, since a synchroniser that still runs would otherwise see a pointer jump back to
+zero:
+
+================ ======== ======== ===============
+Elastic buffer   End      Clock    Freeze to clear
+================ ======== ======== ===============
+Write            Writing  core_clk 8 cycles
+Write            Reading  rc_clk   2 cycles
+Read             Writing  rc_clk   2 cycles
+Read             Reading  core_clk 8 cycles
+================ ======== ======== ===============
+
+With the reset synchronisers, the core ends clear at most 11 core cycles after the pin and the rc ends at most
+5 rc_clk cycles after it. After the release each end runs only once it sees the other end's live flag high
+through a synchroniser, so neither port takes a transfer before both ends are out of reset. In scan_mode the
+clear follows the reset directly.
+
+The one exception to synchronised assertion is bc_full, whose port register is set at once by the core_rst_n
+pin, because the band cache must stop pushing before any clock edge. It drives only the port.
 
 A reset of one domain alone clears both ends of every crossing it touches and drops the record in flight there
 with a framing error, and no port accepts a transfer while the logic behind it is in reset. The interface note
@@ -379,7 +416,8 @@ Total                                                                           
 =================================================================================== ========== ==========
 
 The same 400 ns covers cpu_rst_n (three cpu_clk cycles are 51 ns) and every reset together. At 80 MHz the steps
-take half as long. After the pin rises, each port stays closed until its domain reset has been released by the
+take half as long. The clears of the elastic buffers (11 core cycles, 94 ns, and 5 rc_clk cycles, 125 ns at
+40 MHz) fall within the same length. After the pin rises, each port stays closed until its domain reset has been released by the
 three-stage synchroniser, and both ends of an elastic buffer are out of reset before either port accepts a
 transfer.
 
@@ -453,7 +491,8 @@ pointer and synchronisers. An entry is ``{start, end, error, pointer[8:0]}``. It
 where one record ends at the transfer with which the next begins.
 
 On the write side the gearbox writes a START mark for each record, and fmt_nrz_tx raises nrz_tx_start when its
-read pointer reaches the marked transfer.
+read pointer reaches the marked transfer. The rc side starts a record only once 8 of its transfers, or its END,
+are visible.
 
 On the read side fmt_nrz_rx counts the transfers of a record. It writes a START mark at nrz_rx_start and an END
 mark after the 2,058th transfer. It also writes an END mark for a short record after 64 rc_clk cycles inside a
@@ -469,11 +508,24 @@ Both marks then point at the same place in the buffer. The reader drops the empt
 alone. The checker treats an END that arrives with no record open, and is not the END of a record that has
 just completed, as such a record (see Read path).
 
-A START mark is published at least one writing-clock cycle before the write pointer exposes the record's first
-transfer (the writer holds that transfer for one cycle). The reader therefore never sees a record's data before
-its START. This rests on the rule and on the 5.0 ns bound on the crossings, since the two synchronisers can only
-reorder changes that are closer together than the path skew. The testbench cannot vary synchroniser delay
-without reaching inside the design, so this case is not covered by a test.
+The mark pointer and the data pointer cross in separate synchronisers, which can resolve up to one
+reading-clock cycle apart when a first stage goes metastable, whatever the path skew. Each buffer therefore
+publishes its mark pointer one writing-clock cycle after the mark is written, but its data pointer only
+EXPOSE_DELAY writing-clock cycles after the write:
+
+==================== ============= ============ ============ ==============================================
+Buffer               Writing clock EXPOSE_DELAY Mark leads   Covers
+==================== ============= ============ ============ ==============================================
+Write elastic buffer core_clk      4 cycles     34 ns        One rc_clk cycle at 40 MHz (25 ns) and margin
+Read elastic buffer  rc_clk        2 cycles     at least     One core_clk cycle (8.51 ns) and margin
+                                                25 ns
+==================== ============= ============ ============ ==============================================
+
+Every transfer is delayed the same way, so none is held back and the rate is unchanged. The reader gives a
+visible mark priority over data at the same pointer. It therefore never delivers a record's data before its
+START, nor data beyond an END before the END. This rests on the exposure delay and on the 5.0 ns bound on the
+crossings. The testbench cannot vary synchroniser delay without reaching inside the design, so this case is
+not covered by a test.
 
 With the read channel keeping to nrz_rx_ready, at most three marks are outstanding (the END of one record and
 the START and END of the next), so the queue of four never fills.
@@ -507,10 +559,12 @@ Model     Contents and properties                       Size                    
 ========= ============================================= ======================== ================================
 hazard    The write path cycle by cycle, one step a     Two entries, LBAs 0 to   Resets, the 511 body words (the
           core_clk edge: east pin and transport         3, counts 0 to 2. A      next word 0 may come at any
-          registers, the table, the three LBA           second run has three     later edge), bm_wr_valid gaps,
-          registers, the registered bc_full, and a      entries and a band cache bank availability, wider LBAs
-          band cache that keeps its own list. No        that registers bc_full   and counts
-          sector passes its lookup while a covering     once.
+          registers, the table, the two LBA registers,  second run has three     later edge), bm_wr_valid gaps,
+          the lookup with the bypass of the push in     entries and a band cache bank availability, wider LBAs
+          transport, the retire mask and the            that registers bc_full   and counts
+          registered hit, the registered bc_full, and   once.
+          a band cache that keeps its own list. No
+          sector passes its lookup while a covering
           write is pending, the first lookup hits
           exactly when the band cache's list covers
           the LBA, the table equals that list,
@@ -539,22 +593,30 @@ Results, as measured in the notes beside the models (*Protocol models*, section 
 ======================== ==================================== =========== ======== ===========
 Run                      Configuration                        States      Time     Result
 ======================== ==================================== =========== ======== ===========
-hazard                   2 entries, margin 1, no delay        52,048      2 s      all hold
-hazard_registered_full   3 entries, margin 2, delay 1         693,672     49 s     all hold
-bank                     2 banks, bands of up to 2            33,344      1 s      all hold
+hazard                   2 entries, margin 1, no delay        52,048      4 s      all hold
+hazard_registered_full   3 entries, margin 2, delay 1         693,672     65 s     all hold
+bank                     2 banks, bands of up to 2            33,344      0 s      all hold
 ======================== ==================================== =========== ======== ===========
 
-The three runs take about 65 s together. The weakened variants take about two minutes with compilation, and
-every one of them is caught.
+Both hazard runs model the lookup as built. The three runs take about 85 s together with compilation. The
+weakened variants take between 75 s and two minutes, and every one of them is caught, among them the lookup
+without the bypass of the push in transport and the lookup without the retire mask. The plan's form, a third
+LBA register with no bypass, was checked first and reaches the same 52,048 states, because the registered hit
+of the form as built always equals what that compare gives one edge later.
 
-Each counterexample, whether it showed a fault of the plan or a slip in a model, forced a decision and became a
-directed test in the named testbench run:
+Each counterexample, whether it showed a fault of the plan or a slip in a model, forced a decision, and all but
+one became a directed test in the named testbench run. No run yet samples a retire at word 0's edge. The
+testbench's check that a sector with no overlap takes word 1 four edges after word 0 would catch a missing
+retire mask there, so the test needs only that case added to the hazard run.
 
 ================================================= ======================================== ==========
 Counterexample                                    Decision (section)                       Test run
 ================================================= ======================================== ==========
-Lookup on the second LBA register misses a push   Lookup on the third register, no bypass  hazard
+Lookup on the second LBA register misses a push   Bypass of the push in transport          hazard
 sampled with word 0                               (Hazard tracker)
+A retire sampled with word 0 leaves its entry in  The head entry is left out while a       none yet
+the compare, and the sector stalls one cycle for  retire is in transport (Hazard tracker)
+nothing
 Three pushes on consecutive edges overflow two    bc_full at HAZARD_ENTRIES - 2, the band  overflow
 entries                                           cache stops at the second edge (Hazard
                                                   tracker)
@@ -632,7 +694,7 @@ Core to die margin                              10.08 um (21 sites) east and wes
 The cells cover 0.65 of the 2.26 mm2 left beside the macros, a local density near 29%. The rc_clk logic sits
 between the two elastic buffers, close to the west clock ports. The write intake and the hazard table sit under
 the north gap, the table as one compact region next to the lookup stage, because the lookup fans each LBA bit out
-to 2 x HAZARD_ENTRIES comparators within one cycle. The checker and the release window sit in the channel
+to 2 x HAZARD_ENTRIES comparators, and two more for the push in transport, within one cycle. The checker and the release window sit in the channel
 between the table and the banks. Read data is registered at each bank's pins, and one transport stage serves
 the far banks on the way to the bm_rd port and the tx sequencer.
 
@@ -653,6 +715,11 @@ East   Band cache, ``bc_``                              59     Along the channel
 Port budgets: ``bm_`` inputs 0.4 ns minimum and 3.4 ns maximum, outputs 3.4 ns with 0.5 ns of hold at the
 neighbour. ``nrz_`` inputs 0.8 and 5.6 ns, outputs 5.6 ns. ``reg_`` 8.5 ns in and out against cpu_clk. ``bc_`` 3.8 ns in
 and out. The scan budgets are in Modes and test.
+
+Every data input is registered at the pin, with two exceptions. bm_rd_ready and nrz_tx_ready each drive the
+load enable of their port's output registers directly, because a transfer takes place at the edge that sees
+ready high, and a registered copy would arrive one cycle late and halve the rate. Their paths from the pin
+are timed against the port budgets above at sign-off like any other input.
 
 Power grid
 ~~~~~~~~~~
