@@ -218,6 +218,41 @@ module moraine_fmt_tb;
   int core_reset_count = 0;
   int rc_reset_count = 0;
 
+  // POWER-UP
+
+  // The flops start in any state, and a reset pin reaches its domain only through a three-stage synchroniser,
+  // so until then the outputs show the start state. At power-up a core_clk or cpu_clk output is judged from
+  // the fifth edge of its clock with its pin low (three stages, the port register and one edge of margin, as
+  // during every later reset). The NRZ ports need both ends of their elastic buffers cleared, so they are
+  // judged from the thirteenth rc_clk edge with core_rst_n and rc_rst_n low: capture and two stages, then the
+  // specification's lag of the rc ends, synchroniser settling and cleared handshakes, three edges each.
+  // Each flag is set once, and every check holds from then on.
+  bit core_powered = 1'b0;
+  bit cpu_powered = 1'b0;
+  bit rc_powered = 1'b0;
+  int core_powerup_edges = 0;
+  int cpu_powerup_edges = 0;
+  int rc_powerup_edges = 0;
+
+  // nonblocking, so that the monitors see each flag from the next edge
+  always @(posedge core_clk) begin
+    core_powerup_edges <= (core_rst_n === 1'b0) ? core_powerup_edges + 1 : 0;
+    if (core_rst_n === 1'b0 && core_powerup_edges >= 3)
+      core_powered <= 1'b1;
+  end
+
+  always @(posedge cpu_clk) begin
+    cpu_powerup_edges <= (cpu_rst_n === 1'b0) ? cpu_powerup_edges + 1 : 0;
+    if (cpu_rst_n === 1'b0 && cpu_powerup_edges >= 3)
+      cpu_powered <= 1'b1;
+  end
+
+  always @(posedge rc_clk) begin
+    rc_powerup_edges <= (core_rst_n === 1'b0 && rc_rst_n === 1'b0) ? rc_powerup_edges + 1 : 0;
+    if (core_rst_n === 1'b0 && rc_rst_n === 1'b0 && rc_powerup_edges >= 11)
+      rc_powered <= 1'b1;
+  end
+
   // BAND-CACHE AND HAZARD MODEL
 
   typedef struct {
@@ -464,6 +499,12 @@ module moraine_fmt_tb;
   always @(posedge core_clk)
     if (read_ready_random)
       bm_rd_ready <= #1 ($urandom_range(0, 3) != 0);
+
+  bit write_ready_random = 1'b0;
+
+  always @(posedge rc_clk)
+    if (write_ready_random)
+      nrz_tx_ready <= #1 ($urandom_range(0, 3) != 0);
 
   longint release_first_edges[$];
   longint release_last_edges[$];
@@ -794,7 +835,8 @@ module moraine_fmt_tb;
       bc_reset_hold = 1'b0;
     sample_band_cache();
     sample_write_port();
-    sample_verdict();
+    if (core_powered)
+      sample_verdict();
     check_verdict_deadlines();
     sample_read_port();
   endfunction
@@ -932,6 +974,27 @@ module moraine_fmt_tb;
     end
   endfunction
 
+  // A transfer that nrz_tx_ready holds back stays on the pins unchanged.
+  bit tx_hold = 1'b0;
+  logic tx_held_start;
+  logic [15:0] tx_held_data;
+
+  function automatic void check_write_hold();
+    if (rc_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
+      tx_hold = 1'b0;
+      return;
+    end
+    if (tx_hold) begin
+      if (nrz_tx_valid !== 1'b1)
+        fail("nrz_tx_valid dropped while nrz_tx_ready was low");
+      else if (nrz_tx_start !== tx_held_start || nrz_tx_data !== tx_held_data)
+        fail("nrz_tx transfer changed while nrz_tx_ready was low");
+    end
+    tx_hold = (nrz_tx_valid === 1'b1) && (nrz_tx_ready !== 1'b1);
+    tx_held_start = nrz_tx_start;
+    tx_held_data = nrz_tx_data;
+  endfunction
+
   // READ RECORD TRACKING AT THE PINS
 
   function automatic void close_read(int id, bit complete);
@@ -1005,6 +1068,8 @@ module moraine_fmt_tb;
       if (rc_core_open_edges < 1000000)
         rc_core_open_edges++;
     end
+    if (!rc_powered)
+      return;
     if ((rc_rst_n !== 1'b1 && rc_closed_edges > 4) || (core_rst_n !== 1'b1 && rc_core_closed_edges > 4)) begin
       if (nrz_tx_valid !== 1'b0)
         fail("nrz_tx_valid high during reset");
@@ -1024,6 +1089,7 @@ module moraine_fmt_tb;
       holdoff_ns = $realtime - holdoff_from;
       holdoff_armed = 1'b0;
     end
+    check_write_hold();
     sample_write_record();
     sample_read_record();
   endfunction
@@ -1051,6 +1117,8 @@ module moraine_fmt_tb;
       if (cpu_open_edges == 12 && $isunknown({reg_ack, reg_irq}))
         fail("a register-port control output is unknown after reset");
     end
+    if (!cpu_powered)
+      return;
     if (reg_ack === 1'b1 && ack_previous)
       fail("reg_ack high for two cycles in a row");
     // the random start leaves requests that were dropped without waiting, so judge the handshake out of reset only
@@ -1410,8 +1478,11 @@ module moraine_fmt_tb;
       band[position].crc_error = band[position].corrupt_crc;
       reads.push_back(band[position]);
       lbas.push_back(band[position].lba);
+      // The table starts in any state and the window polls an entry written later, so that entry is cleared first.
       if (!(hold_last && band[position].last_in_band))
         write_read_descriptor(reads.size() - 1);
+      else
+        descriptor_write(band[position].index, 64'h0);
     end
     band_sizes.push_back(band.size());
     band_released.push_back(0);
@@ -1895,6 +1966,12 @@ module moraine_fmt_tb;
     expect_equal("hazard table size after push and retire", hazard_table.size(), hazard_capacity);
     check_interrupts();
 
+    // above every place and below every place of the full table: no place matches
+    queue_sector(48'h0000_9100, $urandom);
+    queue_sector(48'h0000_0100, $urandom);
+    wait_write_idle();
+    expect_hazard_stall(1'b0);
+
     // end - 1 stalls behind the newest entry until every older one is retired
     queue_sector(base + 7, $urandom);
     wait_held(2000);
@@ -2012,6 +2089,20 @@ module moraine_fmt_tb;
     wait_band_done(bands_before, 100);
     check_band_finished(read_next_index);
 
+    // a band of eight, beyond the six the firmware may use: 102, 101, 100, then 103 to 107
+    band.delete();
+    for (int position = 0; position < 8; position++)
+      band.push_back(new_read(48'd107 - position));
+    run_band(band, 400);
+    check_band_finished(read_next_index);
+
+    // a band of twelve in rising order refills every slot while the other five are held
+    band.delete();
+    for (int position = 0; position < 12; position++)
+      band.push_back(new_read(48'd300 + position));
+    run_band(band, 600);
+    check_band_finished(read_next_index);
+
     read_ready_random = 1'b0;
     bm_rd_ready <= #1 1'b1;
     check_read_descriptors(0);
@@ -2102,6 +2193,8 @@ module moraine_fmt_tb;
     int held_sector;
     start_block(1'b0);
     register_write(ADDRESS_IRQ_ENABLE, 32'h0000_000E);
+    // the read channel lowers nrz_tx_ready at random
+    write_ready_random = 1'b1;
 
     // a band read asked for while sectors are staged waits for them to be sent and logged
     queue_sector(48'h0000_3000, $urandom);
@@ -2143,6 +2236,8 @@ module moraine_fmt_tb;
       @(posedge rc_clk);
     rc_cycles(400);
     wait_until_sent(60);
+    write_ready_random = 1'b0;
+    nrz_tx_ready <= #1 1'b1;
     check_write_log();
     check_read_descriptors(0);
     check_counters();
