@@ -225,7 +225,8 @@ module moraine_fmt_tb;
   // the fifth edge of its clock with its pin low (three stages, the port register and one edge of margin, as
   // during every later reset). The NRZ ports need both ends of their elastic buffers cleared, so they are
   // judged from the thirteenth rc_clk edge with core_rst_n and rc_rst_n low: capture and two stages, then the
-  // specification's lag of the rc ends, synchroniser settling and cleared handshakes, three edges each.
+  // specification's lag of the rc ends, synchroniser settling and cleared handshakes, three edges each. That
+  // also covers the clear of both buffer ends (11 core_clk and 5 rc_clk cycles after the pin at most).
   // Each flag is set once, and every check holds from then on.
   bit core_powered = 1'b0;
   bit cpu_powered = 1'b0;
@@ -625,6 +626,10 @@ module moraine_fmt_tb;
     end
     if (bm_wr_valid === 1'b1 && write_word >= 2 && bm_wr_ready !== 1'b1)
       fail($sformatf("bm_wr_ready dropped at word %0d inside a sector", write_word));
+    // a sector that no entry covers must not wait past its lookup
+    if (write_word == 1 && sectors.size() > 0 && sectors[$].hazard == HAZARD_NONE &&
+        core_edge == sectors[$].first_edge + 5)
+      fail($sformatf("sector %0h without overlap still held 5 cycles after word 0", sectors[$].lba));
     if (!(bm_wr_valid === 1'b1 && bm_wr_ready === 1'b1))
       return;
     if (core_open_edges < 4)
