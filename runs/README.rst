@@ -9,8 +9,9 @@ fast corners, on placement estimates for the tree stage and on the flow's extrac
 is the detailed router's count. Area counts the standard cells without fill and the nine SRAM macros,
 which take 1,108,836 um2. Each row that decided something has a record
 beside this file. Checks that decided something without a layout run of their own, such as the equivalence
-of the routed netlist (`equivalence_routed.rst`_) and the constraints at the sign-off's timing checks
-(`constraints_signoff.rst`_), have a record but no row.
+of the routed netlist (`equivalence_routed.rst`_), the constraints at the sign-off's timing checks
+(`constraints_signoff.rst`_) and the bench's coverage and mutants (`bench_mutants_coverage.rst`_), have a
+record but no row.
 
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 Run                   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)  Record
@@ -44,3 +45,4 @@ layout, port buffers  route      +0.620    0.000     +0.080     0         0    4
 .. _routing_first.rst: routing_first.rst
 .. _equivalence_routed.rst: equivalence_routed.rst
 .. _constraints_signoff.rst: constraints_signoff.rst
+.. _bench_mutants_coverage.rst: bench_mutants_coverage.rst
