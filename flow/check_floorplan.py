@@ -302,6 +302,9 @@ def check_macros(layout, masters, settings, report):
 def check_halos(layout, masters, settings, report):
     units = layout["units"]
     halo = round(float(settings["halo_channel"]) * units)
+    side = round(float(settings["halo_side"]) * units)
+    spacing = round(float(settings["macro_spacing"]) * units)
+    left, _, right, _ = core_box(layout)
     if "macro_boxes" not in layout:
         check_macros(layout, masters, settings, Report())
     boxes = layout.get("macro_boxes", {})
@@ -309,14 +312,25 @@ def check_halos(layout, masters, settings, report):
     by_owner = defaultdict(list)
     for blockage in layout["blockages"]:
         by_owner[blockage["owner"]].append(blockage["rect"])
+    # The channel side, and each side that does not lie on the core edge
     for name, box in boxes.items():
         if name in north:
-            expected = (box[0], box[1] - halo, box[2], box[1])
+            expected = [(box[0], box[1] - halo, box[2], box[1])]
         else:
-            expected = (box[0], box[3], box[2], box[3] + halo)
+            expected = [(box[0], box[3], box[2], box[3] + halo)]
+        if box[0] > left:
+            expected.append((box[0] - side, box[1], box[0], box[3]))
+        if box[2] < right:
+            expected.append((box[2], box[1], box[2] + side, box[3]))
         rects = by_owner.get(name, [])
-        if rects != [expected]:
-            report.fail("halos", f"{name} has keep-outs {rects}, expected only {expected} on the channel side")
+        if sorted(rects) != sorted(expected):
+            report.fail("halos", f"{name} has keep-outs {rects}, expected {expected}")
+    # Macros side by side keep their spacing
+    for row in (north, [name for name in boxes if name not in north]):
+        ordered = sorted(row, key=lambda name: boxes[name][0])
+        for west, east in zip(ordered, ordered[1:]):
+            if boxes[east][0] - boxes[west][2] < spacing:
+                report.fail("halos", f"{west} and {east} stand {(boxes[east][0] - boxes[west][2]) / units} um apart")
     for owner in by_owner:
         if owner not in boxes:
             report.fail("halos", f"placement blockage owned by {owner}, which is no macro")

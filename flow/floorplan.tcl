@@ -114,8 +114,8 @@ set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 
 # North row: descriptor table west, banks 0 to 2 flush east, bm_ gap between
-set north_gap [expr {$core_width - $desc_width - 3 * $bank_width}]
-set south_east_gap [expr {$core_width - 2 * $buffer_width - $nrz_gap - 3 * $bank_width}]
+set north_gap [expr {$core_width - $desc_width - 3 * $bank_width - 2 * $macro_spacing}]
+set south_east_gap [expr {$core_width - 2 * $buffer_width - $nrz_gap - 3 * $bank_width - 3 * $macro_spacing}]
 set channel_height [expr {$core_height - 2 * $bank_height}]
 if {$north_gap <= 2 * $pin_corner_clearance || $south_east_gap < 0 || $channel_height < 4 * $halo_channel} {
   fail "outline too small for the macros: north gap $north_gap, south east gap $south_east_gap, channel $channel_height"
@@ -123,7 +123,7 @@ if {$north_gap <= 2 * $pin_corner_clearance || $south_east_gap < 0 || $channel_h
 set macro_boxes {}
 lappend macro_boxes [place_flush $descriptor $core_left [expr {$core_top - $desc_height}] $north_orientation]
 for {set index 0} {$index < 3} {incr index} {
-  set x [expr {$core_right - (3 - $index) * $bank_width}]
+  set x [expr {$core_right - (3 - $index) * $bank_width - (2 - $index) * $macro_spacing}]
   lappend macro_boxes [place_flush [lindex $banks $index] $x [expr {$core_top - $bank_height}] $north_orientation]
 }
 
@@ -132,14 +132,19 @@ set read_buffer_x [expr {$core_left + $buffer_width + $nrz_gap}]
 lappend macro_boxes [place_flush $write_buffer $core_left $core_bottom $south_orientation]
 lappend macro_boxes [place_flush $read_buffer $read_buffer_x $core_bottom $south_orientation]
 for {set index 3} {$index < 6} {incr index} {
-  set x [expr {$read_buffer_x + $buffer_width + ($index - 3) * $bank_width}]
+  set x [expr {$read_buffer_x + $buffer_width + ($index - 2) * $macro_spacing + ($index - 3) * $bank_width}]
   lappend macro_boxes [place_flush [lindex $banks $index] $x $core_bottom $south_orientation]
 }
 
 # ROWS AND HALOS
 # Rows stop at the macros; the channel side of each macro keeps a band free
-# of cells for pin access, and the other sides abut the core edge or a macro.
+# of cells for pin access. A side that faces rows keeps a narrow band too:
+# the SRAMs' edge wells broke the NWell spacing to cells placed against them.
+# Side-by-side macros stand apart, since their edge metal broke the Metal1
+# and Metal3 rules when abutted.
 cut_rows
+set core_left_units [database_units $core_left]
+set core_right_units [database_units $core_right]
 foreach inst $macro_boxes {
   set box [$inst getBBox]
   set left [microns [$box xMin]]
@@ -152,6 +157,14 @@ foreach inst $macro_boxes {
     set top [expr {[microns [$box yMax]] + $halo_channel}]
   }
   create_blockage -region [list $left $bottom $right $top] -inst [$inst getName]
+  if {[$box xMin] > $core_left_units} {
+    create_blockage -region [list [expr {$left - $halo_side}] [microns [$box yMin]] $left [microns [$box yMax]]] \
+      -inst [$inst getName]
+  }
+  if {[$box xMax] < $core_right_units} {
+    create_blockage -region [list $right [microns [$box yMin]] [expr {$right + $halo_side}] [microns [$box yMax]]] \
+      -inst [$inst getName]
+  }
 }
 
 # PINS
@@ -178,7 +191,7 @@ if {[llength $assigned] != [llength [lsort -unique $assigned]] || [llength $assi
 }
 
 set north_from [expr {$core_left + $desc_width + $pin_corner_clearance}]
-set north_to [expr {$core_right - 3 * $bank_width - $pin_corner_clearance}]
+set north_to [expr {$core_right - 3 * $bank_width - 2 * $macro_spacing - $pin_corner_clearance}]
 set south_from [expr {$core_left + $buffer_width + $pin_corner_clearance}]
 set south_to [expr {$read_buffer_x - $pin_corner_clearance}]
 set west_from [expr {$core_bottom + $buffer_height + $halo_channel + $pin_corner_clearance}]

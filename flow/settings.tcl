@@ -52,6 +52,10 @@ set frozen_core {}
 set core_margin_x 10.08
 set core_margin_y 11.34
 set halo_channel 12.0
+# The kit's DRC: SRAM edge metal against an abutted SRAM, and SRAM edge wells
+# within 1.8 um of a cell's well
+set macro_spacing 4.8
+set halo_side 4.8
 set nrz_gap 161.28
 
 # Registers of the read channel's clock gather between and above the elastic
