@@ -208,7 +208,7 @@ signoff:
 	$(MAKE) gds handoff layout-picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) signoff-own || status=1; \
+	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
 	exit $$status
