@@ -218,9 +218,9 @@ FORCE:
 
 # CI
 # The sign-off of the sources runs beside the flow. Every step runs that can,
-# and the whole fails when a step fails or could not run. Coverage joins the
-# sign-off checks at RTL freeze.
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# and the whole fails when a step fails or could not run. Coverage is checked
+# from RTL freeze on.
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 2
 SIGNOFF_CORES ?= 4
 CI_DIR = build/ci
