@@ -22,6 +22,21 @@ The check took 8 min 52 s before and 11 min 23 s after (coverage 217 s and 338 s
 at four threads on a shared machine. The twelve runs take about 8 s together in the sign-off's simulator
 (the reorder run is the longest at 2 s), well inside the 40 s limit.
 
+The state after the change, from
+``signoff run signoff/moraine_fmt.toml --only lock,design,bench,coverage,mutants -j 4`` (14 min 8 s):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        18 of 18 items passed, 492 s
+   PASS  coverage     3 of 3 items passed, 493 s
+   PASS  mutants      2 of 2 items passed, 846 s
+   figures: bench_bm_wr_cycles_per_sector=515 bench_nrz_cycles_per_sector=2058 bench_bm_rd_cycles_per_sector=512
+            bench_verdict_latency_ns=114 bench_nrz_rx_holdoff_ns=4550
+
+The bench check notes that no run toggles scan_clk, since scan mode is left to the scan shift simulation.
+
 Survivors and the tests that catch them
 ---------------------------------------
 
