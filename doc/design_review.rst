@@ -182,3 +182,7 @@ Weaknesses
   at word 0's edge.
 * The error flag of an END mark (a transfer lost to a full read buffer) is not reached while the read channel
   keeps to nrz_rx_ready, because the core side reads faster than any rc_clk writes. No testbench run reaches it.
+  The same holds for a record whose transfers were all lost, which the protocol model reaches but no run can
+  produce at the specified clocks.
+* The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
+  drawn mutant changes that path.

@@ -630,8 +630,8 @@ Band longer than the window left out of order     At most six descriptors a band
                                                   (Read path)
 A short low level of rx_slot_ready passed unseen  Low for at least 8 core cycles, sampled  reorder at
                                                   every rc_clk edge (Read path)            40 MHz
-A record with all transfers lost, START then END  The checker takes it with framing_error  overflow
-                                                  (Read path, Record marks)
+A record with all transfers lost, START then END  The checker takes it with framing_error  none (see
+                                                  (Read path, Record marks)                weaknesses)
 Per-band state cleared after band done, a new     Cleared before a new band can fetch      reorder
 band never fetched                                (Band-read mode)
 ================================================= ======================================== ==========
