@@ -233,8 +233,25 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 
 # SCAN ENABLE TREE
-# Loads are taken in rows by place, eight to a buffer at their centre, level
-# by level until the port drives no more than eight.
+# Loads are split by place into compact groups of at most eight, each with a
+# buffer at its centre, level by level until the port drives no more than
+# eight. Groups of consecutive loads along the chain rows spanned up to 2 mm
+# at the upper levels, and their slew broke the buffers' limit.
+proc cluster_objects {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+  # The first half takes whole groups, so that groups fill up
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set split [expr {(($groups + 1) / 2) * $size}]
+  return [concat [cluster_objects [lrange $sorted 0 [expr {$split - 1}]] $size] \
+    [cluster_objects [lrange $sorted $split end] $size]]
+}
+
 set enable_net [port_net $scan_enable_port]
 unset_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 set level_items {}
@@ -242,25 +259,19 @@ foreach iterm [$enable_net getITerms] {
   lappend level_items [list $iterm {*}[center [$iterm getInst]]]
 }
 set level 0
-set row_height $scan_row_height
 while {[llength $level_items] > $scan_enable_fanout} {
-  set ordered [serpentine_objects $level_items $row_height]
-  set position [dict create]
-  foreach item $level_items {
-    dict set position [lindex $item 0] [lrange $item 1 2]
-  }
   set next_items {}
-  for {set start 0} {$start < [llength $ordered]} {incr start $scan_enable_fanout} {
-    set group [lrange $ordered $start [expr {$start + $scan_enable_fanout - 1}]]
-    set name "scan_enable_buffer_${level}_[expr {$start / $scan_enable_fanout}]"
+  set index 0
+  foreach group [cluster_objects $level_items $scan_enable_fanout] {
+    set name "scan_enable_buffer_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     set sum_x 0.0
     set sum_y 0.0
-    foreach iterm $group {
+    foreach item $group {
+      lassign $item iterm x y
       $iterm disconnect
       $iterm connect $net
-      lassign [dict get $position $iterm] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
@@ -270,12 +281,12 @@ while {[llength $level_items] > $scan_enable_fanout} {
     $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $buffer setPlacementStatus PLACED
     lappend next_items [list [$buffer findITerm A] $x $y]
+    incr index
   }
   foreach item $next_items {
     [lindex $item 0] connect $enable_net
   }
   set level_items $next_items
-  set row_height [expr {$row_height * 2}]
   incr level
 }
 lappend report "scan_enable levels $level"
