@@ -655,6 +655,17 @@ is fixed at RTL freeze. For a cell area A\ :sub:`cells` and the macro area A\ :s
 With about 0.65 mm2 of cells this gives a core of about 3.66 x 0.92 mm (the formula gives 3.38 mm2 and
 3.68 x 0.920 mm at exactly 0.65 mm2). This is a plan estimate until the first synthesis.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL froze at commit 8c3e661, with 16 hazard entries. Its synthesized netlist has 591,431 um2 of cells, and
+693,792 um2 with every flop counted as its scan twin, which is the area that is placed. With the macros'
+1,108,836 um2 the formula gives a core of 3,728.16 x 929.88 um (aspect 4.01 after rounding to sites and rows)
+inside a die of 3,748.32 x 952.56 um. From the freeze on the flow takes this core as given (``frozen_core`` in
+``flow/settings.tcl``) instead of computing it from the netlist. The measured utilization at global placement
+is in the runs table. An RTL change after the freeze needs a reason from a report, a review or a failing
+test, written in its commit and in runs/.
+
 Macros are placed flush with the north and south core edges, in R0 on the north row and MX on the south row, so
 every macro's pin edge faces the central channel. There is no rotation, so the SRAMs' vertical Metal4 supply pins
 cross the horizontal Metal5 stripes.
@@ -681,8 +692,9 @@ North row: descriptor table and banks 0 to 2    4 x 784.48 = 3,137.9 um, leaving
 South row: two elastic buffers and banks 3 to 5 2 x 419.95 + 3 x 784.48 = 3,193.3 um, leaving 467 um
                                                 for the nrz gap, spacing and the east margin
 Central channel under the banks                 920 - 2 x 191.34 = 537 um, 142 rows of 3.78 um
-Spacing between macros in a row                 none, the macros abut
-Halo on the channel side of each macro          12 um for pin access, no halo on the other sides
+Spacing between macros in a row                 4.8 um, for the kit's well and edge-metal rules
+Halo on the channel side of each macro          12 um for pin access, and 4.8 um on every other side
+                                                that faces rows
 North gap between the table and bank 0          about 520 um, for 248 ``bm_`` pins
 nrz gap between the elastic buffers             161.28 um (336 sites), for 38 ``nrz_`` pins and the
                                                 rc_clk port logic

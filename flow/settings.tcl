@@ -46,8 +46,8 @@ set target_utilization 0.52
 set utilization_tolerance 0.02
 set aspect_ratio 4.0
 
-# Empty until RTL freeze, then the core's {width height} in microns
-set frozen_core {}
+# The core {width height} in microns, fixed at RTL freeze (8c3e661)
+set frozen_core {3728.16 929.88}
 # Margins in whole sites and whole rows from the die origin
 set core_margin_x 10.08
 set core_margin_y 11.34
