@@ -34,6 +34,7 @@ layout, stripes       route      +0.300    0.000     +0.070     0         0    4
 layout, platform LEF  route      +0.680    0.000     +0.090     0         0    41,222  1,889,402   `routing_first.rst`_
 layout, port buffers  route      +0.620    0.000     +0.080     0         0    41,518  1,892,840   `routing_first.rst`_
 layout, macro gaps    route      +0.400    0.000     +0.060     0         0    41,790  1,892,294   `drc_macro_spacing.rst`_
+layout, enable tree   route      +0.630    0.000     +0.080     0         0    41,687  1,890,677   `scan_enable_slew.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -45,6 +46,7 @@ layout, macro gaps    route      +0.400    0.000     +0.060     0         0    4
 .. _clock_tree.rst: clock_tree.rst
 .. _routing_first.rst: routing_first.rst
 .. _drc_macro_spacing.rst: drc_macro_spacing.rst
+.. _scan_enable_slew.rst: scan_enable_slew.rst
 .. _equivalence_routed.rst: equivalence_routed.rst
 .. _constraints_signoff.rst: constraints_signoff.rst
 .. _bench_mutants_coverage.rst: bench_mutants_coverage.rst
