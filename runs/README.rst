@@ -50,3 +50,7 @@ layout, enable tree   route      +0.630    0.000     +0.080     0         0    4
 .. _equivalence_routed.rst: equivalence_routed.rst
 .. _constraints_signoff.rst: constraints_signoff.rst
 .. _bench_mutants_coverage.rst: bench_mutants_coverage.rst
+
+The whole sign-off of the routed block is recorded in `signoff_whole.rst`_.
+
+.. _signoff_whole.rst: signoff_whole.rst
