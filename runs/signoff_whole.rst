@@ -23,8 +23,9 @@ Every check that finished passed:
   PASS  rtl          7 of 7 items passed, 997 s
   PASS  lvs          12 of 12 items passed, 1284 s
 
-The kit's DRC deck, with its extra rules on six processes, had not finished after 45 minutes, and the run
-was stopped with the session, so the run has no verdict. The last complete DRC was a run of the drc check
+The kit's DRC deck, with its extra rules in six parts, had not finished after 45 minutes. Its front-end,
+back-end and well parts and extra-rule parts 1, 2, 3 and 5 had ended with no marker; parts 0 and 4 were still
+running when the run was stopped with the session, so the run has no verdict. The last complete DRC was a run of the drc check
 alone on the layout of 892c464, before the scan enable tree changed, with 0 markers:
 
 ::
