@@ -24,7 +24,7 @@ Every check that finished passed:
   PASS  lvs          12 of 12 items passed, 1284 s
 
 The kit's DRC deck, with its extra rules in six parts, had not finished after 45 minutes. Its front-end,
-back-end and well parts and extra-rule parts 1, 2, 3 and 5 had ended with no marker; parts 0 and 4 were still
+back-end and well parts and extra-rule parts 1 to 5 had ended with no marker; part 0 was still
 running when the run was stopped with the session, so the run has no verdict. The last complete DRC was a run of the drc check
 alone on the layout of 892c464, before the scan enable tree changed, with 0 markers:
 
