@@ -149,7 +149,7 @@ check-floorplan: $(PNR_DIR)/4_global_place.odb $(PNR_DIR)/6_detail_place.odb
 
 # Each case must fail the check
 check-floorplan-cases:
-	! $(CHECK_FLOORPLAN) --only macros,halos --placed tests/cases/floorplan_macro_flipped.def
+	! $(CHECK_FLOORPLAN) --only macros --placed tests/cases/floorplan_macro_flipped.def
 	@echo "the flipped macro was caught"
 
 # Through global placement; the stages stop on an unmatched constraint, an
