@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on synthesized cells: twice the estimate of about 32,000, since
+# synthesis settings alone move the count by half
 cells = 64000
 
 [limits]
@@ -85,3 +87,10 @@ max = 515
 [[goal]]
 figure = "bench_bm_rd_cycles_per_sector"
 max = 515
+
+# Outline fixed at RTL freeze (8c3e661): 4:1 at 52% utilization gives a core
+# of 3,728.16 x 929.88 um and a die of 3,748.32 x 952.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 3570000
+max = 3571000
