@@ -82,3 +82,47 @@ xprop-sim-bad: $(SYN_NETLIST)
 	@! ( $(call gate_sim,$(XPROP_BAD_DIR)/synth,$(XPROP_BAD_DIR)/moraine_fmt.v tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS) )
 	grep -q 'nrz_tx_valid is x$$' $(XPROP_BAD_DIR)/synth/run.log
 	@echo "the register without reset was caught in the RTL and in the netlist"
+
+# METASTABILITY INJECTION
+# Bench runs with the synchronisers replaced by their simulation models, in
+# which a changed bit resolves one destination cycle late at random. Synthesis
+# never reads the models, so the netlist stays that of rtl/.
+META_SIM_DIR ?= build/metastability
+META_SEED ?= 1
+META_RATE ?= 50
+META_RUNS ?= framing reset_rc reset_all reorder workload
+META_MODELS = --extra tests/metastability/metastability_pkg.sv \
+	--replace rtl/fmt_sync.sv=tests/metastability/fmt_sync.sv \
+	--replace rtl/fmt_reset_sync.sv=tests/metastability/fmt_reset_sync.sv \
+	--plusarg +metastability_seed=$(META_SEED) --plusarg +metastability_rate=$(META_RATE)
+META_SIM = $(PYTHON3) tools/sim.py --threads 4 $(foreach run,$(META_RUNS),--only +test=$(run))
+
+# Every run must pass, and show at least one late resolution
+.PHONY: meta-sim meta-sim-bad
+meta-sim:
+	rm -rf $(META_SIM_DIR)
+	$(META_SIM) --out $(META_SIM_DIR) $(META_MODELS)
+	@for run in $(META_RUNS); do \
+		grep -q '^metastability: .* resolved [1-9][0-9]* of' $(META_SIM_DIR)/test=$$run.log \
+			|| { echo "$$run: no late resolution"; exit 1; }; \
+	done
+
+# The copy of the elastic buffer that publishes its data pointer in the same
+# cycle as its mark pointer must pass without injection, and fail every run
+# with it, first on a misframed record: a read verdict that differs only by
+# framing_error, or a write record that starts off its header
+META_BAD_DIR = $(META_SIM_DIR)_bad
+META_BAD_REASON = bm_rd_status of LBA [0-9a-f]+: expected ([0-9a-f]), observed 2\1$$|record header .* matches no staged sector|nrz_tx transfer outside a record
+meta-sim-bad:
+	rm -rf $(META_BAD_DIR)
+	mkdir -p $(META_BAD_DIR)
+	$(PYTHON3) tests/metastability/break_exposure.py rtl/fmt_elastic.sv $(META_BAD_DIR)/fmt_elastic.sv
+	$(META_SIM) --out $(META_BAD_DIR)/plain --replace rtl/fmt_elastic.sv=$(META_BAD_DIR)/fmt_elastic.sv
+	! $(META_SIM) --out $(META_BAD_DIR)/injected --replace rtl/fmt_elastic.sv=$(META_BAD_DIR)/fmt_elastic.sv $(META_MODELS)
+	@for run in $(META_RUNS); do \
+		log=$(META_BAD_DIR)/injected/test=$$run.log; \
+		first=$$(grep -m 1 MISMATCH $$log); \
+		echo "$$run: $${first##*MISMATCH  }"; \
+		echo "$$first" | grep -Eq '$(META_BAD_REASON)' || { echo "$$run: not failed on a misframed record"; exit 1; }; \
+	done
+	@echo "the mark published with its data was caught in every run"

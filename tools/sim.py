@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -27,6 +28,11 @@ def main():
     parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     parser.add_argument("--only", action="append", default=[], help="a run's plusargs, as in design.json")
+    parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=MODEL",
+                        help="simulate MODEL in place of the design source SOURCE")
+    parser.add_argument("--extra", action="append", default=[], help="a source read ahead of the design")
+    parser.add_argument("--plusarg", action="append", default=[], help="a plusarg given to every run")
+    parser.add_argument("--threads", type=int, help="simulator threads of each run")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -34,7 +40,13 @@ def main():
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
 
-    sources = [arguments.netlist] if arguments.netlist else design["files"]
+    sources = [arguments.netlist] if arguments.netlist else list(design["files"])
+    for pair in arguments.replace:
+        source, _, model = pair.partition("=")
+        if source not in sources or not model:
+            sys.exit(f"--replace {pair}: {source} is not a design source")
+        sources[sources.index(source)] = model
+    sources = arguments.extra + sources
     words = []
     for folder in design.get("inc") or []:
         words.append(f"+incdir+{folder}")
@@ -56,14 +68,27 @@ def main():
         log = os.path.join(arguments.out, name + ".log")
         command = ["poppy", "sim", "-f", files, "-DFUNCTIONAL", "--timescale", "1ns/1ps",
                    "--top", bench["top"], "--seed", str(arguments.seed)]
-        command += plusargs.split() + [f"+period_ns={period}"]
+        if arguments.threads:
+            command += ["--threads", str(arguments.threads)]
+        command += plusargs.split() + arguments.plusarg + [f"+period_ns={period}"]
         with open(log, "w") as handle:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT).returncode
         with open(log) as handle:
             lines = [line.strip() for line in handle if line.strip()]
+
+        # The synchroniser models report after the bench's verdict
+        late = 0
+        changes = 0
+        for line in lines:
+            found = re.match(r"metastability: \S+ resolved (\d+) of (\d+) bit changes late", line)
+            if found:
+                late += int(found.group(1))
+                changes += int(found.group(2))
+        lines = [line for line in lines if not line.startswith("metastability: ")]
         good = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
         (passed if good else failed).append(name)
-        print(f"{'PASS' if good else 'FAIL'} {name} ({log})")
+        injected = f", {late} of {changes} bit changes resolved late" if changes else ""
+        print(f"{'PASS' if good else 'FAIL'} {name} ({log}{injected})")
 
     print(f"{len(passed)} passed, {len(failed)} failed")
     sys.exit(1 if failed else 0)
