@@ -108,9 +108,12 @@ meta-sim:
 	done
 
 # The copy of the elastic buffer that publishes its data pointer in the same
-# cycle as its mark pointer must pass without injection, and fail every run
-# with it, first on a misframed record: a read verdict that differs only by
-# framing_error, or a write record that starts off its header
+# cycle as its mark pointer must pass without injection. With injection, each
+# run that fails must fail first on a misframed record (a read verdict that
+# differs only by framing_error, or a write record that starts off its
+# header), and at least one must fail. A run may still pass, since a record
+# start exposes the fault only where its mark resolves late and its data
+# pointer does not.
 META_BAD_DIR = $(META_SIM_DIR)_bad
 META_BAD_REASON = bm_rd_status of LBA [0-9a-f]+: expected ([0-9a-f]), observed 2\1$$|record header .* matches no staged sector|nrz_tx transfer outside a record
 meta-sim-bad:
@@ -118,11 +121,18 @@ meta-sim-bad:
 	mkdir -p $(META_BAD_DIR)
 	$(PYTHON3) tests/metastability/break_exposure.py rtl/fmt_elastic.sv $(META_BAD_DIR)/fmt_elastic.sv
 	$(META_SIM) --out $(META_BAD_DIR)/plain --replace rtl/fmt_elastic.sv=$(META_BAD_DIR)/fmt_elastic.sv
-	! $(META_SIM) --out $(META_BAD_DIR)/injected --replace rtl/fmt_elastic.sv=$(META_BAD_DIR)/fmt_elastic.sv $(META_MODELS)
-	@for run in $(META_RUNS); do \
-		log=$(META_BAD_DIR)/injected/test=$$run.log; \
-		first=$$(grep -m 1 MISMATCH $$log); \
+	! $(META_SIM) --out $(META_BAD_DIR)/injected --replace rtl/fmt_elastic.sv=$(META_BAD_DIR)/fmt_elastic.sv $(META_MODELS) \
+		| tee $(META_BAD_DIR)/injected.txt
+	@caught=0; \
+	for run in $(META_RUNS); do \
+		if grep -q "^PASS test=$$run " $(META_BAD_DIR)/injected.txt; then \
+			echo "$$run: passed"; \
+			continue; \
+		fi; \
+		first=$$(grep -m 1 MISMATCH $(META_BAD_DIR)/injected/test=$$run.log); \
 		echo "$$run: $${first##*MISMATCH  }"; \
-		echo "$$first" | grep -Eq '$(META_BAD_REASON)' || { echo "$$run: not failed on a misframed record"; exit 1; }; \
-	done
-	@echo "the mark published with its data was caught in every run"
+		echo "$$first" | grep -Eq '$(META_BAD_REASON)' || { echo "$$run: failed on something else"; exit 1; }; \
+		caught=$$((caught + 1)); \
+	done; \
+	echo "the mark published with its data was caught in $$caught of $(words $(META_RUNS)) runs"; \
+	[ $$caught -gt 0 ]
