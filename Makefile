@@ -140,6 +140,19 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
 picture: $(PNR_DIR)/floorplan.png
 layout-picture: $(PNR_DIR)/layout.png
 
+# CELL CENSUS
+# Cells and area that each stage adds, by class, and the nets that repair
+# buffered most, from the checkpoints as they stand; nothing is rebuilt
+CENSUS_DIR ?= $(PNR_DIR)/reports
+LAYOUT_READER = openroad -no_init -exit
+
+.PHONY: cell-census
+cell-census:
+	@mkdir -p $(CENSUS_DIR)
+	FLOW_BUILD=$(PNR_DIR) CENSUS_DIR=$(CENSUS_DIR) $(LAYOUT_READER) flow/cell_census.tcl \
+		> $(CENSUS_DIR)/cell_census.log 2>&1 || (tail -25 $(CENSUS_DIR)/cell_census.log; exit 1)
+	@cat $(CENSUS_DIR)/cell_census.txt $(CENSUS_DIR)/cell_census_nets.txt
+
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON3) flow/check_floorplan.py --settings flow/settings.tcl
 
