@@ -153,6 +153,16 @@ cell-census:
 		> $(CENSUS_DIR)/cell_census.log 2>&1 || (tail -25 $(CENSUS_DIR)/cell_census.log; exit 1)
 	@cat $(CENSUS_DIR)/cell_census.txt $(CENSUS_DIR)/cell_census_nets.txt
 
+# WORST PATHS
+# The worst setup and hold paths of a sign-off run, from its own reports and
+# a timing session on its own layout and parasitics for what they leave out
+SIGNOFF_RUN_DIR ?= build/signoff/moraine_fmt
+PATHS_DIR ?= build/paths
+
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON3) flow/worst_paths.py $(SIGNOFF_RUN_DIR) --out $(PATHS_DIR) --jobs 3
+
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON3) flow/check_floorplan.py --settings flow/settings.tcl
 
