@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work, against the requirements alone, by working concrete cases through
 it. Only faults that could be shown with a failing case were kept. A first review found DR-1 to DR-9, and a
 second review of the revised plan found S1 to S5. The protocol models then found M1 to M5 in the plan as
-reviewed, each with a counterexample trace (see the specification, section Protocol models). Each fault below
-is fixed in the specification unless the row says otherwise. No target was eased.
+reviewed, each with a counterexample trace (see the specification, section Protocol models). The testbench
+later found V1 in the RTL. Each fault below is fixed in the specification unless the row says otherwise. No
+target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
 
@@ -172,6 +173,15 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - medium
      - A band holds at most six descriptors, which firmware keeps to. The block does not check it.
      - reorder (six-record band with its lowest LBA last)
+   * - V1
+     - A read record whose transfers were all lost left nrz_rx_ready low for good when the next record's bank
+       was already reserved, and the band read hung. The checker took the record on its END alone, so the
+       hold-off of rx_slot_ready, which started only at a record start, never ran, and fmt_nrz_rx kept waiting
+       for the level to fall.
+     - high
+     - Taking an END alone starts the hold-off like a record start (RTL fix in fmt_checker).
+     - errors (core_clk slowed so that the read buffer overflows, then a one-transfer record whose start is
+       lost, followed by a record in the same band)
 
 Weaknesses
 ----------

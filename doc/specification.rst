@@ -182,7 +182,9 @@ transfer. The checker takes the next descriptor for it, gives it framing_error, 
 order as 512 words of undefined data.
 
 rx_slot_ready is the core side's level that a bank is reserved for the next record. The checker holds it low
-for at least 8 core cycles after each record start, even when the next bank is already reserved.
+for at least 8 core cycles after each record start, even when the next bank is already reserved. A record
+whose transfers were all lost reaches the checker as an END alone, and taking it starts the same hold-off,
+because the read channel side has seen that record's start and waits for a fresh rise.
 fmt_nrz_rx samples the synchronised level at every rc_clk edge and, after a record start, raises nrz_rx_ready
 again only once it has seen the level low and then high. The low level must outlast one rc_clk period and the
 synchroniser (8 core cycles are 68 ns, against 25 ns at 40 MHz). A shorter low level could pass unseen, and

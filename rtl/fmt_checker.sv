@@ -188,21 +188,26 @@ module fmt_checker (
 
   // SLOT READY
   // Low for at least eight cycles after each record start, so the read
-  // channel side sees a fresh rise for the next record.
+  // channel side sees a fresh rise for the next record. A record whose
+  // transfers were all lost brings no start here, only its END, which must
+  // restart the hold-off too, or the read channel waits for good.
   logic [3:0] holdoff;
+  logic       record_begun;
+
+  assign record_begun = record_start || empty_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       holdoff <= '0;
       rx_slot_ready <= 1'b0;
     end else begin
-      if (record_start) begin
+      if (record_begun) begin
         holdoff <= 4'd9;
       end else if (holdoff != '0) begin
         holdoff <= holdoff - 1'b1;
       end
 
-      rx_slot_ready <= slot_reserved && (holdoff == '0) && !record_start;
+      rx_slot_ready <= slot_reserved && (holdoff == '0) && !record_begun;
     end
   end
 
