@@ -38,7 +38,7 @@ endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
-$(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb,$(PNR_DIR)/3_power_grid.odb))
+$(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb flow/pdn_grid.tcl,$(PNR_DIR)/3_power_grid.odb))
 $(eval $(call stage,4_global_place,place,$(PNR_DIR)/3_power_grid.odb $(PNR_SDC),$(PNR_DIR)/4_global_place.odb))
 $(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb $(PNR_SDC),$(PNR_DIR)/5_scan_stitch.odb))
 $(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC),$(PNR_DIR)/6_detail_place.odb))
@@ -139,6 +139,23 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
 .PHONY: picture layout-picture
 picture: $(PNR_DIR)/floorplan.png
 layout-picture: $(PNR_DIR)/layout.png
+
+# GRID STUDY
+# The placed block's grid built again at each TopMetal1 pitch and offset, with
+# the static drop at the default activity or, where GRID_POWER names a table
+# of instance power from a sign-off run, at the workload's
+GRID_PITCHES ?= 25.2:15.6 50.4:27.0 75.6:37.8
+GRID_POWER ?=
+
+.PHONY: grid-study
+grid-study: $(PNR_DIR)/6_detail_place.odb flow/grid_study.tcl flow/pdn_grid.tcl
+	@for setting in $(GRID_PITCHES); do \
+		pitch=$${setting%%:*}; \
+		$(FLOW_ENV) FLOW_GRID_PITCH=$$pitch FLOW_GRID_OFFSET=$${setting##*:} FLOW_GRID_POWER=$(GRID_POWER) \
+			$(PNR) flow/grid_study.tcl > $(LOGS)/grid_study_$$pitch.log 2>&1 \
+			|| { tail -25 $(LOGS)/grid_study_$$pitch.log; exit 1; }; \
+		cat $(PNR_DIR)/reports/grid_$${pitch/./_}.txt; \
+	done
 
 # CELL CENSUS
 # Cells and area that each stage adds, by class, and the nets that repair

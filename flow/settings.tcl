@@ -101,12 +101,14 @@ set stripe_width_horizontal 1.8
 set stripe_pitch_horizontal 22.68
 set stripe_layer_vertical TopMetal1
 set stripe_width_vertical 3.2
-# A rail reaches a vertical stripe of its net within 12.6 um, which keeps the
-# estimated drop under 2 %; with 75.6 um it read 12.9 %. The offset keeps the
-# stripes clear of the row ends beside the descriptor table and read buffer.
-set stripe_pitch_vertical 25.2
-set stripe_offset_vertical 15.6
+# A rail reaches a stack to a TopMetal1 stripe of its net within 37.8 um. At
+# the workload's power the drop is under 1 mV; the 12.9 % once read at this
+# pitch came from the tool's default activity on the CRC trees (grid study).
+# The offset keeps the stripes clear of the row ends beside the macros.
+set stripe_pitch_vertical 75.6
+set stripe_offset_vertical 37.8
 set slow_supply 1.08
+set nominal_supply 1.2
 
 # SCAN
 set scan_swap_map {
