@@ -237,20 +237,22 @@ signoff-own-cases: check-floorplan-cases
 
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
-# the sign-off command, the own checks and the scan and unknown-state
-# simulations of the final netlist run. Synthesis reruns whenever its
+# the sign-off command, the own checks and the scan, unknown-state and
+# metastability simulations run. Synthesis reruns whenever its
 # inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
+SIGNOFF_FLAGS ?= --release --record
 
 .PHONY: signoff
 signoff:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
 	$(MAKE) gds handoff layout-picture
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
+	$(MAKE) meta-sim meta-sim-bad || status=1; \
 	exit $$status
 
 .PHONY: FORCE
@@ -307,7 +309,8 @@ ci-equivalence: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence)
 
 ci-simulation: ci-layout
-	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad)
+	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
+		meta-sim meta-sim-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
