@@ -121,8 +121,10 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        in the read buffer). This covers the one reading-clock cycle by which two independent synchronisers can
        resolve apart, which a one-cycle lead did not. The reader gives a visible mark priority over data at the
        same pointer, and every crossing has a 5.0 ns maximum delay.
-     - No testbench run. The testbench cannot vary synchroniser delay without reaching inside the design, so
-       this case rests on the design rule and the timing bound at sign-off. We list it as a weakness.
+     - framing, reset_rc, reset_all, reorder and workload with every data and reset synchroniser resolving a
+       changed bit one destination cycle late at random (``make meta-sim``, one chance in two, seeds 1 to 8). A
+       copy that publishes the data pointer in the same cycle as its mark passes every run without injection
+       and fails on a misframed record with it (``make meta-sim-bad``).
    * - S4
      - An asynchronous assertion of one reset cleared one end of a crossing at any phase of the other domain's
        clock, and the other domain's logic, still running, could capture a half-cleared value.
@@ -186,8 +188,9 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
 Weaknesses
 ----------
 
-* S3 has no test of its own. The order of a mark and the data beside it rests on the exposure delay of the data
-  pointer in the design and on the maximum-delay bound on the crossings, which sign-off checks.
+* S3 is tested only with resolutions at most one cycle late and at the testbench's clock ratios, and only in
+  simulation models of the synchronisers. The 5.0 ns bound on the crossings, which this rests on, is checked
+  at sign-off.
 * The retire mask of the hazard lookup (M1) is proved in the hazard model, but no testbench run samples a retire
   at word 0's edge.
 * The error flag of an END mark (a transfer lost to a full read buffer) is not reached while the read channel
