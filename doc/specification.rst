@@ -502,8 +502,9 @@ record without nrz_rx_valid, and one when nrz_rx_start comes early. An early sta
 the old record's END and the new record's START, and the reader takes the END first, so the checker never
 sees a START inside an open record. A transfer lost to a full buffer inside a record is still counted, so the
 count stays aligned, and the record's END mark carries error 1. The core side opens a record at each START and
-closes it at each END. A record whose END comes before its 2,058th delivered transfer, or carries error, is
-closed with framing_error, and the next record starts clean at its own START.
+closes it at each END. A record whose END comes before its 2,058th delivered transfer is closed with
+framing_error, and the next record starts clean at its own START. The core side does not read the END's error
+bit, because a lost transfer always leaves the record short of 2,058 delivered transfers.
 
 An END with error may follow a START with no transfer in between, when every transfer of the record was lost.
 Both marks then point at the same place in the buffer. The reader drops the empty START and delivers the END
@@ -526,8 +527,8 @@ Read elastic buffer  rc_clk        2 cycles     at least     One core_clk cycle 
 Every transfer is delayed the same way, so none is held back and the rate is unchanged. The reader gives a
 visible mark priority over data at the same pointer. It therefore never delivers a record's data before its
 START, nor data beyond an END before the END. This rests on the exposure delay and on the 5.0 ns bound on the
-crossings. The testbench cannot vary synchroniser delay without reaching inside the design, so this case is
-not covered by a test.
+crossings. Simulation models of the synchronisers that resolve a changed bit one cycle late at random test it
+(``make meta-sim``), and a copy that publishes the mark with the data pointer fails there.
 
 With the read channel keeping to nrz_rx_ready, at most three marks are outstanding (the END of one record and
 the START and END of the next), so the queue of four never fills.
@@ -668,6 +669,15 @@ inside a die of 3,748.32 x 952.56 um. From the freeze on the flow takes this cor
 is in the runs table. An RTL change after the freeze needs a reason from a report, a review or a failing
 test, written in its commit and in runs/.
 
+The layout adds about a third to the synthesized cell area. In the routed block of the whole sign-off run at
+commit 51a5536, 32,241 cells and 591,431 um2 grew to 41,687 cells and 781,841 um2 without fill. The scan flops
+add 102,361 um2 and no cell. Repair buffering adds 4,351 cells net (27,270 um2), the clock trees 1,182 cells
+(23,135 um2), hold repair 983 cells (13,492 um2), tie cells at the SRAMs' tied pins 1,732 (12,570 um2), port
+buffers 384 and the scan enable tree 814. No antenna diode is needed. About a sixth of the repair buffers sit
+on the one tie-high net that holds the reset pins of the flops without a reset. Tie cells placed by location
+before global placement would replace them with about 730 tie cells, a small gain that the flow has not yet
+taken. The record of the cell growth gives the breakdown by stage.
+
 Macros are placed flush with the north and south core edges, in R0 on the north row and MX on the south row, so
 every macro's pin edge faces the central channel. There is no rotation, so the SRAMs' vertical Metal4 supply pins
 cross the horizontal Metal5 stripes.
@@ -740,14 +750,21 @@ Power grid
 
 The grid has Metal1 rails along the cell rows, horizontal Metal5 stripes over cells and macros, and vertical
 TopMetal1 stripes that are the block's supply pins. TopMetal2 is left to the top level. Signals route on Metal1
-to Metal5. The plan is a VDD and VSS pair of 1.8 um Metal5 stripes every 22.68 um (six rows), each stripe
-centred on a rail of its own net, and a pair of 3.2 um TopMetal1 stripes every 75.6 um. Every bank is crossed
-by eight pairs of Metal5 stripes, which reach its Metal4 supply pins.
+to Metal5. The TopMetal1 stripes are a VDD and VSS pair of 3.2 um every 75.6 um. Each rail reaches every
+TopMetal1 stripe of its net through a stack of vias, with eight cuts at each level from Via1 to Via4 and three
+TopVia1 cuts, about 11 ohm in all. The Metal5 stripes are a VDD and VSS pair of 1.8 um every 22.68 um (six rows),
+each centred on a rail of its own net. They join the TopMetal1 stripes at every crossing and carry the SRAMs'
+supply from their Metal4 pins, and every bank is crossed by eight pairs. The rails feed only the stacks.
 
-The static IR drop limit is 3% of 1.2 V, 36 mV, per rail. We estimate the block at about 30 mW (cells at a
-toggle rate of 15% and the macros from their typical-only power views), which is about 25 mA a rail over
-3.37 mm2 (7.4 mA/mm2). With the TopMetal1 stripes as ideal sources, a Metal5 stripe (0.103 ohm/sq) carries the
-current of a 22.68 um band over 75.6 um between TopMetal1 stripes, and a Metal1 rail (0.135 ohm/sq) the current
-of its row over 22.68 um between Metal5 stripes. Both drops are well below 1 mV, so the limit leaves room for the macro current, which enters through
-the few stripes crossing each macro, and for a top level that feeds the TopMetal1 stripes from one side only.
-These figures are estimates until sign-off measures the drop.
+The static IR drop limit is 3% of 1.2 V, 36 mV, per net. At the workload the block takes about 40 mW, 4 mW of
+it in the macros, so the cells draw about 30 mA a net over the 2.26 mm2 of rows beside the macros, 13 mA/mm2 or
+0.05 uA per um of rail. Between two stacks 75.6 um apart a rail (0.31 ohm/um) drops 11 uV at its middle, and
+each stack carries 3.8 uA, 43 uV. The CRC and compare logic is about four times as dense in power as the
+average, which brings the estimate near 0.2 mV. The sign-off measures the drop with the TopMetal1 stripes as
+ideal sources, and read 0.82 mV (0.07%) for this grid (runs table). That leaves more than 35 mV, 97% of the
+limit, to the top level's grid and its feed to the stripes.
+
+Every stack takes a place on the Metal2 to Metal5 tracks, and there are 8,126 of them. A pitch of 25.2 um
+needed 24,425 and gave 0.33 mV. The earlier choice of 25.2 um rested on a drop of 12.9% at 75.6 um that the
+layout tool reported with its default activity, under which the CRC trees alone drew 36 mW and the block
+219 mW. The grid study in runs/ gives the figures.

@@ -1,0 +1,63 @@
+Power grid pitch
+================
+
+The TopMetal1 stripes went from every 75.6 um to every 25.2 um early in the layout work, on a static drop of
+12.9% that the layout tool reported after placement at 75.6 um. Every stack from a Metal1 rail to TopMetal1
+takes Metal2 to Metal5 tracks, so the tighter pitch cost about 16,000 stacks. We found where the 12.9% came from
+and went back to 75.6 um.
+
+Cause
+-----
+
+``make grid-study`` reads the placed block, removes its grid, builds it again at each pitch with the grid
+commands of the flow (``flow/pdn_grid.tcl``) and solves the drop of each net at the slow corner, with the
+TopMetal1 stripes as sources. With the tool's default activity the block draws 219 mW, against 40 mW in the
+sign-off's power check at the workload. The worst node lies in the CRC logic near x = 1,750 um, y = 565 um. A
+window of 100 x 70 um there holds 412 cells that draw 36 mW under the default activity and 0.35 mW under the
+workload, because the default activity toggles every input of the XOR trees and their muxes at once. The
+12.9% was this local current at 1.08 V, not a break in the grid. Every shape of both nets is connected at
+every pitch.
+
+Figures
+-------
+
+Grid study on the placed block of the whole sign-off run at commit 51a5536, worst node of each net. The
+workload's power is the sign-off's instance power of that run, matched by name to the 37,809 placed instances
+(30.7 mW). The study is more pessimistic than the sign-off, which solves the routed block at 1.2 V.
+
+============ ======= ========================= =========================
+Pitch (um)   Stacks  Default activity, mV       Workload, mV
+                     (VDD / VSS)                (VDD / VSS)
+============ ======= ========================= =========================
+25.2         24,425  16.0 / 17.8               0.41 / 1.97
+50.4         12,186  56.4 / 59.5               3.43 / 2.79
+75.6         8,126   129.5 / 116.7             2.23 / 6.46
+============ ======= ========================= =========================
+
+::
+
+  pitch 75.6 um, offset 37.8 um, 8126 stacks, power from default activity
+  VDD  worst drop 129.52 mV (10.79 %) at _44301_ at 1748.6030 567.3990
+  pitch 75.6 um, offset 37.8 um, 8126 stacks, power from build/signoff/moraine_fmt/power/instances.tsv
+  VSS  worst drop   6.46 mV ( 0.54 %) at _44194_ at 1714.6700 570.5320
+
+The sign-off's ir check on routed blocks:
+
+=========== ============================================ =============== ============= ==========
+Pitch (um)  Run                                          Drop VDD / VSS  Setup (ns)    Hold (ns)
+=========== ============================================ =============== ============= ==========
+25.2        whole run at 51a5536                          0.23 / 0.33 mV  +0.500        +0.071
+75.6        ``--only`` layout checks at 0af349a          0.82 mV (0.07%) +0.486        +0.068
+=========== ============================================ =============== ============= ==========
+
+Choice
+------
+
+At 75.6 um the drop is under 1 mV in the sign-off and under 7 mV in the more pessimistic study, against the
+limit of 36 mV, so the block leaves over 97% of the limit to the top level's grid. A third of the stacks frees
+about 16,000 places on Metal2 to Metal5. Timing, routing and the other layout checks came out as at 25.2 um.
+50.4 um gave no lower drop than 75.6 um at the workload, because the worst node depends on where the stripes
+fall against the CRC logic more than on the pitch.
+
+Not checked: the drop with a top-level grid feeding the stripes from one side, which the top must judge with
+its own sources, and dynamic drop.
