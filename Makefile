@@ -241,7 +241,7 @@ signoff-own-cases: check-floorplan-cases
 # metastability simulations run. Synthesis reruns whenever its
 # inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
-SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
