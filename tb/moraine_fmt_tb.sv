@@ -9,6 +9,7 @@ module moraine_fmt_tb;
   real core_period = 8.51;
   real rc_period = 12.5;
   real watchdog_ns = 2.5e6;
+  bit core_stopped = 1'b0;
 
   // CLOCKS
 
@@ -27,6 +28,7 @@ module moraine_fmt_tb;
       cpu_clk = ~cpu_clk;
       #(core_period / 2.0);
       core_clk = 1'b0;
+      wait (!core_stopped);
     end
   end
 
@@ -407,6 +409,7 @@ module moraine_fmt_tb;
     longint release_last_edge;
     bit holdoff_mark;
     bit refused;
+    bit overflow;
     int band;
     bit overwritten;
     logic [63:0] overwritten_value;
@@ -430,6 +433,8 @@ module moraine_fmt_tb;
   bit holdoff_armed = 1'b0;
   bit rx_enable = 1'b1;
   bit rx_abort = 1'b0;
+  // set while the read buffer is backed up, since the verdict deadline at the pins assumes it is not
+  bit rx_backlog = 1'b0;
 
   function automatic read_record_t new_read(logic [47:0] lba, bit last_in_band = 1'b0);
     read_record_t record;
@@ -460,6 +465,7 @@ module moraine_fmt_tb;
     record.release_last_edge = 0;
     record.holdoff_mark = 1'b0;
     record.refused = 1'b0;
+    record.overflow = 1'b0;
     record.band = -1;
     record.overwritten = 1'b0;
     record.overwritten_value = '0;
@@ -859,6 +865,12 @@ module moraine_fmt_tb;
   logic [15:0] tx_header [8];
   int tx_records_seen = 0;
 
+  // A record starts only once its first transfers are in the write buffer, so they leave without a gap even
+  // when a slowed core_clk lets the buffer run dry later in the record.
+  localparam int TX_START_FILL = 8;
+  bit tx_gaps_allowed = 1'b0;
+  int tx_gap_count = 0;
+
   function automatic bit header_matches(int index, bit alternative);
     logic [63:0] header0;
     logic [63:0] header1;
@@ -907,8 +919,12 @@ module moraine_fmt_tb;
     if (tx_ignore && !(nrz_tx_valid === 1'b1 && nrz_tx_ready === 1'b1 && nrz_tx_start === 1'b1))
       return;
     if (!(nrz_tx_valid === 1'b1 && nrz_tx_ready === 1'b1)) begin
-      if (tx_in_record && nrz_tx_valid !== 1'b1 && !tx_reset_in_record)
-        fail($sformatf("nrz_tx_valid dropped inside a record at transfer %0d", tx_count));
+      if (tx_in_record && nrz_tx_valid !== 1'b1 && !tx_reset_in_record) begin
+        if (!tx_gaps_allowed || tx_count < TX_START_FILL)
+          fail($sformatf("nrz_tx_valid dropped inside a record at transfer %0d", tx_count));
+        else
+          tx_gap_count++;
+      end
       return;
     end
     if ((rc_rst_n !== 1'b1 && rc_closed_edges > 4) || (core_rst_n !== 1'b1 && rc_core_closed_edges > 4) ||
@@ -1010,9 +1026,11 @@ module moraine_fmt_tb;
     reads[id].state = READ_CLOSED;
     reads[id].close_time = $realtime;
     reads[id].close_rc_edge = rc_edge;
-    if (!complete)
+    if (!complete || reads[id].overflow)
       reads[id].framing = 1'b1;
     reads[id].deadline = $realtime + 4.0 * rc_period + 12.0 * core_period;
+    if (rx_backlog)
+      reads[id].deadline = 0.0;
     if (reads[id].holdoff_mark) begin
       holdoff_from = $realtime;
       holdoff_armed = 1'b1;
@@ -1043,7 +1061,8 @@ module moraine_fmt_tb;
       rx_idle_count++;
       if (rx_idle_count == 64) begin
         close_read(rx_open_id, 1'b0);
-        reads[rx_open_id].deadline = reads[rx_open_id].deadline + 2.0 * rc_period;
+        if (reads[rx_open_id].deadline > 0.0)
+          reads[rx_open_id].deadline = reads[rx_open_id].deadline + 2.0 * rc_period;
         rx_open_id = -1;
       end
     end
@@ -2196,6 +2215,9 @@ module moraine_fmt_tb;
     read_record_t record;
     int bands_before;
     int held_sector;
+    int first;
+    real core_nominal;
+    core_nominal = core_period;
     start_block(1'b0);
     register_write(ADDRESS_IRQ_ENABLE, 32'h0000_000E);
     // the read channel lowers nrz_tx_ready at random
@@ -2247,6 +2269,86 @@ module moraine_fmt_tb;
     check_read_descriptors(0);
     check_counters();
     expect_equal("reg_irq with the error sources enabled", reg_irq, 1'b1);
+    check_interrupts();
+
+    // core_clk slowed below the NRZ rate, so the write buffer runs dry inside the record
+    core_period = 4.0 * core_nominal;
+    tx_gaps_allowed = 1'b1;
+    queue_sector(48'h0000_3200, $urandom);
+    wait_record_transfer(64, 60);
+    core_period = core_nominal;
+    rc_cycles(40);
+    tx_gaps_allowed = 1'b0;
+    if (tx_gap_count == 0)
+      fail("nrz_tx_valid never dropped with core_clk slowed, so the transfers held at the record start went untested");
+    wait_until_sent(60);
+    check_write_log();
+
+    // read buffer overflows: by a few transfers with core_clk stopped, then by many with it slowed
+    band.delete();
+    record = new_read(48'h0000_0400);
+    record.overflow = 1'b1;
+    record.pause_at = 463;
+    record.pause_length = 60;
+    band.push_back(record);
+    record = new_read(48'h0000_0401);
+    record.overflow = 1'b1;
+    band.push_back(record);
+    record = new_read(48'h0000_0402);
+    record.cut_at = 1;
+    band.push_back(record);
+    band.push_back(new_read(48'h0000_0403));
+    record = new_read(48'h0000_0404);
+    record.cut_at = 600;
+    band.push_back(record);
+    bands_before = band_done_count;
+    first = reads.size();
+    rx_enable = 1'b0;
+    prepare_band(band);
+
+    // a start against nrz_rx_ready low closes the open last record
+    record = new_read(48'h0000_0405);
+    record.refused = 1'b1;
+    record.cut_at = 300;
+    reads.push_back(record);
+    rx_queue.push_back(reads.size() - 1);
+    request_band_read();
+    wait_read_mode(60);
+    rx_enable = 1'b1;
+
+    // The three complete records before leave the buffer pointers at 30, so the stop starts where the full
+    // flag reads a pointer whose Gray bit 4 is set. It loses about ten transfers, fewer than a misread of
+    // that bit would hide, and the record then pauses until the buffer has drained well below full.
+    while (!(rx_open_id == first && rx_open_count >= 205))
+      @(posedge rc_clk);
+    core_stopped = 1'b1;
+    rc_cycles(258);
+    core_stopped = 1'b0;
+
+    while (reads[first].state < READ_JUDGED)
+      @(posedge rc_clk);
+    rx_backlog = 1'b1;
+    core_period = 4.0 * core_nominal;
+    while (!(rx_open_id == first + 1 && rx_open_count >= 2000))
+      @(posedge rc_clk);
+
+    // core_clk almost stopped, so the buffer stays full through the next record
+    core_period = 2000.0;
+    while (reads[first + 2].state < READ_CLOSED)
+      @(posedge rc_clk);
+    core_period = core_nominal;
+    rx_backlog = 1'b0;
+    repeat (2000) begin
+      if (nrz_rx_ready === 1'b1)
+        break;
+      @(posedge rc_clk);
+    end
+    if (nrz_rx_ready !== 1'b1)
+      fail("nrz_rx_ready stayed low after the record whose transfers were all lost");
+    wait_band_done(bands_before, 300);
+    check_band_finished(read_next_index);
+    check_read_descriptors(0);
+    check_counters();
     check_interrupts();
   endtask
 
