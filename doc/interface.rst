@@ -142,8 +142,14 @@ transfer, and both stay as they are while nrz_tx_ready is low. The read channel 
 time. When the next sector is already staged, its first transfer follows the previous record's last transfer
 at the next rc_clk edge, so back-to-back records take 2,058 rc_clk cycles each. For the testbench's time-outs, a
 record starts within 32 core_clk cycles plus 8 rc_clk cycles after both its sector's word 511 has been taken
-and the previous record has left. The block starts a record on nrz_tx only once its first 8 transfers have
-crossed the write elastic buffer, so nrz_tx_valid does not drop early in a record.
+and the previous record has left.
+
+nrz_tx_start rises only once the write elastic buffer holds the record's first 8 transfers and they have
+crossed to rc_clk. The first 8 transfers of a record are therefore offered on consecutive rc_clk edges while
+nrz_tx_ready is high, whatever the ratio of the clocks. At the specified clocks the core side fills the buffer
+faster than the read channel empties it, so nrz_tx_valid then stays high to the record's last transfer. With
+core_clk slower than rc_clk the buffer can run dry inside a record and nrz_tx_valid can drop, but never before
+the record's 8th transfer has been taken.
 
 Records leave in the order their sectors were taken. A sector keeps its bank until the block has seen the read
 channel take the record's last transfer, and it is then written to the write log (see Descriptor table).
@@ -164,8 +170,9 @@ nrz_rx_ready is high only while a bank is reserved for the next record, which ne
 descriptor fetched into the release window, and a free bank. It goes low at the edge after a record starts and
 rises again when the next bank has been reserved, which can happen while the current record is still arriving.
 It is low for at least one rc_clk cycle after every record start, even when the next bank was already
-reserved, so the read channel always sees a new rise before it may start the next record. It is always low in
-write mode.
+reserved, so the read channel always sees a new rise before it may start the next record. A record whose
+transfers were all lost (see below) is no exception. nrz_rx_ready rises again after the same hold-off once the
+core side has taken that record's end, as after any other record. It is always low in write mode.
 
 A record is closed in one of these ways:
 
@@ -175,8 +182,10 @@ A record is closed in one of these ways:
   opens at this transfer and is checked on its own.
 * A transfer finds the read elastic buffer full. It is lost but still counted, so the count stays aligned, and
   the record gets framing_error at its end. Because the core side reads faster than any rc_clk, this is not
-  reached while the read channel keeps to nrz_rx_ready. A record whose transfers were all lost still takes its
-  descriptor and gets a framing_error verdict, so the records after it keep their descriptors.
+  reached while the read channel keeps to nrz_rx_ready at the specified clocks. A record whose transfers were
+  all lost still takes its descriptor and gets a framing_error verdict, so the records after it keep their
+  descriptors. Every bm_rd word of a record with lost transfers is undefined, since the transfers after a lost
+  one land in the wrong places.
 * rc_rst_n or core_rst_n asserts before the core side has read the record's last transfer. The record gets
   framing_error.
 
@@ -198,7 +207,10 @@ and when it is set, misdirected and crc_error are reported as 0, since the recor
 The verdict comes at most 5 core_clk cycles after the read elastic buffer delivers the record's 2,058th transfer
 on the core side, or its closing mark for a record closed early. At the pins, the testbench checks that
 bm_vd_valid rises within 4 rc_clk cycles plus 12 core_clk cycles after the edge that samples the record's
-2,058th transfer (or the edge that closes it).
+2,058th transfer (or the edge that closes it). This bound at the pins holds only while the read channel keeps to
+nrz_rx_ready at the specified clocks, because only then does the core side read each transfer within a few
+cycles of its arrival. When the core side falls behind, transfers wait in the read elastic buffer, and only
+the bound from delivery holds.
 
 The checker writes the verdict into the descriptor's status byte at the same time (``valid``, ``done``,
 ``last_in_band`` as fetched, and the three error bits) and counts it in the counters of the register map.
