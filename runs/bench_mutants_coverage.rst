@@ -16,7 +16,12 @@ Bench     Lines                Branches           All modules (26 of 30)  Contro
 ========  ===================  =================  ======================  ====================
 ce37559   99.8% (1,137/1,139)  98.7% (542/549)    24 caught, fail         16 caught, pass
 7c87398   99.8% (1,137/1,139)  98.9% (543/549)    26 caught, pass         16 caught, pass
+a1b4c70   99.8% (1,137/1,139)  98.9% (543/549)    28 caught, pass         17 caught, pass
 ========  ===================  =================  ======================  ====================
+
+The last row comes from ``signoff run signoff/moraine_fmt.toml --only bench,coverage,mutants -j 4`` on the
+bench of a1b4c70 and the RTL with the fix of ffd41b5 (bench 499 s, coverage 501 s, mutants 797 s). The draw
+is the same 50 mutants as before, since the fix changed no drawn expression.
 
 The check took 8 min 52 s before and 11 min 23 s after (coverage 217 s and 338 s, mutants 530 s and 681 s),
 at four threads on a shared machine. The twelve runs take about 8 s together in the sign-off's simulator
@@ -61,52 +66,79 @@ The errors run now lowers nrz_tx_ready at random, which no run did before, and e
 transfer held back by nrz_tx_ready stays on the pins unchanged. This covers the held branch of the NRZ
 transmit register that the first coverage run listed as missed.
 
+Overflow and held transfers
+---------------------------
+
+Mutants 19, 29, 91 and 95 of the earlier record needed a read buffer that overflows or a write buffer that the
+core side cannot keep filled, which the specified clocks never give. The errors run now leaves the specified
+clocks in two short phases, and it still takes 0.6 s in the sign-off's simulator:
+
+* A write with core_clk at a quarter of its rate. The write buffer runs dry inside the record, and the run
+  allows nrz_tx_valid to drop only after the record's 8th transfer, as the interface note now states. The run
+  fails if the record shows no gap at all, so the phase cannot pass without testing anything.
+* A band read with the read buffer overflowing three ways. core_clk stops for 258 rc_clk cycles at transfer
+  205 of a record, which loses ten transfers where the full flag reads a pointer whose Gray bit 4 is set. It
+  then runs at a quarter of its rate through a whole record, and almost stops while the next record's only
+  transfer arrives, so that record loses its start and every transfer. A good record follows in the same band,
+  and the band's last record is closed by a start against nrz_rx_ready low. The run checks the framing_error
+  verdicts in order, the release order, the counters and IRQ_STATUS, and that nrz_rx_ready rises again within
+  2,000 rc_clk cycles after the all-lost record. The verdict bound at the pins is not checked while the buffer
+  is backed up.
+
+This phase first found the hang that ffd41b5 fixed, where nrz_rx_ready stayed low for good after an all-lost
+record. With the fix the run passes. The new checks catch these mutants:
+
+========  =====================================================  ===============================================
+Mutant    Change                                                 How the errors run sees it
+========  =====================================================  ===============================================
+19        read pointer into rc_clk: bit 4 of the first           The full flag rises late at the stop, so ten
+          synchroniser stage stuck at 0                          unread transfers are overwritten instead of
+                                                                 lost. The record ends complete with a CRC
+                                                                 error, where framing_error is expected.
+29        read elastic buffer: bit 0 of the next mark index      The all-lost record is not recognised as
+          stuck at 0                                             empty, and nrz_rx_ready never rises again.
+95        write elastic buffer: next mark always visible         The record starts on its first visible
+                                                                 transfer, and nrz_tx_valid drops after
+                                                                 transfer 1.
+========  =====================================================  ===============================================
+
+Before the sign-off we ran each of these on a copy of the elastic buffer with the change made by hand, and the
+errors run failed on every copy and passed on the RTL. The stop is placed for mutant 19 by the buffer pointers,
+which stand at 30 when the record starts, so a change to the earlier part of the errors run can move it.
+All twelve runs of a1b4c70 also pass in the simulator that the team uses (``python3 tools/sim.py``).
+
 Survivors left
 --------------
 
-Four survivors remain in each draw. All eight sit where no test at the specified clocks can see them, and
-the bars allow for them.
+Five survivors remain, two in the draw over all modules and three in control logic. None changes an output
+that a run can reach, and the bars allow for them.
 
 ========  =====================================================  ===============================================
 Mutant    Change                                                 Why no run sees it
 ========  =====================================================  ===============================================
-3         read elastic buffer: mark-queue room stuck at 1        With the read channel keeping to nrz_rx_ready
-                                                                 at most three marks are outstanding, and they
-                                                                 retire within a few cycles, so the room check
-                                                                 never closes at a record start.
-19        read pointer into rc_clk: bit 4 of the first           Only the full flag reads this pointer, and it
-          synchroniser stage stuck at 0                          misreads it by at most 31 places. The core side
-                                                                 reads 117.5 million transfers a second against
-                                                                 at most 80 million written, so the buffer holds
-                                                                 only the transfers in the synchronisers.
-23        read elastic buffer: macro write enable stuck at 1     The macro is written again every cycle with the
-                                                                 address and data of its last write, which it
-                                                                 already holds.
-29        read elastic buffer: bit 0 of the next mark index      Only the detection of a record whose transfers
-          stuck at 0                                             were all lost reads it, and that needs the read
-                                                                 elastic buffer to overflow (as for 19).
-91        read elastic buffer: pointer compare of an empty       As 29. A short record whose END is already
-          record stuck at 1                                      visible at its START is then skipped, but it
-                                                                 gets the same framing_error verdict and takes
-                                                                 the same descriptor either way.
-93        descriptor table: fetch_valid without reset            Its input is cleared by the same reset one cycle
-                                                                 later, and everything that reads it is in that
-                                                                 reset.
-94        descriptor table: the write log granted over a         The prefetch runs only in read mode, and read
-          prefetch                                               mode starts only after every sent sector has
-                                                                 been logged, so the two never request together.
-95        write elastic buffer: next mark always visible         The NRZ side may start a record before eight
-                                                                 transfers are visible. The core fills the buffer
-                                                                 1.47 times faster than 80 MHz drains it, so only
-                                                                 nrz_tx_start comes a few rc_clk cycles earlier,
-                                                                 and the interface note gives only an upper bound
-                                                                 for it.
+3         read elastic buffer: mark-queue room stuck at 1        Unreachable. After an accepted start,
+                                                                 nrz_rx_ready stays low until the core side has
+                                                                 taken that start, so at most two marks are
+                                                                 outstanding at the next accepted start and the
+                                                                 room is always open there.
+23        read elastic buffer: macro write enable stuck at 1     Equivalent. The macro is written again every
+                                                                 cycle with the address and data of its last
+                                                                 write, which it already holds.
+91        read elastic buffer: pointer compare of an empty       A START whose END is visible when it reaches the
+          record stuck at 1                                      head is skipped even with data between them.
+                                                                 A complete record never fits in the 256 places,
+                                                                 so only a cut or overflowed record is skipped,
+                                                                 and its END alone then gives the same
+                                                                 framing_error verdict on the same descriptor,
+                                                                 with bm_rd words that are undefined either way.
+93        descriptor table: fetch_valid without reset            Equivalent. Its input is cleared by the same
+                                                                 reset one cycle later, and everything that reads
+                                                                 it is in that reset.
+94        descriptor table: the write log granted over a         Unreachable. The prefetch runs only in read
+          prefetch                                               mode, and read mode starts only after every
+                                                                 sent sector has been logged, so the two never
+                                                                 request together.
 ========  =====================================================  ===============================================
-
-Mutants 19, 29 and 91 would be seen by a run in which the read elastic buffer overflows, and the
-specification names the overflow run for the record whose transfers were all lost. That run only leaves out a
-transfer inside a record. The buffer can overflow only with rc_clk faster than core_clk, outside the
-specified 40 to 80 MHz, so we left it out and note the gap here.
 
 Coverage
 --------
