@@ -193,9 +193,15 @@ Weaknesses
   at sign-off.
 * The retire mask of the hazard lookup (M1) is proved in the hazard model, but no testbench run samples a retire
   at word 0's edge.
-* The error flag of an END mark (a transfer lost to a full read buffer) is not reached while the read channel
-  keeps to nrz_rx_ready, because the core side reads faster than any rc_clk writes. No testbench run reaches it.
-  The same holds for a record whose transfers were all lost, which the protocol model reaches but no run can
-  produce at the specified clocks.
+* A transfer lost to a full read buffer and a record whose transfers were all lost are reached only in the
+  errors run, with core_clk stopped or slowed below rc_clk, since at the specified clocks the core side reads
+  faster than the read channel writes. The error flag that an END mark carries across the read buffer is not
+  connected to the checker, so such a record gets framing_error from its short count alone, and no run can see
+  the flag by itself.
 * The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
-  drawn mutant changes that path.
+  drawn mutant changes that path. The check that a record's first 8 transfers leave without a gap, made with
+  core_clk slowed, fails when the write buffer starts a record on its first visible transfer.
+* Five drawn mutants survive the testbench (see the run record Bench coverage and mutants). Two are
+  unreachable (the mark room of the read buffer and the write-log grant of the descriptor table), two are
+  equivalent (the macro write enable of the read buffer and a fetch flag without reset), and one skips a record
+  start without comparing its pointer, which gives a cut record the same verdict on the same descriptor.
