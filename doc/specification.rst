@@ -670,10 +670,10 @@ is in the runs table. An RTL change after the freeze needs a reason from a repor
 test, written in its commit and in runs/.
 
 The layout adds about a third to the synthesized cell area. In the routed block of the whole sign-off run at
-commit 51a5536, 32,241 cells and 591,431 um2 grew to 41,687 cells and 781,841 um2 without fill. The scan flops
-add 102,361 um2 and no cell. Repair buffering adds 4,351 cells net (27,270 um2), the clock trees 1,182 cells
-(23,135 um2), hold repair 983 cells (13,492 um2), tie cells at the SRAMs' tied pins 1,732 (12,570 um2), port
-buffers 384 and the scan enable tree 814. No antenna diode is needed. About a sixth of the repair buffers sit
+commit 0d42198, 32,221 cells and 590,086 um2 grew to 41,444 cells and 779,385 um2 without fill. The scan flops
+add 102,361 um2 and no cell. Repair buffering adds 4,092 cells net (25,153 um2), the clock trees 1,158 cells
+(23,489 um2), hold repair 1,037 cells (14,056 um2), tie cells at the SRAMs' tied pins 1,731 (12,563 um2), port
+buffers 405 and the scan enable tree 800. No antenna diode is needed. About a sixth of the repair buffers sit
 on the one tie-high net that holds the reset pins of the flops without a reset. Tie cells placed by location
 before global placement would replace them with about 730 tie cells, a small gain that the flow has not yet
 taken. The record of the cell growth gives the breakdown by stage.
@@ -761,7 +761,7 @@ it in the macros, so the cells draw about 30 mA a net over the 2.26 mm2 of rows 
 0.05 uA per um of rail. Between two stacks 75.6 um apart a rail (0.31 ohm/um) drops 11 uV at its middle, and
 each stack carries 3.8 uA, 43 uV. The CRC and compare logic is about four times as dense in power as the
 average, which brings the estimate near 0.2 mV. The sign-off measures the drop with the TopMetal1 stripes as
-ideal sources, and read 0.82 mV (0.07%) for this grid (runs table). That leaves more than 35 mV, 97% of the
+ideal sources, and read 0.91 mV (0.08%) for this grid in the whole run at commit 0d42198. That leaves more than 35 mV, 97% of the
 limit, to the top level's grid and its feed to the stripes.
 
 Every stack takes a place on the Metal2 to Metal5 tracks, and there are 8,126 of them. A pitch of 25.2 um

@@ -48,14 +48,20 @@ Pitch (um)  Run                                          Drop VDD / VSS  Setup (
 =========== ============================================ =============== ============= ==========
 25.2        whole run at 51a5536                          0.23 / 0.33 mV  +0.500        +0.071
 75.6        ``--only`` layout checks at 0af349a          0.82 mV (0.07%) +0.486        +0.068
+75.6        whole run at 0d42198 (checker fixed)         0.91 mV (0.08%) +0.341        +0.043
 =========== ============================================ =============== ============= ==========
+
+The last row has the RTL fix of ffd41b5, which gave a new netlist and placement. Its lower slacks come from
+that placement, not from the grid (the run at 0af349a had the old RTL and the new grid).
 
 Choice
 ------
 
 At 75.6 um the drop is under 1 mV in the sign-off and under 7 mV in the more pessimistic study, against the
 limit of 36 mV, so the block leaves over 97% of the limit to the top level's grid. A third of the stacks frees
-about 16,000 places on Metal2 to Metal5. Timing, routing and the other layout checks came out as at 25.2 um.
+about 16,000 places on Metal2 to Metal5. Global routing left 52 congested gcells (59 tracks over capacity in
+all) on the layout of the run at 51a5536 with 25.2 um, and 3 (4 tracks) on that of the run at 0d42198 with
+75.6 um, whose netlist differs only by the checker fix. The detailed router ended with no violation in both. Timing and the other layout checks came out as at 25.2 um.
 50.4 um gave no lower drop than 75.6 um at the workload, because the worst node depends on where the stripes
 fall against the CRC logic more than on the pitch.
 
