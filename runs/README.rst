@@ -27,6 +27,7 @@ syn-8c3e661           synthesis  -0.696    -54.107   --         --        --   3
 syn-8c3e661, arms     synthesis  -0.779    -68.745   --         --        --   32,599  1,704,040   `synthesis_needed_arms.rst`_
 syn-8c3e661, views    synthesis  -0.616    -51.055   --         --        --   32,330  1,702,414   `synthesis_views.rst`_
 syn-8c3e661, kit RAM  synthesis  -0.707    -57.478   --         --        --   32,250  1,700,070   `synthesis_views.rst`_
+syn-ffd41b5           synthesis  -0.777    -66.591   --         --        --   32,230  1,698,711   `signoff_0d42198.rst`_
 layout, first tree    tree       0.000     0.000     -2.176     --        --   42,698  1,908,120   `clock_tree.rst`_
 layout, muxes fixed   tree       +0.500    0.000     +0.100     --        --   41,445  1,887,812   `clock_tree.rst`_
 layout, first route   route      --        --        --         0         69   --      --          `routing_first.rst`_
@@ -35,6 +36,7 @@ layout, platform LEF  route      +0.680    0.000     +0.090     0         0    4
 layout, port buffers  route      +0.620    0.000     +0.080     0         0    41,518  1,892,840   `routing_first.rst`_
 layout, macro gaps    route      +0.400    0.000     +0.060     0         0    41,790  1,892,294   `drc_macro_spacing.rst`_
 layout, enable tree   route      +0.630    0.000     +0.080     0         0    41,687  1,890,677   `scan_enable_slew.rst`_
+layout, 75.6 um grid  route      +0.470    0.000     +0.070     4         0    41,444  1,888,221   `power_grid_pitch.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -50,7 +52,15 @@ layout, enable tree   route      +0.630    0.000     +0.080     0         0    4
 .. _equivalence_routed.rst: equivalence_routed.rst
 .. _constraints_signoff.rst: constraints_signoff.rst
 .. _bench_mutants_coverage.rst: bench_mutants_coverage.rst
+.. _power_grid_pitch.rst: power_grid_pitch.rst
+.. _signoff_0d42198.rst: signoff_0d42198.rst
 
-The whole sign-off of the routed block is recorded in `signoff_whole.rst`_.
+The whole sign-off of the routed block at commit 51a5536 is recorded in `signoff_whole.rst`_, and the one at
+commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.rst`_. Its worst paths are in
+`worst_paths.rst`_ and the growth of its cells from synthesis to routing in `cell_growth.rst`_. The metastability
+simulations, which test design-review case S3, are recorded in `metastability.rst`_.
 
 .. _signoff_whole.rst: signoff_whole.rst
+.. _worst_paths.rst: worst_paths.rst
+.. _cell_growth.rst: cell_growth.rst
+.. _metastability.rst: metastability.rst
