@@ -109,5 +109,8 @@ Not covered
   phase drifts through each run because the periods are not multiples of each other.
 - We traced only the first failure of framing at seed 1, a START behind its data. Whether the copy also
   delivers data beyond an END ahead of the END, and whether the bench would tell that apart, was not checked.
-- The netlist simulations and the sign-off's bench runs do not use the models. Neither target is in CI or
-  in ``make signoff``.
+- The netlist simulations and the sign-off's bench runs do not use the models.
+
+Both targets have since joined CI and ``make signoff``. In the whole run at commit 0d42198, with the checker fix
+of ffd41b5, the five runs passed at seed 1 (19,804 of 44,975 bit changes late in framing, 21,996 of 49,094 in
+workload), and the copy failed in all five.
