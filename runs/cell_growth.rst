@@ -80,16 +80,16 @@ The routed block holds 6,536 repair buffers and inverters on 1,440 trees. By the
 tree: logic 2,866, registers 2,125, tie cells 1,078, the scan enable tree 368, ports 81, macros 18. No
 repair buffer is left without a load.
 
-===============================================  ======  =======  =======================  ==========================
-Driver (net)                                     Loads   Buffers  Box (um)                 Remedy
-===============================================  ======  =======  =======================  ==========================
-``_50814_/L_HI``, synthesis's only tie-high      5,875   1,078    19..3701 x 40..939       flow: tie cells by place
-``_26483_/X``, core reset after the scan mux     561     109      708..3039 x 232..905     none, a deliberate tree
-``scan_enable_buffer_2_8/X`` (and others)        350     70       1562..3085 x 221..731    flow: keep the enable tree
-``u_hazard.push_pin/Q``                          165     39       2509..3048 x 304..671    none in the layout
-``u_track_buffer.read_taken[0..5]/Q``            86-132  22-41    up to 2298..3362         RTL: a copy per bank row
-Write enables (``or2``, ``and2``, ``nand2``)     113-169 21-32    0.4 to 1.3 mm spans      none in the layout
-===============================================  ======  =======  =======================  ==========================
+===============================================  =======  =======  =======================  ==========================
+Driver (net)                                     Loads    Buffers  Box (um)                 Remedy
+===============================================  =======  =======  =======================  ==========================
+``_50814_/L_HI``, synthesis's only tie-high      5,875    1,078    19..3701 x 40..939       flow: tie cells by place
+``_26483_/X``, core reset after the scan mux     561      109      708..3039 x 232..905     none, a deliberate tree
+``scan_enable_buffer_2_8/X`` (and others)        350      70       1562..3085 x 221..731    flow: keep the enable tree
+``u_hazard.push_pin/Q``                          165      39       2509..3048 x 304..671    none in the layout
+``u_track_buffer.read_taken[0..5]/Q``            86-132   22-41    up to 2298..3362         RTL: a copy per bank row
+Write enables (``or2``, ``and2``, ``nand2``)     113-169  21-32    0.4 to 1.3 mm spans      none in the layout
+===============================================  =======  =======  =======================  ==========================
 
 The tie-high net carries the reset pin of every register that has no reset (5,824 ``RESET_B`` pins),
 since the kit's scan flops all have one. Synthesis ties them all to one cell, and the timing-driven

@@ -87,6 +87,51 @@ descriptor table's SRAM data input. `worst_paths.rst`_ gives both with what limi
 
 .. _worst_paths.rst: worst_paths.rst
 
+Worst paths
+-----------
+
+From ``make worst-paths`` on this run's reports, setup at the slow corner and hold at the fast one, with the
+lines folded. A star marks a path that the reports do not show, timed by our own session on the run's
+netlist, Liberty files, constraints and parasitics. "Wires add" is the delay that the wires add with their
+load, against the same path timed without parasitics.
+
+::
+
+  setup func core_clk>core_clk u_wr_ingress.lba_pin[25] -> u_framer.u_crc.seed_share[15]
+                               depth 24, data 7.48 ns, wires add 1.53 ns (21%), slack +0.341 ns
+  setup func cpu_clk>cpu_clk   u_regs.reg_rdata[11] -> reg_rdata[11]
+                               depth 1, data 1.66 ns, wires add 1.15 ns (69%), slack +6.356 ns *
+  setup func rc_clk>rc_clk     nrz_tx_ready -> u_nrz_tx.nrz_tx_data[4]
+                               depth 10, data 1.94 ns, wires add 0.59 ns (31%), slack +4.036 ns
+  setup func core_clk>cpu_clk  u_desc_table.desc_ack -> u_regs.reg_rdata[31]
+                               depth 9, data 2.17 ns, wires add 0.73 ns (34%), slack +5.279 ns
+  setup func cpu_clk>core_clk  u_regs.cfg_format[11] -> u_framer.u_crc.word_share[5]
+                               depth 31, data 6.77 ns, wires add 1.11 ns (16%), slack +0.825 ns *
+  hold func core_clk           u_desc_table.launch_data[37] -> u_desc_table.u_sram.u_macro
+                               depth 2, data 0.51 ns, wires add 0.22 ns (43%), slack +0.043 ns
+  hold func rc_clk             u_ebw.read_pointer[5] -> u_ebw.u_sram.u_macro
+                               depth 4, data 0.45 ns, wires add 0.06 ns (14%), slack +0.090 ns
+  hold func cpu_clk            u_desc_table.desc_rdata[50] -> u_regs.descriptor_snapshot[18]
+                               depth 2, data 0.22 ns, wires add 0.03 ns (14%), slack +0.150 ns
+  hold shift scan_clk          u_desc_table.launch_data[37] -> u_desc_table.u_sram.u_macro
+                               depth 2, data 0.50 ns, wires add 0.22 ns (43%), slack +0.043 ns
+  hold shift core_clk>rc_clk   u_ebr.read_gray[2] -> u_ebr.u_read_pointer_sync.stage[0][2]
+                               depth 1, data 0.19 ns, wires add 0.02 ns (11%), slack +0.131 ns *
+  hold shift core_clk>cpu_clk  u_desc_table.desc_rdata[50] -> u_regs.descriptor_snapshot[18]
+                               depth 2, data 0.22 ns, wires add 0.03 ns (14%), slack +0.155 ns *
+  hold shift cpu_clk>core_clk  u_regs.cfg_band_seq[1] -> u_framer.g_bank[0].band_seq[1]
+                               depth 0, data 0.22 ns, wires add 0.08 ns (35%), slack +0.204 ns *
+  hold shift rc_clk>core_clk   u_ebw.read_gray[7] -> u_ebw.u_read_pointer_sync.stage[0][7]
+                               depth 1, data 0.25 ns, wires add 0.01 ns (4%), slack +0.230 ns *
+  hold shift cpu_clk>rc_clk no path
+  hold shift rc_clk>cpu_clk no path
+
+The CRC seed from the LBA limits setup. It runs 24 cells deep over about 0.7 mm, and its capture clock comes
+0.19 ns before the launch clock. A later clock on ``seed_share`` is the first change for margin. The data-input
+hold of the descriptor table's SRAM limits hold, because the flow repairs hold at nominal RC and the sign-off
+times the fast corner at minimum RC. Timing the flow's fast corner at that RC is the first change there.
+`worst_paths.rst`_ gives the detail.
+
 Own checks
 ----------
 

@@ -16,15 +16,15 @@ wires' load on the drivers counts too), and the paths that the reports do not sh
 Setup, slow corner (1.08 V, 125 C), functional mode
 ---------------------------------------------------
 
-====================  ================================================================  =====  =========  =============  ======  ===============
-Clocks                Start and end                                                     Depth  Data path  Wires add      Slack   Source
-====================  ================================================================  =====  =========  =============  ======  ===============
-core_clk              ``u_wr_ingress.lba_pin[25]`` to ``u_framer.u_crc.seed_share[15]``  24     7.48 ns    1.53 ns (21%)  +0.341  sign-off report
-cpu_clk               ``u_regs.reg_rdata[11]`` to port ``reg_rdata[11]``                1      1.66 ns    1.15 ns (69%)  +6.356  own session
-rc_clk                port ``nrz_tx_ready`` to ``u_nrz_tx.nrz_tx_data[4]``              10     1.94 ns    0.59 ns (31%)  +4.036  sign-off report
-core_clk to cpu_clk   ``u_desc_table.desc_ack`` to ``u_regs.reg_rdata[31]``             9      2.17 ns    0.73 ns (34%)  +5.279  sign-off report
-cpu_clk to core_clk   ``u_regs.cfg_format[11]`` to ``u_framer.u_crc.word_share[5]``     31     6.77 ns    1.11 ns (16%)  +0.825  own session
-====================  ================================================================  =====  =========  =============  ======  ===============
+====================  ==================================================================  =====  =========  =============  ======  ===============
+Clocks                Start and end                                                       Depth  Data path  Wires add      Slack   Source
+====================  ==================================================================  =====  =========  =============  ======  ===============
+core_clk              ``u_wr_ingress.lba_pin[25]`` to ``u_framer.u_crc.seed_share[15]``   24     7.48 ns    1.53 ns (21%)  +0.341  sign-off report
+cpu_clk               ``u_regs.reg_rdata[11]`` to port ``reg_rdata[11]``                  1      1.66 ns    1.15 ns (69%)  +6.356  own session
+rc_clk                port ``nrz_tx_ready`` to ``u_nrz_tx.nrz_tx_data[4]``                10     1.94 ns    0.59 ns (31%)  +4.036  sign-off report
+core_clk to cpu_clk   ``u_desc_table.desc_ack`` to ``u_regs.reg_rdata[31]``               9      2.17 ns    0.73 ns (34%)  +5.279  sign-off report
+cpu_clk to core_clk   ``u_regs.cfg_format[11]`` to ``u_framer.u_crc.word_share[5]``       31     6.77 ns    1.11 ns (16%)  +0.825  own session
+====================  ==================================================================  =====  =========  =============  ======  ===============
 
 Depth counts the cells after the launch register, buffers included. The RC delay of the nets alone is
 under 0.1 ns on every one of these paths (at most 4% of the data path). The wires cost their time as
