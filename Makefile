@@ -180,6 +180,16 @@ PATHS_DIR ?= build/paths
 worst-paths:
 	$(PYTHON3) flow/worst_paths.py $(SIGNOFF_RUN_DIR) --out $(PATHS_DIR) --jobs 3
 
+# DOMAIN SKEW
+# The core_clk to cpu_clk skew that the top may spend at the pins, from the
+# slack of the paths between the two at each corner of a sign-off run
+SKEW_DIR ?= build/skew
+SKEW_MARGIN ?= 0.05
+
+.PHONY: domain-skew
+domain-skew:
+	$(PYTHON3) flow/domain_skew.py $(SIGNOFF_RUN_DIR) --out $(SKEW_DIR) --margin $(SKEW_MARGIN) --jobs 3
+
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON3) flow/check_floorplan.py --settings flow/settings.tcl
 
@@ -237,9 +247,9 @@ signoff-own-cases: check-floorplan-cases
 
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
-# the sign-off command, the own checks and the scan, unknown-state and
-# metastability simulations run. Synthesis reruns whenever its
-# inputs changed.
+# the sign-off command, the own checks, the scan, unknown-state and
+# metastability simulations and the skew left to the top run. Synthesis
+# reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
 
@@ -253,6 +263,7 @@ signoff:
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
 	$(MAKE) meta-sim meta-sim-bad || status=1; \
+	$(MAKE) domain-skew || status=1; \
 	exit $$status
 
 .PHONY: FORCE
