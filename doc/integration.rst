@@ -21,12 +21,75 @@ rc_clk    40 to 80 MHz  Read channel    Asynchronous to the others, changed by z
 scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 ========= ============= =============== ===================================================================
 
-The block's own trees are built to one insertion delay of at most 2.7 ns (planned 2.3 ns at the slow corner)
-with at most 0.6 ns of skew within a domain. cpu_clk's tree is built to core_clk's insertion delay, so the two
-stay aligned inside the block when they are aligned at the pins.
+The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
+domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
+they are aligned at the pins. The mean arrival at the registers, which the port budgets count from, was this in
+the sign-off run at commit 0d42198:
+
+========= ========== ========== ==========
+Clock     slow (ns)  typ (ns)   fast (ns)
+========= ========== ========== ==========
+core_clk  2.102      1.345      0.913
+cpu_clk   2.169      1.364      0.931
+rc_clk    2.161      1.359      0.928
+scan_clk  2.128      1.355      0.923
+========= ========== ========== ==========
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
 clocks of the domains it clears. A reset given while rc_clk is stopped does not reach the rc domain.
+
+Skew between core_clk and cpu_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths between core_clk and cpu_clk are timed both ways inside the block with the two clocks aligned at
+their pins. Whatever skew the top leaves between the two pins comes out of the slack of these paths. If cpu_clk
+arrives later than core_clk, the hold slack from core_clk to cpu_clk and the setup slack from cpu_clk to core_clk
+shrink by the same amount. If it arrives earlier, the other two shrink. ``make domain-skew`` times the paths
+between the two domains at each corner from a sign-off run and derives the budget. These are the figures of the
+sign-off run at commit 0d42198:
+
+================== ================== ================ ================
+Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
+================== ================== ================ ================
+slow 1.08 V 125 C  core_clk, cpu_clk  5.279            0.406
+slow 1.08 V 125 C  cpu_clk, core_clk  0.825            0.651
+typ 1.20 V 25 C    core_clk, cpu_clk  6.341            0.250
+typ 1.20 V 25 C    cpu_clk, core_clk  3.637            0.343
+fast 1.32 V -40 C  core_clk, cpu_clk  6.951            0.150
+fast 1.32 V -40 C  cpu_clk, core_clk  5.250            0.198
+================== ================== ================ ================
+
+The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.100 ns
+later or 0.148 ns earlier than core_clk at the block's pins, at every corner. Both limits come from hold at the
+fast corner. The budget is small because the flow repairs hold to its own margin only, and it does not aim at
+the paths between the two domains.
+
+Changing rc_clk between zones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+rc_clk drives only the NRZ ports and the rc ends of the two elastic buffers. Every path into the core domains
+crosses a Gray-coded pointer or a held level through a two-stage synchroniser, so the block works at any
+rc_clk frequency from 40 to 80 MHz without a reset, and the core side sees a change only as a change in rate.
+The block is timed at 80 MHz, and the neighbour's budgets on the ``nrz_`` ports are absolute (5.6 ns), so they
+hold at every slower zone too.
+
+The top and the read channel must keep the following while rc_clk changes frequency:
+
+* Change only between records, with nrz_tx_valid low, no record in progress on nrz_rx, and nrz_rx_ready high.
+* The switch must be free of glitches. No high or low phase may be shorter than 6.25 ns, the half period at
+  which the block is timed.
+* No rc_clk period may be longer than 25 ns (40 MHz) while nrz_rx_ready is low after a record start. The block
+  signals a free bank by a low level of at least 68 ns that the rc side must see, and a longer period or a stop
+  can let it pass unseen, which leaves nrz_rx_ready low until the next reset.
+* rc_clk may stop only in the state of the first item. Write sectors then collect in the write elastic buffer
+  and the staging banks until bm_wr_ready falls, and traffic resumes at the first edge after the clock
+  restarts.
+* rc_rst_n must not be asserted while rc_clk is stopped or switching, because it reaches the rc domain only
+  through a synchroniser on rc_clk.
+
+A record takes 25.7 us at 80 MHz and 51.5 us at 40 MHz. The write direction slows in proportion, and the
+buffer manager sees it as a longer wait on bm_wr_ready.
 
 Resets
 ------
@@ -94,18 +157,40 @@ Scan
 
 scan_mode is static. The top ties it to 0 in functional use and changes it only with the clocks stopped. With
 scan_mode at 1, all three functional clocks are replaced by scan_clk and the chains shift while scan_en is 1.
-scan_en is also the test enable of every clock gate.
+scan_en is also the test enable of every clock gate, and in scan_mode the reset pins act directly on the flops,
+bypassing their synchronisers.
 
-========= ========== ================================ ==================================
-Chain     Clock      Input                            Output
-========= ========== ================================ ==================================
-0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]
-6         cpu_clk    scan_in[6]                       scan_out[6]
-7         rc_clk     scan_in[7]                       scan_out[7]
-========= ========== ================================ ==================================
+========= ========== ================================ ================================== ==========
+Chain     Clock      Input                            Output                             Length
+========= ========== ================================ ================================== ==========
+0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         1,069 to 1,070
+6         cpu_clk    scan_in[6]                       scan_out[6]                        268
+7         rc_clk     scan_in[7]                       scan_out[7]                        366
+========= ========== ================================ ================================== ==========
 
-No chain crosses a domain. In shift mode the tester's budget is 16 ns (40% of the scan_clk period) on scan_in
-and on scan_out.
+The chains hold all 7,052 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
+shift together on scan_clk, so a pattern takes 1,070 shift cycles, 42.8 us at 25 MHz. The lengths are those of
+the run at commit 0d42198, and the stitch is written to ``scan_chains.txt`` in the layout's reports.
+
+The tester applies the signals in this order:
+
+#. Stop the functional clocks, hold core_rst_n, cpu_rst_n and rc_rst_n high, then set scan_mode to 1.
+#. Set scan_en to 1 and shift 1,070 scan_clk cycles.
+#. Set scan_en to 0 with scan_clk stopped, give the capture pulses, and set scan_en to 1 again before the next
+   shift.
+#. A reset pin may be pulsed low only while scan_clk is stopped, since it clears the flops directly.
+#. To leave test, stop scan_clk, set scan_mode to 0, start the functional clocks and reset every domain.
+
+In shift mode the tester's budget is 16 ns, 40% of the 40 ns period, on scan_in (0 to 16 ns input delay) and on
+scan_out (16 ns output delay), against scan_clk at the pins. The data ports are timed on scan_clk with the same
+budgets in shift, so that every port register stays timed. In functional mode the scan ports are timed on their
+chain's clock at 40% of its period.
+
+The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
+mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
+data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
+worst of them, from the core_clk tree to the rc_clk tree, has +0.131 ns at the fast corner in the run at commit
+0d42198.
 
 Port budgets
 ------------
@@ -137,31 +222,66 @@ West   Clocks, resets, scan, ``reg_``          Between the write elastic buffer 
 East   ``bc_`` (band cache)                    Along the central channel
 ====== ======================================= =============================================================
 
-The exact pin order is written by the flow with the hand-off views.
+The exact pin order is in ``pin_order.tsv`` among the hand-off views, with each pin's edge, layer, centre and
+order along the edge.
 
 Power
 -----
 
-The block's supply pins are its vertical TopMetal1 stripes, a VDD and VSS pair of 3.2 um every 75.6 um across
-the block. The top connects them with its own TopMetal2 straps, and TopMetal2 over the block belongs to the top.
-Inside the block the grid uses Metal1 rails and horizontal Metal5 stripes, and signals use Metal1 to Metal5.
+The block's supply pins are its vertical TopMetal1 stripes, 49 for VDD and 49 for VSS, each 3.2 um wide and
+running the full height of the block. Stripes of one net are 75.6 um apart. The first VDD stripe is centred at
+x = 47.88 um and each VSS stripe lies 37.8 um to the right of a VDD stripe. The LEF lists every stripe as a pin
+shape of its net.
 
-The block keeps its static drop within 3% of 1.2 V (36 mV) per rail, measured from its TopMetal1 pins. The top's
-own drop adds to it, so the top must budget its share of the chip's limit on top of the block's.
+The top connects them with horizontal TopMetal2 straps and TopVia2 where a strap crosses a stripe of its net.
+Inside the block the grid uses Metal1 rails, stacked vias from the rails to TopMetal1, and horizontal Metal5
+stripes that also feed the SRAMs' Metal4 supply pins. The block draws nothing on TopMetal2, so the top's straps
+may run anywhere over it. Two TopMetal2 lines must stay 5 um apart where one of them is wider than 5 um and they
+run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too.
+
+The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
+together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (40.0 mW)
+and read 0.91 mV (0.08%) on each net in the run at commit 0d42198. The top may therefore spend 35.1 mV (2.92%)
+on its own grid and package, measured to the block's stripes.
 
 Hand-off views
 --------------
 
-This section is to be filled by the flow. ``make gds`` builds the block's GDS, and ``make views`` builds the
-other hand-off views.
+``make handoff`` builds every view into ``build/handoff`` from the final database of one run, and writes
+``manifest.tsv`` beside them with each file's size, checksum, commit and run. The views are not kept in the
+repository. ``make signoff`` builds them in the same run as the sign-off.
 
-=========== =============== =========================================================
-View        Make target     File
-=========== =============== =========================================================
-GDS         make gds        to be filled by the flow
-LEF         make views      to be filled by the flow
-Liberty     make views      to be filled by the flow
-Netlist     make views      to be filled by the flow
-SPEF        make views      to be filled by the flow
-SDC         make views      to be filled by the flow (one file for each mode)
-=========== =============== =========================================================
+=============================================== ================================================================
+File                                            Serves
+=============================================== ================================================================
+``moraine_fmt.gds``                             The top's GDS merge, DRC and LVS
+``moraine_fmt.lef``                             Floorplan, placement and routing of the top. Pins, supply
+                                                stripes on TopMetal1 and obstructions on Metal1 to Metal5
+``moraine_fmt_slow.lib``, ``_typ``, ``_fast``   The top's timing with the block as one cell. Each is written
+                                                with only its corner loaded and its own extraction corner
+``moraine_fmt.v``                               Flat timing of the top, gate-level simulation, equivalence
+``moraine_fmt_slow_max_rc.spef``                Flat timing at the slow corner (maximum RC)
+``moraine_fmt_typ_nominal_rc.spef``             Flat timing at the typical corner
+``moraine_fmt_fast_min_rc.spef``                Flat timing at the fast corner (minimum RC)
+``moraine_fmt_func_slow.sdc`` and the others    The block's constraints for each mode and corner, with the port
+                                                budgets resolved to reference pins. Each is read alone by any
+                                                timer, with the netlist and the SPEF of its corner
+``pin_order.tsv``, ``pin_order.tcl``            The pins' edge, layer, centre and order, and the commands that
+                                                placed them
+``hold_share.txt``                              Hold buffers and delay cells by class, their share of cell
+                                                area, and the typical-corner hold slack in both modes
+=============================================== ================================================================
+
+The timing views hold only the block's interface. Paths inside the block are closed by its own sign-off, and
+the top's timing through the Liberty views does not see them. They are written from the functional constraints
+without the input driving cells, so the top adds its own drivers once. The maximum and minimum RC corners are
+the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in the sign-off.
+
+Models behind the figures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM has Liberty views from the kit at all three corners, so no timing figure rests on a typical-only
+model. The kit's fast SRAM view is characterised at -55 C, against -40 C for the cells. The sign-off's DRC and LVS
+take the SRAMs as the kit's black boxes and do not check inside them. The power of 40.0 mW and the IR drop are
+estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and the
+SRAMs' share (4.2 mW) comes from the kit's Liberty tables.
