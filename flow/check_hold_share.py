@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import os
 import re
 import sys
 
@@ -43,6 +44,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--slack", action="append", default=[], help="slack.txt of each typical-corner session")
     parser.add_argument("--limit", type=float, default=10.0, help="percent of standard-cell area")
+    parser.add_argument("--report", help="also write the report, with the cells by master, to this file")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -99,6 +101,7 @@ def main():
     standard = 0.0
     hold = 0.0
     kinds = {kind: [0, 0.0] for kind in ("macro", "port", "other")}
+    masters = {}
     missing = set()
     for name, (master, pins) in instances.items():
         if master.startswith("RM_IHPSG13_") or master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
@@ -111,31 +114,51 @@ def main():
             hold += sizes[master]
             kinds[kind_of[name]][0] += 1
             kinds[kind_of[name]][1] += sizes[master]
+            masters.setdefault(master, [0, 0.0])
+            masters[master][0] += 1
+            masters[master][1] += sizes[master]
     if missing:
         sys.exit(f"FAIL cells without a LEF size: {' '.join(sorted(missing))}")
     if standard == 0:
         sys.exit("FAIL no standard-cell area")
 
     share = 100.0 * hold / standard
-    print(f"{'cells':<34} {'count':>7} {'area_um2':>12} {'share_pct':>10}")
-    print(f"{'standard cells (no fill)':<34} {'':>7} {standard:>12.1f} {100.0:>10.2f}")
-    print(f"{'hold buffers and delay cells':<34} {sum(k[0] for k in kinds.values()):>7} {hold:>12.1f} {share:>10.2f}")
+    lines = [f"{'cells':<34} {'count':>7} {'area_um2':>12} {'share_pct':>10}"]
+    lines.append(f"{'standard cells (no fill)':<34} {'':>7} {standard:>12.1f} {100.0:>10.2f}")
+    lines.append(f"{'hold buffers and delay cells':<34} {sum(k[0] for k in kinds.values()):>7} {hold:>12.1f} {share:>10.2f}")
     for kind, label in (("macro", "at SRAM inputs"), ("port", "at output ports"), ("other", "at registers")):
         count, area = kinds[kind]
-        print(f"{'  ' + label:<34} {count:>7} {area:>12.1f} {100.0 * area / standard:>10.2f}")
+        lines.append(f"{'  ' + label:<34} {count:>7} {area:>12.1f} {100.0 * area / standard:>10.2f}")
+    by_master = [f"{'  ' + master:<34} {count:>7} {area:>12.1f} {100.0 * area / standard:>10.2f}"
+                 for master, (count, area) in sorted(masters.items())]
 
     failures = []
     if share >= arguments.limit:
         failures.append(f"hold cells take {share:.2f}% of the standard-cell area, limit {arguments.limit}%")
+    slacks = []
     for path in arguments.slack:
         figures = dict(line.split() for line in open(path) if line.strip())
         hold_slack = float(figures["hold_ns"])
-        print(f"typical-corner hold slack {hold_slack:.3f} ns ({path})")
+        lines.append(f"typical-corner hold slack {hold_slack:.3f} ns ({path})")
+        slacks.append(f"{os.path.basename(os.path.dirname(os.path.abspath(path))):<34} {hold_slack:>7.3f}")
         if hold_slack < 0:
             failures.append(f"hold misses by {-hold_slack:.3f} ns at the typical corner ({path})")
     if failures:
-        sys.exit("FAIL " + "; ".join(failures))
-    print(f"PASS hold share {share:.2f}% under {arguments.limit}%, typical-corner hold met")
+        verdict = "FAIL " + "; ".join(failures)
+    else:
+        verdict = f"PASS hold share {share:.2f}% under {arguments.limit}%, typical-corner hold met"
+    print("\n".join(lines))
+
+    if arguments.report:
+        with open(arguments.report, "w") as handle:
+            handle.write(f"Hold buffers and delay cells in {arguments.netlist}\n\n")
+            handle.write("\n".join(lines[:3]) + "\n\nBy where they end\n" + "\n".join(lines[3:6]) + "\n")
+            handle.write("\nBy cell master\n" + "\n".join(by_master) + "\n")
+            handle.write(f"\nTypical-corner hold slack\n{'session':<34} {'ns':>7}\n" + "\n".join(slacks) + "\n")
+            handle.write(f"\n{verdict}\n")
+    if failures:
+        sys.exit(verdict)
+    print(verdict)
 
 
 if __name__ == "__main__":
