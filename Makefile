@@ -86,12 +86,32 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/gds.py
 gds: $(PNR_DIR)/final.gds
 
 # HAND-OFF VIEWS
+# Every view comes from the final database of one run, and the manifest,
+# written last, names that run and the commit of the scripts
 HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_THREADS ?= 4
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+# The own checks' typical-corner sessions feed the hold-share report
+CHECK_DIR ?= build/checks
+
+# Extraction corner of each timing corner and its capacitance scale, as the
+# sign-off extracts them: one extraction with the flow's rules, then the
+# capacitance unit scaled at the slow and fast corners
+EXTRACTION_slow = slow_max_rc
+EXTRACTION_typ = typ_nominal_rc
+EXTRACTION_fast = fast_min_rc
+CAPACITANCE_SCALE_slow = 1.12
+CAPACITANCE_SCALE_typ = 1.0
+CAPACITANCE_SCALE_fast = 0.88
+
+HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(corner)).spef)
+HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/moraine_fmt.gds $(HANDOFF_DIR)/moraine_fmt.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(corner).lib) \
-	$(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt.spef \
-	$(HANDOFF_DIR)/moraine_fmt_func.sdc $(HANDOFF_DIR)/moraine_fmt_shift.sdc $(HANDOFF_DIR)/pin_order.tcl
+	$(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
+	$(HANDOFF_DIR)/pin_order.tcl $(HANDOFF_DIR)/pin_order.tsv $(HANDOFF_DIR)/hold_share.txt
 VIEW_ENV = $(FLOW_ENV) FLOW_HANDOFF=$(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/moraine_fmt.gds: $(PNR_DIR)/final.gds
@@ -99,33 +119,82 @@ $(HANDOFF_DIR)/moraine_fmt.gds: $(PNR_DIR)/final.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/moraine_fmt.lef: $(PNR_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	$(VIEW_ENV) FLOW_VIEW=lef $(PNR) flow/views.tcl > $(LOGS)/view_lef.log 2>&1 || (tail -25 $(LOGS)/view_lef.log; exit 1)
+	@mkdir -p $(HANDOFF_WORK)
+	$(VIEW_ENV) FLOW_VIEW=lef $(PNR) flow/views.tcl > $(HANDOFF_WORK)/view_lef.log 2>&1 \
+		|| (tail -25 $(HANDOFF_WORK)/view_lef.log; exit 1)
 
 # The timing views take the functional constraints without the driving cells
-$(HANDOFF_DIR)/views_func.sdc: $(PNR_SDC)
+$(HANDOFF_WORK)/views_func.sdc: $(PNR_SDC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/moraine_fmt_%.lib: $(PNR_DIR)/final.odb flow/views.tcl $(HANDOFF_DIR)/views_func.sdc
-	$(VIEW_ENV) FLOW_VIEW=$* FLOW_VIEW_SDC=$(HANDOFF_DIR)/views_func.sdc $(PNR) flow/views.tcl \
-		> $(LOGS)/view_$*.log 2>&1 || (tail -25 $(LOGS)/view_$*.log; exit 1)
+# corner_views corner: the corner's parasitics, its Liberty view and the
+# constraints of each mode, each session with only that corner loaded
+define corner_views
+$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef: $(PNR_DIR)/final.odb flow/spef_corner.py
+	@mkdir -p $$(@D)
+	$(PYTHON3) flow/spef_corner.py $(PNR_DIR)/final/moraine_fmt.spef $$@ --factor $(CAPACITANCE_SCALE_$(1))
 
-$(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt.spef: $(HANDOFF_DIR)/moraine_fmt.%: $(PNR_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/final/moraine_fmt.$* $@
+$(HANDOFF_DIR)/moraine_fmt_$(1).lib: $(PNR_DIR)/final.odb flow/views.tcl $(HANDOFF_WORK)/views_func.sdc \
+		$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef
+	$(VIEW_ENV) FLOW_VIEW=$(1) FLOW_VIEW_SDC=$(HANDOFF_WORK)/views_func.sdc \
+		FLOW_VIEW_SPEF=$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef $(PNR) flow/views.tcl \
+		> $(HANDOFF_WORK)/view_$(1).log 2>&1 || (tail -25 $(HANDOFF_WORK)/view_$(1).log; exit 1)
 
-$(HANDOFF_DIR)/moraine_fmt_%.sdc: $(PNR_DIR)/final.odb
+$(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/moraine_fmt_$(mode)_$(1).sdc): $(HANDOFF_DIR)/moraine_fmt_%_$(1).sdc: \
+		$(PNR_DIR)/final.odb flow/views.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef
+	$(VIEW_ENV) FLOW_VIEW=sdc FLOW_VIEW_MODE=$$* FLOW_VIEW_CORNER=$(1) \
+		FLOW_VIEW_SPEF=$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef $(PNR) flow/views.tcl \
+		> $(HANDOFF_WORK)/sdc_$$*_$(1).log 2>&1 || (tail -25 $(HANDOFF_WORK)/sdc_$$*_$(1).log; exit 1)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+$(HANDOFF_DIR)/moraine_fmt.v: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/final/moraine_fmt_$*.sdc $@
+	cp $(PNR_DIR)/final/moraine_fmt.v $@
 
 $(HANDOFF_DIR)/pin_order.tcl: $(PNR_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(PNR_DIR)/pin_order.tcl $@
 
+$(HANDOFF_DIR)/pin_order.tsv: $(PNR_DIR)/final.odb $(HANDOFF_DIR)/pin_order.tcl flow/pin_table.py
+	$(PYTHON3) flow/pin_table.py --def $(PNR_DIR)/final.def --pin-order $(HANDOFF_DIR)/pin_order.tcl --output $@
+
+$(HANDOFF_DIR)/hold_share.txt: $(PNR_DIR)/final.odb flow/check_hold_share.py \
+		$(CHECK_DIR)/func_typ/clock_pins.tsv $(CHECK_DIR)/shift_typ/clock_pins.tsv
+	@mkdir -p $(@D)
+	$(PYTHON3) flow/check_hold_share.py --netlist $(PNR_DIR)/final/moraine_fmt.v --lef $(CELL_LEF) \
+		--slack $(CHECK_DIR)/func_typ/slack.txt --slack $(CHECK_DIR)/shift_typ/slack.txt --report $@
+
+# The manifest is written on every call, since the commit can change where
+# no view does
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
-	@ls -l $^
+	$(PYTHON3) flow/manifest.py --database $(PNR_DIR)/final.odb --stage-log $(LOGS)/12_final.log \
+		--output $(HANDOFF_DIR)/manifest.tsv $^
+	@ls -l $^ $(HANDOFF_DIR)/manifest.tsv
+
+# STANDALONE CONSTRAINTS
+# A fresh timer per mode and corner reads only that corner's Liberty files,
+# the hand-off netlist, SPEF and SDC. Any warning or error, an unconstrained
+# endpoint or no timed path fails it.
+# handoff_sdc_check mode, corner, SPEF, SDC, log
+handoff_sdc_check = (CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(HANDOFF_DIR)/moraine_fmt.v CHECK_SPEF=$(3) \
+	CHECK_SDC=$(4) $(TIMER) -threads $(HANDOFF_THREADS) flow/check_handoff_sdc.tcl > $(5) 2>&1 \
+	&& ! grep -m 20 -E '^(Warning|Error)' $(5) && grep '^HANDOFF-SDC ' $(5))
+HANDOFF_SESSIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode):$(corner):$(EXTRACTION_$(corner))))
+
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) flow/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; \
+	for session in $(HANDOFF_SESSIONS); do \
+		IFS=: read mode corner extraction <<< "$$session"; \
+		log=$(HANDOFF_WORK)/check_$${mode}_$$corner.log; \
+		$(call handoff_sdc_check,$$mode,$$corner,$(HANDOFF_DIR)/moraine_fmt_$$extraction.spef,$(HANDOFF_DIR)/moraine_fmt_$${mode}_$$corner.sdc,$$log) \
+			|| { echo "FAIL $$mode at $$corner, see $$log"; status=1; }; \
+	done; \
+	exit $$status
 
 # PICTURES
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
@@ -232,10 +301,11 @@ signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(PNR_DIR)/4_global_place.odb 
 		--slack $(CHECK_DIR)/func_typ/slack.txt --slack $(CHECK_DIR)/shift_typ/slack.txt || status=1; \
 	$(PYTHON3) flow/check_top_metal.py $(PNR_DIR)/final.gds || status=1; \
 	$(CHECK_FLOORPLAN) --global-placement $(PNR_DIR)/4_global_place.def --placed $(PNR_DIR)/6_detail_place.def || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	exit $$status
 
 # Each own check must fail on its bad input
-signoff-own-cases: check-floorplan-cases
+signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef
 	! $(PYTHON3) flow/check_clock_tree.py tests/cases/clock_tree_skewed
 	! $(PYTHON3) flow/check_clock_slew.py tests/cases/clock_slew_over --constraints func=tests/cases/clock_slew_over/limit.sdc
 	! $(PYTHON3) flow/check_hold_share.py --netlist tests/cases/hold_share_heavy/netlist.v --lef $(CELL_LEF) \
@@ -243,6 +313,12 @@ signoff-own-cases: check-floorplan-cases
 	@mkdir -p $(CHECK_DIR)/cases
 	$(PYTHON3) tests/cases/top_metal2_lines.py $(CHECK_DIR)/cases/top_metal2_lines.gds
 	! $(PYTHON3) flow/check_top_metal.py $(CHECK_DIR)/cases/top_metal2_lines.gds
+	! $(PYTHON3) flow/pin_table.py --def tests/cases/pin_order_moved/block.def \
+		--pin-order tests/cases/pin_order_moved/pin_order.tcl --output $(CHECK_DIR)/cases/pin_order_moved.tsv
+	! $(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef,tests/cases/handoff_sdc_reference_pin/moraine_fmt.sdc,$(CHECK_DIR)/cases/handoff_sdc_reference_pin.log)
+	grep -q "pin 'u_hazard.g_entry\[3\].entry_start\[48\].*not found" $(CHECK_DIR)/cases/handoff_sdc_reference_pin.log
+	! $(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef,tests/cases/handoff_sdc_sourced/moraine_fmt.sdc,$(CHECK_DIR)/cases/handoff_sdc_sourced.log)
+	grep -q "constraints source /opt/signoff/sdc.tcl" $(CHECK_DIR)/cases/handoff_sdc_sourced.log
 	@echo "each own check failed on its bad input"
 
 # SIGN-OFF
