@@ -143,6 +143,7 @@ $(HANDOFF_DIR)/moraine_fmt_$(1).lib: $(PNR_DIR)/final.odb flow/views.tcl $(HANDO
 
 $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/moraine_fmt_$(mode)_$(1).sdc): $(HANDOFF_DIR)/moraine_fmt_%_$(1).sdc: \
 		$(PNR_DIR)/final.odb flow/views.tcl $(PNR_SDC) $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef
+	@mkdir -p $(HANDOFF_WORK)
 	$(VIEW_ENV) FLOW_VIEW=sdc FLOW_VIEW_MODE=$$* FLOW_VIEW_CORNER=$(1) \
 		FLOW_VIEW_SPEF=$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef $(PNR) flow/views.tcl \
 		> $(HANDOFF_WORK)/sdc_$$*_$(1).log 2>&1 || (tail -25 $(HANDOFF_WORK)/sdc_$$*_$(1).log; exit 1)
