@@ -16,7 +16,7 @@ PNR_SDC ?= constraints/func.sdc
 PNR_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_COMMON = flow/settings.tcl flow/corners.tcl flow/common.tcl flow/reports.tcl
 FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_SHIFT_SDC=$(PNR_SHIFT_SDC) \
-	FLOW_THREADS=$(PNR_THREADS)
+	FLOW_THREADS=$(PNR_THREADS) FLOW_PYTHON=$(PYTHON3)
 STAMPS = $(PNR_DIR)/stamps
 LOGS = $(PNR_DIR)/logs
 
@@ -47,7 +47,7 @@ $(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $
 $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/8_cts.odb))
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
-$(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/11_eco.odb))
+$(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/spef_corner.py,$(PNR_DIR)/11_eco.odb))
 $(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
 .PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route eco final
@@ -96,15 +96,14 @@ VIEW_MODES = func shift
 # The own checks' typical-corner sessions feed the hold-share report
 CHECK_DIR ?= build/checks
 
-# Extraction corner of each timing corner and its capacitance scale, as the
-# sign-off extracts them: one extraction with the flow's rules, then the
-# capacitance unit scaled at the slow and fast corners
+# Extraction corner of each timing corner, as the sign-off extracts them: one
+# extraction with the flow's rules, then the capacitance scaled at the slow
+# and fast corners by the factors of the flow's settings
 EXTRACTION_slow = slow_max_rc
 EXTRACTION_typ = typ_nominal_rc
 EXTRACTION_fast = fast_min_rc
-CAPACITANCE_SCALE_slow = 1.12
-CAPACITANCE_SCALE_typ = 1.0
-CAPACITANCE_SCALE_fast = 0.88
+capacitance_scale = $(or $(shell sed -n 's/^set corner_capacitance {.*$(1) \([0-9.]*\).*}$$/\1/p' flow/settings.tcl),\
+	$(error no capacitance scale for $(1) in flow/settings.tcl))
 
 HANDOFF_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(corner)).spef)
 HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(mode)_$(corner).sdc))
@@ -131,9 +130,9 @@ $(HANDOFF_WORK)/views_func.sdc: $(PNR_SDC)
 # corner_views corner: the corner's parasitics, its Liberty view and the
 # constraints of each mode, each session with only that corner loaded
 define corner_views
-$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef: $(PNR_DIR)/final.odb flow/spef_corner.py
+$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef: $(PNR_DIR)/final.odb flow/spef_corner.py flow/settings.tcl
 	@mkdir -p $$(@D)
-	$(PYTHON3) flow/spef_corner.py $(PNR_DIR)/final/moraine_fmt.spef $$@ --factor $(CAPACITANCE_SCALE_$(1))
+	$(PYTHON3) flow/spef_corner.py $(PNR_DIR)/final/moraine_fmt.spef $$@ --factor $(call capacitance_scale,$(1))
 
 $(HANDOFF_DIR)/moraine_fmt_$(1).lib: $(PNR_DIR)/final.odb flow/views.tcl $(HANDOFF_WORK)/views_func.sdc \
 		$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(1)).spef

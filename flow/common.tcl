@@ -117,6 +117,14 @@ proc read_mode_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# Hold margin of the repairs between the two related clocks, both ways
+proc add_domain_hold_margin {} {
+  set_mode func
+  lassign $::domain_hold_clocks first second
+  set_clock_uncertainty -hold -from [get_clocks $first] -to [get_clocks $second] $::domain_hold_uncertainty
+  set_clock_uncertainty -hold -from [get_clocks $second] -to [get_clocks $first] $::domain_hold_uncertainty
+}
+
 proc scene_mode {scene} {
   return [expr {[string match shift_* $scene] ? "shift" : "func"}]
 }

@@ -310,6 +310,7 @@ estimate_parasitics -placement
 report_clock_trees cts_clock_trees_before_repair.txt
 
 # TIMING REPAIR
+add_domain_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -4,21 +4,37 @@ source [file join [file dirname [info script]] reports.tcl]
 read_checkpoint 10_route $repair_corners
 set ::clock_tree_built 1
 read_mode_constraints
+add_domain_hold_margin
 set_extraction_rules_file $extraction_rules
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# Each corner with its own scale of the nominal capacitance, in both modes,
+# as the sign-off times it
+file mkdir $build_dir/eco
+set spef_scaler [file join [file dirname [info script]] spef_corner.py]
+proc read_corner_parasitics {} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::build_dir/eco/nominal.spef
+  foreach corner $::session_corners {
+    set spef $::build_dir/eco/$corner.spef
+    exec $::env(FLOW_PYTHON) $::spef_scaler $::build_dir/eco/nominal.spef $spef \
+      --factor [dict get $::corner_capacitance $corner]
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
+  }
+}
+read_corner_parasitics
 report_timing_summary eco_timing_before.txt
 
 proc violation_count {} {
   set count 0
   foreach scene [lmap scene [sta::scenes] {$scene name}] {
     set_mode [scene_mode $scene]
-    foreach delay {max min} {
-      incr count [llength [find_timing_paths -scene $scene -path_delay $delay -slack_max 0.0 \
-        -group_path_count 100000 -endpoint_path_count 1]]
-    }
+    incr count [llength [find_timing_paths -scene $scene -path_delay max -slack_max 0.0 \
+      -group_path_count 100000 -endpoint_path_count 1]]
+    incr count [llength [find_timing_paths -scene $scene -path_delay min -slack_max $::hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1]]
   }
   set_mode func
   incr count [sta::max_slew_violation_count]
@@ -46,7 +62,8 @@ proc net_pins {} {
 }
 
 # ROUND
-# Only when extracted timing or a limit fails: fillers out, the repairs on
+# Only when extracted timing or a limit fails, or hold falls below the
+# repair margin: fillers out, the repairs on
 # the routed design, wires of every net whose pins changed or moved taken
 # off, then the nets routed again and the rows filled
 set before [violation_count]
@@ -80,7 +97,7 @@ if {$before > 0} {
   connect_supplies
   check_supplies
   lappend lines "nets_rerouted $touched" "router_violations [detailed_route_num_drvs]"
-  extract_parasitics -for_timing -ext_model_file $extraction_rules
+  read_corner_parasitics
   lappend lines "violations_after [violation_count]"
 }
 write_report eco_summary.txt "[join $lines \n]\n"

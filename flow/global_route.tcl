@@ -21,6 +21,7 @@ report_timing_summary global_route_timing_before_repair.txt
 
 # TIMING REPAIR
 # On the routes' parasitics, with the nets that repairs touch routed again
+add_domain_hold_margin
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -187,3 +187,11 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # Hold into the SRAMs needs a margin that survives extraction
 set hold_margin 0.1
 set setup_margin 0.0
+# Hold uncertainty between core_clk and cpu_clk in the repairs: the
+# constraints' 0.05 ns and 0.15 ns that the top may spend as skew between
+# the two clock pins
+set domain_hold_clocks {core_clk cpu_clk}
+set domain_hold_uncertainty 0.2
+# The routed block is timed at the sign-off's extraction corners, the
+# nominal capacitance scaled by these factors
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
