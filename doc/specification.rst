@@ -292,6 +292,13 @@ separately. If the share passes 7%, the stage that launches into the macros move
 core_clk, which gives 4.25 ns of hold and still more than 3 ns of setup. Hold buffers and delay cells must stay
 under 10% of the standard-cell area.
 
+The flow repairs hold to a margin of 0.1 ns after the clock tree and at global routing. Extraction moves the
+fast corner's hold by a few tens of picoseconds, and the sign-off times that corner at its minimum RC (the
+nominal capacitance times 0.88), so the ECO stage times the routed block at the sign-off's own extraction
+corners and repairs once more wherever hold has fallen below the margin. Between core_clk and cpu_clk the
+repairs take a hold uncertainty of 0.2 ns in place of 0.05 ns. The extra 0.15 ns is left to the top as skew
+between the two clock pins, which the integration notes derive from the sign-off's slack.
+
 Clocking
 --------
 

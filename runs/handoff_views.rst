@@ -128,5 +128,5 @@ Not checked
 * The LEF and GDS were opened at their headers only. LVS and DRC belong to the sign-off of the same run.
 * The standalone check reads the kit's SRAM views, as the own checks do, while the sign-off reads its
   corrected copies of the platform's single-port views.
-* The capacitance scale stands in the Makefile, beside the same factors in the flow's settings, and the
-  two must be kept equal.
+* The capacitance scales were first written in the Makefile. From commit e9ebbfe on they are read from the
+  flow's settings, which the ECO stage reads too, so both use the same factors.
