@@ -37,6 +37,7 @@ layout, port buffers  route      +0.620    0.000     +0.080     0         0    4
 layout, macro gaps    route      +0.400    0.000     +0.060     0         0    41,790  1,892,294   `drc_macro_spacing.rst`_
 layout, enable tree   route      +0.630    0.000     +0.080     0         0    41,687  1,890,677   `scan_enable_slew.rst`_
 layout, 75.6 um grid  route      +0.470    0.000     +0.070     4         0    41,444  1,888,221   `power_grid_pitch.rst`_
+layout, RC corners    route      +0.400    0.000     +0.140     5         0    42,215  1,894,852   `hold_repair_corners.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -54,13 +55,17 @@ layout, 75.6 um grid  route      +0.470    0.000     +0.070     4         0    4
 .. _bench_mutants_coverage.rst: bench_mutants_coverage.rst
 .. _power_grid_pitch.rst: power_grid_pitch.rst
 .. _signoff_0d42198.rst: signoff_0d42198.rst
+.. _hold_repair_corners.rst: hold_repair_corners.rst
 
 The whole sign-off of the routed block at commit 51a5536 is recorded in `signoff_whole.rst`_, and the one at
 commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.rst`_. Its worst paths are in
 `worst_paths.rst`_ and the growth of its cells from synthesis to routing in `cell_growth.rst`_. The metastability
-simulations, which test design-review case S3, are recorded in `metastability.rst`_.
+simulations, which test design-review case S3, are recorded in `metastability.rst`_. The whole sign-off at commit
+e9ebbfe, after hold was repaired at the sign-off's extraction corners, is in `hold_repair_corners.rst`_, and the
+hand-off set and its standalone constraints check in `handoff_views.rst`_.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
 .. _cell_growth.rst: cell_growth.rst
 .. _metastability.rst: metastability.rst
+.. _handoff_views.rst: handoff_views.rst
