@@ -24,15 +24,15 @@ scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
 they are aligned at the pins. The mean arrival at the registers, which the port budgets count from, was this in
-the sign-off run at commit 0d42198:
+the sign-off run at commit e9ebbfe:
 
 ========= ========== ========== ==========
 Clock     slow (ns)  typ (ns)   fast (ns)
 ========= ========== ========== ==========
-core_clk  2.102      1.345      0.913
-cpu_clk   2.169      1.364      0.931
+core_clk  2.105      1.347      0.916
+cpu_clk   2.171      1.364      0.929
 rc_clk    2.161      1.359      0.928
-scan_clk  2.128      1.355      0.923
+scan_clk  2.131      1.357      0.925
 ========= ========== ========== ==========
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
@@ -46,24 +46,23 @@ their pins. Whatever skew the top leaves between the two pins comes out of the s
 arrives later than core_clk, the hold slack from core_clk to cpu_clk and the setup slack from cpu_clk to core_clk
 shrink by the same amount. If it arrives earlier, the other two shrink. ``make domain-skew`` times the paths
 between the two domains at each corner from a sign-off run and derives the budget. These are the figures of the
-sign-off run at commit 0d42198:
+sign-off run at commit e9ebbfe:
 
 ================== ================== ================ ================
 Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
 ================== ================== ================ ================
-slow 1.08 V 125 C  core_clk, cpu_clk  5.279            0.406
-slow 1.08 V 125 C  cpu_clk, core_clk  0.825            0.651
-typ 1.20 V 25 C    core_clk, cpu_clk  6.341            0.250
-typ 1.20 V 25 C    cpu_clk, core_clk  3.637            0.343
-fast 1.32 V -40 C  core_clk, cpu_clk  6.951            0.150
-fast 1.32 V -40 C  cpu_clk, core_clk  5.250            0.198
+slow 1.08 V 125 C  core_clk, cpu_clk  4.404            1.027
+slow 1.08 V 125 C  cpu_clk, core_clk  0.884            0.888
+typ 1.20 V 25 C    core_clk, cpu_clk  5.792            0.645
+typ 1.20 V 25 C    cpu_clk, core_clk  3.680            0.490
+fast 1.32 V -40 C  core_clk, cpu_clk  6.573            0.413
+fast 1.32 V -40 C  cpu_clk, core_clk  5.323            0.294
 ================== ================== ================ ================
 
 The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
-timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.100 ns
-later or 0.148 ns earlier than core_clk at the block's pins, at every corner. Both limits come from hold at the
-fast corner. The budget is small because the flow repairs hold to its own margin only, and it does not aim at
-the paths between the two domains.
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.363 ns
+later or 0.244 ns earlier than core_clk at the block's pins, at every corner. Both limits come from hold at the
+fast corner. The flow's hold repairs give these paths 0.15 ns more margin than the others for this purpose.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +169,7 @@ Chain     Clock      Input                            Output                    
 
 The chains hold all 7,052 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
 shift together on scan_clk, so a pattern takes 1,070 shift cycles, 42.8 us at 25 MHz. The lengths are those of
-the run at commit 0d42198, and the stitch is written to ``scan_chains.txt`` in the layout's reports.
+the run at commit e9ebbfe, and the stitch is written to ``scan_chains.txt`` in the layout's reports.
 
 The tester applies the signals in this order:
 
@@ -189,8 +188,8 @@ chain's clock at 40% of its period.
 The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
 mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
 data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
-worst of them, from the core_clk tree to the rc_clk tree, has +0.131 ns at the fast corner in the run at commit
-0d42198.
+worst of them, from the rc_clk tree to the core_clk tree, has +0.222 ns at the fast corner in the run at commit
+e9ebbfe (``make worst-paths``).
 
 Port budgets
 ------------
@@ -240,8 +239,8 @@ may run anywhere over it. Two TopMetal2 lines must stay 5 um apart where one of 
 run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too.
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
-together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (40.0 mW)
-and read 0.91 mV (0.08%) on each net in the run at commit 0d42198. The top may therefore spend 35.1 mV (2.92%)
+together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (40.1 mW)
+and read 0.91 mV (0.08%) on each net in the run at commit e9ebbfe. The top may therefore spend 35.1 mV (2.92%)
 on its own grid and package, measured to the block's stripes.
 
 Hand-off views
@@ -282,6 +281,6 @@ Models behind the figures
 
 Every SRAM has Liberty views from the kit at all three corners, so no timing figure rests on a typical-only
 model. The kit's fast SRAM view is characterised at -55 C, against -40 C for the cells. The sign-off's DRC and LVS
-take the SRAMs as the kit's black boxes and do not check inside them. The power of 40.0 mW and the IR drop are
+take the SRAMs as the kit's black boxes and do not check inside them. The power of 40.1 mW and the IR drop are
 estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and the
 SRAMs' share (4.2 mW) comes from the kit's Liberty tables.
