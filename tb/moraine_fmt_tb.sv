@@ -10,6 +10,7 @@ module moraine_fmt_tb;
   real rc_period = 12.5;
   real watchdog_ns = 2.5e6;
   bit core_stopped = 1'b0;
+  bit rc_stopped = 1'b0;
 
   // CLOCKS
 
@@ -32,14 +33,22 @@ module moraine_fmt_tb;
     end
   end
 
+  // A new rc_period is taken only at a rising edge and a stop only after a falling one, so that a zone change
+  // never makes a phase shorter than the half period of either zone.
   initial begin : rc_clock
     string name;
+    real half;
     if ($value$plusargs("test=%s", name) && name == "rate40")
       rc_period = 25.0;
+    half = rc_period / 2.0;
     #3.3;
     forever begin
-      #(rc_period / 2.0);
+      #(half);
       rc_clk = ~rc_clk;
+      if (rc_clk)
+        half = rc_period / 2.0;
+      else
+        wait (!rc_stopped);
     end
   end
 
@@ -1930,6 +1939,131 @@ module moraine_fmt_tb;
     check_interrupts();
   endtask
 
+  // ZONES
+
+  function automatic bit read_in_flight();
+    foreach (reads[id])
+      if (reads[id].state == READ_SENDING)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Holds the read channel back until the block is between records, with nrz_tx_valid low, no record open on
+  // nrz_rx, every verdict given and nrz_rx_ready high. Only then may rc_clk change or stop.
+  task automatic wait_zone_idle(int after_id, int timeout_us);
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (reads[after_id].state < READ_SENDING && $realtime < limit)
+      @(posedge rc_clk);
+    rx_enable = 1'b0;
+    @(posedge rc_clk);
+    while (!(nrz_rx_ready === 1'b1 && nrz_tx_valid === 1'b0 && nrz_rx_valid === 1'b0 && rx_open_id < 0 &&
+             !read_in_flight() && verdict_queue.size() == 0) && $realtime < limit)
+      @(posedge rc_clk);
+    if ($realtime >= limit)
+      fail($sformatf("the NRZ ports were not idle after descriptor %0d within %0d us (nrz_rx_ready %b)",
+                     reads[after_id].index, timeout_us, nrz_rx_ready));
+  endtask
+
+  task automatic change_zone(int after_id, real period);
+    real previous;
+    wait_zone_idle(after_id, 300);
+    previous = rc_period;
+    rc_period = period;
+    @(posedge rc_clk);
+    note($sformatf("rc_clk %0.1f ns from edge %0d, after descriptor %0d (was %0.1f ns)", period, rc_edge,
+                   reads[after_id].index, previous));
+    rc_cycles(1);
+    rx_enable = 1'b1;
+  endtask
+
+  task automatic stop_rc_clock(int after_id, real length_ns);
+    real stopped_at;
+    wait_zone_idle(after_id, 300);
+    rc_stopped = 1'b1;
+    @(negedge rc_clk);
+    stopped_at = $realtime;
+    #(length_ns);
+    rc_stopped = 1'b0;
+    @(posedge rc_clk);
+    note($sformatf("rc_clk stopped low after descriptor %0d, %0.1f ns to the next rising edge %0d",
+                   reads[after_id].index, $realtime - stopped_at, rc_edge));
+    rx_enable = 1'b1;
+  endtask
+
+  // Breaks the integration rule on purpose: rc_clk stops a few edges into a record, while nrz_rx_ready is
+  // low and the core side drops and raises its slot level.
+  task automatic stop_in_record(int edges, real length_ns);
+    while (!(rx_sending_id >= 0 && reads[rx_sending_id].state == READ_SENDING))
+      @(posedge rc_clk);
+    rc_cycles(edges);
+    note($sformatf("rc_clk stops %0d edges into the record of descriptor %0d, nrz_rx_ready %b", edges,
+                   reads[rx_sending_id].index, nrz_rx_ready));
+    rc_stopped = 1'b1;
+    @(negedge rc_clk);
+    #(length_ns);
+    rc_stopped = 1'b0;
+  endtask
+
+  // Back-to-back write records, whose starts must lie 2,058 rc_clk edges apart in every zone.
+  task automatic zone_writes(logic [47:0] first_lba, int count);
+    int first_record;
+    longint span;
+    first_record = tx_start_edges.size();
+    for (int sector = 0; sector < count; sector++)
+      queue_sector(first_lba + sector, $urandom);
+    wait_until_sent(300);
+    if (tx_start_edges.size() < first_record + count) begin
+      fail($sformatf("too few records at rc_clk %0.1f ns", rc_period));
+      return;
+    end
+    span = tx_start_edges[first_record + count - 1] - tx_start_edges[first_record];
+    note($sformatf("rc_clk %0.1f ns: nrz_cycles_per_sector %0d", rc_period, span / (count - 1)));
+    if (span != longint'(count - 1) * TRANSFERS_PER_RECORD)
+      fail($sformatf("write records at rc_clk %0.1f ns lie %0d edges apart, not 2058 a record", rc_period,
+                     span));
+  endtask
+
+  task automatic test_zone();
+    real periods[4] = '{25.0, 17.5, 20.0, 12.5};
+    read_record_t band[$];
+    int first;
+    int bands_before;
+    int stop_edges;
+    stop_edges = 0;
+    void'($value$plusargs("zone_stop_in_record=%d", stop_edges));
+    start_block(1'b0);
+    set_band_seq(8'h21);
+    zone_writes(48'h0000_3000, 2);
+    foreach (periods[zone]) begin
+      band.delete();
+      band.push_back(new_read(48'h0000_3102 + 16 * zone));
+      band.push_back(new_read(48'h0000_3100 + 16 * zone));
+      if (zone == 1)
+        band.push_back(new_read(48'h0000_3101 + 16 * zone));
+      first = reads.size();
+      bands_before = band_done_count;
+      prepare_band(band);
+      request_band_read();
+      wait_read_mode(60);
+      change_zone(first, periods[zone]);
+
+      // one stop between the records of the second zone
+      if (zone == 1 && stop_edges > 0)
+        stop_in_record(stop_edges, 2000.0);
+      if (zone == 1)
+        stop_rc_clock(first + 1, 3000.0);
+
+      wait_band_done(bands_before, 300);
+      check_band_finished(read_next_index);
+      zone_writes(48'h0000_3010 + 16 * zone, 2);
+    end
+    check_read_descriptors(0);
+    check_write_log();
+    check_counters();
+    check_interrupts();
+  endtask
+
   // HAZARD
 
   task automatic test_hazard();
@@ -2843,6 +2977,7 @@ module moraine_fmt_tb;
     test_known = 1'b0;
     test_known |= (test_name == "workload");
     test_known |= (test_name == "rate40");
+    test_known |= (test_name == "zone");
     test_known |= (test_name == "hazard");
     test_known |= (test_name == "reorder");
     test_known |= (test_name == "framing");
@@ -2875,6 +3010,14 @@ module moraine_fmt_tb;
     wait (main_ready);
     if (test_name == "rate40") begin
       test_rate40();
+      finish_run();
+    end
+  end
+
+  initial begin : run_zone
+    wait (main_ready);
+    if (test_name == "zone") begin
+      test_zone();
       finish_run();
     end
   end
