@@ -110,8 +110,10 @@ CI at the release commit
 Not run or not checked
 ----------------------
 
-* ``make model`` (the protocol models) runs outside CI and was not part of the release run. The models
-  and their results stand as the specification records them, and no protocol changed since.
+* ``make model`` (the protocol models) runs outside CI and was not part of the release run. It ran
+  afterwards with ``make model-broken`` from a clone of commit e9ebbfe, whose models are those of the
+  release. Every property holds (hazard 52,048 states in 5 s, hazard_registered_full 693,672 states in
+  62 s, bank 33,344 states in 1 s), and each weakened variant is caught.
 * ``make grid-study``, ``make cell-census`` and ``make worst-paths`` were not run on the release build.
   Their records name the runs they read. ``make domain-skew`` ran as part of ``make signoff``.
 * The sign-off's DRC and LVS take the SRAMs as the kit's black boxes, and its DRC did not check density.
