@@ -136,3 +136,22 @@ meta-sim-bad:
 	done; \
 	echo "the mark published with its data was caught in $$caught of $(words $(META_RUNS)) runs"; \
 	[ $$caught -gt 0 ]
+
+# ZONE CHANGES
+# The bench run that changes rc_clk between zones and stops it once. It is not
+# among the sign-off's listed runs, which are capped at twelve. A stop inside a
+# record, against the integration notes, must fail it with nrz_rx_ready stuck
+# low.
+ZONE_SIM_DIR ?= build/zone
+ZONE_SIM = $(PYTHON3) tools/sim.py --threads 4 --only +test=zone
+
+.PHONY: zone-sim zone-sim-bad
+zone-sim:
+	rm -rf $(ZONE_SIM_DIR)
+	$(ZONE_SIM) --out $(ZONE_SIM_DIR)
+
+zone-sim-bad:
+	rm -rf $(ZONE_SIM_DIR)_bad
+	! $(ZONE_SIM) --out $(ZONE_SIM_DIR)_bad --plusarg +zone_stop_in_record=8
+	grep -q 'not idle after descriptor .* (nrz_rx_ready 0)' $(ZONE_SIM_DIR)_bad/test=zone.log
+	@echo "the stop inside a record was caught"
