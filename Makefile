@@ -323,8 +323,8 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
-# the sign-off command, the own checks, the scan, unknown-state and
-# metastability simulations and the skew left to the top run. Synthesis
+# the sign-off command, the own checks, the scan, unknown-state,
+# metastability and zone-change simulations and the skew left to the top run. Synthesis
 # reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
@@ -338,7 +338,7 @@ signoff:
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
-	$(MAKE) meta-sim meta-sim-bad || status=1; \
+	$(MAKE) meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
 
@@ -397,7 +397,7 @@ ci-equivalence: ci-layout
 
 ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
-		meta-sim meta-sim-bad)
+		meta-sim meta-sim-bad zone-sim zone-sim-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
