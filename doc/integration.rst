@@ -75,20 +75,26 @@ hold at every slower zone too.
 
 The top and the read channel must keep the following while rc_clk changes frequency:
 
-* Change only between records, with nrz_tx_valid low, no record in progress on nrz_rx, and nrz_rx_ready high.
+* Change only between records, with nrz_tx_valid low and no record in progress on nrz_rx. In read mode
+  nrz_rx_ready must also be high. In write mode it stays low, and no read record can start.
 * The switch must be free of glitches. No high or low phase may be shorter than 6.25 ns, the half period at
   which the block is timed.
 * No rc_clk period may be longer than 25 ns (40 MHz) while nrz_rx_ready is low after a record start. The block
   signals a free bank by a low level of at least 68 ns that the rc side must see, and a longer period or a stop
   can let it pass unseen, which leaves nrz_rx_ready low until the next reset.
-* rc_clk may stop only in the state of the first item. Write sectors then collect in the write elastic buffer
-  and the staging banks until bm_wr_ready falls, and traffic resumes at the first edge after the clock
-  restarts.
+* rc_clk may stop only in the state of the first item. In write mode, sectors then collect in the write
+  elastic buffer and the staging banks until bm_wr_ready falls. Traffic resumes at the first edge after the
+  clock restarts.
 * rc_rst_n must not be asserted while rc_clk is stopped or switching, because it reaches the rc domain only
   through a synchroniser on rc_clk.
 
 A record takes 25.7 us at 80 MHz and 51.5 us at 40 MHz. The write direction slows in proportion, and the
 buffer manager sees it as a longer wait on bm_wr_ready.
+
+The bench's zone run (``make zone-sim``) changes rc_clk from 12.5 ns to 25.0, 17.5, 20.0 and back to 12.5 ns
+between read records, with write sectors in every zone, and stops it once for 3 us. A stop inside a read
+record, against the third item, leaves nrz_rx_ready low until a reset, and ``make zone-sim-bad`` shows it.
+Changes between write records in write mode are not simulated.
 
 Resets
 ------

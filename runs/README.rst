@@ -62,7 +62,7 @@ commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.r
 `worst_paths.rst`_ and the growth of its cells from synthesis to routing in `cell_growth.rst`_. The metastability
 simulations, which test design-review case S3, are recorded in `metastability.rst`_. The whole sign-off at commit
 e9ebbfe, after hold was repaired at the sign-off's extraction corners, is in `hold_repair_corners.rst`_, and the
-hand-off set and its standalone constraints check in `handoff_views.rst`_. Release 1.0, the run of ``make signoff``
+hand-off set and its standalone constraints check in `handoff_views.rst`_. The bench run that changes rc_clk between zones is recorded in `rc_zone_change.rst`_. Release 1.0, the run of ``make signoff``
 with ``--release`` at commit 84061b0, is recorded in `release_1_0.rst`_.
 
 .. _signoff_whole.rst: signoff_whole.rst
@@ -71,3 +71,4 @@ with ``--release`` at commit 84061b0, is recorded in `release_1_0.rst`_.
 .. _metastability.rst: metastability.rst
 .. _handoff_views.rst: handoff_views.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _rc_zone_change.rst: rc_zone_change.rst

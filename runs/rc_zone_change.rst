@@ -64,8 +64,10 @@ took 143 s with four jobs, most of it to build the bench. The zone run took 1.45
 0.14 to 1.63 s for the other twelve, and it applied an average rc_clk period of 18.75 ns.
 
 The design check allows twelve bench runs, and the list already holds twelve. We therefore left
-``+test=zone`` out of design.json. The run is in the bench and can be named by ``--only``, but the sign-off
-does not run it until one listed run gives way or the two are merged.
+``+test=zone`` out of design.json and run it as a simulation of its own: ``make zone-sim`` runs it, and
+``make zone-sim-bad`` runs the failing variant below and requires the run to fail on nrz_rx_ready stuck low.
+Both run in ``make signoff`` and in CI's simulation step. The sign-off's bench check does not run the zone
+run, and its Verilator pass above was made with the list edited for that check only.
 
 Failing variant
 ---------------
@@ -93,7 +95,7 @@ What was not checked
 * The run is functional only. The block is timed at 80 MHz, and the zones of 25.0, 17.5 and 20.0 ns are not
   timed separately.
 * The generator is glitch-free by construction. No bench monitor measures the phases of rc_clk.
-* The integration notes let write sectors collect while rc_clk is stopped, but nrz_rx_ready is high only in
-  read mode, where the write port is closed. The stop is therefore made in read mode, and write traffic resumes
-  after the band.
+* Every change and the stop are made in read mode, between read records. A change between write records in
+  write mode, where nrz_rx_ready is low throughout, is not simulated. Write sectors run in every zone, but the
+  zone changes only during a band read.
 * Coverage, mutants and the netlist runs were not repeated with the zone run, since it is not listed.
