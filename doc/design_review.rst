@@ -205,3 +205,12 @@ Weaknesses
   unreachable (the mark room of the read buffer and the write-log grant of the descriptor table), two are
   equivalent (the macro write enable of the read buffer and a fetch flag without reset), and one skips a record
   start without comparing its pointer, which gives a cut record the same verdict on the same descriptor.
+* The zone-change run changes rc_clk only between read records. A change between write records is not
+  simulated, and the run stands outside the sign-off's list of bench runs, so the netlist simulations and the
+  mutants do not use it.
+* Capture (scan_mode 1, scan_en 0) is not a timing mode of its own. Its hold between the functional trees is
+  checked only through the shift mode, which keeps the flops' data inputs timed.
+* The hand-off Liberty views were not timed back against the block, and their writer leaves out exceptions with
+  ``-through`` or ``-to``. The hand-off SDC take the reference pins that each corner's session chose, which
+  differ from the sign-off's, and the standalone check reads the flow's extraction, which holds 1.9% more
+  capacitance than the sign-off's.

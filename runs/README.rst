@@ -63,7 +63,7 @@ commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.r
 simulations, which test design-review case S3, are recorded in `metastability.rst`_. The whole sign-off at commit
 e9ebbfe, after hold was repaired at the sign-off's extraction corners, is in `hold_repair_corners.rst`_, and the
 hand-off set and its standalone constraints check in `handoff_views.rst`_. The bench run that changes rc_clk between zones is recorded in `rc_zone_change.rst`_. Release 1.0, the run of ``make signoff``
-with ``--release`` at commit 84061b0, is recorded in `release_1_0.rst`_.
+with ``--release`` at commit 13adb42, is recorded in `release_1_0.rst`_.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
