@@ -316,8 +316,10 @@ Each functional clock passes one fmt_clock_mux near the west edge, which selects
 scan_mode is static and changes only with the clocks stopped. Clock gating uses sg13g2_slgcp_1 behind
 fmt_clock_gate, with scan_en as the test enable.
 
-cpu_clk comes from the same generator as core_clk, divided by 2 and edge-aligned. It is declared at its own port
-as a clock generated from core_clk, and the register port is timed against it at the boundary. Paths between the
+cpu_clk comes from the same generator as core_clk, divided by 2 and edge-aligned. The divider stands at the top,
+so the block has no pin inside it to derive cpu_clk from. The constraints therefore declare cpu_clk with its own
+create_clock at its port, with a period of 17.02 ns and its rising edge at 0 like core_clk's, and name the two as
+related clocks in the sign-off configuration. The register port is timed against cpu_clk at the boundary. Paths between the
 two domains are timed both ways with no synchroniser and no exception. Each has one core period, because a
 cpu_clk edge always coincides with a core_clk edge. The two trees start at separate ports with no common path,
 so the cpu_clk tree is built to the core_clk insertion delay. The core domain signals each event to the register
@@ -336,6 +338,66 @@ All three functional trees are built to one insertion delay, planned at 2.3 ns a
 of 2.7 ns, with skew within a domain planned at 0.4 ns against a limit of 0.6 ns. In shift mode scan_clk then
 sees one balanced tree through the three muxes, and the port registers stay near the mean arrival, which the
 port budgets assume.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group that loads under an enable sits behind its own clock gate, so it sees no clock edge in a
+cycle where it holds. A group is the set of registers that share one load condition in the RTL, such as one
+entry of a queue, one slot's fields or one counter. The gate is an fmt_clock_gate instance placed in the RTL
+beside the registers it feeds. Its enable is the group's load condition, and its test enable is scan_en.
+Registers behind a gate have no hold multiplexer, and their data input is the value to load.
+
+We write the gates in the RTL rather than let synthesis infer them, for three reasons. The requirements put
+clock gates behind wrappers in the hand-written RTL. Synthesis keeps every register under its RTL name for the
+sign-off's register-by-register comparison, and under that policy it leaves the enable of a kept register as a
+multiplexer, so inferred gates would cost that comparison. An inferred gate also has no test enable until scan
+insertion joins one, whereas an RTL gate carries scan_en from the start, so the RTL simulations, the equivalence
+check and the scan shift simulation all see the same gates. Synthesis runs with gate inference off, and the RTL
+gates are the only ones.
+
+Some registers stay on the free clock:
+
+* synchroniser stages (fmt_sync, fmt_reset_sync), which must sample in every cycle
+* registers that load in every cycle, such as pipeline stages, read tags and free-running timers
+* load-enabled groups narrower than two bits
+
+The width follows from the gate's own cost. An sg13g2_slgcp_1 takes 30.8 um2 and, at the workload, 1.75 uW.
+A load-enabled register on the free clock takes 4.9 uW, against 0.31 uW behind a gate, and its hold multiplexer
+costs up to 18.1 um2 (sg13g2_mux2_1). A gate therefore pays for itself in power from one bit and in area from
+two bits, and single-bit flags keep their multiplexer. Every register left on the free clock is listed by group
+with its reason in the run record of the gated design. At least 95% of the load-enabled registers must be
+behind a gate, which make signoff checks on the synthesized netlist.
+
+The gate is a latch and an AND. The latch is open while the clock is low, so the enable must settle before the
+gate's rising clock edge, and the gated clock rises only in a cycle whose enable was high at that edge. The gate
+sits one subtree above its registers, so its clock arrives earlier than theirs by the delay of that subtree
+(about 0.3 ns at the slow corner for 64 registers). The sign-off times the enable against the gate's own clock
+arrival as a gating check. Enables come from registers of the same clock. An enable that is unknown after
+reset would make every register behind the gate unknown, so each enable is qualified by a register that the
+domain reset clears.
+
+Gates stand in the clock trees as branch points. The tree builder takes each gate's clock pin as a sink of the
+trunk and builds a subtree below the gate, and it balances the gated registers to the same insertion delay as
+the free ones. The placer pulls each gate to the middle of its registers. A gate whose registers spread over
+more than one region is split in the RTL into one gate a region, with the same enable.
+
+Scan, resets and rc_clk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode scan_en is 1, every gate is open, and every register shifts on scan_clk whatever its enable. In
+the capture cycle scan_en is 0 and the gates act on their enables, so the enable logic is tested like any other
+logic. A gated register stays in the chain of its clock's domain.
+
+The domain resets act on the registers' asynchronous clears, which do not pass through the gate, so a closed
+gate never delays a reset. A gate has no reset of its own. During a reset its enable is low, since the enable
+logic is held in reset, and the gated registers without a reset keep their contents, as they did with a hold
+multiplexer.
+
+rc_clk may change its period at a rising edge and may stop in either phase between records. A latch-based gate
+passes whole high phases only. A period change at a rising edge therefore reaches the gated registers as the
+same change, and a stop leaves the gated clock low. The gates on rc_clk take their enables from rc_clk
+registers, so a change of zone cannot open a gate in the middle of a high phase.
 
 Resets
 ------
