@@ -1,6 +1,7 @@
 // Checks each read record against its tag, CRC and descriptor, stores its data and gives the verdict.
 module fmt_checker (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // record words
@@ -125,13 +126,14 @@ module fmt_checker (
   logic [31:0] crc_value;
 
   fmt_crc64 u_crc (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_valid (open && word_valid),
-    .in_start (word_index == '0),
-    .in_seed  (word_data[31:0] ^ {16'h0, word_data[47:32]}),
-    .in_data  (word_data),
-    .crc      (crc_value)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .in_valid    (open && word_valid),
+    .in_start    (word_index == '0),
+    .in_seed     (word_data[31:0] ^ {16'h0, word_data[47:32]}),
+    .in_data     (word_data),
+    .crc         (crc_value)
   );
 
   // BANK WRITES

@@ -1,6 +1,7 @@
 // CRC-32 over one 64-bit word a cycle, in two pipeline stages.
 module fmt_crc64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic        in_start,          // first word of a record: begin from in_seed

@@ -1,6 +1,7 @@
 // Descriptor table: the 256x64 macro, its four requesters in fixed priority, and the ring pointers.
 module fmt_desc_table (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // checker status write-back (first priority)

@@ -7,6 +7,7 @@ module fmt_elastic #(
   parameter bit END_GAP            = 0   // keep read_end apart from read_valid
 ) (
   input  logic        scan_mode,
+  input  logic        test_enable,
 
   // WRITE SIDE
   input  logic        write_clk,

@@ -159,13 +159,14 @@ module fmt_framer (
   end
 
   fmt_crc64 u_crc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (crc_in_valid),
-    .in_start  (word_first),
-    .in_seed   (sector_lba[31:0] ^ {16'h0, sector_lba[47:32]}),
-    .in_data   (crc_in_data),
-    .crc       (crc_value)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .rst_n       (rst_n),
+    .in_valid    (crc_in_valid),
+    .in_start    (word_first),
+    .in_seed     (sector_lba[31:0] ^ {16'h0, sector_lba[47:32]}),
+    .in_data     (crc_in_data),
+    .crc         (crc_value)
   );
 
   // COMPLETION

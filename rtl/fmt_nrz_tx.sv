@@ -1,6 +1,7 @@
 // NRZ transmit port that presents the write buffer's records to the read channel.
 module fmt_nrz_tx (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rc_rst_n,
   input  logic        core_rst_n,
 

@@ -1,6 +1,7 @@
 // Gathers 16-bit transfers from the read elastic buffer into record words and the CRC.
 module fmt_rd_gearbox (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // read elastic buffer, core side

@@ -1,6 +1,7 @@
 // Register file behind the four-phase register port, with descriptor access and the interrupt.
 module fmt_regs (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // REGISTER PORT

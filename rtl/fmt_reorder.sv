@@ -1,6 +1,7 @@
 // Release window over six banks that returns read sectors in LBA order on the buffer-manager port.
 module fmt_reorder (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
   input  logic        read_mode,
 

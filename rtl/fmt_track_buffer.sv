@@ -1,6 +1,7 @@
 // Six track-buffer banks behind one shared write launch stage and one registered read path.
 module fmt_track_buffer (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // staging writes (write mode)

@@ -1,6 +1,7 @@
 // Sends staged banks in intake order through the write gearbox and logs each sector once it has left.
 module fmt_tx_sequencer (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // staging

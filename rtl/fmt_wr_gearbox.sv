@@ -1,6 +1,7 @@
 // Splits each 64-bit record entry into 16-bit transfers for the write elastic buffer.
 module fmt_wr_gearbox (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // entries from the tx sequencer

@@ -1,6 +1,7 @@
 // Buffer-manager write port: pin registers, word count, and the sector LBA on its way to the hazard lookup.
 module fmt_wr_ingress (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_n,
 
   // buffer-manager write port

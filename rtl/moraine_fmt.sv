@@ -256,6 +256,7 @@ module moraine_fmt #(
   // REGISTER FILE
   fmt_regs u_regs (
     .clk               (cpu_gclk),
+    .test_enable       (scan_en),
     .rst_n             (cpu_rst_n_cpu),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
@@ -321,6 +322,7 @@ module moraine_fmt #(
   // WRITE INTAKE
   fmt_wr_ingress u_wr_ingress (
     .clk                (core_gclk),
+    .test_enable        (scan_en),
     .rst_n              (core_rst_n_core),
     .bm_wr_valid        (bm_wr_valid),
     .bm_wr_ready        (bm_wr_ready),
@@ -393,6 +395,7 @@ module moraine_fmt #(
   // TX SEQUENCER
   fmt_tx_sequencer u_tx_sequencer (
     .clk              (core_gclk),
+    .test_enable      (scan_en),
     .rst_n            (core_rst_n_core),
     .stage_bank       (stage_bank),
     .bank_available   (bank_available),
@@ -428,20 +431,21 @@ module moraine_fmt #(
 
   // WRITE GEARBOX
   fmt_wr_gearbox u_wr_gearbox (
-    .clk        (core_gclk),
-    .rst_n      (core_rst_n_core),
-    .gear_valid (gear_valid),
-    .gear_data  (gear_data),
-    .gear_half  (gear_half),
-    .gear_first (gear_first),
-    .gear_last  (gear_last),
-    .gear_pop   (gear_pop),
-    .gear_flush (gear_flush),
-    .wr_valid   (wr_valid),
-    .wr_data    (wr_data),
-    .wr_first   (wr_first),
-    .wr_last    (wr_last),
-    .wr_ready   (wr_ready)
+    .clk         (core_gclk),
+    .test_enable (scan_en),
+    .rst_n       (core_rst_n_core),
+    .gear_valid  (gear_valid),
+    .gear_data   (gear_data),
+    .gear_half   (gear_half),
+    .gear_first  (gear_first),
+    .gear_last   (gear_last),
+    .gear_pop    (gear_pop),
+    .gear_flush  (gear_flush),
+    .wr_valid    (wr_valid),
+    .wr_data     (wr_data),
+    .wr_first    (wr_first),
+    .wr_last     (wr_last),
+    .wr_ready    (wr_ready)
   );
 
   // WRITE ELASTIC BUFFER
@@ -455,6 +459,7 @@ module moraine_fmt #(
     .END_GAP            (1'b0)
   ) u_ebw (
     .scan_mode         (scan_mode),
+    .test_enable       (scan_en),
     .write_clk         (core_gclk),
     .write_core_rst_n  (core_rst_n_core),
     .write_rc_rst_n    (rc_rst_n_core),
@@ -486,6 +491,7 @@ module moraine_fmt #(
   // NRZ WRITE PORT
   fmt_nrz_tx u_nrz_tx (
     .clk          (rc_gclk),
+    .test_enable  (scan_en),
     .rc_rst_n     (rc_rst_n_rc),
     .core_rst_n   (core_rst_n_rc),
     .stream_valid (tx_stream_valid),
@@ -529,6 +535,7 @@ module moraine_fmt #(
     .END_GAP            (1'b1)
   ) u_ebr (
     .scan_mode         (scan_mode),
+    .test_enable       (scan_en),
     .write_clk         (rc_gclk),
     .write_core_rst_n  (core_rst_n_rc),
     .write_rc_rst_n    (rc_rst_n_rc),
@@ -559,25 +566,27 @@ module moraine_fmt #(
 
   // READ GEARBOX
   fmt_rd_gearbox u_rd_gearbox (
-    .clk              (core_gclk),
-    .rst_n            (core_rst_n_core),
-    .rx_valid         (rx_valid),
-    .rx_data          (rx_data),
-    .rx_first         (rx_first),
-    .rx_end           (rx_end),
-    .rx_ready         (rx_ready),
-    .record_start     (record_start),
-    .word_valid       (record_word_valid),
-    .word_index       (record_word_index),
-    .word_data        (record_word_data),
-    .crc_valid        (crc_valid),
-    .crc_data         (crc_data),
-    .record_end       (record_end)
+    .clk          (core_gclk),
+    .test_enable  (scan_en),
+    .rst_n        (core_rst_n_core),
+    .rx_valid     (rx_valid),
+    .rx_data      (rx_data),
+    .rx_first     (rx_first),
+    .rx_end       (rx_end),
+    .rx_ready     (rx_ready),
+    .record_start (record_start),
+    .word_valid   (record_word_valid),
+    .word_index   (record_word_index),
+    .word_data    (record_word_data),
+    .crc_valid    (crc_valid),
+    .crc_data     (crc_data),
+    .record_end   (record_end)
   );
 
   // CHECKER
   fmt_checker u_checker (
     .clk                (core_gclk),
+    .test_enable        (scan_en),
     .rst_n              (core_rst_n_core),
     .record_start       (record_start),
     .word_valid         (record_word_valid),
@@ -622,6 +631,7 @@ module moraine_fmt #(
   // TRACK BUFFER
   fmt_track_buffer u_track_buffer (
     .clk                (core_gclk),
+    .test_enable        (scan_en),
     .rst_n              (core_rst_n_core),
     .stage_write_valid  (stage_write_valid),
     .stage_write_bank   (stage_write_bank),
@@ -644,6 +654,7 @@ module moraine_fmt #(
   // RELEASE WINDOW
   fmt_reorder u_reorder (
     .clk                (core_gclk),
+    .test_enable        (scan_en),
     .rst_n              (core_rst_n_core),
     .read_mode          (read_mode),
     .fetch_req          (fetch_req),
@@ -681,6 +692,7 @@ module moraine_fmt #(
   // DESCRIPTOR TABLE
   fmt_desc_table u_desc_table (
     .clk            (core_gclk),
+    .test_enable    (scan_en),
     .rst_n          (core_rst_n_core),
     .check_req      (check_req),
     .check_index    (check_index),
