@@ -5,7 +5,8 @@ The plan was reviewed before any design work, against the requirements alone, by
 it. Only faults that could be shown with a failing case were kept. A first review found DR-1 to DR-9, and a
 second review of the revised plan found S1 to S5. The protocol models then found M1 to M5 in the plan as
 reviewed, each with a counterexample trace (see the specification, section Protocol models). The testbench
-later found V1 in the RTL. Each fault below is fixed in the specification unless the row says otherwise. No
+later found V1 in the RTL. The clock gating of release 1.1 was reviewed the same way before the RTL changed,
+and that review found G1 to G4. Each fault below is fixed in the specification unless the row says otherwise. No
 target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
@@ -184,6 +185,47 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - Taking an END alone starts the hold-off like a record start (RTL fix in fmt_checker).
      - errors (core_clk slowed so that the read buffer overflows, then a one-transfer record whose start is
        lost, followed by a record in the same band)
+   * - G1
+     - The plan put the delay below a gate at 0.3 ns. A gate drives at most eight loads, so 64 registers need a
+       gate, eight buffers and eight registers on each, which takes 0.52 ns at the slow corner with no wire,
+       0.73 ns for a compact group and 1.22 ns for a bank's read data spread along 760 um of macro pins, plus
+       0.2 ns of enable setup. A far bank group would pass the 2.7 ns insertion limit, and before the tree
+       the ideal clocks show every enable path 0.5 to 1.4 ns better than it is.
+     - medium
+     - The plan budgets 0.55 to 0.75 ns of early arrival and 0.2 ns of setup at a gate. A group that spans
+       more than about 200 um gets one gate for each 16 registers along its edge. The layout flow adds a gating
+       setup margin of 0.75 ns until the tree stands.
+     - The sign-off's gating and setup checks and its insertion and skew figures on the routed block
+       (runs/release_1_1.rst)
+   * - G2
+     - In four-state simulation of the RTL an unknown enable makes the registers behind the gate load, since a
+       change from 0 to x counts as a rising edge, while the netlist's registers go unknown. A missing
+       qualifier would pass the RTL unknown-output run and show only in the netlist runs.
+     - low
+     - A check bound to every fmt_clock_gate fails a run in which an enable is unknown at a rising clock edge
+       after the resets are released. The netlist unknown-output run checks the qualification as well.
+     - The enable check in every bench run on the RTL, with its bad case, and the unknown-output runs on the
+       synthesized netlist
+   * - G3
+     - The plan's fallback for a high hold share, moving the stage that launches into the macros to the falling
+       edge, does not work behind the kit's gate. The gate latches its enable at the rising edge of its own
+       clock, so a falling-edge stage would load a cycle late and the macro would write the previous address
+       and data. Leaving that stage ungated instead drops the gated share to 94.3%.
+     - low
+     - Such a stage takes its gate on the inverted core_clk and stays counted in the share. The fallback is
+       not needed at the present hold share.
+     - None while the fallback is unused. The hold share is reported by make signoff.
+   * - G4
+     - Two groups load on an input port, not on a register: bm_rd_data on bm_rd_ready and nrz_tx_data on
+       nrz_tx_ready. Their gates can open during a reset, the plan gave their enables no budget at the gate's
+       early clock, and a stop of rc_clk in its high phase leaves an open gate's output high, against the
+       plan's claim that it goes low.
+     - low
+     - The plan lists the two as exceptions with their budgets (3.9 ns and 5.8 ns from the pin to the gate),
+       states that the two registers may load during a reset while their valid is low, and bases the
+       zone-change argument on the latch.
+     - reset_core and reset_rc (no port change during and after each reset), zone (period changes and stops),
+       and the sign-off's gating check at the two gates
 
 Weaknesses
 ----------

@@ -289,7 +289,9 @@ against about 0.26 ns of clock-to-output. The route of the shared write bus cove
 each pin make up the rest. With the bit masks tied, about 590 macro input pins remain, which is near 19,000 um2
 of delay cells or 3% of the cell area (an estimate). The hold-share script reports macro-pin hold cells
 separately. If the share passes 7%, the stage that launches into the macros moves to the falling edge of
-core_clk, which gives 4.25 ns of hold and still more than 3 ns of setup. Hold buffers and delay cells must stay
+core_clk, which gives 4.25 ns of hold and still more than 3 ns of setup. Such a stage takes its clock gate on
+the inverted core_clk, because the kit's gate latches its enable at the rising edge of its own clock and would
+otherwise load a cycle late. Hold buffers and delay cells must stay
 under 10% of the standard-cell area.
 
 The flow repairs hold to a margin of 0.1 ns after the clock tree and at global routing. Extraction moves the
@@ -371,16 +373,28 @@ behind a gate, which make signoff checks on the synthesized netlist.
 
 The gate is a latch and an AND. The latch is open while the clock is low, so the enable must settle before the
 gate's rising clock edge, and the gated clock rises only in a cycle whose enable was high at that edge. The gate
-sits one subtree above its registers, so its clock arrives earlier than theirs by the delay of that subtree
-(about 0.3 ns at the slow corner for 64 registers). The sign-off times the enable against the gate's own clock
-arrival as a gating check. Enables come from registers of the same clock. An enable that is unknown after
-reset would make every register behind the gate unknown, so each enable is qualified by a register that the
-domain reset clears.
+comes in one size, and the kit's cells take a fanout of 8 at most, so 64 registers need a gate, eight buffers
+and eight registers on each. That subtree takes 0.5 ns at the slow corner with no wire and about 0.75 ns for a
+compact group, and the gate's enable setup takes another 0.2 ns. The gate's clock therefore arrives 0.55 to
+0.75 ns ahead of its registers, and its enable has that much less time than a register's data. The sign-off
+times the enable against the gate's own clock arrival as a gating check. Before the tree is built the clocks
+are ideal, so the layout flow adds a gating setup margin of 0.75 ns on the gates until the tree stands.
+
+Enables come from registers of the same clock, with two exceptions that read an input port directly. bm_rd_data
+loads when the word on the pins is taken or the pins are empty, which reads bm_rd_ready, and nrz_tx_data loads
+on nrz_tx_ready in the same way. With the gate's early clock, bm_rd_ready has about 3.9 ns from its pin to the
+gate (8.51 ns less its 3.4 ns input delay, the setup uncertainty, the gate's setup and 0.7 ns of early arrival),
+and nrz_tx_ready about 5.8 ns. An enable that is unknown would make every register behind the gate load in
+four-state simulation of the RTL (a change from 0 to x counts as a rising edge) and go unknown in the netlist,
+so each enable is qualified by a register that the domain reset clears. A check bound to every fmt_clock_gate
+fails any run in which an enable is unknown at a rising clock edge after the resets have been released.
 
 Gates stand in the clock trees as branch points. The tree builder takes each gate's clock pin as a sink of the
 trunk and builds a subtree below the gate, and it balances the gated registers to the same insertion delay as
-the free ones. The placer pulls each gate to the middle of its registers. A gate whose registers spread over
-more than one region is split in the RTL into one gate a region, with the same enable.
+the free ones. The placer pulls each gate to the middle of its registers. A group that spans more than about
+200 um in the floorplan, such as a bank's registered read data beside the macro's output pins, which spread
+over 760 um, is split into one gate for each 16 registers along the edge, with the same enable, so that no
+subtree reaches across the block.
 
 Scan, resets and rc_clk
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,14 +404,18 @@ the capture cycle scan_en is 0 and the gates act on their enables, so the enable
 logic. A gated register stays in the chain of its clock's domain.
 
 The domain resets act on the registers' asynchronous clears, which do not pass through the gate, so a closed
-gate never delays a reset. A gate has no reset of its own. During a reset its enable is low, since the enable
-logic is held in reset, and the gated registers without a reset keep their contents, as they did with a hold
-multiplexer.
+gate never delays a reset. A gate has no reset of its own. During a reset the enables that come from registers
+are low, since those registers are held in reset, and the gated registers without a reset keep their contents,
+as they did with a hold multiplexer. The two enables that read an input port can be high during a reset (for
+example bm_rd_ready high while bm_rd_valid is cleared), so bm_rd_data and nrz_tx_data may load during a reset.
+Their contents are undefined while their valid is low, so this is not seen at the ports.
 
-rc_clk may change its period at a rising edge and may stop in either phase between records. A latch-based gate
-passes whole high phases only. A period change at a rising edge therefore reaches the gated registers as the
-same change, and a stop leaves the gated clock low. The gates on rc_clk take their enables from rc_clk
-registers, so a change of zone cannot open a gate in the middle of a high phase.
+rc_clk may change its period at a rising edge and may stop in either phase between records. The gate's latch is
+closed while the clock is high and the AND passes only the high phase of a cycle whose enable was latched at
+its start, so the gated clock never carries a pulse shorter than the clock's own. A period change at a rising
+edge reaches the gated registers as the same change. A stop in the low phase leaves the gated clock low, and a
+stop in the high phase leaves it high if the gate was open, which ends at the clock's next falling edge like
+the free clock's.
 
 Resets
 ------

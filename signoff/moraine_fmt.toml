@@ -104,3 +104,14 @@ reason = "bc_full is set asynchronously by the pin so that the band cache stops 
 scheme = "qualified"
 from = ["u_ebr.mark_entry", "u_ebw.mark_entry"]
 reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser"
+
+# RELEASE 1.1 GOALS
+# Power at the workload 20% under release 1.0 (40.1 mW), and the cell area
+# that the hold multiplexers of the gated registers gave up
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 760000
