@@ -365,7 +365,7 @@ Some registers stay on the free clock:
 * load-enabled groups narrower than two bits
 
 The width follows from the gate's own cost. An sg13g2_slgcp_1 takes 30.8 um2 and, at the workload, 1.75 uW.
-A load-enabled register on the free clock takes 4.9 uW, against 0.31 uW behind a gate, and its hold multiplexer
+A load-enabled register on the free clock takes 4.7 uW, against 0.31 uW behind a gate, and its hold multiplexer
 costs up to 18.1 um2 (sg13g2_mux2_1). A gate therefore pays for itself in power from one bit and in area from
 two bits, and single-bit flags keep their multiplexer. Every register left on the free clock is listed by group
 with its reason in the run record of the gated design. At least 95% of the load-enabled registers must be

@@ -365,6 +365,56 @@ dict for {root buffers} $trees {
   }
 }
 lappend lines "repair buffers that drive no load: $unloaded"
+
+# CONSTANT NETS AND SCAN ENABLE
+# Cells behind each tie cell and behind the scan enable port, through
+# buffers and inverters down to the pins that they hold
+proc walk_tree {net depth} {
+  set ::walk_depth [expr {max($::walk_depth, $depth)}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst getFirstOutput]
+    if {[is_buffer $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      dict incr ::walk_cells [cell_class [$inst getName] $master]
+      walk_tree [$output getNet] [expr {$depth + 1}]
+    } else {
+      incr ::walk_loads
+    }
+  }
+}
+
+set tie_masters [dict create]
+set tie_fanout 0
+set walk_cells [dict create]
+set walk_loads 0
+set walk_depth 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_tie* $master]} {
+    continue
+  }
+  dict incr tie_masters $master
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set tie_fanout [expr {max($tie_fanout, [llength [[$output getNet] getITerms]] - 1)}]
+  walk_tree [$output getNet] 0
+}
+set buffer_count [tcl::mathop::+ 0 {*}[dict values $walk_cells]]
+lappend lines [format "tie cells %d (%s) with %d loads, largest fanout %d, buffers behind them %d %s" \
+  [tcl::mathop::+ 0 {*}[dict values $tie_masters]] $tie_masters $walk_loads $tie_fanout $buffer_count $walk_cells]
+
+set walk_cells [dict create]
+set walk_loads 0
+set walk_depth 0
+walk_tree [[$block findBTerm $scan_enable_port] getNet] 0
+lappend lines [format "scan enable tree: %d cells (%s), %d loads, %d levels" \
+  [tcl::mathop::+ 0 {*}[dict values $walk_cells]] $walk_cells $walk_loads $walk_depth]
 set handle [open $census_dir/cell_census_nets.txt w]
 puts $handle [join $lines \n]
 close $handle

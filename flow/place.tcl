@@ -35,9 +35,15 @@ set scan_utilization [utilization]
 
 # GLOBAL PLACEMENT
 # Timing-driven; the placer sizes and buffers on its own, which the second
-# utilization figure includes. The scan enable is left to the stitching,
-# which builds its tree by place.
+# utilization figure includes. The scan enable and the tie nets are held
+# whole for the stitching, which builds the enable tree and the tie cells by
+# place; the placer's repair would buffer the constant nets across the block.
 set_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+  }
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placed_utilization [utilization]
 

@@ -175,6 +175,16 @@ proc port_net {name} {
   return [$term getNet]
 }
 
+# Placement held the tie nets whole; the scan outputs leave theirs here and
+# the tie cells are placed below
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {[dict exists $tie_cells [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    [$output getNet] setDoNotTouch 0
+  }
+}
+
 set buffer_master [$db findMaster $scan_enable_buffer]
 set report {}
 foreach index [lsort -integer [dict keys $chains]] {
@@ -236,8 +246,39 @@ foreach index [lsort -integer [dict keys $chains]] {
 # Loads are split by place into compact groups of at most eight, each with a
 # buffer at its centre, level by level until the port drives no more than
 # eight. Groups of consecutive loads along the chain rows spanned up to 2 mm
-# at the upper levels, and their slew broke the buffers' limit.
-proc cluster_objects {items size} {
+# at the upper levels, and their slew broke the buffers' limit. Where a gap
+# is given, loads further apart than that along x or y never share a group.
+proc largest_gap {items} {
+  set widest {0.0 1 0.0}
+  foreach axis {1 2} {
+    set values [lsort -real [lmap item $items {lindex $item $axis}]]
+    for {set index 1} {$index < [llength $values]} {incr index} {
+      set low [lindex $values [expr {$index - 1}]]
+      set high [lindex $values $index]
+      if {$high - $low > [lindex $widest 0]} {
+        set widest [list [expr {$high - $low}] $axis [expr {($low + $high) / 2.0}]]
+      }
+    }
+  }
+  return $widest
+}
+
+proc cluster_objects {items size {gap 0.0}} {
+  if {$gap > 0.0 && [llength $items] > 1} {
+    lassign [largest_gap $items] width axis middle
+    if {$width > $gap} {
+      set low {}
+      set high {}
+      foreach item $items {
+        if {[lindex $item $axis] < $middle} {
+          lappend low $item
+        } else {
+          lappend high $item
+        }
+      }
+      return [concat [cluster_objects $low $size $gap] [cluster_objects $high $size $gap]]
+    }
+  }
   if {[llength $items] <= $size} {
     return [list $items]
   }
@@ -248,12 +289,14 @@ proc cluster_objects {items size} {
   # The first half takes whole groups, so that groups fill up
   set groups [expr {([llength $items] + $size - 1) / $size}]
   set split [expr {(($groups + 1) / 2) * $size}]
-  return [concat [cluster_objects [lrange $sorted 0 [expr {$split - 1}]] $size] \
-    [cluster_objects [lrange $sorted $split end] $size]]
+  return [concat [cluster_objects [lrange $sorted 0 [expr {$split - 1}]] $size $gap] \
+    [cluster_objects [lrange $sorted $split end] $size $gap]]
 }
 
 set enable_net [port_net $scan_enable_port]
 unset_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
+set enable_sizes [lmap size $scan_enable_sizes {$db findMaster $size}]
+set enable_levels {}
 set level_items {}
 foreach iterm [$enable_net getITerms] {
   lappend level_items [list $iterm {*}[center [$iterm getInst]]]
@@ -264,8 +307,9 @@ while {[llength $level_items] > $scan_enable_fanout} {
   set index 0
   foreach group [cluster_objects $level_items $scan_enable_fanout] {
     set name "scan_enable_buffer_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block [lindex $enable_sizes 0] $name]
     set net [odb::dbNet_create $block "${name}_net"]
+    dict lappend enable_levels $level $buffer
     set sum_x 0.0
     set sum_y 0.0
     foreach item $group {
@@ -289,7 +333,151 @@ while {[llength $level_items] > $scan_enable_fanout} {
   set level_items $next_items
   incr level
 }
-lappend report "scan_enable levels $level"
+
+# ROOT TRUNK
+# The top of the tree lies up to 3 mm east of the port, further than one
+# buffer drives within the slew aim. A chain of buffers runs east from the
+# port, a link every trunk step, and each top buffer hangs on the nearest.
+set port_box [[$block findBTerm $scan_enable_port] getBBox]
+set port_x [expr {max([$port_box xMax], [[$block getCoreArea] xMin]) / double($units)}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units}]
+set reach [tcl::mathfunc::max {*}[lmap item $level_items {expr {[lindex $item 1] - $port_x}}]]
+set link_count [expr {max(1, int(ceil($reach / $scan_enable_trunk_step)))}]
+set links {}
+for {set index 0} {$index < $link_count} {incr index} {
+  set name scan_enable_buffer_trunk_$index
+  set buffer [odb::dbInst_create $block [lindex $enable_sizes 0] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm X] connect $net
+  if {$index == 0} {
+    [$buffer findITerm A] connect $enable_net
+  } else {
+    [$buffer findITerm A] connect [[[lindex $links end] findITerm X] getNet]
+  }
+  set x [expr {$port_x + $index * $scan_enable_trunk_step}]
+  $buffer setLocation [expr {round($x * $units)}] [expr {round($port_y * $units)}]
+  $buffer setPlacementStatus PLACED
+  lappend links $buffer
+}
+foreach item $level_items {
+  lassign $item iterm x y
+  set index [expr {min($link_count - 1, max(0, round(($x - $port_x) / $scan_enable_trunk_step)))}]
+  $iterm disconnect
+  $iterm connect [[[lindex $links $index] findITerm X] getNet]
+}
+foreach link $links {
+  if {[llength [[[$link findITerm X] getNet] getITerms]] > $scan_enable_fanout + 1} {
+    fail "scan enable trunk link [$link getName] drives more than $scan_enable_fanout pins"
+  }
+}
+dict set enable_levels $level [lreverse $links]
+
+# SCAN ENABLE SIZES
+# Out of case analysis for this, each buffer from the leaves up takes the
+# smallest size whose loads see the aimed slew or less. Every cell and net
+# of the tree is then left alone by the repairs, which had cut the buffers
+# down for area and buffered the enable again behind them.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [[sta::db_inst_to_sta [$iterm getInst]] find_pin [[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+dict for {tree_level buffers} $enable_levels {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    foreach size [lrange $enable_sizes 1 end] {
+      if {[load_slew $net] <= $scan_enable_slew} {
+        break
+      }
+      $buffer swapMaster $size
+    }
+  }
+}
+
+set enable_worst [load_slew $enable_net]
+set enable_count [dict create]
+$enable_net setDoNotTouch 1
+dict for {tree_level buffers} $enable_levels {
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    set enable_worst [expr {max($enable_worst, [load_slew $net])}]
+    dict incr enable_count [[$buffer getMaster] getName]
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+}
+lappend report "scan_enable levels $level trunk links $link_count"
+lappend report [format "scan_enable buffers %s" $enable_count]
+lappend report [format "scan_enable worst slew %.3f ns, aim %.3f ns" $enable_worst $scan_enable_slew]
+if {$enable_worst > $scan_enable_slew} {
+  fail [format "scan enable tree slew %.3f ns is over the aim of %.3f ns" $enable_worst $scan_enable_slew]
+}
+
+# TIE CELLS
+# The loads of each tie are split by place into groups of at most the
+# fanout limit, and each group gets a tie cell of its own at its centre. The
+# repairs leave the tie nets alone.
+set tie_count [dict create]
+set ties {}
+set tie_spans {}
+foreach inst [$block getInsts] {
+  if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set master [$tie getMaster]
+  set kind [dict get $tie_cells [$master getName]]
+  set output [$tie getFirstOutput]
+  set items {}
+  if {[$output getNet] ne "NULL"} {
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  odb::dbInst_destroy $tie
+  if {[llength $items] == 0} {
+    continue
+  }
+  foreach group [cluster_objects $items $tie_fanout $tie_gap] {
+    dict incr tie_count $kind
+    set name tie_${kind}_[dict get $tie_count $kind]
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$cell getFirstOutput] connect $net
+    set xs {}
+    set ys {}
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm connect $net
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $cell setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $cell setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    lappend tie_spans [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+}
+lappend report [format "tie cells %s, largest span %.0f um" $tie_count [tcl::mathfunc::max 0.0 {*}$tie_spans]]
 
 connect_supplies
 check_supplies

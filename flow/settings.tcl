@@ -133,6 +133,19 @@ set scan_out_port scan_out
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 set scan_row_height 40.0
+# The enable tree's buffers start at the smallest size and grow until the
+# slew at their loads meets this aim at the slow corner on placement
+# estimates, well under the kit's 2.507 ns limit for the routes to come
+set scan_enable_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set scan_enable_slew 1.0
+set scan_enable_trunk_step 800.0
+
+# TIE CELLS
+# Each tie cell serves at most the kit's fanout limit of loads, grouped by
+# place; a gap this wide between loads always splits a group
+set tie_cells {sg13g2_tiehi high sg13g2_tielo low}
+set tie_fanout 8
+set tie_gap 40.0
 
 # PLACEMENT
 set place_density 0.60
