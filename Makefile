@@ -239,6 +239,34 @@ cell-census:
 		> $(CENSUS_DIR)/cell_census.log 2>&1 || (tail -25 $(CENSUS_DIR)/cell_census.log; exit 1)
 	@cat $(CENSUS_DIR)/cell_census.txt $(CENSUS_DIR)/cell_census_nets.txt
 
+# REGISTER CENSUS
+# Registers by clock, module and class in the synthesized, placed and routed
+# netlists, and the share of load-enabled registers behind a clock gate
+REGISTER_CENSUS = $(PYTHON3) flow/register_census.py
+REGISTER_CENSUS_DIR ?= build/register_census
+GATED_SHARE ?= 95
+
+.PHONY: register-census register-census-bad gated-share
+register-census: $(SYN_NETLIST) $(PNR_DIR)/6_detail_place.odb $(PNR_DIR)/final.odb
+	@mkdir -p $(REGISTER_CENSUS_DIR)
+	$(REGISTER_CENSUS) $(SYN_NETLIST) --out $(REGISTER_CENSUS_DIR)/synthesis.tsv
+	$(REGISTER_CENSUS) $(PNR_DIR)/netlist/moraine_fmt.v --out $(REGISTER_CENSUS_DIR)/placed.tsv
+	$(REGISTER_CENSUS) $(PNR_DIR)/final/moraine_fmt.v --out $(REGISTER_CENSUS_DIR)/routed.tsv
+
+# The specification's floor for the share, on the synthesized netlist
+gated-share: $(SYN_NETLIST)
+	@mkdir -p $(REGISTER_CENSUS_DIR)
+	$(REGISTER_CENSUS) $(SYN_NETLIST) --min-gated-share $(GATED_SHARE) --out $(REGISTER_CENSUS_DIR)/gated_share.tsv
+
+# Each case must fail, and for its own reason
+register-census-bad:
+	@mkdir -p $(REGISTER_CENSUS_DIR)
+	! $(REGISTER_CENSUS) tests/cases/census_unparsed.v > $(REGISTER_CENSUS_DIR)/unparsed.log 2>&1
+	grep -q "census_unparsed.v:71: statement starting with 'always' is not understood" $(REGISTER_CENSUS_DIR)/unparsed.log
+	! $(REGISTER_CENSUS) tests/cases/census_low_share.v --min-gated-share $(GATED_SHARE) > $(REGISTER_CENSUS_DIR)/low_share.log 2>&1
+	grep -q '^FAIL gated share 50.0% is below $(GATED_SHARE)%' $(REGISTER_CENSUS_DIR)/low_share.log
+	@echo "the unreadable netlist and the low gated share were caught"
+
 # WORST PATHS
 # The worst setup and hold paths of a sign-off run, from its own reports and
 # a timing session on its own layout and parasitics for what they leave out
@@ -324,7 +352,8 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
 # the sign-off command, the own checks, the scan, unknown-state,
-# metastability and zone-change simulations and the skew left to the top run. Synthesis
+# metastability and zone-change simulations, the gated share and the skew left
+# to the top run. Synthesis
 # reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
@@ -339,6 +368,7 @@ signoff:
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
 	$(MAKE) meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
+	$(MAKE) gated-share register-census-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
 
@@ -390,7 +420,7 @@ ci-signoff:
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci)
 
 ci-layout:
-	$(call ci_step,$@,$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-cases)
+	$(call ci_step,$@,$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-cases gated-share register-census-bad)
 
 ci-equivalence: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence)
