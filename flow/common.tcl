@@ -100,6 +100,23 @@ proc read_constraints {{file ""} {mode ""}} {
   set_timing_derate -early [expr {1.0 - $::ocv_derate}]
   set_timing_derate -late [expr {1.0 + $::ocv_derate}]
   source $::rc_script
+  gate_clock_early
+}
+
+# Until the tree stands the clocks are ideal, and a clock gate's clock pin would
+# arrive with its registers. The gate really sits a subtree above them, so its
+# enable is timed against a clock that comes early by that subtree's delay.
+proc gate_clock_early {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return
+  }
+  set pins {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $::clock_gate_cell"] {
+    lappend pins [$cell find_pin CLK]
+  }
+  if {[llength $pins] > 0} {
+    set_clock_latency -$::gate_early_arrival $pins
+  }
 }
 
 # Both modes, each with a scene for every corner of the session: the

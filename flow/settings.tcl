@@ -179,6 +179,11 @@ set tree_balance_buffer sg13g2_buf_4
 set macro_clock_pins {A_CLK B_CLK}
 set insertion_delay_limit 2.7
 set skew_limit 0.6
+# A gate clocks its registers through a subtree of its own, 0.55 to 0.75 ns
+# at the slow corner for 64 registers; until the tree stands its enable is
+# timed against a clock that much early
+set clock_gate_cell sg13g2_slgcp_1
+set gate_early_arrival 0.75
 
 # ROUTING
 # Capacity held back on each layer at global routing. Metal1 carries the
