@@ -42,24 +42,46 @@ module fmt_crc64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      word_share <= advance(32'h0, in_data);
-    end
+  logic word_share_clk;
+  logic seed_share_clk;
 
-    if (in_valid && in_start) begin
-      seed_share <= advance(in_seed, 64'h0);
-    end
+  fmt_clock_gate u_word_share_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (word_share_clk)
+  );
+
+  always_ff @(posedge word_share_clk) begin
+    word_share <= advance(32'h0, in_data);
+  end
+
+  fmt_clock_gate u_seed_share_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_start),
+    .test_enable (test_enable),
+    .gclk        (seed_share_clk)
+  );
+
+  always_ff @(posedge seed_share_clk) begin
+    seed_share <= advance(in_seed, 64'h0);
   end
 
   // REGISTER STAGE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic crc_clk;
+
+  fmt_clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (word_valid),
+    .test_enable (test_enable),
+    .gclk        (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
       crc <= '0;
     end else begin
-      if (word_valid) begin
-        crc <= (word_start ? seed_share : advance(crc, 64'h0)) ^ word_share;
-      end
+      crc <= (word_start ? seed_share : advance(crc, 64'h0)) ^ word_share;
     end
   end
 
