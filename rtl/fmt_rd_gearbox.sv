@@ -39,10 +39,8 @@ module fmt_rd_gearbox (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_record <= 1'b0;
-      transfer <= '0;
     end else begin
       if (accept) begin
-        transfer <= this_transfer + 1'b1;
         in_record <= (this_transfer != LAST_TRANSFER);
       end else if (rx_end) begin
         in_record <= 1'b0;
@@ -50,10 +48,26 @@ module fmt_rd_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      gathered <= {gathered[31:0], rx_data};
+  // GATHERING
+  logic gather_clk;
+
+  fmt_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gclk        (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer <= '0;
+    end else begin
+      transfer <= this_transfer + 1'b1;
     end
+  end
+
+  always_ff @(posedge gather_clk) begin
+    gathered <= {gathered[31:0], rx_data};
   end
 
   // OUTPUTS
@@ -71,12 +85,22 @@ module fmt_rd_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      word_index <= this_transfer[11:2];
-      word_data <= {gathered, rx_data};
-      crc_data <= {gathered[15:0], rx_data};
-    end
+  // WORD AND CRC
+  // Same enable as the gathering, on a gate of its own, so that neither
+  // subtree takes much over 100 registers.
+  logic word_clk;
+
+  fmt_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_index <= this_transfer[11:2];
+    word_data <= {gathered, rx_data};
+    crc_data <= {gathered[15:0], rx_data};
   end
 
 endmodule
