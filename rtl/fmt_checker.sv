@@ -87,13 +87,11 @@ module fmt_checker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
-      slot <= '0;
       end_expected <= 1'b0;
       empty_pending <= 1'b0;
     end else begin
       if (take) begin
         open <= 1'b1;
-        slot <= arrival_slot;
       end else if (close) begin
         open <= 1'b0;
       end
@@ -108,17 +106,41 @@ module fmt_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      descriptor_lba <= arrival_lba;
-      descriptor_band_seq <= arrival_band_seq;
-      descriptor_last <= arrival_last;
-      descriptor_index <= arrival_index;
-    end
+  // DESCRIPTOR AND TAG
+  logic descriptor_clk;
+  logic tag_clk;
 
-    if (open && word_valid && (word_index == '0)) begin
-      tag_lba <= word_data[47:0];
+  fmt_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gclk        (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
+      slot <= arrival_slot;
     end
+  end
+
+  always_ff @(posedge descriptor_clk) begin
+    descriptor_lba <= arrival_lba;
+    descriptor_band_seq <= arrival_band_seq;
+    descriptor_last <= arrival_last;
+    descriptor_index <= arrival_index;
+  end
+
+  fmt_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (open && word_valid && (word_index == '0)),
+    .test_enable (test_enable),
+    .gclk        (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_lba <= word_data[47:0];
   end
 
   // CRC
@@ -158,18 +180,11 @@ module fmt_checker (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
-      verdict_slot <= '0;
-      verdict_status <= '0;
       check_req <= 1'b0;
       bm_vd_valid <= 1'b0;
     end else begin
       verdict_valid <= close;
       bm_vd_valid <= close;
-      if (close) begin
-        verdict_slot <= slot;
-        verdict_status <= status;
-      end
-
       if (close) begin
         check_req <= 1'b1;
       end else if (check_grant) begin
@@ -178,14 +193,33 @@ module fmt_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (close) begin
-      check_index <= descriptor_index;
-      check_entry <= {status, descriptor_band_seq, descriptor_lba};
-      bm_vd_index <= {1'b0, descriptor_index};
-      bm_vd_misdirected <= misdirected;
-      bm_vd_crc_error <= crc_error;
+  logic verdict_clk;
+
+  fmt_clock_gate u_verdict_gate (
+    .clk         (clk),
+    .enable      (close),
+    .test_enable (test_enable),
+    .gclk        (verdict_clk)
+  );
+
+  always_ff @(posedge verdict_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_slot <= '0;
+      verdict_status <= '0;
+      ev_verdict <= 1'b0;
+    end else begin
+      verdict_slot <= slot;
+      verdict_status <= status;
+      ev_verdict <= !ev_verdict;
     end
+  end
+
+  always_ff @(posedge verdict_clk) begin
+    check_index <= descriptor_index;
+    check_entry <= {status, descriptor_band_seq, descriptor_lba};
+    bm_vd_index <= {1'b0, descriptor_index};
+    bm_vd_misdirected <= misdirected;
+    bm_vd_crc_error <= crc_error;
   end
 
   // SLOT READY
@@ -198,54 +232,90 @@ module fmt_checker (
 
   assign record_begun = record_start || empty_record;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic holdoff_clk;
+
+  fmt_clock_gate u_holdoff_gate (
+    .clk         (clk),
+    .enable      (record_begun || (holdoff != '0)),
+    .test_enable (test_enable),
+    .gclk        (holdoff_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
     if (!rst_n) begin
       holdoff <= '0;
+    end else if (record_begun) begin
+      holdoff <= 4'd9;
+    end else begin
+      holdoff <= holdoff - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       rx_slot_ready <= 1'b0;
     end else begin
-      if (record_begun) begin
-        holdoff <= 4'd9;
-      end else if (holdoff != '0) begin
-        holdoff <= holdoff - 1'b1;
-      end
-
       rx_slot_ready <= slot_reserved && (holdoff == '0) && !record_begun;
     end
   end
 
   // COUNTERS AND EVENTS
+  // Each counter and its event toggle load together.
   logic framing_count;
+  logic misdirected_clk;
+  logic crc_error_clk;
+  logic framing_error_clk;
 
   assign framing_count = (close && framing_error) || write_lost;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fmt_clock_gate u_misdirected_gate (
+    .clk         (clk),
+    .enable      (close && misdirected),
+    .test_enable (test_enable),
+    .gclk        (misdirected_clk)
+  );
+
+  always_ff @(posedge misdirected_clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_misdirected <= '0;
-      cnt_crc_error <= '0;
-      cnt_framing_error <= '0;
-      ev_verdict <= 1'b0;
       ev_misdirected <= 1'b0;
+    end else begin
+      cnt_misdirected <= cnt_misdirected + 1'b1;
+      ev_misdirected <= !ev_misdirected;
+    end
+  end
+
+  fmt_clock_gate u_crc_error_gate (
+    .clk         (clk),
+    .enable      (close && crc_error),
+    .test_enable (test_enable),
+    .gclk        (crc_error_clk)
+  );
+
+  always_ff @(posedge crc_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_crc_error <= '0;
       ev_crc_error <= 1'b0;
+    end else begin
+      cnt_crc_error <= cnt_crc_error + 1'b1;
+      ev_crc_error <= !ev_crc_error;
+    end
+  end
+
+  fmt_clock_gate u_framing_error_gate (
+    .clk         (clk),
+    .enable      (framing_count),
+    .test_enable (test_enable),
+    .gclk        (framing_error_clk)
+  );
+
+  always_ff @(posedge framing_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_framing_error <= '0;
       ev_framing_error <= 1'b0;
     end else begin
-      if (close) begin
-        ev_verdict <= !ev_verdict;
-      end
-
-      if (close && misdirected) begin
-        cnt_misdirected <= cnt_misdirected + 1'b1;
-        ev_misdirected <= !ev_misdirected;
-      end
-
-      if (close && crc_error) begin
-        cnt_crc_error <= cnt_crc_error + 1'b1;
-        ev_crc_error <= !ev_crc_error;
-      end
-
-      if (framing_count) begin
-        cnt_framing_error <= cnt_framing_error + 16'(close && framing_error) + 16'(write_lost);
-        ev_framing_error <= !ev_framing_error;
-      end
+      cnt_framing_error <= cnt_framing_error + 16'(close && framing_error) + 16'(write_lost);
+      ev_framing_error <= !ev_framing_error;
     end
   end
 
