@@ -41,14 +41,28 @@ module fmt_framer (
   localparam int BANKS = 6;
 
   // CURRENT SECTOR
-  logic [2:0] current_bank;
+  // The bank and word 0 load with the sector's first word.
+  logic        first_word_clk;
+  logic [2:0]  current_bank;
+  logic [63:0] word0_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fmt_clock_gate u_first_word_gate (
+    .clk         (clk),
+    .enable      (word_first),
+    .test_enable (test_enable),
+    .gclk        (first_word_clk)
+  );
+
+  always_ff @(posedge first_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_bank <= '0;
-    end else if (word_first) begin
+    end else begin
       current_bank <= stage_bank;
     end
+  end
+
+  always_ff @(posedge first_word_clk) begin
+    word0_hold <= word_data;
   end
 
   assign stage_alloc = word_first;
@@ -122,7 +136,6 @@ module fmt_framer (
   // waits in a register; the lookup gap leaves room before word 1.
   logic        feed_header1;
   logic        feed_word0;
-  logic [63:0] word0_hold;
   logic        crc_in_valid;
   logic [63:0] crc_in_data;
   logic [63:0] current_header1;
@@ -134,12 +147,6 @@ module fmt_framer (
     end else begin
       feed_header1 <= word_first;
       feed_word0 <= feed_header1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_first) begin
-      word0_hold <= word_data;
     end
   end
 
