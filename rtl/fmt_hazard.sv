@@ -67,11 +67,18 @@ module fmt_hazard #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_pin) begin
-      start_transport <= start_pin;
-      end_transport <= {1'b0, start_pin} + {41'd0, count_pin};
-    end
+  logic transport_clk;
+
+  fmt_clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (push_pin),
+    .test_enable (test_enable),
+    .gclk        (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    start_transport <= start_pin;
+    end_transport <= {1'b0, start_pin} + {41'd0, count_pin};
   end
 
   // TABLE POINTERS
@@ -93,25 +100,55 @@ module fmt_hazard #(
   assign push_apply = push_transport && (!table_full || retire_apply);
   assign push_overflow = push_transport && table_full && !retire_apply;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic head_clk;
+  logic tail_clk;
+  logic occupied_clk;
+
+  fmt_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (retire_apply),
+    .test_enable (test_enable),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
-      tail <= '0;
-      occupied <= '0;
     end else begin
-      if (retire_apply) begin
-        head <= (head == LAST_INDEX) ? '0 : head + 1'b1;
-      end
+      head <= (head == LAST_INDEX) ? '0 : head + 1'b1;
+    end
+  end
 
-      if (push_apply) begin
-        tail <= (tail == LAST_INDEX) ? '0 : tail + 1'b1;
-      end
+  fmt_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (push_apply),
+    .test_enable (test_enable),
+    .gclk        (tail_clk)
+  );
 
-      if (push_apply && !retire_apply) begin
-        occupied <= occupied + 1'b1;
-      end else if (retire_apply && !push_apply) begin
-        occupied <= occupied - 1'b1;
-      end
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else begin
+      tail <= (tail == LAST_INDEX) ? '0 : tail + 1'b1;
+    end
+  end
+
+  // occupancy changes only when a push or a retire comes alone
+  fmt_clock_gate u_occupied_gate (
+    .clk         (clk),
+    .enable      (push_apply != retire_apply),
+    .test_enable (test_enable),
+    .gclk        (occupied_clk)
+  );
+
+  always_ff @(posedge occupied_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= '0;
+    end else if (push_apply) begin
+      occupied <= occupied + 1'b1;
+    end else begin
+      occupied <= occupied - 1'b1;
     end
   end
 
