@@ -120,53 +120,84 @@ module fmt_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= STATE_IDLE;
       desc_req <= 1'b0;
+    end else if (state == STATE_DESCRIPTOR) begin
+      if (!desc_req && !desc_ack) begin
+        desc_req <= 1'b1;
+      end else if (desc_req && desc_ack) begin
+        desc_req <= 1'b0;
+      end
+    end
+  end
+
+  // State
+  logic state_load;
+  logic state_clk;
+
+  assign state_load = start | ((state == STATE_DESCRIPTOR) & desc_req & desc_ack) | ((state != STATE_IDLE) & (state != STATE_DESCRIPTOR) & ~request_held);
+
+  fmt_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (test_enable),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (start && needs_core) begin
-            state <= STATE_DESCRIPTOR;
-          end
+          state <= needs_core ? STATE_DESCRIPTOR : STATE_RELEASE;
         end
         STATE_DESCRIPTOR: begin
-          if (!desc_req && !desc_ack) begin
-            desc_req <= 1'b1;
-          end else if (desc_req && desc_ack) begin
-            desc_req <= 1'b0;
-            state <= STATE_RELEASE;
-          end
+          state <= STATE_RELEASE;
         end
         default: begin
-          if (!request_held) begin
-            state <= STATE_IDLE;
-          end
+          state <= STATE_IDLE;
         end
       endcase
-      if (local_access) begin
-        state <= STATE_RELEASE;
-      end
     end
   end
 
   // DESCRIPTOR REQUEST FIELDS
   logic [31:0] descriptor_staged;
   logic [31:0] descriptor_snapshot;  // upper half of the last entry read
+  logic        descriptor_request_clk;
+  logic        snapshot_load;
+  logic        snapshot_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fmt_clock_gate u_descriptor_request_gate (
+    .clk         (clk),
+    .enable      (start & needs_core),
+    .test_enable (test_enable),
+    .gclk        (descriptor_request_clk)
+  );
+
+  always_ff @(posedge descriptor_request_clk or negedge rst_n) begin
     if (!rst_n) begin
       desc_write <= 1'b0;
       desc_wdata <= '0;
-    end else if (start && needs_core) begin
+    end else begin
       desc_write <= write_held;
       desc_wdata <= {wdata_held, descriptor_staged};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign snapshot_load = (state == STATE_DESCRIPTOR) & desc_req & desc_ack & ~desc_write;
+
+  fmt_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (test_enable),
+    .gclk        (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       descriptor_snapshot <= '0;
-    end else if (state == STATE_DESCRIPTOR && desc_req && desc_ack && !desc_write) begin
+    end else begin
       descriptor_snapshot <= desc_rdata[63:32];
     end
   end
@@ -195,54 +226,148 @@ module fmt_regs (
   // WRITABLE REGISTERS
   logic [7:0] irq_status;
   logic [7:0] irq_enable;
+  logic       write_ctrl;
+  logic       write_irq_status;
+  logic       write_irq_enable;
+  logic       write_format;
+  logic       write_band_seq;
+  logic       write_desc_index;
+  logic       write_desc_lo;
 
+  assign write_ctrl = write_access & (word_held == ADDRESS_CTRL);
+  assign write_irq_status = write_access & (word_held == ADDRESS_IRQ_STATUS);
+  assign write_irq_enable = write_access & (word_held == ADDRESS_IRQ_ENABLE);
+  assign write_format = write_access & (word_held == ADDRESS_FORMAT);
+  assign write_band_seq = write_access & (word_held == ADDRESS_BAND_SEQ);
+  assign write_desc_index = write_access & (word_held == ADDRESS_DESC_INDEX);
+  assign write_desc_lo = write_access & (word_held == ADDRESS_DESC_LO);
+
+  // Control flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl_write_enable <= 1'b1;
       ctl_band_read <= 1'b0;
-      cfg_format <= 16'h4D46;
-      cfg_band_seq <= '0;
-      irq_status <= '0;
-      irq_enable <= '0;
-      desc_index <= '0;
-      descriptor_staged <= '0;
     end else begin
       // Band done clears BAND_READ, a write of 1 sets it, and a write of 0 leaves it.
       if (events[7]) begin
         ctl_band_read <= 1'b0;
       end
-      irq_status <= irq_status | events;
-
-      if (write_access) begin
-        case (word_held)
-          ADDRESS_CTRL: begin
-            ctl_write_enable <= wdata_held[0];
-            if (wdata_held[1]) begin
-              ctl_band_read <= 1'b1;
-            end
-          end
-          ADDRESS_IRQ_STATUS: begin
-            irq_status <= (irq_status & ~wdata_held[7:0]) | events;
-          end
-          ADDRESS_IRQ_ENABLE: begin
-            irq_enable <= wdata_held[7:0];
-          end
-          ADDRESS_FORMAT: begin
-            cfg_format <= wdata_held[15:0];
-          end
-          ADDRESS_BAND_SEQ: begin
-            cfg_band_seq <= wdata_held[7:0];
-          end
-          ADDRESS_DESC_INDEX: begin
-            desc_index <= wdata_held[7:0];
-          end
-          ADDRESS_DESC_LO: begin
-            descriptor_staged <= wdata_held;
-          end
-          default: begin
-          end
-        endcase
+      if (write_ctrl) begin
+        ctl_write_enable <= wdata_held[0];
+        if (wdata_held[1]) begin
+          ctl_band_read <= 1'b1;
+        end
       end
+    end
+  end
+
+  // Interrupt status
+  logic irq_status_clk;
+
+  fmt_clock_gate u_irq_status_gate (
+    .clk         (clk),
+    .enable      ((events != 8'h00) | write_irq_status),
+    .test_enable (test_enable),
+    .gclk        (irq_status_clk)
+  );
+
+  always_ff @(posedge irq_status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+    end else if (write_irq_status) begin
+      irq_status <= (irq_status & ~wdata_held[7:0]) | events;
+    end else begin
+      irq_status <= irq_status | events;
+    end
+  end
+
+  // Interrupt enable
+  logic irq_enable_clk;
+
+  fmt_clock_gate u_irq_enable_gate (
+    .clk         (clk),
+    .enable      (write_irq_enable),
+    .test_enable (test_enable),
+    .gclk        (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= wdata_held[7:0];
+    end
+  end
+
+  // Format
+  logic format_clk;
+
+  fmt_clock_gate u_format_gate (
+    .clk         (clk),
+    .enable      (write_format),
+    .test_enable (test_enable),
+    .gclk        (format_clk)
+  );
+
+  always_ff @(posedge format_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_format <= 16'h4D46;
+    end else begin
+      cfg_format <= wdata_held[15:0];
+    end
+  end
+
+  // Band sequence
+  logic band_seq_clk;
+
+  fmt_clock_gate u_band_seq_gate (
+    .clk         (clk),
+    .enable      (write_band_seq),
+    .test_enable (test_enable),
+    .gclk        (band_seq_clk)
+  );
+
+  always_ff @(posedge band_seq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_band_seq <= '0;
+    end else begin
+      cfg_band_seq <= wdata_held[7:0];
+    end
+  end
+
+  // Descriptor index
+  logic desc_index_clk;
+
+  fmt_clock_gate u_desc_index_gate (
+    .clk         (clk),
+    .enable      (write_desc_index),
+    .test_enable (test_enable),
+    .gclk        (desc_index_clk)
+  );
+
+  always_ff @(posedge desc_index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_index <= '0;
+    end else begin
+      desc_index <= wdata_held[7:0];
+    end
+  end
+
+  // Staged descriptor half
+  logic staged_clk;
+
+  fmt_clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (write_desc_lo),
+    .test_enable (test_enable),
+    .gclk        (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_staged <= '0;
+    end else begin
+      descriptor_staged <= wdata_held;
     end
   end
 
@@ -274,17 +399,30 @@ module fmt_regs (
   end
 
   // OUTPUT REGISTERS
+  logic read_data_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
       reg_irq <= 1'b0;
     end else begin
       reg_ack <= finish;
-      if (finish) begin
-        reg_rdata <= read_value;
-      end
       reg_irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  fmt_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (test_enable),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= read_value;
     end
   end
 
