@@ -184,7 +184,10 @@ module fmt_elastic #(
   assign data_full = (write_pointer[8] != read_pointer_synced[8]) && (write_pointer[7:0] == read_pointer_synced[7:0]);
 
   // MARK QUEUE STATE
+  // Each entry loads on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] mark_entry [MARK_COUNT];  // {start, end, error, pointer}
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  mark_write_pointer;
   logic [2:0]  mark_write_gray;
   logic [2:0]  mark_retire_pointer;
@@ -225,21 +228,50 @@ module fmt_elastic #(
   assign write_room = write_run & ~data_full;
   assign write_mark_room = write_run & (mark_used <= 3'd2);
 
+  // Published pointers
   always_ff @(posedge write_clk or negedge write_clear_n) begin
     if (!write_clear_n) begin
-      write_pointer <= '0;
       write_gray <= '0;
-      mark_write_pointer <= '0;
       mark_write_gray <= '0;
     end else begin
-      if (write_take) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
       write_gray <= to_gray(write_expose[EXPOSE_DELAY-1]);
-      if (mark_take) begin
-        mark_write_pointer <= mark_write_pointer + 1'b1;
-      end
       mark_write_gray <= to_gray_mark(mark_write_pointer);
+    end
+  end
+
+  // Transfer write
+  logic write_take_clk;
+
+  fmt_clock_gate u_write_take_gate (
+    .clk         (write_clk),
+    .enable      (write_take),
+    .test_enable (test_enable),
+    .gclk        (write_take_clk)
+  );
+
+  always_ff @(posedge write_take_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      write_pointer <= '0;
+    end else begin
+      write_pointer <= write_pointer + 1'b1;
+    end
+  end
+
+  // Mark write
+  logic mark_write_clk;
+
+  fmt_clock_gate u_mark_write_gate (
+    .clk         (write_clk),
+    .enable      (mark_take),
+    .test_enable (test_enable),
+    .gclk        (mark_write_clk)
+  );
+
+  always_ff @(posedge mark_write_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      mark_write_pointer <= '0;
+    end else begin
+      mark_write_pointer <= mark_write_pointer + 1'b1;
     end
   end
 
@@ -258,9 +290,18 @@ module fmt_elastic #(
   end
 
   // MARK ENTRIES
-  always_ff @(posedge write_clk) begin
-    if (mark_take) begin
-      mark_entry[mark_write_pointer[1:0]] <= {write_first, write_last | write_end, write_error, mark_pointer};
+  for (genvar entry = 0; entry < MARK_COUNT; entry++) begin : g_mark_entry
+    logic entry_clk;
+
+    fmt_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (mark_take && (mark_write_pointer[1:0] == 2'(entry))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      mark_entry[entry] <= {write_first, write_last | write_end, write_error, mark_pointer};
     end
   end
 
@@ -277,25 +318,38 @@ module fmt_elastic #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_take) begin
-      macro_write_addr <= write_pointer[7:0];
-      macro_write_data <= write_data;
-    end
+  always_ff @(posedge write_take_clk) begin
+    macro_write_addr <= write_pointer[7:0];
+    macro_write_data <= write_data;
   end
 
   // RECORDS SENT
   // An END mark leaves the queue only when the reader has passed its pointer.
+  logic mark_retire;
+  logic mark_retire_clk;
+
+  assign mark_retire = write_run && (mark_retire_pointer != mark_done_synced);
+
   always_ff @(posedge write_clk or negedge write_clear_n) begin
     if (!write_clear_n) begin
-      mark_retire_pointer <= '0;
       write_record_sent <= 1'b0;
     end else begin
-      write_record_sent <= 1'b0;
-      if (write_run && mark_retire_pointer != mark_done_synced) begin
-        mark_retire_pointer <= mark_retire_pointer + 1'b1;
-        write_record_sent <= mark_entry[mark_retire_pointer[1:0]][10];
-      end
+      write_record_sent <= mark_retire && mark_entry[mark_retire_pointer[1:0]][10];
+    end
+  end
+
+  fmt_clock_gate u_mark_retire_gate (
+    .clk         (write_clk),
+    .enable      (mark_retire),
+    .test_enable (test_enable),
+    .gclk        (mark_retire_clk)
+  );
+
+  always_ff @(posedge mark_retire_clk or negedge write_clear_n) begin
+    if (!write_clear_n) begin
+      mark_retire_pointer <= '0;
+    end else begin
+      mark_retire_pointer <= mark_retire_pointer + 1'b1;
     end
   end
 
@@ -394,29 +448,77 @@ module fmt_elastic #(
   assign issue_data = read_run & credit & data_available & ~end_here & ~empty_record & (~start_here | start_allowed);
   assign consume_mark = issue_end | skip_start | (issue_data & (start_here | end_after));
 
+  // Published pointers and the first flag
   always_ff @(posedge read_clk or negedge read_clear_n) begin
     if (!read_clear_n) begin
-      read_pointer <= '0;
       read_gray <= '0;
-      mark_read_pointer <= '0;
       mark_read_gray <= '0;
       first_pending <= 1'b0;
-      output_count <= '0;
     end else begin
-      if (issue_data) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
       read_gray <= to_gray(read_pointer);
-      if (consume_mark) begin
-        mark_read_pointer <= mark_read_pointer + 1'b1;
-      end
       mark_read_gray <= to_gray_mark(mark_read_pointer);
       if (issue_end) begin
         first_pending <= head_start;
       end else if (issue_data) begin
         first_pending <= end_after & head_start;
       end
-      output_count <= output_count + {2'd0, issue_end | issue_data} - {2'd0, pop};
+    end
+  end
+
+  // Transfer read
+  logic read_pointer_clk;
+
+  fmt_clock_gate u_read_pointer_gate (
+    .clk         (read_clk),
+    .enable      (issue_data),
+    .test_enable (test_enable),
+    .gclk        (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  // Mark read
+  logic mark_read_clk;
+
+  fmt_clock_gate u_mark_read_gate (
+    .clk         (read_clk),
+    .enable      (consume_mark),
+    .test_enable (test_enable),
+    .gclk        (mark_read_clk)
+  );
+
+  always_ff @(posedge mark_read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      mark_read_pointer <= '0;
+    end else begin
+      mark_read_pointer <= mark_read_pointer + 1'b1;
+    end
+  end
+
+  // Output credit
+  logic output_issue;
+  logic output_count_clk;
+
+  assign output_issue = issue_end | issue_data;
+
+  fmt_clock_gate u_output_count_gate (
+    .clk         (read_clk),
+    .enable      (output_issue ^ pop),
+    .test_enable (test_enable),
+    .gclk        (output_count_clk)
+  );
+
+  always_ff @(posedge output_count_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      output_count <= '0;
+    end else begin
+      output_count <= output_count + {2'd0, output_issue} - {2'd0, pop};
     end
   end
 
@@ -469,14 +571,24 @@ module fmt_elastic #(
   end
 
   // Read data registered beside the macro pins
-  always_ff @(posedge read_clk) begin
-    if (issued_valid && issued_data) begin
-      captured_word <= macro_read_data;
-    end
+  logic captured_word_clk;
+
+  fmt_clock_gate u_captured_word_gate (
+    .clk         (read_clk),
+    .enable      (issued_valid && issued_data),
+    .test_enable (test_enable),
+    .gclk        (captured_word_clk)
+  );
+
+  always_ff @(posedge captured_word_clk) begin
+    captured_word <= macro_read_data;
   end
 
   // OUTPUT QUEUE
+  // Each entry loads on its own gated clock.
+  /* verilator lint_off MULTIDRIVEN */
   logic [19:0] output_entry [OUTPUT_DEPTH];  // {data, first, last, error, word}
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  output_write;
   logic [2:0]  output_read;
   logic [19:0] output_head;
@@ -496,27 +608,62 @@ module fmt_elastic #(
   assign pop_end = read_run & output_has & ~output_head[19] & ~end_block;
   assign pop = pop_data | pop_end;
 
-  always_ff @(posedge read_clk) begin
-    if (captured_valid) begin
-      output_entry[output_write[1:0]] <= {captured_data, captured_first, captured_last, captured_error, captured_word};
+  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_output_entry
+    logic entry_clk;
+
+    fmt_clock_gate u_gate (
+      .clk         (read_clk),
+      .enable      (captured_valid && (output_write[1:0] == 2'(entry))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      output_entry[entry] <= {captured_data, captured_first, captured_last, captured_error, captured_word};
+    end
+  end
+
+  // Queue pointers
+  logic output_write_clk;
+  logic output_read_clk;
+
+  fmt_clock_gate u_output_write_gate (
+    .clk         (read_clk),
+    .enable      (captured_valid),
+    .test_enable (test_enable),
+    .gclk        (output_write_clk)
+  );
+
+  always_ff @(posedge output_write_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      output_write <= '0;
+    end else begin
+      output_write <= output_write + 1'b1;
+    end
+  end
+
+  fmt_clock_gate u_output_read_gate (
+    .clk         (read_clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (output_read_clk)
+  );
+
+  always_ff @(posedge output_read_clk or negedge read_clear_n) begin
+    if (!read_clear_n) begin
+      output_read <= '0;
+    end else begin
+      output_read <= output_read + 1'b1;
     end
   end
 
   // A reset closes an open record with an error END before the queue is cleared.
   always_ff @(posedge read_clk or negedge read_clear_n) begin
     if (!read_clear_n) begin
-      output_write <= '0;
-      output_read <= '0;
       record_open <= 1'b0;
       read_end <= 1'b0;
       read_end_error <= 1'b0;
     end else begin
-      if (captured_valid) begin
-        output_write <= output_write + 1'b1;
-      end
-      if (pop) begin
-        output_read <= output_read + 1'b1;
-      end
       read_end <= 1'b0;
       read_end_error <= 1'b0;
       if (read_rst_n_previous && !read_rst_n) begin
