@@ -40,9 +40,26 @@ module fmt_nrz_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nrz_tx_start <= 1'b0;
-      nrz_tx_data <= '0;
     end else if (load) begin
       nrz_tx_start <= stream_first;
+    end
+  end
+
+  // The data gate's enable reads the nrz_tx_ready pin directly, so the pin's input
+  // delay meets the gate's early clock there.
+  logic data_clk;
+
+  fmt_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nrz_tx_data <= '0;
+    end else begin
       nrz_tx_data <= stream_data;
     end
   end
