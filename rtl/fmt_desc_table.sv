@@ -71,7 +71,9 @@ module fmt_desc_table (
   logic        launch_enable;
   logic        launch_write;
   logic [7:0]  launch_addr;
-  logic [63:0] launch_data;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0] launch_data;                // four gated clocks
+  /* verilator lint_on MULTIDRIVEN */
   logic        launch_fetch;               // read for the prefetch, else for the port
 
   assign access = check_grant || fetch_grant || log_grant || port_grant;
@@ -105,10 +107,33 @@ module fmt_desc_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access) begin
-      launch_addr <= access_addr;
-      launch_data <= access_data;
+  // The data gates are split by 16 bits, because the macro's data pins
+  // spread along its 784 um edge.
+  logic launch_addr_clk;
+
+  fmt_clock_gate u_launch_addr_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (test_enable),
+    .gclk        (launch_addr_clk)
+  );
+
+  always_ff @(posedge launch_addr_clk) begin
+    launch_addr <= access_addr;
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_launch_data
+    logic launch_data_clk;
+
+    fmt_clock_gate u_launch_data_gate (
+      .clk         (clk),
+      .enable      (access),
+      .test_enable (test_enable),
+      .gclk        (launch_data_clk)
+    );
+
+    always_ff @(posedge launch_data_clk) begin
+      launch_data[16*part +: 16] <= access_data[16*part +: 16];
     end
   end
 
@@ -128,7 +153,9 @@ module fmt_desc_table (
   // Registered beside the macro, then handed to the requester.
   logic        read_fetch;
   logic        read_port;
-  logic [63:0] pin_data;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0] pin_data;                   // four gated clocks
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,9 +169,19 @@ module fmt_desc_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_fetch || read_port) begin
-      pin_data <= macro_data;
+  // split by 16 bits along the macro's output pins
+  for (genvar part = 0; part < 4; part++) begin : g_pin_data
+    logic pin_data_clk;
+
+    fmt_clock_gate u_pin_data_gate (
+      .clk         (clk),
+      .enable      (read_fetch || read_port),
+      .test_enable (test_enable),
+      .gclk        (pin_data_clk)
+    );
+
+    always_ff @(posedge pin_data_clk) begin
+      pin_data[16*part +: 16] <= macro_data[16*part +: 16];
     end
   end
 
@@ -153,65 +190,111 @@ module fmt_desc_table (
   assign fetch_index = stat_rd_next;
 
   // POINTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stat_rd_next_clk;
+  logic stat_wlog_next_clk;
+
+  fmt_clock_gate u_stat_rd_next_gate (
+    .clk         (clk),
+    .enable      (fetch_valid && fetch_ready),
+    .test_enable (test_enable),
+    .gclk        (stat_rd_next_clk)
+  );
+
+  always_ff @(posedge stat_rd_next_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_rd_next <= '0;
+    end else begin
+      stat_rd_next <= stat_rd_next + 1'b1;
+    end
+  end
+
+  fmt_clock_gate u_stat_wlog_next_gate (
+    .clk         (clk),
+    .enable      (log_grant),
+    .test_enable (test_enable),
+    .gclk        (stat_wlog_next_clk)
+  );
+
+  always_ff @(posedge stat_wlog_next_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stat_wlog_next <= 8'd128;
     end else begin
-      if (fetch_valid && fetch_ready) begin
-        stat_rd_next <= stat_rd_next + 1'b1;
-      end
-
-      if (log_grant) begin
-        stat_wlog_next <= (stat_wlog_next == 8'd255) ? 8'd128 : stat_wlog_next + 1'b1;
-      end
+      stat_wlog_next <= (stat_wlog_next == 8'd255) ? 8'd128 : stat_wlog_next + 1'b1;
     end
   end
 
   // PORT SEQUENCE
   logic port_read_done;
+  logic port_load;
+  logic port_state_clk;
+  logic desc_rdata_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    case (port_state)
+      PORT_IDLE: port_load = desc_req;
+      PORT_REQUEST: port_load = !desc_req || port_grant;
+      PORT_WAIT: port_load = port_read_done;
+      default: port_load = !desc_req;
+    endcase
+  end
+
+  fmt_clock_gate u_port_state_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (test_enable),
+    .gclk        (port_state_clk)
+  );
+
+  always_ff @(posedge port_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_state <= PORT_IDLE;
-      port_read_done <= 1'b0;
-      desc_ack <= 1'b0;
     end else begin
-      port_read_done <= read_port;
       case (port_state)
         PORT_IDLE: begin
-          if (desc_req) begin
-            port_state <= PORT_REQUEST;
-          end
+          port_state <= PORT_REQUEST;
         end
         PORT_REQUEST: begin
           if (!desc_req) begin
             port_state <= PORT_IDLE;
-          end else if (port_grant) begin
+          end else begin
             port_state <= desc_write ? PORT_ACK : PORT_WAIT;
-            desc_ack <= desc_write;
           end
         end
         PORT_WAIT: begin
-          if (port_read_done) begin
-            port_state <= PORT_ACK;
-            desc_ack <= 1'b1;
-          end
+          port_state <= PORT_ACK;
         end
         default: begin
-          if (!desc_req) begin
-            port_state <= PORT_IDLE;
-            desc_ack <= 1'b0;
-          end
+          port_state <= PORT_IDLE;
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_read_done) begin
-      desc_rdata <= pin_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_read_done <= 1'b0;
+      desc_ack <= 1'b0;
+    end else begin
+      port_read_done <= read_port;
+      if (port_grant) begin
+        desc_ack <= desc_write;
+      end else if ((port_state == PORT_WAIT) && port_read_done) begin
+        desc_ack <= 1'b1;
+      end else if ((port_state == PORT_ACK) && !desc_req) begin
+        desc_ack <= 1'b0;
+      end
     end
+  end
+
+  fmt_clock_gate u_desc_rdata_gate (
+    .clk         (clk),
+    .enable      (port_read_done),
+    .test_enable (test_enable),
+    .gclk        (desc_rdata_clk)
+  );
+
+  always_ff @(posedge desc_rdata_clk) begin
+    desc_rdata <= pin_data;
   end
 
 endmodule
