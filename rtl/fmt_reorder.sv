@@ -58,12 +58,16 @@ module fmt_reorder (
   } slot_state_t;
 
   // SLOTS
+  // Each slot, and each pair of slots in the order matrix, is written on its
+  // own gated clock, so these arrays have one driving block per entry.
+  /* verilator lint_off MULTIDRIVEN */
   slot_state_t      slot_state    [SLOTS];
   logic [47:0]      slot_lba      [SLOTS];
   logic [7:0]       slot_band_seq [SLOTS];
   logic [7:0]       slot_status   [SLOTS];
   logic [6:0]       slot_index    [SLOTS];
   logic [SLOTS-1:0] slot_before   [SLOTS];   // slot i leaves before slot j
+  /* verilator lint_on MULTIDRIVEN */
   logic [SLOTS-1:0] bank_busy;               // released, still draining
   logic [SLOTS-1:0] slot_empty;
   logic [SLOTS-1:0] in_window;
@@ -112,7 +116,6 @@ module fmt_reorder (
     if (!rst_n) begin
       fetch_req <= 1'b0;
       fetch_outstanding <= 1'b0;
-      poll_timer <= '0;
     end else begin
       if (fetch_grant) begin
         fetch_req <= 1'b0;
@@ -125,47 +128,106 @@ module fmt_reorder (
       end else if (fetch_valid) begin
         fetch_outstanding <= 1'b0;
       end
+    end
+  end
 
-      if (fetch_valid && !fetch_ready) begin
-        poll_timer <= POLL_INTERVAL;
-      end else if (poll_timer != '0) begin
-        poll_timer <= poll_timer - 1'b1;
-      end
+  // poll timer
+  logic poll_start;
+  logic poll_timer_clk;
+
+  assign poll_start = fetch_valid && !fetch_ready;
+
+  fmt_clock_gate u_poll_timer_gate (
+    .clk         (clk),
+    .enable      (poll_start || (poll_timer != '0)),
+    .test_enable (test_enable),
+    .gclk        (poll_timer_clk)
+  );
+
+  always_ff @(posedge poll_timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      poll_timer <= '0;
+    end else if (poll_start) begin
+      poll_timer <= POLL_INTERVAL;
+    end else begin
+      poll_timer <= poll_timer - 1'b1;
     end
   end
 
   // ARRIVAL QUEUE
   // Records arrive in descriptor order, so the slots are queued as fetched.
-  logic [2:0] arrival_queue [SLOTS];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [2:0] arrival_queue [SLOTS];         // one gated clock per entry
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0] arrival_head;
   logic [2:0] arrival_tail;
   logic [2:0] arrival_count;
+  logic       arrival_pop;
+  logic       arrival_tail_clk;
+  logic       arrival_head_clk;
+  logic       arrival_count_clk;
+  logic       arrival_queue_clk [SLOTS];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign arrival_pop = record_open && arrival_valid;
+
+  fmt_clock_gate u_arrival_tail_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gclk        (arrival_tail_clk)
+  );
+
+  always_ff @(posedge arrival_tail_clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrival_head <= '0;
       arrival_tail <= '0;
-      arrival_count <= '0;
     end else begin
-      if (load) begin
-        arrival_tail <= (arrival_tail == 3'(SLOTS - 1)) ? '0 : arrival_tail + 1'b1;
-      end
-
-      if (record_open && arrival_valid) begin
-        arrival_head <= (arrival_head == 3'(SLOTS - 1)) ? '0 : arrival_head + 1'b1;
-      end
-
-      if (load && !(record_open && arrival_valid)) begin
-        arrival_count <= arrival_count + 1'b1;
-      end else if (!load && record_open && arrival_valid) begin
-        arrival_count <= arrival_count - 1'b1;
-      end
+      arrival_tail <= (arrival_tail == 3'(SLOTS - 1)) ? '0 : arrival_tail + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      arrival_queue[arrival_tail] <= load_slot;
+  fmt_clock_gate u_arrival_head_gate (
+    .clk         (clk),
+    .enable      (arrival_pop),
+    .test_enable (test_enable),
+    .gclk        (arrival_head_clk)
+  );
+
+  always_ff @(posedge arrival_head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_head <= '0;
+    end else begin
+      arrival_head <= (arrival_head == 3'(SLOTS - 1)) ? '0 : arrival_head + 1'b1;
+    end
+  end
+
+  // count changes when a load and a pop do not meet
+  fmt_clock_gate u_arrival_count_gate (
+    .clk         (clk),
+    .enable      (load != arrival_pop),
+    .test_enable (test_enable),
+    .gclk        (arrival_count_clk)
+  );
+
+  always_ff @(posedge arrival_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_count <= '0;
+    end else if (load) begin
+      arrival_count <= arrival_count + 1'b1;
+    end else begin
+      arrival_count <= arrival_count - 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < SLOTS; entry++) begin : g_arrival_queue
+    fmt_clock_gate u_arrival_queue_gate (
+      .clk         (clk),
+      .enable      (load && (arrival_tail == 3'(entry))),
+      .test_enable (test_enable),
+      .gclk        (arrival_queue_clk[entry])
+    );
+
+    always_ff @(posedge arrival_queue_clk[entry]) begin
+      arrival_queue[entry] <= load_slot;
     end
   end
 
@@ -232,53 +294,102 @@ module fmt_reorder (
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic loading;
+    logic releasing;
+    logic judged;
+    logic opening;
+    logic slot_state_clk;
+    logic slot_clk;
+    logic slot_status_clk;
 
     assign loading = load && (load_slot == 3'(slot));
+    assign releasing = release_now && (release_slot == 3'(slot));
+    assign judged = verdict_valid && (verdict_slot == 3'(slot));
+    assign opening = arrival_pop && (arrival_slot == 3'(slot));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // state
+    fmt_clock_gate u_slot_state_gate (
+      .clk         (clk),
+      .enable      (loading || releasing || judged || opening),
+      .test_enable (test_enable),
+      .gclk        (slot_state_clk)
+    );
+
+    always_ff @(posedge slot_state_clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_state[slot] <= SLOT_EMPTY;
-        bank_busy[slot] <= 1'b0;
+      end else if (loading) begin
+        slot_state[slot] <= SLOT_WAITING;
+      end else if (releasing) begin
+        slot_state[slot] <= SLOT_EMPTY;
+      end else if (judged) begin
+        slot_state[slot] <= SLOT_VERDICT;
       end else begin
-        if (loading) begin
-          slot_state[slot] <= SLOT_WAITING;
-        end else if (release_now && (release_slot == 3'(slot))) begin
-          slot_state[slot] <= SLOT_EMPTY;
-        end else if (verdict_valid && (verdict_slot == 3'(slot))) begin
-          slot_state[slot] <= SLOT_VERDICT;
-        end else if (record_open && arrival_valid && (arrival_slot == 3'(slot))) begin
-          slot_state[slot] <= SLOT_RECEIVING;
-        end
-
-        if (release_now && (release_slot == 3'(slot))) begin
-          bank_busy[slot] <= 1'b1;
-        end else if (drain_end && (drain_bank == 3'(slot))) begin
-          bank_busy[slot] <= 1'b0;
-        end
+        slot_state[slot] <= SLOT_RECEIVING;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (loading) begin
-        slot_lba[slot] <= fetch_lba;
-        slot_band_seq[slot] <= fetch_entry[55:48];
-        slot_index[slot] <= fetch_index;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_busy[slot] <= 1'b0;
+      end else if (releasing) begin
+        bank_busy[slot] <= 1'b1;
+      end else if (drain_end && (drain_bank == 3'(slot))) begin
+        bank_busy[slot] <= 1'b0;
       end
+    end
 
+    // descriptor
+    fmt_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (loading),
+      .test_enable (test_enable),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_lba[slot] <= fetch_lba;
+      slot_band_seq[slot] <= fetch_entry[55:48];
+      slot_index[slot] <= fetch_index;
+    end
+
+    // status, then the verdict
+    fmt_clock_gate u_slot_status_gate (
+      .clk         (clk),
+      .enable      (loading || judged),
+      .test_enable (test_enable),
+      .gclk        (slot_status_clk)
+    );
+
+    always_ff @(posedge slot_status_clk) begin
       if (loading) begin
         slot_status[slot] <= fetch_entry[63:56];
-      end else if (verdict_valid && (verdict_slot == 3'(slot))) begin
+      end else begin
         slot_status[slot] <= verdict_status;
       end
+    end
+  end
 
-      // the descriptor fetched earlier wins a tie
-      for (int other = 0; other < SLOTS; other++) begin
-        if (other != slot) begin
-          if (loading) begin
-            slot_before[slot][other] <= fetch_lower[other];
-          end else if (load && (load_slot == 3'(other))) begin
-            slot_before[slot][other] <= !fetch_lower[slot];
-          end
+  // ORDER BETWEEN SLOTS
+  // The two bits of a pair load together, when either slot is loaded. The
+  // descriptor fetched earlier wins a tie.
+  for (genvar first = 0; first < SLOTS; first++) begin : g_order
+    for (genvar second = first + 1; second < SLOTS; second++) begin : g_pair
+      logic slot_before_clk;
+
+      fmt_clock_gate u_slot_before_gate (
+        .clk         (clk),
+        .enable      (load && ((load_slot == 3'(first)) || (load_slot == 3'(second)))),
+        .test_enable (test_enable),
+        .gclk        (slot_before_clk)
+      );
+
+      always_ff @(posedge slot_before_clk) begin
+        if (load_slot == 3'(first)) begin
+          slot_before[first][second] <= fetch_lower[second];
+          slot_before[second][first] <= !fetch_lower[second];
+        end else begin
+          slot_before[first][second] <= !fetch_lower[first];
+          slot_before[second][first] <= fetch_lower[first];
         end
       end
     end
@@ -287,38 +398,78 @@ module fmt_reorder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_slot <= '0;
       drain_active <= 1'b0;
-      drain_bank <= '0;
-      drain_addr <= '0;
     end else begin
       if (release_now) begin
         pending_valid <= 1'b1;
-        pending_slot <= release_slot;
       end else if (drain_start) begin
         pending_valid <= 1'b0;
       end
 
       if (drain_start) begin
         drain_active <= 1'b1;
-        drain_bank <= pending_slot;
-        drain_addr <= '0;
-      end else begin
-        if (drain_end) begin
-          drain_active <= 1'b0;
-        end
-
-        if (drain_issue) begin
-          drain_addr <= drain_addr + 1'b1;
-        end
+      end else if (drain_end) begin
+        drain_active <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_now) begin
-      pending_lba <= slot_lba[release_slot];
-      pending_status <= slot_status[release_slot];
+  // released descriptor
+  logic pending_clk;
+
+  fmt_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (release_now),
+    .test_enable (test_enable),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_slot <= '0;
+    end else begin
+      pending_slot <= release_slot;
+    end
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_lba <= slot_lba[release_slot];
+    pending_status <= slot_status[release_slot];
+  end
+
+  // drain bank and address
+  logic drain_bank_clk;
+  logic drain_addr_clk;
+
+  fmt_clock_gate u_drain_bank_gate (
+    .clk         (clk),
+    .enable      (drain_start),
+    .test_enable (test_enable),
+    .gclk        (drain_bank_clk)
+  );
+
+  always_ff @(posedge drain_bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_bank <= '0;
+    end else begin
+      drain_bank <= pending_slot;
+    end
+  end
+
+  fmt_clock_gate u_drain_addr_gate (
+    .clk         (clk),
+    .enable      (drain_start || drain_issue),
+    .test_enable (test_enable),
+    .gclk        (drain_addr_clk)
+  );
+
+  always_ff @(posedge drain_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_addr <= '0;
+    end else if (drain_start) begin
+      drain_addr <= '0;
+    end else begin
+      drain_addr <= drain_addr + 1'b1;
     end
   end
 
@@ -379,11 +530,14 @@ module fmt_reorder (
 
   // SECTOR INFO QUEUE
   // Holds the LBA and status of the sector being output and of the next one.
-  logic [47:0] info_lba    [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [47:0] info_lba    [2];              // one gated clock per entry
   logic [7:0]  info_status [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic        info_write;
   logic        info_read;
   logic        info_pop;
+  logic        info_clk [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -400,38 +554,55 @@ module fmt_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_start) begin
-      info_lba[info_write] <= pending_lba;
-      info_status[info_write] <= pending_status;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_info
+    fmt_clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      (drain_start && (info_write == 1'(entry))),
+      .test_enable (test_enable),
+      .gclk        (info_clk[entry])
+    );
+
+    always_ff @(posedge info_clk[entry]) begin
+      info_lba[entry] <= pending_lba;
+      info_status[entry] <= pending_status;
     end
   end
 
   // WORD QUEUE
-  logic [63:0]      queue_data  [DEPTH];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [63:0]      queue_data  [DEPTH];     // one gated clock per entry
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]       queue_write;
   logic [2:0]       queue_read;
   logic [3:0]       queue_count;
   logic             queue_push;
   logic             queue_nonempty;
+  logic             queue_clk [DEPTH];
 
   assign queue_push = tag_valid[3];
   assign queue_nonempty = (queue_count != '0);
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_write] <= read_data;
-      queue_first[queue_write] <= tag_first[3];
-      queue_last[queue_write] <= tag_last[3];
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    fmt_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_push && (queue_write == 3'(entry))),
+      .test_enable (test_enable),
+      .gclk        (queue_clk[entry])
+    );
+
+    always_ff @(posedge queue_clk[entry]) begin
+      queue_data[entry] <= read_data;
+      queue_first[entry] <= tag_first[3];
+      queue_last[entry] <= tag_last[3];
     end
   end
 
   // OUTPUT STAGE
   // The port registers load when the word on the pins is taken or the pins are
-  // empty. bm_rd_ready selects that load directly, because a registered copy
-  // would come a cycle late and halve the rate.
+  // empty. bm_rd_ready enters that load and the gate enables below directly,
+  // because a registered copy would come a cycle late and halve the rate.
   logic advance;
 
   assign advance = !bm_rd_valid || bm_rd_ready;
@@ -440,49 +611,109 @@ module fmt_reorder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      reserved <= '0;
       bm_rd_valid <= 1'b0;
       bm_rd_last <= 1'b0;
-    end else begin
-      if (queue_push) begin
-        queue_write <= queue_write + 1'b1;
-      end
-
-      if (word_pop) begin
-        queue_read <= queue_read + 1'b1;
-      end
-
-      if (queue_push && !word_pop) begin
-        queue_count <= queue_count + 1'b1;
-      end else if (!queue_push && word_pop) begin
-        queue_count <= queue_count - 1'b1;
-      end
-
-      if (drain_issue && !word_pop) begin
-        reserved <= reserved + 1'b1;
-      end else if (!drain_issue && word_pop) begin
-        reserved <= reserved - 1'b1;
-      end
-
-      if (advance) begin
-        bm_rd_valid <= queue_nonempty;
-        bm_rd_last <= queue_nonempty && queue_last[queue_read];
-      end
+    end else if (advance) begin
+      bm_rd_valid <= queue_nonempty;
+      bm_rd_last <= queue_nonempty && queue_last[queue_read];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_pop) begin
-      bm_rd_data <= queue_data[queue_read];
-    end
+  // queue pointers and counts
+  logic queue_write_clk;
+  logic queue_read_clk;
+  logic queue_count_clk;
+  logic reserved_clk;
 
-    if (info_pop) begin
-      bm_rd_lba <= info_lba[info_read];
-      bm_rd_status <= info_status[info_read];
+  fmt_clock_gate u_queue_write_gate (
+    .clk         (clk),
+    .enable      (queue_push),
+    .test_enable (test_enable),
+    .gclk        (queue_write_clk)
+  );
+
+  always_ff @(posedge queue_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+    end else begin
+      queue_write <= queue_write + 1'b1;
     end
+  end
+
+  fmt_clock_gate u_queue_read_gate (
+    .clk         (clk),
+    .enable      (word_pop),
+    .test_enable (test_enable),
+    .gclk        (queue_read_clk)
+  );
+
+  always_ff @(posedge queue_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read <= '0;
+    end else begin
+      queue_read <= queue_read + 1'b1;
+    end
+  end
+
+  fmt_clock_gate u_queue_count_gate (
+    .clk         (clk),
+    .enable      (queue_push != word_pop),
+    .test_enable (test_enable),
+    .gclk        (queue_count_clk)
+  );
+
+  always_ff @(posedge queue_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else if (queue_push) begin
+      queue_count <= queue_count + 1'b1;
+    end else begin
+      queue_count <= queue_count - 1'b1;
+    end
+  end
+
+  fmt_clock_gate u_reserved_gate (
+    .clk         (clk),
+    .enable      (drain_issue != word_pop),
+    .test_enable (test_enable),
+    .gclk        (reserved_clk)
+  );
+
+  always_ff @(posedge reserved_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else if (drain_issue) begin
+      reserved <= reserved + 1'b1;
+    end else begin
+      reserved <= reserved - 1'b1;
+    end
+  end
+
+  // port data and sector sideband
+  logic bm_rd_data_clk;
+  logic bm_rd_info_clk;
+
+  fmt_clock_gate u_bm_rd_data_gate (
+    .clk         (clk),
+    .enable      (word_pop),
+    .test_enable (test_enable),
+    .gclk        (bm_rd_data_clk)
+  );
+
+  always_ff @(posedge bm_rd_data_clk) begin
+    bm_rd_data <= queue_data[queue_read];
+  end
+
+  fmt_clock_gate u_bm_rd_info_gate (
+    .clk         (clk),
+    .enable      (info_pop),
+    .test_enable (test_enable),
+    .gclk        (bm_rd_info_clk)
+  );
+
+  always_ff @(posedge bm_rd_info_clk) begin
+    bm_rd_lba <= info_lba[info_read];
+    bm_rd_status <= info_status[info_read];
   end
 
   // COUNTERS
@@ -501,12 +732,26 @@ module fmt_reorder (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       banks_in_use <= '0;
-      cnt_sectors_read <= '0;
     end else begin
       banks_in_use <= receiving_count + busy_count;
-      if (bm_rd_valid && bm_rd_ready && bm_rd_last) begin
-        cnt_sectors_read <= cnt_sectors_read + 1'b1;
-      end
+    end
+  end
+
+  // sectors taken on the port
+  logic cnt_sectors_read_clk;
+
+  fmt_clock_gate u_cnt_sectors_read_gate (
+    .clk         (clk),
+    .enable      (bm_rd_valid && bm_rd_ready && bm_rd_last),
+    .test_enable (test_enable),
+    .gclk        (cnt_sectors_read_clk)
+  );
+
+  always_ff @(posedge cnt_sectors_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_sectors_read <= '0;
+    end else begin
+      cnt_sectors_read <= cnt_sectors_read + 1'b1;
     end
   end
 
