@@ -55,11 +55,18 @@ module fmt_track_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_addr <= stage_write_valid ? stage_write_addr : record_write_addr;
-      write_data <= stage_write_valid ? stage_write_data : record_write_data;
-    end
+  logic write_clk;
+
+  fmt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (test_enable),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= stage_write_valid ? stage_write_addr : record_write_addr;
+    write_data <= stage_write_valid ? stage_write_data : record_write_data;
   end
 
   // READ LAUNCH STAGE
@@ -81,10 +88,17 @@ module fmt_track_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      read_addr <= drain_read_valid ? drain_read_addr : release_read_addr;
-    end
+  logic read_clk;
+
+  fmt_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr <= drain_read_valid ? drain_read_addr : release_read_addr;
   end
 
   // BANKS
@@ -103,7 +117,9 @@ module fmt_track_buffer (
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic [63:0] macro_data;
-    logic [63:0] pin_data;
+    /* verilator lint_off MULTIDRIVEN */
+    logic [63:0] pin_data;               // four slices under four gated clocks
+    /* verilator lint_on MULTIDRIVEN */
 
     fmt_sram_sp_512x64 u_sram (
       .clk    (clk),
@@ -114,10 +130,21 @@ module fmt_track_buffer (
       .rdata  (macro_data)
     );
 
-    // read data register beside the macro
-    always_ff @(posedge clk) begin
-      if (read_taken[bank]) begin
-        pin_data <= macro_data;
+    // READ DATA BESIDE THE MACRO
+    // The output pins spread over 760 um, so each 16 of them along the edge
+    // take a gate of their own, all with the same enable.
+    for (genvar slice = 0; slice < 4; slice++) begin : g_pin
+      logic pin_clk;
+
+      fmt_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read_taken[bank]),
+        .test_enable (test_enable),
+        .gclk        (pin_clk)
+      );
+
+      always_ff @(posedge pin_clk) begin
+        pin_data[16*slice +: 16] <= macro_data[16*slice +: 16];
       end
     end
 
@@ -128,14 +155,29 @@ module fmt_track_buffer (
   logic        pin_valid;
   logic [2:0]  pin_bank;
   logic [63:0] selected_data;
+  logic        pin_bank_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
-      pin_bank <= '0;
     end else begin
       pin_valid <= |read_taken;
-      for (int bank = 0; bank < BANKS; bank++) begin
+    end
+  end
+
+  fmt_clock_gate u_pin_bank_gate (
+    .clk         (clk),
+    .enable      (|read_taken),
+    .test_enable (test_enable),
+    .gclk        (pin_bank_clk)
+  );
+
+  always_ff @(posedge pin_bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_bank <= '0;
+    end else begin
+      pin_bank <= '0;
+      for (int bank = 1; bank < BANKS; bank++) begin
         if (read_taken[bank]) begin
           pin_bank <= 3'(bank);
         end
@@ -160,10 +202,17 @@ module fmt_track_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      read_data <= selected_data;
-    end
+  logic read_data_clk;
+
+  fmt_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (pin_valid),
+    .test_enable (test_enable),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= selected_data;
   end
 
 endmodule
