@@ -24,11 +24,14 @@ module fmt_wr_gearbox (
   localparam int DEPTH = 4;
 
   // ENTRY QUEUE
-  // The tx sequencer never sends more entries than there are places.
+  // The tx sequencer never sends more entries than there are places. Each
+  // entry loads through its own gate, so the arrays have one writer per entry.
+  /* verilator lint_off MULTIDRIVEN */
   logic [63:0]      queue_data  [DEPTH];
   logic [DEPTH-1:0] queue_half;
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]       queue_write;
   logic [1:0]       queue_read;
   logic [2:0]       queue_count;
@@ -36,12 +39,21 @@ module fmt_wr_gearbox (
 
   assign queue_nonempty = (queue_count != '0);
 
-  always_ff @(posedge clk) begin
-    if (gear_valid) begin
-      queue_data[queue_write] <= gear_data;
-      queue_half[queue_write] <= gear_half;
-      queue_first[queue_write] <= gear_first;
-      queue_last[queue_write] <= gear_last;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_queue
+    logic queue_clk;
+
+    fmt_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (gear_valid && (queue_write == 2'(entry))),
+      .test_enable (test_enable),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_data[entry] <= gear_data;
+      queue_half[entry] <= gear_half;
+      queue_first[entry] <= gear_first;
+      queue_last[entry] <= gear_last;
     end
   end
 
@@ -67,37 +79,81 @@ module fmt_wr_gearbox (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // POINTERS AND COUNT
+  // A flush clears all four in the cycle it is seen.
+  logic queue_write_clk;
+  logic queue_read_clk;
+  logic queue_count_clk;
+  logic phase_clk;
+
+  fmt_clock_gate u_queue_write_gate (
+    .clk         (clk),
+    .enable      (gear_flush || gear_valid),
+    .test_enable (test_enable),
+    .gclk        (queue_write_clk)
+  );
+
+  always_ff @(posedge queue_write_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      phase <= '0;
     end else if (gear_flush) begin
       queue_write <= '0;
+    end else begin
+      queue_write <= queue_write + 1'b1;
+    end
+  end
+
+  fmt_clock_gate u_queue_read_gate (
+    .clk         (clk),
+    .enable      (gear_flush || gear_pop),
+    .test_enable (test_enable),
+    .gclk        (queue_read_clk)
+  );
+
+  always_ff @(posedge queue_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_read <= '0;
+    end else if (gear_flush) begin
+      queue_read <= '0;
+    end else begin
+      queue_read <= queue_read + 1'b1;
+    end
+  end
+
+  fmt_clock_gate u_queue_count_gate (
+    .clk         (clk),
+    .enable      (gear_flush || (gear_valid != gear_pop)),
+    .test_enable (test_enable),
+    .gclk        (queue_count_clk)
+  );
+
+  always_ff @(posedge queue_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_count <= '0;
+    end else if (gear_flush) begin
+      queue_count <= '0;
+    end else if (gear_valid) begin
+      queue_count <= queue_count + 1'b1;
+    end else begin
+      queue_count <= queue_count - 1'b1;
+    end
+  end
+
+  // gear_pop is only ever high with wr_valid
+  fmt_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (gear_flush || wr_valid),
+    .test_enable (test_enable),
+    .gclk        (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (gear_flush || gear_pop) begin
       phase <= '0;
     end else begin
-      if (gear_valid) begin
-        queue_write <= queue_write + 1'b1;
-      end
-
-      if (gear_pop) begin
-        queue_read <= queue_read + 1'b1;
-      end
-
-      if (gear_valid && !gear_pop) begin
-        queue_count <= queue_count + 1'b1;
-      end else if (!gear_valid && gear_pop) begin
-        queue_count <= queue_count - 1'b1;
-      end
-
-      if (gear_pop) begin
-        phase <= '0;
-      end else if (wr_valid) begin
-        phase <= phase + 1'b1;
-      end
+      phase <= phase + 1'b1;
     end
   end
 
