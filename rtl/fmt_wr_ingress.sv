@@ -57,14 +57,22 @@ module fmt_wr_ingress (
   logic       taken;
   logic [8:0] word_count;                  // index of the word a transfer carries
   logic [8:0] next_index;
+  logic       word_count_clk;
 
   assign taken = valid_pin && ready_offered;
   assign next_index = word_count + 9'(taken);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fmt_clock_gate u_word_count_gate (
+    .clk         (clk),
+    .enable      (taken),
+    .test_enable (test_enable),
+    .gclk        (word_count_clk)
+  );
+
+  always_ff @(posedge word_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
-    end else if (taken) begin
+    end else begin
       word_count <= word_count + 1'b1;
     end
   end
@@ -85,10 +93,18 @@ module fmt_wr_ingress (
 
   assign pass = lookup_passed || (lookup_armed && !lookup_hit);
 
-  always_ff @(posedge clk) begin
-    if (word_first) begin
-      lookup_lba <= lba_pin;
-    end
+  // first word, shared with the write count
+  logic sector_clk;
+
+  fmt_clock_gate u_sector_gate (
+    .clk         (clk),
+    .enable      (word_first),
+    .test_enable (test_enable),
+    .gclk        (sector_clk)
+  );
+
+  always_ff @(posedge sector_clk) begin
+    lookup_lba <= lba_pin;
   end
 
   logic lookup_started;
@@ -146,10 +162,10 @@ module fmt_wr_ingress (
   end
 
   // WRITE COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sector_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_write_count <= '0;
-    end else if (word_first) begin
+    end else begin
       stat_write_count <= stat_write_count + 1'b1;
     end
   end
