@@ -63,7 +63,9 @@ module fmt_tx_sequencer (
 
   // Banks are taken, sent, reported and logged in one order, so each step
   // keeps a pointer that goes round the six banks.
-  bank_state_t      bank_state [BANKS];
+  /* verilator lint_off MULTIDRIVEN */
+  bank_state_t      bank_state [BANKS];  // each bank under its own gated clock
+  /* verilator lint_on MULTIDRIVEN */
   logic [BANKS-1:0] bank_lost;
   logic [2:0]       alloc_pointer;
   logic [2:0]       send_pointer;
@@ -99,19 +101,29 @@ module fmt_tx_sequencer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
+    end else if (tx_abort || issue_end) begin
+      sending <= 1'b0;
+    end else if (send_start) begin
+      sending <= 1'b1;
+    end
+  end
+
+  logic entry_clk;
+
+  fmt_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (send_start || issue),
+    .test_enable (test_enable),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry <= '0;
+    end else if (send_start) begin
       entry <= '0;
     end else begin
-      if (tx_abort || issue_end) begin
-        sending <= 1'b0;
-      end else if (send_start) begin
-        sending <= 1'b1;
-      end
-
-      if (send_start) begin
-        entry <= '0;
-      end else if (issue) begin
-        entry <= entry + 1'b1;
-      end
+      entry <= entry + 1'b1;
     end
   end
 
@@ -163,14 +175,23 @@ module fmt_tx_sequencer (
   // the header and CRC registers are read as the entry arrives
   assign send_bank = tag_bank[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic reserved_clk;
+
+  fmt_clock_gate u_reserved_gate (
+    .clk         (clk),
+    .enable      (tx_abort || (issue != gear_pop)),
+    .test_enable (test_enable),
+    .gclk        (reserved_clk)
+  );
+
+  always_ff @(posedge reserved_clk or negedge rst_n) begin
     if (!rst_n) begin
       reserved <= '0;
     end else if (tx_abort) begin
       reserved <= '0;
-    end else if (issue && !gear_pop) begin
+    end else if (issue) begin
       reserved <= reserved + 1'b1;
-    end else if (!issue && gear_pop) begin
+    end else begin
       reserved <= reserved - 1'b1;
     end
   end
@@ -194,27 +215,57 @@ module fmt_tx_sequencer (
   // An abort drops every record that has entered the elastic buffer and has
   // not been reported sent, the one being sent included.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic alloc_hit;
+    logic done_hit;
+    logic start_hit;
+    logic sent_hit;
+    logic abort_hit;
+    logic end_hit;
+    logic free_hit;
+    logic state_clk;
+
+    assign alloc_hit = stage_alloc && (alloc_pointer == 3'(bank));
+    assign done_hit = stage_done && (stage_done_bank == 3'(bank));
+    assign start_hit = send_start && (send_pointer == 3'(bank));
+    assign sent_hit = sent_apply && (sent_pointer == 3'(bank));
+    assign abort_hit = tx_abort && ((bank_state[bank] == BANK_SENDING) || (bank_state[bank] == BANK_SENT));
+    assign end_hit = issue_end && (send_pointer == 3'(bank));
+    assign free_hit = log_grant && (log_pointer == 3'(bank));
+
+    fmt_clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (alloc_hit || done_hit || start_hit || sent_hit || abort_hit || end_hit || free_hit),
+      .test_enable (test_enable),
+      .gclk        (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_state[bank] <= BANK_FREE;
-        bank_lost[bank] <= 1'b0;
+      end else if (alloc_hit) begin
+        bank_state[bank] <= BANK_STAGING;
+      end else if (done_hit) begin
+        bank_state[bank] <= BANK_STAGED;
+      end else if (start_hit) begin
+        bank_state[bank] <= BANK_SENDING;
+      end else if (sent_hit || abort_hit) begin
+        bank_state[bank] <= BANK_LOG;
+      end else if (end_hit) begin
+        bank_state[bank] <= BANK_SENT;
       end else begin
-        if (stage_alloc && (alloc_pointer == 3'(bank))) begin
-          bank_state[bank] <= BANK_STAGING;
-        end else if (stage_done && (stage_done_bank == 3'(bank))) begin
-          bank_state[bank] <= BANK_STAGED;
-        end else if (send_start && (send_pointer == 3'(bank))) begin
-          bank_state[bank] <= BANK_SENDING;
-        end else if (sent_apply && (sent_pointer == 3'(bank))) begin
-          bank_state[bank] <= BANK_LOG;
+        bank_state[bank] <= BANK_FREE;
+      end
+    end
+
+    // lost flag, set by an abort and cleared by a report
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_lost[bank] <= 1'b0;
+      end else if (!(alloc_hit || done_hit || start_hit)) begin
+        if (sent_hit) begin
           bank_lost[bank] <= 1'b0;
-        end else if (tx_abort && ((bank_state[bank] == BANK_SENDING) || (bank_state[bank] == BANK_SENT))) begin
-          bank_state[bank] <= BANK_LOG;
+        end else if (abort_hit) begin
           bank_lost[bank] <= 1'b1;
-        end else if (issue_end && (send_pointer == 3'(bank))) begin
-          bank_state[bank] <= BANK_SENT;
-        end else if (log_grant && (log_pointer == 3'(bank))) begin
-          bank_state[bank] <= BANK_FREE;
         end
       end
     end
@@ -223,33 +274,72 @@ module fmt_tx_sequencer (
   // POINTERS
   // After an abort the report pointer moves past every dropped record, so it
   // meets the send pointer again.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic alloc_clk;
+  logic send_clk;
+  logic sent_clk;
+  logic log_clk;
+
+  fmt_clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (stage_alloc),
+    .test_enable (test_enable),
+    .gclk        (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_pointer <= '0;
+    end else begin
+      alloc_pointer <= following(alloc_pointer);
+    end
+  end
+
+  fmt_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (tx_abort || issue_end),
+    .test_enable (test_enable),
+    .gclk        (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_n) begin
+    if (!rst_n) begin
       send_pointer <= '0;
+    end else if (tx_abort) begin
+      send_pointer <= sending ? following(send_pointer) : send_pointer;
+    end else begin
+      send_pointer <= following(send_pointer);
+    end
+  end
+
+  fmt_clock_gate u_sent_gate (
+    .clk         (clk),
+    .enable      (tx_abort || sent_apply),
+    .test_enable (test_enable),
+    .gclk        (sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sent_pointer <= '0;
+    end else if (tx_abort) begin
+      sent_pointer <= sending ? following(send_pointer) : send_pointer;
+    end else begin
+      sent_pointer <= following(sent_pointer);
+    end
+  end
+
+  fmt_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (log_grant),
+    .test_enable (test_enable),
+    .gclk        (log_clk)
+  );
+
+  always_ff @(posedge log_clk or negedge rst_n) begin
+    if (!rst_n) begin
       log_pointer <= '0;
     end else begin
-      if (stage_alloc) begin
-        alloc_pointer <= following(alloc_pointer);
-      end
-
-      if (tx_abort) begin
-        send_pointer <= sending ? following(send_pointer) : send_pointer;
-        sent_pointer <= sending ? following(send_pointer) : send_pointer;
-      end else begin
-        if (issue_end) begin
-          send_pointer <= following(send_pointer);
-        end
-
-        if (sent_apply) begin
-          sent_pointer <= following(sent_pointer);
-        end
-      end
-
-      if (log_grant) begin
-        log_pointer <= following(log_pointer);
-      end
+      log_pointer <= following(log_pointer);
     end
   end
 
@@ -273,14 +363,27 @@ module fmt_tx_sequencer (
       banks_in_use <= '0;
       write_busy <= 1'b0;
       write_lost <= 1'b0;
-      cnt_sectors_sent <= '0;
     end else begin
       banks_in_use <= held_count;
       write_busy <= (held_count != '0) || stage_alloc;
       write_lost <= log_grant && log_lost;
-      if (log_grant && !log_lost) begin
-        cnt_sectors_sent <= cnt_sectors_sent + 1'b1;
-      end
+    end
+  end
+
+  logic sent_count_clk;
+
+  fmt_clock_gate u_sent_count_gate (
+    .clk         (clk),
+    .enable      (log_grant && !log_lost),
+    .test_enable (test_enable),
+    .gclk        (sent_count_clk)
+  );
+
+  always_ff @(posedge sent_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_sectors_sent <= '0;
+    end else begin
+      cnt_sectors_sent <= cnt_sectors_sent + 1'b1;
     end
   end
 
