@@ -1,6 +1,7 @@
 // Write mode and band-read mode of the block, and the status that spans both directions.
 module fmt_mode_ctrl (
   input  logic       clk,
+  input  logic       test_enable,
   input  logic       rst_n,
 
   // control from the register file
@@ -39,39 +40,60 @@ module fmt_mode_ctrl (
   logic  armed;                           // BAND_READ seen at 0 since the last band
   logic  write_idle;
   logic  start_band;
+  logic  read_ready;
+  logic  leave_read;
+  logic  mode_change;
+  mode_t mode_next;
+  logic  mode_clk;
 
   assign write_idle = !sector_busy && !write_busy;
   assign start_band = (mode == MODE_WRITE) && ctl_band_read && armed;
 
+  // an offer of a first word may still be answered in the next cycle
+  assign read_ready = (mode == MODE_CLOSING) && write_idle && !bm_wr_ready && !intake_open;
+  assign leave_read = (mode != MODE_WRITE) && (mode != MODE_CLOSING) && band_done;
+  assign mode_change = start_band || read_ready || leave_read;
+
+  always_comb begin
+    if (start_band) begin
+      mode_next = MODE_CLOSING;
+    end else if (read_ready) begin
+      mode_next = MODE_READ;
+    end else begin
+      mode_next = MODE_WRITE;
+    end
+  end
+
   // MODE
-  always_ff @(posedge clk or negedge rst_n) begin
+  fmt_clock_gate u_mode_gate (
+    .clk         (clk),
+    .enable      (mode_change),
+    .test_enable (test_enable),
+    .gclk        (mode_clk)
+  );
+
+  always_ff @(posedge mode_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= MODE_WRITE;
+    end else begin
+      mode <= mode_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       armed <= 1'b1;
       intake_open <= 1'b0;
       ev_read_ready <= 1'b0;
       ev_band_done <= 1'b0;
     end else begin
-      case (mode)
-        MODE_WRITE: begin
-          if (start_band) begin
-            mode <= MODE_CLOSING;
-          end
-        end
-        MODE_CLOSING: begin
-          // an offer of a first word may still be answered in the next cycle
-          if (write_idle && !bm_wr_ready && !intake_open) begin
-            mode <= MODE_READ;
-            ev_read_ready <= !ev_read_ready;
-          end
-        end
-        default: begin
-          if (band_done) begin
-            mode <= MODE_WRITE;
-            ev_band_done <= !ev_band_done;
-          end
-        end
-      endcase
+      if (read_ready) begin
+        ev_read_ready <= !ev_read_ready;
+      end
+
+      if (leave_read) begin
+        ev_band_done <= !ev_band_done;
+      end
 
       if (!ctl_band_read) begin
         armed <= 1'b1;

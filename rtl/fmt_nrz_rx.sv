@@ -4,6 +4,7 @@ module fmt_nrz_rx #(
   parameter int IDLE_LIMIT       = 64
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rc_rst_n,
   input  logic        core_rst_n,
 
@@ -83,21 +84,39 @@ module fmt_nrz_rx #(
   assign write_end = (start_seen & in_record) | idle_timeout;
   assign write_error = record_error | (last_transfer & transfer_lost);
 
+  // TRANSFER COUNT
+  // A start and a last transfer never come with a transfer inside the record.
+  logic count_clk;
+
+  fmt_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (start_accepted | (inside_transfer & ~last_transfer)),
+    .test_enable (test_enable),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (start_accepted) begin
+      count <= 12'd1;
+    end else begin
+      count <= count + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_record <= 1'b0;
-      count <= '0;
       idle <= '0;
       record_error <= 1'b0;
     end else begin
       if (start_accepted) begin
         in_record <= 1'b1;
-        count <= 12'd1;
         record_error <= transfer_lost;
       end else if (start_refused || last_transfer || idle_timeout) begin
         in_record <= 1'b0;
       end else if (inside_transfer) begin
-        count <= count + 1'b1;
         record_error <= record_error | transfer_lost;
       end
 

@@ -301,6 +301,7 @@ module moraine_fmt #(
   // MODE
   fmt_mode_ctrl u_mode_ctrl (
     .clk              (core_gclk),
+    .test_enable      (scan_en),
     .rst_n            (core_rst_n_core),
     .ctl_write_enable (ctl_write_enable),
     .ctl_band_read    (ctl_band_read),
@@ -507,6 +508,7 @@ module moraine_fmt #(
   // NRZ READ PORT
   fmt_nrz_rx u_nrz_rx (
     .clk             (rc_gclk),
+    .test_enable     (scan_en),
     .rc_rst_n        (rc_rst_n_rc),
     .core_rst_n      (core_rst_n_rc),
     .nrz_rx_valid    (nrz_rx_valid),
