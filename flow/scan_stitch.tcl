@@ -177,7 +177,6 @@ proc port_net {name} {
 
 # Placement held the tie nets whole; the scan outputs leave theirs here and
 # the tie cells are placed below
-set tie_nets {}
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
   if {[dict exists $tie_cells [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
