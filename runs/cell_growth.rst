@@ -103,7 +103,7 @@ no such chain.
 The scan enable buffers that the clock tree stage added are a flow effect as well. Stitching builds the
 enable tree for its slew, and the repair then weakens and rebuilds it. ``set_dont_touch`` on the enable
 tree after stitching, as the port buffers have, would keep the 800 ``sg13g2_buf_4`` cells and save
-368 buffers. We have not made either change. Together they would save about 1,450 cells but only about
+368 buffers. Release 1.0 made neither change; the next section makes both. Together they would save about 1,450 cells but only about
 1% of the cell area, and the layout meets its targets without them.
 
 The reset tree, the hazard push, the track-buffer read selects and the write enables are real fan-out.
@@ -115,3 +115,76 @@ is told not to infer. Neither is planned after the RTL freeze.
 What was not checked: the census reads names and masters only. A buffer that a later repair removed and
 another that took its name would count as a resize. The trees stop at the first cell that is not a
 repair buffer, so a port buffer or a hold cell inside a tree starts a new one.
+
+Tie cells by place and the kept scan enable tree
+------------------------------------------------
+
+We ran the synthesized netlist of release 1.0 through the flow scripts of commit 1e11e99, which hold both
+changes, with four threads. The release 1.0 layout (13adb42) is the reference. Our rerun of the 1.0 scripts
+on the same netlist with four threads gave exactly its census, stage by stage, so the thread count does not
+enter the comparison. The figures of the sections above come from the earlier layout of 0d42198, before
+hold was repaired at the extraction corners. The release layout has 42,215 cells and 786,016 um2.
+
+In release 1.0 synthesis ties 6,398 pins to one tie-high cell (5,869 ``RESET_B`` pins of registers without a
+reset, the SRAM bit masks and delay selects, six data pins) and 1,217 to one tie-low cell. The timing-driven
+global placement buffered the tie-high net across the block with 1,070 buffers, and global routing added 9.
+Detailed placement's electrical repair then gave each tied SRAM pin a tie cell of its own (1,732) but left
+the register tree as it was. The enable tree is under case analysis in both modes, so nothing times it. The
+clock tree stage's timing repair, which sizes all cells for area where slack allows, took 212 of the 1,012
+stitched ``sg13g2_buf_4`` out, cut the other 800 down to ``sg13g2_buf_1`` and buffered the enable again
+with 412 buffers, 44 of them on the port's net.
+
+The placement stage now holds the tie nets whole, as it holds the enable. After the chains, stitching builds
+both trees by place and marks every cell and net of them, so that no later repair changes them:
+
+- Each tie's loads are split by place into groups of at most eight, the kit's fanout limit, and a gap of
+  over 40 um between loads always splits a group. Each group gets a tie cell at its centre. The largest
+  group spans 154 um.
+- The enable tree keeps its clusters of eight. Its buffers start at ``sg13g2_buf_1`` and grow, from the
+  leaves up, until their loads see at most 1.0 ns at the slow corner on placement estimates, with the
+  enable taken out of case analysis for this. The top of the tree lies up to 3 mm from the port, and no
+  single buffer drove that wire under 1.84 ns, so a chain of four buffers, one every 800 um, runs east
+  from the port and feeds the top buffers.
+
+======================================  ==============  ================
+Figure                                  Release 1.0     Ties by place
+======================================  ==============  ================
+Tie cells (and tie nets)                1,733           1,004
+Pins on tie nets                        7,607           7,607
+Buffers on tie nets                     1,079           0
+Scan enable tree cells                  1,212           1,016
+Repair buffers in the enable tree       412             0
+Enable slew, routed, slow corner        0.635 ns        0.921 ns
+Cells at detailed placement             38,801          37,014
+Cells after the clock tree              40,974          38,950
+Cells, final                            42,215          40,676
+Cell area at detailed placement (um2)   745,620         725,945
+Cell area after the clock tree (um2)    773,738         759,450
+Cell area, final (um2)                  786,016         775,266
+Hold cells, final (cells / um2)         1,812 / 20,760  2,239 / 23,874
+Setup, core_clk, slow (flow)            +0.40 ns        +0.43 ns
+Hold, fast, both modes (flow)           +0.14 ns        +0.13 ns
+Setup, sign-off                         +0.294 ns       +0.336 ns
+Hold, sign-off                          +0.110 ns       +0.111 ns
+======================================  ==============  ================
+
+The enable slew was read in a timing session on the final netlist and the flow's extraction with the
+enable free of case analysis. The limit is 2.507 ns, and no pin of the block breaks a slew, capacitance or
+fanout limit there. The sign-off figures come from its slack and electrical checks on our layout, which
+both passed. The routed block has 1,539 cells and 10,750 um2 less than release 1.0. The scan shift
+simulation of all eight chains and the unknown-output simulation pass on its netlist, which is equivalent
+to the synthesized one. The router left no DRC violation and no antenna.
+
+What is doubtful or was not run:
+
+- Tie cells share SRAM pins as they share register pins. The repair would give each SRAM pin a tie cell of
+  its own, and at every stage it reports that it leaves 292 such tie cells as they are because their nets
+  are held. Freed, it split them into 1,556 more tie cells, about 11,300 um2. The Liberty limits do not ask
+  for this, and we kept the shared ones.
+- The hold repair at the extraction corners added 1,094 cells, against 705 in release 1.0, mostly ahead of
+  scan data pins in the hazard table and the framer. Before that repair as many endpoints were under the
+  0.1 ns margin as in release 1.0 (53 against 57 in the functional mode at the fast corner), so we found no
+  link to this change. All hold cells together take 3,100 um2 more than in release 1.0.
+- 24 tie cells hold a single pin, which lies over 40 um from any other load of its tie.
+- Two inverters that global placement's repair added drive no load, where release 1.0 had none.
+- We did not run the whole sign-off, DRC, LVS, power or the hand-off views on this layout.
