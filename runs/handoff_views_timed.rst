@@ -1,0 +1,206 @@
+Hand-off views timed back
+=========================
+
+The hand-off set carries one Liberty view of the block per corner, each written with only its corner loaded,
+from the functional constraints without the driving cells. Until now no view was read back against the block
+(record "Hand-off views", section "Not checked"). ``make handoff-views-check`` now times every view against the
+flat block port by port, in both modes at the slow, typical and fast corners. It fails when a functional figure
+differs by more than 10 ps, when a port or figure is missing from either side, and when a table line cannot be
+read. ``make handoff-views-check-bad`` feeds it a view with one arc changed and requires that failure.
+
+The first run is the 1.0 release hand-off set at 13adb42 (final database ``fd11a70e2462``), read from the
+release build with ``HANDOFF_DIR`` pointing at it.
+
+What is compared
+----------------
+
+Each mode and corner gets two fresh timing sessions of ``flow/check_views.tcl``, and
+``flow/check_views.py`` compares their tables.
+
+* The flat session reads the corner's cell and SRAM Liberty files, the hand-off netlist, the corner's SPEF
+  and the hand-off SDC of the mode and corner, unchanged.
+* The view session reads the corner's cell Liberty file and the view. It writes a wrapper with the view's
+  own pins as ports around one instance of the view, so that a pin missing from the view shows as a missing
+  port. It reads the same SDC with two changes. The port delays keep their clock and value but lose their
+  reference pin, which lies inside the block, and the exceptions on inner pins and cells (six in the
+  functional SDC, none in shift) have no object and are left out. Driving cells, loads, propagated clocks,
+  uncertainties and derates stay as they are.
+
+All figures are counted from the launching clock edge at the block's clock pin, so the reference pin changes
+none of them.
+
+==============  =======  =======================================================================
+Figure          Ports    Meaning
+==============  =======  =======================================================================
+setup_required  inputs   latest arrival at the pin that meets setup, per capturing clock
+hold_required   inputs   earliest arrival at the pin that meets hold, per capturing clock
+output_max      outputs  latest arrival at the pin, per launching clock
+output_min      outputs  earliest arrival at the pin, per launching clock
+through         both     any path from an input to an output, constrained or not
+==============  =======  =======================================================================
+
+Both sides list the same 446 signal ports. Per corner there are 870 figures in each mode, and 5 (functional)
+or 3 (shift) more on the reset pins. reg_addr[1:0], which the block ignores, scan_mode and scan_en (held by
+case analysis) and the clock pins have no figure on either side. No path runs from an input to an output,
+constrained or not, on either side.
+
+The tolerance is 10 ps. Both sides use the same cells, parasitics and constraints, so a correct view can
+differ only by its table form. A view gives its clock-to-output arcs at 4 loads and 6 or 7 clock slews, and its
+setup and hold arcs at 9 by 9 slews, and the top's timer interpolates between them where the flat block sees
+the real port net. The largest such difference in the 1.0 set is 8.2 ps. 10 ps is a fifth of the
+specification's 50 ps hold uncertainty, and a fifth of the 50 ps that the integration notes (section "Skew
+between core_clk and cpu_clk") keep back for timing the block flat in the top instead of alone, so the views
+spend little of either. A percentage is not used, because the figures are times from a clock edge and the
+tolerance would grow with the clock period rather than with the arcs.
+
+Shift
+-----
+
+The views are written with scan_mode and scan_en held at 0. They have no arc from scan_clk, and their scan_in
+and scan_out arcs are those of the functional mode. A top therefore cannot time shift through the views. It
+must time shift flat, from the hand-off netlist, SPEF and shift SDC, whose figures the flat shift sessions
+list for every port.
+
+The check still times each view in shift with scan_clk also entering at its three functional clock pins, as
+the block's clock muxes pass it with scan_mode at 1. This stand-in differs from the flat block by the test
+clock's own route to the muxes. At the slow corner scan_clk reaches the register behind bm_rd_data[38] at
+2.190 ns in shift, against 2.167 ns for core_clk in the functional mode. The shift differences are therefore
+listed, and not judged against the tolerance, since they measure the clock muxes and not the view.
+
+Results
+-------
+
+Worst difference of each figure, view minus flat, in ps, without the reset pins:
+
+=====  ======  ========  ========  ==========  ==========  ===========  ========
+Mode   Corner  Setup     Hold      Output max  Output min  Over 10 ps   Verdict
+=====  ======  ========  ========  ==========  ==========  ===========  ========
+func   slow    +0.8      +0.7      +8.2        -4.0        0 of 870     pass
+func   typ     +0.7      -2.3      -1.9        -1.4        0 of 870     pass
+func   fast    +1.1      -0.4      +2.0        +1.1        0 of 870     pass
+shift  slow    -23.3     -25.9     -24.6       -24.2       870 of 870   listed
+shift  typ     -9.4      -12.0     -11.2       -10.7       419 of 870   listed
+shift  fast    -8.1      -9.8      -9.3        -8.4        0 of 870     listed
+=====  ======  ========  ========  ==========  ==========  ===========  ========
+
+.. code-block:: text
+
+   func slow
+     quantity         count  worst_ps port                   clock      over  verdict
+     setup_required     239      +0.8 reg_wdata[9]           cpu_clk       0  judged
+     setup_required       5   +2036.0 cpu_rst_n              cpu_clk       5  exception
+     hold_required      239      +0.7 reg_wdata[19]          cpu_clk       0  judged
+     output_max         196      +8.2 bm_rd_data[38]         core_clk      0  judged
+     output_min         196      -4.0 bm_rd_data[10]         core_clk      0  judged
+   PASS every judged figure within 10.0 ps, 1313 differences over it listed as exceptions or stand-ins
+
+In the functional mode the inputs agree within 2.3 ps at every corner. The outputs differ by up to 8.2 ps at
+the slow corner. The twelve largest, 6.5 to 8.2 ps, are bm_rd_data outputs that hold repair drives straight
+from a delay cell (sg13g2_dlygate4sd3_1), whose delay rises steeply with the load. For bm_rd_data[38] the
+view's table steps from 6.8 fF, the port net alone, to 23.4 fF, and the pin drives 16.8 fF with the SDC's
+10 fF load.
+
+Differences over the tolerance
+------------------------------
+
+**Reset pins.** The constraints bound core_rst_n, cpu_rst_n and rc_rst_n by a ``set_max_delay
+-ignore_clock_latency`` from the pin (5 ns functional, 20 ns shift). The view keeps a clocked setup arc on
+each pin with the clock insertion inside it, so under the same bound it allows a later arrival by about the
+insertion delay:
+
+=====  ======  ==========  ========  =============  =============  ==========
+Mode   Corner  Pin         Clock     Flat (ns)      View (ns)      Difference
+=====  ======  ==========  ========  =============  =============  ==========
+func   slow    core_rst_n  core_clk  1.061          2.975          +1.914
+func   slow    core_rst_n  rc_clk    4.197          6.227          +2.030
+func   slow    cpu_rst_n   cpu_clk   4.542          6.578          +2.036
+func   slow    rc_rst_n    core_clk  4.460          6.325          +1.865
+func   slow    rc_rst_n    rc_clk    4.454          6.483          +2.029
+=====  ======  ==========  ========  =============  =============  ==========
+
+At the typical and fast corners the view is 1.17 to 1.26 ns and 0.78 to 0.85 ns later, and in shift, where
+the pins clear the registers directly, 5.1 to 8.3 ns at slow, 3.1 to 5.1 ns at typical and 2.0 to 3.3 ns at
+fast. Every one of them is optimistic. The flat figure is what the block leaves to the top of its own
+bound. For core_rst_n at the slow corner that is 1.06 ns, because its path to the asynchronous input of the
+bc_full register takes 3.74 ns and the recovery check 0.20 ns. The top must take the reset pins' timing from
+these flat figures, not from the view. The check lists these figures as exceptions and does not judge them.
+
+**Shift.** All 870 figures at the slow corner and 419 at the typical corner differ by more than 10 ps (14 to
+26 ps at slow, 8 to 12 ps at typical, 7 to 10 ps at fast), for the reason given above. The stand-in's clock is
+early by these amounts, which is pessimistic for input setup and the earliest output, and optimistic for
+input hold and the latest output.
+
+Sources of difference
+---------------------
+
+We sized the expected sources at the slow corner in the functional mode, with the view session's
+constraints changed once each against the same flat table (ranges of view minus flat, in ps):
+
+==================================  ==============  ==============  ================  ================
+Wrapper                             Setup           Hold            Output max        Output min
+==================================  ==============  ==============  ================  ================
+as in the check                     -0.4 to +0.8    -0.5 to +0.7    -0.5 to +8.2      -4.0 to +0.9
+no timing derate                    +0.3 to +1.5    -1.2 to 0.0     -244 to -142      +141 to +245
+ideal clocks                        -2160 to -1950  -2190 to -2140  -34 to -29        -2160 to -1949
+no driving cells                    -6.4 to +9.2    -11.7 to -1.6   -31.8 to -21.6    -30.9 to -26.3
+50 fF output load on both sides     -0.4 to +0.8    -0.5 to +0.7    -2.2 to +8.1      -5.1 to +0.9
+==================================  ==============  ==============  ================  ================
+
+* Clock insertion is inside the view's arcs. Its clock pins also carry the insertion as clock tree paths
+  (core_clk 1.90 to 2.09 ns at slow, 0.79 to 0.85 ns at fast). With ideal clocks the timer takes it back out
+  of the arcs, and the setup, hold and earliest output figures move by about 2 ns. The views are valid only
+  for a top with propagated clocks, which the hand-off SDC sets.
+* The setup and hold arcs already contain the 5% derate of the block's constraints, while the clock-to-output
+  arcs contain none. A top must apply the same ``set_timing_derate`` to the view's delay arcs. Without it
+  the latest output arrivals come out up to 244 ps early and the earliest up to 245 ps late at slow, both
+  optimistic.
+* The input slew and drive come from the SDC's sg13g2_buf_4 on every input, clock pins included. Without it
+  the figures move by up to 12 ps at the inputs and 32 ps at the outputs.
+* The output load of 10 fF is the SDC's. At 50 fF on both sides the view still agrees within 8.1 ps.
+* The view writer leaves out exceptions with ``-through`` or ``-to``. None of them touches a boundary path
+  of this block, since every such exception ends at a synchroniser's first stage or starts at a mark entry.
+  The ``-from`` bounds on the reset pins are the exceptions that the view cannot hold, as above.
+
+Bad inputs
+----------
+
+``make handoff-views-check-bad`` copies the fast view with the hold arc of bm_wr_valid shifted by -20 ps
+(``tests/cases/views_edited_arc.py``) and times it in the functional mode against the flat table:
+
+.. code-block:: text
+
+   OVER func  fast bm_wr_valid            hold_required   core_clk     0.6389    0.6190    -19.9 optimistic  over
+   FAIL 1 differences over 10.0 ps, 0 errors
+
+Two further bad inputs were run once by hand. The typical view timed in the fast session put all 870
+functional figures over the tolerance (worst +1,145 ps on bm_rd_data[20]). A view table with the rows of
+bc_retire removed and one value replaced by text failed with five errors, among them
+``port bc_retire is missing from the view`` and ``no value in 'bc_count[1] ...'``.
+
+Run times
+---------
+
+=============================================  ========
+Step                                           Time (s)
+=============================================  ========
+Flat session, functional mode (one corner)     70 to 90
+Flat session, shift (one corner)               40
+View session                                   2
+Whole ``make handoff-views-check``             366
+``make handoff-views-check-bad``               4
+=============================================  ========
+
+Each session runs alone on 4 threads.
+
+Not covered
+-----------
+
+* Shift is not judged and the reset pins are not judged, for the reasons above. Both are listed in the
+  check's report with every figure.
+* In the functional mode the reset pins also reach the inputs of the scan-mode reset muxes, which case
+  analysis blocks. These path ends have no clock, so the flat side gives them no figure.
+* The views' pulse-width and period limits, pin capacitances and transition and capacitance limits are not
+  compared.
+* Both sides use the open timer. The layout tool's reading of the views is not checked.
+* The top's real drivers and loads differ from the SDC's. Only the 50 fF load above was tried.
+* The 1.1 hand-off set has not been built yet, so this record holds only the 1.0 run.
