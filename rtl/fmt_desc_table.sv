@@ -41,6 +41,12 @@ module fmt_desc_table (
   localparam logic [7:0] LOG_SENT = 8'h45;   // valid, done, write_log
   localparam logic [7:0] LOG_LOST = 8'h65;   // framing_error added
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // REGISTER PORT
   // The access is made once per rise of desc_req, and desc_ack is held until
   // desc_req falls. A request withdrawn before its grant is dropped.
@@ -195,7 +201,7 @@ module fmt_desc_table (
 
   fmt_clock_gate u_stat_rd_next_gate (
     .clk         (clk),
-    .enable      (fetch_valid && fetch_ready),
+    .enable      ((fetch_valid && fetch_ready) || in_reset),
     .test_enable (test_enable),
     .gclk        (stat_rd_next_clk)
   );
@@ -210,7 +216,7 @@ module fmt_desc_table (
 
   fmt_clock_gate u_stat_wlog_next_gate (
     .clk         (clk),
-    .enable      (log_grant),
+    .enable      (log_grant || in_reset),
     .test_enable (test_enable),
     .gclk        (stat_wlog_next_clk)
   );
@@ -240,7 +246,7 @@ module fmt_desc_table (
 
   fmt_clock_gate u_port_state_gate (
     .clk         (clk),
-    .enable      (port_load),
+    .enable      (port_load || in_reset),
     .test_enable (test_enable),
     .gclk        (port_state_clk)
   );

@@ -50,6 +50,12 @@ module fmt_reorder (
   localparam int DEPTH = 8;
   localparam logic [4:0] POLL_INTERVAL = 5'd27;   // one read every 32 cycles
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   typedef enum logic [1:0] {
     SLOT_EMPTY     = 2'd0,
     SLOT_WAITING   = 2'd1,
@@ -139,7 +145,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_poll_timer_gate (
     .clk         (clk),
-    .enable      (poll_start || (poll_timer != '0)),
+    .enable      (poll_start || (poll_timer != '0) || in_reset),
     .test_enable (test_enable),
     .gclk        (poll_timer_clk)
   );
@@ -172,7 +178,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_arrival_tail_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || in_reset),
     .test_enable (test_enable),
     .gclk        (arrival_tail_clk)
   );
@@ -187,7 +193,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_arrival_head_gate (
     .clk         (clk),
-    .enable      (arrival_pop),
+    .enable      (arrival_pop || in_reset),
     .test_enable (test_enable),
     .gclk        (arrival_head_clk)
   );
@@ -203,7 +209,7 @@ module fmt_reorder (
   // count changes when a load and a pop do not meet
   fmt_clock_gate u_arrival_count_gate (
     .clk         (clk),
-    .enable      (load != arrival_pop),
+    .enable      ((load != arrival_pop) || in_reset),
     .test_enable (test_enable),
     .gclk        (arrival_count_clk)
   );
@@ -309,7 +315,7 @@ module fmt_reorder (
     // state
     fmt_clock_gate u_slot_state_gate (
       .clk         (clk),
-      .enable      (loading || releasing || judged || opening),
+      .enable      (loading || releasing || judged || opening || in_reset),
       .test_enable (test_enable),
       .gclk        (slot_state_clk)
     );
@@ -415,7 +421,23 @@ module fmt_reorder (
   end
 
   // released descriptor
+  logic pending_slot_clk;
   logic pending_clk;
+
+  fmt_clock_gate u_pending_slot_gate (
+    .clk         (clk),
+    .enable      (release_now || in_reset),
+    .test_enable (test_enable),
+    .gclk        (pending_slot_clk)
+  );
+
+  always_ff @(posedge pending_slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_slot <= '0;
+    end else begin
+      pending_slot <= release_slot;
+    end
+  end
 
   fmt_clock_gate u_pending_gate (
     .clk         (clk),
@@ -423,14 +445,6 @@ module fmt_reorder (
     .test_enable (test_enable),
     .gclk        (pending_clk)
   );
-
-  always_ff @(posedge pending_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_slot <= '0;
-    end else begin
-      pending_slot <= release_slot;
-    end
-  end
 
   always_ff @(posedge pending_clk) begin
     pending_lba <= slot_lba[release_slot];
@@ -443,7 +457,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_drain_bank_gate (
     .clk         (clk),
-    .enable      (drain_start),
+    .enable      (drain_start || in_reset),
     .test_enable (test_enable),
     .gclk        (drain_bank_clk)
   );
@@ -458,7 +472,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_drain_addr_gate (
     .clk         (clk),
-    .enable      (drain_start || drain_issue),
+    .enable      (drain_start || drain_issue || in_reset),
     .test_enable (test_enable),
     .gclk        (drain_addr_clk)
   );
@@ -627,7 +641,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_queue_write_gate (
     .clk         (clk),
-    .enable      (queue_push),
+    .enable      (queue_push || in_reset),
     .test_enable (test_enable),
     .gclk        (queue_write_clk)
   );
@@ -642,7 +656,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_queue_read_gate (
     .clk         (clk),
-    .enable      (word_pop),
+    .enable      (word_pop || in_reset),
     .test_enable (test_enable),
     .gclk        (queue_read_clk)
   );
@@ -657,7 +671,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_queue_count_gate (
     .clk         (clk),
-    .enable      (queue_push != word_pop),
+    .enable      ((queue_push != word_pop) || in_reset),
     .test_enable (test_enable),
     .gclk        (queue_count_clk)
   );
@@ -674,7 +688,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_reserved_gate (
     .clk         (clk),
-    .enable      (drain_issue != word_pop),
+    .enable      ((drain_issue != word_pop) || in_reset),
     .test_enable (test_enable),
     .gclk        (reserved_clk)
   );
@@ -742,7 +756,7 @@ module fmt_reorder (
 
   fmt_clock_gate u_cnt_sectors_read_gate (
     .clk         (clk),
-    .enable      (bm_rd_valid && bm_rd_ready && bm_rd_last),
+    .enable      ((bm_rd_valid && bm_rd_ready && bm_rd_last) || in_reset),
     .test_enable (test_enable),
     .gclk        (cnt_sectors_read_clk)
   );
