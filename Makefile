@@ -196,6 +196,55 @@ handoff-sdc-check: $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 	done; \
 	exit $$status
 
+# VIEWS TIMED BACK
+# Each Liberty view, as one cell in a wrapper, against the flat block from
+# the hand-off netlist and parasitics, port by port in each mode and corner.
+# The functional mode is judged; shift reaches the views only through their
+# functional clock pins and is listed. One session at a time keeps the
+# thread count.
+VIEWS_DIR ?= build/views
+VIEWS_TOLERANCE ?= 0.010
+VIEWS_SESSIONS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEWS_TABLES = $(foreach session,$(VIEWS_SESSIONS),$(VIEWS_DIR)/flat_$(session).tsv $(VIEWS_DIR)/view_$(session).tsv)
+VIEWS_SCRIPTS = flow/check_views.tcl flow/settings.tcl flow/corners.tcl
+
+# views_session side, mode, corner, Liberty view, table
+views_session = VIEWS_SIDE=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBERTY=$(4) VIEWS_TABLE=$(5) \
+	VIEWS_WORK=$(dir $(5)) VIEWS_NETLIST=$(HANDOFF_DIR)/moraine_fmt.v \
+	VIEWS_SPEF=$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(3)).spef VIEWS_SDC=$(HANDOFF_DIR)/moraine_fmt_$(2)_$(3).sdc \
+	$(TIMER) -threads $(HANDOFF_THREADS) flow/check_views.tcl > $(basename $(5)).log 2>&1 \
+	|| (tail -25 $(basename $(5)).log; exit 1)
+views_mode = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_DIR)/flat_%.tsv: $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(VIEWS_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call views_session,flat,$(call views_mode,$*),$(call views_corner,$*),-,$@)
+
+$(VIEWS_DIR)/view_%.tsv: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(corner).lib) $(HANDOFF_SDCS) \
+		$(VIEWS_SCRIPTS)
+	@mkdir -p $(@D)
+	$(call views_session,view,$(call views_mode,$*),$(call views_corner,$*),$(HANDOFF_DIR)/moraine_fmt_$(call views_corner,$*).lib,$@)
+
+.PHONY: handoff-views-check handoff-views-check-bad
+handoff-views-check: $(VIEWS_TABLES) flow/check_views.py
+	$(PYTHON3) flow/check_views.py $(VIEWS_DIR) --tolerance $(VIEWS_TOLERANCE) --report $(VIEWS_DIR)/report.txt
+
+# The fast view with the hold arc of bm_wr_valid 20 ps short must fail
+VIEWS_BAD_DIR = $(VIEWS_DIR)/bad
+
+handoff-views-check-bad: $(VIEWS_DIR)/flat_func_fast.tsv $(HANDOFF_DIR)/moraine_fmt_fast.lib tests/cases/views_edited_arc.py \
+		flow/check_views.py $(VIEWS_SCRIPTS)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	$(PYTHON3) tests/cases/views_edited_arc.py $(HANDOFF_DIR)/moraine_fmt_fast.lib $(VIEWS_BAD_DIR)/moraine_fmt_fast.lib \
+		--pin bm_wr_valid --timing-type hold_rising --delta -0.020
+	cp $(VIEWS_DIR)/flat_func_fast.tsv $(VIEWS_BAD_DIR)/
+	$(call views_session,view,func,fast,$(VIEWS_BAD_DIR)/moraine_fmt_fast.lib,$(VIEWS_BAD_DIR)/view_func_fast.tsv)
+	! $(PYTHON3) flow/check_views.py $(VIEWS_BAD_DIR) --modes func --corners fast --tolerance $(VIEWS_TOLERANCE) \
+		> $(VIEWS_BAD_DIR)/check.log
+	grep -E "^OVER func +fast bm_wr_valid +hold_required .* optimistic +over$$" $(VIEWS_BAD_DIR)/check.log
+	@echo "the edited hold arc was caught"
+
 # PICTURES
 $(PNR_DIR)/floorplan.png: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
 	FLOW_BUILD=$(PNR_DIR) FLOW_PICTURE_DEF=$(PNR_DIR)/6_detail_place.def FLOW_PICTURE=$@ \
@@ -330,6 +379,7 @@ signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(PNR_DIR)/4_global_place.odb 
 	$(PYTHON3) flow/check_top_metal.py $(PNR_DIR)/final.gds || status=1; \
 	$(CHECK_FLOORPLAN) --global-placement $(PNR_DIR)/4_global_place.def --placed $(PNR_DIR)/6_detail_place.def || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
+	$(MAKE) --no-print-directory handoff-views-check || status=1; \
 	exit $$status
 
 # Each own check must fail on its bad input
@@ -347,6 +397,7 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 	grep -q "pin 'u_hazard.g_entry\[3\].entry_start\[48\].*not found" $(CHECK_DIR)/cases/handoff_sdc_reference_pin.log
 	! $(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef,tests/cases/handoff_sdc_sourced/moraine_fmt.sdc,$(CHECK_DIR)/cases/handoff_sdc_sourced.log)
 	grep -q "constraints source /opt/signoff/sdc.tcl" $(CHECK_DIR)/cases/handoff_sdc_sourced.log
+	$(MAKE) --no-print-directory handoff-views-check-bad
 	@echo "each own check failed on its bad input"
 
 # SIGN-OFF

@@ -222,10 +222,19 @@ def check_utilization(layout, masters, settings, report):
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     report.note("utilization", f"{utilization:.4f} (cells and macros {used:.0f} um2 over core {core_area:.0f} um2)")
-    if abs(utilization - target) > tolerance:
-        report.fail("utilization", f"{utilization:.4f} is outside {target} +- {tolerance}")
     width = (right - left) / units
     height = (top - bottom) / units
+    frozen = settings.get("frozen_core", [])
+    if frozen:
+        # The outline was sized at RTL freeze; a later netlist may fill less of it, never more
+        frozen_width, frozen_height = (float(value) for value in frozen)
+        if abs(width - frozen_width) > 0.005 or abs(height - frozen_height) > 0.005:
+            report.fail("utilization", f"core {width:.2f} x {height:.2f} um is not the outline fixed at RTL freeze, "
+                        f"{frozen_width:.2f} x {frozen_height:.2f} um")
+        if utilization > target + tolerance:
+            report.fail("utilization", f"{utilization:.4f} is over {target} + {tolerance} in the frozen outline")
+    elif abs(utilization - target) > tolerance:
+        report.fail("utilization", f"{utilization:.4f} is outside {target} +- {tolerance}")
     aspect = float(settings["aspect_ratio"])
     if abs(width / height - aspect) > 0.02 * aspect:
         report.fail("utilization", f"core {width:.2f} x {height:.2f} um is not {aspect}:1")

@@ -106,14 +106,19 @@ proc read_constraints {{file ""} {mode ""}} {
 # Until the tree stands the clocks are ideal, and a clock gate's clock pin would
 # arrive with its registers. The gate really sits a subtree above them, so its
 # enable is timed against a clock that comes early by that subtree's delay.
-proc gate_clock_early {} {
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    return
-  }
+proc gate_clock_pins {} {
   set pins {}
   foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $::clock_gate_cell"] {
     lappend pins [$cell find_pin CLK]
   }
+  return $pins
+}
+
+proc gate_clock_early {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return
+  }
+  set pins [gate_clock_pins]
   if {[llength $pins] > 0} {
     set_clock_latency -$::gate_early_arrival $pins
   }

@@ -129,6 +129,11 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
+# The gates' early clock of the placement stages gives way to the tree's own
+set gate_pins [gate_clock_pins]
+if {[llength $gate_pins] > 0} {
+  unset_clock_latency $gate_pins
+}
 clock_tree_synthesis \
   -sink_clustering_size $tree_cluster_size \
   -distance_between_buffers $tree_buffer_distance \
@@ -272,6 +277,10 @@ foreach load $macro_clock_loads {
   set chosen ""
   foreach entry [lsort -real -index 0 $ranked] {
     set leaf [lindex $entry 1]
+    # a clock gate drives registers too, but is no buffer to copy
+    if {[$leaf findITerm A] eq "NULL"} {
+      continue
+    }
     set parent [[$leaf findITerm A] getNet]
     if {[input_count $parent] < $tree_cluster_size && [ungated $leaf $roots]} {
       set chosen $leaf

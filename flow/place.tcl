@@ -49,8 +49,14 @@ set placed_utilization [utilization]
 
 write_report utilization.txt [format "scan_netlist %.4f\nglobal_placement %.4f\ntarget %.3f\ntolerance %.3f\n" \
   $scan_utilization $placed_utilization $target_utilization $utilization_tolerance]
+# The outline fixed at RTL freeze was sized to the target; a later netlist
+# may fill less of it, and nothing is added to make up the difference
 foreach value [list $scan_utilization $placed_utilization] {
-  if {abs($value - $target_utilization) > $utilization_tolerance} {
+  if {[llength $frozen_core] == 2} {
+    if {$value > $target_utilization + $utilization_tolerance} {
+      fail [format "utilization %.4f is over %.3f + %.3f in the frozen outline" $value $target_utilization $utilization_tolerance]
+    }
+  } elseif {abs($value - $target_utilization) > $utilization_tolerance} {
     fail [format "utilization %.4f is outside %.3f +- %.3f" $value $target_utilization $utilization_tolerance]
   }
 }
