@@ -155,3 +155,31 @@ zone-sim-bad:
 	! $(ZONE_SIM) --out $(ZONE_SIM_DIR)_bad --plusarg +zone_stop_in_record=8
 	grep -q 'not idle after descriptor .* (nrz_rx_ready 0)' $(ZONE_SIM_DIR)_bad/test=zone.log
 	@echo "the stop inside a record was caught"
+
+# CLOCK GATE ENABLES
+# Every listed bench run and the zone run on the RTL with the enable check
+# bound to each fmt_clock_gate
+GATE_SIM_DIR ?= build/gating
+GATE_SIM = $(PYTHON3) tools/sim.py --threads 4 --extra tests/gating/clock_gate_check.sv
+
+.PHONY: gate-enable-sim gate-enable-sim-bad
+gate-enable-sim:
+	rm -rf $(GATE_SIM_DIR)
+	$(GATE_SIM) --out $(GATE_SIM_DIR)
+	$(GATE_SIM) --out $(GATE_SIM_DIR) --only +test=zone
+
+# The word gate of the read gearbox without the rx_valid qualifier of its
+# enable, which then reads the unreset head of the read buffer's output queue:
+# the bench alone passes the copy, and with the check the same run must fail
+# on the check's message
+GATE_BAD_DIR = $(GATE_SIM_DIR)_bad
+GATE_BAD_RUN = --only +test=regs --replace rtl/fmt_rd_gearbox.sv=$(GATE_BAD_DIR)/fmt_rd_gearbox.sv
+gate-enable-sim-bad:
+	rm -rf $(GATE_BAD_DIR)
+	mkdir -p $(GATE_BAD_DIR)
+	$(PYTHON3) tests/gating/remove_qualifier.py rtl/fmt_rd_gearbox.sv u_word_gate $(GATE_BAD_DIR)/fmt_rd_gearbox.sv
+	$(PYTHON3) tools/sim.py --threads 4 --out $(GATE_BAD_DIR)/plain $(GATE_BAD_RUN)
+	! $(GATE_SIM) --out $(GATE_BAD_DIR)/checked $(GATE_BAD_RUN)
+	grep -q '^BENCH PASS$$' $(GATE_BAD_DIR)/checked/test=regs.log
+	grep -m 1 'clock gate enable unknown: .*u_rd_gearbox\.u_word_gate\..* enable x' $(GATE_BAD_DIR)/checked/test=regs.log
+	@echo "the enable without its qualifier was caught"
