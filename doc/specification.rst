@@ -404,11 +404,12 @@ the capture cycle scan_en is 0 and the gates act on their enables, so the enable
 logic. A gated register stays in the chain of its clock's domain.
 
 The domain resets act on the registers' asynchronous clears, which do not pass through the gate, so a closed
-gate never delays a reset. A gate has no reset of its own. During a reset the enables that come from registers
-are low, since those registers are held in reset, and the gated registers without a reset keep their contents,
-as they did with a hold multiplexer. The two enables that read an input port can be high during a reset (for
-example bm_rd_ready high while bm_rd_valid is cleared), so bm_rd_data and nrz_tx_data may load during a reset.
-Their contents are undefined while their valid is low, so this is not seen at the ports.
+gate never delays a reset. A gate has no reset of its own. A gate whose registers have a reset also opens while
+that reset is held. In silicon the clear needs no clock, but a two-state simulation whose domain reset starts
+low, with no falling edge, clears a register only at a clock edge, and with the gate closed it would never see
+one. Such a gate can also load the registers without a reset that share it, and the enables that read an input
+port (bm_rd_ready, nrz_tx_ready) can be high during a reset as well. Every register so loaded is either cleared
+again or rewritten before it is read, so nothing of it is seen at the ports.
 
 rc_clk may change its period at a rising edge and may stop in either phase between records. The gate's latch is
 closed while the clock is high and the AND passes only the high phase of a cycle whose enable was latched at

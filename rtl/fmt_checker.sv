@@ -57,6 +57,12 @@ module fmt_checker (
   output logic        ev_framing_error
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // OPEN RECORD
   // A record that starts without a reserved bank breaks the protocol and is
   // not taken. Every record ends with an END mark: after a complete record it
@@ -112,7 +118,7 @@ module fmt_checker (
 
   fmt_clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take || in_reset),
     .test_enable (test_enable),
     .gclk        (descriptor_clk)
   );
@@ -197,7 +203,7 @@ module fmt_checker (
 
   fmt_clock_gate u_verdict_gate (
     .clk         (clk),
-    .enable      (close),
+    .enable      (close || in_reset),
     .test_enable (test_enable),
     .gclk        (verdict_clk)
   );
@@ -236,7 +242,7 @@ module fmt_checker (
 
   fmt_clock_gate u_holdoff_gate (
     .clk         (clk),
-    .enable      (record_begun || (holdoff != '0)),
+    .enable      (record_begun || (holdoff != '0) || in_reset),
     .test_enable (test_enable),
     .gclk        (holdoff_clk)
   );
@@ -270,7 +276,7 @@ module fmt_checker (
 
   fmt_clock_gate u_misdirected_gate (
     .clk         (clk),
-    .enable      (close && misdirected),
+    .enable      (close && misdirected || in_reset),
     .test_enable (test_enable),
     .gclk        (misdirected_clk)
   );
@@ -287,7 +293,7 @@ module fmt_checker (
 
   fmt_clock_gate u_crc_error_gate (
     .clk         (clk),
-    .enable      (close && crc_error),
+    .enable      (close && crc_error || in_reset),
     .test_enable (test_enable),
     .gclk        (crc_error_clk)
   );
@@ -304,7 +310,7 @@ module fmt_checker (
 
   fmt_clock_gate u_framing_error_gate (
     .clk         (clk),
-    .enable      (framing_count),
+    .enable      (framing_count || in_reset),
     .test_enable (test_enable),
     .gclk        (framing_error_clk)
   );

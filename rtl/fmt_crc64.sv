@@ -10,6 +10,12 @@ module fmt_crc64 (
   output logic [31:0] crc                // includes the word given two cycles earlier
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
 
   // Polynomial 0x04C11DB7, most significant bit first, nothing reflected.
@@ -72,7 +78,7 @@ module fmt_crc64 (
 
   fmt_clock_gate u_crc_gate (
     .clk         (clk),
-    .enable      (word_valid),
+    .enable      (word_valid || in_reset),
     .test_enable (test_enable),
     .gclk        (crc_clk)
   );

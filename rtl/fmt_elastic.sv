@@ -90,6 +90,12 @@ module fmt_elastic #(
 
   assign write_clear_n = scan_mode ? write_rst_n : write_clear_delay[WRITE_CLEAR_STAGES-1];
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic write_clearing;
+
+  assign write_clearing = !write_clear_n;
+
   always_ff @(posedge write_clk or negedge write_clear_n) begin
     if (!write_clear_n) begin
       write_live <= 1'b0;
@@ -125,6 +131,12 @@ module fmt_elastic #(
   end
 
   assign read_clear_n = scan_mode ? read_rst_n : read_clear_delay[READ_CLEAR_STAGES-1];
+
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic read_clearing;
+
+  assign read_clearing = !read_clear_n;
 
   always_ff @(posedge read_clk or negedge read_clear_n) begin
     if (!read_clear_n) begin
@@ -244,7 +256,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_write_take_gate (
     .clk         (write_clk),
-    .enable      (write_take),
+    .enable      (write_take || write_clearing),
     .test_enable (test_enable),
     .gclk        (write_take_clk)
   );
@@ -262,7 +274,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_mark_write_gate (
     .clk         (write_clk),
-    .enable      (mark_take),
+    .enable      (mark_take || write_clearing),
     .test_enable (test_enable),
     .gclk        (mark_write_clk)
   );
@@ -340,7 +352,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_mark_retire_gate (
     .clk         (write_clk),
-    .enable      (mark_retire),
+    .enable      (mark_retire || write_clearing),
     .test_enable (test_enable),
     .gclk        (mark_retire_clk)
   );
@@ -470,7 +482,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_read_pointer_gate (
     .clk         (read_clk),
-    .enable      (issue_data),
+    .enable      (issue_data || read_clearing),
     .test_enable (test_enable),
     .gclk        (read_pointer_clk)
   );
@@ -488,7 +500,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_mark_read_gate (
     .clk         (read_clk),
-    .enable      (consume_mark),
+    .enable      (consume_mark || read_clearing),
     .test_enable (test_enable),
     .gclk        (mark_read_clk)
   );
@@ -509,7 +521,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_output_count_gate (
     .clk         (read_clk),
-    .enable      (output_issue ^ pop),
+    .enable      (output_issue ^ pop || read_clearing),
     .test_enable (test_enable),
     .gclk        (output_count_clk)
   );
@@ -629,7 +641,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_output_write_gate (
     .clk         (read_clk),
-    .enable      (captured_valid),
+    .enable      (captured_valid || read_clearing),
     .test_enable (test_enable),
     .gclk        (output_write_clk)
   );
@@ -644,7 +656,7 @@ module fmt_elastic #(
 
   fmt_clock_gate u_output_read_gate (
     .clk         (read_clk),
-    .enable      (pop),
+    .enable      (pop || read_clearing),
     .test_enable (test_enable),
     .gclk        (output_read_clk)
   );

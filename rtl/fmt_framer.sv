@@ -38,6 +38,12 @@ module fmt_framer (
   output logic [7:0]  log_band_seq
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int BANKS = 6;
 
   // CURRENT SECTOR
@@ -48,7 +54,7 @@ module fmt_framer (
 
   fmt_clock_gate u_first_word_gate (
     .clk         (clk),
-    .enable      (word_first),
+    .enable      (word_first || in_reset),
     .test_enable (test_enable),
     .gclk        (first_word_clk)
   );

@@ -23,6 +23,12 @@ module fmt_hazard #(
   output logic        ev_push_overflow
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int INDEX_WIDTH = $clog2(HAZARD_ENTRIES);
   localparam int COUNT_WIDTH = $clog2(HAZARD_ENTRIES + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(HAZARD_ENTRIES - 1);
@@ -106,7 +112,7 @@ module fmt_hazard #(
 
   fmt_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (retire_apply),
+    .enable      (retire_apply || in_reset),
     .test_enable (test_enable),
     .gclk        (head_clk)
   );
@@ -121,7 +127,7 @@ module fmt_hazard #(
 
   fmt_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (push_apply),
+    .enable      (push_apply || in_reset),
     .test_enable (test_enable),
     .gclk        (tail_clk)
   );
@@ -137,7 +143,7 @@ module fmt_hazard #(
   // occupancy changes only when a push or a retire comes alone
   fmt_clock_gate u_occupied_gate (
     .clk         (clk),
-    .enable      (push_apply != retire_apply),
+    .enable      (push_apply != retire_apply || in_reset),
     .test_enable (test_enable),
     .gclk        (occupied_clk)
   );

@@ -30,6 +30,12 @@ module fmt_mode_ctrl (
   output logic       ev_band_done
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   typedef enum logic [1:0] {
     MODE_WRITE   = 2'd0,
     MODE_CLOSING = 2'd1,                  // intake closed, staged sectors draining
@@ -67,7 +73,7 @@ module fmt_mode_ctrl (
   // MODE
   fmt_clock_gate u_mode_gate (
     .clk         (clk),
-    .enable      (mode_change),
+    .enable      (mode_change || in_reset),
     .test_enable (test_enable),
     .gclk        (mode_clk)
   );

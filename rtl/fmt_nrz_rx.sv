@@ -31,6 +31,12 @@ module fmt_nrz_rx #(
 
   assign rst_n = rc_rst_n & core_rst_n;
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // PIN REGISTERS
   logic        valid_held;
   logic        start_held;
@@ -90,7 +96,7 @@ module fmt_nrz_rx #(
 
   fmt_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (start_accepted | (inside_transfer & ~last_transfer)),
+    .enable      (start_accepted | (inside_transfer & ~last_transfer) || in_reset),
     .test_enable (test_enable),
     .gclk        (count_clk)
   );

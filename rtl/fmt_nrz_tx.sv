@@ -23,6 +23,12 @@ module fmt_nrz_tx (
 
   assign rst_n = rc_rst_n & core_rst_n;
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // The ready pin only enables the output registers, since a transfer happens
   // on the same edge that sees it, and a registered copy would come a cycle late.
   assign stream_ready = ~nrz_tx_valid | nrz_tx_ready;
@@ -51,7 +57,7 @@ module fmt_nrz_tx (
 
   fmt_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || in_reset),
     .test_enable (test_enable),
     .gclk        (data_clk)
   );

@@ -21,6 +21,12 @@ module fmt_rd_gearbox (
   output logic        record_end
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam logic [11:0] LAST_TRANSFER = 12'd2057;
 
   // The checker never stalls the buffer.
@@ -53,7 +59,7 @@ module fmt_rd_gearbox (
 
   fmt_clock_gate u_gather_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept || in_reset),
     .test_enable (test_enable),
     .gclk        (gather_clk)
   );

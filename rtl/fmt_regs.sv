@@ -55,6 +55,12 @@ module fmt_regs (
   input  logic        ev_band_done
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // ADDRESS MAP
   localparam logic [5:0] ADDRESS_ID                = 6'h00;
   localparam logic [5:0] ADDRESS_CTRL              = 6'h01;
@@ -138,7 +144,7 @@ module fmt_regs (
 
   fmt_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (state_load),
+    .enable      (state_load || in_reset),
     .test_enable (test_enable),
     .gclk        (state_clk)
   );
@@ -170,7 +176,7 @@ module fmt_regs (
 
   fmt_clock_gate u_descriptor_request_gate (
     .clk         (clk),
-    .enable      (start & needs_core),
+    .enable      (start & needs_core || in_reset),
     .test_enable (test_enable),
     .gclk        (descriptor_request_clk)
   );
@@ -189,7 +195,7 @@ module fmt_regs (
 
   fmt_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (snapshot_load),
+    .enable      (snapshot_load || in_reset),
     .test_enable (test_enable),
     .gclk        (snapshot_clk)
   );
@@ -266,7 +272,7 @@ module fmt_regs (
 
   fmt_clock_gate u_irq_status_gate (
     .clk         (clk),
-    .enable      ((events != 8'h00) | write_irq_status),
+    .enable      ((events != 8'h00) | write_irq_status || in_reset),
     .test_enable (test_enable),
     .gclk        (irq_status_clk)
   );
@@ -286,7 +292,7 @@ module fmt_regs (
 
   fmt_clock_gate u_irq_enable_gate (
     .clk         (clk),
-    .enable      (write_irq_enable),
+    .enable      (write_irq_enable || in_reset),
     .test_enable (test_enable),
     .gclk        (irq_enable_clk)
   );
@@ -304,7 +310,7 @@ module fmt_regs (
 
   fmt_clock_gate u_format_gate (
     .clk         (clk),
-    .enable      (write_format),
+    .enable      (write_format || in_reset),
     .test_enable (test_enable),
     .gclk        (format_clk)
   );
@@ -322,7 +328,7 @@ module fmt_regs (
 
   fmt_clock_gate u_band_seq_gate (
     .clk         (clk),
-    .enable      (write_band_seq),
+    .enable      (write_band_seq || in_reset),
     .test_enable (test_enable),
     .gclk        (band_seq_clk)
   );
@@ -340,7 +346,7 @@ module fmt_regs (
 
   fmt_clock_gate u_desc_index_gate (
     .clk         (clk),
-    .enable      (write_desc_index),
+    .enable      (write_desc_index || in_reset),
     .test_enable (test_enable),
     .gclk        (desc_index_clk)
   );
@@ -358,7 +364,7 @@ module fmt_regs (
 
   fmt_clock_gate u_staged_gate (
     .clk         (clk),
-    .enable      (write_desc_lo),
+    .enable      (write_desc_lo || in_reset),
     .test_enable (test_enable),
     .gclk        (staged_clk)
   );
@@ -413,7 +419,7 @@ module fmt_regs (
 
   fmt_clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      (finish),
+    .enable      (finish || in_reset),
     .test_enable (test_enable),
     .gclk        (read_data_clk)
   );

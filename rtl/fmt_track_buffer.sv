@@ -31,6 +31,12 @@ module fmt_track_buffer (
   output logic [63:0] read_data
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int BANKS = 6;
 
   // WRITE LAUNCH STAGE
@@ -167,7 +173,7 @@ module fmt_track_buffer (
 
   fmt_clock_gate u_pin_bank_gate (
     .clk         (clk),
-    .enable      (|read_taken),
+    .enable      (|read_taken || in_reset),
     .test_enable (test_enable),
     .gclk        (pin_bank_clk)
   );

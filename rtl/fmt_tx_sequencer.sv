@@ -49,6 +49,12 @@ module fmt_tx_sequencer (
   output logic [31:0] cnt_sectors_sent
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int BANKS = 6;
   localparam int DEPTH = 4;              // gearbox queue entries
 
@@ -112,7 +118,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (send_start || issue),
+    .enable      (send_start || issue || in_reset),
     .test_enable (test_enable),
     .gclk        (entry_clk)
   );
@@ -179,7 +185,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_reserved_gate (
     .clk         (clk),
-    .enable      (tx_abort || (issue != gear_pop)),
+    .enable      (tx_abort || (issue != gear_pop) || in_reset),
     .test_enable (test_enable),
     .gclk        (reserved_clk)
   );
@@ -234,7 +240,7 @@ module fmt_tx_sequencer (
 
     fmt_clock_gate u_state_gate (
       .clk         (clk),
-      .enable      (alloc_hit || done_hit || start_hit || sent_hit || abort_hit || end_hit || free_hit),
+      .enable      (alloc_hit || done_hit || start_hit || sent_hit || abort_hit || end_hit || free_hit || in_reset),
       .test_enable (test_enable),
       .gclk        (state_clk)
     );
@@ -281,7 +287,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_alloc_gate (
     .clk         (clk),
-    .enable      (stage_alloc),
+    .enable      (stage_alloc || in_reset),
     .test_enable (test_enable),
     .gclk        (alloc_clk)
   );
@@ -296,7 +302,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_send_gate (
     .clk         (clk),
-    .enable      (tx_abort || issue_end),
+    .enable      (tx_abort || issue_end || in_reset),
     .test_enable (test_enable),
     .gclk        (send_clk)
   );
@@ -313,7 +319,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_sent_gate (
     .clk         (clk),
-    .enable      (tx_abort || sent_apply),
+    .enable      (tx_abort || sent_apply || in_reset),
     .test_enable (test_enable),
     .gclk        (sent_clk)
   );
@@ -330,7 +336,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_log_gate (
     .clk         (clk),
-    .enable      (log_grant),
+    .enable      (log_grant || in_reset),
     .test_enable (test_enable),
     .gclk        (log_clk)
   );
@@ -374,7 +380,7 @@ module fmt_tx_sequencer (
 
   fmt_clock_gate u_sent_count_gate (
     .clk         (clk),
-    .enable      (log_grant && !log_lost),
+    .enable      (log_grant && !log_lost || in_reset),
     .test_enable (test_enable),
     .gclk        (sent_count_clk)
   );

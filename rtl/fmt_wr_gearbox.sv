@@ -21,6 +21,12 @@ module fmt_wr_gearbox (
   input  logic        wr_ready
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   localparam int DEPTH = 4;
 
   // ENTRY QUEUE
@@ -88,7 +94,7 @@ module fmt_wr_gearbox (
 
   fmt_clock_gate u_queue_write_gate (
     .clk         (clk),
-    .enable      (gear_flush || gear_valid),
+    .enable      (gear_flush || gear_valid || in_reset),
     .test_enable (test_enable),
     .gclk        (queue_write_clk)
   );
@@ -105,7 +111,7 @@ module fmt_wr_gearbox (
 
   fmt_clock_gate u_queue_read_gate (
     .clk         (clk),
-    .enable      (gear_flush || gear_pop),
+    .enable      (gear_flush || gear_pop || in_reset),
     .test_enable (test_enable),
     .gclk        (queue_read_clk)
   );
@@ -122,7 +128,7 @@ module fmt_wr_gearbox (
 
   fmt_clock_gate u_queue_count_gate (
     .clk         (clk),
-    .enable      (gear_flush || (gear_valid != gear_pop)),
+    .enable      (gear_flush || (gear_valid != gear_pop) || in_reset),
     .test_enable (test_enable),
     .gclk        (queue_count_clk)
   );
@@ -142,7 +148,7 @@ module fmt_wr_gearbox (
   // gear_pop is only ever high with wr_valid
   fmt_clock_gate u_phase_gate (
     .clk         (clk),
-    .enable      (gear_flush || wr_valid),
+    .enable      (gear_flush || wr_valid || in_reset),
     .test_enable (test_enable),
     .gclk        (phase_clk)
   );

@@ -32,6 +32,12 @@ module fmt_wr_ingress (
   output logic [31:0] stat_write_count
 );
 
+  // The gates of registers with a reset also open while the reset is held. A
+  // simulator whose reset starts low, with no falling edge, still clears them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // PIN REGISTERS
   logic        valid_pin;
   logic        ready_offered;              // bm_wr_ready at the edge that sampled valid_pin
@@ -64,7 +70,7 @@ module fmt_wr_ingress (
 
   fmt_clock_gate u_word_count_gate (
     .clk         (clk),
-    .enable      (taken),
+    .enable      (taken || in_reset),
     .test_enable (test_enable),
     .gclk        (word_count_clk)
   );
@@ -98,7 +104,7 @@ module fmt_wr_ingress (
 
   fmt_clock_gate u_sector_gate (
     .clk         (clk),
-    .enable      (word_first),
+    .enable      (word_first || in_reset),
     .test_enable (test_enable),
     .gclk        (sector_clk)
   );
