@@ -5,7 +5,7 @@ The plan was reviewed before any design work, against the requirements alone, by
 it. Only faults that could be shown with a failing case were kept. A first review found DR-1 to DR-9, and a
 second review of the revised plan found S1 to S5. The protocol models then found M1 to M5 in the plan as
 reviewed, each with a counterexample trace (see the specification, section Protocol models). The testbench
-later found V1 in the RTL. The clock gating of release 1.1 was reviewed the same way before the RTL changed,
+later found V1 in the RTL, and the sign-off's two-state bench found V2 in the gated RTL. The clock gating of release 1.1 was reviewed the same way before the RTL changed,
 and that review found G1 to G4. Each fault below is fixed in the specification unless the row says otherwise. No
 target was eased.
 
@@ -185,6 +185,15 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - Taking an END alone starts the hold-off like a record start (RTL fix in fmt_checker).
      - errors (core_clk slowed so that the read buffer overflows, then a one-transfer record whose start is
        lost, followed by a record in the same band)
+   * - V2
+     - In the sign-off's two-state bench the domain resets start low with no falling edge. A register with an
+       asynchronous reset behind a closed gate then saw neither a reset edge nor a clock edge and was never
+       cleared (WLOG_NEXT read 0x04 for 0x84, FORMAT read 0 for 4d46), and seven of the twelve runs failed.
+     - high
+     - Every gate whose registers have a reset also opens while that reset is held (RTL fix in every gated
+       unit). The registers without a reset that share such a gate are rewritten before they are read.
+     - Every bench run in the sign-off's two-state simulator, with the same logs as before in the four-state
+       simulator
    * - G1
      - The plan put the delay below a gate at 0.3 ns. A gate drives at most eight loads, so 64 registers need a
        gate, eight buffers and eight registers on each, which takes 0.52 ns at the slow corner with no wire,

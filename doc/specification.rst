@@ -380,9 +380,11 @@ compact group, and the gate's enable setup takes another 0.2 ns. The gate's cloc
 times the enable against the gate's own clock arrival as a gating check. Before the tree is built the clocks
 are ideal, so the layout flow adds a gating setup margin of 0.75 ns on the gates until the tree stands.
 
-Enables come from registers of the same clock, with two exceptions that read an input port directly. bm_rd_data
-loads when the word on the pins is taken or the pins are empty, which reads bm_rd_ready, and nrz_tx_data loads
-on nrz_tx_ready in the same way. With the gate's early clock, bm_rd_ready has about 3.9 ns from its pin to the
+Enables come from registers of the same clock, with two exceptions that read an input port directly. The
+release window's output stage loads when the word on the pins is taken or the pins are empty, which reads
+bm_rd_ready. Its gates for bm_rd_data, bm_rd_lba and bm_rd_status, the word queue's read pointer and count,
+the reservation count and the sector count all take that term. nrz_tx_data loads on nrz_tx_ready in the same
+way. With the gate's early clock, bm_rd_ready has about 3.9 ns from its pin to the
 gate (8.51 ns less its 3.4 ns input delay, the setup uncertainty, the gate's setup and 0.7 ns of early arrival),
 and nrz_tx_ready about 5.8 ns. An enable that is unknown would make every register behind the gate load in
 four-state simulation of the RTL (a change from 0 to x counts as a rising edge) and go unknown in the netlist,
