@@ -403,7 +403,7 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
 # the sign-off command, the own checks, the scan, unknown-state,
-# metastability and zone-change simulations, the gated share and the skew left
+# metastability, zone-change and gate-enable simulations, the gated share and the skew left
 # to the top run. Synthesis
 # reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
@@ -419,6 +419,7 @@ signoff:
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
 	$(MAKE) meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
+	$(MAKE) gate-enable-sim gate-enable-sim-bad || status=1; \
 	$(MAKE) gated-share register-census-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
@@ -478,7 +479,7 @@ ci-equivalence: ci-layout
 
 ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
-		meta-sim meta-sim-bad zone-sim zone-sim-bad)
+		meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)

@@ -213,7 +213,8 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - low
      - A check bound to every fmt_clock_gate fails a run in which an enable is unknown at a rising clock edge
        after the resets are released. The netlist unknown-output run checks the qualification as well.
-     - The enable check in every bench run on the RTL, with its bad case, and the unknown-output runs on the
+     - The enable check bound to every gate in all twelve bench runs and the zone run on the RTL (make
+       gate-enable-sim, with a bad case that drops one qualifier), and the unknown-output runs on the
        synthesized netlist
    * - G3
      - The plan's fallback for a high hold share, moving the stage that launches into the macros to the falling
