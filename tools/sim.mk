@@ -160,13 +160,13 @@ zone-sim-bad:
 # Every listed bench run and the zone run on the RTL with the enable check
 # bound to each fmt_clock_gate
 GATE_SIM_DIR ?= build/gating
-GATE_SIM = $(PYTHON3) tools/sim.py --threads 4 --extra tests/gating/clock_gate_check.sv
+GATE_ENABLE_SIM = $(PYTHON3) tools/sim.py --threads 4 --extra tests/gating/clock_gate_check.sv
 
 .PHONY: gate-enable-sim gate-enable-sim-bad
 gate-enable-sim:
 	rm -rf $(GATE_SIM_DIR)
-	$(GATE_SIM) --out $(GATE_SIM_DIR)
-	$(GATE_SIM) --out $(GATE_SIM_DIR) --only +test=zone
+	$(GATE_ENABLE_SIM) --out $(GATE_SIM_DIR)
+	$(GATE_ENABLE_SIM) --out $(GATE_SIM_DIR) --only +test=zone
 
 # The word gate of the read gearbox without the rx_valid qualifier of its
 # enable, which then reads the unreset head of the read buffer's output queue:
@@ -179,7 +179,7 @@ gate-enable-sim-bad:
 	mkdir -p $(GATE_BAD_DIR)
 	$(PYTHON3) tests/gating/remove_qualifier.py rtl/fmt_rd_gearbox.sv u_word_gate $(GATE_BAD_DIR)/fmt_rd_gearbox.sv
 	$(PYTHON3) tools/sim.py --threads 4 --out $(GATE_BAD_DIR)/plain $(GATE_BAD_RUN)
-	! $(GATE_SIM) --out $(GATE_BAD_DIR)/checked $(GATE_BAD_RUN)
+	! $(GATE_ENABLE_SIM) --out $(GATE_BAD_DIR)/checked $(GATE_BAD_RUN)
 	grep -q '^BENCH PASS$$' $(GATE_BAD_DIR)/checked/test=regs.log
 	grep -m 1 'clock gate enable unknown: .*u_rd_gearbox\.u_word_gate\..* enable x' $(GATE_BAD_DIR)/checked/test=regs.log
 	@echo "the enable without its qualifier was caught"
