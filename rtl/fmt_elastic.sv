@@ -198,7 +198,7 @@ module fmt_elastic #(
   // MARK QUEUE STATE
   // Each entry loads on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [11:0] mark_entry [MARK_COUNT];  // {start, end, error, pointer}
+  logic [MARK_COUNT-1:0][11:0] mark_entry;  // {start, end, error, pointer}
   /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  mark_write_pointer;
   logic [2:0]  mark_write_gray;
@@ -599,7 +599,7 @@ module fmt_elastic #(
   // OUTPUT QUEUE
   // Each entry loads on its own gated clock.
   /* verilator lint_off MULTIDRIVEN */
-  logic [19:0] output_entry [OUTPUT_DEPTH];  // {data, first, last, error, word}
+  logic [OUTPUT_DEPTH-1:0][19:0] output_entry;  // {data, first, last, error, word}
   /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  output_write;
   logic [2:0]  output_read;

@@ -68,11 +68,11 @@ module fmt_reorder (
   // own gated clock, so these arrays have one driving block per entry.
   /* verilator lint_off MULTIDRIVEN */
   slot_state_t      slot_state    [SLOTS];
-  logic [47:0]      slot_lba      [SLOTS];
-  logic [7:0]       slot_band_seq [SLOTS];
-  logic [7:0]       slot_status   [SLOTS];
-  logic [6:0]       slot_index    [SLOTS];
-  logic [SLOTS-1:0] slot_before   [SLOTS];   // slot i leaves before slot j
+  logic [SLOTS-1:0][47:0] slot_lba;
+  logic [SLOTS-1:0][7:0]  slot_band_seq;
+  logic [SLOTS-1:0][7:0]  slot_status;
+  logic [SLOTS-1:0][6:0]  slot_index;
+  logic [SLOTS-1:0][SLOTS-1:0] slot_before;   // slot i leaves before slot j
   /* verilator lint_on MULTIDRIVEN */
   logic [SLOTS-1:0] bank_busy;               // released, still draining
   logic [SLOTS-1:0] slot_empty;
@@ -163,7 +163,7 @@ module fmt_reorder (
   // ARRIVAL QUEUE
   // Records arrive in descriptor order, so the slots are queued as fetched.
   /* verilator lint_off MULTIDRIVEN */
-  logic [2:0] arrival_queue [SLOTS];         // one gated clock per entry
+  logic [SLOTS-1:0][2:0] arrival_queue;         // one gated clock per entry
   /* verilator lint_on MULTIDRIVEN */
   logic [2:0] arrival_head;
   logic [2:0] arrival_tail;
@@ -545,8 +545,8 @@ module fmt_reorder (
   // SECTOR INFO QUEUE
   // Holds the LBA and status of the sector being output and of the next one.
   /* verilator lint_off MULTIDRIVEN */
-  logic [47:0] info_lba    [2];              // one gated clock per entry
-  logic [7:0]  info_status [2];
+  logic [1:0][47:0] info_lba;              // one gated clock per entry
+  logic [1:0][7:0]  info_status;
   /* verilator lint_on MULTIDRIVEN */
   logic        info_write;
   logic        info_read;
@@ -584,7 +584,7 @@ module fmt_reorder (
 
   // WORD QUEUE
   /* verilator lint_off MULTIDRIVEN */
-  logic [63:0]      queue_data  [DEPTH];     // one gated clock per entry
+  logic [DEPTH-1:0][63:0] queue_data;     // one gated clock per entry
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
   /* verilator lint_on MULTIDRIVEN */

@@ -33,7 +33,7 @@ module fmt_wr_gearbox (
   // The tx sequencer never sends more entries than there are places. Each
   // entry loads through its own gate, so the arrays have one writer per entry.
   /* verilator lint_off MULTIDRIVEN */
-  logic [63:0]      queue_data  [DEPTH];
+  logic [DEPTH-1:0][63:0] queue_data;
   logic [DEPTH-1:0] queue_half;
   logic [DEPTH-1:0] queue_first;
   logic [DEPTH-1:0] queue_last;
