@@ -537,7 +537,9 @@ Chain     Clock      Contents
 7         rc_clk     NRZ port logic and the rc ends of the elastic buffers
 ========= ========== ==============================================================================
 
-No chain ends on a synchroniser's first stage. scan_in[k] starts chain k and scan_out[k] ends it. The scan ports
+No chain ends on a synchroniser's first stage. Each ends on a register that a reset clears and that no clock gate
+holds, so that scan_out stays known in functional mode. A register behind a gate can keep an unknown value for
+long, such as reg_rdata after a read of an unwritten descriptor. scan_in[k] starts chain k and scan_out[k] ends it. The scan ports
 have their own budgets, since the requirements leave them to us. In shift mode the tester takes 40% of the
 40 ns period on each side, so scan_in has an input delay of 0 to 16.0 ns and scan_out an output delay of 16.0 ns
 against scan_clk. This leaves the first and last segment of each chain 8 ns beside the insertion delay. In

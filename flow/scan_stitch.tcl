@@ -117,6 +117,14 @@ proc has_reset {name} {
   return [expr {$kind eq "port"}]
 }
 
+# A register behind a clock gate keeps whatever it last loaded, data read
+# from an unwritten SRAM word among it
+proc behind_gate {name} {
+  set net [[[$::block findInst $name] findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::clock_gate_cell}]
+}
+
 # CHAINS
 # The chains of one clock share its flops in bands of equal count by height,
 # matched in height order to their scan inputs on the west edge, and each
@@ -144,13 +152,15 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
     set to [expr {($part + 1) * $total / $count - 1}]
     set chain [serpentine_objects [lrange $items $from $to] $scan_row_height]
     # No chain ends on a synchroniser's first stage, and each ends on a
-    # register that reset clears, so that scan_out is known after reset
+    # register that reset clears and that loads in every cycle, so that
+    # scan_out is known after reset and stays known
     set last [expr {[llength $chain] - 1}]
-    while {$last >= 0 && ([lindex $chain $last] in $first_stages || ![has_reset [lindex $chain $last]])} {
+    while {$last >= 0 && ([lindex $chain $last] in $first_stages || ![has_reset [lindex $chain $last]]
+                          || [behind_gate [lindex $chain $last]])} {
       incr last -1
     }
     if {$last < 0} {
-      fail "chain of $clock has no register with a reset that is not a synchroniser's first stage"
+      fail "chain of $clock has no free-running register with a reset that is not a synchroniser's first stage"
     }
     set tail [lindex $chain $last]
     set chain [concat [lreplace $chain $last $last] [list $tail]]
