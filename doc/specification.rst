@@ -761,14 +761,14 @@ inside a die of 3,748.32 x 952.56 um. From the freeze on the flow takes this cor
 is in the runs table. An RTL change after the freeze needs a reason from a report, a review or a failing
 test, written in its commit and in runs/.
 
-The layout adds about a third to the synthesized cell area. In the routed block of the whole sign-off run at
-commit 0d42198, 32,221 cells and 590,086 um2 grew to 41,444 cells and 779,385 um2 without fill. The scan flops
-add 102,361 um2 and no cell. Repair buffering adds 4,092 cells net (25,153 um2), the clock trees 1,158 cells
-(23,489 um2), hold repair 1,037 cells (14,056 um2), tie cells at the SRAMs' tied pins 1,731 (12,563 um2), port
-buffers 405 and the scan enable tree 800. No antenna diode is needed. About a sixth of the repair buffers sit
-on the one tie-high net that holds the reset pins of the flops without a reset. Tie cells placed by location
-before global placement would replace them with about 730 tie cells, a small gain that the flow has not yet
-taken. The record of the cell growth gives the breakdown by stage.
+The layout adds about a third to the synthesized cell area. In release 1.0 (the whole sign-off run at commit
+0d42198) 32,221 cells and 590,086 um2 grew to 41,444 cells and 779,385 um2 without fill. The clock gates of
+release 1.1 took out the hold multiplexers, and in its working sign-off run at commit 1e60661 23,771
+synthesized cells grow to 719,940 um2 without fill. The scan flops add 102,361 um2 and no cell. Besides repair
+buffering, the growth is the scan enable tree, the tie cells by place, the clock trees with the buffers below
+the 223 gates, and hold repair. No antenna diode is needed, and no repair buffer sits on a tie net. The gated netlist fills 50.5% of the outline fixed at RTL freeze
+at global placement, against the 52% it was sized for, and nothing is added to fill it. The record of the cell
+growth gives the breakdown by stage.
 
 Macros are placed flush with the north and south core edges, in R0 on the north row and MX on the south row, so
 every macro's pin edge faces the central channel. There is no rotation, so the SRAMs' vertical Metal4 supply pins
@@ -853,8 +853,9 @@ it in the macros, so the cells draw about 30 mA a net over the 2.26 mm2 of rows 
 0.05 uA per um of rail. Between two stacks 75.6 um apart a rail (0.31 ohm/um) drops 11 uV at its middle, and
 each stack carries 3.8 uA, 43 uV. The CRC and compare logic is about four times as dense in power as the
 average, which brings the estimate near 0.2 mV. The sign-off measures the drop with the TopMetal1 stripes as
-ideal sources, and read 0.91 mV (0.08%) for this grid in the whole run at commit 0d42198. That leaves more than 35 mV, 97% of the
-limit, to the top level's grid and its feed to the stripes.
+ideal sources, and read 0.91 mV (0.08%) for this grid in the whole run at commit 0d42198 and 0.82 mV (0.07%)
+in the working sign-off run of release 1.1 at commit 1e60661, where the block takes 19.6 mW. That leaves more
+than 35 mV, 97% of the limit, to the top level's grid and its feed to the stripes.
 
 Every stack takes a place on the Metal2 to Metal5 tracks, and there are 8,126 of them. A pitch of 25.2 um
 needed 24,425 and gave 0.33 mV. The earlier choice of 25.2 um rested on a drop of 12.9% at 75.6 um that the
