@@ -43,15 +43,16 @@ Pitch (um)   Stacks  Default activity, mV       Workload, mV
 
 The sign-off's ir check on routed blocks:
 
-=========== ============================================ =============== ============= ==========
-Pitch (um)  Run                                          Drop VDD / VSS  Setup (ns)    Hold (ns)
-=========== ============================================ =============== ============= ==========
-25.2        whole run at 51a5536                          0.23 / 0.33 mV  +0.500        +0.071
-75.6        ``--only`` layout checks at 0af349a          0.82 mV (0.07%) +0.486        +0.068
-75.6        whole run at 0d42198 (checker fixed)         0.91 mV (0.08%) +0.341        +0.043
-=========== ============================================ =============== ============= ==========
+==========  =============================================  ======================  ==========  =========
+Pitch (um)  Run                                            Drop VDD / VSS          Setup (ns)  Hold (ns)
+==========  =============================================  ======================  ==========  =========
+25.2        whole run at 51a5536                           0.23 / 0.33 mV          +0.500      +0.071
+75.6        ``--only`` layout checks at 0af349a            0.82 mV (0.07%)         +0.486      +0.068
+75.6        whole run at 0d42198 (checker fixed)           0.91 mV (0.08%)         +0.341      +0.043
+75.6        working sign-off run at 1e60661 (release 1.1)  0.82 / 0.75 mV (0.07%)  +0.438      +0.098
+==========  =============================================  ======================  ==========  =========
 
-The last row has the RTL fix of ffd41b5, which gave a new netlist and placement. Its lower slacks come from
+The row of 0d42198 has the RTL fix of ffd41b5, which gave a new netlist and placement. Its lower slacks come from
 that placement, not from the grid (the run at 0af349a had the old RTL and the new grid).
 
 Choice
@@ -65,5 +66,50 @@ all) on the layout of the run at 51a5536 with 25.2 um, and 3 (4 tracks) on that 
 50.4 um gave no lower drop than 75.6 um at the workload, because the worst node depends on where the stripes
 fall against the CRC logic more than on the pitch.
 
+Release 1.1
+-----------
+
+We ran the study on the placed block of the working build of release 1.1 at commit 1e60661, with the
+instance power of the working sign-off run at 1e60661 at the workload (19.6 mW in all)::
+
+  make -o build/pnr/6_detail_place.odb grid-study \
+      GRID_POWER=build/signoff/moraine_fmt/power/instances.tsv PNR_THREADS=4
+
+The ``-o`` keeps the checkpoint as built. Without it make would first run scan stitching and detailed
+placement again, since the stitching script changed after that build, and the study would read a block
+that the sign-off never saw.
+
+The table names 27,662 of the 28,126 placed instances (14.4 mW). The other 464 are the repair buffers and
+inverters that the clock tree stage's repair removed, and the study gives them the default activity. One
+of them, ``rebuffer4584`` at x = 1,101 um, y = 314 um, is the worst VSS node at 50.4 and 75.6 um and the worst VDD node at
+25.2 um, so we
+ran the study again on a copy of the table that gives those 464 instances zero power. The clock tree, the
+port buffers and the hold cells come after placement, so the study leaves out their current in both runs.
+
+Worst node of each net, VDD / VSS, at the workload. The column 51a5536 repeats the figures above:
+
+==========  ======  ===========  ===========  ==================================
+Pitch (um)  Stacks  51a5536, mV  1e60661, mV  1e60661, removed cells at zero, mV
+==========  ======  ===========  ===========  ==================================
+25.2        24,425  0.41 / 1.97  2.02 / 1.37  0.40 / 0.43
+50.4        12,186  3.43 / 2.79  1.82 / 4.35  1.67 / 1.12
+75.6        8,126   2.23 / 6.46  2.11 / 6.72  2.11 / 1.76
+==========  ======  ===========  ===========  ==================================
+
+::
+
+  pitch 75.6 um, offset 37.8 um, 8126 stacks, power from build/signoff/moraine_fmt/power/instances.tsv
+  VDD  worst drop   2.11 mV ( 0.18 %) at u_wr_ingress.data_pin\[12\]$_DFF_P_ at 1223.0920 915.2510
+  VSS  worst drop   6.72 mV ( 0.56 %) at rebuffer4584 at 1101.0850 313.9520
+
+At 75.6 um the worst VDD node stays near 2 mV, as in the run at 51a5536, although the gated block draws
+half the power of release 1.0. The 6.72 mV on VSS comes from the removed cells, and with them at zero it
+falls to 1.76 mV. The sign-off's ir check on the routed block of the working run gives 0.82 mV (0.07%)
+on VDD and 0.75 mV (0.06%) on VSS (last row of the sign-off table above), against the limit of 36 mV.
+Global routing of that layout left 5 congested gcells, each one track over, and the detailed router ended
+with no violation. The 75.6 um pitch stays.
+
 Not checked: the drop with a top-level grid feeding the stripes from one side, which the top must judge with
-its own sources, and dynamic drop.
+its own sources, and dynamic drop. In release 1.1 we did not run the study with the default activity, nor
+check whether the run at 51a5536 also gave default activity to cells that later stages removed. The
+working run is not a full sign-off, since DRC and LVS were not run.
