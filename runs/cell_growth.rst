@@ -188,3 +188,94 @@ What is doubtful or was not run:
 - 24 tie cells hold a single pin, which lies over 40 um from any other load of its tie.
 - Two inverters that global placement's repair added drive no load, where release 1.0 had none.
 - We did not run the whole sign-off, DRC, LVS, power or the hand-off views on this layout.
+
+Release 1.1
+-----------
+
+The census of release 1.1 reads the working build at commit 1e60661, the layout that the working sign-off
+run at 1e60661 checked. We ran ``make cell-census`` again on it, since the report in the build predated
+its final database. Synthesis gives 23,771 cells and 523,358 um2, and the routed block has 32,733 cells
+and 719,941 um2, both without fill and macros (the sign-off counts the same 32,733 placed cells). That is
+8,962 cells (38%) and 196,583 um2 (38%) more.
+
+Cells / area (um2) added at each stage of the working build. Stages that added nothing are left out, and
+the ECO stage's fill (-234 cells) is not counted.
+
+==================  ===========  ==============  ==============  ============  ==============  ============  =============  ===============
+Class               Scan swap    Global place    Scan stitch     Detail place  Clock tree      Global route  ECO            Total
+==================  ===========  ==============  ==============  ============  ==============  ============  =============  ===============
+Scan flop swap      0 / 102,361                                                                                             0 / 102,361
+Clock tree buffers                                                             1,480 / 28,357                               1,480 / 28,357
+Port buffers                                     8 / 116                       427 / 6,192     0 / -16       0 / -33        435 / 6,260
+Scan enable tree                                 1,045 / 7,611                                                              1,045 / 7,611
+Repair buffers                   2,009 / 14,631  -8 / -58        286 / 2,660   -74 / -468      127 / 1,100                  2,340 / 17,864
+Repair resizing                  0 / -58                         0 / -270      0 / 711         0 / -831      0 / -14        0 / -463
+Hold cells                                                                     1,079 / 13,869  387 / 4,531   1,190 / 8,891  2,656 / 27,290
+Tie cells                                        1,006 / 7,301                                                              1,006 / 7,301
+Total               0 / 102,361  2,009 / 14,573  2,051 / 14,970  286 / 2,390   2,912 / 48,662  514 / 4,783   1,190 / 8,843  8,962 / 196,583
+==================  ===========  ==============  ==============  ============  ==============  ============  =============  ===============
+
+::
+
+  stage            class           added removed resized   cells     area_um2
+  5_scan_stitch    scan_enable      1045       0       0    1045       7611.4
+  5_scan_stitch    tie              1008       2       0    1006       7301.1
+  8_cts            clock_tree       1480       0       0    1480      28357.3
+  8_cts            hold             1079       0      14    1079      13869.3
+  9_global_route   hold              387       0     137     387       4530.6
+  11_eco           hold             1190       0     128    1190       8890.6
+  tie cells 1008 (sg13g2_tiehi 850 sg13g2_tielo 158) with 7616 loads, largest fanout 8, buffers behind them 0
+  scan enable tree: 1045 cells (scan_enable 1045), 7275 loads, 8 levels
+
+The release 1.0 column comes from the sections above and its final area report:
+
+=====================================  =====================  =====================
+Figure                                 Release 1.0 (13adb42)  Release 1.1 (1e60661)
+=====================================  =====================  =====================
+Synthesized cells                      32,221                 23,771
+Cells at detailed placement            38,801                 28,117
+Cells after the clock tree             40,974                 31,029
+Cells, final                           42,215                 32,733
+Growth from synthesis (cells)          9,994 (31%)            8,962 (38%)
+Cell area at detailed placement (um2)  745,620                657,653
+Cell area after the clock tree (um2)   773,738                706,315
+Cell area, final (um2)                 786,016                719,941
+Clock tree buffers                     1,158                  1,480
+Tie cells                              1,733                  1,008
+Buffers on tie nets                    1,079                  0
+Scan enable tree cells                 1,212                  1,045
+Repair buffers in the enable tree      412                    0
+Hold cells, final (cells / um2)        1,812 / 20,760         2,656 / 27,290
+Hold cells added at the ECO stage      705                    1,190
+=====================================  =====================  =====================
+
+The gated RTL loses the hold multiplexers, so synthesis gives 8,450 cells fewer than release 1.0 and the
+routed block 9,482 cells and 66,075 um2 fewer. The growth is larger in share, because the scan swap
+(102,361 um2 for the same 7,052 registers), the clock tree, the tie cells and hold repair do not shrink
+with the logic. Global placement's repair adds 2,009 cells against 3,768 in the census of 0d42198, most of
+the difference being the 1,070 buffers on the tie-high net that placement no longer builds.
+
+- Stitching replaces synthesis's two tie cells with 1,008 placed ones (1,006 in the table), each with
+  at most eight loads and no buffer behind it. Release 1.0 had 1,733 tie cells and 1,079 buffers on the tie nets, and the 1.0 netlist through
+  the same scripts gave 1,004.
+- The scan enable tree is built once by stitching, and no later stage changes it. Its 1,045 cells drive
+  7,275 loads, the 7,052 scan registers and the test enables of the 223 clock gates (28 gates in 1.0).
+  Release 1.0 had 1,212 cells, 412 of them repair buffers that the clock tree stage added after taking
+  out 212 of the stitched ones.
+- Hold repair grew from 1,812 cells and 20,760 um2 to 2,656 cells and 27,290 um2. The ECO stage's repair
+  at the extraction corners adds 1,190 cells against 705. The flow's final area report gives 921 delay
+  cells and 1,752 hold buffers, 27,499 um2 or 3.8% of the cell area, under the specification's 10%.
+- The clock tree grew from 1,158 to 1,480 buffers (28,357 um2), since each of the 223 gates drives a
+  subtree of its own.
+
+The routed block holds 3,578 repair buffers on 1,305 trees, driven by logic (2,048), registers (1,472),
+ports (30) and macros (28), none by a tie cell or the enable tree, and none without a load. The largest
+is the core reset after the scan multiplexer, 115 buffers for 599 loads, as in release 1.0.
+
+What is doubtful or was not run:
+
+- We did not trace which endpoints the 844 more hold cells serve, nor why the ECO stage's repair adds
+  more than in release 1.0.
+- The census that was in the build before the rerun came from an earlier layout of 1.1 and differed by
+  a few tens of cells at each stage. The figures here come from the rerun only.
+- The census reads names and masters only, as above, and the working run did not run DRC or LVS.
