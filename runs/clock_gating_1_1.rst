@@ -116,7 +116,7 @@ Figure                                    Release 1.0       Working run
 Registers behind a gate                   2,368 (38.6%)     6,363 (99.2%)
 Clock gates                               28                223
 Synthesized cells                         32,221            23,771
-Routed cells without fill                 42,215            32,375
+Routed cells without fill                 42,215            32,733
 Cell area (um2)                           786,016           719,940
 Power at the workload (mW)                40.106            19.555
 Clock network (mW)                        9.059             4.840
