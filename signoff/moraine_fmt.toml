@@ -105,6 +105,17 @@ scheme = "qualified"
 from = ["u_ebr.mark_entry", "u_ebw.mark_entry"]
 reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser"
 
+# EXTRA BENCHES
+# A band of twelve, beyond the six the firmware may use, after a band of three
+# fills the release window's arrival queue with its head and tail at one entry
+# while the head names a slot other than the first
+[[extra_bench]]
+top = "arrival_queue_tb"
+files = ["tb/moraine_fmt_tb_pkg.sv", "tests/bench_extra/arrival_queue_tb.sv"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+read_stall=0", "+read_stall=30"]
+
 # RELEASE 1.1 GOALS
 # Power at the workload 20% under release 1.0 (40.1 mW), and the cell area
 # that the hold multiplexers of the gated registers gave up
