@@ -262,7 +262,20 @@ Weaknesses
   mutants do not use it.
 * Capture (scan_mode 1, scan_en 0) is not a timing mode of its own. Its hold between the functional trees is
   checked only through the shift mode, which keeps the flops' data inputs timed.
-* The hand-off Liberty views were not timed back against the block, and their writer leaves out exceptions with
-  ``-through`` or ``-to``. The hand-off SDC take the reference pins that each corner's session chose, which
-  differ from the sign-off's, and the standalone check reads the flow's extraction, which holds 1.9% more
-  capacitance than the sign-off's.
+* The hand-off Liberty views are timed back against the block in the functional mode only, within 10 ps. Their
+  writer leaves out exceptions with ``-through`` or ``-to``, so the reset pins' maximum delays are listed by the
+  check but not judged, and shift can only be timed flat. The hand-off SDC take the reference pins that each
+  corner's session chose, which differ from the sign-off's, and the standalone check reads the flow's
+  extraction, which holds 1.9% more capacitance than the sign-off's.
+* Release 1.1 added a sixth surviving mutant, in the enable of entry 3 of the release window's arrival queue. It
+  shows only when the queue is full with its head and tail on that entry and the head naming a slot other
+  than the first, which takes a band of at least twelve descriptors, more than the six that firmware may use.
+  A second bench of the top (``tests/bench_extra/``) reaches it and catches the mutant, but the sign-off does not
+  count a second bench at a release, where the mutant stays a survivor.
+* A gate that feeds registers with a reset opens during that reset, and six such gates also feed registers
+  without a reset, which then load during the reset. That no such value is read before it is written again
+  rests on the bench logs, which are the same as in release 1.0, and not on a proof.
+* The check of every gate's enable runs in the four-state simulator only. In the sign-off's two-state bench
+  nothing is unknown, so it could not fire there.
+* The power at the workload (19.6 mW in release 1.1) comes from an activity without cell delays, so glitch power
+  is left out, and no run measured how often each gate is open.
