@@ -282,6 +282,22 @@ the top's timing through the Liberty views does not see them. They are written f
 without the input driving cells, so the top adds its own drivers once. The maximum and minimum RC corners are
 the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in the sign-off.
 
+``make handoff-views-check`` times each Liberty view back against the flat block, port by port in each mode and
+corner, and ``make signoff`` runs it (record *Hand-off views timed back*). In the functional mode every input
+requirement and output delay of the views lies within 10 ps of the flat block's. The views hold only under
+three conditions, which the top must keep:
+
+* Clocks are propagated. With ideal clocks the timer takes the block's insertion delay, which lies inside the
+  view's arcs, out of them again.
+* The block's 5% derate applies to the view's delay arcs. The setup and hold arcs already contain it, but the
+  clock-to-output arcs do not, and without it output arrivals read 140 to 245 ps early.
+* The three reset pins are budgeted from the flat figures, not from the views. Their bound is a maximum delay
+  that ignores clock latency, which a view can hold only as a clocked arc, so the views read them 0.8 to 2.0 ns
+  better than they are.
+
+The views are written with scan_mode and scan_en at 0 and have no scan_clk arc. Shift mode must be timed flat,
+with the netlist, the SPEF and the shift SDC of each corner.
+
 Models behind the figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

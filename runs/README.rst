@@ -38,6 +38,8 @@ layout, macro gaps    route      +0.400    0.000     +0.060     0         0    4
 layout, enable tree   route      +0.630    0.000     +0.080     0         0    41,687  1,890,677   `scan_enable_slew.rst`_
 layout, 75.6 um grid  route      +0.470    0.000     +0.070     4         0    41,444  1,888,221   `power_grid_pitch.rst`_
 layout, RC corners    route      +0.400    0.000     +0.140     5         0    42,215  1,894,852   `hold_repair_corners.rst`_
+layout, tie cells     route      +0.430    0.000     +0.130     1         0    40,676  1,884,102   `cell_growth.rst`_
+syn-1e60661, gated    synthesis  -0.829    -54.011   --         --        --   23,780  1,632,078   `clock_gating_1_1.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -56,6 +58,7 @@ layout, RC corners    route      +0.400    0.000     +0.140     5         0    4
 .. _power_grid_pitch.rst: power_grid_pitch.rst
 .. _signoff_0d42198.rst: signoff_0d42198.rst
 .. _hold_repair_corners.rst: hold_repair_corners.rst
+.. _clock_gating_1_1.rst: clock_gating_1_1.rst
 
 The whole sign-off of the routed block at commit 51a5536 is recorded in `signoff_whole.rst`_, and the one at
 commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.rst`_. Its worst paths are in
@@ -63,7 +66,11 @@ commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.r
 simulations, which test design-review case S3, are recorded in `metastability.rst`_. The whole sign-off at commit
 e9ebbfe, after hold was repaired at the sign-off's extraction corners, is in `hold_repair_corners.rst`_, and the
 hand-off set and its standalone constraints check in `handoff_views.rst`_. The bench run that changes rc_clk between zones is recorded in `rc_zone_change.rst`_. Release 1.0, the run of ``make signoff``
-with ``--release`` at commit 13adb42, is recorded in `release_1_0.rst`_.
+with ``--release`` at commit 13adb42, is recorded in `release_1_0.rst`_. For release 1.1 the register census and
+power of release 1.0 are in `power_baseline_1_0.rst`_, the clock gating and its working sign-off run at commit
+1e60661 in `clock_gating_1_1.rst`_, the Liberty views timed back in `handoff_views_timed.rst`_, and the release
+runs in `release_1_1.rst`_. The worst-path, cell-growth and grid records now describe the working run at
+1e60661 beside the earlier runs they name.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
@@ -72,3 +79,6 @@ with ``--release`` at commit 13adb42, is recorded in `release_1_0.rst`_.
 .. _handoff_views.rst: handoff_views.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _rc_zone_change.rst: rc_zone_change.rst
+.. _power_baseline_1_0.rst: power_baseline_1_0.rst
+.. _handoff_views_timed.rst: handoff_views_timed.rst
+.. _release_1_1.rst: release_1_1.rst
