@@ -23,16 +23,17 @@ scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
-they are aligned at the pins. The mean arrival at the registers, which the port budgets count from, was this in
-the sign-off run at commit e9ebbfe:
+they are aligned at the pins. Since release 1.1 the trees also branch at the 223 clock gates inside the block,
+which the top never sees. The mean arrival at the port registers, which the port budgets count from, was this
+in the record run of release 1.1 at commit a4abd6a:
 
 ========= ========== ========== ==========
 Clock     slow (ns)  typ (ns)   fast (ns)
 ========= ========== ========== ==========
-core_clk  2.105      1.347      0.916
-cpu_clk   2.171      1.364      0.929
-rc_clk    2.161      1.359      0.928
-scan_clk  2.131      1.357      0.925
+core_clk  2.357      1.496      1.008
+cpu_clk   2.289      1.432      0.963
+rc_clk    2.267      1.407      0.933
+scan_clk  2.375      1.500      1.012
 ========= ========== ========== ==========
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
@@ -46,22 +47,23 @@ their pins. Whatever skew the top leaves between the two pins comes out of the s
 arrives later than core_clk, the hold slack from core_clk to cpu_clk and the setup slack from cpu_clk to core_clk
 shrink by the same amount. If it arrives earlier, the other two shrink. ``make domain-skew`` times the paths
 between the two domains at each corner from a sign-off run and derives the budget. These are the figures of the
-sign-off run at commit e9ebbfe:
+record run of release 1.1 at commit a4abd6a:
 
 ================== ================== ================ ================
 Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
 ================== ================== ================ ================
-slow 1.08 V 125 C  core_clk, cpu_clk  4.404            1.027
-slow 1.08 V 125 C  cpu_clk, core_clk  0.884            0.888
-typ 1.20 V 25 C    core_clk, cpu_clk  5.792            0.645
-typ 1.20 V 25 C    cpu_clk, core_clk  3.680            0.490
-fast 1.32 V -40 C  core_clk, cpu_clk  6.573            0.413
-fast 1.32 V -40 C  cpu_clk, core_clk  5.323            0.294
+slow 1.08 V 125 C  core_clk, cpu_clk  4.526            0.898
+slow 1.08 V 125 C  cpu_clk, core_clk  1.051            0.927
+typ 1.20 V 25 C    core_clk, cpu_clk  5.905            0.560
+typ 1.20 V 25 C    cpu_clk, core_clk  3.771            0.518
+fast 1.32 V -40 C  core_clk, cpu_clk  6.690            0.364
+fast 1.32 V -40 C  cpu_clk, core_clk  5.363            0.306
 ================== ================== ================ ================
 
 The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
-timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.363 ns
-later or 0.244 ns earlier than core_clk at the block's pins, at every corner. Both limits come from hold at the
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.314 ns
+later or 0.256 ns earlier than core_clk at the block's pins, at every corner (release 1.0 allowed 0.363 and
+0.244 ns). Both limits come from hold at the
 fast corner. The flow's hold repairs give these paths 0.15 ns more margin than the others for this purpose.
 
 Changing rc_clk between zones
@@ -175,7 +177,10 @@ Chain     Clock      Input                            Output                    
 
 The chains hold all 7,052 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
 shift together on scan_clk, so a pattern takes 1,070 shift cycles, 42.8 us at 25 MHz. The lengths are those of
-the run at commit e9ebbfe, and the stitch is written to ``scan_chains.txt`` in the layout's reports.
+the record run of release 1.1 at commit a4abd6a, as in release 1.0, and the stitch is written to
+``scan_chains.txt`` in the layout's reports. Since release 1.1 each chain ends on a register with a reset that no
+clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
+gated registers shift like the others.
 
 The tester applies the signals in this order:
 
@@ -194,8 +199,8 @@ chain's clock at 40% of its period.
 The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
 mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
 data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
-worst of them, from the rc_clk tree to the core_clk tree, has +0.222 ns at the fast corner in the run at commit
-e9ebbfe (``make worst-paths``).
+worst of them, from the rc_clk tree to the core_clk tree, has +0.161 ns at the fast corner in the working
+sign-off run of release 1.1 at commit 1e60661 (``make worst-paths``).
 
 Port budgets
 ------------
@@ -245,9 +250,10 @@ may run anywhere over it. Two TopMetal2 lines must stay 5 um apart where one of 
 run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too.
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
-together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (40.1 mW)
-and read 0.91 mV (0.08%) on each net in the run at commit e9ebbfe. The top may therefore spend 35.1 mV (2.92%)
-on its own grid and package, measured to the block's stripes.
+together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (19.5 mW
+since release 1.1, 40.1 mW before) and read 0.66 mV on VDD and 0.77 mV (0.06%) on VSS in the record run of
+release 1.1 at commit a4abd6a. The top may therefore spend 35.2 mV (2.93%) on its own grid and package, measured
+to the block's stripes.
 
 Hand-off views
 --------------
@@ -292,7 +298,7 @@ three conditions, which the top must keep:
 * The block's 5% derate applies to the view's delay arcs. The setup and hold arcs already contain it, but the
   clock-to-output arcs do not, and without it output arrivals read 140 to 245 ps early.
 * The three reset pins are budgeted from the flat figures, not from the views. Their bound is a maximum delay
-  that ignores clock latency, which a view can hold only as a clocked arc, so the views read them 0.8 to 2.0 ns
+  that ignores clock latency, which a view can hold only as a clocked arc, so the views read them 0.9 to 2.2 ns
   better than they are.
 
 The views are written with scan_mode and scan_en at 0 and have no scan_clk arc. Shift mode must be timed flat,
@@ -303,6 +309,6 @@ Models behind the figures
 
 Every SRAM has Liberty views from the kit at all three corners, so no timing figure rests on a typical-only
 model. The kit's fast SRAM view is characterised at -55 C, against -40 C for the cells. The sign-off's DRC and LVS
-take the SRAMs as the kit's black boxes and do not check inside them. The power of 40.1 mW and the IR drop are
+take the SRAMs as the kit's black boxes and do not check inside them. The power of 19.5 mW and the IR drop are
 estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and the
 SRAMs' share (4.2 mW) comes from the kit's Liberty tables.
