@@ -192,6 +192,26 @@ Whole ``make handoff-views-check``             366
 
 Each session runs alone on 4 threads.
 
+Release 1.1
+-----------
+
+``make signoff`` runs the check on every build since the gates of release 1.1 came in. In the record run of
+release 1.1 at commit a4abd6a (final database ``16a2fc317b3a``) every judged figure lies within the tolerance,
+and the views differ from the flat block by no more than in release 1.0::
+
+  func slow   setup_required  +0.5 ps  hold_required -0.6 ps  output_max +7.1 ps  output_min -1.4 ps
+  func typ    setup_required  +0.6 ps  hold_required -2.0 ps  output_max -2.3 ps  output_min +0.9 ps
+  func fast   setup_required  +1.0 ps  hold_required -0.5 ps  output_max +1.7 ps  output_min +1.2 ps
+  PASS every judged figure within 10.0 ps, 2016 differences over it listed as exceptions or stand-ins
+
+The listed differences are those of release 1.0 in kind. The reset pins read 0.89 ns (fast) to 2.19 ns (slow)
+better in the views than flat, for the reason given above, and the shift figures, with scan_clk fed to the
+views' functional clock pins, differ by 9 to 29 ps, the test clock's own route to the three clock muxes. The
+largest functional difference is again on a bm_rd_data output (bm_rd_data[41], +7.1 ps at slow), which the
+view's load table brackets. The gates inside the block change none of the views' arcs in kind, since every
+port register's clock comes through the trees as before. The bad view of ``make handoff-views-check-bad`` failed
+on its one edited arc in the same run.
+
 Not covered
 -----------
 
