@@ -202,8 +202,8 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        the ideal clocks show every enable path 0.5 to 1.4 ns better than it is.
      - medium
      - The plan budgets 0.55 to 0.75 ns of early arrival and 0.2 ns of setup at a gate. A group that spans
-       more than about 200 um gets one gate for each 16 registers along its edge. The layout flow adds a gating
-       setup margin of 0.75 ns until the tree stands.
+       more than about 200 um gets one gate for each 16 registers along its edge. Until the tree stands, the
+       layout flow times each gate's enable against a clock 0.75 ns early.
      - The sign-off's gating and setup checks and its insertion and skew figures on the routed block
        (runs/release_1_1.rst)
    * - G2

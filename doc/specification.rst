@@ -378,7 +378,7 @@ and eight registers on each. That subtree takes 0.5 ns at the slow corner with n
 compact group, and the gate's enable setup takes another 0.2 ns. The gate's clock therefore arrives 0.55 to
 0.75 ns ahead of its registers, and its enable has that much less time than a register's data. The sign-off
 times the enable against the gate's own clock arrival as a gating check. Before the tree is built the clocks
-are ideal, so the layout flow adds a gating setup margin of 0.75 ns on the gates until the tree stands.
+are ideal, so until the tree stands the layout flow times each gate's enable against a clock 0.75 ns early.
 
 Enables come from registers of the same clock, with two exceptions that read an input port directly. The
 release window's output stage loads when the word on the pins is taken or the pins are empty, which reads
