@@ -40,6 +40,7 @@ layout, 75.6 um grid  route      +0.470    0.000     +0.070     4         0    4
 layout, RC corners    route      +0.400    0.000     +0.140     5         0    42,215  1,894,852   `hold_repair_corners.rst`_
 layout, tie cells     route      +0.430    0.000     +0.130     1         0    40,676  1,884,102   `cell_growth.rst`_
 syn-1e60661, gated    synthesis  -0.829    -54.011   --         --        --   23,780  1,632,078   `clock_gating_1_1.rst`_
+layout, release 1.1   route      +0.570    0.000     +0.120     1         0    32,571  1,828,364   `release_1_1.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
