@@ -120,6 +120,16 @@ corner to +0.083 ns in shift, at the north input port bm_wr_data[60], within the
 between the flow's extraction and the sign-off's. The hold cells grew from 1,812 to 2,529, mostly ahead of
 scan data pins, and no cause in the gating was found (``cell_growth.rst``).
 
+Release 1.0 built again
+-----------------------
+
+Release 1.0 must still build and pass from its own commit. After the two runs above, a fresh clone of 13adb42
+beside the project's usual place ran ``make signoff SIGNOFF_CORES=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release``
+with an empty build folder. Its sign-off ended with ``SIGNOFF PASS moraine_fmt: 30 passed; not applicable:
+frozen, rebuilt, levels, faults``, the own checks and simulations passed, and the make ended with exit status 0
+after 38 min 41 s. Its final DEF is byte-identical to that of the 1.0 release run. The lock it compared holds
+the testbench of release 1.0, which is unchanged in 1.1.
+
 CI
 --
 
