@@ -61,7 +61,7 @@ XPROP_PLACED_NETLIST ?= $(SCAN_NETLIST)
 xprop-sim: xprop-sim-rtl xprop-sim-synth
 
 xprop-sim-rtl:
-	@$(call gate_sim,$(XPROP_SIM_DIR)/rtl,$(RTL_FILES) tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS)
+	@$(call gate_sim,$(XPROP_SIM_DIR)/rtl,$(RTL_LIST) tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS)
 
 xprop-sim-synth: $(SYN_NETLIST)
 	@$(call gate_sim,$(XPROP_SIM_DIR)/synth,$(SYN_NETLIST) tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS)
@@ -76,7 +76,7 @@ xprop-sim-bad: $(SYN_NETLIST)
 	rm -rf $(XPROP_BAD_DIR)
 	mkdir -p $(XPROP_BAD_DIR)
 	$(PYTHON3) tests/xprop/remove_reset.py rtl rtl/fmt_nrz_tx.sv nrz_tx_valid $(XPROP_BAD_DIR)/fmt_nrz_tx.sv
-	@! ( $(call gate_sim,$(XPROP_BAD_DIR)/rtl,$(filter-out rtl/fmt_nrz_tx.sv,$(RTL_FILES)) $(XPROP_BAD_DIR)/fmt_nrz_tx.sv tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS) )
+	@! ( $(call gate_sim,$(XPROP_BAD_DIR)/rtl,$(filter-out rtl/fmt_nrz_tx.sv,$(RTL_LIST)) $(XPROP_BAD_DIR)/fmt_nrz_tx.sv tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS) )
 	grep -q 'nrz_tx_valid is x$$' $(XPROP_BAD_DIR)/rtl/run.log
 	$(PYTHON3) tests/xprop/remove_reset.py netlist $(SYN_NETLIST) u_nrz_tx.nrz_tx_valid $(XPROP_BAD_DIR)/moraine_fmt.v
 	@! ( $(call gate_sim,$(XPROP_BAD_DIR)/synth,$(XPROP_BAD_DIR)/moraine_fmt.v tests/xprop/xprop_tb.sv,xprop_tb,,XPROP PASS) )

@@ -31,6 +31,8 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=MODEL",
                         help="simulate MODEL in place of the design source SOURCE")
     parser.add_argument("--extra", action="append", default=[], help="a source read ahead of the design")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a macro for the design and the bench, such as a size that the include file defaults")
     parser.add_argument("--plusarg", action="append", default=[], help="a plusarg given to every run")
     parser.add_argument("--threads", type=int, help="simulator threads of each run")
     arguments = parser.parse_args()
@@ -52,7 +54,7 @@ def main():
         words.append(f"+incdir+{folder}")
     for folder in bench.get("inc") or []:
         words.append(f"+incdir+{folder}")
-    for name in (design.get("defines") or []) + (bench.get("defines") or []):
+    for name in (design.get("defines") or []) + (bench.get("defines") or []) + arguments.define:
         words.append(f"-D{name}")
     words += sources + bench["files"] + [os.path.join(KIT, model) for model in MODELS]
 

@@ -72,16 +72,18 @@ set_layout_estimate -figures {derate 0.05}
 # SOURCES
 
 set files {}
+set options {}
 set list [open $file_list]
 foreach line [split [read $list] "\n"] {
     set line [string trim $line]
-    if {$line ne ""} {
+    if {[string match +incdir+* $line]} {
+        lappend options -include [string range $line 8 end]
+    } elseif {$line ne ""} {
         lappend files $line
     }
 }
 close $list
 
-set options {}
 foreach parameter $parameters {
     lappend options -parameter $parameter
 }

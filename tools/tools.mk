@@ -6,6 +6,11 @@ DESIGN_JSON ?= design.json
 # The RTL in design.json's order; until that file exists, every file of rtl/
 RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON3) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"),$(sort $(wildcard rtl/*.sv)))
 
+# Include folders of design.json, as the simulator's and synthesis's file lists give them
+RTL_INCLUDES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(PYTHON3) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('inc') or []))"))
+RTL_HEADERS = $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh))
+RTL_LIST = $(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_FILES)
+
 # Parameters of the top for synthesis and its reference, as NAME=VALUE
 SYN_PARAMETERS ?=
 
@@ -19,10 +24,10 @@ SYN_CONSTRAINTS ?= constraints/func.sdc
 .PHONY: synth
 synth: $(SYN_NETLIST) $(SYN_SDC)
 
-$(SYN_NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(SYN_CONSTRAINTS) tools/synth.tcl
+$(SYN_NETLIST): $(wildcard $(DESIGN_JSON)) $(RTL_FILES) $(RTL_HEADERS) $(SYN_CONSTRAINTS) tools/synth.tcl
 	rm -rf $(SYN_DIR)/stages $(SYN_DIR)/reports
 	mkdir -p $(SYN_DIR)
-	printf '%s\n' $(RTL_FILES) > $(SYN_DIR)/files.f
+	printf '%s\n' $(RTL_LIST) > $(SYN_DIR)/files.f
 	gatesyn --run-record $(SYN_DIR)/run.json tools/synth.tcl $(SYN_DIR) $(SYN_DIR)/files.f \
 		$(SYN_CONSTRAINTS) $(SYN_PARAMETERS) > $(SYN_DIR)/synth.log 2>&1 \
 		|| (tail -30 $(SYN_DIR)/synth.log; exit 1)

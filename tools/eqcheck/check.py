@@ -81,11 +81,20 @@ def main():
     else:
         if arguments.files:
             with open(arguments.files) as handle:
-                sources = [os.path.abspath(line.strip()) for line in handle if line.strip()]
+                sources = []
+                for line in handle:
+                    word = line.strip()
+                    if word.startswith("+incdir+"):
+                        sources += ["-I", os.path.abspath(word[len("+incdir+"):])]
+                    elif word:
+                        sources.append(os.path.abspath(word))
         else:
             with open(os.path.join(ROOT, "design.json")) as handle:
                 design = json.load(handle)
-            sources = [os.path.join(ROOT, path) for path in design["files"]]
+            sources = []
+            for folder in design.get("inc") or []:
+                sources += ["-I", os.path.join(ROOT, folder)]
+            sources += [os.path.join(ROOT, path) for path in design["files"]]
 
         command = ["gatesyn", "ref", "--top", TOP, "-o", reference, "--findings", reference + ".findings",
                    "--threads", str(arguments.threads)]
