@@ -27,7 +27,7 @@
     "rtl/fmt_reorder.sv",
     "rtl/moraine_fmt.sv"
   ],
-  "inc": [],
+  "inc": ["rtl/include"],
   "clocks": [
     {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
     {"port": "cpu_clk", "period_ns": 17.02, "target_ns": 17.02},
@@ -42,7 +42,7 @@
   "bench": {
     "top": "moraine_fmt_tb",
     "files": ["tb/moraine_fmt_tb_pkg.sv", "tb/moraine_fmt_tb.sv"],
-    "inc": [],
+    "inc": ["rtl/include"],
     "data": ["tests/cases/crc_vectors.hex"],
     "defines": ["FUNCTIONAL"],
     "timescale": "1ns/1ps",

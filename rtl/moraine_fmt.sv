@@ -1,6 +1,8 @@
 // Sector format and integrity path between the buffer manager and the read channel.
+`include "fmt_sizes.svh"
+
 module moraine_fmt #(
-  parameter int HAZARD_ENTRIES = 16
+  parameter int HAZARD_ENTRIES = `FMT_HAZARD_ENTRIES
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic        core_clk,

@@ -1,0 +1,4 @@
+// Sizes that the testbench reads with the RTL.
+`ifndef FMT_HAZARD_ENTRIES
+`define FMT_HAZARD_ENTRIES 16
+`endif
