@@ -44,6 +44,7 @@ $(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb $(PN
 $(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC),$(PNR_DIR)/6_detail_place.odb))
 $(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/func_placed_timing_summary.txt))
 $(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SHIFT_SDC),$(PNR_DIR)/reports/shift_placed_timing_summary.txt,FLOW_SDC=$(PNR_SHIFT_SDC) FLOW_MODE=shift))
+$(eval $(call stage,7_hazard_lookup,hazard_lookup,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/hazard_lookup.txt))
 $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/8_cts.odb))
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
@@ -315,6 +316,28 @@ register-census-bad:
 	! $(REGISTER_CENSUS) tests/cases/census_low_share.v --min-gated-share $(GATED_SHARE) > $(REGISTER_CENSUS_DIR)/low_share.log 2>&1
 	grep -q '^FAIL gated share 50.0% is below $(GATED_SHARE)%' $(REGISTER_CENSUS_DIR)/low_share.log
 	@echo "the unreadable netlist and the low gated share were caught"
+
+# HAZARD TABLE TRIAL
+# The RTL synthesized and placed at each entry count of the specification's
+# range, with nothing else changed: size, utilization of the frozen outline
+# and the lookup's placed slack
+HAZARD_TRIAL_ENTRIES ?= 16 20 24 28 32
+HAZARD_TRIAL_DIR ?= build/hazard_trial
+HAZARD_TRIAL_THREADS ?= 3
+SLOW_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: hazard-lookup hazard-trial
+hazard-lookup: $(PNR_DIR)/reports/hazard_lookup.txt
+	@head -4 $<
+
+hazard-trial: $(foreach entries,$(HAZARD_TRIAL_ENTRIES),hazard-trial-$(entries))
+	$(PYTHON3) flow/hazard_trial.py --liberty $(SLOW_LIBERTY) --out $(HAZARD_TRIAL_DIR)/table.rst \
+		$(foreach entries,$(HAZARD_TRIAL_ENTRIES),$(entries):$(HAZARD_TRIAL_DIR)/$(entries))
+
+hazard-trial-%:
+	FLOW_UTILIZATION_TOLERANCE=0.1 $(MAKE) --no-print-directory SYN_PARAMETERS=HAZARD_ENTRIES=$* \
+		SYN_DIR=$(HAZARD_TRIAL_DIR)/$*/syn PNR_DIR=$(HAZARD_TRIAL_DIR)/$*/pnr PNR_THREADS=$(HAZARD_TRIAL_THREADS) \
+		hazard-lookup
 
 # WORST PATHS
 # The worst setup and hold paths of a sign-off run, from its own reports and

@@ -44,6 +44,10 @@ set row_height 3.78
 # room for the sizing that timing-driven placement does.
 set target_utilization 0.52
 set utilization_tolerance 0.02
+# The table size trial places netlists that may overfill the outline
+if {[info exists ::env(FLOW_UTILIZATION_TOLERANCE)]} {
+  set utilization_tolerance $::env(FLOW_UTILIZATION_TOLERANCE)
+}
 set aspect_ratio 4.0
 
 # The core {width height} in microns, fixed at RTL freeze (8c3e661)
