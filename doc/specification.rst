@@ -44,10 +44,9 @@ fmt_reorder         core_clk         Release window, bm_rd port
 
 The SRAMs, clock gates, clock muxes and synchronisers sit behind the wrappers fmt_sram_sp_512x64,
 fmt_sram_sp_256x64, fmt_sram_2p_256x16, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync. The hazard
-tracker is built with 16 entries (HAZARD_ENTRIES, which may be set from 16 to 32). The count was chosen after
-the first synthesis to bring the block nearest 32,000 cells. A trial synthesis at 16, 17, 18, 20 and 24 entries
-gave 32,287 to 34,800 cells, where the plan had assumed 24 (see the run record *Hazard table size*). Fewer
-entries make bc_full rise sooner but do not change the per-word rate.
+tracker is built with 24 entries (HAZARD_ENTRIES, which may be set from 16 to 32). The count is set in
+``rtl/include/fmt_sizes.svh``, which the testbench reads too. Fewer entries make bc_full rise sooner but do not
+change the per-word rate (see Table size).
 
 Write path
 ----------
@@ -125,6 +124,79 @@ The band cache may therefore still push at the first edge after bc_full rises an
 or any later edge while bc_full stays high. With that obligation no push is ever dropped. A margin of one
 place is enough only for a band cache that acts on bc_full in the cycle it sees it, and the model fails with
 it for a registered band cache (see Protocol models).
+
+Table size
+~~~~~~~~~~
+
+The entry count is the block's sizing parameter. Release 1.0 set it to 16, the bottom of the range, because
+its first synthesis came out at 32,287 cells against the planned 32,000. About 8,500 of those cells were hold
+multiplexers. Release 1.1 put the load-enabled registers behind clock gates, which need none, and the block fell
+to 23,771 cells and 50.5% of the frozen outline at global placement. Release 1.2 spends that room on entries.
+
+We synthesized and placed the RTL at 16, 20, 24, 28 and 32 entries in the frozen outline, with the count given
+to synthesis and nothing else changed (``make hazard-trial``, run record *Hazard table size*):
+
+======= ====== ========= ================ ======================= ============= ===================
+Entries Cells  Registers Cell area (um2)  Placed cell area (um2)  Utilization   Lookup slack (ns)
+======= ====== ========= ================ ======================= ============= ===================
+16      23,771 7,052     523,242          657,647                 50.45%        +0.577
+20      25,007 7,446     550,926          691,860                 51.42%        +0.603
+24      26,454 7,838     578,843          727,545                 52.41%        +0.922
+28      27,906 8,230     608,282          762,516                 53.42%        +0.380
+32      29,289 8,623     636,919          799,045                 54.44%        +0.518
+======= ====== ========= ================ ======================= ============= ===================
+
+An entry costs 98 registers, about 340 cells and 8,700 um2 once placed, a quarter of a point of utilization.
+24 entries come nearest the 52% that the outline was sized for, and 24 is also the count that the requirements
+planned. The placed slack of the lookup moves by the way synthesis builds the compare chains, not with the count.
+
+The planned size of about 32,000 cells counted a hold multiplexer for every load-enabled register. Behind a gate
+a register needs none, so at the planned 24 entries the block is about 26,500 cells after synthesis and about
+36,000 after layout. We take 26,500 as the planned size from release 1.2 on, and add no cell to make up the
+difference.
+
+What 24 entries change:
+
+* **Lookup.** Each bit of the second LBA stage feeds 2 x 24 comparators in the entries and two for the push in
+  transport, 50 loads where 16 entries had 34. An entry compares ``start <= LBA`` in 48 bits and
+  ``LBA < end`` in 49 bits, gates the result with its valid bit and the retire mask, and 25 terms are ORed
+  into the hit register. Fan-out buffering adds about one stage and the OR one level over 16 entries. The path
+  starts at the second stage's register and ends at the hit register, both beside the table, within one
+  core cycle. No multicycle or false path is set on it. The placed slack must be at least that of release 1.1
+  (+0.577 ns at the slow corner with the 5% derate, 3% uncertainty, scan flops and the gates' early clocks).
+  If it is not, each entry keeps its compare in a register of its own, formed one cycle earlier against the
+  value that the second stage is about to load, and only the valid mask and the OR stay in the lookup cycle.
+  The trial's +0.922 ns at 24 entries makes this unnecessary.
+* **Placement.** The table is placed where the lookup's fan-out meets the second LBA stage and the band-cache
+  stages. The second stage is the one register that every comparator reads, so the placer pulls it to the
+  table's west edge, about 1,200 um east of the bm_wr_lba pin registers under the north gap, and the push and
+  transport stages between the table and the east pins. The hops that cross the block (pin register to second
+  stage, ``bc_`` pins to the transport stage, hit to bm_wr_ready) are each a whole cycle from register to register,
+  and only the fan-out needs to stay short. In the trial the table's cells span 2,390 to 3,200 um from the west
+  core edge, centred at 2,810 um with the second stage at 2,700 um. We leave the table to the placer, because a
+  region for it under the north gap cost the core clock 0.4 to 3.5 ns at placement.
+* **bc_full.** The threshold stays at HAZARD_ENTRIES - 2 = 22 places counted over the valid entries and the
+  pushes in the pin and transport stages, so a band cache that registers bc_full once still has its two pushes
+  in flight covered. From an empty table with a push at every edge, the band cache gets exactly 24 pushes in
+  before it must stop.
+* **Push and retire at full.** With 24 valid entries the tail equals the head, so a push and a retire in one
+  cycle write the new range into the place that the retire frees. The write wins over the clear of the valid
+  bit, the occupancy gate stays closed, and the table stays full without overflow. The lookup in that cycle
+  leaves out the retired entry by the retire mask and sees the new range by the transport compare.
+* **Overflow.** A push with 24 valid entries and no retire is dropped and toggles the PUSH_OVERFLOW event. It
+  is reached only if the band cache ignores bc_full.
+* **Widths.** Head and tail are 5 bits (clog2 of 24) and wrap from 23 to 0 by a compare, not by overflow, so
+  codes 24 to 31 never occur and no entry decodes them. The occupancy runs from 0 to 24 in 5 bits (clog2 of 25),
+  and the count against bc_full's threshold, occupancy plus two pushes in flight, runs to 26 in 6 bits.
+* **Gates and reset.** Each entry's 97 range bits sit behind the entry's own gate, opened by the write of that
+  entry, and have no reset. The valid bit has the core reset and no gate. Release 1.2 has 231 gates, 8 more
+  than 1.1. The head, tail and occupancy gates also open while the reset is held, as before.
+* **Scan.** The 786 added flops join the six core_clk chains, which grow from 1,070 to 1,201 flops. A pattern
+  then takes 1,201 shift cycles, 48.0 us at 25 MHz.
+* **Firmware and band cache.** The band cache sees bc_full rise later, after 22 committed places, and can keep
+  24 writes pending. The firmware sees the same STATUS.BC_FULL and STATUS.HAZARD_STALL bits and the same
+  RETIRE_EMPTY and PUSH_OVERFLOW interrupts, and no register changes. The entry count is not readable by
+  firmware, so software that sizes its pending list takes it from this document.
 
 Read path
 ---------
@@ -808,10 +880,11 @@ Core to die margin                              10.08 um (21 sites) east and wes
 =============================================== ===================================================
 
 The cells cover 0.65 of the 2.26 mm2 left beside the macros, a local density near 29%. The rc_clk logic sits
-between the two elastic buffers, close to the west clock ports. The write intake and the hazard table sit under
-the north gap, the table as one compact region next to the lookup stage, because the lookup fans each LBA bit out
-to 2 x HAZARD_ENTRIES comparators, and two more for the push in transport, within one cycle. The checker and the release window sit in the channel
-between the table and the banks. Read data is registered at each bank's pins, and one transport stage serves
+between the two elastic buffers, close to the west clock ports. The write intake's pin registers sit under the
+north gap. The hazard table sits east of the channel's middle with the second LBA stage at its west edge,
+because the lookup fans each LBA bit out to 2 x HAZARD_ENTRIES comparators, and two more for the push in
+transport, within one cycle (see Table size). The checker and the release window sit in the channel between
+the intake and the banks. Read data is registered at each bank's pins, and one transport stage serves
 the far banks on the way to the bm_rd port and the tx sequencer.
 
 Pin edges
