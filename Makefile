@@ -317,6 +317,16 @@ register-census-bad:
 	grep -q '^FAIL gated share 50.0% is below $(GATED_SHARE)%' $(REGISTER_CENSUS_DIR)/low_share.log
 	@echo "the unreadable netlist and the low gated share were caught"
 
+# MIXED CLOCK GATES
+# The gates that clock registers with a reset, and so open while it is held,
+# and registers without one. make reset-read-sim tracks each register without
+# a reset behind them, so a change in this count needs a change of its trackers.
+MIXED_GATES = 7
+
+.PHONY: reset-read-gates
+reset-read-gates: $(SYN_NETLIST)
+	$(PYTHON3) tests/reset_read/mixed_gates.py $(SYN_NETLIST) --expect $(MIXED_GATES)
+
 # HAZARD TABLE TRIAL
 # The RTL synthesized and placed at each entry count of the specification's
 # range, with nothing else changed: size, utilization of the frozen outline
