@@ -183,3 +183,48 @@ gate-enable-sim-bad:
 	grep -q '^BENCH PASS$$' $(GATE_BAD_DIR)/checked/test=regs.log
 	grep -m 1 'clock gate enable unknown: .*u_rd_gearbox\.u_word_gate\..* enable x' $(GATE_BAD_DIR)/checked/test=regs.log
 	@echo "the enable without its qualifier was caught"
+
+# RESET-TIME LOADS
+# Every listed bench run and the zone run on the RTL, at each table size, with
+# a tracker beside each register that shares a clock gate with registers that
+# have a reset: it fails a run that reads such a register before its first
+# load after a reset. The summary judges the runs from their logs and counts,
+# and fails a missing run, a register never read and a bench failure that is
+# not listed. The bench's hazard run still takes a table of 16 entries, so it
+# fails at 24 and is listed there until the bench follows the table size.
+RESET_READ_DIR ?= build/reset_read
+RESET_READ_SIZES ?= 16 24
+RESET_READ_BENCH_MISSES_24 ?= hazard
+RESET_READ_SIM = $(PYTHON3) tools/sim.py --threads 4 \
+	--extra tests/reset_read/reset_read_register.sv --extra tests/reset_read/reset_read_check.sv
+
+.PHONY: reset-read-sim reset-read-sim-bad
+reset-read-sim: $(foreach size,$(RESET_READ_SIZES),reset-read-sim-$(size)-entries)
+
+reset-read-sim-%-entries:
+	rm -rf $(RESET_READ_DIR)/$*
+	mkdir -p $(RESET_READ_DIR)/$*
+	-$(RESET_READ_SIM) --out $(RESET_READ_DIR)/$* --define FMT_HAZARD_ENTRIES=$* --plusarg +reset_read_dir=$(RESET_READ_DIR)/$*
+	-$(RESET_READ_SIM) --out $(RESET_READ_DIR)/$* --define FMT_HAZARD_ENTRIES=$* --plusarg +reset_read_dir=$(RESET_READ_DIR)/$* \
+		--only +test=zone
+	$(PYTHON3) tests/reset_read/summary.py $(RESET_READ_DIR)/$* --design design.json --run zone \
+		$(foreach run,$(RESET_READ_BENCH_MISSES_$*),--bench-miss $(run))
+
+# The framer with the CRC's word-0 step set at reset, which feeds the CRC the
+# word that the reset-time load left in word0_hold: the bench alone passes the
+# copy, since the next first word reseeds the CRC, and with the trackers the
+# same run must fail on that register
+RESET_READ_BAD_DIR = $(RESET_READ_DIR)_bad
+RESET_READ_BAD_RUN = --only +test=regs --replace rtl/fmt_framer.sv=$(RESET_READ_BAD_DIR)/fmt_framer.sv
+reset-read-sim-bad:
+	rm -rf $(RESET_READ_BAD_DIR)
+	mkdir -p $(RESET_READ_BAD_DIR)/checked
+	$(PYTHON3) tests/reset_read/force_reset_value.py rtl/fmt_framer.sv feed_word0 "1'b1" $(RESET_READ_BAD_DIR)/fmt_framer.sv
+	$(PYTHON3) tools/sim.py --threads 4 --out $(RESET_READ_BAD_DIR)/plain $(RESET_READ_BAD_RUN)
+	! $(RESET_READ_SIM) --out $(RESET_READ_BAD_DIR)/checked $(RESET_READ_BAD_RUN) \
+		--plusarg +reset_read_dir=$(RESET_READ_BAD_DIR)/checked
+	grep -q '^BENCH PASS$$' $(RESET_READ_BAD_DIR)/checked/test=regs.log
+	grep -m 1 'reset read: u_framer word0_hold read before its first load after reset' \
+		$(RESET_READ_BAD_DIR)/checked/test=regs.log
+	grep -q '^u_framer word0_hold | [0-9]* | [0-9]* | [0-9]* | [1-9]' $(RESET_READ_BAD_DIR)/checked/regs.counts
+	@echo "the read of a reset-time load was caught"
