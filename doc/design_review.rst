@@ -6,7 +6,7 @@ it. Only faults that could be shown with a failing case were kept. A first revie
 second review of the revised plan found S1 to S5. The protocol models then found M1 to M5 in the plan as
 reviewed, each with a counterexample trace (see the specification, section Protocol models). The testbench
 later found V1 in the RTL, and the sign-off's two-state bench found V2 in the gated RTL. The clock gating of release 1.1 was reviewed the same way before the RTL changed,
-and that review found G1 to G4. Each fault below is fixed in the specification unless the row says otherwise. No
+and that review found G1 to G4. A check of the registers that load during a reset gave G5. Each fault below is fixed in the specification unless the row says otherwise. No
 target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
@@ -236,6 +236,20 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        zone-change argument on the latch.
      - reset_core and reset_rc (no port change during and after each reset), zone (period changes and stops),
        and the sign-off's gating check at the two gates
+   * - G5
+     - Six gates of the RTL (seven instances, since the elastic buffer is used twice) clock registers with a
+       reset, and so open while it is held, and registers without one, which then load their data input during
+       the reset. A read of such a value before the next normal load would reach the CRC, a macro, the
+       descriptor table or a port (the CRC's word-0 step in the first cycle after a reset would feed the CRC
+       the word left in word0_hold). Nothing had shown that no such read occurs.
+     - low
+     - None needed. Each of the ten register groups is read only under a qualifier that the reset clears and
+       that is set at or after the group's own load (the list is in the run record *Reset-time loads behind
+       mixed clock gates*).
+     - A tracker beside each group fails a run that reads it before its first load after a reset, in all
+       twelve bench runs and the zone run at 16 and 24 entries (make reset-read-sim, with a bad case that sets
+       the word-0 step at reset, which the bench passes and the tracker fails). make reset-read-gates counts
+       the mixed gates in the synthesized netlist.
 
 Weaknesses
 ----------
@@ -272,9 +286,10 @@ Weaknesses
   than the first, which takes a band of at least twelve descriptors, more than the six that firmware may use.
   A second bench of the top (``tests/bench_extra/``) reaches it and catches the mutant, but the sign-off does not
   count a second bench at a release, where the mutant stays a survivor.
-* A gate that feeds registers with a reset opens during that reset, and six such gates also feed registers
-  without a reset, which then load during the reset. That no such value is read before it is written again
-  rests on the bench logs, which are the same as in release 1.0, and not on a proof.
+* That no register loaded during a reset is read before its next load (G5) is checked in the states that the
+  bench runs reach, with the argument of its run record for the rest. At 24 entries the bench's hazard run
+  fails by itself, because the bench still fills a table of 16 entries, so that run checks the trackers only
+  up to its time-out.
 * The check of every gate's enable runs in the four-state simulator only. In the sign-off's two-state bench
   nothing is unknown, so it could not fire there.
 * The power at the workload (19.6 mW in release 1.1) comes from an activity without cell delays, so glitch power
