@@ -6,8 +6,10 @@ it. Only faults that could be shown with a failing case were kept. A first revie
 second review of the revised plan found S1 to S5. The protocol models then found M1 to M5 in the plan as
 reviewed, each with a counterexample trace (see the specification, section Protocol models). The testbench
 later found V1 in the RTL, and the sign-off's two-state bench found V2 in the gated RTL. The clock gating of release 1.1 was reviewed the same way before the RTL changed,
-and that review found G1 to G4. A check of the registers that load during a reset gave G5. Each fault below is fixed in the specification unless the row says otherwise. No
-target was eased.
+and that review found G1 to G4. A check of the registers that load during a reset gave G5. The review of
+release 1.1 found H1, which set the table size of release 1.2, and the plan for that size was reviewed the
+same way before the RTL changed and gave T1 to T4. Each fault below is fixed in the specification unless the
+row says otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
 
@@ -250,6 +252,51 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        twelve bench runs and the zone run at 16 and 24 entries (make reset-read-sim, with a bad case that sets
        the word-0 step at reset, which the bench passes and the tracker fails). make reset-read-gates counts
        the mixed gates in the synthesized netlist.
+   * - H1
+     - Release 1.1 left the hazard table at 16 entries, the bottom of the range, although its clock gates had
+       taken out about 8,500 hold multiplexers. The block synthesized to 23,771 cells, 26% under the plan, and
+       filled the frozen outline to 50.45% at global placement against the 52% it was sized for, so bc_full
+       stopped the band cache sooner than the outline required.
+     - medium
+     - Release 1.2 sets 24 entries, the count whose utilization at global placement comes nearest 52%
+       (52.41%), after a trial at 16 to 32 entries. The planned size becomes about 26,500 cells.
+     - make hazard-trial (run record *Hazard table size*); the floorplan check; hazard (bc_full_cycles and
+       hazard_stall_cycles at 16 and 24 entries)
+   * - T1
+     - The testbench took the table size as the literal 16. With the count at 24 the hazard run took 24 pushes
+       before bc_full and reported pushes 17 to 24 as overflow (``pushes taken: expected 16, observed 24``),
+       so the bench failed on correct RTL.
+     - medium
+     - The bench reads the count from the include file that sets the RTL's default, and has no literal.
+     - hazard and overflow at 16 and 24 entries (the simulator's ``--define FMT_HAZARD_ENTRIES``)
+   * - T2
+     - The plan's fallback for the lookup compared each entry one cycle early against its old contents. A push
+       sampled at t-1 is in transport during t and written at t+1, so its place held the old range when the
+       compare was formed, and in the lookup cycle it was in no stage that the lookup reads: the sector went
+       on while the write was pending. The same happened to a push taken with a retire during a stall. Read
+       against the pin register, the compare also followed bm_wr_lba after word 0.
+     - medium (not built)
+     - The fallback compares against the second stage's next value (``word_first ? lba_pin : lookup_lba``),
+       an entry written at that edge takes the transport stage's compare, and the push then in transport is
+       compared in the lookup cycle. It must pass the hazard model before it is built. Release 1.2 does not
+       build it, because the lookup meets its margin at 24 entries.
+     - Not built. The hazard run's pushes at t-1 and during a stall, and the hazard model, would cover it.
+   * - T3
+     - The plan allowed any count from 16 to 32, but in the frozen outline 31 entries reach about 54.1% and 32
+       reached 54.44% at global placement, over the floorplan check's 54%. At 28 the lookup slack (+0.380 ns)
+       was under release 1.1's margin.
+     - low
+     - The specification states that the frozen outline holds at most 30 entries, and that a count above 24
+       needs a new trial and, below the margin, the corrected fallback.
+     - The floorplan check (it fails above 54%); make hazard-lookup
+   * - T4
+     - The plan gave the second LBA stage as about 1,200 um from the bm_wr_lba pins, but the ``bm_`` pins lie
+       between 804 and 1,345 um, 1,360 to 1,900 um from the stage. The two whole-cycle hops around the lookup
+       were not reported.
+     - low
+     - Distances corrected (1,230 um from the pin registers). make hazard-lookup reports the slack of both
+       hops, +4.088 and +3.964 ns at 24 entries.
+     - make hazard-lookup, make hazard-trial
 
 Weaknesses
 ----------

@@ -149,6 +149,10 @@ Entries Cells  Registers Cell area (um2)  Placed cell area (um2)  Utilization   
 An entry costs 98 registers, about 340 cells and 8,700 um2 once placed, a quarter of a point of utilization.
 24 entries come nearest the 52% that the outline was sized for, and 24 is also the count that the requirements
 planned. The placed slack of the lookup moves by the way synthesis builds the compare chains, not with the count.
+The requirements allow 16 to 32 entries, but the frozen outline holds at most 30 within the floorplan check's
+54% (31 entries would reach about 54.1%, and 32 reached 54.44% only because the trial lifts the check). From 28
+entries on, the lookup also fell under release 1.1's margin in the trial (+0.380 ns at 28), so a count above
+24 needs a new trial and, if the margin is missed, the fallback below.
 
 The planned size of about 32,000 cells counted a hold multiplexer for every load-enabled register. Behind a gate
 a register needs none, so at the planned 24 entries the block is about 26,500 cells after synthesis and about
@@ -165,12 +169,18 @@ What 24 entries change:
   core cycle. No multicycle or false path is set on it. The placed slack must be at least that of release 1.1
   (+0.577 ns at the slow corner with the 5% derate, 3% uncertainty, scan flops and the gates' early clocks).
   If it is not, each entry keeps its compare in a register of its own, formed one cycle earlier against the
-  value that the second stage is about to load, and only the valid mask and the OR stay in the lookup cycle.
-  The trial's +0.922 ns at 24 entries makes this unnecessary.
+  value that the second stage is about to load (``word_first ? lba_pin : lookup_lba``, since the stage loads
+  only at a sector's word 0 and holds through a stall). An entry that the push in transport writes at that
+  edge takes its bit from the transport stage's compare against the same value, and the compare of the push
+  then in transport stays in the lookup cycle with the valid bits and the retire mask. A form that compares
+  the entries' old contents would miss a push sampled at t-1, which is written into the table at t+1 and is in
+  no stage that the lookup reads. The form must pass the hazard model before it is built. The trial's
+  +0.922 ns at 24 entries makes it unnecessary.
 * **Placement.** The table is placed where the lookup's fan-out meets the second LBA stage and the band-cache
   stages. The second stage is the one register that every comparator reads, so the placer pulls it to the
-  table's west edge, about 1,200 um east of the bm_wr_lba pin registers under the north gap, and the push and
-  transport stages between the table and the east pins. The hops that cross the block (pin register to second
+  table's west edge, about 1,230 um east of the bm_wr_lba pin registers (centred at 1,470 um) and 1,360 to
+  1,900 um from the ``bm_`` pins, which lie between 804 and 1,345 um, and the push and transport stages between the
+  table and the east pins. The hops that cross the block (pin register to second
   stage, ``bc_`` pins to the transport stage, hit to bm_wr_ready) are each a whole cycle from register to register,
   and only the fan-out needs to stay short. In the trial the table's cells span 2,390 to 3,200 um from the west
   core edge, centred at 2,810 um with the second stage at 2,700 um. We leave the table to the placer, because a

@@ -32,6 +32,29 @@ foreach path $paths {
 set endpoint [get_full_name [get_property $worst_path endpoint]]
 set startpoint [get_full_name [get_property $worst_path startpoint]]
 write_report hazard_lookup.txt [format "slack %.3f\nstartpoint %s\nendpoint %s\npaths %d\n" $worst $startpoint $endpoint [llength $paths]]
+# The whole-cycle hops on either side: pin register to second stage, and
+# the hit back to the write port
+proc worst_slack {from to} {
+  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "no timed path for a hop of the lookup"
+  }
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set stage_pins [get_pins -of_objects $lookup_registers -filter "direction == input"]
+set hit_registers [get_cells {u_hazard.lookup_hit*}]
+set hop_in [worst_slack [get_cells {u_wr_ingress.lba_pin*}] $stage_pins]
+set hop_out [worst_slack $hit_registers [all_registers]]
+set handle [open $build_dir/reports/hazard_lookup.txt a]
+puts $handle [format "hop_pin_to_stage %.3f\nhop_hit_onward %.3f\n" $hop_in $hop_out]
+close $handle
 report_checks -path_delay max -from [get_property $worst_path startpoint] -to [get_property $worst_path endpoint] \
   -fields {fanout capacitance} -digits 3 >> $build_dir/reports/hazard_lookup.txt
 

@@ -70,12 +70,13 @@ def main():
         registers = sum(count for master, count in counts.items() if master in register_masters)
         area = sum(areas[master] * count for master, count in counts.items() if master.startswith("sg13g2_"))
         utilization = read_pairs(f"{folder}/pnr/reports/utilization.txt", ["global_placement"])
-        lookup = read_pairs(f"{folder}/pnr/reports/hazard_lookup.txt", ["slack", "endpoint", "placed_cell_area"])
+        lookup = read_pairs(f"{folder}/pnr/reports/hazard_lookup.txt", ["slack", "endpoint", "placed_cell_area", "hop_pin_to_stage", "hop_hit_onward"])
         rows.append([entries, f"{cells:,}", f"{registers:,}", f"{area:,.0f}",
                      f"{float(lookup['placed_cell_area']):,.0f}",
-                     f"{100 * float(utilization['global_placement']):.2f}", f"{float(lookup['slack']):+.3f}"])
+                     f"{100 * float(utilization['global_placement']):.2f}", f"{float(lookup['slack']):+.3f}",
+                     f"{float(lookup['hop_pin_to_stage']):+.3f} / {float(lookup['hop_hit_onward']):+.3f}"])
 
-    header = ["Entries", "Cells", "Registers", "Cell area (um2)", "Placed cell area (um2)", "Utilization (%)", "Lookup slack (ns)"]
+    header = ["Entries", "Cells", "Registers", "Cell area (um2)", "Placed cell area (um2)", "Utilization (%)", "Lookup slack (ns)", "Hops in / out (ns)"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
