@@ -123,6 +123,9 @@ Band cache
   has fallen. A push at the first edge is still taken, so the band cache may register bc_full once before
   acting on it. The threshold leaves room for the pushes in flight, so no push is lost.
 * bc_retire frees the oldest pending write. The band cache retires in the order it pushed.
+* The block keeps 24 pending writes (HAZARD_ENTRIES as built in release 1.2, 16 in releases 1.0 and 1.1).
+  bc_full rises once the valid entries and the pushes in flight reach 22, so a band cache that fills the
+  table at one push a cycle gets exactly 24 pushes in. No register reports the count.
 
 Read channel
 ------------

@@ -292,7 +292,8 @@ Band-cache port and hazard lookup
 bc_push with bc_start_lba and bc_count adds a pending write that covers the LBAs ``start <= LBA < end``, with
 ``end = start + count`` computed in 49 bits when the push is taken, so a range never wraps. A count of 0 adds an
 entry that occupies a place and never matches. bc_retire frees the oldest entry, whatever its range. The table
-has HAZARD_ENTRIES places, 16 as built.
+has HAZARD_ENTRIES places, 24 as built. bc_full therefore rises at 22 committed places, and a band cache
+that keeps to the rule below can have 24 writes pending. The count is not readable in any register.
 
 Each sector is looked up once, with its LBA against every valid entry. It hits when any entry has
 ``start <= LBA < end``. A hit holds the sector as described for the write port.

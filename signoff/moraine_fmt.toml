@@ -116,13 +116,15 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+read_stall=0", "+read_stall=30"]
 
-# RELEASE 1.1 GOALS
-# Power at the workload 20% under release 1.0 (40.1 mW), and the cell area
-# that the hold multiplexers of the gated registers gave up
+# RELEASE 1.2 GOALS
+# Power at the workload stays 20% under release 1.0 (40.1 mW). Cell area is
+# release 1.1's 719,528 um2 plus the growth of the eight added entries in the
+# size trial, 727,545 - 657,647 = 69,898 um2 of placed cells from 16 to 24
+# entries, plus 2%: (719,528 + 69,898) x 1.02 = 805,214 um2
 [[goal]]
 figure = "power_mw"
 max = 32.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 760000
+max = 805214

@@ -1,4 +1,4 @@
 // Sizes that the testbench reads with the RTL.
 `ifndef FMT_HAZARD_ENTRIES
-`define FMT_HAZARD_ENTRIES 16
+`define FMT_HAZARD_ENTRIES 24
 `endif
