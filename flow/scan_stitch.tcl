@@ -30,6 +30,55 @@ proc serpentine_objects {items row_height} {
   return [lmap entry $keyed {lindex $entry 2}]
 }
 
+# Items are {object x y}, split by place into compact groups of at most
+# size: halves along the longer side of their box, the first half taking
+# whole groups. Where a gap is given, items further apart than that along x
+# or y never share a group.
+proc largest_gap {items} {
+  set widest {0.0 1 0.0}
+  foreach axis {1 2} {
+    set values [lsort -real [lmap item $items {lindex $item $axis}]]
+    for {set index 1} {$index < [llength $values]} {incr index} {
+      set low [lindex $values [expr {$index - 1}]]
+      set high [lindex $values $index]
+      if {$high - $low > [lindex $widest 0]} {
+        set widest [list [expr {$high - $low}] $axis [expr {($low + $high) / 2.0}]]
+      }
+    }
+  }
+  return $widest
+}
+
+proc cluster_objects {items size {gap 0.0}} {
+  if {$gap > 0.0 && [llength $items] > 1} {
+    lassign [largest_gap $items] width axis middle
+    if {$width > $gap} {
+      set low {}
+      set high {}
+      foreach item $items {
+        if {[lindex $item $axis] < $middle} {
+          lappend low $item
+        } else {
+          lappend high $item
+        }
+      }
+      return [concat [cluster_objects $low $size $gap] [cluster_objects $high $size $gap]]
+    }
+  }
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+  # The first half takes whole groups, so that groups fill up
+  set groups [expr {([llength $items] + $size - 1) / $size}]
+  set split [expr {(($groups + 1) / 2) * $size}]
+  return [concat [cluster_objects [lrange $sorted 0 [expr {$split - 1}]] $size $gap] \
+    [cluster_objects [lrange $sorted $split end] $size $gap]]
+}
+
 # DOMAINS
 # Each scan flop belongs to exactly one functional clock of the chains.
 set scan_masters [dict values $scan_swap_map]
@@ -119,17 +168,80 @@ proc has_reset {name} {
 
 # A register behind a clock gate keeps whatever it last loaded, data read
 # from an unwritten SRAM word among it
-proc behind_gate {name} {
+proc gate_of {name} {
   set net [[[$::block findInst $name] findITerm CLK] getNet]
   set driver [$net getFirstOutput]
-  return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::clock_gate_cell}]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $::clock_gate_cell} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc behind_gate {name} {
+  return [expr {[gate_of $name] ne ""}]
+}
+
+# CLOCK GROUPS
+# Each gate clocks its registers through a subtree of its own, whose
+# insertion delay differs from its neighbours' by up to a few hundred ps at
+# the fast corner. A scan hop between two subtrees sees that difference as
+# skew, and such hops took nearly all the hold cells ahead of scan inputs.
+# The registers of one gate therefore form one group, and the free
+# registers of a clock form groups of their own by place.
+proc clock_groups {items} {
+  set gated [dict create]
+  set free {}
+  foreach item $items {
+    set gate [gate_of [lindex $item 0]]
+    if {$gate eq ""} {
+      lappend free $item
+    } else {
+      dict lappend gated $gate $item
+    }
+  }
+  set groups [dict values $gated]
+  if {[llength $free] > 0} {
+    lappend groups {*}[cluster_objects $free $::scan_free_group_size $::scan_free_group_gap]
+  }
+  return $groups
+}
+
+proc centroid {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Within a group each step goes to the nearest register not yet taken,
+# starting from the one nearest the end of the chain so far
+proc nearest_order {items x y} {
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance Inf
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      lassign [lindex $items $index] name item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    lassign [lindex $items $best] name x y
+    lappend order $name
+    set items [lreplace $items $best $best]
+  }
+  return $order
 }
 
 # CHAINS
 # The chains of one clock share its flops in bands of equal count by height,
-# matched in height order to their scan inputs on the west edge, and each
-# runs east and back west in rows.
+# matched in height order to their scan inputs on the west edge. Groups are
+# ranked by the height of their centre, so a band boundary splits at most
+# one group. In each band the groups follow each other in rows that run east
+# and back west, and the registers of a group are consecutive.
 set chains [dict create]
+set group_hops [dict create]
 foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
   set indexes [dict keys [dict filter $scan_chain_clocks value $clock]]
   set items {}
@@ -138,7 +250,19 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
       lappend items [list $name {*}[center [$block findInst $name]]]
     }
   }
-  set items [lsort -real -index 2 $items]
+  set ranked {}
+  set group_index 0
+  foreach group [clock_groups $items] {
+    lassign [centroid $group] x y
+    lappend ranked [list $group_index $x $y [lsort -real -index 2 $group]]
+    incr group_index
+  }
+  set flat {}
+  foreach entry [lsort -real -index 2 [lsort -real -index 1 $ranked]] {
+    foreach item [lindex $entry 3] {
+      lappend flat [list [lindex $entry 0] {*}$item]
+    }
+  }
   set pins {}
   foreach index $indexes {
     set term [$block findBTerm "$scan_in_port\[$index\]"]
@@ -146,11 +270,26 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
   }
   set ordered_indexes [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
   set count [llength $indexes]
-  set total [llength $items]
+  set total [llength $flat]
   for {set part 0} {$part < $count} {incr part} {
     set from [expr {$part * $total / $count}]
     set to [expr {($part + 1) * $total / $count - 1}]
-    set chain [serpentine_objects [lrange $items $from $to] $scan_row_height]
+    set band [dict create]
+    foreach entry [lrange $flat $from $to] {
+      dict lappend band [lindex $entry 0] [lrange $entry 1 end]
+    }
+    set centres {}
+    dict for {key group} $band {
+      lappend centres [list $key {*}[centroid $group]]
+    }
+    set chain {}
+    set x 0.0
+    set y 0.0
+    foreach key [serpentine_objects $centres $scan_row_height] {
+      set group [dict get $band $key]
+      lappend chain {*}[nearest_order $group $x $y]
+      lassign [center [$block findInst [lindex $chain end]]] x y
+    }
     # No chain ends on a synchroniser's first stage, and each ends on a
     # register that reset clears and that loads in every cycle, so that
     # scan_out is known after reset and stays known
@@ -165,6 +304,15 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
     set tail [lindex $chain $last]
     set chain [concat [lreplace $chain $last $last] [list $tail]]
     dict set chains [lindex $ordered_indexes $part] $chain
+
+    # Hops between two gates, or between a gate and a free register
+    set crossings 0
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+      if {[gate_of [lindex $chain $index]] ne [gate_of [lindex $chain [expr {$index - 1}]]]} {
+        incr crossings
+      }
+    }
+    dict set group_hops [lindex $ordered_indexes $part] $crossings
   }
 }
 
@@ -247,8 +395,8 @@ foreach index [lsort -integer [dict keys $chains]] {
   $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $buffer setPlacementStatus PLACED
 
-  lappend report [format "chain %d clock %s length %d first %s last %s" $index \
-    [dict get $scan_chain_clocks $index] [llength $chain] [lindex $chain 0] [lindex $chain end]]
+  lappend report [format "chain %d clock %s length %d hops between gates %d first %s last %s" $index \
+    [dict get $scan_chain_clocks $index] [llength $chain] [dict get $group_hops $index] [lindex $chain 0] [lindex $chain end]]
 }
 
 # SCAN ENABLE TREE
@@ -257,51 +405,6 @@ foreach index [lsort -integer [dict keys $chains]] {
 # eight. Groups of consecutive loads along the chain rows spanned up to 2 mm
 # at the upper levels, and their slew broke the buffers' limit. Where a gap
 # is given, loads further apart than that along x or y never share a group.
-proc largest_gap {items} {
-  set widest {0.0 1 0.0}
-  foreach axis {1 2} {
-    set values [lsort -real [lmap item $items {lindex $item $axis}]]
-    for {set index 1} {$index < [llength $values]} {incr index} {
-      set low [lindex $values [expr {$index - 1}]]
-      set high [lindex $values $index]
-      if {$high - $low > [lindex $widest 0]} {
-        set widest [list [expr {$high - $low}] $axis [expr {($low + $high) / 2.0}]]
-      }
-    }
-  }
-  return $widest
-}
-
-proc cluster_objects {items size {gap 0.0}} {
-  if {$gap > 0.0 && [llength $items] > 1} {
-    lassign [largest_gap $items] width axis middle
-    if {$width > $gap} {
-      set low {}
-      set high {}
-      foreach item $items {
-        if {[lindex $item $axis] < $middle} {
-          lappend low $item
-        } else {
-          lappend high $item
-        }
-      }
-      return [concat [cluster_objects $low $size $gap] [cluster_objects $high $size $gap]]
-    }
-  }
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
-  # The first half takes whole groups, so that groups fill up
-  set groups [expr {([llength $items] + $size - 1) / $size}]
-  set split [expr {(($groups + 1) / 2) * $size}]
-  return [concat [cluster_objects [lrange $sorted 0 [expr {$split - 1}]] $size $gap] \
-    [cluster_objects [lrange $sorted $split end] $size $gap]]
-}
-
 set enable_net [port_net $scan_enable_port]
 unset_dont_touch [get_nets -of_objects [get_ports $scan_enable_port]]
 set enable_sizes [lmap size $scan_enable_sizes {$db findMaster $size}]

@@ -137,6 +137,10 @@ set scan_out_port scan_out
 set scan_enable_buffer sg13g2_buf_4
 set scan_enable_fanout 8
 set scan_row_height 40.0
+# Free registers of a clock join chains in groups by place, as a gate's
+# registers do; a gate holds 2 to 106 registers, 16 at the median
+set scan_free_group_size 32
+set scan_free_group_gap 40.0
 # The enable tree's buffers start at the smallest size and grow until the
 # slew at their loads meets this aim at the slow corner on placement
 # estimates, well under the kit's 2.507 ns limit for the routes to come
