@@ -82,10 +82,23 @@ proc read_constraints {{file ""} {mode ""}} {
       return $result
     }]
   }
+  # Repair stages read every minimum input delay lower by the port margin
+  set margin 0.0
+  if {[info exists ::port_margin_applied] && $::port_margin_applied} {
+    set margin [dict get $::port_hold_margin [expr {$mode eq "" ? "func" : $mode}]]
+  }
+  if {$margin > 0.0} {
+    rename ::set_input_delay ::flow_plain_set_input_delay
+    interp alias {} ::set_input_delay {} ::input_delay_with_margin $margin
+  }
   if {$mode eq ""} {
     read_sdc $file
   } else {
     read_sdc -mode $mode $file
+  }
+  if {$margin > 0.0} {
+    interp alias {} ::set_input_delay {}
+    rename ::flow_plain_set_input_delay ::set_input_delay
   }
   foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename ::$command {}
@@ -101,6 +114,28 @@ proc read_constraints {{file ""} {mode ""}} {
   set_timing_derate -late [expr {1.0 + $::ocv_derate}]
   source $::rc_script
   gate_clock_early
+}
+
+# The delay is the first argument that is neither an option nor its value
+proc input_delay_with_margin {margin args} {
+  set minimum 0
+  set delay -1
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set argument [lindex $args $index]
+    if {[string is double -strict $argument]} {
+      if {$delay < 0} {
+        set delay $index
+      }
+    } elseif {$argument in {-clock -reference_pin}} {
+      incr index
+    } elseif {$argument eq "-min"} {
+      set minimum 1
+    }
+  }
+  if {$minimum && $delay >= 0} {
+    set args [lreplace $args $delay $delay [expr {[lindex $args $delay] - $margin}]]
+  }
+  ::flow_plain_set_input_delay {*}$args
 }
 
 # Until the tree stands the clocks are ideal, and a clock gate's clock pin would

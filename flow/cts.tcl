@@ -314,6 +314,7 @@ detailed_placement
 # Port budgets move to the mean register arrival, and both modes join, so
 # that hold in shift is repaired with the functional hold.
 set ::clock_tree_built 1
+set ::port_margin_applied 1
 read_mode_constraints
 estimate_parasitics -placement
 report_clock_trees cts_clock_trees_before_repair.txt

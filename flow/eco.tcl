@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 
 read_checkpoint 10_route $repair_corners
 set ::clock_tree_built 1
+set ::port_margin_applied 1
 read_mode_constraints
 add_domain_hold_margin
 set_extraction_rules_file $extraction_rules

@@ -213,6 +213,11 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # Hold into the SRAMs needs a margin that survives extraction
 set hold_margin 0.1
 set setup_margin 0.0
+# Input ports take more: the sign-off timed their hold lower than the flow
+# by up to 0.034 ns in the functional mode and 0.066 ns in shift at the fast
+# corner, where paths between registers differ by 0.007 ns at the median.
+# The repair stages read each minimum input delay lower by this, by mode.
+set port_hold_margin {func 0.04 shift 0.07}
 # Hold uncertainty between core_clk and cpu_clk in the repairs: the
 # constraints' 0.05 ns and 0.15 ns that the top may spend as skew between
 # the two clock pins
