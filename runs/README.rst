@@ -41,6 +41,9 @@ layout, RC corners    route      +0.400    0.000     +0.140     5         0    4
 layout, tie cells     route      +0.430    0.000     +0.130     1         0    40,676  1,884,102   `cell_growth.rst`_
 syn-1e60661, gated    synthesis  -0.829    -54.011   --         --        --   23,780  1,632,078   `clock_gating_1_1.rst`_
 layout, release 1.1   route      +0.570    0.000     +0.120     1         0    32,571  1,828,364   `release_1_1.rst`_
+layout, 24 ent. base  route      +0.490    0.000     +0.120     --        0    36,171  1,905,655   `scan_order_hold.rst`_
+layout, gate order    route      +0.530    0.000     +0.140     --        0    35,347  1,898,035   `scan_order_hold.rst`_
+layout, port margin   route      +0.310    0.000     +0.140     --        0    35,354  1,898,403   `scan_order_hold.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -83,3 +86,4 @@ runs in `release_1_1.rst`_. The worst-path, cell-growth and grid records now des
 .. _power_baseline_1_0.rst: power_baseline_1_0.rst
 .. _handoff_views_timed.rst: handoff_views_timed.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _scan_order_hold.rst: scan_order_hold.rst
