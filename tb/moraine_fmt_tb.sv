@@ -1,3 +1,5 @@
+`include "fmt_sizes.svh"
+
 module moraine_fmt_tb;
 
   import moraine_fmt_tb_pkg::*;
@@ -277,7 +279,7 @@ module moraine_fmt_tb;
   hazard_entry_t hazard_table[$];
   longint hazard_retire_edge[int];
   int hazard_next_id = 0;
-  int hazard_capacity = 16;
+  int hazard_capacity = `FMT_HAZARD_ENTRIES;
   int push_overflow_count = 0;
   int retire_empty_count = 0;
   bit push_while_full_allowed = 1'b0;
@@ -2193,6 +2195,338 @@ module moraine_fmt_tb;
     check_idle_status();
   endtask
 
+  // HAZARD TABLE
+
+  // The sweep's ranges lie in slots 512 LBAs apart, in LBA order, from just below a 32-bit carry, which the
+  // range of slot 8 crosses. Counts run 255, 1, 8 and 100 in turn, so a gap of at least 257 LBAs follows each.
+  localparam logic [47:0] SWEEP_BASE = 48'h0000_FFFF_EF80;
+  localparam int CARRY_SLOT = 8;
+  localparam logic [47:0] SWEEP_DROPPED = SWEEP_BASE + 48'(512 * CARRY_SLOT + 300);
+  localparam logic [47:0] SWEEP_FIRST_REFILL = 48'h0000_0A00_0000;
+
+  function automatic logic [47:0] sweep_start(int slot);
+    return SWEEP_BASE + 48'(512 * slot);
+  endfunction
+
+  function automatic logic [7:0] sweep_count(int slot);
+    case (slot % 4)
+      0: return 8'd255;
+      1: return 8'd1;
+      2: return 8'd8;
+      default: return 8'd100;
+    endcase
+  endfunction
+
+  // Push k takes the slots from both ends in turn (last, first, last but one, second, ...).
+  function automatic int sweep_slot(int push);
+    return (push % 2 == 0) ? hazard_capacity - 1 - push / 2 : push / 2;
+  endfunction
+
+  // Even pushes are probed at their first LBA, odd ones at their last.
+  function automatic logic [47:0] sweep_probe(int push);
+    int slot;
+    slot = sweep_slot(push);
+    return (push % 2 == 0) ? sweep_start(slot) : sweep_start(slot) + 48'(sweep_count(slot)) - 1;
+  endfunction
+
+  // Offers one sector and checks its lookup. A sector that must stall is left held, and the caller frees it.
+  task automatic hazard_probe(logic [47:0] lba, bit stall, string what);
+    int taken_before;
+    int waited;
+    wait_write_idle();
+    taken_before = write_taken;
+    queue_sector(lba, $urandom);
+    waited = 0;
+    while (write_taken == taken_before && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (write_taken == taken_before) begin
+      fail($sformatf("%s: sector %0h not taken within 8000 cycles", what, lba));
+      return;
+    end
+    expect_equal($sformatf("%s: bench model lookup of %0h", what, lba), sectors[$].hazard,
+                 stall ? HAZARD_STALL : HAZARD_NONE);
+    if (stall) begin
+      if (sectors[$].covering.size() != 1)
+        fail($sformatf("%s: %0d entries of the bench model cover %0h (the case needs one)", what,
+                       sectors[$].covering.size(), lba));
+      core_cycles(12);
+      if (write_word != 1)
+        fail($sformatf("%s: sector %0h went on while its pending write was in the table", what, lba));
+      expect_hazard_stall(1'b1);
+    end else begin
+      core_cycles(6);
+      if (sectors[$].second_edge != sectors[$].first_edge + 4)
+        fail($sformatf("%s: sector %0h was held, but no pending write covers it", what, lba));
+    end
+  endtask
+
+  // Retires the oldest entry, with a push at the same edge if asked, and checks that the held sector goes on
+  // within 5 cycles of that edge.
+  task automatic hazard_release(bit push, logic [47:0] start, logic [7:0] count, string what);
+    longint retire_edge;
+    int waited;
+    if (write_word != 1)
+      fail($sformatf("%s: no sector held before the retire", what));
+    bc_retire <= #1 1'b1;
+    bc_push <= #1 push;
+    bc_start_lba <= #1 start;
+    bc_count <= #1 count;
+    @(posedge core_clk);
+    retire_edge = core_edge;
+    bc_retire <= #1 1'b0;
+    bc_push <= #1 1'b0;
+    waited = 0;
+    while (write_word == 1 && waited < 12) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (write_word == 1)
+      fail($sformatf("%s: sector %0h still held 12 cycles after the retire of its pending write", what,
+                     sectors[$].lba));
+    else if (sectors[$].second_edge > retire_edge + 5)
+      fail($sformatf("%s: sector %0h went on %0d cycles after the retire (at most 5)", what, sectors[$].lba,
+                     sectors[$].second_edge - retire_edge));
+  endtask
+
+  task automatic expect_bc_full(bit expected, string what);
+    core_cycles(8);
+    expect_equal($sformatf("bc_full %s", what), bc_full, expected);
+  endtask
+
+  task automatic test_hazard_table();
+    int pushes;
+    int first_id;
+    int overflow_before;
+    int slot;
+    int carry_push;
+    logic [47:0] lba;
+    logic [47:0] carry_other_edge;
+    logic [31:0] data;
+    string what;
+
+    // fill from an empty table at every edge, as a band cache that registers bc_full once (the value at the
+    // falling edge before each rising one)
+    expect_equal("hazard table of the bench model empty before the fill", hazard_table.size(), 0);
+    overflow_before = push_overflow_count;
+    first_id = hazard_next_id;
+    note($sformatf("fill from place %0d of %0d (pushes since reset modulo the size)", first_id % hazard_capacity,
+                   hazard_capacity));
+    pushes = 0;
+    @(negedge core_clk);
+    while (bc_full === 1'b0 && pushes < 2 * hazard_capacity) begin
+      @(posedge core_clk);
+      slot = sweep_slot(pushes);
+      bc_push <= #1 1'b1;
+      bc_start_lba <= #1 sweep_start(slot);
+      bc_count <= #1 sweep_count(slot);
+      pushes++;
+      @(negedge core_clk);
+    end
+    @(posedge core_clk);
+    bc_push <= #1 1'b0;
+    core_cycles(8);
+    note($sformatf("bc_full stopped the fill after %0d pushes", pushes));
+    expect_equal("pushes taken from an empty table until bc_full stops them", pushes, hazard_capacity);
+    expect_equal("PUSH_OVERFLOW while the fill honours bc_full", push_overflow_count, overflow_before);
+    register_read(ADDRESS_STATUS, data);
+    expect_equal("STATUS.BC_FULL after the fill", data[STATUS_BC_FULL], 1'b1);
+    if (pushes != hazard_capacity)
+      return;
+
+    // a push at full is dropped with PUSH_OVERFLOW, and the table keeps its entries
+    push_while_full_allowed = 1'b1;
+    bc_push <= #1 1'b1;
+    bc_start_lba <= #1 SWEEP_DROPPED;
+    bc_count <= #1 8'd8;
+    @(posedge core_clk);
+    bc_push <= #1 1'b0;
+    core_cycles(8);
+    push_while_full_allowed = 1'b0;
+    expect_equal("pushes dropped at a full table (bench model)", push_overflow_count, overflow_before + 1);
+    register_read(ADDRESS_IRQ_STATUS, data);
+    expect_equal("IRQ_STATUS.PUSH_OVERFLOW after a push at full", data[IRQ_PUSH_OVERFLOW], 1'b1);
+    check_interrupts();
+    hazard_probe(SWEEP_DROPPED, 1'b0, "LBA of the dropped push");
+
+    // one below the carry range and one past its end
+    hazard_probe(sweep_start(CARRY_SLOT) - 1, 1'b0, "one below the first LBA");
+    hazard_probe(sweep_start(CARRY_SLOT) + 48'(sweep_count(CARRY_SLOT)), 1'b0, "one past the last LBA");
+
+    // Each entry, oldest first, holds a sector that no other entry covers. A push and a retire at one edge of
+    // the full table then free the sector and take a push that matches nothing, so the table stays full, the
+    // retires free entries out of LBA order, and the sweep hits every place once. The first push of the sweep
+    // gets a range of its own, and the last one repeats the carry range.
+    carry_push = 0;
+    for (int push = 0; push < hazard_capacity; push++) begin
+      slot = sweep_slot(push);
+      if (slot == CARRY_SLOT)
+        carry_push = push;
+      lba = sweep_probe(push);
+      what = $sformatf("sweep push %0d, place %0d, slot %0d, count %0d, %s LBA", push,
+                       (first_id + push) % hazard_capacity, slot, sweep_count(slot),
+                       (push % 2 == 0) ? "first" : "last");
+      hazard_probe(lba, 1'b1, what);
+      if (push == 0)
+        hazard_release(1'b1, SWEEP_FIRST_REFILL, 8'd8, what);
+      else if (push == hazard_capacity - 1)
+        hazard_release(1'b1, sweep_start(CARRY_SLOT), sweep_count(CARRY_SLOT), what);
+      else
+        hazard_release(1'b1, lba, 8'd0, what);
+    end
+    core_cycles(8);
+    expect_equal("PUSH_OVERFLOW after pushes and retires at one edge of a full table", push_overflow_count,
+                 overflow_before + 1);
+    expect_equal("hazard table of the bench model full after the sweep", hazard_table.size(), hazard_capacity);
+    register_read(ADDRESS_STATUS, data);
+    expect_equal("STATUS.BC_FULL after the sweep", data[STATUS_BC_FULL], 1'b1);
+    check_interrupts();
+
+    // The first push of the sweep was taken and is now the oldest. Three retires from a full table take the
+    // count below the threshold of HAZARD_ENTRIES - 2, and not two.
+    hazard_probe(SWEEP_FIRST_REFILL + 7, 1'b1, "first push of the sweep, last LBA");
+    hazard_release(1'b0, '0, '0, "first push of the sweep");
+    expect_bc_full(1'b1, "one retire after the sweep");
+    band_cache_retire();
+    expect_bc_full(1'b1, "two retires after the sweep");
+    band_cache_retire();
+    expect_bc_full(1'b0, "three retires after the sweep");
+
+    // The last push of the sweep holds a sector at the other edge of the carry range through every older retire.
+    carry_other_edge = (carry_push % 2 == 0) ? sweep_start(CARRY_SLOT) + 48'(sweep_count(CARRY_SLOT)) - 1
+                                             : sweep_start(CARRY_SLOT);
+    hazard_probe(carry_other_edge, 1'b1, "last push of the sweep, other edge of the carry range");
+    repeat (hazard_capacity - 4) begin
+      band_cache_retire();
+      core_cycles(5);
+      if (write_word != 1)
+        fail($sformatf("sector %0h went on while %0d older entries and its own remained", carry_other_edge,
+                       hazard_table.size() - 1));
+    end
+    expect_hazard_stall(1'b1);
+    hazard_release(1'b0, '0, '0, "last push of the sweep");
+    expect_equal("hazard table of the bench model empty after the drain", hazard_table.size(), 0);
+    check_interrupts();
+
+    hazard_band_rewrite();
+
+    wait_until_sent(400);
+    check_write_log();
+    check_counters();
+    check_interrupts();
+    check_idle_status();
+  endtask
+
+  // BAND REWRITE
+
+  // The band cache pushes the pending writes of one band as fast as bc_full allows, in an order other than
+  // their LBAs, and retires the oldest after a delay, while sectors of the same band stream in. It has a
+  // generator of its own with a fixed seed, so the figures repeat in every simulator.
+  localparam logic [47:0] REWRITE_BAND = 48'h0000_0005_0000;
+  localparam int REWRITE_WRITES = 64;
+  localparam int REWRITE_SECTORS = 6;
+
+  int unsigned rewrite_random_state;
+
+  function automatic int rewrite_random(int range);
+    rewrite_random_state = rewrite_random_state * 32'd1664525 + 32'd1013904223;
+    return int'((rewrite_random_state >> 8) % range);
+  endfunction
+
+  function automatic logic [47:0] rewrite_start(int push);
+    return REWRITE_BAND + 48'(8 * ((push * 37) % REWRITE_WRITES));
+  endfunction
+
+  task automatic hazard_band_rewrite();
+    int first_sector;
+    int pushed;
+    int retired;
+    int retire_wait;
+    int cycles;
+    int full_cycles;
+    int stall_cycles;
+    int overflow_before;
+    int polls;
+    logic full_seen;
+    logic push;
+    logic retire;
+    logic [31:0] data;
+
+    // Every bank is free first, and the sectors are queued after an edge at which bm_wr_ready offered word 0,
+    // so that neither the NRZ side nor the phase of the port's alternate offers reaches the figures. Six
+    // sectors then never wait for a bank.
+    wait_until_sent(400);
+    polls = 0;
+    do begin
+      register_read(ADDRESS_STATUS, data);
+      polls++;
+    end while (!(data[STATUS_WRITE_IDLE] === 1'b1 && data[6:4] === 3'd0) && polls < 1000);
+    if (polls >= 1000)
+      fail($sformatf("banks still in use before the band rewrite (STATUS %0h)", data));
+    do
+      @(negedge core_clk);
+    while (bm_wr_ready !== 1'b1);
+    #2;
+
+    rewrite_random_state = 32'd7;
+    overflow_before = push_overflow_count;
+    first_sector = sectors.size();
+    for (int sector = 0; sector < REWRITE_SECTORS; sector++)
+      queue_sector(REWRITE_BAND + 48'(rewrite_random(8 * REWRITE_WRITES)), $urandom);
+    pushed = 0;
+    retired = 0;
+    retire_wait = 16 + rewrite_random(48);
+    full_cycles = 0;
+    cycles = 0;
+
+    // The band cache registers bc_full at each rising edge, so it acts on the value seen at the falling edge
+    // before it.
+    @(negedge core_clk);
+    while ((retired < REWRITE_WRITES || write_queue.size() != 0 || write_busy || write_word != 0) &&
+           cycles < 40000) begin
+      full_seen = bc_full;
+      @(posedge core_clk);
+      push = 1'b0;
+      retire = 1'b0;
+      if (retired < pushed) begin
+        if (retire_wait == 0) begin
+          retire = 1'b1;
+          retired++;
+          retire_wait = 16 + rewrite_random(48);
+        end else
+          retire_wait--;
+      end
+      if (pushed < REWRITE_WRITES) begin
+        if (full_seen === 1'b0) begin
+          push = 1'b1;
+          bc_start_lba <= #1 rewrite_start(pushed);
+          bc_count <= #1 8'd8;
+          pushed++;
+        end else
+          full_cycles++;
+      end
+      bc_push <= #1 push;
+      bc_retire <= #1 retire;
+      cycles++;
+      @(negedge core_clk);
+    end
+    @(posedge core_clk);
+    bc_push <= #1 1'b0;
+    bc_retire <= #1 1'b0;
+    if (cycles >= 40000)
+      fail($sformatf("band rewrite not done within 40000 cycles (%0d pushed, %0d retired)", pushed, retired));
+    stall_cycles = 0;
+    for (int position = first_sector; position < sectors.size(); position++)
+      stall_cycles += int'(sectors[position].second_edge - sectors[position].first_edge) - 4;
+    expect_equal("sectors of the band rewrite", sectors.size() - first_sector, REWRITE_SECTORS);
+    expect_equal("PUSH_OVERFLOW in the band rewrite", push_overflow_count, overflow_before);
+    note($sformatf("band rewrite with %0d entries: %0d writes in %0d cycles", hazard_capacity, REWRITE_WRITES,
+                   cycles));
+    $display("FIGURE bc_full_cycles %0d", full_cycles);
+    $display("FIGURE hazard_stall_cycles %0d", stall_cycles);
+  endtask
+
   // REORDER
 
   task automatic test_reorder();
@@ -3026,6 +3360,7 @@ module moraine_fmt_tb;
     wait (main_ready);
     if (test_name == "hazard") begin
       test_hazard();
+      test_hazard_table();
       finish_run();
     end
   end
