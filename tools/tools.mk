@@ -68,3 +68,6 @@ SIM_SEED ?= 1
 .PHONY: sim
 sim:
 	$(PYTHON3) tools/sim.py --out $(SIM_DIR) --seed $(SIM_SEED)
+
+# Bench runs for targets outside tools/, which add --out, --only and --define
+BENCH_SIM = $(PYTHON3) tools/sim.py --seed $(SIM_SEED) --threads 4
