@@ -349,6 +349,21 @@ hazard-trial-%:
 		SYN_DIR=$(HAZARD_TRIAL_DIR)/$*/syn PNR_DIR=$(HAZARD_TRIAL_DIR)/$*/pnr PNR_THREADS=$(HAZARD_TRIAL_THREADS) \
 		hazard-lookup
 
+# HAZARD FIGURES
+# The hazard run at the smallest table and at the planned one, with the
+# band-cache figures of the band rewrite at its end
+HAZARD_FIGURE_ENTRIES ?= 16 24
+HAZARD_FIGURE_DIR ?= build/hazard_figures
+
+.PHONY: hazard-figures
+hazard-figures:
+	@for entries in $(HAZARD_FIGURE_ENTRIES); do \
+		$(BENCH_SIM) --out $(HAZARD_FIGURE_DIR)/$$entries --only +test=hazard \
+			--define FMT_HAZARD_ENTRIES=$$entries || exit 1; \
+		sed -n "s/^FIGURE \(bc_full_cycles\|hazard_stall_cycles\) /$$entries entries: \1 /p" \
+			$(HAZARD_FIGURE_DIR)/$$entries/test=hazard.log; \
+	done
+
 # WORST PATHS
 # The worst setup and hold paths of a sign-off run, from its own reports and
 # a timing session on its own layout and parasitics for what they leave out
