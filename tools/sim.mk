@@ -194,7 +194,7 @@ gate-enable-sim-bad:
 # fails at 24 and is listed there until the bench follows the table size.
 RESET_READ_DIR ?= build/reset_read
 RESET_READ_SIZES ?= 16 24
-RESET_READ_BENCH_MISSES_24 ?= hazard
+RESET_READ_BENCH_MISSES_24 ?=
 RESET_READ_SIM = $(PYTHON3) tools/sim.py --threads 4 \
 	--extra tests/reset_read/reset_read_register.sv --extra tests/reset_read/reset_read_check.sv
 
