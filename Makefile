@@ -364,6 +364,18 @@ hazard-figures:
 			$(HAZARD_FIGURE_DIR)/$$entries/test=hazard.log; \
 	done
 
+# The lookup's placed slack at least release 1.1's (the trial at 16 entries),
+# and both whole-cycle hops around it met
+HAZARD_LOOKUP_MARGIN ?= 0.577
+
+.PHONY: hazard-lookup-check hazard-lookup-check-bad
+hazard-lookup-check: $(PNR_DIR)/reports/hazard_lookup.txt
+	$(PYTHON3) flow/check_hazard_lookup.py $< --min-slack $(HAZARD_LOOKUP_MARGIN)
+
+hazard-lookup-check-bad:
+	! $(PYTHON3) flow/check_hazard_lookup.py tests/cases/hazard_lookup_short/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN)
+	@echo "the short lookup slack was caught"
+
 # WORST PATHS
 # The worst setup and hold paths of a sign-off run, from its own reports and
 # a timing session on its own layout and parasitics for what they leave out
@@ -451,8 +463,8 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
 # the sign-off command, the own checks, the scan, unknown-state,
-# metastability, zone-change and gate-enable simulations, the gated share and the skew left
-# to the top run. Synthesis
+# metastability, zone-change, gate-enable and reset-read simulations, the gated share, the
+# hazard lookup's margin and the skew left to the top run. Synthesis
 # reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
@@ -467,8 +479,8 @@ signoff:
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
 	$(MAKE) meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
-	$(MAKE) gate-enable-sim gate-enable-sim-bad || status=1; \
-	$(MAKE) gated-share register-census-bad || status=1; \
+	$(MAKE) gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad || status=1; \
+	$(MAKE) gated-share register-census-bad hazard-lookup-check hazard-lookup-check-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
 
@@ -520,14 +532,15 @@ ci-signoff:
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci)
 
 ci-layout:
-	$(call ci_step,$@,$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-cases gated-share register-census-bad)
+	$(call ci_step,$@,$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-cases gated-share register-census-bad \
+		hazard-lookup-check hazard-lookup-check-bad)
 
 ci-equivalence: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence)
 
 ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
-		meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad)
+		meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
