@@ -234,6 +234,18 @@ proc nearest_order {items x y} {
   return $order
 }
 
+# Registers of a band, in height order, that a chain may end on
+proc tail_candidates {entries} {
+  set found {}
+  foreach entry $entries {
+    set name [lindex $entry 1]
+    if {$name ni $::first_stages && [has_reset $name] && ![behind_gate $name]} {
+      lappend found $entry
+    }
+  }
+  return $found
+}
+
 # CHAINS
 # The chains of one clock share its flops in bands of equal count by height,
 # matched in height order to their scan inputs on the west edge. Groups are
@@ -271,11 +283,45 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
   set ordered_indexes [lmap pin [lsort -integer -index 1 $pins] {lindex $pin 0}]
   set count [llength $indexes]
   set total [llength $flat]
+  set bands {}
   for {set part 0} {$part < $count} {incr part} {
     set from [expr {$part * $total / $count}]
     set to [expr {($part + 1) * $total / $count - 1}]
+    lappend bands [lrange $flat $from $to]
+  }
+
+  # A band of gated registers alone has no register to end on: it takes the
+  # nearest such register by height from a band that has two or more
+  for {set part 0} {$part < $count} {incr part} {
+    if {[llength [tail_candidates [lindex $bands $part]]] > 0} {
+      continue
+    }
+    set best ""
+    set best_distance Inf
+    for {set other 0} {$other < $count} {incr other} {
+      set candidates [tail_candidates [lindex $bands $other]]
+      if {$other == $part || [llength $candidates] < 2} {
+        continue
+      }
+      set distance [expr {abs($other - $part)}]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set moved [lindex [tail_candidates [lindex $bands $best]] [expr {$best < $part ? "end" : 0}]]
+    set donor [lindex $bands $best]
+    set position [lsearch -exact -index 1 $donor [lindex $moved 1]]
+    lset bands $best [lreplace $donor $position $position]
+    lset bands $part [concat [lindex $bands $part] [list $moved]]
+  }
+
+  for {set part 0} {$part < $count} {incr part} {
     set band [dict create]
-    foreach entry [lrange $flat $from $to] {
+    foreach entry [lindex $bands $part] {
       dict lappend band [lindex $entry 0] [lrange $entry 1 end]
     }
     set centres {}
