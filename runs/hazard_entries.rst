@@ -50,6 +50,26 @@ Entries  Cells   Registers  Cell area (um2)  Placed cell area (um2)  Utilization
 32       29,289  8,623      636,919          799,045                 54.44            +0.518             +4.197 / +3.491
 =======  ======  =========  ===============  ======================  ===============  =================  ==================
 
+The scan chains of release 1.2 are stitched by clock gate (run record *Scan order and hold cells*), which
+moves the placement after stitching. We ran ``make hazard-trial`` again with the flow of the release, at the
+commit that adds this paragraph. Size and utilization are the same, and the placed slack of the lookup moves
+by up to 0.7 ns:
+
+=======  ======  =========  ===============  ======================  ===============  =================  ==================
+Entries  Cells   Registers  Cell area (um2)  Placed cell area (um2)  Utilization (%)  Lookup slack (ns)  Hops in / out (ns)
+=======  ======  =========  ===============  ======================  ===============  =================  ==================
+16       23,771  7,052      523,242          657,733                 50.45            +0.559             +4.250 / +4.096
+20       25,007  7,446      550,926          691,927                 51.42            -0.109             +3.767 / +3.779
+24       26,454  7,838      578,843          727,685                 52.41            +0.915             +4.019 / +3.918
+28       27,906  8,230      608,282          762,630                 53.42            +0.356             +3.799 / +3.621
+32       29,289  8,623      636,919          799,176                 54.44            +0.199             +4.213 / +3.491
+=======  ======  =========  ===============  ======================  ===============  =================  ==================
+
+With this flow the lookup misses at 20 entries (-0.109 ns, 46 cells deep) and meets at 24 with +0.915 ns. The
+slack follows the compare chains that synthesis builds in each run far more than the count, so the
+specification's margin is checked on every layout (``make hazard-lookup-check``, at least +0.577 ns) rather
+than taken from the trial.
+
 An entry costs 98 registers, about 335 cells and 8,740 um2 once placed, 0.25 points of utilization. 24
 entries come nearest 52% (0.41 points over, against 0.58 under at 20), so 1.2 sets the default to 24, the
 count that the requirements planned. At 32 entries the placement passed only because the trial lifts the
