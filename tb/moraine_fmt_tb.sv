@@ -2233,7 +2233,15 @@ module moraine_fmt_tb;
   task automatic hazard_probe(logic [47:0] lba, bit stall, string what);
     int taken_before;
     int waited;
-    wait_write_idle();
+    waited = 0;
+    while ((write_queue.size() != 0 || write_busy || write_word != 0) && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 8000) begin
+      fail($sformatf("%s: the previous sector still in progress after 8000 cycles", what));
+      return;
+    end
     taken_before = write_taken;
     queue_sector(lba, $urandom);
     waited = 0;
@@ -2288,6 +2296,39 @@ module moraine_fmt_tb;
     else if (sectors[$].second_edge > retire_edge + 5)
       fail($sformatf("%s: sector %0h went on %0d cycles after the retire (at most 5)", what, sectors[$].lba,
                      sectors[$].second_edge - retire_edge));
+  endtask
+
+  // Offers word 0 at a planned edge while the oldest entry alone covers it, and retires that entry at an
+  // offset from the edge.
+  task automatic retire_at_offset(logic [47:0] lba, int offset);
+    longint word_zero_edge;
+    string what;
+    what = $sformatf("retire at offset %0d from word 0", offset);
+    band_cache_push(lba, 8'd1);
+    wait_write_idle();
+    do
+      @(posedge core_clk);
+    while (bm_wr_ready !== 1'b1);
+    word_zero_edge = core_edge + 6;
+    queue_sector(lba, $urandom, word_zero_edge);
+    while (core_edge < word_zero_edge + offset - 1)
+      @(posedge core_clk);
+    bc_retire <= #1 1'b1;
+    @(posedge core_clk);
+    bc_retire <= #1 1'b0;
+    while (write_word == 0 && core_edge < word_zero_edge + 20)
+      @(posedge core_clk);
+    core_cycles(12);
+    expect_equal($sformatf("%s: edge of word 0", what), sectors[$].first_edge, word_zero_edge);
+    expect_equal($sformatf("%s: edge of the retire", what), hazard_retire_edge[hazard_next_id - 1],
+                 word_zero_edge + offset);
+    expect_equal($sformatf("%s: bench model lookup", what), sectors[$].hazard,
+                 (offset <= 0) ? HAZARD_NONE : HAZARD_STALL);
+    if (offset <= 0) begin
+      if (sectors[$].second_edge != sectors[$].first_edge + 4)
+        fail($sformatf("%s: sector %0h was held, but the retire came before its lookup", what, lba));
+    end else if (sectors[$].second_edge == sectors[$].first_edge + 4)
+      fail($sformatf("%s: sector %0h was not held, but the retire came after its lookup", what, lba));
   endtask
 
   task automatic expect_bc_full(bit expected, string what);
@@ -2408,6 +2449,11 @@ module moraine_fmt_tb;
     hazard_release(1'b0, '0, '0, "last push of the sweep");
     expect_equal("hazard table of the bench model empty after the drain", hazard_table.size(), 0);
     check_interrupts();
+
+    // retires around word 0 on a table that holds only the covering entry
+    for (int offset = -1; offset <= 1; offset++)
+      retire_at_offset(SWEEP_FIRST_REFILL + 48'h100 + 48'(offset + 1), offset);
+    expect_equal("hazard table of the bench model empty after the retires around word 0", hazard_table.size(), 0);
 
     hazard_band_rewrite();
 
