@@ -279,3 +279,125 @@ What is doubtful or was not run:
 - The census that was in the build before the rerun came from an earlier layout of 1.1 and differed by
   a few tens of cells at each stage. The figures here come from the rerun only.
 - The census reads names and masters only, as above, and the working run did not run DRC or LVS.
+
+Release 1.2
+-----------
+
+The census of release 1.2 reads the layout of the record run of release 1.2 at commit 09b205b, the one that
+its sign-off checked (24 hazard entries, scan chains stitched by clock gate, the larger hold margin at input
+ports). We ran ``make cell-census`` in the record run's clone after the layout was done. Synthesis gives
+26,454 cells and 578,973 um2, and the routed block has 35,354 cells and 789,567 um2, both without fill and
+macros. That is 8,900 cells (34%) and 210,594 um2 (36%) more.
+
+Cells / area (um2) added at each stage of the record run. Stages that added nothing are left out, and the
+ECO stage's fill (-268 cells) is not counted.
+
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+Class               Scan swap    Global place    Scan stitch     Detail place  Clock tree      Global route  ECO          Total
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+Scan flop swap      0 / 113,770                                                                                           0 / 113,770
+Clock tree buffers                                                             1,724 / 32,933                             1,724 / 32,933
+Port buffers                                     8 / 116                       431 / 6,243                   0 / -20      439 / 6,340
+Scan enable tree                                 1,158 / 8,432                                                            1,158 / 8,432
+Repair buffers                   2,253 / 15,081  -8 / -58        374 / 3,215   -232 / -1,733   113 / 925                  2,500 / 17,431
+Repair resizing                  0 / 368                         0 / -181      0 / 53          0 / -33       0 / -13      0 / 194
+Hold cells                                                                     967 / 13,895    293 / 4,164   721 / 5,467  1,981 / 23,526
+Tie cells                                        1,098 / 7,969                                                            1,098 / 7,969
+Total               0 / 113,770  2,253 / 15,450  2,256 / 16,458  374 / 3,034   2,890 / 51,391  406 / 5,057   721 / 5,434  8,900 / 210,594
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+
+From ``cell_census.txt`` of the record run::
+
+  stage            class           added removed resized   cells     area_um2
+  2_scan_swap      scan_swap           0       0    7838       0     113770.1
+  5_scan_stitch    scan_enable      1158       0       0    1158       8431.5
+  5_scan_stitch    tie              1100       2       0    1098       7968.8
+  8_cts            clock_tree       1724       0       0    1724      32933.2
+  8_cts            repair            381     613       0    -232      -1732.8
+  8_cts            hold              967       0       4     967      13894.7
+  9_global_route   hold              293       0     211     293       4164.0
+  11_eco           hold              721       0      88     721       5466.8
+  tie cells 1100 (sg13g2_tiehi 943 sg13g2_tielo 157) with 8392 loads, largest fanout 8, buffers behind them 0
+  scan enable tree: 1158 cells (scan_enable 1158), 8069 loads, 8 levels
+
+The release 1.1 column comes from the census of the working build at 1e60661 above, except the hold-share
+line, which comes from the record run of 1.1 at a4abd6a:
+
+===================================  ======================  =====================
+Figure                               Release 1.1 (1e60661)   Release 1.2 (09b205b)
+===================================  ======================  =====================
+Hazard entries                       16                      24
+Synthesized cells                    23,771                  26,454
+Scan registers / clock gates         7,052 / 223             7,838 / 231
+Cells at detailed placement          28,117                  31,337
+Cells after the clock tree           31,029                  34,227
+Cells, final                         32,733                  35,354
+Growth from synthesis (cells)        8,962 (38%)             8,900 (34%)
+Cell area, final (um2)               719,941                 789,567
+Clock tree buffers                   1,480                   1,724
+Tie cells / buffers on tie nets      1,008 / 0               1,100 / 0
+Scan enable tree cells               1,045                   1,158
+Hold cells added by repair (census)  2,656 / 27,290 um2      1,981 / 23,526 um2
+Hold cells added at the ECO stage    1,190                   721
+Hold cells, hold-share report        2,529 (a4abd6a), 3.69%  1,993, 2.99%
+===================================  ======================  =====================
+
+The design grew by eight hazard entries (786 more scan registers, 8 more gates), and the cells that follow
+the register count grew with it: the scan swap by 11,409 um2, the clock tree by 244 buffers, the tie cells
+by 92 and the enable tree by 113. The hold cells went the other way.
+
+Hold cells before and after the scan order by gate
+--------------------------------------------------
+
+The scan order by clock gate came between the two releases (record *Scan order by clock gate, and the hold
+margin at input ports*). The record run of 1.2 holds 1,993 hold buffers and delay cells by its hold-share
+report, against 2,529 in the record run of 1.1, and 2.99% of the cell area against 3.69%. From the
+hold-share reports of the two record runs::
+
+  a4abd6a  hold buffers and delay cells          2529      26570.1       3.69
+  09b205b  hold buffers and delay cells          1993      23641.6       2.99
+
+The record run has no layout with the chains ordered by place, so the before of its own design comes from
+the baseline run at b2f465f, the same 24-entry netlist stitched by place (2,905 cells by the census's
+count), and its after is the record run. We traced each hold cell of each routed netlist through the
+buffers, inverters and delay cells behind it to the pins that it delays, and counted those that delay a
+scan data input:
+
+========================================  =================  ===============  ===============
+Figure                                    Release 1.1        Baseline, order  Release 1.2
+                                          (a4abd6a, order    by place         (09b205b, order
+                                          by place)          (b2f465f)        by gate)
+========================================  =================  ===============  ===============
+Hold cells added by repair (census)       --                 2,905            1,981
+Hold cells, hold-share report             2,529              --               1,993
+Hold cells ahead of scan data inputs      699                851              53
+Hold cells ahead of functional data pins  708                --               808
+Hops between different gates              4,027              5,329            278
+========================================  =================  ===============  ===============
+
+The count ahead of scan data inputs fell from 699 to 53. The other hold cells, ahead of functional data
+pins, SRAM pins and output ports, are about as many as in 1.1, with 786 more registers. The hops between
+gates of 1.2 are the stitching report's sum over the eight chains, and those of 1.1 and of the baseline
+come from the trace in the record on the scan order.
+
+Other figures of the record run
+-------------------------------
+
+- The clock tree stage's repair took out 613 cells that earlier repairs had placed (497 ``rebuffer``, 70
+  ``fanout`` and 40 of synthesis's own) and added 381. The grid study meets these 613 again (record *Power
+  grid pitch*).
+- The routed block holds 3,979 repair buffers on 1,199 trees, driven by logic (2,246), registers (1,676),
+  macros (32) and ports (25), none by a tie cell or the enable tree. The largest is again the core reset
+  after the scan multiplexer, 122 buffers for 615 loads. Among the 40 largest, 20 are lookup LBA bits of
+  the write port, 13 to 20 buffers for about 100 loads each, since each bit feeds 48 comparators.
+- Three repair buffers drive no load, where 1.1 had none. We did not trace them.
+
+What is doubtful or was not run:
+
+- The trace of hold cells to scan inputs is a reading of the routed netlists of our own, not a flow report.
+  It did not follow the SRAM input buses, which the netlist writes as concatenations, so those cells count
+  under neither data row.
+- The census of 1.1 reads the working build at 1e60661, and the hold-share and trace figures of 1.1 read
+  the record run at a4abd6a. We did not run the census on the record run of 1.1.
+- The census reads names and masters only, as above. The record run's DRC was still running when we read
+  the layout, and the census does not depend on it.
