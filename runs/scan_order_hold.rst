@@ -1,5 +1,5 @@
 Scan order by clock gate, and the hold margin at input ports
-===========================================================
+============================================================
 
 Release 1.1 held 2,529 hold cells against 1,812 in release 1.0, most of the new ones ahead of scan data
 pins, and its shift hold at the fast corner was +0.083 ns at ``bm_wr_data[60]``, under the flow's own
@@ -89,10 +89,10 @@ Hold, shift, slow / typ / fast      +0.37 / +0.24   +0.38 / +0.23   +0.37 / +0.2
 Worst input port hold, fast,                                                        +0.198 ns /
 shift / func                                                                        +0.206 ns
 ECO endpoints under the margin      62              37              29
-Chain lengths                       1,201 1,201 1,200 1,201 1,201 1,200 268 366, in every run
 ==================================  ==============  ==============  ==============  ==============
 
-The functional hold row gives the worst of core_clk, cpu_clk and rc_clk. With the port margin, the flow's
+The chains were 1,201, 1,201, 1,200, 1,201, 1,201 and 1,200 registers long on core_clk, 268 on cpu_clk
+and 366 on rc_clk in every run. The functional hold row gives the worst of core_clk, cpu_clk and rc_clk. With the port margin, the flow's
 slack at input ports in shift at the fast corner lay above the sign-off's by 0.016 ns on average and by up
 to 0.065 ns, so the measured difference holds on this layout too. All ports now sit near 0.2 ns at sign-off.
 
@@ -113,3 +113,57 @@ On the layout of b6226a6, ``make scan-sim`` shifted a walking one through all ei
 PASS), ``make scan-sim-bad`` caught the bypassed flop of chain 3, and ``make equivalence`` proved the
 stitched netlist equal to the 24-entry RTL (exit 0). Cells in the runs table count the routed netlist
 without fill.
+
+The record run of release 1.2
+-----------------------------
+
+The record run of release 1.2 at commit 09b205b (``make signoff SIGNOFF_CORES=8 PNR_THREADS=8``) built the
+24-entry design from synthesis with the stitching by gate and the port margin. Its final DEF is
+byte-identical to that of the run with the port margin at b6226a6 above, so the flow figures of that run
+hold for it. The figures below come from the record run's own reports: its sign-off timing (``slack`` and
+``corners``, which passed), its hold-share report, its stitching report and our trace of its routed
+netlist. Release 1.1 figures come from its record run at a4abd6a, whose hold slacks and port hold we read
+from that run's sign-off timing tables, and its hops from the trace of 1.1's routed netlist above.
+
+=======================================  ===================  ========================  ===================
+Figure                                   1.1 record, a4abd6a  b6226a6, flow / sign-off  1.2 record, 09b205b
+=======================================  ===================  ========================  ===================
+Hold cells (repair, census)              --                   1,981                     1,981
+Hold cells (hold-share report)           2,529                --                        1,993
+Hold cell share of cell area             3.69%                2.99%                     2.99%
+Hold cells ahead of scan inputs          699                  53                        53
+Hops between different gates             4,027                276                       278 (stitching)
+Setup, func, slow (ns)                   +0.470               +0.31 / +0.248            +0.248
+Hold, func, slow (ns)                    +0.341               +0.37 / +0.363            +0.363
+Hold, func, typical (ns)                 +0.197               +0.23 / +0.231            +0.231
+Hold, func, fast (ns)                    +0.104               +0.14 / +0.129            +0.129
+Hold, shift, slow (ns)                   +0.314               +0.37 / +0.363            +0.363
+Hold, shift, typical (ns)                +0.175               +0.23 / +0.231            +0.231
+Hold, shift, fast (ns)                   +0.083               +0.14 / +0.129            +0.129
+Worst input port hold, fast, shift (ns)  +0.083               -- / +0.198               +0.198
+Worst input port hold, fast, func (ns)   +0.105               -- / +0.206               +0.206
+Chain lengths, core_clk                  1,069 to 1,070       1,200 to 1,201            1,200 to 1,201
+Chain lengths, cpu_clk / rc_clk          268 / 366            268 / 366                 268 / 366
+=======================================  ===================  ========================  ===================
+
+Hold cells are the cells that hold repair added (census) or every hold buffer and delay cell in the final
+netlist (hold-share report, which also counts cells that a later repair resized). The share is the
+hold-share report's, against the specification's 10%. The hold slacks are the worst of core_clk, cpu_clk and
+rc_clk in each corner of each mode. The worst hold path is the write elastic buffer's SRAM enable at +0.129
+ns at the fast corner in both modes, not an input port. The ports sit at +0.198 ns in shift
+(``bm_wr_lba[31]``) and +0.206 ns in the functional mode (``bc_push``). From the stitching report of the
+record run::
+
+  chain 0 clock core_clk length 1201 hops between gates 79 first u_reorder.arrival_count\[0\]$_DFF_PP0_ ...
+  chain 6 clock cpu_clk length 268 hops between gates 12 first u_regs.irq_status\[2\]$_DFF_PP0_ ...
+  chain 7 clock rc_clk length 366 hops between gates 26 first u_nrz_tx.nrz_tx_valid$_DFFE_PN0P_ ...
+
+The stitching report counts 278 hops between gates, and our trace of the run at b6226a6 counted 276 hops
+between different gates. We did not find which two hops the counts take differently. Our trace of the
+record run's netlist finds 53 hold cells ahead of scan data inputs, 52 of them ahead of nothing else, as at
+b6226a6.
+
+Not checked on the record run: the ECO endpoints under the margin, the flow's overflow, and which ports the
+margin's extra hold cells serve. The scan shift simulation and the equivalence of the stitched netlist run
+in the record run's ``make signoff`` after its DRC, which had not finished when we read its reports, so
+their results on this run are not part of this record.
