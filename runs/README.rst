@@ -44,6 +44,7 @@ layout, release 1.1   route      +0.570    0.000     +0.120     1         0    3
 layout, 24 ent. base  route      +0.490    0.000     +0.120     --        0    36,171  1,905,655   `scan_order_hold.rst`_
 layout, gate order    route      +0.530    0.000     +0.140     --        0    35,347  1,898,035   `scan_order_hold.rst`_
 layout, port margin   route      +0.310    0.000     +0.140     --        0    35,354  1,898,403   `scan_order_hold.rst`_
+layout, release 1.2   route      +0.310    0.000     +0.140     1         0    35,354  1,898,403   `release_1_2.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -63,6 +64,7 @@ layout, port margin   route      +0.310    0.000     +0.140     --        0    3
 .. _signoff_0d42198.rst: signoff_0d42198.rst
 .. _hold_repair_corners.rst: hold_repair_corners.rst
 .. _clock_gating_1_1.rst: clock_gating_1_1.rst
+.. _release_1_2.rst: release_1_2.rst
 
 The whole sign-off of the routed block at commit 51a5536 is recorded in `signoff_whole.rst`_, and the one at
 commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.rst`_. Its worst paths are in
@@ -73,8 +75,11 @@ hand-off set and its standalone constraints check in `handoff_views.rst`_. The b
 with ``--release`` at commit 13adb42, is recorded in `release_1_0.rst`_. For release 1.1 the register census and
 power of release 1.0 are in `power_baseline_1_0.rst`_, the clock gating and its working sign-off run at commit
 1e60661 in `clock_gating_1_1.rst`_, the Liberty views timed back in `handoff_views_timed.rst`_, and the release
-runs in `release_1_1.rst`_. The worst-path, cell-growth and grid records now describe the working run at
-1e60661 beside the earlier runs they name.
+runs in `release_1_1.rst`_. The record run of release 1.2 at commit 09b205b is in `release_1_2.rst`_. Its layout
+is byte-identical to that of the port margin run, whose development runs are in `scan_order_hold.rst`_, and
+that record now gives the record run's hold figures too. The worst-path, cell-growth and grid records now
+describe the record run of release 1.2, beside the working run of release 1.1 at 1e60661 and the earlier
+runs they name.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
