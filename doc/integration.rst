@@ -23,7 +23,7 @@ scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
-they are aligned at the pins. Since release 1.1 the trees also branch at the 223 clock gates inside the block,
+they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block (231 in release 1.2),
 which the top never sees. The mean arrival at the port registers, which the port budgets count from, was this
 in the record run of release 1.1 at commit a4abd6a:
 
@@ -173,22 +173,23 @@ bypassing their synchronisers.
 ========= ========== ================================ ================================== ==========
 Chain     Clock      Input                            Output                             Length
 ========= ========== ================================ ================================== ==========
-0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         1,069 to 1,070
+0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         1,200 to 1,201
 6         cpu_clk    scan_in[6]                       scan_out[6]                        268
 7         rc_clk     scan_in[7]                       scan_out[7]                        366
 ========= ========== ================================ ================================== ==========
 
-The chains hold all 7,052 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
-shift together on scan_clk, so a pattern takes 1,070 shift cycles, 42.8 us at 25 MHz. The lengths are those of
-the record run of release 1.1 at commit a4abd6a, as in release 1.0, and the stitch is written to
-``scan_chains.txt`` in the layout's reports. Since release 1.1 each chain ends on a register with a reset that no
+The chains hold all 7,838 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
+shift together on scan_clk, so a pattern takes 1,201 shift cycles, 48.0 us at 25 MHz (1,070 cycles in release
+1.1, whose table had 16 entries). The lengths are those of the record run of release 1.2 at commit 09b205b, and
+the stitch is written to ``scan_chains.txt`` in the layout's reports. Since release 1.2 the registers of one
+clock gate follow each other in a chain, so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends on a register with a reset that no
 clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
 gated registers shift like the others.
 
 The tester applies the signals in this order:
 
 #. Stop the functional clocks, hold core_rst_n, cpu_rst_n and rc_rst_n high, then set scan_mode to 1.
-#. Set scan_en to 1 and shift 1,070 scan_clk cycles.
+#. Set scan_en to 1 and shift 1,201 scan_clk cycles.
 #. Set scan_en to 0 with scan_clk stopped, give the capture pulses, and set scan_en to 1 again before the next
    shift.
 #. A reset pin may be pulsed low only while scan_clk is stopped, since it clears the flops directly.

@@ -846,11 +846,14 @@ test, written in its commit and in runs/.
 The layout adds about a third to the synthesized cell area. In release 1.0 (the whole sign-off run at commit
 0d42198) 32,221 cells and 590,086 um2 grew to 41,444 cells and 779,385 um2 without fill. The clock gates of
 release 1.1 took out the hold multiplexers, and in its working sign-off run at commit 1e60661 23,771
-synthesized cells grow to 719,940 um2 without fill. The scan flops add 102,361 um2 and no cell. Besides repair
-buffering, the growth is the scan enable tree, the tie cells by place, the clock trees with the buffers below
-the 223 gates, and hold repair. No antenna diode is needed, and no repair buffer sits on a tie net. The gated netlist fills 50.5% of the outline fixed at RTL freeze
-at global placement, against the 52% it was sized for, and nothing is added to fill it. The record of the cell
-growth gives the breakdown by stage.
+synthesized cells grow to 719,940 um2 without fill. Release 1.2 spends the room on the hazard table at its
+planned 24 entries (see Table size). In its record run at commit 09b205b, 26,454 synthesized cells and
+578,973 um2 grow to 35,354 cells and 789,567 um2 without fill, 34% more cells. The scan flops add 113,770 um2 and
+no cell. Besides repair buffering, the growth is the scan enable tree, the tie cells by place, the clock trees
+with the buffers below the 231 gates, and hold repair, which the scan order by gate cut from 2,529 cells in
+release 1.1 to 1,993. No antenna diode is needed, and no repair buffer sits on a tie net. The netlist of
+release 1.2 fills 52.4% of the outline fixed at RTL freeze at global placement, against the 52% it was sized
+for. The record of the cell growth gives the breakdown by stage.
 
 Macros are placed flush with the north and south core edges, in R0 on the north row and MX on the south row, so
 every macro's pin edge faces the central channel. There is no rotation, so the SRAMs' vertical Metal4 supply pins
