@@ -304,8 +304,9 @@ Weaknesses
 * S3 is tested only with resolutions at most one cycle late and at the testbench's clock ratios, and only in
   simulation models of the synchronisers. The 5.0 ns bound on the crossings, which this rests on, is checked
   at sign-off.
-* The retire mask of the hazard lookup (M1) is proved in the hazard model, but no testbench run samples a retire
-  at word 0's edge.
+* The retire mask of the hazard lookup (M1) is proved in the hazard model. Since release 1.2 the hazard run
+  samples a retire one edge before, at and one edge after word 0's edge, with the covering entry alone in the
+  table.
 * A transfer lost to a full read buffer and a record whose transfers were all lost are reached only in the
   errors run, with core_clk stopped or slowed below rc_clk, since at the specified clocks the core side reads
   faster than the read channel writes. The error flag that an END mark carries across the read buffer is not
@@ -334,10 +335,18 @@ Weaknesses
   A second bench of the top (``tests/bench_extra/``) reaches it and catches the mutant, but the sign-off does not
   count a second bench at a release, where the mutant stays a survivor.
 * That no register loaded during a reset is read before its next load (G5) is checked in the states that the
-  bench runs reach, with the argument of its run record for the rest. At 24 entries the bench's hazard run
-  fails by itself, because the bench still fills a table of 16 entries, so that run checks the trackers only
-  up to its time-out.
+  bench runs reach, with the argument of its run record for the rest.
 * The check of every gate's enable runs in the four-state simulator only. In the sign-off's two-state bench
   nothing is unknown, so it could not fire there.
+* The hazard lookup's placed slack follows the compare chains that each synthesis builds more than the entry
+  count: with the flow of release 1.2 it reads +0.915 ns at 24 entries but -0.109 ns at 20 and +0.356 ns at
+  28. ``make hazard-lookup-check`` holds every layout to release 1.1's +0.577 ns, but a change elsewhere in the
+  RTL can move the lookup under it, and the fallback of T2 is not built.
+* The hazard run's range edges are probed on one entry. A fault at a single place that also matches its end
+  LBA would pass.
+* The twelve bench runs took 32.6 s together at 24 entries in a development run, against the 40 s that the
+  sign-off's gate-level and mutant runs are sized for.
+* Setup fell from +0.470 ns in release 1.1 to +0.248 ns, on the framer's CRC loop, whose data path changed
+  with the new placement. The limit is met, and the flow repairs setup only to 0 ns.
 * The power at the workload (19.6 mW in release 1.1) comes from an activity without cell delays, so glitch power
   is left out, and no run measured how often each gate is open.

@@ -25,15 +25,15 @@ The block's own trees are built to one insertion delay of at most 2.7 ns with at
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
 they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block (231 in release 1.2),
 which the top never sees. The mean arrival at the port registers, which the port budgets count from, was this
-in the record run of release 1.1 at commit a4abd6a:
+in the record run of release 1.2 at commit 09b205b:
 
 ========= ========== ========== ==========
 Clock     slow (ns)  typ (ns)   fast (ns)
 ========= ========== ========== ==========
-core_clk  2.357      1.496      1.008
-cpu_clk   2.289      1.432      0.963
-rc_clk    2.267      1.407      0.933
-scan_clk  2.375      1.500      1.012
+core_clk  2.241      1.420      0.953
+cpu_clk   2.340      1.474      1.001
+rc_clk    2.257      1.411      0.950
+scan_clk  2.269      1.433      0.964
 ========= ========== ========== ==========
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
@@ -47,23 +47,23 @@ their pins. Whatever skew the top leaves between the two pins comes out of the s
 arrives later than core_clk, the hold slack from core_clk to cpu_clk and the setup slack from cpu_clk to core_clk
 shrink by the same amount. If it arrives earlier, the other two shrink. ``make domain-skew`` times the paths
 between the two domains at each corner from a sign-off run and derives the budget. These are the figures of the
-record run of release 1.1 at commit a4abd6a:
+record run of release 1.2 at commit 09b205b:
 
 ================== ================== ================ ================
 Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
 ================== ================== ================ ================
-slow 1.08 V 125 C  core_clk, cpu_clk  4.526            0.898
-slow 1.08 V 125 C  cpu_clk, core_clk  1.051            0.927
-typ 1.20 V 25 C    core_clk, cpu_clk  5.905            0.560
-typ 1.20 V 25 C    cpu_clk, core_clk  3.771            0.518
-fast 1.32 V -40 C  core_clk, cpu_clk  6.690            0.364
-fast 1.32 V -40 C  cpu_clk, core_clk  5.363            0.306
+slow 1.08 V 125 C  core_clk, cpu_clk  4.256            1.000
+slow 1.08 V 125 C  cpu_clk, core_clk  0.729            0.954
+typ 1.20 V 25 C    core_clk, cpu_clk  5.780            0.612
+typ 1.20 V 25 C    cpu_clk, core_clk  3.605            0.542
+fast 1.32 V -40 C  core_clk, cpu_clk  6.636            0.379
+fast 1.32 V -40 C  cpu_clk, core_clk  5.250            0.336
 ================== ================== ================ ================
 
 The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
-timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.314 ns
-later or 0.256 ns earlier than core_clk at the block's pins, at every corner (release 1.0 allowed 0.363 and
-0.244 ns). Both limits come from hold at the
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.329 ns
+later or 0.286 ns earlier than core_clk at the block's pins, at every corner (release 1.1 allowed 0.314 and
+0.256 ns, release 1.0 0.363 and 0.244 ns). Both limits come from hold at the
 fast corner. The flow's hold repairs give these paths 0.15 ns more margin than the others for this purpose.
 
 Changing rc_clk between zones
@@ -203,8 +203,8 @@ chain's clock at 40% of its period.
 The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
 mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
 data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
-worst of them, from the rc_clk tree to the core_clk tree, has +0.161 ns at the fast corner in the working
-sign-off run of release 1.1 at commit 1e60661 (``make worst-paths``).
+worst of them, from the rc_clk tree to the core_clk tree, has +0.205 ns at the fast corner in the record run
+of release 1.2 at commit 09b205b (``make worst-paths``).
 
 Port budgets
 ------------
@@ -254,10 +254,10 @@ may run anywhere over it. Two TopMetal2 lines must stay 5 um apart where one of 
 run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too.
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
-together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (19.5 mW
-since release 1.1, 40.1 mW before) and read 0.66 mV on VDD and 0.77 mV (0.06%) on VSS in the record run of
-release 1.1 at commit a4abd6a. The top may therefore spend 35.2 mV (2.93%) on its own grid and package, measured
-to the block's stripes.
+together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (19.3 mW
+in release 1.2, 19.5 mW in 1.1, 40.1 mW in 1.0) and read 0.61 mV (0.05%) on VDD and 0.50 mV on VSS in the
+record run of release 1.2 at commit 09b205b. The top may therefore spend 35.3 mV (2.94%) on its own grid and
+package, measured to the block's stripes.
 
 Hand-off views
 --------------

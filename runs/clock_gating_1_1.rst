@@ -147,3 +147,15 @@ What was not done or stays open:
   words, which the release kept out.
 - The mutant check leaves one survivor that release 1.0 did not have, in the enable of the arrival queue's
   entry 3 (see the record *Release 1.1*).
+
+Release 1.2
+-----------
+
+With 24 hazard entries the synthesized netlist of release 1.2 has 231 gates, eight more than 1.1, one for each
+added entry. ``make gated-share`` in its record run at commit 09b205b reads::
+
+  Gated share of load-enabled registers: 7,141 / (7,141 + 61) = 99.2%
+  PASS gated share 99.2% is at least 95%
+
+The eight registers more on the free clock are the added entries' valid bits, single-bit flags like the 16
+before them.

@@ -212,6 +212,21 @@ view's load table brackets. The gates inside the block change none of the views'
 port register's clock comes through the trees as before. The bad view of ``make handoff-views-check-bad`` failed
 on its one edited arc in the same run.
 
+Release 1.2
+-----------
+
+In the record run of release 1.2 at commit 09b205b (final database ``788ec21d56c0``), with the hazard table at 24
+entries and the scan chains stitched by clock gate, every judged figure again lies within the tolerance::
+
+  func slow   setup_required  -1.5 ps  hold_required -0.6 ps  output_max +5.4 ps  output_min -2.7 ps
+  func typ    setup_required  +0.6 ps  hold_required -2.1 ps  output_max -2.5 ps  output_min +0.8 ps
+  func fast   setup_required  +0.8 ps  hold_required +0.3 ps  output_max +1.1 ps  output_min +1.0 ps
+  PASS every judged figure within 10.0 ps, 1778 differences over it listed as exceptions or stand-ins
+
+The reset pins read 0.91 ns (fast) to 2.19 ns (slow) better in the views than flat, and the shift figures differ
+by 9 to 27 ps, as in release 1.1. The largest functional difference is on bm_wr_ready (+5.4 ps at slow). The
+bad view failed on its one edited arc in the same run.
+
 Not covered
 -----------
 
@@ -223,4 +238,3 @@ Not covered
   compared.
 * Both sides use the open timer. The layout tool's reading of the views is not checked.
 * The top's real drivers and loads differ from the SDC's. Only the 50 fF load above was tried.
-* The 1.1 hand-off set has not been built yet, so this record holds only the 1.0 run.
