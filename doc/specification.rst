@@ -44,7 +44,8 @@ fmt_reorder         core_clk         Release window, bm_rd port
 
 The SRAMs, clock gates, clock muxes and synchronisers sit behind the wrappers fmt_sram_sp_512x64,
 fmt_sram_sp_256x64, fmt_sram_2p_256x16, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync. The hazard
-tracker is built with 24 entries (HAZARD_ENTRIES, which may be set from 16 to 32). The count is set in
+tracker is built with 24 entries (HAZARD_ENTRIES, which the requirements allow from 16 to 32 and the frozen
+outline up to 30). The count is set in
 ``rtl/include/fmt_sizes.svh``, which the testbench reads too. Fewer entries make bc_full rise sooner but do not
 change the per-word rate (see Table size).
 

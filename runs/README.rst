@@ -75,7 +75,10 @@ hand-off set and its standalone constraints check in `handoff_views.rst`_. The b
 with ``--release`` at commit 13adb42, is recorded in `release_1_0.rst`_. For release 1.1 the register census and
 power of release 1.0 are in `power_baseline_1_0.rst`_, the clock gating and its working sign-off run at commit
 1e60661 in `clock_gating_1_1.rst`_, the Liberty views timed back in `handoff_views_timed.rst`_, and the release
-runs in `release_1_1.rst`_. The record run of release 1.2 at commit 09b205b is in `release_1_2.rst`_. Its layout
+runs in `release_1_1.rst`_. For release 1.2 the size trial at 16 to 32 hazard entries, which set the count to
+24, is in `hazard_entries.rst`_ (``make hazard-trial``, synthesis and placement only, so it has no row here), the
+check of the registers loaded during a reset in `reset_time_loads.rst`_, and the record and release runs in
+`release_1_2.rst`_. Its layout
 is byte-identical to that of the port margin run, whose development runs are in `scan_order_hold.rst`_, and
 that record now gives the record run's hold figures too. The worst-path, cell-growth and grid records now
 describe the record run of release 1.2, beside the working run of release 1.1 at 1e60661 and the earlier
@@ -92,3 +95,4 @@ runs they name.
 .. _handoff_views_timed.rst: handoff_views_timed.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _scan_order_hold.rst: scan_order_hold.rst
+.. _reset_time_loads.rst: reset_time_loads.rst
