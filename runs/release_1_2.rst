@@ -233,8 +233,11 @@ Release 1.1 built again
 -----------------------
 
 Release 1.1 must still build and pass from its own commit. After the two runs above, a fresh clone of 8a5415c beside the project's
-usual place started ``make signoff SIGNOFF_CORES=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release`` with an empty build
-folder. Its result is not yet recorded here.
+usual place ran ``make signoff SIGNOFF_CORES=8 PNR_THREADS=8 SIGNOFF_FLAGS=--release`` with an empty build
+folder. Its sign-off ended with ``SIGNOFF PASS moraine_fmt: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``, the own checks and simulations passed, and the make ended with exit status 0 after 41 min 36 s. Its
+final DEF is byte-identical to that of the 1.1 release run. The lock it compared no longer holds the testbench,
+which release 1.2 changed, and its own copies of the locked limits and the CRC vectors equal the lock's.
 
 Not run or not checked
 ----------------------
