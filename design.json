@@ -29,8 +29,8 @@
   ],
   "inc": ["rtl/include"],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "cpu_clk", "period_ns": 17.02, "target_ns": 17.02},
+    {"port": "core_clk", "period_ns": 7.692, "target_ns": 7.692},
+    {"port": "cpu_clk", "period_ns": 15.384, "target_ns": 15.384},
     {"port": "rc_clk", "period_ns": 12.5, "target_ns": 12.5},
     {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
   ],

@@ -1,14 +1,22 @@
 # CLOCKS
 
-create_clock -name core_clk -period 8.51 -waveform {0 4.255} [get_ports core_clk]
+# Speed grade of the SoC's clock generator: 130 MHz unless FMT_GRADE_MHZ names the 117.5 MHz grade
+set grade_mhz 130
+if {[info exists ::env(FMT_GRADE_MHZ)]} {
+    set grade_mhz $::env(FMT_GRADE_MHZ)
+}
+set core_period [dict get {130 7.692 117.5 8.51} $grade_mhz]
+set cpu_period [expr {2.0 * $core_period}]
+
+create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 
 # cpu_clk is core_clk divided by two in the clock generator and enters on a port of its own, so it is a
 # clock of its own whose rising edges fall on every second core_clk edge. Both are timed against each other.
-create_clock -name cpu_clk -period 17.02 -waveform {0 8.51} [get_ports cpu_clk]
+create_clock -name cpu_clk -period $cpu_period -waveform [list 0 $core_period] [get_ports cpu_clk]
 
 create_clock -name rc_clk -period 12.5 -waveform {0 6.25} [get_ports rc_clk]
 
-# Setup 3% of each capturing period, hold 50 ps
+# Setup 3% of the 117.5 MHz periods, kept at 130 MHz where 3% would be less; hold 50 ps
 set_clock_uncertainty -setup 0.256 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.511 [get_clocks cpu_clk]
 set_clock_uncertainty -setup 0.375 [get_clocks rc_clk]
@@ -71,13 +79,13 @@ set_output_delay {*}$core -min 0.0 [get_ports bc_* -filter "direction == output"
 # 40% of the period, as in shift, keeps the first and last flops of each chain timed.
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_input_delay {*}$core -max 3.404 $scan_core_inputs
+set_input_delay {*}$core -max [expr {ceil(400.0 * $core_period) / 1000.0}] $scan_core_inputs
 set_input_delay {*}$core -min 0.0 $scan_core_inputs
-set_output_delay {*}$core -max 3.404 $scan_core_outputs
+set_output_delay {*}$core -max [expr {ceil(400.0 * $core_period) / 1000.0}] $scan_core_outputs
 set_output_delay {*}$core -min 0.0 $scan_core_outputs
-set_input_delay {*}$cpu -max 6.808 [get_ports {scan_in[6]}]
+set_input_delay {*}$cpu -max [expr {ceil(400.0 * $cpu_period) / 1000.0}] [get_ports {scan_in[6]}]
 set_input_delay {*}$cpu -min 0.0 [get_ports {scan_in[6]}]
-set_output_delay {*}$cpu -max 6.808 [get_ports {scan_out[6]}]
+set_output_delay {*}$cpu -max [expr {ceil(400.0 * $cpu_period) / 1000.0}] [get_ports {scan_out[6]}]
 set_output_delay {*}$cpu -min 0.0 [get_ports {scan_out[6]}]
 set_input_delay {*}$rc -max 5.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$rc -min 0.0 [get_ports {scan_in[7]}]
