@@ -207,7 +207,10 @@ write_report clock_balance.txt "[join $balance_lines \n]\n"
 # Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
 # ungated leaf of its clock whose parent net has room under the fanout
 # limit, fed from that parent and placed at the pin. It arrives with the
-# registers of that leaf.
+# registers of that leaf. The track-buffer banks' read data reaches its pin
+# registers with little to spare, and a leaf 300 um away reached their clock
+# pins 0.35 ns after the registers' mean. Their buffer is a stronger one
+# beside the leaf, so that the long wire hangs on it and not on the parent.
 proc tree_roots {} {
   set roots {}
   foreach clock $::tree_clocks {
@@ -291,22 +294,54 @@ foreach load $macro_clock_loads {
     fail "no leaf of $clock can take [$macro getName]/[[$iterm getMTerm] getName]"
   }
   set name clock_macro_$index
-  set buffer [odb::dbInst_create $block [$chosen getMaster] $name]
+  set early [string match $macro_early_tap [$macro getName]]
+  set master [$chosen getMaster]
+  if {$early} {
+    set master [$db findMaster $macro_early_buffer]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$chosen findITerm A] getNet]
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  # Beside the pin, past the halo on the channel side
-  set side [expr {$pin_y < $macro_y ? -1 : 1}]
-  set y [expr {$pin_y + $side * ($halo_channel + 2 * $row_height)}]
-  $buffer setLocation [expr {round($pin_x * $units)}] [expr {round($y * $units)}]
+  if {$early} {
+    lassign [location $chosen] x y
+  } else {
+    # Beside the pin, past the halo on the channel side
+    set side [expr {$pin_y < $macro_y ? -1 : 1}]
+    set x $pin_x
+    set y [expr {$pin_y + $side * ($halo_channel + 2 * $row_height)}]
+  }
+  $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $buffer setPlacementStatus PLACED
   lappend macro_lines [format "%-44s %-6s %-9s leaf %-28s %.1f um" [$macro getName] \
     [[$iterm getMTerm] getName] $clock [$chosen getName] [lindex $entry 0]]
   incr index
 }
 write_report macro_clock_leaves.txt "[join $macro_lines \n]\n"
+
+# BANK READ REGISTERS
+# A bank's read data arrives 6.8 ns after its clock at the slow corner, so its
+# pin registers take clock buffers more below their gates and capture that
+# much later. Their own paths onward keep over 2 ns.
+set delayed_lines {}
+foreach gate [get_cells $late_read_gates] {
+  set inst [sta::sta_to_db_inst $gate]
+  set names {}
+  for {set stage 0} {$stage < $late_read_stages} {incr stage} {
+    set net [[$inst findITerm GCLK] getNet]
+    set name clock_late_[llength $delayed_lines]_$stage
+    insert_buffer -net [$net getName] -buffer_cell $late_read_buffer -location [location $inst] \
+      -buffer_name $name -net_name ${name}_net
+    lappend names $name
+  }
+  lappend delayed_lines [format "%-48s %s" [$inst getName] $names]
+}
+if {[llength $delayed_lines] == 0} {
+  fail "no clock gate of the bank read registers found"
+}
+write_report late_read_gates.txt "[join $delayed_lines \n]\n"
 connect_supplies
 detailed_placement
 
