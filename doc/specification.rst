@@ -384,6 +384,114 @@ corners and repairs once more wherever hold has fallen below the margin. Between
 repairs take a hold uncertainty of 0.2 ns in place of 0.05 ns. The extra 0.15 ns is left to the top as skew
 between the two clock pins, which the integration notes derive from the sign-off's slack.
 
+Speed grade of 130 MHz
+----------------------
+
+From release 1.3 the block runs core_clk at 130 MHz (7.692 ns) and cpu_clk at 65 MHz (15.384 ns). The grade is
+set by the track-buffer banks. Their read takes 6.89 ns at the slow corner with the 5% derate, and at 7.692 ns
+less the 0.256 ns setup uncertainty 0.55 ns is left for the capture register's setup and the skew between macro
+and register. At 135 MHz only 0.26 ns would be left, about the setup time alone. The setup uncertainty stays at
+the 117.5 MHz figures of 0.256 and 0.511 ns, which exceed 3% of the new periods, and the port budgets stay in ns
+as given. The constraints take the grade from ``FMT_GRADE_MHZ`` (130 unless set to 117.5), so that one layout can
+be timed at both grades.
+
+Release 1.2's RTL, synthesized and placed at 130 MHz with scan flops, gates, the 5% derate and the uncertainty,
+missed the clock in five classes of paths (run record *Speed grade trial at 130 MHz*). The tree and timing
+repair brought all but the banks to within about 0.1 ns of zero, which routing would not hold, since it cost
+these paths 0.2 to 0.46 ns in release 1.2. Each class is fixed at its cause:
+
+===================================== ========== ========== ===========================================================
+Class                                 Placed     After tree Cause
+===================================== ========== ========== ===========================================================
+Framer's CRC loop                     -0.44 ns   +0.134 ns  64-step XOR matrix, 31 cells, synthesis shares gates
+                                                            among the 32 outputs and chains them
+Checker's CRC loop                    met        -0.027 ns  The same matrix
+Seed shares from the LBA pin register -0.31 ns   +0.016 ns  Fold and seed matrix behind the pin register's fan-out
+Framer's word shares                  -0.32 ns   +0.081 ns  Word 0's select decoded from the port registers in the
+                                                            same cycle, then the 64-bit word matrix
+Hazard lookup                         -0.42 ns   +0.098 ns  48-bit ripple compares behind 1 ns of buffers for the
+                                                            fan-out of 50 compares a bit, then the OR of 25
+Track-buffer bank read                -0.41 ns   -0.048 ns  Macro clocked 0.54 ns after its pin registers
+===================================== ========== ========== ===========================================================
+
+The placed figures time the gates' registers 0.75 ns early (see Clock gating), which costs the shares and the
+bank read and flatters the lookup. The descriptor table's read (+0.76 ns after the tree), the elastic buffers'
+read ports (+1.0 ns and more), the paths between core_clk and cpu_clk and the ports met the clock.
+
+Every cycle count stays: 515 write-port cycles a sector, the lookup against every pending entry in one core
+cycle, and the verdict within 5 core cycles of the read elastic buffer's last transfer.
+
+CRC unit
+~~~~~~~~
+
+The CRC register holds its state in another basis, in which the loop's 64-step matrix M becomes a companion
+matrix (a state-space transformation). With a cyclic vector v of M, T = [v, Mv, ..., M^31 v] and the state
+y = T^-1 x, the loop is y' = C y + T^-1 W d, where C shifts y by one place and adds y[31] into the places that
+M's characteristic polynomial names. Each next-state bit then depends on at most two state bits, the word's share
+and the start select, about four cells against the 31 of the plain matrix. The word's share T^-1 W d and the
+seed's share T^-1 M s are formed in the stage before the loop as now. The CRC leaves the unit as x = T y, one
+32-by-32 matrix after the register and off the loop, so the framer's CRC registers and the checker's compare
+see the same value in the same cycle as before. The matrices are generated once and checked against the plain
+step on random words. Timing plan at 7.692 ns: the loop needs about 1.5 ns of its 7.1 ns, and the output
+matrix about 3 ns ahead of the framer's CRC registers or the checker's compare register.
+
+Framer's CRC feed
+~~~~~~~~~~~~~~~~~
+
+The framer feeds header 0, header 1 and word 0 one cycle later than before, all from registers:
+
+========= =================================================================================================
+Cycle     Step
+========= =================================================================================================
+t         Word 0 is taken. The bank's header registers load FORMAT, BAND_SEQ, the LBA and the write count,
+          word 0 waits in its register, and a seed register loads the LBA's halves added
+t+1       Header 0 from the bank's header registers enters the CRC unit with the start select, the seed share
+          from the seed register
+t+2       Header 1 from the bank's header registers
+t+3       Word 0 from its register
+t+4       Word 1 at the earliest, since the lookup holds bm_wr_ready low until t+3
+========= =================================================================================================
+
+The CRC input's select is then decoded from registers only, and the seed matrix starts at a register of its own
+rather than at the LBA pin register that also feeds the lookup's second stage and the header registers. Word 511
+still enters at the same cycle, so the CRC is complete two cycles after it, as before. The next sector's header
+0 enters at its t+1, one cycle after the earliest next word 0, so the CRC register changes one edge after the
+bank's CRC register has taken the old sector's value, where it changed at that same edge before.
+
+Configuration into core_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+FORMAT and BAND_SEQ reach the framer through core_clk registers that take them at every core edge, so the path
+from the register file ends at a register beside it. The header registers and, through them, the CRC use these
+copies. A sector therefore takes the FORMAT and BAND_SEQ that the register file held one core cycle before its
+word 0 is taken. A write that lands at a cpu_clk edge reaches a sector whose word 0 is taken at the next core
+edge or later, and the interface note says so. A sector's header 0, header 1 and CRC always agree, since all
+three come from the same header registers.
+
+Hazard lookup
+~~~~~~~~~~~~~
+
+We build the fallback of *Table size*: each entry keeps its two compares in registers of its own, formed one
+cycle earlier against the value that the second LBA stage is about to load (``word_first ? lba_pin :
+lookup_lba``). An entry that the push in transport writes at that edge takes its compares from the transport
+stage's compare against the same value. The compare of the push then in transport stays in the lookup cycle
+with the valid bits and the retire mask, and lookup_hit keeps its value in every cycle. The lookup cycle then
+holds two compares fed by the second stage, the AND of the entries' flags with their valid bits and the retire
+mask, and the OR of 25 terms. The compares against all entries move into the cycle before, from registers, and
+keep the fan-out of 50. Timing plan at 7.692 ns: the lookup cycle about 4 ns, and the compare cycle about 5 ns
+including 1 ns of fan-out buffering.
+
+Track-buffer banks
+~~~~~~~~~~~~~~~~~~
+
+Each bank's read data goes straight into the register beside its pins as before. The clock tree now clocks the
+macro early against those registers. The macro's clock buffer is a buf_8 beside its leaf, so that the wire of up
+to 300 um to the pin hangs on that buffer and not on the leaf's parent net, and the gates of the pin registers
+take three buf_2 below them, so those registers capture about 0.3 ns later. Their paths onward to the transport
+stage keep over 2 ns. The registers stay within the tree's 0.6 ns skew, since they arrive below the latest
+register of the domain. Timing plan at 7.692 ns: 6.79 ns of read and 0.32 ns of setup against 7.44 ns, plus
+the 0.3 ns of skew.
+
 Clocking
 --------
 
