@@ -289,6 +289,28 @@ cell-census:
 		> $(CENSUS_DIR)/cell_census.log 2>&1 || (tail -25 $(CENSUS_DIR)/cell_census.log; exit 1)
 	@cat $(CENSUS_DIR)/cell_census.txt $(CENSUS_DIR)/cell_census_nets.txt
 
+# SPEED TRIAL
+# The placed and tree checkpoints as they stand, timed at the slow corner in
+# the functional mode: failing setup endpoints by class with the depth and
+# wires of each class's worst path, and before the tree the same again with
+# the gates' clocks on time. A second session times those paths without
+# wires. Nothing is rebuilt.
+SPEED_TRIAL_DIR ?= build/trial
+SPEED_TRIAL_CHECKPOINTS ?= 6_detail_place 8_cts
+SPEED_TRIAL_THREADS ?= 4
+
+.PHONY: speed-trial
+speed-trial:
+	@mkdir -p $(SPEED_TRIAL_DIR)
+	@for checkpoint in $(SPEED_TRIAL_CHECKPOINTS); do \
+		for wires in 1 0; do \
+			log=$(SPEED_TRIAL_DIR)/$${checkpoint}_wires_$$wires.log; \
+			$(FLOW_ENV) FLOW_THREADS=$(SPEED_TRIAL_THREADS) SPEED_CHECKPOINT=$$checkpoint SPEED_WIRES=$$wires \
+				SPEED_OUT=$(SPEED_TRIAL_DIR) $(PNR) flow/speed_trial.tcl > $$log 2>&1 || { tail -25 $$log; exit 1; }; \
+		done; \
+	done
+	$(PYTHON3) flow/speed_trial.py $(SPEED_TRIAL_DIR) $(SPEED_TRIAL_CHECKPOINTS) --out $(SPEED_TRIAL_DIR)/speed_trial.txt
+
 # REGISTER CENSUS
 # Registers by clock, module and class in the synthesized, placed and routed
 # netlists, and the share of load-enabled registers behind a clock gate

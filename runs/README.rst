@@ -45,6 +45,7 @@ layout, 24 ent. base  route      +0.490    0.000     +0.120     --        0    3
 layout, gate order    route      +0.530    0.000     +0.140     --        0    35,347  1,898,035   `scan_order_hold.rst`_
 layout, port margin   route      +0.310    0.000     +0.140     --        0    35,354  1,898,403   `scan_order_hold.rst`_
 layout, release 1.2   route      +0.310    0.000     +0.140     1         0    35,354  1,898,403   `release_1_2.rst`_
+trial, 130 MHz        tree       -0.049    -2.194    +0.100     --        --   35,417  1,898,909   `speed_grade_trial.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -65,6 +66,7 @@ layout, release 1.2   route      +0.310    0.000     +0.140     1         0    3
 .. _hold_repair_corners.rst: hold_repair_corners.rst
 .. _clock_gating_1_1.rst: clock_gating_1_1.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _speed_grade_trial.rst: speed_grade_trial.rst
 
 The whole sign-off of the routed block at commit 51a5536 is recorded in `signoff_whole.rst`_, and the one at
 commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.rst`_. Its worst paths are in
@@ -83,6 +85,11 @@ is byte-identical to that of the port margin run, whose development runs are in 
 that record now gives the record run's hold figures too. The worst-path, cell-growth and grid records now
 describe the record run of release 1.2, beside the working run of release 1.1 at 1e60661 and the earlier
 runs they name.
+
+For release 1.3 the speed grade trial, which lays out the RTL of release 1.2 at core_clk 130 MHz through the
+clock tree and sorts the failing setup endpoints by class, is in `speed_grade_trial.rst`_
+(``make speed-trial``). Its row gives the tree stage's figures on placement estimates, with setup timed by
+that target.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
