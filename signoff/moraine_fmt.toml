@@ -116,15 +116,20 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+read_stall=0", "+read_stall=30"]
 
-# RELEASE 1.2 GOALS
-# Power at the workload stays 20% under release 1.0 (40.1 mW). Cell area is
-# release 1.1's 719,528 um2 plus the growth of the eight added entries in the
-# size trial, 727,545 - 657,647 = 69,898 um2 of placed cells from 16 to 24
-# entries, plus 2%: (719,528 + 69,898) x 1.02 = 805,214 um2
+# RELEASE 1.3 GOALS
+# The 130 MHz grade: core_clk's period at most 7.692 ns. Power at the workload
+# at that clock: release 1.2's 19.35 mW scaled by 130 / 117.5 is 21.4 mW, plus
+# about 10% for the cells that speed adds, 24.0 mW. Cell area: release 1.2's
+# 789,567 um2 plus 5%, 829,000 um2, which keeps utilization at global placement
+# inside the floorplan check's band of 52% plus or minus 2% of the frozen outline
+[[goal]]
+figure = "period_core_clk_ns"
+max = 7.692
+
 [[goal]]
 figure = "power_mw"
-max = 32.0
+max = 24.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 805214
+max = 829000
