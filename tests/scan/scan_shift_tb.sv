@@ -4,8 +4,8 @@ module scan_shift_tb;
   localparam real SCAN_PERIOD = 40.0;
 
   // The functional clocks run, and the clock muxes must keep them out
-  localparam real CORE_PERIOD = 8.51;
-  localparam real CPU_PERIOD = 17.02;
+  localparam real CORE_PERIOD = 7.692;
+  localparam real CPU_PERIOD = 15.384;
   localparam real RC_PERIOD = 12.5;
 
   // PORTS

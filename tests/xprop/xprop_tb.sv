@@ -1,6 +1,6 @@
 module xprop_tb;
 
-  localparam real CORE_PERIOD = 8.51;
+  localparam real CORE_PERIOD = 7.692;
   localparam real RC_PERIOD = 12.5;
   localparam real SCAN_PERIOD = 40.0;
 
