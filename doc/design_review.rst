@@ -8,8 +8,9 @@ reviewed, each with a counterexample trace (see the specification, section Proto
 later found V1 in the RTL, and the sign-off's two-state bench found V2 in the gated RTL. The clock gating of release 1.1 was reviewed the same way before the RTL changed,
 and that review found G1 to G4. A check of the registers that load during a reset gave G5. The review of
 release 1.1 found H1, which set the table size of release 1.2, and the plan for that size was reviewed the
-same way before the RTL changed and gave T1 to T4. Each fault below is fixed in the specification unless the
-row says otherwise. No target was eased.
+same way before the RTL changed and gave T1 to T4. The plan for the 130 MHz grade of release 1.3 was reviewed
+before the RTL changed and gave P1 to P5. Each fault below is fixed in the specification unless the row says
+otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
 
@@ -297,6 +298,56 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - Distances corrected (1,230 um from the pin registers). make hazard-lookup reports the slack of both
        hops, +4.088 and +3.964 ns at 24 entries.
      - make hazard-lookup, make hazard-trial
+   * - P1
+     - The plan built the lookup fallback at 130 MHz, with each entry's compares formed one cycle early
+       against ``word_first ? lba_pin : lookup_lba``. The pin register sits under the north gap, 1.3 to 1.9 mm
+       from the table: its hop to the second stage alone took 2.66 ns routed, and with the mux and the 50
+       compares behind their fan-out the flag path arrived about 11.07 ns into a 9.48 ns window, some 1.6 ns
+       short. The lookup cycle also kept the compare of the push in transport, 6.63 ns routed, not the 4 ns
+       planned, and the lookup check would not have timed the new path.
+     - high
+     - The fallback is not built. Each range compare is built from 4-bit groups joined in a balanced tree, the
+       same function, so the hazard model and the lookup's cycle stand.
+     - make hazard-lookup-check at 130 MHz; hazard; the old and new lookups side by side (make
+       hazard-equivalence); the sign-off's timing
+   * - P2
+     - The plan clocked the banks' pin registers later by three buf_2 below their gates. Their clocks then
+       reached 2.841 ns at the slow corner with the sign-off's parasitics, over the requirements' 2.7 ns
+       insertion delay, and the descriptor table's registers stood at 2.91 ns in the same layout.
+     - high
+     - No register is clocked later than its tree. Each bank's clock pin is fed instead from a tree buffer
+       whose output arrives early enough for the macro to lead its registers' mean by 0.15 ns, within the
+       0.6 ns skew. Every SRAM's own clock buffer stands beside its tap rather than at the pin, so the wire to
+       the pin no longer slows the leaf's other registers (the descriptor table's cause).
+     - The own clock-tree check (insertion and skew at every corner and mode); the sign-off's timing
+   * - P3
+     - The CRC's matrices were written as the bit-serial function advance(). Synthesized as it stands at
+       7.692 ns, the loop took 6.7 ns and the word share missed by 0.15 ns from an input at 0 ns, where the
+       same matrices as explicit rows took 2.9 and 3.6 ns. A transform applied after the existing shares would
+       have added about 2.3 ns to the word share, the block's worst path.
+     - medium
+     - Every matrix of the unit (T^-1 W, T^-1 M^2, T) is one generated constant matrix, and the generator
+       checks them against the bit-serial step. The specification records that plain rows would also meet.
+     - The generator's own check (it fails on a flipped bit); every bench run; the old and new units side by
+       side on random records
+   * - P4
+     - The plan's reason for changing the RTL, that routing would not hold the margins after the tree, was
+       contradicted by a routed run: release 1.2's RTL with only the banks' clocking passed the sign-off's
+       timing at 130 MHz with +0.151 ns of setup.
+     - low
+     - The run is recorded, and each RTL change is justified by the margin it plans (0.5 ns after the tree)
+       against a synthesis that spends any slack its estimate shows.
+     - Run record *Speed grade trial at 130 MHz*
+   * - P5
+     - Figures that depend on the period were left at 117.5 MHz: the read budgets (0.55, 1.89 and 1.97 ns
+       left), the throughput and hold-off tables (3.96 us a sector, 4,177 ns of hold-off), the 8-cycle low
+       level of rx_slot_ready (61.5 ns), the write buffer's mark lead (30.8 ns, 0.8 ns over its 30 ns need),
+       the falling-edge fallback's hold (3.85 ns), the reset table's cpu and core figures, the clocking table,
+       the interface note's clock rates and the skew left to the top.
+     - low
+     - Each figure is moved to 130 MHz, and the skew left to the top is derived again from the 130 MHz sign-off
+       run by make domain-skew.
+     - make domain-skew; the documents
 
 Weaknesses
 ----------

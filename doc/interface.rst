@@ -23,7 +23,7 @@ Clocks, resets and test (west edge)
 ========== ===== ===== ========== ===========================================================================
 Port       Dir   Width Clock      Meaning
 ========== ===== ===== ========== ===========================================================================
-core_clk   in    1                Core clock, 117.5 MHz
+core_clk   in    1                Core clock, 130 MHz
 cpu_clk    in    1                Firmware clock, core_clk divided by 2, rising edges aligned with core_clk
 rc_clk     in    1                Read-channel clock, 40 to 80 MHz, asynchronous to the others
 scan_clk   in    1                Tester clock, 25 MHz, used only when scan_mode is 1
@@ -131,7 +131,9 @@ With a free bank and no overlap, a sector takes exactly 515 core_clk cycles at t
 lookup cycles), and word 0 of the next sector can be taken in the cycle after word 511.
 
 The block counts sectors from core reset. Each sector gets the count of sectors taken before it as its write
-count, and the count advances when word 0 is taken. FORMAT and BAND_SEQ are also sampled when word 0 is taken.
+count, and the count advances when word 0 is taken. FORMAT and BAND_SEQ are also sampled when word 0 is taken,
+as the register file held them before that edge, so a write acknowledged at the edge that takes word 0 applies
+from the next sector on.
 
 NRZ write port
 ~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ tag and CRC against the read descriptors, flags misdirected writes, and returns 
 manager in LBA order. Everything seen at the ports and in the registers is specified in the interface note,
 which this plan does not repeat.
 
-The block runs core_clk at 117.5 MHz, its register file on cpu_clk (core_clk divided by 2), and its NRZ side on
+The block runs core_clk at 130 MHz, its register file on cpu_clk (core_clk divided by 2), and its NRZ side on
 rc_clk from the read channel, 40 to 80 MHz and asynchronous. Two practices come from
 *Design Challenges for a Differential-Power-Analysis Aware GALS-based AES Crypto ASIC*. Its section 4,
 "Challenges of Designing GALS Compatible Systems", asks for registers at both data inputs and outputs of an
@@ -270,7 +270,7 @@ whose transfers were all lost reaches the checker as an END alone, and taking it
 because the read channel side has seen that record's start and waits for a fresh rise.
 fmt_nrz_rx samples the synchronised level at every rc_clk edge and, after a record start, raises nrz_rx_ready
 again only once it has seen the level low and then high. The low level must outlast one rc_clk period and the
-synchroniser (8 core cycles are 68 ns, against 25 ns at 40 MHz). A shorter low level could pass unseen, and
+synchroniser (8 core cycles are 61.5 ns, against 25 ns at 40 MHz). A shorter low level could pass unseen, and
 nrz_rx_ready would then stay low for good.
 
 Throughput
@@ -282,17 +282,17 @@ Figure                                          Derivation                Value
 Transfers a record                              2 + 512 words x 4 + 2     2,058
 Record time at 80 MHz                           2,058 x 12.5 ns           25.7 us
 Record time at 40 MHz                           2,058 x 25 ns             51.5 us
-Core-side writes of a record                    2,058 x 8.51 ns           17.5 us, 1.47 times faster than
+Core-side writes of a record                    2,058 x 7.692 ns          15.8 us, 1.62 times faster than
                                                                           the NRZ side at 80 MHz
-Buffer-manager write port, a bank free          512 words + 3 lookup      515 cycles, 4.38 us
-Read release, bm_rd_ready high                  512 words + 3 turn        at most 515 cycles, 4.38 us
-Banks that keep the NRZ side busy               4.38 us staging against   2
+Buffer-manager write port, a bank free          512 words + 3 lookup      515 cycles, 3.96 us
+Read release, bm_rd_ready high                  512 words + 3 turn        at most 515 cycles, 3.96 us
+Banks that keep the NRZ side busy               3.96 us staging against   2
                                                 25.7 us draining
 =============================================== ========================= ====================================
 
-The core side fills a record 1.47 times faster than 80 MHz drains it, and a record starts only when fully
+The core side fills a record 1.62 times faster than 80 MHz drains it, and a record starts only when fully
 staged, so the write elastic buffer never runs dry inside a record. On the read side the core reads the elastic
-buffer at 117.5 million transfers a second against at most 80 million written, so the buffer holds only the few
+buffer at 130 million transfers a second against at most 80 million written, so the buffer holds only the few
 transfers in the pointer synchronisers and cannot overflow while the read channel keeps to nrz_rx_ready.
 
 The workload run prints three figures that are held to the specification's goals:
@@ -316,18 +316,18 @@ seventh bank is free only after that record has been checked and its sector rele
 ================================================== ============= =========
 Step                                               Cycles        Time (ns)
 ================================================== ============= =========
-Pin register, buffer write and pointer exposure    4 rc          50
-Write pointer synchroniser to core                 3 core        26
-Buffer read and gearbox                            2 core        17
-Verdict                                            5 core        43
-Window selects and starts the release              3 core        26
-Drain of the bank                                  515 core      4,383
-Next bank reserved                                 2 core        17
-rx_slot_ready to nrz_rx_ready                      4 rc          50
-Total                                                            4,612
+Pin register, buffer write and pointer exposure    4 rc          50.0
+Write pointer synchroniser to core                 3 core        23.1
+Buffer read and gearbox                            2 core        15.4
+Verdict                                            5 core        38.5
+Window selects and starts the release              3 core        23.1
+Drain of the bank                                  515 core      3,961.4
+Next bank reserved                                 2 core        15.4
+rx_slot_ready to nrz_rx_ready                      4 rc          50.0
+Total                                                            4,176.9
 ================================================== ============= =========
 
-The figure is about 4.6 us (369 rc_clk cycles at 80 MHz, and 4.7 us at 40 MHz). We set the specification's
+The figure is about 4.2 us (334 rc_clk cycles at 80 MHz, and 4.3 us at 40 MHz). We set the specification's
 limit at 5.0 us with bm_rd_ready held high. A buffer manager that holds bm_rd_ready low lengthens the hold-off
 by the same time.
 
@@ -358,21 +358,21 @@ Read latency budgets at the slow corner (estimates):
 ================================ ========= ================ ====================== ======================
 Macro and reading clock          Period    Read, 5% derate  Uncertainty            Left for setup, skew
 ================================ ========= ================ ====================== ======================
-512x64 on core_clk               8.51 ns   6.89 ns          0.256 ns               1.36 ns
-256x64 on core_clk               8.51 ns   5.55 ns          0.256 ns               2.70 ns
-256x16 read port on core_clk     8.51 ns   5.47 ns          0.256 ns               2.78 ns
+512x64 on core_clk               7.692 ns  6.89 ns          0.256 ns               0.55 ns
+256x64 on core_clk               7.692 ns  5.55 ns          0.256 ns               1.89 ns
+256x16 read port on core_clk     7.692 ns  5.47 ns          0.256 ns               1.97 ns
 256x16 read port on rc_clk       12.5 ns   5.47 ns          0.375 ns               6.66 ns
 ================================ ========= ================ ====================== ======================
 
-About 1.1 ns is left at the banks once setup and clock skew are taken, so every macro output goes straight into
-a register beside its pins. If that is still short, the bank clock branch can be tapped early.
+About 0.2 ns is left at the banks once the register's setup of about 0.33 ns is taken, so every macro output goes
+straight into a register beside its pins, and the banks' clocks are tapped early (see Speed grade of 130 MHz).
 
 Macro input hold is up to 1.05 ns at the slow corner (DIN and BM of the 512x64) and 0.41 ns at the fast corner,
 against about 0.26 ns of clock-to-output. The route of the shared write bus covers part of it, and delay cells at
 each pin make up the rest. With the bit masks tied, about 590 macro input pins remain, which is near 19,000 um2
 of delay cells or 3% of the cell area (an estimate). The hold-share script reports macro-pin hold cells
 separately. If the share passes 7%, the stage that launches into the macros moves to the falling edge of
-core_clk, which gives 4.25 ns of hold and still more than 3 ns of setup. Such a stage takes its clock gate on
+core_clk, which gives 3.85 ns of hold and about 3 ns of setup. Such a stage takes its clock gate on
 the inverted core_clk, because the kit's gate latches its enable at the rising edge of its own clock and would
 otherwise load a cycle late. Hold buffers and delay cells must stay
 under 10% of the standard-cell area.
@@ -396,27 +396,33 @@ as given. The constraints take the grade from ``FMT_GRADE_MHZ`` (130 unless set 
 be timed at both grades.
 
 Release 1.2's RTL, synthesized and placed at 130 MHz with scan flops, gates, the 5% derate and the uncertainty,
-missed the clock in five classes of paths (run record *Speed grade trial at 130 MHz*). The tree and timing
-repair brought all but the banks to within about 0.1 ns of zero, which routing would not hold, since it cost
-these paths 0.2 to 0.46 ns in release 1.2. Each class is fixed at its cause:
+missed the clock in five classes of paths (run record *Speed grade trial at 130 MHz*):
 
 ===================================== ========== ========== ===========================================================
 Class                                 Placed     After tree Cause
 ===================================== ========== ========== ===========================================================
-Framer's CRC loop                     -0.44 ns   +0.134 ns  64-step XOR matrix, 31 cells, synthesis shares gates
+Framer's CRC loop                     -0.44 ns   +0.134 ns  64-step XOR matrix, 27 cells, synthesis shares gates
                                                             among the 32 outputs and chains them
-Checker's CRC loop                    met        -0.027 ns  The same matrix
-Seed shares from the LBA pin register -0.31 ns   +0.016 ns  Fold and seed matrix behind the pin register's fan-out
+Checker's CRC loop                    +0.52 ns   -0.027 ns  The same matrix
+Framer's seed shares                  -0.31 ns   +0.016 ns  Fold and seed matrix behind the LBA pin register's fan-out
 Framer's word shares                  -0.32 ns   +0.081 ns  Word 0's select decoded from the port registers in the
                                                             same cycle, then the 64-bit word matrix
 Hazard lookup                         -0.42 ns   +0.098 ns  48-bit ripple compares behind 1 ns of buffers for the
                                                             fan-out of 50 compares a bit, then the OR of 25
-Track-buffer bank read                -0.41 ns   -0.048 ns  Macro clocked 0.54 ns after its pin registers
+Track-buffer bank read                -0.41 ns   -0.049 ns  Macro clocked 0.54 ns after its pin registers
 ===================================== ========== ========== ===========================================================
 
 The placed figures time the gates' registers 0.75 ns early (see Clock gating), which costs the shares and the
-bank read and flatters the lookup. The descriptor table's read (+0.76 ns after the tree), the elastic buffers'
-read ports (+1.0 ns and more), the paths between core_clk and cpu_clk and the ports met the clock.
+bank read and flatters the lookup by as much. The descriptor table's read (+0.76 ns after the tree), the
+elastic buffers' read ports (+1.5 ns and more), the paths between core_clk and cpu_clk (+0.28 ns and +3.8 ns)
+and the ports met the clock.
+
+With only the banks' clocking below, the same RTL routed and passed the sign-off's timing at 130 MHz with
++0.151 ns of setup (the framer's word share), +0.193 ns at the seed shares and +0.198 ns at the lookup (run
+record *Speed grade trial at 130 MHz*). Each of those paths is as long as synthesis left it, since synthesis
+trades whatever slack its estimate shows for area, and its estimate fell 0.3 to 0.5 ns short of the placed
+timing here. A change of the netlist elsewhere, a new synthesis or the next release can take that margin away,
+so each class is fixed at its cause and planned to leave at least 0.5 ns after the tree at 7.692 ns.
 
 Every cycle count stays: 515 write-port cycles a sector, the lookup against every pending entry in one core
 cycle, and the verdict within 5 core cycles of the read elastic buffer's last transfer.
@@ -425,72 +431,79 @@ CRC unit
 ~~~~~~~~
 
 The CRC register holds its state in another basis, in which the loop's 64-step matrix M becomes a companion
-matrix (a state-space transformation). With a cyclic vector v of M, T = [v, Mv, ..., M^31 v] and the state
-y = T^-1 x, the loop is y' = C y + T^-1 W d, where C shifts y by one place and adds y[31] into the places that
-M's characteristic polynomial names. Each next-state bit then depends on at most two state bits, the word's share
-and the start select, about four cells against the 31 of the plain matrix. The word's share T^-1 W d and the
-seed's share T^-1 M s are formed in the stage before the loop as now. The CRC leaves the unit as x = T y, one
-32-by-32 matrix after the register and off the loop, so the framer's CRC registers and the checker's compare
-see the same value in the same cycle as before. The matrices are generated once and checked against the plain
-step on random words. Timing plan at 7.692 ns: the loop needs about 1.5 ns of its 7.1 ns, and the output
-matrix about 3 ns ahead of the framer's CRC registers or the checker's compare register.
+matrix (a state-space transformation). The polynomial 0x104C11DB7 is irreducible and M is the one-bit step
+raised to the 64th power, so M's characteristic polynomial is 0x104C11DB7 itself and every nonzero vector v is
+cyclic. With T = [v, Mv, ..., M^31 v] and the state y = T^-1 x, one word d gives
+
+  y' = C y + T^-1 W d,   C y = {y[30:0], 0} + (y[31] ? 0x04C11DB7 : 0)
+
+so each next-state bit depends on at most two state bits and the word's share. The word's share T^-1 W d is
+formed in the stage before the loop, as one generated matrix (at most 35 of the 64 bits a row). The seed s is
+registered with the record's first word and its share T^-1 M^2 s is added with the second word, which leaves the
+seed matrix a whole cycle from a register. The CRC leaves the unit as x = T y, a generated 32-by-32 matrix after
+the register and off the loop. From the second word on, T y equals the plain CRC register in every cycle, so the
+framer's CRC registers, two cycles after word 511, and the checker's compare at a record's close see the same
+value in the same cycle as before. The checker compares the CRC only at a complete close, which needs all 514
+words of the record, and a cut record masks crc_error, so no reader sees the CRC before the second word.
+
+``model/crc_basis.py`` generates the matrices (``rtl/include/fmt_crc_basis.svh``) from the bit-serial step of
+the reference model, checks T times T^-1 against the identity, and runs the transformed unit against the plain
+step on random records. It fails when a matrix bit is flipped. Timing plan at 7.692 ns: the loop about 1.5 ns of
+its 7.1 ns, the word share about 4 ns from the port registers, the seed share about 3 ns from its register, and
+the output matrix about 3 ns ahead of the framer's CRC registers or the checker's compare.
+
+The same matrices written as plain rows in the original basis would also have met the clock, with the loop at
+about 2.9 ns in a synthesis of the unit alone. We kept the transformed loop because it was built and measured
+first and its loop has nothing for synthesis to share or chain. It took the block from 27,240 to 24,759 cells.
 
 Framer's CRC feed
 ~~~~~~~~~~~~~~~~~
 
-The framer feeds header 0, header 1 and word 0 one cycle later than before, all from registers:
-
-========= =================================================================================================
-Cycle     Step
-========= =================================================================================================
-t         Word 0 is taken. The bank's header registers load FORMAT, BAND_SEQ, the LBA and the write count,
-          word 0 waits in its register, and a seed register loads the LBA's halves added
-t+1       Header 0 from the bank's header registers enters the CRC unit with the start select, the seed share
-          from the seed register
-t+2       Header 1 from the bank's header registers
-t+3       Word 0 from its register
-t+4       Word 1 at the earliest, since the lookup holds bm_wr_ready low until t+3
-========= =================================================================================================
-
-The CRC input's select is then decoded from registers only, and the seed matrix starts at a register of its own
-rather than at the LBA pin register that also feeds the lookup's second stage and the header registers. Word 511
-still enters at the same cycle, so the CRC is complete two cycles after it, as before. The next sector's header
-0 enters at its t+1, one cycle after the earliest next word 0, so the CRC register changes one edge after the
-bank's CRC register has taken the old sector's value, where it changed at that same edge before.
+The framer feeds header 0 with word 0, header 1 one cycle later, word 0 the cycle after, and words 1 to 511 as
+they are taken, the cycles of release 1.2. The CRC input's select is now four one-hot registers, each set from
+the previous cycle's values. ``expect_first`` follows the port's word count to 0: it is set by word 511 and
+from reset, and cleared by word 0, so header 0 is selected while the sector waits for its word 0 whether or not
+the word comes, and word 0's valid only opens the CRC's enables. ``feed_header1``, ``feed_word0`` and
+``feed_data`` follow. The word matrix then starts at registers only. ``expect_first`` mirrors the port's word
+count, so a change of that count must change both.
 
 Configuration into core_clk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 FORMAT and BAND_SEQ reach the framer through core_clk registers that take them at every core edge, so the path
-from the register file ends at a register beside it. The header registers and, through them, the CRC use these
-copies. A sector therefore takes the FORMAT and BAND_SEQ that the register file held one core cycle before its
-word 0 is taken. A write that lands at a cpu_clk edge reaches a sector whose word 0 is taken at the next core
-edge or later, and the interface note says so. A sector's header 0, header 1 and CRC always agree, since all
-three come from the same header registers.
+from the register file ends at a register beside it. Header 0 of the CRC and the bank's header registers both
+take these copies, so a sector's header 0, header 1 and CRC always agree. A write that the register file takes
+at core edge e (the edge at which reg_ack rises) reaches the copies at e+1 and every sector whose word 0 is taken
+at e+1 or later. A sector whose word 0 is taken at e keeps the old value, where release 1.2 gave it the new one.
+The interface note's rule, that FORMAT and BAND_SEQ are sampled when word 0 is taken, holds for the values that
+the register file held before that edge. The copies have no reset, since they load at every edge.
 
 Hazard lookup
 ~~~~~~~~~~~~~
 
-We build the fallback of *Table size*: each entry keeps its two compares in registers of its own, formed one
-cycle earlier against the value that the second LBA stage is about to load (``word_first ? lba_pin :
-lookup_lba``). An entry that the push in transport writes at that edge takes its compares from the transport
-stage's compare against the same value. The compare of the push then in transport stays in the lookup cycle
-with the valid bits and the retire mask, and lookup_hit keeps its value in every cycle. The lookup cycle then
-holds two compares fed by the second stage, the AND of the entries' flags with their valid bits and the retire
-mask, and the OR of 25 terms. The compares against all entries move into the cycle before, from registers, and
-keep the fan-out of 50. Timing plan at 7.692 ns: the lookup cycle about 4 ns, and the compare cycle about 5 ns
-including 1 ns of fan-out buffering.
+Each range compare is built from 4-bit groups, whose less and equal terms are joined in a balanced tree, 13
+groups over 49 bits. The function is the plain compare's, so the lookup keeps its cycle and its value in every
+case, and the hazard model needs no change. The depth of a compare no longer depends on how synthesis chains
+it, which the table size trial found the lookup's slack to follow. Timing plan at 7.692 ns: about 1.4 ns of
+fan-out buffering from the second stage, 2.4 ns of compare and 0.7 ns for the valid bits, the retire mask and
+the OR of 25, about 4.5 ns of the 7.1 ns.
+
+The fallback of *Table size*, with each entry's compares kept in registers formed one cycle earlier against
+``word_first ? lba_pin : lookup_lba``, is not built. It moves the compares behind the hop from the pin register
+under the north gap to the table, which alone took 2.66 ns routed, and it would miss the clock by about 1.6 ns.
 
 Track-buffer banks
 ~~~~~~~~~~~~~~~~~~
 
-Each bank's read data goes straight into the register beside its pins as before. The clock tree now clocks the
-macro early against those registers. The macro's clock buffer is a buf_8 beside its leaf, so that the wire of up
-to 300 um to the pin hangs on that buffer and not on the leaf's parent net, and the gates of the pin registers
-take three buf_2 below them, so those registers capture about 0.3 ns later. Their paths onward to the transport
-stage keep over 2 ns. The registers stay within the tree's 0.6 ns skew, since they arrive below the latest
-register of the domain. Timing plan at 7.692 ns: 6.79 ns of read and 0.32 ns of setup against 7.44 ns, plus
-the 0.3 ns of skew.
+Each bank's read data goes straight into the register beside its pins as before, and the clock tree now
+clocks the bank early against those registers. After the tree is built, each bank's clock pin gets a buf_8 of
+its own, fed from the nearest tree buffer whose output arrives 0.15 ns, plus that buf_8's own delay, ahead of
+the mean register arrival at the slow corner, and placed beside that buffer, so that the wire of up to 600 um
+to the pin hangs on the new buffer. The other SRAMs keep their leaf-level tap, also with a buf_8 beside the leaf
+rather than at the pin, since a wire of 450 um on a leaf's parent net delayed the descriptor table's registers
+past the 2.7 ns insertion limit. No register is clocked later than the tree gives it, so the insertion delay is
+the tree's own, and the skew within core_clk, which counts the macros' clock pins, must stay within 0.6 ns.
+Timing plan at 7.692 ns: 6.79 ns of read and 0.32 ns of setup against 7.44 ns, plus about 0.15 ns of lead.
 
 Clocking
 --------
@@ -498,8 +511,8 @@ Clocking
 ========= ============================ ============ ======================= ============================================
 Clock     Source                       Period       Uncertainty hold/setup  Contents
 ========= ============================ ============ ======================= ============================================
-core_clk  SoC clock generator          8.51 ns      0.05 / 0.256 ns         Everything but the two below
-cpu_clk   core_clk divided by 2        17.02 ns     0.05 / 0.511 ns         Register file
+core_clk  SoC clock generator          7.692 ns     0.05 / 0.256 ns         Everything but the two below
+cpu_clk   core_clk divided by 2        15.384 ns    0.05 / 0.511 ns         Register file
 rc_clk    Read channel, 40 to 80 MHz   12.5 ns      0.05 / 0.375 ns         NRZ registers, rc sides of the elastic
                                                                             buffers
 scan_clk  SoC test controller          40 ns        0.05 / 1.2 ns           Every register, in shift mode only
@@ -511,7 +524,7 @@ fmt_clock_gate, with scan_en as the test enable.
 
 cpu_clk comes from the same generator as core_clk, divided by 2 and edge-aligned. The divider stands at the top,
 so the block has no pin inside it to derive cpu_clk from. The constraints therefore declare cpu_clk with its own
-create_clock at its port, with a period of 17.02 ns and its rising edge at 0 like core_clk's, and name the two as
+create_clock at its port, with a period of 15.384 ns and its rising edge at 0 like core_clk's, and name the two as
 related clocks in the sign-off configuration. The register port is timed against cpu_clk at the boundary. Paths between the
 two domains are timed both ways with no synchroniser and no exception. Each has one core period, because a
 cpu_clk edge always coincides with a core_clk edge. The two trees start at separate ports with no common path,
@@ -575,8 +588,8 @@ Enables come from registers of the same clock, with two exceptions that read an 
 release window's output stage loads when the word on the pins is taken or the pins are empty, which reads
 bm_rd_ready. Its gates for bm_rd_data, bm_rd_lba and bm_rd_status, the word queue's read pointer and count,
 the reservation count and the sector count all take that term. nrz_tx_data loads on nrz_tx_ready in the same
-way. With the gate's early clock, bm_rd_ready has about 3.9 ns from its pin to the
-gate (8.51 ns less its 3.4 ns input delay, the setup uncertainty, the gate's setup and 0.7 ns of early arrival),
+way. With the gate's early clock, bm_rd_ready has about 3.1 ns from its pin to the
+gate (7.692 ns less its 3.4 ns input delay, the setup uncertainty, the gate's setup and 0.7 ns of early arrival),
 and nrz_tx_ready about 5.8 ns. An enable that is unknown would make every register behind the gate load in
 four-state simulation of the RTL (a change from 0 to x counts as a rising edge) and go unknown in the netlist,
 so each enable is qualified by a register that the domain reset clears. A check bound to every fmt_clock_gate
@@ -698,8 +711,8 @@ Margin for the cpu_clk half rate and clock jitter                               
 Total                                                                               16         400
 =================================================================================== ========== ==========
 
-The same 400 ns covers cpu_rst_n (three cpu_clk cycles are 51 ns) and every reset together. At 80 MHz the steps
-take half as long. The clears of the elastic buffers (11 core cycles, 94 ns, and 5 rc_clk cycles, 125 ns at
+The same 400 ns covers cpu_rst_n (three cpu_clk cycles are 46 ns) and every reset together. At 80 MHz the steps
+take half as long. The clears of the elastic buffers (11 core cycles, 85 ns, and 5 rc_clk cycles, 125 ns at
 40 MHz) fall within the same length. After the pin rises, each port stays closed until its domain reset has been released by the
 three-stage synchroniser, and both ends of an elastic buffer are out of reset before either port accepts a
 transfer.
@@ -802,12 +815,14 @@ EXPOSE_DELAY writing-clock cycles after the write:
 ==================== ============= ============ ============ ==============================================
 Buffer               Writing clock EXPOSE_DELAY Mark leads   Covers
 ==================== ============= ============ ============ ==============================================
-Write elastic buffer core_clk      4 cycles     34 ns        One rc_clk cycle at 40 MHz (25 ns) and margin
-Read elastic buffer  rc_clk        2 cycles     at least     One core_clk cycle (8.51 ns) and margin
+Write elastic buffer core_clk      4 cycles     30.8 ns      One rc_clk cycle at 40 MHz (25 ns) and margin
+Read elastic buffer  rc_clk        2 cycles     at least     One core_clk cycle (7.692 ns) and margin
                                                 25 ns
 ==================== ============= ============ ============ ==============================================
 
-Every transfer is delayed the same way, so none is held back and the rate is unchanged. The reader gives a
+At 130 MHz the write buffer's lead of 30.8 ns covers the 25 ns of an rc_clk cycle at 40 MHz and the 5.0 ns bound
+on the crossing with 0.8 ns to spare, where 117.5 MHz left 4.0 ns. Every transfer is delayed the same way, so
+none is held back and the rate is unchanged. The reader gives a
 visible mark priority over data at the same pointer. It therefore never delivers a record's data before its
 START, nor data beyond an END before the END. This rests on the exposure delay and on the 5.0 ns bound on the
 crossings. Simulation models of the synchronisers that resolve a changed bit one cycle late at random test it
