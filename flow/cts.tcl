@@ -204,13 +204,13 @@ foreach clock $tree_clocks {
 write_report clock_balance.txt "[join $balance_lines \n]\n"
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
-# Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
-# ungated leaf of its clock whose parent net has room under the fanout
-# limit, fed from that parent and placed at the pin. It arrives with the
-# registers of that leaf. The track-buffer banks' read data reaches its pin
-# registers with little to spare, and a leaf 300 um away reached their clock
-# pins 0.35 ns after the registers' mean. Their buffer is a stronger one
-# beside the leaf, so that the long wire hangs on it and not on the parent.
+# Each SRAM clock pin gets a buffer of its own, fed from the parent net of the
+# nearest ungated leaf of its clock that has room under the fanout limit and
+# placed beside that leaf, so that it arrives about with the leaf's registers.
+# The track-buffer banks' read data reaches its pin registers with little to
+# spare, so their buffers are fed higher up the tree instead, from the nearest
+# tree buffer whose output comes early enough for the macro to lead the
+# registers' mean arrival by macro_early_lead.
 proc tree_roots {} {
   set roots {}
   foreach clock $::tree_clocks {
@@ -263,6 +263,41 @@ foreach clock $tree_clocks {
   dict set leaves $clock [lsort -unique [dict get $leaves $clock]]
 }
 
+# Ungated tree buffers of each clock with room on their output net, and the
+# arrival at that output at the slow corner
+proc pin_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    fail "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc tap_candidates {clock} {
+  set found {}
+  set nets [list [mux_output_net $clock]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [[$inst getFirstOutput] getNet]
+      lappend nets $output
+      if {[input_count $output] < $::tree_cluster_size} {
+        set pin [sta::db_inst_to_sta $inst]
+        lappend found [list $inst [pin_arrival [$pin find_pin X] $clock]]
+      }
+    }
+  }
+  return $found
+}
+
+set candidates [dict create]
 set macro_lines {}
 set index 0
 foreach load $macro_clock_loads {
@@ -295,53 +330,50 @@ foreach load $macro_clock_loads {
   }
   set name clock_macro_$index
   set early [string match $macro_early_tap [$macro getName]]
-  set master [$chosen getMaster]
+  set tap_net [[$chosen findITerm A] getNet]
+  set level leaf
+  set distance [lindex $entry 0]
   if {$early} {
-    set master [$db findMaster $macro_early_buffer]
+    # The nearest tree buffer whose output comes early enough for the macro
+    # to lead its registers' mean arrival by macro_early_lead
+    if {![dict exists $candidates $clock]} {
+      dict set candidates $clock [tap_candidates $clock]
+    }
+    set target [expr {[mean_latency $clock] - $macro_early_lead - $macro_tap_delay}]
+    set ranked {}
+    foreach candidate [dict get $candidates $clock] {
+      lassign $candidate inst arrival
+      if {$arrival > $target || $arrival < $target - $macro_tap_window} {
+        continue
+      }
+      lassign [location $inst] x y
+      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+    if {[llength $ranked] == 0} {
+      fail "no tree buffer of $clock arrives near [format %.3f $target] ns for [$macro getName]"
+    }
+    lassign [lindex [lsort -real -index 0 $ranked] 0] distance tap
+    set tap_net [[$tap getFirstOutput] getNet]
+    set level [format "%.3f" [pin_arrival [[sta::db_inst_to_sta $tap] find_pin X] $clock]]
+    set chosen $tap
   }
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$chosen findITerm A] getNet]
+  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  if {$early} {
-    lassign [location $chosen] x y
-  } else {
-    # Beside the pin, past the halo on the channel side
-    set side [expr {$pin_y < $macro_y ? -1 : 1}]
-    set x $pin_x
-    set y [expr {$pin_y + $side * ($halo_channel + 2 * $row_height)}]
-  }
+  # Beside the leaf or the tap, so that the long wire to the pin hangs on the
+  # new buffer and not on the tree net, whose other sinks it would delay
+  lassign [location $chosen] x y
   $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $buffer setPlacementStatus PLACED
-  lappend macro_lines [format "%-44s %-6s %-9s leaf %-28s %.1f um" [$macro getName] \
-    [[$iterm getMTerm] getName] $clock [$chosen getName] [lindex $entry 0]]
+  lappend macro_lines [format "%-44s %-6s %-9s %-6s %-28s %.1f um" [$macro getName] \
+    [[$iterm getMTerm] getName] $clock $level [$chosen getName] $distance]
   incr index
 }
 write_report macro_clock_leaves.txt "[join $macro_lines \n]\n"
 
-# BANK READ REGISTERS
-# A bank's read data arrives 6.8 ns after its clock at the slow corner, so its
-# pin registers take clock buffers more below their gates and capture that
-# much later. Their own paths onward keep over 2 ns.
-set delayed_lines {}
-foreach gate [get_cells $late_read_gates] {
-  set inst [sta::sta_to_db_inst $gate]
-  set names {}
-  for {set stage 0} {$stage < $late_read_stages} {incr stage} {
-    set net [[$inst findITerm GCLK] getNet]
-    set name clock_late_[llength $delayed_lines]_$stage
-    insert_buffer -net [$net getName] -buffer_cell $late_read_buffer -location [location $inst] \
-      -buffer_name $name -net_name ${name}_net
-    lappend names $name
-  }
-  lappend delayed_lines [format "%-48s %s" [$inst getName] $names]
-}
-if {[llength $delayed_lines] == 0} {
-  fail "no clock gate of the bank read registers found"
-}
-write_report late_read_gates.txt "[join $delayed_lines \n]\n"
 connect_supplies
 detailed_placement
 

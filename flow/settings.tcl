@@ -182,16 +182,17 @@ set tree_reference_clock core_clk
 # IHP's fanout limit of 8 holds on clock nets too
 set tree_cluster_size 8
 set tree_buffer_distance 1500
-set tree_max_skew 0.3
+set tree_max_skew 0.2
 set tree_balance_buffer sg13g2_buf_4
 set macro_clock_pins {A_CLK B_CLK}
-# SRAMs whose read paths bind get a stronger clock buffer beside their leaf
+# An SRAM clock pin's own buffer, up to 600 um from its pin
+set macro_clock_buffer sg13g2_buf_8
+# SRAMs whose read paths bind are clocked ahead of their registers' mean
+# arrival, from a tree buffer that many ns early less the new buffer's delay
 set macro_early_tap {u_track_buffer.g_bank*}
-set macro_early_buffer sg13g2_buf_8
-# Gates of the banks' pin registers, which capture a buffer late
-set late_read_gates {u_track_buffer.g_bank*.g_pin*.u_gate.u_gate}
-set late_read_buffer sg13g2_buf_2
-set late_read_stages 3
+set macro_early_lead 0.15
+set macro_tap_delay 0.1
+set macro_tap_window 0.2
 set insertion_delay_limit 2.7
 set skew_limit 0.6
 # A gate clocks its registers through a subtree of its own, 0.55 to 0.75 ns
