@@ -14,7 +14,11 @@ set classes {
   framer_crc_loop     "framer CRC loop"             {cells u_framer.u_crc.crc*}                           {cells u_framer.u_crc.crc*}
   checker_crc_loop    "checker CRC loop"            {cells u_checker.u_crc.crc*}                          {cells u_checker.u_crc.crc*}
   framer_seed_share   "framer seed share"           any                                                   {cells u_framer.u_crc.seed_share*}
+  framer_seed_share   "framer seed share"           any                                                   {cells u_framer.u_crc.seed_hold*}
+  framer_seed_share   "framer seed share"           {cells u_framer.u_crc.seed_hold*}                     any
   checker_seed_share  "checker seed share"          any                                                   {cells u_checker.u_crc.seed_share*}
+  checker_seed_share  "checker seed share"          any                                                   {cells u_checker.u_crc.seed_hold*}
+  checker_seed_share  "checker seed share"          {cells u_checker.u_crc.seed_hold*}                    any
   framer_word_share   "framer word share"           any                                                   {cells u_framer.u_crc.word_share*}
   checker_word_share  "checker word share"          any                                                   {cells u_checker.u_crc.word_share*}
   hazard_lookup       "hazard lookup"               any                                                   {cells u_hazard.lookup_hit*}
@@ -38,10 +42,10 @@ set classes {
 proc objects {kind value} {
   switch -- $kind {
     cells {
-      return [get_cells $value]
+      return [get_cells -quiet $value]
     }
     pins {
-      return [get_pins $value]
+      return [get_pins -quiet $value]
     }
     clock {
       return [get_clocks $value]
@@ -159,14 +163,27 @@ proc classify {name} {
   set worst [dict create]
   set taken [dict create]
   foreach {class label from to} $::classes {
-    set options {}
-    if {$from ne "any"} {
-      lappend options -from [objects {*}$from]
-    }
-    if {$to ne "any"} {
-      lappend options -to [objects {*}$to]
-    }
     dict set labels $class $label
+    # A line whose cells are not in this netlist (the RTL before or after a
+    # change) adds nothing to its class
+    set options {}
+    set missing 0
+    foreach {option side} [list -from $from -to $to] {
+      if {$side eq "any"} {
+        continue
+      }
+      set found [objects {*}$side]
+      if {[llength $found] == 0} {
+        set missing 1
+      }
+      lappend options $option $found
+    }
+    if {$missing} {
+      if {![dict exists $endpoints $class]} {
+        dict set endpoints $class {}
+      }
+      continue
+    }
     lassign [endpoint_paths $options {} 0] found figures
     dict for {endpoint figure} $found {
       if {![dict exists $endpoints $class $endpoint] || [lindex $figure 0] < [lindex [dict get $endpoints $class $endpoint] 0]} {
