@@ -267,10 +267,36 @@ The CRC's register and share stages and the hazard lookup need RTL changes to le
 cycles and the lookup against every pending entry in one core cycle. The bank read needs the macros' clock
 branch earlier, not RTL.
 
+Routed with the banks' clocking alone
+-------------------------------------
+
+We then took the trial's netlist through the whole flow with the banks' clocking of commit f5d786b (a buf_8
+beside each bank's leaf, and three buf_2 below the gates of the banks' pin registers), and timed the routed
+block with ``signoff run signoff/moraine_fmt.toml --only timing`` at both grades. The 130 MHz run passed all
+eight timing groups:
+
+========================== =========== ============================================================
+Figure                     130 MHz     Path
+========================== =========== ============================================================
+Setup, slow corner         +0.151 ns   ``u_wr_ingress.word_count[5]`` to ``u_framer.u_crc.word_share[4]``
+Next setup paths           +0.193 ns,  ``u_wr_ingress.lba_pin[28]`` to ``u_framer.u_crc.seed_share[15]``
+                           +0.198 ns   and the hazard lookup
+Hold, fast corner          +0.124 ns
+Setup at 117.5 MHz         +0.969 ns   the same layout with ``FMT_GRADE_MHZ=117.5``
+========================== =========== ============================================================
+
+So release 1.2's RTL reaches 130 MHz once the banks are clocked right, by 0.15 ns. That margin is whatever
+synthesis left, since synthesis spends on area any slack that its estimate shows, and its estimate was 0.3 to
+0.5 ns short of the placed timing on these paths. The RTL changes of release 1.3 are made to keep 0.5 ns after
+the tree at each class whatever synthesis does (specification, *Speed grade of 130 MHz*). This layout also
+failed the own clock-tree check, with the descriptor table's registers at 2.710 ns of insertion delay against
+the 2.7 ns limit and the banks' pin registers close behind, which commit 6a0a735 mends (design review P2).
+
 Not checked
 -----------
 
-Nothing was routed or extracted, so every figure rests on placement estimates of the wires. Hold, the fast and
+Apart from the routed run above, nothing was routed or extracted, so every figure rests on placement estimates
+of the wires. Hold, the fast and
 typical corners, the shift mode and the sign-off were not run. Only one placement seed was tried. The "on time"
 columns put every gated register on the ideal clock, which is not what the tree builds (a gate's subtree is
 0.55 to 0.75 ns). The trial's netlist was checked only by synthesis's own proof, not by the equivalence run.
