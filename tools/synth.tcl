@@ -66,8 +66,9 @@ set_design_rules -needed_arms
 # no test enable, and the registers behind a closed one would not shift.
 set_clock_gating -off
 
-# Paths lose time to wires and repair in layout beyond this estimate: 5% on top of the constraints' derate
-set_layout_estimate -figures {derate 0.05}
+# Synthesis spends on area any slack that its estimate shows. At 130 MHz 5% on top of the constraints' derate
+# left the hazard lookup 0.41 ns after the tree and 8% left 0.59 ns, for the same cell area
+set_layout_estimate -figures {derate 0.08}
 
 # SOURCES
 
