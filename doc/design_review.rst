@@ -306,10 +306,13 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        short. The lookup cycle also kept the compare of the push in transport, 6.63 ns routed, not the 4 ns
        planned, and the lookup check would not have timed the new path.
      - high
-     - The fallback is not built. Each range compare is built from 4-bit groups joined in a balanced tree, the
-       same function, so the hazard model and the lookup's cycle stand.
-     - make hazard-lookup-check at 130 MHz; hazard; the old and new lookups side by side (make
-       hazard-equivalence); the sign-off's timing
+     - The fallback is not built. The compare uses the ranges' length under 256 (equality of the upper 40 bits
+       and a low-byte compare), each quarter of the table reads its own copy of the second stage, and each
+       quarter registers its own hit, whose OR is lookup_hit in the same cycle as before. A first revision with
+       4-bit groups in a balanced tree met after the tree but not at placement.
+     - make hazard-lookup-check at 16, 24 and 32 entries; hazard; the proof of the compare against release
+       1.2's (make hazard-compare-equivalence); the old and new trackers side by side (make
+       hazard-equivalence-sim); the sign-off's timing
    * - P2
      - The plan clocked the banks' pin registers later by three buf_2 below their gates. Their clocks then
        reached 2.841 ns at the slow corner with the sign-off's parasitics, over the requirements' 2.7 ns

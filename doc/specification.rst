@@ -481,16 +481,31 @@ the register file held before that edge. The copies have no reset, since they lo
 Hazard lookup
 ~~~~~~~~~~~~~
 
-Each range compare is built from 4-bit groups, whose less and equal terms are joined in a balanced tree, 13
-groups over 49 bits. The function is the plain compare's, so the lookup keeps its cycle and its value in every
-case, and the hazard model needs no change. The depth of a compare no longer depends on how synthesis chains
-it, which the table size trial found the lookup's slack to follow. Timing plan at 7.692 ns: about 1.4 ns of
-fan-out buffering from the second stage, 2.4 ns of compare and 0.7 ns for the valid bits, the retire mask and
-the OR of 25, about 4.5 ns of the 7.1 ns.
+Three changes take the lookup's compares out of synthesis's hands and its fan-out off one register:
+
+* **Compare.** A range holds fewer than 256 sectors, so its end's upper 41 bits are the start's upper 40 bits
+  or, after a carry out of the low byte, one more. An LBA inside the range therefore has its upper 40 bits equal
+  to one of the two, and only its low byte is compared by magnitude. The compare is an equality of 40 bits and
+  two 8-bit compares, whatever chain synthesis would build across 48 bits. It equals the plain compare for every
+  start, count and LBA, and the entries hold only ranges formed as start plus count.
+* **Copies.** The entries form four groups (entry index modulo 4), and each group reads its own copy of the
+  second LBA stage. Group 0 reads the write port's stage itself, and the other three copies load at the same
+  edges from the same pin register (``word_first``, and during reset) behind one gate beside the table. Each
+  bit then fans out to a quarter of the table.
+* **Group hits.** Each group registers its own hit beside its entries, and the push in transport joins group 0.
+  lookup_hit is the OR of the four group hits, formed in the next cycle at the write port, so it has the value
+  and the cycle of release 1.2's hit register in every case.
+
+The lookup is still against every pending entry in one core cycle. Timing plan at 7.692 ns: about 3 ns from a
+copy to its group hit, and the OR of four registers into bm_wr_ready's logic within its whole cycle. The
+placed slack is to stay above the hazard lookup check's margin at 16, 24 and 32 entries.
 
 The fallback of *Table size*, with each entry's compares kept in registers formed one cycle earlier against
 ``word_first ? lba_pin : lookup_lba``, is not built. It moves the compares behind the hop from the pin register
 under the north gap to the table, which alone took 2.66 ns routed, and it would miss the clock by about 1.6 ns.
+The first revision of this plan built each compare from 4-bit groups in a balanced tree instead. It met the
+clock after the tree (+0.59 ns), but its placed slack followed the fan-out's wire load (-0.17 ns at 24 entries,
++0.67 at 16, +0.36 at 32), since the wires to 100 loads a bit are not yet buffered at placement.
 
 Track-buffer banks
 ~~~~~~~~~~~~~~~~~~
