@@ -228,3 +228,17 @@ reset-read-sim-bad:
 		$(RESET_READ_BAD_DIR)/checked/test=regs.log
 	grep -q '^u_framer word0_hold | [0-9]* | [0-9]* | [0-9]* | [1-9]' $(RESET_READ_BAD_DIR)/checked/regs.counts
 	@echo "the read of a reset-time load was caught"
+
+# LOCKED BENCH IN THE FOUR-STATE SIMULATOR
+# make sim stands in for the sign-off's bench run of the hazard test, which
+# the sign-off's two-state simulator cannot run at 130 MHz (tb/pending). A
+# tracker whose bc_full rises two places early must fail the hazard run's
+# fill checks.
+.PHONY: sim-bad
+sim-bad:
+	rm -rf $(SIM_DIR)_bad
+	mkdir -p $(SIM_DIR)_bad
+	$(PYTHON3) tests/bench_sim/early_full_mark.py rtl/fmt_hazard.sv $(SIM_DIR)_bad/fmt_hazard.sv
+	! $(BENCH_SIM) --out $(SIM_DIR)_bad/run --only +test=hazard --replace rtl/fmt_hazard.sv=$(SIM_DIR)_bad/fmt_hazard.sv
+	grep -q 'bc_full stopped the pushes after 22' $(SIM_DIR)_bad/run/test=hazard.log
+	@echo "the tracker with an early full mark was caught"
