@@ -16,6 +16,8 @@ module fmt_hazard #(
 
   // lookup
   input  logic [47:0] lookup_lba,        // second register stage of the sector LBA
+  input  logic        lookup_load,       // the second stage loads at this edge
+  input  logic [47:0] lookup_load_lba,   // the value it loads
   output logic        lookup_hit,        // result of the previous cycle's compare
 
   // events
@@ -34,6 +36,22 @@ module fmt_hazard #(
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(HAZARD_ENTRIES - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(HAZARD_ENTRIES);
   localparam logic [COUNT_WIDTH:0]   FULL_MARK  = (COUNT_WIDTH+1)'(HAZARD_ENTRIES - 2);
+
+  // RANGE COMPARE
+  // A range is shorter than 256, so end[48:8] is start[47:8] or, after a carry
+  // out of the low byte, one more. An LBA inside it has its upper 40 bits
+  // equal to one of the two, and only its low byte is compared by magnitude,
+  // so no compare runs through all 48 bits whatever chain synthesis builds.
+  function automatic logic covers(input logic [47:0] start, input logic [48:0] stop, input logic [47:0] lba);
+    logic upper_step;                      // end[48:8] is start[47:8] + 1
+    logic above_start;
+    logic below_stop;
+    upper_step = stop[8] ^ start[8];
+    above_start = lba[7:0] >= start[7:0];
+    below_stop = lba[7:0] < stop[7:0];
+    return ((lba[47:8] == start[47:8]) && above_start && (upper_step || below_stop))
+        || (({1'b0, lba[47:8]} == stop[48:8]) && upper_step && below_stop);
+  endfunction
 
   // PIN REGISTERS
   logic        push_pin;
@@ -158,6 +176,35 @@ module fmt_hazard #(
     end
   end
 
+  // LBA COPIES
+  // The entries form four groups, and each group reads its own copy of the
+  // second LBA stage, loaded at the same edges from the same pin register.
+  // Group 0 reads the write port's stage itself. A copy then fans out to a
+  // quarter of the table only, and the hop across the block keeps its cycle.
+  localparam int GROUPS = 4;
+
+  logic [GROUPS-1:0][47:0] group_lba;
+  logic                    copy_clk;
+
+  fmt_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (lookup_load),
+    .test_enable (test_enable),
+    .gclk        (copy_clk)
+  );
+
+  assign group_lba[0] = lookup_lba;
+
+  for (genvar group = 1; group < GROUPS; group++) begin : g_copy
+    logic [47:0] lba_copy;
+
+    always_ff @(posedge copy_clk) begin
+      lba_copy <= lookup_load_lba;
+    end
+
+    assign group_lba[group] = lba_copy;
+  end
+
   // ENTRIES
   logic [HAZARD_ENTRIES-1:0] entry_valid;
   logic [HAZARD_ENTRIES-1:0] entry_write;
@@ -198,26 +245,36 @@ module fmt_hazard #(
     // range compare, with the entry a retire in transport is about to free left out
     assign entry_match[entry] = entry_valid[entry]
                               && !entry_retire[entry]
-                              && (entry_start <= lookup_lba)
-                              && ({1'b0, lookup_lba} < entry_end);
+                              && covers(entry_start, entry_end, group_lba[entry % GROUPS]);
   end
 
   // LOOKUP
   // The push in the transport stage is compared as well, so a push sampled at
-  // the edge of a sector's first word is seen by that sector's lookup.
-  logic transport_match;
+  // the edge of a sector's first word is seen by that sector's lookup. Each
+  // group registers its own hit beside its entries, and the hit is their OR
+  // in the next cycle, so the OR across the table has a cycle of its own.
+  logic              transport_match;
+  logic [GROUPS-1:0] group_hit;
 
-  assign transport_match = push_apply
-                         && (start_transport <= lookup_lba)
-                         && ({1'b0, lookup_lba} < end_transport);
+  assign transport_match = push_apply && covers(start_transport, end_transport, lookup_lba);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lookup_hit <= 1'b0;
-    end else begin
-      lookup_hit <= (|entry_match) || transport_match;
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic [HAZARD_ENTRIES-1:0] member;
+
+    for (genvar entry = 0; entry < HAZARD_ENTRIES; entry++) begin : g_member
+      assign member[entry] = (entry % GROUPS) == group;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_hit[group] <= 1'b0;
+      end else begin
+        group_hit[group] <= (|(entry_match & member)) || (group == 0 && transport_match);
+      end
     end
   end
+
+  assign lookup_hit = |group_hit;
 
   // FULL FLAG
   // Pushes still in the two register stages count against the table, and the

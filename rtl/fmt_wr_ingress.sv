@@ -16,6 +16,8 @@ module fmt_wr_ingress (
 
   // hazard lookup
   output logic [47:0] lookup_lba,
+  output logic        lookup_load,       // lookup_lba loads at this edge
+  output logic [47:0] lookup_load_lba,   // the value it loads
   input  logic        lookup_hit,
 
   // words to the framer
@@ -102,9 +104,12 @@ module fmt_wr_ingress (
   // first word, shared with the write count
   logic sector_clk;
 
+  assign lookup_load = word_first || in_reset;
+  assign lookup_load_lba = lba_pin;
+
   fmt_clock_gate u_sector_gate (
     .clk         (clk),
-    .enable      (word_first || in_reset),
+    .enable      (lookup_load),
     .test_enable (test_enable),
     .gclk        (sector_clk)
   );

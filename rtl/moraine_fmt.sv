@@ -150,6 +150,8 @@ module moraine_fmt #(
   // WRITE PATH SIGNALS
   logic        bank_available;
   logic [47:0] lookup_lba;
+  logic        lookup_load;
+  logic [47:0] lookup_load_lba;
   logic        lookup_hit;
   logic        word_valid;
   logic        word_first;
@@ -334,6 +336,8 @@ module moraine_fmt #(
     .intake_open        (intake_open),
     .bank_available     (bank_available),
     .lookup_lba         (lookup_lba),
+    .lookup_load        (lookup_load),
+    .lookup_load_lba    (lookup_load_lba),
     .lookup_hit         (lookup_hit),
     .word_valid         (word_valid),
     .word_first         (word_first),
@@ -360,6 +364,8 @@ module moraine_fmt #(
     .bc_retire        (bc_retire),
     .bc_full          (bc_full),
     .lookup_lba       (lookup_lba),
+    .lookup_load      (lookup_load),
+    .lookup_load_lba  (lookup_load_lba),
     .lookup_hit       (lookup_hit),
     .ev_retire_empty  (ev_retire_empty),
     .ev_push_overflow (ev_push_overflow)
