@@ -242,3 +242,30 @@ sim-bad:
 	! $(BENCH_SIM) --out $(SIM_DIR)_bad/run --only +test=hazard --replace rtl/fmt_hazard.sv=$(SIM_DIR)_bad/fmt_hazard.sv
 	grep -q 'bc_full stopped the pushes after 22' $(SIM_DIR)_bad/run/test=hazard.log
 	@echo "the tracker with an early full mark was caught"
+
+# HAZARD LOOKUP EQUIVALENCE
+# The tracker of rtl/ beside release 1.2's at 16, 24 and 32 entries, on the
+# same directed and random pushes, retires, LBA loads and resets: the hit,
+# bc_full and both event toggles must agree in every cycle, and every listed
+# coincidence must have occurred
+HAZARD_EQ_DIR ?= build/hazard_equivalence
+HAZARD_EQ_CYCLES ?= 200000
+HAZARD_EQ_BENCH = rtl/fmt_clock_gate.sv tests/fixtures/fmt_hazard_1_2.sv tests/hazard_equivalence/hazard_pair.sv \
+	tests/hazard_equivalence/hazard_equivalence_tb.sv
+
+.PHONY: hazard-equivalence-sim hazard-equivalence-sim-bad
+hazard-equivalence-sim:
+	@$(call gate_sim,$(HAZARD_EQ_DIR)/rtl,rtl/fmt_hazard.sv $(HAZARD_EQ_BENCH),hazard_equivalence_tb,\
+		+random_cycles=$(HAZARD_EQ_CYCLES),HAZARD EQUIVALENCE PASS)
+
+# The compare without the step of the range's upper part, which misses an LBA
+# above a 256 boundary inside a range, must fail on the hit
+HAZARD_EQ_BAD_DIR = $(HAZARD_EQ_DIR)_bad
+hazard-equivalence-sim-bad:
+	rm -rf $(HAZARD_EQ_BAD_DIR)
+	mkdir -p $(HAZARD_EQ_BAD_DIR)
+	$(PYTHON3) tests/hazard_equivalence/break_compare.py rtl/fmt_hazard.sv $(HAZARD_EQ_BAD_DIR)/fmt_hazard.sv
+	@! ( $(call gate_sim,$(HAZARD_EQ_BAD_DIR)/run,$(HAZARD_EQ_BAD_DIR)/fmt_hazard.sv $(HAZARD_EQ_BENCH),hazard_equivalence_tb,\
+		+random_cycles=$(HAZARD_EQ_CYCLES),HAZARD EQUIVALENCE PASS) )
+	grep -q '^ERROR: .*hazard equivalence, [0-9]* entries, cycle [0-9]*: lookup_hit 1/0' $(HAZARD_EQ_BAD_DIR)/run/run.log
+	@echo "the compare without its step was caught"
