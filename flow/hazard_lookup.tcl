@@ -4,54 +4,65 @@ read_checkpoint 6_detail_place
 read_constraints
 estimate_parasitics -placement
 
-# LOOKUP PATH
-# Every register of the hazard table that the lookup LBA reaches, at the
-# slow corner with the constraints' derate and uncertainty, before the tree
-set lookup_pins [get_pins -of_objects [get_cells -quiet {u_hazard.lookup_hit* u_hazard.*match*}] -filter "direction == input"]
-if {[llength $lookup_pins] == 0} {
-  fail "no register of the hazard lookup found"
+# LOOKUP PATHS
+# The sector LBA crosses the block from its pin register into the second
+# stage and its copies, each of which feeds a group of entries, and the lookup
+# of each group ends in its own hit register; the hit is their OR in the next
+# cycle. Both parts, every path into the stage, the copies, the copies' clock
+# gate and the group hits, at the slow corner with the constraints' derate and
+# uncertainty, before the tree, and the lookup's slack is the worst of them.
+proc lookup_cells {what pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} {
+    fail "no $what of the hazard lookup found ($pattern)"
+  }
+  return $cells
 }
-set lookup_registers [get_cells -quiet {u_wr_ingress.lookup_lba*}]
-if {[llength $lookup_registers] == 0} {
-  fail "no lookup LBA register found"
+proc data_pins {cells} {
+  return [get_pins -of_objects $cells -filter "name == D"]
 }
-set paths [concat \
-  [find_timing_paths -path_delay max -to $lookup_pins -group_path_count 1000 -endpoint_path_count 1] \
-  [find_timing_paths -path_delay max -from $lookup_registers -group_path_count 1000 -endpoint_path_count 1]]
-if {[llength $paths] == 0} {
-  fail "no timed path through the hazard lookup"
+proc worst_path {what args} {
+  set paths [find_timing_paths -path_delay max {*}$args -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    fail "no timed path for $what"
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return [list $worst [llength $paths]]
 }
-set worst ""
-foreach path $paths {
-  set slack [get_property $path slack]
-  if {$worst eq "" || $slack < $worst} {
-    set worst $slack
+set load_registers [lookup_cells "LBA pin register" {u_wr_ingress.lba_pin*}]
+set stage_registers [concat [lookup_cells "second LBA stage" {u_wr_ingress.lookup_lba*}] \
+  [lookup_cells "copy of the second stage" {u_hazard.g_copy*.lba_copy*}]]
+set copy_gate [lookup_cells "clock gate of the copies" {u_hazard.u_copy_gate.u_gate}]
+set hit_registers [lookup_cells "group hit register" {u_hazard.group_hit*}]
+
+set parts [list \
+  stage_load [concat [data_pins $stage_registers] [get_pins -of_objects $copy_gate -filter "name == GATE"]] \
+  group_lookup [data_pins $hit_registers]]
+set worst_path ""
+set path_count 0
+set part_lines ""
+foreach {part pins} $parts {
+  lassign [worst_path "the $part of the hazard lookup" -to $pins] path count
+  incr path_count $count
+  append part_lines [format "%s %.3f %s\n" $part [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
     set worst_path $path
   }
 }
+set worst [get_property $worst_path slack]
 set endpoint [get_full_name [get_property $worst_path endpoint]]
 set startpoint [get_full_name [get_property $worst_path startpoint]]
-write_report hazard_lookup.txt [format "slack %.3f\nstartpoint %s\nendpoint %s\npaths %d\n" $worst $startpoint $endpoint [llength $paths]]
-# The whole-cycle hops on either side: pin register to second stage, and
-# the hit back to the write port
-proc worst_slack {from to} {
-  set paths [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1000 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    fail "no timed path for a hop of the lookup"
-  }
-  set worst ""
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-set stage_pins [get_pins -of_objects $lookup_registers -filter "direction == input"]
-set hit_registers [get_cells {u_hazard.lookup_hit*}]
-set hop_in [worst_slack [get_cells {u_wr_ingress.lba_pin*}] $stage_pins]
-set hop_out [worst_slack $hit_registers [all_registers]]
+write_report hazard_lookup.txt [format "slack %.3f\nstartpoint %s\nendpoint %s\npaths %d\n%s" $worst $startpoint $endpoint $path_count $part_lines]
+
+# The whole-cycle hops on either side: pin register to the second stage and
+# its copies, and the group hits back to the write port
+set hop_in [get_property [lindex [worst_path "the hop into the second stage" -from $load_registers -to [data_pins $stage_registers]] 0] slack]
+set hop_out [get_property [lindex [worst_path "the hop from the group hits" -from $hit_registers -to [all_registers]] 0] slack]
 set handle [open $build_dir/reports/hazard_lookup.txt a]
 puts $handle [format "hop_pin_to_stage %.3f\nhop_hit_onward %.3f\n" $hop_in $hop_out]
 close $handle
@@ -59,8 +70,8 @@ report_checks -path_delay max -from [get_property $worst_path startpoint] -to [g
   -fields {fanout capacitance} -digits 3 >> $build_dir/reports/hazard_lookup.txt
 
 # TABLE PLACEMENT
-# Centre and extent of the table's cells, against the lookup LBA registers
-# that fan out to it and the band-cache pins that feed its push stages
+# Centre and extent of the table's cells, against the second LBA stage and
+# its copies, which fan out to it
 proc centre {insts} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set x 0.0
@@ -89,7 +100,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[string match u_hazard.* $name]} {
     lappend table_insts $inst
-  } elseif {[string match u_wr_ingress.lookup_lba* $name]} {
+  } elseif {[string match u_wr_ingress.lookup_lba* $name] || [string match u_hazard.g_copy*.lba_copy* $name]} {
     lappend lookup_insts $inst
   }
 }
