@@ -59,6 +59,43 @@ equivalence-final: $(EQ_FINAL_NETLIST) $(SYN_NETLIST)
 	$(PYTHON3) tools/eqcheck/check.py $(EQ_FINAL_NETLIST) build/eq/final --golden $(SYN_NETLIST) \
 		--wall $(EQ_WALL_S) --threads 4
 
+# RANGE COMPARE EQUIVALENCE
+# The hazard tracker's range compare, written out of its source as a module,
+# against release 1.2's magnitude compare for every start, count and LBA.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one folder below.
+RANGE_EQ_DIR ?= build/eq/range_cover
+RANGE_EQ_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
+RANGE_EQ_LIB = $(RANGE_EQ_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RANGE_EQ_JOB = "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	"verilog_design1_top: 'range_cover'" "verilog_design2_top: 'range_cover'" "liberty_files: ['$(RANGE_EQ_LIB)']" \
+	"coarse_cells: true" "golden_x: free" "budget_wall_s: 300" "threads: 4" "log_file: 'out/eq.log'"
+
+# range_equivalence folder, tracker: one shell command that leaves eqcheck's exit status in $$status
+define range_equivalence
+rm -rf $(1) && mkdir -p $(1)/in $(1)/out && \
+$(PYTHON3) tests/hazard_equivalence/range_cover.py $(2) $(1)/in/range_cover.sv && \
+gatesyn ref --top range_cover --lib $(RANGE_EQ_LIB) -o $(1)/in/ref.v tests/hazard_equivalence/range_cover_1_2.sv \
+	> $(1)/ref.log 2>&1 && \
+gatesyn --top range_cover --lib $(RANGE_EQ_LIB) --lef $(RANGE_EQ_PLATFORM)/lef/sg13g2_tech.lef --threads 4 --same-polarity \
+	-o $(1)/in/net.v $(1)/in/range_cover.sv > $(1)/synth.log 2>&1 && \
+printf '%s\n' $(RANGE_EQ_JOB) > $(1)/job.yaml && \
+( cd $$(realpath $(1)) && eqcheck --config job.yaml > out/run.txt 2>&1 ); status=$$?; \
+grep -h 'Verdict' $(1)/out/run.txt
+endef
+
+.PHONY: hazard-compare-equivalence hazard-compare-equivalence-bad
+hazard-compare-equivalence:
+	@$(call range_equivalence,$(RANGE_EQ_DIR),rtl/fmt_hazard.sv); exit $$status
+
+# The compare blind to a carry out of the low byte must be found unequal (exit 1; 2 is no answer)
+hazard-compare-equivalence-bad:
+	rm -rf $(RANGE_EQ_DIR)_bad && mkdir -p $(RANGE_EQ_DIR)_bad
+	$(PYTHON3) tests/hazard_equivalence/break_compare.py rtl/fmt_hazard.sv $(RANGE_EQ_DIR)_bad/fmt_hazard.sv
+	@$(call range_equivalence,$(RANGE_EQ_DIR)_bad/run,$(RANGE_EQ_DIR)_bad/fmt_hazard.sv); [ $$status -eq 1 ]
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(RANGE_EQ_DIR)_bad/run/out/run.txt
+	@echo "the compare without its step was found unequal"
+
 # SIMULATION
 
 # Each bench run of design.json in the four-state simulator
