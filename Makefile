@@ -485,7 +485,8 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then
 # the sign-off command, the own checks, the scan, unknown-state,
-# metastability, zone-change, gate-enable, reset-read and hazard-equivalence simulations, the gated share, the
+# metastability, zone-change, gate-enable, reset-read and hazard-equivalence simulations, the
+# proof of the hazard tracker's range compare, the gated share, the
 # hazard lookup's margin and the skew left to the top run. Synthesis
 # reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
@@ -502,7 +503,8 @@ signoff:
 		|| status=1; \
 	$(MAKE) meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
 	$(MAKE) gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad || status=1; \
-	$(MAKE) hazard-equivalence-sim hazard-equivalence-sim-bad || status=1; \
+	$(MAKE) hazard-equivalence-sim hazard-equivalence-sim-bad hazard-compare-equivalence hazard-compare-equivalence-bad \
+		|| status=1; \
 	$(MAKE) gated-share register-census-bad hazard-lookup-check hazard-lookup-check-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
@@ -559,7 +561,7 @@ ci-layout:
 		hazard-lookup-check hazard-lookup-check-bad)
 
 ci-equivalence: ci-layout
-	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence)
+	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence hazard-compare-equivalence hazard-compare-equivalence-bad)
 
 ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
