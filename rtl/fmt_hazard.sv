@@ -177,11 +177,11 @@ module fmt_hazard #(
   end
 
   // LBA COPIES
-  // The entries form four groups, and each group reads its own copy of the
-  // second LBA stage, loaded at the same edges from the same pin register.
-  // Group 0 reads the write port's stage itself. A copy then fans out to a
-  // quarter of the table only, and the hop across the block keeps its cycle.
-  localparam int GROUPS = 4;
+  // The entries form groups of at most six, and each group reads its own copy
+  // of the second LBA stage, loaded at the same edges from the same pin
+  // register. Group 0 reads the write port's stage itself. A copy then fans
+  // out to a few entries only, and the hop across the block keeps its cycle.
+  localparam int GROUPS = (HAZARD_ENTRIES + 5) / 6;
 
   logic [GROUPS-1:0][47:0] group_lba;
   logic                    copy_clk;
