@@ -7,7 +7,7 @@ module fmt_crc64 (
   input  logic        in_start,          // first word of a record: begin from in_seed
   input  logic [31:0] in_seed,
   input  logic [63:0] in_data,
-  output logic [31:0] crc                // includes the word given two cycles earlier
+  output logic [31:0] crc                // includes the word given two cycles earlier, from the second word on
 );
 
   // The gates of registers with a reset also open while the reset is held. A
@@ -16,27 +16,43 @@ module fmt_crc64 (
 
   assign in_reset = !rst_n;
 
-  localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
-
+  // BASIS
   // Polynomial 0x04C11DB7, most significant bit first, nothing reflected.
-  // The step is linear, so the word's share and the register's share are
-  // formed apart and added in the second stage.
-  function automatic logic [31:0] advance(input logic [31:0] state, input logic [63:0] word);
-    logic [31:0] next;
-    logic        feedback;
-    next = state;
-    for (int bit_index = 63; bit_index >= 0; bit_index--) begin
-      feedback = next[31] ^ word[bit_index];
-      next = {next[30:0], 1'b0} ^ (feedback ? POLYNOMIAL : 32'h0);
+  // The register holds y = T^-1 x, where x is the CRC and T is built from a
+  // cyclic vector of the 64-step matrix M (model/crc_basis.py). In that basis
+  // M is a companion matrix, so a step is a one-bit LFSR shift and every next
+  // bit has at most two state terms. The CRC is T y, formed after the register.
+  `include "fmt_crc_basis.svh"
+
+  function automatic logic [31:0] word_share_of(input logic [63:0] word);
+    logic [31:0] share;
+    for (int row = 0; row < 32; row++) begin
+      share[row] = ^(CRC_WORD_ROWS[row * 64 +: 64] & word);
     end
-    return next;
+    return share;
+  endfunction
+
+  function automatic logic [31:0] seed_share_of(input logic [31:0] seed);
+    logic [31:0] share;
+    for (int row = 0; row < 32; row++) begin
+      share[row] = ^(CRC_SEED_ROWS[row * 32 +: 32] & seed);
+    end
+    return share;
+  endfunction
+
+  function automatic logic [31:0] crc_of(input logic [31:0] state);
+    logic [31:0] value;
+    for (int row = 0; row < 32; row++) begin
+      value[row] = ^(CRC_OUTPUT_ROWS[row * 32 +: 32] & state);
+    end
+    return value;
   endfunction
 
   // WORD STAGE
   logic        word_valid;
   logic        word_start;
   logic [31:0] word_share;
-  logic [31:0] seed_share;
+  logic [31:0] seed_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,7 +65,7 @@ module fmt_crc64 (
   end
 
   logic word_share_clk;
-  logic seed_share_clk;
+  logic seed_clk;
 
   fmt_clock_gate u_word_share_gate (
     .clk         (clk),
@@ -59,36 +75,56 @@ module fmt_crc64 (
   );
 
   always_ff @(posedge word_share_clk) begin
-    word_share <= advance(32'h0, in_data);
+    word_share <= word_share_of(in_data);
   end
 
-  fmt_clock_gate u_seed_share_gate (
+  // The seed waits here for the record's second word, so its matrix runs
+  // from a register beside the loop rather than from the caller's input.
+  fmt_clock_gate u_seed_gate (
     .clk         (clk),
     .enable      (in_valid && in_start),
     .test_enable (test_enable),
-    .gclk        (seed_share_clk)
+    .gclk        (seed_clk)
   );
 
-  always_ff @(posedge seed_share_clk) begin
-    seed_share <= advance(in_seed, 64'h0);
+  always_ff @(posedge seed_clk) begin
+    seed_hold <= in_seed;
   end
 
-  // REGISTER STAGE
-  logic crc_clk;
+  // STATE STAGE
+  // The start word loads its share alone. The seed's share, M^2 s in the
+  // basis, joins with the second word, so the CRC is whole from then on.
+  logic        state_clk;
+  logic [31:0] state;
+  logic [31:0] state_step;
+  logic        seed_due;
+
+  assign state_step = {state[30:0], 1'b0} ^ (state[31] ? CRC_LOOP_POLYNOMIAL : 32'h0);
 
   fmt_clock_gate u_crc_gate (
     .clk         (clk),
     .enable      (word_valid || in_reset),
     .test_enable (test_enable),
-    .gclk        (crc_clk)
+    .gclk        (state_clk)
   );
 
-  always_ff @(posedge crc_clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
-      crc <= '0;
+      state <= '0;
+      seed_due <= 1'b0;
     end else begin
-      crc <= (word_start ? seed_share : advance(crc, 64'h0)) ^ word_share;
+      if (word_start) begin
+        state <= word_share;
+      end else if (seed_due) begin
+        state <= state_step ^ word_share ^ seed_share_of(seed_hold);
+      end else begin
+        state <= state_step ^ word_share;
+      end
+      seed_due <= word_start;
     end
   end
+
+  // OUTPUT
+  assign crc = crc_of(state);
 
 endmodule
