@@ -79,6 +79,18 @@ module fmt_framer (
   assign stage_write_addr = word_index;
   assign stage_write_data = word_data;
 
+  // CONFIGURATION COPY
+  // FORMAT and BAND_SEQ cross from cpu_clk into these registers, so the hop
+  // ends here and the header and the CRC take one copy. A sector takes the
+  // copy of the cycle in which its word 0 is in the port register.
+  logic [15:0] format_copy;
+  logic [7:0]  band_seq_copy;
+
+  always_ff @(posedge clk) begin
+    format_copy <= cfg_format;
+    band_seq_copy <= cfg_band_seq;
+  end
+
   // HEADER REGISTERS
   // Kept beside the banks, one set a bank, written with the sector's first word.
   logic [47:0] bank_lba         [BANKS];
@@ -115,8 +127,8 @@ module fmt_framer (
 
     always_ff @(posedge header_clk) begin
       lba <= sector_lba;
-      format <= cfg_format;
-      band_seq <= cfg_band_seq;
+      format <= format_copy;
+      band_seq <= band_seq_copy;
       write_count <= sector_write_count;
     end
 
@@ -139,37 +151,43 @@ module fmt_framer (
 
   // CRC FEED
   // The two header words go in the two cycles after the first word, which
-  // waits in a register; the lookup gap leaves room before word 1.
+  // waits in a register; the lookup gap leaves room before word 1. The input
+  // select is one-hot from registers set a cycle ahead: expect_first follows
+  // the port's word count to 0, so header 0 is selected whether or not word 0
+  // comes, and the word's valid reaches only the CRC's enables.
   logic        feed_header1;
   logic        feed_word0;
+  logic        expect_first;
+  logic        expect_first_next;
+  logic        feed_data;
   logic        crc_in_valid;
   logic [63:0] crc_in_data;
+  logic [63:0] current_header0;
   logic [63:0] current_header1;
+
+  assign expect_first_next = word_valid ? (word_index == 9'd511) : expect_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_header1 <= 1'b0;
       feed_word0 <= 1'b0;
+      expect_first <= 1'b1;
+      feed_data <= 1'b0;
     end else begin
       feed_header1 <= word_first;
       feed_word0 <= feed_header1;
+      expect_first <= expect_first_next;
+      feed_data <= !expect_first_next && !word_first && !feed_header1;
     end
   end
 
+  assign current_header0 = {format_copy, sector_lba};
   assign current_header1 = {24'h0, bank_band_seq[current_bank], bank_write_count[current_bank]};
-  assign crc_in_valid = word_first || feed_header1 || feed_word0 || (word_valid && (word_index != '0));
-
-  always_comb begin
-    if (word_first) begin
-      crc_in_data = {cfg_format, sector_lba};
-    end else if (feed_header1) begin
-      crc_in_data = current_header1;
-    end else if (feed_word0) begin
-      crc_in_data = word0_hold;
-    end else begin
-      crc_in_data = word_data;
-    end
-  end
+  assign crc_in_valid = word_valid || feed_header1 || feed_word0;
+  assign crc_in_data = ({64{expect_first}} & current_header0)
+                     | ({64{feed_header1}} & current_header1)
+                     | ({64{feed_word0}} & word0_hold)
+                     | ({64{feed_data}} & word_data);
 
   fmt_crc64 u_crc (
     .clk         (clk),
