@@ -94,37 +94,37 @@ module fmt_crc64 (
   // STATE STAGE
   // The start word loads its share alone. The seed's share, M^2 s in the
   // basis, joins with the second word, so the CRC is whole from then on.
-  logic        state_clk;
-  logic [31:0] state;
-  logic [31:0] state_step;
+  logic        crc_clk;
+  logic [31:0] crc_state;
+  logic [31:0] crc_step;
   logic        seed_due;
 
-  assign state_step = {state[30:0], 1'b0} ^ (state[31] ? CRC_LOOP_POLYNOMIAL : 32'h0);
+  assign crc_step = {crc_state[30:0], 1'b0} ^ (crc_state[31] ? CRC_LOOP_POLYNOMIAL : 32'h0);
 
   fmt_clock_gate u_crc_gate (
     .clk         (clk),
     .enable      (word_valid || in_reset),
     .test_enable (test_enable),
-    .gclk        (state_clk)
+    .gclk        (crc_clk)
   );
 
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  always_ff @(posedge crc_clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= '0;
+      crc_state <= '0;
       seed_due <= 1'b0;
     end else begin
       if (word_start) begin
-        state <= word_share;
+        crc_state <= word_share;
       end else if (seed_due) begin
-        state <= state_step ^ word_share ^ seed_share_of(seed_hold);
+        crc_state <= crc_step ^ word_share ^ seed_share_of(seed_hold);
       end else begin
-        state <= state_step ^ word_share;
+        crc_state <= crc_step ^ word_share;
       end
       seed_due <= word_start;
     end
   end
 
   // OUTPUT
-  assign crc = crc_of(state);
+  assign crc = crc_of(crc_state);
 
 endmodule
