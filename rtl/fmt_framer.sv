@@ -79,18 +79,6 @@ module fmt_framer (
   assign stage_write_addr = word_index;
   assign stage_write_data = word_data;
 
-  // CONFIGURATION COPY
-  // FORMAT and BAND_SEQ cross from cpu_clk into these registers, so the hop
-  // ends here and the header and the CRC take one copy. A sector takes the
-  // copy of the cycle in which its word 0 is in the port register.
-  logic [15:0] format_copy;
-  logic [7:0]  band_seq_copy;
-
-  always_ff @(posedge clk) begin
-    format_copy <= cfg_format;
-    band_seq_copy <= cfg_band_seq;
-  end
-
   // HEADER REGISTERS
   // Kept beside the banks, one set a bank, written with the sector's first word.
   logic [47:0] bank_lba         [BANKS];
@@ -127,8 +115,8 @@ module fmt_framer (
 
     always_ff @(posedge header_clk) begin
       lba <= sector_lba;
-      format <= format_copy;
-      band_seq <= band_seq_copy;
+      format <= cfg_format;
+      band_seq <= cfg_band_seq;
       write_count <= sector_write_count;
     end
 
@@ -150,41 +138,39 @@ module fmt_framer (
   assign log_band_seq = bank_band_seq[log_bank];
 
   // CRC FEED
-  // The two header words go in the two cycles after the first word, which
-  // waits in a register; the lookup gap leaves room before word 1. The input
-  // select is one-hot from registers set a cycle ahead: expect_first follows
-  // the port's word count to 0, so header 0 is selected whether or not word 0
-  // comes, and the word's valid reaches only the CRC's enables.
+  // Header 0, header 1 and word 0 go in the three cycles after the first
+  // word, all from registers: the headers from the bank's header registers,
+  // which take FORMAT and BAND_SEQ with word 0 as before, and word 0 from its
+  // hold register. The lookup gap leaves room before word 1. The input select
+  // is one-hot from the feed registers, so the word matrix starts at registers.
+  logic        feed_header0;
   logic        feed_header1;
   logic        feed_word0;
-  logic        expect_first;
-  logic        expect_first_next;
   logic        feed_data;
   logic        crc_in_valid;
   logic [63:0] crc_in_data;
+  logic [47:0] current_lba;
   logic [63:0] current_header0;
   logic [63:0] current_header1;
 
-  assign expect_first_next = word_valid ? (word_index == 9'd511) : expect_first;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      feed_header0 <= 1'b0;
       feed_header1 <= 1'b0;
       feed_word0 <= 1'b0;
-      expect_first <= 1'b1;
-      feed_data <= 1'b0;
     end else begin
-      feed_header1 <= word_first;
+      feed_header0 <= word_first;
+      feed_header1 <= feed_header0;
       feed_word0 <= feed_header1;
-      expect_first <= expect_first_next;
-      feed_data <= !expect_first_next && !word_first && !feed_header1;
     end
   end
 
-  assign current_header0 = {format_copy, sector_lba};
+  assign feed_data = !(feed_header0 || feed_header1 || feed_word0);
+  assign current_lba = bank_lba[current_bank];
+  assign current_header0 = {bank_format[current_bank], current_lba};
   assign current_header1 = {24'h0, bank_band_seq[current_bank], bank_write_count[current_bank]};
-  assign crc_in_valid = word_valid || feed_header1 || feed_word0;
-  assign crc_in_data = ({64{expect_first}} & current_header0)
+  assign crc_in_valid = feed_header0 || feed_header1 || feed_word0 || (word_valid && (word_index != '0));
+  assign crc_in_data = ({64{feed_header0}} & current_header0)
                      | ({64{feed_header1}} & current_header1)
                      | ({64{feed_word0}} & word0_hold)
                      | ({64{feed_data}} & word_data);
@@ -194,8 +180,8 @@ module fmt_framer (
     .test_enable (test_enable),
     .rst_n       (rst_n),
     .in_valid    (crc_in_valid),
-    .in_start    (word_first),
-    .in_seed     (sector_lba[31:0] ^ {16'h0, sector_lba[47:32]}),
+    .in_start    (feed_header0),
+    .in_seed     (current_lba[31:0] ^ {16'h0, current_lba[47:32]}),
     .in_data     (crc_in_data),
     .crc         (crc_value)
   );
