@@ -57,6 +57,7 @@ proc port_location {term} {
 
 set port_buffer_count 0
 set port_buffers {}
+set port_nets {}
 foreach term [$block getBTerms] {
   set net [$term getNet]
   if {$net eq "NULL" || [$term getName] in $port_buffer_skip || [$term getSigType] in {POWER GROUND}} {
@@ -72,6 +73,15 @@ foreach term [$block getBTerms] {
       }
     }
     if {!$unbuffered} {
+      # Buffers that placement's repair put on the port already serve, and
+      # they and the port net stay as they are, or a later repair can move a
+      # register's pin onto the port net itself (cpu_rst_n at 130 MHz)
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_diode} {
+          lappend port_buffers [sta::db_inst_to_sta [$iterm getInst]]
+        }
+      }
+      lappend port_nets $net
       continue
     }
     lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [port_location $term] \
@@ -100,6 +110,9 @@ foreach term [$block getBTerms] {
 # Repairs would take them out again
 foreach buffer $port_buffers {
   set_dont_touch $buffer
+}
+foreach net $port_nets {
+  $net setDoNotTouch 1
 }
 write_report port_buffers.txt "port_buffers $port_buffer_count\n"
 detailed_placement
