@@ -386,9 +386,10 @@ hazard-figures:
 			$(HAZARD_FIGURE_DIR)/$$entries/test=hazard.log; \
 	done
 
-# The lookup's placed slack at least release 1.1's (the trial at 16 entries),
-# and both whole-cycle hops around it met
-HAZARD_LOOKUP_MARGIN ?= 0.577
+# The lookup lost 0.57 ns from placement to the routed block at 130 MHz
+# (+2.456 ns placed, +1.884 ns routed, 24 entries), so its placed slack must
+# be at least 0.6 ns, and both whole-cycle hops around it met
+HAZARD_LOOKUP_MARGIN ?= 0.6
 
 .PHONY: hazard-lookup-check hazard-lookup-check-bad
 hazard-lookup-check: $(PNR_DIR)/reports/hazard_lookup.txt
@@ -501,7 +502,7 @@ signoff:
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
-	$(MAKE) meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
+	$(MAKE) sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
 	$(MAKE) gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad || status=1; \
 	$(MAKE) hazard-equivalence-sim hazard-equivalence-sim-bad hazard-compare-equivalence hazard-compare-equivalence-bad \
 		|| status=1; \
@@ -565,8 +566,8 @@ ci-equivalence: ci-layout
 
 ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
-		meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad \
-		hazard-equivalence-sim hazard-equivalence-sim-bad)
+		sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim \
+		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
