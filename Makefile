@@ -399,6 +399,24 @@ hazard-lookup-check-bad:
 	! $(PYTHON3) flow/check_hazard_lookup.py tests/cases/hazard_lookup_short/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN)
 	@echo "the short lookup slack was caught"
 
+# CRC BASIS
+# The CRC unit's matrices, made again by their generator, which checks them
+# against the bit-serial CRC, must equal the committed include file; a matrix
+# with one bit flipped must fail the generator's checks
+CRC_BASIS_DIR ?= build/crc_basis
+
+.PHONY: crc-basis-check crc-basis-check-bad
+crc-basis-check:
+	mkdir -p $(CRC_BASIS_DIR)
+	$(PYTHON3) model/crc_basis.py --out $(CRC_BASIS_DIR)/fmt_crc_basis.svh
+	diff -u rtl/include/fmt_crc_basis.svh $(CRC_BASIS_DIR)/fmt_crc_basis.svh
+	@echo "the CRC basis is its generator's"
+
+crc-basis-check-bad:
+	mkdir -p $(CRC_BASIS_DIR)/bad
+	! $(PYTHON3) model/crc_basis.py --out $(CRC_BASIS_DIR)/bad/fmt_crc_basis.svh --flip word 3 5
+	@echo "the flipped matrix bit was caught"
+
 # WORST PATHS
 # The worst setup and hold paths of a sign-off run, from its own reports and
 # a timing session on its own layout and parasitics for what they leave out
@@ -507,6 +525,7 @@ signoff:
 	$(MAKE) hazard-equivalence-sim hazard-equivalence-sim-bad hazard-compare-equivalence hazard-compare-equivalence-bad \
 		|| status=1; \
 	$(MAKE) gated-share register-census-bad hazard-lookup-check hazard-lookup-check-bad || status=1; \
+	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
 
@@ -567,7 +586,7 @@ ci-equivalence: ci-layout
 ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
 		sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim \
-		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad)
+		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad crc-basis-check crc-basis-check-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
