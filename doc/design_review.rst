@@ -9,7 +9,8 @@ later found V1 in the RTL, and the sign-off's two-state bench found V2 in the ga
 and that review found G1 to G4. A check of the registers that load during a reset gave G5. The review of
 release 1.1 found H1, which set the table size of release 1.2, and the plan for that size was reviewed the
 same way before the RTL changed and gave T1 to T4. The plan for the 130 MHz grade of release 1.3 was reviewed
-before the RTL changed and gave P1 to P5. Each fault below is fixed in the specification unless the row says
+before the RTL changed and gave P1 to P5, and a review of the revised plan and its RTL gave R1 to R6. Each
+fault below is fixed in the specification unless the row says
 otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
@@ -331,8 +332,8 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - medium
      - Every matrix of the unit (T^-1 W, T^-1 M^2, T) is one generated constant matrix, and the generator
        checks them against the bit-serial step. The specification records that plain rows would also meet.
-     - The generator's own check (it fails on a flipped bit); every bench run; the old and new units side by
-       side on random records
+     - make crc-basis-check and its bad case (the generator's check of the transformed unit against the
+       bit-serial CRC on random records, which fails on a flipped bit); every bench run
    * - P4
      - The plan's reason for changing the RTL, that routing would not hold the margins after the tree, was
        contradicted by a routed run: release 1.2's RTL with only the banks' clocking passed the sign-off's
@@ -351,6 +352,57 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - Each figure is moved to 130 MHz, and the skew left to the top is derived again from the 130 MHz sign-off
        run by make domain-skew.
      - make domain-skew; the documents
+   * - R1
+     - The revised plan's 4-bit group tree did not survive synthesis: the lookup's worst path was again a chain
+       of 33 AOI and OAI cells, +0.543 ns after the tree and +0.409 ns once all changes were in, under the
+       plan's 0.5 ns. The lookup check timed the placed layout, whose slack bounded the slack after the tree in
+       neither direction (+0.789 placed against +0.543, and -0.423 against +0.098 for release 1.2).
+     - medium
+     - The lookup is built as in *Speed grade of 130 MHz* (compare by the ranges' length, four copies of the
+       stage, a hit register for each group): +2.456 ns placed and +1.884 ns routed at 24 entries. The check's
+       placed margin is the loss from placement to the routed block, 0.57 ns, rounded to 0.6 ns.
+     - make hazard-lookup-check at 16, 24 and 32 entries; the sign-off's timing
+   * - R2
+     - The bank read's margin rests on a lead that the derate mostly takes back: routed, the macros were 0.16 to
+       0.21 ns ahead of their pin registers at the midpoint of their arrivals but only 0.03 ns in the setup
+       check, and the worst bank read had +0.359 ns against the plan's 0.5 ns.
+     - medium
+     - The banks are the grade's limit by design (0.55 ns left after the read and the uncertainty). The lead is
+       set as far as the 0.6 ns skew allows once routed, and the bank read is stated as the one class under
+       0.5 ns, with its measured slack in the release record.
+     - The sign-off's timing; the own clock-tree check
+   * - R3
+     - The core_clk copies of FORMAT and BAND_SEQ changed the function at the ports: a write acknowledged at the
+       edge that takes word 0 reached that sector in release 1.2 and the next one with the copies. A unit bench
+       with random writes found 128 of 691 sectors different; the locked bench accepts either value.
+     - medium
+     - The copies are gone. Header 0, header 1 and word 0 enter the CRC in the three cycles after word 0 from
+       the bank's header registers, which take FORMAT and BAND_SEQ with word 0 as before, and the interface
+       note keeps release 1.2's rule.
+     - Every bench run; the unit bench with release 1.2's sampling (0 errors over 691 sectors, 398 with a write
+       at word 0's edge)
+   * - R4
+     - Figures of the plan did not match the RTL as built: the word share's 4 ns (5.5 to 6.3 ns measured), the
+       lookup's 4.5 ns, the cell counts, and *Table size* still prescribed the fallback that the 130 MHz
+       section rejects.
+     - low
+     - Figures restated from the runs that measured them, and the fallback removed from *Table size*.
+     - The documents
+   * - R5
+     - The integration notes still gave 117.5 MHz, the skew left to the top from the 8.51 ns run and a 68 ns low
+       level of rx_slot_ready.
+     - low
+     - Moved to 130 MHz, with the skew derived again by make domain-skew from the 130 MHz record run.
+     - make domain-skew; the integration notes
+   * - R6
+     - Tests that P1 and P3 named did not exist: no make target ran the CRC generator or compared its output with
+       the committed include file, and ``make hazard-equivalence`` was no target.
+     - low
+     - make crc-basis-check makes the include file again and compares it, and make crc-basis-check-bad flips a
+       matrix bit; the lookup's runs are make hazard-equivalence-sim and make hazard-compare-equivalence, each
+       with a bad case, in make signoff and CI.
+     - make crc-basis-check, make crc-basis-check-bad, make hazard-equivalence-sim(-bad),
+       make hazard-compare-equivalence(-bad)
 
 Weaknesses
 ----------

@@ -131,9 +131,7 @@ With a free bank and no overlap, a sector takes exactly 515 core_clk cycles at t
 lookup cycles), and word 0 of the next sector can be taken in the cycle after word 511.
 
 The block counts sectors from core reset. Each sector gets the count of sectors taken before it as its write
-count, and the count advances when word 0 is taken. FORMAT and BAND_SEQ are also sampled when word 0 is taken,
-as the register file held them before that edge, so a write acknowledged at the edge that takes word 0 applies
-from the next sector on.
+count, and the count advances when word 0 is taken. FORMAT and BAND_SEQ are also sampled when word 0 is taken.
 
 NRZ write port
 ~~~~~~~~~~~~~~

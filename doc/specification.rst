@@ -153,7 +153,7 @@ planned. The placed slack of the lookup moves by the way synthesis builds the co
 The requirements allow 16 to 32 entries, but the frozen outline holds at most 30 within the floorplan check's
 54% (31 entries would reach about 54.1%, and 32 reached 54.44% only because the trial lifts the check). From 28
 entries on, the lookup also fell under release 1.1's margin in the trial (+0.380 ns at 28), so a count above
-24 needs a new trial and, if the margin is missed, the fallback below.
+24 needs a new trial.
 
 The planned size of about 32,000 cells counted a hold multiplexer for every load-enabled register. Behind a gate
 a register needs none, so at the planned 24 entries the block is about 26,500 cells after synthesis and about
@@ -169,14 +169,9 @@ What 24 entries change:
   starts at the second stage's register and ends at the hit register, both beside the table, within one
   core cycle. No multicycle or false path is set on it. The placed slack must be at least that of release 1.1
   (+0.577 ns at the slow corner with the 5% derate, 3% uncertainty, scan flops and the gates' early clocks).
-  If it is not, each entry keeps its compare in a register of its own, formed one cycle earlier against the
-  value that the second stage is about to load (``word_first ? lba_pin : lookup_lba``, since the stage loads
-  only at a sector's word 0 and holds through a stall). An entry that the push in transport writes at that
-  edge takes its bit from the transport stage's compare against the same value, and the compare of the push
-  then in transport stays in the lookup cycle with the valid bits and the retire mask. A form that compares
-  the entries' old contents would miss a push sampled at t-1, which is written into the table at t+1 and is in
-  no stage that the lookup reads. The form must pass the hazard model before it is built. The trial's
-  +0.922 ns at 24 entries makes it unnecessary.
+  Release 1.2 planned a fallback with each entry's compare kept in a register formed one cycle earlier, and
+  did not need it. At 130 MHz that fallback would miss the clock by about 1.6 ns, and release 1.3 builds the
+  lookup of *Speed grade of 130 MHz* instead.
 * **Placement.** The table is placed where the lookup's fan-out meets the second LBA stage and the band-cache
   stages. The second stage is the one register that every comparator reads, so the placer pulls it to the
   table's west edge, about 1,230 um east of the bm_wr_lba pin registers (centred at 1,470 um) and 1,360 to
@@ -448,35 +443,41 @@ words of the record, and a cut record masks crc_error, so no reader sees the CRC
 
 ``model/crc_basis.py`` generates the matrices (``rtl/include/fmt_crc_basis.svh``) from the bit-serial step of
 the reference model, checks T times T^-1 against the identity, and runs the transformed unit against the plain
-step on random records. It fails when a matrix bit is flipped. Timing plan at 7.692 ns: the loop about 1.5 ns of
-its 7.1 ns, the word share about 4 ns from the port registers, the seed share about 3 ns from its register, and
-the output matrix about 3 ns ahead of the framer's CRC registers or the checker's compare.
+step on random records. It fails when a matrix bit is flipped (``make crc-basis-check``, which also makes the
+include file again and compares it, and ``make crc-basis-check-bad``). Timing plan at 7.692 ns: the loop about
+1.5 ns of its 7.1 ns, the word share about 5.5 ns from the framer's feed and bank registers, the seed share about
+3 ns from its register, and the output matrix about 3 ns ahead of the framer's CRC registers or the checker's
+compare.
 
 The same matrices written as plain rows in the original basis would also have met the clock, with the loop at
 about 2.9 ns in a synthesis of the unit alone. We kept the transformed loop because it was built and measured
-first and its loop has nothing for synthesis to share or chain. It took the block from 27,240 to 24,759 cells.
+first and its loop has nothing for synthesis to share or chain. The unit alone took the block from 27,240 to
+24,759 synthesized cells.
 
 Framer's CRC feed
 ~~~~~~~~~~~~~~~~~
 
-The framer feeds header 0 with word 0, header 1 one cycle later, word 0 the cycle after, and words 1 to 511 as
-they are taken, the cycles of release 1.2. The CRC input's select is now four one-hot registers, each set from
-the previous cycle's values. ``expect_first`` follows the port's word count to 0: it is set by word 511 and
-from reset, and cleared by word 0, so header 0 is selected while the sector waits for its word 0 whether or not
-the word comes, and word 0's valid only opens the CRC's enables. ``feed_header1``, ``feed_word0`` and
-``feed_data`` follow. The word matrix then starts at registers only. ``expect_first`` mirrors the port's word
-count, so a change of that count must change both.
+The framer feeds header 0, header 1 and word 0 to the CRC unit in the three cycles after word 0, all from
+registers: the headers from the bank's header registers, and word 0 from its hold register.
 
-Configuration into core_clk
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+========= =================================================================================================
+Cycle     Step
+========= =================================================================================================
+t         Word 0 is taken. The bank's header registers load FORMAT, BAND_SEQ, the LBA and the write count, and
+          word 0 waits in its register, as in release 1.2
+t+1       Header 0 from the bank's header registers enters the CRC unit with the start select, and the seed
+          from the same LBA enters its register
+t+2       Header 1 from the bank's header registers, with the seed's share
+t+3       Word 0 from its register
+t+4       Word 1 at the earliest, since the lookup holds bm_wr_ready low until t+3
+========= =================================================================================================
 
-FORMAT and BAND_SEQ reach the framer through core_clk registers that take them at every core edge, so the path
-from the register file ends at a register beside it. Header 0 of the CRC and the bank's header registers both
-take these copies, so a sector's header 0, header 1 and CRC always agree. A write that the register file takes
-at core edge e (the edge at which reg_ack rises) reaches the copies at e+1 and every sector whose word 0 is taken
-at e+1 or later. A sector whose word 0 is taken at e keeps the old value, where release 1.2 gave it the new one.
-The interface note's rule, that FORMAT and BAND_SEQ are sampled when word 0 is taken, holds for the values that
-the register file held before that edge. The copies have no reset, since they load at every edge.
+The CRC input's select is the three one-hot feed registers, and a data word is selected when none is set, so
+the word matrix starts at registers only. Word 511 still enters at the same cycle, so the CRC is complete two
+cycles after it, as before. The next sector's header 0 enters at its t+1, so the CRC register changes one edge
+after the bank's CRC register has taken the old sector's value. FORMAT and BAND_SEQ reach only the header
+registers, as in release 1.2, so the path from the register file ends there with no matrix behind it, and a
+sector takes the values that the register file holds in the cycle of its word 0.
 
 Hazard lookup
 ~~~~~~~~~~~~~
