@@ -498,8 +498,21 @@ Three changes take the lookup's compares out of synthesis's hands and its fan-ou
   and the cycle of release 1.2's hit register in every case.
 
 The lookup is still against every pending entry in one core cycle. Timing plan at 7.692 ns: about 3 ns from a
-copy to its group hit, and the OR of four registers into bm_wr_ready's logic within its whole cycle. The
-placed slack is to stay above the hazard lookup check's margin at 16, 24 and 32 entries.
+copy to its group hit, and the OR of the group hits into bm_wr_ready's logic within its whole cycle. The groups
+hold at most six entries each, so 16, 24 and 32 entries give 3, 4 and 6 groups. Synthesized and placed at
+7.692 ns with nothing else changed (``make hazard-trial``, commit 3c8deb2):
+
+======= ====== ========= ============= ==================== =======================
+Entries Cells  Registers Utilization   Lookup slack, placed Hops in / out (ns)
+======= ====== ========= ============= ==================== =======================
+16      20,843 7,153     49.79%        +2.375 ns            +3.416 / +3.598
+24      22,995 7,988     51.80%        +1.818 ns            +3.455 / +3.346
+32      25,275 8,871     53.91%        +1.618 ns            +3.085 / +3.158
+======= ====== ========= ============= ==================== =======================
+
+Release 1.2's lookup gave +0.577, +0.922 and +0.518 ns at 117.5 MHz, and at 130 MHz release 1.2's RTL gave
+-0.13 to -0.16 ns. The slack now stays well above the check's margin of 0.6 ns at every count, which is the
+0.57 ns that the lookup lost from placement to the routed block at 24 entries.
 
 The fallback of *Table size*, with each entry's compares kept in registers formed one cycle earlier against
 ``word_first ? lba_pin : lookup_lba``, is not built. It moves the compares behind the hop from the pin register
