@@ -190,7 +190,7 @@ set macro_clock_buffer sg13g2_buf_8
 # SRAMs whose read paths bind are clocked ahead of their registers' mean
 # arrival, from a tree buffer that many ns early less the new buffer's delay
 set macro_early_tap {u_track_buffer.g_bank*}
-set macro_early_lead 0.2
+set macro_early_lead 0.1
 set macro_tap_delay 0.1
 set macro_tap_window 0.2
 set insertion_delay_limit 2.7
