@@ -320,7 +320,7 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        insertion delay, and the descriptor table's registers stood at 2.91 ns in the same layout.
      - high
      - No register is clocked later than its tree. Each bank's clock pin is fed instead from a tree buffer
-       whose output arrives early enough for the macro to lead its registers' mean by 0.2 ns, within the
+       whose output arrives early enough for the macro to lead its registers' mean by 0.1 ns, within the
        0.6 ns skew. Every SRAM's own clock buffer stands beside its tap rather than at the pin, so the wire to
        the pin no longer slows the leaf's other registers (the descriptor table's cause).
      - The own clock-tree check (insertion and skew at every corner and mode); the sign-off's timing

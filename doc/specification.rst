@@ -526,13 +526,18 @@ Track-buffer banks
 
 Each bank's read data goes straight into the register beside its pins as before, and the clock tree now
 clocks the bank early against those registers. After the tree is built, each bank's clock pin gets a buf_8 of
-its own, fed from the nearest tree buffer whose output arrives 0.2 ns, plus that buf_8's own delay, ahead of
+its own, fed from the nearest tree buffer whose output arrives 0.1 ns, plus that buf_8's own delay, ahead of
 the mean register arrival at the slow corner, and placed beside that buffer, so that the wire of up to 600 um
 to the pin hangs on the new buffer. The other SRAMs keep their leaf-level tap, also with a buf_8 beside the leaf
 rather than at the pin, since a wire of 450 um on a leaf's parent net delayed the descriptor table's registers
 past the 2.7 ns insertion limit. No register is clocked later than the tree gives it, so the insertion delay is
 the tree's own, and the skew within core_clk, which counts the macros' clock pins, must stay within 0.6 ns.
-Timing plan at 7.692 ns: 6.79 ns of read and 0.32 ns of setup against 7.44 ns, plus about 0.2 ns of lead, which grows to about 0.3 ns once routed. The routed core_clk skew with that lead was 0.44 ns, and a lead of 0.3 ns took it over the limit.
+Timing plan at 7.692 ns: 6.79 ns of read and 0.32 ns of setup against 7.44 ns, plus the lead. The lead grows
+by about half once routed. At 0.3 ns the routed core_clk skew reached 0.604 ns, and at 0.2 ns the skew of scan_clk
+in shift, which spans all three trees and counts the banks' pins, reached 0.636 ns in the record run at 3c8deb2,
+each over the 0.6 ns limit. At 0.1 ns the same flow gives 0.495 ns in shift and 0.415 ns for core_clk. The bank
+read is the grade's one class with less than 0.5 ns after the tree, about 0.3 to 0.4 ns, since the grade is set
+by it.
 
 Clocking
 --------
