@@ -9,8 +9,8 @@ later found V1 in the RTL, and the sign-off's two-state bench found V2 in the ga
 and that review found G1 to G4. A check of the registers that load during a reset gave G5. The review of
 release 1.1 found H1, which set the table size of release 1.2, and the plan for that size was reviewed the
 same way before the RTL changed and gave T1 to T4. The plan for the 130 MHz grade of release 1.3 was reviewed
-before the RTL changed and gave P1 to P5, and a review of the revised plan and its RTL gave R1 to R6. Each
-fault below is fixed in the specification unless the row says
+before the RTL changed and gave P1 to P5, and a review of the revised plan and its RTL gave R1 to R6. A review of
+the hazard lookup as built gave L1 to L3 and no fault of function. Each fault below is fixed in the specification unless the row says
 otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
@@ -403,6 +403,27 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        with a bad case, in make signoff and CI.
      - make crc-basis-check, make crc-basis-check-bad, make hazard-equivalence-sim(-bad),
        make hazard-compare-equivalence(-bad)
+   * - L1
+     - The lookup check is automated at 24 entries only. make hazard-trial builds 16 to 32 entries but checks no
+       margin, so a change that took the placed slack at 32 entries under 0.6 ns would pass make signoff and CI.
+     - low
+     - Not automated. The specification records the placed slack at 16, 24 and 32 entries from make
+       hazard-trial at 3c8deb2 (+2.375, +1.818 and +1.618 ns).
+     - make hazard-trial, read by hand
+   * - L2
+     - The placement part of the lookup report files the copies of the second stage under the table, since the
+       pattern for the table is tested first, so it reports 48 lookup registers instead of 192. The slack and
+       the check's verdict are not affected.
+     - low
+     - Not mended; the report's placement lines are read with that in mind.
+     - None
+   * - L3
+     - The plan described the compare as one 40-bit equality and gave no figure for the compare of the push in
+       transport, which is the lookup's worst path after the tree (4.76 ns, +1.665 ns at 24 entries), since the
+       transport registers also drive every entry.
+     - low
+     - Description and timing plan corrected.
+     - make hazard-lookup (it times every part)
 
 Weaknesses
 ----------

@@ -486,8 +486,9 @@ Three changes take the lookup's compares out of synthesis's hands and its fan-ou
 
 * **Compare.** A range holds fewer than 256 sectors, so its end's upper 41 bits are the start's upper 40 bits
   or, after a carry out of the low byte, one more. An LBA inside the range therefore has its upper 40 bits equal
-  to one of the two, and only its low byte is compared by magnitude. The compare is an equality of 40 bits and
-  two 8-bit compares, whatever chain synthesis would build across 48 bits. It equals the plain compare for every
+  to one of the two, and only its low byte is compared by magnitude. The compare is two equalities of the upper
+  bits (40 against the start, 41 against the end) and two 8-bit compares, whatever chain synthesis would build
+  across 48 bits, so each bit of a copy still drives two compares an entry. It equals the plain compare for every
   start, count and LBA, and the entries hold only ranges formed as start plus count.
 * **Copies.** The entries form four groups (entry index modulo 4), and each group reads its own copy of the
   second LBA stage. Group 0 reads the write port's stage itself, and the other three copies load at the same
@@ -498,7 +499,9 @@ Three changes take the lookup's compares out of synthesis's hands and its fan-ou
   and the cycle of release 1.2's hit register in every case.
 
 The lookup is still against every pending entry in one core cycle. Timing plan at 7.692 ns: about 3 ns from a
-copy to its group hit, and the OR of the group hits into bm_wr_ready's logic within its whole cycle. The groups
+copy to its group hit, about 4.8 ns for the compare of the push in transport into group 0's hit (the transport
+registers also feed every entry, and took 1.3 ns of buffers after the tree), and the OR of the group hits into
+bm_wr_ready's logic within its whole cycle. The groups
 hold at most six entries each, so 16, 24 and 32 entries give 3, 4 and 6 groups. Synthesized and placed at
 7.692 ns with nothing else changed (``make hazard-trial``, commit 3c8deb2):
 
