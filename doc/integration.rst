@@ -11,29 +11,33 @@ Clocks
 ========= ============= =============== ===================================================================
 Clock     Frequency     Source          What the top must keep
 ========= ============= =============== ===================================================================
-core_clk  117.5 MHz     SoC generator   Primary clock of the block
-cpu_clk   58.75 MHz     Same generator  Divided by 2 from core_clk, rising edges aligned with core_clk at the
-                                        block pins. Paths between the two are timed both ways with no
-                                        synchroniser, so the top's skew between the two pins counts against
-                                        them.
+core_clk  130 MHz       SoC generator   Primary clock of the block, 7.692 ns
+cpu_clk   65 MHz        Same generator  Divided by 2 from core_clk (15.384 ns), rising edges aligned with
+                                        core_clk at the block pins. Paths between the two are timed both
+                                        ways with no synchroniser, so the top's skew between the two pins
+                                        counts against them.
 rc_clk    40 to 80 MHz  Read channel    Asynchronous to the others, changed by zone. The block is timed at
                                         80 MHz.
 scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 ========= ============= =============== ===================================================================
 
+Release 1.3 runs core_clk at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz (8.51 ns) and cpu_clk at
+58.75 MHz. The same layout also serves the slower grade (see Speed grades).
+
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
-they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block (231 in release 1.2),
-which the top never sees. The mean arrival at the port registers, which the port budgets count from, was this
-in the record run of release 1.2 at commit 09b205b:
+they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block
+(FIGURE_TBD in release 1.3), which the top never sees. The track-buffer banks' clock pins are fed from tree
+buffers that lead their registers by about 0.2 ns, inside the block's own skew. The mean arrival at the port
+registers, which the port budgets count from, was this in the record run of release 1.3 at commit 3c8deb2:
 
 ========= ========== ========== ==========
 Clock     slow (ns)  typ (ns)   fast (ns)
 ========= ========== ========== ==========
-core_clk  2.241      1.420      0.953
-cpu_clk   2.340      1.474      1.001
-rc_clk    2.257      1.411      0.950
-scan_clk  2.269      1.433      0.964
+core_clk  FIGURE_TBD FIGURE_TBD FIGURE_TBD
+cpu_clk   FIGURE_TBD FIGURE_TBD FIGURE_TBD
+rc_clk    FIGURE_TBD FIGURE_TBD FIGURE_TBD
+scan_clk  FIGURE_TBD FIGURE_TBD FIGURE_TBD
 ========= ========== ========== ==========
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
@@ -47,24 +51,25 @@ their pins. Whatever skew the top leaves between the two pins comes out of the s
 arrives later than core_clk, the hold slack from core_clk to cpu_clk and the setup slack from cpu_clk to core_clk
 shrink by the same amount. If it arrives earlier, the other two shrink. ``make domain-skew`` times the paths
 between the two domains at each corner from a sign-off run and derives the budget. These are the figures of the
-record run of release 1.2 at commit 09b205b:
+record run of release 1.3 at commit 3c8deb2, at 130 MHz:
 
 ================== ================== ================ ================
 Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
 ================== ================== ================ ================
-slow 1.08 V 125 C  core_clk, cpu_clk  4.256            1.000
-slow 1.08 V 125 C  cpu_clk, core_clk  0.729            0.954
-typ 1.20 V 25 C    core_clk, cpu_clk  5.780            0.612
-typ 1.20 V 25 C    cpu_clk, core_clk  3.605            0.542
-fast 1.32 V -40 C  core_clk, cpu_clk  6.636            0.379
-fast 1.32 V -40 C  cpu_clk, core_clk  5.250            0.336
+slow 1.08 V 125 C  core_clk, cpu_clk  FIGURE_TBD       FIGURE_TBD
+slow 1.08 V 125 C  cpu_clk, core_clk  FIGURE_TBD       FIGURE_TBD
+typ 1.20 V 25 C    core_clk, cpu_clk  FIGURE_TBD       FIGURE_TBD
+typ 1.20 V 25 C    cpu_clk, core_clk  FIGURE_TBD       FIGURE_TBD
+fast 1.32 V -40 C  core_clk, cpu_clk  FIGURE_TBD       FIGURE_TBD
+fast 1.32 V -40 C  cpu_clk, core_clk  FIGURE_TBD       FIGURE_TBD
 ================== ================== ================ ================
 
 The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
-timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.329 ns
-later or 0.286 ns earlier than core_clk at the block's pins, at every corner (release 1.1 allowed 0.314 and
-0.256 ns, release 1.0 0.363 and 0.244 ns). Both limits come from hold at the
-fast corner. The flow's hold repairs give these paths 0.15 ns more margin than the others for this purpose.
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to FIGURE_TBD
+later or FIGURE_TBD earlier than core_clk at the block's pins, at every corner (release 1.2 allowed 0.329 and
+0.286 ns at 117.5 MHz, release 1.1 0.314 and 0.256 ns, release 1.0 0.363 and 0.244 ns). FIGURE_TBD: which
+check limits each. The flow's hold repairs give these paths 0.15 ns more margin than the others for this
+purpose.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,8 +87,8 @@ The top and the read channel must keep the following while rc_clk changes freque
 * The switch must be free of glitches. No high or low phase may be shorter than 6.25 ns, the half period at
   which the block is timed.
 * No rc_clk period may be longer than 25 ns (40 MHz) while nrz_rx_ready is low after a record start. The block
-  signals a free bank by a low level of at least 68 ns that the rc side must see, and a longer period or a stop
-  can let it pass unseen, which leaves nrz_rx_ready low until the next reset.
+  signals a free bank by a low level of at least 8 core cycles (61.5 ns at 130 MHz) that the rc side must see,
+  and a longer period or a stop can let it pass unseen, which leaves nrz_rx_ready low until the next reset.
 * rc_clk may stop only in the state of the first item. In write mode, sectors then collect in the write
   elastic buffer and the staging banks until bm_wr_ready falls. Traffic resumes at the first edge after the
   clock restarts.
@@ -97,6 +102,23 @@ The bench's zone run (``make zone-sim``) changes rc_clk from 12.5 ns to 25.0, 17
 between read records, with write sectors in every zone, and stops it once for 3 us. A stop inside a read
 record, against the third item, leaves nrz_rx_ready low until a reset, and ``make zone-sim-bad`` shows it.
 Changes between write records in write mode are not simulated.
+
+Speed grades
+------------
+
+The block is laid out once, for core_clk at 130 MHz. Its constraints take the grade from ``FMT_GRADE_MHZ``,
+130 unless it names 117.5, which gives the clocks of releases 1.0 to 1.2 (core_clk 8.51 ns, cpu_clk 17.02 ns)
+with the same port budgets and uncertainty. The one layout serves both grades:
+
+=========  ==================  ===================  ===================  =====================================
+Grade      core_clk, cpu_clk   Setup, func, slow    Hold, worst corner   Source
+=========  ==================  ===================  ===================  =====================================
+130 MHz    7.692, 15.384 ns    FIGURE_TBD           FIGURE_TBD           record run of release 1.3 at 3c8deb2
+117.5 MHz  8.51, 17.02 ns      FIGURE_TBD           FIGURE_TBD           the same layout timed again at
+                                                                         117.5 MHz (``--only timing``)
+=========  ==================  ===================  ===================  =====================================
+
+FIGURE_TBD: what a top at the slower grade keeps (views, skew left to the top).
 
 Resets
 ------
@@ -123,7 +145,7 @@ Band cache
   has fallen. A push at the first edge is still taken, so the band cache may register bc_full once before
   acting on it. The threshold leaves room for the pushes in flight, so no push is lost.
 * bc_retire frees the oldest pending write. The band cache retires in the order it pushed.
-* The block keeps 24 pending writes (HAZARD_ENTRIES as built in release 1.2, 16 in releases 1.0 and 1.1).
+* The block keeps 24 pending writes (HAZARD_ENTRIES as built since release 1.2, 16 in releases 1.0 and 1.1).
   bc_full rises once the valid entries and the pushes in flight reach 22, so a band cache that fills the
   table at one push a cycle gets exactly 24 pushes in. No register reports the count.
 
@@ -173,15 +195,15 @@ bypassing their synchronisers.
 ========= ========== ================================ ================================== ==========
 Chain     Clock      Input                            Output                             Length
 ========= ========== ================================ ================================== ==========
-0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         1,200 to 1,201
-6         cpu_clk    scan_in[6]                       scan_out[6]                        268
-7         rc_clk     scan_in[7]                       scan_out[7]                        366
+0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         FIGURE_TBD
+6         cpu_clk    scan_in[6]                       scan_out[6]                        FIGURE_TBD
+7         rc_clk     scan_in[7]                       scan_out[7]                        FIGURE_TBD
 ========= ========== ================================ ================================== ==========
 
-The chains hold all 7,838 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
-shift together on scan_clk, so a pattern takes 1,201 shift cycles, 48.0 us at 25 MHz (1,070 cycles in release
-1.1, whose table had 16 entries). The lengths are those of the record run of release 1.2 at commit 09b205b, and
-the stitch is written to ``scan_chains.txt`` in the layout's reports. Since release 1.2 the registers of one
+The chains hold all FIGURE_TBD flops. No chain crosses a domain or ends on a synchroniser's first stage. All
+eight shift together on scan_clk, so a pattern takes FIGURE_TBD shift cycles, FIGURE_TBD at 25 MHz (1,201 in
+release 1.2 and 1,070 in release 1.1, whose table had 16 entries). The lengths are those of the record run of
+release 1.3 at commit 3c8deb2, and the stitch is written to ``scan_chains.txt`` in the layout's reports. Since release 1.2 the registers of one
 clock gate follow each other in a chain, so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends on a register with a reset that no
 clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
 gated registers shift like the others.
@@ -189,7 +211,7 @@ gated registers shift like the others.
 The tester applies the signals in this order:
 
 #. Stop the functional clocks, hold core_rst_n, cpu_rst_n and rc_rst_n high, then set scan_mode to 1.
-#. Set scan_en to 1 and shift 1,201 scan_clk cycles.
+#. Set scan_en to 1 and shift FIGURE_TBD scan_clk cycles.
 #. Set scan_en to 0 with scan_clk stopped, give the capture pulses, and set scan_en to 1 again before the next
    shift.
 #. A reset pin may be pulsed low only while scan_clk is stopped, since it clears the flops directly.
@@ -203,8 +225,8 @@ chain's clock at 40% of its period.
 The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
 mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
 data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
-worst of them, from the rc_clk tree to the core_clk tree, has +0.205 ns at the fast corner in the record run
-of release 1.2 at commit 09b205b (``make worst-paths``).
+worst of them, FIGURE_TBD, has FIGURE_TBD at the fast corner in the record run of release 1.3 at commit
+3c8deb2 (``make worst-paths``).
 
 Port budgets
 ------------
@@ -254,10 +276,10 @@ may run anywhere over it. Two TopMetal2 lines must stay 5 um apart where one of 
 run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too.
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
-together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power (19.3 mW
-in release 1.2, 19.5 mW in 1.1, 40.1 mW in 1.0) and read 0.61 mV (0.05%) on VDD and 0.50 mV on VSS in the
-record run of release 1.2 at commit 09b205b. The top may therefore spend 35.3 mV (2.94%) on its own grid and
-package, measured to the block's stripes.
+together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power at
+130 MHz (FIGURE_TBD in release 1.3, 19.3 mW at 117.5 MHz in release 1.2) and read FIGURE_TBD on VDD and
+FIGURE_TBD on VSS in the record run of release 1.3 at commit 3c8deb2. The top may therefore spend FIGURE_TBD
+on its own grid and package, measured to the block's stripes.
 
 Hand-off views
 --------------
@@ -313,6 +335,6 @@ Models behind the figures
 
 Every SRAM has Liberty views from the kit at all three corners, so no timing figure rests on a typical-only
 model. The kit's fast SRAM view is characterised at -55 C, against -40 C for the cells. The sign-off's DRC and LVS
-take the SRAMs as the kit's black boxes and do not check inside them. The power of 19.5 mW and the IR drop are
-estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and the
-SRAMs' share (4.2 mW) comes from the kit's Liberty tables.
+take the SRAMs as the kit's black boxes and do not check inside them. The power of FIGURE_TBD and the IR drop
+are estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and
+the SRAMs' share (FIGURE_TBD) comes from the kit's Liberty tables.
