@@ -1,128 +1,119 @@
 Worst paths of the sign-off run
 ===============================
 
-These are the worst setup and hold paths of release 1.2, taken from the record run of release 1.2 at
-commit 09b205b (``make signoff SIGNOFF_CORES=8 PNR_THREADS=8``, 24 hazard entries, scan chains stitched by
-clock gate, the larger hold margin at input ports). ``make worst-paths`` writes them
-(``flow/worst_paths.py``). We ran it in the record run's clone after the sign-off's timing checks had
-finished, with the default run folder ``build/signoff/moraine_fmt``. Start, end and slack come from the
-sign-off's own reports of the final layout wherever they show the path. The reports give each cell's delay
-together with the wire before it, and only the worst paths of each capture clock, so a timing session of
-our own (``flow/worst_paths.tcl``) times the run again from its own netlist, Liberty files, constraints and
-parasitics. Its worst slacks are the sign-off's figures, +0.248 ns for setup and +0.129 ns for hold. That
-session gives the logic depth, the wire delay (RC of the nets alone) and the delay that the wires add in
-all (the same path timed without parasitics, so the wires' load on the drivers counts too), and the paths
-that the reports do not show.
+These are the worst setup and hold paths of release 1.3, taken from the record run of release 1.3 at commit
+3c8deb2 (``make signoff SIGNOFF_CORES=8 PNR_THREADS=8``, core_clk at 130 MHz, 24 hazard entries). ``make
+worst-paths`` writes them (``flow/worst_paths.py``). We ran it after the record run had ended, in a clone of
+3c8deb2 whose build folder is the record run's, with the default run folder ``build/signoff/moraine_fmt`` and
+the output in a folder of our own. Start, end and slack come from the sign-off's own reports of the final
+layout wherever they show the path. The reports give each cell's delay together with the wire before it, and
+only the worst paths of each capture clock, so a timing session of our own (``flow/worst_paths.tcl``) times the
+run again from its own netlist, Liberty files, constraints and parasitics. Its worst slacks are the sign-off's
+figures, +0.402 ns for setup and +0.133 ns for hold. That session gives the logic depth, the wire delay (RC of
+the nets alone) and the delay that the wires add in all (the same path timed without parasitics, so the wires'
+load on the drivers counts too), and the paths that the reports do not show.
 
-The last two columns give the slack in ns. The column 09b205b belongs to the path shown. The column
-1e60661 gives, for comparison, the worst slack of the same clocks in release 1.1, taken from the working
-sign-off run at commit 1e60661 that this record described for 1.1 (see the record *Clock gating of release
-1.1*). Its paths differ from those of 1.2. The record run of 1.1 at a4abd6a gave +0.470 ns for setup and
-+0.083 ns for hold (record *Release 1.1*).
+The last two columns give the slack in ns. The column 3c8deb2 belongs to the path shown, at 130 MHz. The
+column 09b205b gives, for comparison, the worst slack of the same clocks in the record run of release 1.2 at
+117.5 MHz, whose paths this record described before. Its paths differ from those of 1.3.
 
 Setup, slow corner (1.08 V, 125 C), functional mode
 ---------------------------------------------------
 
 ===================  =====================================================================  =====  =========  =============  ===============  =======  =======
-Clocks               Start and end                                                          Depth  Data path  Wires add      Source           09b205b  1e60661
+Clocks               Start and end                                                          Depth  Data path  Wires add      Source           3c8deb2  09b205b
 ===================  =====================================================================  =====  =========  =============  ===============  =======  =======
-core_clk             ``u_framer.u_crc.crc[31]`` to ``u_framer.u_crc.crc[15]``               31     7.65 ns    1.29 ns (17%)  sign-off report  +0.248   +0.438
-cpu_clk              port ``reg_write`` to ``u_regs.write_held``                            5      1.13 ns    0.12 ns (11%)  own session      +6.295   +6.693
-rc_clk               port ``nrz_tx_ready`` to ``u_nrz_tx.nrz_tx_valid``                     7      2.01 ns    0.62 ns (31%)  sign-off report  +3.946   +4.420
-core_clk to cpu_clk  ``u_wr_ingress.stat_write_count[6]`` to ``u_regs.reg_rdata[6]``        3      3.21 ns    1.76 ns (55%)  sign-off report  +4.256   +4.545
-cpu_clk to core_clk  ``u_regs.cfg_format[11]`` to ``u_framer.u_crc.word_share[6]``          30     6.91 ns    1.64 ns (24%)  own session      +0.729   +1.006
+core_clk             bank 5's SRAM to ``u_track_buffer.g_bank[5].pin_data[31]``             0      6.79 ns    0.03 ns (0%)   sign-off report  +0.402   +0.248
+cpu_clk              port ``reg_wdata[1]`` to ``u_regs.wdata_held[1]``                      6      1.23 ns    0.13 ns (11%)  own session      +4.546   +6.295
+rc_clk               port ``nrz_tx_ready`` to ``u_ebw.output_count[2]``                     9      2.20 ns    0.47 ns (21%)  sign-off report  +3.732   +3.946
+core_clk to cpu_clk  ``u_hazard.group_hit[0]`` to ``u_regs.reg_rdata[3]``                   8      3.35 ns    1.50 ns (45%)  sign-off report  +3.401   +4.256
+cpu_clk to core_clk  ``u_regs.desc_req`` to ``u_desc_table.launch_data[17]``                10     4.84 ns    2.21 ns (46%)  own session      +1.705   +0.729
 ===================  =====================================================================  =====  =========  =============  ===============  =======  =======
 
-Depth counts the cells after the launch register, buffers included. The RC delay of the nets alone is at
-most 0.052 ns on these paths (1% or less of the data path), so the wires cost their time as load on the
-drivers, as in 1.1. From ``build/paths/worst_paths.txt`` of the record run::
+Depth counts the cells after the launch register, buffers included. From ``worst_paths.txt`` of our run::
 
-  setup slow core_clk>core_clk u_framer.u_crc.crc[31]$_DFF_PP0_ -> u_framer.u_crc.crc[15]$_DFF_PP0_;
-      depth 31 (10 buffers); data path 7.65 ns, wire RC 0.040 ns (1%), wires add 1.29 ns (17%);
-      slack +0.248 ns (sign-off report)
+  setup slow core_clk>core_clk u_track_buffer.g_bank[5].u_sram.u_macro -> u_track_buffer.g_bank[5].pin_data[31]$_DFF_P_;
+      depth 0 (0 buffers); data path 6.79 ns, wire RC 0.000 ns (0%), wires add 0.03 ns (0%);
+      slack +0.402 ns (sign-off report)
+
+The framer's CRC loop, the worst path of 1.2 at +0.248 ns, is gone from the top: the CRC unit's new basis took
+the loop to a few cells. The cpu_clk to core_clk paths gained 0.976 ns although the period is 0.818 ns shorter,
+since FORMAT and BAND_SEQ now end at the bank's header registers and no longer pass the CRC's word matrix. The
+paths from core_clk to cpu_clk lost 0.855 ns, about the 0.818 ns of the shorter period, and cpu_clk's own
+paths 1.749 ns against 1.636 ns. rc_clk, whose period did not change, lost 0.214 ns with the new placement.
 
 Hold, fast corner (1.32 V, -40 C)
 ---------------------------------
 
 =======================  ====================================================================  =====  ===============  =======  =======
-Mode, clocks             Start and end                                                         Depth  Source           09b205b  1e60661
+Mode, clocks             Start and end                                                         Depth  Source           3c8deb2  09b205b
 =======================  ====================================================================  =====  ===============  =======  =======
-func, core_clk           ``u_ebw.macro_write_enable`` to the write elastic buffer's SRAM       2      sign-off report  +0.129   +0.105
-func, rc_clk             ``u_ebw.output_count[2]`` to the write elastic buffer's SRAM          5      sign-off report  +0.135   +0.137
-func, cpu_clk            ``u_regs.descriptor_staged[0]`` to ``u_regs.desc_wdata[0]``           0      sign-off report  +0.144   +0.128
-shift, scan_clk          ``u_ebw.macro_write_enable`` to the write elastic buffer's SRAM       2      sign-off report  +0.129   +0.098
-shift, core to rc tree   ``u_ebr.read_live`` to its first sync stage                           2      own session      +0.184   +0.220
-shift, core to cpu tree  ``u_checker.ev_crc_error`` to ``u_regs.toggles_previous[2]``          3      own session      +0.385   +0.351
-shift, cpu to core tree  ``u_regs.cfg_band_seq[0]`` to bank 0's ``band_seq[0]`` in the framer  2      own session      +0.340   +0.287
-shift, rc to core tree   ``u_ebw.read_gray[2]`` to its first sync stage                        1      own session      +0.205   +0.161
+func, core_clk           ``u_hazard.entry_valid[3]`` to the scan input of ``entry_valid[19]``  0      sign-off report  +0.133   +0.129
+func, rc_clk             ``u_ebr.macro_write_enable`` to the read elastic buffer's SRAM        2      sign-off report  +0.145   +0.135
+func, cpu_clk            ``u_regs.request_held`` to ``u_regs.write_held``                      0      sign-off report  +0.144   +0.144
+shift, scan_clk          ``u_hazard.entry_valid[3]`` to the scan input of ``entry_valid[19]``  0      sign-off report  +0.133   +0.129
+shift, core to rc tree   ``u_ebw.write_gray[0]`` to its first sync stage                       2      own session      +0.245   +0.184
+shift, core to cpu tree  ``u_desc_table.desc_rdata[31]`` to ``u_regs.reg_rdata[31]``           4      own session      +0.423   +0.385
+shift, cpu to core tree  ``u_regs.cfg_format[10]`` to bank 0's ``format[10]`` in the framer    1      own session      +0.288   +0.340
+shift, rc to core tree   ``u_ebr.write_gray[2]`` to its first sync stage                       1      own session      +0.207   +0.205
 =======================  ====================================================================  =====  ===============  =======  =======
 
 In shift mode every register runs on scan_clk, and the reports show only that clock. The cross-domain
 lines take the registers of each functional tree (from the clock pins of the functional session) and
 time the worst hold path from one tree's registers to another's. No path runs between the cpu_clk and
-rc_clk trees.
+rc_clk trees. Hold does not depend on the period, and the record run's hold moved by a few ps only.
 
 Where the hazard lookup stands
 ------------------------------
 
-The hazard lookup was the worst setup path of release 1.1 (+0.438 ns in the working run at 1e60661). At 24
-entries it is no longer the worst. Its best-timed endpoint ``u_hazard.lookup_hit`` has +0.458 ns at the slow
-corner, from ``u_wr_ingress.lookup_lba[1]``, and comes 21st among the core_clk setup endpoints of the
-sign-off's timing table. The 20 endpoints below it all lie in the framer's CRC: 15 registers of the CRC
-loop from ``crc[31]`` (+0.248 to +0.457 ns), four seed shares from ``u_wr_ingress.lba_pin[29]`` (+0.420 to
-+0.453 ns) and one word share from ``u_wr_ingress.ready_offered`` (+0.431 ns). From the sign-off's timing
+The restructured lookup ends at the group hit registers. Its worst endpoint ``u_hazard.group_hit[0]``, which
+reads the write port's own second LBA stage, has +1.490 ns at the slow corner from
+``u_wr_ingress.lookup_lba[41]``. The three groups that read a copy have +1.784, +2.104 and +2.624 ns, and the
+copies' load from the pin register +3.618 ns. In 1.2 the lookup had +0.458 ns routed at 117.5 MHz. From the sign-off's timing
 table::
 
-  slack  max  setup  0  0.247653  u_framer.u_crc.crc[15]$_DFF_PP0_/D  u_framer.u_crc.crc[31]$_DFF_PP0_/Q
-  slack  max  setup  0  0.419728  u_framer.u_crc.seed_share[23]$_DFF_P_/D  u_wr_ingress.lba_pin[29]$_DFF_P_/Q
-  slack  max  setup  0  0.458100  u_hazard.lookup_hit$_DFF_PP0_/D  u_wr_ingress.lookup_lba[1]$_DFF_P_/Q
+  slack  max  setup  0  0.401611  u_track_buffer.g_bank[5].pin_data[31]$_DFF_P_/D  u_track_buffer.g_bank[5].u_sram.u_macro/A_DOUT[31]
+  slack  max  setup  0  1.489894  u_hazard.group_hit[0]$_DFF_PP0_/D  u_wr_ingress.lookup_lba[41]$_DFF_P_/Q
+  slack  max  setup  0  3.618411  u_hazard.g_copy[3].lba_copy[19]$_DFF_P_/D  u_wr_ingress.lba_pin[19]$_DFF_P_/Q
 
-The sign-off's setup report shows only the five worst paths of each clock group, so the lookup path is not
-among them, and we did not break down its clock arrival.
+The lookup check of the same run gives +1.818 ns placed (stage load +3.455 ns, group lookup +1.818 ns), so the
+lookup lost 0.33 ns from placement to the routed block, within the check's margin of 0.6 ns.
 
 What limits the setup slack
 ---------------------------
 
-The worst setup path is the framer's CRC register loop, ``u_framer.u_crc.crc[31]`` to ``crc[15]``, at
-+0.248 ns. It runs through 31 cells of the XOR trees that fold a 64-bit word into the register each cycle,
-10 of them buffers, with a data path of 7.65 ns of which the wires add 1.29 ns.
+The worst setup paths are the track-buffer banks' reads, as the specification plans for the 130 MHz grade:
+the 112 endpoints of the timing table under +0.52 ns are all read data registers of the banks, and the 40
+worst are bank 5's. The next paths are the reorder window's compares from the descriptor table's read data
+(+0.520 ns) and the framer's word share (+0.661 ns). The macro's
+access takes 6.785 ns with the late derate and the register's setup 0.318 ns, 7.103 ns of the 7.436 ns left
+after the uncertainty. From the sign-off's setup report::
 
-Both registers sit behind the CRC's own clock gate ``u_framer.u_crc.u_crc_gate`` and its two buffer levels.
-From the sign-off's setup report::
-
-     1    4.1621    0.0478    0.1662    1.9503 ^ u_framer.u_crc.u_crc_gate.u_gate/GCLK (sg13g2_slgcp_1)
-     5   43.7916    0.0908    0.1876    2.1378 ^ clkbuf_0__00665_/X (sg13g2_buf_4)
-     6   27.3973    0.0676    0.1974    2.3352 ^ clkbuf_leaf_0__00665_/X (sg13g2_buf_4)
-                    0.0676    0.0008    2.3360 ^ u_framer.u_crc.crc[31]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
+     2   17.0367    0.1201    0.2325    2.0627 ^ clkbuf_8_25_0__00552_/X (sg13g2_buf_1)
+     1   52.2429    0.0618    0.1740    2.2367 ^ clock_macro_10/X (sg13g2_buf_8)
+                    0.0863    0.0109    2.2476 ^ u_track_buffer.g_bank[5].u_sram.u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+     1    6.4381    0.0714    6.7849    9.0325 ^ u_track_buffer.g_bank[5].u_sram.u_macro/A_DOUT[31] (RM_IHPSG13_1P_512x64_c2_bm_bist)
      ...
-                    0.0720    0.0016   10.6275 ^ u_framer.u_crc.crc[15]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
-                             -0.2560   10.3715   clock uncertainty
-                              0.2038   10.5752   clock reconvergence pessimism
-                             -0.3380   10.2372   library setup time
+                    0.0825    0.0010    9.8336 ^ u_track_buffer.g_bank[5].pin_data[31]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                             -0.2560    9.5776   clock uncertainty
+                              0.1744    9.7520   clock reconvergence pessimism
+                             -0.3176    9.4344   library setup time
 
-The launch clock arrives at 2.336 ns and the capture clock at 2.118 ns, 0.218 ns earlier. Both run down one
-branch to the gate's first subtree buffer ``clkbuf_0__00665_`` and part only at its two leaf buffers, so
-nearly all of the difference is the 5% derate, late on the launch and early on the capture. Of the 0.218 ns,
-0.170 ns builds up in the tree above the gate and 0.048 ns in the gate and its subtree. Pessimism removal
-gives back the 0.204 ns of the shared part, and the path loses 0.015 ns to the clock in all. The slack is set
-by the data path, the library setup time (0.338 ns) and the uncertainty (0.256 ns), not by the tree. A later
-clock at the CRC registers would not help, since launch and capture share the gate. More margin here has to
-come from the data path, and we did not try it.
-
-In 1.1 the lookup, at 16 entries, lost 0.108 ns net to a launch register behind the write port's sector
-gate. In 1.2, at 24 entries, it has +0.458 ns, 0.020 ns more than 1.1's +0.438 ns.
+Bank 5's clock pin takes its buf_8 from ``clkbuf_8_25_0``, 433 um from the pin, and the clock reaches the pin
+at 2.248 ns with the late derate. Its pin registers, behind their gate and two buffers, take the capture
+clock at 2.142 ns with the early derate, so in the check the macro is 0.106 ns late rather than early, and
+pessimism removal gives back 0.174 ns of the shared part. The lead of 0.2 ns that the tree stage sets at the
+midpoint of the arrivals is mostly taken by the derate on the two branches (design review R2). More margin
+would need the lead to grow, which the core_clk skew of 0.548 ns at the slow corner, macros counted, leaves
+no room for.
 
 What limits the hold slack
 --------------------------
 
-The worst hold paths are now the enables of the write elastic buffer's SRAM at +0.129 ns (memory enable
-from ``u_ebw.macro_write_enable`` in both modes) and +0.135 ns (read enable from ``u_ebw.output_count[2]`` on
-rc_clk), within the repair's 0.1 ns margin. The input ports, which limited 1.1 to +0.083 ns in shift at
-``bm_wr_data[60]``, now sit at +0.198 ns in shift (``bm_wr_lba[31]``) and +0.206 ns in the functional mode
-(``bc_push``), after the larger hold margin that repair applies at input ports (record *Scan order by clock
-gate, and the hold margin at input ports*). The flow's own timing gives +0.14 ns at the fast corner in both
-modes, and the sign-off sees about 0.01 ns less.
+The worst hold path is a scan hop between two valid flags of the hazard table, from ``entry_valid[3]`` to
+the scan input of ``entry_valid[19]`` with no cell between, at +0.133 ns in both modes. It is within the
+repair's 0.1 ns margin at the flow's extraction. The read elastic buffer's SRAM enable follows at +0.145 ns.
 
-Not checked here: the recovery and removal paths, the typical corner, the clock arrival of the lookup path,
-and the hold paths into the SRAMs beyond the worst of each clock. The record run's DRC was still running when
-we read these reports, so its final sign-off verdict is not part of this record.
+Not checked here: the recovery and removal paths, the typical corner and the hold paths into the SRAMs beyond
+the worst of each clock. The record run's own clock-tree check failed on the scan_clk skew in shift mode at
+the slow corner (0.636 ns against 0.6 ns, record *Release 1.3*), which this record does not trace.
