@@ -401,3 +401,90 @@ What is doubtful or was not run:
   the record run at a4abd6a. We did not run the census on the record run of 1.1.
 - The census reads names and masters only, as above. The record run's DRC was still running when we read
   the layout, and the census does not depend on it.
+
+Release 1.3
+-----------
+
+The census of release 1.3 reads the layout of the record run of release 1.3 at commit 3c8deb2 (core_clk at
+130 MHz, the CRC unit in its new basis, the restructured hazard lookup and the banks' early clocks). We ran
+``make cell-census`` after the record run had ended, in a clone of 3c8deb2 whose build folder is the record
+run's, with the output in a folder of our own. Synthesis gives 22,995 cells and 556,805 um2, and the routed
+block has 31,773 cells and 769,199 um2, both without fill and macros. That is 8,778 cells (38%) and 212,394 um2
+(38%) more.
+
+Cells / area (um2) added at each stage of the record run. Stages that added nothing are left out, and the
+ECO stage's fill (-283 cells) is not counted.
+
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+Class               Scan swap    Global place    Scan stitch     Detail place  Clock tree      Global route  ECO          Total
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+Scan flop swap      0 / 115,947                                                                                           0 / 115,947
+Clock tree buffers                                                             1,694 / 33,668                             1,694 / 33,668
+Port buffers                                     8 / 116                       428 / 6,207     0 / -7        0 / -18      436 / 6,298
+Scan enable tree                                 1,182 / 8,602                                                            1,182 / 8,602
+Repair buffers                   2,120 / 13,976  -8 / -58        385 / 3,527   -265 / -2,052   128 / 1,072   1 / 15       2,361 / 16,480
+Repair resizing                  0 / 240                         0 / -36       0 / -38         0 / -62       0 / -36      0 / 67
+Hold cells                                                                     934 / 13,528    334 / 4,251   732 / 5,532  2,000 / 23,311
+Tie cells                                        1,105 / 8,020                                                            1,105 / 8,020
+Total               0 / 115,947  2,120 / 14,216  2,287 / 16,680  385 / 3,491   2,791 / 51,313  462 / 5,254   733 / 5,492  8,778 / 212,394
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+
+From ``cell_census.txt`` of our run::
+
+  stage            class           added removed resized   cells     area_um2
+  2_scan_swap      scan_swap           0       0    7988       0     115947.4
+  4_global_place   repair           3261    1141       0    2120      13976.3
+  5_scan_stitch    scan_enable      1182       0       0    1182       8602.1
+  5_scan_stitch    tie              1107       2       0    1105       8019.6
+  8_cts            clock_tree       1694       0       0    1694      33668.0
+  8_cts            repair            360     625       0    -265      -2052.1
+  8_cts            hold              934       0       6     934      13528.2
+  9_global_route   hold              334       0     204     334       4251.1
+  11_eco           hold              732       0      72     732       5532.1
+  tie cells 1107 (sg13g2_tiehi 949 sg13g2_tielo 158) with 8536 loads, largest fanout 8, buffers behind them 0
+  scan enable tree: 1182 cells (scan_enable 1182), 8220 loads, 9 levels
+
+===================================  =====================  =====================
+Figure                               Release 1.2 (09b205b)  Release 1.3 (3c8deb2)
+===================================  =====================  =====================
+core_clk                             117.5 MHz              130 MHz
+Hazard entries                       24                     24
+Synthesized cells                    26,454                 22,995
+Synthesized cell area (um2)          578,973                556,805
+Scan registers / clock gates         7,838 / 231            7,988 / 232
+Cells at detailed placement          31,337                 27,787
+Cells after the clock tree           34,227                 30,578
+Cells, final                         35,354                 31,773
+Growth from synthesis (cells)        8,900 (34%)            8,778 (38%)
+Cell area, final (um2)               789,567                769,199
+Repair buffers at global placement   2,253                  2,120
+Clock tree buffers                   1,724                  1,694
+Tie cells / buffers on tie nets      1,100 / 0              1,107 / 0
+Scan enable tree cells               1,158                  1,182
+Hold cells added by repair (census)  1,981 / 23,526 um2     2,000 / 23,311 um2
+Hold cells added at the ECO stage    721                    732
+Hold cells, hold-share report        1,993, 2.99%           2,018, 3.05%
+===================================  =====================  =====================
+
+The RTL changes of 1.3 took 3,459 cells and 22,168 um2 out of synthesis although the design gained 150
+registers, 144 of them in the three copies of the second LBA stage. Most of
+the saving is the CRC unit, whose loop and shares no longer chain XOR gates, and the lookup's compares, which
+no longer form ripple chains across 48 bits. The cells that follow the register count grew with it: the scan
+swap by 2,177 um2, the tie cells by 7 and the enable tree by 24. Hold repair added about as many cells as in
+1.2, and the clock tree 30 buffers fewer.
+
+Other figures of the record run:
+
+- The clock tree stage's repair took out 625 cells that earlier repairs had placed and added 360.
+- The routed block holds 3,550 repair buffers on 1,258 trees, driven by registers (1,788), logic (1,721),
+  ports (39) and macros (2), none by a tie cell or the enable tree, and none without a load. The largest is
+  again the core reset after the scan multiplexer (``_15666_``, a multiplexer whose first input is the core reset
+  synchroniser's last stage), 119 buffers for 622 loads against 122 for 615 in 1.2. The lookup LBA bits, 20 of the 40 largest trees in 1.2, are no longer
+  among them, since each copy of the stage drives a quarter of the table. Most of the 40 largest now carry the
+  track-buffer banks' write data across the block, 12 to 14 buffers for 6 or 7 loads.
+
+What is doubtful or was not run:
+
+- The census reads names and masters only, as above, so it does not say which class the banks' own clock
+  buffers fall in.
+- We did not trace the hold cells of 1.3 to the pins that they delay, as the section above did for 1.2.
