@@ -71,3 +71,52 @@ Setup WNS, core_clk      0.00 ns              +0.50 ns
 
 Hold repair in the first run had also failed at 29 ends (rows full where the hold cells were wanted);
 with the muxes at the ports nothing was left.
+
+Banks clocked early, release 1.3
+--------------------------------
+
+At 130 MHz the track-buffer banks' read leaves 0.55 ns after the macro's access and the uncertainty, and the
+speed grade trial found the banks' macros clocked 0.54 ns after their pin registers (record *Speed grade trial
+at 130 MHz*). Since release 1.3 the tree stage feeds each bank's clock pin from a buf_8 of its own, driven by
+the nearest tree buffer whose output arrives 0.2 ns plus that buf_8's delay ahead of the registers' mean
+arrival at the slow corner, and placed beside that buffer. The other SRAMs keep a leaf-level tap, with their
+buf_8 beside the leaf rather than at the pin. These are the figures of the record run of release 1.3 at commit
+3c8deb2, from the tree stage's report ``macro_clock_leaves.txt``, whose arrivals are the tap's output at the
+slow corner on placement estimates:
+
+===========================  =========================  ====================  ============
+SRAM clock pin               Tap                        Tap output            Wire to pin
+===========================  =========================  ====================  ============
+Bank 0                       ``clkbuf_8_14__f``         2.006 ns              197.5 um
+Bank 1                       ``clkbuf_leaf_35``         1.847 ns              130.0 um
+Bank 2                       ``clkbuf_leaf_40``         1.858 ns              98.9 um
+Bank 3                       ``clkbuf_leaf_34``         1.860 ns              259.8 um
+Bank 4                       ``clkbuf_leaf_56``         1.874 ns              198.8 um
+Bank 5                       ``clkbuf_8_25_0``          2.001 ns              433.0 um
+Descriptor table             leaf                       --                    468.7 um
+Read elastic buffer, A / B   leaf (rc_clk / core_clk)   --                    77.2 / 95.4 um
+Write elastic buffer, A / B  leaf (core_clk / rc_clk)   --                    63.2 / 64.3 um
+===========================  =========================  ====================  ============
+
+The tree stage put the core_clk registers' mean at 2.346 ns and balanced cpu_clk (7 buffers) and rc_clk (9
+buffers) to it. The own clock-tree check of the same run, at the sign-off's extraction corners, gave (release
+1.2's record run at 09b205b for comparison):
+
+==================  ===================  ===================  ===================  ===================
+Slow corner         Insertion, 1.3       Skew, 1.3            Insertion, 1.2       Skew, 1.2
+==================  ===================  ===================  ===================  ===================
+func, core_clk      2.432 ns             0.548 ns             2.311 ns             0.189 ns
+func, cpu_clk       2.523 ns             0.053 ns             2.430 ns             0.037 ns
+func, rc_clk        2.500 ns             0.335 ns             2.350 ns             0.206 ns
+shift, scan_clk     2.545 ns             0.636 ns (over)      2.455 ns             0.303 ns
+==================  ===================  ===================  ===================  ===================
+
+The check counts the macros' clock pins in the skew of their clock, so the early banks (1.767 ns at the slow
+corner) widen core_clk's skew from 0.189 to 0.548 ns, within the limit. In shift mode scan_clk reaches every
+tree, and the banks' early pins meet the cpu_clk registers, whose tree came out 0.09 ns later than in 1.2
+after routing, at 2.545 ns. The skew of 0.636 ns breaks the 0.6 ns limit there, at the slow corner only
+(0.348 ns typical, 0.208 ns fast), and the record run's own check failed on it. The flow's own report of the
+final layout, on its extraction, gives a scan_clk skew of 0.355 ns at the slow corner, so the flow did not see
+the miss. A lead of 0.3 ns had already taken core_clk to 0.604 ns in a working run, which is why the lead is
+0.2 ns. We have not tried a remedy: a smaller lead costs the bank read, the setup limit of the grade (+0.402 ns
+at sign-off), and a shorter balance chain on cpu_clk and rc_clk would move the port registers' arrival.
