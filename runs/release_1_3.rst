@@ -13,7 +13,9 @@ the clock tree stage clocks the track-buffer banks early, and synthesis derates 
 testbench is unchanged. Its hazard run fails in the sign-off's two-state simulator at 130 MHz for a reason
 that lies in the bench, and so do the coverage, mutant and gate-level hazard runs that need it. These rows
 stand in ``tb/pending`` with a stand-in each, the sign-off ends SIGNOFF OPEN, and release 1.3 is made
-without ``--release``. Releases 1.2 (commit a963108), 1.1 (commit 8a5415c) and 1.0 (commit 13adb42) stay
+without ``--release``. In the record run two of the project's own checks failed as well, the scan_clk skew in
+shift mode at the slow corner and the hand-off views timed back on two scan inputs, and neither is listed yet.
+Releases 1.2 (commit a963108), 1.1 (commit 8a5415c) and 1.0 (commit 13adb42) stay
 buildable from their own commits.
 
 Why the RTL changed after its freeze
@@ -95,20 +97,78 @@ checks unchanged.
 The record run
 --------------
 
-At commit 3c8deb2 we ran, from a fresh clone with an empty build folder::
+At commit 3c8deb2 we ran, from a fresh clone beside the project's usual place with an empty build folder::
 
   make signoff SIGNOFF_CORES=8 PNR_THREADS=8
 
 with the default ``--record``, so that the kit's extra DRC rules ran on the 1.3 layout. The make rebuilt
 synthesis, the layout, the GDS, the hand-off set and the layout picture, ran the sign-off, then the own checks
-with their bad cases and every simulation, and ended with exit status FIGURE_TBD after FIGURE_TBD. The closing
-lines of its sign-off::
+and every simulation, and ended with exit status 2 after 110 min 20 s, because two of the own checks failed
+(below). The sign-off wrote ``runs/signoff.csv``. The closing lines of its sign-off::
 
-  FIGURE_TBD
+  OPEN  gatesim      22 of 24 items passed, 1549 s
+  PASS  ir           2 of 2 items passed, 1579 s
+  PASS  drc          3 of 3 items passed, 5224 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        8 of 8 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN moraine_fmt (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not
+  applicable: frozen, rebuilt, levels, faults, record
+
+Every item that failed is one of the five rows of ``tb/pending`` (next section): ``run/test=hazard`` of the
+bench (17 of 18 items passed), the run item of coverage and of mutants, and ``synth/test=hazard`` and
+``final/test=hazard`` of gatesim (22 of 24), each failing from all four start states. All other checks passed:
+lock, design, size, structure, placement, grid, crossings, antenna, equiv, parasitics, electrical, corners,
+slack, lvs, routing, macros, clocks, constrained, exceptions, sdc, power, rtl, ir, drc and goals. The goals
+hold the die area, the three throughput figures, the period of 7.692 ns, the power (19.98 mW against 24.0)
+and the cell area (769,199 against 829,000 um2). The rtl check rests 105 of 26,483 compare points on 20,000
+random cycles (``u_checker.bm_vd_crc_error``, ``cnt_crc_error`` and others of the checker), against 32 in 1.2. The bench figures that the
+sign-off's runs printed::
+
+  bench_bm_wr_cycles_per_sector=515 bench_nrz_cycles_per_sector=2058 bench_bm_rd_cycles_per_sector=512
+  bench_verdict_latency_ns=109 bench_nrz_rx_holdoff_ns=4125
 
 Own checks of the record run::
 
-  FIGURE_TBD
+  PASS hold share 3.05% under 10.0%, typical-corner hold met
+  FAIL clock trees: 1 limit(s) broken
+  FAIL 10 differences over 10.0 ps, 0 errors
+  HANDOFF-SDC func  slow setup 0.413 ns hold 0.392 ns
+  PASS gated share 99.2% is at least 95%
+  PASS hazard slack +1.818 ns, at least +0.600 ns
+  PASS hazard hop_pin_to_stage +3.455 ns, at least +0.000 ns
+  PASS hazard hop_hit_onward +3.346 ns, at least +0.000 ns
+  RESET READ PASS: 10 registers, 13 runs
+  HAZARD EQUIVALENCE PASS
+  checks passed: T T^-1 = I, T^-1 M T = C, Cayley-Hamilton, 400 random records
+  cpu_clk late at its pin:  limited by 0.418 ns, budget 0.368 ns after a margin of 0.050 ns
+  cpu_clk early at its pin: limited by 0.283 ns, budget 0.233 ns after a margin of 0.050 ns
+
+Two of them failed:
+
+- **Clock trees.** In shift mode at the slow corner the scan_clk skew is 0.636 ns, over the 0.6 ns limit,
+  at the sign-off's extraction (``shift_slow scan_clk 7999 2.545 0.636 1.788..2.337 FAIL skew over 0.6``).
+  scan_clk reaches every tree in shift, so the banks' early clock pins (1.788 ns) meet the cpu_clk registers,
+  whose tree came out at 2.545 ns after routing. Every functional clock is within its limits at every corner,
+  core_clk with 0.548 ns of skew at the slow corner once the early banks are counted. The flow's own report of
+  the final layout gives 0.355 ns for the same skew on its extraction, so the flow did not see the miss (record
+  *Clock trees*).
+- **Hand-off views timed back.** In the functional mode the setup and hold requirements of scan_in[3] and
+  scan_in[4] differ between the Liberty views and the flat block by 13.2 to 33.4 ps at all three corners,
+  over the 10 ps tolerance (10 differences). Both ports reach scan inputs of hazard table registers, entry 5
+  and entry 7, and the views read them earlier than the flat block, optimistic for hold and pessimistic for
+  setup. Every other judged figure is within 6.3 ps (record *Hand-off views timed back*).
+
+Neither stands in ``signoff/pending``, so ``make signoff`` fails until each is fixed or listed as a miss with
+its figure. The failure of ``signoff-own`` stopped make before ``signoff-own-cases``, so the own checks' bad
+cases (skewed tree, clock slew, heavy hold share, TopMetal2 lines, moved pin, the hand-off SDC's reference pin
+and sourced helper, the edited view) did not run in this run. Everything after them ran and passed: the scan
+shift through all eight chains (1,225 to 1,226 flops in the core_clk chains), the unknown-output runs on the
+RTL, the synthesized and the routed netlist, the metastability, zone-change, gate-enable and reset-read runs,
+the hazard lookup's equivalence run and the proof of its range compare, the CRC basis check, the gated share,
+the lookup margin, each with its bad case, and the skew left to the top. The hand-off SDC read alone gave
++0.413 ns setup and +0.138 ns hold at the worst corner.
 
 The pending rows
 ----------------
@@ -121,7 +181,9 @@ specification allows for, the bench model records pushes into a full table, and 
 agrees with the bench model at every edge. The run passes in Verilator at a core period of 8.1 ns and above,
 and at 7.692 ns in the four-state simulator, which runs the delays as written. No RTL change can pass it,
 because the fill checks of the same run hold bc_full to the specification's HAZARD_ENTRIES - 2, and the bench
-is locked.
+is locked. In the record run the run failed as the row says::
+
+  fail run/test=hazard: BENCH FAIL, after: 1147734.9 ns  MISMATCH  bench pushed into a full hazard table
 
 Every check that needs this run fails with it. ``tb/pending`` lists each with ``tool:`` and its stand-in:
 
@@ -139,29 +201,65 @@ Pending row                                  Stand-in
 ``moraine_fmt:gatesim:final/test=hazard``    the final netlist in the four-state simulator at 7.692 ns
 ===========================================  =============================================================
 
-In the record run ``make sim`` passed all twelve runs and printed FIGURE_TBD, ``make sim-bad`` FIGURE_TBD, and
-``make gate-hazard-sim`` FIGURE_TBD. ``make coverage-117`` ran on the integration build at commit 3c8deb2
-(``build/grade_117_5/signoff``) and gave FIGURE_TBD.
+In the record run ``make sim`` passed all twelve runs, and its hazard run printed ``FIGURE bc_full_cycles 1672``
+and ``FIGURE hazard_stall_cycles 715``, as in release 1.2. ``make sim-bad`` failed as it must (``bc_full stopped
+the pushes after 22``), and ``make gate-hazard-sim`` passed on the synthesized and on the final netlist with the
+same two figures. ``make coverage-117`` ran beside the record run on the integration build, whose RTL and bench
+are those of 3c8deb2, in 12 min 46 s::
+
+  PASS  coverage     3 of 3 items passed, 343 s
+  PASS  mutants      2 of 2 items passed, 764 s
+
+Lines are 99.84% (1,245 of 1,247) and branches 98.98% (485 of 490). The bench caught 27 of 30 mutants and 17
+of 20 control mutants, as in 1.2, with one mutant set aside by rule. Five of the six survivors are the known
+ones (design review, Weaknesses). The sixth was not drawn in 1.2: mutant 14 holds ``in_reset`` at 0 in
+``word_first || in_reset`` (``rtl/fmt_wr_ingress.sv``, line 107), the load enable of the second LBA stage,
+which since 1.3 also loads the tracker's copies of the stage. The expression is that of release 1.2. With the
+mutant the stage and its copies do not load during a core reset, and no bench run tells. It has no better test
+yet.
 
 The 130 MHz layout at 117.5 MHz
 -------------------------------
 
-The one layout serves both grades. We timed the record run's layout again at the slower grade, in a clone of
-3c8deb2 whose build folder is the record run's, without writing into it::
+The one layout serves both grades. After the record run had ended we timed its layout again at the slower
+grade, in a clone of 3c8deb2 whose build folder is the record run's::
 
   FMT_GRADE_MHZ=117.5 signoff run signoff/moraine_fmt.toml --only timing -j 4 --out build/signoff_117_5_timing
 
-Its sdc check fails on ``target_ns``, because design.json gives the 130 MHz period, which is expected at the
-slower grade. The slack items are the figures:
+It took 6 min 2 s. Its sdc check fails on ``target/core_clk`` and ``target/cpu_clk`` (8.51 and 17.02 ns
+against design.json's 7.692 and 15.384 ns), which is expected at the slower grade, and the other seven checks
+of the group passed (parasitics, electrical, corners, slack, constrained, clocks, exceptions)::
 
-FIGURE_TBD
+  FAIL  sdc          21 of 23 items passed, 360 s
+  figures: period_ns=8.51 setup_slack_ns=1.1289 hold_slack_ns=0.13255 ...
+
+=====================================  ====================  ===================
+Slack (ns)                             130 MHz (record run)  117.5 MHz
+=====================================  ====================  ===================
+Setup, func, slow / typical / fast     +0.402 / +2.088 /     +1.129 / +2.609 /
+                                       +2.835                +3.456
+Setup, core_clk alone, slow            +0.402                +1.220
+Setup, shift, slow / typical / fast    +13.09 / +15.80 /     the same
+                                       +17.32
+Hold, func, slow / typical / fast      +0.382 / +0.240 /     the same
+                                       +0.133
+Hold, shift, slow / typical / fast     +0.382 / +0.239 /     the same
+                                       +0.133
+=====================================  ====================  ===================
+
+At 117.5 MHz the worst setup path is a crossing from the read elastic buffer's rc_clk mark queue to its core
+side (``u_ebr.mark_entry[3]`` to ``u_ebr.output_count[2]``), which its 5.0 ns maximum delay bounds whatever the
+grade. The worst core_clk path is the same bank 5 read as at 130 MHz, 0.818 ns better, and hold does not move.
+The core_clk figure comes from the sign-off's timing table of each run.
 
 The release run
 ---------------
 
 RELEASE_TBD: the release run, from a fresh clone of the release commit with an empty build folder,
 ``make signoff SIGNOFF_CORES=8 PNR_THREADS=8`` without ``--release``, since the pending rows stay open; its
-exit status, closing lines, and whether its final DEF equals the record run's.
+exit status, closing lines, and whether its final DEF equals the record run's. With the layout of 3c8deb2 the
+make ends with a nonzero status on the two own checks that failed in the record run, unless each is mended or
+listed with its figure first.
 
 CI
 --
@@ -178,70 +276,96 @@ of the 1.2 release run.
 Release 1.2 against 1.3
 -----------------------
 
-Release 1.2 figures come from its record run at commit 09b205b (``release_1_2.rst``), release 1.3 figures
-from the record run at commit 3c8deb2, unless a row names another run. The class rows give the worst setup
-slack of each class of the speed grade trial after the tree, timed by ``flow/speed_trial.tcl`` at the slow
-corner on placement estimates. Release 1.2's column is its record run's layout at 117.5 MHz, the trial's
-column is release 1.2's RTL at 130 MHz (record *Speed grade trial at 130 MHz*), and release 1.3's is the
-record run's tree checkpoint at 130 MHz.
+Release 1.2 figures come from its record run at commit 09b205b at 117.5 MHz (``release_1_2.rst``), release 1.3
+figures from the record run at commit 3c8deb2 at 130 MHz, unless a row names another run. Power is the
+sign-off's at the workload, split as the sign-off reports it.
+
+The class rows give the worst setup slack of each class of the speed grade trial after the tree, timed by
+``flow/speed_trial.tcl`` at the slow corner on placement estimates. Release 1.2's column gives its record run's
+layout at 117.5 MHz and then the trial, release 1.2's RTL at 130 MHz (record *Speed grade trial at 130 MHz*).
+Release 1.3's column is the record run's tree checkpoint at 130 MHz, timed after the run had ended with the
+command of ``make speed-trial`` (the loop over the checkpoints 6_detail_place and 8_cts with ``FLOW_BUILD``
+at the record run's layout folder and ``SPEED_OUT`` in a folder of our own, 4 threads, 14 s). The seed share
+classes end at the seed register ``seed_hold`` in 1.3. The lookup class ends at ``u_hazard.group_hit[0]``
+only, see Not run or not checked.
 
 ==========================================  ======================  ======================
 Figure                                      Release 1.2             Release 1.3
 ==========================================  ======================  ======================
 core_clk / cpu_clk                          117.5 / 58.75 MHz       130 / 65 MHz
 Period, core_clk / cpu_clk (ns)             8.51 / 17.02            7.692 / 15.384
-framer CRC loop, after the tree (ns)        +0.469, trial +0.134    FIGURE_TBD
-checker CRC loop                            +0.768, trial -0.027    FIGURE_TBD
-framer seed share                           +0.594, trial +0.016    FIGURE_TBD
-checker seed share                          +0.783, trial +0.404    FIGURE_TBD
-framer word share                           +0.597, trial +0.081    FIGURE_TBD
-checker word share                          +0.811, trial +0.400    FIGURE_TBD
-hazard lookup                               +0.547, trial +0.098    FIGURE_TBD
-cpu_clk to core_clk                         +0.880, trial +0.279    FIGURE_TBD
-track-buffer bank read                      +0.958, trial -0.049    FIGURE_TBD
-descriptor table read                       +1.379, trial +0.761    FIGURE_TBD
-read elastic buffer read                    +2.197, trial +1.485    FIGURE_TBD
-Setup, func, slow / typical / fast (ns)     +0.248 / +2.705 /       FIGURE_TBD
-                                            +3.508
-Setup, shift, slow / typical / fast (ns)    +13.40 / +15.98 /       FIGURE_TBD
-                                            +17.43
-Hold, func, slow / typical / fast (ns)      +0.363 / +0.231 /       FIGURE_TBD
-                                            +0.129
-Hold, shift, slow / typical / fast (ns)     +0.363 / +0.231 /       FIGURE_TBD
-                                            +0.129
-Insertion delay, slow, core / cpu / rc      2.311 / 2.430 /         FIGURE_TBD
-(ns)                                        2.350
-Skew, worst corner, core / cpu / rc (ns)    0.189 / 0.037 /         FIGURE_TBD
-                                            0.206
-Skew left to the top, cpu late / early      0.329 / 0.286           FIGURE_TBD
+framer CRC loop, after the tree (ns)        +0.469, trial +0.134    +4.984
+checker CRC loop                            +0.768, trial -0.027    +4.817
+framer seed share                           +0.594, trial +0.016    +3.283
+checker seed share                          +0.783, trial +0.404    +3.431
+framer word share                           +0.597, trial +0.081    +0.960
+checker word share                          +0.811, trial +0.400    +3.418
+hazard lookup                               +0.547, trial +0.098    +0.925
+cpu_clk to core_clk                         +0.880, trial +0.279    +2.070
+track-buffer bank read                      +0.958, trial -0.049    +0.319
+descriptor table read                       +1.379, trial +0.761    +1.235
+read elastic buffer read                    +2.197, trial +1.485    +1.722
+Setup, func, slow / typical / fast (ns)     +0.248 / +2.705 /       +0.402 / +2.088 /
+                                            +3.508                  +2.835
+Setup, shift, slow / typical / fast (ns)    +13.40 / +15.98 /       +13.09 / +15.80 /
+                                            +17.43                  +17.32
+Hold, func, slow / typical / fast (ns)      +0.363 / +0.231 /       +0.382 / +0.240 /
+                                            +0.129                  +0.133
+Hold, shift, slow / typical / fast (ns)     +0.363 / +0.231 /       +0.382 / +0.239 /
+                                            +0.129                  +0.133
+Hazard lookup, placed / routed (ns)         +0.915 / +0.458         +1.818 / +1.490
+Insertion delay, slow, core / cpu / rc      2.311 / 2.430 /         2.432 / 2.523 /
+(ns)                                        2.350                   2.500
+Skew, worst corner, core / cpu / rc (ns)    0.189 / 0.037 /         0.548 / 0.053 /
+                                            0.206                   0.335
+Skew of scan_clk in shift, slow (ns)        0.303                   0.636, over 0.6
+Skew left to the top, cpu late / early      0.329 / 0.286           0.368 / 0.233
 (ns)
-Hold cells, share of cell area              1,993, 2.99%            FIGURE_TBD
-Synthesized cells                           26,454                  FIGURE_TBD
-Registers                                   7,838                   FIGURE_TBD
-Cells after routing (no fill)               35,354                  FIGURE_TBD
-Cell area (um2)                             789,567                 FIGURE_TBD
-Utilization at global placement             52.4%                   FIGURE_TBD
-Power at the workload (mW)                  19.345                  FIGURE_TBD
-Clock network (mW)                          4.567                   FIGURE_TBD
-Sequential (mW)                             6.841                   FIGURE_TBD
-Combinational (mW)                          3.747                   FIGURE_TBD
-Macros (mW)                                 4.190                   FIGURE_TBD
-Leakage (mW)                                0.013                   FIGURE_TBD
-Static IR drop, worst net                   0.05% (0.61 mV)         FIGURE_TBD
-Load-enabled registers behind a gate        99.2% (231 gates)       FIGURE_TBD
-Coverage, lines / branches                  99.8% / 99.0%           FIGURE_TBD
-Mutants caught by the design's bench, all   27 / 17                 FIGURE_TBD
-/ control
-bench_verdict_latency_ns                    114                     FIGURE_TBD
-bench_bm_wr_cycles_per_sector               515                     FIGURE_TBD
-bench_nrz_cycles_per_sector                 2,058                   FIGURE_TBD
-bench_bm_rd_cycles_per_sector               512                     FIGURE_TBD
-bench_nrz_rx_holdoff_ns                     4,550                   FIGURE_TBD
-bc_full_cycles, band rewrite                1,672                   FIGURE_TBD
-hazard_stall_cycles, band rewrite           715                     FIGURE_TBD
+Hold cells, share of cell area              1,993, 2.99%            2,018, 3.05%
+Synthesized cells                           26,454                  22,995
+Registers                                   7,838                   7,988
+Cells after routing (no fill)               35,354                  31,773
+Cell area (um2)                             789,567                 769,199
+Utilization at global placement             52.4%                   51.8%
+Power at the workload (mW)                  19.345                  19.978
+Clock network (mW)                          4.567                   5.146
+Sequential (mW)                             6.841                   7.625
+Combinational (mW)                          3.747                   2.965
+Macros (mW)                                 4.190                   4.242
+Leakage (mW)                                0.013                   0.012
+Static IR drop, worst net                   0.05% (0.61 mV)         0.05% (0.59 mV)
+Load-enabled registers behind a gate        99.2% (231 gates)       99.2% (232 gates)
+Coverage, lines / branches                  99.8% / 99.0%           99.8% / 99.0% (make
+                                                                    coverage-117)
+Mutants caught by the design's bench, all   27 / 17                 27 / 17 (make
+/ control                                                           coverage-117)
+bench_verdict_latency_ns                    114                     109
+bench_bm_wr_cycles_per_sector               515                     515
+bench_nrz_cycles_per_sector                 2,058                   2,058
+bench_bm_rd_cycles_per_sector               512                     512
+bench_nrz_rx_holdoff_ns                     4,550                   4,125
+bc_full_cycles, band rewrite                1,672                   1,672 (make sim)
+hazard_stall_cycles, band rewrite           715                     715 (make sim)
 ==========================================  ======================  ======================
 
-FIGURE_TBD: a few sentences on what moved and why.
+Every class of the trial now has at least +0.319 ns after the tree. The CRC loops gained about 4.8 ns, since
+each state bit of the new basis depends on at most two others, and the seed shares and the checker's word share
+have more than 3 ns. The framer's
+word share (+0.960 ns) is the closest of the RTL changes, now from the feed register ``feed_header0`` through
+the word matrix. The lookup class reads +0.925 ns after the tree and +1.490 ns routed for its worst group. The
+bank read is the grade's limit, as planned (+0.319 ns after the tree, +0.402 ns at sign-off), and sets the
+setup slack of the block. Setup at sign-off rose from +0.248 to +0.402 ns although the period is 0.818 ns
+shorter.
+
+The RTL changes took 3,459 synthesized cells and 20,368 um2 of routed cell area out, and the utilization at
+global placement fell from 52.4% to 51.8% of the outline fixed at RTL freeze, within the floorplan check's band.
+Power at the workload rose by 0.63 mW, 3%, for a clock 10.6% faster: the clock network and the registers draw
+more, the combinational logic less, with fewer XOR cells toggling in the CRC units. The verdict comes 5 ns
+sooner and nrz_rx_ready's hold-off 425 ns shorter, both by the shorter core period, while every cycle count
+stays. The band rewrite's two figures come from the four-state simulator, since the sign-off's hazard run does
+not pass (see The pending rows), and equal release 1.2's. The skew left to the top moved with the new layout:
+cpu_clk may now arrive 0.368 ns later or 0.233 ns earlier than core_clk, so the early budget is 53 ps tighter
+than in 1.2 (``doc/integration.rst``).
 
 The testbench
 -------------
@@ -262,7 +386,18 @@ Not run or not checked
   of the period (design review R2).
 - The hazard lookup class of ``flow/speed_trial.tcl`` ends at the cells named ``u_hazard.lookup_hit``, which the
   restructured lookup no longer has, and starts at ``u_wr_ingress.lookup_lba``, which feeds group 0 and the push
-  in transport alone. The other groups' paths from their copies fall under "other". FIGURE_TBD
+  in transport alone. The three groups that read a copy fall under "other" in that table, whose worst path
+  after the tree (+0.736 ns) lies elsewhere. Routed, those groups have +1.784 to +2.624 ns (record *Worst paths
+  of the sign-off run*), but their slack after the tree was not read.
 - The 117.5 MHz figures time the 130 MHz layout again. No layout was built for the slower grade.
-- FIGURE_TBD: what the record run did not run or did not finish.
+- In the record run the own checks' bad cases (``make signoff-own-cases``) did not run, since make stopped at
+  the failed ``signoff-own``. We did not run them afterwards: in a clone beside the record run's build folder
+  make would have rebuilt synthesis and the layout first.
+- The scan_clk skew in shift (0.636 ns) and the views' scan_in[3] and scan_in[4] figures (up to 33.4 ps) were
+  not diagnosed further than above, and no run has tried a remedy.
+- Mutant 14 of ``make coverage-117`` survives and has no better test yet.
+- The power at the workload comes from the sign-off's activity without cell delays, so glitch power is left
+  out, and its rise of 0.63 mW over 1.2 was not split by cause beyond the sign-off's parts.
+- At 117.5 MHz only the timing group was run on the 130 MHz layout, besides ``make coverage-117``.
+- The hand-off set of the record run is not listed here. The release run's manifest gives it.
 - The weaknesses of ``doc/design_review.rst`` stand, with those that this release added.
