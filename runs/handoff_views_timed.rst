@@ -227,6 +227,26 @@ The reset pins read 0.91 ns (fast) to 2.19 ns (slow) better in the views than fl
 by 9 to 27 ps, as in release 1.1. The largest functional difference is on bm_wr_ready (+5.4 ps at slow). The
 bad view failed on its one edited arc in the same run.
 
+Release 1.3
+-----------
+
+In the record run of release 1.3 at commit 3c8deb2, at 130 MHz, the check failed. Ten judged figures lie over the
+tolerance, all of them the setup and hold requirements of two scan inputs in the functional mode::
+
+  func slow   setup_required  -33.4 ps  scan_in[4]   hold_required  -32.6 ps  scan_in[4]
+  func typ    setup_required  -28.6 ps  scan_in[4]   hold_required  -27.6 ps  scan_in[4]
+  func fast   setup_required  -23.9 ps  scan_in[4]   hold_required  -20.9 ps  scan_in[4]
+  OVER func  slow scan_in[3]             setup_required  core_clk     7.7691    7.7537    -15.4 pessimistic over
+  FAIL 10 differences over 10.0 ps, 0 errors
+
+scan_in[3] differs by 13.2 to 15.4 ps at slow and typical, scan_in[4] by 20.9 to 33.4 ps at all three corners.
+In the functional mode these ports are timed on core_clk at 40% of the period, and both reach the scan input
+of a hazard table register (``u_hazard.g_entry[5].entry_end[20]`` and ``u_hazard.g_entry[7].entry_start[18]``),
+whose requirement the views give earlier than the flat block, optimistic for hold and pessimistic for setup.
+Every other judged figure lies within 6.3 ps (bm_wr_ready, output_max at slow). The reset pins and the shift
+mode are listed as before. We did not find why these two ports differ, and the bad view did not run in this
+run, since make stopped at the failed check.
+
 Not covered
 -----------
 
