@@ -27,17 +27,17 @@ Release 1.3 runs core_clk at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
 they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block
-(FIGURE_TBD in release 1.3), which the top never sees. The track-buffer banks' clock pins are fed from tree
+(232 in release 1.3), which the top never sees. The track-buffer banks' clock pins are fed from tree
 buffers that lead their registers by about 0.2 ns, inside the block's own skew. The mean arrival at the port
 registers, which the port budgets count from, was this in the record run of release 1.3 at commit 3c8deb2:
 
 ========= ========== ========== ==========
 Clock     slow (ns)  typ (ns)   fast (ns)
 ========= ========== ========== ==========
-core_clk  FIGURE_TBD FIGURE_TBD FIGURE_TBD
-cpu_clk   FIGURE_TBD FIGURE_TBD FIGURE_TBD
-rc_clk    FIGURE_TBD FIGURE_TBD FIGURE_TBD
-scan_clk  FIGURE_TBD FIGURE_TBD FIGURE_TBD
+core_clk  2.296      1.490      1.024
+cpu_clk   2.420      1.511      1.015
+rc_clk    2.396      1.495      1.004
+scan_clk  2.326      1.502      1.031
 ========= ========== ========== ==========
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
@@ -56,20 +56,20 @@ record run of release 1.3 at commit 3c8deb2, at 130 MHz:
 ================== ================== ================ ================
 Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
 ================== ================== ================ ================
-slow 1.08 V 125 C  core_clk, cpu_clk  FIGURE_TBD       FIGURE_TBD
-slow 1.08 V 125 C  cpu_clk, core_clk  FIGURE_TBD       FIGURE_TBD
-typ 1.20 V 25 C    core_clk, cpu_clk  FIGURE_TBD       FIGURE_TBD
-typ 1.20 V 25 C    cpu_clk, core_clk  FIGURE_TBD       FIGURE_TBD
-fast 1.32 V -40 C  core_clk, cpu_clk  FIGURE_TBD       FIGURE_TBD
-fast 1.32 V -40 C  cpu_clk, core_clk  FIGURE_TBD       FIGURE_TBD
+slow 1.08 V 125 C  core_clk, cpu_clk  3.401            0.969
+slow 1.08 V 125 C  cpu_clk, core_clk  1.705            1.113
+typ 1.20 V 25 C    core_clk, cpu_clk  4.846            0.638
+typ 1.20 V 25 C    cpu_clk, core_clk  4.066            0.552
+fast 1.32 V -40 C  core_clk, cpu_clk  5.693            0.418
+fast 1.32 V -40 C  cpu_clk, core_clk  5.339            0.283
 ================== ================== ================ ================
 
 The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
-timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to FIGURE_TBD
-later or FIGURE_TBD earlier than core_clk at the block's pins, at every corner (release 1.2 allowed 0.329 and
-0.286 ns at 117.5 MHz, release 1.1 0.314 and 0.256 ns, release 1.0 0.363 and 0.244 ns). FIGURE_TBD: which
-check limits each. The flow's hold repairs give these paths 0.15 ns more margin than the others for this
-purpose.
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.368 ns
+later or 0.233 ns earlier than core_clk at the block's pins, at every corner (release 1.2 allowed 0.329 and
+0.286 ns, release 1.1 0.314 and 0.256 ns, release 1.0 0.363 and 0.244 ns). Both limits come from hold at the
+fast corner, so they hold at 117.5 MHz as well. The flow's hold repairs give these paths 0.15 ns more margin
+than the others for this purpose.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,17 +108,22 @@ Speed grades
 
 The block is laid out once, for core_clk at 130 MHz. Its constraints take the grade from ``FMT_GRADE_MHZ``,
 130 unless it names 117.5, which gives the clocks of releases 1.0 to 1.2 (core_clk 8.51 ns, cpu_clk 17.02 ns)
-with the same port budgets and uncertainty. The one layout serves both grades:
+with the same uncertainty and data port budgets. The one layout serves both grades:
 
 =========  ==================  ===================  ===================  =====================================
 Grade      core_clk, cpu_clk   Setup, func, slow    Hold, worst corner   Source
 =========  ==================  ===================  ===================  =====================================
-130 MHz    7.692, 15.384 ns    FIGURE_TBD           FIGURE_TBD           record run of release 1.3 at 3c8deb2
-117.5 MHz  8.51, 17.02 ns      FIGURE_TBD           FIGURE_TBD           the same layout timed again at
+130 MHz    7.692, 15.384 ns    +0.402 ns            +0.133 ns (fast)     record run of release 1.3 at 3c8deb2
+117.5 MHz  8.51, 17.02 ns      +1.129 ns            +0.133 ns (fast)     the same layout timed again at
                                                                          117.5 MHz (``--only timing``)
 =========  ==================  ===================  ===================  =====================================
 
-FIGURE_TBD: what a top at the slower grade keeps (views, skew left to the top).
+At 117.5 MHz the worst core_clk path, a bank read, has +1.220 ns, and the worst path of all is a crossing
+bounded by its 5.0 ns maximum delay, which does not follow the grade. Hold is the same at both grades, and so is
+the skew left to the top between core_clk and cpu_clk. The hand-off views and constraints are written at
+130 MHz. A top that runs the slower grade may time the block with them, which only adds setup margin, or time
+it flat with the constraints read at ``FMT_GRADE_MHZ=117.5``. The data ports' budgets are in ns and the same
+at both grades, and only the scan ports' functional budgets, 40% of their chain's period, follow the grade.
 
 Resets
 ------
@@ -195,14 +200,14 @@ bypassing their synchronisers.
 ========= ========== ================================ ================================== ==========
 Chain     Clock      Input                            Output                             Length
 ========= ========== ================================ ================================== ==========
-0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         FIGURE_TBD
-6         cpu_clk    scan_in[6]                       scan_out[6]                        FIGURE_TBD
-7         rc_clk     scan_in[7]                       scan_out[7]                        FIGURE_TBD
+0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         1,225 to 1,226
+6         cpu_clk    scan_in[6]                       scan_out[6]                        268
+7         rc_clk     scan_in[7]                       scan_out[7]                        366
 ========= ========== ================================ ================================== ==========
 
-The chains hold all FIGURE_TBD flops. No chain crosses a domain or ends on a synchroniser's first stage. All
-eight shift together on scan_clk, so a pattern takes FIGURE_TBD shift cycles, FIGURE_TBD at 25 MHz (1,201 in
-release 1.2 and 1,070 in release 1.1, whose table had 16 entries). The lengths are those of the record run of
+The chains hold all 7,988 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
+shift together on scan_clk, so a pattern takes 1,226 shift cycles, 49.0 us at 25 MHz (1,201 in release 1.2,
+before the lookup's copies of the LBA stage, and 1,070 in release 1.1, whose table had 16 entries). The lengths are those of the record run of
 release 1.3 at commit 3c8deb2, and the stitch is written to ``scan_chains.txt`` in the layout's reports. Since release 1.2 the registers of one
 clock gate follow each other in a chain, so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends on a register with a reset that no
 clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
@@ -211,7 +216,7 @@ gated registers shift like the others.
 The tester applies the signals in this order:
 
 #. Stop the functional clocks, hold core_rst_n, cpu_rst_n and rc_rst_n high, then set scan_mode to 1.
-#. Set scan_en to 1 and shift FIGURE_TBD scan_clk cycles.
+#. Set scan_en to 1 and shift 1,226 scan_clk cycles.
 #. Set scan_en to 0 with scan_clk stopped, give the capture pulses, and set scan_en to 1 again before the next
    shift.
 #. A reset pin may be pulsed low only while scan_clk is stopped, since it clears the flops directly.
@@ -225,8 +230,14 @@ chain's clock at 40% of its period.
 The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
 mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
 data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
-worst of them, FIGURE_TBD, has FIGURE_TBD at the fast corner in the record run of release 1.3 at commit
-3c8deb2 (``make worst-paths``).
+worst of them, from the rc_clk tree to the core_clk tree, has +0.207 ns at the fast corner in the record run
+of release 1.3 at commit 3c8deb2 (``make worst-paths``).
+
+In shift mode scan_clk reaches all three trees, and the track-buffer banks' clock pins, which lead core_clk's
+registers by design, then meet the cpu_clk registers. At the slow corner the scan_clk skew is 0.636 ns in that
+record run, over the 0.6 ns of the specification, while setup and hold in shift are met at every corner
+(+13.09 ns and +0.133 ns at worst). The block's own clock-tree check fails on it, and the release record lists
+it as open.
 
 Port budgets
 ------------
@@ -277,8 +288,8 @@ run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
 together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power at
-130 MHz (FIGURE_TBD in release 1.3, 19.3 mW at 117.5 MHz in release 1.2) and read FIGURE_TBD on VDD and
-FIGURE_TBD on VSS in the record run of release 1.3 at commit 3c8deb2. The top may therefore spend FIGURE_TBD
+130 MHz (20.0 mW in release 1.3, 19.3 mW at 117.5 MHz in release 1.2) and read 0.55 mV on VDD and 0.59 mV
+(0.05%) on VSS in the record run of release 1.3 at commit 3c8deb2. The top may therefore spend 35.4 mV (2.95%)
 on its own grid and package, measured to the block's stripes.
 
 Hand-off views
@@ -316,7 +327,9 @@ the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in the
 
 ``make handoff-views-check`` times each Liberty view back against the flat block, port by port in each mode and
 corner, and ``make signoff`` runs it (record *Hand-off views timed back*). In the functional mode every input
-requirement and output delay of the views lies within 10 ps of the flat block's. The views hold only under
+requirement and output delay of the views lies within 10 ps of the flat block's, except the setup and hold
+requirements of scan_in[3] and scan_in[4] in the record run of release 1.3, which the views give 13 to 33 ps
+earlier than the flat block. For those two ports the top should take the flat figures. The views hold only under
 three conditions, which the top must keep:
 
 * Clocks are propagated. With ideal clocks the timer takes the block's insertion delay, which lies inside the
@@ -335,6 +348,6 @@ Models behind the figures
 
 Every SRAM has Liberty views from the kit at all three corners, so no timing figure rests on a typical-only
 model. The kit's fast SRAM view is characterised at -55 C, against -40 C for the cells. The sign-off's DRC and LVS
-take the SRAMs as the kit's black boxes and do not check inside them. The power of FIGURE_TBD and the IR drop
-are estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and
-the SRAMs' share (FIGURE_TBD) comes from the kit's Liberty tables.
+take the SRAMs as the kit's black boxes and do not check inside them. The power of 20.0 mW and the IR drop are
+estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and
+the SRAMs' share (4.2 mW) comes from the kit's Liberty tables.
