@@ -46,6 +46,7 @@ layout, gate order    route      +0.530    0.000     +0.140     --        0    3
 layout, port margin   route      +0.310    0.000     +0.140     --        0    35,354  1,898,403   `scan_order_hold.rst`_
 layout, release 1.2   route      +0.310    0.000     +0.140     1         0    35,354  1,898,403   `release_1_2.rst`_
 trial, 130 MHz        tree       -0.049    -2.194    +0.100     --        --   35,417  1,898,909   `speed_grade_trial.rst`_
+layout, release 1.3   route      +0.410    0.000     +0.140     67        0    31,773  1,878,035   `release_1_3.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -67,6 +68,7 @@ trial, 130 MHz        tree       -0.049    -2.194    +0.100     --        --   3
 .. _clock_gating_1_1.rst: clock_gating_1_1.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _speed_grade_trial.rst: speed_grade_trial.rst
+.. _release_1_3.rst: release_1_3.rst
 
 The whole sign-off of the routed block at commit 51a5536 is recorded in `signoff_whole.rst`_, and the one at
 commit 0d42198, with the checker fix and the 75.6 um grid, in `signoff_0d42198.rst`_. Its worst paths are in
@@ -89,7 +91,10 @@ runs they name.
 For release 1.3 the speed grade trial, which lays out the RTL of release 1.2 at core_clk 130 MHz through the
 clock tree and sorts the failing setup endpoints by class, is in `speed_grade_trial.rst`_
 (``make speed-trial``). Its row gives the tree stage's figures on placement estimates, with setup timed by
-that target.
+that target. The record run of release 1.3 at commit 3c8deb2, which lays out the RTL changed for that grade, is
+in `release_1_3.rst`_, with the same layout timed at 117.5 MHz. Its overflow counts the gcells that global
+routing left congested after its repair (1 in release 1.2). The worst-path, cell-growth, clock-tree and views
+records now describe that run too.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst

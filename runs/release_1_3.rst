@@ -170,6 +170,11 @@ the hazard lookup's equivalence run and the proof of its range compare, the CRC 
 the lookup margin, each with its bad case, and the skew left to the top. The hand-off SDC read alone gave
 +0.413 ns setup and +0.138 ns hold at the worst corner.
 
+Global routing left 67 gcells congested after its repair, 78 tracks over capacity in all, against 1 gcell in
+release 1.2. They lie between x = 1,100 and 1,400 um and y = 400 and 700 um, crowded with the nets of the
+framer's bank header registers, which now feed the CRC. The detailed router finished with no violation and
+the sign-off's routing and DRC checks passed, so we did not pursue it.
+
 The pending rows
 ----------------
 
