@@ -50,7 +50,7 @@ share. The word's share, the seed's share and the output transform are each one 
 unit against it on random records. ``make crc-basis-check`` makes the include file again and compares it with
 the committed one, and ``make crc-basis-check-bad`` flips one matrix bit (design review R6). The CRC leaves the
 unit with the value and in the cycle of release 1.2 from the second word on. In synthesis the unit alone
-took the trial's netlist from 27,240 to 24,759 cells.
+took the trial's netlist from 27,240 to 24,759 cells (working run of commit aa0c92f).
 
 **Framer's CRC feed.** Header 0, header 1 and word 0 now enter the CRC in the three cycles after word 0, all
 from registers, and the CRC's input select is a set of one-hot feed registers. Before, the select was decoded
@@ -58,7 +58,8 @@ from the port's valid and word count in the same cycle as the 64-bit word matrix
 only the bank's header registers, which take them with word 0 as in release 1.2. A first version took core_clk
 copies of the two registers instead, which moved a write acknowledged at the edge of word 0 to the next sector
 (design review R3, 128 of 691 sectors of a unit bench). The copies are gone, and the same unit bench with
-release 1.2's sampling gave 0 errors over 691 sectors, 398 of them with a FORMAT write at word 0's edge.
+release 1.2's sampling gave 0 errors over 691 sectors, 398 of them with a FORMAT write at word 0's edge
+(working run of commit 8e113f4).
 
 **Hazard lookup.** A range holds fewer than 256 sectors, so the compare is an equality of the upper 40 bits
 with the start's or the end's and a compare of the low byte, whatever chain synthesis would build across 48
@@ -70,19 +71,20 @@ first revision's balanced 4-bit compare tree came back from synthesis as a chain
 lookup to release 1.2's: ``make hazard-compare-equivalence`` proves the compare equal for every start, count and
 LBA, ``make hazard-equivalence-sim`` runs both trackers side by side at 16, 24 and 32 entries and compares them
 in every cycle, and each has a bad case blind to a carry out of the low byte. ``make hazard-lookup-check`` now
-holds the placed slack to 0.6 ns, the 0.57 ns that the lookup lost from placement to the routed block.
+holds the placed slack to 0.6 ns, the 0.57 ns that the lookup lost from placement to the routed block in the
+working run of commit d352182.
 
 **Track-buffer banks.** The bank read leaves 0.55 ns after the macro's access and the uncertainty, and the
 trial's macros were clocked 0.54 ns after their pin registers. This is a change of the clock tree stage, not
 of the RTL. Each bank's clock pin now takes a buf_8 fed from the nearest tree buffer whose output leads the
 registers' mean arrival by 0.2 ns plus that buffer's delay, and every SRAM's own clock buffer stands beside its
 tap. The first plan delayed the 384 pin registers instead, which took them past the 2.7 ns insertion limit
-(design review P2). A lead of 0.3 ns grew to 0.47 ns once routed and took the core_clk skew to 0.604 ns, so the
-lead is 0.2 ns. The bank read is the one class planned under 0.5 ns (design review R2).
+(design review P2). A lead of 0.3 ns grew to 0.47 ns once routed and took the core_clk skew to 0.604 ns in the
+working run of commit f29abc1, so the lead is 0.2 ns. The bank read is the one class planned under 0.5 ns (design review R2).
 
 **Synthesis and repair.** Synthesis derates by 8% on top of the constraints' derate instead of 5%. At 130 MHz
-this left the lookup +0.59 ns and the framer's word share +1.12 ns after the tree in a working run, against
-+0.41 and +0.65 ns with 5%, for 15 more cells. The layout now keeps the buffers that placement's repair puts on
+this left the lookup +0.59 ns and the framer's word share +1.12 ns after the tree in the working run of commit
+2f173f3, against +0.41 and +0.65 ns with 5%, for 15 more cells. The layout now keeps the buffers that placement's repair puts on
 an input port out of later repairs. At 130 MHz a repair after the tree had moved the cpu_rst_n synchroniser's
 first stage onto such a port's net, and the sign-off's electrical check failed on an unbuffered port.
 
