@@ -28,7 +28,8 @@ The block's own trees are built to one insertion delay of at most 2.7 ns with at
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
 they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block
 (232 in release 1.3), which the top never sees. The track-buffer banks' clock pins are fed from tree
-buffers that lead their registers by about 0.2 ns, inside the block's own skew. The mean arrival at the port
+buffers that lead their registers slightly (0.2 ns in the record run of release 1.3, 0.1 ns since commit
+7033721), inside the block's own skew. The mean arrival at the port
 registers, which the port budgets count from, was this in the record run of release 1.3 at commit 3c8deb2:
 
 ========= ========== ========== ==========

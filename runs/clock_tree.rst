@@ -117,6 +117,11 @@ tree, and the banks' early pins meet the cpu_clk registers, whose tree came out 
 after routing, at 2.545 ns. The skew of 0.636 ns breaks the 0.6 ns limit there, at the slow corner only
 (0.348 ns typical, 0.208 ns fast), and the record run's own check failed on it. The flow's own report of the
 final layout, on its extraction, gives a scan_clk skew of 0.355 ns at the slow corner, so the flow did not see
-the miss. A lead of 0.3 ns had already taken core_clk to 0.604 ns in a working run, which is why the lead is
-0.2 ns. We have not tried a remedy: a smaller lead costs the bank read, the setup limit of the grade (+0.402 ns
-at sign-off), and a shorter balance chain on cpu_clk and rc_clk would move the port registers' arrival.
+the miss. A lead of 0.3 ns had already taken core_clk to 0.604 ns in a working run, which is why the record
+run's lead was 0.2 ns.
+
+After the record run, commit 7033721 set the lead to 0.1 ns. In its working run the same flow gave a scan_clk
+skew of 0.495 ns in shift at the slow corner, 0.415 ns for core_clk, an insertion delay of at most 2.542 ns and
++0.33 ns of core_clk setup at the flow's final timing, and every clock-tree check passed. A smaller lead costs
+the bank read, the setup limit of the grade (+0.402 ns at sign-off with 0.2 ns), and no sign-off run has timed
+the layout with 0.1 ns yet.

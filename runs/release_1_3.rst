@@ -80,7 +80,8 @@ of the RTL. Each bank's clock pin now takes a buf_8 fed from the nearest tree bu
 registers' mean arrival by 0.2 ns plus that buffer's delay, and every SRAM's own clock buffer stands beside its
 tap. The first plan delayed the 384 pin registers instead, which took them past the 2.7 ns insertion limit
 (design review P2). A lead of 0.3 ns grew to 0.47 ns once routed and took the core_clk skew to 0.604 ns in the
-working run of commit f29abc1, so the lead is 0.2 ns. The bank read is the one class planned under 0.5 ns (design review R2).
+working run of commit f29abc1, so the record run at 3c8deb2 was laid out with a lead of 0.2 ns. The bank read is
+the one class planned under 0.5 ns (design review R2).
 
 **Synthesis and repair.** Synthesis derates by 8% on top of the constraints' derate instead of 5%. At 130 MHz
 this left the lookup +0.59 ns and the framer's word share +1.12 ns after the tree in the working run of commit
@@ -400,8 +401,13 @@ Not run or not checked
 - In the record run the own checks' bad cases (``make signoff-own-cases``) did not run, since make stopped at
   the failed ``signoff-own``. We did not run them afterwards: in a clone beside the record run's build folder
   make would have rebuilt synthesis and the layout first.
-- The scan_clk skew in shift (0.636 ns) and the views' scan_in[3] and scan_in[4] figures (up to 33.4 ps) were
-  not diagnosed further than above, and no run has tried a remedy.
+- The views' scan_in[3] and scan_in[4] figures (up to 33.4 ps) were not diagnosed further than above, and no
+  run has tried a remedy.
+- After the record run, commit 7033721 lowered the banks' lead to 0.1 ns for the scan_clk skew in shift. Its
+  working run gave 0.495 ns there, 0.415 ns for core_clk, an insertion delay of at most 2.542 ns and +0.33 ns of
+  core_clk setup at the flow's final timing, with every clock-tree check passing. That layout differs from the
+  record run's, which every figure of this record describes, and no sign-off run has timed it yet, so its bank
+  read and the setup slack of the block are not known at sign-off.
 - Mutant 14 of ``make coverage-117`` survives and has no better test yet.
 - The power at the workload comes from the sign-off's activity without cell delays, so glitch power is left
   out, and its rise of 0.63 mW over 1.2 was not split by cause beyond the sign-off's parts.

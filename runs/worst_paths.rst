@@ -102,10 +102,11 @@ after the uncertainty. From the sign-off's setup report::
 Bank 5's clock pin takes its buf_8 from ``clkbuf_8_25_0``, 433 um from the pin, and the clock reaches the pin
 at 2.248 ns with the late derate. Its pin registers, behind their gate and two buffers, take the capture
 clock at 2.142 ns with the early derate, so in the check the macro is 0.106 ns late rather than early, and
-pessimism removal gives back 0.174 ns of the shared part. The lead of 0.2 ns that the tree stage sets at the
-midpoint of the arrivals is mostly taken by the derate on the two branches (design review R2). More margin
-would need the lead to grow, which the core_clk skew of 0.548 ns at the slow corner, macros counted, leaves
-no room for.
+pessimism removal gives back 0.174 ns of the shared part. The lead of 0.2 ns that the tree stage set in this
+run at the midpoint of the arrivals is mostly taken by the derate on the two branches (design review R2).
+More margin would need the lead to grow, which the core_clk skew of 0.548 ns at the slow corner, macros
+counted, and the scan_clk skew in shift leave no room for. Commit 7033721 has since lowered the lead to
+0.1 ns for the latter, and this record does not describe that layout.
 
 What limits the hold slack
 --------------------------
