@@ -490,12 +490,12 @@ Three changes take the lookup's compares out of synthesis's hands and its fan-ou
   bits (40 against the start, 41 against the end) and two 8-bit compares, whatever chain synthesis would build
   across 48 bits, so each bit of a copy still drives two compares an entry. It equals the plain compare for every
   start, count and LBA, and the entries hold only ranges formed as start plus count.
-* **Copies.** The entries form four groups (entry index modulo 4), and each group reads its own copy of the
-  second LBA stage. Group 0 reads the write port's stage itself, and the other three copies load at the same
-  edges from the same pin register (``word_first``, and during reset) behind one gate beside the table. Each
-  bit then fans out to a quarter of the table.
+* **Copies.** The entries form groups of at most six (entry index modulo the group count, four groups at 24
+  entries), and each group reads its own copy of the second LBA stage. Group 0 reads the write port's stage
+  itself, and the other copies load at the same edges from the same pin register (``word_first``, and during
+  reset) behind one gate beside the table. Each bit then fans out to a quarter of the table at 24 entries.
 * **Group hits.** Each group registers its own hit beside its entries, and the push in transport joins group 0.
-  lookup_hit is the OR of the four group hits, formed in the next cycle at the write port, so it has the value
+  lookup_hit is the OR of the group hits, formed in the next cycle at the write port, so it has the value
   and the cycle of release 1.2's hit register in every case.
 
 The lookup is still against every pending entry in one core cycle. Timing plan at 7.692 ns: about 3 ns from a
