@@ -428,6 +428,24 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
 Weaknesses
 ----------
 
+* At 130 MHz the locked testbench's hazard run fails in the sign-off's two-state simulator, for a reason in the
+  bench and that simulator (tb/pending), so the sign-off measures no coverage or mutants there and its
+  gate-level hazard runs fail. Coverage and mutants come from the same checks at the 117.5 MHz bench period
+  (``make coverage-117``), and the hazard run at 7.692 ns only from the four-state simulator (``make sim``,
+  ``make gate-hazard-sim``).
+* Mutant 14 of that draw survives: ``in_reset`` held at 0 in ``word_first || in_reset``, the load enable of the
+  second LBA stage and its copies, which have no reset and are read only after a word 0 has loaded them. The
+  expression is that of release 1.2; the draw did not reach it before. No test is known that could see it.
+* The banks' clocks lead their registers by 0.1 ns at the tree stage. In the record run at 3c8deb2 a lead of
+  0.2 ns gave scan_clk a skew of 0.636 ns in shift at the slow corner, over the 0.6 ns limit, which the flow's
+  own clock report (0.355 ns) did not show. The own check runs only on the final layout.
+* In the record run at 3c8deb2 the hand-off views differed from the flat block by 13 to 33 ps, over the 10 ps
+  tolerance, in the setup and hold requirements of scan_in[3] and scan_in[4], which reach scan inputs of the
+  hazard table. The cause was not found.
+* The bank read is the grade's limit: about 0.3 to 0.4 ns after the tree and at sign-off, under the 0.5 ns that
+  the plan keeps for every other class.
+* The sign-off's rtl check rests 105 of 26,483 compare points on random cycles, against 32 in release 1.2.
+
 * S3 is tested only with resolutions at most one cycle late and at the testbench's clock ratios, and only in
   simulation models of the synchronisers. The 5.0 ns bound on the crossings, which this rests on, is checked
   at sign-off.
