@@ -119,8 +119,10 @@ Grade      core_clk, cpu_clk   Setup, func, slow    Hold, worst corner   Source
                                                                          117.5 MHz (``--only timing``)
 =========  ==================  ===================  ===================  =====================================
 
-At 117.5 MHz the worst core_clk path, a bank read, has +1.220 ns, and the worst path of all is a crossing
-bounded by its 5.0 ns maximum delay, which does not follow the grade. Hold is the same at both grades, and so is
+The release candidate at commit 7e36bcd, whose banks lead by 0.1 ns instead of 0.2 ns, gave +0.343 ns at
+130 MHz and +1.123 ns at 117.5 MHz, with +0.136 ns of hold, in its release-mode run and the same timing run at
+117.5 MHz. At 117.5 MHz the worst core_clk path, a bank read, has +1.220 ns, and the worst path of all is a
+crossing bounded by its 5.0 ns maximum delay, which does not follow the grade. Hold is the same at both grades, and so is
 the skew left to the top between core_clk and cpu_clk. The hand-off views and constraints are written at
 130 MHz. A top that runs the slower grade may time the block with them, which only adds setup margin, or time
 it flat with the constraints read at ``FMT_GRADE_MHZ=117.5``. The data ports' budgets are in ns and the same

@@ -295,7 +295,14 @@ IR drop, VDD / VSS               0.545 / 0.594 mV     0.543 / 0.594 mV
 
 The own clock-tree check passed at every corner and mode. The hand-off views check failed again, on the same
 ten figures of scan_in[3] and scan_in[4] as in the record run (12.0 to 32.8 ps against the 10 ps tolerance), so
-the own checks' bad cases did not run in this run either. The simulations after it ran: RELRUN_TAIL.
+the own checks' bad cases did not run in this run either. Everything after it passed: the scan shift of every chain on the final netlist
+and its bad case, the unknown-output runs on the RTL, synthesized and placed netlists, make sim and make
+sim-bad, make gate-hazard-sim on both netlists, the metastability, zone and gate-enable runs, the reset-read
+runs at 16 and 24 entries, the hazard equivalence run and the compare's proof, the gated share (99.2%), the
+lookup check (+1.818 ns placed, at least 0.6 ns) and the CRC basis check, each with its bad case, and
+domain-skew (cpu_clk may arrive 0.360 ns late or 0.269 ns early at its pin). The make ended with exit status
+2 after 49 min 36 s, for the views check alone. The same layout timed at 117.5 MHz (``FMT_GRADE_MHZ=117.5
+signoff run ... --only timing``) gave +1.123 ns of setup and +0.136 ns of hold.
 
 A second run without ``--release`` at 5d88ae8, which differs from 3c8deb2 in documents only, rebuilt the record
 run's final DEF byte for byte (``ee7e2e95eba4``); we stopped its extra DRC by hand, so it has no verdict.
