@@ -315,7 +315,10 @@ CI
 Release 1.2 built again
 -----------------------
 
-R12_TAIL
+After the record run of 1.3, ``make signoff SIGNOFF_CORES=6 PNR_THREADS=8 SIGNOFF_FLAGS=--release`` from a
+fresh clone of a963108 with an empty build folder ended with SIGNOFF PASS under ``--release`` (30 passed;
+frozen, rebuilt, levels and faults not applicable), with the own checks, their bad cases and every simulation
+passing, exit 0 in 49 min 28 s. Its final DEF is byte for byte that of the 1.2 release run.
 
 Release 1.2 against 1.3
 -----------------------
