@@ -44,6 +44,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     [[$inst getFirstOutput] getNet] setDoNotTouch 1
   }
 }
+
+# HEADER SELECT PADDING
+# Combinational cells from the bank header registers to the next registers.
+# The padding counts in global placement only: legalization closes the gaps
+# within rows again, and the spread holds.
+set header_logic {}
+set header_outputs [get_pins -of_objects [get_cells $header_registers] -filter "direction == output"]
+foreach cell [get_fanout -from $header_outputs -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+    lappend header_logic $cell
+  }
+}
+lassign $header_logic_padding pad_left pad_right
+set_placement_padding -instances $header_logic -left $pad_left -right $pad_right
+puts "header select padding: [llength $header_logic] cells, $pad_left and $pad_right sites"
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placed_utilization [utilization]
 

@@ -158,6 +158,17 @@ set tie_gap 40.0
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
+# The framer's bank header registers feed three bank selects (send, log and
+# the CRC feed) and, through the last, the CRC's word matrix. At the target
+# density the placer packed that logic into one spot of about 170 by 230 um
+# with twice the block's pins per gcell, where global routing overflowed.
+# Padding each of its cells by this many sites, left and right, on a mean
+# width of 6.1 sites spreads it over half as much area again.
+set header_registers {
+  u_framer.g_bank*.lba* u_framer.g_bank*.format*
+  u_framer.g_bank*.band_seq* u_framer.g_bank*.write_count*
+}
+set header_logic_padding {1 2}
 
 # TIMING
 set ocv_derate 0.05
