@@ -17,6 +17,51 @@ def sinks(rows):
     return [row for row in rows if row["kind"] in ("register", "macro")]
 
 
+def table_sessions(folder):
+    return sorted(name for name in os.listdir(folder)
+                  if os.path.isfile(os.path.join(folder, name, "clock_pins.tsv")))
+
+
+def register_domains(folder, sessions):
+    # A register's functional clock, from a functional session, names its tree in shift too
+    domain = {}
+    for session in sessions:
+        if session.startswith("func_"):
+            for row in sinks(read_table(os.path.join(folder, session, "clock_pins.tsv"))):
+                domain[row["pin"]] = row["clock"]
+    return domain
+
+
+def session_trees(rows, domain):
+    trees = {}
+    for row in rows:
+        trees.setdefault(row["clock"], []).append(row)
+        if row["clock"] not in FUNCTIONAL_CLOCKS and row["pin"] in domain:
+            trees.setdefault(domain[row["pin"]], []).append(row)
+    return trees
+
+
+def tree_figures(members):
+    # Insertion delay is the latest late arrival; skew spreads the midpoints
+    insertion = max(float(row["late_ns"]) for row in members)
+    middles = [(float(row["early_ns"]) + float(row["late_ns"])) / 2 for row in members]
+    skew = max(middles) - min(middles)
+    macros = [(float(row["early_ns"]) + float(row["late_ns"])) / 2 for row in members if row["kind"] == "macro"]
+    return insertion, skew, macros
+
+
+def folder_figures(folder):
+    """{(session, tree): (sinks, insertion, skew, macro midpoints)} of a folder of tables"""
+    sessions = table_sessions(folder)
+    domain = register_domains(folder, sessions)
+    figures = {}
+    for session in sessions:
+        rows = sinks(read_table(os.path.join(folder, session, "clock_pins.tsv")))
+        for tree, members in session_trees(rows, domain).items():
+            figures[(session, tree)] = (len(members), *tree_figures(members))
+    return figures, domain
+
+
 def main():
     parser = argparse.ArgumentParser(description="Insertion delay and skew of each functional clock at every corner and mode")
     parser.add_argument("tables", help="folder with one MODE_CORNER folder per timing session")
@@ -24,43 +69,23 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=0.6)
     arguments = parser.parse_args()
 
-    sessions = sorted(name for name in os.listdir(arguments.tables)
-                      if os.path.isfile(os.path.join(arguments.tables, name, "clock_pins.tsv")))
-    if not sessions:
+    if not table_sessions(arguments.tables):
         sys.exit(f"FAIL no clock tables in {arguments.tables}")
-
-    # A register's functional clock, from a functional session, names its tree in shift too
-    domain = {}
-    for session in sessions:
-        if session.startswith("func_"):
-            for row in sinks(read_table(os.path.join(arguments.tables, session, "clock_pins.tsv"))):
-                domain[row["pin"]] = row["clock"]
+    figures, domain = folder_figures(arguments.tables)
 
     failures = 0
     print(f"{'session':<12} {'tree':<10} {'sinks':>6} {'insertion_ns':>13} {'skew_ns':>8} {'macro_ns':>15}  verdict")
-    for session in sessions:
-        rows = sinks(read_table(os.path.join(arguments.tables, session, "clock_pins.tsv")))
-        trees = {}
-        for row in rows:
-            trees.setdefault(row["clock"], []).append(row)
-            if row["clock"] not in FUNCTIONAL_CLOCKS and row["pin"] in domain:
-                trees.setdefault(domain[row["pin"]], []).append(row)
-        for tree in sorted(trees):
-            members = trees[tree]
-            # Insertion delay is the latest late arrival; skew spreads the midpoints
-            insertion = max(float(row["late_ns"]) for row in members)
-            middles = [(float(row["early_ns"]) + float(row["late_ns"])) / 2 for row in members]
-            skew = max(middles) - min(middles)
-            macros = [(float(row["early_ns"]) + float(row["late_ns"])) / 2 for row in members if row["kind"] == "macro"]
-            macro_text = f"{min(macros):.3f}..{max(macros):.3f}" if macros else "-"
-            problems = []
-            if insertion > arguments.insertion_limit:
-                problems.append(f"insertion over {arguments.insertion_limit}")
-            if skew > arguments.skew_limit:
-                problems.append(f"skew over {arguments.skew_limit}")
-            failures += len(problems)
-            verdict = "FAIL " + ", ".join(problems) if problems else "ok"
-            print(f"{session:<12} {tree:<10} {len(members):>6} {insertion:>13.3f} {skew:>8.3f} {macro_text:>15}  {verdict}")
+    for session, tree in sorted(figures):
+        count, insertion, skew, macros = figures[(session, tree)]
+        macro_text = f"{min(macros):.3f}..{max(macros):.3f}" if macros else "-"
+        problems = []
+        if insertion > arguments.insertion_limit:
+            problems.append(f"insertion over {arguments.insertion_limit}")
+        if skew > arguments.skew_limit:
+            problems.append(f"skew over {arguments.skew_limit}")
+        failures += len(problems)
+        verdict = "FAIL " + ", ".join(problems) if problems else "ok"
+        print(f"{session:<12} {tree:<10} {count:>6} {insertion:>13.3f} {skew:>8.3f} {macro_text:>15}  {verdict}")
 
     for clock in FUNCTIONAL_CLOCKS:
         if clock not in domain.values():
