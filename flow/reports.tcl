@@ -28,24 +28,66 @@ proc latency_figures {arrivals} {
   return [list [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Insertion delay and skew of each functional clock in each scene where it
-# exists, with the SRAM clock pins beside them
-proc report_clock_trees {name} {
-  set lines {}
-  lappend lines [format "%-12s %-12s %7s %9s %9s %9s %9s %9s %9s" \
-    scene clock sinks mean_ns min_ns max_ns skew_ns macro_min macro_max]
-  foreach scene [lmap scene [sta::scenes] {$scene name}] {
-    set clocks [expr {[scene_mode $scene] eq "func" ? $::tree_clocks : {scan_clk}}]
-    set_mode [scene_mode $scene]
-    foreach clock $clocks {
-      lassign [latency_figures [clock_arrivals $clock $scene]] count mean low high
-      lassign [latency_figures [clock_arrivals $clock $scene macros]] macro_count macro_mean macro_low macro_high
-      lappend lines [format "%-12s %-12s %7d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" \
-        $scene $clock $count $mean $low $high [expr {$high - $low}] $macro_low $macro_high]
+# CLOCK TREES
+# The own clock-tree check's tables, one MODE_CORNER folder for each scene:
+# every register and SRAM clock pin of each clock, as the check's sessions
+# list them, with its early and late arrival of a rising edge in that scene
+set clock_check_script [file join [file dirname [info script]] check_clock_tree.py]
+
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set early ""
+  set late ""
+  foreach {match low high} [regexp -all -inline {\) r +(-?[0-9.]+):(-?[0-9.]+)} $text] {
+    if {$early eq "" || $low < $early} {
+      set early $low
+    }
+    if {$late eq "" || $high > $late} {
+      set late $high
     }
   }
+  return [list $early $late]
+}
+
+proc write_clock_tables {folder} {
+  file delete -force $folder
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set mode [scene_mode $scene]
+    set_mode $mode
+    set session ${mode}_[scene_corner $scene]
+    file mkdir $folder/$session
+    set handle [open $folder/$session/clock_pins.tsv w]
+    puts $handle "clock\tpin\tkind\tearly_ns\tlate_ns\tslew_ns"
+    foreach clock [all_clocks] {
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        lassign [clock_arrival $pin $scene] early late
+        if {$early eq ""} {
+          continue
+        }
+        set is_macro [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+        puts $handle [format "%s\t%s\t%s\t%.4f\t%.4f\t-" [get_name $clock] [get_full_name $pin] \
+          [expr {$is_macro ? "macro" : "register"}] $early $late]
+      }
+    }
+    close $handle
+  }
   set_mode func
-  write_report $name "[join $lines \n]\n"
+}
+
+# Insertion delay and skew of every tree in every scene, judged by the own
+# check's script on the stage's parasitics. A broken limit is reported and
+# printed, and the stage goes on.
+proc report_clock_trees {name} {
+  set folder $::build_dir/reports/clock_trees/[file rootname $name]
+  write_clock_tables $folder
+  set status [catch {exec $::env(FLOW_PYTHON) $::clock_check_script $folder 2>@1} text]
+  if {$status && ![string match "*FAIL clock trees*" $text]} {
+    fail "clock-tree check did not run: $text"
+  }
+  write_report $name "$text\n"
+  if {$status} {
+    puts "FLOW-WARNING clock trees over the specification's limits, see reports/$name"
+  }
 }
 
 # TIMING SUMMARY
