@@ -445,6 +445,17 @@ PATHS_DIR ?= build/paths
 worst-paths:
 	$(PYTHON3) flow/worst_paths.py $(SIGNOFF_RUN_DIR) --out $(PATHS_DIR) --jobs 3
 
+# CLOCK-TREE CORRELATION
+# Each tree's insertion delay and skew from the own check's tables, on the
+# flow's extraction, beside the same sessions on a sign-off run's parasitics,
+# with the sink nets behind each difference over 0.1 ns
+CORRELATION_DIR ?= build/correlation
+
+.PHONY: clock-tree-correlation
+clock-tree-correlation: $(CHECK_TABLES)
+	$(PYTHON3) flow/clock_tree_correlation.py --layout $(PNR_DIR) --signoff $(SIGNOFF_RUN_DIR) --flow-tables $(CHECK_DIR) \
+		--out $(CORRELATION_DIR) --jobs 4
+
 # DOMAIN SKEW
 # The core_clk to cpu_clk skew that the top may spend at the pins, from the
 # slack of the paths between the two at each corner of a sign-off run
