@@ -99,7 +99,7 @@ Write elastic buffer, A / B  leaf (core_clk / rc_clk)   --                    63
 ===========================  =========================  ====================  ============
 
 The tree stage put the core_clk registers' mean at 2.346 ns and balanced cpu_clk (7 buffers) and rc_clk (9
-buffers) to it. The own clock-tree check of the same run, at the sign-off's extraction corners, gave (release
+buffers) to it. The own clock-tree check of the same run, on the flow's final extraction, gave (release
 1.2's record run at 09b205b for comparison):
 
 ==================  ===================  ===================  ===================  ===================
@@ -125,3 +125,8 @@ skew of 0.495 ns in shift at the slow corner, 0.415 ns for core_clk, an insertio
 +0.33 ns of core_clk setup at the flow's final timing, and every clock-tree check passed. A smaller lead costs
 the bank read, the setup limit of the grade (+0.402 ns at sign-off with 0.2 ns), and no sign-off run has timed
 the layout with 0.1 ns yet.
+
+The flow's clock-tree report has since counted as the check does, at every stage from the tree on, and the
+record *Clock-tree report against the own check and the sign-off's extraction* sets the check's figures
+beside the sign-off's parasitics. The record run's layout reads 0.601 ns at global routing with the new
+report, and 0.532 ns on the sign-off's parasitics.
