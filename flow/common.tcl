@@ -113,6 +113,9 @@ proc read_constraints {{file ""} {mode ""}} {
   set_timing_derate -early [expr {1.0 - $::ocv_derate}]
   set_timing_derate -late [expr {1.0 + $::ocv_derate}]
   source $::rc_script
+  foreach {layer ohms} $::cut_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
   gate_clock_early
 }
 

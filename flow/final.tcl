@@ -21,7 +21,13 @@ foreach mode {func shift} {
 set_extraction_rules_file $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final/$design_name.spef
-read_spef $build_dir/final/$design_name.spef
+foreach corner $session_corners {
+  set spef $build_dir/final/${design_name}_$corner.spef
+  exec $::env(FLOW_PYTHON) [file join [file dirname [info script]] spef_corner.py] \
+    $build_dir/final/$design_name.spef $spef --factor [dict get $corner_capacitance $corner]
+  read_spef -corner $corner $spef
+  read_spef -corner shift_$corner $spef
+}
 
 # REPORTS
 report_timing_summary final_timing_summary.txt

@@ -34,6 +34,10 @@ set corner_views {
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set rc_script $platform_dir/setRC.tcl
+# Resistance of one cut in ohms, the technology LEF's, which the sign-off
+# extracts with. The RC script sets a tenth of it, and extraction reads the
+# cuts' resistance from the database.
+set cut_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
