@@ -492,12 +492,18 @@ CHECK_SESSIONS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode
 CHECK_TABLES = $(foreach session,$(CHECK_SESSIONS),$(CHECK_DIR)/$(session)/clock_pins.tsv)
 CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-$(CHECK_DIR)/%/clock_pins.tsv: $(PNR_DIR)/final.odb flow/measure_timing.tcl flow/settings.tcl flow/corners.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
-	@mkdir -p $(@D)
-	CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_OUT=$(@D) \
-		CHECK_NETLIST=$(PNR_DIR)/final/moraine_fmt.v CHECK_SPEF=$(PNR_DIR)/final/moraine_fmt.spef \
+# check_session mode, corner: the corner's own extraction, as the sign-off
+# scales it, and not the nominal one
+define check_session
+$(CHECK_DIR)/$(1)_$(2)/clock_pins.tsv: $(PNR_DIR)/final.odb flow/measure_timing.tcl flow/settings.tcl flow/corners.tcl \
+		$(PNR_SDC) $(PNR_SHIFT_SDC) $(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(2)).spef
+	@mkdir -p $$(@D)
+	CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$$(@D) \
+		CHECK_NETLIST=$(PNR_DIR)/final/moraine_fmt.v CHECK_SPEF=$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(2)).spef \
 		FLOW_SDC=$(PNR_SDC) FLOW_SHIFT_SDC=$(PNR_SHIFT_SDC) $(TIMER) flow/measure_timing.tcl \
-		> $(@D)/measure.log 2>&1 || (tail -25 $(@D)/measure.log; exit 1)
+		> $$(@D)/measure.log 2>&1 || (tail -25 $$(@D)/measure.log; exit 1)
+endef
+$(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call check_session,$(mode),$(corner)))))
 
 .PHONY: signoff-own signoff-own-cases
 signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(PNR_DIR)/4_global_place.odb $(PNR_DIR)/6_detail_place.odb
