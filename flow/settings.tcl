@@ -235,7 +235,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # TIMING REPAIR
 # Hold into the SRAMs needs a margin that survives extraction
 set hold_margin 0.1
-set setup_margin 0.0
+# Setup is repaired to a margin: with the cuts' true resistance the routed
+# block read 0.2 ns less on the framer's spread header selects than global
+# routing did, and the repair at zero left +0.10 ns
+set setup_margin 0.2
 # Input ports take more: the sign-off timed their hold lower than the flow
 # by up to 0.034 ns in the functional mode and 0.066 ns in shift at the fast
 # corner, where paths between registers differ by 0.007 ns at the median.
