@@ -55,6 +55,19 @@ proc port_location {term} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]]
 }
 
+proc distance {inst term} {
+  lassign [location $inst] x y
+  lassign [port_location $term] port_x port_y
+  return [expr {abs($x - $port_x) + abs($y - $port_y)}]
+}
+
+# A buffer that placement's repair put on an input serves as its port buffer
+# only this near the pin, in microns. Farther in, the port net is a long
+# wire, which a timing view carries only as a pin capacitance, and a top
+# then times the port differently from the flat block (scan_in[3] and
+# scan_in[4] at 130 MHz).
+set port_buffer_reach 50.0
+
 set port_buffer_count 0
 set port_buffers {}
 set port_nets {}
@@ -68,7 +81,10 @@ foreach term [$block getBTerms] {
     set unbuffered 0
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne $antenna_diode && ([[$inst getMaster] isBlock] || ![is_buffer $inst])} {
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq $antenna_diode} {
+        continue
+      }
+      if {[[$inst getMaster] isBlock] || ![is_buffer $inst] || [distance $inst $term] > $port_buffer_reach} {
         set unbuffered 1
       }
     }
