@@ -47,6 +47,7 @@ layout, port margin   route      +0.310    0.000     +0.140     --        0    3
 layout, release 1.2   route      +0.310    0.000     +0.140     1         0    35,354  1,898,403   `release_1_2.rst`_
 trial, 130 MHz        tree       -0.049    -2.194    +0.100     --        --   35,417  1,898,909   `speed_grade_trial.rst`_
 layout, release 1.3   route      +0.410    0.000     +0.140     67        0    31,773  1,878,035   `release_1_3.rst`_
+layout, port reach    route      +0.310    0.000     +0.140     83        0    31,661  1,878,312   `handoff_views_timed.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -94,7 +95,9 @@ clock tree and sorts the failing setup endpoints by class, is in `speed_grade_tr
 that target. The record run of release 1.3 at commit 3c8deb2, which lays out the RTL changed for that grade, is
 in `release_1_3.rst`_, with the same layout timed at 117.5 MHz. Its overflow counts the gcells that global
 routing left congested after its repair (1 in release 1.2). The worst-path, cell-growth, clock-tree and views
-records now describe that run too.
+records now describe that run too. For release 1.3.1 the cause of the views' difference at scan_in[3] and
+scan_in[4] is in `handoff_views_timed.rst`_, with the port reach run, which rebuilt the release run's layout
+from the tree stage on with a port buffer at the pin of both ports.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst

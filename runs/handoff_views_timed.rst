@@ -244,8 +244,133 @@ In the functional mode these ports are timed on core_clk at 40% of the period, a
 of a hazard table register (``u_hazard.g_entry[5].entry_end[20]`` and ``u_hazard.g_entry[7].entry_start[18]``),
 whose requirement the views give earlier than the flat block, optimistic for hold and pessimistic for setup.
 Every other judged figure lies within 6.3 ps (bm_wr_ready, output_max at slow). The reset pins and the shift
-mode are listed as before. We did not find why these two ports differ, and the bad view did not run in this
-run, since make stopped at the failed check.
+mode are listed as before. We did not find the cause in that run (it is given in the next section), and the bad
+view did not run, since make stopped at the failed check.
+
+Release 1.3.1
+-------------
+
+The release run of the 1.3 candidate 7e36bcd (final database ``095b0d579dab``) failed the check on the same ten
+figures, by 12.0 to 32.8 ps. We traced both ports to their first registers on both sides and compared them with
+scan_in[2], which passes.
+
+Cause
+~~~~~
+
+Every input of the block meets its port buffer within 32 um of the pin, except these two. Their first registers,
+hazard table entries 5 and 7, lie 2.45 and 2.55 mm from the west edge. Placement's repair split the two long scan
+nets with a sg13g2_buf_2 part of the way, and the tree stage took any buffer that placement had put on an input as
+its port buffer, wherever it lay, and kept it and the port net out of later repairs. The flat block at the slow
+corner, up to the scan data pin (SCD) of each port's first register:
+
+==========  ============================  ========  ===========  ==========  =================================
+Port        First cell                    Distance  Port net     Port net    Then, up to the SCD
+                                                    capacitance  resistance
+==========  ============================  ========  ===========  ==========  =================================
+scan_in[2]  port buffer (sg13g2_buf_4)    14 um     5.6 fF       12 ohm      hold6404 (sg13g2_dlygate4sd3_1)
+scan_in[3]  load_slew4453 (sg13g2_buf_2)  866 um    103.1 fF     446 ohm     rebuffer5097 (sg13g2_buf_1)
+scan_in[4]  load_slew4454 (sg13g2_buf_2)  1,143 um  183.0 fF     549 ohm     nothing
+==========  ============================  ========  ===========  ==========  =================================
+
+A Liberty view carries a port net only as the pin's capacitance, here 103.1 and 183.0 fF against 5.6 fF at
+scan_in[2]. The views' setup and hold arcs are written without driving cells, so each table entry starts from an
+ideal ramp at the pin and contains the wire's delay to the buffer. In the wrapper the SDC's sg13g2_buf_4 drives
+the pin capacitance as a lumped load. The flat timer drives the distributed wire instead and counts the wire
+within the driver's delay to the pin. The view therefore counts the wire twice in part: its capacitance at the
+driver and its resistance again in the arcs, with a slower edge at the buffer. At scan_in[4], slow corner,
+rising data:
+
+===============================  ==========  ============================
+Step                             Flat block  View in the wrapper
+===============================  ==========  ============================
+sg13g2_buf_4 delay to the pin    253.1 ps    227.7 ps
+Slew at the pin                  301.5 ps    303.3 ps
+Wire delay to load_slew4454      0.0 ps      41.6 ps, within the arcs
+Slew at load_slew4454            318.1 ps    379.3 ps, within the arcs
+load_slew4454 delay              656.9 ps    674.5 ps, within the arcs
+Sum                              910.0 ps    943.8 ps
+===============================  ==========  ============================
+
+We read the view's share of the wire in the flat block with the driving cell replaced by a 300 ps input
+transition at the pin. The 33.8 ps between the sums accounts for the 32.8 ps by which the view gives the setup
+requirement earlier. At scan_in[3] the arcs hold 17.3 ps of wire delay, and the view is 15.5 ps earlier.
+
+The rest was ruled out. With the driving cells left out on both sides and the same input transition set on the
+pin, at three of the tables' index points (18.6, 174 and 329.4 ps), the views and the flat block agree within
+0.6 ps at scan_in[2], scan_in[3] and scan_in[4]. The pin slews in the wrapper, 180 and 303 ps at slow, lie
+between the index points 174 and 329.4 ps, so the tables are interpolated, not extrapolated. The SDCs set no
+input transition. Case analysis holds scan_en at 0 on both sides, and both time the scan data pin of the first
+register, as at scan_in[2], which agrees within 0.1 ps. Neither path has a hold cell.
+
+Fix
+~~~
+
+A buffer that placement's repair put on an input now serves as the port buffer only within 50 um of the pin
+(``port_buffer_reach`` in ``flow/cts.tcl``). Farther in, the tree stage inserts a sg13g2_buf_4 at the pin in front
+of it, as at every other input, and the far buffer becomes an ordinary one that the repairs may change. 50 um lies
+above the 32 um of the farthest port buffer that the stage places itself and far below 866 um. The reset pins,
+whose buffers from placement lie 11 to 24 um in, keep theirs. We fixed the layout and not the views, because a
+Liberty pin carries a port net only as capacitance. No way of writing the views removes the difference while the
+port net is a long wire, and a top that drives a 183 fF scan input would pay for it too.
+
+Placement is unchanged. The tree stage now inserts 430 port buffers instead of 428, and the two new ones stand 14
+and 11 um from their pins, with port nets of 6.5 and 6.3 fF. They add 29 um2, and the data reach the first
+registers 366 ps (scan_in[3]) and 31 ps (scan_in[4]) sooner after the input delay at slow. From the tree stage
+on, the flow runs again on a netlist two cells larger, so the tree, the repairs and the routes are rebuilt and
+the final DEF differs throughout. The other differences below come from that rebuild, in both directions, and
+every limit holds. The closest is the scan_clk skew in shift at slow, which keeps 49 ps of its 0.6 ns limit
+against 105 ps before, and global routing leaves 13 more gcells congested after its repair.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Our run at commit 11df2df took the release run's placed database with its stage stamps, rebuilt the layout from
+the tree stage on (final database ``46e444ac72ba``) and wrote and checked the views with ``make
+handoff-views-check handoff-views-check-bad`` on 4 threads. The check passes, and the bad view still fails on its
+edited arc::
+
+  func slow   setup_required  +0.7 ps  hold_required +0.6 ps  output_max +6.7 ps  output_min -1.6 ps
+  func typ    setup_required  +0.7 ps  hold_required -2.1 ps  output_max -1.9 ps  output_min +1.1 ps
+  func fast   setup_required  +1.0 ps  hold_required -0.4 ps  output_max +1.3 ps  output_min +1.1 ps
+  PASS every judged figure within 10.0 ps, 1632 differences over it listed as exceptions or stand-ins
+
+Setup and hold requirements of the two ports, view minus flat, in ps:
+
+======  ==============  ==============  ==============  ==============
+Corner  scan_in[3]      scan_in[3]      scan_in[4]      scan_in[4]
+        7e36bcd         11df2df         7e36bcd         11df2df
+======  ==============  ==============  ==============  ==============
+slow    -15.5 / -14.2   +0.7 / +0.4     -32.8 / -31.4   +0.2 / +0.6
+typ     -12.2 / -12.0   +0.4 / -1.3     -29.0 / -28.0   -0.1 / -1.3
+fast    -9.9 / -9.8     +0.5 / 0.0      -23.5 / -20.9   +0.5 / -0.1
+======  ==============  ==============  ==============  ==============
+
+The views' pin capacitance at scan_in[3] and scan_in[4] fell from 103.1 and 183.0 fF to 6.5 and 6.3 fF. The
+reset pins and the shift mode are listed as before (the reset pins 0.86 to 2.26 ns better in the views in the
+functional mode, and shift up to 25 ps off).
+
+The layout of our run against the release run, from the sign-off's timing, placement, routing and antenna checks
+(``signoff run --only timing,placement,routing,antenna`` with its own ``--out``, all 11 passed) and the own
+checks of ``make signoff-own`` and ``make domain-skew``, all of which passed:
+
+==============================================  ================  ================
+Figure                                          Release 7e36bcd   Run at 11df2df
+==============================================  ================  ================
+Setup slack, functional, slow                   +0.343 ns         +0.325 ns
+Setup slack, functional, typical and fast (ns)  +2.137, +2.822    +2.246, +2.856
+Hold slack, worst (fast)                        +0.136 ns         +0.133 ns
+Clock skew, port skew                           0.246, 0.124 ns   0.243, 0.111 ns
+scan_clk skew in shift, slow (own, limit 0.6)   0.495 ns          0.551 ns
+cpu_clk budget at its pin, late and early       0.360, 0.269 ns   0.377, 0.242 ns
+Hold buffers and delay cells, share of area     3.17%             2.98%
+Placed cells, cell area (um2)                   31,861, 769,917   31,661, 769,476
+Congested gcells after global route's repair    70                83
+Router violations                               0                 0
+==============================================  ================  ================
+
+We repeated the run from a fresh copy of the release run's databases (9 minutes) and got the same final DEF and
+the same report. We did not run the rest of the sign-off (DRC, LVS, power, IR drop, the netlist checks and the
+simulations) on this layout. The candidate's record run covers them.
 
 Not covered
 -----------
