@@ -102,6 +102,26 @@ module moraine_fmt_tb;
   logic bc_retire = 1'b0;
   wire bc_full;
 
+  // DRIVE VARIABLES
+  // Each port follows its drive variable 1 ns later (PORT DRIVERS below).
+  logic [7:0] scan_in_drive = '0;
+  logic bm_wr_valid_drive = 1'b0;
+  logic [63:0] bm_wr_data_drive = '0;
+  logic [47:0] bm_wr_lba_drive = '0;
+  logic bm_rd_ready_drive = 1'b0;
+  logic nrz_tx_ready_drive = 1'b0;
+  logic nrz_rx_valid_drive = 1'b0;
+  logic nrz_rx_start_drive = 1'b0;
+  logic [15:0] nrz_rx_data_drive = '0;
+  logic reg_req_drive = 1'b0;
+  logic reg_write_drive = 1'b0;
+  logic [7:0] reg_addr_drive = '0;
+  logic [31:0] reg_wdata_drive = '0;
+  logic bc_push_drive = 1'b0;
+  logic [47:0] bc_start_lba_drive = '0;
+  logic [7:0] bc_count_drive = '0;
+  logic bc_retire_drive = 1'b0;
+
   // DESIGN
 
   moraine_fmt dut (
@@ -360,9 +380,9 @@ module moraine_fmt_tb;
     @(posedge core_clk);
     forever begin
       if (write_queue.size() == 0 || write_abort || core_edge + 1 < write_queue[0].start_edge) begin
-        bm_wr_valid <= #1 1'b0;
-        bm_wr_data <= #1 {$urandom, $urandom};
-        bm_wr_lba <= #1 {16'($urandom), $urandom};
+        bm_wr_valid_drive = 1'b0;
+        bm_wr_data_drive = {$urandom, $urandom};
+        bm_wr_lba_drive = {16'($urandom), $urandom};
         @(posedge core_clk);
         continue;
       end
@@ -372,9 +392,9 @@ module moraine_fmt_tb;
       write_active_lba = request.lba;
       word = 0;
       while (word < WORDS_PER_SECTOR && !write_abort) begin
-        bm_wr_valid <= #1 1'b1;
-        bm_wr_data <= #1 data_word(request.tag, word);
-        bm_wr_lba <= #1 (word == 0) ? request.lba : {16'($urandom), $urandom};
+        bm_wr_valid_drive = 1'b1;
+        bm_wr_data_drive = data_word(request.tag, word);
+        bm_wr_lba_drive = (word == 0) ? request.lba : {16'($urandom), $urandom};
         @(posedge core_clk);
         if (bm_wr_ready === 1'b1 && core_rst_n === 1'b1)
           word++;
@@ -516,13 +536,13 @@ module moraine_fmt_tb;
 
   always @(posedge core_clk)
     if (read_ready_random)
-      bm_rd_ready <= #1 ($urandom_range(0, 3) != 0);
+      bm_rd_ready_drive = ($urandom_range(0, 3) != 0);
 
   bit write_ready_random = 1'b0;
 
   always @(posedge rc_clk)
     if (write_ready_random)
-      nrz_tx_ready <= #1 ($urandom_range(0, 3) != 0);
+      nrz_tx_ready_drive = ($urandom_range(0, 3) != 0);
 
   longint release_first_edges[$];
   longint release_last_edges[$];
@@ -1181,10 +1201,10 @@ module moraine_fmt_tb;
     @(posedge cpu_clk);
     slow = (!write && address[7:2] == ADDRESS_DESC_LO[7:2]) || (write && address[7:2] == ADDRESS_DESC_HI[7:2]);
     limit = slow ? 34 : 6;
-    reg_req <= #1 1'b1;
-    reg_write <= #1 write;
-    reg_addr <= #1 address;
-    reg_wdata <= #1 write_data;
+    reg_req_drive = 1'b1;
+    reg_write_drive = write;
+    reg_addr_drive = address;
+    reg_wdata_drive = write_data;
     register_request_edge = cpu_edge;
     acknowledged = 1'b0;
     read_data = '0;
@@ -1210,10 +1230,10 @@ module moraine_fmt_tb;
     register_ack_edge = cpu_edge;
     trace($sformatf("register %s %0h: %0h%s", write ? "write" : "read", address, write ? write_data : read_data,
                     acknowledged ? "" : " (not acknowledged)"));
-    reg_req <= #1 1'b0;
-    reg_write <= #1 1'($urandom);
-    reg_addr <= #1 8'($urandom);
-    reg_wdata <= #1 $urandom;
+    reg_req_drive = 1'b0;
+    reg_write_drive = 1'($urandom);
+    reg_addr_drive = 8'($urandom);
+    reg_wdata_drive = $urandom;
     @(posedge cpu_clk);
     register_busy = 1'b0;
   endtask
@@ -1273,27 +1293,27 @@ module moraine_fmt_tb;
   task automatic band_cache_push(logic [47:0] start, logic [7:0] count);
     while (bc_full !== 1'b0)
       @(posedge core_clk);
-    bc_push <= #1 1'b1;
-    bc_start_lba <= #1 start;
-    bc_count <= #1 count;
+    bc_push_drive = 1'b1;
+    bc_start_lba_drive = start;
+    bc_count_drive = count;
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
-    bc_start_lba <= #1 {16'($urandom), $urandom};
-    bc_count <= #1 8'($urandom);
+    bc_push_drive = 1'b0;
+    bc_start_lba_drive = {16'($urandom), $urandom};
+    bc_count_drive = 8'($urandom);
   endtask
 
   task automatic band_cache_retire();
-    bc_retire <= #1 1'b1;
+    bc_retire_drive = 1'b1;
     @(posedge core_clk);
-    bc_retire <= #1 1'b0;
+    bc_retire_drive = 1'b0;
   endtask
 
   // READ-CHANNEL SENDER
 
   task automatic rx_idle();
-    nrz_rx_valid <= #1 1'b0;
-    nrz_rx_start <= #1 1'b0;
-    nrz_rx_data <= #1 16'($urandom);
+    nrz_rx_valid_drive = 1'b0;
+    nrz_rx_start_drive = 1'b0;
+    nrz_rx_data_drive = 16'($urandom);
   endtask
 
   initial begin : read_channel_sender
@@ -1348,9 +1368,9 @@ module moraine_fmt_tb;
             transfer++;
             continue;
           end
-          nrz_rx_valid <= #1 1'b1;
-          nrz_rx_start <= #1 (transfer == 0);
-          nrz_rx_data <= #1 record_transfer(header0, header1, reads[id].tag, crc, transfer);
+          nrz_rx_valid_drive = 1'b1;
+          nrz_rx_start_drive = (transfer == 0);
+          nrz_rx_data_drive = record_transfer(header0, header1, reads[id].tag, crc, transfer);
           @(posedge rc_clk);
           if (nrz_rx_ready !== 1'b1)
             seen_low = 1'b1;
@@ -1361,9 +1381,9 @@ module moraine_fmt_tb;
         idle = 0;
       end else begin
         if (rx_queue.size() > 0 && reads[rx_queue[0]].junk_before > 0 && nrz_rx_ready !== 1'b1) begin
-          nrz_rx_valid <= #1 1'b1;
-          nrz_rx_start <= #1 1'b0;
-          nrz_rx_data <= #1 16'($urandom);
+          nrz_rx_valid_drive = 1'b1;
+          nrz_rx_start_drive = 1'b0;
+          nrz_rx_data_drive = 16'($urandom);
           reads[rx_queue[0]].junk_before--;
         end else
           rx_idle();
@@ -1676,30 +1696,30 @@ module moraine_fmt_tb;
       rc_rst_n = 1'b1;
       repeat (60) begin
         @(posedge core_clk);
-        scan_in <= #1 8'($urandom);
-        bm_wr_valid <= #1 1'($urandom);
-        bm_wr_data <= #1 {$urandom, $urandom};
-        bm_wr_lba <= #1 {16'($urandom), $urandom};
-        bm_rd_ready <= #1 1'($urandom);
-        nrz_tx_ready <= #1 1'($urandom);
-        nrz_rx_valid <= #1 1'($urandom);
-        nrz_rx_start <= #1 1'($urandom);
-        nrz_rx_data <= #1 16'($urandom);
-        reg_req <= #1 1'($urandom);
-        reg_write <= #1 1'($urandom);
-        reg_addr <= #1 8'($urandom);
-        reg_wdata <= #1 $urandom;
-        bc_push <= #1 1'($urandom);
-        bc_start_lba <= #1 {16'($urandom), $urandom};
-        bc_count <= #1 8'($urandom);
-        bc_retire <= #1 1'($urandom);
+        scan_in_drive = 8'($urandom);
+        bm_wr_valid_drive = 1'($urandom);
+        bm_wr_data_drive = {$urandom, $urandom};
+        bm_wr_lba_drive = {16'($urandom), $urandom};
+        bm_rd_ready_drive = 1'($urandom);
+        nrz_tx_ready_drive = 1'($urandom);
+        nrz_rx_valid_drive = 1'($urandom);
+        nrz_rx_start_drive = 1'($urandom);
+        nrz_rx_data_drive = 16'($urandom);
+        reg_req_drive = 1'($urandom);
+        reg_write_drive = 1'($urandom);
+        reg_addr_drive = 8'($urandom);
+        reg_wdata_drive = $urandom;
+        bc_push_drive = 1'($urandom);
+        bc_start_lba_drive = {16'($urandom), $urandom};
+        bc_count_drive = 8'($urandom);
+        bc_retire_drive = 1'($urandom);
       end
       #(1.7);
       core_rst_n = 1'b0;
       cpu_rst_n = 1'b0;
       rc_rst_n = 1'b0;
-      bc_push <= #1 1'b0;
-      bc_retire <= #1 1'b0;
+      bc_push_drive = 1'b0;
+      bc_retire_drive = 1'b0;
       repeat (2)
         @(posedge core_clk);
     end else begin
@@ -1709,14 +1729,14 @@ module moraine_fmt_tb;
       rc_rst_n = 1'b0;
     end
     monitors_on = 1'b1;
-    bm_wr_valid <= #1 1'b0;
-    bm_rd_ready <= #1 1'b1;
-    nrz_tx_ready <= #1 1'b1;
-    nrz_rx_valid <= #1 1'b0;
-    nrz_rx_start <= #1 1'b0;
-    reg_req <= #1 1'b0;
-    bc_push <= #1 1'b0;
-    bc_retire <= #1 1'b0;
+    bm_wr_valid_drive = 1'b0;
+    bm_rd_ready_drive = 1'b1;
+    nrz_tx_ready_drive = 1'b1;
+    nrz_rx_valid_drive = 1'b0;
+    nrz_rx_start_drive = 1'b0;
+    reg_req_drive = 1'b0;
+    bc_push_drive = 1'b0;
+    bc_retire_drive = 1'b0;
     release_resets_together(400.0);
     while (bc_full !== 1'b0)
       @(posedge core_clk);
@@ -1868,11 +1888,11 @@ module moraine_fmt_tb;
     queue_sector(lba, $urandom, word_zero_edge);
     while (core_edge < word_zero_edge + offset - 1)
       @(posedge core_clk);
-    bc_push <= #1 1'b1;
-    bc_start_lba <= #1 lba;
-    bc_count <= #1 8'd1;
+    bc_push_drive = 1'b1;
+    bc_start_lba_drive = lba;
+    bc_count_drive = 8'd1;
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
+    bc_push_drive = 1'b0;
     while (write_word == 0)
       @(posedge core_clk);
     core_cycles(3);
@@ -2084,13 +2104,13 @@ module moraine_fmt_tb;
     pushes = 0;
     @(posedge core_clk);
     while (bc_full === 1'b0 && pushes < 40) begin
-      bc_push <= #1 1'b1;
-      bc_start_lba <= #1 48'h0000_9000 + pushes;
-      bc_count <= #1 8'd0;
+      bc_push_drive = 1'b1;
+      bc_start_lba_drive = 48'h0000_9000 + pushes;
+      bc_count_drive = 8'd0;
       pushes++;
       @(posedge core_clk);
     end
-    bc_push <= #1 1'b0;
+    bc_push_drive = 1'b0;
     core_cycles(8);
     note($sformatf("bc_full stopped the pushes after %0d", pushes));
     expect_equal("pushes taken at every edge until bc_full stops them", pushes, hazard_capacity);
@@ -2101,11 +2121,11 @@ module moraine_fmt_tb;
     // a push beyond the last place is dropped
     push_while_full_allowed = 1'b1;
     while (hazard_table.size() < hazard_capacity + 1) begin
-      bc_push <= #1 1'b1;
-      bc_start_lba <= #1 48'h0000_9100 + hazard_table.size();
-      bc_count <= #1 8'd0;
+      bc_push_drive = 1'b1;
+      bc_start_lba_drive = 48'h0000_9100 + hazard_table.size();
+      bc_count_drive = 8'd0;
       @(posedge core_clk);
-      bc_push <= #1 1'b0;
+      bc_push_drive = 1'b0;
       @(posedge core_clk);
       if (push_overflow_count > 0)
         break;
@@ -2114,13 +2134,13 @@ module moraine_fmt_tb;
     expect_equal("pushes dropped at a full table", push_overflow_count, 1);
 
     // push and retire at one edge on a full table: the retire goes first, so the push is taken
-    bc_push <= #1 1'b1;
-    bc_retire <= #1 1'b1;
-    bc_start_lba <= #1 base;
-    bc_count <= #1 8'd8;
+    bc_push_drive = 1'b1;
+    bc_retire_drive = 1'b1;
+    bc_start_lba_drive = base;
+    bc_count_drive = 8'd8;
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
-    bc_retire <= #1 1'b0;
+    bc_push_drive = 1'b0;
+    bc_retire_drive = 1'b0;
     push_while_full_allowed = 1'b0;
     core_cycles(8);
     expect_equal("hazard table size after push and retire", hazard_table.size(), hazard_capacity);
@@ -2173,13 +2193,13 @@ module moraine_fmt_tb;
 
     // push and retire at one edge on an empty table: the retire is ignored and the push taken
     core_cycles(4);
-    bc_push <= #1 1'b1;
-    bc_retire <= #1 1'b1;
-    bc_start_lba <= #1 base + 48'h200;
-    bc_count <= #1 8'd1;
+    bc_push_drive = 1'b1;
+    bc_retire_drive = 1'b1;
+    bc_start_lba_drive = base + 48'h200;
+    bc_count_drive = 8'd1;
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
-    bc_retire <= #1 1'b0;
+    bc_push_drive = 1'b0;
+    bc_retire_drive = 1'b0;
     core_cycles(8);
     check_interrupts();
     band_cache_retire();
@@ -2277,14 +2297,14 @@ module moraine_fmt_tb;
     int waited;
     if (write_word != 1)
       fail($sformatf("%s: no sector held before the retire", what));
-    bc_retire <= #1 1'b1;
-    bc_push <= #1 push;
-    bc_start_lba <= #1 start;
-    bc_count <= #1 count;
+    bc_retire_drive = 1'b1;
+    bc_push_drive = push;
+    bc_start_lba_drive = start;
+    bc_count_drive = count;
     @(posedge core_clk);
     retire_edge = core_edge;
-    bc_retire <= #1 1'b0;
-    bc_push <= #1 1'b0;
+    bc_retire_drive = 1'b0;
+    bc_push_drive = 1'b0;
     waited = 0;
     while (write_word == 1 && waited < 12) begin
       @(posedge core_clk);
@@ -2313,9 +2333,9 @@ module moraine_fmt_tb;
     queue_sector(lba, $urandom, word_zero_edge);
     while (core_edge < word_zero_edge + offset - 1)
       @(posedge core_clk);
-    bc_retire <= #1 1'b1;
+    bc_retire_drive = 1'b1;
     @(posedge core_clk);
-    bc_retire <= #1 1'b0;
+    bc_retire_drive = 1'b0;
     while (write_word == 0 && core_edge < word_zero_edge + 20)
       @(posedge core_clk);
     core_cycles(12);
@@ -2359,14 +2379,14 @@ module moraine_fmt_tb;
     while (bc_full === 1'b0 && pushes < 2 * hazard_capacity) begin
       @(posedge core_clk);
       slot = sweep_slot(pushes);
-      bc_push <= #1 1'b1;
-      bc_start_lba <= #1 sweep_start(slot);
-      bc_count <= #1 sweep_count(slot);
+      bc_push_drive = 1'b1;
+      bc_start_lba_drive = sweep_start(slot);
+      bc_count_drive = sweep_count(slot);
       pushes++;
       @(negedge core_clk);
     end
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
+    bc_push_drive = 1'b0;
     core_cycles(8);
     note($sformatf("bc_full stopped the fill after %0d pushes", pushes));
     expect_equal("pushes taken from an empty table until bc_full stops them", pushes, hazard_capacity);
@@ -2378,11 +2398,11 @@ module moraine_fmt_tb;
 
     // a push at full is dropped with PUSH_OVERFLOW, and the table keeps its entries
     push_while_full_allowed = 1'b1;
-    bc_push <= #1 1'b1;
-    bc_start_lba <= #1 SWEEP_DROPPED;
-    bc_count <= #1 8'd8;
+    bc_push_drive = 1'b1;
+    bc_start_lba_drive = SWEEP_DROPPED;
+    bc_count_drive = 8'd8;
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
+    bc_push_drive = 1'b0;
     core_cycles(8);
     push_while_full_allowed = 1'b0;
     expect_equal("pushes dropped at a full table (bench model)", push_overflow_count, overflow_before + 1);
@@ -2546,20 +2566,20 @@ module moraine_fmt_tb;
       if (pushed < REWRITE_WRITES) begin
         if (full_seen === 1'b0) begin
           push = 1'b1;
-          bc_start_lba <= #1 rewrite_start(pushed);
-          bc_count <= #1 8'd8;
+          bc_start_lba_drive = rewrite_start(pushed);
+          bc_count_drive = 8'd8;
           pushed++;
         end else
           full_cycles++;
       end
-      bc_push <= #1 push;
-      bc_retire <= #1 retire;
+      bc_push_drive = push;
+      bc_retire_drive = retire;
       cycles++;
       @(negedge core_clk);
     end
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
-    bc_retire <= #1 1'b0;
+    bc_push_drive = 1'b0;
+    bc_retire_drive = 1'b0;
     if (cycles >= 40000)
       fail($sformatf("band rewrite not done within 40000 cycles (%0d pushed, %0d retired)", pushed, retired));
     stall_cycles = 0;
@@ -2642,7 +2662,7 @@ module moraine_fmt_tb;
     check_band_finished(read_next_index);
 
     read_ready_random = 1'b0;
-    bm_rd_ready <= #1 1'b1;
+    bm_rd_ready_drive = 1'b1;
     check_read_descriptors(0);
     check_counters();
     check_interrupts();
@@ -2778,7 +2798,7 @@ module moraine_fmt_tb;
     rc_cycles(400);
     wait_until_sent(60);
     write_ready_random = 1'b0;
-    nrz_tx_ready <= #1 1'b1;
+    nrz_tx_ready_drive = 1'b1;
     check_write_log();
     check_read_descriptors(0);
     check_counters();
@@ -3096,18 +3116,18 @@ module moraine_fmt_tb;
 
     // first cycle after the release: a sector that overlapped the old entries, and a retire
     queue_sector(48'h500, $urandom);
-    bc_retire <= #1 1'b1;
+    bc_retire_drive = 1'b1;
     @(posedge core_clk);
-    bc_retire <= #1 1'b0;
+    bc_retire_drive = 1'b0;
     while (bc_full !== 1'b0)
       @(posedge core_clk);
-    bc_push <= #1 1'b1;
-    bc_retire <= #1 1'b1;
-    bc_start_lba <= #1 48'h700;
-    bc_count <= #1 8'd1;
+    bc_push_drive = 1'b1;
+    bc_retire_drive = 1'b1;
+    bc_start_lba_drive = 48'h700;
+    bc_count_drive = 8'd1;
     @(posedge core_clk);
-    bc_push <= #1 1'b0;
-    bc_retire <= #1 1'b0;
+    bc_push_drive = 1'b0;
+    bc_retire_drive = 1'b0;
     wait_sector_taken(1, 5);
     if (sectors.size() > 0 && sectors[0].first_edge > release_edge + 8)
       fail($sformatf("bm_wr opened %0d edges after core reset (by 8)", sectors[0].first_edge - release_edge));
@@ -3289,7 +3309,7 @@ module moraine_fmt_tb;
     release_edge = core_edge;
     write_abort = 1'b0;
     rx_abort = 1'b0;
-    nrz_rx_valid <= #1 1'b0;
+    nrz_rx_valid_drive = 1'b0;
     queue_sector(next_lba, $urandom);
     fork
       register_access(1'b0, ADDRESS_ID, 32'h0, data, acknowledged);
@@ -3506,5 +3526,115 @@ module moraine_fmt_tb;
     $display("BENCH FAIL");
     $finish;
   end
+
+  // PORT DRIVERS
+  // A port takes the value of its drive variable 1 ns after each change,
+  // through a nonblocking assignment in a child process. A drive then never
+  // moves the time of its own process, and the drives of one step land
+  // together. The sign-off's simulator runs a delayed nonblocking assignment
+  // in an initial process as a blocking one, which this avoids. The drivers
+  // stand last so that every process above keeps its random seed.
+
+  always @(scan_in_drive)
+    fork
+      automatic logic [7:0] value = scan_in_drive;
+      #1 scan_in <= value;
+    join_none
+
+  always @(bm_wr_valid_drive)
+    fork
+      automatic logic value = bm_wr_valid_drive;
+      #1 bm_wr_valid <= value;
+    join_none
+
+  always @(bm_wr_data_drive)
+    fork
+      automatic logic [63:0] value = bm_wr_data_drive;
+      #1 bm_wr_data <= value;
+    join_none
+
+  always @(bm_wr_lba_drive)
+    fork
+      automatic logic [47:0] value = bm_wr_lba_drive;
+      #1 bm_wr_lba <= value;
+    join_none
+
+  always @(bm_rd_ready_drive)
+    fork
+      automatic logic value = bm_rd_ready_drive;
+      #1 bm_rd_ready <= value;
+    join_none
+
+  always @(nrz_tx_ready_drive)
+    fork
+      automatic logic value = nrz_tx_ready_drive;
+      #1 nrz_tx_ready <= value;
+    join_none
+
+  always @(nrz_rx_valid_drive)
+    fork
+      automatic logic value = nrz_rx_valid_drive;
+      #1 nrz_rx_valid <= value;
+    join_none
+
+  always @(nrz_rx_start_drive)
+    fork
+      automatic logic value = nrz_rx_start_drive;
+      #1 nrz_rx_start <= value;
+    join_none
+
+  always @(nrz_rx_data_drive)
+    fork
+      automatic logic [15:0] value = nrz_rx_data_drive;
+      #1 nrz_rx_data <= value;
+    join_none
+
+  always @(reg_req_drive)
+    fork
+      automatic logic value = reg_req_drive;
+      #1 reg_req <= value;
+    join_none
+
+  always @(reg_write_drive)
+    fork
+      automatic logic value = reg_write_drive;
+      #1 reg_write <= value;
+    join_none
+
+  always @(reg_addr_drive)
+    fork
+      automatic logic [7:0] value = reg_addr_drive;
+      #1 reg_addr <= value;
+    join_none
+
+  always @(reg_wdata_drive)
+    fork
+      automatic logic [31:0] value = reg_wdata_drive;
+      #1 reg_wdata <= value;
+    join_none
+
+  always @(bc_push_drive)
+    fork
+      automatic logic value = bc_push_drive;
+      #1 bc_push <= value;
+    join_none
+
+  always @(bc_start_lba_drive)
+    fork
+      automatic logic [47:0] value = bc_start_lba_drive;
+      #1 bc_start_lba <= value;
+    join_none
+
+  always @(bc_count_drive)
+    fork
+      automatic logic [7:0] value = bc_count_drive;
+      #1 bc_count <= value;
+    join_none
+
+  always @(bc_retire_drive)
+    fork
+      automatic logic value = bc_retire_drive;
+      #1 bc_retire <= value;
+    join_none
 
 endmodule

@@ -81,6 +81,17 @@ module arrival_queue_tb;
   logic bc_retire = 1'b0;
   wire bc_full;
 
+  // DRIVE VARIABLES
+  // Each port follows its drive variable 1 ns later (PORT DRIVERS below).
+  logic bm_rd_ready_drive = 1'b1;
+  logic nrz_rx_valid_drive = 1'b0;
+  logic nrz_rx_start_drive = 1'b0;
+  logic [15:0] nrz_rx_data_drive = '0;
+  logic reg_req_drive = 1'b0;
+  logic reg_write_drive = 1'b0;
+  logic [7:0] reg_addr_drive = '0;
+  logic [31:0] reg_wdata_drive = '0;
+
   // DESIGN
 
   moraine_fmt dut (
@@ -188,10 +199,10 @@ module arrival_queue_tb;
                                  output logic [31:0] read_data);
     int waited;
     @(posedge cpu_clk);
-    reg_req <= #1 1'b1;
-    reg_write <= #1 write;
-    reg_addr <= #1 address;
-    reg_wdata <= #1 write_data;
+    reg_req_drive = 1'b1;
+    reg_write_drive = write;
+    reg_addr_drive = address;
+    reg_wdata_drive = write_data;
     waited = 0;
     do begin
       @(posedge cpu_clk);
@@ -200,7 +211,7 @@ module arrival_queue_tb;
         $fatal(1, "register access to %0h never acknowledged", address);
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
-    reg_req <= #1 1'b0;
+    reg_req_drive = 1'b0;
     @(posedge cpu_clk);
   endtask
 
@@ -253,15 +264,15 @@ module arrival_queue_tb;
     header1 = header_one(record_band_seq(id), 32'(id));
     crc = record_crc(header0, header1, record_tag(id));
     for (int transfer = 0; transfer < TRANSFERS_PER_RECORD; transfer++) begin
-      nrz_rx_valid <= #1 1'b1;
-      nrz_rx_start <= #1 (transfer == 0);
-      nrz_rx_data <= #1 record_transfer(header0, header1, record_tag(id), crc, transfer);
+      nrz_rx_valid_drive = 1'b1;
+      nrz_rx_start_drive = (transfer == 0);
+      nrz_rx_data_drive = record_transfer(header0, header1, record_tag(id), crc, transfer);
       @(posedge rc_clk);
       if (nrz_rx_ready !== 1'b1)
         seen_low = 1'b1;
     end
-    nrz_rx_valid <= #1 1'b0;
-    nrz_rx_start <= #1 1'b0;
+    nrz_rx_valid_drive = 1'b0;
+    nrz_rx_start_drive = 1'b0;
   endtask
 
   initial begin : read_channel
@@ -306,7 +317,7 @@ module arrival_queue_tb;
 
   always @(posedge core_clk)
     if (read_stall > 0)
-      bm_rd_ready <= #1 ($urandom_range(99) >= read_stall);
+      bm_rd_ready_drive = ($urandom_range(99) >= read_stall);
 
   always @(posedge core_clk) begin
     int id;
@@ -399,5 +410,61 @@ module arrival_queue_tb;
     $fatal(1, "watchdog: the run did not finish (%0d records sent, %0d verdicts, %0d sectors released)",
            sent, verdicts, released);
   end
+
+  // PORT DRIVERS
+  // A port takes the value of its drive variable 1 ns after each change,
+  // through a nonblocking assignment in a child process. A drive then never
+  // moves the time of its own process, and the drives of one step land
+  // together. The sign-off's simulator runs a delayed nonblocking assignment
+  // in an initial process as a blocking one, which this avoids. The drivers
+  // stand last so that every process above keeps its random seed.
+
+  always @(bm_rd_ready_drive)
+    fork
+      automatic logic value = bm_rd_ready_drive;
+      #1 bm_rd_ready <= value;
+    join_none
+
+  always @(nrz_rx_valid_drive)
+    fork
+      automatic logic value = nrz_rx_valid_drive;
+      #1 nrz_rx_valid <= value;
+    join_none
+
+  always @(nrz_rx_start_drive)
+    fork
+      automatic logic value = nrz_rx_start_drive;
+      #1 nrz_rx_start <= value;
+    join_none
+
+  always @(nrz_rx_data_drive)
+    fork
+      automatic logic [15:0] value = nrz_rx_data_drive;
+      #1 nrz_rx_data <= value;
+    join_none
+
+  always @(reg_req_drive)
+    fork
+      automatic logic value = reg_req_drive;
+      #1 reg_req <= value;
+    join_none
+
+  always @(reg_write_drive)
+    fork
+      automatic logic value = reg_write_drive;
+      #1 reg_write <= value;
+    join_none
+
+  always @(reg_addr_drive)
+    fork
+      automatic logic [7:0] value = reg_addr_drive;
+      #1 reg_addr <= value;
+    join_none
+
+  always @(reg_wdata_drive)
+    fork
+      automatic logic [31:0] value = reg_wdata_drive;
+      #1 reg_wdata <= value;
+    join_none
 
 endmodule
