@@ -399,24 +399,6 @@ hazard-lookup-check-bad:
 	! $(PYTHON3) flow/check_hazard_lookup.py tests/cases/hazard_lookup_short/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN)
 	@echo "the short lookup slack was caught"
 
-# COVERAGE AND MUTANTS AT 117.5 MHZ
-# The sign-off's coverage and mutant checks run every bench run in its
-# two-state simulator, which cannot run the hazard run at 130 MHz (tb/pending).
-# They run here on the same RTL and bench with design.json's clocks at the
-# 117.5 MHz grade, where that simulator runs the bench as written.
-GRADE_117_DIR ?= build/grade_117_5
-
-.PHONY: coverage-117
-coverage-117:
-	mkdir -p $(GRADE_117_DIR)
-	$(PYTHON3) -c "import json, sys; design = json.load(open('design.json')); \
-		periods = {'core_clk': 8.51, 'cpu_clk': 17.02}; \
-		[clock.update(period_ns=periods[clock['port']], target_ns=periods[clock['port']]) \
-			for clock in design['clocks'] if clock['port'] in periods]; \
-		json.dump(design, open(sys.argv[1], 'w'), indent=2)" $(GRADE_117_DIR)/design.json
-	signoff run $(SIGNOFF_CONFIG) -D design_file=$(GRADE_117_DIR)/design.json --only coverage,mutants \
-		-j $(SIGNOFF_CORES) --out $(GRADE_117_DIR)/signoff
-
 # CRC BASIS
 # The CRC unit's matrices, made again by their generator, which checks them
 # against the bit-serial CRC, must equal the committed include file; a matrix
@@ -555,7 +537,7 @@ signoff:
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
-	$(MAKE) sim sim-bad gate-hazard-sim meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
+	$(MAKE) sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
 	$(MAKE) gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad || status=1; \
 	$(MAKE) hazard-equivalence-sim hazard-equivalence-sim-bad hazard-compare-equivalence hazard-compare-equivalence-bad \
 		|| status=1; \

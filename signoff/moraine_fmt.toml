@@ -1,11 +1,6 @@
 include = "signoff/moraine_fmt.limits.toml"
-design = "$design_file"
+design = "design.json"
 related_clocks = [["core_clk", "cpu_clk"]]
-
-# The bench's own view of the design; make coverage-117 gives another that runs
-# the same bench at the 117.5 MHz grade for coverage and mutants (tb/pending)
-[vars]
-design_file = "design.json"
 
 [files]
 synth = "build/syn/moraine_fmt.v"
