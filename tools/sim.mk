@@ -229,11 +229,10 @@ reset-read-sim-bad:
 	grep -q '^u_framer word0_hold | [0-9]* | [0-9]* | [0-9]* | [1-9]' $(RESET_READ_BAD_DIR)/checked/regs.counts
 	@echo "the read of a reset-time load was caught"
 
-# LOCKED BENCH IN THE FOUR-STATE SIMULATOR
-# make sim stands in for the sign-off's bench run of the hazard test, which
-# the sign-off's two-state simulator cannot run at 130 MHz (tb/pending). A
+# BENCH IN THE FOUR-STATE SIMULATOR
+# make sim runs every bench run beside the sign-off's two-state runs. A
 # tracker whose bc_full rises two places early must fail the hazard run's
-# fill checks.
+# fill checks there.
 .PHONY: sim-bad
 sim-bad:
 	rm -rf $(SIM_DIR)_bad
@@ -269,14 +268,3 @@ hazard-equivalence-sim-bad:
 		+random_cycles=$(HAZARD_EQ_CYCLES),HAZARD EQUIVALENCE PASS) )
 	grep -q '^ERROR: .*hazard equivalence, [0-9]* entries, cycle [0-9]*: lookup_hit 1/0' $(HAZARD_EQ_BAD_DIR)/run/run.log
 	@echo "the compare without its step was caught"
-
-# HAZARD RUN ON THE NETLISTS
-# The hazard run on the synthesized and the final netlist in Poppy at
-# design.json's period, which stands in for the sign-off's gate-level hazard
-# runs that Verilator cannot run at 130 MHz (tb/pending)
-GATE_HAZARD_DIR ?= build/gate_hazard
-
-.PHONY: gate-hazard-sim
-gate-hazard-sim: $(SYN_NETLIST) $(PNR_DIR)/final.odb
-	$(BENCH_SIM) --netlist $(SYN_NETLIST) --only +test=hazard --out $(GATE_HAZARD_DIR)/synth
-	$(BENCH_SIM) --netlist $(PNR_DIR)/final/moraine_fmt.v --only +test=hazard --out $(GATE_HAZARD_DIR)/final
