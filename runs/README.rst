@@ -10,8 +10,8 @@ is the detailed router's count. Area counts the standard cells without fill and 
 which take 1,108,836 um2. Each row that decided something has a record
 beside this file. Checks that decided something without a layout run of their own, such as the equivalence
 of the routed netlist (`equivalence_routed.rst`_), the constraints at the sign-off's timing checks
-(`constraints_signoff.rst`_) and the bench's coverage and mutants (`bench_mutants_coverage.rst`_), have a
-record but no row.
+(`constraints_signoff.rst`_), the bench's coverage and mutants (`bench_mutants_coverage.rst`_) and the
+benches' drives of release 1.3.1 (`bench_drives_1_3_1.rst`_), have a record but no row.
 
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 Run                   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)  Record
@@ -63,6 +63,7 @@ layout, port reach    route      +0.310    0.000     +0.140     83        0    3
 .. _equivalence_routed.rst: equivalence_routed.rst
 .. _constraints_signoff.rst: constraints_signoff.rst
 .. _bench_mutants_coverage.rst: bench_mutants_coverage.rst
+.. _bench_drives_1_3_1.rst: bench_drives_1_3_1.rst
 .. _power_grid_pitch.rst: power_grid_pitch.rst
 .. _signoff_0d42198.rst: signoff_0d42198.rst
 .. _hold_repair_corners.rst: hold_repair_corners.rst
