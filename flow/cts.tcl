@@ -385,6 +385,23 @@ foreach load $macro_clock_loads {
     set tap_net [[$tap getFirstOutput] getNet]
     set level [format "%.3f" [pin_arrival [[sta::db_inst_to_sta $tap] find_pin X] $clock]]
     set chosen $tap
+    # An earlier macro may have filled the tap: a copy of the tap beside it,
+    # on the same parent net, arrives with it and takes the macro instead
+    if {[input_count $tap_net] >= $tree_cluster_size} {
+      set parent [[$tap findITerm A] getNet]
+      if {[input_count $parent] >= $tree_cluster_size} {
+        fail "[$tap getName] and its parent net are full for [$macro getName]"
+      }
+      set copy [odb::dbInst_create $block [$tap getMaster] clock_tap_$index]
+      set tap_net [odb::dbNet_create $block clock_tap_${index}_net]
+      $tap_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm X] connect $tap_net
+      lassign [location $tap] x y
+      $copy setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $copy setPlacementStatus PLACED
+      set chosen $copy
+    }
   }
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -397,6 +414,9 @@ foreach load $macro_clock_loads {
   lassign [location $chosen] x y
   $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $buffer setPlacementStatus PLACED
+  if {[input_count $tap_net] > $tree_cluster_size} {
+    fail "[$tap_net getName] drives [input_count $tap_net] clock pins, over $tree_cluster_size"
+  }
   lappend macro_lines [format "%-44s %-6s %-9s %-6s %-28s %.1f um" [$macro getName] \
     [[$iterm getMTerm] getName] $clock $level [$chosen getName] $distance]
   incr index
