@@ -108,3 +108,29 @@ sim:
 
 # Bench runs for targets outside tools/, which add --out, --only and --define
 BENCH_SIM = $(PYTHON3) tools/sim.py --seed $(SIM_SEED) --threads 4
+
+# MUTANT 14
+# The RTL with in_reset held at 0 in the load enable of the second LBA stage,
+# synthesized and proved against the RTL at the ports after reset. The bad
+# case holds word_first at 0 there instead and must be found unequal (exit 1).
+MUTANT_DIR ?= build/mutants
+MUTANT_WALL_S ?= 600
+
+# mutant_proof folder, term: copy, synthesis and proof; eqcheck's exit status stays in $$status
+define mutant_proof
+rm -rf $(1) && \
+$(PYTHON3) tests/mutants/hold_term.py rtl/fmt_wr_ingress.sv lookup_load $(2) 0 $(1)/rtl && \
+mkdir -p $(1)/syn && printf '%s\n' $(RTL_LIST) > $(1)/design.f && \
+gatesyn --run-record $(1)/syn/run.json tools/synth.tcl $(1)/syn $(1)/rtl/files.f $(SYN_CONSTRAINTS) \
+	> $(1)/synth.log 2>&1 && \
+$(PYTHON3) tools/eqcheck/mutant_proof.py $(1)/syn/moraine_fmt.v $(1)/eq --files $(1)/design.f \
+	--stages $(1)/syn/stages --wall $(MUTANT_WALL_S) --threads 4; status=$$?
+endef
+
+.PHONY: mutant14-proof mutant14-proof-bad
+mutant14-proof:
+	@$(call mutant_proof,$(MUTANT_DIR)/m14,in_reset); exit $$status
+
+mutant14-proof-bad:
+	@$(call mutant_proof,$(MUTANT_DIR)/m14_bad,word_first); [ $$status -eq 1 ]
+	@echo "the stage that loads only in reset was found unequal"
