@@ -417,6 +417,41 @@ crc-basis-check-bad:
 	! $(PYTHON3) model/crc_basis.py --out $(CRC_BASIS_DIR)/bad/fmt_crc_basis.svh --flip word 3 5
 	@echo "the flipped matrix bit was caught"
 
+# MUTANT 14
+# The write intake with in_reset held at 0 in the load enable of the second
+# LBA stage, proved equal to the design at every output of the write intake
+# and hazard tracker from a reset on. Both units run side by side, and the
+# proof is a k-induction: the property checker runs the base case for 12
+# half-period steps, then ABC proves the inductive step on the same model. The
+# bad case holds word_first at 0 there instead and must fail the base case
+# with a difference (the checker's exit status 2). The proof file reads the
+# copies from build/mutants, so the folder is fixed.
+MUTANT_PAIR_DIR = build/mutants
+MUTANT_INDUCTION_FRAMES ?= 6
+
+# pair_proof copy folder, term, task: status 0 proved, 2 a difference, 3 no induction
+define pair_proof
+rm -rf $(MUTANT_PAIR_DIR)/$(1) && \
+$(PYTHON3) tests/mutants/hold_term.py rtl/fmt_wr_ingress.sv lookup_load $(2) 0 $(MUTANT_PAIR_DIR)/$(1) \
+	--module fmt_wr_ingress_mutant && \
+sby -f --prefix $(MUTANT_PAIR_DIR)/pair tests/mutants/write_lookup_property.sby $(3); status=$$?; \
+if [ $$status -eq 0 ]; then \
+	yosys-abc -c "read_aiger $(MUTANT_PAIR_DIR)/pair_$(3)/model/design_aiger.aig; fold; strash; orpos; \
+		ind -F $(MUTANT_INDUCTION_FRAMES) -v" > $(MUTANT_PAIR_DIR)/pair_$(3)/induction.log 2>&1; \
+	tail -3 $(MUTANT_PAIR_DIR)/pair_$(3)/induction.log; \
+	grep -q "Networks are equivalent" $(MUTANT_PAIR_DIR)/pair_$(3)/induction.log || status=3; \
+fi
+endef
+
+.PHONY: mutant14-proof mutant14-proof-bad
+mutant14-proof:
+	@$(call pair_proof,m14_pair,in_reset,mutant); exit $$status
+
+mutant14-proof-bad:
+	@$(call pair_proof,m14_pair_bad,word_first,bad); \
+		[ $$status -eq 2 ] || { echo "expected a difference (2), got $$status"; exit 1; }
+	@echo "the stage that loads only in reset was caught"
+
 # WORST PATHS
 # The worst setup and hold paths of a sign-off run, from its own reports and
 # a timing session on its own layout and parasitics for what they leave out

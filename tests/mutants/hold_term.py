@@ -24,6 +24,18 @@ def hold_term(lines, signal, term, value):
     return f"line {index + 1}: {expression} -> {held}"
 
 
+def rename_module(lines, name):
+    """The file's one module declaration gets the new name"""
+    pattern = re.compile(r"^(\s*module\s+)(\w+)")
+    places = [index for index, line in enumerate(lines) if pattern.match(line)]
+    if len(places) != 1:
+        sys.exit(f"{len(places)} module declarations, expected one")
+    index = places[0]
+    old = pattern.match(lines[index]).group(2)
+    lines[index] = pattern.sub(lambda match: match.group(1) + name, lines[index], count=1)
+    return old
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy the RTL with one term of one assignment held at a constant")
     parser.add_argument("source", help="the RTL file, as design.json names it")
@@ -31,6 +43,7 @@ def main():
     parser.add_argument("term", help="the signal held inside that expression")
     parser.add_argument("value", choices=["0", "1"])
     parser.add_argument("out", help="folder for the changed file and the file list")
+    parser.add_argument("--module", help="a new name for the copy's module, so that it can sit beside the original")
     arguments = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -41,6 +54,8 @@ def main():
     with open(os.path.join(ROOT, arguments.source)) as handle:
         lines = handle.readlines()
     change = hold_term(lines, arguments.signal, arguments.term, arguments.value)
+    if arguments.module:
+        change += f", module renamed {rename_module(lines, arguments.module)} -> {arguments.module}"
 
     # GENERATED COPY
     os.makedirs(arguments.out, exist_ok=True)
