@@ -433,9 +433,12 @@ Weaknesses
   gate-level hazard runs fail. Coverage and mutants come from the same checks at the 117.5 MHz bench period
   (``make coverage-117``), and the hazard run at 7.692 ns only from the four-state simulator (``make sim``,
   ``make gate-hazard-sim``).
-* Mutant 14 of that draw survives: ``in_reset`` held at 0 in ``word_first || in_reset``, the load enable of the
-  second LBA stage and its copies, which have no reset and are read only after a word 0 has loaded them. The
-  expression is that of release 1.2; the draw did not reach it before. No test is known that could see it.
+* Mutant 14 of that draw survives the bench: ``in_reset`` held at 0 in ``word_first || in_reset``, the load
+  enable of the second LBA stage and its copies, which have no reset and are read only after a word 0 has
+  loaded them. It is an equivalent mutant. A property proof shows it equal to the design at every output of
+  the write intake and hazard tracker from a reset on, and so at the block's ports, in functional mode and with
+  the release edge of the reset not counting (``make mutant14-proof``, record Mutant 14). The equivalence tool
+  gave no answer on it.
 * The banks' clocks lead their registers by 0.1 ns at the tree stage. In the record run at 3c8deb2 a lead of
   0.2 ns gave scan_clk a skew of 0.636 ns in shift at the slow corner, over the 0.6 ns limit, which the flow's
   own clock report (0.355 ns) did not show. The own check runs only on the final layout.
