@@ -578,6 +578,7 @@ signoff:
 		|| status=1; \
 	$(MAKE) gated-share register-census-bad hazard-lookup-check hazard-lookup-check-bad || status=1; \
 	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
+	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
 	exit $$status
 
