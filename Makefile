@@ -399,6 +399,25 @@ hazard-lookup-check-bad:
 	! $(PYTHON3) flow/check_hazard_lookup.py tests/cases/hazard_lookup_short/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN)
 	@echo "the short lookup slack was caught"
 
+# BENCH DRIVES
+# Every line of the benches that differs from release 1.2's, sorted by kind;
+# a line of no known kind fails, and so does a tool's pragma in a comment
+BENCH_DRIVES_DIR ?= build/bench_drives
+BENCH_DRIVES_BASE = a963108
+BENCH_FILES = tb/moraine_fmt_tb.sv tests/bench_extra/arrival_queue_tb.sv
+
+.PHONY: bench-drive-table bench-drive-table-bad
+bench-drive-table:
+	mkdir -p $(BENCH_DRIVES_DIR)
+	$(PYTHON3) tests/bench_drives/drive_table.py --base $(BENCH_DRIVES_BASE) $(BENCH_FILES) > $(BENCH_DRIVES_DIR)/table.rst
+
+bench-drive-table-bad:
+	mkdir -p $(BENCH_DRIVES_DIR)
+	sed 's|^  // PORT DRIVERS$$|  // verilator lint_off INITIALDLY\n&|' tb/moraine_fmt_tb.sv > $(BENCH_DRIVES_DIR)/pragma_tb.sv
+	! $(PYTHON3) tests/bench_drives/drive_table.py --base $(BENCH_DRIVES_BASE) \
+		tb/moraine_fmt_tb.sv=$(BENCH_DRIVES_DIR)/pragma_tb.sv > /dev/null
+	@echo "the pragma in a comment was caught"
+
 # CRC BASIS
 # The CRC unit's matrices, made again by their generator, which checks them
 # against the bit-serial CRC, must equal the committed include file; a matrix

@@ -18,6 +18,9 @@ DRIVER = [
     re.compile(r"^    join_none$"),
 ]
 
+# a comment that a tool reads is no comment
+PRAGMA = re.compile(r"lint_|verilator|synopsys|pragma|translate_")
+
 KINDS = [
     "delayed drive written to its drive variable",
     "drive variable declared",
@@ -91,7 +94,7 @@ def classify(old, new, path, misses):
                     drivers.append(port)
                     index += len(DRIVER)
                     continue
-            if line.strip().startswith("//"):
+            if line.strip().startswith("//") and not PRAGMA.search(line):
                 found_kinds["comment"][1].append(index + 1)
             elif not line.strip():
                 found_kinds["blank line"][1].append(index + 1)
