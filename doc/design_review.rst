@@ -10,7 +10,9 @@ and that review found G1 to G4. A check of the registers that load during a rese
 release 1.1 found H1, which set the table size of release 1.2, and the plan for that size was reviewed the
 same way before the RTL changed and gave T1 to T4. The plan for the 130 MHz grade of release 1.3 was reviewed
 before the RTL changed and gave P1 to P5, and a review of the revised plan and its RTL gave R1 to R6. A review of
-the hazard lookup as built gave L1 to L3 and no fault of function. Each fault below is fixed in the specification unless the row says
+the hazard lookup as built gave L1 to L3 and no fault of function. Release 1.3.1 rewrote the benches' delayed
+drives, and a review of the whole bench diff against release 1.2 by a reviewer with no part in it found that only
+drive timing changed, and gave K1 to K5. Each fault below is fixed in the specification unless the row says
 otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
@@ -424,6 +426,44 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - low
      - Description and timing plan corrected.
      - make hazard-lookup (it times every part)
+   * - K1
+     - On release 1.2's RTL at 117.5 MHz the revised benches print a verdict latency of 110 ns in the
+       sign-off's simulator, where release 1.2's record has 114 ns. The sign-off's simulator ran the old
+       drives one after another, so the framing run's word 0 reached the block 4 ns late; the four-state
+       simulator printed 110 ns with the old bench too.
+     - low
+     - None needed: 110 ns is what the bench measures as the language standard reads its drives. Every other
+       figure, the coverage and the mutant counts equal release 1.2's, and the record of the bench drives
+       states the one figure that moved.
+     - The neutrality run at release 1.2 (bench, coverage, mutants); make sim with the old and new benches,
+       logs equal byte for byte
+   * - K2
+     - A drive made at time 0, before its port's driver has started to wait on the drive variable, would be
+       lost.
+     - low
+     - Not mended in the benches, which change only their drives in this release: neither bench drives a
+       port at time 0, and both simulators landed a time-0 probe correctly.
+     - The review's trace of all 17 driven ports in every run, in both simulators
+   * - K3
+     - The bench drive table took any added line that starts with ``//`` as a comment, so a copy of the bench
+       with ``// verilator lint_off INITIALDLY`` ahead of the drivers passed it.
+     - medium
+     - A comment that a tool reads counts as another change, and the table fails on it.
+     - make bench-drive-table-bad
+   * - K4
+     - Two writes of one drive variable in one time step land as the later value alone, so a zero-width
+       pulse that the old style gave as an extra event disappears.
+     - low
+     - None needed: the block samples these ports at clock edges only, and no bench process waits on a port's
+       event.
+     - Every bench run (FIGURE lines and logs equal in both simulators)
+   * - K5
+     - The record of the bench drives cited two commits from before they were taken onto main, which a fresh
+       clone cannot find, and counted two clocked processes that write a drive variable where there are
+       three.
+     - low
+     - Cited as they stand on main; the count corrected.
+     - The record of the bench drives
 
 Weaknesses
 ----------
