@@ -468,26 +468,27 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
 Weaknesses
 ----------
 
-* At 130 MHz the locked testbench's hazard run fails in the sign-off's two-state simulator, for a reason in the
-  bench and that simulator (tb/pending), so the sign-off measures no coverage or mutants there and its
-  gate-level hazard runs fail. Coverage and mutants come from the same checks at the 117.5 MHz bench period
-  (``make coverage-117``), and the hazard run at 7.692 ns only from the four-state simulator (``make sim``,
-  ``make gate-hazard-sim``).
-* Mutant 14 of that draw survives the bench: ``in_reset`` held at 0 in ``word_first || in_reset``, the load
-  enable of the second LBA stage and its copies, which have no reset and are read only after a word 0 has
+* Mutant 14 of the sign-off's draw survives the bench: ``in_reset`` held at 0 in ``word_first || in_reset``, the
+  load enable of the second LBA stage and its copies, which have no reset and are read only after a word 0 has
   loaded them. It is an equivalent mutant. A property proof shows it equal to the design at every output of
   the write intake and hazard tracker from a reset on, and so at the block's ports, in functional mode and with
   the release edge of the reset not counting (``make mutant14-proof``, record Mutant 14). The equivalence tool
-  gave no answer on it.
-* The banks' clocks lead their registers by 0.1 ns at the tree stage. In the record run at 3c8deb2 a lead of
-  0.2 ns gave scan_clk a skew of 0.636 ns in shift at the slow corner, over the 0.6 ns limit, which the flow's
-  own clock report (0.355 ns) did not show. The own check runs only on the final layout.
-* In the record run at 3c8deb2 the hand-off views differed from the flat block by 13 to 33 ps, over the 10 ps
-  tolerance, in the setup and hold requirements of scan_in[3] and scan_in[4], which reach scan inputs of the
-  hazard table. The cause was not found.
+  gave no answer on it, so open tools stand in, with the kit's clock gate replaced by its function.
+* The banks' clocks lead their registers by 0.1 ns at the tree stage. The flow's clock-tree report now counts
+  as the own check and reads the sign-off's cut resistance, but the tree stage, on placement estimates, still
+  reads 0.1 to 0.2 ns less skew than the routed block, so a skew miss shows from global routing on.
+* The banks' early taps are chosen on the tree's estimated arrivals, and a tap that earlier macros filled gets
+  a copy on its parent net. A bank's lead is therefore whatever that tap gives once routed, not a measured
+  0.1 ns.
 * The bank read is the grade's limit: about 0.3 to 0.4 ns after the tree and at sign-off, under the 0.5 ns that
   the plan keeps for every other class.
-* The sign-off's rtl check rests 105 of 26,483 compare points on random cycles, against 32 in release 1.2.
+* The padding of the framer's header selects spreads them over half as much area again, and their own paths
+  lost slack with it (the log select into the descriptor table most). Setup is repaired to a margin of 0.2 ns
+  to keep them above the bank read.
+* A drive made at time 0 in either bench, before its port's driver waits, would be lost (K2). Neither bench
+  makes one.
+* The sign-off's rtl check rests 112 of 26,491 compare points on random cycles in the record run of release
+  1.3.1 (105 in release 1.3, 32 in release 1.2).
 
 * S3 is tested only with resolutions at most one cycle late and at the testbench's clock ratios, and only in
   simulation models of the synchronisers. The 5.0 ns bound on the crossings, which this rests on, is checked
