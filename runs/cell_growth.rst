@@ -488,3 +488,102 @@ What is doubtful or was not run:
 - The census reads names and masters only, as above, so it does not say which class the banks' own clock
   buffers fall in.
 - We did not trace the hold cells of 1.3 to the pins that they delay, as the section above did for 1.2.
+
+Release 1.3.1
+-------------
+
+The census of release 1.3.1 reads the layout of the record run of release 1.3.1 at commit 17ef597, on the RTL
+and netlist of 1.3 (the header selects padded in global placement, the technology LEF's cut resistance in the
+flow, setup repaired to a margin of 0.2 ns, port buffers at the pins, copies of the banks' early taps). We ran
+``make cell-census`` in a clone of 17ef597 with ``PNR_DIR`` set to the record run's layout and the output in a
+folder of our own, once the layout was done. Synthesis gives the 22,995 cells and 556,805 um2 of 1.3, and the
+routed block has 31,670 cells and 770,418 um2, both without fill and macros. That is 8,675 cells (38%) and
+213,613 um2 (38%) more.
+
+Cells / area (um2) added at each stage of the record run. Stages that added nothing are left out, and the
+ECO stage's fill (-230 cells) is not counted.
+
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+Class               Scan swap    Global place    Scan stitch     Detail place  Clock tree      Global route  ECO          Total
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+Scan flop swap      0 / 115,947                                                                                           0 / 115,947
+Clock tree buffers                                                             1,648 / 35,987                             1,648 / 35,987
+Port buffers                                     8 / 116                       429 / 6,222                   0 / -40      437 / 6,298
+Scan enable tree                                 1,182 / 8,606                                                            1,182 / 8,606
+Repair buffers                   2,187 / 13,920  -8 / -58        365 / 3,322   -185 / -1,263   104 / 817                  2,463 / 16,738
+Repair resizing                  0 / 169                         0 / 33        0 / 42          0 / -53       0 / -24      0 / 167
+Hold cells                                                                     956 / 13,613    262 / 3,464   618 / 4,745  1,836 / 21,822
+Tie cells                                        1,109 / 8,049                                                            1,109 / 8,049
+Total               0 / 115,947  2,187 / 14,089  2,291 / 16,712  365 / 3,355   2,848 / 54,601  366 / 4,228   618 / 4,681  8,675 / 213,613
+==================  ===========  ==============  ==============  ============  ==============  ============  ===========  ===============
+
+From ``cell_census.txt`` of our run::
+
+  stage            class           added removed resized   cells     area_um2
+  2_scan_swap      scan_swap           0       0    7988       0     115947.4
+  4_global_place   repair           3327    1140       0    2187      13920.1
+  5_scan_stitch    scan_enable      1182       0       0    1182       8605.7
+  5_scan_stitch    tie              1111       2       0    1109       8048.7
+  6_detail_place   repair            365       0       0     365       3322.2
+  8_cts            clock_tree       1648       0       0    1648      35986.8
+  8_cts            port_buffer       429       0       1     429       6221.6
+  8_cts            repair            342     527       0    -185      -1262.8
+  8_cts            hold              956       0      11     956      13613.4
+  9_global_route   hold              262       0     277     262       3463.7
+  11_eco           hold              618       0     119     618       4744.7
+  tie cells 1111 (sg13g2_tiehi 954 sg13g2_tielo 157) with 8536 loads, largest fanout 8, buffers behind them 0
+  scan enable tree: 1182 cells (scan_enable 1182), 8220 loads, 9 levels
+
+The hold-share line of each release comes from the hand-off set of its record run:
+
+===================================  =====================  =====================  =======================
+Figure                               Release 1.2 (09b205b)  Release 1.3 (3c8deb2)  Release 1.3.1 (17ef597)
+===================================  =====================  =====================  =======================
+core_clk                             117.5 MHz              130 MHz                130 MHz
+Hazard entries                       24                     24                     24
+Synthesized cells                    26,454                 22,995                 22,995
+Synthesized cell area (um2)          578,973                556,805                556,805
+Scan registers / clock gates         7,838 / 231            7,988 / 232            7,988 / 232
+Cells at detailed placement          31,337                 27,787                 27,838
+Cells after the clock tree           34,227                 30,578                 30,686
+Cells, final                         35,354                 31,773                 31,670
+Growth from synthesis (cells)        8,900 (34%)            8,778 (38%)            8,675 (38%)
+Cell area, final (um2)               789,567                769,199                770,418
+Repair buffers at global placement   2,253                  2,120                  2,187
+Clock tree buffers                   1,724                  1,694                  1,648
+Clock tree buffer area (um2)         32,933                 33,668                 35,987
+Port buffers                         439                    436                    437
+Tie cells / buffers on tie nets      1,100 / 0              1,107 / 0              1,111 / 0
+Scan enable tree cells               1,158                  1,182                  1,182
+Hold cells added by repair (census)  1,981 / 23,526 um2     2,000 / 23,311 um2     1,836 / 21,822 um2
+Hold cells added at the ECO stage    721                    732                    618
+Hold cells, hold-share report        1,993, 2.99%           2,018, 3.05%           1,865, 2.87%
+===================================  =====================  =====================  =======================
+
+The RTL is that of 1.3, so synthesis, the scan swap, the enable tree and the tie cells are the same within
+four tie cells. The layout differs from the clock tree on:
+
+- The clock tree has 46 buffers fewer than in 1.3 but 2,319 um2 more. With the cuts' true resistance the tree
+  builder chose larger buffers: 1,138 ``sg13g2_buf_8`` and 270 ``sg13g2_buf_4`` against 872 and 536 in 1.3.
+  The copies of a tree buffer that banks 4 and 5 take as their early taps (``clock_tap_9`` and
+  ``clock_tap_10``) are counted among the repair buffers, since the census does not know their names.
+- Hold repair added 1,836 cells, 164 fewer than in 1.3, most of the difference at the ECO stage (618 against
+  732). The hold-share report gives 1,865 hold buffers and delay cells, 2.87% of the cell area against 3.05%.
+- The padding of the header selects spreads cells in global placement and adds none. Global placement's repair
+  added 67 cells more than in 1.3, and detailed placement's repair 20 fewer.
+- The tree stage's port buffers are 429 against 428. scan_in[3] and scan_in[4] now meet their port buffers
+  within 15 um of the pin, where 1.3 drove long port nets to repair buffers far in (record *Hand-off views
+  timed back*).
+- The clock tree stage's repair took out 527 cells that earlier repairs had placed and added 342 (625 and 360
+  in 1.3).
+
+The routed block holds 3,613 repair buffers on 1,281 trees, driven by registers (1,883), logic (1,677), ports
+(47) and macros (6), none by a tie cell or the enable tree, and none without a load. The largest is again the
+core reset after the scan multiplexer (``_15666_``), 119 buffers for 620 loads. 24 of the 40 largest carry the
+track-buffer banks' write data across the block, 13 to 16 buffers for 6 or 7 loads, as in 1.3.
+
+What is doubtful or was not run:
+
+- The census reads names and masters only, as above, so the two tap copies count as repair buffers.
+- The record run's DRC was still running when we read the layout, and the census does not depend on it.
+- We did not trace the hold cells of 1.3.1 to the pins that they delay.
