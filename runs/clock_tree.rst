@@ -123,10 +123,72 @@ run's lead was 0.2 ns.
 After the record run, commit 7033721 set the lead to 0.1 ns. In its working run the same flow gave a scan_clk
 skew of 0.495 ns in shift at the slow corner, 0.415 ns for core_clk, an insertion delay of at most 2.542 ns and
 +0.33 ns of core_clk setup at the flow's final timing, and every clock-tree check passed. A smaller lead costs
-the bank read, the setup limit of the grade (+0.402 ns at sign-off with 0.2 ns), and no sign-off run has timed
-the layout with 0.1 ns yet.
+the bank read, the setup limit of the grade (+0.402 ns at sign-off with 0.2 ns). The release run of 7e36bcd
+gave +0.343 ns with 0.1 ns, and release 1.3.1 keeps that lead (below).
 
 The flow's clock-tree report has since counted as the check does, at every stage from the tree on, and the
 record *Clock-tree report against the own check and the sign-off's extraction* sets the check's figures
 beside the sign-off's parasitics. The record run's layout reads 0.601 ns at global routing with the new
 report, and 0.532 ns on the sign-off's parasitics.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps the banks' lead of 0.1 ns. Two banks had each taken a full tap in a working run (9 clock
+pins on one leaf buffer, over the library's fanout of 8), so the tree stage now gives a bank a copy of the
+chosen tree buffer on the same parent net when earlier macros have filled it, and stops on any tap net over
+the limit. The flow also times with the technology LEF's cut resistance (20 ohm on Via1 to Via4), so that its
+trees meet the sign-off's extraction (record *Clock-tree report against the own check and the sign-off's
+extraction*). These are the figures of the record run of release 1.3.1 at commit 17ef597, from the tree
+stage's report ``macro_clock_leaves.txt`` (the tap's output at the slow corner on placement estimates):
+
+===========================  ========================  ==========  ==============
+SRAM clock pin               Tap                       Tap output  Wire to pin
+===========================  ========================  ==========  ==============
+Bank 0                       ``clkbuf_leaf_53``        1.872 ns    411.9 um
+Bank 1                       ``clkbuf_leaf_54``        1.864 ns    578.6 um
+Bank 2                       ``clkbuf_leaf_54``        1.869 ns    799.7 um
+Bank 3                       ``clkbuf_leaf_52``        1.933 ns    308.8 um
+Bank 4                       ``clock_tap_9``, a copy   1.874 ns    565.7 um
+Bank 5                       ``clock_tap_10``, a copy  1.873 ns    399.0 um
+Descriptor table             leaf                      --          285.2 um
+Read elastic buffer, A / B   leaf (rc_clk / core_clk)  --          66.6 / 81.6 um
+Write elastic buffer, A / B  leaf (core_clk / rc_clk)  --          64.5 / 58.6 um
+===========================  ========================  ==========  ==============
+
+Banks 4 and 5 took copies, and every tap net holds at most 8 clock pins. The tree stage put the core_clk
+registers' mean at 2.254 ns and balanced cpu_clk and rc_clk to it with 7 buffers each. The own clock-tree
+check of the same layout, timed at each corner's own extraction, gave (the record run of 1.3 at 3c8deb2 and of
+1.2 at 09b205b for comparison):
+
+===============  ================  ===========  ==============  ===============  ==============  =========
+Slow corner      Insertion, 1.3.1  Skew, 1.3.1  Insertion, 1.3  Skew, 1.3        Insertion, 1.2  Skew, 1.2
+===============  ================  ===========  ==============  ===============  ==============  =========
+func, core_clk   2.408 ns          0.388 ns     2.432 ns        0.548 ns         2.311 ns        0.189 ns
+func, cpu_clk    2.422 ns          0.089 ns     2.523 ns        0.053 ns         2.430 ns        0.037 ns
+func, rc_clk     2.342 ns          0.126 ns     2.500 ns        0.335 ns         2.350 ns        0.206 ns
+shift, scan_clk  2.451 ns          0.403 ns     2.545 ns        0.636 ns (over)  2.455 ns        0.303 ns
+===============  ================  ===========  ==============  ===============  ==============  =========
+
+Every figure is within its limit at every corner and mode. The banks' pins arrive at 1.905 to 2.184 ns at the
+slow corner, against 1.767 ns and later in 1.3, so core_clk's skew with the macros counted fell from 0.548 to
+0.388 ns, and the scan_clk skew in shift from 0.636 to 0.403 ns (0.236 ns typical, 0.152 ns fast). The largest
+insertion delay is 2.451 ns, 0.249 ns under the limit. The check's tables were timed on a build of the same
+commit whose final DEF is that of the record run (md5 ``d1fae4d4``), since the record run writes its own after
+its DRC.
+
+The flow's own report counts as the check does and, with the true cut resistance, now reads the same figures
+at the final stage within 1 ps. At the slow corner it gave, stage by stage:
+
+===================  ===================  ====================  ================
+Stage of the flow    core_clk skew, func  scan_clk skew, shift  Insertion, shift
+===================  ===================  ====================  ================
+Tree, before repair  0.325 ns             0.368 ns              2.485 ns
+Tree                 0.325 ns             0.369 ns              2.485 ns
+Global route         0.386 ns             0.442 ns              2.383 ns
+ECO                  0.388 ns             0.403 ns              2.450 ns
+Final                0.388 ns             0.403 ns              2.450 ns
+===================  ===================  ====================  ================
+
+The scan_clk skew in shift is widest after global routing, at 0.442 ns, 0.158 ns under the limit, and the ECO
+stage's repair and the extraction of the routed layout bring it back to 0.403 ns.
