@@ -22,24 +22,27 @@ scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 ========= ============= =============== ===================================================================
 
 Release 1.3 runs core_clk at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz (8.51 ns) and cpu_clk at
-58.75 MHz. The same layout also serves the slower grade (see Speed grades).
+58.75 MHz. Release 1.3.1 supersedes release 1.3. It keeps the RTL, outline, clocks, constraints and port budgets
+of 1.3 and changes the layout, and the figures of these notes are those of its record run at commit 17ef597. The
+same layout also serves the slower grade (see Speed grades).
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
 they are aligned at the pins. Since release 1.1 the trees also branch at the clock gates inside the block
-(232 in release 1.3), which the top never sees. The track-buffer banks' clock pins are fed from tree
-buffers that lead their registers slightly (0.2 ns in the record run of release 1.3, 0.1 ns since commit
-7033721), inside the block's own skew. The mean arrival at the port
-registers, which the port budgets count from, was this in the record run of release 1.3 at commit 3c8deb2:
+(232 in release 1.3.1), which the top never sees. The track-buffer banks' clock pins are fed from tree
+buffers that lead their registers slightly (0.1 ns in release 1.3.1, 0.2 ns in the record run of release 1.3),
+inside the block's own skew. The mean arrival at the port registers, which the port budgets count from, was
+this in the record run of release 1.3.1 at commit 17ef597 (release 1.3's record run at 3c8deb2 for
+comparison):
 
-========= ========== ========== ==========
-Clock     slow (ns)  typ (ns)   fast (ns)
-========= ========== ========== ==========
-core_clk  2.296      1.490      1.024
-cpu_clk   2.420      1.511      1.015
-rc_clk    2.396      1.495      1.004
-scan_clk  2.326      1.502      1.031
-========= ========== ========== ==========
+========  =========  ========  =========  ==============
+Clock     slow (ns)  typ (ns)  fast (ns)  slow, 1.3 (ns)
+========  =========  ========  =========  ==============
+core_clk  2.210      1.394     0.929      2.296
+cpu_clk   2.263      1.418     0.950      2.420
+rc_clk    2.200      1.381     0.935      2.396
+scan_clk  2.237      1.406     0.940      2.326
+========  =========  ========  =========  ==============
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
 clocks of the domains it clears. A reset given while rc_clk is stopped does not reach the rc domain.
@@ -52,25 +55,26 @@ their pins. Whatever skew the top leaves between the two pins comes out of the s
 arrives later than core_clk, the hold slack from core_clk to cpu_clk and the setup slack from cpu_clk to core_clk
 shrink by the same amount. If it arrives earlier, the other two shrink. ``make domain-skew`` times the paths
 between the two domains at each corner from a sign-off run and derives the budget. These are the figures of the
-record run of release 1.3 at commit 3c8deb2, at 130 MHz:
+record run of release 1.3.1 at commit 17ef597, at 130 MHz (release 1.3's record run at 3c8deb2 for comparison):
 
-================== ================== ================ ================
-Corner             Launch, capture    Setup slack (ns) Hold slack (ns)
-================== ================== ================ ================
-slow 1.08 V 125 C  core_clk, cpu_clk  3.401            0.969
-slow 1.08 V 125 C  cpu_clk, core_clk  1.705            1.113
-typ 1.20 V 25 C    core_clk, cpu_clk  4.846            0.638
-typ 1.20 V 25 C    cpu_clk, core_clk  4.066            0.552
-fast 1.32 V -40 C  core_clk, cpu_clk  5.693            0.418
-fast 1.32 V -40 C  cpu_clk, core_clk  5.339            0.283
-================== ================== ================ ================
+=================  =================  ================  ===============  ===============  ==============
+Corner             Launch, capture    Setup slack (ns)  Hold slack (ns)  Setup, 1.3 (ns)  Hold, 1.3 (ns)
+=================  =================  ================  ===============  ===============  ==============
+slow 1.08 V 125 C  core_clk, cpu_clk  3.126             0.906            3.401            0.969
+slow 1.08 V 125 C  cpu_clk, core_clk  1.592             1.003            1.705            1.113
+typ 1.20 V 25 C    core_clk, cpu_clk  4.811             0.553            4.846            0.638
+typ 1.20 V 25 C    cpu_clk, core_clk  4.040             0.582            4.066            0.552
+fast 1.32 V -40 C  core_clk, cpu_clk  5.747             0.355            5.693            0.418
+fast 1.32 V -40 C  cpu_clk, core_clk  5.330             0.359            5.339            0.283
+=================  =================  ================  ===============  ===============  ==============
 
 The slacks already contain the 50 ps hold uncertainty. We keep back another 50 ps for the difference between
-timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.368 ns
-later or 0.233 ns earlier than core_clk at the block's pins, at every corner (release 1.2 allowed 0.329 and
-0.286 ns, release 1.1 0.314 and 0.256 ns, release 1.0 0.363 and 0.244 ns). Both limits come from hold at the
-fast corner, so they hold at 117.5 MHz as well. The flow's hold repairs give these paths 0.15 ns more margin
-than the others for this purpose.
+timing the block alone and timing it flat in the top. The top may therefore let cpu_clk arrive up to 0.305 ns
+later or 0.309 ns earlier than core_clk at the block's pins, at every corner (release 1.3 allowed 0.368 and
+0.233 ns in its record run, release 1.2 0.329 and 0.286 ns, release 1.1 0.314 and 0.256 ns, release 1.0 0.363
+and 0.244 ns). Both limits come from hold at the fast corner, so they hold at 117.5 MHz as well. A top built
+for release 1.3 that lets cpu_clk arrive more than 0.305 ns late must tighten its balance for 1.3.1. The flow's
+hold repairs give these paths 0.15 ns more margin than the others for this purpose.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,21 +115,21 @@ The block is laid out once, for core_clk at 130 MHz. Its constraints take the gr
 130 unless it names 117.5, which gives the clocks of releases 1.0 to 1.2 (core_clk 8.51 ns, cpu_clk 17.02 ns)
 with the same uncertainty and data port budgets. The one layout serves both grades:
 
-=========  ==================  ===================  ===================  =====================================
-Grade      core_clk, cpu_clk   Setup, func, slow    Hold, worst corner   Source
-=========  ==================  ===================  ===================  =====================================
-130 MHz    7.692, 15.384 ns    +0.402 ns            +0.133 ns (fast)     record run of release 1.3 at 3c8deb2
-117.5 MHz  8.51, 17.02 ns      +1.129 ns            +0.133 ns (fast)     the same layout timed again at
-                                                                         117.5 MHz (``--only timing``)
-=========  ==================  ===================  ===================  =====================================
+=========  =================  =================  ==================  ======================================
+Grade      core_clk, cpu_clk  Setup, func, slow  Hold, worst corner  Source
+=========  =================  =================  ==================  ======================================
+130 MHz    7.692, 15.384 ns   +0.360 ns          +0.144 ns (fast)    record run of release 1.3.1 at 17ef597
+117.5 MHz  8.51, 17.02 ns     @T1175@            @T1175@             the same layout timed again at
+                                                                     117.5 MHz (``--only timing``)
+=========  =================  =================  ==================  ======================================
 
-The release candidate at commit 7e36bcd, whose banks lead by 0.1 ns instead of 0.2 ns, gave +0.343 ns at
-130 MHz and +1.123 ns at 117.5 MHz, with +0.136 ns of hold, in its release-mode run and the same timing run at
-117.5 MHz. At 117.5 MHz the worst core_clk path, a bank read, has +1.220 ns, and the worst path of all is a
-crossing bounded by its 5.0 ns maximum delay, which does not follow the grade. Hold is the same at both grades, and so is
-the skew left to the top between core_clk and cpu_clk. The hand-off views and constraints are written at
-130 MHz. A top that runs the slower grade may time the block with them, which only adds setup margin, or time
-it flat with the constraints read at ``FMT_GRADE_MHZ=117.5``. The data ports' budgets are in ns and the same
+Release 1.3 gave +0.402 ns at 130 MHz and +1.129 ns at 117.5 MHz in its record run at 3c8deb2, and its
+candidate 7e36bcd +0.343 ns and +1.123 ns. At 117.5 MHz the worst core_clk path of release 1.3.1 has @T1175@.
+In release 1.3 that path was a bank read and the worst path of all a crossing bounded by its 5.0 ns maximum
+delay, which does not follow the grade. Hold is the same at both grades, and so is the skew left to the top
+between core_clk and cpu_clk. The hand-off views and constraints are written at 130 MHz. A top that runs the
+slower grade may time the block with them, which only adds setup margin, or time it flat with the constraints
+read at ``FMT_GRADE_MHZ=117.5``. The data ports' budgets are in ns and the same
 at both grades, and only the scan ports' functional budgets, 40% of their chain's period, follow the grade.
 
 Resets
@@ -209,11 +213,13 @@ Chain     Clock      Input                            Output                    
 ========= ========== ================================ ================================== ==========
 
 The chains hold all 7,988 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
-shift together on scan_clk, so a pattern takes 1,226 shift cycles, 49.0 us at 25 MHz (1,201 in release 1.2,
-before the lookup's copies of the LBA stage, and 1,070 in release 1.1, whose table had 16 entries). The lengths are those of the record run of
-release 1.3 at commit 3c8deb2, and the stitch is written to ``scan_chains.txt`` in the layout's reports. Since release 1.2 the registers of one
-clock gate follow each other in a chain, so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends on a register with a reset that no
-clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
+shift together on scan_clk, so a pattern takes 1,226 shift cycles, 49.0 us at 25 MHz (the same in release 1.3,
+1,201 in release 1.2, before the lookup's copies of the LBA stage, and 1,070 in release 1.1, whose table had 16
+entries). The lengths are those of the record run of release 1.3.1 at commit 17ef597, and the stitch is written
+to ``scan_chains.txt`` in the layout's reports. The order within the chains differs from 1.3, since the
+registers were placed again. Since release 1.2 the registers of one clock gate follow each other in a chain,
+so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends on a register with a reset
+that no clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
 gated registers shift like the others.
 
 The tester applies the signals in this order:
@@ -233,14 +239,14 @@ chain's clock at 40% of its period.
 The block is timed in the two modes of the specification, func and shift. Capture (scan_mode 1, scan_en 0) has no
 mode of its own. Its clock paths are those of shift, and the shift mode's timing keeps the flops' functional
 data inputs timed as well, so the capture paths between two functional trees have their hold checked there. The
-worst of them, from the rc_clk tree to the core_clk tree, has +0.207 ns at the fast corner in the record run
-of release 1.3 at commit 3c8deb2 (``make worst-paths``).
+worst of them, from the core_clk tree to the rc_clk tree, has +0.208 ns at the fast corner in the record run
+of release 1.3.1 at commit 17ef597 (``make worst-paths``), against +0.207 ns in the record run of release 1.3.
 
 In shift mode scan_clk reaches all three trees, and the track-buffer banks' clock pins, which lead core_clk's
-registers by design, then meet the cpu_clk registers. At the slow corner the scan_clk skew is 0.636 ns in that
-record run, over the 0.6 ns of the specification, while setup and hold in shift are met at every corner
-(+13.09 ns and +0.133 ns at worst). The block's own clock-tree check fails on it, and the release record lists
-it as open.
+registers by design, then meet the cpu_clk registers. At the slow corner the scan_clk skew is 0.403 ns in the
+record run of release 1.3.1, within the 0.6 ns of the specification, and setup and hold in shift are met at
+every corner (+13.106 ns and +0.144 ns at worst). In the record run of release 1.3, with the banks' lead of
+0.2 ns, it was 0.636 ns and over the limit.
 
 Port budgets
 ------------
@@ -291,9 +297,10 @@ run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
 together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power at
-130 MHz (20.0 mW in release 1.3, 19.3 mW at 117.5 MHz in release 1.2) and read 0.55 mV on VDD and 0.59 mV
-(0.05%) on VSS in the record run of release 1.3 at commit 3c8deb2. The top may therefore spend 35.4 mV (2.95%)
-on its own grid and package, measured to the block's stripes.
+130 MHz (19.9 mW in release 1.3.1, 20.0 mW in release 1.3, 19.3 mW at 117.5 MHz in release 1.2) and read 0.72 mV
+on VDD and 1.07 mV (0.09%) on VSS in the record run of release 1.3.1 at commit 17ef597 (0.55 and 0.59 mV in
+the record run of release 1.3). The top may therefore spend 34.9 mV (2.91%) on its own grid and package,
+measured to the block's stripes.
 
 Hand-off views
 --------------
@@ -330,18 +337,21 @@ the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in the
 
 ``make handoff-views-check`` times each Liberty view back against the flat block, port by port in each mode and
 corner, and ``make signoff`` runs it (record *Hand-off views timed back*). In the functional mode every input
-requirement and output delay of the views lies within 10 ps of the flat block's, except the setup and hold
-requirements of scan_in[3] and scan_in[4] in the record run of release 1.3, which the views give 13 to 33 ps
-earlier than the flat block. For those two ports the top should take the flat figures. The views hold only under
-three conditions, which the top must keep:
+requirement and output delay of the views of release 1.3.1 lies within 10 ps of the flat block's, at worst
+6.6 ps (the output delay of bm_wr_ready at the slow corner), and scan_in[3] and scan_in[4] within 2 ps. In
+release 1.3 the views gave the setup and hold requirements of those two ports 13 to 33 ps earlier than the flat
+block, because their port nets ran about a millimetre to buffers deep in the block, which a view carries only
+as pin capacitance. Release 1.3.1 buffers both within 15 um of their pins, so the views give them 6.5 and 5.0 fF
+of pin capacitance (106 and 173 fF in the record run of release 1.3), and the top may take their figures from
+the views like any other port. The views hold only under three conditions, which the top must keep:
 
 * Clocks are propagated. With ideal clocks the timer takes the block's insertion delay, which lies inside the
   view's arcs, out of them again.
 * The block's 5% derate applies to the view's delay arcs. The setup and hold arcs already contain it, but the
   clock-to-output arcs do not, and without it output arrivals read 140 to 245 ps early.
 * The three reset pins are budgeted from the flat figures, not from the views. Their bound is a maximum delay
-  that ignores clock latency, which a view can hold only as a clocked arc, so the views read them 0.9 to 2.2 ns
-  better than they are.
+  that ignores clock latency, which a view can hold only as a clocked arc, so the views read them 0.87 to
+  2.13 ns better than they are.
 
 The views are written with scan_mode and scan_en at 0 and have no scan_clk arc. Shift mode must be timed flat,
 with the netlist, the SPEF and the shift SDC of each corner.
@@ -351,6 +361,6 @@ Models behind the figures
 
 Every SRAM has Liberty views from the kit at all three corners, so no timing figure rests on a typical-only
 model. The kit's fast SRAM view is characterised at -55 C, against -40 C for the cells. The sign-off's DRC and LVS
-take the SRAMs as the kit's black boxes and do not check inside them. The power of 20.0 mW and the IR drop are
+take the SRAMs as the kit's black boxes and do not check inside them. The power of 19.9 mW and the IR drop are
 estimates, because the workload's activity comes from a simulation without cell delays (no glitch power) and
 the SRAMs' share (4.2 mW) comes from the kit's Liberty tables.
