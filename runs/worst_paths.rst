@@ -82,18 +82,20 @@ register +3.288 ns. In 1.2 the lookup had +0.458 ns routed at 117.5 MHz. From th
 
 The lookup check on the same placed layout gives +2.374 ns placed (stage load +3.100 ns, group lookup +2.374 ns
 at ``group_hit[2]``), so the lookup lost 0.577 ns from placement to the routed block, within the check's
-margin of 0.6 ns by 23 ps (0.33 ns in 1.3). The placed figure comes from the integration build of 17ef597,
-whose placed and final DEF are those of the record run.
+margin of 0.6 ns by 23 ps (0.33 ns in 1.3). The placed figure comes from another build of 17ef597 whose
+placed and final DEF are those of the record run, since the record run times its lookup after its
+simulations, which had not ended when we wrote this.
 
 What limits the setup slack
 ---------------------------
 
 The worst setup paths are the track-buffer banks' reads, as the specification plans for the 130 MHz grade. The
 225 endpoints of the timing table under +0.454 ns are all read data registers of the banks (64 each of banks
-0, 1 and 2, 24 of bank 4 and 9 of bank 3), and the 17 worst are bank 2's, with bank 1's from +0.374 ns. The next paths are the reorder
-window's compares from the descriptor table's read data (+0.454 ns) and the framer's word share (+0.572 ns).
-Bank 5 has +0.570 ns. The macro's access takes 6.803 ns with the late derate and the register's setup
-0.324 ns, 7.127 ns of the 7.436 ns left after the uncertainty. From the sign-off's setup report::
+0, 1 and 2, 24 of bank 4 and 9 of bank 3). The 17 worst are bank 2's, and bank 1's follow from +0.374 ns. The
+next paths are the reorder window's compares from the descriptor table's read data (+0.454 ns) and the
+framer's word share (+0.572 ns), and bank 5 has +0.570 ns. The macro's access takes 6.803 ns with the late
+derate and the register's setup 0.324 ns, 7.127 ns of the 7.436 ns left after the uncertainty. From the
+sign-off's setup report::
 
      8  161.4782    0.1456    0.1921    1.9425 ^ clkbuf_leaf_54__00552_/X (sg13g2_buf_8)
      1  108.6545    0.1068    0.2186    2.1612 ^ clock_macro_7/X (sg13g2_buf_8)
@@ -125,5 +127,5 @@ its word register follows within 0.3 ps, and the 1.3 scan hop between two valid 
 no longer among the worst. Each is within 0.05 ns of the repair's 0.1 ns margin at the flow's extraction.
 
 Not checked here: the recovery and removal paths, the typical corner and the hold paths into the SRAMs beyond
-the worst of each clock. The own clock-tree check of the same layout passed at every corner and mode (record
-*Clock trees*).
+the worst of each clock. The record run's sign-off passed, and so did its own clock-tree check at every corner
+and mode (record *Clock trees*).
