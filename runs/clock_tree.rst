@@ -173,9 +173,8 @@ shift, scan_clk  2.451 ns          0.403 ns     2.545 ns        0.636 ns (over) 
 Every figure is within its limit at every corner and mode. The banks' pins arrive at 1.905 to 2.184 ns at the
 slow corner, against 1.767 ns and later in 1.3, so core_clk's skew with the macros counted fell from 0.548 to
 0.388 ns, and the scan_clk skew in shift from 0.636 to 0.403 ns (0.236 ns typical, 0.152 ns fast). The largest
-insertion delay is 2.451 ns, 0.249 ns under the limit. The check's tables were timed on a build of the same
-commit whose final DEF is that of the record run (md5 ``d1fae4d4``), since the record run writes its own after
-its DRC.
+insertion delay is 2.451 ns, 0.249 ns under the limit. These are the record run's own tables, written after
+its sign-off had passed.
 
 The flow's own report counts as the check does and, with the true cut resistance, now reads the same figures
 at the final stage within 1 ps. At the slow corner it gave, stage by stage:
