@@ -23,8 +23,8 @@ scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 
 Release 1.3 runs core_clk at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz (8.51 ns) and cpu_clk at
 58.75 MHz. Release 1.3.1 supersedes release 1.3. It keeps the RTL, outline, clocks, constraints and port budgets
-of 1.3 and changes the layout, and the figures of these notes are those of its record run at commit 17ef597. The
-same layout also serves the slower grade (see Speed grades).
+of 1.3 and changes the layout, and the figures of these notes are those of its record run at commit 17ef597,
+which passed the sign-off. The same layout also serves the slower grade (see Speed grades).
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
