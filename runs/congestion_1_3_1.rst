@@ -146,3 +146,78 @@ repair's congestion report over the placed cells of the DEF after global routing
 
 The floorplan and scan check passed on the new placement (7 targets met). We did not run the ECO
 stage, the final stage or the sign-off on this layout.
+
+The candidate 17ef597
+---------------------
+
+The padding went into the release candidate unchanged. Four later changes moved its layout:
+
+* The flow reads the technology LEF's cut resistance (20 ohm on Via1 to Via4, 4 and 2.2 ohm on the top
+  vias) and scales the final extraction for each corner (e0b972e).
+* Setup is repaired to a margin of 0.2 ns at the tree, global route and ECO stages (87b9790).
+* An input whose buffer from placement lies more than 50 um in gets a port buffer at its pin (dd9d34b).
+* A bank's early clock tap gets a copy of the tree buffer when earlier macros have filled it (4691ea4).
+
+The candidate's figures below come from its record run (``make signoff`` with the kit's extra DRC rules,
+from a fresh clone). Every checkpoint of that run up to the final DEF is identical to the integration run
+of the same commit.
+
+Global routing of the candidate leaves 2 congested gcells, at first route and after repair alike, each
+1 track over on a vertical edge (x 1252.8 um, y 590.4 and 626.4 um). Both lie in the old spot, among nets
+of the framer's bank 3 header registers, and the detailed router left no violation. The third picture,
+drawn from the record run's global route and congestion report with the command above, shows them:
+
+.. image:: congestion_1_3_1_candidate.png
+
+=============================================  ==============  ==============  ==============
+Figure                                         7e36bcd         57c191f         17ef597
+                                               (release run)   (our run)       (record run)
+=============================================  ==============  ==============  ==============
+Congested gcells after repair                  70              1               2
+Edges over, tracks over (after repair)         79, 81          1, 1            2, 2
+Edges over, tracks over (first route)          80, 83          1, 1            2, 2
+Setup, core_clk, global route                  +0.32 ns        +0.28 ns        +0.36 ns
+Hold, core_clk, slow, global route             +0.28 ns        +0.27 ns        +0.26 ns
+Hold, core_clk, fast, global route             +0.10 ns        +0.10 ns        +0.10 ns
+Hold, shift fast, global route                 +0.10 ns        +0.10 ns        +0.10 ns
+Setup, core_clk, final stage                   +0.33 ns        not run         +0.37 ns
+Hold, core_clk, fast, final stage              +0.14 ns        not run         +0.14 ns
+Hold, shift fast, final stage                  +0.14 ns        not run         +0.14 ns
+Router violations, antenna nets                0, 0            0, 0            0, 0
+Utilization, global placement                  0.5180          0.5179          0.5180
+Utilization, global route                      54.4%           54.3%           54.4%
+Standard cells, global route                   764,305 um2     761,698 um2     765,737 um2
+Standard cells, final stage                    769,917 um2     not run         770,418 um2
+=============================================  ==============  ==============  ==============
+
+Timing in this table is the flow's own at the slow and fast corners, from each stage's timing summary.
+The standard cells are the cell area report's clock tree, logic, delay and hold cells without the fill.
+
+How the cut resistance and the margin entered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The padding alone cost the log select into the descriptor table 0.37 ns of setup at the route stage
+(from +0.898 to +0.532 ns above). With the cuts at the technology LEF's 20 ohm that path became the
+block's worst. In the integration run at e5f8757, which repaired setup
+to zero, global routing read +0.30 ns and the final stage only +0.10 ns, from the sequencer's log pointer
+to ``u_desc_table.launch_data[22]``. The repair at the earlier stages stopped at zero on its estimates,
+and the routed wires with their true cuts then took 0.2 ns more. A repair margin of 0.2 ns keeps that
+much in hand: the working run with the margin (the run that 87b9790 records) read +0.25 ns at the final
+stage, now on the CRC word share, with 3 congested gcells after repair. The candidate, which adds the
+port buffers and the tap copies, reads +0.37 ns at the flow's final stage and +0.360 ns at the
+sign-off's. Its worst path is again a bank read, and the padded logic keeps at least 0.15 ns above it.
+
+==========================================  ==============  ==============  ==============
+Worst setup at endpoints, final stage       e5f8757         Margin 0.2 ns   17ef597
+                                            (integration)   (working run)   (record run)
+==========================================  ==============  ==============  ==============
+CRC word share                              +0.53 ns        +0.25 ns        +0.52 ns
+Write gearbox queue (send select)           +1.68 ns        +1.67 ns        +1.56 ns
+Descriptor table launch data (log select)   +0.10 ns        +0.73 ns        +0.86 ns
+Bank read (SRAM to its data register)       +0.25 ns        +0.26 ns        +0.37 ns
+==========================================  ==============  ==============  ==============
+
+These figures come from the final stage's endpoint reports at the slow corner, which give two decimals.
+The sign-off's timing in the record run reads setup +0.360 ns at the slow corner, on a bank 2 read
+(``u_track_buffer.g_bank[2].u_sram.u_macro/A_DOUT[38]`` to its data register), and hold +0.144 ns at the
+fast corner. The integration run's sign-off timing of the same layout gave the same figures.
