@@ -149,3 +149,100 @@ The final figures of that run are on the flow's extraction at the sign-off's set
 sign-off's within 0.014 ns above. There the global route report comes within 0.01 ns of the final skew
 and 0.1 ns of the final insertion delay, but the insertion delay has only 0.013 ns left under the
 specification's 2.7 ns. No sign-off run has timed that layout.
+
+The candidate 17ef597
+---------------------
+
+The working run above is now part of the flow. The flow sets the technology LEF's cut resistance after
+the RC script and the final stage reads its extraction scaled for each corner (e0b972e), and the own check
+times each corner at its own scaled extraction (e5f8757). The candidate also repairs setup to a margin of
+0.2 ns, buffers an input at its pin where placement's buffer lies far in, and copies two bank taps
+(below), so its tree is not the working run's. The candidate's figures in this section come from its
+record run (``make signoff`` with the kit's extra DRC rules, from a fresh clone).
+
+Shift-mode scan_clk at the slow corner, by stage report:
+
+=======================  ====================  ====================  ====================
+Stage                    Skew, 7e36bcd         Skew, 17ef597         Insertion, 17ef597
+=======================  ====================  ====================  ====================
+Tree                     0.318 ns              0.369 ns              2.485 ns
+Global route             0.479 ns              0.442 ns              2.383 ns
+ECO                      0.459 ns              0.403 ns              2.450 ns
+Final                    0.496 ns              0.403 ns              2.450 ns
+Sign-off's extraction    0.392 ns              0.402 ns              2.444 ns
+=======================  ====================  ====================  ====================
+
+The 7e36bcd column is the report as it counts now on the release run's layout, from the first table of
+this record. On the candidate every stage reads the final skew within 0.04 ns, where the tree stage of
+7e36bcd read 0.18 ns less than its final report and the final report 0.10 ns more than the sign-off. The
+global route stage now reads 0.039 ns high, on its estimated wires, and the tree stage 0.034 ns low. The
+insertion delay keeps 0.25 ns under the specification's 2.7 ns, against 0.013 ns in the working run.
+
+The flow's final report against the sign-off's extraction, with the final report's own tables
+(``reports/clock_trees/final_clock_trees``) and the record run's sign-off parasitics, on copies of both
+in our build folder::
+
+  python3 flow/clock_tree_correlation.py --layout build/pnr --signoff build/signoff/moraine_fmt \
+    --flow-tables build/pnr/reports/clock_trees/final_clock_trees --out build/correlation --jobs 2
+
+In ns:
+
+===========  ========  ===============  ===============  ==========  ==========
+Mode/corner  Tree      Insertion, flow  Insertion, s-o   Skew, flow  Skew, s-o
+===========  ========  ===============  ===============  ==========  ==========
+func slow    core_clk  2.408            2.401            0.388       0.387
+func slow    cpu_clk   2.421            2.416            0.089       0.087
+func slow    rc_clk    2.341            2.333            0.125       0.122
+func typ     core_clk  1.514            1.507            0.233       0.228
+func typ     cpu_clk   1.519            1.517            0.066       0.064
+func typ     rc_clk    1.467            1.465            0.060       0.059
+func fast    core_clk  1.013            1.007            0.148       0.143
+func fast    cpu_clk   1.018            1.016            0.046       0.045
+func fast    rc_clk    0.996            0.994            0.042       0.042
+shift slow   scan_clk  2.450            2.444            0.403       0.402
+shift slow   core_clk  2.434            2.427            0.388       0.386
+shift slow   cpu_clk   2.450            2.444            0.089       0.087
+shift slow   rc_clk    2.369            2.361            0.127       0.123
+shift typ    scan_clk  1.532            1.528            0.236       0.236
+shift typ    core_clk  1.529            1.519            0.233       0.228
+shift typ    cpu_clk   1.532            1.528            0.066       0.064
+shift typ    rc_clk    1.481            1.477            0.059       0.058
+shift fast   scan_clk  1.028            1.026            0.153       0.151
+shift fast   core_clk  1.023            1.017            0.148       0.143
+shift fast   cpu_clk   1.028            1.026            0.046       0.045
+shift fast   rc_clk    1.007            1.005            0.042       0.043
+===========  ========  ===============  ===============  ==========  ==========
+
+No figure differs by 0.1 ns. The largest differences are 0.010 ns of insertion (core_clk in shift at the
+typical corner) and 0.006 ns of skew, so the script lists no nets. The flow's extraction puts every tree
+0.002 to 0.010 ns later than the sign-off's. The sign-off run of the
+integration build at the same commit (``signoff run --only electrical,timing``) extracted the same
+parasitics, equal line for line but for the date, and gave the same table. The record run's own check
+tables at the typical corner, timed at the hand-off extraction, agree with the final report's within
+0.002 ns.
+
+Bank clock taps
+~~~~~~~~~~~~~~~
+
+The first record run of this release was stopped after the sign-off's electrical check failed on two
+tree buffers, clkbuf_leaf_53 and clkbuf_leaf_54, with 9 clock pins each against the library's fanout
+limit of 8. Each was the tap that a bank's early clock had chosen after an earlier macro had already
+filled it. The tree stage now gives such a bank a copy of the chosen tap, of the same cell, placed on it
+and fed from the same parent net, so that the copy arrives with the tap, and it stops on any tap net over
+the limit. In the candidate's ``macro_clock_leaves.txt`` bank 4 takes clock_tap_9 (a sg13g2_buf_16 beside
+clkbuf_leaf_53, on clknet_7_1) and bank 5 takes clock_tap_10 (a sg13g2_buf_8 beside clkbuf_leaf_54, on
+clknet_7_2). Their arrivals on the tree stage's estimates are 1.874 and 1.873 ns, among the other banks'
+1.864 to 1.933 ns:
+
+.. code-block:: text
+
+   u_track_buffer.g_bank\[0\].u_sram.u_macro    A_CLK  core_clk  1.872  clkbuf_leaf_53__00552_       411.9 um
+   u_track_buffer.g_bank\[1\].u_sram.u_macro    A_CLK  core_clk  1.864  clkbuf_leaf_54__00552_       578.6 um
+   u_track_buffer.g_bank\[2\].u_sram.u_macro    A_CLK  core_clk  1.869  clkbuf_leaf_54__00552_       799.7 um
+   u_track_buffer.g_bank\[3\].u_sram.u_macro    A_CLK  core_clk  1.933  clkbuf_leaf_52__00552_       308.8 um
+   u_track_buffer.g_bank\[4\].u_sram.u_macro    A_CLK  core_clk  1.874  clock_tap_9                  565.7 um
+   u_track_buffer.g_bank\[5\].u_sram.u_macro    A_CLK  core_clk  1.873  clock_tap_10                 399.0 um
+
+In the final DEF clkbuf_leaf_53 and clkbuf_leaf_54 drive 8 clock pins each, and each copy drives the one
+clock buffer of its bank. The sign-off's electrical check of the record run passed all 19 items, and its
+largest fanout is 8, at the limit, on a logic cell (``_15663_/Y``) and not in the clock tree.
