@@ -372,6 +372,45 @@ We repeated the run from a fresh copy of the release run's databases (9 minutes)
 the same report. We did not run the rest of the sign-off (DRC, LVS, power, IR drop, the netlist checks and the
 simulations) on this layout. The candidate's record run covers them.
 
+The candidate 17ef597
+~~~~~~~~~~~~~~~~~~~~~
+
+The candidate keeps the fix of 11df2df (the port buffers of dd9d34b) and adds the later layout changes
+of the release, so its scan chains and port nets differ from those above. The figures below come from
+the views check of the candidate's record run (``make signoff`` with the kit's extra DRC rules, from a
+fresh clone), which ran it among its own checks after SIGNOFF PASS. The check passes, and the bad view
+still fails on its edited arc (bm_wr_valid, -20.3 ps at fast)::
+
+  func slow   setup_required  +1.6 ps  hold_required -1.6 ps  output_max +6.6 ps  output_min -1.1 ps
+  func typ    setup_required  +0.8 ps  hold_required -1.9 ps  output_max -1.7 ps  output_min +1.0 ps
+  func fast   setup_required  +0.8 ps  hold_required -0.5 ps  output_max +1.5 ps  output_min +0.9 ps
+  PASS every judged figure within 10.0 ps, 1976 differences over it listed as exceptions or stand-ins
+
+The largest functional differences are the setup requirement of scan_in[3] (+1.6 ps at slow) and the
+latest output of bm_wr_ready (+6.6 ps at slow). In the candidate scan_in[3] reaches the scan data pin of
+``u_hazard.g_entry[2].entry_start[13]`` through a port buffer (sg13g2_buf_4) 14 um in from the west
+edge, and scan_in[4] reaches ``u_clock_reset.u_core_reset_core.stage[0]`` through a hold cell
+(sg13g2_dlygate4sd3_1) as far in, then its port buffer. The views give the two pins 6.5 and 5.0 fF at
+slow, against 6.4 fF at scan_in[2].
+
+Setup and hold requirements, view minus flat, in ps:
+
+======  ==============  ==============  ==============  ==============
+Corner  scan_in[3]      scan_in[3]      scan_in[4]      scan_in[4]
+        7e36bcd         17ef597         7e36bcd         17ef597
+======  ==============  ==============  ==============  ==============
+slow    -15.5 / -14.2   +1.6 / +0.5     -32.8 / -31.4   +0.4 / -0.3
+typ     -12.2 / -12.0   +0.7 / -0.3     -29.0 / -28.0   +0.3 / -1.1
+fast    -9.9 / -9.8     +0.4 / -0.2     -23.5 / -20.9   +0.4 / -0.1
+======  ==============  ==============  ==============  ==============
+
+The listed differences are of the same kinds as before. The reset pins read 0.87 to 2.13 ns better in
+the views than flat in the functional mode, and the shift figures, with scan_clk fed to the views'
+functional clock pins, differ by up to 29.9 ps at slow, 14.5 ps at typical and 11.0 ps at fast.
+
+The integration run of the same commit wrote the same report, byte for byte, from a hand-off netlist,
+Liberty views, corner extractions and SDCs that are each identical to the record run's.
+
 Not covered
 -----------
 
