@@ -119,14 +119,14 @@ with the same uncertainty and data port budgets. The one layout serves both grad
 Grade      core_clk, cpu_clk  Setup, func, slow  Hold, worst corner  Source
 =========  =================  =================  ==================  ======================================
 130 MHz    7.692, 15.384 ns   +0.360 ns          +0.144 ns (fast)    record run of release 1.3.1 at 17ef597
-117.5 MHz  8.51, 17.02 ns     @T1175@            @T1175@             the same layout timed again at
+117.5 MHz  8.51, 17.02 ns     +1.178 ns          +0.144 ns (fast)    the same layout timed again at
                                                                      117.5 MHz (``--only timing``)
 =========  =================  =================  ==================  ======================================
 
 Release 1.3 gave +0.402 ns at 130 MHz and +1.129 ns at 117.5 MHz in its record run at 3c8deb2, and its
-candidate 7e36bcd +0.343 ns and +1.123 ns. At 117.5 MHz the worst core_clk path of release 1.3.1 has @T1175@.
-In release 1.3 that path was a bank read and the worst path of all a crossing bounded by its 5.0 ns maximum
-delay, which does not follow the grade. Hold is the same at both grades, and so is the skew left to the top
+candidate 7e36bcd +0.343 ns and +1.123 ns. At 117.5 MHz the worst path of release 1.3.1 is the same bank read
+(bank 2), with +1.178 ns, and the next a crossing bounded by its 5.0 ns maximum delay (+1.219 ns), which does
+not follow the grade. Hold is the same at both grades, and so is the skew left to the top
 between core_clk and cpu_clk. The hand-off views and constraints are written at 130 MHz. A top that runs the
 slower grade may time the block with them, which only adds setup margin, or time it flat with the constraints
 read at ``FMT_GRADE_MHZ=117.5``. The data ports' budgets are in ns and the same
