@@ -1,6 +1,10 @@
 Release 1.3
 ===========
 
+Release 1.3.1 supersedes this release (record *Release 1.3.1*): it signs off the same RTL, outline, constraints
+and goals at the same grade, with the benches' drives rewritten and the views, clock-tree, congestion and mutant
+findings of this record mended.
+
 Release 1.3 signs off the block of release 1.2 at a faster grade: core_clk at 130 MHz (7.692 ns instead of
 8.51 ns) and cpu_clk at 65 MHz (15.384 ns instead of 17.02 ns), with rc_clk (12.5 ns) and scan_clk (40 ns) as
 before. The hazard table keeps its 24 entries and the outline fixed at RTL freeze stays. Every cycle count that
