@@ -48,6 +48,8 @@ layout, release 1.2   route      +0.310    0.000     +0.140     1         0    3
 trial, 130 MHz        tree       -0.049    -2.194    +0.100     --        --   35,417  1,898,909   `speed_grade_trial.rst`_
 layout, release 1.3   route      +0.410    0.000     +0.140     67        0    31,773  1,878,035   `release_1_3.rst`_
 layout, port reach    route      +0.310    0.000     +0.140     83        0    31,661  1,878,312   `handoff_views_timed.rst`_
+layout, header pads   route      +0.270    0.000     +0.060     1         0    --      --          `congestion_1_3_1.rst`_
+layout, 1.3.1         route      +0.370    0.000     +0.140     2         0    31,670  1,879,254   `release_1_3_1.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -98,7 +100,11 @@ in `release_1_3.rst`_, with the same layout timed at 117.5 MHz. Its overflow cou
 routing left congested after its repair (1 in release 1.2). The worst-path, cell-growth, clock-tree and views
 records now describe that run too. For release 1.3.1 the cause of the views' difference at scan_in[3] and
 scan_in[4] is in `handoff_views_timed.rst`_, with the port reach run, which rebuilt the release run's layout
-from the tree stage on with a port buffer at the pin of both ports.
+from the tree stage on with a port buffer at the pin of both ports. The header pads run (commit 57c191f) pads the
+logic after the framer's bank header registers in global placement and was routed once, at the route stage's
+own timing; `congestion_1_3_1.rst`_ gives it with the congestion before and after. The record run of release
+1.3.1 at commit 17ef597 is in `release_1_3_1.rst`_, and the worst-path, cell-growth, clock-tree, views,
+congestion and clock-tree correlation (`clock_tree_correlation.rst`_) records describe it.
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
@@ -109,6 +115,9 @@ from the tree stage on with a port buffer at the pin of both ports.
 .. _rc_zone_change.rst: rc_zone_change.rst
 .. _power_baseline_1_0.rst: power_baseline_1_0.rst
 .. _handoff_views_timed.rst: handoff_views_timed.rst
+.. _congestion_1_3_1.rst: congestion_1_3_1.rst
+.. _clock_tree_correlation.rst: clock_tree_correlation.rst
+.. _release_1_3_1.rst: release_1_3_1.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _scan_order_hold.rst: scan_order_hold.rst
 .. _reset_time_loads.rst: reset_time_loads.rst
