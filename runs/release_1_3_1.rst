@@ -12,7 +12,8 @@ extraction agree with the sign-off's, takes the congestion among the framer's he
 
 The release candidate is commit 10920ca, which is commit 17ef597 with the record run's ``runs/signoff.csv``. The
 record run ran at 17ef597 and the release run at 10920ca, and both built the same final DEF. Later commits change
-only documents and records. Releases 1.2 (commit a963108), 1.1 (commit 8a5415c) and 1.0 (commit 13adb42) stay
+documents and records, and the bench drive table's generator with its two make targets (``make
+bench-drive-table`` and its bad case), which neither the sign-off nor CI runs. Releases 1.2 (commit a963108), 1.1 (commit 8a5415c) and 1.0 (commit 13adb42) stay
 buildable from their own commits.
 
 Closing lines
