@@ -10,11 +10,11 @@ delayed drives, mends the views at their cause in the layout, makes the flow's c
 extraction agree with the sign-off's, takes the congestion among the framer's header selects back to release
 1.2's level, and proves mutant 14 equal to the design.
 
-The release candidate is commit 10920ca, which is commit 17ef597 with the record run's ``runs/signoff.csv``. The
-record run ran at 17ef597 and the release run at 10920ca, and both built the same final DEF. Later commits change
-documents and records, and the bench drive table's generator with its two make targets (``make
-bench-drive-table`` and its bad case), which neither the sign-off nor CI runs. Releases 1.2 (commit a963108), 1.1 (commit 8a5415c) and 1.0 (commit 13adb42) stay
-buildable from their own commits.
+The release candidate is commit 10920ca, which is commit 17ef597 with the record run's ``runs/signoff.csv``.
+The record run ran at 17ef597 and the release run at 10920ca, and both built the same final DEF. Later commits
+change documents and records, and the bench drive table's generator with its two make targets (``make
+bench-drive-table`` and its bad case), which neither the sign-off nor CI runs. Releases 1.2 (commit a963108),
+1.1 (commit 8a5415c) and 1.0 (commit 13adb42) stay buildable from their own commits.
 
 Closing lines
 -------------
