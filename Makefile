@@ -671,3 +671,33 @@ model:
 
 model-broken:
 	$(MAKE) -C model/murphi broken
+
+# ECO REVISION: RECORD CUT
+# Release 1.4 is release 1.3.1's routed block with a functional ECO. Its RTL
+# and bench are release 1.3.1's with the patches of eco/record_cut applied to
+# a copy in the build folder; a patched file is rewritten only when its
+# content changes, so that synthesis follows content and not dates.
+ECO_SRC = eco/record_cut
+ECO_DIR ?= build/record_cut
+ECO_DESIGN = $(ECO_SRC)/design.json
+ECO_PATCHES = $(ECO_SRC)/rtl.patch $(ECO_SRC)/bench.patch
+ECO_BASE_FILES = rtl tb/moraine_fmt_tb.sv tb/moraine_fmt_tb_pkg.sv tests/bench_extra/arrival_queue_tb.sv
+ECO_SYN_DIR = $(ECO_DIR)/syn
+ECO_SOURCES = $(ECO_DIR)/sources.txt
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_SOURCES): FORCE
+	@rm -rf $(ECO_DIR)/patched && mkdir -p $(ECO_DIR)/patched
+	@tar -cf - $(ECO_BASE_FILES) | tar -xf - -C $(ECO_DIR)/patched
+	@for patch in $(ECO_PATCHES); do \
+		patch -d $(ECO_DIR)/patched -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	@find $(ECO_DIR)/patched -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	@rsync -rc $(ECO_DIR)/patched/ $(ECO_DIR)/
+	@(cd $(ECO_DIR)/patched && find . -type f | sort | xargs sha256sum) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+eco-synth: $(ECO_SOURCES)
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYN_DIR=$(ECO_SYN_DIR)

@@ -1,0 +1,135 @@
+include = "signoff/moraine_fmt.limits.toml"
+design = "eco/record_cut/design.json"
+related_clocks = [["core_clk", "cpu_clk"]]
+
+[files]
+synth = "build/record_cut/syn/moraine_fmt.v"
+def = "build/record_cut/pnr/final.def"
+gds = "build/record_cut/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# PORT BUDGETS
+# Scan ports take 40% of the period of the chain's clock, in both modes.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# In shift the data ports are timed on scan_clk at 40% of its period.
+[[timing.port]]
+name = "bm_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "nrz_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "bc_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at word-aligned byte addresses, so the two low address bits are ignored"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebr.write_gray", "u_ebr.read_gray", "u_ebr.mark_write_gray", "u_ebr.mark_read_gray", "u_ebw.write_gray", "u_ebw.read_gray", "u_ebw.mark_write_gray", "u_ebw.mark_read_gray"]
+reason = "elastic-buffer and mark-queue pointers, Gray coded, each through a two-stage synchroniser in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ebr.read_slot_ready_held"]
+reason = "the core side's slot-ready level, held at least eight core cycles, through a two-stage synchroniser to rc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ebr.read_live", "u_ebr.write_live", "u_ebw.read_live", "u_ebw.write_live"]
+reason = "each end's out-of-reset flag reaches the other end through a two-stage synchroniser that opens that end's port"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cpu_rst_n", "rc_rst_n"]
+to = ["u_clock_reset.*"]
+modes = ["func"]
+reason = "reset pins, asserted and released through a three-stage synchroniser on every clock whose registers they clear"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_hazard.bc_full"]
+reason = "bc_full is set asynchronously by the pin so that the band cache stops pushing from the assertion of the reset; the register drives only the port and its own release follows the synchronised reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ebr.mark_entry", "u_ebw.mark_entry"]
+reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser"
+
+# EXTRA BENCHES
+# A band of twelve, beyond the six the firmware may use, after a band of three
+# fills the release window's arrival queue with its head and tail at one entry
+# while the head names a slot other than the first
+[[extra_bench]]
+top = "arrival_queue_tb"
+files = ["build/record_cut/tb/moraine_fmt_tb_pkg.sv", "build/record_cut/tests/bench_extra/arrival_queue_tb.sv"]
+defines = ["FUNCTIONAL"]
+timescale = "1ns/1ps"
+plusargs = ["+read_stall=0", "+read_stall=30"]
+
+# RELEASE 1.3 GOALS
+# The 130 MHz grade: core_clk's period at most 7.692 ns. Power at the workload
+# at that clock: release 1.2's 19.35 mW scaled by 130 / 117.5 is 21.4 mW, plus
+# about 10% for the cells that speed adds, 24.0 mW. Cell area: release 1.2's
+# 789,567 um2 plus 5%, 829,000 um2, which keeps utilization at global placement
+# inside the floorplan check's band of 52% plus or minus 2% of the frozen outline
+[[goal]]
+figure = "period_core_clk_ns"
+max = 7.692
+
+[[goal]]
+figure = "power_mw"
+max = 24.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 829000
