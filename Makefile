@@ -699,5 +699,57 @@ $(ECO_SOURCES): FORCE
 	@(cd $(ECO_DIR)/patched && find . -type f | sort | xargs sha256sum) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-eco-synth: $(ECO_SOURCES)
+eco-synth: $(ECO_SYN_DIR)/moraine_fmt.v
+
+# The sub-make synthesizes in that folder, where this rule is left out
+ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
+$(ECO_SYN_DIR)/moraine_fmt.v: $(ECO_SOURCES)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYN_DIR=$(ECO_SYN_DIR)
+endif
+
+# The new registers and their cones, from the two synthesized netlists
+ECO_CONES = $(ECO_DIR)/cones.tcl
+ECO_LEFS = $(CELL_LEF) $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+
+$(ECO_CONES): $(SYN_NETLIST) $(ECO_SYN_DIR)/moraine_fmt.v $(ECO_SRC)/cones.py
+	$(PYTHON3) $(ECO_SRC)/cones.py $(SYN_NETLIST) $(ECO_SYN_DIR)/moraine_fmt.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+		--output $@ | tee $(ECO_DIR)/cones.txt
+
+# The layout ECO on release 1.3.1's final database; its result takes the
+# place of the ECO stage's database in a layout folder of its own, from
+# which the final stage, the GDS and the hand-off views are made as for the
+# base. Like every stage it runs again only when an input's content changes.
+ECO_PNR ?= $(ECO_DIR)/pnr
+ECO_INPUTS = $(PNR_DIR)/final.odb $(ECO_CONES) $(PNR_DIR)/scan_chains.txt
+
+ECO_SCRIPTS = $(ECO_SRC)/eco.tcl $(ECO_SRC)/repair.tcl $(ECO_SRC)/procs.tcl
+
+$(ECO_PNR)/stamps/11_eco: FORCE $(ECO_INPUTS)
+	@flow/stamp.sh $@ $(ECO_SCRIPTS) $(FLOW_COMMON) flow/spef_corner.py $(ECO_INPUTS)
+
+$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/stamps/11_eco
+	@mkdir -p $(ECO_PNR)/logs
+	@start=$$(date +%s.%N); \
+	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) ECO_START=$(PNR_DIR)/final.odb ECO_CONES=$(ECO_CONES) \
+		ECO_CHAINS=$(PNR_DIR)/scan_chains.txt $(PNR) $(ECO_SRC)/eco.tcl > $(ECO_PNR)/logs/11_eco.log 2>&1 \
+		|| { tail -25 $(ECO_PNR)/logs/11_eco.log; exit 1; }; \
+	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) $(PNR) $(ECO_SRC)/repair.tcl > $(ECO_PNR)/logs/11_eco_repair.log 2>&1 \
+		|| { tail -25 $(ECO_PNR)/logs/11_eco_repair.log; exit 1; }; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "layout stage %-22s %6.1f s\n", "11_eco record cut", end - start}' \
+		| tee -a $(ECO_PNR)/logs/times.txt
+
+# make with the ECO's layout folder, its database taken as built
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_PNR)/11_eco.odb PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+	CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views
+
+.PHONY: eco-layout eco-final eco-gds eco-handoff
+eco-layout: $(ECO_PNR)/11_eco.odb
+
+eco-final: $(ECO_PNR)/11_eco.odb
+	$(ECO_MAKE) final
+
+eco-gds: $(ECO_PNR)/11_eco.odb
+	$(ECO_MAKE) gds layout-picture
+
+eco-handoff: $(ECO_PNR)/11_eco.odb
+	$(ECO_MAKE) handoff

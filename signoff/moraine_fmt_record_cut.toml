@@ -116,12 +116,9 @@ defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
 plusargs = ["+read_stall=0", "+read_stall=30"]
 
-# RELEASE 1.3 GOALS
-# The 130 MHz grade: core_clk's period at most 7.692 ns. Power at the workload
-# at that clock: release 1.2's 19.35 mW scaled by 130 / 117.5 is 21.4 mW, plus
-# about 10% for the cells that speed adds, 24.0 mW. Cell area: release 1.2's
-# 789,567 um2 plus 5%, 829,000 um2, which keeps utilization at global placement
-# inside the floorplan check's band of 52% plus or minus 2% of the frozen outline
+# RELEASE 1.3.1 GOALS
+# The ECO revision keeps release 1.3.1's goals: core_clk's period at most
+# 7.692 ns, power at most 24.0 mW and cell area at most 829,000 um2
 [[goal]]
 figure = "period_core_clk_ns"
 max = 7.692
@@ -133,3 +130,30 @@ max = 24.0
 [[goal]]
 figure = "cell_area_um2"
 max = 829000
+
+# ECO GOALS
+# No start cell moves or goes (fill aside), and the ECO adds at most twice
+# the cells that the changed logic synthesizes to: 32 registers, one clock
+# gate and 185 cells of their cones, 218 in all (make eco-cones)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 436
+
+[[goal]]
+figure = "nets_rerouted"
+
+# FROZEN LAYOUT
+# Release 1.3.1's final layout of the same make run is the start.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "FILLED IN AFTER THE FIRST RUN"
