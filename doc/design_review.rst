@@ -498,9 +498,12 @@ Weaknesses
   table.
 * A transfer lost to a full read buffer and a record whose transfers were all lost are reached only in the
   errors run, with core_clk stopped or slowed below rc_clk, since at the specified clocks the core side reads
-  faster than the read channel writes. The error flag that an END mark carries across the read buffer is not
-  connected to the checker, so such a record gets framing_error from its short count alone, and no run can see
-  the flag by itself.
+  faster than the read channel writes. Release 1.3.1's RTL leaves the error flag that an END mark carries across
+  the read buffer unconnected, so there such a record gets framing_error from its short count alone, and no run
+  can see the flag by itself. In the ECO revision of release 1.4 the flag reaches IRQ_STATUS[8] (RECORD_CUT) and
+  CNT_RECORD_CUT, so a run on the patched RTL can see it there. The verdict still comes from the short count,
+  and the write elastic buffer's flag stays unconnected in both (see the specification, section Records cut in
+  the read channel).
 * The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
   drawn mutant changes that path. The check that a record's first 8 transfers leave without a gap, made with
   core_clk slowed, fails when the write buffer starts a record on its first visible transfer.

@@ -187,14 +187,43 @@ The block starts in write mode with CTRL.WRITE_ENABLE set. A band read follows t
 #. Enable the interrupts needed in IRQ_ENABLE (at least READ_READY and BAND_DONE).
 #. Set CTRL.BAND_READ. Write intake closes at the next sector boundary and staged sectors are sent first.
 #. Wait for READ_READY, then let the read channel send the band's records.
-#. Handle VERDICT, MISDIRECTED, CRC_ERROR and FRAMING_ERROR as they come. The verdicts are also in each
-   descriptor's status and in the counters.
+#. Handle VERDICT, MISDIRECTED, CRC_ERROR and FRAMING_ERROR as they come, and in revision 1 RECORD_CUT. The
+   verdicts are also in each descriptor's status and in the counters.
 #. Wait for BAND_DONE. CTRL.BAND_READ is then clear and write intake reopens.
-#. Clear IRQ_STATUS by writing ones.
+#. Clear IRQ_STATUS by writing ones to all its bits (32'h1FF covers both revisions).
 
 Firmware must not rewrite a read descriptor between its fetch and its release. After a core reset alone it
 clears IRQ_STATUS, since the reset can set event bits, and rewrites the read descriptors it still needs, because
 RD_NEXT starts again from entry 0. Sent write sectors are logged in entries 128 to 255, from WLOG_NEXT.
+
+Register revisions
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is revision 1 of the register map, and releases 1.0 to 1.3.1 are revision 0. Release 1.4 changes
+no port or clock, and only these registers:
+
+============= ========== ========================== ================================================================
+Address       Register   Revision 0                 Revision 1
+============= ========== ========================== ================================================================
+0x00          ID         32'h4D465400               32'h4D465401
+0x0C          IRQ_STATUS Bits [7:0]                 Bit 8 RECORD_CUT added, write 1 to clear
+0x10          IRQ_ENABLE Bits [7:0]                 Bit 8 added, reset 0, and reg_irq includes bit 8
+0x48          (none)     Unmapped, reads 0          CNT_RECORD_CUT, read-only, [15:0], cleared by core reset, wraps
+============= ========== ========================== ================================================================
+
+RECORD_CUT is set, and CNT_RECORD_CUT counts one, for each read record cut inside the block's read path, by
+rc_rst_n or by transfers lost to a full read buffer. Such a record also gets framing_error as before. A
+framing_error without RECORD_CUT is a record that the read channel itself ended short, and a record that
+arrived whole and failed its CRC or LBA compare has crc_error or misdirected instead. The interface note gives
+the exact cases and the outcomes where a cut meets a register access or a reset (section Records cut in the
+read channel).
+
+Firmware tells the revisions apart by ID[7:0], 0 or 1, with ID[31:8] equal to 24'h4D4654 in both. It reads ID
+once after a cpu reset and uses RECORD_CUT and CNT_RECORD_CUT only on revision 1. Reading 0x48 is no test,
+since revision 0 reads 0 there, as does revision 1 before its first cut. Firmware of revision 0 runs unchanged on
+revision 1, with two things to note. A write of all ones to IRQ_ENABLE also enables RECORD_CUT. A write of
+8'hFF to IRQ_STATUS leaves RECORD_CUT set, so the bit stays visible in IRQ_STATUS, although without its enable
+it does not raise reg_irq.
 
 Scan
 ----

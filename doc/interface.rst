@@ -185,9 +185,12 @@ A record is closed in one of these ways:
   reached while the read channel keeps to nrz_rx_ready at the specified clocks. A record whose transfers were
   all lost still takes its descriptor and gets a framing_error verdict, so the records after it keep their
   descriptors. Every bm_rd word of a record with lost transfers is undefined, since the transfers after a lost
-  one land in the wrong places.
-* rc_rst_n or core_rst_n asserts before the core side has read the record's last transfer. The record gets
-  framing_error.
+  one land in the wrong places. In revision 1 the record also sets RECORD_CUT.
+* rc_rst_n asserts after the core side has read the record's first transfer and before it has read the last.
+  The record gets framing_error, and in revision 1 it sets RECORD_CUT. A record whose first transfer has not
+  yet reached the core side is dropped whole, without a verdict, and the next record takes its descriptor
+  (see Records cut in the read channel). core_rst_n drops the record without a verdict (see Resets at the
+  ports).
 
 Transfers with nrz_rx_valid high outside a record (after a record is closed and before the next
 nrz_rx_start) are ignored. A record started while nrz_rx_ready is low breaks the protocol and is refused. Its
@@ -203,6 +206,8 @@ Verdict
 Each record gets one verdict. bm_vd_valid is high for one core_clk cycle, with bm_vd_index, bm_vd_misdirected
 and bm_vd_crc_error valid in that cycle. There is no ready. framing_error is given only in the descriptor status,
 and when it is set, misdirected and crc_error are reported as 0, since the record's content cannot be trusted.
+The verdict is the same in both revisions. Revision 1 adds IRQ_STATUS.RECORD_CUT and CNT_RECORD_CUT, which tell
+the records cut in the read channel from the other framing errors (see Records cut in the read channel).
 
 The verdict comes at most 5 core_clk cycles after the read elastic buffer delivers the record's 2,058th transfer
 on the core side, or its closing mark for a record closed early. At the pins, the testbench checks that
@@ -477,13 +482,14 @@ Register map
 ===== ================== ====== ============= ================================================================
 Addr  Name               Access Reset         Fields
 ===== ================== ====== ============= ================================================================
-0x00  ID                 RO     32'h4D465400  Block identifier
+0x00  ID                 RO     32'h4D465401  Block identifier, [7:0] the revision (32'h4D465400 in
+                                              revision 0, see Records cut in the read channel)
 0x04  CTRL               RW     32'h00000001  [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done)
 0x08  STATUS             RO     32'h00000002  [0] READ_MODE, [1] WRITE_IDLE, [2] BC_FULL, [3] HAZARD_STALL,
                                               [6:4] banks in use
 0x0C  IRQ_STATUS         W1C    0             [0] VERDICT, [1] MISDIRECTED, [2] CRC_ERROR, [3] FRAMING_ERROR,
                                               [4] RETIRE_EMPTY, [5] PUSH_OVERFLOW, [6] READ_READY,
-                                              [7] BAND_DONE
+                                              [7] BAND_DONE, [8] RECORD_CUT (revision 1)
 0x10  IRQ_ENABLE         RW     0             Same bits as IRQ_STATUS
 0x14  FORMAT             RW     32'h00004D46  [15:0] format field of header 0
 0x18  BAND_SEQ           RW     0             [7:0] band sequence of header 1
@@ -500,6 +506,8 @@ Addr  Name               Access Reset         Fields
 0x3C  CNT_FRAMING_ERROR  RO     0             [15:0] verdicts with framing_error and write sectors lost
 0x40  CNT_SECTORS_SENT   RO     0             [31:0] write sectors logged as sent (status 8'h45)
 0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd
+0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (revision 1,
+                                              unmapped in revision 0)
 ===== ================== ====== ============= ================================================================
 
 CTRL, IRQ_STATUS, IRQ_ENABLE, FORMAT, BAND_SEQ and DESC_INDEX, with the DESC_LO stage and the DESC_HI snapshot,
@@ -530,6 +538,7 @@ RETIRE_EMPTY       A retire with an empty hazard table
 PUSH_OVERFLOW      A push dropped because the hazard table is full
 READ_READY         The entry into read mode
 BAND_DONE          Band done
+RECORD_CUT         A read record cut in the read channel (revision 1, see Records cut in the read channel)
 ================== =================================================================================================
 
 reg_irq is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one register, so it follows a change one cpu_clk cycle later.
@@ -564,8 +573,10 @@ rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elast
            nrz_tx_valid and nrz_rx_ready go low. A write sector whose record had started into the write elastic
            buffer and had not been logged as sent is logged with framing_error, and its bank is freed (the sector
            is lost). Staged sectors whose records had not started stay in their banks and are sent after the
-           release. A read record whose last transfer the core side had not read gets a framing_error verdict and
-           is released in order. The buffer-manager, band-cache and register ports keep working.
+           release. A read record whose first transfer the core side had read, and whose last it had not, gets a
+           framing_error verdict and is released in order. In revision 1 it also sets RECORD_CUT. A read record
+           whose first transfer had not reached the core side is dropped whole. The buffer-manager, band-cache
+           and register ports keep working.
 cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, BAND_SEQ and IRQ_ENABLE return to
            their reset values, so sectors taken afterwards use the reset FORMAT and BAND_SEQ. A band read in
            progress goes on. A descriptor write that the core had already performed stays, and one it had not
@@ -600,3 +611,148 @@ rc_rst_n   nrz_tx,      As above. The first record after the release starts with
 cpu_rst_n  reg          reg_ack is low. A request raised in the first cycle is held by the requester and acknowledged
                         after the release, within 8 cpu_clk cycles plus the normal latency.
 ========== ============ ================================================================================================
+
+Records cut in the read channel
+-------------------------------
+
+Release 1.4 is revision 1 of the block. It adds one interrupt bit and one counter, which tell a read record
+that was cut inside the block's read path from one that the read channel ended short and from one that arrived
+whole and failed its CRC or its LBA compare. The ports, the other registers and bits, and the cycle counts of
+this note are the same in both revisions.
+
+Revisions
+~~~~~~~~~
+
+====================== ========================================== ==========================================
+Item                   Revision 0 (release 1.3.1 and earlier)     Revision 1 (release 1.4)
+====================== ========================================== ==========================================
+ID                     32'h4D465400                               32'h4D465401
+IRQ_STATUS[8]          Reads 0, a write is ignored                RECORD_CUT, write 1 to clear
+IRQ_ENABLE[8]          Reads 0, a write is ignored                Enable of RECORD_CUT, reset 0
+reg_irq                ``|(IRQ_STATUS[7:0] & IRQ_ENABLE[7:0])``   ``|(IRQ_STATUS[8:0] & IRQ_ENABLE[8:0])``
+0x48                   Unmapped, reads 0                          CNT_RECORD_CUT, RO, [15:0], reset 0
+Verdict, descriptor    framing_error for every record closed      The same
+status, bm_vd          short
+====================== ========================================== ==========================================
+
+ID[31:8] is 24'h4D4654 in both revisions, and ID[7:0] is the revision. Firmware that may run on either reads ID
+and uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1. Reading 0x48 tells nothing, since revision 0
+reads 0 there, as revision 1 does before its first cut. Firmware written for revision 0 runs unchanged on
+revision 1 with two differences. A write of all ones to IRQ_ENABLE also enables RECORD_CUT, and a write of 8'hFF
+to IRQ_STATUS leaves RECORD_CUT set, so IRQ_STATUS is cleared with 32'h1FF or all ones.
+
+Events
+~~~~~~
+
+CNT_RECORD_CUT counts, and IRQ_STATUS.RECORD_CUT is set by, every END mark that the read elastic buffer
+delivers to the core side with its error flag. Such an END closes a read record that lost transfers inside the
+block:
+
+* A record with a transfer lost to a full read elastic buffer (see NRZ read port), however it ends, at its
+  2,058th transfer, after 64 idle rc_clk cycles or at an early nrz_rx_start. This includes a record whose
+  transfers were all lost.
+* A record that rc_rst_n cuts after the core side has read its first transfer and before it has read its end.
+
+Nothing else counts. A record that arrives whole, with or without crc_error or misdirected, a record that the read
+channel ends short without a lost transfer, and a refused record do not. A write sector lost to rc_rst_n counts in
+FRAMING_ERROR and CNT_FRAMING_ERROR as in revision 0, and not here. When rc_rst_n finds no read record open, the
+read buffer raises its error flag without an END, and nothing counts. core_rst_n counts nothing, because it clears
+the counter.
+
+Every record that counts here also gets a framing_error verdict, since it delivers fewer than 2,058 transfers.
+Firmware therefore tells the records apart as follows:
+
+================================================= ================ ================ ==========================
+Record                                            Verdict          FRAMING_ERROR    RECORD_CUT, CNT_RECORD_CUT
+================================================= ================ ================ ==========================
+Whole, CRC and tag good                           no flag          no               no
+Whole, failed its CRC or its LBA compare          crc_error or     no               no
+                                                  misdirected
+Ended short by the read channel, no transfer lost framing_error    yes              no
+Cut by rc_rst_n or by transfers lost in the block framing_error    yes              yes
+================================================= ================ ================ ==========================
+
+Neither the verdict nor the descriptor status marks a cut, so firmware finds the cut record by order. The count
+of a cut loads one core_clk edge before bm_vd_valid rises for the record, or two edges before for a record
+with no transfer delivered. IRQ_STATUS.RECORD_CUT is therefore set at the same cpu_clk edge as the record's
+VERDICT and FRAMING_ERROR bits or one cpu_clk cycle earlier, and a read of CNT_RECORD_CUT made after the
+verdict's interrupt already includes the cut. Over a band read, CNT_FRAMING_ERROR less CNT_RECORD_CUT counts
+the records that the read channel ended short, since no write sector is sent in read mode.
+
+For rc_rst_n, let p be the core_clk edge at which the first stage of the reset's core_clk synchroniser takes the
+low pin. A record counts as open when the core side has read its first transfer at or before edge p+2 and not its
+end. CNT_RECORD_CUT then changes at p+4 and bm_vd_valid rises at p+5. IRQ_STATUS.RECORD_CUT is set at the first
+cpu_clk edge after p+4 (p+5 or p+6), and reg_irq rises one cpu_clk cycle later if IRQ_ENABLE[8] is 1. In the
+testbench the core side reads a record's first transfer about 95 ns after the pins take it at 80 MHz (140 ns at
+40 MHz). A record whose first transfer the pins took less than that before edge p+2, or later, is therefore
+dropped whole. It gets no verdict, counts nothing, and leaves its descriptor to the next record. For lost
+transfers, the count changes one core_clk edge after the core side reads the record's END, which comes after every
+transfer before it.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+A cut reaches the register file as a change of level in the core domain, which the register file compares at
+each cpu_clk edge with the level it saw at the edge before. A change at one of the two core_clk edges before a
+cpu_clk edge counts at that cpu_clk edge, and a change at the cpu_clk edge itself counts at the next one. In the
+table, E is the cpu_clk edge at which reg_ack rises, which is the edge that performs a register access.
+
+=================================================== ===============================================================
+Case                                                Outcome
+=================================================== ===============================================================
+A cut and a write of 1 to IRQ_STATUS[8] in one      Bit 8 stays set. A cut counted at E - 2 or E - 1 (core_clk
+cycle                                               edges) keeps the bit set through the write, and one counted at
+                                                    E sets it at E + 2. A write clears only cuts counted before
+                                                    E - 2, so no cut is lost.
+A cut and a read of CNT_RECORD_CUT in one cycle     The read returns the count before E. A cut counted at E - 1 is
+                                                    included, and one counted at E is not and shows in the next
+                                                    read. All 16 bits load at one edge, so a read never returns a
+                                                    mix of the old and new values. The count runs ahead of
+                                                    IRQ_STATUS[8], so a read of the count made after bit 8 was
+                                                    read as set always includes the cut that set it.
+Two cuts closer than one cpu_clk cycle              Cannot happen. The read elastic buffer delivers nothing in the
+                                                    cycle after an END, so two ENDs are at least two core_clk cycles
+                                                    apart, one cpu_clk cycle. At that spacing, which ENDs waiting
+                                                    in the buffer behind a slow core side reach, each cut counts
+                                                    at its own cpu_clk edge. CNT_RECORD_CUT counts both, and
+                                                    IRQ_STATUS[8] is set by the first.
+A cut during cpu_rst_n                              Counted in CNT_RECORD_CUT, but not set in IRQ_STATUS[8]. The
+                                                    first cpu_clk edge after the release only takes the level, so
+                                                    a cut counted before that edge shows in the count alone, and
+                                                    one counted at or after it sets the bit.
+A cut during core_rst_n                             None is counted, since the counter is held at 0.
+A cut and rc_rst_n                                  The reset's own cut (above) is the only one. The read buffer
+                                                    then delivers nothing until both its ends are released.
+=================================================== ===============================================================
+
+Resets
+~~~~~~
+
+========== =========================================================================================================
+Reset      Outcome for RECORD_CUT and CNT_RECORD_CUT
+========== =========================================================================================================
+core_rst_n CNT_RECORD_CUT reads 0 from two or three core_clk cycles after the pin falls. Its event level returns to
+           0 as well, and that change sets IRQ_STATUS[8] when the count was odd. The exception is a cut counted at
+           the core_clk edge just before the clear when that edge is a cpu_clk edge, which the register file never
+           sees. IRQ_ENABLE[8] keeps its value, so reg_irq can rise. The firmware clears IRQ_STATUS after a core
+           reset, as for the other bits.
+rc_rst_n   The read record that the core side has open is counted as a cut (see Events). The count and bit 8 are
+           otherwise kept.
+cpu_rst_n  IRQ_STATUS[8] and IRQ_ENABLE[8] return to 0 and reg_irq goes low. CNT_RECORD_CUT keeps counting, so the
+           firmware compares it with its value from before the reset to find cuts made during the reset.
+========== =========================================================================================================
+
+The first access after each reset:
+
+========== =========================================================================================================
+Reset      First access after the pin rises
+========== =========================================================================================================
+core_rst_n The register port keeps working through a core reset. A read of CNT_RECORD_CUT returns 0, and stays 0
+           at least until a read record has arrived after the release. IRQ_STATUS[8] reads as the reset left it,
+           and a write of 1 clears it.
+rc_rst_n   The register port keeps working. A read of CNT_RECORD_CUT includes the reset's cut from p+4 on.
+cpu_rst_n  The first request is acknowledged after the release (see First cycle after a reset). ID reads
+           32'h4D465401, IRQ_ENABLE[8] reads 0, IRQ_STATUS[8] reads 0 unless a cut was counted at or after the
+           first cpu_clk edge after the release, and CNT_RECORD_CUT reads every cut since the last core reset. A
+           write of 1 to IRQ_ENABLE[8] takes effect at the edge of its reg_ack.
+========== =========================================================================================================

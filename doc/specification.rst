@@ -36,7 +36,8 @@ fmt_elastic         core_clk, rc_clk Two-port macro, Gray pointers, mark queue, 
 fmt_nrz_tx          rc_clk           NRZ write port registers, nrz_tx_start
 fmt_nrz_rx          rc_clk           NRZ read port registers, record count, START and END marks, nrz_rx_ready
 fmt_rd_gearbox      core_clk         16 to 64 bits out of the read elastic buffer
-fmt_checker         core_clk         Tag and seed recovery, CRC, descriptor compare, verdict, bm_vd port
+fmt_checker         core_clk         Tag and seed recovery, CRC, descriptor compare, verdict, bm_vd port, the
+                                     record-cut count of revision 1
 fmt_desc_table      core_clk         Descriptor macro and its four-way arbiter
 fmt_track_buffer    core_clk         Six banks for both directions, allocation, registered read data
 fmt_reorder         core_clk         Release window, bm_rd port
@@ -567,7 +568,9 @@ two domains are timed both ways with no synchroniser and no exception. Each has 
 cpu_clk edge always coincides with a core_clk edge. The two trees start at separate ports with no common path,
 so the cpu_clk tree is built to the core_clk insertion delay. The core domain signals each event to the register
 file by toggling a level. A toggle must change at most once in a cpu_clk cycle, because two changes between cpu
-edges would cancel, so the core side holds back a second event of the same kind for one core cycle.
+edges would cancel, so the core side holds back a second event of the same kind for one core cycle. The
+record-cut event of revision 1 needs no hold-back, because the read elastic buffer already keeps its END marks
+two core cycles apart (see Records cut in the read channel).
 
 rc_clk is asynchronous to both. Every crossing is registered on both sides, with Gray-coded buffer and mark-queue
 pointers and two-stage synchronisers (fmt_sync). We constrain each crossing from its launching register to its
@@ -836,8 +839,9 @@ the old record's END and the new record's START, and the reader takes the END fi
 sees a START inside an open record. A transfer lost to a full buffer inside a record is still counted, so the
 count stays aligned, and the record's END mark carries error 1. The core side opens a record at each START and
 closes it at each END. A record whose END comes before its 2,058th delivered transfer is closed with
-framing_error, and the next record starts clean at its own START. The core side does not read the END's error
-bit, because a lost transfer always leaves the record short of 2,058 delivered transfers.
+framing_error, and the next record starts clean at its own START. The verdict does not read the END's error
+bit, because a lost transfer always leaves the record short of 2,058 delivered transfers. Revision 1 counts the
+bit instead (see Records cut in the read channel).
 
 An END with error may follow a START with no transfer in between, when every transfer of the record was lost.
 Both marks then point at the same place in the buffer. The reader drops the empty START and delivers the END
@@ -882,6 +886,117 @@ reset loses its end.
 The write elastic buffer reports each sent record to the core side as a tx_record_sent pulse, in the order the
 records were sent, when its END mark leaves the mark queue. Each report frees the one bank waiting for that
 record, the oldest sent bank, so the write log is written in record order.
+
+Records cut in the read channel
+-------------------------------
+
+Release 1.4 is a functional ECO on the routed block of release 1.3.1. Its RTL is that of release 1.3.1 with one
+change, and the low byte of the ID register gives the revision: 0 for release 1.3.1 and every release before
+it, 1 for release 1.4. Revision 1 connects the error flag that an END mark carries across the read elastic
+buffer, which revision 0 leaves unconnected, to a new interrupt bit and a new counter. Firmware can then tell
+a read record that was cut inside the block's read path, by an rc_clk-domain reset or by transfers lost to a
+full read buffer, from a record that the read channel itself ended short and from one that arrived whole and
+failed its CRC or its LBA compare. The registers and what firmware sees are in the interface note (section
+Records cut in the read channel).
+
+====================== ================================= ===========================================================
+Unit                   Revision 0 (up to release 1.3.1)  Revision 1 (release 1.4)
+====================== ================================= ===========================================================
+moraine_fmt            read_end_error of the read        ``rx_end & rx_end_error`` goes to the checker as the cut
+                       buffer unconnected                event
+fmt_checker            Three error counters with their   CNT_RECORD_CUT (16 bits) and its event toggle, which load
+                       event toggles                     together behind one clock gate opened by the cut event
+                                                         (or the reset), and are cleared by core reset
+fmt_regs               Eight event bits, ID              IRQ_STATUS[8] RECORD_CUT, IRQ_ENABLE[8], a ninth sample of
+                       32'h4D465400                      the toggles, the read of CNT_RECORD_CUT at 0x48, ID
+                                                         32'h4D465401
+Every other unit       As released                       Unchanged
+====================== ================================= ===========================================================
+
+Revision 1 thus adds 17 core_clk flops and one clock gate in the checker and 3 cpu_clk flops in the register
+file, besides the counter's adder, the wider interrupt logic and one more read select. Like every flop of the
+block they are scan flops in a chain of their own domain (see Modes and test). No port and no cycle count
+changes. The verdict on bm_vd and the descriptor status stay as they are, with framing_error from the short
+count. The new counter follows the others. It counts in the core
+domain, wraps at 16 bits and reaches the register file as a level, timed both ways like every path between
+core_clk and cpu_clk. The toggle changes with every count, so it always equals the count's bit 0. The cut
+reaches the register file only as this change of level, never as the one-cycle pulse, so no phase of cpu_clk
+can miss it.
+
+What sets RECORD_CUT
+~~~~~~~~~~~~~~~~~~~~
+
+The event is ``read_end && read_end_error`` at the core end of the read elastic buffer, a pulse of one core
+cycle. read_end is the one-cycle pulse that the buffer gives for each END it delivers, and the buffer raises
+read_end_error in two ways.
+
+* **With an END mark from the queue.** fmt_nrz_rx sets the error bit of an END mark when a transfer of that
+  record found the buffer without room, at any time from the record's start to the END's own cycle, in which
+  the last transfer can be the one lost. It does not depend on how the record ends (2,058th transfer, 64
+  idle rc_clk cycles or an early nrz_rx_start). The entry of an early start carries the old record's END with
+  the old record's losses, and the new record collects its own. The error bit travels with the END, or with
+  the last transfer that the END rides on, through the output queue, and read_end and read_end_error are set at
+  the edge that pops that entry. A record whose transfers were all lost arrives as such an END alone. The
+  error bit of a START mark is never delivered.
+* **At a reset of the reading end.** That end ANDs rc_rst_n_core and core_rst_n_core. It stops delivering at the
+  edge where the result falls, and at the next edge it sets read_end_error for one cycle, with read_end only if
+  a record is open. A record is open from the pop of its first transfer to the pop of its END. With no record
+  open the flag pulses alone, and that is not an END. Eight cycles later the reading end is cleared.
+
+A core reset produces the same END, but core_rst_n_core clears the checker at the edge where it falls, so the
+END reaches a counter held at 0. A record is therefore cut by reset only through rc_rst_n, while core_rst_n
+leaves the checker running. With p the core_clk edge at which the first stage of rc_rst_n's core_clk
+synchroniser takes the low pin (one edge later if that stage resolves late), the cycles are these:
+
+========== ====================================================================================================
+Edge       Step
+========== ====================================================================================================
+p+2        rc_rst_n_core falls and the reading end stops. A record whose first transfer was popped at or
+           before this edge, and whose END was not, is open.
+p+3        read_end (if a record is open) and read_end_error are set
+p+4        CNT_RECORD_CUT and its toggle load
+p+5        bm_vd_valid rises with the record's framing_error verdict, which the checker forms from the END
+           one cycle after the count, through the gearbox's register
+p+5 or p+6 IRQ_STATUS[8] is set at the first cpu_clk edge after p+4
+p+7 or p+8 reg_irq rises if IRQ_ENABLE[8] is set
+========== ====================================================================================================
+
+A record that the reset finds with its first transfer still in the buffer, its pointer synchronisers or the
+output queue is not cut in this sense. The writing end writes no END at a reset but freezes, and both ends are
+then cleared, so the record is dropped whole. It gets no END, no verdict and no count, and the next record takes
+its descriptor. In the testbench the core end delivers a record's first transfer about 95 ns (7 rc_clk and 13
+core_clk cycles) after the pins take it at 80 MHz, and about 140 ns at 40 MHz, so this covers a record whose
+start came that much before the reset reached the core end, or later. A record whose END was popped by p+2 is
+not cut by the reset, even while its verdict is still to come.
+
+Cut events come no closer together than the buffer's ENDs. The read elastic buffer is built with END_GAP, so that
+read_end is a registered pulse of one cycle and, while it is high, the buffer offers neither a transfer nor another
+END. The next END is therefore popped two edges later at the earliest. An END from a reset needs an open record, so
+it comes at least three cycles after a popped END, and after it the reading end delivers nothing until it has been
+cleared and released. Two cut events are thus at least two core cycles apart, which is one cpu_clk cycle. That
+spacing is reached when END marks wait in the buffer behind a slow core side, such as the END of a record that lost
+transfers followed by that of a record whose transfers were all lost. The two toggle changes then fall on core
+edges of the same phase against cpu_clk, so the register file sees them at two successive cpu_clk edges and takes
+each as an event, and the counter counts both.
+
+The write elastic buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write elastic buffer has the same reset behaviour, and its reading end, on rc_clk, raises the same error
+flag when a reset cuts a record that is being sent. The flag stays unconnected in both revisions. Reporting it
+would add a crossing from rc_clk into the cpu domain, and the loss is already reported. A write sector lost to
+rc_rst_n is logged with framing_error (status 8'h65) and counts in IRQ_STATUS.FRAMING_ERROR and
+CNT_FRAMING_ERROR (see Write logging), through the write buffer's abort pulse in the core domain.
+
+Resets
+~~~~~~
+
+* core_rst_n clears the counter and the toggle with the rest of the core domain. The register file then sees
+  the toggle return to 0, so a core reset sets IRQ_STATUS.RECORD_CUT when the count was odd, as it sets the
+  other event bits whose toggles were at 1.
+* rc_rst_n cuts the open record as above and leaves the counter.
+* cpu_rst_n clears IRQ_STATUS[8] and IRQ_ENABLE[8]. The first cpu_clk edge after the release only takes the
+  toggles' levels, so a cut counted while the register file was in reset shows in the count alone.
 
 Protocol models
 ---------------
