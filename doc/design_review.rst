@@ -12,8 +12,9 @@ same way before the RTL changed and gave T1 to T4. The plan for the 130 MHz grad
 before the RTL changed and gave P1 to P5, and a review of the revised plan and its RTL gave R1 to R6. A review of
 the hazard lookup as built gave L1 to L3 and no fault of function. Release 1.3.1 rewrote the benches' delayed
 drives, and a review of the whole bench diff against release 1.2 by a reviewer with no part in it found that only
-drive timing changed, and gave K1 to K5. Each fault below is fixed in the specification unless the row says
-otherwise. No target was eased.
+drive timing changed, and gave K1 to K5. The ECO revision of release 1.4 was reviewed against its RTL patch
+and its documents, and gave E1 to E5 (see ECO revision of release 1.4). Each fault below is fixed in the
+specification unless the row says otherwise. No target was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
 
@@ -464,6 +465,117 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - low
      - Cited as they stand on main; the count corrected.
      - The record of the bench drives
+
+ECO revision of release 1.4
+---------------------------
+
+The ECO revision was reviewed from the change it makes (RECORD_CUT in IRQ_STATUS[8] and IRQ_ENABLE[8],
+CNT_RECORD_CUT at 0x48, revision 1 in ID), the RTL patch, the specification and interface note (sections
+Records cut in the read channel and the register map), the integration notes (Register revisions) and the
+layout ECO's reports. Each case was worked through the RTL and, where it is marked so, run in the four-state
+simulator on a copy of the bench with probe runs added, on the patched RTL and on release 1.3.1's RTL. The
+probe runs are not part of the project.
+
+These cases were worked and hold as the documents give them:
+
+* **END without an open record.** rc_rst_n between read records makes the read buffer raise read_end_error
+  alone. The event ``rx_end & rx_end_error`` ignores it, so CNT_RECORD_CUT stays at 1 and IRQ_STATUS stays 0
+  (probe run). A core reset gives the same lone pulse while the checker is held in reset.
+* **Cut spacing against cpu_clk.** With END_GAP, two ENDs are at least two core_clk edges apart, and a reset END
+  needs a record that a popped END has not closed. Two toggle changes two core_clk edges apart, at either phase
+  of cpu_clk, are each taken as an event at their own cpu_clk edge (unit probe of the register file).
+* **Read of the count against its increment.** A read whose reg_ack rises at cpu_clk edge E returns a count
+  that loaded at core_clk edge E - 1 or earlier, and not one that loaded at E. All 16 bits load at one edge.
+* **Write of 1 against an event.** A cut counted at E - 2 or E - 1 leaves bit 8 set after the write, and one
+  counted at E or later sets it again at the next cpu_clk edge (unit probe, E - 4 to E + 2).
+* **cpu reset.** The first cpu_clk edge after the release only takes the toggle levels, so a cut counted
+  during the reset shows in the count alone, as the interface note states.
+* **Scan of the new flops.** In scan_mode the reset pins act directly, so the counter and the three register
+  file flops are held out of reset while the tester holds the pins high. The new clock gate and its copies take
+  scan_en as their test enable, so they are open in shift. Each new flop is stitched into a chain of its own
+  domain, never behind the chain's last flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read record that rc_rst_n cuts before its first transfer reaches the core side gets no END, no verdict
+       and no count, and the records after it take the wrong descriptors, in both revisions. Probe run at
+       80 MHz: a band of three records (LBAs 60h, 61h, 62h), and rc_rst_n low for 400 ns from the rc_clk edge
+       after the pins take the first transfer of 61h. Record 60h, whose tail was still in the buffer, gets
+       framing_error and counts as a cut, as it should. Record 62h then takes descriptor 1 and gets
+       misdirected, descriptor 2 (last_in_band) never gets a record and keeps status 8'h03, and 150 us later
+       RD_NEXT is 3, STATUS.READ_MODE is still 1 and BAND_DONE has not come. Write intake stays closed until
+       a core reset. CNT_RECORD_CUT reads 1, for 60h alone. The window is about 95 ns at 80 MHz and 140 ns at
+       40 MHz before the reset reaches the core end, and the read channel cannot tell which side of it its
+       record fell on, so neither resending the record nor going on is right every time. The interface note
+       says that such a record is dropped whole and that the next record takes its descriptor, but not what
+       follows from it.
+     - high
+     - Proposed, not made: every record whose START the writing end queued before it froze must close with an
+       error END. The reading end would decide its reset END only once the writing end's last mark pointer has
+       crossed (the writing end freezes three rc_clk edges after the pin), and raise one END with error when a
+       record is open or a START mark is pending at the head of its queue. The checker's existing path for a
+       record with no transfer then gives that record its descriptor with framing_error, and RECORD_CUT counts
+       it. This changes fmt_elastic, so it needs its own review and a larger layout ECO. Until then the
+       interface note must give the outcome above and the firmware's recovery (no BAND_DONE, RD_NEXT ahead of
+       the verdicts, a core reset and the band read again).
+     - Not covered. The reset_rc run cuts a read record only at transfer 1,000.
+   * - E2
+     - The patched bench is the base bench unchanged, since the bench patch is empty. On the patched RTL every
+       bench run fails, because each reads ID as it starts (regs: ``ID: expected 4d465400, observed
+       4d465401``, and ``IRQ_ENABLE all ones: expected ff, observed 1ff``), so the bench check of the ECO
+       configuration cannot pass. None of the new checks exists (a cut by rc_rst_n with bit 8 and the count, a
+       cut by lost transfers, whole records with crc_error or misdirected, a write of 1 in the cycle of a cut,
+       several cuts, each reset alone, the first access after each reset). No check is aimed at the mutants
+       drawn in the new logic, and the bad case that takes the event from read_end_error alone has nothing
+       that can fail. The base bench's own ID and IRQ_ENABLE
+       checks cannot pass unchanged on revision 1.
+     - high
+     - The bench patch sets the ID to 32'h4D465401, widens the IRQ_STATUS and IRQ_ENABLE checks to 9 bits,
+       and adds those runs. The bad case with the event from read_end_error alone must fail on the rc_rst_n
+       case with no record open.
+     - The bench check of the ECO configuration, which fails until then
+   * - E3
+     - The ECO adds 32 flops, not the 20 that the specification gives (17 in the checker and 3 in the register
+       file, every other unit unchanged). Release 1.3.1's synthesis removed the END error path because
+       read_end_error was unconnected, so the layout ECO also restores 12 flops of that path: 7 in the core end
+       of the read buffer and 5 on rc_clk (the error bits of the four mark entries and the record error of the
+       NRZ read port). The chains grow to 1,241 (chain 2), 1,227 (chain 4), 1,232 (chain 5), 271 (chain 6)
+       and 371 (chain 7). A tester that follows the integration notes shifts 1,226 cycles, so every pattern on
+       revision 1 loads chain 2 15 bits short and fails there.
+     - medium
+     - The specification's revision table lists the restored flops of the read buffer and the NRZ read port,
+       with their domains. The integration notes give revision 1's chain lengths, 8,020 flops and 1,241 shift
+       cycles (49.6 us at 25 MHz). Spreading the counter over the six core chains would keep the longest at
+       1,230.
+     - The scan shift simulation runs each chain at its stitched length and passes. The documents' figures are
+       not covered.
+   * - E4
+     - A core reset alone sets RECORD_CUT without a cut. Probe run: one cut (count 1), IRQ_STATUS cleared with
+       32'h1FF and IRQ_ENABLE[8] at 1, then core_rst_n low for 400 ns. IRQ_STATUS reads 32'h1C8 with bit 8
+       set, CNT_RECORD_CUT reads 0 and reg_irq is 1. The toggle returns to 0 with the count, which the register
+       file takes as an event whenever the count was odd. Bit 8 is meant to be set only by an END with its
+       error flag.
+     - low
+     - None in revision 1. The interface note states it, and the firmware clears IRQ_STATUS after a core reset
+       as for the other bits. A later revision can hold events_armed low while the core domain is in reset.
+     - Not covered. The patched bench has no core reset run with an odd count.
+   * - E5
+     - The interface note says that a write of 1 to bit 8 clears only cuts counted before E - 2, "so no cut is
+       lost". A cut counted after the firmware's read of IRQ_STATUS and at E - 3 of its write is cleared before
+       the firmware has seen it (unit probe: bit 8 reads 0 after the write, and the count has gone up). Only
+       the count keeps it.
+     - low
+     - The note says that the count keeps every cut, and that the firmware reads CNT_RECORD_CUT after it clears
+       bit 8 and compares it with its last value.
+     - The documents
 
 Weaknesses
 ----------
