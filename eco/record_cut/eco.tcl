@@ -137,17 +137,17 @@ foreach bit {0 1 2 3 4 5} {
   set word($bit) [q_net "u_regs.word_held\[$bit\]\$_DFF_PP0_"]
 }
 # CNT_RECORD_CUT is word 0x12 and ID word 0x00
-set upper_zero [new_net ${eco_prefix}word_upper_zero]
+set upper_zero [new_net ${eco_prefix}word_upper_zero_net]
 edit_cell word_upper_zero sg13g2_nor4_1 [list A $word(5) B $word(3) C $word(2) D $word(0) Y $upper_zero]
 set select_count {}
 foreach half {low high} {
-  set select [new_net ${eco_prefix}select_count_$half]
+  set select [new_net ${eco_prefix}select_count_${half}_net]
   edit_cell select_count_$half sg13g2_and3_1 [list A $upper_zero B $word(4) C $word(1) X $select]
   lappend select_count $select
 }
-set lower_zero [new_net ${eco_prefix}word_lower_zero]
+set lower_zero [new_net ${eco_prefix}word_lower_zero_net]
 edit_cell word_lower_zero sg13g2_nor2_1 [list A $word(4) B $word(1) Y $lower_zero]
-set select_id [new_net ${eco_prefix}select_id]
+set select_id [new_net ${eco_prefix}select_id_net]
 edit_cell select_id sg13g2_and2_1 [list A $upper_zero B $lower_zero X $select_id]
 
 for {set bit 0} {$bit < 16} {incr bit} {
@@ -161,15 +161,15 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 
 # IRQ_STATUS (word 0x03) and IRQ_ENABLE (word 0x04) read bit 8
-set high_zero_status [new_net ${eco_prefix}word_high_zero_status]
+set high_zero_status [new_net ${eco_prefix}word_high_zero_status_net]
 edit_cell word_high_zero_status sg13g2_nor4_1 [list A $word(5) B $word(4) C $word(3) D $word(2) Y $high_zero_status]
-set select_status [new_net ${eco_prefix}select_irq_status]
+set select_status [new_net ${eco_prefix}select_irq_status_net]
 edit_cell select_irq_status sg13g2_and3_1 [list A $high_zero_status B $word(1) C $word(0) X $select_status]
-set high_zero_enable [new_net ${eco_prefix}word_high_zero_enable]
+set high_zero_enable [new_net ${eco_prefix}word_high_zero_enable_net]
 edit_cell word_high_zero_enable sg13g2_nor4_1 [list A $word(5) B $word(4) C $word(3) D $word(1) Y $high_zero_enable]
-set enable_upper [new_net ${eco_prefix}word_enable_upper]
+set enable_upper [new_net ${eco_prefix}word_enable_upper_net]
 edit_cell word_enable_upper sg13g2_and2_1 [list A $high_zero_enable B $word(2) X $enable_upper]
-set select_enable [new_net ${eco_prefix}select_irq_enable]
+set select_enable [new_net ${eco_prefix}select_irq_enable_net]
 edit_cell select_irq_enable sg13g2_nor2b_1 [list A $word(0) B_N $enable_upper Y $select_enable]
 set flop [find_inst "u_regs.reg_rdata\[8\]\$_DFF_PP0_"]
 insert_before $flop D read_irq_status_8 sg13g2_a21o_1 B1 [list A1 $select_status A2 [dict get $net_map "u_regs.irq_status\[8\]"]]
@@ -181,8 +181,8 @@ insert_before $irq_flop D irq_record_cut sg13g2_a21o_1 B1 \
   [list A1 [dict get $net_map "u_regs.irq_status\[8\]"] A2 [dict get $net_map "u_regs.irq_enable\[8\]"]]
 
 # IRQ_STATUS's gate also opens on the new event
-set event [new_net ${eco_prefix}event_record_cut]
-set toggled [new_net ${eco_prefix}toggle_record_cut]
+set event [new_net ${eco_prefix}event_record_cut_net]
+set toggled [new_net ${eco_prefix}toggle_record_cut_net]
 edit_cell toggle_record_cut sg13g2_xor2_1 [list A [dict get $net_map "u_checker.ev_record_cut"] \
   B [dict get $net_map "u_regs.toggles_previous\[8\]"] X $toggled]
 edit_cell event_record_cut sg13g2_and2_1 [list A [q_net "u_regs.events_armed\$_DFF_PP0_"] B $toggled X $event]
@@ -305,12 +305,38 @@ foreach entry $eco_gates {
   }
 }
 
+# Items {object x y} split into groups of at most size, halving along the
+# longer side of their box
+proc cluster_by_place {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [cluster_by_place [lrange $sorted $half end] $size]]
+}
+
 # NETS OF THE TREES
 # A clock, reset or scan-enable pin joins the nearest net of the start
 # database that serves the same pin of a register sharing its net in the
 # patched netlist, and that still has room under the fanout limit
 set fanout_limit 8
 set joined {}
+# Distance from a place to the nearest cell on a net: the wire that a new
+# load adds
+proc net_distance {net x y} {
+  set nearest Inf
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] pin_x pin_y
+    set nearest [expr {min($nearest, abs($pin_x - $x) + abs($pin_y - $y))}]
+  }
+  return $nearest
+}
+
 proc join_nearest {inst pin candidates} {
   lassign [dict get $::place [$inst getName]] x y
   set best ""
@@ -319,8 +345,7 @@ proc join_nearest {inst pin candidates} {
     if {[load_count $net] >= $::fanout_limit} {
       continue
     }
-    lassign [net_center $net] net_x net_y
-    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set distance [net_distance $net $x $y]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
@@ -388,7 +413,7 @@ proc join_constant {inst pin value} {
   }
   if {$best eq "" || $best_distance > $::tie_gap * $::units} {
     set tie [new_inst ${::eco_prefix}tie_[llength $::added] [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-    set best [new_net ${::eco_prefix}tie_[llength $::added]]
+    set best [new_net ${::eco_prefix}[$tie getName]_net]
     connect $tie [expr {$value ? "L_HI" : "L_LO"}] $best
     dict set ::place [$tie getName] [list $x $y]
     dict lappend ::tie_nets $value $best
@@ -435,8 +460,45 @@ foreach inst [$block getInsts] {
   }
 }
 set enable_nets [lmap name $enable_nets {$block findNet $name}]
+# and the nets above them in the enable tree, up to the port
+set level $enable_nets
+while {[llength $level] > 0} {
+  set upper {}
+  foreach net $level {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set input [pin_net [$driver getInst] A]
+      if {$input ni $enable_nets && $input ni $upper} {
+        lappend upper $input
+      }
+    }
+  }
+  lappend enable_nets {*}$upper
+  set level $upper
+}
+# The enable tree has no room near the new cells, so they take enable
+# buffers of their own, at most the tree's fanout each, grouped by place;
+# each buffer joins the nearest net of the tree that has room
+set enable_loads {}
 foreach inst [concat $new_registers [dict values [dict map {name item} $gate_groups {lindex $item 0}]]] {
-  join_nearest $inst SCE $enable_nets
+  lappend enable_loads [list $inst {*}[dict get $place [$inst getName]]]
+}
+set enable_groups {}
+foreach group [cluster_by_place $enable_loads $scan_enable_fanout] {
+  set buffer [new_inst ${eco_prefix}scan_enable_[llength $enable_groups] $scan_enable_buffer]
+  set output [new_net ${eco_prefix}scan_enable_[llength $enable_groups]_net]
+  connect $buffer X $output
+  set xs {}
+  set ys {}
+  foreach item $group {
+    lassign $item inst x y
+    connect $inst SCE $output
+    lappend xs $x
+    lappend ys $y
+  }
+  dict set place [$buffer getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  join_nearest $buffer A $enable_nets
+  lappend enable_groups $buffer
 }
 
 # SCAN CHAINS
@@ -481,6 +543,24 @@ proc register_chain {inst} {
   }
   fail "[$inst getName]: no chain clock found"
 }
+# A chain takes at most its clock's share of the new flops beyond the
+# longest chain of that clock, so that the shift stays as short as it can
+set new_by_clock [dict create]
+foreach inst $new_registers {
+  dict incr new_by_clock [register_chain $inst]
+}
+set chain_cap [dict create]
+dict for {clock count} $new_by_clock {
+  set longest 0
+  set number 0
+  foreach chain $chains {
+    if {[lindex $chain 0 1] eq $clock} {
+      set longest [expr {max($longest, [llength [lindex $chain 1]])}]
+      incr number
+    }
+  }
+  dict set chain_cap $clock [expr {$longest + ($count + $number - 1) / $number}]
+}
 set chain_report {}
 file mkdir $build_dir/record_cut
 foreach inst $new_registers {
@@ -490,7 +570,7 @@ foreach inst $new_registers {
   set best_distance Inf
   for {set index 0} {$index < [llength $chains]} {incr index} {
     lassign [lindex $chains $index] header members
-    if {[lindex $header 1] ne $clock} {
+    if {[lindex $header 1] ne $clock || [llength $members] >= [dict get $chain_cap $clock]} {
       continue
     }
     # never after the last flop, which drives the scan-out port
