@@ -138,7 +138,9 @@ def read_def(path):
             }
         elif section == "NETS":
             name = unescape(text.split()[1])
-            layout["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text)]
+            # connections only; a routed DEF's wiring follows them
+            connections = re.split(r" \+ (?:ROUTED|FIXED|COVER|NOSHIELD) ", text)[0]
+            layout["nets"][name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
         elif section == "SPECIALNETS":
             for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", text):
                 layout["layers"].add(layer)
