@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_checkpoint 6_detail_place
+# The placed layout, or a database of the same placement named by the caller
+read_checkpoint [expr {[info exists ::env(FLOW_LOOKUP_CHECKPOINT)] ? $::env(FLOW_LOOKUP_CHECKPOINT) : "6_detail_place"}]
 read_constraints
 estimate_parasitics -placement
 
