@@ -542,14 +542,19 @@ endef
 $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call check_session,$(mode),$(corner)))))
 
 .PHONY: signoff-own signoff-own-cases
-signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(PNR_DIR)/4_global_place.odb $(PNR_DIR)/6_detail_place.odb
+# The floorplan check reads global placement and the placed layout; the ECO
+# revision has no placement of its own and names its routed layout instead
+FLOORPLAN_GLOBAL ?= $(PNR_DIR)/4_global_place.def
+FLOORPLAN_PLACED ?= $(PNR_DIR)/6_detail_place.def
+
+signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(FLOORPLAN_GLOBAL) $(FLOORPLAN_PLACED)
 	@status=0; \
 	$(PYTHON3) flow/check_clock_tree.py $(CHECK_DIR) || status=1; \
 	$(PYTHON3) flow/check_clock_slew.py $(CHECK_DIR) --constraints func=$(PNR_SDC) shift=$(PNR_SHIFT_SDC) || status=1; \
 	$(PYTHON3) flow/check_hold_share.py --netlist $(PNR_DIR)/final/moraine_fmt.v --lef $(CELL_LEF) \
 		--slack $(CHECK_DIR)/func_typ/slack.txt --slack $(CHECK_DIR)/shift_typ/slack.txt || status=1; \
 	$(PYTHON3) flow/check_top_metal.py $(PNR_DIR)/final.gds || status=1; \
-	$(CHECK_FLOORPLAN) --global-placement $(PNR_DIR)/4_global_place.def --placed $(PNR_DIR)/6_detail_place.def || status=1; \
+	$(CHECK_FLOORPLAN) --global-placement $(FLOORPLAN_GLOBAL) --placed $(FLOORPLAN_PLACED) || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory handoff-views-check || status=1; \
 	exit $$status
@@ -573,21 +578,27 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 	@echo "each own check failed on its bad input"
 
 # SIGN-OFF
-# The layout is built again from the netlist, to GDS and the views, then
-# the sign-off command, the own checks, the scan, unknown-state,
+# The layout is built again from the netlist, to GDS and the views, and
+# the ECO revision from its final database, then the sign-off command on
+# each (the ECO's beside the base's own checks, since the record file takes
+# one run at a time), the own checks, the scan, unknown-state,
 # metastability, zone-change, gate-enable, reset-read and hazard-equivalence simulations, the
 # proof of the hazard tracker's range compare, the gated share, the
 # hazard lookup's margin and the skew left to the top run. Synthesis
 # reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
+ECO_CONFIG ?= signoff/moraine_fmt_record_cut.toml
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
+	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR) $(ECO_DIR)
 	$(MAKE) gds handoff layout-picture
+	$(MAKE) eco-start-check
+	$(MAKE) eco-gds eco-handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_record_cut.log 2>&1 & eco=$$!; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
@@ -599,6 +610,10 @@ signoff:
 	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
 	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
 	$(MAKE) domain-skew || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff_record_cut.log; \
+	$(MAKE) eco-own || status=1; \
+	$(ECO_MAKE) domain-skew || status=1; \
 	exit $$status
 
 .PHONY: FORCE
@@ -609,10 +624,10 @@ FORCE:
 # and the whole fails when a step fails or could not run. Coverage is checked
 # from RTL freeze on.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS ?= 2
+CI_JOBS ?= 3
 SIGNOFF_CORES ?= 4
 CI_DIR = build/ci
-CI_STEPS = ci-signoff ci-layout ci-equivalence ci-simulation ci-early
+CI_STEPS = ci-signoff ci-layout ci-equivalence ci-simulation ci-early ci-record-cut
 
 # ci_step name, command: runs and times the command and keeps its verdict
 define ci_step
@@ -662,6 +677,13 @@ ci-simulation: ci-layout
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
+
+# The ECO revision's sources: its patched RTL and bench, with coverage and
+# mutants, and its constraints on its synthesized netlist
+ci-record-cut:
+	$(call ci_step,$@,$(MAKE) --no-print-directory eco-synth \
+		&& signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci_record_cut \
+		&& signoff run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/moraine_fmt.v -j $(SIGNOFF_CORES) --out build/signoff_early_record_cut)
 
 # PROTOCOL MODELS
 # Outside CI. Every property must hold, and every weakened variant must be caught.
@@ -724,6 +746,8 @@ ECO_INPUTS = $(PNR_DIR)/final.odb $(ECO_CONES) $(PNR_DIR)/scan_chains.txt
 
 ECO_SCRIPTS = $(ECO_SRC)/eco.tcl $(ECO_SRC)/repair.tcl $(ECO_SRC)/procs.tcl
 
+# Left out where the layout folder is the ECO's own (the sub-make's)
+ifneq ($(PNR_DIR),$(ECO_PNR))
 $(ECO_PNR)/stamps/11_eco: FORCE $(ECO_INPUTS)
 	@flow/stamp.sh $@ $(ECO_SCRIPTS) $(FLOW_COMMON) flow/spef_corner.py $(ECO_INPUTS)
 
@@ -735,12 +759,15 @@ $(ECO_PNR)/11_eco.odb: $(ECO_PNR)/stamps/11_eco
 		|| { tail -25 $(ECO_PNR)/logs/11_eco.log; exit 1; }; \
 	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) $(PNR) $(ECO_SRC)/repair.tcl > $(ECO_PNR)/logs/11_eco_repair.log 2>&1 \
 		|| { tail -25 $(ECO_PNR)/logs/11_eco_repair.log; exit 1; }; \
+	cp $(PNR_DIR)/pin_order.tcl $(ECO_PNR)/pin_order.tcl
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "layout stage %-22s %6.1f s\n", "11_eco record cut", end - start}' \
 		| tee -a $(ECO_PNR)/logs/times.txt
+endif
 
 # make with the ECO's layout folder, its database taken as built
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_PNR)/11_eco.odb PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_DIR)/handoff \
-	CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views
+	CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_record_cut \
+	SKEW_DIR=$(ECO_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(ECO_PNR)/final.def
 
 .PHONY: eco-layout eco-final eco-gds eco-handoff
 eco-layout: $(ECO_PNR)/11_eco.odb
@@ -753,3 +780,36 @@ eco-gds: $(ECO_PNR)/11_eco.odb
 
 eco-handoff: $(ECO_PNR)/11_eco.odb
 	$(ECO_MAKE) handoff
+
+# Release 1.3.1's final DEF, which the ECO starts from, must be the one
+# that release 1.3.1 signed off
+RELEASE_1_3_1_DEF_MD5 = d1fae4d443a38ddd4f17ed82ea5ca3b0
+
+.PHONY: eco-start-check
+eco-start-check: $(PNR_DIR)/final.odb
+	@echo "$(RELEASE_1_3_1_DEF_MD5)  $(PNR_DIR)/final.def" | md5sum --check
+
+# The hazard lookup timed on the ECO's database as on the placed layout
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_PNR)/reports/hazard_lookup.txt: $(ECO_PNR)/11_eco.odb flow/hazard_lookup.tcl $(FLOW_COMMON) $(PNR_SDC)
+	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) FLOW_LOOKUP_CHECKPOINT=11_eco $(PNR) flow/hazard_lookup.tcl \
+		> $(ECO_PNR)/logs/hazard_lookup.log 2>&1 || (tail -25 $(ECO_PNR)/logs/hazard_lookup.log; exit 1)
+endif
+
+# ECO OWN CHECKS
+# Every own check of the base on the ECO revision's layout and views, the
+# scan shift through its chains, and the patched RTL's bench in the
+# four-state simulator
+.PHONY: eco-own eco-sim
+eco-own: $(ECO_PNR)/reports/hazard_lookup.txt
+	@status=0; \
+	$(ECO_MAKE) signoff-own signoff-own-cases || status=1; \
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad SCAN_NETLIST=$(ECO_PNR)/final/moraine_fmt.v \
+		SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/dft/scan || status=1; \
+	$(PYTHON3) flow/check_hazard_lookup.py $(ECO_PNR)/reports/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN) \
+		|| status=1; \
+	$(MAKE) --no-print-directory eco-sim || status=1; \
+	exit $$status
+
+eco-sim: $(ECO_SOURCES)
+	$(BENCH_SIM) --design $(ECO_DESIGN) --out $(ECO_DIR)/sim

@@ -105,6 +105,15 @@ scheme = "qualified"
 from = ["u_ebr.mark_entry", "u_ebw.mark_entry"]
 reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser"
 
+# The ECO revision's error flag: the reset pins reach its next state through
+# the read channel's in_reset, which only acts while the same pins clear the
+# flag and load the mark entries that carry it
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rc_rst_n"]
+to = ["u_nrz_rx.record_error", "u_ebr.mark_entry"]
+reason = "the reset pins reach the read channel's error flag and the mark entries' error bits only through the load terms of their reset; while that path is live the flag is held in reset, and the mark entries it loads are never read before the mark pointers, also cleared, pass them again"
+
 # EXTRA BENCHES
 # A band of twelve, beyond the six the firmware may use, after a band of three
 # fills the release window's arrival queue with its head and tail at one entry
@@ -152,8 +161,25 @@ figure = "nets_rerouted"
 
 # FROZEN LAYOUT
 # Release 1.3.1's final layout of the same make run is the start.
+# Kept: ports, pins, pin order and outline (the LEF stays release 1.3.1's),
+# placement (no start cell moves or goes), the clock tree (its buffers,
+# places and sinks) and the layers above the signal layers (TopMetal1 and
+# TopMetal2 with their vias carry only the power grid). Left out: netlist
+# and logic, since the change is functional and adds registers, cones and
+# three widened terms; base_layers, since new cells stand in the rows where
+# fill stood; signal layers Metal1 to Metal5 and their vias, since the
+# touched nets are routed again there. The except entries are the sinks
+# that the change adds to the clock tree: the 32 new registers and the
+# record-cut counter's clock gate with its two copies.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "FILLED IN AFTER THE FIRST RUN"
+except = [
+  "u_checker.cnt_record_cut*", "u_checker.ev_record_cut*", "u_checker.u_record_cut_gate*",
+  "u_ebr.captured_error*", "u_ebr.issued_error*", "u_ebr.read_end_error*",
+  "u_ebr.mark_entry[9]*", "u_ebr.mark_entry[21]*", "u_ebr.mark_entry[33]*", "u_ebr.mark_entry[45]*",
+  "u_ebr.output_entry[16]*", "u_ebr.output_entry[36]*", "u_ebr.output_entry[56]*", "u_ebr.output_entry[76]*",
+  "u_nrz_rx.record_error*", "u_regs.irq_status[8]*", "u_regs.irq_enable[8]*", "u_regs.toggles_previous[8]*",
+]
+reason = "the except entries are the clock-tree sinks that the ECO adds: its 32 new registers (the read channel's error flag through the read buffer, the cut counter and its toggle, and bit 8 of the interrupt status, enable and toggle sample) and the counter's clock gate with its two copies, each on a leaf of core_clk's tree with room under the fanout limit"
