@@ -518,15 +518,18 @@ These cases were worked and hold as the documents give them:
        says that such a record is dropped whole and that the next record takes its descriptor, but not what
        follows from it.
      - high
-     - Proposed, not made: every record whose START the writing end queued before it froze must close with an
-       error END. The reading end would decide its reset END only once the writing end's last mark pointer has
-       crossed (the writing end freezes three rc_clk edges after the pin), and raise one END with error when a
-       record is open or a START mark is pending at the head of its queue. The checker's existing path for a
-       record with no transfer then gives that record its descriptor with framing_error, and RECORD_CUT counts
-       it. This changes fmt_elastic, so it needs its own review and a larger layout ECO. Until then the
-       interface note must give the outcome above and the firmware's recovery (no BAND_DONE, RD_NEXT ahead of
-       the verdicts, a core reset and the band read again).
-     - Not covered. The reset_rc run cuts a read record only at transfer 1,000.
+     - Not mended in release 1.4, because the fix changes fmt_elastic and needs its own review and a larger
+       layout ECO, and release 1.4's change is the reporting of cut records alone. The interface note now gives
+       the outcome (no BAND_DONE, RD_NEXT one descriptor ahead of the verdicts) and the firmware's recovery (a
+       core reset and the band read again), and the specification and the integration notes point to it.
+       Proposed fix for a later revision: every record whose START the writing end queued before it froze
+       closes with an error END. The reading end would decide its reset END only once the writing end's last
+       mark pointer has crossed (the writing end freezes three rc_clk edges after the pin), and raise one END
+       with error when a record is open or a START mark is pending at the head of its queue. The checker's
+       existing path for a record with no transfer then gives that record its descriptor with framing_error,
+       and RECORD_CUT counts it.
+     - Not covered by a bench run. The reset_rc run cuts a read record only at transfer 1,000, and the case
+       was seen only in the probe run above.
    * - E2
      - The patched bench is the base bench unchanged, since the bench patch is empty. On the patched RTL every
        bench run fails, because each reads ID as it starts (regs: ``ID: expected 4d465400, observed
@@ -538,10 +541,13 @@ These cases were worked and hold as the documents give them:
        that can fail. The base bench's own ID and IRQ_ENABLE
        checks cannot pass unchanged on revision 1.
      - high
-     - The bench patch sets the ID to 32'h4D465401, widens the IRQ_STATUS and IRQ_ENABLE checks to 9 bits,
-       and adds those runs. The bad case with the event from read_end_error alone must fail on the rc_rst_n
-       case with no record open.
-     - The bench check of the ECO configuration, which fails until then
+     - The patched bench expects ID 32'h4D465401 and 9-bit IRQ_STATUS and IRQ_ENABLE, and adds the runs and
+       checks that the change calls for: a read record cut by rc_rst_n in mid-record (bit 8 and the count set,
+       reg_irq with bit 8 enabled and not without), transfers lost to a full read buffer, whole records with
+       crc_error and with misdirected (nothing set), a write of 1 to bit 8 in the cycle of a cut, several cuts,
+       a core reset alone and a cpu reset alone, the first access after each reset, and the ID. The bad case
+       with the event from read_end_error alone must fail on the rc_rst_n case with no record open.
+     - The patched bench (eco/record_cut/bench.patch)
    * - E3
      - The ECO adds 32 flops, not the 20 that the specification gives (17 in the checker and 3 in the register
        file, every other unit unchanged). Release 1.3.1's synthesis removed the END error path because
@@ -551,12 +557,14 @@ These cases were worked and hold as the documents give them:
        and 371 (chain 7). A tester that follows the integration notes shifts 1,226 cycles, so every pattern on
        revision 1 loads chain 2 15 bits short and fails there.
      - medium
-     - The specification's revision table lists the restored flops of the read buffer and the NRZ read port,
-       with their domains. The integration notes give revision 1's chain lengths, 8,020 flops and 1,241 shift
-       cycles (49.6 us at 25 MHz). Spreading the counter over the six core chains would keep the longest at
-       1,230.
-     - The scan shift simulation runs each chain at its stitched length and passes. The documents' figures are
-       not covered.
+     - Fixed in the documents. The specification's revision section lists the 32 flops by unit and clock: the
+       20 of the register change and the 12 of the END error path that synthesis had removed. The layout ECO
+       now spreads the 24 new core_clk flops over the six core chains, so the longest grows from 1,226 to
+       1,230, and the chains of revision 1 are 1,230, 1,230, 1,230, 1,228, 1,230 and 1,230 on core_clk, 271
+       on cpu_clk and 371 on rc_clk, 8,020 flops. The integration notes give these beside revision 0's, with
+       1,230 shift cycles (49.2 us at 25 MHz) against 1,226, and have the tester read ID to tell the revisions
+       apart.
+     - The scan shift simulation of ``make signoff``, which reads the stitched chains
    * - E4
      - A core reset alone sets RECORD_CUT without a cut. Probe run: one cut (count 1), IRQ_STATUS cleared with
        32'h1FF and IRQ_ENABLE[8] at 1, then core_rst_n low for 400 ns. IRQ_STATUS reads 32'h1C8 with bit 8
@@ -564,8 +572,9 @@ These cases were worked and hold as the documents give them:
        file takes as an event whenever the count was odd. Bit 8 is meant to be set only by an END with its
        error flag.
      - low
-     - None in revision 1. The interface note states it, and the firmware clears IRQ_STATUS after a core reset
-       as for the other bits. A later revision can hold events_armed low while the core domain is in reset.
+     - No change in revision 1. The outcome stays as the interface note gives it, and the firmware clears
+       IRQ_STATUS after a core reset as for the other bits. A later revision can hold events_armed low while the
+       core domain is in reset.
      - Not covered. The patched bench has no core reset run with an odd count.
    * - E5
      - The interface note says that a write of 1 to bit 8 clears only cuts counted before E - 2, "so no cut is
@@ -573,8 +582,9 @@ These cases were worked and hold as the documents give them:
        the firmware has seen it (unit probe: bit 8 reads 0 after the write, and the count has gone up). Only
        the count keeps it.
      - low
-     - The note says that the count keeps every cut, and that the firmware reads CNT_RECORD_CUT after it clears
-       bit 8 and compares it with its last value.
+     - The interface note now says that such a cut is cleared unseen in bit 8, that the count keeps every cut,
+       and that the firmware reads CNT_RECORD_CUT after it clears bit 8 and compares it with the value it read
+       last. The integration notes repeat the rule for the firmware.
      - The documents
 
 Weaknesses
@@ -616,6 +626,9 @@ Weaknesses
   CNT_RECORD_CUT, so a run on the patched RTL can see it there. The verdict still comes from the short count,
   and the write elastic buffer's flag stays unconnected in both (see the specification, section Records cut in
   the read channel).
+* A read record that rc_rst_n drops whole, before its first transfer reaches the core side, leaves the band
+  read unable to complete in both revisions (E1). Release 1.4 does not mend it, and the firmware recovers with a
+  core reset and reads the band again. No bench run reaches the case.
 * The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
   drawn mutant changes that path. The check that a record's first 8 transfers leave without a gap, made with
   core_clk slowed, fails when the write buffer starts a record on its first visible transfer.

@@ -196,6 +196,12 @@ Firmware must not rewrite a read descriptor between its fetch and its release. A
 clears IRQ_STATUS, since the reset can set event bits, and rewrites the read descriptors it still needs, because
 RD_NEXT starts again from entry 0. Sent write sectors are logged in entries 128 to 255, from WLOG_NEXT.
 
+An rc_rst_n during a band read can drop a read record whole, in both revisions. The band read then never
+reaches BAND_DONE, and write intake stays closed until a core reset. The interface note gives how the firmware
+recognizes this and reads the band again (section Resets at the ports). In revision 1, a write of 1 that clears
+RECORD_CUT can also clear a cut that the firmware has not yet seen in IRQ_STATUS, so the firmware reads
+CNT_RECORD_CUT after it clears the bit and compares it with the value it read last.
+
 Register revisions
 ~~~~~~~~~~~~~~~~~~
 
@@ -233,28 +239,47 @@ scan_mode at 1, all three functional clocks are replaced by scan_clk and the cha
 scan_en is also the test enable of every clock gate, and in scan_mode the reset pins act directly on the flops,
 bypassing their synchronisers.
 
-========= ========== ================================ ================================== ==========
-Chain     Clock      Input                            Output                             Length
-========= ========== ================================ ================================== ==========
-0 to 5    core_clk   scan_in[0] to scan_in[5]         scan_out[0] to scan_out[5]         1,225 to 1,226
-6         cpu_clk    scan_in[6]                       scan_out[6]                        268
-7         rc_clk     scan_in[7]                       scan_out[7]                        366
-========= ========== ================================ ================================== ==========
+============ ========== ============ ============
+Chain        Clock      Revision 0   Revision 1
+============ ========== ============ ============
+0            core_clk   1,226        1,230
+1            core_clk   1,226        1,230
+2            core_clk   1,225        1,230
+3            core_clk   1,226        1,228
+4            core_clk   1,226        1,230
+5            core_clk   1,225        1,230
+6            cpu_clk    268          271
+7            rc_clk     366          371
+Flops in all            7,988        8,020
+Shift cycles            1,226        1,230
+============ ========== ============ ============
 
-The chains hold all 7,988 flops. No chain crosses a domain or ends on a synchroniser's first stage. All eight
-shift together on scan_clk, so a pattern takes 1,226 shift cycles, 49.0 us at 25 MHz (the same in release 1.3,
-1,201 in release 1.2, before the lookup's copies of the LBA stage, and 1,070 in release 1.1, whose table had 16
-entries). The lengths are those of the record run of release 1.3.1 at commit 17ef597, and the stitch is written
-to ``scan_chains.txt`` in the layout's reports. The order within the chains differs from 1.3, since the
-registers were placed again. Since release 1.2 the registers of one clock gate follow each other in a chain,
-so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends on a register with a reset
-that no clock gate holds, so scan_out is known in functional mode. Every clock gate is open while scan_en is 1, so the
-gated registers shift like the others.
+scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every flop. No chain crosses a domain or ends
+on a synchroniser's first stage. All eight shift together on scan_clk, so a pattern takes as many shift cycles
+as the longest chain has flops: 1,226 in revision 0, 49.0 us at 25 MHz, and 1,230 in revision 1, 49.2 us.
+Revision 0's figure is the same in release 1.3, and was 1,201 in release 1.2, before the lookup's copies of the
+LBA stage, and 1,070 in release 1.1, whose table had 16 entries. Revision 0's lengths are those of the record
+run of release 1.3.1 at commit 17ef597, and the stitch is written to ``scan_chains.txt`` in the layout's
+reports. The order within the chains differs from 1.3, since the registers were placed again. Since release 1.2
+the registers of one clock gate follow each other in a chain, so that few scan hops cross between gate
+subtrees. Since release 1.1 each chain ends on a register with a reset that no clock gate holds, so scan_out is
+known in functional mode. Every clock gate is open while scan_en is 1, so the gated registers shift like the
+others.
+
+Revision 1 keeps revision 0's chains and adds its 32 new flops to them, each behind a flop of its own domain
+and never behind a chain's last flop. The layout ECO spreads the 24 core_clk flops over the six core_clk
+chains, and writes where each new flop went to ``record_cut_summary.txt`` in its reports. Revision 1's lengths
+are from a development run of the layout ECO, and the record run of release 1.4 is still to confirm them.
+
+Patterns are made for one revision's netlist and fit only its chains, so the tester must know the revision
+before it shifts. It reads ID at 0x00 through the register port in functional mode, before scan_mode is set,
+and loads the patterns of revision ID[7:0] (0 or 1, see Register revisions). A pattern of the wrong revision
+loads every chain off by the difference in length and fails.
 
 The tester applies the signals in this order:
 
 #. Stop the functional clocks, hold core_rst_n, cpu_rst_n and rc_rst_n high, then set scan_mode to 1.
-#. Set scan_en to 1 and shift 1,226 scan_clk cycles.
+#. Set scan_en to 1 and shift 1,226 scan_clk cycles in revision 0, or 1,230 in revision 1.
 #. Set scan_en to 0 with scan_clk stopped, give the capture pulses, and set scan_en to 1 again before the next
    shift.
 #. A reset pin may be pulsed low only while scan_clk is stopped, since it clears the flops directly.

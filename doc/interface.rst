@@ -188,9 +188,9 @@ A record is closed in one of these ways:
   one land in the wrong places. In revision 1 the record also sets RECORD_CUT.
 * rc_rst_n asserts after the core side has read the record's first transfer and before it has read the last.
   The record gets framing_error, and in revision 1 it sets RECORD_CUT. A record whose first transfer has not
-  yet reached the core side is dropped whole, without a verdict, and the next record takes its descriptor
-  (see Records cut in the read channel). core_rst_n drops the record without a verdict (see Resets at the
-  ports).
+  yet reached the core side is dropped whole, without a verdict, and the next record takes its descriptor. The
+  band read then never completes (see A read record dropped by rc_rst_n). core_rst_n drops the record without
+  a verdict (see Resets at the ports).
 
 Transfers with nrz_rx_valid high outside a record (after a record is closed and before the next
 nrz_rx_start) are ignored. A record started while nrz_rx_ready is low breaks the protocol and is refused. Its
@@ -575,8 +575,8 @@ rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elast
            is lost). Staged sectors whose records had not started stay in their banks and are sent after the
            release. A read record whose first transfer the core side had read, and whose last it had not, gets a
            framing_error verdict and is released in order. In revision 1 it also sets RECORD_CUT. A read record
-           whose first transfer had not reached the core side is dropped whole. The buffer-manager, band-cache
-           and register ports keep working.
+           whose first transfer had not reached the core side is dropped whole, and the band read then never
+           completes (see below). The buffer-manager, band-cache and register ports keep working.
 cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, BAND_SEQ and IRQ_ENABLE return to
            their reset values, so sectors taken afterwards use the reset FORMAT and BAND_SEQ. A band read in
            progress goes on. A descriptor write that the core had already performed stays, and one it had not
@@ -584,6 +584,40 @@ cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, B
 ========== =========================================================================================================
 
 All three together clear the whole block.
+
+A read record dropped by rc_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In both revisions, rc_rst_n drops a read record whole when the record's first transfer has not yet reached the
+core side as the reset takes effect there. The read elastic buffer writes no END at a reset, so the record gets
+no verdict, sets no interrupt bit, counts in no counter, and leaves its descriptor to the next record. In the
+testbench the core side reads a record's first transfer about 95 ns after the pins take it at 80 MHz, and about
+140 ns at 40 MHz. A record that started less than that before the reset, or during it, is therefore dropped,
+and the read channel cannot tell on which side of this window its record fell.
+
+When the read channel goes on with the band's next records, the band read cannot complete:
+
+* Each later record is checked against the descriptor before its own. It is reported misdirected unless the two
+  LBAs are equal, and its sector is released with that descriptor's LBA.
+* The band's last descriptor never gets a record and keeps done at 0. BAND_DONE never comes, STATUS.READ_MODE
+  and CTRL.BAND_READ stay 1, and write intake stays closed.
+* RD_NEXT has passed every descriptor of the band, so it runs one descriptor ahead of the verdicts.
+
+Release 1.4 does not mend this (see the specification, section Records cut in the read channel). The firmware
+recognizes the case and recovers as follows:
+
+#. After an rc_rst_n during a band read, or when BAND_DONE is late, wait until the read channel has sent the
+   band's remaining records and the last one's verdict is due (see Verdict).
+#. If BAND_DONE has not come and a descriptor of the band that RD_NEXT has passed still reads done 0, a record
+   was dropped. Every verdict of the band from the reset on is then void, and so is every sector released with
+   one of them.
+#. Write CTRL with BAND_READ at 0 and WRITE_ENABLE as needed. This does not end the band read, but it keeps the
+   block in write mode after the core reset.
+#. Read the counters that are still needed, then have core_rst_n asserted for at least 400 ns. The core reset
+   ends the band read and clears RD_NEXT and the counters. No write sector is lost, since none is in flight in
+   read mode.
+#. Clear IRQ_STATUS and write the band's read descriptors again from entry 0, as after every core reset.
+#. Set CTRL.BAND_READ and read the whole band again.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -685,9 +719,10 @@ end. CNT_RECORD_CUT then changes at p+4 and bm_vd_valid rises at p+5. IRQ_STATUS
 cpu_clk edge after p+4 (p+5 or p+6), and reg_irq rises one cpu_clk cycle later if IRQ_ENABLE[8] is 1. In the
 testbench the core side reads a record's first transfer about 95 ns after the pins take it at 80 MHz (140 ns at
 40 MHz). A record whose first transfer the pins took less than that before edge p+2, or later, is therefore
-dropped whole. It gets no verdict, counts nothing, and leaves its descriptor to the next record. For lost
-transfers, the count changes one core_clk edge after the core side reads the record's END, which comes after every
-transfer before it.
+dropped whole. It gets no verdict, counts nothing, and leaves its descriptor to the next record, so the band
+read never completes (see A read record dropped by rc_rst_n, which gives the firmware's recovery). For lost
+transfers, the count changes one core_clk edge after the core side reads the record's END, which comes after
+every transfer before it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -700,10 +735,13 @@ table, E is the cpu_clk edge at which reg_ack rises, which is the edge that perf
 =================================================== ===============================================================
 Case                                                Outcome
 =================================================== ===============================================================
-A cut and a write of 1 to IRQ_STATUS[8] in one      Bit 8 stays set. A cut counted at E - 2 or E - 1 (core_clk
-cycle                                               edges) keeps the bit set through the write, and one counted at
-                                                    E sets it at E + 2. A write clears only cuts counted before
-                                                    E - 2, so no cut is lost.
+A cut and a write of 1 to bit 8 in one cycle        Bit 8 stays set. A cut counted at E - 2 or E - 1 (core_clk
+                                                    edges) keeps the bit set through the write, and one counted at
+                                                    E sets it at E + 2. A cut counted before E - 2 but after the
+                                                    firmware's read of IRQ_STATUS is cleared by the write before
+                                                    the firmware has seen bit 8 set. The count keeps every cut, so
+                                                    the firmware reads CNT_RECORD_CUT after it clears bit 8 and
+                                                    compares it with the value it read last.
 A cut and a read of CNT_RECORD_CUT in one cycle     The read returns the count before E. A cut counted at E - 1 is
                                                     included, and one counted at E is not and shows in the next
                                                     read. All 16 bits load at one edge, so a read never returns a

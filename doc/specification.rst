@@ -910,14 +910,42 @@ fmt_checker            Three error counters with their   CNT_RECORD_CUT (16 bits
 fmt_regs               Eight event bits, ID              IRQ_STATUS[8] RECORD_CUT, IRQ_ENABLE[8], a ninth sample of
                        32'h4D465400                      the toggles, the read of CNT_RECORD_CUT at 0x48, ID
                                                          32'h4D465401
+fmt_elastic (u_ebr)    RTL as released. Synthesis        RTL unchanged. The END error path is kept, since it now
+                       removes the END error path,       reaches the checker
+                       whose end is unconnected
+fmt_nrz_rx             RTL as released. Synthesis        RTL unchanged. The record's error bit is kept for the END
+                       removes the record's error bit    mark
 Every other unit       As released                       Unchanged
 ====================== ================================= ===========================================================
 
-Revision 1 thus adds 17 core_clk flops and one clock gate in the checker and 3 cpu_clk flops in the register
-file, besides the counter's adder, the wider interrupt logic and one more read select. Like every flop of the
-block they are scan flops in a chain of their own domain (see Modes and test). No port and no cycle count
-changes. The verdict on bm_vd and the descriptor status stay as they are, with framing_error from the short
-count. The new counter follows the others. It counts in the core
+Revision 1 adds 32 flops. Twenty belong to the register change, and twelve are the END error path of the read
+elastic buffer and the NRZ read port, which release 1.3.1's synthesis removed and which the layout ECO puts
+back:
+
+===================== ========= ===== =====================================================================
+Unit                  Clock     Flops Registers
+===================== ========= ===== =====================================================================
+fmt_checker           core_clk  17    cnt_record_cut[15:0] and ev_record_cut, the counter and its event
+                                      toggle
+fmt_regs              cpu_clk   3     irq_status[8], irq_enable[8] and toggles_previous[8], the new bit, its
+                                      enable and the sample of the toggle
+fmt_elastic (u_ebr)   core_clk  7     captured_error, issued_error, read_end_error and output_entry[16],
+                                      [36], [56] and [76], the END's error flag through the reading end and
+                                      its output queue
+fmt_elastic (u_ebr)   rc_clk    4     mark_entry[9], [21], [33] and [45], the error bits of the four mark
+                                      entries
+fmt_nrz_rx            rc_clk    1     record_error, the error of the open record
+Total                           32    24 on core_clk, 3 on cpu_clk and 5 on rc_clk
+===================== ========= ===== =====================================================================
+
+The checker also gains one clock gate, and the design the counter's adder, the wider interrupt logic and one
+more read select. Like every flop of the block the new flops are scan flops in a chain of their own domain
+(see Modes and test). The layout ECO spreads the 24 core_clk flops over the six core_clk chains, so the longest
+grows from 1,226 to 1,230 flops. The cpu_clk chain grows from 268 to 271 and the rc_clk chain from 366 to 371,
+8,020 flops in all against 7,988. The integration notes give each chain's length in both revisions.
+
+No port and no cycle count changes. The verdict on bm_vd and the descriptor status stay as they are, with
+framing_error from the short count. The new counter follows the others. It counts in the core
 domain, wraps at 16 bits and reaches the register file as a level, timed both ways like every path between
 core_clk and cpu_clk. The toggle changes with every count, so it always equals the count's bit 0. The cut
 reaches the register file only as this change of level, never as the one-cycle pulse, so no phase of cpu_clk
@@ -968,6 +996,14 @@ its descriptor. In the testbench the core end delivers a record's first transfer
 core_clk cycles) after the pins take it at 80 MHz, and about 140 ns at 40 MHz, so this covers a record whose
 start came that much before the reset reached the core end, or later. A record whose END was popped by p+2 is
 not cut by the reset, even while its verdict is still to come.
+
+A dropped record leaves the band read unable to complete, in both revisions. The records after it are checked
+against the descriptor before their own, and the band's last descriptor never gets a record, so BAND_DONE never
+comes and write intake stays closed until a core reset. Release 1.4 does not mend this. The fix, an error END
+for every record whose START the writing end had queued before it froze, changes fmt_elastic, so it needs its
+own review and a larger layout ECO, and release 1.4's change is the reporting alone. The interface note gives
+the outcome and the firmware's recovery (section Resets at the ports), and the design review keeps the proposed
+fix (section ECO revision of release 1.4).
 
 Cut events come no closer together than the buffer's ENDs. The read elastic buffer is built with END_GAP, so that
 read_end is a registered pulse of one cycle and, while it is high, the buffer offers neither a transfer nor another
