@@ -20,6 +20,11 @@ FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC)
 STAMPS = $(PNR_DIR)/stamps
 LOGS = $(PNR_DIR)/logs
 
+# The ECO revision's folders; a make whose layout folder is the ECO's has
+# none of the stages up to the ECO, whose database it takes as built
+ECO_DIR ?= build/record_cut
+ECO_PNR ?= $(ECO_DIR)/pnr
+
 # STAGES
 # A stage runs again only when the content of one of its inputs changes. Its
 # stamp holds their hashes and is rewritten only when these differ, so file
@@ -36,6 +41,7 @@ $(4): $(STAMPS)/$(1)
 		| tee -a $(LOGS)/times.txt
 endef
 
+ifneq ($(PNR_DIR),$(ECO_PNR))
 $(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb flow/pdn_grid.tcl,$(PNR_DIR)/3_power_grid.odb))
@@ -49,6 +55,7 @@ $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHI
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
 $(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/spef_corner.py,$(PNR_DIR)/11_eco.odb))
+endif
 $(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
 .PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route eco final
@@ -580,8 +587,7 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, and
 # the ECO revision from its final database, then the sign-off command on
-# each (the ECO's beside the base's own checks, since the record file takes
-# one run at a time), the own checks, the scan, unknown-state,
+# both side by side, the own checks, the scan, unknown-state,
 # metastability, zone-change, gate-enable, reset-read and hazard-equivalence simulations, the
 # proof of the hazard tracker's range compare, the gated share, the
 # hazard lookup's margin and the skew left to the top run. Synthesis
@@ -589,6 +595,10 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 ECO_CONFIG ?= signoff/moraine_fmt_record_cut.toml
 SIGNOFF_FLAGS ?= --record
+# Release 1.3.1's figures stand in the record file and its layout is the
+# same, so its run compares them rather than writing them again; the two
+# runs go side by side, and only the ECO revision's writes the file
+BASE_SIGNOFF_FLAGS ?= $(filter-out --record,$(SIGNOFF_FLAGS))
 
 .PHONY: signoff
 signoff:
@@ -597,8 +607,10 @@ signoff:
 	$(MAKE) eco-start-check
 	$(MAKE) eco-gds eco-handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(BASE_SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_record_cut.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	cat build/signoff_base.log; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
@@ -700,7 +712,6 @@ model-broken:
 # a copy in the build folder; a patched file is rewritten only when its
 # content changes, so that synthesis follows content and not dates.
 ECO_SRC = eco/record_cut
-ECO_DIR ?= build/record_cut
 ECO_DESIGN = $(ECO_SRC)/design.json
 ECO_PATCHES = $(ECO_SRC)/rtl.patch $(ECO_SRC)/bench.patch
 ECO_BASE_FILES = rtl tb/moraine_fmt_tb.sv tb/moraine_fmt_tb_pkg.sv tests/bench_extra/arrival_queue_tb.sv
@@ -741,7 +752,6 @@ $(ECO_CONES): $(SYN_NETLIST) $(ECO_SYN_DIR)/moraine_fmt.v $(ECO_SRC)/cones.py
 # place of the ECO stage's database in a layout folder of its own, from
 # which the final stage, the GDS and the hand-off views are made as for the
 # base. Like every stage it runs again only when an input's content changes.
-ECO_PNR ?= $(ECO_DIR)/pnr
 ECO_INPUTS = $(PNR_DIR)/final.odb $(ECO_CONES) $(PNR_DIR)/scan_chains.txt
 
 ECO_SCRIPTS = $(ECO_SRC)/eco.tcl $(ECO_SRC)/repair.tcl $(ECO_SRC)/procs.tcl
@@ -759,13 +769,14 @@ $(ECO_PNR)/11_eco.odb: $(ECO_PNR)/stamps/11_eco
 		|| { tail -25 $(ECO_PNR)/logs/11_eco.log; exit 1; }; \
 	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) $(PNR) $(ECO_SRC)/repair.tcl > $(ECO_PNR)/logs/11_eco_repair.log 2>&1 \
 		|| { tail -25 $(ECO_PNR)/logs/11_eco_repair.log; exit 1; }; \
-	cp $(PNR_DIR)/pin_order.tcl $(ECO_PNR)/pin_order.tcl
+	cp $(PNR_DIR)/pin_order.tcl $(ECO_PNR)/pin_order.tcl; \
 	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "layout stage %-22s %6.1f s\n", "11_eco record cut", end - start}' \
 		| tee -a $(ECO_PNR)/logs/times.txt
 endif
 
-# make with the ECO's layout folder, its database taken as built
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_PNR)/11_eco.odb PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+# make with the ECO's layout folder, where the ECO's database is taken as
+# built (the stages up to it are left out there)
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_DIR)/handoff \
 	CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_record_cut \
 	SKEW_DIR=$(ECO_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(ECO_PNR)/final.def
 
@@ -780,6 +791,16 @@ eco-gds: $(ECO_PNR)/11_eco.odb
 
 eco-handoff: $(ECO_PNR)/11_eco.odb
 	$(ECO_MAKE) handoff
+
+# Where the ECO's cells went: the ECO revision's layout with the cells it
+# added marked, drawn by a Python that has the layout viewer's module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(ECO_PNR)/eco_cells.png: $(ECO_PNR)/final.odb $(ECO_SRC)/picture.py
+	$(KLAYOUT_PYTHON) $(ECO_SRC)/picture.py --start $(PNR_DIR)/final.def --def $(ECO_PNR)/final.def \
+		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --title "Release 1.4, ECO revision of release 1.3.1" --output $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR)/eco_cells.png
 
 # Release 1.3.1's final DEF, which the ECO starts from, must be the one
 # that release 1.3.1 signed off

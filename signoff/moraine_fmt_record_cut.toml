@@ -169,17 +169,17 @@ figure = "nets_rerouted"
 # three widened terms; base_layers, since new cells stand in the rows where
 # fill stood; signal layers Metal1 to Metal5 and their vias, since the
 # touched nets are routed again there. The except entries are the sinks
-# that the change adds to the clock tree: the 32 new registers and the
-# record-cut counter's clock gate with its two copies.
+# that the change adds to the clock tree: the 32 new registers, the
+# record-cut counter's clock gate and the leaf buffers below it.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 except = [
-  "u_checker.cnt_record_cut*", "u_checker.ev_record_cut*", "u_checker.u_record_cut_gate*",
+  "u_checker.cnt_record_cut*", "u_checker.ev_record_cut*", "u_checker.u_record_cut_gate*", "eco_record_cut_clock_leaf_*",
   "u_ebr.captured_error*", "u_ebr.issued_error*", "u_ebr.read_end_error*",
   "u_ebr.mark_entry[9]*", "u_ebr.mark_entry[21]*", "u_ebr.mark_entry[33]*", "u_ebr.mark_entry[45]*",
   "u_ebr.output_entry[16]*", "u_ebr.output_entry[36]*", "u_ebr.output_entry[56]*", "u_ebr.output_entry[76]*",
   "u_nrz_rx.record_error*", "u_regs.irq_status[8]*", "u_regs.irq_enable[8]*", "u_regs.toggles_previous[8]*",
 ]
-reason = "the except entries are the clock-tree sinks that the ECO adds: its 32 new registers (the read channel's error flag through the read buffer, the cut counter and its toggle, and bit 8 of the interrupt status, enable and toggle sample) and the counter's clock gate with its two copies, each on a leaf of core_clk's tree with room under the fanout limit"
+reason = "the except entries are the clock-tree sinks that the ECO adds: its 32 new registers (the read channel's error flag through the read buffer, the cut counter and its toggle, and bit 8 of the interrupt status, enable and toggle sample) and the counter's clock gate, on a leaf of core_clk's tree with room under the fanout limit, with the leaf buffers that it drives, one for each group of at most six of its registers"

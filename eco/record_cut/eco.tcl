@@ -270,41 +270,6 @@ for {set round 0} {$round < 30} {incr round} {
   set place $next
 }
 
-# CLOCK GATE CLONES
-# The new gate clocks 17 registers; copies of it, each on its own leaf of
-# core_clk's tree, clock at most gate_fanout registers apiece, grouped by place
-set gate_fanout 6
-set gate_groups [dict create]
-foreach entry $eco_gates {
-  lassign $entry name master pins
-  set loads {}
-  foreach register_entry $eco_registers {
-    lassign $register_entry register_name register_master register_pins
-    if {[dict get $register_pins CLK] eq [dict get $pins GCLK]} {
-      set inst [find_inst $register_name]
-      lappend loads [list $inst {*}[dict get $place [$inst getName]]]
-    }
-  }
-  set sorted [lsort -integer -index 1 $loads]
-  set clones [expr {([llength $sorted] + $gate_fanout - 1) / $gate_fanout}]
-  set per_clone [expr {([llength $sorted] + $clones - 1) / $clones}]
-  for {set clone 0} {$clone < $clones} {incr clone} {
-    set members [lrange $sorted [expr {$clone * $per_clone}] [expr {($clone + 1) * $per_clone - 1}]]
-    set gate [new_inst [expr {$clone == 0 ? $name : "${name}_clone$clone"}] $master]
-    set gate_name [$gate getName]
-    set gclk [new_net ${eco_prefix}[string map {. _} $gate_name]_gclk]
-    connect $gate GCLK $gclk
-    connect $gate GATE [dict get $net_map [dict get $pins GATE]]
-    foreach member $members {
-      connect [lindex $member 0] CLK $gclk
-    }
-    set xs [lmap member $members {lindex $member 1}]
-    set ys [lmap member $members {lindex $member 2}]
-    dict set place $gate_name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    dict set gate_groups $gate_name [list $gate [dict get $pins CLK]]
-  }
-}
-
 # Items {object x y} split into groups of at most size, halving along the
 # longer side of their box
 proc cluster_by_place {items size} {
@@ -318,6 +283,55 @@ proc cluster_by_place {items size} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [cluster_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
     [cluster_by_place [lrange $sorted $half end] $size]]
+}
+
+# CLOCK GATE COPIES
+# The new gate clocks 17 registers, more than the fanout limit. Copies of
+# it (cloned gates) each clock at most gate_fanout of them, grouped by place
+# after the registers are drawn together, and each sits at the middle of
+# its group with its clock pin on a leaf of core_clk's tree: its registers
+# are then clocked a gate's delay after the leaf, as the tree's other gated
+# registers are within the tree's spread.
+set gate_fanout 6
+set gate_groups [dict create]
+foreach entry $eco_gates {
+  lassign $entry name master pins
+  set loads {}
+  foreach register_entry $eco_registers {
+    lassign $register_entry register_name register_master register_pins
+    if {[dict get $register_pins CLK] eq [dict get $pins GCLK]} {
+      set inst [find_inst $register_name]
+      lappend loads [list $inst {*}[dict get $place [$inst getName]]]
+    }
+  }
+  # the gate's registers stand together: one far from their median joins it
+  set median_x [lindex [lsort -real [lmap load $loads {lindex $load 1}]] [expr {[llength $loads] / 2}]]
+  set median_y [lindex [lsort -real [lmap load $loads {lindex $load 2}]] [expr {[llength $loads] / 2}]]
+  set loads [lmap load $loads {
+    lassign $load inst x y
+    if {abs($x - $median_x) + abs($y - $median_y) > 50.0 * $units} {
+      set x $median_x
+      set y $median_y
+      dict set place [$inst getName] [list $x $y]
+    }
+    list $inst $x $y
+  }]
+  set clone 0
+  foreach members [cluster_by_place $loads $gate_fanout] {
+    set gate [new_inst [expr {$clone == 0 ? $name : "${name}_clone$clone"}] $master]
+    set gate_name [$gate getName]
+    set gclk [new_net ${eco_prefix}[string map {. _} $gate_name]_gclk]
+    connect $gate GCLK $gclk
+    connect $gate GATE [dict get $net_map [dict get $pins GATE]]
+    foreach member $members {
+      connect [lindex $member 0] CLK $gclk
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    dict set place $gate_name [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    dict set gate_groups $gate_name [list $gate [dict get $pins CLK]]
+    incr clone
+  }
 }
 
 # NETS OF THE TREES
@@ -372,6 +386,40 @@ proc join_nearest {inst pin candidates} {
   lappend ::joined [list [$inst getName] $pin [$best getName] [load_count $best] [expr {$best_distance / $::units}]]
 }
 
+# The nets one level up a tree: into the buffers that drive these
+proc upper_nets {nets} {
+  set upper {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set input [pin_net [$driver getInst] A]
+      if {$input ni $upper} {
+        lappend upper $input
+      }
+    }
+  }
+  return $upper
+}
+
+# A register's clock: a leaf of its kin with room within reach; failing that,
+# a leaf buffer of its own beside it, on the nearest net one level up with
+# room, so that it is clocked through as many buffers as its neighbours
+proc join_clock {inst name net_name} {
+  lassign [dict get $::place [$inst getName]] x y
+  foreach net [kin_first $name $net_name] {
+    if {[load_count $net] < $::fanout_limit && [net_distance $net $x $y] <= $::kin_reach * $::units} {
+      return [join_nearest $inst CLK [kin_first $name $net_name]]
+    }
+  }
+  set leaves [shared_nets $net_name]
+  set buffer [new_inst ${::eco_prefix}clock_leaf_[llength $::added] $::tree_balance_buffer]
+  set leaf_net [new_net ${::eco_prefix}[$buffer getName]_net]
+  connect $buffer X $leaf_net
+  connect $inst CLK $leaf_net
+  dict set ::place [$buffer getName] [list $x $y]
+  join_nearest $buffer A [upper_nets $leaves]
+}
+
 proc shared_nets {net_name} {
   lassign [dict get $::eco_shared $net_name] kind pin shared
   set nets {}
@@ -383,6 +431,32 @@ proc shared_nets {net_name} {
     }
   }
   return $nets
+}
+
+# On a tree with many leaves, a register joins a leaf of its kin where one
+# has room nearby: registers of its unit whose names begin as its own does
+# (u_ebr.captured_error with u_ebr.captured_data), which the tree clocks
+# alike. Leaves of other kin, such as a bank's early taps, follow.
+set kin_reach 150.0
+proc kin_first {name net_name} {
+  regexp {^(.*\.[a-z]+_)} $name -> stem
+  set all [shared_nets $net_name]
+  if {![info exists stem]} {
+    return $all
+  }
+  lassign [dict get $::place [db_name $name]] x y
+  set kin {}
+  foreach item [lindex [dict get $::eco_shared $net_name] 2] {
+    lassign $item shared_name shared_pin
+    if {[string first $stem $shared_name] == 0} {
+      set net [pin_net [find_inst $shared_name] $shared_pin]
+      if {$net ni $kin && [load_count $net] < $::fanout_limit
+          && [net_distance $net $x $y] <= $::kin_reach * $::units} {
+        lappend kin $net
+      }
+    }
+  }
+  return [expr {[llength $kin] > 0 ? $kin : $all}]
 }
 
 # Tie cells of the start database by their value
@@ -435,6 +509,8 @@ foreach entry $eco_registers {
     set shared [dict get $eco_shared $net]
     if {[lindex $shared 0] eq "constant"} {
       join_constant $inst $pin [lindex $shared 1]
+    } elseif {$pin eq "CLK"} {
+      join_clock $inst $name $net
     } else {
       join_nearest $inst $pin [shared_nets $net]
     }

@@ -24,6 +24,8 @@ set units [$block getDbUnitsPerMicron]
 source $build_dir/record_cut/state.tcl
 set place [dict create]
 set fill_masters $fill_cells
+set eco_prefix eco_record_cut_
+set hold_delay_cell sg13g2_dlygate4sd3_1
 
 # EXTRACTED TIMING
 # Each corner with its own scale of the nominal capacitance, in both modes
@@ -88,6 +90,32 @@ if {$before > 0} {
   foreach inst [$block getInsts] {
     dict set repair_start [$inst getName] 1
   }
+  global_route -start_incremental
+  # Hold: a delay cell at each endpoint under the margin first, since the
+  # fast corner takes about ten of the repair's buffers for 0.1 ns; the
+  # repair then mends what is left
+  set short {}
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set_mode [scene_mode $scene]
+    foreach path [find_timing_paths -scene $scene -path_delay min -slack_max $hold_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {$pin ni $short} {
+        lappend short $pin
+      }
+    }
+  }
+  set_mode func
+  set delay_index 0
+  foreach pin $short {
+    if {[[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] isDoNotTouch]} {
+      continue
+    }
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $hold_delay_cell \
+      -buffer_name ${eco_prefix}hold_delay_$delay_index -net_name ${eco_prefix}hold_delay_${delay_index}_net
+    incr delay_index
+  }
+  lappend lines "hold_delay_cells $delay_index"
   set touch_free {}
   foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch] && [[$inst getMaster] getName] ni $fill_masters} {
@@ -95,7 +123,6 @@ if {$before > 0} {
       lappend touch_free $inst
     }
   }
-  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
