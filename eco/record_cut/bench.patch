@@ -175,7 +175,7 @@
      start_block(1'b0);
      for (int sector = 0; sector < 6; sector++)
        queue_sector(48'h800 + sector, $urandom);
-@@ -3197,14 +3238,207 @@
+@@ -3197,14 +3238,214 @@
      prepare_band(band);
      request_band_read();
      wait_read_mode(60);
@@ -238,7 +238,9 @@
 +  // event or in its cycle, since the event wins. The write one cycle after the last one that leaves reg_irq
 +  // high must end a pulse of exactly one cycle, which shows that the write before it met the event. The pin
 +  // falls 2 ns after a cpu_clk edge in one band, so that the count changes between cpu_clk edges, and one
-+  // core_clk cycle later in the other, so that it changes with a cpu_clk edge.
++  // core_clk cycle later in the other, so that it changes with a cpu_clk edge. With p the core_clk edge that
++  // takes the low pin, the count loads at p+4, RECORD_CUT is set at the first cpu_clk edge after that and
++  // reg_irq one cpu_clk cycle later, which the bench samples at the next edge.
 +  localparam int SWEEP_RECORDS = 5;
 +  localparam int SWEEP_CUT_DELAY = 3;
 +
@@ -250,7 +252,11 @@
 +    int rise[SWEEP_RECORDS];
 +    int fall[SWEEP_RECORDS];
 +    int first_stay;
++    int pin_edge;
++    int expected_rise;
 +    logic [31:0] data;
++    pin_edge = 2 * SWEEP_CUT_DELAY + int'($floor(cut_offset_ns / core_period)) + 1;
++    expected_rise = (pin_edge + 4) / 2 + 3;
 +    check_interrupts();
 +    for (int position = 0; position < SWEEP_RECORDS; position++) begin
 +      record = new_read(first_lba + 48'(position));
@@ -306,8 +312,9 @@
 +      if (rise[trial] >= 0 && fall[trial] < 0)
 +        first_stay = trial;
 +    for (int trial = 0; trial < SWEEP_RECORDS; trial++) begin
-+      if (rise[trial] != rise[0])
-+        fail("RECORD_CUT reached reg_irq in different cycles after cuts at one phase");
++      if (rise[trial] != expected_rise)
++        fail($sformatf("reg_irq rose at cpu_clk edge %0d after a cut taken at core_clk edge %0d (expected %0d)",
++                       rise[trial], pin_edge, expected_rise));
 +      if (trial > first_stay && fall[trial] >= 0)
 +        fail($sformatf("reg_irq pulsed with a write at edge %0d, but stayed high with a later write",
 +                       last_delay + SWEEP_RECORDS - 1 - trial));
