@@ -740,6 +740,31 @@ $(ECO_SYN_DIR)/moraine_fmt.v: $(ECO_SOURCES)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYN_DIR=$(ECO_SYN_DIR)
 endif
 
+# The patched bench must fail in the four-state simulator on release 1.3.1's
+# RTL, which has neither the count nor the status bit, and on the ECO's RTL
+# with the event taken from the read buffer's error flag alone, which also
+# pulses at an rc reset with no record open
+ECO_BAD_DIR = $(ECO_DIR)/bench_bad
+
+.PHONY: eco-bench-bad
+eco-bench-bad: $(ECO_SOURCES)
+	rm -rf $(ECO_BAD_DIR)
+	mkdir -p $(ECO_BAD_DIR)
+	sed 's|"$(ECO_DIR)/rtl/|"rtl/|' $(ECO_DESIGN) > $(ECO_BAD_DIR)/design.json
+	! $(BENCH_SIM) --design $(ECO_BAD_DIR)/design.json --out $(ECO_BAD_DIR)/base_rtl --only +test=reset_rc \
+		--only +test=errors
+	grep -q 'CNT_RECORD_CUT after a read record cut by rc reset: expected 1, observed 0' \
+		$(ECO_BAD_DIR)/base_rtl/test=reset_rc.log
+	grep -q 'IRQ_STATUS.RECORD_CUT after a read record cut by rc reset: expected 1, observed 0' \
+		$(ECO_BAD_DIR)/base_rtl/test=reset_rc.log
+	grep -q 'CNT_RECORD_CUT is 0, expected 3 to 3' $(ECO_BAD_DIR)/base_rtl/test=errors.log
+	sed 's/rx_end & rx_end_error/rx_end_error/' $(ECO_DIR)/rtl/moraine_fmt.sv > $(ECO_BAD_DIR)/moraine_fmt.sv
+	! cmp -s $(ECO_DIR)/rtl/moraine_fmt.sv $(ECO_BAD_DIR)/moraine_fmt.sv
+	! $(BENCH_SIM) --design $(ECO_DESIGN) --out $(ECO_BAD_DIR)/flag_alone --only +test=reset_rc \
+		--replace $(ECO_DIR)/rtl/moraine_fmt.sv=$(ECO_BAD_DIR)/moraine_fmt.sv
+	grep -q 'CNT_RECORD_CUT is 9, expected 0 to 0' $(ECO_BAD_DIR)/flag_alone/test=reset_rc.log
+	@echo "the patched bench failed on the unpatched RTL and on the error flag alone"
+
 # The new registers and their cones, from the two synthesized netlists
 ECO_CONES = $(ECO_DIR)/cones.tcl
 ECO_LEFS = $(CELL_LEF) $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
@@ -829,8 +854,16 @@ eco-own: $(ECO_PNR)/reports/hazard_lookup.txt
 		SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/dft/scan || status=1; \
 	$(PYTHON3) flow/check_hazard_lookup.py $(ECO_PNR)/reports/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN) \
 		|| status=1; \
-	$(MAKE) --no-print-directory eco-sim || status=1; \
+	$(MAKE) --no-print-directory eco-lef-check || status=1; \
+	$(MAKE) --no-print-directory eco-sim eco-bench-bad || status=1; \
 	exit $$status
+
+# Pins and outline are kept, so the hand-off LEF is release 1.3.1's
+.PHONY: eco-lef-check
+eco-lef-check: $(HANDOFF_DIR)/moraine_fmt.lef
+	$(ECO_MAKE) $(ECO_DIR)/handoff/moraine_fmt.lef
+	cmp $(HANDOFF_DIR)/moraine_fmt.lef $(ECO_DIR)/handoff/moraine_fmt.lef
+	@echo "the ECO revision's LEF is release 1.3.1's"
 
 eco-sim: $(ECO_SOURCES)
 	$(BENCH_SIM) --design $(ECO_DESIGN) --out $(ECO_DIR)/sim

@@ -65,21 +65,25 @@ proc net_center {net} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# Nets of a port: past its port buffer where it has one
+# Nets of a port: past a buffer that it drives, so that the port's own net,
+# and with it the LEF's antenna figures, stays as it was
 proc port_net {name} {
   set term [$::block findBTerm $name]
   if {$term eq "NULL"} {
     fail "no port $name"
   }
   set net [$term getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      return [pin_net $inst X]
+      lappend buffers [$inst getName]
     }
   }
-  return $net
+  if {[llength $buffers] == 0} {
+    fail "port $name drives no buffer whose output the ECO could take"
+  }
+  return [pin_net [find_inst [lindex [lsort $buffers] 0]] X]
 }
 
 # NEW OBJECTS
