@@ -827,13 +827,32 @@ $(ECO_PNR)/eco_cells.png: $(ECO_PNR)/final.odb $(ECO_SRC)/picture.py
 .PHONY: eco-picture
 eco-picture: $(ECO_PNR)/eco_cells.png
 
+# The ECO's cells and nets, and release 1.3.1 against the ECO revision at
+# every corner and mode, from the last sign-off runs of both; ECO_RUN names
+# the run in the tables
+ECO_RUN ?= the last sign-off runs in build/signoff
+ECO_TABLES ?= $(ECO_DIR)/eco_record_cut_tables.rst
+
+.PHONY: eco-compare
+eco-compare:
+	$(PYTHON3) $(ECO_SRC)/compare.py --summary $(ECO_PNR)/reports/record_cut_summary.txt --cones $(ECO_DIR)/cones.txt \
+		--base build/signoff/moraine_fmt/report.json --eco build/signoff/moraine_fmt_record_cut/report.json \
+		--base-hold-share $(HANDOFF_DIR)/hold_share.txt --eco-hold-share $(ECO_DIR)/handoff/hold_share.txt \
+		--run "$(ECO_RUN)" > $(ECO_TABLES)
+	@cat $(ECO_TABLES)
+
 # Release 1.3.1's final DEF, which the ECO starts from, must be the one
 # that release 1.3.1 signed off
 RELEASE_1_3_1_DEF_MD5 = d1fae4d443a38ddd4f17ed82ea5ca3b0
 
-.PHONY: eco-start-check
+.PHONY: eco-start-check eco-start-check-bad
 eco-start-check: $(PNR_DIR)/final.odb
 	@echo "$(RELEASE_1_3_1_DEF_MD5)  $(PNR_DIR)/final.def" | md5sum --check
+
+# Another DEF, the ECO revision's, must fail it
+eco-start-check-bad: $(ECO_PNR)/final.odb
+	! (echo "$(RELEASE_1_3_1_DEF_MD5)  $(ECO_PNR)/final.def" | md5sum --check --status)
+	@echo "a DEF other than release 1.3.1's was caught"
 
 # The hazard lookup timed on the ECO's database as on the placed layout
 ifneq ($(PNR_DIR),$(ECO_PNR))
@@ -854,7 +873,7 @@ eco-own: $(ECO_PNR)/reports/hazard_lookup.txt
 		SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/dft/scan || status=1; \
 	$(PYTHON3) flow/check_hazard_lookup.py $(ECO_PNR)/reports/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN) \
 		|| status=1; \
-	$(MAKE) --no-print-directory eco-lef-check || status=1; \
+	$(MAKE) --no-print-directory eco-lef-check eco-lef-check-bad eco-start-check-bad || status=1; \
 	$(MAKE) --no-print-directory eco-sim eco-bench-bad || status=1; \
 	exit $$status
 
@@ -864,6 +883,15 @@ eco-lef-check: $(HANDOFF_DIR)/moraine_fmt.lef
 	$(ECO_MAKE) $(ECO_DIR)/handoff/moraine_fmt.lef
 	cmp $(HANDOFF_DIR)/moraine_fmt.lef $(ECO_DIR)/handoff/moraine_fmt.lef
 	@echo "the ECO revision's LEF is release 1.3.1's"
+
+# A LEF with one pin's antenna figure changed must fail the comparison
+.PHONY: eco-lef-check-bad
+eco-lef-check-bad: $(HANDOFF_DIR)/moraine_fmt.lef
+	mkdir -p $(ECO_DIR)/lef_bad
+	sed '0,/ANTENNAGATEAREA/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 9.999999/' $(HANDOFF_DIR)/moraine_fmt.lef \
+		> $(ECO_DIR)/lef_bad/moraine_fmt.lef
+	! cmp -s $(HANDOFF_DIR)/moraine_fmt.lef $(ECO_DIR)/lef_bad/moraine_fmt.lef
+	@echo "the changed LEF was caught"
 
 eco-sim: $(ECO_SOURCES)
 	$(BENCH_SIM) --design $(ECO_DESIGN) --out $(ECO_DIR)/sim
