@@ -767,6 +767,10 @@ eco-bench-bad: $(ECO_SOURCES)
 
 # The new registers and their cones, from the two synthesized netlists
 ECO_CONES = $(ECO_DIR)/cones.tcl
+
+.PHONY: eco-cones
+eco-cones: $(ECO_CONES)
+	@cat $(ECO_DIR)/cones.txt
 ECO_LEFS = $(CELL_LEF) $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
 
 $(ECO_CONES): $(SYN_NETLIST) $(ECO_SYN_DIR)/moraine_fmt.v $(ECO_SRC)/cones.py
