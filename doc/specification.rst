@@ -706,8 +706,9 @@ clear follows the reset directly.
 The one exception to synchronised assertion is bc_full, whose port register is set at once by the core_rst_n
 pin, because the band cache must stop pushing before any clock edge. It drives only the port.
 
-A reset of one domain alone clears both ends of every crossing it touches and drops the record in flight there
-with a framing error, and no port accepts a transfer while the logic behind it is in reset. The interface note
+A reset of one domain alone clears both ends of every crossing it touches and drops the record in flight there,
+with a framing error where the record had begun on the far side (the exception is below), and no port accepts
+a transfer while the logic behind it is in reset. The interface note
 gives what each port shows during and after each reset. In short:
 
 * core_rst_n alone loses every sector being taken, staged or sent without a log entry, and every read record
@@ -716,8 +717,10 @@ gives what each port shows during and after each reset. In short:
   The register port stays up.
 * rc_rst_n alone logs every write sector whose record had entered the write elastic buffer and was not yet
   logged as sent with framing_error and frees its bank. Staged sectors whose records had not started are kept
-  and sent afterwards. The read record in flight gets a framing_error verdict. The buffer-manager port keeps
-  working.
+  and sent afterwards. The read record in flight gets a framing_error verdict once its first transfer has
+  reached the core side; one caught before that is dropped whole, without a verdict, and the band read then
+  cannot complete (design review E1, not mended in release 1.4; the interface note gives the recovery). The
+  buffer-manager port keeps working.
 * cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on.
 
 Synchronised assertion
