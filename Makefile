@@ -842,6 +842,7 @@ eco-compare:
 	$(PYTHON3) $(ECO_SRC)/compare.py --summary $(ECO_PNR)/reports/record_cut_summary.txt --cones $(ECO_DIR)/cones.txt \
 		--base build/signoff/moraine_fmt/report.json --eco build/signoff/moraine_fmt_record_cut/report.json \
 		--base-hold-share $(HANDOFF_DIR)/hold_share.txt --eco-hold-share $(ECO_DIR)/handoff/hold_share.txt \
+		--start-def $(PNR_DIR)/final.def --final-def $(ECO_PNR)/final.def \
 		--run "$(ECO_RUN)" > $(ECO_TABLES)
 	@cat $(ECO_TABLES)
 
