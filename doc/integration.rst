@@ -269,7 +269,8 @@ others.
 Revision 1 keeps revision 0's chains and adds its 32 new flops to them, each behind a flop of its own domain
 and never behind a chain's last flop. The layout ECO spreads the 24 core_clk flops over the six core_clk
 chains, and writes where each new flop went to ``record_cut_summary.txt`` in its reports. Revision 1's lengths
-are from a development run of the layout ECO, and the record run of release 1.4 is still to confirm them.
+are those of the record run of release 1.4 at commit 98489c5, whose scan shift simulation passed through every
+chain.
 
 Patterns are made for one revision's netlist and fit only its chains, so the tester must know the revision
 before it shifts. It reads ID at 0x00 through the register port in functional mode, before scan_mode is set,
