@@ -595,6 +595,12 @@ These cases were worked and hold as the documents give them:
 Weaknesses
 ----------
 
+* The ECO revision of release 1.4 narrows the skew that the top may spend with cpu_clk late at the pins from
+  0.305 to 0.233 ns: its new paths from the record-cut counter into the register file's read data have
+  0.283 ns of hold at the fast corner, which the ECO's repair held only to the flow's margins. Its scan_clk
+  skew in shift is 0.573 ns at the slow corner (limit 0.6 ns), and its new paths' hold at the fast corner
+  +0.106 ns. The integration notes give the narrower budget.
+
 * Mutant 14 of the sign-off's draw survives the bench: ``in_reset`` held at 0 in ``word_first || in_reset``, the
   load enable of the second LBA stage and its copies, which have no reset and are read only after a word 0 has
   loaded them. It is an equivalent mutant. A property proof shows it equal to the design at every output of

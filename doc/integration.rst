@@ -76,6 +76,15 @@ and 0.244 ns). Both limits come from hold at the fast corner, so they hold at 11
 for release 1.3 that lets cpu_clk arrive more than 0.305 ns late must tighten its balance for 1.3.1. The flow's
 hold repairs give these paths 0.15 ns more margin than the others for this purpose.
 
+Release 1.4 (revision 1) narrows the late side: its new paths from CNT_RECORD_CUT's counter (core_clk) into the
+register file's read data (cpu_clk) have 0.283 ns of hold at the fast corner, so the top may let cpu_clk
+arrive up to 0.233 ns later or 0.309 ns earlier than core_clk at the pins. ``make domain-skew`` on the record
+run of release 1.4 at commit 98489c5 gives, from core_clk to cpu_clk, setup 2.624, 4.483 and 5.458 ns and hold
+0.742, 0.457 and 0.283 ns at the slow, typical and fast corners, and from cpu_clk to core_clk setup 1.572,
+4.029 and 5.323 ns and hold 1.009, 0.586 and 0.359 ns. A
+top built for release 1.3.1 that lets cpu_clk arrive more than 0.233 ns late must tighten its balance for
+revision 1.
+
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
