@@ -48,13 +48,16 @@ module fmt_checker (
 
   // counters and events
   input  logic        write_lost,
+  input  logic        record_cut,        // an END mark delivered with its error flag
   output logic [15:0] cnt_misdirected,
   output logic [15:0] cnt_crc_error,
   output logic [15:0] cnt_framing_error,
   output logic        ev_verdict,
   output logic        ev_misdirected,
   output logic        ev_crc_error,
-  output logic        ev_framing_error
+  output logic        ev_framing_error,
+  output logic [15:0] cnt_record_cut,
+  output logic        ev_record_cut
 );
 
   // The gates of registers with a reset also open while the reset is held. A
@@ -322,6 +325,27 @@ module fmt_checker (
     end else begin
       cnt_framing_error <= cnt_framing_error + 16'(close && framing_error) + 16'(write_lost);
       ev_framing_error <= !ev_framing_error;
+    end
+  end
+
+  // Records cut in the read channel (revision 1): every END mark that the read
+  // elastic buffer delivers with its error flag
+  logic record_cut_clk;
+
+  fmt_clock_gate u_record_cut_gate (
+    .clk         (clk),
+    .enable      (record_cut || in_reset),
+    .test_enable (test_enable),
+    .gclk        (record_cut_clk)
+  );
+
+  always_ff @(posedge record_cut_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_record_cut <= '0;
+      ev_record_cut <= 1'b0;
+    end else begin
+      cnt_record_cut <= cnt_record_cut + 1'b1;
+      ev_record_cut <= !ev_record_cut;
     end
   end
 

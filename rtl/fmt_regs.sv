@@ -43,6 +43,7 @@ module fmt_regs (
   input  logic [15:0] cnt_framing_error,
   input  logic [31:0] cnt_sectors_sent,
   input  logic [31:0] cnt_sectors_read,
+  input  logic [15:0] cnt_record_cut,
 
   // EVENT TOGGLES FROM THE CORE
   input  logic        ev_verdict,
@@ -52,7 +53,8 @@ module fmt_regs (
   input  logic        ev_retire_empty,
   input  logic        ev_push_overflow,
   input  logic        ev_read_ready,
-  input  logic        ev_band_done
+  input  logic        ev_band_done,
+  input  logic        ev_record_cut
 );
 
   // The gates of registers with a reset also open while the reset is held. A
@@ -80,8 +82,10 @@ module fmt_regs (
   localparam logic [5:0] ADDRESS_CNT_FRAMING_ERROR = 6'h0F;
   localparam logic [5:0] ADDRESS_CNT_SECTORS_SENT  = 6'h10;
   localparam logic [5:0] ADDRESS_CNT_SECTORS_READ  = 6'h11;
+  localparam logic [5:0] ADDRESS_CNT_RECORD_CUT    = 6'h12;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D465400;
+  // The low byte is the revision: 2 closes every record that an rc reset meets.
+  localparam logic [31:0] BLOCK_ID = 32'h4D465402;
 
   // PIN REGISTERS
   logic        request_held;
@@ -209,12 +213,12 @@ module fmt_regs (
   end
 
   // EVENTS
-  logic [7:0] toggles;
-  logic [7:0] toggles_previous;
+  logic [8:0] toggles;
+  logic [8:0] toggles_previous;
   logic       events_armed;
-  logic [7:0] events;
+  logic [8:0] events;
 
-  assign toggles = {ev_band_done, ev_read_ready, ev_push_overflow, ev_retire_empty, ev_framing_error, ev_crc_error, ev_misdirected, ev_verdict};
+  assign toggles = {ev_record_cut, ev_band_done, ev_read_ready, ev_push_overflow, ev_retire_empty, ev_framing_error, ev_crc_error, ev_misdirected, ev_verdict};
 
   // The first cycle after a cpu reset only takes the toggles' levels.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -227,11 +231,11 @@ module fmt_regs (
     end
   end
 
-  assign events = events_armed ? (toggles ^ toggles_previous) : 8'h00;
+  assign events = events_armed ? (toggles ^ toggles_previous) : 9'h000;
 
   // WRITABLE REGISTERS
-  logic [7:0] irq_status;
-  logic [7:0] irq_enable;
+  logic [8:0] irq_status;
+  logic [8:0] irq_enable;
   logic       write_ctrl;
   logic       write_irq_status;
   logic       write_irq_enable;
@@ -272,7 +276,7 @@ module fmt_regs (
 
   fmt_clock_gate u_irq_status_gate (
     .clk         (clk),
-    .enable      ((events != 8'h00) | write_irq_status || in_reset),
+    .enable      ((events != 9'h000) | write_irq_status || in_reset),
     .test_enable (test_enable),
     .gclk        (irq_status_clk)
   );
@@ -281,7 +285,7 @@ module fmt_regs (
     if (!rst_n) begin
       irq_status <= '0;
     end else if (write_irq_status) begin
-      irq_status <= (irq_status & ~wdata_held[7:0]) | events;
+      irq_status <= (irq_status & ~wdata_held[8:0]) | events;
     end else begin
       irq_status <= irq_status | events;
     end
@@ -301,7 +305,7 @@ module fmt_regs (
     if (!rst_n) begin
       irq_enable <= '0;
     end else begin
-      irq_enable <= wdata_held[7:0];
+      irq_enable <= wdata_held[8:0];
     end
   end
 
@@ -385,8 +389,8 @@ module fmt_regs (
       ADDRESS_ID:                read_value = BLOCK_ID;
       ADDRESS_CTRL:              read_value = {30'd0, ctl_band_read, ctl_write_enable};
       ADDRESS_STATUS:            read_value = {25'd0, stat_banks, stat_hazard_stall, stat_bc_full, stat_write_idle, stat_read_mode};
-      ADDRESS_IRQ_STATUS:        read_value = {24'd0, irq_status};
-      ADDRESS_IRQ_ENABLE:        read_value = {24'd0, irq_enable};
+      ADDRESS_IRQ_STATUS:        read_value = {23'd0, irq_status};
+      ADDRESS_IRQ_ENABLE:        read_value = {23'd0, irq_enable};
       ADDRESS_FORMAT:            read_value = {16'd0, cfg_format};
       ADDRESS_BAND_SEQ:          read_value = {24'd0, cfg_band_seq};
       ADDRESS_WRITE_COUNT:       read_value = stat_write_count;
@@ -400,6 +404,7 @@ module fmt_regs (
       ADDRESS_CNT_FRAMING_ERROR: read_value = {16'd0, cnt_framing_error};
       ADDRESS_CNT_SECTORS_SENT:  read_value = cnt_sectors_sent;
       ADDRESS_CNT_SECTORS_READ:  read_value = cnt_sectors_read;
+      ADDRESS_CNT_RECORD_CUT:    read_value = {16'd0, cnt_record_cut};
       default:                   read_value = 32'd0;
     endcase
   end

@@ -137,6 +137,8 @@ module moraine_fmt #(
   logic        ev_push_overflow;
   logic        ev_read_ready;
   logic        ev_band_done;
+  logic [15:0] cnt_record_cut;
+  logic        ev_record_cut;
 
   // MODE SIGNALS
   logic       read_mode;
@@ -218,6 +220,7 @@ module moraine_fmt #(
   logic        rx_first;
   logic        rx_ready;
   logic        rx_end;
+  logic        rx_end_error;
   logic        rx_slot_ready;
 
   // READ PATH SIGNALS
@@ -292,6 +295,7 @@ module moraine_fmt #(
     .cnt_framing_error (cnt_framing_error),
     .cnt_sectors_sent  (cnt_sectors_sent),
     .cnt_sectors_read  (cnt_sectors_read),
+    .cnt_record_cut    (cnt_record_cut),
     .ev_verdict        (ev_verdict),
     .ev_misdirected    (ev_misdirected),
     .ev_crc_error      (ev_crc_error),
@@ -299,7 +303,8 @@ module moraine_fmt #(
     .ev_retire_empty   (ev_retire_empty),
     .ev_push_overflow  (ev_push_overflow),
     .ev_read_ready     (ev_read_ready),
-    .ev_band_done      (ev_band_done)
+    .ev_band_done      (ev_band_done),
+    .ev_record_cut     (ev_record_cut)
   );
 
   // MODE
@@ -570,7 +575,7 @@ module moraine_fmt #(
     .read_first        (rx_first),
     .read_ready        (rx_ready),
     .read_end          (rx_end),
-    .read_end_error    (),
+    .read_end_error    (rx_end_error),
     .read_slot_ready   (rx_slot_ready)
   );
 
@@ -629,13 +634,16 @@ module moraine_fmt #(
     .bm_vd_misdirected  (bm_vd_misdirected),
     .bm_vd_crc_error    (bm_vd_crc_error),
     .write_lost         (write_lost),
+    .record_cut         (rx_end & rx_end_error),
     .cnt_misdirected    (cnt_misdirected),
     .cnt_crc_error      (cnt_crc_error),
     .cnt_framing_error  (cnt_framing_error),
     .ev_verdict         (ev_verdict),
     .ev_misdirected     (ev_misdirected),
     .ev_crc_error       (ev_crc_error),
-    .ev_framing_error   (ev_framing_error)
+    .ev_framing_error   (ev_framing_error),
+    .cnt_record_cut     (cnt_record_cut),
+    .ev_record_cut      (ev_record_cut)
   );
 
   // TRACK BUFFER

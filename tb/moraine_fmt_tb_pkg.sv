@@ -28,8 +28,9 @@ package moraine_fmt_tb_pkg;
   localparam logic [7:0] ADDRESS_CNT_FRAMING_ERROR = 8'h3C;
   localparam logic [7:0] ADDRESS_CNT_SECTORS_SENT = 8'h40;
   localparam logic [7:0] ADDRESS_CNT_SECTORS_READ = 8'h44;
+  localparam logic [7:0] ADDRESS_CNT_RECORD_CUT = 8'h48;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D465400;
+  localparam logic [31:0] ID_VALUE = 32'h4D465402;
   localparam logic [15:0] FORMAT_RESET = 16'h4D46;
 
   // CONTROL AND STATUS BITS
@@ -50,6 +51,7 @@ package moraine_fmt_tb_pkg;
   localparam int IRQ_PUSH_OVERFLOW = 5;
   localparam int IRQ_READ_READY = 6;
   localparam int IRQ_BAND_DONE = 7;
+  localparam int IRQ_RECORD_CUT = 8;
 
   // DESCRIPTOR STATUS BITS
 
