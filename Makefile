@@ -20,11 +20,6 @@ FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC)
 STAMPS = $(PNR_DIR)/stamps
 LOGS = $(PNR_DIR)/logs
 
-# The ECO revision's folders; a make whose layout folder is the ECO's has
-# none of the stages up to the ECO, whose database it takes as built
-ECO_DIR ?= build/record_cut
-ECO_PNR ?= $(ECO_DIR)/pnr
-
 # STAGES
 # A stage runs again only when the content of one of its inputs changes. Its
 # stamp holds their hashes and is rewritten only when these differ, so file
@@ -41,8 +36,7 @@ $(4): $(STAMPS)/$(1)
 		| tee -a $(LOGS)/times.txt
 endef
 
-ifneq ($(PNR_DIR),$(ECO_PNR))
-$(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC),$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins_1_3_1.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb flow/pdn_grid.tcl,$(PNR_DIR)/3_power_grid.odb))
 $(eval $(call stage,4_global_place,place,$(PNR_DIR)/3_power_grid.odb $(PNR_SDC),$(PNR_DIR)/4_global_place.odb))
@@ -55,7 +49,6 @@ $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHI
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
 $(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/spef_corner.py,$(PNR_DIR)/11_eco.odb))
-endif
 $(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
 .PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route eco final
@@ -549,8 +542,7 @@ endef
 $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call check_session,$(mode),$(corner)))))
 
 .PHONY: signoff-own signoff-own-cases
-# The floorplan check reads global placement and the placed layout; the ECO
-# revision has no placement of its own and names its routed layout instead
+# The floorplan check reads global placement and the placed layout
 FLOORPLAN_GLOBAL ?= $(PNR_DIR)/4_global_place.def
 FLOORPLAN_PLACED ?= $(PNR_DIR)/6_detail_place.def
 
@@ -584,33 +576,42 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 	$(MAKE) --no-print-directory handoff-views-check-bad
 	@echo "each own check failed on its bad input"
 
+# HAND-OFF LEF PINS
+# The outline, pins and pin order are release 1.3.1's, so the hand-off LEF's
+# outline and pin shapes must equal the table taken from release 1.3.1's LEF
+LEF_PINS_REFERENCE = tests/cases/lef_pins_1_3_1.tsv
+
+.PHONY: lef-pins-check lef-pins-check-bad
+lef-pins-check: $(HANDOFF_DIR)/moraine_fmt.lef flow/lef_pins.py
+	$(PYTHON3) flow/lef_pins.py $(HANDOFF_DIR)/moraine_fmt.lef --reference $(LEF_PINS_REFERENCE)
+
+# The LEF with bc_count[0] moved one track up must fail
+lef-pins-check-bad: $(HANDOFF_DIR)/moraine_fmt.lef flow/lef_pins.py
+	@mkdir -p $(CHECK_DIR)/cases
+	awk '/PIN bc_count\[0\]/ {pin = 1} pin && /^ *RECT / {$$3 += 0.42; $$5 += 0.42; pin = 0} {print}' \
+		$(HANDOFF_DIR)/moraine_fmt.lef > $(CHECK_DIR)/cases/pin_moved.lef
+	! $(PYTHON3) flow/lef_pins.py $(CHECK_DIR)/cases/pin_moved.lef --reference $(LEF_PINS_REFERENCE) \
+		> $(CHECK_DIR)/cases/pin_moved.log
+	grep -q '^ONLY IN LEF .*bc_count\[0\]' $(CHECK_DIR)/cases/pin_moved.log
+	@echo "the moved pin was caught"
+
 # SIGN-OFF
-# The layout is built again from the netlist, to GDS and the views, and
-# the ECO revision from its final database, then the sign-off command on
-# both side by side, the own checks, the scan, unknown-state,
-# metastability, zone-change, gate-enable, reset-read and hazard-equivalence simulations, the
-# proof of the hazard tracker's range compare, the gated share, the
-# hazard lookup's margin and the skew left to the top run. Synthesis
-# reruns whenever its inputs changed.
+# The layout is built again from the netlist, to GDS and the views, then
+# the sign-off command beside the own checks, the scan, unknown-state,
+# metastability, zone-change, rc-reset, gate-enable, reset-read and
+# hazard-equivalence simulations, the proof of the hazard tracker's range
+# compare, the gated share, the hazard lookup's margin, the spare cells, the
+# hand-off LEF's pins and the skew left to the top run. Synthesis reruns
+# whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
-ECO_CONFIG ?= signoff/moraine_fmt_record_cut.toml
 SIGNOFF_FLAGS ?= --record
-# Release 1.3.1's figures stand in the record file and its layout is the
-# same, so its run compares them rather than writing them again; the two
-# runs go side by side, and only the ECO revision's writes the file
-BASE_SIGNOFF_FLAGS ?= $(filter-out --record,$(SIGNOFF_FLAGS))
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR) $(ECO_DIR)
+	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
 	$(MAKE) gds handoff layout-picture
-	$(MAKE) eco-start-check
-	$(MAKE) eco-gds eco-handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(BASE_SIGNOFF_FLAGS) > build/signoff_base.log 2>&1 & base=$$!; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_record_cut.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	cat build/signoff_base.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
@@ -621,11 +622,10 @@ signoff:
 	$(MAKE) gated-share register-census-bad hazard-lookup-check hazard-lookup-check-bad || status=1; \
 	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
 	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
+	$(MAKE) lef-pins-check lef-pins-check-bad || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff.log; \
 	$(MAKE) domain-skew || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff_record_cut.log; \
-	$(MAKE) eco-own || status=1; \
-	$(ECO_MAKE) domain-skew || status=1; \
 	exit $$status
 
 .PHONY: FORCE
@@ -639,7 +639,7 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 3
 SIGNOFF_CORES ?= 4
 CI_DIR = build/ci
-CI_STEPS = ci-signoff ci-layout ci-equivalence ci-simulation ci-early ci-record-cut
+CI_STEPS = ci-signoff ci-layout ci-equivalence ci-simulation ci-early
 
 # ci_step name, command: runs and times the command and keeps its verdict
 define ci_step
@@ -690,13 +690,6 @@ ci-simulation: ci-layout
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
 
-# The ECO revision's sources: its patched RTL and bench, with coverage and
-# mutants, and its constraints on its synthesized netlist
-ci-record-cut:
-	$(call ci_step,$@,$(MAKE) --no-print-directory eco-synth \
-		&& signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci_record_cut \
-		&& signoff run $(ECO_CONFIG) --early $(ECO_SYN_DIR)/moraine_fmt.v -j $(SIGNOFF_CORES) --out build/signoff_early_record_cut)
-
 # PROTOCOL MODELS
 # Outside CI. Every property must hold, and every weakened variant must be caught.
 .PHONY: model model-broken
@@ -705,198 +698,3 @@ model:
 
 model-broken:
 	$(MAKE) -C model/murphi broken
-
-# ECO REVISION: RECORD CUT
-# Release 1.4 is release 1.3.1's routed block with a functional ECO. Its RTL
-# and bench are release 1.3.1's with the patches of eco/record_cut applied to
-# a copy in the build folder; a patched file is rewritten only when its
-# content changes, so that synthesis follows content and not dates.
-ECO_SRC = eco/record_cut
-ECO_DESIGN = $(ECO_SRC)/design.json
-ECO_PATCHES = $(ECO_SRC)/rtl.patch $(ECO_SRC)/bench.patch
-ECO_BASE_FILES = rtl tb/moraine_fmt_tb.sv tb/moraine_fmt_tb_pkg.sv tests/bench_extra/arrival_queue_tb.sv
-ECO_SYN_DIR = $(ECO_DIR)/syn
-ECO_SOURCES = $(ECO_DIR)/sources.txt
-
-.PHONY: eco-sources eco-synth
-eco-sources: $(ECO_SOURCES)
-
-$(ECO_SOURCES): FORCE
-	@rm -rf $(ECO_DIR)/patched && mkdir -p $(ECO_DIR)/patched
-	@tar -cf - $(ECO_BASE_FILES) | tar -xf - -C $(ECO_DIR)/patched
-	@for patch in $(ECO_PATCHES); do \
-		patch -d $(ECO_DIR)/patched -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
-	done
-	@find $(ECO_DIR)/patched -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	@rsync -rc $(ECO_DIR)/patched/ $(ECO_DIR)/
-	@(cd $(ECO_DIR)/patched && find . -type f | sort | xargs sha256sum) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-eco-synth: $(ECO_SYN_DIR)/moraine_fmt.v
-
-# The sub-make synthesizes in that folder, where this rule is left out
-ifneq ($(SYN_DIR),$(ECO_SYN_DIR))
-$(ECO_SYN_DIR)/moraine_fmt.v: $(ECO_SOURCES)
-	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYN_DIR=$(ECO_SYN_DIR)
-endif
-
-# The patched bench must fail in the four-state simulator on release 1.3.1's
-# RTL, which has neither the count nor the status bit, and on the ECO's RTL
-# with the event taken from the read buffer's error flag alone, which also
-# pulses at an rc reset with no record open
-ECO_BAD_DIR = $(ECO_DIR)/bench_bad
-
-.PHONY: eco-bench-bad
-eco-bench-bad: $(ECO_SOURCES)
-	rm -rf $(ECO_BAD_DIR)
-	mkdir -p $(ECO_BAD_DIR)
-	sed 's|"$(ECO_DIR)/rtl/|"rtl/|' $(ECO_DESIGN) > $(ECO_BAD_DIR)/design.json
-	! $(BENCH_SIM) --design $(ECO_BAD_DIR)/design.json --out $(ECO_BAD_DIR)/base_rtl --only +test=reset_rc \
-		--only +test=errors
-	grep -q 'CNT_RECORD_CUT after a read record cut by rc reset: expected 1, observed 0' \
-		$(ECO_BAD_DIR)/base_rtl/test=reset_rc.log
-	grep -q 'IRQ_STATUS.RECORD_CUT after a read record cut by rc reset: expected 1, observed 0' \
-		$(ECO_BAD_DIR)/base_rtl/test=reset_rc.log
-	grep -q 'CNT_RECORD_CUT is 0, expected 3 to 3' $(ECO_BAD_DIR)/base_rtl/test=errors.log
-	sed 's/rx_end & rx_end_error/rx_end_error/' $(ECO_DIR)/rtl/moraine_fmt.sv > $(ECO_BAD_DIR)/moraine_fmt.sv
-	! cmp -s $(ECO_DIR)/rtl/moraine_fmt.sv $(ECO_BAD_DIR)/moraine_fmt.sv
-	! $(BENCH_SIM) --design $(ECO_DESIGN) --out $(ECO_BAD_DIR)/flag_alone --only +test=reset_rc \
-		--replace $(ECO_DIR)/rtl/moraine_fmt.sv=$(ECO_BAD_DIR)/moraine_fmt.sv
-	grep -q 'CNT_RECORD_CUT is 9, expected 0 to 0' $(ECO_BAD_DIR)/flag_alone/test=reset_rc.log
-	@echo "the patched bench failed on the unpatched RTL and on the error flag alone"
-
-# The new registers and their cones, from the two synthesized netlists
-ECO_CONES = $(ECO_DIR)/cones.tcl
-
-.PHONY: eco-cones
-eco-cones: $(ECO_CONES)
-	@cat $(ECO_DIR)/cones.txt
-ECO_LEFS = $(CELL_LEF) $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
-
-$(ECO_CONES): $(SYN_NETLIST) $(ECO_SYN_DIR)/moraine_fmt.v $(ECO_SRC)/cones.py
-	$(PYTHON3) $(ECO_SRC)/cones.py $(SYN_NETLIST) $(ECO_SYN_DIR)/moraine_fmt.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-		--output $@ | tee $(ECO_DIR)/cones.txt
-
-# The layout ECO on release 1.3.1's final database; its result takes the
-# place of the ECO stage's database in a layout folder of its own, from
-# which the final stage, the GDS and the hand-off views are made as for the
-# base. Like every stage it runs again only when an input's content changes.
-ECO_INPUTS = $(PNR_DIR)/final.odb $(ECO_CONES) $(PNR_DIR)/scan_chains.txt
-
-ECO_SCRIPTS = $(ECO_SRC)/eco.tcl $(ECO_SRC)/repair.tcl $(ECO_SRC)/procs.tcl
-
-# Left out where the layout folder is the ECO's own (the sub-make's)
-ifneq ($(PNR_DIR),$(ECO_PNR))
-$(ECO_PNR)/stamps/11_eco: FORCE $(ECO_INPUTS)
-	@flow/stamp.sh $@ $(ECO_SCRIPTS) $(FLOW_COMMON) flow/spef_corner.py $(ECO_INPUTS)
-
-$(ECO_PNR)/11_eco.odb: $(ECO_PNR)/stamps/11_eco
-	@mkdir -p $(ECO_PNR)/logs
-	@start=$$(date +%s.%N); \
-	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) ECO_START=$(PNR_DIR)/final.odb ECO_CONES=$(ECO_CONES) \
-		ECO_CHAINS=$(PNR_DIR)/scan_chains.txt $(PNR) $(ECO_SRC)/eco.tcl > $(ECO_PNR)/logs/11_eco.log 2>&1 \
-		|| { tail -25 $(ECO_PNR)/logs/11_eco.log; exit 1; }; \
-	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) $(PNR) $(ECO_SRC)/repair.tcl > $(ECO_PNR)/logs/11_eco_repair.log 2>&1 \
-		|| { tail -25 $(ECO_PNR)/logs/11_eco_repair.log; exit 1; }; \
-	cp $(PNR_DIR)/pin_order.tcl $(ECO_PNR)/pin_order.tcl; \
-	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "layout stage %-22s %6.1f s\n", "11_eco record cut", end - start}' \
-		| tee -a $(ECO_PNR)/logs/times.txt
-endif
-
-# make with the ECO's layout folder, where the ECO's database is taken as
-# built (the stages up to it are left out there)
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) HANDOFF_DIR=$(ECO_DIR)/handoff \
-	CHECK_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_record_cut \
-	SKEW_DIR=$(ECO_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(ECO_PNR)/final.def
-
-.PHONY: eco-layout eco-final eco-gds eco-handoff
-eco-layout: $(ECO_PNR)/11_eco.odb
-
-eco-final: $(ECO_PNR)/11_eco.odb
-	$(ECO_MAKE) final
-
-eco-gds: $(ECO_PNR)/11_eco.odb
-	$(ECO_MAKE) gds layout-picture
-
-eco-handoff: $(ECO_PNR)/11_eco.odb
-	$(ECO_MAKE) handoff
-
-# Where the ECO's cells went: the ECO revision's layout with the cells it
-# added marked, drawn by a Python that has the layout viewer's module
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-$(ECO_PNR)/eco_cells.png: $(ECO_PNR)/final.odb $(ECO_SRC)/picture.py
-	$(KLAYOUT_PYTHON) $(ECO_SRC)/picture.py --start $(PNR_DIR)/final.def --def $(ECO_PNR)/final.def \
-		$(foreach lef,$(ECO_LEFS),--lef $(lef)) --title "Release 1.4, ECO revision of release 1.3.1" --output $@
-
-.PHONY: eco-picture
-eco-picture: $(ECO_PNR)/eco_cells.png
-
-# The ECO's cells and nets, and release 1.3.1 against the ECO revision at
-# every corner and mode, from the last sign-off runs of both; ECO_RUN names
-# the run in the tables
-ECO_RUN ?= the last sign-off runs in build/signoff
-ECO_TABLES ?= $(ECO_DIR)/eco_record_cut_tables.rst
-
-.PHONY: eco-compare
-eco-compare:
-	$(PYTHON3) $(ECO_SRC)/compare.py --summary $(ECO_PNR)/reports/record_cut_summary.txt --cones $(ECO_DIR)/cones.txt \
-		--base build/signoff/moraine_fmt/report.json --eco build/signoff/moraine_fmt_record_cut/report.json \
-		--base-hold-share $(HANDOFF_DIR)/hold_share.txt --eco-hold-share $(ECO_DIR)/handoff/hold_share.txt \
-		--start-def $(PNR_DIR)/final.def --final-def $(ECO_PNR)/final.def \
-		--run "$(ECO_RUN)" > $(ECO_TABLES)
-	@cat $(ECO_TABLES)
-
-# Release 1.3.1's final DEF, which the ECO starts from, must be the one
-# that release 1.3.1 signed off
-RELEASE_1_3_1_DEF_MD5 = d1fae4d443a38ddd4f17ed82ea5ca3b0
-
-.PHONY: eco-start-check eco-start-check-bad
-eco-start-check: $(PNR_DIR)/final.odb
-	@echo "$(RELEASE_1_3_1_DEF_MD5)  $(PNR_DIR)/final.def" | md5sum --check
-
-# Another DEF, the ECO revision's, must fail it
-eco-start-check-bad: $(ECO_PNR)/final.odb
-	! (echo "$(RELEASE_1_3_1_DEF_MD5)  $(ECO_PNR)/final.def" | md5sum --check --status)
-	@echo "a DEF other than release 1.3.1's was caught"
-
-# The hazard lookup timed on the ECO's database as on the placed layout
-ifneq ($(PNR_DIR),$(ECO_PNR))
-$(ECO_PNR)/reports/hazard_lookup.txt: $(ECO_PNR)/11_eco.odb flow/hazard_lookup.tcl $(FLOW_COMMON) $(PNR_SDC)
-	$(FLOW_ENV) FLOW_BUILD=$(ECO_PNR) FLOW_LOOKUP_CHECKPOINT=11_eco $(PNR) flow/hazard_lookup.tcl \
-		> $(ECO_PNR)/logs/hazard_lookup.log 2>&1 || (tail -25 $(ECO_PNR)/logs/hazard_lookup.log; exit 1)
-endif
-
-# ECO OWN CHECKS
-# Every own check of the base on the ECO revision's layout and views, the
-# scan shift through its chains, and the patched RTL's bench in the
-# four-state simulator
-.PHONY: eco-own eco-sim
-eco-own: $(ECO_PNR)/reports/hazard_lookup.txt
-	@status=0; \
-	$(ECO_MAKE) signoff-own signoff-own-cases || status=1; \
-	$(MAKE) --no-print-directory scan-sim scan-sim-bad SCAN_NETLIST=$(ECO_PNR)/final/moraine_fmt.v \
-		SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt SCAN_SIM_DIR=$(ECO_DIR)/dft/scan || status=1; \
-	$(PYTHON3) flow/check_hazard_lookup.py $(ECO_PNR)/reports/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN) \
-		|| status=1; \
-	$(MAKE) --no-print-directory eco-lef-check eco-lef-check-bad eco-start-check-bad || status=1; \
-	$(MAKE) --no-print-directory eco-sim eco-bench-bad || status=1; \
-	exit $$status
-
-# Pins and outline are kept, so the hand-off LEF is release 1.3.1's
-.PHONY: eco-lef-check
-eco-lef-check: $(HANDOFF_DIR)/moraine_fmt.lef
-	$(ECO_MAKE) $(ECO_DIR)/handoff/moraine_fmt.lef
-	cmp $(HANDOFF_DIR)/moraine_fmt.lef $(ECO_DIR)/handoff/moraine_fmt.lef
-	@echo "the ECO revision's LEF is release 1.3.1's"
-
-# A LEF with one pin's antenna figure changed must fail the comparison
-.PHONY: eco-lef-check-bad
-eco-lef-check-bad: $(HANDOFF_DIR)/moraine_fmt.lef
-	mkdir -p $(ECO_DIR)/lef_bad
-	sed '0,/ANTENNAGATEAREA/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 9.999999/' $(HANDOFF_DIR)/moraine_fmt.lef \
-		> $(ECO_DIR)/lef_bad/moraine_fmt.lef
-	! cmp -s $(HANDOFF_DIR)/moraine_fmt.lef $(ECO_DIR)/lef_bad/moraine_fmt.lef
-	@echo "the changed LEF was caught"
-
-eco-sim: $(ECO_SOURCES)
-	$(BENCH_SIM) --design $(ECO_DESIGN) --out $(ECO_DIR)/sim

@@ -198,12 +198,19 @@ set west_from [expr {$core_bottom + $buffer_height + $halo_channel + $pin_corner
 set west_to [expr {$core_top - $desc_height - $halo_channel - $pin_corner_clearance}]
 set east_from [expr {$core_bottom + $bank_height + $halo_channel + $pin_corner_clearance}]
 set east_to [expr {$core_top - $bank_height - $halo_channel - $pin_corner_clearance}]
-set_io_pin_constraint -pin_names $north_ports -region top:$north_from-$north_to
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_from-$south_to
-set_io_pin_constraint -pin_names $west_ports -region left:$west_from-$west_to
-set_io_pin_constraint -pin_names $east_ports -region right:$east_from-$east_to
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -write_pin_placement $build_dir/pin_order.tcl
+# The pins are release 1.3.1's, frozen with the outline, so the top's
+# wiring stays as it is. place_pins with these regions made that placement.
+if {$frozen_pin_placement ne ""} {
+  source $frozen_pin_placement
+  file copy -force $frozen_pin_placement $build_dir/pin_order.tcl
+} else {
+  set_io_pin_constraint -pin_names $north_ports -region top:$north_from-$north_to
+  set_io_pin_constraint -pin_names $south_ports -region bottom:$south_from-$south_to
+  set_io_pin_constraint -pin_names $west_ports -region left:$west_from-$west_to
+  set_io_pin_constraint -pin_names $east_ports -region right:$east_from-$east_to
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -write_pin_placement $build_dir/pin_order.tcl
+}
 
 # OUTLINE REPORT
 set placed_utilization [expr {($scan_cell_area + $macro_area) / ($core_width * $core_height)}]

@@ -91,6 +91,7 @@ set pin_prefix_east {bc_}
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_corner_clearance 20.0
+set frozen_pin_placement flow/pins_1_3_1.tcl
 
 # TRACKS AND LAYERS
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -19,23 +19,3 @@ moraine_fmt,setup_slack_ns,0.359867
 moraine_fmt,synth_cells,22995
 moraine_fmt,timed_endpoints,36387
 moraine_fmt,wire_length_um,2.9999e+06
-moraine_fmt_record_cut,bench_bc_full_cycles,1672
-moraine_fmt_record_cut,bench_bm_rd_cycles_per_sector,512
-moraine_fmt_record_cut,bench_bm_wr_cycles_per_sector,515
-moraine_fmt_record_cut,bench_hazard_stall_cycles,715
-moraine_fmt_record_cut,bench_nrz_cycles_per_sector,2058
-moraine_fmt_record_cut,bench_nrz_rx_holdoff_ns,4113
-moraine_fmt_record_cut,bench_verdict_latency_ns,110
-moraine_fmt_record_cut,cell_area_um2,775280
-moraine_fmt_record_cut,core_area_um2,3.46674e+06
-moraine_fmt_record_cut,die_area_um2,3.5705e+06
-moraine_fmt_record_cut,excepted_endpoints,3126
-moraine_fmt_record_cut,exceptions,14
-moraine_fmt_record_cut,hold_slack_ns,0.105599
-moraine_fmt_record_cut,max_delays_ns,25
-moraine_fmt_record_cut,period_ns,7.692
-moraine_fmt_record_cut,power_mw,19.9708
-moraine_fmt_record_cut,setup_slack_ns,0.359867
-moraine_fmt_record_cut,synth_cells,23104
-moraine_fmt_record_cut,timed_endpoints,36571
-moraine_fmt_record_cut,wire_length_um,3.02565e+06
