@@ -15,6 +15,8 @@ module fmt_clock_reset (
   output logic rc_rst_n_core,
   output logic rc_rst_n_rc,
   output logic core_rst_n_rc,
+  output logic rc_rst_n_rc_late,
+  output logic core_rst_n_rc_late,
   output logic cpu_rst_n_cpu,
   output logic core_rst_n_raw
 );
@@ -70,6 +72,21 @@ module fmt_clock_reset (
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n_rc)
   );
+
+  // READ PORT RESETS
+  // The read port and the read buffer's writing end take their rc_clk resets one
+  // edge after nrz_rx_ready falls, so that a first transfer taken with ready high
+  // still reaches the buffer. Both come from the same synchronisers as the others.
+  logic rc_rst_n_rc_held;
+  logic core_rst_n_rc_held;
+
+  always_ff @(posedge rc_gclk) begin
+    rc_rst_n_rc_held <= rc_rst_n_rc;
+    core_rst_n_rc_held <= core_rst_n_rc;
+  end
+
+  assign rc_rst_n_rc_late = scan_mode ? rc_rst_n : rc_rst_n_rc_held;
+  assign core_rst_n_rc_late = scan_mode ? core_rst_n : core_rst_n_rc_held;
 
   // CPU CLOCK RESET
   fmt_reset_sync u_cpu_reset_cpu (

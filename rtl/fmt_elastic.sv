@@ -4,7 +4,8 @@ module fmt_elastic #(
   parameter int WRITE_CLEAR_STAGES = 2,  // writer cycles between a reset's freeze and its clear
   parameter int READ_CLEAR_STAGES  = 2,  // reader cycles between a reset's freeze and its clear
   parameter int START_FILL         = 0,  // visible transfers before a record starts on the read side
-  parameter bit END_GAP            = 0   // keep read_end apart from read_valid
+  parameter bit END_GAP            = 0,  // keep read_end apart from read_valid
+  parameter bit CLOSE_ON_RESET     = 0   // a reset closes every queued record with an error END
 ) (
   input  logic        scan_mode,
   input  logic        test_enable,
@@ -96,16 +97,37 @@ module fmt_elastic #(
 
   assign write_clearing = !write_clear_n;
 
+  logic write_live_next;
+
   always_ff @(posedge write_clk or negedge write_clear_n) begin
     if (!write_clear_n) begin
       write_live <= 1'b0;
       write_rst_n_previous <= 1'b0;
       write_abort <= 1'b0;
     end else begin
-      write_live <= 1'b1;
+      write_live <= write_live_next;
       write_rst_n_previous <= write_rst_n;
       write_abort <= write_rst_n_previous & ~write_rst_n;
     end
+  end
+
+  // With CLOSE_ON_RESET the live flag falls two edges after the last mark
+  // pointer is published, so that the reading end has that pointer when it sees
+  // the flag low. The clear must come at least two edges after the flag.
+  if (CLOSE_ON_RESET) begin : g_live_late
+    logic write_rst_n_second;
+
+    always_ff @(posedge write_clk or negedge write_clear_n) begin
+      if (!write_clear_n) begin
+        write_rst_n_second <= 1'b0;
+      end else begin
+        write_rst_n_second <= write_rst_n_previous;
+      end
+    end
+
+    assign write_live_next = write_rst_n_second;
+  end else begin : g_live_early
+    assign write_live_next = 1'b1;
   end
 
   assign write_run = write_rst_n & write_live & write_peer_live;
@@ -123,11 +145,20 @@ module fmt_elastic #(
   logic                         read_peer_live;
   logic                         read_run;
   logic                         read_rst_n_previous;
+  logic                         read_clear_start_n;
 
   assign read_rst_n = read_core_rst_n & read_rc_rst_n;
 
+  // With CLOSE_ON_RESET the clear waits until the writing end is seen frozen,
+  // because the marks that it queued last are counted only then.
+  if (CLOSE_ON_RESET) begin : g_clear_after_peer
+    assign read_clear_start_n = read_rst_n | read_peer_live;
+  end else begin : g_clear_at_reset
+    assign read_clear_start_n = read_rst_n;
+  end
+
   always_ff @(posedge read_clk) begin
-    read_clear_delay <= {read_clear_delay[READ_CLEAR_STAGES-2:0], read_rst_n};
+    read_clear_delay <= {read_clear_delay[READ_CLEAR_STAGES-2:0], read_clear_start_n};
   end
 
   assign read_clear_n = scan_mode ? read_rst_n : read_clear_delay[READ_CLEAR_STAGES-1];
@@ -608,7 +639,6 @@ module fmt_elastic #(
   logic        end_block;
   logic        pop_data;
   logic        pop_end;
-  logic        record_open;
 
   assign output_head = output_entry[output_read[1:0]];
   assign output_has = output_write != output_read;
@@ -669,25 +699,78 @@ module fmt_elastic #(
     end
   end
 
-  // A reset closes an open record with an error END before the queue is cleared.
-  always_ff @(posedge read_clk or negedge read_clear_n) begin
-    if (!read_clear_n) begin
-      record_open <= 1'b0;
-      read_end <= 1'b0;
-      read_end_error <= 1'b0;
-    end else begin
-      read_end <= 1'b0;
-      read_end_error <= 1'b0;
-      if (read_rst_n_previous && !read_rst_n) begin
-        read_end <= record_open;
-        read_end_error <= 1'b1;
+  // RESET ENDS
+  if (CLOSE_ON_RESET) begin : g_close_all
+    // A record is open from the read of its START mark to the pop of its END.
+    // Frozen, the reading end closes the open records with one error END each,
+    // at most one every other cycle, and adds the START marks still queued once
+    // the writing end is seen frozen, so that a record whose first transfer was
+    // taken at the pins always gets its END.
+    logic [2:0] open_records;
+    logic       marks_counted;
+    logic [2:0] queued_starts;
+    logic       count_marks;
+    logic       start_read;
+    logic       end_popped;
+    logic       reset_end;
+
+    always_comb begin
+      queued_starts = '0;
+      for (int index = 0; index < MARK_COUNT; index++) begin
+        if (3'(index) < mark_pending) begin
+          queued_starts = queued_starts + {2'd0, mark_entry[mark_read_pointer[1:0] + 2'(index)][11]};
+        end
+      end
+    end
+
+    assign count_marks = !read_rst_n && !read_peer_live && !marks_counted;
+    assign start_read = consume_mark && head_start;
+    assign end_popped = pop && output_head[17];
+    assign reset_end = !read_rst_n && (open_records != '0) && !read_end;
+
+    always_ff @(posedge read_clk or negedge read_clear_n) begin
+      if (!read_clear_n) begin
+        open_records <= '0;
+        marks_counted <= 1'b0;
+      end else begin
+        open_records <= open_records + (count_marks ? queued_starts : 3'd0) + {2'd0, start_read}
+                        - {2'd0, end_popped} - {2'd0, reset_end};
+        marks_counted <= marks_counted | count_marks;
+      end
+    end
+
+    always_ff @(posedge read_clk or negedge read_clear_n) begin
+      if (!read_clear_n) begin
+        read_end <= 1'b0;
+        read_end_error <= 1'b0;
+      end else begin
+        read_end <= reset_end | end_popped;
+        read_end_error <= reset_end | (end_popped & output_head[16]);
+      end
+    end
+  end else begin : g_close_open
+    // A reset closes an open record with an error END before the queue is cleared.
+    logic record_open;
+
+    always_ff @(posedge read_clk or negedge read_clear_n) begin
+      if (!read_clear_n) begin
         record_open <= 1'b0;
-      end else if (pop && output_head[17]) begin
-        read_end <= 1'b1;
-        read_end_error <= output_head[16];
-        record_open <= 1'b0;
-      end else if (pop_data && output_head[18]) begin
-        record_open <= 1'b1;
+        read_end <= 1'b0;
+        read_end_error <= 1'b0;
+      end else begin
+        read_end <= 1'b0;
+        read_end_error <= 1'b0;
+        if (read_rst_n_previous && !read_rst_n) begin
+          read_end <= record_open;
+          read_end_error <= 1'b1;
+          record_open <= 1'b0;
+        end else if (pop && output_head[17]) begin
+          read_end <= 1'b1;
+          read_end_error <= output_head[16];
+          record_open <= 1'b0;
+        end else if (pop_data && output_head[18]) begin
+          record_open <= 1'b1;
+        end
       end
     end
   end

@@ -7,6 +7,8 @@ module fmt_nrz_rx #(
   input  logic        test_enable,
   input  logic        rc_rst_n,
   input  logic        core_rst_n,
+  input  logic        rc_rst_n_early,    // one edge ahead of rc_rst_n
+  input  logic        core_rst_n_early,  // one edge ahead of core_rst_n
 
   // PINS
   input  logic        nrz_rx_valid,
@@ -28,8 +30,10 @@ module fmt_nrz_rx #(
 );
 
   logic rst_n;
+  logic ready_rst_n;
 
   assign rst_n = rc_rst_n & core_rst_n;
+  assign ready_rst_n = rc_rst_n_early & core_rst_n_early;
 
   // The gates of registers with a reset also open while the reset is held. A
   // simulator whose reset starts low, with no falling edge, still clears them.
@@ -139,13 +143,19 @@ module fmt_nrz_rx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_low <= 1'b0;
+    end else if (start_accepted) begin
+      waiting_low <= 1'b1;
+    end else if (!slot_ready) begin
+      waiting_low <= 1'b0;
+    end
+  end
+
+  // nrz_rx_ready clears one edge before the port, so that the transfer taken at
+  // that edge is still written into the buffer.
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
       nrz_rx_ready <= 1'b0;
     end else begin
-      if (start_accepted) begin
-        waiting_low <= 1'b1;
-      end else if (!slot_ready) begin
-        waiting_low <= 1'b0;
-      end
       nrz_rx_ready <= write_active & write_mark_room & slot_ready & ~waiting_low & ~start_accepted;
     end
   end

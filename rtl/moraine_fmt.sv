@@ -83,27 +83,31 @@ module moraine_fmt #(
   logic rc_rst_n_core;
   logic rc_rst_n_rc;
   logic core_rst_n_rc;
+  logic rc_rst_n_rc_late;
+  logic core_rst_n_rc_late;
   logic cpu_rst_n_cpu;
   logic core_rst_n_raw;
 
   fmt_clock_reset u_clock_reset (
-    .core_clk        (core_clk),
-    .cpu_clk         (cpu_clk),
-    .rc_clk          (rc_clk),
-    .scan_clk        (scan_clk),
-    .core_rst_n      (core_rst_n),
-    .cpu_rst_n       (cpu_rst_n),
-    .rc_rst_n        (rc_rst_n),
-    .scan_mode       (scan_mode),
-    .core_gclk       (core_gclk),
-    .cpu_gclk        (cpu_gclk),
-    .rc_gclk         (rc_gclk),
-    .core_rst_n_core (core_rst_n_core),
-    .rc_rst_n_core   (rc_rst_n_core),
-    .rc_rst_n_rc     (rc_rst_n_rc),
-    .core_rst_n_rc   (core_rst_n_rc),
-    .cpu_rst_n_cpu   (cpu_rst_n_cpu),
-    .core_rst_n_raw  (core_rst_n_raw)
+    .core_clk           (core_clk),
+    .cpu_clk            (cpu_clk),
+    .rc_clk             (rc_clk),
+    .scan_clk           (scan_clk),
+    .core_rst_n         (core_rst_n),
+    .cpu_rst_n          (cpu_rst_n),
+    .rc_rst_n           (rc_rst_n),
+    .scan_mode          (scan_mode),
+    .core_gclk          (core_gclk),
+    .cpu_gclk           (cpu_gclk),
+    .rc_gclk            (rc_gclk),
+    .core_rst_n_core    (core_rst_n_core),
+    .rc_rst_n_core      (rc_rst_n_core),
+    .rc_rst_n_rc        (rc_rst_n_rc),
+    .core_rst_n_rc      (core_rst_n_rc),
+    .rc_rst_n_rc_late   (rc_rst_n_rc_late),
+    .core_rst_n_rc_late (core_rst_n_rc_late),
+    .cpu_rst_n_cpu      (cpu_rst_n_cpu),
+    .core_rst_n_raw     (core_rst_n_raw)
   );
 
   // REGISTER FILE SIGNALS
@@ -470,7 +474,8 @@ module moraine_fmt #(
     .WRITE_CLEAR_STAGES (8),
     .READ_CLEAR_STAGES  (2),
     .START_FILL         (8),
-    .END_GAP            (1'b0)
+    .END_GAP            (1'b0),
+    .CLOSE_ON_RESET     (1'b0)
   ) u_ebw (
     .scan_mode         (scan_mode),
     .test_enable       (scan_en),
@@ -520,40 +525,45 @@ module moraine_fmt #(
 
   // NRZ READ PORT
   fmt_nrz_rx u_nrz_rx (
-    .clk             (rc_gclk),
-    .test_enable     (scan_en),
-    .rc_rst_n        (rc_rst_n_rc),
-    .core_rst_n      (core_rst_n_rc),
-    .nrz_rx_valid    (nrz_rx_valid),
-    .nrz_rx_start    (nrz_rx_start),
-    .nrz_rx_data     (nrz_rx_data),
-    .nrz_rx_ready    (nrz_rx_ready),
-    .write_valid     (rx_write_valid),
-    .write_data      (rx_write_data),
-    .write_first     (rx_write_first),
-    .write_last      (rx_write_last),
-    .write_end       (rx_write_end),
-    .write_error     (rx_write_error),
-    .write_room      (rx_write_room),
-    .write_mark_room (rx_write_mark_room),
-    .write_active    (rx_write_active),
-    .slot_ready      (rx_slot_ready_rc)
+    .clk              (rc_gclk),
+    .test_enable      (scan_en),
+    .rc_rst_n         (rc_rst_n_rc_late),
+    .core_rst_n       (core_rst_n_rc_late),
+    .rc_rst_n_early   (rc_rst_n_rc),
+    .core_rst_n_early (core_rst_n_rc),
+    .nrz_rx_valid     (nrz_rx_valid),
+    .nrz_rx_start     (nrz_rx_start),
+    .nrz_rx_data      (nrz_rx_data),
+    .nrz_rx_ready     (nrz_rx_ready),
+    .write_valid      (rx_write_valid),
+    .write_data       (rx_write_data),
+    .write_first      (rx_write_first),
+    .write_last       (rx_write_last),
+    .write_end        (rx_write_end),
+    .write_error      (rx_write_error),
+    .write_room       (rx_write_room),
+    .write_mark_room  (rx_write_mark_room),
+    .write_active     (rx_write_active),
+    .slot_ready       (rx_slot_ready_rc)
   );
 
   // READ ELASTIC BUFFER
   // Here the writer's clock is the slower one, so two rc_clk cycles of lead suffice.
+  // The writing end clears five edges after it freezes, two after its live flag
+  // falls, so that the reading end counts the queued marks before the pointer clears.
   fmt_elastic #(
     .EXPOSE_DELAY       (2),
-    .WRITE_CLEAR_STAGES (2),
+    .WRITE_CLEAR_STAGES (5),
     .READ_CLEAR_STAGES  (8),
     .START_FILL         (0),
-    .END_GAP            (1'b1)
+    .END_GAP            (1'b1),
+    .CLOSE_ON_RESET     (1'b1)
   ) u_ebr (
     .scan_mode         (scan_mode),
     .test_enable       (scan_en),
     .write_clk         (rc_gclk),
-    .write_core_rst_n  (core_rst_n_rc),
-    .write_rc_rst_n    (rc_rst_n_rc),
+    .write_core_rst_n  (core_rst_n_rc_late),
+    .write_rc_rst_n    (rc_rst_n_rc_late),
     .write_valid       (rx_write_valid),
     .write_data        (rx_write_data),
     .write_first       (rx_write_first),
