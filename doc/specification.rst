@@ -258,7 +258,8 @@ reference model checks the release order for the cases listed in the interface n
 
 A record whose transfers were all lost to a full buffer reaches the core side as an END mark with error and no
 transfer. The checker takes the next descriptor for it, gives it framing_error, and the window releases it in
-order as 512 words of undefined data.
+order as 512 words of undefined data. A record that rc_rst_n closes before its first transfer reaches the
+checker arrives the same way (see Record marks, Reset ENDs).
 
 rx_slot_ready is the core side's level that a bank is reserved for the next record. The checker holds it low
 for at least 8 core cycles after each record start, even when the next bank is already reserved. A record
@@ -677,31 +678,41 @@ drives each domain reset directly through a mux in the wrapper.
 Pin          Domain resets                Clears
 ============ ============================ ===================================================================
 core_rst_n   core_rst_n_core,             The core domain, and the rc ends of both elastic buffers and the NRZ
-             core_rst_n_rc                record in flight
-rc_rst_n     rc_rst_n_rc, rc_rst_n_core   The NRZ port logic, and the core ends of both elastic buffers, their
-                                          mark queues and the read record in flight
+             core_rst_n_rc,               record in flight
+             core_rst_n_rc_late
+rc_rst_n     rc_rst_n_rc, rc_rst_n_core,  The NRZ port logic, and the core ends of both elastic buffers, their
+             rc_rst_n_rc_late             mark queues and the read record in flight
 cpu_rst_n    cpu_rst_n_cpu                The register file
 ============ ============================ ===================================================================
 
 A unit that needs two resets ANDs them itself. Each end of an elastic buffer ANDs its two domain resets and
-freezes at once when the result asserts. It then writes, reads and marks nothing, and wr_ready and
-nrz_rx_ready are low, but it keeps its pointers. The pointers are cleared only some cycles later, when the
-other end is frozen as well, since a synchroniser that still runs would otherwise see a pointer jump back to
-zero:
+freezes at once when the result asserts. It then writes, reads and marks nothing, and wr_ready is low, but it
+keeps its pointers. The pointers are cleared only some cycles later, when the other end is frozen as well,
+since a synchroniser that still runs would otherwise see a pointer jump back to zero.
 
-================ ======== ======== ===============
+The read port and the writing end of the read elastic buffer take their rc_clk resets one edge later than the
+rest of the rc domain (rc_rst_n_rc_late and core_rst_n_rc_late, one register behind each synchroniser, with the
+same scan bypass). nrz_rx_ready is cleared by the earlier reset, so it falls one rc_clk edge before the port
+freezes. A transfer that the pins take at the last edge with nrz_rx_ready high is therefore still registered
+and written into the buffer, with its START mark if it is a first transfer. The read buffer's reading end
+starts its clear only when it sees the writing end frozen, because it counts the marks queued last (see Record
+marks, Reset ENDs):
+
+================ ======== ======== ===================================================================
 Elastic buffer   End      Clock    Freeze to clear
-================ ======== ======== ===============
+================ ======== ======== ===================================================================
 Write            Writing  core_clk 8 cycles
 Write            Reading  rc_clk   2 cycles
-Read             Writing  rc_clk   2 cycles
-Read             Reading  core_clk 8 cycles
-================ ======== ======== ===============
+Read             Writing  rc_clk   5 cycles (2 in revisions 0 and 1)
+Read             Reading  core_clk 8 cycles after it first sees the writing end's live flag low (8 cycles
+                                   after the freeze in revisions 0 and 1)
+================ ======== ======== ===================================================================
 
-With the reset synchronisers, the core ends clear at most 11 core cycles after the pin and the rc ends at most
-5 rc_clk cycles after it. After the release each end runs only once it sees the other end's live flag high
-through a synchroniser, so neither port takes a transfer before both ends are out of reset. In scan_mode the
-clear follows the reset directly.
+With the reset synchronisers, the write buffer's core end clears at most 11 core cycles after the pin and its
+rc end at most 5 rc_clk cycles after it. The read buffer's rc end clears at most 10 rc_clk cycles after the pin,
+and its core end at most 285 ns after it at 40 MHz and 185 ns at 80 MHz (see Minimum length). After the release
+each end runs only once it sees the other end's live flag high through a synchroniser, so neither port takes a
+transfer before both ends are out of reset. In scan_mode the clear follows the reset directly.
 
 The one exception to synchronised assertion is bc_full, whose port register is set at once by the core_rst_n
 pin, because the band cache must stop pushing before any clock edge. It drives only the port.
@@ -717,10 +728,12 @@ gives what each port shows during and after each reset. In short:
   The register port stays up.
 * rc_rst_n alone logs every write sector whose record had entered the write elastic buffer and was not yet
   logged as sent with framing_error and frees its bank. Staged sectors whose records had not started are kept
-  and sent afterwards. The read record in flight gets a framing_error verdict once its first transfer has
-  reached the core side; one caught before that is dropped whole, without a verdict, and the band read then
-  cannot complete (design review E1, not mended in release 1.4; the interface note gives the recovery). The
-  buffer-manager port keeps working.
+  and sent afterwards. Every read record whose first transfer the pins took before nrz_rx_ready fell gets
+  exactly one verdict, on its own descriptor and in order, with framing_error where the reset cut it (see
+  Record marks, Reset ENDs). A record that the pins refused is sent again by the read channel after the
+  release. The band read goes on and ends with BAND_DONE. The buffer-manager port keeps working. In revisions 0
+  and 1 a read record whose first transfer had not reached the core side was dropped whole, and the band read
+  could not complete (design review E1).
 * cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on.
 
 Synchronised assertion
@@ -739,26 +752,41 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Because assertion is synchronised, a pulse shorter than the slowest synchroniser can miss a domain altogether.
-The minimum length of every reset pin is 400 ns, counted at the slowest release synchroniser, rc_clk at 40 MHz
-(25 ns):
+In revision 2 the read elastic buffer's reading end must also stay frozen until it has seen the writing end
+frozen, closed the queued records and cleared, so the longest path runs through both clocks. The minimum length
+of every reset pin is 400 ns, counted at rc_clk 40 MHz (25 ns) with every synchroniser's first stage resolving
+one cycle late. The edges q and s are those of the cycle table in Record marks (Reset ENDs):
 
-=================================================================================== ========== ==========
-Step                                                                                rc_clk     Time (ns)
-=================================================================================== ========== ==========
-Pin captured by the first synchroniser stage, worst phase                           1          25
-Stages two and three, the domain reset asserts                                      2          50
-Lag of the rc ends behind the core ends, which the overlap of both ends must cover   3          75
-Two-stage pointer, mark and ready synchronisers settle with both ends held          3          75
-Return handshakes cleared (rx_slot_ready to nrz_rx_ready, bc_full, abort pulses)    3          75
-Margin for the cpu_clk half rate and clock jitter                                   4          100
-Total                                                                               16         400
-=================================================================================== ========== ==========
+========================================================================== ======== ====== =========
+Step                                                                       Clock    Cycles Time (ns)
+========================================================================== ======== ====== =========
+Pin taken by the first rc_clk synchroniser stage, worst phase, late (q)    rc_clk   2      50.0
+Stages two and three, rc_rst_n_rc falls and clears nrz_rx_ready (q+2)      rc_clk   2      50.0
+Read port and writing end freeze (q+3)                                     rc_clk   1      25.0
+Last mark pointer published, live flag falls two edges later (q+6)         rc_clk   3      75.0
+Live flag through the reading end's synchroniser, worst phase, late (s)    core_clk 3      23.1
+Queued records counted, up to three ENDs, reading end cleared (s+8)        core_clk 8      61.5
+Reading end cleared, after the pin falls                                                   284.6
+Reading end's reset released after the pin rises, at the earliest          core_clk -2     -15.4
+Shortest pulse that keeps the reading end frozen until its clear                           269.2
+Margin for the cpu_clk half rate and clock jitter                                          130.8
+Total                                                                                      400.0
+========================================================================== ======== ====== =========
 
-The same 400 ns covers cpu_rst_n (three cpu_clk cycles are 46 ns) and every reset together. At 80 MHz the steps
-take half as long. The clears of the elastic buffers (11 core cycles, 85 ns, and 5 rc_clk cycles, 125 ns at
-40 MHz) fall within the same length. After the pin rises, each port stays closed until its domain reset has been released by the
-three-stage synchroniser, and both ends of an elastic buffer are out of reset before either port accepts a
-transfer.
+At 80 MHz the rc_clk steps take half as long, and the reading end clears at most 185 ns after the pin. The
+read buffer's writing end clears at q+8, at most 250 ns after the pin at 40 MHz, and after the pin rises it is
+released no earlier than 8 rc_clk cycles later (q'+8, 200 ns), by which time the reading end's live flag has
+been low since its clear, so the writing end waits for the reading end's release. The write buffer's clears
+(11 core cycles, 85 ns, and 5 rc_clk cycles, 125 ns at 40 MHz) and cpu_rst_n (three cpu_clk cycles are 46 ns)
+fall within the same length, and so does every reset together. After the pin rises, each port stays closed until
+its domain reset has been released by the three-stage synchroniser, and both ends of an elastic buffer are out
+of reset before either port accepts a transfer.
+
+Revisions 0 and 1 counted the same 400 ns from rc_clk steps alone (capture, two stages, the lag of the rc ends,
+the pointer and ready synchronisers and the return handshakes, 300 ns, and 100 ns of margin). A pulse of less
+than 270 ns at 40 MHz can release the reading end of revision 2 before it has seen the writing end frozen. It
+then closes no queued record and is not cleared while the writing end is, so the two ends' pointers no longer
+agree.
 
 Modes and test
 --------------
@@ -875,6 +903,84 @@ crossings. Simulation models of the synchronisers that resolve a changed bit one
 With the read channel keeping to nrz_rx_ready, at most three marks are outstanding (the END of one record and
 the START and END of the next), so the queue of four never fills.
 
+Reset ENDs
+~~~~~~~~~~
+
+Revision 2 decides at the pins which read records a reset closes. A read record whose first transfer the block
+took (nrz_rx_valid and nrz_rx_start at an rc_clk edge where nrz_rx_ready is high) always gets exactly one
+verdict, on its own descriptor and in order, and framing_error if the reset cut it. For this the reading end of
+the read elastic buffer counts a record as open from the read of its START mark out of the queue to the pop of
+its END. A record whose first transfer has left the macro but has not been popped is open, and so is one whose
+END still waits in the output queue or in the mark queue. Revisions 0 and 1 counted a record as open only from
+the pop of its first transfer.
+
+At a reset, one error END closes each record whose START was queued and whose END was not delivered, however
+many the queue holds:
+
+* nrz_rx_ready falls one rc_clk edge before the read port and the writing end freeze (see Resets), so a first
+  transfer taken at the pins is written with its START mark before the freeze, and none is taken after it.
+* The writing end publishes its mark pointer one edge after its last mark, lowers its live flag two edges after
+  that and clears two edges after the flag. The flag thus leads the clear of the mark pointer, and trails the
+  final mark pointer, by two rc_clk cycles, the lead that the table above gives the mark pointer over the data
+  pointer. The reading end, seeing the flag low through its synchroniser, has therefore seen the final mark
+  pointer and not yet the cleared one.
+* The reading end keeps a three-bit count of open records, which a START read from the queue raises and a
+  popped END lowers. From its freeze it gives one END with error for each open record, one every other core
+  cycle. In the cycle in which it first sees the writing end's live flag low, it adds every START mark between
+  its mark read pointer and the final mark pointer, and closes those records the same way. Only then does its
+  clear start, eight cycles later, which leaves room for three more ENDs.
+
+Each reset END is read_end with read_end_error. An END for a record that the checker has open cuts it. An END
+for a record whose first transfer never reached the checker arrives with no record open, and the checker takes
+the next descriptor for it with framing_error, as for a record whose transfers were all lost (see Read path).
+That descriptor is the record's own, because records arrive in descriptor order and the read channel can start
+a record only once the checker has taken the one before it and reserved a bank for the next (the slot
+hold-off). At a reset at most two records are therefore open or queued, and the next descriptor is reserved for
+each. A reset that finds no open record and no queued START gives no END, and read_end_error then stays low
+(revision 1 pulsed it alone).
+
+With q the rc_clk edge at which the first stage of rc_rst_n's rc_clk synchroniser takes the low pin, p the
+core_clk edge at which the first stage of its core_clk synchroniser takes it (each one edge later if that stage
+resolves late), and s the core_clk edge at which the reading end first sees the writing end's live flag low,
+the reset path runs as follows:
+
+=========== ======== ===============================================================================================
+Edge        Clock    Step
+=========== ======== ===============================================================================================
+q+2         rc_clk   rc_rst_n_rc falls and clears nrz_rx_ready. A transfer taken at this edge is still written.
+q+3         rc_clk   The last transfer and mark are written, and the read port and the writing end freeze
+q+4         rc_clk   The final mark pointer is published
+q+6         rc_clk   The writing end's live flag falls
+q+8         rc_clk   The writing end is cleared
+p+2         core_clk rc_rst_n_core falls and the reading end freezes
+p+3         core_clk END with error for the first open record, and for each further one two edges after the last
+p+4         core_clk CNT_RECORD_CUT and its toggle load, one edge after each END
+p+5         core_clk bm_vd_valid with the record's framing_error verdict, two edges after its END (three for a
+                     record whose first transfer the checker had not taken)
+p+5 or p+6  cpu_clk  IRQ_STATUS[8] is set at the first cpu_clk edge after p+4
+p+7 or p+8  cpu_clk  reg_irq rises if IRQ_ENABLE[8] is set
+s           core_clk The synchronised live flag is low, two or three core_clk edges after q+6
+s+1         core_clk The queued START marks are added to the count of open records
+s+2         core_clk END with error for the first record still open, then every other edge
+s+3         core_clk CNT_RECORD_CUT and its toggle load
+s+5         core_clk bm_vd_valid with framing_error for a record whose first transfer the checker had not taken
+s+4 or s+5  cpu_clk  IRQ_STATUS[8] is set, if p+4 has not already set it
+s+6 or s+7  cpu_clk  reg_irq rises, likewise
+s+8         core_clk The reading end is cleared
+=========== ======== ===============================================================================================
+
+s comes 83 to 123 ns after the pin at 80 MHz and at most 223 ns after it at 40 MHz (see Minimum length). After
+the release, nrz_rx_ready rises only when both ends are live and the checker has a bank reserved for the next
+record, so every later record takes its own descriptor, the band read ends with BAND_DONE, and write intake
+opens again when read mode ends, without a core reset.
+
+In design review E1's probe case (a band of three, LBAs 60h to 62h, and rc_rst_n low for 400 ns from the rc_clk
+edge after the pins take the first transfer of 61h), 60h is open with its last transfers and its END still in
+the buffer, and the START of 61h waits behind that END. Revision 2 gives 60h its END at p+3 and 61h its END at
+s+2. Both get framing_error, on descriptors 0 and 1, and both count in CNT_RECORD_CUT. 62h is sent after the
+release and takes descriptor 2, and the band ends with BAND_DONE and RD_NEXT 3. One error END at the head of the
+queue would have closed 60h and still dropped 61h.
+
 Write logging
 -------------
 
@@ -970,49 +1076,30 @@ read_end_error in two ways.
   the edge that pops that entry. A record whose transfers were all lost arrives as such an END alone. The
   error bit of a START mark is never delivered.
 * **At a reset of the reading end.** That end ANDs rc_rst_n_core and core_rst_n_core. It stops delivering at the
-  edge where the result falls, and at the next edge it sets read_end_error for one cycle, with read_end only if
-  a record is open. A record is open from the pop of its first transfer to the pop of its END. With no record
-  open the flag pulses alone, and that is not an END. Eight cycles later the reading end is cleared.
+  edge where the result falls, and gives read_end with read_end_error for each record that is open or whose
+  START is still queued, as Record marks (Reset ENDs) gives. In revision 1 it set read_end_error for one cycle
+  at the next edge, with read_end only if a record was open from the pop of its first transfer, and the flag
+  pulsed alone when none was.
 
-A core reset produces the same END, but core_rst_n_core clears the checker at the edge where it falls, so the
-END reaches a counter held at 0. A record is therefore cut by reset only through rc_rst_n, while core_rst_n
-leaves the checker running. With p the core_clk edge at which the first stage of rc_rst_n's core_clk
-synchroniser takes the low pin (one edge later if that stage resolves late), the cycles are these:
+A core reset produces the same ENDs, but core_rst_n_core clears the checker at the edge where it falls, so the
+ENDs reach a counter held at 0. A record is therefore cut by reset only through rc_rst_n, while core_rst_n
+leaves the checker running. The cycles after rc_rst_n are those of the table in Record marks (Reset ENDs). For
+a record that the checker has open, the rows from p+2 to p+8 are those of revision 1.
 
-========== ====================================================================================================
-Edge       Step
-========== ====================================================================================================
-p+2        rc_rst_n_core falls and the reading end stops. A record whose first transfer was popped at or
-           before this edge, and whose END was not, is open.
-p+3        read_end (if a record is open) and read_end_error are set
-p+4        CNT_RECORD_CUT and its toggle load
-p+5        bm_vd_valid rises with the record's framing_error verdict, which the checker forms from the END
-           one cycle after the count, through the gearbox's register
-p+5 or p+6 IRQ_STATUS[8] is set at the first cpu_clk edge after p+4
-p+7 or p+8 reg_irq rises if IRQ_ENABLE[8] is set
-========== ====================================================================================================
-
-A record that the reset finds with its first transfer still in the buffer, its pointer synchronisers or the
-output queue is not cut in this sense. The writing end writes no END at a reset but freezes, and both ends are
-then cleared, so the record is dropped whole. It gets no END, no verdict and no count, and the next record takes
-its descriptor. In the testbench the core end delivers a record's first transfer about 95 ns (7 rc_clk and 13
-core_clk cycles) after the pins take it at 80 MHz, and about 140 ns at 40 MHz, so this covers a record whose
-start came that much before the reset reached the core end, or later. A record whose END was popped by p+2 is
-not cut by the reset, even while its verdict is still to come.
-
-A dropped record leaves the band read unable to complete, in both revisions. The records after it are checked
-against the descriptor before their own, and the band's last descriptor never gets a record, so BAND_DONE never
-comes and write intake stays closed until a core reset. Release 1.4 does not mend this. The fix, an error END
-for every record whose START the writing end had queued before it froze, changes fmt_elastic, so it needs its
-own review and a larger layout ECO, and release 1.4's change is the reporting alone. The interface note gives
-the outcome and the firmware's recovery (section Resets at the ports), and the design review keeps the proposed
-fix (section ECO revision of release 1.4).
+A record whose START mark the reading end has read but whose first transfer it has not popped is closed from p+3.
+One whose START is still in the mark queue, or still crossing in the mark pointer's synchroniser, is closed once
+the reading end sees the writing end frozen, at s+2 or later. Both count as cuts. A record whose END was popped by
+p+2 is not cut by the reset, even while its verdict is still to come. In revisions 0 and 1 a record whose first
+transfer had not been popped was dropped whole, without END, verdict or count, and the next record took its
+descriptor, so the band's last descriptor never got a record and BAND_DONE never came (design review E1). Those
+revisions left the recovery to the firmware, by a core reset and a second read of the band (see the interface
+note, section Resets at the ports).
 
 Cut events come no closer together than the buffer's ENDs. The read elastic buffer is built with END_GAP, so that
 read_end is a registered pulse of one cycle and, while it is high, the buffer offers neither a transfer nor another
-END. The next END is therefore popped two edges later at the earliest. An END from a reset needs an open record, so
-it comes at least three cycles after a popped END, and after it the reading end delivers nothing until it has been
-cleared and released. Two cut events are thus at least two core cycles apart, which is one cpu_clk cycle. That
+END. The next END is therefore popped two edges later at the earliest. An END from a reset also waits for a cycle
+without read_end, and after the last one the reading end delivers nothing until it has been cleared and released.
+Two cut events are thus at least two core cycles apart, which is one cpu_clk cycle. That
 spacing is reached when END marks wait in the buffer behind a slow core side, such as the END of a record that lost
 transfers followed by that of a record whose transfers were all lost. The two toggle changes then fall on core
 edges of the same phase against cpu_clk, so the register file sees them at two successive cpu_clk edges and takes
@@ -1021,8 +1108,9 @@ each as an event, and the counter counts both.
 The write elastic buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The write elastic buffer has the same reset behaviour, and its reading end, on rc_clk, raises the same error
-flag when a reset cuts a record that is being sent. The flag stays unconnected in both revisions. Reporting it
+The write elastic buffer keeps revision 1's reset behaviour and cycles (CLOSE_ON_RESET off), and its reading
+end, on rc_clk, raises the same error flag when a reset cuts a record that is being sent. The flag stays
+unconnected in every revision. Reporting it
 would add a crossing from rc_clk into the cpu domain, and the loss is already reported. A write sector lost to
 rc_rst_n is logged with framing_error (status 8'h65) and counts in IRQ_STATUS.FRAMING_ERROR and
 CNT_FRAMING_ERROR (see Write logging), through the write buffer's abort pulse in the core domain.
@@ -1033,9 +1121,53 @@ Resets
 * core_rst_n clears the counter and the toggle with the rest of the core domain. The register file then sees
   the toggle return to 0, so a core reset sets IRQ_STATUS.RECORD_CUT when the count was odd, as it sets the
   other event bits whose toggles were at 1.
-* rc_rst_n cuts the open record as above and leaves the counter.
+* rc_rst_n cuts the open and queued records as above and leaves the counter.
 * cpu_rst_n clears IRQ_STATUS[8] and IRQ_ENABLE[8]. The first cpu_clk edge after the release only takes the
   toggles' levels, so a cut counted while the register file was in reset shows in the count alone.
+
+Revision 2
+~~~~~~~~~~
+
+Release 2.0 takes revision 1's registers as they were signed off and mends design review E1 in the read port
+and the read elastic buffer. ID reads 32'h4D465402. No port, register or other cycle count changes, and the
+write elastic buffer keeps its behaviour and cycles.
+
+====================== ============================================= ===============================================
+Unit                   Revision 1 (release 1.4)                      Revision 2 (release 2.0)
+====================== ============================================= ===============================================
+fmt_clock_reset        Reset synchronisers                           Two registers give the read port and the read
+                                                                     buffer's writing end their rc_clk resets one
+                                                                     edge later than the rest of the rc domain
+fmt_nrz_rx             nrz_rx_ready cleared with the port            nrz_rx_ready cleared one edge ahead of the port
+fmt_elastic (u_ebr)    One reset END for a record open from the pop  CLOSE_ON_RESET: a count of open records, the
+                       of its first transfer. The core end clears 8  queued STARTs added once the writing end is
+                       cycles after the freeze, the rc end 2.        seen frozen, one error END for each (Record
+                                                                     marks, Reset ENDs). The live flag falls three
+                                                                     edges after the freeze and the rc end clears
+                                                                     five after it.
+fmt_elastic (u_ebw)    As released                                   Unchanged (CLOSE_ON_RESET off)
+fmt_regs               ID 32'h4D465401                               ID 32'h4D465402
+fmt_checker            Counts every END with error                   Unchanged. A reset END for a record that it has
+                                                                     not taken goes through its path for an END with
+                                                                     no record open.
+====================== ============================================= ===============================================
+
+Revision 2 adds 9 flops to revision 1's 8,020 (synthesis of the revision 2 RTL gives 8,029 registers, against
+8,020 for revision 1's RTL, from ``make synth`` at commits 99cb364 and cf3849d):
+
+=================== ======== ===== =============================================================================
+Unit                Clock    Flops Registers
+=================== ======== ===== =============================================================================
+fmt_clock_reset     rc_clk   2     rc_rst_n_rc_held and core_rst_n_rc_held, the later rc_clk resets
+fmt_elastic (u_ebr) rc_clk   4     g_live_late.write_rst_n_second, which delays the live flag, and
+                                   write_clear_delay[4:2], the writing end's clear from two stages to five
+fmt_elastic (u_ebr) core_clk 3     g_close_all.open_records[2:0] and g_close_all.marks_counted, in place of
+                                   record_open
+Total                        9     3 on core_clk and 6 on rc_clk
+=================== ======== ===== =============================================================================
+
+The new flops are scan flops in a chain of their own domain, like every flop of the block, so the rc_clk chain
+grows by six and the core_clk chains by three between them.
 
 Protocol models
 ---------------
