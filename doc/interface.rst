@@ -172,7 +172,8 @@ rises again when the next bank has been reserved, which can happen while the cur
 It is low for at least one rc_clk cycle after every record start, even when the next bank was already
 reserved, so the read channel always sees a new rise before it may start the next record. A record whose
 transfers were all lost (see below) is no exception. nrz_rx_ready rises again after the same hold-off once the
-core side has taken that record's end, as after any other record. It is always low in write mode.
+core side has taken that record's end, as after any other record. It is always low in write mode. In revision 2
+it is also the first thing that a reset of the rc domain clears (see A read record met by rc_rst_n).
 
 A record is closed in one of these ways:
 
@@ -185,12 +186,12 @@ A record is closed in one of these ways:
   reached while the read channel keeps to nrz_rx_ready at the specified clocks. A record whose transfers were
   all lost still takes its descriptor and gets a framing_error verdict, so the records after it keep their
   descriptors. Every bm_rd word of a record with lost transfers is undefined, since the transfers after a lost
-  one land in the wrong places. In revision 1 the record also sets RECORD_CUT.
-* rc_rst_n asserts after the core side has read the record's first transfer and before it has read the last.
-  The record gets framing_error, and in revision 1 it sets RECORD_CUT. A record whose first transfer has not
-  yet reached the core side is dropped whole, without a verdict, and the next record takes its descriptor. The
-  band read then never completes (see A read record dropped by rc_rst_n). core_rst_n drops the record without
-  a verdict (see Resets at the ports).
+  one land in the wrong places. From revision 1 on the record also sets RECORD_CUT.
+* rc_rst_n asserts before the core side has delivered the record's end. In revision 2 every record whose first
+  transfer the pins took is closed with framing_error on its own descriptor and sets RECORD_CUT. In revisions
+  0 and 1 only a record whose first transfer the core side had already read gets framing_error, and an
+  earlier one is dropped whole, so the band read never completes (see A read record met by rc_rst_n).
+  core_rst_n drops the record without a verdict (see Resets at the ports).
 
 Transfers with nrz_rx_valid high outside a record (after a record is closed and before the next
 nrz_rx_start) are ignored. A record started while nrz_rx_ready is low breaks the protocol and is refused. Its
@@ -206,8 +207,10 @@ Verdict
 Each record gets one verdict. bm_vd_valid is high for one core_clk cycle, with bm_vd_index, bm_vd_misdirected
 and bm_vd_crc_error valid in that cycle. There is no ready. framing_error is given only in the descriptor status,
 and when it is set, misdirected and crc_error are reported as 0, since the record's content cannot be trusted.
-The verdict is the same in both revisions. Revision 1 adds IRQ_STATUS.RECORD_CUT and CNT_RECORD_CUT, which tell
-the records cut in the read channel from the other framing errors (see Records cut in the read channel).
+The verdict of a record that is not met by a reset is the same in every revision. Revisions 1 and 2 add
+IRQ_STATUS.RECORD_CUT and CNT_RECORD_CUT, which tell the records cut in the read channel from the other framing
+errors (see Records cut in the read channel), and revision 2 gives a verdict to every record that rc_rst_n
+meets after the pins took its first transfer.
 
 The verdict comes at most 5 core_clk cycles after the read elastic buffer delivers the record's 2,058th transfer
 on the core side, or its closing mark for a record closed early. At the pins, the testbench checks that
@@ -482,14 +485,14 @@ Register map
 ===== ================== ====== ============= ================================================================
 Addr  Name               Access Reset         Fields
 ===== ================== ====== ============= ================================================================
-0x00  ID                 RO     32'h4D465401  Block identifier, [7:0] the revision (32'h4D465400 in
-                                              revision 0, see Records cut in the read channel)
+0x00  ID                 RO     32'h4D465402  Block identifier, [7:0] the revision (see Records cut in
+                                              the read channel)
 0x04  CTRL               RW     32'h00000001  [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done)
 0x08  STATUS             RO     32'h00000002  [0] READ_MODE, [1] WRITE_IDLE, [2] BC_FULL, [3] HAZARD_STALL,
                                               [6:4] banks in use
 0x0C  IRQ_STATUS         W1C    0             [0] VERDICT, [1] MISDIRECTED, [2] CRC_ERROR, [3] FRAMING_ERROR,
                                               [4] RETIRE_EMPTY, [5] PUSH_OVERFLOW, [6] READ_READY,
-                                              [7] BAND_DONE, [8] RECORD_CUT (revision 1)
+                                              [7] BAND_DONE, [8] RECORD_CUT (revisions 1 and 2)
 0x10  IRQ_ENABLE         RW     0             Same bits as IRQ_STATUS
 0x14  FORMAT             RW     32'h00004D46  [15:0] format field of header 0
 0x18  BAND_SEQ           RW     0             [7:0] band sequence of header 1
@@ -506,8 +509,8 @@ Addr  Name               Access Reset         Fields
 0x3C  CNT_FRAMING_ERROR  RO     0             [15:0] verdicts with framing_error and write sectors lost
 0x40  CNT_SECTORS_SENT   RO     0             [31:0] write sectors logged as sent (status 8'h45)
 0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd
-0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (revision 1,
-                                              unmapped in revision 0)
+0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (revisions 1
+                                              and 2, unmapped in revision 0)
 ===== ================== ====== ============= ================================================================
 
 CTRL, IRQ_STATUS, IRQ_ENABLE, FORMAT, BAND_SEQ and DESC_INDEX, with the DESC_LO stage and the DESC_HI snapshot,
@@ -538,7 +541,8 @@ RETIRE_EMPTY       A retire with an empty hazard table
 PUSH_OVERFLOW      A push dropped because the hazard table is full
 READ_READY         The entry into read mode
 BAND_DONE          Band done
-RECORD_CUT         A read record cut in the read channel (revision 1, see Records cut in the read channel)
+RECORD_CUT         A read record cut in the read channel (revisions 1 and 2, see Records cut in the read
+                   channel)
 ================== =================================================================================================
 
 reg_irq is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one register, so it follows a change one cpu_clk cycle later.
@@ -570,13 +574,14 @@ core_rst_n Clears the core domain: write intake, the hazard table, staging, the 
            clears IRQ_STATUS after a core reset. After release the block is in write mode, and if CTRL.BAND_READ
            is still 1 it starts a new band read from read descriptor 0.
 rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elastic buffers with their mark queues.
-           nrz_tx_valid and nrz_rx_ready go low. A write sector whose record had started into the write elastic
-           buffer and had not been logged as sent is logged with framing_error, and its bank is freed (the sector
-           is lost). Staged sectors whose records had not started stay in their banks and are sent after the
-           release. A read record whose first transfer the core side had read, and whose last it had not, gets a
-           framing_error verdict and is released in order. In revision 1 it also sets RECORD_CUT. A read record
-           whose first transfer had not reached the core side is dropped whole, and the band read then never
-           completes (see below). The buffer-manager, band-cache and register ports keep working.
+           nrz_tx_valid and nrz_rx_ready go low, and in revision 2 nrz_rx_ready goes low one rc_clk edge before
+           the NRZ read port stops taking transfers. A write sector whose record had started into the write
+           elastic buffer and had not been logged as sent is logged with framing_error, and its bank is freed
+           (the sector is lost). Staged sectors whose records had not started stay in their banks and are sent
+           after the release. In revision 2 every read record whose first transfer the pins took, and whose end
+           the core side had not delivered, gets a framing_error verdict on its own descriptor and is released
+           in order. Revisions 0 and 1 differ here (see below). The buffer-manager, band-cache and register ports
+           keep working.
 cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, BAND_SEQ and IRQ_ENABLE return to
            their reset values, so sectors taken afterwards use the reset FORMAT and BAND_SEQ. A band read in
            progress goes on. A descriptor write that the core had already performed stays, and one it had not
@@ -585,10 +590,73 @@ cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, B
 
 All three together clear the whole block.
 
-A read record dropped by rc_rst_n
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A read record met by rc_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In both revisions, rc_rst_n drops a read record whole when the record's first transfer has not yet reached the
+Revision 2 decides at the pins. The block takes a read record when the pins sample nrz_rx_valid and
+nrz_rx_start high at an rc_clk edge where nrz_rx_ready is high. When rc_rst_n asserts, nrz_rx_ready falls one
+rc_clk edge before the NRZ read port and the writing end of the read elastic buffer freeze, so every transfer
+taken at the pins reaches the buffer. The reset then gives the following outcome.
+
+* Every record that the pins took, and whose end the core side had not delivered when the reset reached it, is
+  closed by the reset with one error END. It gets exactly one verdict, framing_error, on its own descriptor and
+  in descriptor order, and it counts in CNT_RECORD_CUT and sets RECORD_CUT. This holds for a record whose
+  transfers are still arriving, for a record whose END was already written into the buffer but not delivered,
+  and for a record whose START still waits in the buffer behind an earlier record's END. One reset can
+  therefore close more than one record.
+* A record whose end the core side had delivered before the reset keeps its own verdict, even when that verdict
+  comes after the reset.
+* A record started at an edge where nrz_rx_ready is low is refused, as at any other time, and gets no verdict.
+* A reset that finds no record taken at the pins gives no END, no verdict and no count.
+* Every record after the reset takes its own descriptor. The band read ends with BAND_DONE once the window is
+  empty, and write intake opens again at band done without a core reset.
+
+The specification gives the cycles from the reset to each END, the count, the verdict, IRQ_STATUS[8] and
+reg_irq (see Records cut in the read channel).
+
+The read channel needs nothing but nrz_rx_ready at its own pins to follow a reset:
+
+* A record whose first transfer it sent at an edge where nrz_rx_ready was high has been taken. It gets its
+  verdict and is not sent again, even when the reset cut it after one transfer.
+* A record whose start it offered while nrz_rx_ready was low was refused. It is sent again once nrz_rx_ready
+  rises after the release, and takes the descriptor that it would have taken before.
+* Transfers that it sends while the port is in reset are ignored.
+
+In revision 2 the firmware needs no recovery of its own. Each cut record shows as a framing_error verdict with
+RECORD_CUT, and its sector leaves on bm_rd with undefined words. After BAND_DONE the firmware reads the cut
+records' LBAs again in a band read of their own, if it needs their data.
+
+Requests that meet at an rc reset:
+
+================================================== ===============================================================
+Case                                               Outcome
+================================================== ===============================================================
+First transfer at the last edge with nrz_rx_ready  Taken. The record is closed by the reset and gets framing_error
+high                                               on its own descriptor.
+First transfer offered at the next edge            Refused. The record is sent again after the release.
+Reset during a record's last transfers, its END    The END is not delivered. The reset's error END closes the
+already written into the buffer                    record, which gets framing_error and counts as a cut.
+Reset after the core side delivered the END        The record keeps its own verdict, and the reset gives no END.
+A record open and the next one's START queued      Two error ENDs in order, two framing_error verdicts on the two
+behind its END (design review E1)                  descriptors, and CNT_RECORD_CUT counts two.
+Two resets in a row                                The second reset closes only records taken at the pins after
+                                                   the first was released, and with none it gives no END.
+rc_rst_n in write mode                             nrz_rx_ready is already low, so no read record is met and no
+                                                   END is given. A write sector whose record had started is
+                                                   logged as lost, as in every revision.
+core_rst_n during rc_rst_n                         The core reset's outcome holds. Read records in flight are
+                                                   lost without a verdict or a count, and the band read ends.
+cpu_rst_n during rc_rst_n                          The cuts are counted in CNT_RECORD_CUT, and IRQ_STATUS[8] only
+                                                   as given for a cut during cpu_rst_n (see Records cut in the
+                                                   read channel).
+rc_clk changing zone                               Not allowed. rc_rst_n must not assert while rc_clk is stopped
+                                                   or switching (integration notes, Changing rc_clk between zones).
+================================================== ===============================================================
+
+Revisions 0 and 1
+^^^^^^^^^^^^^^^^^
+
+In revisions 0 and 1, rc_rst_n drops a read record whole when the record's first transfer has not yet reached the
 core side as the reset takes effect there. The read elastic buffer writes no END at a reset, so the record gets
 no verdict, sets no interrupt bit, counts in no counter, and leaves its descriptor to the next record. In the
 testbench the core side reads a record's first transfer about 95 ns after the pins take it at 80 MHz, and about
@@ -603,8 +671,7 @@ When the read channel goes on with the band's next records, the band read cannot
   and CTRL.BAND_READ stay 1, and write intake stays closed.
 * RD_NEXT has passed every descriptor of the band, so it runs one descriptor ahead of the verdicts.
 
-Release 1.4 does not mend this (see the specification, section Records cut in the read channel). The firmware
-recognizes the case and recovers as follows:
+Firmware that finds ID[7:0] at 0 or 1 recognizes the case and recovers as follows:
 
 #. After an rc_rst_n during a band read, or when BAND_DONE is late, wait until the read channel has sent the
    band's remaining records and the last one's verdict is due (see Verdict).
@@ -649,31 +716,40 @@ cpu_rst_n  reg          reg_ack is low. A request raised in the first cycle is h
 Records cut in the read channel
 -------------------------------
 
-Release 1.4 is revision 1 of the block. It adds one interrupt bit and one counter, which tell a read record
-that was cut inside the block's read path from one that the read channel ended short and from one that arrived
-whole and failed its CRC or its LBA compare. The ports, the other registers and bits, and the cycle counts of
-this note are the same in both revisions.
+Release 1.4 is revision 1 of the block, and release 2.0 is revision 2. Both have one interrupt bit and one
+counter more than revision 0, which tell a read record that was cut inside the block's read path from one that
+the read channel ended short and from one that arrived whole and failed its CRC or its LBA compare. Revision 2
+also closes every read record that rc_rst_n meets after the pins took its first transfer (see A read record met
+by rc_rst_n). The ports, the other registers and bits, and every cycle count of this note outside the reset
+path are the same in all three revisions.
 
 Revisions
 ~~~~~~~~~
 
-====================== ========================================== ==========================================
-Item                   Revision 0 (release 1.3.1 and earlier)     Revision 1 (release 1.4)
-====================== ========================================== ==========================================
-ID                     32'h4D465400                               32'h4D465401
-IRQ_STATUS[8]          Reads 0, a write is ignored                RECORD_CUT, write 1 to clear
-IRQ_ENABLE[8]          Reads 0, a write is ignored                Enable of RECORD_CUT, reset 0
-reg_irq                ``|(IRQ_STATUS[7:0] & IRQ_ENABLE[7:0])``   ``|(IRQ_STATUS[8:0] & IRQ_ENABLE[8:0])``
-0x48                   Unmapped, reads 0                          CNT_RECORD_CUT, RO, [15:0], reset 0
-Verdict, descriptor    framing_error for every record closed      The same
-status, bm_vd          short
-====================== ========================================== ==========================================
+================== ============================ ============================ ============================
+Item               Revision 0 (up to 1.3.1)     Revision 1 (release 1.4)     Revision 2 (release 2.0)
+================== ============================ ============================ ============================
+ID                 32'h4D465400                 32'h4D465401                 32'h4D465402
+IRQ_STATUS[8]      Reads 0, a write is ignored  RECORD_CUT, write 1 to clear As revision 1
+IRQ_ENABLE[8]      Reads 0, a write is ignored  Enable of RECORD_CUT, reset  As revision 1
+                                                0
+reg_irq            ``|(IRQ_STATUS[7:0] &        ``|(IRQ_STATUS[8:0] &        As revision 1
+                   IRQ_ENABLE[7:0])``           IRQ_ENABLE[8:0])``
+0x48               Unmapped, reads 0            CNT_RECORD_CUT, RO, [15:0],  As revision 1
+                                                reset 0
+Record at rc_rst_n Dropped whole, without a     As revision 0                Closed with framing_error on
+                   verdict, unless the core                                  its own descriptor when the
+                   side had read its first                                   pins took its first transfer
+                   transfer
+================== ============================ ============================ ============================
 
-ID[31:8] is 24'h4D4654 in both revisions, and ID[7:0] is the revision. Firmware that may run on either reads ID
-and uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1. Reading 0x48 tells nothing, since revision 0
-reads 0 there, as revision 1 does before its first cut. Firmware written for revision 0 runs unchanged on
-revision 1 with two differences. A write of all ones to IRQ_ENABLE also enables RECORD_CUT, and a write of 8'hFF
-to IRQ_STATUS leaves RECORD_CUT set, so IRQ_STATUS is cleared with 32'h1FF or all ones.
+ID[31:8] is 24'h4D4654 in every revision, and ID[7:0] is the revision. Firmware that may run on more than one
+reads ID and uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1 or 2, and the recovery of a dropped read
+record only when ID[7:0] is 0 or 1. Reading 0x48 tells nothing, since revision 0 reads 0 there, as the later
+revisions do before their first cut. Firmware written for revision 0 runs on revisions 1 and 2 with two
+differences. A write of all ones to IRQ_ENABLE also enables RECORD_CUT, and a write of 8'hFF to IRQ_STATUS
+leaves RECORD_CUT set, so IRQ_STATUS is cleared with 32'h1FF or all ones. On revision 2 its recovery of a
+dropped record never finds one, since every descriptor of the band gets its verdict.
 
 Events
 ~~~~~~
@@ -685,13 +761,15 @@ block:
 * A record with a transfer lost to a full read elastic buffer (see NRZ read port), however it ends, at its
   2,058th transfer, after 64 idle rc_clk cycles or at an early nrz_rx_start. This includes a record whose
   transfers were all lost.
-* A record that rc_rst_n cuts after the core side has read its first transfer and before it has read its end.
+* A record that rc_rst_n cuts. In revision 2 this is every record whose first transfer the pins took and whose
+  END the core side had not delivered (see A read record met by rc_rst_n), and one reset can close more than
+  one. In revision 1 it is the record whose first transfer the core side had read and whose end it had not.
 
 Nothing else counts. A record that arrives whole, with or without crc_error or misdirected, a record that the read
 channel ends short without a lost transfer, and a refused record do not. A write sector lost to rc_rst_n counts in
-FRAMING_ERROR and CNT_FRAMING_ERROR as in revision 0, and not here. When rc_rst_n finds no read record open, the
-read buffer raises its error flag without an END, and nothing counts. core_rst_n counts nothing, because it clears
-the counter.
+FRAMING_ERROR and CNT_FRAMING_ERROR as in revision 0, and not here. When rc_rst_n finds no read record, nothing
+counts. Revision 1 then raises the read buffer's error flag without an END, and revision 2 raises nothing.
+core_rst_n counts nothing, because it clears the counter.
 
 Every record that counts here also gets a framing_error verdict, since it delivers fewer than 2,058 transfers.
 Firmware therefore tells the records apart as follows:
@@ -713,16 +791,18 @@ VERDICT and FRAMING_ERROR bits or one cpu_clk cycle earlier, and a read of CNT_R
 verdict's interrupt already includes the cut. Over a band read, CNT_FRAMING_ERROR less CNT_RECORD_CUT counts
 the records that the read channel ended short, since no write sector is sent in read mode.
 
-For rc_rst_n, let p be the core_clk edge at which the first stage of the reset's core_clk synchroniser takes the
-low pin. A record counts as open when the core side has read its first transfer at or before edge p+2 and not its
-end. CNT_RECORD_CUT then changes at p+4 and bm_vd_valid rises at p+5. IRQ_STATUS.RECORD_CUT is set at the first
-cpu_clk edge after p+4 (p+5 or p+6), and reg_irq rises one cpu_clk cycle later if IRQ_ENABLE[8] is 1. In the
-testbench the core side reads a record's first transfer about 95 ns after the pins take it at 80 MHz (140 ns at
-40 MHz). A record whose first transfer the pins took less than that before edge p+2, or later, is therefore
-dropped whole. It gets no verdict, counts nothing, and leaves its descriptor to the next record, so the band
-read never completes (see A read record dropped by rc_rst_n, which gives the firmware's recovery). For lost
-transfers, the count changes one core_clk edge after the core side reads the record's END, which comes after
-every transfer before it.
+For rc_rst_n in revision 2, the specification's table gives the edges of each reset END, its count, its verdict,
+IRQ_STATUS[8] and reg_irq.
+
+For rc_rst_n in revision 1, let p be the core_clk edge at which the first stage of the reset's core_clk
+synchroniser takes the low pin. A record counts as open when the core side has read its first transfer at or
+before edge p+2 and not its end. CNT_RECORD_CUT then changes at p+4 and bm_vd_valid rises at p+5.
+IRQ_STATUS.RECORD_CUT is set at the first cpu_clk edge after p+4 (p+5 or p+6), and reg_irq rises one cpu_clk
+cycle later if IRQ_ENABLE[8] is 1. A record whose first transfer the pins took less than about 95 ns before edge
+p+2 at 80 MHz (140 ns at 40 MHz), or later, is dropped whole (see A read record met by rc_rst_n).
+
+For lost transfers, the count changes one core_clk edge after the core side reads the record's END, which comes
+after every transfer before it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -750,17 +830,21 @@ A cut and a read of CNT_RECORD_CUT in one cycle     The read returns the count b
                                                     read as set always includes the cut that set it.
 Two cuts closer than one cpu_clk cycle              Cannot happen. The read elastic buffer delivers nothing in the
                                                     cycle after an END, so two ENDs are at least two core_clk cycles
-                                                    apart, one cpu_clk cycle. At that spacing, which ENDs waiting
-                                                    in the buffer behind a slow core side reach, each cut counts
-                                                    at its own cpu_clk edge. CNT_RECORD_CUT counts both, and
-                                                    IRQ_STATUS[8] is set by the first.
+                                                    apart, one cpu_clk cycle. This holds for the ENDs of one reset
+                                                    that closes two records in revision 2 as well. At that
+                                                    spacing, which ENDs waiting in the buffer behind a slow core
+                                                    side also reach, each cut counts at its own cpu_clk edge.
+                                                    CNT_RECORD_CUT counts both, and IRQ_STATUS[8] is set by the
+                                                    first.
 A cut during cpu_rst_n                              Counted in CNT_RECORD_CUT, but not set in IRQ_STATUS[8]. The
                                                     first cpu_clk edge after the release only takes the level, so
                                                     a cut counted before that edge shows in the count alone, and
                                                     one counted at or after it sets the bit.
 A cut during core_rst_n                             None is counted, since the counter is held at 0.
-A cut and rc_rst_n                                  The reset's own cut (above) is the only one. The read buffer
-                                                    then delivers nothing until both its ends are released.
+A cut and rc_rst_n                                  The reset's own cuts (above) are the only ones, one in
+                                                    revision 1 and one for each record it closes in revision 2.
+                                                    The read buffer then delivers nothing until both its ends are
+                                                    released.
 =================================================== ===============================================================
 
 Resets
@@ -774,7 +858,7 @@ core_rst_n CNT_RECORD_CUT reads 0 from two or three core_clk cycles after the pi
            the core_clk edge just before the clear when that edge is a cpu_clk edge, which the register file never
            sees. IRQ_ENABLE[8] keeps its value, so reg_irq can rise. The firmware clears IRQ_STATUS after a core
            reset, as for the other bits.
-rc_rst_n   The read record that the core side has open is counted as a cut (see Events). The count and bit 8 are
+rc_rst_n   Each read record that the reset closes is counted as a cut (see Events). The count and bit 8 are
            otherwise kept.
 cpu_rst_n  IRQ_STATUS[8] and IRQ_ENABLE[8] return to 0 and reg_irq goes low. CNT_RECORD_CUT keeps counting, so the
            firmware compares it with its value from before the reset to find cuts made during the reset.
@@ -788,9 +872,10 @@ Reset      First access after the pin rises
 core_rst_n The register port keeps working through a core reset. A read of CNT_RECORD_CUT returns 0, and stays 0
            at least until a read record has arrived after the release. IRQ_STATUS[8] reads as the reset left it,
            and a write of 1 clears it.
-rc_rst_n   The register port keeps working. A read of CNT_RECORD_CUT includes the reset's cut from p+4 on.
+rc_rst_n   The register port keeps working. A read of CNT_RECORD_CUT includes each of the reset's cuts from the
+           edge at which it is counted (p+4 in revision 1).
 cpu_rst_n  The first request is acknowledged after the release (see First cycle after a reset). ID reads
-           32'h4D465401, IRQ_ENABLE[8] reads 0, IRQ_STATUS[8] reads 0 unless a cut was counted at or after the
-           first cpu_clk edge after the release, and CNT_RECORD_CUT reads every cut since the last core reset. A
-           write of 1 to IRQ_ENABLE[8] takes effect at the edge of its reg_ack.
+           32'h4D465402 (32'h4D465401 in revision 1), IRQ_ENABLE[8] reads 0, IRQ_STATUS[8] reads 0 unless a cut
+           was counted at or after the first cpu_clk edge after the release, and CNT_RECORD_CUT reads every cut
+           since the last core reset. A write of 1 to IRQ_ENABLE[8] takes effect at the edge of its reg_ack.
 ========== =========================================================================================================
