@@ -21,10 +21,17 @@ rc_clk    40 to 80 MHz  Read channel    Asynchronous to the others, changed by z
 scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 ========= ============= =============== ===================================================================
 
-Release 1.3 runs core_clk at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz (8.51 ns) and cpu_clk at
-58.75 MHz. Release 1.3.1 supersedes release 1.3. It keeps the RTL, outline, clocks, constraints and port budgets
-of 1.3 and changes the layout, and the figures of these notes are those of its record run at commit 17ef597,
-which passed the sign-off. The same layout also serves the slower grade (see Speed grades).
+Release 2.0 is revision 2 of the block. Its RTL is new (see Register revisions), and it is synthesized and laid
+out anew in release 1.3.1's outline, pins and pin order, with the same clocks, constraints, port budgets and
+limits. Release 1.3 was the first to run core_clk at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz
+(8.51 ns) and cpu_clk at 58.75 MHz. Release 1.3.1 superseded release 1.3 with a new layout of the same RTL, and
+release 1.4 is a functional ECO on release 1.3.1's routed block. Releases 1.4 and 1.3.1 build from commit
+e36f50e, where ``make signoff`` builds both. From release 2.0 on the make builds revision 2 alone, and the ECO's
+make targets, patches and configuration stay in the history.
+
+A figure in these notes names the run that made it. Those of release 1.3.1 come from its record run at commit
+17ef597, which passed the sign-off, and those of release 1.4 from its record run at commit 98489c5. Lines marked
+PLACEHOLDER stand where a figure of release 2.0's record run goes.
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
@@ -81,9 +88,13 @@ register file's read data (cpu_clk) have 0.283 ns of hold at the fast corner, so
 arrive up to 0.233 ns later or 0.309 ns earlier than core_clk at the pins. ``make domain-skew`` on the record
 run of release 1.4 at commit 98489c5 gives, from core_clk to cpu_clk, setup 2.624, 4.483 and 5.458 ns and hold
 0.742, 0.457 and 0.283 ns at the slow, typical and fast corners, and from cpu_clk to core_clk setup 1.572,
-4.029 and 5.323 ns and hold 1.009, 0.586 and 0.359 ns. A
-top built for release 1.3.1 that lets cpu_clk arrive more than 0.233 ns late must tighten its balance for
-revision 1.
+4.029 and 5.323 ns and hold 1.009, 0.586 and 0.359 ns. A top built for release 1.3.1 that lets cpu_clk arrive
+more than 0.233 ns late must tighten its balance for revision 1.
+
+Release 2.0 (revision 2) is laid out anew, so its budget comes from its own record run. Its goal is at least
+release 1.3.1's 0.305 ns on the late side.
+
+PLACEHOLDER (record run of release 2.0, ``make domain-skew``): setup and hold slack between core_clk and cpu_clk both ways at the slow, typical and fast corners, and the late and early arrival of cpu_clk that the top may allow, with the corner and path that limit each.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,9 +131,9 @@ Changes between write records in write mode are not simulated.
 Speed grades
 ------------
 
-The block is laid out once, for core_clk at 130 MHz. Its constraints take the grade from ``FMT_GRADE_MHZ``,
+Each layout is made once, for core_clk at 130 MHz. Its constraints take the grade from ``FMT_GRADE_MHZ``,
 130 unless it names 117.5, which gives the clocks of releases 1.0 to 1.2 (core_clk 8.51 ns, cpu_clk 17.02 ns)
-with the same uncertainty and data port budgets. The one layout serves both grades:
+with the same uncertainty and data port budgets. One layout serves both grades:
 
 =========  =================  =================  ==================  ======================================
 Grade      core_clk, cpu_clk  Setup, func, slow  Hold, worst corner  Source
@@ -131,6 +142,8 @@ Grade      core_clk, cpu_clk  Setup, func, slow  Hold, worst corner  Source
 117.5 MHz  8.51, 17.02 ns     +1.178 ns          +0.144 ns (fast)    the same layout timed again at
                                                                      117.5 MHz (``--only timing``)
 =========  =================  =================  ==================  ======================================
+
+PLACEHOLDER (record run of release 2.0, and its layout timed again at ``FMT_GRADE_MHZ=117.5`` with ``--only timing``): setup in func at the slow corner and hold at the worst corner, at 130 MHz and at 117.5 MHz, and the worst path at each grade.
 
 Release 1.3 gave +0.402 ns at 130 MHz and +1.129 ns at 117.5 MHz in its record run at 3c8deb2, and its
 candidate 7e36bcd +0.343 ns and +1.123 ns. At 117.5 MHz the worst path of release 1.3.1 is the same bank read
@@ -150,7 +163,9 @@ synchronisers at rc_clk 40 MHz and the crossings and handshakes that each reset 
 
 * core_rst_n also clears the rc ends of the elastic buffers and cuts a record in flight on nrz_tx.
 * rc_rst_n also clears the core ends of the elastic buffers. Sectors whose record had started and was not yet
-  fully sent are logged as lost.
+  fully sent are logged as lost. In revision 2 every read record that the pins took before nrz_rx_ready fell
+  gets a framing_error verdict on its own descriptor, and the band read completes. In revisions 0 and 1 a read
+  record can be dropped whole, and the band read then stalls until a core reset (see Firmware).
 * cpu_rst_n clears only the register file.
 * bc_full rises at once with core_rst_n and falls after the block is released.
 
@@ -176,6 +191,9 @@ Read channel
 * The read channel must honour nrz_rx_ready at record boundaries. It may not start a record (nrz_rx_start with
   nrz_rx_valid) while nrz_rx_ready is low. A start made while nrz_rx_ready is low is refused and its record is
   lost. Inside a record it sends regardless of nrz_rx_ready.
+* At an rc reset of revision 2 the read channel decides from nrz_rx_ready at its pins alone. A record whose
+  first transfer it sent with nrz_rx_ready high was taken, gets its verdict and is not sent again. A record
+  that was refused is sent again after the release.
 * Gaps inside a record must be shorter than 64 rc_clk cycles, since a longer gap closes the record as short.
 * Records must come back in the order of the read descriptors that firmware wrote for the band.
 * On nrz_tx, nrz_tx_valid stays high from the first transfer of a record to its last, except when a reset cuts
@@ -196,35 +214,46 @@ The block starts in write mode with CTRL.WRITE_ENABLE set. A band read follows t
 #. Enable the interrupts needed in IRQ_ENABLE (at least READ_READY and BAND_DONE).
 #. Set CTRL.BAND_READ. Write intake closes at the next sector boundary and staged sectors are sent first.
 #. Wait for READ_READY, then let the read channel send the band's records.
-#. Handle VERDICT, MISDIRECTED, CRC_ERROR and FRAMING_ERROR as they come, and in revision 1 RECORD_CUT. The
-   verdicts are also in each descriptor's status and in the counters.
+#. Handle VERDICT, MISDIRECTED, CRC_ERROR and FRAMING_ERROR as they come, and in revisions 1 and 2 RECORD_CUT.
+   The verdicts are also in each descriptor's status and in the counters.
 #. Wait for BAND_DONE. CTRL.BAND_READ is then clear and write intake reopens.
-#. Clear IRQ_STATUS by writing ones to all its bits (32'h1FF covers both revisions).
+#. Clear IRQ_STATUS by writing ones to all its bits (32'h1FF covers every revision).
 
 Firmware must not rewrite a read descriptor between its fetch and its release. After a core reset alone it
 clears IRQ_STATUS, since the reset can set event bits, and rewrites the read descriptors it still needs, because
 RD_NEXT starts again from entry 0. Sent write sectors are logged in entries 128 to 255, from WLOG_NEXT.
 
-An rc_rst_n during a band read can drop a read record whole, in both revisions. The band read then never
-reaches BAND_DONE, and write intake stays closed until a core reset. The interface note gives how the firmware
-recognizes this and reads the band again (section Resets at the ports). In revision 1, a write of 1 that clears
-RECORD_CUT can also clear a cut that the firmware has not yet seen in IRQ_STATUS, so the firmware reads
-CNT_RECORD_CUT after it clears the bit and compares it with the value it read last.
+An rc_rst_n during a band read closes, in revision 2, every read record that the read channel had started with
+nrz_rx_ready high, each with a framing_error verdict on its own descriptor and a count in CNT_RECORD_CUT. The
+band read still ends with BAND_DONE, write intake reopens, and no core reset is needed. The firmware reads the
+cut records again in a later band read if it needs their data. In revisions 0 and 1 the same reset can drop a
+read record whole. The band read then never reaches BAND_DONE, and write intake stays closed until a core
+reset. The interface note gives the outcome in each revision and the recovery that revisions 0 and 1 need, a
+core reset and the whole band read again (section A read record met by rc_rst_n). From revision 1 on, a write
+of 1 that clears RECORD_CUT can also clear a cut that the firmware has not yet seen in IRQ_STATUS, so the
+firmware reads CNT_RECORD_CUT after it clears the bit and compares it with the value it read last.
 
 Register revisions
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.4 is revision 1 of the register map, and releases 1.0 to 1.3.1 are revision 0. Release 1.4 changes
-no port or clock, and only these registers:
+Releases 1.0 to 1.3.1 are revision 0 of the register map, release 1.4 is revision 1 and release 2.0 is
+revision 2. Neither later revision changes a port or a clock, and only these registers and outcomes differ:
 
-============= ========== ========================== ================================================================
-Address       Register   Revision 0                 Revision 1
-============= ========== ========================== ================================================================
-0x00          ID         32'h4D465400               32'h4D465401
-0x0C          IRQ_STATUS Bits [7:0]                 Bit 8 RECORD_CUT added, write 1 to clear
-0x10          IRQ_ENABLE Bits [7:0]                 Bit 8 added, reset 0, and reg_irq includes bit 8
-0x48          (none)     Unmapped, reads 0          CNT_RECORD_CUT, read-only, [15:0], cleared by core reset, wraps
-============= ========== ========================== ================================================================
+============= ========== ===================== ============================== ==============================
+Address       Register   Revision 0            Revision 1                     Revision 2
+============= ========== ===================== ============================== ==============================
+0x00          ID         32'h4D465400          32'h4D465401                   32'h4D465402
+0x0C          IRQ_STATUS Bits [7:0]            Bit 8 RECORD_CUT added, write  As revision 1
+                                               1 to clear
+0x10          IRQ_ENABLE Bits [7:0]            Bit 8 added, reset 0, and      As revision 1
+                                               reg_irq includes bit 8
+0x48          (none)     Unmapped, reads 0     CNT_RECORD_CUT, read-only,     As revision 1
+                                               [15:0], cleared by core reset,
+                                               wraps
+(pins)        rc_rst_n   A read record can be  As revision 0                  Every read record taken at
+                         dropped whole, and                                   the pins gets its verdict,
+                         the band read stalls                                 and the band read completes
+============= ========== ===================== ============================== ==============================
 
 RECORD_CUT is set, and CNT_RECORD_CUT counts one, for each read record cut inside the block's read path, by
 rc_rst_n or by transfers lost to a full read buffer. Such a record also gets framing_error as before. A
@@ -233,12 +262,13 @@ arrived whole and failed its CRC or LBA compare has crc_error or misdirected ins
 the exact cases and the outcomes where a cut meets a register access or a reset (section Records cut in the
 read channel).
 
-Firmware tells the revisions apart by ID[7:0], 0 or 1, with ID[31:8] equal to 24'h4D4654 in both. It reads ID
-once after a cpu reset and uses RECORD_CUT and CNT_RECORD_CUT only on revision 1. Reading 0x48 is no test,
-since revision 0 reads 0 there, as does revision 1 before its first cut. Firmware of revision 0 runs unchanged on
-revision 1, with two things to note. A write of all ones to IRQ_ENABLE also enables RECORD_CUT. A write of
-8'hFF to IRQ_STATUS leaves RECORD_CUT set, so the bit stays visible in IRQ_STATUS, although without its enable
-it does not raise reg_irq.
+Firmware tells the revisions apart by ID[7:0], 0, 1 or 2, with ID[31:8] equal to 24'h4D4654 in all three. It
+reads ID once after a cpu reset, uses RECORD_CUT and CNT_RECORD_CUT only on revisions 1 and 2, and keeps the
+recovery of a dropped read record for revisions 0 and 1. Reading 0x48 is no test, since revision 0 reads 0
+there, as do the later revisions before their first cut. Firmware of revision 0 runs unchanged on revisions 1
+and 2, with two things to note. A write of all ones to IRQ_ENABLE also enables RECORD_CUT. A write of 8'hFF to
+IRQ_STATUS leaves RECORD_CUT set, so the bit stays visible in IRQ_STATUS, although without its enable it does
+not raise reg_irq.
 
 Scan
 ----
@@ -263,9 +293,12 @@ Flops in all            7,988        8,020
 Shift cycles            1,226        1,230
 ============ ========== ============ ============
 
-scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every flop. No chain crosses a domain or ends
-on a synchroniser's first stage. All eight shift together on scan_clk, so a pattern takes as many shift cycles
-as the longest chain has flops: 1,226 in revision 0, 49.0 us at 25 MHz, and 1,230 in revision 1, 49.2 us.
+PLACEHOLDER (record run of release 2.0, the stitch in ``scan_chains.txt``): a Revision 2 column with the length of chains 0 to 7, the flops in all and the shift cycles, and the shift time at 25 MHz in the paragraph below.
+
+scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every functional flop. No chain crosses a
+domain or ends on a synchroniser's first stage. All eight shift together on scan_clk, so a pattern takes as many
+shift cycles as the longest chain has flops: 1,226 in revision 0, 49.0 us at 25 MHz, and 1,230 in revision 1,
+49.2 us.
 Revision 0's figure is the same in release 1.3, and was 1,201 in release 1.2, before the lookup's copies of the
 LBA stage, and 1,070 in release 1.1, whose table had 16 entries. Revision 0's lengths are those of the record
 run of release 1.3.1 at commit 17ef597, and the stitch is written to ``scan_chains.txt`` in the layout's
@@ -275,21 +308,22 @@ subtrees. Since release 1.1 each chain ends on a register with a reset that no c
 known in functional mode. Every clock gate is open while scan_en is 1, so the gated registers shift like the
 others.
 
-Revision 1 keeps revision 0's chains and adds its 32 new flops to them, each behind a flop of its own domain
-and never behind a chain's last flop. The layout ECO spreads the 24 core_clk flops over the six core_clk
-chains, and writes where each new flop went to ``record_cut_summary.txt`` in its reports. Revision 1's lengths
-are those of the record run of release 1.4 at commit 98489c5, whose scan shift simulation passed through every
-chain.
+Revision 1 kept revision 0's chains and added its 32 new flops to them, each behind a flop of its own domain
+and never behind a chain's last flop. Release 1.4's layout ECO spread the 24 core_clk flops over the six
+core_clk chains. Revision 1's lengths are those of the record run of release 1.4 at commit 98489c5, whose scan
+shift simulation passed through every chain. Revision 2 is stitched anew, by location, like revision 0, so its
+chains share no order with either earlier revision. Its spare flops are on no chain.
 
 Patterns are made for one revision's netlist and fit only its chains, so the tester must know the revision
 before it shifts. It reads ID at 0x00 through the register port in functional mode, before scan_mode is set,
-and loads the patterns of revision ID[7:0] (0 or 1, see Register revisions). A pattern of the wrong revision
+and loads the patterns of revision ID[7:0] (0, 1 or 2, see Register revisions). A pattern of the wrong revision
 loads every chain off by the difference in length and fails.
 
 The tester applies the signals in this order:
 
 #. Stop the functional clocks, hold core_rst_n, cpu_rst_n and rc_rst_n high, then set scan_mode to 1.
-#. Set scan_en to 1 and shift 1,226 scan_clk cycles in revision 0, or 1,230 in revision 1.
+#. Set scan_en to 1 and shift as many scan_clk cycles as the revision's longest chain has flops (the table
+   above).
 #. Set scan_en to 0 with scan_clk stopped, give the capture pulses, and set scan_en to 1 again before the next
    shift.
 #. A reset pin may be pulsed low only while scan_clk is stopped, since it clears the flops directly.
@@ -343,7 +377,8 @@ East   ``bc_`` (band cache)                    Along the central channel
 ====== ======================================= =============================================================
 
 The exact pin order is in ``pin_order.tsv`` among the hand-off views, with each pin's edge, layer, centre and
-order along the edge.
+order along the edge. Release 2.0 keeps release 1.3.1's outline, pins and pin order. ``make lef-pins-check``
+compares the outline and pin shapes of its hand-off LEF with release 1.3.1's and fails on a moved pin.
 
 Power
 -----
