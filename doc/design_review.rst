@@ -13,8 +13,9 @@ before the RTL changed and gave P1 to P5, and a review of the revised plan and i
 the hazard lookup as built gave L1 to L3 and no fault of function. Release 1.3.1 rewrote the benches' delayed
 drives, and a review of the whole bench diff against release 1.2 by a reviewer with no part in it found that only
 drive timing changed, and gave K1 to K5. The ECO revision of release 1.4 was reviewed against its RTL patch
-and its documents, and gave E1 to E5 (see ECO revision of release 1.4). Each fault below is fixed in the
-specification unless the row says otherwise. No target was eased.
+and its documents, and gave E1 to E5 (see ECO revision of release 1.4). Revision 2 of release 2.0 mends E1,
+whose row says how. Each fault below is fixed in the specification unless the row says otherwise. No target
+was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
 
@@ -518,18 +519,25 @@ These cases were worked and hold as the documents give them:
        says that such a record is dropped whole and that the next record takes its descriptor, but not what
        follows from it.
      - high
-     - Not mended in release 1.4, because the fix changes fmt_elastic and needs its own review and a larger
-       layout ECO, and release 1.4's change is the reporting of cut records alone. The interface note now gives
-       the outcome (no BAND_DONE, RD_NEXT one descriptor ahead of the verdicts) and the firmware's recovery (a
-       core reset and the band read again), and the specification and the integration notes point to it.
-       Proposed fix for a later revision: every record whose START the writing end queued before it froze
-       closes with an error END. The reading end would decide its reset END only once the writing end's last
-       mark pointer has crossed (the writing end freezes three rc_clk edges after the pin), and raise one END
-       with error when a record is open or a START mark is pending at the head of its queue. The checker's
-       existing path for a record with no transfer then gives that record its descriptor with framing_error,
-       and RECORD_CUT counts it.
-     - Not covered by a bench run. The reset_rc run cuts a read record only at transfer 1,000, and the case
-       was seen only in the probe run above.
+     - Not mended in release 1.4, whose change is the reporting of cut records alone. Its interface note gives
+       the outcome and the firmware's recovery (a core reset and the band read again), which revisions 0 and 1
+       keep. Revision 2 (release 2.0) mends it at the read port and the read elastic buffer, and not by the fix
+       that this review first proposed, one error END at the head of the queue, which in the probe case closes
+       60h and still drops 61h, whose START waits behind 60h's END. The rule is decided at the pins. nrz_rx_ready
+       falls one rc_clk edge before the read port and the buffer's writing end freeze, so a first transfer taken
+       with nrz_rx_ready high reaches the buffer. The writing end lowers its live flag only after its last mark
+       pointer has crossed. The reading end counts the records open from their START mark to the pop of their
+       END, adds the START marks still queued once it sees the writing end frozen, and closes each such record
+       with one error END before it clears. Every record that the pins took then gets framing_error on its own
+       descriptor, in order, and counts in CNT_RECORD_CUT. A reset that finds no record gives no END. The
+       interface note gives the rule and the outcomes, and the specification the cycles.
+     - The probe case at the end of reset_rc (80 MHz) and rate40 (40 MHz), which checks one verdict a descriptor
+       in order, framing_error and the count for both closed records, BAND_DONE, RD_NEXT and write intake. The
+       e1_sweep run, outside the sign-off's list of runs, steps the reset's fall one core_clk cycle at a time from
+       four rc_clk cycles before a record's first transfer at the pins to past its pop at the core end, in each
+       quarter of the core_clk period, with the synchroniser models resolving early and late. The bench's bad
+       case on release 1.4's RTL, run with revision 1's ID, fails at the probe on 62h's verdict given to 61h's
+       descriptor.
    * - E2
      - The patched bench is the base bench unchanged, since the bench patch is empty. On the patched RTL every
        bench run fails, because each reads ID as it starts (regs: ``ID: expected 4d465400, observed
@@ -547,11 +555,12 @@ These cases were worked and hold as the documents give them:
        crc_error and with misdirected (nothing set), a write of 1 to bit 8 in the cycle of a cut, several cuts,
        a core reset alone and a cpu reset alone, the first access after each reset, and the ID. The bad case
        with the event from read_end_error alone must fail on the rc_rst_n case with no record open.
-     - The patched bench (eco/record_cut/bench.patch): its sign-off bench, coverage (99.8% of lines, 99.0%
-       of branches) and mutants (26 of 30 and 17 of 20 by the design's bench alone; the one mutant drawn in
-       the new logic, rx_end inverted in ``rx_end & rx_end_error``, is caught) pass in the record run of
-       release 1.4 at commit 98489c5, and ``make eco-bench-bad`` sees it fail on release 1.3.1's RTL and with
-       the event taken from read_end_error alone.
+     - Release 1.4's bench patch, kept at commit e36f50e and taken into the bench of revision 2: its sign-off
+       bench, coverage (99.8% of lines, 99.0% of branches) and mutants (26 of 30 and 17 of 20 by the design's
+       bench alone; the one mutant drawn in the new logic, rx_end inverted in ``rx_end & rx_end_error``, is
+       caught) pass in the record run of release 1.4 at commit 98489c5, and its bad case there (``make
+       eco-bench-bad`` at e36f50e) sees it fail on release 1.3.1's RTL and with the event taken from
+       read_end_error alone.
    * - E3
      - The ECO adds 32 flops, not the 20 that the specification gives (17 in the checker and 3 in the register
        file, every other unit unchanged). Release 1.3.1's synthesis removed the END error path because
@@ -562,13 +571,14 @@ These cases were worked and hold as the documents give them:
        revision 1 loads chain 2 15 bits short and fails there.
      - medium
      - Fixed in the documents. The specification's revision section lists the 32 flops by unit and clock: the
-       20 of the register change and the 12 of the END error path that synthesis had removed. The layout ECO
-       now spreads the 24 new core_clk flops over the six core chains, so the longest grows from 1,226 to
+       20 of the register change and the 12 of the END error path that synthesis had removed. Release 1.4's
+       layout ECO spread the 24 new core_clk flops over the six core chains, so the longest grew from 1,226 to
        1,230, and the chains of revision 1 are 1,230, 1,230, 1,230, 1,228, 1,230 and 1,230 on core_clk, 271
        on cpu_clk and 371 on rc_clk, 8,020 flops. The integration notes give these beside revision 0's, with
        1,230 shift cycles (49.2 us at 25 MHz) against 1,226, and have the tester read ID to tell the revisions
        apart.
-     - The scan shift simulation of ``make signoff``, which reads the stitched chains
+     - The scan shift simulation of ``make signoff`` in the record run of release 1.4, which reads the
+       stitched chains. Revision 2 has the flops in its RTL and is stitched anew.
    * - E4
      - A core reset alone sets RECORD_CUT without a cut. Probe run: one cut (count 1), IRQ_STATUS cleared with
        32'h1FF and IRQ_ENABLE[8] at 1, then core_rst_n low for 400 ns. IRQ_STATUS reads 32'h1C8 with bit 8
@@ -595,11 +605,13 @@ These cases were worked and hold as the documents give them:
 Weaknesses
 ----------
 
-* The ECO revision of release 1.4 narrows the skew that the top may spend with cpu_clk late at the pins from
-  0.305 to 0.233 ns: its new paths from the record-cut counter into the register file's read data have
+* Release 1.4, the ECO revision, narrowed the skew that the top may spend with cpu_clk late at the pins from
+  0.305 to 0.233 ns, because its new paths from the record-cut counter into the register file's read data had
   0.283 ns of hold at the fast corner, which the ECO's repair held only to the flow's margins. Its scan_clk
-  skew in shift is 0.573 ns at the slow corner (limit 0.6 ns), and its new paths' hold at the fast corner
-  +0.106 ns. The integration notes give the narrower budget.
+  skew in shift was 0.573 ns at the slow corner (limit 0.6 ns), and its new paths' hold at the fast corner
+  +0.106 ns. The integration notes keep that budget for tops that carry release 1.4. Revision 2 is laid out
+  anew with those paths in its RTL, and its budget comes from its own record run, with release 1.3.1's
+  0.305 ns as the goal.
 
 * Mutant 14 of the sign-off's draw survives the bench: ``in_reset`` held at 0 in ``word_first || in_reset``, the
   load enable of the second LBA stage and its copies, which have no reset and are read only after a word 0 has
@@ -631,15 +643,17 @@ Weaknesses
   table.
 * A transfer lost to a full read buffer and a record whose transfers were all lost are reached only in the
   errors run, with core_clk stopped or slowed below rc_clk, since at the specified clocks the core side reads
-  faster than the read channel writes. Release 1.3.1's RTL leaves the error flag that an END mark carries across
-  the read buffer unconnected, so there such a record gets framing_error from its short count alone, and no run
-  can see the flag by itself. In the ECO revision of release 1.4 the flag reaches IRQ_STATUS[8] (RECORD_CUT) and
-  CNT_RECORD_CUT, so a run on the patched RTL can see it there. The verdict still comes from the short count,
-  and the write elastic buffer's flag stays unconnected in both (see the specification, section Records cut in
-  the read channel).
-* A read record that rc_rst_n drops whole, before its first transfer reaches the core side, leaves the band
-  read unable to complete in both revisions (E1). Release 1.4 does not mend it, and the firmware recovers with a
-  core reset and reads the band again. No bench run reaches the case.
+  faster than the read channel writes. Release 1.3.1's RTL left the error flag that an END mark carries across
+  the read buffer unconnected, so there such a record got framing_error from its short count alone. Since
+  revision 1 the flag reaches IRQ_STATUS[8] (RECORD_CUT) and CNT_RECORD_CUT, and revision 2 has that
+  connection in its RTL, so a bench run can see the flag there. The verdict still comes from the short count,
+  and the write elastic buffer's flag stays unconnected in every revision (see the specification, section
+  Records cut in the read channel).
+* In releases 1.4 and 1.3.1 a read record that rc_rst_n drops whole, before its first transfer reaches the core
+  side, leaves the band read unable to complete (E1), and the firmware recovers with a core reset and reads the
+  band again. Revision 2 closes it. Its probe case runs in two listed bench runs, but the sweep of the reset's
+  fall (e1_sweep) stands outside the sign-off's list of runs, so the netlist simulations and the mutants do not
+  use it, and it rests on simulation models of the synchronisers resolving early or late.
 * The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
   drawn mutant changes that path. The check that a record's first 8 transfers leave without a gap, made with
   core_clk slowed, fails when the write buffer starts a record on its first visible transfer.
