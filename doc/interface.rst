@@ -602,8 +602,8 @@ taken at the pins reaches the buffer. The reset then gives the following outcome
   closed by the reset with one error END. It gets exactly one verdict, framing_error, on its own descriptor and
   in descriptor order, and it counts in CNT_RECORD_CUT and sets RECORD_CUT. This holds for a record whose
   transfers are still arriving, for a record whose END was already written into the buffer but not delivered,
-  and for a record whose START still waits in the buffer behind an earlier record's END. One reset can
-  therefore close more than one record.
+  and for a record whose START still waits in the buffer behind an earlier record's END. While the read channel
+  keeps to nrz_rx_ready, one reset closes at most two records.
 * A record whose end the core side had delivered before the reset keeps its own verdict, even when that verdict
   comes after the reset.
 * A record started at an edge where nrz_rx_ready is low is refused, as at any other time, and gets no verdict.
@@ -611,8 +611,36 @@ taken at the pins reaches the buffer. The reset then gives the following outcome
 * Every record after the reset takes its own descriptor. The band read ends with BAND_DONE once the window is
   empty, and write intake opens again at band done without a core reset.
 
-The specification gives the cycles from the reset to each END, the count, the verdict, IRQ_STATUS[8] and
-reg_irq (see Records cut in the read channel).
+Let q be the rc_clk edge at which the first stage of the reset's rc_clk synchroniser takes the low pin, and p
+the core_clk edge at which the first stage of its core_clk synchroniser takes it, each one edge later if that
+stage resolves late. Let s be the core_clk edge at which the read elastic buffer's core end first sees its rc
+end frozen, two or three core_clk edges after q+6. s comes 83 to 123 ns after the pin falls at 80 MHz, and at
+most 223 ns after it at 40 MHz. The reset then runs as follows:
+
+=========== ======== =============================================================================================
+Edge        Clock    Seen at the ports and in the registers
+=========== ======== =============================================================================================
+q+2         rc_clk   nrz_rx_ready falls just after this edge. A first transfer sampled at q+2 is still taken.
+q+3         rc_clk   The NRZ read port freezes. Transfers offered from this edge on are ignored until the release.
+p+4         core_clk CNT_RECORD_CUT counts the first record whose START the core side had already read, and each
+                     further such record two edges after the one before
+p+5         core_clk bm_vd_valid with framing_error for that record, one edge after its count (two for a record
+                     whose first transfer had not been popped at the core side)
+p+5 or p+6  cpu_clk  IRQ_STATUS[8] is set at the first cpu_clk edge after p+4
+p+7 or p+8  cpu_clk  reg_irq rises if IRQ_ENABLE[8] is set
+s+3         core_clk CNT_RECORD_CUT counts the first record whose START was still queued or crossing, and each
+                     further one two edges after the one before
+s+5         core_clk bm_vd_valid with framing_error for that record
+s+4 or s+5  cpu_clk  IRQ_STATUS[8] is set, unless p+4 has set it already
+s+6 or s+7  cpu_clk  reg_irq rises, likewise
+=========== ======== =============================================================================================
+
+In design review E1's probe case (a band of three, LBAs 60h to 62h, and rc_rst_n low for 400 ns from the rc_clk
+edge after the pins take the first transfer of 61h), 60h has its last transfers and its END still in the buffer,
+and 61h's START waits behind that END. 60h is counted at p+4 and gets framing_error on the band's first
+descriptor at p+5. 61h is counted at s+3 and gets framing_error on the second at s+5. CNT_RECORD_CUT rises by
+two. The read channel sends 62h after the release, and it takes the third descriptor. The band ends with
+BAND_DONE and RD_NEXT one past its last descriptor, and write intake opens again.
 
 The read channel needs nothing but nrz_rx_ready at its own pins to follow a reset:
 
@@ -632,13 +660,13 @@ Requests that meet at an rc reset:
 Case                                               Outcome
 ================================================== ===============================================================
 First transfer at the last edge with nrz_rx_ready  Taken. The record is closed by the reset and gets framing_error
-high                                               on its own descriptor.
-First transfer offered at the next edge            Refused. The record is sent again after the release.
+high (q+2)                                         on its own descriptor.
+First transfer offered at q+3                      Refused. The record is sent again after the release.
 Reset during a record's last transfers, its END    The END is not delivered. The reset's error END closes the
 already written into the buffer                    record, which gets framing_error and counts as a cut.
-Reset after the core side delivered the END        The record keeps its own verdict, and the reset gives no END.
+END delivered at the core side by p+2              The record keeps its own verdict, and the reset gives no END.
 A record open and the next one's START queued      Two error ENDs in order, two framing_error verdicts on the two
-behind its END (design review E1)                  descriptors, and CNT_RECORD_CUT counts two.
+behind its END (design review E1)                  descriptors, and CNT_RECORD_CUT counts two, at p+4 and s+3.
 Two resets in a row                                The second reset closes only records taken at the pins after
                                                    the first was released, and with none it gives no END.
 rc_rst_n in write mode                             nrz_rx_ready is already low, so no read record is met and no
@@ -791,15 +819,11 @@ VERDICT and FRAMING_ERROR bits or one cpu_clk cycle earlier, and a read of CNT_R
 verdict's interrupt already includes the cut. Over a band read, CNT_FRAMING_ERROR less CNT_RECORD_CUT counts
 the records that the read channel ended short, since no write sector is sent in read mode.
 
-For rc_rst_n in revision 2, the specification's table gives the edges of each reset END, its count, its verdict,
-IRQ_STATUS[8] and reg_irq.
-
-For rc_rst_n in revision 1, let p be the core_clk edge at which the first stage of the reset's core_clk
-synchroniser takes the low pin. A record counts as open when the core side has read its first transfer at or
-before edge p+2 and not its end. CNT_RECORD_CUT then changes at p+4 and bm_vd_valid rises at p+5.
-IRQ_STATUS.RECORD_CUT is set at the first cpu_clk edge after p+4 (p+5 or p+6), and reg_irq rises one cpu_clk
-cycle later if IRQ_ENABLE[8] is 1. A record whose first transfer the pins took less than about 95 ns before edge
-p+2 at 80 MHz (140 ns at 40 MHz), or later, is dropped whole (see A read record met by rc_rst_n).
+For rc_rst_n in revision 2, the edges of each count, verdict, IRQ_STATUS[8] and reg_irq are those of the table
+in A read record met by rc_rst_n. Revision 1 has only its rows from p+4 to p+8, for the one record whose first
+transfer the core side had read at or before edge p+2 and whose end it had not. A record whose first transfer
+the pins took less than about 95 ns before edge p+2 at 80 MHz (140 ns at 40 MHz), or later, is dropped whole
+there.
 
 For lost transfers, the count changes one core_clk edge after the core side reads the record's END, which comes
 after every transfer before it.
@@ -830,8 +854,9 @@ A cut and a read of CNT_RECORD_CUT in one cycle     The read returns the count b
                                                     read as set always includes the cut that set it.
 Two cuts closer than one cpu_clk cycle              Cannot happen. The read elastic buffer delivers nothing in the
                                                     cycle after an END, so two ENDs are at least two core_clk cycles
-                                                    apart, one cpu_clk cycle. This holds for the ENDs of one reset
-                                                    that closes two records in revision 2 as well. At that
+                                                    apart, one cpu_clk cycle. In revision 2 an END of a reset also
+                                                    waits for a cycle without an END, so the two cuts of one reset
+                                                    are as far apart. At that
                                                     spacing, which ENDs waiting in the buffer behind a slow core
                                                     side also reach, each cut counts at its own cpu_clk edge.
                                                     CNT_RECORD_CUT counts both, and IRQ_STATUS[8] is set by the
@@ -873,7 +898,7 @@ core_rst_n The register port keeps working through a core reset. A read of CNT_R
            at least until a read record has arrived after the release. IRQ_STATUS[8] reads as the reset left it,
            and a write of 1 clears it.
 rc_rst_n   The register port keeps working. A read of CNT_RECORD_CUT includes each of the reset's cuts from the
-           edge at which it is counted (p+4 in revision 1).
+           edge at which it is counted (p+4 and later, or s+3 and later, see A read record met by rc_rst_n).
 cpu_rst_n  The first request is acknowledged after the release (see First cycle after a reset). ID reads
            32'h4D465402 (32'h4D465401 in revision 1), IRQ_ENABLE[8] reads 0, IRQ_STATUS[8] reads 0 unless a cut
            was counted at or after the first cpu_clk edge after the release, and CNT_RECORD_CUT reads every cut
