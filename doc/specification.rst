@@ -1028,8 +1028,8 @@ Every other unit       As released                       Unchanged
 ====================== ================================= ===========================================================
 
 Revision 1 adds 32 flops. Twenty belong to the register change, and twelve are the END error path of the read
-elastic buffer and the NRZ read port, which release 1.3.1's synthesis removed and which the layout ECO puts
-back:
+elastic buffer and the NRZ read port, which release 1.3.1's synthesis removed and which release 1.4's layout
+ECO put back:
 
 ===================== ========= ===== =====================================================================
 Unit                  Clock     Flops Registers
@@ -1049,9 +1049,9 @@ Total                           32    24 on core_clk, 3 on cpu_clk and 5 on rc_c
 
 The checker also gains one clock gate, and the design the counter's adder, the wider interrupt logic and one
 more read select. Like every flop of the block the new flops are scan flops in a chain of their own domain
-(see Modes and test). The layout ECO spreads the 24 core_clk flops over the six core_clk chains, so the longest
-grows from 1,226 to 1,230 flops. The cpu_clk chain grows from 268 to 271 and the rc_clk chain from 366 to 371,
-8,020 flops in all against 7,988. The integration notes give each chain's length in both revisions.
+(see Modes and test). Release 1.4's layout ECO spread the 24 core_clk flops over the six core_clk chains, so the
+longest grew from 1,226 to 1,230 flops. The cpu_clk chain grew from 268 to 271 and the rc_clk chain from 366 to
+371, 8,020 flops in all against 7,988. The integration notes give each chain's length in every revision.
 
 No port and no cycle count changes. The verdict on bm_vd and the descriptor status stay as they are, with
 framing_error from the short count. The new counter follows the others. It counts in the core
