@@ -159,7 +159,10 @@ Resets
 
 core_rst_n, cpu_rst_n and rc_rst_n are active low and may be asserted and released at any time, alone or
 together, with no order between them. Each must be held low for at least 400 ns. The length covers three-stage
-synchronisers at rc_clk 40 MHz and the crossings and handshakes that each reset clears.
+synchronisers at rc_clk 40 MHz and the crossings and handshakes that each reset clears. In revision 2 it also
+covers the core end of the read elastic buffer, which stays frozen until it has seen the rc end frozen and has
+closed the records met by the reset. That path needs 269 ns at 40 MHz with late synchronisers, and a shorter
+rc_rst_n pulse can leave the two ends of the buffer out of step (see the specification, section Minimum length).
 
 * core_rst_n also clears the rc ends of the elastic buffers and cuts a record in flight on nrz_tx.
 * rc_rst_n also clears the core ends of the elastic buffers. Sectors whose record had started and was not yet
