@@ -532,12 +532,14 @@ These cases were worked and hold as the documents give them:
        descriptor, in order, and counts in CNT_RECORD_CUT. A reset that finds no record gives no END. The
        interface note gives the rule and the outcomes, and the specification the cycles.
      - The probe case at the end of reset_rc (80 MHz) and rate40 (40 MHz), which checks one verdict a descriptor
-       in order, framing_error and the count for both closed records, BAND_DONE, RD_NEXT and write intake. The
-       e1_sweep run, outside the sign-off's list of runs, steps the reset's fall one core_clk cycle at a time from
+       in order, framing_error and the count for both closed records, BAND_DONE, RD_NEXT and write intake. make
+       e1-sweep runs the e1_sweep run, outside the sign-off's list of runs, at 80 and 40 MHz with the
+       synchroniser models resolving early and late. It steps the reset's fall one core_clk cycle at a time from
        four rc_clk cycles before a record's first transfer at the pins to past its pop at the core end, in each
-       quarter of the core_clk period, with the synchroniser models resolving early and late. The bench's bad
-       case on release 1.4's RTL, run with revision 1's ID, fails at the probe on 62h's verdict given to 61h's
-       descriptor.
+       quarter of the core_clk period. make e1-bench-bad sees reset_rc, rate40 and the sweep fail on release
+       1.4's RTL with revision 1's ID expected (62h's verdict misdirected on 61h's descriptor), and make
+       e1-mutants expects each of ten mutants drawn by hand in the new reset logic to fail the bench or the
+       sweep. make signoff runs all three.
    * - E2
      - The patched bench is the base bench unchanged, since the bench patch is empty. On the patched RTL every
        bench run fails, because each reads ID as it starts (regs: ``ID: expected 4d465400, observed
@@ -652,8 +654,8 @@ Weaknesses
 * In releases 1.4 and 1.3.1 a read record that rc_rst_n drops whole, before its first transfer reaches the core
   side, leaves the band read unable to complete (E1), and the firmware recovers with a core reset and reads the
   band again. Revision 2 closes it. Its probe case runs in two listed bench runs, but the sweep of the reset's
-  fall (e1_sweep) stands outside the sign-off's list of runs, so the netlist simulations and the mutants do not
-  use it, and it rests on simulation models of the synchronisers resolving early or late.
+  fall (make e1-sweep) stands outside the sign-off's list of runs, so the sign-off's netlist simulations and
+  drawn mutants do not use it, and it rests on simulation models of the synchronisers resolving early or late.
 * The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
   drawn mutant changes that path. The check that a record's first 8 transfers leave without a gap, made with
   core_clk slowed, fails when the write buffer starts a record on its first visible transfer.
