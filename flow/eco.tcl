@@ -44,6 +44,19 @@ proc violation_count {} {
   return $count
 }
 
+# Hold uncertainty of every clock in both modes, raised by extra
+proc raise_hold_uncertainty {extra} {
+  set_mode func
+  set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $extra}] [get_clocks $::tree_clocks]
+  lassign $::domain_hold_clocks first second
+  set domain [expr {$::domain_hold_uncertainty + $extra}]
+  set_clock_uncertainty -hold -from [get_clocks $first] -to [get_clocks $second] $domain
+  set_clock_uncertainty -hold -from [get_clocks $second] -to [get_clocks $first] $domain
+  set_mode shift
+  set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $extra}] [all_clocks]
+  set_mode func
+}
+
 # Pins of each net with the places of their cells, to find the nets that a
 # repair touched
 proc net_pins {} {
@@ -75,7 +88,13 @@ if {$before > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  # On routed wires a repair aimed at a margin of zero or more also pads ends
+  # that meet it narrowly (696 buffers for 50 ends short by 17 ps on average).
+  # The margin rides on the hold uncertainty instead, and the repair aims
+  # just under zero.
+  raise_hold_uncertainty $hold_margin
+  repair_timing -hold -hold_margin $hold_repair_aim
+  raise_hold_uncertainty 0.0
   detailed_placement
   set pins_after [net_pins]
   set touched 0

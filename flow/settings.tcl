@@ -236,6 +236,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # TIMING REPAIR
 # Hold into the SRAMs needs a margin that survives extraction
 set hold_margin 0.1
+# The ECO stage carries the margin on the hold uncertainty and aims its
+# repair this far under zero; the constraints' hold uncertainty of every clock
+set hold_repair_aim -0.001
+set clock_hold_uncertainty 0.05
 # Setup is repaired to a margin: with the cuts' true resistance the routed
 # block read 0.2 ns less on the framer's spread header selects than global
 # routing did, and the repair at zero left +0.10 ns
