@@ -604,6 +604,82 @@ These cases were worked and hold as the documents give them:
        last. The integration notes repeat the rule for the firmware.
      - The documents
 
+Revision 2 of release 2.0
+-------------------------
+
+Revision 2 mends E1 in the read port, the reset block and the read elastic buffer. It was reviewed from that
+RTL change, the specification (sections Resets, Minimum length, Record marks and Reset ENDs), the interface
+note (A read record met by rc_rst_n) and E1's row. Each case was worked through the RTL, and where it is marked
+so it was run in the four-state simulator on a copy of the bench of revision 2 with probe runs added. In the
+probe runs the read channel offers a record as soon as it sees nrz_rx_ready high, whatever the reset pin, and
+sends a refused record again. The synchroniser models of the metastability tests resolve either every changed
+bit late (rate 100) or none late (rate 0). The probe runs are not part of the project.
+
+These cases were worked and hold as the documents give them:
+
+* **E1's probe case.** 60h is open with its END queued and 61h's START waits behind it. The reading end gives
+  60h its END from its freeze and 61h its END after it sees the writing end frozen, both with framing_error on
+  descriptors 0 and 1, CNT_RECORD_CUT counts two, 62h takes descriptor 2, and the band ends with BAND_DONE and
+  RD_NEXT 3 (probe run at 80 MHz with ordinary synchronisers, and at 40 MHz with every synchroniser late).
+* **A reset during the last transfers, END already written.** 60h in the probe case is such a record. Its END
+  stays in the mark queue, the START read counted it as open, and the reset's error END closes it.
+* **First transfer at the edge where the synchroniser resolves.** nrz_rx_ready is cleared by rc_rst_n_rc at
+  q+2, and the port and writing end freeze at q+3 through the extra register, so a first transfer at q+2 is
+  written with its START and one at q+3 meets nrz_rx_ready low. In the two-reset sweep below the first
+  transfer met that edge at several points, early and late: taken at the last edge with nrz_rx_ready high, it
+  was cut and counted, and offered at the next edge it was refused and sent again after the release.
+* **Minimum pulse.** E1's probe case at 40 MHz with every synchroniser late passes with 280 ns and 300 ns
+  pulses, which agrees with the 269 ns that the specification derives, so 400 ns keeps its margin.
+* **Two resets in a row, outside F1's window.** Two 400 ns pulses with the gap stepped from 110 to 215 ns at
+  80 MHz (3.1 ns steps, early and late, and 1.1 ns steps from 125 to 165 ns late) and from 250 to 420 ns at
+  40 MHz (5.7 ns steps late, 1.3 ns steps early from 288 to 318 ns): a record taken before the second reset is
+  cut and counted, a refused one is sent again, and the band ends with BAND_DONE (probe runs, 169 points
+  outside the window of 12 that fail).
+* **Reset in write mode.** nrz_rx_ready is low, the read buffer holds no START, and the reading end gives no END.
+  The reset_rc run, which cuts a write record at transfer 1,500, passes.
+* **Core reset during an rc reset.** Each end ANDs its two resets, so the overlap acts as one longer reset, and
+  the reading end's clear still waits for the writing end's live flag. The reset_all and reset_core runs pass.
+* **Zone change.** The specification asks for running clocks during a reset, and the integration notes forbid
+  rc_rst_n while rc_clk is stopped or switching. A period change at a rising edge during the reset only
+  shortens the rc_clk steps against the 40 MHz count. Worked, not run.
+* **Scan of the new flops.** rc_rst_n_rc_held and core_rst_n_rc_held take their D from a synchroniser of their
+  own clock, so the chain stitching treats them as ordinary rc_clk flops and not as first stages. They have no
+  reset, like the synchroniser stages, so no chain ends on them. In scan_mode the late resets and both clears
+  follow the pins, so write_rst_n_second, open_records and marks_counted are cleared and released by the
+  tester. Worked from the RTL and the stitching script, not run in a shift simulation.
+* **Area and timing.** The change adds nine flops to the RTL. The new path from the read buffer's mark entries
+  through the START count into open_records is a crossing to core_clk and falls under the 5.0 ns bound of the
+  functional constraints. The entries it reads were written at least three rc_clk cycles before the count, so
+  the bound is not needed for function. Its timing at 130 MHz was not measured in this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Two rc resets in a row lose a record that the pins took between them, as in E1. Probe run at 40 MHz with
+       every synchroniser late: a band of three (LBAs 60h to 62h), rc_rst_n low for 400 ns with no record
+       started, then high for 299 to 311 ns, then low for 400 ns again. In the trace at a gap of 301.3 ns the
+       writing end's live flag rises after the first release at the rc_clk edge at 2,415.8 ns, and the reading
+       end freezes for the second reset at the core_clk edge at 2,419.1 ns, before its synchroniser shows that
+       flag. Its condition to count and clear, the writing end not live, already holds, so it counts the queued
+       STARTs at once (none) and starts a clear. nrz_rx_ready rises at 2,440.8 ns, the pins take 60h's first
+       transfer at 2,490.8 ns, the last edge with nrz_rx_ready high, and its START is written at 2,515.8 ns.
+       The reading end's clear lands at 2,480.7 ns while the writing end runs. It also clears the reading end's
+       synchronisers, so the live flag is seen low again and further short counts and clears follow, each
+       before the START's mark pointer is visible. 60h gets no END and no verdict, 61h's verdict (misdirected)
+       lands on descriptor 0, and descriptor 1 waits for a verdict. The interface note says that the second of
+       two resets closes every record taken after the first release, and the specification sets no shortest
+       time between two resets.
+     - high
+     - open
+     - open
+
 Weaknesses
 ----------
 
