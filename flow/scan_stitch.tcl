@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_checkpoint 4_global_place
+read_checkpoint 4_spare_cells
 read_constraints
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -81,6 +81,7 @@ proc cluster_objects {items size {gap 0.0}} {
 
 # DOMAINS
 # Each scan flop belongs to exactly one functional clock of the chains.
+# Spare flops take no clock and join no chain.
 set scan_masters [dict values $scan_swap_map]
 set domain_of [dict create]
 foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
@@ -96,8 +97,16 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
   }
 }
 set unassigned {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $domain_of [$inst getName]]} {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    if {[dict exists $domain_of [$inst getName]]} {
+      fail "spare [$inst getName] is clocked by [dict get $domain_of [$inst getName]]"
+    }
+    if {[[$inst getMaster] getName] in $scan_masters} {
+      incr spare_flops
+    }
+  } elseif {[[$inst getMaster] getName] in $scan_masters && ![dict exists $domain_of [$inst getName]]} {
     lappend unassigned [$inst getName]
   }
 }
@@ -383,7 +392,8 @@ proc port_net {name} {
 # the tie cells are placed below
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
-  if {[dict exists $tie_cells [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+  if {[dict exists $tie_cells [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+      && ![string match $spare_prefix* [$inst getName]]} {
     [$output getNet] setDoNotTouch 0
   }
 }
@@ -459,18 +469,40 @@ set level_items {}
 foreach iterm [$enable_net getITerms] {
   lappend level_items [list $iterm {*}[center [$iterm getInst]]]
 }
+
+# A spare flop joins the enable by metal, so the first level holds one load
+# free at each spare group: a stand-in load at the centre of the group's
+# flops takes a place in the clustering and is never connected
+set spare_centres [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}(\\d+)_flop_" [$inst getName] -> group]} {
+    dict lappend spare_centres $group [center $inst]
+  }
+}
+dict for {group points} $spare_centres {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  lappend level_items [list reserved [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set reserved_held 0
 set level 0
 while {[llength $level_items] > $scan_enable_fanout} {
   set next_items {}
   set index 0
   foreach group [cluster_objects $level_items $scan_enable_fanout] {
+    set loads [lsearch -all -inline -not -index 0 $group reserved]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    incr reserved_held [expr {[llength $group] - [llength $loads]}]
     set name "scan_enable_buffer_${level}_$index"
     set buffer [odb::dbInst_create $block [lindex $enable_sizes 0] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     dict lappend enable_levels $level $buffer
     set sum_x 0.0
     set sum_y 0.0
-    foreach item $group {
+    foreach item $loads {
       lassign $item iterm x y
       $iterm disconnect
       $iterm connect $net
@@ -478,8 +510,8 @@ while {[llength $level_items] > $scan_enable_fanout} {
       set sum_y [expr {$sum_y + $y}]
     }
     [$buffer findITerm X] connect $net
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
     $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $buffer setPlacementStatus PLACED
     lappend next_items [list [$buffer findITerm A] $x $y]
@@ -574,6 +606,7 @@ dict for {tree_level buffers} $enable_levels {
   }
 }
 lappend report "scan_enable levels $level trunk links $link_count"
+lappend report "scan_enable loads held free at spare groups $reserved_held of [dict size $spare_centres]"
 lappend report [format "scan_enable buffers %s" $enable_count]
 lappend report [format "scan_enable worst slew %.3f ns, aim %.3f ns" $enable_worst $scan_enable_slew]
 if {$enable_worst > $scan_enable_slew} {
@@ -583,12 +616,12 @@ if {$enable_worst > $scan_enable_slew} {
 # TIE CELLS
 # The loads of each tie are split by place into groups of at most the
 # fanout limit, and each group gets a tie cell of its own at its centre. The
-# repairs leave the tie nets alone.
+# repairs leave the tie nets alone. The spares keep their own ties.
 set tie_count [dict create]
 set ties {}
 set tie_spans {}
 foreach inst [$block getInsts] {
-  if {[dict exists $tie_cells [[$inst getMaster] getName]]} {
+  if {[dict exists $tie_cells [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     lappend ties $inst
   }
 }
@@ -636,6 +669,7 @@ foreach tie $ties {
   }
 }
 lappend report [format "tie cells %s, largest span %.0f um" $tie_count [tcl::mathfunc::max 0.0 {*}$tie_spans]]
+lappend report "spare flops on no chain $spare_flops"
 
 connect_supplies
 check_supplies

@@ -160,6 +160,55 @@ set tie_cells {sg13g2_tiehi high sg13g2_tielo low}
 set tie_fanout 8
 set tie_gap 40.0
 
+# SPARE CELLS
+# Groups of spares for metal-only ECOs, inserted after global placement.
+# Every instance of a group is named with the prefix, so that the checks can
+# count spares apart.
+set spare_prefix spare_
+# Kind, master and count in each group: the scan flop, gates and buffer that
+# the netlist uses most, with the tree's clock buffer and the clock gate
+set spare_mix {
+  flop         sg13g2_sdfrbpq_1 2
+  nand2        sg13g2_nand2_1   2
+  nor2         sg13g2_nor2_1    2
+  inv          sg13g2_inv_1     2
+  xnor2        sg13g2_xnor2_1   2
+  mux2         sg13g2_mux2_1    1
+  oai21        sg13g2_o21ai_1   1
+  aoi21        sg13g2_a21oi_1   1
+  buffer       sg13g2_buf_2     2
+  clock_buffer sg13g2_buf_8     1
+  clock_gate   sg13g2_slgcp_1   1
+}
+# Flops and the clock gate are tied low, so that the flops stay in reset and
+# take no clock; the gates' inputs are tied high. Each tie net keeps one load
+# of the fanout limit free for the constants that an ECO needs.
+set spare_sequential_kinds {flop clock_gate}
+set spare_tie_loads 7
+# A group centre every pitch {x y} in microns over the rows, where its
+# footprint clears the macros and their keep-outs
+set spare_pitch {310.0 230.0}
+set spare_footprint {48.0 15.12}
+# More groups beside the register file, the checker and the read buffer,
+# each spot taking this many at this spacing in x
+set spare_spots {
+  register_file u_regs.*
+  checker       u_checker.*
+  read_buffer   u_ebr.u_sram.u_macro
+}
+set spare_spot_groups 2
+set spare_spot_step 64.0
+# Spare area against standard-cell area, in percent
+set spare_share_range {1.0 2.0}
+# A spare flop joins a clock tree, its reset and the scan enable by metal at
+# a net with a free load under the fanout limit, directly at a leaf or a
+# level up through the group's clock buffer or buffer. A group serves the
+# clocks that have a register within the clock reach, and the check holds it
+# within each tree's reach of such a net. Resets and the enable are timed as
+# data, the enable in shift at scan_clk, so they may take a longer wire
+# through the group's buffer than a clock.
+set spare_reach {clock 150 reset 700 scan_enable 250}
+
 # PLACEMENT
 set place_density 0.60
 set place_seed 1
