@@ -8,7 +8,7 @@ file mkdir $census_dir
 # database has a newer schema than OpenROAD reads. Every stage gets a
 # database of its own, so that the stages can be compared.
 set stages {
-  1_floorplan 2_scan_swap 3_power_grid 4_global_place 5_scan_stitch 6_detail_place
+  1_floorplan 2_scan_swap 3_power_grid 4_global_place 4_spare_cells 5_scan_stitch 6_detail_place
   8_cts 9_global_route 10_route 11_eco final
 }
 set lefs [concat [list $tech_lef $cell_lef] $macro_lefs]
@@ -28,8 +28,8 @@ proc read_stage {stage} {
 }
 
 # CLASSES
-# Told by master first, then by the names that the flow's commands give
-# the cells they add
+# Told by the spare prefix first, then by master, then by the names that
+# the flow's commands give the cells they add
 set buffer_patterns {sg13g2_buf_* sg13g2_inv_*}
 
 proc is_buffer {master} {
@@ -42,6 +42,9 @@ proc is_buffer {master} {
 }
 
 proc cell_class {name master} {
+  if {[string match $::spare_prefix* $name]} {
+    return spare
+  }
   switch -glob -- $master {
     RM_IHPSG13_* {return macro}
     sg13g2_fill_* - sg13g2_decap_* {return fill}
@@ -58,7 +61,7 @@ proc cell_class {name master} {
   return repair
 }
 
-set classes {scan_swap clock_tree port_buffer scan_enable repair resize hold antenna tie fill}
+set classes {scan_swap clock_tree port_buffer scan_enable repair resize hold antenna tie spare fill}
 
 # INSTANCES BY STAGE
 # For each stage: name -> master, and the stage where each name first
@@ -131,16 +134,22 @@ foreach stage $stages {
   }
   lappend census $stage [list $added $removed $resized $area]
 
-  # Cells without macros and fill
+  # Cells without macros and fill, spares apart
   set count 0
   set cell_area 0.0
+  set spare_count 0
+  set spare_area 0.0
   dict for {name master} $current {
-    if {[cell_class $name $master] ni {macro fill}} {
+    set class [cell_class $name $master]
+    if {$class eq "spare"} {
+      incr spare_count
+      set spare_area [expr {$spare_area + [dict get $master_area $master]}]
+    } elseif {$class ni {macro fill}} {
       incr count
       set cell_area [expr {$cell_area + [dict get $master_area $master]}]
     }
   }
-  lappend totals $stage [list $count $cell_area]
+  lappend totals $stage [list $count $cell_area $spare_count $spare_area]
 
   set previous $current
   if {$stage ne [lindex $stages end]} {
@@ -165,9 +174,9 @@ foreach {stage figures} $census {
   }
 }
 lappend lines ""
-lappend lines [format "%-16s %7s %12s" stage cells area_um2]
+lappend lines [format "%-16s %7s %12s %7s %12s" stage cells area_um2 spares spare_um2]
 foreach {stage figures} $totals {
-  lappend lines [format "%-16s %7d %12.1f" $stage {*}$figures]
+  lappend lines [format "%-16s %7d %12.1f %7d %12.1f" $stage {*}$figures]
 }
 set handle [open $census_dir/cell_census.txt w]
 puts $handle [join $lines \n]
@@ -392,9 +401,14 @@ set tie_fanout 0
 set walk_cells [dict create]
 set walk_loads 0
 set walk_depth 0
+set spare_ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_tie* $master]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_ties
     continue
   }
   dict incr tie_masters $master
@@ -408,6 +422,7 @@ foreach inst [$block getInsts] {
 set buffer_count [tcl::mathop::+ 0 {*}[dict values $walk_cells]]
 lappend lines [format "tie cells %d (%s) with %d loads, largest fanout %d, buffers behind them %d %s" \
   [tcl::mathop::+ 0 {*}[dict values $tie_masters]] $tie_masters $walk_loads $tie_fanout $buffer_count $walk_cells]
+lappend lines "spare tie cells $spare_ties, counted with the spares"
 
 set walk_cells [dict create]
 set walk_loads 0

@@ -67,6 +67,7 @@ def main():
     parser.add_argument("tables", help="folder with one MODE_CORNER folder per timing session")
     parser.add_argument("--insertion-limit", type=float, default=2.7)
     parser.add_argument("--skew-limit", type=float, default=0.6)
+    parser.add_argument("--spares", help="the hand-off list of spares, whose flops must be no clock sink")
     arguments = parser.parse_args()
 
     if not table_sessions(arguments.tables):
@@ -86,6 +87,25 @@ def main():
         failures += len(problems)
         verdict = "FAIL " + ", ".join(problems) if problems else "ok"
         print(f"{session:<12} {tree:<10} {count:>6} {insertion:>13.3f} {skew:>8.3f} {macro_text:>15}  {verdict}")
+
+    # Spare flops take no clock, so no table may hold one of their pins
+    if arguments.spares:
+        with open(arguments.spares) as handle:
+            handle.readline()
+            spares = {row["instance"]: row["kind"] for row in csv.DictReader(handle)}
+        flops = sum(1 for kind in spares.values() if kind == "flop")
+        clocked = set()
+        for session in table_sessions(arguments.tables):
+            for row in read_table(os.path.join(arguments.tables, session, "clock_pins.tsv")):
+                instance = row["pin"].rsplit("/", 1)[0]
+                if instance in spares:
+                    clocked.add(row["pin"])
+        if clocked:
+            print(f"FAIL spare pins on a clock network: {', '.join(sorted(clocked)[:4])} ({len(clocked)} in all)")
+            failures += 1
+        else:
+            print(f"spares: {flops} spare flops and {len(spares) - flops} other spares listed, none on a clock network "
+                  "in any session, so none is counted above")
 
     for clock in FUNCTIONAL_CLOCKS:
         if clock not in domain.values():

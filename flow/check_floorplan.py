@@ -212,18 +212,42 @@ def check_layers(layout, settings, report):
             report.fail("settings", f"the layout has shapes on {layer}")
 
 
-def check_utilization(layout, masters, settings, report):
+def spare_area(layout, masters, settings):
+    """Spares are inserted after global placement; their area comes from the placed layout."""
+    prefix = settings.get("spare_prefix", "spare_")
+    count = 0
+    area = 0.0
+    for name, component in layout["components"].items():
+        if name.startswith(prefix):
+            width, height = masters[component["master"]]["size"]
+            count += 1
+            area += width * height
+    return count, area
+
+
+def check_utilization(layout, masters, settings, report, placed=None):
     units = layout["units"]
     left, bottom, right, top = core_box(layout)
     core_area = (right - left) * (top - bottom) / units / units
     used = 0.0
+    prefix = settings.get("spare_prefix", "spare_")
     for name, component in layout["components"].items():
+        if name.startswith(prefix):
+            report.fail("utilization", f"spare {name} stands in the global placement")
+            continue
         width, height = masters[component["master"]]["size"]
         used += width * height
     utilization = used / core_area
     target = float(settings["target_utilization"])
     tolerance = float(settings["utilization_tolerance"])
-    report.note("utilization", f"{utilization:.4f} (cells and macros {used:.0f} um2 over core {core_area:.0f} um2)")
+    report.note("utilization", f"{utilization:.4f} without spares (cells and macros {used:.0f} um2 over core "
+                f"{core_area:.0f} um2)")
+    values = [utilization]
+    if placed is not None:
+        count, area = spare_area(placed, masters, settings)
+        values.append((used + area) / core_area)
+        report.note("utilization", f"{values[-1]:.4f} with the {count} spares of the placed layout ({area:.0f} um2), "
+                    "which are inserted after global placement and counted apart")
     width = (right - left) / units
     height = (top - bottom) / units
     frozen = settings.get("frozen_core", [])
@@ -233,10 +257,13 @@ def check_utilization(layout, masters, settings, report):
         if abs(width - frozen_width) > 0.005 or abs(height - frozen_height) > 0.005:
             report.fail("utilization", f"core {width:.2f} x {height:.2f} um is not the outline fixed at RTL freeze, "
                         f"{frozen_width:.2f} x {frozen_height:.2f} um")
-        if utilization > target + tolerance:
-            report.fail("utilization", f"{utilization:.4f} is over {target} + {tolerance} in the frozen outline")
-    elif abs(utilization - target) > tolerance:
-        report.fail("utilization", f"{utilization:.4f} is outside {target} +- {tolerance}")
+        for value in values:
+            if value > target + tolerance:
+                report.fail("utilization", f"{value:.4f} is over {target} + {tolerance} in the frozen outline")
+    else:
+        for value in values:
+            if abs(value - target) > tolerance:
+                report.fail("utilization", f"{value:.4f} is outside {target} +- {tolerance}")
     aspect = float(settings["aspect_ratio"])
     if abs(width / height - aspect) > 0.02 * aspect:
         report.fail("utilization", f"core {width:.2f} x {height:.2f} um is not {aspect}:1")
@@ -488,6 +515,8 @@ def check_chains(layout, masters, settings, report):
     chain_clocks = dict(zip(settings["scan_chain_clocks"][0::2], settings["scan_chain_clocks"][1::2]))
     pin_net, drivers, loads = build_connectivity(layout, masters)
     flops = {name for name, component in layout["components"].items() if component["master"] in scan_masters}
+    # Spare flops are walked like the others, so that one on a chain is found
+    spares = {name for name in flops if name.startswith(settings.get("spare_prefix", "spare_"))}
     domains = {name: clock_of(name, layout, masters, pin_net, drivers, scan_masters) for name in flops}
     seen = set()
     scan_in = settings["scan_in_port"]
@@ -537,9 +566,13 @@ def check_chains(layout, masters, settings, report):
         if chain and first_stage(chain[-1], layout, masters, pin_net, drivers, flops, domains):
             report.fail("chains", f"chain {index} ends on a synchroniser's first stage {chain[-1]}")
         report.note("chains", f"chain {index} {clock} {len(chain)} flops")
-    missing = flops - seen
+    missing = flops - spares - seen
     if missing:
         report.fail("chains", f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    if spares & seen:
+        report.fail("chains", f"{len(spares & seen)} spare flops on a chain, such as {sorted(spares & seen)[0]}")
+    report.note("chains", f"{len(spares - seen)} spare flops on no chain, apart from the "
+                f"{len(flops - spares)} scan flops")
     fanout = len(loads.get(pin_net.get(("PIN", settings["scan_enable_port"])), []))
     if fanout > int(settings["scan_enable_fanout"]):
         report.fail("chains", f"{settings['scan_enable_port']} drives {fanout} pins without a buffer tree")
@@ -580,17 +613,17 @@ def main():
 
     if "settings" in checks:
         check_settings(settings, report)
+    placed_checks = [check for check in checks if check in ("macros", "halos", "pins", "rc_logic", "chains")]
+    layout = read_def(arguments.placed) if arguments.placed else None
     if "utilization" in checks:
         if not arguments.global_placement:
             report.fail("utilization", "no global placement DEF given")
         else:
-            check_utilization(read_def(arguments.global_placement), masters, settings, report)
-    placed_checks = [check for check in checks if check in ("macros", "halos", "pins", "rc_logic", "chains")]
+            check_utilization(read_def(arguments.global_placement), masters, settings, report, layout)
     if placed_checks or "settings" in checks:
         if not arguments.placed:
             report.fail("placed", "no placed DEF given")
         else:
-            layout = read_def(arguments.placed)
             if "settings" in checks:
                 check_layers(layout, settings, report)
             for check in placed_checks:

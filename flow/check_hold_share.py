@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--slack", action="append", default=[], help="slack.txt of each typical-corner session")
     parser.add_argument("--limit", type=float, default=10.0, help="percent of standard-cell area")
     parser.add_argument("--report", help="also write the report, with the cells by master, to this file")
+    parser.add_argument("--spare-prefix", default="spare_", help="names of the spare cells, which are counted apart")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -98,8 +99,11 @@ def main():
             kind_of[name] = "macro" if "macro" in ends else "port" if "port" in ends else "other"
 
     # AREA
+    # Spares are neither hold cells nor part of the standard-cell area
     standard = 0.0
     hold = 0.0
+    spare_count = 0
+    spare_area = 0.0
     kinds = {kind: [0, 0.0] for kind in ("macro", "port", "other")}
     masters = {}
     missing = set()
@@ -108,6 +112,10 @@ def main():
             continue
         if master not in sizes:
             missing.add(master)
+            continue
+        if name.startswith(arguments.spare_prefix):
+            spare_count += 1
+            spare_area += sizes[master]
             continue
         standard += sizes[master]
         if is_hold_cell(name, master):
@@ -124,11 +132,12 @@ def main():
 
     share = 100.0 * hold / standard
     lines = [f"{'cells':<34} {'count':>7} {'area_um2':>12} {'share_pct':>10}"]
-    lines.append(f"{'standard cells (no fill)':<34} {'':>7} {standard:>12.1f} {100.0:>10.2f}")
+    lines.append(f"{'standard cells (no fill, no spares)':<34} {'':>7} {standard:>12.1f} {100.0:>10.2f}")
     lines.append(f"{'hold buffers and delay cells':<34} {sum(k[0] for k in kinds.values()):>7} {hold:>12.1f} {share:>10.2f}")
     for kind, label in (("macro", "at SRAM inputs"), ("port", "at output ports"), ("other", "at registers")):
         count, area = kinds[kind]
         lines.append(f"{'  ' + label:<34} {count:>7} {area:>12.1f} {100.0 * area / standard:>10.2f}")
+    lines.append(f"{'spare cells, not counted':<34} {spare_count:>7} {spare_area:>12.1f} {'-':>10}")
     by_master = [f"{'  ' + master:<34} {count:>7} {area:>12.1f} {100.0 * area / standard:>10.2f}"
                  for master, (count, area) in sorted(masters.items())]
 
@@ -152,7 +161,7 @@ def main():
     if arguments.report:
         with open(arguments.report, "w") as handle:
             handle.write(f"Hold buffers and delay cells in {arguments.netlist}\n\n")
-            handle.write("\n".join(lines[:3]) + "\n\nBy where they end\n" + "\n".join(lines[3:6]) + "\n")
+            handle.write("\n".join(lines[:3]) + "\n" + lines[6] + "\n\nBy where they end\n" + "\n".join(lines[3:6]) + "\n")
             handle.write("\nBy cell master\n" + "\n".join(by_master) + "\n")
             handle.write(f"\nTypical-corner hold slack\n{'session':<34} {'ns':>7}\n" + "\n".join(slacks) + "\n")
             handle.write(f"\n{verdict}\n")

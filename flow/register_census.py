@@ -735,8 +735,14 @@ def census(design, arguments):
     gates = {}
     macros = {}
     clock_cells = set()
+    # Spares take no clock and are counted apart
+    design.spare_prefix = arguments.spare_prefix
+    design.spares = collections.Counter()
     for name, (master, pins, line) in design.netlist.instances.items():
         role = design.roles[name]
+        if name.startswith(arguments.spare_prefix):
+            design.spares[role] += 1
+            continue
         if role == "gate":
             gates[name] = tracer.trace(design.pin(name, "CLK"), name)
             clock_cells.update(gates[name].cells)
@@ -752,7 +758,7 @@ def census(design, arguments):
             latches.append((name, master, design.pin(name, enable_pin)))
 
     for name, (master, pins, line) in design.netlist.instances.items():
-        if design.roles[name] != "flop":
+        if design.roles[name] != "flop" or name.startswith(arguments.spare_prefix):
             continue
         clock_net = design.pin(name, "CLK")
         if clock_net is None or clock_net.startswith("1'b"):
@@ -956,6 +962,9 @@ def power_tables(design, registers, latches, gates, macros, clock_cells, path):
     dynamic = collections.defaultdict(float)
     cells = collections.Counter()
     leakage = 0.0
+    for name in instances:
+        if name.startswith(design.spare_prefix):
+            part_of[name] = "spare cells"
     for name, (cell, power_dynamic, power_leakage) in power.items():
         part = part_of.get(name, "tie and fill cells" if design.roles[name] in ("tie", "physical") else "other logic")
         dynamic[part] += power_dynamic
@@ -967,7 +976,7 @@ def power_tables(design, registers, latches, gates, macros, clock_cells, path):
         ("Clock network", ["clock buffers, trunk", "clock buffers, leaves", "clock buffers, below gates",
                            "clock gates", "clock multiplexers"]),
         ("Sequential", list(CLASSES) + ["latches"]),
-        ("Combinational", ["feedback multiplexers", "other logic", "tie and fill cells"]),
+        ("Combinational", ["feedback multiplexers", "other logic", "tie and fill cells", "spare cells"]),
         ("Macro", ["SRAM macros"]),
     ]
     part_rows = []
@@ -1068,6 +1077,7 @@ def main():
                         help="names of synchroniser stages")
     parser.add_argument("--cone-limit", type=int, default=20000, help="cells searched for a register's feedback")
     parser.add_argument("--leaf-limit", type=int, default=14, help="inputs of a feedback multiplexer that are evaluated")
+    parser.add_argument("--spare-prefix", default="spare_", help="names of the spare cells, which are counted apart")
     arguments = parser.parse_args()
 
     try:
@@ -1107,6 +1117,9 @@ def main():
     print(f"{number(len(registers))} registers, {len(latches)} latches, {len(gates)} clock gates, "
           f"{len(macros)} SRAM macros (not counted)")
     print(f"Functional clocks: {', '.join(clocks)}; test clock: {', '.join(test_clocks) or 'none'}")
+    spare_total = sum(design.spares.values())
+    print(f"Spare cells, not counted: {spare_total}" + (" (" + ", ".join(
+        f"{role} {count}" for role, count in sorted(design.spares.items())) + ")" if spare_total else ""))
     print()
     print(table(headers, clock_rows))
     print()
