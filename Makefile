@@ -40,7 +40,8 @@ $(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins_1_
 $(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb flow/pdn_grid.tcl,$(PNR_DIR)/3_power_grid.odb))
 $(eval $(call stage,4_global_place,place,$(PNR_DIR)/3_power_grid.odb $(PNR_SDC),$(PNR_DIR)/4_global_place.odb))
-$(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_global_place.odb $(PNR_SDC),$(PNR_DIR)/5_scan_stitch.odb))
+$(eval $(call stage,4_spare_cells,spare_cells,$(PNR_DIR)/4_global_place.odb,$(PNR_DIR)/4_spare_cells.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch,$(PNR_DIR)/4_spare_cells.odb $(PNR_SDC),$(PNR_DIR)/5_scan_stitch.odb))
 $(eval $(call stage,6_detail_place,detail_place,$(PNR_DIR)/5_scan_stitch.odb $(PNR_SDC),$(PNR_DIR)/6_detail_place.odb))
 $(eval $(call stage,7_placed_timing,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC),$(PNR_DIR)/reports/func_placed_timing_summary.txt))
 $(eval $(call stage,7_placed_timing_shift,timing,$(PNR_DIR)/6_detail_place.odb $(PNR_SHIFT_SDC),$(PNR_DIR)/reports/shift_placed_timing_summary.txt,FLOW_SDC=$(PNR_SHIFT_SDC) FLOW_MODE=shift))
@@ -51,11 +52,12 @@ $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PN
 $(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/spef_corner.py,$(PNR_DIR)/11_eco.odb))
 $(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
-.PHONY: floorplan scan-swap power-grid global-place scan-stitch detail-place place timing cts global-route route eco final
+.PHONY: floorplan scan-swap power-grid global-place spare-cells scan-stitch detail-place place timing cts global-route route eco final
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan-swap: $(PNR_DIR)/2_scan_swap.odb
 power-grid: $(PNR_DIR)/3_power_grid.odb
 global-place: $(PNR_DIR)/4_global_place.odb
+spare-cells: $(PNR_DIR)/4_spare_cells.odb
 scan-stitch: $(PNR_DIR)/5_scan_stitch.odb
 detail-place: $(PNR_DIR)/6_detail_place.odb
 cts: $(PNR_DIR)/8_cts.odb
@@ -111,7 +113,8 @@ HANDOFF_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(H
 HANDOFF_VIEWS = $(HANDOFF_DIR)/moraine_fmt.gds $(HANDOFF_DIR)/moraine_fmt.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/moraine_fmt_$(corner).lib) \
 	$(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_SPEFS) $(HANDOFF_SDCS) \
-	$(HANDOFF_DIR)/pin_order.tcl $(HANDOFF_DIR)/pin_order.tsv $(HANDOFF_DIR)/hold_share.txt
+	$(HANDOFF_DIR)/pin_order.tcl $(HANDOFF_DIR)/pin_order.tsv $(HANDOFF_DIR)/hold_share.txt \
+	$(HANDOFF_DIR)/spare_cells.csv
 VIEW_ENV = $(FLOW_ENV) FLOW_HANDOFF=$(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/moraine_fmt.gds: $(PNR_DIR)/final.gds
@@ -166,6 +169,10 @@ $(HANDOFF_DIR)/hold_share.txt: $(PNR_DIR)/final.odb flow/check_hold_share.py \
 	@mkdir -p $(@D)
 	$(PYTHON3) flow/check_hold_share.py --netlist $(PNR_DIR)/final/moraine_fmt.v --lef $(CELL_LEF) \
 		--slack $(CHECK_DIR)/func_typ/slack.txt --slack $(CHECK_DIR)/shift_typ/slack.txt --report $@
+
+$(HANDOFF_DIR)/spare_cells.csv: $(PNR_DIR)/spare_cells.csv
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The manifest is written on every call, since the commit can change where
 # no view does
@@ -502,6 +509,47 @@ SKEW_MARGIN ?= 0.05
 domain-skew:
 	$(PYTHON3) flow/domain_skew.py $(SIGNOFF_RUN_DIR) --out $(SKEW_DIR) --margin $(SKEW_MARGIN) --jobs 3
 
+# SPARE CELLS
+# The hand-off list of spares, from the spare stage's record and the final
+# DEF, and the check that finds each listed spare placed, unloaded and tied
+# there, with a free load on each tree near its group. CI checks the placed
+# layout, before the clock trees.
+SPARE_LIST = $(PNR_DIR)/spare_cells.csv
+SPARE_PLACED_LIST = $(PNR_DIR)/spare_cells_placed.csv
+CHECK_SPARES = $(PYTHON3) flow/check_spares.py --settings flow/settings.tcl
+
+$(SPARE_LIST): $(PNR_DIR)/final.odb flow/spare_list.py
+	$(PYTHON3) flow/spare_list.py --record $(PNR_DIR)/spare_cells.tsv --def $(PNR_DIR)/final.def --output $@
+
+$(SPARE_PLACED_LIST): $(PNR_DIR)/6_detail_place.odb flow/spare_list.py
+	$(PYTHON3) flow/spare_list.py --record $(PNR_DIR)/spare_cells.tsv --def $(PNR_DIR)/6_detail_place.def --output $@
+
+.PHONY: spare-list spare-check spare-check-placed spare-check-bad
+spare-list: $(SPARE_LIST)
+
+spare-check: $(SPARE_LIST) flow/check_spares.py
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_SPARES) --list $(SPARE_LIST) --def $(PNR_DIR)/final.def --report $(CHECK_DIR)/spare_cells.txt
+
+spare-check-placed: $(SPARE_PLACED_LIST) flow/check_spares.py
+	$(CHECK_SPARES) --placed --list $(SPARE_PLACED_LIST) --def $(PNR_DIR)/6_detail_place.def \
+		--report $(PNR_DIR)/reports/spare_check_placed.txt
+
+# The placed layout with a spare flop's clock pin moved from its tie to the
+# scan enable, a spare gate's output on the scan enable and a spare
+# unplaced must fail the check, each for its own reason
+SPARE_BAD_DIR = $(PNR_DIR)/spare_bad
+
+spare-check-bad: $(SPARE_PLACED_LIST) flow/check_spares.py tests/cases/spare_cells_edited.py
+	@mkdir -p $(SPARE_BAD_DIR)
+	$(PYTHON3) tests/cases/spare_cells_edited.py $(PNR_DIR)/6_detail_place.def $(SPARE_BAD_DIR)/placed.def \
+		--move-pin spare_00_flop_0 CLK scan_en --move-pin spare_01_nand2_0 Y scan_en --unplace spare_02_inv_0
+	! $(CHECK_SPARES) --placed --list $(SPARE_PLACED_LIST) --def $(SPARE_BAD_DIR)/placed.def > $(SPARE_BAD_DIR)/check.log
+	grep -q '^FAIL  tied: spare_00_flop_0/CLK is on scan_en, listed spare_00_tie_low_0_net$$' $(SPARE_BAD_DIR)/check.log
+	grep -q '^FAIL  unloaded: spare_01_nand2_0/Y drives .* on scan_en$$' $(SPARE_BAD_DIR)/check.log
+	grep -q '^FAIL  placed: spare_02_inv_0 is UNPLACED$$' $(SPARE_BAD_DIR)/check.log
+	@echo "the spare off its tie, the loaded spare and the unplaced spare were caught"
+
 # CHECKS
 CHECK_FLOORPLAN = $(PYTHON3) flow/check_floorplan.py --settings flow/settings.tcl
 
@@ -546,14 +594,15 @@ $(foreach mode,func shift,$(foreach corner,slow typ fast,$(eval $(call check_ses
 FLOORPLAN_GLOBAL ?= $(PNR_DIR)/4_global_place.def
 FLOORPLAN_PLACED ?= $(PNR_DIR)/6_detail_place.def
 
-signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(FLOORPLAN_GLOBAL) $(FLOORPLAN_PLACED)
+signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(FLOORPLAN_GLOBAL) $(FLOORPLAN_PLACED) $(SPARE_LIST)
 	@status=0; \
-	$(PYTHON3) flow/check_clock_tree.py $(CHECK_DIR) || status=1; \
+	$(PYTHON3) flow/check_clock_tree.py $(CHECK_DIR) --spares $(SPARE_LIST) || status=1; \
 	$(PYTHON3) flow/check_clock_slew.py $(CHECK_DIR) --constraints func=$(PNR_SDC) shift=$(PNR_SHIFT_SDC) || status=1; \
 	$(PYTHON3) flow/check_hold_share.py --netlist $(PNR_DIR)/final/moraine_fmt.v --lef $(CELL_LEF) \
 		--slack $(CHECK_DIR)/func_typ/slack.txt --slack $(CHECK_DIR)/shift_typ/slack.txt || status=1; \
 	$(PYTHON3) flow/check_top_metal.py $(PNR_DIR)/final.gds || status=1; \
 	$(CHECK_FLOORPLAN) --global-placement $(FLOORPLAN_GLOBAL) --placed $(FLOORPLAN_PLACED) || status=1; \
+	$(MAKE) --no-print-directory spare-check || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	$(MAKE) --no-print-directory handoff-views-check || status=1; \
 	exit $$status
@@ -574,6 +623,7 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 	! $(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef,tests/cases/handoff_sdc_sourced/moraine_fmt.sdc,$(CHECK_DIR)/cases/handoff_sdc_sourced.log)
 	grep -q "constraints source /opt/signoff/sdc.tcl" $(CHECK_DIR)/cases/handoff_sdc_sourced.log
 	$(MAKE) --no-print-directory handoff-views-check-bad
+	$(MAKE) --no-print-directory spare-check-bad
 	@echo "each own check failed on its bad input"
 
 # HAND-OFF LEF PINS
@@ -677,7 +727,7 @@ ci-signoff:
 
 ci-layout:
 	$(call ci_step,$@,$(MAKE) --no-print-directory ci-flow check-floorplan check-floorplan-cases gated-share register-census-bad \
-		hazard-lookup-check hazard-lookup-check-bad)
+		hazard-lookup-check hazard-lookup-check-bad spare-check-placed spare-check-bad)
 
 ci-equivalence: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory equivalence hazard-compare-equivalence hazard-compare-equivalence-bad)
