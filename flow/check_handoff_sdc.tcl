@@ -25,7 +25,31 @@ rename source {}
 rename plain_source source
 
 # ENDPOINTS
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+
+# Spare flops take no clock: their clock pins are counted apart, and any
+# other unclocked pin is a warning as before
+with_output_to_variable unclocked {check_setup -verbose -no_clock}
+set spare_pins {}
+set other_pins {}
+foreach line [split $unclocked \n] {
+  set pin [string trim $line]
+  if {$pin eq "" || [string match Warning:* $pin]} {
+    continue
+  }
+  if {[string match $spare_prefix* $pin]} {
+    lappend spare_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+if {[llength $other_pins] > 0} {
+  puts "Warning: There are [llength $other_pins] unclocked register/latch pins."
+  foreach pin $other_pins {
+    puts "  $pin"
+  }
+}
+puts [format "HANDOFF-SDC %-5s %-4s %d spare clock pins unclocked, counted apart" $check_mode $check_corner [llength $spare_pins]]
 
 # SLACK
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
