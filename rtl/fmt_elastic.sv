@@ -146,14 +146,33 @@ module fmt_elastic #(
   logic                         read_run;
   logic                         read_rst_n_previous;
   logic                         read_clear_start_n;
+  logic                         read_peer_synced;
+  logic                         read_live_across;  // live flag sent to the writing end
 
   assign read_rst_n = read_core_rst_n & read_rc_rst_n;
 
-  // With CLOSE_ON_RESET the clear waits until the writing end is seen frozen,
-  // because the marks that it queued last are counted only then.
+  // With CLOSE_ON_RESET the reading end takes the writing end as live only once
+  // it has seen its flag while running itself (read_linked), and the writing end
+  // runs only after read_linked crosses. The clear then waits until the writing
+  // end is seen frozen, because the marks that it queued last are counted only
+  // then. Unlinked, the reading end clears at once, as nothing can be queued.
   if (CLOSE_ON_RESET) begin : g_clear_after_peer
+    logic read_linked;
+
+    always_ff @(posedge read_clk or negedge read_clear_n) begin
+      if (!read_clear_n) begin
+        read_linked <= 1'b0;
+      end else begin
+        read_linked <= read_linked | (read_rst_n & read_peer_synced);
+      end
+    end
+
+    assign read_peer_live = read_linked & read_peer_synced;
+    assign read_live_across = read_linked;
     assign read_clear_start_n = read_rst_n | read_peer_live;
   end else begin : g_clear_at_reset
+    assign read_peer_live = read_peer_synced;
+    assign read_live_across = read_live;
     assign read_clear_start_n = read_rst_n;
   end
 
@@ -188,7 +207,7 @@ module fmt_elastic #(
   ) u_write_peer_sync (
     .clk   (write_clk),
     .rst_n (write_clear_n),
-    .d     (read_live),
+    .d     (read_live_across),
     .q     (write_peer_live)
   );
 
@@ -199,7 +218,7 @@ module fmt_elastic #(
     .clk   (read_clk),
     .rst_n (read_clear_n),
     .d     (write_live),
-    .q     (read_peer_live)
+    .q     (read_peer_synced)
   );
 
   // ---------------------------------------------------------------------------
