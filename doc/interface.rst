@@ -668,7 +668,9 @@ END delivered at the core side by p+2              The record keeps its own verd
 A record open and the next one's START queued      Two error ENDs in order, two framing_error verdicts on the two
 behind its END (design review E1)                  descriptors, and CNT_RECORD_CUT counts two, at p+4 and s+3.
 Two resets in a row                                The second reset closes only records taken at the pins after
-                                                   the first was released, and with none it gives no END.
+                                                   the first was released, and with none it gives no END. Each
+                                                   pulse needs its minimum length, and the time between them
+                                                   has no minimum.
 rc_rst_n in write mode                             nrz_rx_ready is already low, so no read record is met and no
                                                    END is given. A write sector whose record had started is
                                                    logged as lost, as in every revision.

@@ -712,7 +712,10 @@ With the reset synchronisers, the write buffer's core end clears at most 11 core
 rc end at most 5 rc_clk cycles after it. The read buffer's rc end clears at most 10 rc_clk cycles after the pin,
 and its core end at most 285 ns after it at 40 MHz and 185 ns at 80 MHz (see Minimum length). After the release
 each end runs only once it sees the other end's live flag high through a synchroniser, so neither port takes a
-transfer before both ends are out of reset. In scan_mode the clear follows the reset directly.
+transfer before both ends are out of reset. In revision 2 the read buffer's core end sends back a linked flag
+instead of its live flag. It rises once the core end, out of reset, has seen the rc end's live flag, so the rc end
+takes no record before the core end will wait for its freeze (see Record marks, Reset ENDs). In scan_mode the
+clear follows the reset directly.
 
 The one exception to synchronised assertion is bc_full, whose port register is set at once by the core_rst_n
 pin, because the band cache must stop pushing before any clock edge. It drives only the port.
@@ -929,6 +932,13 @@ many the queue holds:
   cycle. In the cycle in which it first sees the writing end's live flag low, it adds every START mark between
   its mark read pointer and the final mark pointer, and closes those records the same way. Only then does its
   clear start, eight cycles later, which leaves room for three more ENDs.
+* The reading end sets its linked flag at the first core_clk edge at which it is out of reset and sees the
+  writing end's live flag high, and keeps it until its clear. The writing end runs, and nrz_rx_ready can rise,
+  only once the linked flag has crossed its own synchroniser. A reading end that freezes unlinked therefore
+  has no START queued and none can follow, so it treats the writing end as frozen, counts at once and clears.
+  A linked reading end waits for the live flag to fall, as above. Without the linked flag, a second reset
+  that reached the reading end before it saw the writing end live after the first release would clear the
+  reading end while the writing end took a record (design review F1).
 
 Each reset END is read_end with read_end_error. An END for a record that the checker has open cuts it. An END
 for a record whose first transfer never reached the checker arrives with no record open, and the checker takes
@@ -941,8 +951,8 @@ each. A reset that finds no open record and no queued START gives no END, and re
 
 With q the rc_clk edge at which the first stage of rc_rst_n's rc_clk synchroniser takes the low pin, p the
 core_clk edge at which the first stage of its core_clk synchroniser takes it (each one edge later if that stage
-resolves late), and s the core_clk edge at which the reading end first sees the writing end's live flag low,
-the reset path runs as follows:
+resolves late), and s the core_clk edge at which the reading end first sees the writing end's live flag low
+(p+2 if the reading end freezes unlinked), the reset path runs as follows:
 
 =========== ======== ===============================================================================================
 Edge        Clock    Step
@@ -959,7 +969,7 @@ p+5         core_clk bm_vd_valid with the record's framing_error verdict, two ed
                      record whose first transfer the checker had not taken)
 p+5 or p+6  cpu_clk  IRQ_STATUS[8] is set at the first cpu_clk edge after p+4
 p+7 or p+8  cpu_clk  reg_irq rises if IRQ_ENABLE[8] is set
-s           core_clk The synchronised live flag is low, two or three core_clk edges after q+6
+s           core_clk The synchronised live flag is low, two or three core_clk edges after q+6, or p+2 unlinked
 s+1         core_clk The queued START marks are added to the count of open records
 s+2         core_clk END with error for the first record still open, then every other edge
 s+3         core_clk CNT_RECORD_CUT and its toggle load
@@ -970,9 +980,14 @@ s+8         core_clk The reading end is cleared
 =========== ======== ===============================================================================================
 
 s comes 83 to 123 ns after the pin at 80 MHz and at most 223 ns after it at 40 MHz (see Minimum length). After
-the release, nrz_rx_ready rises only when both ends are live and the checker has a bank reserved for the next
-record, so every later record takes its own descriptor, the band read ends with BAND_DONE, and write intake
-opens again when read mode ends, without a core reset.
+the release, nrz_rx_ready rises only when the writing end is live, sees the reading end's linked flag and the
+checker has a bank reserved for the next record, so every later record takes its own descriptor, the band read
+ends with BAND_DONE, and write intake opens again when read mode ends, without a core reset.
+
+Two resets in a row need no shortest time between them, only the minimum length of each pulse. A reset that
+reaches the reading end before it is linked finds no record taken since the last clear, and one that reaches
+it linked is the case above. If either end misses the high time between the pulses, that end stays cleared
+and the other end is never linked, so neither takes a record.
 
 In design review E1's probe case (a band of three, LBAs 60h to 62h, and rc_rst_n low for 400 ns from the rc_clk
 edge after the pins take the first transfer of 61h), 60h is open with its last transfers and its END still in
@@ -1144,7 +1159,8 @@ fmt_elastic (u_ebr)    One reset END for a record open from the pop  CLOSE_ON_RE
                        cycles after the freeze, the rc end 2.        seen frozen, one error END for each (Record
                                                                      marks, Reset ENDs). The live flag falls three
                                                                      edges after the freeze and the rc end clears
-                                                                     five after it.
+                                                                     five after it. The core end sends back a
+                                                                     linked flag in place of its live flag.
 fmt_elastic (u_ebw)    As released                                   Unchanged (CLOSE_ON_RESET off)
 fmt_regs               ID 32'h4D465401                               ID 32'h4D465402
 fmt_checker            Counts every END with error                   Unchanged. A reset END for a record that it has
@@ -1152,8 +1168,9 @@ fmt_checker            Counts every END with error                   Unchanged. 
                                                                      no record open.
 ====================== ============================================= ===============================================
 
-Revision 2 adds 9 flops to revision 1's 8,020 (synthesis of the revision 2 RTL gives 8,029 registers, against
-8,020 for revision 1's RTL, from ``make synth`` at commits 99cb364 and cf3849d):
+Revision 2 adds 10 flops to revision 1's 8,020 (synthesis of the revision 2 RTL gives 8,030 registers and
+23,180 cells, against 8,020 registers for revision 1's RTL, from ``make synth`` at commits a5f7d08 and
+cf3849d):
 
 =================== ======== ===== =============================================================================
 Unit                Clock    Flops Registers
@@ -1163,11 +1180,12 @@ fmt_elastic (u_ebr) rc_clk   4     g_live_late.write_rst_n_second, which delays 
                                    write_clear_delay[4:2], the writing end's clear from two stages to five
 fmt_elastic (u_ebr) core_clk 3     g_close_all.open_records[2:0] and g_close_all.marks_counted, in place of
                                    record_open
-Total                        9     3 on core_clk and 6 on rc_clk
+fmt_elastic (u_ebr) core_clk 1     g_clear_after_peer.read_linked, the linked flag
+Total                        10    4 on core_clk and 6 on rc_clk
 =================== ======== ===== =============================================================================
 
 The new flops are scan flops in a chain of their own domain, like every flop of the block, so the rc_clk chain
-grows by six and the core_clk chains by three between them.
+grows by six and the core_clk chains by four between them.
 
 Protocol models
 ---------------
