@@ -1169,7 +1169,7 @@ fmt_checker            Counts every END with error                   Unchanged. 
 ====================== ============================================= ===============================================
 
 Revision 2 adds 10 flops to revision 1's 8,020 (synthesis of the revision 2 RTL gives 8,030 registers and
-23,180 cells, against 8,020 registers for revision 1's RTL, from ``make synth`` at commits a5f7d08 and
+23,180 cells, against 8,020 registers for revision 1's RTL, from ``make synth`` at commits d5064d7 and
 cf3849d):
 
 =================== ======== ===== =============================================================================

@@ -299,10 +299,13 @@ set setup_margin 0.2
 # The repair stages read each minimum input delay lower by this, by mode.
 set port_hold_margin {func 0.04 shift 0.07}
 # Hold uncertainty between core_clk and cpu_clk in the repairs: the
-# constraints' 0.05 ns and 0.15 ns that the top may spend as skew between
-# the two clock pins
+# constraints' 0.05 ns and 0.28 ns that the top may spend as skew between
+# the two clock pins. With the repair margin of 0.1 ns the sign-off's
+# slack between them stays over 0.355 ns, so that the skew table keeps
+# release 1.3.1's 0.305 ns allowance after its 0.05 ns margin; at 0.2 ns
+# revision 2's first layout left 0.212 ns.
 set domain_hold_clocks {core_clk cpu_clk}
-set domain_hold_uncertainty 0.2
+set domain_hold_uncertainty 0.33
 # The routed block is timed at the sign-off's extraction corners, the
 # nominal capacitance scaled by these factors
 set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
