@@ -11,6 +11,8 @@ module moraine_fmt_tb;
   real core_period = 8.51;
   real rc_period = 12.5;
   real watchdog_ns = 2.5e6;
+  // revision 1's ID is expected only where the bench runs on release 1.4's RTL as its bad case
+  logic [31:0] id_expected = ID_VALUE;
   bit core_stopped = 1'b0;
   bit rc_stopped = 1'b0;
 
@@ -42,6 +44,7 @@ module moraine_fmt_tb;
     real half;
     if ($value$plusargs("test=%s", name) && name == "rate40")
       rc_period = 25.0;
+    void'($value$plusargs("rc_period_ns=%f", rc_period));
     half = rc_period / 2.0;
     #3.3;
     forever begin
@@ -442,6 +445,10 @@ module moraine_fmt_tb;
     bit refused;
     bit overflow;
     bit cut_counted;
+    bit cut_either;     // closed at the pins before an rc reset, and its END may or may not have crossed
+    bit taken;          // the pins took its first transfer
+    int refusals;
+    longint start_plan; // rc_clk edge of its first transfer, 0 while held, -1 when the sender chooses
     int band;
     bit overwritten;
     logic [63:0] overwritten_value;
@@ -499,6 +506,10 @@ module moraine_fmt_tb;
     record.refused = 1'b0;
     record.overflow = 1'b0;
     record.cut_counted = 1'b0;
+    record.cut_either = 1'b0;
+    record.taken = 1'b0;
+    record.refusals = 0;
+    record.start_plan = -1;
     record.band = -1;
     record.overwritten = 1'b0;
     record.overwritten_value = '0;
@@ -720,6 +731,8 @@ module moraine_fmt_tb;
     if (reads[id].framing_either) begin
       // a reset met the record's end: either outcome is allowed, and the status follows the flags seen
       reads[id].framing = (bm_vd_misdirected === 1'b0 && bm_vd_crc_error === 1'b0) ? reads[id].framing : 1'b0;
+      if (bm_vd_misdirected === 1'b0 && bm_vd_crc_error === 1'b0 && (reads[id].misdirected || reads[id].crc_error))
+        resolve_either(id, 1'b1, 1'b0);
     end
     expect_equal("bm_vd_index", bm_vd_index, 8'(reads[id].index));
     expect_equal($sformatf("bm_vd_misdirected of descriptor %0d", reads[id].index), bm_vd_misdirected,
@@ -805,6 +818,8 @@ module moraine_fmt_tb;
         release_id = -1;
       end else begin
         release_id = release_queue.pop_front();
+        if (reads[release_id].framing_either && reads[release_id].state == READ_JUDGED)
+          resolve_either(release_id, (bm_rd_status & DESC_FRAMING_ERROR) != 0, 1'b1);
         if (reads[release_id].state != READ_JUDGED)
           fail($sformatf("descriptor %0d (LBA %0h) released before its verdict", reads[release_id].index,
                          reads[release_id].lba));
@@ -1086,7 +1101,8 @@ module moraine_fmt_tb;
       if (nrz_rx_start === 1'b1) begin
         if (rx_open_id >= 0)
           close_read(rx_open_id, 1'b0);
-        rx_open_id = rx_sending_id;
+        // a start that meets nrz_rx_ready low opens no record
+        rx_open_id = (nrz_rx_ready === 1'b1) ? rx_sending_id : -1;
         rx_open_count = 0;
       end
       rx_idle_count = 0;
@@ -1325,6 +1341,33 @@ module moraine_fmt_tb;
     nrz_rx_data_drive = 16'($urandom);
   endtask
 
+  // The pins take a record when its first transfer meets nrz_rx_ready high. One taken while rc_rst_n is low is
+  // cut by that reset. Only a planned start can meet nrz_rx_ready low without breaking the protocol, and the
+  // read channel then sends the record again after the release.
+  function automatic void note_read_start(int id);
+    if (reads[id].refused || reads[id].state != READ_SENDING)
+      return;
+    reads[id].taken = (nrz_rx_ready === 1'b1);
+    if (reads[id].taken) begin
+      if (rc_rst_n !== 1'b1)
+        cut_read(id);
+      return;
+    end
+    if (reads[id].start_plan < 0)
+      return;
+    trace($sformatf("first transfer of descriptor %0d refused, to be sent again", reads[id].index));
+    reads[id].refusals++;
+    reads[id].state = READ_QUEUED;
+    reads[id].start_plan = -1;
+    foreach (verdict_queue[position])
+      if (verdict_queue[position] == id) begin
+        verdict_queue.delete(position);
+        break;
+      end
+    rx_queue.push_front(id);
+    rx_sending_id = -1;
+  endfunction
+
   initial begin : read_channel_sender
     int id;
     int idle;
@@ -1339,8 +1382,14 @@ module moraine_fmt_tb;
     forever begin
       if (nrz_rx_ready !== 1'b1)
         seen_low = 1'b1;
+      if (rx_queue.size() > 0 && reads[rx_queue[0]].start_plan > 0 && rc_edge + 1 > reads[rx_queue[0]].start_plan) begin
+        fail($sformatf("the sender missed the planned first transfer of descriptor %0d", reads[rx_queue[0]].index));
+        reads[rx_queue[0]].start_plan = -1;
+      end
       if (rx_queue.size() > 0 && rx_enable && !rx_abort && idle >= reads[rx_queue[0]].gap &&
-          ((nrz_rx_ready === 1'b1 && seen_low) || reads[rx_queue[0]].refused) && rc_rst_n === 1'b1) begin
+          ((reads[rx_queue[0]].start_plan < 0 && rc_rst_n === 1'b1 &&
+            ((nrz_rx_ready === 1'b1 && seen_low) || reads[rx_queue[0]].refused)) ||
+           (reads[rx_queue[0]].start_plan > 0 && rc_edge + 1 == reads[rx_queue[0]].start_plan))) begin
         id = rx_queue.pop_front();
         seen_low = 1'b0;
         header0 = header_zero(FORMAT_RESET, reads[id].tag_lba);
@@ -1383,6 +1432,10 @@ module moraine_fmt_tb;
           @(posedge rc_clk);
           if (nrz_rx_ready !== 1'b1)
             seen_low = 1'b1;
+          if (transfer == 0)
+            note_read_start(id);
+          if (reads[id].state == READ_QUEUED)
+            break;
           transfer++;
         end
         if (reads[id].refused)
@@ -1688,17 +1741,17 @@ module moraine_fmt_tb;
       if (sectors[position].state == SECTOR_SENT && $realtime - sectors[position].end_time < 200.0)
         sectors[position].state = SECTOR_EITHER;
     foreach (reads[id]) begin
-      if (reads[id].state == READ_SENDING) begin
-        note_record_cut(id);
-        reads[id].framing = 1'b1;
-        reads[id].state = READ_CLOSED;
-        reads[id].deadline = 0.0;
+      // a record still on its way to the pins is judged at its first transfer (note_read_start)
+      if (reads[id].state == READ_SENDING && reads[id].taken) begin
+        cut_read(id);
       end else if (reads[id].state == READ_CLOSED && !reads[id].framing) begin
         reads[id].framing_either = 1'b1;
         reads[id].deadline = 0.0;
       end
       // closed at the pins, but the core side may not have taken its END yet
-      if (reads[id].state == READ_CLOSED && reads[id].verdict_time == 0.0 && !reads[id].cut_counted) begin
+      if (reads[id].state == READ_CLOSED && reads[id].verdict_time == 0.0 && !reads[id].cut_counted &&
+          !reads[id].cut_either) begin
+        reads[id].cut_either = 1'b1;
         count_record_cut_either++;
         irq_possible[IRQ_RECORD_CUT] = 1'b1;
       end
@@ -1706,16 +1759,53 @@ module moraine_fmt_tb;
     rx_open_id = -1;
   endfunction
 
-  // The reset closes a record that the core side has opened with an error END. Once this many transfers have
-  // arrived the core side has surely taken the record's first one, and before that it may not have.
-  localparam int CUT_OPEN_TRANSFERS = 32;
+  // Every record that the pins took gets a verdict. The reset closes one still arriving with an error END, so
+  // it gets framing_error and counts as a cut.
+  function automatic void cut_read(int id);
+    note_record_cut(id);
+    reads[id].framing = 1'b1;
+    reads[id].state = READ_CLOSED;
+    reads[id].deadline = 0.0;
+  endfunction
 
+  // With core_rst_n low as well the checker is in reset and counts nothing.
   function automatic void note_record_cut(int id);
-    if (id != rx_open_id || rx_open_count < CUT_OPEN_TRANSFERS)
+    if (core_rst_n !== 1'b1)
       return;
     reads[id].cut_counted = 1'b1;
     count_record_cut++;
     irq_expected[IRQ_RECORD_CUT] = 1'b1;
+  endfunction
+
+  // A record that an rc reset met after it closed at the pins takes the outcome that the verdict or the
+  // released status shows. framing_error then means that the reset's error END closed it, which counts as a cut.
+  function automatic void resolve_either(int id, bit framing_seen, bit count_verdict);
+    if (!reads[id].framing_either)
+      return;
+    reads[id].framing_either = 1'b0;
+    if (framing_seen)
+      reads[id].framing = 1'b1;
+    if (count_verdict) begin
+      if (reads[id].framing) begin
+        irq_expected[IRQ_FRAMING_ERROR] = 1'b1;
+        count_framing_error++;
+      end else begin
+        if (reads[id].misdirected) begin
+          irq_expected[IRQ_MISDIRECTED] = 1'b1;
+          count_misdirected++;
+        end
+        if (reads[id].crc_error) begin
+          irq_expected[IRQ_CRC_ERROR] = 1'b1;
+          count_crc_error++;
+        end
+      end
+    end
+    if (reads[id].cut_either) begin
+      reads[id].cut_either = 1'b0;
+      count_record_cut_either--;
+      if (framing_seen)
+        note_record_cut(id);
+    end
   endfunction
 
   // TEST START
@@ -1776,7 +1866,7 @@ module moraine_fmt_tb;
       @(posedge core_clk);
     core_cycles(4);
     rx_ready_must_be_low = 1'b1;
-    register_expect(ADDRESS_ID, ID_VALUE, "ID");
+    register_expect(ADDRESS_ID, id_expected, "ID");
   endtask
 
   // FIGURES
@@ -1993,6 +2083,7 @@ module moraine_fmt_tb;
     check_read_descriptors(0);
     check_counters();
     check_interrupts();
+    e1_probe(48'h0000_2010);
   endtask
 
   // ZONES
@@ -2938,7 +3029,7 @@ module moraine_fmt_tb;
     start_block(1'b0);
 
     // reset values
-    expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    expect_register(ADDRESS_ID, id_expected, "ID");
     expect_register(ADDRESS_CTRL, 32'h1, "CTRL reset");
     expect_register(ADDRESS_STATUS, 32'h2, "STATUS reset");
     expect_register(ADDRESS_IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
@@ -2958,7 +3049,7 @@ module moraine_fmt_tb;
     expect_register(ADDRESS_CNT_RECORD_CUT, 32'h0, "CNT_RECORD_CUT reset");
     expect_register(8'h4C, 32'h0, "unmapped 0x4C");
     expect_register(8'hFC, 32'h0, "unmapped 0xFC");
-    expect_register(8'h03, ID_VALUE, "ID at byte address 3");
+    expect_register(8'h03, id_expected, "ID at byte address 3");
 
     // read-only registers ignore writes
     register_write(ADDRESS_ID, 32'hFFFF_FFFF);
@@ -2969,7 +3060,7 @@ module moraine_fmt_tb;
     register_write(ADDRESS_CNT_SECTORS_SENT, 32'hFFFF_FFFF);
     register_write(ADDRESS_CNT_FRAMING_ERROR, 32'hFFFF_FFFF);
     register_write(ADDRESS_CNT_RECORD_CUT, 32'hFFFF_FFFF);
-    expect_register(ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDRESS_ID, id_expected, "ID after a write");
     expect_register(ADDRESS_STATUS, 32'h2, "STATUS after a write");
     expect_register(ADDRESS_WRITE_COUNT, 32'h0, "WRITE_COUNT after a write");
     expect_register(ADDRESS_RD_NEXT, 32'h0, "RD_NEXT after a write");
@@ -3212,7 +3303,7 @@ module moraine_fmt_tb;
       rc_reset_pulse(0);
       begin
         rc_cycles(2);
-        register_expect(ADDRESS_ID, ID_VALUE, "ID during rc reset");
+        register_expect(ADDRESS_ID, id_expected, "ID during rc reset");
         band_cache_push(48'h8000, 8'd4);
         band_cache_retire();
       end
@@ -3286,6 +3377,7 @@ module moraine_fmt_tb;
     record_cut_sweep(48'h58, 2.0, 1);
     record_cut_sweep(48'h68, core_period + 2.0, 2);
     record_cut_resets();
+    e1_probe(48'h830);
   endtask
 
   // RECORD CUT AGAINST A CLEARING WRITE
@@ -3489,7 +3581,7 @@ module moraine_fmt_tb;
 
     // first cycle after the release
     register_access(1'b0, ADDRESS_ID, 32'h0, data, acknowledged);
-    expect_equal("ID read in the first cycle after cpu reset", data, ID_VALUE);
+    expect_equal("ID read in the first cycle after cpu reset", data, id_expected);
     if (register_ack_edge > release_edge + 14)
       fail($sformatf("register port opened %0d edges after cpu reset", register_ack_edge - release_edge));
     expect_register(ADDRESS_CTRL, 32'h1, "CTRL after cpu reset");
@@ -3557,7 +3649,7 @@ module moraine_fmt_tb;
       band_cache_push(48'hB000 + next_lba, 8'd0);
       band_cache_retire();
     join
-    expect_equal("ID read right after the resets", data, ID_VALUE);
+    expect_equal("ID read right after the resets", data, id_expected);
     wait_sector_taken(1, 5);
     if (sectors.size() > 0 && sectors[0].first_edge > release_edge + 8)
       fail($sformatf("bm_wr opened %0d edges after the resets (by 8)", sectors[0].first_edge - release_edge));
@@ -3605,12 +3697,226 @@ module moraine_fmt_tb;
     check_interrupts();
   endtask
 
+
+  // DESIGN REVIEW E1
+
+  // rc_rst_n low pulse in the E1 runs
+  real e1_reset_ns = 400.0;
+
+  // The probe case of design review E1: a band of three (LBAs 60h to 62h), with rc_rst_n low for 400 ns from
+  // the rc_clk edge after the pins take 61h's first transfer. 60h has arrived whole with its END still queued
+  // and 61h's START waits behind it, so both close with framing_error and count as cuts. 62h then takes its own
+  // descriptor, the band ends with BAND_DONE and write intake opens again without a core reset.
+  task automatic e1_probe(logic [47:0] write_lba);
+    read_record_t band[$];
+    int first;
+    int bands_before;
+    int taken_before;
+    logic [31:0] cuts_before;
+    logic [63:0] entry;
+    string label;
+    label = $sformatf("E1 probe at rc_clk %0.1f ns", rc_period);
+    check_interrupts();
+    register_read(ADDRESS_CNT_RECORD_CUT, cuts_before);
+    first = reads.size();
+    for (int position = 0; position < 3; position++)
+      band.push_back(new_read(48'h60 + 48'(position)));
+    bands_before = band_done_count;
+    prepare_band(band);
+    request_band_read();
+    wait_read_mode(60);
+
+    // the reset
+    while (!reads[first + 1].taken)
+      @(negedge rc_clk);
+    @(posedge rc_clk);
+    #(1.0);
+    if (reads[first].state != READ_CLOSED || reads[first].verdict_time != 0.0)
+      fail($sformatf("%s: record 60h was not waiting for its verdict at the reset", label));
+    note($sformatf("%s: rc_rst_n falls for %0.1f ns, one rc_clk edge after the pins took 61h", label,
+                   e1_reset_ns));
+    rc_rst_n = 1'b0;
+    note_rc_reset();
+    // 60h's END is still behind the reset, so its error END is certain
+    if (reads[first].framing_either) begin
+      reads[first].framing_either = 1'b0;
+      reads[first].framing = 1'b1;
+    end
+    if (reads[first].cut_either) begin
+      reads[first].cut_either = 1'b0;
+      count_record_cut_either--;
+      note_record_cut(first);
+    end
+    #(e1_reset_ns);
+    rc_rst_n = 1'b1;
+
+    // one verdict a descriptor, band done
+    wait_band_done(bands_before, 400);
+    check_band_finished(read_next_index);
+    for (int id = first; id < first + 3; id++) begin
+      descriptor_read(reads[id].index, entry);
+      expect_equal($sformatf("%s: descriptor %0d of LBA %0h", label, reads[id].index, reads[id].lba), entry,
+                   {read_status(id), reads[id].band_seq, reads[id].lba});
+    end
+    register_expect(ADDRESS_CNT_RECORD_CUT, cuts_before + 2, $sformatf("%s: CNT_RECORD_CUT", label));
+    check_counters();
+    check_interrupts();
+
+    // write intake
+    taken_before = write_taken;
+    queue_sector(write_lba, $urandom);
+    wait_sector_taken(taken_before + 1, 20);
+    wait_until_sent(120);
+    check_write_log();
+    check_counters();
+    check_interrupts();
+  endtask
+
+  // E1 SWEEP
+
+  // Each point is a band of three. P arrives whole, R follows it back to back with its first transfer at a
+  // planned rc_clk edge S, and N follows R. rc_rst_n falls at S minus four rc_clk cycles plus one core_clk cycle
+  // for each step, up to two core_clk cycles past the pop of R's first transfer at the core end, which the
+  // specification puts about 95 ns after the pins at 80 MHz and 140 ns at 40 MHz (one cycle more with late
+  // synchronisers). S lies in one quarter of the core_clk period for each series of steps. The fall keeps
+  // 0.2 ns from every clock edge, since a tie would be a race in the simulator. The synchroniser models of the
+  // make target resolve early or late.
+  localparam int E1_QUARTERS = 4;
+  localparam int E1_STEPS_MAX = 48;
+
+  bit e1_before_cut [E1_QUARTERS][E1_STEPS_MAX];
+  bit e1_refused [E1_QUARTERS][E1_STEPS_MAX];
+  int e1_points = 0;
+
+  function automatic real core_phase(real time_ns);
+    real phase;
+    phase = time_ns - core_period / 2.0;
+    return phase - core_period * $floor(phase / core_period);
+  endfunction
+
+  task automatic e1_sweep_point(int quarter, int step);
+    read_record_t band[$];
+    read_record_t record;
+    int first;
+    int bands_before;
+    int taken_before;
+    int lead;
+    longint edge_now;
+    real time_now;
+    real first_time;
+    real fall_time;
+    real rc_phase;
+    first = reads.size();
+    for (int position = 0; position < 3; position++) begin
+      record = new_read(48'h0001_0000 + 48'(4 * e1_points + position));
+      record.start_plan = (position < 2) ? 0 : -1;
+      band.push_back(record);
+    end
+    bands_before = band_done_count;
+    prepare_band(band);
+    request_band_read();
+    wait_read_mode(120);
+
+    // plan P and R
+    while (nrz_rx_ready !== 1'b1)
+      @(posedge rc_clk);
+    edge_now = rc_edge;
+    time_now = $realtime;
+    for (lead = 2; lead < 2 + 16; lead++)
+      if (int'($floor(core_phase(time_now + (lead + TRANSFERS_PER_RECORD) * rc_period) / (core_period / 4.0))) ==
+          quarter)
+        break;
+    reads[first].start_plan = edge_now + lead;
+    reads[first + 1].start_plan = edge_now + lead + TRANSFERS_PER_RECORD;
+    first_time = time_now + (lead + TRANSFERS_PER_RECORD) * rc_period;
+    fall_time = first_time - 4.0 * rc_period + 0.5 + step * core_period;
+    rc_phase = fall_time - first_time - rc_period * $floor((fall_time - first_time) / rc_period);
+    if (core_phase(fall_time) < 0.2 || core_phase(fall_time) > core_period - 0.2 || rc_phase < 0.2 ||
+        rc_phase > rc_period - 0.2)
+      fall_time = fall_time + 0.4;
+
+    // the reset
+    #(fall_time - $realtime);
+    rc_rst_n = 1'b0;
+    note_rc_reset();
+    #(e1_reset_ns);
+    rc_rst_n = 1'b1;
+    if (reads[first + 1].taken && rx_sending_id == first + 1)
+      reads[first + 1].cut_at = 0;
+
+    // one verdict a descriptor, band done, write intake
+    wait_band_done(bands_before, 400);
+    check_band_finished(read_next_index);
+    check_read_descriptors(first);
+    check_counters();
+    check_interrupts();
+    e1_before_cut[quarter][step] = reads[first].framing;
+    e1_refused[quarter][step] = reads[first + 1].refusals > 0;
+    note($sformatf("E1 sweep: quarter %0d, fall at S %0.1f ns: P %s, R %s", quarter, fall_time - first_time,
+                   reads[first].framing ? "cut" : "whole", e1_refused[quarter][step] ? "refused and sent again" :
+                   "taken and cut"));
+    if (reads[first + 1].refusals == 0 && !reads[first + 1].framing)
+      fail($sformatf("E1 sweep: record R (descriptor %0d) was taken before the reset but not cut",
+                     reads[first + 1].index));
+    taken_before = write_taken;
+    queue_sector(48'h0002_0000 + 48'(e1_points), $urandom);
+    wait_sector_taken(taken_before + 1, 20);
+    e1_points++;
+  endtask
+
+  task automatic test_e1_sweep();
+    int steps;
+    int before_last;
+    int refused_last;
+    real pop_ns;
+    watchdog_ns = 60.0e6;
+    pop_ns = (rc_period < 20.0) ? 95.0 : 140.0;
+    steps = int'($ceil((4.0 * rc_period + pop_ns) / core_period)) + 3;
+    if (steps > E1_STEPS_MAX)
+      steps = E1_STEPS_MAX;
+    note($sformatf("E1 sweep at rc_clk %0.1f ns: %0d quarters of core_clk, %0d steps each", rc_period, E1_QUARTERS,
+                   steps));
+    start_block(1'b0);
+    for (int quarter = 0; quarter < E1_QUARTERS; quarter++)
+      for (int step = 0; step < steps; step++)
+        e1_sweep_point(quarter, step);
+    wait_until_sent(120);
+    check_write_log();
+    check_counters();
+
+    // the outcome changes once at most along the steps
+    for (int quarter = 0; quarter < E1_QUARTERS; quarter++) begin
+      before_last = -1;
+      refused_last = -1;
+      for (int step = 0; step < steps; step++) begin
+        if (e1_before_cut[quarter][step])
+          before_last = step;
+        if (e1_refused[quarter][step])
+          refused_last = step;
+      end
+      for (int step = 0; step <= before_last; step++)
+        if (!e1_before_cut[quarter][step])
+          fail($sformatf("E1 sweep, quarter %0d: P arrived whole at step %0d but was cut by a later fall", quarter,
+                         step));
+      for (int step = 0; step <= refused_last; step++)
+        if (!e1_refused[quarter][step])
+          fail($sformatf("E1 sweep, quarter %0d: R was taken at step %0d but refused with a later fall", quarter,
+                         step));
+      note($sformatf("E1 sweep, quarter %0d: P cut up to step %0d, R refused up to step %0d of %0d", quarter,
+                     before_last, refused_last, steps - 1));
+    end
+    note($sformatf("E1 sweep: %0d points", e1_points));
+  endtask
+
   // MAIN
 
   bit test_known;
+  int id_revision;
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("id_revision=%d", id_revision))
+      id_expected[7:0] = 8'(id_revision);
     $timeformat(-9, 1, " ns", 12);
     note($sformatf("test %s, core_clk %0.3f ns, rc_clk %0.1f ns", test_name, core_period,
                    (test_name == "rate40") ? 25.0 : 12.5));
@@ -3629,6 +3935,7 @@ module moraine_fmt_tb;
     test_known |= (test_name == "reset_cpu");
     test_known |= (test_name == "reset_all");
     test_known |= (test_name == "errors");
+    test_known |= (test_name == "e1_sweep");
     if (!test_known) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -3744,6 +4051,15 @@ module moraine_fmt_tb;
     end
   end
 
+  // E1's sweep is a make target of its own, outside the sign-off's list of runs
+  initial begin : run_e1_sweep
+    wait (main_ready);
+    if (test_name == "e1_sweep") begin
+      test_e1_sweep();
+      finish_run();
+    end
+  end
+
   task automatic finish_run();
     if (verdict_queue.size() != 0)
       fail($sformatf("%0d records still wait for a verdict", verdict_queue.size()));
@@ -3763,6 +4079,9 @@ module moraine_fmt_tb;
 
   initial begin : watchdog
     #(watchdog_ns);
+    // E1's sweep raises the limit as it starts
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;
