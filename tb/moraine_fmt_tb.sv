@@ -3776,11 +3776,11 @@ module moraine_fmt_tb;
 
   // Each point is a band of three. P arrives whole, R follows it back to back with its first transfer at a
   // planned rc_clk edge S, and N follows R. rc_rst_n falls at S minus four rc_clk cycles plus one core_clk cycle
-  // for each step, up to two core_clk cycles past the pop of R's first transfer at the core end, which the
-  // specification puts about 95 ns after the pins at 80 MHz and 140 ns at 40 MHz (one cycle more with late
-  // synchronisers). S lies in one quarter of the core_clk period for each series of steps. The fall keeps
-  // 0.2 ns from every clock edge, since a tie would be a race in the simulator. The synchroniser models of the
-  // make target resolve early or late.
+  // for each step, past the pop of R's first transfer at the core end. The specification puts that pop about 95
+  // ns after the pins at 80 MHz and 140 ns at 40 MHz, and the last step comes 17 and 22 ns later, which covers a
+  // late synchroniser. S lies in one quarter of the core_clk period for each series of steps. The fall keeps 0.2
+  // ns from every clock edge, since a tie would be a race in the simulator. The synchroniser models of the make
+  // target resolve early or late.
   localparam int E1_QUARTERS = 4;
   localparam int E1_STEPS_MAX = 48;
 
@@ -3816,6 +3816,7 @@ module moraine_fmt_tb;
     prepare_band(band);
     request_band_read();
     wait_read_mode(120);
+    check_last_write_log();
 
     // plan P and R
     while (nrz_rx_ready !== 1'b1)
@@ -3864,6 +3865,26 @@ module moraine_fmt_tb;
     e1_points++;
   endtask
 
+  // The sweep logs more sectors than the log holds, so each point reads the newest entry alone.
+  task automatic check_last_write_log();
+    logic [63:0] entry;
+    int logged;
+    int last;
+    logged = 0;
+    last = -1;
+    foreach (sectors[position])
+      if (sectors[position].state != SECTOR_TAKING && sectors[position].state != SECTOR_STAGED) begin
+        logged++;
+        last = position;
+      end
+    register_expect(ADDRESS_WLOG_NEXT, 32'(WRITE_LOG_FIRST + logged % 128), "WLOG_NEXT");
+    if (last < 0)
+      return;
+    descriptor_read(WRITE_LOG_FIRST + (logged - 1) % 128, entry);
+    expect_equal($sformatf("write log entry %0d", WRITE_LOG_FIRST + (logged - 1) % 128), entry,
+                 {DESC_VALID | DESC_DONE | DESC_WRITE_LOG, sectors[last].header1[39:32], sectors[last].lba});
+  endtask
+
   task automatic test_e1_sweep();
     int steps;
     int before_last;
@@ -3881,7 +3902,7 @@ module moraine_fmt_tb;
       for (int step = 0; step < steps; step++)
         e1_sweep_point(quarter, step);
     wait_until_sent(120);
-    check_write_log();
+    check_last_write_log();
     check_counters();
 
     // the outcome changes once at most along the steps
