@@ -268,3 +268,100 @@ hazard-equivalence-sim-bad:
 		+random_cycles=$(HAZARD_EQ_CYCLES),HAZARD EQUIVALENCE PASS) )
 	grep -q '^ERROR: .*hazard equivalence, [0-9]* entries, cycle [0-9]*: lookup_hit 1/0' $(HAZARD_EQ_BAD_DIR)/run/run.log
 	@echo "the compare without its step was caught"
+
+# DESIGN REVIEW E1
+# E1's probe case ends the listed reset_rc (80 MHz) and rate40 (40 MHz) runs.
+# The sweep of rc_rst_n's fall across a read record's first transfer is a run
+# of its own, outside the sign-off's list: at rc_clk 80 and 40 MHz, each with
+# the synchroniser models resolving every change at its first edge (early)
+# and one edge later (late). The four sets run side by side, one thread each.
+E1_SWEEP_DIR ?= build/e1_sweep
+E1_SWEEP_DESIGN ?= design.json
+E1_SWEEP_RTL ?= rtl
+E1_SWEEP_SETS = 80-early 80-late 40-early 40-late
+E1_RC_PERIOD_80 = 12.5
+E1_RC_PERIOD_40 = 25.0
+E1_LATE_RATE_early = 0
+E1_LATE_RATE_late = 100
+E1_SWEEP_ARGS ?=
+
+# e1_sweep_run set, folder: one set of the sweep
+e1_sweep_run = $(PYTHON3) tools/sim.py --threads 1 --design $(E1_SWEEP_DESIGN) --out $(2) --only +test=e1_sweep \
+	--plusarg +rc_period_ns=$(E1_RC_PERIOD_$(firstword $(subst -, ,$(1)))) $(E1_SWEEP_ARGS) \
+	--extra tests/metastability/metastability_pkg.sv \
+	--replace $(E1_SWEEP_RTL)/fmt_sync.sv=tests/metastability/fmt_sync.sv \
+	--replace $(E1_SWEEP_RTL)/fmt_reset_sync.sv=tests/metastability/fmt_reset_sync.sv \
+	--plusarg +metastability_seed=1 --plusarg +metastability_rate=$(E1_LATE_RATE_$(lastword $(subst -, ,$(1))))
+
+.PHONY: e1-sweep $(addprefix e1-sweep-,$(E1_SWEEP_SETS))
+e1-sweep:
+	rm -rf $(E1_SWEEP_DIR)
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix e1-sweep-,$(E1_SWEEP_SETS))
+	@grep -h 'E1 sweep, quarter\|E1 sweep: [0-9]* points' $(E1_SWEEP_DIR)/*/test=e1_sweep.log
+
+# A late set must show late resolutions and an early set none
+$(addprefix e1-sweep-,$(E1_SWEEP_SETS)): e1-sweep-%:
+	@TIMEFORMAT="e1-sweep-$*: %1R s" && time $(call e1_sweep_run,$*,$(E1_SWEEP_DIR)/$*)
+	@if [ $(lastword $(subst -, ,$*)) = late ]; then \
+		! grep '^metastability: .* resolved 0 of [1-9]' $(E1_SWEEP_DIR)/$*/test=e1_sweep.log; \
+	else \
+		! grep '^metastability: .* resolved [1-9][0-9]* of' $(E1_SWEEP_DIR)/$*/test=e1_sweep.log; \
+	fi
+
+# The bench and the sweep must fail on release 1.4's RTL (revision 1), which
+# drops a read record that rc_rst_n meets before its first transfer reaches
+# the core side, with revision 1's ID expected. Both listed runs must pass up
+# to E1's probe and fail there, on 62h's verdict given to 61h's descriptor,
+# and the sweep must fail the same way.
+E1_BAD_DIR ?= build/e1_bad
+E1_BAD_REASON = MISMATCH  bm_vd_misdirected of descriptor [0-9]*: expected 0, observed 1$$
+
+.PHONY: e1-bench-bad
+e1-bench-bad:
+	rm -rf $(E1_BAD_DIR)
+	mkdir -p $(E1_BAD_DIR)
+	cp -r rtl $(E1_BAD_DIR)/rtl
+	patch -d $(E1_BAD_DIR) -p1 --no-backup-if-mismatch --quiet < tests/rc_reset/release_1_4.patch
+	grep -q "32'h4D465401" $(E1_BAD_DIR)/rtl/fmt_regs.sv
+	sed 's|"rtl/|"$(E1_BAD_DIR)/rtl/|' design.json > $(E1_BAD_DIR)/design.json
+	! $(PYTHON3) tools/sim.py --threads 4 --design $(E1_BAD_DIR)/design.json --out $(E1_BAD_DIR)/bench \
+		--only +test=reset_rc --only +test=rate40 --plusarg +id_revision=1
+	@for run in reset_rc rate40; do \
+		log=$(E1_BAD_DIR)/bench/test=$$run.log; \
+		awk '/E1 probe at/ {probe = 1} /MISMATCH/ && !probe {print; bad = 1} END {exit bad}' $$log \
+			|| { echo "$$run failed before E1's probe"; exit 1; }; \
+		grep -m 1 -E '$(E1_BAD_REASON)' $$log || { echo "$$run: no verdict on a wrong descriptor"; exit 1; }; \
+	done
+	! $(MAKE) --no-print-directory e1-sweep-80-early E1_SWEEP_DIR=$(E1_BAD_DIR)/sweep \
+		E1_SWEEP_DESIGN=$(E1_BAD_DIR)/design.json E1_SWEEP_RTL=$(E1_BAD_DIR)/rtl E1_SWEEP_ARGS="--plusarg +id_revision=1"
+	grep -m 1 -E '$(E1_BAD_REASON)' $(E1_BAD_DIR)/sweep/80-early/test=e1_sweep.log
+	@echo "the bench and the sweep failed on release 1.4's RTL at E1's records"
+
+# Mutants drawn by hand in revision 2's rc reset logic, each a one-bit change
+# (tests/rc_reset/hand_mutants.py list). Each must fail the reset_rc or the
+# rate40 run, or else the sweep. The last line names what caught each.
+E1_MUTANT_DIR ?= build/e1_mutants
+E1_MUTANTS = $(shell $(PYTHON3) tests/rc_reset/hand_mutants.py list | cut -d' ' -f1)
+
+.PHONY: e1-mutants
+e1-mutants:
+	rm -rf $(E1_MUTANT_DIR)
+	@status=0; \
+	for mutant in $(E1_MUTANTS); do \
+		replace=$$($(PYTHON3) tests/rc_reset/hand_mutants.py write $$mutant $(E1_MUTANT_DIR)/$$mutant/rtl) || exit 1; \
+		if ! $(PYTHON3) tools/sim.py --threads 4 --out $(E1_MUTANT_DIR)/$$mutant/bench --replace $$replace \
+				--only +test=reset_rc --only +test=rate40 > $(E1_MUTANT_DIR)/$$mutant/bench.txt; then \
+			echo "$$mutant: caught by the bench ($$(grep -h -m 1 MISMATCH $(E1_MUTANT_DIR)/$$mutant/bench/*.log \
+				| head -1 | sed 's/.*MISMATCH  //'))" | tee -a $(E1_MUTANT_DIR)/caught.txt; \
+		elif ! $(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix e1-sweep-,$(E1_SWEEP_SETS)) \
+				E1_SWEEP_DIR=$(E1_MUTANT_DIR)/$$mutant/sweep E1_SWEEP_ARGS="--replace $$replace" \
+				> $(E1_MUTANT_DIR)/$$mutant/sweep.txt 2>&1; then \
+			echo "$$mutant: caught by the sweep ($$(grep -h -m 1 MISMATCH $(E1_MUTANT_DIR)/$$mutant/sweep/*/*.log \
+				| head -1 | sed 's/.*MISMATCH  //'))" | tee -a $(E1_MUTANT_DIR)/caught.txt; \
+		else \
+			echo "$$mutant: SURVIVED" | tee -a $(E1_MUTANT_DIR)/caught.txt; \
+			status=1; \
+		fi; \
+	done; \
+	echo "$$(grep -c caught $(E1_MUTANT_DIR)/caught.txt) of $(words $(E1_MUTANTS)) hand-drawn mutants caught"; \
+	exit $$status
