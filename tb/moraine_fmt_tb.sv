@@ -3703,6 +3703,33 @@ module moraine_fmt_tb;
   // rc_rst_n low pulse in the E1 runs
   real e1_reset_ns = 400.0;
 
+  // The reset path's cycles from the specification, with p the first core_clk edge after the pin falls and the
+  // synchronisers resolving at their first edge. The open record's verdict rises at p+5 and the queued record's at
+  // s+5, where s comes at most 123 ns after the pin at 80 MHz and 223 ns at 40 MHz. The bench samples each one
+  // edge later.
+  task automatic e1_probe_cycles(int open_index, int queued_index, string label);
+    real fall_time;
+    real queued_limit;
+    int open_edge;
+    real queued_time;
+    fall_time = $realtime;
+    queued_limit = fall_time + ((rc_period < 20.0) ? 123.0 : 223.0) + 6.0 * core_period;
+    open_edge = -1;
+    queued_time = -1.0;
+    @(posedge core_clk);
+    for (int edge_number = 1; edge_number < 80 && queued_time < 0.0; edge_number++) begin
+      @(posedge core_clk);
+      if (bm_vd_valid === 1'b1 && bm_vd_index === 8'(open_index))
+        open_edge = edge_number;
+      if (bm_vd_valid === 1'b1 && bm_vd_index === 8'(queued_index))
+        queued_time = $realtime;
+    end
+    expect_equal($sformatf("%s: core_clk edge after p that samples 60h's verdict", label), open_edge, 6);
+    if (queued_time < 0.0 || queued_time > queued_limit)
+      fail($sformatf("%s: 61h's verdict sampled %0.1f ns after the pin fell (by %0.1f ns)", label,
+                     queued_time - fall_time, queued_limit - fall_time));
+  endtask
+
   // The probe case of design review E1: a band of three (LBAs 60h to 62h), with rc_rst_n low for 400 ns from
   // the rc_clk edge after the pins take 61h's first transfer. 60h has arrived whole with its END still queued
   // and 61h's START waits behind it, so both close with framing_error and count as cuts. 62h then takes its own
@@ -3737,6 +3764,9 @@ module moraine_fmt_tb;
                    e1_reset_ns));
     rc_rst_n = 1'b0;
     note_rc_reset();
+    fork
+      e1_probe_cycles(reads[first].index, reads[first + 1].index, label);
+    join_none
     // 60h's END is still behind the reset, so its error END is certain
     if (reads[first].framing_either) begin
       reads[first].framing_either = 1'b0;
@@ -3787,6 +3817,7 @@ module moraine_fmt_tb;
   bit e1_before_cut [E1_QUARTERS][E1_STEPS_MAX];
   bit e1_refused [E1_QUARTERS][E1_STEPS_MAX];
   int e1_points = 0;
+  bit e1_late = 1'b0;
 
   function automatic real core_phase(real time_ns);
     real phase;
@@ -3836,10 +3867,22 @@ module moraine_fmt_tb;
         rc_phase > rc_period - 0.2)
       fall_time = fall_time + 0.4;
 
-    // the reset
+    // the reset, with nrz_rx_ready cleared at q+2 (q+3 late) and seen low from the next edge on
     #(fall_time - $realtime);
     rc_rst_n = 1'b0;
     note_rc_reset();
+    fork
+      begin
+        @(posedge rc_clk);
+        rc_cycles(e1_late ? 3 : 2);
+        repeat (4) begin
+          @(posedge rc_clk);
+          if (nrz_rx_ready !== 1'b0)
+            fail($sformatf("E1 sweep: nrz_rx_ready high at rc_clk edge %0d after the pin fell (q+2 clears it)",
+                           rc_edge));
+        end
+      end
+    join_none
     #(e1_reset_ns);
     rc_rst_n = 1'b1;
     if (reads[first + 1].taken && rx_sending_id == first + 1)
@@ -3887,10 +3930,12 @@ module moraine_fmt_tb;
 
   task automatic test_e1_sweep();
     int steps;
+    int before_first;
     int before_last;
     int refused_last;
     real pop_ns;
     watchdog_ns = 60.0e6;
+    e1_late = $test$plusargs("metastability_rate=100");
     pop_ns = (rc_period < 20.0) ? 95.0 : 140.0;
     steps = int'($ceil((4.0 * rc_period + pop_ns) / core_period)) + 3;
     if (steps > E1_STEPS_MAX)
@@ -3905,26 +3950,26 @@ module moraine_fmt_tb;
     check_last_write_log();
     check_counters();
 
-    // the outcome changes once at most along the steps
+    // R's refusal rests on the rc_clk synchroniser alone, so it ends once along the steps. P's END crosses
+    // behind the core side's other work, so a later fall can still find it queued, and P may change more than once.
     for (int quarter = 0; quarter < E1_QUARTERS; quarter++) begin
+      before_first = -1;
       before_last = -1;
       refused_last = -1;
       for (int step = 0; step < steps; step++) begin
+        if (!e1_before_cut[quarter][step] && before_first < 0)
+          before_first = step;
         if (e1_before_cut[quarter][step])
           before_last = step;
         if (e1_refused[quarter][step])
           refused_last = step;
       end
-      for (int step = 0; step <= before_last; step++)
-        if (!e1_before_cut[quarter][step])
-          fail($sformatf("E1 sweep, quarter %0d: P arrived whole at step %0d but was cut by a later fall", quarter,
-                         step));
       for (int step = 0; step <= refused_last; step++)
         if (!e1_refused[quarter][step])
           fail($sformatf("E1 sweep, quarter %0d: R was taken at step %0d but refused with a later fall", quarter,
                          step));
-      note($sformatf("E1 sweep, quarter %0d: P cut up to step %0d, R refused up to step %0d of %0d", quarter,
-                     before_last, refused_last, steps - 1));
+      note($sformatf({"E1 sweep, quarter %0d: P whole from step %0d and cut up to step %0d, ",
+                      "R refused up to step %0d of %0d"}, quarter, before_first, before_last, refused_last, steps - 1));
     end
     note($sformatf("E1 sweep: %0d points", e1_points));
   endtask
