@@ -3725,7 +3725,9 @@ module moraine_fmt_tb;
         queued_time = $realtime;
     end
     expect_equal($sformatf("%s: core_clk edge after p that samples 60h's verdict", label), open_edge, 6);
-    if (queued_time < 0.0 || queued_time > queued_limit)
+    if (queued_time < 0.0)
+      fail($sformatf("%s: no verdict for 61h within 80 core_clk cycles of the pin's fall", label));
+    else if (queued_time > queued_limit)
       fail($sformatf("%s: 61h's verdict sampled %0.1f ns after the pin fell (by %0.1f ns)", label,
                      queued_time - fall_time, queued_limit - fall_time));
   endtask
