@@ -125,35 +125,36 @@ def tree_nets(layout, settings):
                  if component["master"] in scan_masters and not layout.is_spare(name)]
     categories = defaultdict(dict)   # category: {net: level}
     clocked = defaultdict(list)      # clock: register centres
+    leaf_nets = set()
     for name in registers:
         clock = clock_of(name, layout.layout, layout.masters, layout.pin_net, layout.drivers, scan_masters)
         if clock not in FUNCTIONAL_CLOCKS:
             continue
         clocked[clock].append(layout.centre(name))
-        # Clock: up from the register through buffers; a gate's output is no
-        # free branch, its clock input is
+        # Clock: up from the register through buffers, gates and the clock
+        # multiplexer. Nets below a gate are no free branch; the gate's own
+        # clock net and those above it are.
         net = layout.pin_net.get((name, "CLK"))
-        level = "leaf"
+        leaf_nets.add(net)
+        path = []
         for _ in range(64):
             driver = layout.drivers.get(net)
             if driver is None or driver[0] == "PIN":
                 break
             master = layout.masters[layout.components[driver[0]]["master"]]
             if "GCLK" in master["outputs"]:
+                path = []
                 net = layout.pin_net.get((driver[0], "CLK"))
-                level = "upper"
                 continue
+            path.append(net)
             if "A0" in master["inputs"]:
-                categories[clock].setdefault(net, level)
                 break
             through = layout.buffer_pins(driver[0])
             if through is None:
                 break
-            categories[clock].setdefault(net, level)
-            if categories[clock][net] == "upper" and level == "leaf":
-                categories[clock][net] = "leaf"
             net = layout.pin_net.get((driver[0], through[0]))
-            level = "upper"
+        for net in path:
+            categories[clock][net] = "upper"
         # Reset: up through buffers and inverters; a tie is no reset
         net = layout.pin_net.get((name, "RESET_B"))
         path = []
@@ -174,6 +175,11 @@ def tree_nets(layout, settings):
             net = layout.pin_net.get((driver[0], through[0]))
         for index, net in enumerate(path):
             categories[f"reset {clock}"].setdefault(net, "leaf" if index == 0 else "upper")
+
+    for clock in FUNCTIONAL_CLOCKS:
+        for net in categories[clock]:
+            if net in leaf_nets:
+                categories[clock][net] = "leaf"
 
     # Scan enable: down from the port through buffers
     port = settings["scan_enable_port"]
@@ -205,7 +211,7 @@ def net_points(layout, net):
 def reserved_loads(spares, layout, settings, failures, notes, placed):
     fanout = int(settings["tie_fanout"])
     reaches = dict(zip(settings["spare_reach"][0::2], (float(value) for value in settings["spare_reach"][1::2])))
-    reach = reaches["clock"]
+    serve = float(settings["spare_serve"])
     categories, clocked = tree_nets(layout, settings)
     order = list(FUNCTIONAL_CLOCKS) + [f"reset {clock}" for clock in FUNCTIONAL_CLOCKS] + ["scan_enable"]
     if placed:
@@ -232,7 +238,7 @@ def reserved_loads(spares, layout, settings, failures, notes, placed):
         y = sum(point[1] for point in centres[group]) / len(centres[group])
         # A group serves the clocks that have a register within reach
         served = {clock for clock in FUNCTIONAL_CLOCKS
-                  if any(abs(point[0] - x) + abs(point[1] - y) <= reach for point in clocked[clock])}
+                  if any(abs(point[0] - x) + abs(point[1] - y) <= serve for point in clocked[clock])}
         if not served:
             idle.append(group)
         cells = []
@@ -259,11 +265,11 @@ def reserved_loads(spares, layout, settings, failures, notes, placed):
                 failures.append(f"reserved: group {group} is {distance:.0f} um from the nearest {category} net with a "
                                 f"free load, over {limit:.0f} um")
         lines.append(f"{group:<6} {x:>5.0f},{y:>5.0f}  " + "  ".join(cells))
-    notes.append(f"a group serves the clocks with a register within {reach:.0f} um of its flops; '-' marks the others")
+    notes.append(f"a group serves the clocks with a register within {serve:.0f} um of its flops; '-' marks the others")
     notes.append("reach: " + ", ".join(f"{tree} {value:.0f} um" for tree, value in reaches.items())
                  + "; '!' marks a group beyond it")
     if idle:
-        notes.append(f"groups with no register of any clock within {reach:.0f} um, whose gates serve logic alone: "
+        notes.append(f"groups with no register of any clock within {serve:.0f} um, whose gates serve logic alone: "
                      + ", ".join(idle))
     return lines, worst
 

@@ -202,12 +202,13 @@ set spare_spot_step 64.0
 set spare_share_range {1.0 2.0}
 # A spare flop joins a clock tree, its reset and the scan enable by metal at
 # a net with a free load under the fanout limit, directly at a leaf or a
-# level up through the group's clock buffer or buffer. A group serves the
-# clocks that have a register within the clock reach, and the check holds it
-# within each tree's reach of such a net. Resets and the enable are timed as
-# data, the enable in shift at scan_clk, so they may take a longer wire
-# through the group's buffer than a clock.
-set spare_reach {clock 150 reset 700 scan_enable 250}
+# level up through the group's clock buffer or buffer; a clock net must have
+# no gate above it. A group serves the clocks that have a register within
+# spare_serve, and the check holds it within each tree's reach of such a
+# net. Resets and the enable are timed as data, the enable in shift at
+# scan_clk, so they may take a longer wire through the group's buffer.
+set spare_serve 150
+set spare_reach {clock 200 reset 700 scan_enable 250}
 
 # PLACEMENT
 set place_density 0.60
