@@ -84,8 +84,8 @@ reason = "the core side's slot-ready level, held at least eight core cycles, thr
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ebr.read_live", "u_ebr.write_live", "u_ebw.read_live", "u_ebw.write_live"]
-reason = "each end's out-of-reset flag reaches the other end through a two-stage synchroniser that opens that end's port"
+from = ["u_ebr.g_clear_after_peer.read_linked", "u_ebr.write_live", "u_ebw.read_live", "u_ebw.write_live"]
+reason = "each end's out-of-reset flag reaches the other end through a two-stage synchroniser that opens that end's port; the read buffer's core end sends its linked flag, set once it has seen the rc end live, and the rc end's flag also starts the core end's count of records to close and its clear"
 
 [[crossing]]
 scheme = "reset"
@@ -103,7 +103,7 @@ reason = "bc_full is set asynchronously by the pin so that the band cache stops 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ebr.mark_entry", "u_ebw.mark_entry"]
-reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser"
+reason = "mark-queue words, written before the mark write pointer that exposes them and read only once that pointer has passed its synchroniser, also when the read buffer's core end counts the STARTs still queued at an rc reset"
 
 # EXTRA BENCHES
 # A band of twelve, beyond the six the firmware may use, after a band of three
