@@ -514,6 +514,7 @@ domain-skew:
 # DEF, and the check that finds each listed spare placed, unloaded and tied
 # there, with a free load on each tree near its group. CI checks the placed
 # layout, before the clock trees.
+SPARE_PREFIX = spare_
 SPARE_LIST = $(PNR_DIR)/spare_cells.csv
 SPARE_PLACED_LIST = $(PNR_DIR)/spare_cells_placed.csv
 CHECK_SPARES = $(PYTHON3) flow/check_spares.py --settings flow/settings.tcl
@@ -608,7 +609,8 @@ signoff-own: $(CHECK_TABLES) $(PNR_DIR)/final.gds $(FLOORPLAN_GLOBAL) $(FLOORPLA
 	exit $$status
 
 # Each own check must fail on its bad input
-signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef
+signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef \
+		$(HANDOFF_DIR)/moraine_fmt_func_slow.sdc
 	! $(PYTHON3) flow/check_clock_tree.py tests/cases/clock_tree_skewed
 	! $(PYTHON3) flow/check_clock_slew.py tests/cases/clock_slew_over --constraints func=tests/cases/clock_slew_over/limit.sdc
 	! $(PYTHON3) flow/check_hold_share.py --netlist tests/cases/hold_share_heavy/netlist.v --lef $(CELL_LEF) \
@@ -622,6 +624,11 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 	grep -q "pin 'u_hazard.g_entry\[3\].entry_start\[48\].*not found" $(CHECK_DIR)/cases/handoff_sdc_reference_pin.log
 	! $(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef,tests/cases/handoff_sdc_sourced/moraine_fmt.sdc,$(CHECK_DIR)/cases/handoff_sdc_sourced.log)
 	grep -q "constraints source /opt/signoff/sdc.tcl" $(CHECK_DIR)/cases/handoff_sdc_sourced.log
+	sed 's|^\(create_clock -name rc_clk .*\) \[get_ports {rc_clk}\]$$|\1|' $(HANDOFF_DIR)/moraine_fmt_func_slow.sdc \
+		> $(CHECK_DIR)/cases/handoff_sdc_unclocked.sdc
+	! $(call handoff_sdc_check,func,slow,$(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef,$(CHECK_DIR)/cases/handoff_sdc_unclocked.sdc,$(CHECK_DIR)/cases/handoff_sdc_unclocked.log)
+	grep -q "^Warning: There are [0-9]* unclocked register/latch pins" $(CHECK_DIR)/cases/handoff_sdc_unclocked.log
+	! grep -q "^  $(SPARE_PREFIX)" $(CHECK_DIR)/cases/handoff_sdc_unclocked.log
 	$(MAKE) --no-print-directory handoff-views-check-bad
 	$(MAKE) --no-print-directory spare-check-bad
 	@echo "each own check failed on its bad input"
