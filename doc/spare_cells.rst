@@ -45,21 +45,23 @@ Reserved loads
 
 A spare flop can join a clock tree, its reset and the scan enable only by metal, at a net that has a free load
 under the fanout limit of 8. It joins either directly at a leaf net or a level up, through its group's clock
-buffer or one of its buffers.
+buffer or one of its buffers. A spare flop is free-running, so its clock net must have no clock gate above it.
 
 * The scan enable tree is built with one load held free in its first level at every group. A stand-in load at
   the centre of the group's flops takes a place in the clustering and is never connected.
-* The clock trees are built with clusters of at most 8 and keep a free load on most nets (892 of 1,459 on
-  core_clk). No load is held for the spares. A group that finds no leaf with room nearby takes the clock a
-  level up through its own clock buffer.
+* The clock trees are built with clusters of at most 8, and no load is held for the spares. Most registers sit
+  behind the 233 clock gates, and of core_clk's 214 ungated tree nets 164 have a free load. A group that finds
+  no leaf with room nearby takes the clock a level up through its own clock buffer.
 * The reset trees come from repair. A group reaches a reset net with room through one of its buffers.
 
 A group serves the clocks that have a register within 150 um of its flops. Each group must then find a net
-with a free load within 150 um on each tree it serves, within 700 um on those clocks' resets, and within 250 um
-on the scan enable. Resets and the scan enable are timed as data, the enable at scan_clk in shift, so a longer
+with a free load within 200 um on each clock tree it serves, within 700 um on those clocks' resets, and within
+250 um on the scan enable. A tap wire of 200 um on a tree net delays that net's other sinks by some tens of ps
+at the slow corner (an estimate), against 0.28 ns of skew and 0.12 ns of insertion delay left to the limits
+at that corner. Resets and the scan enable are timed as data, the enable at scan_clk in shift, so a longer
 wire through the group's buffer costs only slack there. The hazard table's entry registers have no reset,
-which leaves the east end of the channel about 650 um from a core reset net with room. The three groups at the
-east edge of the core have no register within 150 um, and their gates serve logic alone.
+which leaves the east end of the channel about 650 um from a core reset net with room. The three groups at
+the east edge of the core have no register within 150 um, and their gates serve logic alone.
 
 Hand-off and check
 ^^^^^^^^^^^^^^^^^^
@@ -70,5 +72,5 @@ check finds every listed spare placed, with no load on its outputs and each inpu
 also gives each group's distance to the nearest net with a free load on each tree, and the area share, which
 must lie between 1% and 2%.
 
-The figures above come from the working layout run at commit 5007d93 (revision 2's RTL of main at cf3849d),
+The figures above come from the working layout run at commit 0d8a907 (revision 2's RTL of main at cf3849d),
 through the final stage and the own checks.
