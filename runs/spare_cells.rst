@@ -4,10 +4,10 @@ Spare cells in the layout of revision 2
 Revision 2's layout carries 33 groups of spare cells for metal-only ECOs, inserted by the spare stage after
 global placement (see the specification, Floorplan, Spare cells). We ran the flow with 4 threads on two RTL
 states, each without and with the spare stage: main at cf3849d (the record-cut change alone), and main at
-00cde55 with E1 mended. The runs with spares are at commits 0d8a907 and dec06c3, whose layout scripts are
+00cde55 with E1 mended. The runs with spares are at commits cd53429 and d1a40d9, whose layout scripts are
 the same. The run without spares on cf3849d is main as it stood, and the one on 00cde55 used the scripts of
-dec06c3 with the stage taken out of the chain. Every run
-reached the final stage. The run with spares at 0d8a907 also passed the own checks (``make signoff-own`` and
+d1a40d9 with the stage taken out of the chain. Every run
+reached the final stage. The run with spares at cd53429 also passed the own checks (``make signoff-own`` and
 ``make signoff-own-cases``) and the equivalence of its placed netlist with the RTL (``make equivalence``).
 
 Results

@@ -2,7 +2,7 @@ Spare cells dry run
 ===================
 
 This run proves the spare scheme before release 2.0 and is not a release. We took the final layout of the
-working run at commit 0d8a907 (``spare_cells.rst``), joined one spare flop and three spare gates by metal alone
+working run at commit cd53429 (``spare_cells.rst``), joined one spare flop and three spare gates by metal alone
 in a scratch copy, and ran the sign-off's frozen and routing checks on it under a scratch configuration.
 ``make -f eco/spare_dry_run/dry_run.mk`` runs it all.
 
