@@ -266,6 +266,18 @@ $(PNR_DIR)/layout.png: $(PNR_DIR)/final.odb flow/picture.tcl
 picture: $(PNR_DIR)/floorplan.png
 layout-picture: $(PNR_DIR)/layout.png
 
+# The final layout with the spare cells marked, drawn by a Python that has
+# the layout viewer's module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_LEFS = $(CELL_LEF) $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
+
+$(PNR_DIR)/spare_cells.png: $(PNR_DIR)/final.odb flow/spare_picture.py
+	$(KLAYOUT_PYTHON) flow/spare_picture.py --def $(PNR_DIR)/final.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
+		--title "Release 2.0" --output $@
+
+.PHONY: spare-picture
+spare-picture: $(PNR_DIR)/spare_cells.png
+
 # GRID STUDY
 # The placed block's grid built again at each TopMetal1 pitch and offset, with
 # the static drop at the default activity or, where GRID_POWER names a table
@@ -666,7 +678,7 @@ SIGNOFF_FLAGS ?= --record
 .PHONY: signoff
 signoff:
 	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
-	$(MAKE) gds handoff layout-picture
+	$(MAKE) gds handoff layout-picture spare-picture
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
