@@ -471,6 +471,7 @@ module moraine_fmt_tb;
   real holdoff_ns = -1.0;
   bit holdoff_armed = 1'b0;
   bit rx_enable = 1'b1;
+  bit rx_ignore_pin = 1'b0;  // offer on nrz_rx_ready alone, whatever rc_rst_n
   bit rx_abort = 1'b0;
   // set while the read buffer is backed up, since the verdict deadline at the pins assumes it is not
   bit rx_backlog = 1'b0;
@@ -1342,8 +1343,9 @@ module moraine_fmt_tb;
   endtask
 
   // The pins take a record when its first transfer meets nrz_rx_ready high. One taken while rc_rst_n is low is
-  // cut by that reset. Only a planned start can meet nrz_rx_ready low without breaking the protocol, and the
-  // read channel then sends the record again after the release.
+  // cut by that reset. Only a planned start, or any start while the sender ignores the pin, can meet
+  // nrz_rx_ready low without breaking the protocol, and the read channel then sends the record again after the
+  // release.
   function automatic void note_read_start(int id);
     if (reads[id].refused || reads[id].state != READ_SENDING)
       return;
@@ -1353,7 +1355,7 @@ module moraine_fmt_tb;
         cut_read(id);
       return;
     end
-    if (reads[id].start_plan < 0)
+    if (reads[id].start_plan < 0 && !rx_ignore_pin)
       return;
     trace($sformatf("first transfer of descriptor %0d refused, to be sent again", reads[id].index));
     reads[id].refusals++;
@@ -1387,7 +1389,7 @@ module moraine_fmt_tb;
         reads[rx_queue[0]].start_plan = -1;
       end
       if (rx_queue.size() > 0 && rx_enable && !rx_abort && idle >= reads[rx_queue[0]].gap &&
-          ((reads[rx_queue[0]].start_plan < 0 && rc_rst_n === 1'b1 &&
+          ((reads[rx_queue[0]].start_plan < 0 && (rc_rst_n === 1'b1 || rx_ignore_pin) &&
             ((nrz_rx_ready === 1'b1 && seen_low) || reads[rx_queue[0]].refused)) ||
            (reads[rx_queue[0]].start_plan > 0 && rc_edge + 1 == reads[rx_queue[0]].start_plan))) begin
         id = rx_queue.pop_front();
@@ -3976,6 +3978,153 @@ module moraine_fmt_tb;
     note($sformatf("E1 sweep: %0d points", e1_points));
   endtask
 
+  // DESIGN REVIEW F1
+
+  // Each point is a band of three whose read waits with no record started while rc_rst_n falls for 400 ns. The
+  // pin then stays high for the gap and falls for 400 ns again. From the first fall on, the read channel offers
+  // the next record as soon as it sees nrz_rx_ready high, whatever the pin, and sends a refused one again. The
+  // gaps come from +f1_gaps, a list of first:step:last ranges in ns. The first fall comes 2.1 ns after an rc_clk
+  // edge, as in F1's failing case, and each fall keeps 0.2 ns from every clock edge, since a tie would be a race
+  // in the simulator.
+  real f1_gaps[$];
+  int f1_points = 0;
+  int f1_cut_points = 0;
+  int f1_refused_points = 0;
+
+  function automatic void f1_parse_gaps(string text);
+    int start;
+    int count;
+    real first;
+    real step;
+    real last;
+    start = 0;
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text.getc(position) == ",") begin
+        if ($sscanf(text.substr(start, position - 1), "%f:%f:%f", first, step, last) != 3 || step <= 0.0 ||
+            last < first) begin
+          fail($sformatf("F1 sweep: bad range '%s' in +f1_gaps", text.substr(start, position - 1)));
+        end else begin
+          count = int'($floor((last - first) / step + 0.001)) + 1;
+          for (int index = 0; index < count; index++)
+            f1_gaps.push_back(first + index * step);
+        end
+        start = position + 1;
+      end
+  endfunction
+
+  // Moves a fall 0.4 ns later where it would come within 0.2 ns of a core_clk or rc_clk edge.
+  function automatic real f1_clear_of_edges(real time_ns, real rc_edge_time);
+    real rc_phase;
+    rc_phase = time_ns - rc_edge_time - rc_period * $floor((time_ns - rc_edge_time) / rc_period);
+    if (core_phase(time_ns) < 0.2 || core_phase(time_ns) > core_period - 0.2 || rc_phase < 0.2 ||
+        rc_phase > rc_period - 0.2)
+      return time_ns + 0.4;
+    return time_ns;
+  endfunction
+
+  task automatic f1_sweep_point(real gap_ns);
+    read_record_t band[$];
+    int first;
+    int bands_before;
+    int taken_before;
+    int cut_count;
+    int refused_count;
+    logic [31:0] cuts_before;
+    logic [31:0] cuts_after;
+    real edge_time;
+    real first_fall;
+    real second_fall;
+    string label;
+    label = $sformatf("F1 sweep, gap %0.1f ns", gap_ns);
+    first = reads.size();
+    for (int position = 0; position < 3; position++)
+      band.push_back(new_read(48'h0003_0000 + 48'(4 * f1_points + position)));
+    rx_enable = 1'b0;
+    bands_before = band_done_count;
+    register_read(ADDRESS_CNT_RECORD_CUT, cuts_before);
+    prepare_band(band);
+    request_band_read();
+    wait_read_mode(120);
+    check_last_write_log();
+
+    // first reset, no record started
+    while (nrz_rx_ready !== 1'b1)
+      @(posedge rc_clk);
+    rc_cycles(3);
+    edge_time = $realtime;
+    first_fall = f1_clear_of_edges(edge_time + 2.1, edge_time);
+    #(first_fall - $realtime);
+    rc_rst_n = 1'b0;
+    note_rc_reset();
+    rx_ignore_pin = 1'b1;
+    while (nrz_rx_ready !== 1'b0)
+      @(posedge rc_clk);
+    rx_enable = 1'b1;
+    #(first_fall + e1_reset_ns - $realtime);
+    rc_rst_n = 1'b1;
+
+    // second reset after the gap
+    second_fall = f1_clear_of_edges($realtime + gap_ns, edge_time);
+    #(second_fall - $realtime);
+    rc_rst_n = 1'b0;
+    note_rc_reset();
+    note($sformatf("%s: second fall %0.1f ns after the first release", label,
+                   second_fall - first_fall - e1_reset_ns));
+    #(e1_reset_ns);
+    rc_rst_n = 1'b1;
+    rx_ignore_pin = 1'b0;
+
+    // one verdict a descriptor, band done, write intake
+    wait_band_done(bands_before, 400);
+    check_band_finished(read_next_index);
+    check_read_descriptors(first);
+    check_counters();
+    check_interrupts();
+    cut_count = 0;
+    refused_count = 0;
+    for (int id = first; id < first + 3; id++) begin
+      if (reads[id].cut_counted)
+        cut_count++;
+      if (reads[id].refusals > 0)
+        refused_count++;
+    end
+    register_read(ADDRESS_CNT_RECORD_CUT, cuts_after);
+    expect_equal($sformatf("%s: CNT_RECORD_CUT step", label), cuts_after - cuts_before, 32'(cut_count));
+    if (cut_count > 0)
+      f1_cut_points++;
+    if (refused_count > 0)
+      f1_refused_points++;
+    note($sformatf("%s: %0d cut, %0d refused and sent again", label, cut_count, refused_count));
+    taken_before = write_taken;
+    queue_sector(48'h0004_0000 + 48'(f1_points), $urandom);
+    wait_sector_taken(taken_before + 1, 20);
+    f1_points++;
+  endtask
+
+  task automatic test_f1_sweep();
+    string gaps;
+    watchdog_ns = 60.0e6;
+    if (!$value$plusargs("f1_gaps=%s", gaps))
+      gaps = "290:1.3:320";
+    f1_parse_gaps(gaps);
+    note($sformatf("F1 sweep at rc_clk %0.1f ns: %0d gaps (%s)", rc_period, f1_gaps.size(), gaps));
+    start_block(1'b0);
+
+    // A failed point leaves the scoreboard behind the block, so the sweep ends there.
+    foreach (f1_gaps[position]) begin
+      f1_sweep_point(f1_gaps[position]);
+      if (error_count > 0) begin
+        note($sformatf("F1 sweep: stopped after the failed point at gap %0.1f ns", f1_gaps[position]));
+        break;
+      end
+    end
+    wait_until_sent(120);
+    check_last_write_log();
+    check_counters();
+    note($sformatf("F1 sweep: %0d points, %0d with a cut record, %0d with a refused record", f1_points,
+                   f1_cut_points, f1_refused_points));
+  endtask
+
   // MAIN
 
   bit test_known;
@@ -4004,6 +4153,7 @@ module moraine_fmt_tb;
     test_known |= (test_name == "reset_all");
     test_known |= (test_name == "errors");
     test_known |= (test_name == "e1_sweep");
+    test_known |= (test_name == "f1_sweep");
     if (!test_known) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
@@ -4124,6 +4274,15 @@ module moraine_fmt_tb;
     wait (main_ready);
     if (test_name == "e1_sweep") begin
       test_e1_sweep();
+      finish_run();
+    end
+  end
+
+  // F1's sweep is a make target of its own too
+  initial begin : run_f1_sweep
+    wait (main_ready);
+    if (test_name == "f1_sweep") begin
+      test_f1_sweep();
       finish_run();
     end
   end
