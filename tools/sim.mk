@@ -365,3 +365,68 @@ e1-mutants:
 	done; \
 	echo "$$(grep -c caught $(E1_MUTANT_DIR)/caught.txt) of $(words $(E1_MUTANTS)) hand-drawn mutants caught"; \
 	exit $$status
+
+# DESIGN REVIEW F1
+# Two rc resets in a row, 400 ns each with no record started at the first,
+# with the gap between them stepped across F1's window: at rc_clk 40 MHz with
+# every synchroniser late in 1.3 ns steps from 288 to 321 ns and in 15 ns
+# steps on to 420 ns, and at 80 MHz and with early synchronisers in steps of
+# 5 and 6 ns. A run of its own, outside the sign-off's list, four sets side by
+# side, one thread each.
+F1_SWEEP_DIR ?= build/f1_sweep
+F1_SWEEP_DESIGN ?= design.json
+F1_SWEEP_RTL ?= rtl
+F1_SWEEP_SETS = 40-late 40-early 80-late 80-early
+F1_GAPS_40-late = 288:1.3:321,330:15:420
+F1_GAPS_40-early = 250:6:420
+F1_GAPS_80-late = 100:5:220
+F1_GAPS_80-early = 100:5:220
+F1_SWEEP_ARGS ?=
+
+# f1_sweep_run set, folder: one set of the sweep
+f1_sweep_run = $(PYTHON3) tools/sim.py --threads 1 --design $(F1_SWEEP_DESIGN) --out $(2) --only +test=f1_sweep \
+	--plusarg +rc_period_ns=$(E1_RC_PERIOD_$(firstword $(subst -, ,$(1)))) --plusarg +f1_gaps=$(F1_GAPS_$(1)) \
+	$(F1_SWEEP_ARGS) \
+	--extra tests/metastability/metastability_pkg.sv \
+	--replace $(F1_SWEEP_RTL)/fmt_sync.sv=tests/metastability/fmt_sync.sv \
+	--replace $(F1_SWEEP_RTL)/fmt_reset_sync.sv=tests/metastability/fmt_reset_sync.sv \
+	--plusarg +metastability_seed=1 --plusarg +metastability_rate=$(E1_LATE_RATE_$(lastword $(subst -, ,$(1))))
+
+.PHONY: f1-sweep $(addprefix f1-sweep-,$(F1_SWEEP_SETS))
+f1-sweep:
+	rm -rf $(F1_SWEEP_DIR)
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix f1-sweep-,$(F1_SWEEP_SETS))
+	@grep -h 'F1 sweep: [0-9]* points' $(F1_SWEEP_DIR)/*/test=f1_sweep.log
+
+# A late set must show late resolutions and an early set none
+$(addprefix f1-sweep-,$(F1_SWEEP_SETS)): f1-sweep-%:
+	@TIMEFORMAT="f1-sweep-$*: %1R s" && time $(call f1_sweep_run,$*,$(F1_SWEEP_DIR)/$*)
+	@if [ $(lastword $(subst -, ,$*)) = late ]; then \
+		! grep '^metastability: .* resolved 0 of [1-9]' $(F1_SWEEP_DIR)/$*/test=f1_sweep.log; \
+	else \
+		! grep '^metastability: .* resolved [1-9][0-9]* of' $(F1_SWEEP_DIR)/$*/test=f1_sweep.log; \
+	fi
+
+# The 40 MHz late set must fail on revision 2's RTL before the read buffer's
+# linked flag (tests/rc_reset/read_buffer_unlinked.patch), where the reading
+# end counts and clears at once for the second reset and misses the START of
+# the record that the pins took between the resets. The next record's verdict
+# then lands on that record's descriptor, with the misdirected flag, and the
+# first mismatch must be that one.
+F1_BAD_DIR ?= build/f1_bad
+F1_BAD_REASON = MISMATCH  bm_vd_misdirected of descriptor [0-9]*: expected 0, observed 1$$
+
+.PHONY: f1-bench-bad
+f1-bench-bad:
+	rm -rf $(F1_BAD_DIR)
+	mkdir -p $(F1_BAD_DIR)
+	cp -r rtl $(F1_BAD_DIR)/rtl
+	patch -d $(F1_BAD_DIR) -p1 --no-backup-if-mismatch --quiet < tests/rc_reset/read_buffer_unlinked.patch
+	! grep -q read_linked $(F1_BAD_DIR)/rtl/fmt_elastic.sv
+	sed 's|"rtl/|"$(F1_BAD_DIR)/rtl/|' design.json > $(F1_BAD_DIR)/design.json
+	! $(MAKE) --no-print-directory f1-sweep-40-late F1_SWEEP_DIR=$(F1_BAD_DIR)/sweep \
+		F1_SWEEP_DESIGN=$(F1_BAD_DIR)/design.json F1_SWEEP_RTL=$(F1_BAD_DIR)/rtl
+	@log=$(F1_BAD_DIR)/sweep/40-late/test=f1_sweep.log; \
+	awk '/F1 sweep, gap .*second fall/ {point = $$0} /MISMATCH/ {print point; exit}' $$log; \
+	grep -m 1 MISMATCH $$log | grep -E '$(F1_BAD_REASON)' || { echo "the first mismatch is not F1's"; exit 1; }
+	@echo "the sweep failed on the read buffer without the linked flag at F1's record"
