@@ -677,8 +677,16 @@ These cases were worked and hold as the documents give them:
        two resets closes every record taken after the first release, and the specification sets no shortest
        time between two resets.
      - high
-     - open
-     - open
+     - The read buffer's core end sets a linked flag once it is out of reset and sees the writing end live,
+       and sends that flag to the rc end in place of its live flag. The rc end, and with it nrz_rx_ready, runs
+       only once the core end is linked, so the core end always waits for the writing end's freeze before it
+       counts and clears. A core end that freezes unlinked counts at once, since nothing can be queued. No
+       shortest time between two resets is needed. RTL at d5064d7, specification at e57299b.
+     - The F1 sweep (``make f1-sweep``): two 400 ns resets with the gap stepped from 288 to 420 ns at 40 MHz
+       with every synchroniser late (1.3 ns steps across the window), and coarser sets early and at 80 MHz,
+       112 points, each checking one verdict a descriptor in order, the cut records' framing_error and count,
+       BAND_DONE, RD_NEXT and write intake. ``make f1-bench-bad`` sees it fail on the read buffer before the
+       linked flag (descriptor 24 misdirected at a gap of 298.4 ns).
 
 Weaknesses
 ----------
