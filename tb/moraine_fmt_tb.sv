@@ -3809,12 +3809,12 @@ module moraine_fmt_tb;
   // E1 SWEEP
 
   // Each point is a band of three. P arrives whole, R follows it back to back with its first transfer at a
-  // planned rc_clk edge S, and N follows R. rc_rst_n falls at S minus four rc_clk cycles plus one core_clk cycle
-  // for each step, past the pop of R's first transfer at the core end. The specification puts that pop about 95
-  // ns after the pins at 80 MHz and 140 ns at 40 MHz, and the last step comes 17 and 22 ns later, which covers a
-  // late synchroniser. S lies in one quarter of the core_clk period for each series of steps. The fall keeps 0.2
-  // ns from every clock edge, since a tie would be a race in the simulator. The synchroniser models of the make
-  // target resolve early or late.
+  // planned rc_clk edge S, and N follows R. rc_rst_n falls 0.5 ns before the rc_clk edge four cycles ahead of S,
+  // and one core_clk cycle later for each step, past the pop of R's first transfer at the core end. The
+  // specification puts that pop about 95 ns after the pins at 80 MHz and 140 ns at 40 MHz, and the last step comes
+  // 16 and 21 ns later, which covers a late synchroniser. S lies in one quarter of the core_clk period for each
+  // series of steps. The fall keeps 0.2 ns from every clock edge, since a tie would be a race in the simulator.
+  // The synchroniser models of the make target resolve early or late.
   localparam int E1_QUARTERS = 4;
   localparam int E1_STEPS_MAX = 48;
 
@@ -3854,8 +3854,11 @@ module moraine_fmt_tb;
     check_last_write_log();
 
     // plan P and R
-    while (nrz_rx_ready !== 1'b1)
+    // Plan from an rc_clk edge even when nrz_rx_ready is already high, because S is counted in edges but the
+    // fall in time from the plan. A plan made between edges put S up to one rc_clk cycle after first_time.
+    do
       @(posedge rc_clk);
+    while (nrz_rx_ready !== 1'b1);
     edge_now = rc_edge;
     time_now = $realtime;
     for (lead = 2; lead < 2 + 16; lead++)
@@ -3865,7 +3868,7 @@ module moraine_fmt_tb;
     reads[first].start_plan = edge_now + lead;
     reads[first + 1].start_plan = edge_now + lead + TRANSFERS_PER_RECORD;
     first_time = time_now + (lead + TRANSFERS_PER_RECORD) * rc_period;
-    fall_time = first_time - 4.0 * rc_period + 0.5 + step * core_period;
+    fall_time = first_time - 4.0 * rc_period - 0.5 + step * core_period;
     rc_phase = fall_time - first_time - rc_period * $floor((fall_time - first_time) / rc_period);
     if (core_phase(fall_time) < 0.2 || core_phase(fall_time) > core_period - 0.2 || rc_phase < 0.2 ||
         rc_phase > rc_period - 0.2)
@@ -3954,8 +3957,8 @@ module moraine_fmt_tb;
     check_last_write_log();
     check_counters();
 
-    // Either outcome of P and R is allowed at every step, and the lines below say where each changed. A refusal
-    // after a step at which R was taken is named, since the rc_clk synchroniser alone would end refusals once.
+    // R's refusal rests on the rc_clk synchroniser alone, so it ends once along the steps. P's END crosses
+    // behind the core side's other work, so a later fall can still find it queued, and P may change more than once.
     for (int quarter = 0; quarter < E1_QUARTERS; quarter++) begin
       before_first = -1;
       before_last = -1;
@@ -3970,7 +3973,7 @@ module moraine_fmt_tb;
       end
       for (int step = 0; step <= refused_last; step++)
         if (!e1_refused[quarter][step])
-          note($sformatf("E1 sweep, quarter %0d: R was taken at step %0d and refused with a later fall", quarter,
+          fail($sformatf("E1 sweep, quarter %0d: R was taken at step %0d but refused with a later fall", quarter,
                          step));
       note($sformatf({"E1 sweep, quarter %0d: P whole from step %0d and cut up to step %0d, ",
                       "R refused up to step %0d of %0d"}, quarter, before_first, before_last, refused_last, steps - 1));
