@@ -6,16 +6,16 @@ moraine_fmt,bench_hazard_stall_cycles,715
 moraine_fmt,bench_nrz_cycles_per_sector,2058
 moraine_fmt,bench_nrz_rx_holdoff_ns,4113
 moraine_fmt,bench_verdict_latency_ns,110
-moraine_fmt,cell_area_um2,770418
+moraine_fmt,cell_area_um2,781480
 moraine_fmt,core_area_um2,3.46674e+06
 moraine_fmt,die_area_um2,3.5705e+06
-moraine_fmt,excepted_endpoints,3042
+moraine_fmt,excepted_endpoints,3136
 moraine_fmt,exceptions,14
-moraine_fmt,hold_slack_ns,0.143665
+moraine_fmt,hold_slack_ns,0.103695
 moraine_fmt,max_delays_ns,25
 moraine_fmt,period_ns,7.692
-moraine_fmt,power_mw,19.9182
-moraine_fmt,setup_slack_ns,0.359867
-moraine_fmt,synth_cells,22995
-moraine_fmt,timed_endpoints,36387
-moraine_fmt,wire_length_um,2.9999e+06
+moraine_fmt,power_mw,20.0679
+moraine_fmt,setup_slack_ns,0.402788
+moraine_fmt,synth_cells,23157
+moraine_fmt,timed_endpoints,36615
+moraine_fmt,wire_length_um,2.99954e+06
