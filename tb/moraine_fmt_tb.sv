@@ -3392,7 +3392,9 @@ module moraine_fmt_tb;
   // falls 2 ns after a cpu_clk edge in one band, so that the count changes between cpu_clk edges, and one
   // core_clk cycle later in the other, so that it changes with a cpu_clk edge. With p the core_clk edge that
   // takes the low pin, the count loads at p+4, RECORD_CUT is set at the first cpu_clk edge after that and
-  // reg_irq one cpu_clk cycle later, which the bench samples at the next edge.
+  // reg_irq one cpu_clk cycle later, which the bench samples at the next edge. Where the synchroniser models
+  // resolve late (metastability injection), the reset synchroniser can take the pin one core_clk edge later,
+  // so the edge of p+1 is allowed as well.
   localparam int SWEEP_RECORDS = 5;
   localparam int SWEEP_CUT_DELAY = 3;
 
@@ -3406,9 +3408,14 @@ module moraine_fmt_tb;
     int first_stay;
     int pin_edge;
     int expected_rise;
+    int late_rise;
+    int injection_rate;
     logic [31:0] data;
     pin_edge = 2 * SWEEP_CUT_DELAY + int'($floor(cut_offset_ns / core_period)) + 1;
     expected_rise = (pin_edge + 4) / 2 + 3;
+    late_rise = expected_rise;
+    if ($value$plusargs("metastability_rate=%d", injection_rate) && injection_rate > 0)
+      late_rise = (pin_edge + 5) / 2 + 3;
     check_interrupts();
     for (int position = 0; position < SWEEP_RECORDS; position++) begin
       record = new_read(first_lba + 48'(position));
@@ -3464,7 +3471,7 @@ module moraine_fmt_tb;
       if (rise[trial] >= 0 && fall[trial] < 0)
         first_stay = trial;
     for (int trial = 0; trial < SWEEP_RECORDS; trial++) begin
-      if (rise[trial] != expected_rise)
+      if (rise[trial] != expected_rise && rise[trial] != late_rise)
         fail($sformatf("reg_irq rose at cpu_clk edge %0d after a cut taken at core_clk edge %0d (expected %0d)",
                        rise[trial], pin_edge, expected_rise));
       if (trial > first_stay && fall[trial] >= 0)
@@ -3708,12 +3715,18 @@ module moraine_fmt_tb;
   // The reset path's cycles from the specification, with p the first core_clk edge after the pin falls and the
   // synchronisers resolving at their first edge. The open record's verdict rises at p+5 and the queued record's at
   // s+5, where s comes at most 123 ns after the pin at 80 MHz and 223 ns at 40 MHz. The bench samples each one
-  // edge later.
+  // edge later. Where the synchroniser models resolve late (metastability injection), p can come one core_clk
+  // edge later, so the open record's verdict may be sampled one edge later too.
   task automatic e1_probe_cycles(int open_index, int queued_index, string label);
     real fall_time;
     real queued_limit;
     int open_edge;
+    int late_edge;
+    int injection_rate;
     real queued_time;
+    late_edge = 6;
+    if ($value$plusargs("metastability_rate=%d", injection_rate) && injection_rate > 0)
+      late_edge = 7;
     fall_time = $realtime;
     queued_limit = fall_time + ((rc_period < 20.0) ? 123.0 : 223.0) + 6.0 * core_period;
     open_edge = -1;
@@ -3726,7 +3739,8 @@ module moraine_fmt_tb;
       if (bm_vd_valid === 1'b1 && bm_vd_index === 8'(queued_index))
         queued_time = $realtime;
     end
-    expect_equal($sformatf("%s: core_clk edge after p that samples 60h's verdict", label), open_edge, 6);
+    if (open_edge != 6 && open_edge != late_edge)
+      expect_equal($sformatf("%s: core_clk edge after p that samples 60h's verdict", label), open_edge, 6);
     if (queued_time < 0.0)
       fail($sformatf("%s: no verdict for 61h within 80 core_clk cycles of the pin's fall", label));
     else if (queued_time > queued_limit)

@@ -271,7 +271,7 @@ module xprop_tb;
 
     // Register port and band cache
     register_read(8'h00, value);
-    if (value !== 32'h4D46_5400)
+    if (value !== 32'h4D46_5402)
       $error("ID reads %h", value);
     register_write(8'h10, 32'h0000_00FF);
     @(posedge core_clk);
