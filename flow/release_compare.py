@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import glob
 import json
 import os
 import re
@@ -67,17 +66,16 @@ def placed_lookup(path):
     return float(match.group(1))
 
 
-def routed_lookup(folder):
-    """Worst setup slack at the lookup's hit registers in the worst-paths run at the slow corner"""
+def routed_lookup(report):
+    """Worst setup slack at the lookup's hit registers in the sign-off's table at the slow corner"""
+    table = os.path.join(os.path.dirname(report), "timing", "func", "slow_1p08V_125C", "sta.tsv")
     slacks = []
-    for path in glob.glob(os.path.join(folder, "func_slow_1p08V_125C.paths")):
-        for line in read_text(path).splitlines():
-            if "u_hazard.group_hit" in line and " setup " in f" {line} ":
-                numbers = re.findall(r"\s(-?\d+\.\d+)\s", f" {line} ")
-                if numbers:
-                    slacks.append(float(numbers[0]))
+    for line in read_text(table).splitlines():
+        fields = line.split("\t")
+        if fields[:3] == ["slack", "max", "setup"] and len(fields) > 5 and fields[5].startswith("u_hazard.group_hit"):
+            slacks.append(float(fields[4]))
     if not slacks:
-        fail(f"{folder}: no lookup path")
+        fail(f"{table}: no lookup endpoint")
     return min(slacks)
 
 
@@ -112,11 +110,8 @@ def main():
                         help="a release's layout folder of its record run, its sign-off report.json and the run")
     parser.add_argument("--no-global-route", action="append", default=[], metavar="LABEL",
                         help="a release laid out by an ECO, with no global route of its own")
-    parser.add_argument("--paths", nargs=2, action="append", default=[], metavar=("LABEL", "FOLDER"),
-                        help="a worst-paths folder of a release, for the routed lookup margin")
     arguments = parser.parse_args()
 
-    paths = dict(arguments.paths)
     releases = []
     for label, build, report, run in arguments.release:
         figures, verdict = signoff_figures(report)
@@ -126,7 +121,7 @@ def main():
             "trees": clock_trees(os.path.join(build, "checks")),
             "hold": hold_share(os.path.join(build, "handoff", "hold_share.txt")),
             "placed_lookup": placed_lookup(os.path.join(build, "pnr", "reports", "hazard_lookup.txt")),
-            "routed_lookup": routed_lookup(paths[label]) if label in paths else None,
+            "routed_lookup": routed_lookup(report),
             "congestion": (None if label in arguments.no_global_route else
                            congestion(os.path.join(build, "pnr", "reports", "global_route_congestion_repair.rpt"))),
             "budget": domain_budget(os.path.join(build, "skew", "domain_skew.txt")),
@@ -169,9 +164,7 @@ def main():
                 [f"{release['hold'][0]:,} ({release['hold'][1]:.2f}%)" for release in releases])
     rows.append(["Typical-corner hold (ns)"] + [f"{release['hold'][2]:+.3f}" for release in releases])
     rows.append(["Hazard lookup, placed (ns)"] + [f"{release['placed_lookup']:+.3f}" for release in releases])
-    rows.append(["Hazard lookup, routed (ns)"] +
-                [("--" if release["routed_lookup"] is None else f"{release['routed_lookup']:+.3f}")
-                 for release in releases])
+    rows.append(["Hazard lookup, routed (ns)"] + [f"{release['routed_lookup']:+.3f}" for release in releases])
     rows.append(["Congested gcells after repair"] +
                 [("-- (ECO)" if release["congestion"] is None else str(release["congestion"])) for release in releases])
     rows.append(["cpu_clk late allowance at the pins (ns)"] + [f"{release['budget']:.3f}" for release in releases])
