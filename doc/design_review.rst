@@ -696,8 +696,9 @@ Weaknesses
   0.283 ns of hold at the fast corner, which the ECO's repair held only to the flow's margins. Its scan_clk
   skew in shift was 0.573 ns at the slow corner (limit 0.6 ns), and its new paths' hold at the fast corner
   +0.106 ns. The integration notes keep that budget for tops that carry release 1.4. Revision 2 is laid out
-  anew with those paths in its RTL, and its budget comes from its own record run, with release 1.3.1's
-  0.305 ns as the goal.
+  anew with those paths in its RTL, and its repairs hold the paths between core_clk and cpu_clk to 0.28 ns
+  more margin than the others, which leaves the top 0.342 ns for cpu_clk arriving late in the record run of
+  release 2.0 (release 1.3.1: 0.305 ns).
 
 * Mutant 14 of the sign-off's draw survives the bench: ``in_reset`` held at 0 in ``word_first || in_reset``, the
   load enable of the second LBA stage and its copies, which have no reset and are read only after a word 0 has
@@ -718,8 +719,8 @@ Weaknesses
   to keep them above the bank read.
 * A drive made at time 0 in either bench, before its port's driver waits, would be lost (K2). Neither bench
   makes one.
-* The sign-off's rtl check rests 112 of 26,491 compare points on random cycles in the record run of release
-  1.3.1 (105 in release 1.3, 32 in release 1.2).
+* The sign-off's rtl check rests 105 of 26,609 compare points on random cycles on revision 2's layout (112 of
+  26,491 in the record run of release 1.3.1, 105 in release 1.3, 32 in release 1.2).
 
 * S3 is tested only with resolutions at most one cycle late and at the testbench's clock ratios, and only in
   simulation models of the synchronisers. The 5.0 ns bound on the crossings, which this rests on, is checked
@@ -738,8 +739,16 @@ Weaknesses
 * In releases 1.4 and 1.3.1 a read record that rc_rst_n drops whole, before its first transfer reaches the core
   side, leaves the band read unable to complete (E1), and the firmware recovers with a core reset and reads the
   band again. Revision 2 closes it. Its probe case runs in two listed bench runs, but the sweep of the reset's
-  fall (make e1-sweep) stands outside the sign-off's list of runs, so the sign-off's netlist simulations and
-  drawn mutants do not use it, and it rests on simulation models of the synchronisers resolving early or late.
+  fall (make e1-sweep) and the sweep of two resets in a row (make f1-sweep) stand outside the sign-off's list
+  of runs, so the sign-off's netlist simulations and drawn mutants do not use them, and they rest on
+  simulation models of the synchronisers resolving early or late. The ten hand-drawn mutants of the rc reset
+  logic run against the bench and the E1 sweep, not the F1 sweep, and none is drawn in the linked flag. The
+  bench checks the reset path's cycles at the pins (nrz_rx_ready at q+2, the verdicts at p+5 and by s+5), not
+  the rows inside the buffer (the writing end's freeze at q+3, its live flag at q+6, the count at s+1 and s+3).
+* The spare cells' reserved loads rest on reach: a group counts a tree net with a free load within 200 um for
+  the clocks, 250 um for the scan enable and 700 um for the resets, the last because the hazard table's
+  registers have no reset and leave the east end far from a reset net with room. A fix that joins a far net
+  adds that wire's delay, which the ECO must time.
 * The check that a transfer held back by nrz_tx_ready stays on the pins has not been seen to fail, since no
   drawn mutant changes that path. The check that a record's first 8 transfers leave without a gap, made with
   core_clk slowed, fails when the write buffer starts a record on its first visible transfer.

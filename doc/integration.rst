@@ -30,8 +30,8 @@ e36f50e, where ``make signoff`` builds both. From release 2.0 on the make builds
 make targets, patches and configuration stay in the history.
 
 A figure in these notes names the run that made it. Those of release 1.3.1 come from its record run at commit
-17ef597, which passed the sign-off, and those of release 1.4 from its record run at commit 98489c5. Lines marked
-PLACEHOLDER stand where a figure of release 2.0's record run goes.
+17ef597, which passed the sign-off, those of release 1.4 from its record run at commit 98489c5, and those of
+release 2.0 from its record run at commit cb7b3f0.
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
@@ -94,7 +94,24 @@ more than 0.233 ns late must tighten its balance for revision 1.
 Release 2.0 (revision 2) is laid out anew, so its budget comes from its own record run. Its goal is at least
 release 1.3.1's 0.305 ns on the late side.
 
-PLACEHOLDER (record run of release 2.0, ``make domain-skew``): setup and hold slack between core_clk and cpu_clk both ways at the slow, typical and fast corners, and the late and early arrival of cpu_clk that the top may allow, with the corner and path that limit each.
+``make domain-skew`` on the record run of release 2.0 at commit cb7b3f0 gives:
+
+=================  =================  ================  ===============
+Corner             Launch, capture    Setup slack (ns)  Hold slack (ns)
+=================  =================  ================  ===============
+slow 1.08 V 125 C  core_clk, cpu_clk  3.660             0.905
+slow 1.08 V 125 C  cpu_clk, core_clk  1.099             1.245
+typ 1.20 V 25 C    core_clk, cpu_clk  5.099             0.576
+typ 1.20 V 25 C    cpu_clk, core_clk  3.680             0.713
+fast 1.32 V -40 C  core_clk, cpu_clk  5.876             0.392
+fast 1.32 V -40 C  cpu_clk, core_clk  5.050             0.424
+=================  =================  ================  ===============
+
+So the top may let cpu_clk arrive up to 0.342 ns later or 0.374 ns earlier than core_clk at the pins of release
+2.0, more than release 1.3.1's 0.305 and 0.309 ns. Both limits come from hold at the fast corner, the late one
+from core_clk's registers into the register file's read data. The flow's hold repairs give the paths between the
+two clocks 0.28 ns more margin than the others since release 2.0 (0.15 ns before), because revision 2's first
+layout with the old margin left only 0.212 ns for cpu_clk late.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,7 +160,9 @@ Grade      core_clk, cpu_clk  Setup, func, slow  Hold, worst corner  Source
                                                                      117.5 MHz (``--only timing``)
 =========  =================  =================  ==================  ======================================
 
-PLACEHOLDER (record run of release 2.0, and its layout timed again at ``FMT_GRADE_MHZ=117.5`` with ``--only timing``): setup in func at the slow corner and hold at the worst corner, at 130 MHz and at 117.5 MHz, and the worst path at each grade.
+Release 2.0 gives +0.403 ns at 130 MHz in its record run at cb7b3f0, and +1.221 ns at 117.5 MHz on the same
+layout timed again, with +0.104 ns of hold at the fast corner at both grades. Its worst path at 130 MHz is a
+bank read again (bank 4, ``u_track_buffer.g_bank[4].u_sram.u_macro`` to ``pin_data[50]``).
 
 Release 1.3 gave +0.402 ns at 130 MHz and +1.129 ns at 117.5 MHz in its record run at 3c8deb2, and its
 candidate 7e36bcd +0.343 ns and +1.123 ns. At 117.5 MHz the worst path of release 1.3.1 is the same bank read
@@ -281,27 +300,27 @@ scan_mode at 1, all three functional clocks are replaced by scan_clk and the cha
 scan_en is also the test enable of every clock gate, and in scan_mode the reset pins act directly on the flops,
 bypassing their synchronisers.
 
-============ ========== ============ ============
-Chain        Clock      Revision 0   Revision 1
-============ ========== ============ ============
-0            core_clk   1,226        1,230
-1            core_clk   1,226        1,230
-2            core_clk   1,225        1,230
-3            core_clk   1,226        1,228
-4            core_clk   1,226        1,230
-5            core_clk   1,225        1,230
-6            cpu_clk    268          271
-7            rc_clk     366          371
-Flops in all            7,988        8,020
-Shift cycles            1,226        1,230
-============ ========== ============ ============
+============ ========== ============ ============ ============
+Chain        Clock      Revision 0   Revision 1   Revision 2
+============ ========== ============ ============ ============
+0            core_clk   1,226        1,230        1,231
+1            core_clk   1,226        1,230        1,230
+2            core_clk   1,225        1,230        1,230
+3            core_clk   1,226        1,228        1,231
+4            core_clk   1,226        1,230        1,229
+5            core_clk   1,225        1,230        1,230
+6            cpu_clk    268          271          271
+7            rc_clk     366          371          378
+Flops in all            7,988        8,020        8,030
+Shift cycles            1,226        1,230        1,231
+============ ========== ============ ============ ============
 
-PLACEHOLDER (record run of release 2.0, the stitch in ``scan_chains.txt``): a Revision 2 column with the length of chains 0 to 7, the flops in all and the shift cycles, and the shift time at 25 MHz in the paragraph below.
 
 scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every functional flop. No chain crosses a
 domain or ends on a synchroniser's first stage. All eight shift together on scan_clk, so a pattern takes as many
-shift cycles as the longest chain has flops: 1,226 in revision 0, 49.0 us at 25 MHz, and 1,230 in revision 1,
-49.2 us.
+shift cycles as the longest chain has flops: 1,226 in revision 0, 49.0 us at 25 MHz, 1,230 in revision 1,
+49.2 us, and 1,231 in revision 2, 49.2 us. Revision 2's lengths are those of the record run of release 2.0 at
+commit cb7b3f0, and its 66 spare flops are on no chain.
 Revision 0's figure is the same in release 1.3, and was 1,201 in release 1.2, before the lookup's copies of the
 LBA stage, and 1,070 in release 1.1, whose table had 16 entries. Revision 0's lengths are those of the record
 run of release 1.3.1 at commit 17ef597, and the stitch is written to ``scan_chains.txt`` in the layout's
@@ -430,7 +449,18 @@ File                                            Serves
                                                 placed them
 ``hold_share.txt``                              Hold buffers and delay cells by class, their share of cell
                                                 area, and the typical-corner hold slack in both modes
+``spare_cells.csv``                             Every spare cell with its group, kind, cell, place and the tie
+                                                nets of its inputs, for a metal-only ECO
 =============================================== ================================================================
+
+Since release 2.0 the block carries 33 groups of spare cells (759 cells, 1.5% of the standard-cell area), placed
+on a regular grid and beside the register file, the checker and the read buffer (see the specification, section
+Spare cells). A metal-only fix takes a spare's input off its tie net and onto the nets it needs, and leaves the
+base layers as they are. A spare flop joins a clock by metal to a tree net of its group's clock with a free load,
+and the reset and scan-enable trees keep a free load near every group. The spare dry run of release 2.0 joined
+one flop and three gates this way, and the sign-off's frozen and routing checks passed on it (record *Spare
+dry run*). A fix that uses spares must be timed again, and the spare flops must be stitched into a chain by the
+same ECO, since they are on none.
 
 The timing views hold only the block's interface. Paths inside the block are closed by its own sign-off, and
 the top's timing through the Liberty views does not see them. They are written from the functional constraints
