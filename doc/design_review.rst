@@ -14,7 +14,7 @@ the hazard lookup as built gave L1 to L3 and no fault of function. Release 1.3.1
 drives, and a review of the whole bench diff against release 1.2 by a reviewer with no part in it found that only
 drive timing changed, and gave K1 to K5. The ECO revision of release 1.4 was reviewed against its RTL patch
 and its documents, and gave E1 to E5 (see ECO revision of release 1.4). Revision 2 of release 2.0 mends E1,
-whose row says how. Each fault below is fixed in the specification unless the row says otherwise. No target
+whose row says how, and its review gave F1 (see Revision 2 of release 2.0). Each fault below is fixed in the specification unless the row says otherwise. No target
 was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.

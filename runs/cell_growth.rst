@@ -587,3 +587,55 @@ What is doubtful or was not run:
 - The census reads names and masters only, as above, so the two tap copies count as repair buffers.
 - The record run's DRC was still running when we read the layout, and the census does not depend on it.
 - We did not trace the hold cells of 1.3.1 to the pins that they delay.
+
+Release 2.0
+-----------
+
+The census of release 2.0 reads the layout of its record run at commit cb7b3f0, on revision 2's RTL with the
+spare stage after global placement. We ran ``make cell-census`` in the project's checkout with ``PNR_DIR`` set
+to the record run's layout and the output in a folder of our own, once the layout was done. Synthesis gives
+23,157 cells and 560,267 um2, and the routed block has 31,370 cells and 769,984 um2 besides the 759 spares
+(11,496 um2), both without fill and macros. That is 8,213 cells (35%) and 209,717 um2 (37%) more, spares left
+out. From ``cell_census.txt`` of our run::
+
+  stage            class           added removed resized   cells     area_um2
+  2_scan_swap      scan_swap           0       0    8030       0     116557.1
+  4_global_place   repair           3168    1091       0    2077      13281.4
+  4_spare_cells    spare             759       0       0     759      11496.0
+  5_scan_stitch    scan_enable      1192       0       0    1192       8674.6
+  5_scan_stitch    tie              1112       2       0    1110       8055.9
+  6_detail_place   repair            422       0       0     422       3908.2
+  8_cts            clock_tree       1643       0       0    1643      33753.3
+  8_cts            port_buffer       431       0       2     431       6245.2
+  8_cts            repair            367     566       0    -199      -1466.0
+  8_cts            hold             1027       0      21    1027      14865.4
+  9_global_route   hold              362       0     205     362       4253.0
+  11_eco           hold               42       0      17      42        339.3
+  tie cells 1112 (sg13g2_tiehi 955 sg13g2_tielo 157) with 8550 loads, largest fanout 8, buffers behind them 0
+  spare tie cells 198, counted with the spares
+  scan enable tree: 1192 cells (scan_enable 1192), 8263 loads, 9 levels
+
+===================================  =======================  =======================
+Figure                               Release 1.3.1 (17ef597)  Release 2.0 (cb7b3f0)
+===================================  =======================  =======================
+Synthesized cells                    22,995                   23,157
+Scan registers                       7,988                    8,030
+Cells, final (spares apart)          31,670                   31,370
+Spare cells                          --                       759 / 11,496 um2
+Growth from synthesis (cells)        8,675 (38%)              8,213 (35%)
+Cell area, final (um2)               770,418                  769,984, 781,480 with spares
+Repair buffers at global placement   2,187                    2,077
+Clock tree buffers                   1,648                    1,643
+Scan enable tree cells               1,182                    1,192
+Hold cells added by repair (census)  1,836 / 21,822 um2       1,431 / 19,458 um2
+Hold cells added at the ECO stage    618                      42
+Hold cells, hold-share report        1,865, 2.87%             1,457, 2.56%
+===================================  =======================  =======================
+
+The ECO stage's hold repair no longer pads ends that meet the margin on routed wires (record *Hold repair at
+the fast corner*), so it added 42 cells where release 1.3.1's added 618. The tree stage added 71 hold cells
+more than in 1.3.1, partly for the larger margin between core_clk and cpu_clk (0.33 ns against 0.2 ns). The
+scan enable tree grew by 10 cells, which keep a free load beside each spare group. The 198 tie cells of the
+spares are counted with the spares. The largest repair tree is again a control net fanned out along the block,
+now the checker's (120 buffers for 641 loads), and the track-buffer banks' write data take 13 to 15 buffers for
+6 or 7 loads, as in 1.3.1.

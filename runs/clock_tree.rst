@@ -191,3 +191,33 @@ Final                0.388 ns             0.403 ns              2.450 ns
 
 The scan_clk skew in shift is widest after global routing, at 0.442 ns, 0.158 ns under the limit, and the ECO
 stage's repair and the extraction of the routed layout bring it back to 0.403 ns.
+
+Release 2.0
+-----------
+
+Release 2.0 builds its trees with release 1.3.1's scripts on revision 2's netlist, with the spare cells placed
+before the tree. The spare flops' clock pins are tied, so they are no sink, and the tree stage's tap rule needed
+no copy this time: each bank took a tree buffer of its own from ``macro_clock_leaves.txt`` (1.795 to 1.828 ns
+at its output, 114 to 405 um of wire to the pin). The own clock-tree check of the record run of release 2.0 at
+commit cb7b3f0, timed at each corner's own extraction, gave (release 1.3.1 for comparison):
+
+===============  ================  ===========  ================  ===========
+Slow corner      Insertion, 2.0    Skew, 2.0    Insertion, 1.3.1  Skew, 1.3.1
+===============  ================  ===========  ================  ===========
+func, core_clk   2.394 ns          0.319 ns     2.408 ns          0.388 ns
+func, cpu_clk    2.260 ns          0.038 ns     2.422 ns          0.089 ns
+func, rc_clk     2.340 ns          0.176 ns     2.342 ns          0.126 ns
+shift, scan_clk  2.418 ns          0.319 ns     2.451 ns          0.403 ns
+===============  ================  ===========  ================  ===========
+
+From the check's table::
+
+  func_slow    core_clk     7392         2.394    0.319    1.962..2.152  ok
+  shift_slow   scan_clk     8041         2.418    0.319    1.984..2.175  ok
+  spares: 66 spare flops and 693 other spares listed, none on a clock network in any session, so none is counted above
+  PASS clock trees: insertion delay and skew within limits at every corner and mode
+
+Every figure is within its limit at every corner and mode, and the largest insertion delay, 2.418 ns in
+shift, is 0.282 ns under the limit. cpu_clk now reaches its registers 0.134 ns before core_clk's at the slow
+corner (0.014 ns after in 1.3.1), which the skew between the two domains absorbs (see the integration notes,
+section Skew between core_clk and cpu_clk).
