@@ -46,6 +46,18 @@ The frozen items base_layers, placement, pins and outline each read 0 changes, w
 resized or moved. The sign-off counts 14 nets routed again, the script's 12 and two that the router moved
 besides. Routing found 0 of 32,898 signal nets open, 0 rule violations and 0 shorts, with no net above Metal5.
 
+On release 2.0's layout
+-----------------------
+
+We ran the dry run again on the final layout of release 2.0 (the final DEF of its record run at cb7b3f0, MD5
+c68041a751fe, with the dry run's scripts as they stand at commit 9f73dec). The script picked group 16 again, now at
+(767, 580) um beside the checker, and joined its flop to ``clknet_leaf_87__00552_`` (111.7 um away), the core
+reset net ``net4824`` (46.1 um) and the enable net held for it (7.1 um), and the NAND2 and XNOR2 to three
+checker registers. 12 nets were routed again, with no cell added, moved or removed and no router violation::
+
+    PASS  frozen       4 of 4 items passed, 120 s
+    PASS  routing      6 of 6 items passed, 397 s
+
 What was not run
 ----------------
 
