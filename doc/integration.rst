@@ -39,17 +39,17 @@ they are aligned at the pins. Since release 1.1 the trees also branch at the clo
 (232 in release 1.3.1), which the top never sees. The track-buffer banks' clock pins are fed from tree
 buffers that lead their registers slightly (0.1 ns in release 1.3.1, 0.2 ns in the record run of release 1.3),
 inside the block's own skew. The mean arrival at the port registers, which the port budgets count from, was
-this in the record run of release 1.3.1 at commit 17ef597 (release 1.3's record run at 3c8deb2 for
+this in the record run of release 2.0 at commit cb7b3f0 (release 1.3.1's record run at 17ef597 for
 comparison):
 
-========  =========  ========  =========  ==============
-Clock     slow (ns)  typ (ns)  fast (ns)  slow, 1.3 (ns)
-========  =========  ========  =========  ==============
-core_clk  2.210      1.394     0.929      2.296
-cpu_clk   2.263      1.418     0.950      2.420
-rc_clk    2.200      1.381     0.935      2.396
-scan_clk  2.237      1.406     0.940      2.326
-========  =========  ========  =========  ==============
+========  =========  ========  =========  ================
+Clock     slow (ns)  typ (ns)  fast (ns)  slow, 1.3.1 (ns)
+========  =========  ========  =========  ================
+core_clk  2.154      1.387     0.950      2.210
+cpu_clk   2.124      1.330     0.897      2.263
+rc_clk    2.186      1.365     0.920      2.200
+scan_clk  2.176      1.393     0.955      2.237
+========  =========  ========  =========  ================
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
 clocks of the domains it clears. A reset given while rc_clk is stopped does not reach the rc domain.
