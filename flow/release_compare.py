@@ -140,7 +140,7 @@ def main():
                 key = f"{kind}_slack_{mode}_{corner}_ns"
                 rows.append([f"{kind.capitalize()}, {mode}", short] +
                             [f"{figure(release['figures'], key, release['where']):+.3f}" for release in releases])
-    out += ["Setup and hold at every corner and mode", "---------------------------------------", "", table(rows), ""]
+    out += ["Setup and hold at every corner and mode", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "", table(rows), ""]
 
     # CLOCK TREES
     rows = [["Clock tree (ns)", "Mode", "Figure"] + labels]
@@ -155,7 +155,7 @@ def main():
                     fail(f"release {release['label']}: {tree} in {mode} lacks a corner")
                 cells.append(f"{pick(values):.3f}")
             rows.append([tree, mode, name] + cells)
-    out += ["Insertion delay and skew by clock and mode", "------------------------------------------", "",
+    out += ["Insertion delay and skew by clock and mode", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
             table(rows), ""]
 
     # OTHER TARGETS
@@ -178,7 +178,7 @@ def main():
                             ("wire_length_um", "Wire length (um)", "{:,.0f}")):
         rows.append([name] + [form.format(figure(release["figures"], key, release["where"])) for release in releases])
     rows.append(["Sign-off verdict"] + [release["verdict"] for release in releases])
-    out += ["Other targets", "-------------", "", table(rows), ""]
+    out += ["Other targets", "~~~~~~~~~~~~~", "", table(rows), ""]
     print("\n".join(out))
     return 0
 
