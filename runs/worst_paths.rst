@@ -137,23 +137,23 @@ Release 2.0
 folder, once its timing was done). The worst slacks are the sign-off's, +0.403 ns for setup and +0.104 ns for
 hold, against +0.360 and +0.144 ns in release 1.3.1:
 
-=======================  ====================================================================  =====  =======
-Class                    Path                                                                  Depth  Slack
-=======================  ====================================================================  =====  =======
-setup, core_clk          bank 4's read data to ``u_track_buffer.g_bank[4].pin_data[50]``       0      +0.403
-setup, cpu_clk           ``reg_addr[2]`` to ``u_regs.word_held[0]``                            2      +5.026
-setup, rc_clk            ``nrz_tx_ready`` to ``u_nrz_tx.nrz_tx_start``                         6      +4.205
-setup, core to cpu       ``u_wr_ingress.stat_write_count[15]`` to ``u_regs.reg_rdata[15]``     4      +3.660
-setup, cpu to core       ``u_regs.desc_req`` to ``u_desc_table.launch_data[37]``               14     +1.099
-hold, core_clk           ``u_track_buffer.write_select[3]`` to bank 3's SRAM                   4      +0.104
-hold, rc_clk             ``u_ebr.macro_write_data[11]`` to the read buffer's SRAM              3      +0.111
-hold, cpu_clk            ``u_regs.descriptor_staged[21]`` to ``u_regs.desc_wdata[21]``         0      +0.137
-shift, scan_clk          ``u_track_buffer.write_select[3]`` to bank 3's SRAM                   4      +0.104
-shift, core to rc tree   ``u_ebw.write_gray[5]`` to its first sync stage                       0      +0.111
-shift, rc to core tree   ``u_ebr.write_live`` to its first sync stage                          1      +0.159
-shift, core to cpu tree  ``u_desc_table.desc_rdata[57]`` to ``u_regs.descriptor_snapshot[25]`` 1      +0.397
-shift, cpu to core tree  ``u_regs.cfg_format[9]`` to ``u_framer.g_bank[3].format[9]``         4      +0.430
-=======================  ====================================================================  =====  =======
+=======================  =====================================================================  =====  ======
+Class                    Path                                                                   Depth  Slack
+=======================  =====================================================================  =====  ======
+setup, core_clk          bank 4's read data to ``u_track_buffer.g_bank[4].pin_data[50]``        0      +0.403
+setup, cpu_clk           ``reg_addr[2]`` to ``u_regs.word_held[0]``                             2      +5.026
+setup, rc_clk            ``nrz_tx_ready`` to ``u_nrz_tx.nrz_tx_start``                          6      +4.205
+setup, core to cpu       ``u_wr_ingress.stat_write_count[15]`` to ``u_regs.reg_rdata[15]``      4      +3.660
+setup, cpu to core       ``u_regs.desc_req`` to ``u_desc_table.launch_data[37]``                14     +1.099
+hold, core_clk           ``u_track_buffer.write_select[3]`` to bank 3's SRAM                    4      +0.104
+hold, rc_clk             ``u_ebr.macro_write_data[11]`` to the read buffer's SRAM               3      +0.111
+hold, cpu_clk            ``u_regs.descriptor_staged[21]`` to ``u_regs.desc_wdata[21]``          0      +0.137
+shift, scan_clk          ``u_track_buffer.write_select[3]`` to bank 3's SRAM                    4      +0.104
+shift, core to rc tree   ``u_ebw.write_gray[5]`` to its first sync stage                        0      +0.111
+shift, rc to core tree   ``u_ebr.write_live`` to its first sync stage                           1      +0.159
+shift, core to cpu tree  ``u_desc_table.desc_rdata[57]`` to ``u_regs.descriptor_snapshot[25]``  1      +0.397
+shift, cpu to core tree  ``u_regs.cfg_format[9]`` to ``u_framer.g_bank[3].format[9]``           4      +0.430
+=======================  =====================================================================  =====  ======
 
 The bank read is still the grade's limit, now at bank 4, and every other class keeps more than 1 ns. Hold binds
 at the SRAM inputs, which the repair holds to the flow's margin of 0.1 ns, where release 1.3.1's ECO stage had
