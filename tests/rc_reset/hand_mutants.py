@@ -5,6 +5,8 @@ import sys
 
 # Each mutant changes one bit of one term in revision 2's rc reset logic: a
 # signal stuck at a constant, a condition inverted or one bit of a constant.
+# Set e1 holds the read port and the reading end's closing of records (make
+# e1-mutants), set f1 the read buffer's linked flag (make f1-mutants).
 MUTANTS = {
     "ready_reset_rc_stuck": (
         "rtl/fmt_nrz_rx.sv",
@@ -68,22 +70,53 @@ MUTANTS = {
     ),
 }
 
+F1_MUTANTS = {
+    "linked_in_reset": (
+        "rtl/fmt_elastic.sv",
+        "read_linked <= read_linked | (read_rst_n & read_peer_synced);",
+        "read_linked <= read_linked | (1'b1 & read_peer_synced);",
+        "read_rst_n stuck at 1 in the linked flag, which then links to a writing end seen live during the reset",
+    ),
+    "linked_not_held": (
+        "rtl/fmt_elastic.sv",
+        "read_linked <= read_linked | (read_rst_n & read_peer_synced);",
+        "read_linked <= 1'b0 | (read_rst_n & read_peer_synced);",
+        "the linked flag's own term stuck at 0, so it falls with the writing end's flag and does not hold",
+    ),
+    "peer_live_unlinked": (
+        "rtl/fmt_elastic.sv",
+        "assign read_peer_live = read_linked & read_peer_synced;",
+        "assign read_peer_live = 1'b1 & read_peer_synced;",
+        "read_linked stuck at 1 in read_peer_live, so a live flag left from before the last clear counts",
+    ),
+    "live_across_stuck": (
+        "rtl/fmt_elastic.sv",
+        "assign read_live_across = read_linked;",
+        "assign read_live_across = 1'b1;",
+        "the flag sent to the writing end stuck at 1, so the writing end runs before the reading end has linked",
+    ),
+}
+
+SETS = {"e1": MUTANTS, "f1": F1_MUTANTS}
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("command", choices=["list", "write"])
     parser.add_argument("name", nargs="?")
     parser.add_argument("folder", nargs="?")
-    arguments = parser.parse_args()
+    parser.add_argument("--set", choices=sorted(SETS), default="e1")
+    arguments = parser.parse_intermixed_args()
 
+    mutants = SETS[arguments.set]
     if arguments.command == "list":
-        for name, (source, _, _, what) in MUTANTS.items():
+        for name, (source, _, _, what) in mutants.items():
             print(f"{name} {source}: {what}")
         return
 
-    if arguments.name not in MUTANTS or not arguments.folder:
-        sys.exit(f"write needs a mutant ({', '.join(MUTANTS)}) and a folder")
-    source, text, mutated, _ = MUTANTS[arguments.name]
+    if arguments.name not in mutants or not arguments.folder:
+        sys.exit(f"write needs a mutant of set {arguments.set} ({', '.join(mutants)}) and a folder")
+    source, text, mutated, _ = mutants[arguments.name]
     with open(source) as handle:
         content = handle.read()
     if content.count(text) != 1:
