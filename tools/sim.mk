@@ -341,14 +341,14 @@ e1-bench-bad:
 # (tests/rc_reset/hand_mutants.py list). Each must fail the reset_rc or the
 # rate40 run, or else the sweep. The last line names what caught each.
 E1_MUTANT_DIR ?= build/e1_mutants
-E1_MUTANTS = $(shell $(PYTHON3) tests/rc_reset/hand_mutants.py list | cut -d' ' -f1)
+E1_MUTANTS = $(shell $(PYTHON3) tests/rc_reset/hand_mutants.py list --set e1 | cut -d' ' -f1)
 
 .PHONY: e1-mutants
 e1-mutants:
 	rm -rf $(E1_MUTANT_DIR)
 	@status=0; \
 	for mutant in $(E1_MUTANTS); do \
-		replace=$$($(PYTHON3) tests/rc_reset/hand_mutants.py write $$mutant $(E1_MUTANT_DIR)/$$mutant/rtl) || exit 1; \
+		replace=$$($(PYTHON3) tests/rc_reset/hand_mutants.py write --set e1 $$mutant $(E1_MUTANT_DIR)/$$mutant/rtl) || exit 1; \
 		if ! $(PYTHON3) tools/sim.py --threads 4 --out $(E1_MUTANT_DIR)/$$mutant/bench --replace $$replace \
 				--only +test=reset_rc --only +test=rate40 > $(E1_MUTANT_DIR)/$$mutant/bench.txt; then \
 			echo "$$mutant: caught by the bench ($$(grep -h -m 1 MISMATCH $(E1_MUTANT_DIR)/$$mutant/bench/*.log \
@@ -430,3 +430,79 @@ f1-bench-bad:
 	awk '/F1 sweep, gap .*second fall/ {point = $$0} /MISMATCH/ {print point; exit}' $$log; \
 	grep -m 1 MISMATCH $$log | grep -E '$(F1_BAD_REASON)' || { echo "the first mismatch is not F1's"; exit 1; }
 	@echo "the sweep failed on the read buffer without the linked flag at F1's record"
+
+# Mutants drawn by hand in the read buffer's linked flag, each a one-bit
+# change (tests/rc_reset/hand_mutants.py list --set f1). Each must fail the
+# reset_rc or the rate40 run, or else the F1 sweep, or else the F1 sweep with
+# the reset rows monitor. The last line names what caught each.
+F1_MUTANT_DIR ?= build/f1_mutants
+F1_MUTANTS = $(shell $(PYTHON3) tests/rc_reset/hand_mutants.py list --set f1 | cut -d' ' -f1)
+
+.PHONY: f1-mutants
+f1-mutants:
+	rm -rf $(F1_MUTANT_DIR)
+	@status=0; \
+	for mutant in $(F1_MUTANTS); do \
+		replace=$$($(PYTHON3) tests/rc_reset/hand_mutants.py write --set f1 $$mutant $(F1_MUTANT_DIR)/$$mutant/rtl) || exit 1; \
+		if ! $(PYTHON3) tools/sim.py --threads 4 --out $(F1_MUTANT_DIR)/$$mutant/bench --replace $$replace \
+				--only +test=reset_rc --only +test=rate40 > $(F1_MUTANT_DIR)/$$mutant/bench.txt; then \
+			echo "$$mutant: caught by the bench ($$(grep -h -m 1 MISMATCH $(F1_MUTANT_DIR)/$$mutant/bench/*.log \
+				| head -1 | sed 's/.*MISMATCH  //'))" | tee -a $(F1_MUTANT_DIR)/caught.txt; \
+		elif ! $(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix f1-sweep-,$(F1_SWEEP_SETS)) \
+				F1_SWEEP_DIR=$(F1_MUTANT_DIR)/$$mutant/sweep F1_SWEEP_ARGS="--replace $$replace" \
+				> $(F1_MUTANT_DIR)/$$mutant/sweep.txt 2>&1; then \
+			echo "$$mutant: caught by the F1 sweep ($$(grep -h -m 1 MISMATCH $(F1_MUTANT_DIR)/$$mutant/sweep/*/*.log \
+				| head -1 | sed 's/.*MISMATCH  //'))" | tee -a $(F1_MUTANT_DIR)/caught.txt; \
+		elif ! $(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix f1-sweep-,$(F1_SWEEP_SETS)) \
+				F1_SWEEP_DIR=$(F1_MUTANT_DIR)/$$mutant/rows F1_SWEEP_ARGS="--extra $(RESET_ROWS_MONITOR) --replace $$replace" \
+				> $(F1_MUTANT_DIR)/$$mutant/rows.txt 2>&1; then \
+			echo "$$mutant: caught by the reset rows monitor in the F1 sweep ($$(grep -h -m 1 'reset rows: ' \
+				$(F1_MUTANT_DIR)/$$mutant/rows/*/*.log | head -1 | sed 's/.*reset rows: //; s/ (edge at.*//'))" \
+				| tee -a $(F1_MUTANT_DIR)/caught.txt; \
+		else \
+			echo "$$mutant: SURVIVED" | tee -a $(F1_MUTANT_DIR)/caught.txt; \
+			status=1; \
+		fi; \
+	done; \
+	echo "$$(grep -c caught $(F1_MUTANT_DIR)/caught.txt) of $(words $(F1_MUTANTS)) hand-drawn mutants caught"; \
+	exit $$status
+
+# RESET ROWS INSIDE THE BLOCK
+# The rows of the specification's reset table that the pins do not show (the
+# read buffer's freeze, mark pointer, live flag and clears, the reset ENDs and
+# CNT_RECORD_CUT's loads), judged by a monitor bound into the block
+# (tests/rc_reset/reset_rows_monitor.sv) in the reset_rc and rate40 runs and in
+# every set of the E1 and F1 sweeps. Each run's last line gives the resets
+# judged and skipped; a run without it fails.
+RESET_ROWS_MONITOR = tests/rc_reset/reset_rows_monitor.sv
+RESET_ROWS_DIR ?= build/reset_rows
+RESET_ROWS_LOGS = $(RESET_ROWS_DIR)/bench/test=reset_rc.log $(RESET_ROWS_DIR)/bench/test=rate40.log \
+	$(foreach set,$(E1_SWEEP_SETS),$(RESET_ROWS_DIR)/e1/$(set)/test=e1_sweep.log) \
+	$(foreach set,$(F1_SWEEP_SETS),$(RESET_ROWS_DIR)/f1/$(set)/test=f1_sweep.log)
+
+.PHONY: reset-rows-sim reset-rows-sim-bad
+reset-rows-sim:
+	rm -rf $(RESET_ROWS_DIR)
+	$(PYTHON3) tools/sim.py --threads 4 --out $(RESET_ROWS_DIR)/bench --extra $(RESET_ROWS_MONITOR) \
+		--only +test=reset_rc --only +test=rate40
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix e1-sweep-,$(E1_SWEEP_SETS)) \
+		E1_SWEEP_DIR=$(RESET_ROWS_DIR)/e1 E1_SWEEP_ARGS="--extra $(RESET_ROWS_MONITOR)"
+	$(MAKE) --no-print-directory -j 4 --output-sync=target $(addprefix f1-sweep-,$(F1_SWEEP_SETS)) \
+		F1_SWEEP_DIR=$(RESET_ROWS_DIR)/f1 F1_SWEEP_ARGS="--extra $(RESET_ROWS_MONITOR)"
+	@for log in $(RESET_ROWS_LOGS); do \
+		grep -H '^monitor: reset rows' $$log || { echo "$$log: no line from the reset rows monitor"; exit 1; }; \
+	done
+
+# The monitor must fail on a read buffer whose reading end clears one core_clk
+# edge late (READ_CLEAR_STAGES 9 in place of 8), on the row of s+8
+RESET_ROWS_BAD_DIR ?= build/reset_rows_bad
+
+reset-rows-sim-bad:
+	rm -rf $(RESET_ROWS_BAD_DIR)
+	mkdir -p $(RESET_ROWS_BAD_DIR)
+	sed 's/^    \.READ_CLEAR_STAGES  (8),$$/    .READ_CLEAR_STAGES  (9),/' rtl/moraine_fmt.sv > $(RESET_ROWS_BAD_DIR)/moraine_fmt.sv
+	! cmp -s rtl/moraine_fmt.sv $(RESET_ROWS_BAD_DIR)/moraine_fmt.sv
+	! $(PYTHON3) tools/sim.py --threads 4 --out $(RESET_ROWS_BAD_DIR)/bench --extra $(RESET_ROWS_MONITOR) \
+		--replace rtl/moraine_fmt.sv=$(RESET_ROWS_BAD_DIR)/moraine_fmt.sv --only +test=reset_rc
+	grep -m 1 'reset rows: the reading end not cleared at s+8' $(RESET_ROWS_BAD_DIR)/bench/test=reset_rc.log
+	@echo "the monitor failed on a reading end cleared one edge late"

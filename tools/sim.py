@@ -86,7 +86,8 @@ def main():
             if found:
                 late += int(found.group(1))
                 changes += int(found.group(2))
-        lines = [line for line in lines if not line.startswith("metastability: ")]
+        # and so do monitors bound into the design, whose failures are errors
+        lines = [line for line in lines if not line.startswith(("metastability: ", "monitor: "))]
         good = status == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in lines
         (passed if good else failed).append(name)
         injected = f", {late} of {changes} bit changes resolved late" if changes else ""
