@@ -685,7 +685,8 @@ signoff:
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
 	$(MAKE) sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad || status=1; \
-	$(MAKE) e1-sweep e1-bench-bad e1-mutants f1-sweep f1-bench-bad || status=1; \
+	$(MAKE) e1-sweep e1-bench-bad e1-mutants f1-sweep f1-bench-bad f1-mutants reset-rows-sim reset-rows-sim-bad \
+		|| status=1; \
 	$(MAKE) gate-enable-sim gate-enable-sim-bad reset-read-sim reset-read-sim-bad || status=1; \
 	$(MAKE) hazard-equivalence-sim hazard-equivalence-sim-bad hazard-compare-equivalence hazard-compare-equivalence-bad \
 		|| status=1; \
@@ -756,7 +757,7 @@ ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
 		sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim \
 		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad crc-basis-check crc-basis-check-bad \
-		e1-sweep e1-bench-bad f1-sweep f1-bench-bad)
+		e1-sweep e1-bench-bad f1-sweep f1-bench-bad reset-rows-sim reset-rows-sim-bad)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
