@@ -742,9 +742,14 @@ Weaknesses
   fall (make e1-sweep) and the sweep of two resets in a row (make f1-sweep) stand outside the sign-off's list
   of runs, so the sign-off's netlist simulations and drawn mutants do not use them, and they rest on
   simulation models of the synchronisers resolving early or late. The ten hand-drawn mutants of the rc reset
-  logic run against the bench and the E1 sweep, not the F1 sweep, and none is drawn in the linked flag. The
-  bench checks the reset path's cycles at the pins (nrz_rx_ready at q+2, the verdicts at p+5 and by s+5), not
-  the rows inside the buffer (the writing end's freeze at q+3, its live flag at q+6, the count at s+1 and s+3).
+  logic run against the bench and the E1 sweep, not the F1 sweep. The bench checks the reset path's cycles at
+  the pins (nrz_rx_ready at q+2, the verdicts at p+5 and by s+5); the rows inside the buffer (the writing end's
+  freeze at q+3, its live flag at q+6, its clear at q+8, the reset ENDs, the count at s+1, the clear at s+8 and
+  CNT_RECORD_CUT's loads) are judged only by a monitor bound into the block in own simulations (make
+  reset-rows-sim, run record Reset rows inside the block), not in the sign-off's bench or netlist simulations.
+  Of four mutants drawn by hand in the linked flag (make f1-mutants), two are caught by the bench or the F1
+  sweep and two only by that monitor: they let the frozen reading end link or take the writing end as live,
+  which ends its clear before the release but leaves every verdict at the pins the same in these runs.
 * The spare cells' reserved loads rest on reach: a group counts a tree net with a free load within 200 um for
   the clocks, 250 um for the scan enable and 700 um for the resets, the last because the hazard table's
   registers have no reset and leave the east end far from a reset net with room. A fix that joins a far net

@@ -963,7 +963,8 @@ q+4         rc_clk   The final mark pointer is published
 q+6         rc_clk   The writing end's live flag falls
 q+8         rc_clk   The writing end is cleared
 p+2         core_clk rc_rst_n_core falls and the reading end freezes
-p+3         core_clk END with error for the first open record, and for each further one two edges after the last
+p+3         core_clk END with error for the first open record (p+4 if the reading end popped an END at p+2), and for
+                     each further one two edges after the last
 p+4         core_clk CNT_RECORD_CUT and its toggle load, one edge after each END
 p+5         core_clk bm_vd_valid with the record's framing_error verdict, two edges after its END (three for a
                      record whose first transfer the checker had not taken)

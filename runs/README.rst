@@ -10,8 +10,9 @@ is the detailed router's count. Area counts the standard cells without fill and 
 which take 1,108,836 um2. Each row that decided something has a record
 beside this file. Checks that decided something without a layout run of their own, such as the equivalence
 of the routed netlist (`equivalence_routed.rst`_), the constraints at the sign-off's timing checks
-(`constraints_signoff.rst`_), the bench's coverage and mutants (`bench_mutants_coverage.rst`_) and the
-benches' drives of release 1.3.1 (`bench_drives_1_3_1.rst`_), have a record but no row.
+(`constraints_signoff.rst`_), the bench's coverage and mutants (`bench_mutants_coverage.rst`_), the
+benches' drives of release 1.3.1 (`bench_drives_1_3_1.rst`_) and the reset rows inside the block with the
+linked flag's mutants (`reset_rows.rst`_), have a record but no row.
 
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 Run                   Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Cells   Area (um2)  Record
@@ -57,6 +58,7 @@ layout, release 2.0   route      +0.410    0.000     +0.110     3         0    3
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
+.. _reset_rows.rst: reset_rows.rst
 .. _synthesis_first.rst: synthesis_first.rst
 .. _hazard_entries.rst: hazard_entries.rst
 .. _synthesis_16_entries.rst: synthesis_16_entries.rst

@@ -210,3 +210,11 @@ What was not run or stays open
   only a commit in the specification; the table above gives the change.
 - CI took 23 min 53 s in a first run beside the record and release runs, and 16 min 16 s in a second from a
   fresh clone with an empty HOME on a quieter machine, both at cb7b3f0 with five of five steps passing.
+
+After the release
+-----------------
+
+The run record *Reset rows inside the block* (``runs/reset_rows.rst``, commit e504cd2) adds a monitor that
+judges the reset table's rows inside the read buffer in reset_rc, rate40 and both sweeps, and four hand mutants
+of the linked flag, all caught (two by the monitor alone). Neither changes the RTL, the bench or the layout of
+candidate cb7b3f0.
