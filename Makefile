@@ -770,3 +770,5 @@ model:
 
 model-broken:
 	$(MAKE) -C model/murphi broken
+
+include eco/revision3/revision3.mk
