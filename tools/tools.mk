@@ -55,8 +55,9 @@ equivalence: $(EQ_NETLIST)
 # The routed netlist against the synthesized one, register by register. Repair renames its nets, so a search
 # from the RTL finds no relation in an hour, where this one takes seconds; equivalence-synth closes the chain.
 EQ_FINAL_NETLIST ?= build/pnr/final/moraine_fmt.v
+EQ_FINAL_DIR ?= build/eq/final
 equivalence-final: $(EQ_FINAL_NETLIST) $(SYN_NETLIST)
-	$(PYTHON3) tools/eqcheck/check.py $(EQ_FINAL_NETLIST) build/eq/final --golden $(SYN_NETLIST) \
+	$(PYTHON3) tools/eqcheck/check.py $(EQ_FINAL_NETLIST) $(EQ_FINAL_DIR) --golden $(SYN_NETLIST) \
 		--wall $(EQ_WALL_S) --threads 4
 
 # RANGE COMPARE EQUIVALENCE
