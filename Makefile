@@ -20,6 +20,11 @@ FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC)
 STAMPS = $(PNR_DIR)/stamps
 LOGS = $(PNR_DIR)/logs
 
+# Revision 3's folders; a make whose layout folder is revision 3's has none
+# of the stages up to the ECO, whose database it takes as built
+R3_DIR ?= build/revision3
+R3_PNR ?= $(R3_DIR)/pnr
+
 # STAGES
 # A stage runs again only when the content of one of its inputs changes. Its
 # stamp holds their hashes and is rewritten only when these differ, so file
@@ -36,6 +41,7 @@ $(4): $(STAMPS)/$(1)
 		| tee -a $(LOGS)/times.txt
 endef
 
+ifneq ($(PNR_DIR),$(R3_PNR))
 $(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins_1_3_1.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb flow/pdn_grid.tcl,$(PNR_DIR)/3_power_grid.odb))
@@ -50,6 +56,7 @@ $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHI
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
 $(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/spef_corner.py,$(PNR_DIR)/11_eco.odb))
+endif
 $(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
 .PHONY: floorplan scan-swap power-grid global-place spare-cells scan-stitch detail-place place timing cts global-route route eco final
@@ -516,10 +523,25 @@ clock-tree-correlation: $(CHECK_TABLES)
 # slack of the paths between the two at each corner of a sign-off run
 SKEW_DIR ?= build/skew
 SKEW_MARGIN ?= 0.05
+# The integration notes let cpu_clk arrive up to 0.305 ns late at the top
+SKEW_MIN_LATE ?= 0.305
 
-.PHONY: domain-skew
+.PHONY: domain-skew domain-skew-bad
 domain-skew:
-	$(PYTHON3) flow/domain_skew.py $(SIGNOFF_RUN_DIR) --out $(SKEW_DIR) --margin $(SKEW_MARGIN) --jobs 3
+	$(PYTHON3) flow/domain_skew.py $(SIGNOFF_RUN_DIR) --out $(SKEW_DIR) --margin $(SKEW_MARGIN) --jobs 3 \
+		--min-late $(SKEW_MIN_LATE)
+
+# The table with a late budget of 0.250 ns must fail the allowance
+# (after domain-skew, whose table it edits)
+domain-skew-bad:
+	rm -rf $(SKEW_DIR)_bad && mkdir -p $(SKEW_DIR)_bad
+	sed 's/^\(cpu_clk late at its pin: .* budget \)[0-9.]* ns/\10.250 ns/' $(SKEW_DIR)/domain_skew.txt \
+		> $(SKEW_DIR)_bad/domain_skew.txt
+	! cmp -s $(SKEW_DIR)/domain_skew.txt $(SKEW_DIR)_bad/domain_skew.txt
+	! $(PYTHON3) flow/domain_skew.py $(SIGNOFF_RUN_DIR) --out $(SKEW_DIR)_bad --table --min-late $(SKEW_MIN_LATE) \
+		2> $(SKEW_DIR)_bad/check.log
+	grep -q 'late budget 0.250 ns is under the allowance of 0.305 ns' $(SKEW_DIR)_bad/check.log
+	@echo "the short late budget was caught"
 
 # SPARE CELLS
 # The hand-off list of spares, from the spare stage's record and the final
@@ -665,22 +687,31 @@ lef-pins-check-bad: $(HANDOFF_DIR)/moraine_fmt.lef flow/lef_pins.py
 	@echo "the moved pin was caught"
 
 # SIGN-OFF
-# The layout is built again from the netlist, to GDS and the views, then
-# the sign-off command beside the own checks, the scan, unknown-state,
+# Release 2.0's layout is built again from the netlist, to GDS and the views,
+# and revision 3 in metal from its final database, then the sign-off command
+# on both side by side, beside the own checks, the scan, unknown-state,
 # metastability, zone-change, rc-reset, gate-enable, reset-read and
 # hazard-equivalence simulations, the proof of the hazard tracker's range
 # compare, the gated share, the hazard lookup's margin, the spare cells, the
-# hand-off LEF's pins and the skew left to the top run. Synthesis reruns
-# whenever its inputs changed.
+# hand-off LEF's pins, the mask list and the skew left to the top run, for
+# each. Synthesis reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
+# Release 2.0's figures stand in the record file and its layout is the same,
+# so its run compares them rather than writing them again; only revision 3's
+# run writes the file
+BASE_SIGNOFF_FLAGS ?= $(filter-out --record,$(SIGNOFF_FLAGS))
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
+	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR) $(R3_DIR)
 	$(MAKE) gds handoff layout-picture spare-picture
+	$(MAKE) rev3-start-check
+	$(MAKE) rev3-sources rev3-synth
+	$(MAKE) rev3-gds rev3-handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & run=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(BASE_SIGNOFF_FLAGS) > build/signoff.log 2>&1 & base=$$!; \
+	signoff run $(R3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_revision3.log 2>&1 & revision3=$$!; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
@@ -694,9 +725,13 @@ signoff:
 	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
 	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
 	$(MAKE) lef-pins-check lef-pins-check-bad || status=1; \
-	wait $$run || status=1; \
+	$(MAKE) rev3-checks || status=1; \
+	wait $$base || status=1; \
 	cat build/signoff.log; \
-	$(MAKE) domain-skew || status=1; \
+	$(MAKE) domain-skew domain-skew-bad || status=1; \
+	wait $$revision3 || status=1; \
+	cat build/signoff_revision3.log; \
+	$(MAKE) rev3-own || status=1; \
 	exit $$status
 
 .PHONY: FORCE

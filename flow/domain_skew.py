@@ -3,6 +3,7 @@
 import argparse
 import concurrent.futures
 import os
+import re
 import sys
 
 from worst_paths import run_session
@@ -22,7 +23,13 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the sessions' inputs, reports and the table")
     parser.add_argument("--margin", type=float, default=0.05, help="ns kept back from each slack")
     parser.add_argument("--jobs", type=int, default=3, help="timing sessions at one time")
+    parser.add_argument("--min-late", type=float, help="ns of late cpu_clk that the budget must allow at least")
+    parser.add_argument("--table", action="store_true",
+                        help="judge the table already in --out instead of timing the run again")
     arguments = parser.parse_args()
+    if arguments.table:
+        judge_table(os.path.join(arguments.out, "domain_skew.txt"), arguments.min_late)
+        return
     signoff = os.path.abspath(arguments.signoff)
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -65,6 +72,25 @@ def main():
     print(text, end="")
     if late <= arguments.margin or early <= arguments.margin:
         sys.exit("FAIL the paths between core_clk and cpu_clk leave no skew to the top")
+    if arguments.min_late is not None:
+        judge_table(os.path.join(arguments.out, "domain_skew.txt"), arguments.min_late)
+
+
+# The late budget against the allowance that the integration notes give the top
+def judge_table(path, min_late):
+    if min_late is None:
+        sys.exit("FAIL no allowance to judge the table against")
+    budgets = []
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"cpu_clk late at its pin: .* budget (-?[0-9.]+) ns", line)
+            if match:
+                budgets.append(float(match.group(1)))
+    if len(budgets) != 1:
+        sys.exit(f"FAIL {path} gives {len(budgets)} late budgets")
+    if budgets[0] < min_late:
+        sys.exit(f"FAIL cpu_clk late budget {budgets[0]:.3f} ns is under the allowance of {min_late:.3f} ns")
+    print(f"cpu_clk late budget {budgets[0]:.3f} ns holds the allowance of {min_late:.3f} ns")
 
 
 if __name__ == "__main__":

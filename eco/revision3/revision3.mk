@@ -5,11 +5,9 @@
 # is rewritten only when its content changes, so that synthesis follows content
 # and not dates. Included by the Makefile.
 R3_SRC = eco/revision3
-R3_DIR ?= build/revision3
-R3_PNR ?= $(R3_DIR)/pnr
 R3_DESIGN = $(R3_SRC)/design.json
 R3_PATCHES = $(wildcard $(R3_SRC)/rtl.patch $(R3_SRC)/bench.patch)
-R3_BASE_FILES = rtl tb tests/bench_extra
+R3_BASE_FILES = rtl tb tests/bench_extra tests/xprop
 R3_SYN_DIR = $(R3_DIR)/syn
 R3_SOURCES = $(R3_DIR)/sources.txt
 R3_CONFIG ?= signoff/moraine_fmt_revision3.toml
@@ -35,3 +33,116 @@ ifneq ($(SYN_DIR),$(R3_SYN_DIR))
 $(R3_SYN_DIR)/moraine_fmt.v: $(R3_SOURCES)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(R3_DESIGN) SYN_DIR=$(R3_SYN_DIR)
 endif
+
+# The bench, hand-off and review parts of revision 3
+-include $(R3_SRC)/bench.mk $(R3_SRC)/handoff.mk $(R3_SRC)/review.mk
+
+# LAYOUT ECO
+# Revision 3 in metal on release 2.0's final database. Its result takes the
+# place of the ECO stage's database in a layout folder of its own, from which
+# the final stage, the GDS and the hand-off views are made as for release 2.0.
+# Like every stage it runs again only when an input's content changes.
+R3_INPUTS = $(PNR_DIR)/final.odb
+R3_SCRIPTS = $(R3_SRC)/eco.tcl
+
+# Left out where the layout folder is revision 3's own (the sub-make's)
+ifneq ($(PNR_DIR),$(R3_PNR))
+$(R3_PNR)/stamps/11_eco: FORCE $(R3_INPUTS)
+	@mkdir -p $(R3_PNR)/stamps
+	@flow/stamp.sh $@ $(R3_SCRIPTS) $(FLOW_COMMON) $(R3_INPUTS)
+
+$(R3_PNR)/11_eco.odb: $(R3_PNR)/stamps/11_eco
+	@mkdir -p $(R3_PNR)/logs $(R3_PNR)/reports
+	cp $(PNR_DIR)/final.odb $(R3_PNR)/start.odb
+	@start=$$(date +%s.%N); \
+	$(FLOW_ENV) FLOW_BUILD=$(R3_PNR) $(PNR) $(R3_SRC)/eco.tcl > $(R3_PNR)/logs/11_eco.log 2>&1 \
+		|| { tail -25 $(R3_PNR)/logs/11_eco.log; exit 1; }; \
+	cp $(PNR_DIR)/pin_order.tcl $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/spare_cells.tsv $(R3_PNR)/; \
+	awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN {printf "layout stage %-22s %6.1f s\n", "11_eco revision 3", end - start}' \
+		| tee -a $(R3_PNR)/logs/times.txt
+endif
+
+# make with revision 3's layout folder, where the ECO's database is taken as
+# built (the stages up to it are left out there)
+R3_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(R3_PNR) HANDOFF_DIR=$(R3_DIR)/handoff \
+	CHECK_DIR=$(R3_DIR)/checks VIEWS_DIR=$(R3_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_revision3 \
+	SKEW_DIR=$(R3_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(R3_PNR)/final.def
+
+.PHONY: rev3-layout rev3-final rev3-gds rev3-handoff
+rev3-layout: $(R3_PNR)/11_eco.odb
+
+rev3-final: $(R3_PNR)/11_eco.odb
+	$(R3_MAKE) final
+
+rev3-gds: $(R3_PNR)/11_eco.odb
+	$(R3_MAKE) gds layout-picture
+
+rev3-handoff: $(R3_PNR)/11_eco.odb
+	$(R3_MAKE) handoff
+
+# START CHECK
+# Release 2.0's final DEF, which the ECO starts from, must be the one that
+# release 2.0 signed off; revision 3's own DEF must fail the comparison
+RELEASE_2_0_DEF_MD5 = c68041a751fe33e44f285f61c5010e1b
+
+.PHONY: rev3-start-check rev3-start-check-bad
+rev3-start-check: $(PNR_DIR)/final.odb
+	@echo "$(RELEASE_2_0_DEF_MD5)  $(PNR_DIR)/final.def" | md5sum --check
+
+rev3-start-check-bad: $(R3_PNR)/final.odb
+	! (echo "$(RELEASE_2_0_DEF_MD5)  $(R3_PNR)/final.def" | md5sum --check --status)
+	@echo "a DEF other than release 2.0's was caught"
+
+# The hazard lookup timed on the ECO's database as on the placed layout
+ifneq ($(PNR_DIR),$(R3_PNR))
+$(R3_PNR)/reports/hazard_lookup.txt: $(R3_PNR)/11_eco.odb flow/hazard_lookup.tcl $(FLOW_COMMON) $(PNR_SDC)
+	$(FLOW_ENV) FLOW_BUILD=$(R3_PNR) FLOW_LOOKUP_CHECKPOINT=11_eco $(PNR) flow/hazard_lookup.tcl \
+		> $(R3_PNR)/logs/hazard_lookup.log 2>&1 || (tail -25 $(R3_PNR)/logs/hazard_lookup.log; exit 1)
+endif
+
+# Pins and outline are kept, so the hand-off LEF is release 2.0's
+.PHONY: rev3-lef-check
+rev3-lef-check: $(HANDOFF_DIR)/moraine_fmt.lef
+	$(R3_MAKE) $(R3_DIR)/handoff/moraine_fmt.lef lef-pins-check
+	cmp $(HANDOFF_DIR)/moraine_fmt.lef $(R3_DIR)/handoff/moraine_fmt.lef
+	@echo "revision 3's LEF is release 2.0's"
+
+# The routed netlist against revision 3's synthesis, register by register,
+# and against release 2.0's, which must differ at reg_rdata[0]
+.PHONY: rev3-equivalence rev3-equivalence-bad
+rev3-equivalence: $(R3_PNR)/final.odb $(R3_SYN_DIR)/moraine_fmt.v
+	$(MAKE) --no-print-directory equivalence-final EQ_FINAL_NETLIST=$(R3_PNR)/final/moraine_fmt.v SYN_DIR=$(R3_SYN_DIR) \
+		EQ_FINAL_DIR=$(R3_DIR)/eq/final
+
+rev3-equivalence-bad: $(R3_PNR)/final.odb $(SYN_NETLIST)
+	! $(MAKE) --no-print-directory equivalence-final EQ_FINAL_NETLIST=$(R3_PNR)/final/moraine_fmt.v SYN_DIR=$(SYN_DIR) \
+		EQ_FINAL_DIR=$(R3_DIR)/eq/final_bad > $(R3_DIR)/eq/final_bad.log 2>&1
+	grep -q 'Found difference for PO: reg_rdata\[0\]' $(R3_DIR)/eq/final_bad.log
+	@echo "revision 3's routed netlist differs from release 2.0's synthesis at reg_rdata[0]"
+
+# OWN CHECKS
+# Every own check of release 2.0 on revision 3's layout and views, the scan
+# shift through its chains, the hazard lookup's margin, pins and outline,
+# the start, equivalence and the domain skew with the top's allowance
+.PHONY: rev3-own
+rev3-own: $(R3_PNR)/reports/hazard_lookup.txt
+	@status=0; \
+	$(R3_MAKE) signoff-own signoff-own-cases || status=1; \
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad SCAN_NETLIST=$(R3_PNR)/final/moraine_fmt.v \
+		SCAN_CHAINS=$(R3_PNR)/scan_chains.txt SCAN_SIM_DIR=$(R3_DIR)/dft/scan || status=1; \
+	$(PYTHON3) flow/check_hazard_lookup.py $(R3_PNR)/reports/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN) \
+		|| status=1; \
+	$(MAKE) --no-print-directory rev3-lef-check rev3-start-check-bad rev3-equivalence || status=1; \
+	$(R3_MAKE) domain-skew domain-skew-bad || status=1; \
+	exit $$status
+
+# Revision 3's simulations, bad cases and hand-off checks that need no
+# sign-off run; the bench and hand-off parts add their targets here
+REV3_CHECKS ?=
+.PHONY: rev3-checks
+rev3-checks:
+	@status=0; \
+	for target in $(REV3_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
