@@ -119,7 +119,9 @@ with it and nowhere else. The buffer manager need not hold a word while bm_wr_re
 rising edge with both signals high moves a word.
 
 bm_wr_ready is high for word 0 only while all of these hold: a track-buffer bank is free for staging,
-CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. While no sector is in progress
+CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. In revision 3 WRITE_ENABLE is 0
+after every cpu reset, power-up included, so the port takes no word 0 until the firmware has written it 1 (see
+A word 0 met by cpu_rst_n). While no sector is in progress
 it may be high only every other cycle, so an offered word 0 can wait one cycle more. After word 0 is taken,
 bm_wr_ready is low for three cycles while the hazard lookup runs. If the lookup finds no overlap, bm_wr_ready
 then stays high until word 511 has been taken, whatever bm_wr_valid does. If it finds an overlap, bm_wr_ready
@@ -131,7 +133,9 @@ With a free bank and no overlap, a sector takes exactly 515 core_clk cycles at t
 lookup cycles), and word 0 of the next sector can be taken in the cycle after word 511.
 
 The block counts sectors from core reset. Each sector gets the count of sectors taken before it as its write
-count, and the count advances when word 0 is taken. FORMAT and BAND_SEQ are also sampled when word 0 is taken.
+count, and the count advances when word 0 is taken. The sector's headers take FORMAT and BAND_SEQ at the
+core_clk edge after the one that takes word 0. A write of FORMAT or BAND_SEQ whose reg_ack rises at or before the
+edge that takes word 0 is therefore in that sector's headers, and one whose reg_ack rises at the next edge is not.
 
 NRZ write port
 ~~~~~~~~~~~~~~
@@ -172,8 +176,8 @@ rises again when the next bank has been reserved, which can happen while the cur
 It is low for at least one rc_clk cycle after every record start, even when the next bank was already
 reserved, so the read channel always sees a new rise before it may start the next record. A record whose
 transfers were all lost (see below) is no exception. nrz_rx_ready rises again after the same hold-off once the
-core side has taken that record's end, as after any other record. It is always low in write mode. In revision 2
-it is also the first thing that a reset of the rc domain clears (see A read record met by rc_rst_n).
+core side has taken that record's end, as after any other record. It is always low in write mode. From revision
+2 on it is also the first thing that a reset of the rc domain clears (see A read record met by rc_rst_n).
 
 A record is closed in one of these ways:
 
@@ -187,9 +191,9 @@ A record is closed in one of these ways:
   all lost still takes its descriptor and gets a framing_error verdict, so the records after it keep their
   descriptors. Every bm_rd word of a record with lost transfers is undefined, since the transfers after a lost
   one land in the wrong places. From revision 1 on the record also sets RECORD_CUT.
-* rc_rst_n asserts before the core side has delivered the record's end. In revision 2 every record whose first
-  transfer the pins took is closed with framing_error on its own descriptor and sets RECORD_CUT. In revisions
-  0 and 1 only a record whose first transfer the core side had already read gets framing_error, and an
+* rc_rst_n asserts before the core side has delivered the record's end. From revision 2 on every record whose
+  first transfer the pins took is closed with framing_error on its own descriptor and sets RECORD_CUT. In
+  revisions 0 and 1 only a record whose first transfer the core side had already read gets framing_error, and an
   earlier one is dropped whole, so the band read never completes (see A read record met by rc_rst_n).
   core_rst_n drops the record without a verdict (see Resets at the ports).
 
@@ -207,10 +211,10 @@ Verdict
 Each record gets one verdict. bm_vd_valid is high for one core_clk cycle, with bm_vd_index, bm_vd_misdirected
 and bm_vd_crc_error valid in that cycle. There is no ready. framing_error is given only in the descriptor status,
 and when it is set, misdirected and crc_error are reported as 0, since the record's content cannot be trusted.
-The verdict of a record that is not met by a reset is the same in every revision. Revisions 1 and 2 add
+The verdict of a record that is not met by a reset is the same in every revision. Revisions 1 to 3 add
 IRQ_STATUS.RECORD_CUT and CNT_RECORD_CUT, which tell the records cut in the read channel from the other framing
-errors (see Records cut in the read channel), and revision 2 gives a verdict to every record that rc_rst_n
-meets after the pins took its first transfer.
+errors (see Records cut in the read channel), and revisions 2 and 3 give a verdict to every record that
+rc_rst_n meets after the pins took its first transfer.
 
 The verdict comes at most 5 core_clk cycles after the read elastic buffer delivers the record's 2,058th transfer
 on the core side, or its closing mark for a record closed early. At the pins, the testbench checks that
@@ -292,7 +296,9 @@ cycle after BAND_DONE starts with an empty window.
 
 The block starts a band read when it sees CTRL.BAND_READ at 1 in write mode. Once started, a band read ends
 only at band done or by core reset. Writing 0 to CTRL.BAND_READ, or a cpu reset, does not cancel it. After band
-done the block waits until it has seen CTRL.BAND_READ at 0 before it can start another band read.
+done the block waits until it has seen CTRL.BAND_READ at 0 before it can start another band read. In revision 3
+a cpu reset during a band read leaves WRITE_ENABLE at 0, so write intake stays closed after band done until the
+firmware writes WRITE_ENABLE 1.
 
 Band-cache port and hazard lookup
 ---------------------------------
@@ -485,14 +491,14 @@ Register map
 ===== ================== ====== ============= ================================================================
 Addr  Name               Access Reset         Fields
 ===== ================== ====== ============= ================================================================
-0x00  ID                 RO     32'h4D465402  Block identifier, [7:0] the revision (see Records cut in
-                                              the read channel)
-0x04  CTRL               RW     32'h00000001  [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done)
+0x00  ID                 RO     32'h4D465403  Block identifier, [7:0] the revision (see Revisions)
+0x04  CTRL               RW     0             [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done).
+                                              Reset 32'h00000001 in revisions 0 to 2
 0x08  STATUS             RO     32'h00000002  [0] READ_MODE, [1] WRITE_IDLE, [2] BC_FULL, [3] HAZARD_STALL,
                                               [6:4] banks in use
 0x0C  IRQ_STATUS         W1C    0             [0] VERDICT, [1] MISDIRECTED, [2] CRC_ERROR, [3] FRAMING_ERROR,
                                               [4] RETIRE_EMPTY, [5] PUSH_OVERFLOW, [6] READ_READY,
-                                              [7] BAND_DONE, [8] RECORD_CUT (revisions 1 and 2)
+                                              [7] BAND_DONE, [8] RECORD_CUT (revisions 1 to 3)
 0x10  IRQ_ENABLE         RW     0             Same bits as IRQ_STATUS
 0x14  FORMAT             RW     32'h00004D46  [15:0] format field of header 0
 0x18  BAND_SEQ           RW     0             [7:0] band sequence of header 1
@@ -510,12 +516,14 @@ Addr  Name               Access Reset         Fields
 0x40  CNT_SECTORS_SENT   RO     0             [31:0] write sectors logged as sent (status 8'h45)
 0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd
 0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (revisions 1
-                                              and 2, unmapped in revision 0)
+                                              to 3, unmapped in revision 0)
 ===== ================== ====== ============= ================================================================
 
-CTRL, IRQ_STATUS, IRQ_ENABLE, FORMAT, BAND_SEQ and DESC_INDEX, with the DESC_LO stage and the DESC_HI snapshot,
-are cleared by cpu reset. STATUS,
-WRITE_COUNT, RD_NEXT, WLOG_NEXT and the counters live in the core domain and are cleared by core reset. The
+The reset values are those of revision 3. ID and CTRL differ in the earlier revisions (see Revisions). CTRL,
+IRQ_STATUS, IRQ_ENABLE, FORMAT, BAND_SEQ and DESC_INDEX, with the DESC_LO stage and the DESC_HI snapshot, are
+cleared by cpu reset. In revision 3 FORMAT and BAND_SEQ are cleared two cpu_clk cycles after the others (see A
+word 0 met by cpu_rst_n). STATUS, WRITE_COUNT, RD_NEXT, WLOG_NEXT and the counters live in the core domain and
+are cleared by core reset. The
 STATUS reset value is the one read after core reset, once bc_full has fallen, and BC_FULL may read either value
 while the core is in reset. Counters wrap at their width.
 
@@ -541,7 +549,7 @@ RETIRE_EMPTY       A retire with an empty hazard table
 PUSH_OVERFLOW      A push dropped because the hazard table is full
 READ_READY         The entry into read mode
 BAND_DONE          Band done
-RECORD_CUT         A read record cut in the read channel (revisions 1 and 2, see Records cut in the read
+RECORD_CUT         A read record cut in the read channel (revisions 1 to 3, see Records cut in the read
                    channel)
 ================== =================================================================================================
 
@@ -574,26 +582,32 @@ core_rst_n Clears the core domain: write intake, the hazard table, staging, the 
            clears IRQ_STATUS after a core reset. After release the block is in write mode, and if CTRL.BAND_READ
            is still 1 it starts a new band read from read descriptor 0.
 rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elastic buffers with their mark queues.
-           nrz_tx_valid and nrz_rx_ready go low, and in revision 2 nrz_rx_ready goes low one rc_clk edge before
-           the NRZ read port stops taking transfers. A write sector whose record had started into the write
-           elastic buffer and had not been logged as sent is logged with framing_error, and its bank is freed
-           (the sector is lost). Staged sectors whose records had not started stay in their banks and are sent
-           after the release. In revision 2 every read record whose first transfer the pins took, and whose end
-           the core side had not delivered, gets a framing_error verdict on its own descriptor and is released
-           in order. Revisions 0 and 1 differ here (see below). The buffer-manager, band-cache and register ports
-           keep working.
-cpu_rst_n  Clears the register file. reg_ack and reg_irq go low. CTRL, FORMAT, BAND_SEQ and IRQ_ENABLE return to
-           their reset values, so sectors taken afterwards use the reset FORMAT and BAND_SEQ. A band read in
-           progress goes on. A descriptor write that the core had already performed stays, and one it had not
-           begun is dropped, never half written. The other ports keep working.
+           nrz_tx_valid and nrz_rx_ready go low, and from revision 2 on nrz_rx_ready goes low one rc_clk edge before
+           the NRZ read port stops taking transfers. A write sector whose record had started into the write elastic
+           buffer and had not been logged as sent is logged with framing_error, and its bank is freed (the sector is
+           lost). Staged sectors whose records had not started stay in their banks and are sent after the release.
+           From revision 2 on every read record whose first transfer the pins took, and whose end the core side had
+           not delivered, gets a framing_error verdict on its own descriptor and is released in order. Revisions 0
+           and 1 differ here (see below). The buffer-manager, band-cache and register ports keep working.
+cpu_rst_n  Clears the register file. reg_ack and reg_irq go low, and CTRL, IRQ_ENABLE, FORMAT and BAND_SEQ return
+           to their reset values. In revision 3 CTRL.WRITE_ENABLE returns to 0, so write intake closes. A sector
+           whose word 0 has been taken is completed, and no word 0 is taken until the firmware writes
+           WRITE_ENABLE 1. FORMAT and BAND_SEQ return to their reset values only two cpu_clk cycles later, after
+           intake has closed, so every sector whose word 0 the block takes carries the FORMAT and BAND_SEQ that
+           the firmware last wrote before the reset (see A word 0 met by cpu_rst_n). In revisions 0 to 2
+           WRITE_ENABLE returns to 1 and the port stays open, so the sectors taken after the reset carry the
+           reset FORMAT and BAND_SEQ until the firmware writes them again. A band read in progress goes on. A
+           descriptor write that the core had already performed stays, and one it had not begun is dropped,
+           never half written. The other ports keep working.
 ========== =========================================================================================================
 
-All three together clear the whole block.
+All three together clear the whole block. In revision 3 write intake then also stays closed until the firmware
+writes WRITE_ENABLE 1, as after every reset that includes cpu_rst_n, power-up among them.
 
 A read record met by rc_rst_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 2 decides at the pins. The block takes a read record when the pins sample nrz_rx_valid and
+From revision 2 on the block decides at the pins. It takes a read record when the pins sample nrz_rx_valid and
 nrz_rx_start high at an rc_clk edge where nrz_rx_ready is high. When rc_rst_n asserts, nrz_rx_ready falls one
 rc_clk edge before the NRZ read port and the writing end of the read elastic buffer freeze, so every transfer
 taken at the pins reaches the buffer. The reset then gives the following outcome.
@@ -650,7 +664,7 @@ The read channel needs nothing but nrz_rx_ready at its own pins to follow a rese
   rises after the release, and takes the descriptor that it would have taken before.
 * Transfers that it sends while the port is in reset are ignored.
 
-In revision 2 the firmware needs no recovery of its own. Each cut record shows as a framing_error verdict with
+From revision 2 on the firmware needs no recovery of its own. Each cut record shows as a framing_error verdict with
 RECORD_CUT, and its sector leaves on bm_rd with undefined words. After BAND_DONE the firmware reads the cut
 records' LBAs again in a band read of their own, if it needs their data.
 
@@ -716,6 +730,72 @@ Firmware that finds ID[7:0] at 0 or 1 recognizes the case and recovers as follow
 #. Clear IRQ_STATUS and write the band's read descriptors again from entry 0, as after every core reset.
 #. Set CTRL.BAND_READ and read the whole band again.
 
+A word 0 met by cpu_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 3 closes write intake at a cpu reset before it clears the header fields. The register file's reset
+clears CTRL.WRITE_ENABLE, and FORMAT and BAND_SEQ take a reset of their own, which asserts two cpu_clk edges
+later, once bm_wr_ready can no longer offer a word 0. That reset is released together with the rest of the
+register file. The rule at the pins follows from it. After cpu_rst_n alone, every sector whose word 0 the block
+takes carries in its headers the FORMAT and BAND_SEQ that the firmware last wrote before the reset.
+
+Let C be the cpu_clk edge at which the last stage of the cpu reset synchroniser takes the low pin. C is the third
+cpu_clk edge after the pin falls, or the fourth if the first stage resolves late. The edges below count core_clk
+cycles, so C+2 and C+4 are the next two cpu_clk edges.
+
+=========== ======== =============================================================================================
+Edge        Clock    Seen at the ports and in the registers
+=========== ======== =============================================================================================
+C           cpu_clk  The register file is in reset from just after this edge, FORMAT and BAND_SEQ excepted. reg_ack
+                     and reg_irq are low, and CTRL reads 32'h00000000 once the port is open again.
+C+1         core_clk Write intake samples WRITE_ENABLE at 0
+C+2         cpu_clk  bm_wr_ready is low for word 0 from just after this edge. A word 0 can therefore be taken at C,
+                     C+1 or C+2, wherever bm_wr_ready was high before the edge.
+C+3         core_clk The headers of a word 0 taken at C+2 load, the last that can
+C+4         cpu_clk  FORMAT and BAND_SEQ return to 16'h4D46 and 0 just after this edge
+=========== ======== =============================================================================================
+
+At the pins this gives the following:
+
+* A sector whose word 0 was taken at C+2 or earlier is completed, and its headers carry the values written
+  before the reset. bm_wr_ready stays high to its word 511, or, when the sector is held by a hazard, rises
+  again once the sector has passed its lookup.
+* No word 0 is taken after C+2 until the firmware writes WRITE_ENABLE 1 after the release. The next sector then
+  carries the FORMAT and BAND_SEQ written since the release, or their reset values if the firmware wrote none.
+* The write path, the read path and the band cache are not reset. Sectors already staged are sent and logged.
+
+Requests that meet at a cpu reset:
+
+=================================================== ===============================================================
+Case                                                Outcome
+=================================================== ===============================================================
+Word 0 offered at C+3 or any later edge             Waits with bm_wr_valid high until the firmware writes
+                                                    WRITE_ENABLE 1 after the release
+CTRL write of WRITE_ENABLE 1 after the release      bm_wr_ready rises just after the second core_clk edge after the
+                                                    edge of its reg_ack, so an offered word 0 is taken at the third
+                                                    if a bank is free, the block is in write mode and no band read
+                                                    is pending
+cpu_rst_n in read mode or during a band read        The band read goes on and ends with BAND_DONE. CTRL.BAND_READ
+                                                    reads 0 after the release, and write intake stays closed
+                                                    after band done until the firmware writes WRITE_ENABLE 1.
+cpu_rst_n at band done                              As above. A BAND_DONE that comes while the register file is in
+                                                    reset sets no IRQ_STATUS bit, so the firmware reads
+                                                    STATUS.READ_MODE after the release to learn whether the band
+                                                    read has ended.
+cpu_rst_n with core_rst_n                           The core reset's outcome holds and no sector is in flight
+                                                    after it. Write intake opens only after the firmware's CTRL
+                                                    write, as after power-up.
+cpu_rst_n with rc_rst_n                             Both outcomes hold, each as given for the reset alone
+=================================================== ===============================================================
+
+The pin's minimum of 400 ns covers the five cpu_clk cycles from its fall to C+4. In scan_mode the pin drives the
+reset of FORMAT and BAND_SEQ directly, as it drives the rest of the register file's.
+
+In revisions 0 to 2 FORMAT, BAND_SEQ and CTRL are all cleared at C, and WRITE_ENABLE returns to 1. Write intake
+stays open through the reset, so a word 0 taken at C or later carries the reset FORMAT and BAND_SEQ, and so does
+every sector taken until the firmware has written them again. A band rewritten in that time carries band
+sequence 0, older than the band's own.
+
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -740,46 +820,25 @@ core_rst_n nrz_tx,      nrz_tx_valid and nrz_rx_ready are low until both ends of
 rc_rst_n   nrz_tx,      As above. The first record after the release starts with nrz_tx_start, and the first read
            nrz_rx       record must wait for nrz_rx_ready.
 cpu_rst_n  reg          reg_ack is low. A request raised in the first cycle is held by the requester and acknowledged
-                        after the release, within 8 cpu_clk cycles plus the normal latency.
+                        after the release, within 8 cpu_clk cycles plus the normal latency. A write of FORMAT,
+                        BAND_SEQ or CTRL takes effect at the edge of its reg_ack, since FORMAT and BAND_SEQ leave
+                        reset with the rest of the register file (design review RV3-4).
+cpu_rst_n  bm_wr        In revision 3 bm_wr_ready is low for word 0 and an offered word 0 waits until the firmware
+                        writes WRITE_ENABLE 1, alone or with core_rst_n, power-up included. The port is then open by
+                        the eighth core_clk edge after the edge of that write's reg_ack, if its other conditions
+                        hold, so the bound counts from the firmware's CTRL write and not from the pin (see A word 0
+                        met by cpu_rst_n). In revisions 0 to 2 the port stays open through cpu_rst_n alone.
 ========== ============ ================================================================================================
 
 Records cut in the read channel
 -------------------------------
 
-Release 1.4 is revision 1 of the block, and release 2.0 is revision 2. Both have one interrupt bit and one
-counter more than revision 0, which tell a read record that was cut inside the block's read path from one that
-the read channel ended short and from one that arrived whole and failed its CRC or its LBA compare. Revision 2
-also closes every read record that rc_rst_n meets after the pins took its first transfer (see A read record met
-by rc_rst_n). The ports, the other registers and bits, and every cycle count of this note outside the reset
-path are the same in all three revisions.
-
-Revisions
-~~~~~~~~~
-
-================== ============================ ============================ ============================
-Item               Revision 0 (up to 1.3.1)     Revision 1 (release 1.4)     Revision 2 (release 2.0)
-================== ============================ ============================ ============================
-ID                 32'h4D465400                 32'h4D465401                 32'h4D465402
-IRQ_STATUS[8]      Reads 0, a write is ignored  RECORD_CUT, write 1 to clear As revision 1
-IRQ_ENABLE[8]      Reads 0, a write is ignored  Enable of RECORD_CUT, reset  As revision 1
-                                                0
-reg_irq            ``|(IRQ_STATUS[7:0] &        ``|(IRQ_STATUS[8:0] &        As revision 1
-                   IRQ_ENABLE[7:0])``           IRQ_ENABLE[8:0])``
-0x48               Unmapped, reads 0            CNT_RECORD_CUT, RO, [15:0],  As revision 1
-                                                reset 0
-Record at rc_rst_n Dropped whole, without a     As revision 0                Closed with framing_error on
-                   verdict, unless the core                                  its own descriptor when the
-                   side had read its first                                   pins took its first transfer
-                   transfer
-================== ============================ ============================ ============================
-
-ID[31:8] is 24'h4D4654 in every revision, and ID[7:0] is the revision. Firmware that may run on more than one
-reads ID and uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1 or 2, and the recovery of a dropped read
-record only when ID[7:0] is 0 or 1. Reading 0x48 tells nothing, since revision 0 reads 0 there, as the later
-revisions do before their first cut. Firmware written for revision 0 runs on revisions 1 and 2 with two
-differences. A write of all ones to IRQ_ENABLE also enables RECORD_CUT, and a write of 8'hFF to IRQ_STATUS
-leaves RECORD_CUT set, so IRQ_STATUS is cleared with 32'h1FF or all ones. On revision 2 its recovery of a
-dropped record never finds one, since every descriptor of the band gets its verdict.
+Release 1.4 is revision 1 of the block, release 2.0 is revision 2 and release 2.1 is revision 3. All three have
+one interrupt bit and one counter more than revision 0, which tell a read record that was cut inside the block's
+read path from one that the read channel ended short and from one that arrived whole and failed its CRC or its
+LBA compare. Revisions 2 and 3 also close every read record that rc_rst_n meets after the pins took its first
+transfer (see A read record met by rc_rst_n). Revision 3 keeps revision 2's read path and changes only what a
+cpu reset does to write intake and the header fields. The section Revisions lists every difference.
 
 Events
 ~~~~~~
@@ -791,14 +850,16 @@ block:
 * A record with a transfer lost to a full read elastic buffer (see NRZ read port), however it ends, at its
   2,058th transfer, after 64 idle rc_clk cycles or at an early nrz_rx_start. This includes a record whose
   transfers were all lost.
-* A record that rc_rst_n cuts. In revision 2 this is every record whose first transfer the pins took and whose
-  END the core side had not delivered (see A read record met by rc_rst_n), and one reset can close more than
+* A record that rc_rst_n cuts. From revision 2 on this is every record whose first transfer the pins took and
+  whose END the core side had not delivered (see A read record met by rc_rst_n), and one reset can close more than
   one. In revision 1 it is the record whose first transfer the core side had read and whose end it had not.
+
 
 Nothing else counts. A record that arrives whole, with or without crc_error or misdirected, a record that the read
 channel ends short without a lost transfer, and a refused record do not. A write sector lost to rc_rst_n counts in
 FRAMING_ERROR and CNT_FRAMING_ERROR as in revision 0, and not here. When rc_rst_n finds no read record, nothing
-counts. Revision 1 then raises the read buffer's error flag without an END, and revision 2 raises nothing.
+counts. Revision 1 then raises the read buffer's error flag without an END, and revisions 2 and 3 raise
+nothing.
 core_rst_n counts nothing, because it clears the counter.
 
 Every record that counts here also gets a framing_error verdict, since it delivers fewer than 2,058 transfers.
@@ -821,11 +882,12 @@ VERDICT and FRAMING_ERROR bits or one cpu_clk cycle earlier, and a read of CNT_R
 verdict's interrupt already includes the cut. Over a band read, CNT_FRAMING_ERROR less CNT_RECORD_CUT counts
 the records that the read channel ended short, since no write sector is sent in read mode.
 
-For rc_rst_n in revision 2, the edges of each count, verdict, IRQ_STATUS[8] and reg_irq are those of the table
-in A read record met by rc_rst_n. Revision 1 has only its rows from p+4 to p+8, for the one record whose first
-transfer the core side had read at or before edge p+2 and whose end it had not. A record whose first transfer
-the pins took less than about 95 ns before edge p+2 at 80 MHz (140 ns at 40 MHz), or later, is dropped whole
-there.
+For rc_rst_n from revision 2 on, the edges of each count, verdict, IRQ_STATUS[8] and reg_irq are those of the
+table in A read record met by rc_rst_n. Revision 1 has only its rows from p+4 to p+8, for the one record whose
+first transfer the core side had read at or before edge p+2 and whose end it had not. A record whose first
+transfer the pins took less than about 95 ns before edge p+2 at 80 MHz (140 ns at 40 MHz), or later, is dropped
+whole there.
+
 
 For lost transfers, the count changes one core_clk edge after the core side reads the record's END, which comes
 after every transfer before it.
@@ -856,20 +918,20 @@ A cut and a read of CNT_RECORD_CUT in one cycle     The read returns the count b
                                                     read as set always includes the cut that set it.
 Two cuts closer than one cpu_clk cycle              Cannot happen. The read elastic buffer delivers nothing in the
                                                     cycle after an END, so two ENDs are at least two core_clk cycles
-                                                    apart, one cpu_clk cycle. In revision 2 an END of a reset also
-                                                    waits for a cycle without an END, so the two cuts of one reset
-                                                    are as far apart. At that
-                                                    spacing, which ENDs waiting in the buffer behind a slow core
-                                                    side also reach, each cut counts at its own cpu_clk edge.
-                                                    CNT_RECORD_CUT counts both, and IRQ_STATUS[8] is set by the
-                                                    first.
+                                                    apart, one cpu_clk cycle. From revision 2 on an END of a
+                                                    reset also waits for a cycle without an END, so the two cuts
+                                                    of one reset are as far apart. At that spacing, which ENDs
+                                                    waiting in the buffer behind a slow core side also reach, each
+                                                    cut counts at its own cpu_clk edge. CNT_RECORD_CUT counts both,
+                                                    and IRQ_STATUS[8] is set by the first.
 A cut during cpu_rst_n                              Counted in CNT_RECORD_CUT, but not set in IRQ_STATUS[8]. The
                                                     first cpu_clk edge after the release only takes the level, so
                                                     a cut counted before that edge shows in the count alone, and
                                                     one counted at or after it sets the bit.
 A cut during core_rst_n                             None is counted, since the counter is held at 0.
 A cut and rc_rst_n                                  The reset's own cuts (above) are the only ones, one in
-                                                    revision 1 and one for each record it closes in revision 2.
+                                                    revision 1 and one for each record it closes in revisions 2
+                                                    and 3.
                                                     The read buffer then delivers nothing until both its ends are
                                                     released.
 =================================================== ===============================================================
@@ -902,7 +964,61 @@ core_rst_n The register port keeps working through a core reset. A read of CNT_R
 rc_rst_n   The register port keeps working. A read of CNT_RECORD_CUT includes each of the reset's cuts from the
            edge at which it is counted (p+4 and later, or s+3 and later, see A read record met by rc_rst_n).
 cpu_rst_n  The first request is acknowledged after the release (see First cycle after a reset). ID reads
-           32'h4D465402 (32'h4D465401 in revision 1), IRQ_ENABLE[8] reads 0, IRQ_STATUS[8] reads 0 unless a cut
+           the revision's value (see Revisions), IRQ_ENABLE[8] reads 0, IRQ_STATUS[8] reads 0 unless a cut
            was counted at or after the first cpu_clk edge after the release, and CNT_RECORD_CUT reads every cut
            since the last core reset. A write of 1 to IRQ_ENABLE[8] takes effect at the edge of its reg_ack.
 ========== =========================================================================================================
+
+Revisions
+---------
+
+The low byte of ID gives the revision. Release 1.3.1 and every release before it are revision 0, release 1.4 is
+revision 1, release 2.0 is revision 2 and release 2.1 is revision 3. No revision changes a port, a clock or a
+cycle count outside the reset paths, and only these registers and outcomes differ:
+
+======================= ================== ================== ================== ==================
+Item                    Revision 0         Revision 1         Revision 2         Revision 3
+                        (to release 1.3.1) (release 1.4)      (release 2.0)      (release 2.1)
+======================= ================== ================== ================== ==================
+ID                      32'h4D465400       32'h4D465401       32'h4D465402       32'h4D465403
+CTRL after cpu reset    32'h00000001       As revision 0      As revision 0      32'h00000000
+Write intake after      Open               As revision 0      As revision 0      Closed until the
+cpu_rst_n                                                                        firmware writes
+                                                                                 WRITE_ENABLE 1
+FORMAT and BAND_SEQ at  Cleared with the   As revision 0      As revision 0      Cleared two
+cpu_rst_n               register file                                            cpu_clk cycles
+                                                                                 later, after
+                                                                                 intake has closed
+IRQ_STATUS[8]           Reads 0, a write   RECORD_CUT, write  As revision 1      As revision 1
+                        is ignored         1 to clear
+IRQ_ENABLE[8]           Reads 0, a write   Enable of          As revision 1      As revision 1
+                        is ignored         RECORD_CUT, reset
+                                           0
+reg_irq                 ``|(IRQ_STATUS     ``|(IRQ_STATUS     As revision 1      As revision 1
+                        [7:0] & IRQ_ENABLE [8:0] & IRQ_ENABLE
+                        [7:0])``           [8:0])``
+0x48                    Unmapped, reads 0  CNT_RECORD_CUT,    As revision 1      As revision 1
+                                           RO, [15:0], reset
+                                           0
+Record at rc_rst_n      Dropped whole,     As revision 0      Closed with        As revision 2
+                        without a verdict,                    framing_error on
+                        unless the core                       its own descriptor
+                        side had read its                     when the pins took
+                        first transfer                        its first transfer
+======================= ================== ================== ================== ==================
+
+ID[31:8] is 24'h4D4654 in every revision. Firmware that may run on more than one revision reads ID after every
+cpu reset and acts on ID[7:0]:
+
+* It uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1, 2 or 3.
+* It keeps the recovery of a dropped read record for ID[7:0] 0 and 1.
+* On 3 it writes FORMAT, BAND_SEQ and then CTRL with WRITE_ENABLE 1 after every cpu reset, power-up included.
+  The same writes are harmless on the earlier revisions, where WRITE_ENABLE is already 1, so firmware can make
+  them on every revision.
+
+Reading 0x48 tells nothing, since revision 0 reads 0 there, as the later revisions do before their first cut.
+Firmware written for revision 0 runs on revisions 1 and 2 with two differences. A write of all ones to IRQ_ENABLE
+also enables RECORD_CUT, and a write of 8'hFF to IRQ_STATUS leaves RECORD_CUT set, so IRQ_STATUS is cleared with
+32'h1FF or all ones. On revisions 2 and 3 its recovery of a dropped record never finds one, since every
+descriptor of the band gets its verdict. Revision 3 also needs the CTRL write after every cpu reset, and firmware
+that never writes WRITE_ENABLE 1 leaves write intake closed for good.

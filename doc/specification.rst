@@ -24,7 +24,8 @@ Units
 =================== ================ ===============================================================================
 Module              Clock            Job
 =================== ================ ===============================================================================
-fmt_clock_reset     all              Test clock muxes, reset synchronisers with the scan bypass
+fmt_clock_reset     all              Test clock muxes, reset synchronisers with the scan bypass, the delay of
+                                     the header fields' reset (revision 3)
 fmt_regs            cpu_clk          Register port, control and status, descriptor access, interrupt
 fmt_wr_ingress      core_clk         bm_wr port registers, word count, LBA stages towards the lookup
 fmt_hazard          core_clk         Pending band-cache writes, one-cycle range lookup, stall, bc_full
@@ -682,7 +683,8 @@ core_rst_n   core_rst_n_core,             The core domain, and the rc ends of bo
              core_rst_n_rc_late
 rc_rst_n     rc_rst_n_rc, rc_rst_n_core,  The NRZ port logic, and the core ends of both elastic buffers, their
              rc_rst_n_rc_late             mark queues and the read record in flight
-cpu_rst_n    cpu_rst_n_cpu                The register file
+cpu_rst_n    cpu_rst_n_cpu,               The register file. In revision 3 cpu_rst_n_fields clears FORMAT and
+             cpu_rst_n_fields             BAND_SEQ, two cpu_clk edges after cpu_rst_n_cpu
 ============ ============================ ===================================================================
 
 A unit that needs two resets ANDs them itself. Each end of an elastic buffer ANDs its two domain resets and
@@ -708,14 +710,14 @@ Read             Reading  core_clk 8 cycles after it first sees the writing end'
                                    after the freeze in revisions 0 and 1)
 ================ ======== ======== ===================================================================
 
-With the reset synchronisers, the write buffer's core end clears at most 11 core cycles after the pin and its
-rc end at most 5 rc_clk cycles after it. The read buffer's rc end clears at most 10 rc_clk cycles after the pin,
-and its core end at most 285 ns after it at 40 MHz and 185 ns at 80 MHz (see Minimum length). After the release
-each end runs only once it sees the other end's live flag high through a synchroniser, so neither port takes a
-transfer before both ends are out of reset. In revision 2 the read buffer's core end sends back a linked flag
-instead of its live flag. It rises once the core end, out of reset, has seen the rc end's live flag, so the rc end
-takes no record before the core end will wait for its freeze (see Record marks, Reset ENDs). In scan_mode the
-clear follows the reset directly.
+With the reset synchronisers, the write buffer's core end clears at most 11 core cycles after the pin and its rc
+end at most 5 rc_clk cycles after it. The read buffer's rc end clears at most 10 rc_clk cycles after the pin, and
+its core end at most 285 ns after it at 40 MHz and 185 ns at 80 MHz (see Minimum length). After the release each
+end runs only once it sees the other end's live flag high through a synchroniser, so neither port takes a transfer
+before both ends are out of reset. From revision 2 on the read buffer's core end sends back a linked flag instead
+of its live flag. It rises once the core end, out of reset, has seen the rc end's live flag, so the rc end takes
+no record before the core end will wait for its freeze (see Record marks, Reset ENDs). In scan_mode the clear
+follows the reset directly.
 
 The one exception to synchronised assertion is bc_full, whose port register is set at once by the core_rst_n
 pin, because the band cache must stop pushing before any clock edge. It drives only the port.
@@ -737,7 +739,10 @@ gives what each port shows during and after each reset. In short:
   release. The band read goes on and ends with BAND_DONE. The buffer-manager port keeps working. In revisions 0
   and 1 a read record whose first transfer had not reached the core side was dropped whole, and the band read
   could not complete (design review E1).
-* cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on.
+* cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on. In revision 3
+  write intake closes and stays closed until the firmware writes CTRL.WRITE_ENABLE 1, and FORMAT and BAND_SEQ
+  are cleared only after it has closed, so every sector taken carries the values that the firmware last wrote
+  (see Write intake after a cpu reset).
 
 Synchronised assertion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -755,7 +760,7 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Because assertion is synchronised, a pulse shorter than the slowest synchroniser can miss a domain altogether.
-In revision 2 the read elastic buffer's reading end must also stay frozen until it has seen the writing end
+From revision 2 on the read elastic buffer's reading end must also stay frozen until it has seen the writing end
 frozen, closed the queued records and cleared, so the longest path runs through both clocks. The minimum length
 of every reset pin is 400 ns, counted at rc_clk 40 MHz (25 ns) with every synchroniser's first stage resolving
 one cycle late. The edges q and s are those of the cycle table in Record marks (Reset ENDs):
@@ -780,14 +785,15 @@ At 80 MHz the rc_clk steps take half as long, and the reading end clears at most
 read buffer's writing end clears at q+8, at most 250 ns after the pin at 40 MHz, and after the pin rises it is
 released no earlier than 8 rc_clk cycles later (q'+8, 200 ns), by which time the reading end's live flag has
 been low since its clear, so the writing end waits for the reading end's release. The write buffer's clears
-(11 core cycles, 85 ns, and 5 rc_clk cycles, 125 ns at 40 MHz) and cpu_rst_n (three cpu_clk cycles are 46 ns)
-fall within the same length, and so does every reset together. After the pin rises, each port stays closed until
-its domain reset has been released by the three-stage synchroniser, and both ends of an elastic buffer are out
-of reset before either port accepts a transfer.
+(11 core cycles, 85 ns, and 5 rc_clk cycles, 125 ns at 40 MHz) fall within the same length, and so does every
+reset together. cpu_rst_n needs three cpu_clk cycles for its synchroniser and, in revision 3, two more before the
+fields' reset clears FORMAT and BAND_SEQ, five cycles or 77 ns at 65 MHz (85 ns at 58.75 MHz), also within the
+400 ns. After the pin rises, each port stays closed until its domain reset has been released by the three-stage
+synchroniser, and both ends of an elastic buffer are out of reset before either port accepts a transfer.
 
 Revisions 0 and 1 counted the same 400 ns from rc_clk steps alone (capture, two stages, the lag of the rc ends,
-the pointer and ready synchronisers and the return handshakes, 300 ns, and 100 ns of margin). A pulse of less
-than 270 ns at 40 MHz can release the reading end of revision 2 before it has seen the writing end frozen. It
+the pointer and ready synchronisers and the return handshakes, 300 ns, and 100 ns of margin). A pulse of less than
+270 ns at 40 MHz can release the reading end of revisions 2 and 3 before it has seen the writing end frozen. It
 then closes no queued record and is not cleared while the writing end is, so the two ends' pointers no longer
 agree.
 
@@ -823,6 +829,8 @@ have their own budgets, since the requirements leave them to us. In shift mode t
 against scan_clk. This leaves the first and last segment of each chain 8 ns beside the insertion delay. In
 functional mode the scan ports are timed on their chain's clock. scan_mode and scan_en are constants in each
 mode.
+
+In revision 3 the two flops of the fields' reset are on no chain (see Write intake after a cpu reset).
 
 Shift-mode hold between domains whose functional trees differ is the main test risk, because the long outline
 stretches the scan_clk tree along the block. Building the three functional trees to one insertion delay is our
@@ -909,13 +917,13 @@ the START and END of the next), so the queue of four never fills.
 Reset ENDs
 ~~~~~~~~~~
 
-Revision 2 decides at the pins which read records a reset closes. A read record whose first transfer the block
-took (nrz_rx_valid and nrz_rx_start at an rc_clk edge where nrz_rx_ready is high) always gets exactly one
-verdict, on its own descriptor and in order, and framing_error if the reset cut it. For this the reading end of
-the read elastic buffer counts a record as open from the read of its START mark out of the queue to the pop of
-its END. A record whose first transfer has left the macro but has not been popped is open, and so is one whose
-END still waits in the output queue or in the mark queue. Revisions 0 and 1 counted a record as open only from
-the pop of its first transfer.
+From revision 2 on the block decides at the pins which read records a reset closes. A read record whose first
+transfer the block took (nrz_rx_valid and nrz_rx_start at an rc_clk edge where nrz_rx_ready is high) always gets
+exactly one verdict, on its own descriptor and in order, and framing_error if the reset cut it. For this the
+reading end of the read elastic buffer counts a record as open from the read of its START mark out of the queue to
+the pop of its END. A record whose first transfer has left the macro but has not been popped is open, and so is
+one whose END still waits in the output queue or in the mark queue. Revisions 0 and 1 counted a record as open
+only from the pop of its first transfer.
 
 At a reset, one error END closes each record whose START was queued and whose END was not delivered, however
 many the queue holds:
@@ -992,8 +1000,8 @@ and the other end is never linked, so neither takes a record.
 
 In design review E1's probe case (a band of three, LBAs 60h to 62h, and rc_rst_n low for 400 ns from the rc_clk
 edge after the pins take the first transfer of 61h), 60h is open with its last transfers and its END still in
-the buffer, and the START of 61h waits behind that END. Revision 2 gives 60h its END at p+3 and 61h its END at
-s+2. Both get framing_error, on descriptors 0 and 1, and both count in CNT_RECORD_CUT. 62h is sent after the
+the buffer, and the START of 61h waits behind that END. Revisions 2 and 3 give 60h its END at p+3 and 61h its
+END at s+2. Both get framing_error, on descriptors 0 and 1, and both count in CNT_RECORD_CUT. 62h is sent after the
 release and takes descriptor 2, and the band ends with BAND_DONE and RD_NEXT 3. One error END at the head of the
 queue would have closed 60h and still dropped 61h.
 
@@ -1187,6 +1195,106 @@ Total                        10    4 on core_clk and 6 on rc_clk
 
 The new flops are scan flops in a chain of their own domain, like every flop of the block, so the rc_clk chain
 grows by six and the core_clk chains by four between them.
+
+Write intake after a cpu reset
+------------------------------
+
+Release 2.1 is revision 3 of the block, made in metal alone on the routed block of release 2.0. Its RTL is that
+of release 2.0 with one change, which keeps write intake closed after every cpu reset until the firmware opens it,
+so that no sector carries header fields that a reset has cleared. ID reads 32'h4D465403. No port, no other
+register or reset value and no cycle count outside the cpu reset changes, and the read path is revision 2's.
+
+The fault follows from the reset table of the interface note. In revisions 0 to 2 a cpu reset alone returns
+FORMAT and BAND_SEQ to their reset values while CTRL.WRITE_ENABLE returns to 1, and the framer takes FORMAT and
+BAND_SEQ for a sector's headers when its word 0 is taken. Every sector taken after a cpu reset alone and before
+the firmware has restored BAND_SEQ is therefore written with band sequence 0 and the reset format field, so a
+shingled band rewritten in that time carries a band sequence older than the band's. At power-up the same holds
+until the firmware has set them.
+
+Revision 3 makes two changes in the register file and its reset:
+
+* CTRL.WRITE_ENABLE resets to 0, so CTRL reads 32'h00000000 after a cpu reset. The firmware writes FORMAT,
+  BAND_SEQ and then WRITE_ENABLE 1 after every cpu reset, power-up included (see the integration notes).
+* FORMAT and BAND_SEQ take a reset of their own, cpu_rst_n_fields, which asserts two cpu_clk edges after
+  cpu_rst_n_cpu and is released with it.
+
+The rule at the pins follows. After cpu_rst_n alone, every sector whose word 0 the block takes carries the FORMAT
+and BAND_SEQ that the firmware last wrote before the reset.
+
+Timing of the fields' reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+WRITE_ENABLE's reset value alone does not meet the rule. Let C be the core_clk edge, also a cpu_clk edge, at which
+cpu_rst_n_cpu falls. fmt_mode_ctrl registers intake_open from WRITE_ENABLE at C+1, and bm_wr_ready, which is set
+one cycle ahead of the word it offers, is low for word 0 only from just after C+2. A word 0 taken at C, C+1 or
+C+2 loads the bank's header registers one edge later, at C+3 at the latest, from FORMAT and BAND_SEQ. With the
+fields cleared at C those sectors would still carry band sequence 0 (design review RV3-1).
+
+================ ============================================================================================
+Edge             Step
+================ ============================================================================================
+C                cpu_rst_n_cpu falls and clears the register file but FORMAT and BAND_SEQ. WRITE_ENABLE is 0.
+C+1              intake_open falls
+C+2              bm_wr_ready falls for word 0, the last edge that can take one. The first delay flop sets.
+C+3              The last header load
+C+4              The second delay flop sets and cpu_rst_n_fields falls. FORMAT and BAND_SEQ are cleared.
+================ ============================================================================================
+
+The clear comes one core_clk edge after the last header load that the reset can meet. Release is the other
+bound. If FORMAT and BAND_SEQ left reset two cycles after the register port opened, a write accepted in the
+port's first open cycle would land while they were still held and be lost (design review RV3-4). The delay
+therefore acts on assertion alone, and cpu_rst_n_fields rises with cpu_rst_n_cpu.
+
+After a reset that includes cpu_rst_n, write intake opens only with the firmware's CTRL write, so the first
+cycle in which bm_wr can take a word 0 counts from that write and not from the pin (design review RV3-2). The
+interface note gives the bound at the pins.
+
+Structure
+~~~~~~~~~
+
+=========================== ========================================= =========================================
+Unit                        Revision 2 (release 2.0)                  Revision 3 (release 2.1)
+=========================== ========================================= =========================================
+fmt_clock_reset             cpu_rst_n_cpu from the cpu_clk reset      Also cpu_rst_n_fields, from two flops
+                            synchroniser                              (cpu_fields_delay[1:0]) and the scan
+                                                                      bypass
+fmt_regs, ctl_write_enable  Resets to 1                               Resets to 0
+fmt_regs, cfg_format and    Cleared by rst_n. Their gates open on     Cleared by fields_rst_n. Their gates open
+cfg_band_seq                the write or while rst_n is held          on the write or while fields_rst_n is
+                                                                      held
+fmt_regs, ID                32'h4D465402                              32'h4D465403
+moraine_fmt                                                           cpu_rst_n_fields drives
+                                                                      u_regs.fields_rst_n
+Every other unit            As released                               Unchanged
+=========================== ========================================= =========================================
+
+The two flops run on cpu_gclk, take ``{cpu_fields_delay[0], 1'b1}`` at each edge, and are cleared
+asynchronously while cpu_rst_n_cpu is high. They count the cpu_clk edges since cpu_rst_n_cpu fell, and
+``cpu_rst_n_fields = scan_mode ? cpu_rst_n : !cpu_fields_delay[1]``. Because they are held clear while the
+register file is out of reset, the fields' reset is released by their clear, with the register file's and
+without a cpu_clk edge of its own. In scan_mode the pin drives it, as it drives cpu_rst_n_cpu. No gate sits on
+the reset net. The clock gates of FORMAT and BAND_SEQ open while their own reset is held, for the reason given in
+Clock gating.
+
+At power-up the two flops are unknown until cpu_rst_n_cpu has been low for two cpu_clk edges. They are then 1,
+FORMAT and BAND_SEQ are cleared, and all of it lies well inside the 400 ns of the pin, so nothing unknown is left
+when the register file is released.
+
+The metal change
+~~~~~~~~~~~~~~~~
+
+Release 2.1 builds revision 3 on the final routed database of release 2.0 with its spare cells and new wires
+alone. Every cell stays where it is, fill cells included, and only wires and vias change. The two delay flops are
+spare flops on an ungated cpu_clk leaf net that has a free load. Only the functional loads of the CTRL register's
+output move in the change, and the next flop's scan data input stays on that output, so chain 6 shifts as
+before (design review RV3-3). The gate-level plan, every spare joined and the nets routed again are in the
+record of the release (record *Release 2.1*).
+
+The two delay flops stay on no chain, with their scan enable tied low. Their clear is active while cpu_rst_n_cpu
+is high, which in scan_mode is the pin, held high while scan_clk runs. On a chain they would therefore pass only
+0 to the flops behind them and break it. Scan neither loads nor observes them, and in capture the scan bypass hides
+their output, so the delay stage and the functional input of the bypass are covered by the functional bench
+alone (the sweep of cpu_rst_n's fall across word 0). The chains keep revision 2's flops and lengths.
 
 Protocol models
 ---------------
@@ -1462,6 +1570,10 @@ the tie net of each input. The flow generates it from the spare stage's record a
 check finds every listed spare placed, with no load on its outputs and each input on its listed tie net. It
 also gives each group's distance to the nearest net with a free load on each tree, and the area share, which
 must lie between 1% and 2%.
+
+Release 2.1 uses spares of these groups for revision 3 (see Write intake after a cpu reset). Its list marks
+every spare that the change joined, and its spare check holds the free spares to the rules above and reports
+the used ones apart.
 
 The figures above come from the working layout run at commit cd53429 (revision 2's RTL of main at cf3849d),
 through the final stage and the own checks.
