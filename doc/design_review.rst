@@ -792,3 +792,143 @@ Weaknesses
   with the new placement. The limit is met, and the flow repairs setup only to 0 ns.
 * The power at the workload (19.6 mW in release 1.1) comes from an activity without cell delays, so glitch power
   is left out, and no run measured how often each gate is open.
+
+Revision 3 of release 2.1
+-------------------------
+
+Revision 3 keeps write intake closed after every cpu reset and clears FORMAT and BAND_SEQ two cpu_clk edges after
+the rest of the register file, in metal alone on release 2.0's routed block. It was reviewed from the RTL change,
+the gate-level ECO plan, release 2.0's netlist and the ECO's routed netlist with its table of joined pins, and the
+specification and interface note as they stood for revision 2. C is the cpu_clk edge at which the cpu reset
+synchroniser's last stage falls, and edges after it count core_clk cycles, so C+2 and C+4 are cpu_clk edges.
+
+Cases marked as run come from a probe bench of the top on the patched RTL in the four-state simulator
+(``tests/revision3/review/cpu_reset_probe_tb.sv``, ``make rev3-review-probe``). It reads the headers of every
+record from nrz_tx_data and compares them with the FORMAT and BAND_SEQ that the firmware last wrote, cleared in
+the model at C+4. It fails when a word 0 is taken after C+2 and before the CTRL write that follows the reset.
+``make rev3-review-bad-fields`` sees the sweep fail on revision 3 with FORMAT and BAND_SEQ cleared together with
+the register file (record 0's FORMAT, word 0 at C+1). ``make rev3-review-bad-release`` sees the first-cycle run
+fail with their release two cpu_clk edges late (FORMAT written in the first open cycle reads 16'h4D46).
+
+These cases were worked and hold as the documents give them:
+
+* **cpu_rst_n alone across word 0.** While the port waits for a word 0, bm_wr_ready is high every other core_clk
+  cycle, with its parity fixed by the CTRL write and flipped after a sector of 515 cycles, so the sweep sets
+  cpu_rst_n's fall in core_clk steps in two phases: 15 points with the probe sector offered first (word 0 at
+  C-3, C-1 and C+1) and 15 points with a sector ahead of it (word 0 at C-6 to C+2 in even steps). Every word 0
+  taken at C-4 to C+2 carries the values written before the reset, and a word 0 offered at C+3 or later waits
+  until the CTRL write after the release. The sector after it then carries the values written after the
+  release. CTRL, FORMAT and BAND_SEQ read 0, 16'h4D46 and 0 in the open port after every reset (run, 364
+  checks).
+* **cpu_rst_n in mid-sector.** The fall at word 200 completes the sector with its headers, and the next sector
+  waits for the CTRL write (run). bm_wr_ready for word 511 waits one cycle when intake has closed, as for any
+  sector with no word 0 to follow.
+* **cpu_rst_n in read mode, during a band read and at band done.** Write intake is closed in those modes
+  whatever WRITE_ENABLE holds. The band read goes on, and after band done intake_open stays low until the CTRL
+  write. A BAND_DONE toggle during the reset is taken as a level when the events rearm, so no IRQ_STATUS bit is
+  set, as the interface note now says. Worked from fmt_mode_ctrl and fmt_regs, not run in the probe.
+* **Power-up.** All three resets low from time 0 with every register unknown: FORMAT and BAND_SEQ hold 16'h4D46
+  and 0 at the release, CTRL reads 0, and a word 0 offered for 200 cycles is not taken until the CTRL write, and is
+  taken after it (run). The fields' reset needs the pin
+  low for five cpu_clk edges at power-up (three in the synchroniser and two in the delay flops), which the
+  400 ns minimum covers with 26 cycles at 65 MHz.
+* **All three resets together and each pair.** With core_rst_n the core's own reset closes intake, so the cpu
+  reset's edges do not matter, and intake then waits for the CTRL write. cpu_rst_n with rc_rst_n gives the
+  outcome of each alone, because rc_rst_n does not reach the framer's header registers. core_rst_n with rc_rst_n
+  does not touch the changed logic. Every probe point starts from all three together (run). The pairs were
+  worked from the RTL.
+* **A FORMAT, BAND_SEQ or CTRL write in the first open cycle.** A request raised while the port is in reset is
+  held at the first cpu_clk edge after the release and is acknowledged. The written value reads back, and the
+  next sector carries it (run, one point each). The fields' reset is released through the delay flops'
+  asynchronous clear in the same cycle as the register file's, so their first load at the second edge is kept.
+* **Scan shift through the changed flops.** The CTRL flop's Q (net _00011_) keeps the scan data input of the next
+  flop on chain 6 (``u_regs.toggles_previous[0]``), and its only other load is the new inverter, which takes the
+  two functional loads (checked in the ECO's routed netlist). The flop now holds WRITE_ENABLE itself, so the
+  shift is unchanged and only its capture value is inverted against release 2.0. The two delay flops have their
+  SCE and SCD tied low and are on no chain. In scan_mode their RESET_B follows the inverted pin, so with the pin
+  high in shift and capture they are held clear, and the mux passes the pin to the fields. Worked from the netlist
+  and the chain list, not run in a shift simulation.
+* **The four-state start of the ECO netlist.** The delay flops are unknown until in_reset resolves from the
+  synchroniser, and they then count to 1 with the pin still low, so FORMAT and BAND_SEQ are cleared before the
+  release. The changed CTRL flop starts from its reset. Worked from the netlist, not run.
+* **ID.** Only bit 0 differs between 32'h4D465402 and 32'h4D465403. The spare mux takes net _04461_, the decode
+  of word 0 that is low at ID's address, and forces reg_rdata[0]'s D to 1 there. The probe reads no ID, and the
+  bench does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV3-1
+     - With WRITE_ENABLE's reset changed alone, the register file's reset at C clears WRITE_ENABLE, FORMAT and
+       BAND_SEQ together. intake_open takes WRITE_ENABLE at C+1 and bm_wr_ready falls only after C+2, so a word 0
+       taken at C, C+1 or C+2 loads its headers after the clear and carries band sequence 0.
+     - high
+     - FORMAT and BAND_SEQ take their own reset, which asserts at C+4 through two flops on an ungated cpu_clk leaf
+       and is released with the register file's. In metal, two spare flops, an inverter, a mux for scan_mode and
+       four buffers to the 24 RESET_B pins, with the two clock gates' reset term moved to the new reset.
+     - The probe sweep above and its bad case. The bench's own sweep of cpu_rst_n across word 0 is being written
+       with the bench patch.
+   * - RV3-2
+     - With WRITE_ENABLE at 0 after every cpu reset, a bench or firmware that sends before it writes CTRL waits
+       for ever, and the first-cycle bound for bm_wr after a reset with cpu_rst_n no longer holds.
+     - medium
+     - The bound counts the firmware's CTRL write, the firmware writes FORMAT, BAND_SEQ and then CTRL after
+       every reset that includes cpu_rst_n, and both benches are patched for it.
+     - The patched bench and four-state run. The probe's power-up run (a word 0 waits for the CTRL write).
+   * - RV3-3
+     - The CTRL flop's single Q also feeds the next flop's scan data input, so moving every load of Q to an
+       inverter inverts each bit shifted through it.
+     - medium
+     - Only the functional loads move to the inverter, and the ECO script checks that the scan data input
+       stayed on Q.
+     - The ECO's routed netlist (net _00011_ above) and the scan shift simulation through every chain of the
+       ECO netlist.
+   * - RV3-4
+     - A fields' reset released two cpu_clk edges after the register port opens loses a write of FORMAT or
+       BAND_SEQ accepted in the port's first open cycle.
+     - medium
+     - The delay flops are held clear while the register file is out of reset, so the fields' reset is
+       released with it and needs no edge to end.
+     - The probe's first-cycle run and its bad case.
+   * - RV3-5
+     - The fields' reset and in_fields_reset at the two clock gates are released through the delay flops'
+       RESET_B to Q arc. The timer does not time through set and clear arcs by default, so the recovery check at
+       the 24 RESET_B pins and the enable setup at the two gates are timed only from the delay flops' clock,
+       whose Q does not change at the release. The real path starts at the synchroniser's last stage and passes
+       the reset buffer tree, two wires of about 230 and 100 um, the flop's clear, an inverter, the mux and a
+       buffer. If it came later than the next cpu_clk edge, the gates would open at that edge as well and
+       could load the cleared write data into FORMAT and BAND_SEQ.
+     - low
+     - No change is needed in the RTL or the plan, because the path is a few nanoseconds against a 15.4 ns cycle.
+       The ECO's own timing report should time it once with set and clear arcs enabled, from
+       ``u_clock_reset.u_cpu_reset_cpu.stage[2]`` to the RESET_B pins and to the gates, and the run record
+       should give its slack.
+     - Not run in this review.
+   * - RV3-6
+     - A cpu_rst_n pulse that the synchroniser takes low at exactly two cpu_clk edges releases the register file
+       at C+4, the same edge at which the second delay flop loads 1, so the fields' reset can be a runt on the
+       24 flops. One edge fewer never asserts it, and three or more give a clean pulse.
+     - low
+     - None. Such a pulse lasts less than 46 ns, far below the 400 ns minimum, and the interface note asks for at
+       least five cpu_clk cycles.
+     - Worked from the RTL.
+   * - RV3-7
+     - The delay flops stay off every scan chain and are held clear in scan_mode with the pin high, so stuck-at
+       faults on the two flops, the inverter after them and the mux's functional input cannot be detected by
+       scan. The plan does not yet say so or give the coverage cost. Release 2.0's capture values of the CTRL
+       flop and of reg_rdata[0] also change, so tester patterns of release 2.0 do not apply to revision 3.
+     - low
+     - The release record and the integration notes state both: two flops, one inverter and one mux input
+       without scan coverage, and patterns made again for revision 3.
+     - Documents of release 2.1.
+
+Not run in this review: a shift simulation of the ECO netlist, the four-state start and the bench on the ECO
+netlist, the timing of RV3-5, and cpu_rst_n in read mode, during a band read or at band done in the probe (the
+bench's cpu reset run covers a band read through a cpu reset). The probe drives the cpu reset only at the
+default core_clk period and with cpu_clk rising at every other core_clk edge, with ideal synchronisers.
