@@ -88,24 +88,33 @@ def main():
         verdict = "FAIL " + ", ".join(problems) if problems else "ok"
         print(f"{session:<12} {tree:<10} {count:>6} {insertion:>13.3f} {skew:>8.3f} {macro_text:>15}  {verdict}")
 
-    # Spare flops take no clock, so no table may hold one of their pins
+    # Free spare flops take no clock, so no table may hold one of their pins.
+    # A spare that an ECO has used (marked so in the list) is an ordinary sink.
     if arguments.spares:
         with open(arguments.spares) as handle:
             handle.readline()
-            spares = {row["instance"]: row["kind"] for row in csv.DictReader(handle)}
+            rows = list(csv.DictReader(handle))
+        spares = {row["instance"]: row["kind"] for row in rows if row.get("use", "free") != "used"}
+        used = sorted(row["instance"] for row in rows if row.get("use", "free") == "used")
         flops = sum(1 for kind in spares.values() if kind == "flop")
         clocked = set()
+        used_clocked = set()
         for session in table_sessions(arguments.tables):
             for row in read_table(os.path.join(arguments.tables, session, "clock_pins.tsv")):
                 instance = row["pin"].rsplit("/", 1)[0]
                 if instance in spares:
                     clocked.add(row["pin"])
+                elif instance in used:
+                    used_clocked.add(row["pin"])
         if clocked:
             print(f"FAIL spare pins on a clock network: {', '.join(sorted(clocked)[:4])} ({len(clocked)} in all)")
             failures += 1
         else:
-            print(f"spares: {flops} spare flops and {len(spares) - flops} other spares listed, none on a clock network "
-                  "in any session, so none is counted above")
+            print(f"spares: {flops} free spare flops and {len(spares) - flops} other free spares listed, none on a "
+                  "clock network in any session, so none is counted above")
+        if used:
+            print(f"used spares: {len(used)} listed, counted above as sinks where clocked: "
+                  f"{', '.join(sorted(used_clocked)) or 'none'}")
 
     for clock in FUNCTIONAL_CLOCKS:
         if clock not in domain.values():

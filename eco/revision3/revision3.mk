@@ -123,7 +123,8 @@ rev3-equivalence-bad: $(R3_PNR)/final.odb $(SYN_NETLIST)
 # OWN CHECKS
 # Every own check of release 2.0 on revision 3's layout and views, the scan
 # shift through its chains, the hazard lookup's margin, pins and outline,
-# the start, equivalence and the domain skew with the top's allowance
+# the start, equivalence, the fields' release and the domain skew with the
+# top's allowance
 .PHONY: rev3-own
 rev3-own: $(R3_PNR)/reports/hazard_lookup.txt
 	@status=0; \
@@ -132,7 +133,8 @@ rev3-own: $(R3_PNR)/reports/hazard_lookup.txt
 		SCAN_CHAINS=$(R3_PNR)/scan_chains.txt SCAN_SIM_DIR=$(R3_DIR)/dft/scan || status=1; \
 	$(PYTHON3) flow/check_hazard_lookup.py $(R3_PNR)/reports/hazard_lookup.txt --min-slack $(HAZARD_LOOKUP_MARGIN) \
 		|| status=1; \
-	$(MAKE) --no-print-directory rev3-lef-check rev3-start-check-bad rev3-equivalence || status=1; \
+	$(MAKE) --no-print-directory rev3-lef-check rev3-start-check-bad rev3-equivalence rev3-equivalence-bad \
+		rev3-release-timing rev3-release-timing-bad || status=1; \
 	$(R3_MAKE) domain-skew domain-skew-bad || status=1; \
 	exit $$status
 
@@ -146,3 +148,38 @@ rev3-checks:
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# FIELDS' RELEASE TIMING
+# The release through the delay flops' clear-to-output arc, which the timer
+# and the sign-off leave out, timed at the slow and fast corners with the
+# arcs on; with them off the same session must find no path
+define release_timing
+mkdir -p $(1) && CHECK_CORNER=$(2) CHECK_OUT=$(1) CHECK_CLEAR_ARCS=$(3) CHECK_NETLIST=$(R3_PNR)/final/moraine_fmt.v \
+	CHECK_SPEF=$(R3_DIR)/handoff/moraine_fmt_$(EXTRACTION_$(2)).spef FLOW_SDC=$(PNR_SDC) \
+	$(TIMER) $(R3_SRC)/release_timing.tcl > $(1)/timing.log 2>&1
+endef
+
+.PHONY: rev3-release-timing rev3-release-timing-bad
+rev3-release-timing: $(R3_PNR)/final.odb
+	@status=0; \
+	$(call release_timing,$(R3_DIR)/release_timing/slow,slow,1) || status=1; \
+	$(call release_timing,$(R3_DIR)/release_timing/fast,fast,1) || status=1; \
+	cat $(R3_DIR)/release_timing/slow/release_timing.txt $(R3_DIR)/release_timing/fast/release_timing.txt; \
+	exit $$status
+
+rev3-release-timing-bad: $(R3_PNR)/final.odb
+	! ( $(call release_timing,$(R3_DIR)/release_timing_bad,slow,0) )
+	grep -q "no path through the delay flops' clear" $(R3_DIR)/release_timing_bad/timing.log
+	@echo "with the clear arcs off the release was found untimed"
+
+# CI
+# Revision 3's sources: its patched RTL and bench, with coverage and mutants,
+# and the simulations and bad cases of its bench
+REV3_CI_CHECKS ?=
+CI_STEPS += ci-revision3
+
+.PHONY: ci-revision3
+ci-revision3:
+	$(call ci_step,$@,$(MAKE) --no-print-directory rev3-sources rev3-synth \
+		&& signoff run $(R3_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci_revision3 \
+		&& $(MAKE) --no-print-directory rev3-checks REV3_CHECKS="$(REV3_CI_CHECKS)")
