@@ -10,6 +10,7 @@ R3_PATCHES = $(wildcard $(R3_SRC)/rtl.patch $(R3_SRC)/bench.patch)
 R3_BASE_FILES = rtl tb tests/bench_extra tests/xprop
 R3_SYN_DIR = $(R3_DIR)/syn
 R3_SOURCES = $(R3_DIR)/sources.txt
+R3_RTL_SOURCES = $(R3_DIR)/rtl_sources.txt
 R3_CONFIG ?= signoff/moraine_fmt_revision3.toml
 
 .PHONY: rev3-sources rev3-synth
@@ -25,12 +26,18 @@ $(R3_SOURCES): FORCE
 	@rsync -rc $(R3_DIR)/patched/ $(R3_DIR)/
 	@(cd $(R3_DIR)/patched && find . -type f | sort | xargs sha256sum) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@grep ' ./rtl/' $@ > $(R3_RTL_SOURCES).new
+	@cmp -s $(R3_RTL_SOURCES).new $(R3_RTL_SOURCES) && rm $(R3_RTL_SOURCES).new \
+		|| mv $(R3_RTL_SOURCES).new $(R3_RTL_SOURCES)
+
+# Synthesis follows the patched RTL's content alone, not the bench's
+$(R3_RTL_SOURCES): $(R3_SOURCES)
 
 rev3-synth: $(R3_SYN_DIR)/moraine_fmt.v
 
 # The sub-make synthesizes in that folder, where this rule is left out
 ifneq ($(SYN_DIR),$(R3_SYN_DIR))
-$(R3_SYN_DIR)/moraine_fmt.v: $(R3_SOURCES)
+$(R3_SYN_DIR)/moraine_fmt.v: $(R3_RTL_SOURCES)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(R3_DESIGN) SYN_DIR=$(R3_SYN_DIR)
 endif
 
