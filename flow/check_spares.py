@@ -54,7 +54,11 @@ class Layout:
 
 
 # SPARES AS LISTED
-def check_listed(spares, layout, settings, failures):
+# A list of an ECO layout marks the spares that the ECO joined. A used
+# spare is held to its place and to the ties that it kept, and its joined
+# pins must be on the nets that the list gives; a free spare meets every
+# rule of a spare.
+def check_listed(spares, layout, settings, failures, used_lines):
     tie_fanout = int(settings["tie_fanout"])
     tie_kinds = {"tie_low": "sg13g2_tielo", "tie_high": "sg13g2_tiehi"}
     listed = {spare["instance"] for spare in spares}
@@ -78,6 +82,10 @@ def check_listed(spares, layout, settings, failures):
                             f"({spare['x_um']}, {spare['y_um']})")
         master = layout.masters[component["master"]]
         listed_ties = dict(entry.split("=", 1) for entry in spare["ties"].split())
+        used = spare.get("use") == "used"
+        if used:
+            used_lines.append(f"{name:<22} {spare['kind']:<9} ({place[0]:7.2f}, {place[1]:6.2f})  "
+                              f"{spare['joined']}")
         if spare["kind"] in tie_kinds:
             # A spare tie drives spares' inputs alone, within the fanout limit
             output = next(iter(master["outputs"]))
@@ -88,12 +96,19 @@ def check_listed(spares, layout, settings, failures):
             loads = layout.loads.get(net, [])
             others = [inst for inst, pin in loads if not layout.is_spare(inst)]
             ports = [pin for inst, pin in layout.nets[net] if inst == "PIN"]
-            if others or ports:
+            if (others or ports) and not used:
                 failures.append(f"tied: spare tie net {net} also drives {(others + ports)[0]}")
             if len(loads) > tie_fanout:
                 failures.append(f"tied: spare tie net {net} has {len(loads)} loads, over {tie_fanout}")
             continue
+        if used:
+            for entry in spare["joined"].split():
+                pin, net = entry.split("=", 1)
+                if layout.pin_net.get((name, pin)) != net:
+                    failures.append(f"joined: {name}/{pin} is on {layout.pin_net.get((name, pin))}, listed {net}")
         for pin in sorted(master["outputs"]):
+            if used:
+                break
             net = layout.pin_net.get((name, pin))
             if net is None:
                 continue
@@ -101,6 +116,8 @@ def check_listed(spares, layout, settings, failures):
             if others:
                 failures.append(f"unloaded: {name}/{pin} drives {others[0][0]}/{others[0][1]} on {net}")
         for pin in sorted(master["inputs"]):
+            if used and pin not in listed_ties:
+                continue
             net = layout.pin_net.get((name, pin))
             if net is None:
                 failures.append(f"tied: {name}/{pin} is open")
@@ -228,6 +245,8 @@ def reserved_loads(spares, layout, settings, failures, notes, placed):
             failures.append(f"reserved: no net of {category} has a free load")
     centres = {}
     for spare in spares:
+        if spare.get("use") == "used":
+            continue
         if spare["kind"] == "flop" and spare["instance"] in layout.components:
             centres.setdefault(spare["group"], []).append(layout.centre(spare["instance"]))
     lines = [f"{'group':<6} {'at_um':>12}  " + "  ".join(f"{category:>19}" for category in order)]
@@ -274,6 +293,30 @@ def reserved_loads(spares, layout, settings, failures, notes, placed):
     return lines, worst
 
 
+# The ECO's own record of its joins must name exactly the spare inputs that
+# the list finds off their ties. Outputs and a tie's new loads are left
+# out, since they are the other ends of joined pins.
+def check_record(path, spares, layout, failures):
+    def is_input(name, pin):
+        component = layout.components.get(name)
+        return component is not None and pin in layout.masters[component["master"]]["inputs"]
+
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    recorded = {(row["instance"], row["pin"]) for row in rows
+                if layout.is_spare(row["instance"]) and is_input(row["instance"], row["pin"])}
+    found = set()
+    for spare in spares:
+        if spare.get("use") == "used" and not spare["kind"].startswith("tie_"):
+            found.update((spare["instance"], entry.split("=", 1)[0]) for entry in spare["joined"].split()
+                         if is_input(spare["instance"], entry.split("=", 1)[0]))
+    for name, pin in sorted(found - recorded):
+        failures.append(f"record: {name}/{pin} left its tie, but {path} has no such join")
+    for name, pin in sorted(recorded - found):
+        failures.append(f"record: {path} joins {name}/{pin}, which the list finds on its tie")
+    return len(recorded)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare cells of the hand-off list in the final DEF")
     parser.add_argument("--list", required=True, help="the hand-off list of spares")
@@ -281,6 +324,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--report", help="also write the report to this file")
     parser.add_argument("--placed", action="store_true", help="a placed layout, before the clock trees")
+    parser.add_argument("--joins", help="the ECO's record of its joins, against the used spares of the list")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -292,7 +336,8 @@ def main():
     failures = []
     notes = []
 
-    check_listed(spares, layout, settings, failures)
+    used_lines = []
+    check_listed(spares, layout, settings, failures, used_lines)
 
     # Mix and area against the standard cells of the layout, fill left out
     kinds = Counter(spare["kind"] for spare in spares)
@@ -321,6 +366,20 @@ def main():
                  f"{cell_area:.1f} um2 of other standard cells (fill left out)")
     lines.append("kinds: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     lines.append("")
+    marked = "use" in spares[0]
+    if arguments.joins and not marked:
+        failures.append(f"record: {arguments.list} marks no used spares to hold against {arguments.joins}")
+    if marked:
+        free = Counter(spare["kind"] for spare in spares if spare["use"] == "free")
+        lines.append(f"Used spares: {len(used_lines)} joined by the ECO, reported apart from the "
+                     f"{sum(free.values())} free ones")
+        lines.append(f"{'instance':<22} {'kind':<9} {'at_um':<18}  joined pins and a tie's new loads")
+        lines.extend(used_lines)
+        lines.append("free: " + ", ".join(f"{kind} {count}" for kind, count in sorted(free.items())))
+        if arguments.joins:
+            count = check_record(arguments.joins, spares, layout, failures)
+            lines.append(f"the ECO's record {arguments.joins} joins {count} spare inputs")
+        lines.append("")
     table, worst = reserved_loads(spares, layout, settings, failures, notes, arguments.placed)
     lines.append("Reserved loads: distance from each group's flops to the nearest tree net with a free load, that "
                  "net's level and loads")
@@ -330,6 +389,10 @@ def main():
     lines.extend(f"FAIL  {failure}" for failure in failures)
     verdict = (f"PASS spares: {len(spares)} listed spares placed, unloaded and tied, every group within reach of a "
                "free load on each tree" if not failures else f"FAIL spares: {len(failures)} problem(s)")
+    if marked and not failures:
+        verdict = (f"PASS spares: {len(spares) - len(used_lines)} free spares placed, unloaded and tied, every group "
+                   f"within reach of a free load on each tree; {len(used_lines)} used spares placed, on their kept "
+                   "ties and joined as listed")
     lines.append(verdict)
     text = "\n".join(lines) + "\n"
     print(text, end="")
