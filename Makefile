@@ -553,8 +553,14 @@ SPARE_LIST = $(PNR_DIR)/spare_cells.csv
 SPARE_PLACED_LIST = $(PNR_DIR)/spare_cells_placed.csv
 CHECK_SPARES = $(PYTHON3) flow/check_spares.py --settings flow/settings.tcl
 
-$(SPARE_LIST): $(PNR_DIR)/final.odb flow/spare_list.py
-	$(PYTHON3) flow/spare_list.py --record $(PNR_DIR)/spare_cells.tsv --def $(PNR_DIR)/final.def --output $@
+# After a metal ECO the list marks the spares that it used, against the
+# start layout's list, and the check holds them to the ECO's record of joins
+SPARE_START ?=
+SPARE_JOINS ?=
+
+$(SPARE_LIST): $(PNR_DIR)/final.odb flow/spare_list.py $(SPARE_START)
+	$(PYTHON3) flow/spare_list.py --record $(PNR_DIR)/spare_cells.tsv --def $(PNR_DIR)/final.def --output $@ \
+		$(if $(SPARE_START),--start $(SPARE_START))
 
 $(SPARE_PLACED_LIST): $(PNR_DIR)/6_detail_place.odb flow/spare_list.py
 	$(PYTHON3) flow/spare_list.py --record $(PNR_DIR)/spare_cells.tsv --def $(PNR_DIR)/6_detail_place.def --output $@
@@ -564,7 +570,8 @@ spare-list: $(SPARE_LIST)
 
 spare-check: $(SPARE_LIST) flow/check_spares.py
 	@mkdir -p $(CHECK_DIR)
-	$(CHECK_SPARES) --list $(SPARE_LIST) --def $(PNR_DIR)/final.def --report $(CHECK_DIR)/spare_cells.txt
+	$(CHECK_SPARES) --list $(SPARE_LIST) --def $(PNR_DIR)/final.def --report $(CHECK_DIR)/spare_cells.txt \
+		$(if $(SPARE_JOINS),--joins $(SPARE_JOINS))
 
 spare-check-placed: $(SPARE_PLACED_LIST) flow/check_spares.py
 	$(CHECK_SPARES) --placed --list $(SPARE_PLACED_LIST) --def $(PNR_DIR)/6_detail_place.def \

@@ -300,15 +300,7 @@ proc join_pin {inst pin net} {
   }
   $iterm disconnect
   $iterm connect $net
-  lassign [center $inst] x y
-  set reach 0.0
-  foreach other [$net getITerms] {
-    if {$other ne $iterm} {
-      set reach [expr {max($reach, [distance [$other getInst] $x $y])}]
-    }
-  }
-  lappend ::joins [list [$inst getName] [master_of $inst] $pin [$net getName] \
-    [expr {$old eq "NULL" ? "open" : [$old getName]}] [format %.1f $reach]]
+  lappend ::joins [list $inst $pin $net [expr {$old eq "NULL" ? "open" : [$old getName]}]]
 }
 
 proc new_net {name} {
@@ -328,7 +320,7 @@ proc drive {inst pin name} {
   }
   $inst setDoNotTouch 0
   $iterm connect $net
-  lappend ::joins [list [$inst getName] [master_of $inst] $pin [$net getName] open 0.0]
+  lappend ::joins [list $inst $pin $net open]
   return $net
 }
 
@@ -492,9 +484,18 @@ if {[llength $moved] > 0 || [dict size $start_places] != [llength [$block getIns
 }
 
 # REPORTS
+# Each joined pin with the farthest other pin of its net, as finally joined
 set lines {}
 foreach join $joins {
-  lappend lines [join $join \t]
+  lassign $join inst pin net old
+  lassign [center $inst] x y
+  set reach 0.0
+  foreach other [$net getITerms] {
+    if {[$other getInst] ne $inst} {
+      set reach [expr {max($reach, [distance [$other getInst] $x $y])}]
+    }
+  }
+  lappend lines [join [list [$inst getName] [master_of $inst] $pin [$net getName] $old [format %.1f $reach]] \t]
 }
 write_report revision3_joins.tsv "instance\tmaster\tpin\tnet\tfrom\treach_um\n[join $lines \n]\n"
 set lines [list "spares_used [llength $taken]: [join [lmap inst $taken {$inst getName}] { }]"]

@@ -73,7 +73,8 @@ endif
 # built (the stages up to it are left out there)
 R3_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(R3_PNR) HANDOFF_DIR=$(R3_DIR)/handoff \
 	CHECK_DIR=$(R3_DIR)/checks VIEWS_DIR=$(R3_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_revision3 \
-	SKEW_DIR=$(R3_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(R3_PNR)/final.def
+	SKEW_DIR=$(R3_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(R3_PNR)/final.def \
+	SPARE_START=$(PNR_DIR)/spare_cells.csv SPARE_JOINS=$(R3_PNR)/reports/revision3_joins.tsv
 
 .PHONY: rev3-layout rev3-final rev3-gds rev3-handoff
 rev3-layout: $(R3_PNR)/11_eco.odb
@@ -84,8 +85,10 @@ rev3-final: $(R3_PNR)/11_eco.odb
 rev3-gds: $(R3_PNR)/11_eco.odb
 	$(R3_MAKE) gds layout-picture
 
-rev3-handoff: $(R3_PNR)/11_eco.odb
+rev3-handoff: $(R3_PNR)/11_eco.odb $(PNR_DIR)/spare_cells.csv
 	$(R3_MAKE) handoff
+	$(MAKE) --no-print-directory mask-list
+	cp $(R3_DIR)/mask_list.rst $(R3_DIR)/handoff/mask_list.rst
 
 # START CHECK
 # Release 2.0's final DEF, which the ECO starts from, must be the one that
