@@ -872,8 +872,9 @@ These cases were worked and hold as the documents give them:
      - FORMAT and BAND_SEQ take their own reset, which asserts at C+4 through two flops on an ungated cpu_clk leaf
        and is released with the register file's. In metal, two spare flops, an inverter, a mux for scan_mode and
        four buffers to the 24 RESET_B pins, with the two clock gates' reset term moved to the new reset.
-     - The probe sweep above and its bad case. The bench's own sweep of cpu_rst_n across word 0 is being written
-       with the bench patch.
+     - The probe sweep above and its bad case. The bench's sweep of cpu_rst_n across word 0 (``make
+       rev3-sweep``, 18 points) and its bad case on WRITE_ENABLE's reset changed alone (``make
+       rev3-bench-bad``).
    * - RV3-2
      - With WRITE_ENABLE at 0 after every cpu reset, a bench or firmware that sends before it writes CTRL waits
        for ever, and the first-cycle bound for bm_wr after a reset with cpu_rst_n no longer holds.
@@ -909,7 +910,9 @@ These cases were worked and hold as the documents give them:
        The ECO's own timing report should time it once with set and clear arcs enabled, from
        ``u_clock_reset.u_cpu_reset_cpu.stage[2]`` to the RESET_B pins and to the gates, and the run record
        should give its slack.
-     - Not run in this review.
+     - ``make rev3-release-timing`` times it with the clear arcs on: recovery +10.213 ns and removal
+       +3.955 ns at the slow corner, removal +1.457 ns at the fast one, the gates' enable +9.461 ns setup and
+       +1.702 ns hold at worst. ``make rev3-release-timing-bad`` finds it untimed with the arcs off.
    * - RV3-6
      - A cpu_rst_n pulse that the synchroniser takes low at exactly two cpu_clk edges releases the register file
        at C+4, the same edge at which the second delay flop loads 1, so the fields' reset can be a runt on the
@@ -926,9 +929,11 @@ These cases were worked and hold as the documents give them:
      - low
      - The release record and the integration notes state both: two flops, one inverter and one mux input
        without scan coverage, and patterns made again for revision 3.
-     - Documents of release 2.1.
+     - Documents of release 2.1 (the release record's scan section and the integration notes' chain table).
 
-Not run in this review: a shift simulation of the ECO netlist, the four-state start and the bench on the ECO
+After the review the ECO netlist's scan shift through all eight chains, its four-state start (``make
+rev3-xprop-sim-placed``) and the sign-off's netlist simulations of the bench passed, and RV3-5 was timed as
+above. Not run in this review: a shift simulation of the ECO netlist, the four-state start and the bench on the ECO
 netlist, the timing of RV3-5, and cpu_rst_n in read mode, during a band read or at band done in the probe (the
 bench's cpu reset run covers a band read through a cpu reset). The probe drives the cpu reset only at the
 default core_clk period and with cpu_clk rising at every other core_clk edge, with ideal synchronisers.

@@ -74,7 +74,8 @@ endif
 R3_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(R3_PNR) HANDOFF_DIR=$(R3_DIR)/handoff \
 	CHECK_DIR=$(R3_DIR)/checks VIEWS_DIR=$(R3_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_revision3 \
 	SKEW_DIR=$(R3_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(R3_PNR)/final.def \
-	SPARE_START=$(PNR_DIR)/spare_cells.csv SPARE_JOINS=$(R3_PNR)/reports/revision3_joins.tsv
+	SPARE_START=$(PNR_DIR)/spare_cells.csv SPARE_JOINS=$(R3_PNR)/reports/revision3_joins.tsv \
+	SPARE_BAD_CASE=rev3-spare-check-bad
 
 .PHONY: rev3-layout rev3-final rev3-gds rev3-handoff
 rev3-layout: $(R3_PNR)/11_eco.odb
@@ -183,13 +184,16 @@ rev3-release-timing-bad: $(R3_PNR)/final.odb
 	@echo "with the clear arcs off the release was found untimed"
 
 # CI
-# Revision 3's sources: its patched RTL and bench, with coverage and mutants,
-# and the simulations and bad cases of its bench
+# Revision 3's sources: its patched RTL and bench with coverage, and the
+# simulations and bad cases of its bench. The sign-off's drawn mutants of
+# revision 3 run in make signoff, to keep CI near twenty minutes.
 REV3_CI_CHECKS ?=
+R3_CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage
 CI_STEPS += ci-revision3
 
 .PHONY: ci-revision3
 ci-revision3:
 	$(call ci_step,$@,$(MAKE) --no-print-directory rev3-sources rev3-synth \
-		&& signoff run $(R3_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff_ci_revision3 \
+		&& signoff run $(R3_CONFIG) --only $(R3_CI_SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) \
+			--out build/signoff_ci_revision3 \
 		&& $(MAKE) --no-print-directory rev3-checks REV3_CHECKS="$(REV3_CI_CHECKS)")
