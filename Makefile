@@ -557,6 +557,7 @@ CHECK_SPARES = $(PYTHON3) flow/check_spares.py --settings flow/settings.tcl
 # start layout's list, and the check holds them to the ECO's record of joins
 SPARE_START ?=
 SPARE_JOINS ?=
+SPARE_BAD_CASE ?= spare-check-bad
 
 $(SPARE_LIST): $(PNR_DIR)/final.odb flow/spare_list.py $(SPARE_START)
 	$(PYTHON3) flow/spare_list.py --record $(PNR_DIR)/spare_cells.tsv --def $(PNR_DIR)/final.def --output $@ \
@@ -671,7 +672,7 @@ signoff-own-cases: check-floorplan-cases $(HANDOFF_DIR)/moraine_fmt.v $(HANDOFF_
 	grep -q "^Warning: There are [0-9]* unclocked register/latch pins" $(CHECK_DIR)/cases/handoff_sdc_unclocked.log
 	! grep -q "^  $(SPARE_PREFIX)" $(CHECK_DIR)/cases/handoff_sdc_unclocked.log
 	$(MAKE) --no-print-directory handoff-views-check-bad
-	$(MAKE) --no-print-directory spare-check-bad
+	$(MAKE) --no-print-directory $(SPARE_BAD_CASE)
 	@echo "each own check failed on its bad input"
 
 # HAND-OFF LEF PINS
