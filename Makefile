@@ -278,9 +278,12 @@ layout-picture: $(PNR_DIR)/layout.png
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_LEFS = $(CELL_LEF) $(foreach master,$(MACRO_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
 
-$(PNR_DIR)/spare_cells.png: $(PNR_DIR)/final.odb flow/spare_picture.py
+# After a metal ECO the spares that it used are drawn apart, from the marked list
+SPARE_PICTURE_TITLE ?= Release 2.0
+
+$(PNR_DIR)/spare_cells.png: $(PNR_DIR)/final.odb flow/spare_picture.py $(if $(SPARE_START),$(SPARE_LIST))
 	$(KLAYOUT_PYTHON) flow/spare_picture.py --def $(PNR_DIR)/final.def $(foreach lef,$(PICTURE_LEFS),--lef $(lef)) \
-		--title "Release 2.0" --output $@
+		--title "$(SPARE_PICTURE_TITLE)" --output $@ $(if $(SPARE_START),--list $(SPARE_LIST))
 
 .PHONY: spare-picture
 spare-picture: $(PNR_DIR)/spare_cells.png

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 
 import klayout.db as pya
@@ -57,8 +58,18 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--ring", type=float, default=6.0, help="microns drawn around each spare cell")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--list", help="a spare list with used spares marked, drawn apart in black")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.list:
+        with open(arguments.list) as handle:
+            handle.readline()
+            rows = list(csv.DictReader(handle))
+        if not rows or "use" not in rows[0]:
+            raise SystemExit(f"FAIL {arguments.list}: no spares marked free or used")
+        used = {row["instance"] for row in rows if row["use"] == "used"}
 
     sizes = read_sizes(arguments.lef)
     final, die = read_components(arguments.def_file)
@@ -69,6 +80,7 @@ def main():
     cell_layer = layout.layer(pya.LayerInfo(1, 0, "cells"))
     macro_layer = layout.layer(pya.LayerInfo(2, 0, "macros"))
     spare_layer = layout.layer(pya.LayerInfo(3, 0, "spares"))
+    used_layer = layout.layer(pya.LayerInfo(5, 0, "used spares"))
     text_layer = layout.layer(pya.LayerInfo(4, 0, "title"))
 
     # CELLS
@@ -82,7 +94,10 @@ def main():
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = pya.DBox(x, y, x + width, y + height)
-        if name.startswith(arguments.prefix):
+        if name in used:
+            spares += 1
+            top.shapes(used_layer).insert(box.enlarged(2 * arguments.ring, 2 * arguments.ring))
+        elif name.startswith(arguments.prefix):
             spares += 1
             top.shapes(spare_layer).insert(box.enlarged(arguments.ring, arguments.ring))
         else:
@@ -92,6 +107,8 @@ def main():
     if spares == 0:
         raise SystemExit(f"FAIL {arguments.def_file}: no cell named {arguments.prefix}*")
     caption = f"{arguments.title}: {spares} spare cells (red)"
+    if arguments.list:
+        caption += f", {len(used)} of them used (black)"
     top.shapes(text_layer).insert(pya.DText(caption, pya.DTrans(x1 + 0.01 * (x2 - x1), y2 - 0.06 * (y2 - y1))))
 
     # VIEW
@@ -104,7 +121,8 @@ def main():
     view.max_hier()
     view.clear_layers()
     for layer_index, colour, pattern in ((cell_layer, 0xd0d0d0, 0), (macro_layer, 0x4575b4, 1),
-                                         (spare_layer, 0xd7191c, 0), (text_layer, 0x000000, 0)):
+                                         (spare_layer, 0xd7191c, 0), (used_layer, 0x000000, 0),
+                                         (text_layer, 0x000000, 0)):
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = layer_index
         properties.fill_color = colour

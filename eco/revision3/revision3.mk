@@ -75,9 +75,9 @@ R3_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(R3_PNR) HANDOFF_DIR=$(R3_DIR)/h
 	CHECK_DIR=$(R3_DIR)/checks VIEWS_DIR=$(R3_DIR)/views SIGNOFF_RUN_DIR=build/signoff/moraine_fmt_revision3 \
 	SKEW_DIR=$(R3_DIR)/skew FLOORPLAN_GLOBAL=$(PNR_DIR)/4_global_place.def FLOORPLAN_PLACED=$(R3_PNR)/final.def \
 	SPARE_START=$(PNR_DIR)/spare_cells.csv SPARE_JOINS=$(R3_PNR)/reports/revision3_joins.tsv \
-	SPARE_BAD_CASE=rev3-spare-check-bad
+	SPARE_BAD_CASE=rev3-spare-check-bad SPARE_PICTURE_TITLE="Release 2.1, revision 3 in metal"
 
-.PHONY: rev3-layout rev3-final rev3-gds rev3-handoff
+.PHONY: rev3-layout rev3-final rev3-gds rev3-spare-picture rev3-handoff
 rev3-layout: $(R3_PNR)/11_eco.odb
 
 rev3-final: $(R3_PNR)/11_eco.odb
@@ -85,6 +85,9 @@ rev3-final: $(R3_PNR)/11_eco.odb
 
 rev3-gds: $(R3_PNR)/11_eco.odb
 	$(R3_MAKE) gds layout-picture
+
+rev3-spare-picture: $(R3_PNR)/11_eco.odb
+	$(R3_MAKE) spare-picture
 
 rev3-handoff: $(R3_PNR)/11_eco.odb $(PNR_DIR)/spare_cells.csv
 	$(R3_MAKE) handoff
