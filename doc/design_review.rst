@@ -793,6 +793,17 @@ Weaknesses
 * The power at the workload (19.6 mW in release 1.1) comes from an activity without cell delays, so glitch power
   is left out, and no run measured how often each gate is open.
 
+* Revision 3's sweep of cpu_rst_n across word 0 takes the reset synchroniser as resolving at its first edge, so
+  it does not say which edge is C when the first stage resolves late. The bench never runs in scan_mode, so the
+  scan bypass of the fields' reset is not simulated, and the hand mutant that inverts that select is caught only
+  because reset_cpu releases the pin in the same time step as a cpu_clk edge.
+
+* The two delay flops of revision 3 stay off every scan chain (RV3-7): 22 of about 231,800 stuck-at faults at
+  the ECO netlist's cell pins cannot be detected by scan, and release 2.0's tester patterns do not apply.
+
+* The fields' reset of revision 3 is released through a delay flop's clear arc, which the sign-off's timer
+  leaves out (RV3-5). ``make rev3-release-timing`` times that path in an own session and stands in for it.
+
 Revision 3 of release 2.1
 -------------------------
 

@@ -508,6 +508,8 @@ File                                            Serves
 ``spare_cells.csv``                             Every spare cell with its group, kind, cell, place and the tie
                                                 nets of its inputs, for a metal-only ECO. In release 2.1 it
                                                 also marks the spares that revision 3 uses.
+``mask_list.rst`` (release 2.1)                 Every GDS layer of revision 3 against release 2.0's, with shape
+                                                counts and the XOR area, and the masks that change
 =============================================== ================================================================
 
 Since release 2.0 the block carries 33 groups of spare cells (759 cells, 1.5% of the standard-cell area), placed
