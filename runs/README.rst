@@ -55,6 +55,7 @@ layout, 1.4 ECO       eco        +0.360    0.000     +0.106     --        0    3
 layout, 2.0 ECO aim   route      +0.360    0.000     +0.110     0         0    31,436  1,878,860   `hold_repair_fast.rst`_
 layout, 2.0 spares    route      +0.410    0.000     +0.110     0         0    32,129  1,890,316   `spare_cells.rst`_
 layout, release 2.0   route      +0.410    0.000     +0.110     3         0    32,129  1,890,316   `release_2_0.rst`_
+layout, 2.1 metal     eco        +0.410    0.000     +0.110     --        0    32,129  1,890,316   `release_2_1.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -125,6 +126,12 @@ records the dry run that joined spares by metal alone on that layout, and `relea
 release runs of release 2.0 at commit cb7b3f0, with its changes, the E1 and F1 runs and release 1.3.1 against
 1.4 and 2.0 at every corner and mode.
 
+Release 2.1 is revision 3 made in metal alone on release 2.0's final database: its row is the ECO stage's
+result, timed by the flow's final stage (the ECO has no global route of its own, so no overflow).
+`release_2_1.rst`_ records the fault and the patches, the gate-level plan, every spare joined, the timing of the
+fields' release, release 2.0 against revision 3 at every corner and mode (`release_2_1_tables.rst`_), the mask
+list and the record and release runs.
+
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
 .. _cell_growth.rst: cell_growth.rst
@@ -142,6 +149,8 @@ release runs of release 2.0 at commit cb7b3f0, with its changes, the E1 and F1 r
 .. _spare_cells.rst: spare_cells.rst
 .. _spare_dry_run.rst: spare_dry_run.rst
 .. _release_2_0.rst: release_2_0.rst
+.. _release_2_1.rst: release_2_1.rst
+.. _release_2_1_tables.rst: release_2_1_tables.rst
 .. _eco_record_cut_tables.rst: eco_record_cut_tables.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _scan_order_hold.rst: scan_order_hold.rst
