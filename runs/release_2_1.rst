@@ -245,4 +245,4 @@ What failed on the way, or was not run
   after the views are written.
 - The floorplan check's note counts the two used spare flops among its 66 spare flops on no chain.
 - CI passed six of six steps from a fresh clone of 3b8dd55 with an empty HOME in 16 min 8 s, beside the
-  record and release runs.
+  record and release runs, and from a fresh clone of 3c8a679 in 14 min 18 s.
