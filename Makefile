@@ -20,11 +20,6 @@ FLOW_ENV = FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC)
 STAMPS = $(PNR_DIR)/stamps
 LOGS = $(PNR_DIR)/logs
 
-# Revision 3's folders; a make whose layout folder is revision 3's has none
-# of the stages up to the ECO, whose database it takes as built
-R3_DIR ?= build/revision3
-R3_PNR ?= $(R3_DIR)/pnr
-
 # STAGES
 # A stage runs again only when the content of one of its inputs changes. Its
 # stamp holds their hashes and is rewritten only when these differ, so file
@@ -41,7 +36,6 @@ $(4): $(STAMPS)/$(1)
 		| tee -a $(LOGS)/times.txt
 endef
 
-ifneq ($(PNR_DIR),$(R3_PNR))
 $(eval $(call stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/pins_1_3_1.tcl,$(PNR_DIR)/1_floorplan.odb))
 $(eval $(call stage,2_scan_swap,scan_swap,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_scan_swap.odb))
 $(eval $(call stage,3_power_grid,pdn,$(PNR_DIR)/2_scan_swap.odb flow/pdn_grid.tcl,$(PNR_DIR)/3_power_grid.odb))
@@ -56,7 +50,6 @@ $(eval $(call stage,8_cts,cts,$(PNR_DIR)/6_detail_place.odb $(PNR_SDC) $(PNR_SHI
 $(eval $(call stage,9_global_route,global_route,$(PNR_DIR)/8_cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/9_global_route.odb))
 $(eval $(call stage,10_route,route,$(PNR_DIR)/9_global_route.odb $(PNR_SDC),$(PNR_DIR)/10_route.odb))
 $(eval $(call stage,11_eco,eco,$(PNR_DIR)/10_route.odb $(PNR_SDC) $(PNR_SHIFT_SDC) flow/spef_corner.py,$(PNR_DIR)/11_eco.odb))
-endif
 $(eval $(call stage,12_final,final,$(PNR_DIR)/11_eco.odb $(PNR_SDC) $(PNR_SHIFT_SDC),$(PNR_DIR)/final.odb))
 
 .PHONY: floorplan scan-swap power-grid global-place spare-cells scan-stitch detail-place place timing cts global-route route eco final
@@ -697,32 +690,119 @@ lef-pins-check-bad: $(HANDOFF_DIR)/moraine_fmt.lef flow/lef_pins.py
 	grep -q '^ONLY IN LEF .*bc_count\[0\]' $(CHECK_DIR)/cases/pin_moved.log
 	@echo "the moved pin was caught"
 
+# FIELDS' RESET
+# FORMAT and BAND_SEQ clear two cpu_clk edges after the rest of the register
+# file and are released with it (specification, Write intake after a cpu
+# reset). The sweep of the cpu reset across word 0, the mutants drawn by hand
+# in that logic, the review probe with its two bad cases, and the release
+# through the delay flops' clear arc, which the sign-off's timer leaves out.
+FIELDS_DIR ?= build/fields_reset
+FIELDS_SWEEP_POINTS = 18
+
+.PHONY: cpu-reset-sweep fields-reset-mutants fields-review-probe fields-review-bad-fields fields-review-bad-release
+cpu-reset-sweep:
+	rm -rf $(FIELDS_DIR)/sweep
+	$(BENCH_SIM) --out $(FIELDS_DIR)/sweep --only +test=cpu_reset_sweep
+	grep 'cpu reset sweep: $(FIELDS_SWEEP_POINTS) points' $(FIELDS_DIR)/sweep/test=cpu_reset_sweep.log
+
+# Each hand mutant (tests/revision3/hand_mutants.py list) must fail the regs,
+# reset_cpu or reset_all run, or else the sweep. The last line names what caught each.
+FIELDS_MUTANT_DIR = $(FIELDS_DIR)/mutants
+FIELDS_MUTANTS = $(shell $(PYTHON3) tests/revision3/hand_mutants.py list | cut -d' ' -f1)
+FIELDS_MUTANT_RUNS = --only +test=regs --only +test=reset_cpu --only +test=reset_all
+
+fields-reset-mutants:
+	rm -rf $(FIELDS_MUTANT_DIR)
+	@mkdir -p $(FIELDS_MUTANT_DIR)
+	@status=0; \
+	for mutant in $(FIELDS_MUTANTS); do \
+		replace=$$($(PYTHON3) tests/revision3/hand_mutants.py write --rtl rtl $$mutant \
+			$(FIELDS_MUTANT_DIR)/$$mutant/rtl) || exit 1; \
+		if ! $(BENCH_SIM) --out $(FIELDS_MUTANT_DIR)/$$mutant/bench --replace $$replace $(FIELDS_MUTANT_RUNS) \
+				> $(FIELDS_MUTANT_DIR)/$$mutant/bench.txt; then \
+			echo "$$mutant: caught by the bench ($$(grep -h -m 1 MISMATCH $(FIELDS_MUTANT_DIR)/$$mutant/bench/*.log \
+				| head -1 | sed 's/.*MISMATCH  //'))" | tee -a $(FIELDS_MUTANT_DIR)/caught.txt; \
+		elif ! $(BENCH_SIM) --out $(FIELDS_MUTANT_DIR)/$$mutant/sweep --replace $$replace \
+				--only +test=cpu_reset_sweep > $(FIELDS_MUTANT_DIR)/$$mutant/sweep.txt; then \
+			echo "$$mutant: caught by the sweep ($$(grep -h -m 1 MISMATCH $(FIELDS_MUTANT_DIR)/$$mutant/sweep/*.log \
+				| head -1 | sed 's/.*MISMATCH  //'))" | tee -a $(FIELDS_MUTANT_DIR)/caught.txt; \
+		else \
+			echo "$$mutant: SURVIVED" | tee -a $(FIELDS_MUTANT_DIR)/caught.txt; \
+			status=1; \
+		fi; \
+	done; \
+	echo "$$(grep -c caught $(FIELDS_MUTANT_DIR)/caught.txt) of $(words $(FIELDS_MUTANTS)) hand-drawn mutants caught"; \
+	exit $$status
+
+# The review probe runs on a copy of the RTL with the simulation wrapper. Each
+# bad case applies one patch of the review folder to the copy and must fail on
+# its named check.
+FIELDS_REVIEW_SRC = tests/revision3/review
+FIELDS_REVIEW_RUNS = +test=sweep +test=first_cycle +test=power_up
+
+# design file of the probe: the design's sources in folder $2 with the probe as the bench
+define fields_review_design
+	$(PYTHON3) -c 'import json, sys; d = json.load(open("design.json")); \
+	d["files"] = [f.replace("rtl/", sys.argv[2], 1) for f in d["files"]]; \
+	d["inc"] = [f.replace("rtl/", sys.argv[2], 1) for f in d["inc"]]; \
+	d["bench"] = {"top": "cpu_reset_probe_tb", "files": ["$(FIELDS_REVIEW_SRC)/cpu_reset_probe_tb.sv"], \
+	"inc": d["inc"], "defines": ["FUNCTIONAL"], "plusargs": sys.argv[3:]}; \
+	json.dump(d, open(sys.argv[1], "w"), indent=1)'
+endef
+
+fields-review-probe:
+	rm -rf $(FIELDS_DIR)/review && mkdir -p $(FIELDS_DIR)/review
+	@$(fields_review_design) $(FIELDS_DIR)/review/probe.json rtl/ $(FIELDS_REVIEW_RUNS)
+	$(BENCH_SIM) --design $(FIELDS_DIR)/review/probe.json --out $(FIELDS_DIR)/review/probe
+
+# FORMAT and BAND_SEQ cleared with the rest of the register file
+fields-review-bad-fields:
+	rm -rf $(FIELDS_DIR)/bad_fields && mkdir -p $(FIELDS_DIR)/bad_fields
+	cp -r rtl $(FIELDS_DIR)/bad_fields/rtl
+	patch -d $(FIELDS_DIR)/bad_fields -p1 --no-backup-if-mismatch --quiet < $(FIELDS_REVIEW_SRC)/fields_reset_with_register_file.patch
+	@$(fields_review_design) $(FIELDS_DIR)/bad_fields/probe.json $(FIELDS_DIR)/bad_fields/rtl/ +test=sweep
+	! $(BENCH_SIM) --design $(FIELDS_DIR)/bad_fields/probe.json --out $(FIELDS_DIR)/bad_fields/run
+	@grep -m 1 'PROBE FAIL' $(FIELDS_DIR)/bad_fields/run/test=sweep.log | grep -E 'BAND_SEQ|FORMAT' \
+		|| { echo "the sweep did not fail on a header check"; exit 1; }
+
+# FORMAT and BAND_SEQ released two cpu_clk edges after the register port opens
+fields-review-bad-release:
+	rm -rf $(FIELDS_DIR)/bad_release && mkdir -p $(FIELDS_DIR)/bad_release
+	cp -r rtl $(FIELDS_DIR)/bad_release/rtl
+	patch -d $(FIELDS_DIR)/bad_release -p1 --no-backup-if-mismatch --quiet < $(FIELDS_REVIEW_SRC)/fields_release_late.patch
+	@$(fields_review_design) $(FIELDS_DIR)/bad_release/probe.json $(FIELDS_DIR)/bad_release/rtl/ +test=first_cycle
+	! $(BENCH_SIM) --design $(FIELDS_DIR)/bad_release/probe.json --out $(FIELDS_DIR)/bad_release/run
+	@grep -m 1 'PROBE FAIL' $(FIELDS_DIR)/bad_release/run/test=first_cycle.log | grep 'written in the first open cycle' \
+		|| { echo "the first-cycle run did not fail on the write's check"; exit 1; }
+
+FIELDS_CI_CHECKS = cpu-reset-sweep fields-reset-mutants fields-review-probe fields-review-bad-fields fields-review-bad-release
+FIELDS_CHECKS = $(FIELDS_CI_CHECKS) fields-release-timing fields-release-timing-bad
+
+.PHONY: fields-reset-checks
+fields-reset-checks:
+	@status=0; \
+	for target in $(FIELDS_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
 # SIGN-OFF
-# Release 2.0's layout is built again from the netlist, to GDS and the views,
-# and revision 3 in metal from its final database, then the sign-off command
-# on both side by side, beside the own checks, the scan, unknown-state,
-# metastability, zone-change, rc-reset, gate-enable, reset-read and
-# hazard-equivalence simulations, the proof of the hazard tracker's range
-# compare, the gated share, the hazard lookup's margin, the spare cells, the
-# hand-off LEF's pins, the mask list and the skew left to the top run, for
-# each. Synthesis reruns whenever its inputs changed.
+# The layout is built again from the netlist, to GDS and the views, then the
+# sign-off command runs beside the own checks, the scan, unknown-state,
+# metastability, zone-change, rc-reset, gate-enable, reset-read,
+# hazard-equivalence and fields' reset simulations, the proof of the hazard
+# tracker's range compare, the gated share, the hazard lookup's margin, the
+# spare cells, the hand-off LEF's pins, the fields' release timing and the
+# skew left to the top run. Synthesis reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
-# Release 2.0's figures stand in the record file and its layout is the same,
-# so its run compares them rather than writing them again; only revision 3's
-# run writes the file
-BASE_SIGNOFF_FLAGS ?= $(filter-out --record,$(SIGNOFF_FLAGS))
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR) $(R3_DIR)
+	rm -rf $(PNR_DIR) $(HANDOFF_DIR) $(CHECK_DIR)
 	$(MAKE) gds handoff layout-picture spare-picture
-	$(MAKE) rev3-start-check
-	$(MAKE) rev3-sources rev3-synth
-	$(MAKE) rev3-gds rev3-handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(BASE_SIGNOFF_FLAGS) > build/signoff.log 2>&1 & base=$$!; \
-	signoff run $(R3_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff_revision3.log 2>&1 & revision3=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & base=$$!; \
 	$(MAKE) signoff-own signoff-own-cases || status=1; \
 	$(MAKE) scan-sim scan-sim-bad xprop-sim xprop-sim-bad xprop-sim-placed SCAN_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
 		|| status=1; \
@@ -736,13 +816,10 @@ signoff:
 	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
 	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
 	$(MAKE) lef-pins-check lef-pins-check-bad || status=1; \
-	$(MAKE) rev3-checks || status=1; \
+	$(MAKE) fields-reset-checks || status=1; \
 	wait $$base || status=1; \
 	cat build/signoff.log; \
 	$(MAKE) domain-skew domain-skew-bad || status=1; \
-	wait $$revision3 || status=1; \
-	cat build/signoff_revision3.log; \
-	$(MAKE) rev3-own || status=1; \
 	exit $$status
 
 .PHONY: FORCE
@@ -803,7 +880,7 @@ ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
 		sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim \
 		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad crc-basis-check crc-basis-check-bad \
-		e1-sweep e1-bench-bad f1-sweep f1-bench-bad reset-rows-sim reset-rows-sim-bad)
+		e1-sweep e1-bench-bad f1-sweep f1-bench-bad reset-rows-sim reset-rows-sim-bad $(FIELDS_CI_CHECKS))
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
@@ -817,4 +894,3 @@ model:
 model-broken:
 	$(MAKE) -C model/murphi broken
 
-include eco/revision3/revision3.mk

@@ -18,6 +18,7 @@ module fmt_clock_reset (
   output logic rc_rst_n_rc_late,
   output logic core_rst_n_rc_late,
   output logic cpu_rst_n_cpu,
+  output logic cpu_rst_n_fields,
   output logic core_rst_n_raw
 );
 
@@ -95,6 +96,29 @@ module fmt_clock_reset (
     .scan_mode (scan_mode),
     .rst_n_out (cpu_rst_n_cpu)
   );
+
+  // FORMAT AND BAND_SEQ RESET
+  // Revision 3 clears FORMAT and BAND_SEQ two cpu_clk edges after the rest of the
+  // register file, once write intake has closed, so that a sector whose word 0 the
+  // framer took as the reset fell still gets the fields that firmware wrote. The
+  // two flops count the edges since cpu_rst_n_cpu fell. They are held clear while
+  // cpu_rst_n_cpu is high, so the fields' reset is released with the rest of the
+  // register file and needs no edge to end. In scan_mode the pin drives it, as it
+  // drives cpu_rst_n_cpu.
+  logic       cpu_rst_cpu;
+  logic [1:0] cpu_fields_delay;
+
+  assign cpu_rst_cpu = !cpu_rst_n_cpu;
+
+  always_ff @(posedge cpu_gclk or negedge cpu_rst_cpu) begin
+    if (!cpu_rst_cpu) begin
+      cpu_fields_delay <= 2'b00;
+    end else begin
+      cpu_fields_delay <= {cpu_fields_delay[0], 1'b1};
+    end
+  end
+
+  assign cpu_rst_n_fields = scan_mode ? cpu_rst_n : !cpu_fields_delay[1];
 
   // Only the band-cache full flag takes the raw pin, as its asynchronous set.
   assign core_rst_n_raw = core_rst_n;

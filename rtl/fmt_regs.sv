@@ -3,6 +3,7 @@ module fmt_regs (
   input  logic        clk,
   input  logic        test_enable,
   input  logic        rst_n,
+  input  logic        fields_rst_n,  // FORMAT and BAND_SEQ, two edges after rst_n
 
   // REGISTER PORT
   input  logic        reg_req,
@@ -63,6 +64,12 @@ module fmt_regs (
 
   assign in_reset = !rst_n;
 
+  // FORMAT and BAND_SEQ take their own reset, which asserts two cpu_clk edges after
+  // rst_n, once CTRL.WRITE_ENABLE has closed write intake, and is released with it.
+  logic in_fields_reset;
+
+  assign in_fields_reset = !fields_rst_n;
+
   // ADDRESS MAP
   localparam logic [5:0] ADDRESS_ID                = 6'h00;
   localparam logic [5:0] ADDRESS_CTRL              = 6'h01;
@@ -84,8 +91,9 @@ module fmt_regs (
   localparam logic [5:0] ADDRESS_CNT_SECTORS_READ  = 6'h11;
   localparam logic [5:0] ADDRESS_CNT_RECORD_CUT    = 6'h12;
 
-  // The low byte is the revision: 2 closes every record that an rc reset meets.
-  localparam logic [31:0] BLOCK_ID = 32'h4D465402;
+  // The low byte is the revision: 2 closes every record that an rc reset meets,
+  // and 3 keeps write intake closed after a cpu reset until firmware opens it.
+  localparam logic [31:0] BLOCK_ID = 32'h4D465403;
 
   // PIN REGISTERS
   logic        request_held;
@@ -255,7 +263,7 @@ module fmt_regs (
   // Control flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl_write_enable <= 1'b1;
+      ctl_write_enable <= 1'b0;
       ctl_band_read <= 1'b0;
     end else begin
       // Band done clears BAND_READ, a write of 1 sets it, and a write of 0 leaves it.
@@ -314,13 +322,13 @@ module fmt_regs (
 
   fmt_clock_gate u_format_gate (
     .clk         (clk),
-    .enable      (write_format || in_reset),
+    .enable      (write_format || in_fields_reset),
     .test_enable (test_enable),
     .gclk        (format_clk)
   );
 
-  always_ff @(posedge format_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge format_clk or negedge fields_rst_n) begin
+    if (!fields_rst_n) begin
       cfg_format <= 16'h4D46;
     end else begin
       cfg_format <= wdata_held[15:0];
@@ -332,13 +340,13 @@ module fmt_regs (
 
   fmt_clock_gate u_band_seq_gate (
     .clk         (clk),
-    .enable      (write_band_seq || in_reset),
+    .enable      (write_band_seq || in_fields_reset),
     .test_enable (test_enable),
     .gclk        (band_seq_clk)
   );
 
-  always_ff @(posedge band_seq_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge band_seq_clk or negedge fields_rst_n) begin
+    if (!fields_rst_n) begin
       cfg_band_seq <= '0;
     end else begin
       cfg_band_seq <= wdata_held[7:0];

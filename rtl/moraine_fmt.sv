@@ -86,6 +86,7 @@ module moraine_fmt #(
   logic rc_rst_n_rc_late;
   logic core_rst_n_rc_late;
   logic cpu_rst_n_cpu;
+  logic cpu_rst_n_fields;
   logic core_rst_n_raw;
 
   fmt_clock_reset u_clock_reset (
@@ -107,6 +108,7 @@ module moraine_fmt #(
     .rc_rst_n_rc_late   (rc_rst_n_rc_late),
     .core_rst_n_rc_late (core_rst_n_rc_late),
     .cpu_rst_n_cpu      (cpu_rst_n_cpu),
+    .cpu_rst_n_fields   (cpu_rst_n_fields),
     .core_rst_n_raw     (core_rst_n_raw)
   );
 
@@ -269,6 +271,7 @@ module moraine_fmt #(
     .clk               (cpu_gclk),
     .test_enable       (scan_en),
     .rst_n             (cpu_rst_n_cpu),
+    .fields_rst_n      (cpu_rst_n_fields),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

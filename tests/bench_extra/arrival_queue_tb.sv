@@ -361,6 +361,9 @@ module arrival_queue_tb;
     repeat (40) @(posedge core_clk);
     register_read(ADDRESS_ID, data);
     expect_equal("ID", data, ID_VALUE);
+    register_write(ADDRESS_FORMAT, {16'h0, FORMAT_RESET});
+    register_write(ADDRESS_BAND_SEQ, 32'h0);
+    register_write(ADDRESS_CTRL, 32'h1);
 
     // band of three leaves the arrival pointers at entry 3
     for (int id = 0; id < FIRST_BAND; id++)

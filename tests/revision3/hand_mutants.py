@@ -52,7 +52,7 @@ def main():
     parser.add_argument("command", choices=["list", "write"])
     parser.add_argument("name", nargs="?")
     parser.add_argument("folder", nargs="?")
-    parser.add_argument("--rtl", default="build/revision3/rtl", help="the patched RTL")
+    parser.add_argument("--rtl", default="rtl", help="the RTL folder")
     arguments = parser.parse_intermixed_args()
 
     if arguments.command == "list":

@@ -168,6 +168,14 @@ module xprop_tb;
     register_access(1'b0, address, 32'h0, data);
   endtask
 
+  // Firmware writes FORMAT and BAND_SEQ and then CTRL.WRITE_ENABLE after every reset that includes cpu_rst_n,
+  // since write intake stays closed until then
+  task automatic open_write_intake();
+    register_write(8'h14, 32'h0000_4D46);
+    register_write(8'h18, 32'h0000_0000);
+    register_write(8'h04, 32'h0000_0001);
+  endtask
+
   task automatic register_poll(input logic [7:0] address, input int bit_index, input string what);
     logic [31:0] data;
     for (int reads = 0; reads < 2000; reads++) begin
@@ -271,8 +279,9 @@ module xprop_tb;
 
     // Register port and band cache
     register_read(8'h00, value);
-    if (value !== 32'h4D46_5402)
+    if (value !== 32'h4D46_5403)
       $error("ID reads %h", value);
+    open_write_intake();
     register_write(8'h10, 32'h0000_00FF);
     @(posedge core_clk);
     bc_push <= 1'b1;
@@ -328,6 +337,7 @@ module xprop_tb;
     // Resets one at a time, then one more sector
     reset_alone("rc_rst_n");
     reset_alone("cpu_rst_n");
+    open_write_intake();
     reset_alone("core_rst_n");
     send_sector(SECTOR_LBA + 48'd1);
     repeat (100) @(posedge core_clk);
