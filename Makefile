@@ -775,6 +775,28 @@ fields-review-bad-release:
 	@grep -m 1 'PROBE FAIL' $(FIELDS_DIR)/bad_release/run/test=first_cycle.log | grep 'written in the first open cycle' \
 		|| { echo "the first-cycle run did not fail on the write's check"; exit 1; }
 
+# The release through the delay flops' clear-to-output arc, which the timer
+# and the sign-off leave out, timed at the slow and fast corners with the arcs
+# on; with them off the same session must find no path
+define fields_release_timing
+mkdir -p $(1) && CHECK_CORNER=$(2) CHECK_OUT=$(1) CHECK_CLEAR_ARCS=$(3) CHECK_NETLIST=$(PNR_DIR)/final/moraine_fmt.v \
+	CHECK_SPEF=$(HANDOFF_DIR)/moraine_fmt_$(EXTRACTION_$(2)).spef FLOW_SDC=$(PNR_SDC) \
+	$(TIMER) flow/fields_release_timing.tcl > $(1)/timing.log 2>&1
+endef
+
+.PHONY: fields-release-timing fields-release-timing-bad
+fields-release-timing: $(PNR_DIR)/final.odb $(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef $(HANDOFF_DIR)/moraine_fmt_fast_min_rc.spef
+	@status=0; \
+	$(call fields_release_timing,$(FIELDS_DIR)/release_timing/slow,slow,1) || status=1; \
+	$(call fields_release_timing,$(FIELDS_DIR)/release_timing/fast,fast,1) || status=1; \
+	cat $(FIELDS_DIR)/release_timing/slow/release_timing.txt $(FIELDS_DIR)/release_timing/fast/release_timing.txt; \
+	exit $$status
+
+fields-release-timing-bad: $(PNR_DIR)/final.odb $(HANDOFF_DIR)/moraine_fmt_slow_max_rc.spef
+	! ( $(call fields_release_timing,$(FIELDS_DIR)/release_timing_bad,slow,0) )
+	grep -q "no path through the delay flops' clear" $(FIELDS_DIR)/release_timing_bad/timing.log
+	@echo "with the clear arcs off the release was found untimed"
+
 FIELDS_CI_CHECKS = cpu-reset-sweep fields-reset-mutants fields-review-probe fields-review-bad-fields fields-review-bad-release
 FIELDS_CHECKS = $(FIELDS_CI_CHECKS) fields-release-timing fields-release-timing-bad
 

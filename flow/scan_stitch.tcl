@@ -96,9 +96,23 @@ foreach clock [lsort -unique [dict values $scan_chain_clocks]] {
     dict set domain_of [$inst getName] $clock
   }
 }
+# Flops whose clear is held in shift mode keep their own value there and join no chain
+set unchained {}
+foreach name [dict keys $domain_of] {
+  if {[string map {\\ {}} $name] in $scan_chain_exclude} {
+    dict unset domain_of $name
+    lappend unchained $name
+  }
+}
+if {[llength $unchained] != [llength $scan_chain_exclude]} {
+  fail "flops kept off the chains: [llength $unchained] found for [llength $scan_chain_exclude] names"
+}
 set unassigned {}
 set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[$inst getName] in $unchained} {
+    continue
+  }
   if {[string match $spare_prefix* [$inst getName]]} {
     if {[dict exists $domain_of [$inst getName]]} {
       fail "spare [$inst getName] is clocked by [dict get $domain_of [$inst getName]]"
@@ -670,6 +684,7 @@ foreach tie $ties {
 }
 lappend report [format "tie cells %s, largest span %.0f um" $tie_count [tcl::mathfunc::max 0.0 {*}$tie_spans]]
 lappend report "spare flops on no chain $spare_flops"
+lappend report "flops kept off the chains [llength $unchained]"
 
 connect_supplies
 check_supplies

@@ -136,6 +136,12 @@ set scan_chain_clocks {
   6 cpu_clk
   7 rc_clk
 }
+# The fields' reset delay flops are held clear whenever the cpu reset is
+# released, and in shift mode too, so they could not pass a chain's bits
+set scan_chain_exclude {
+  {u_clock_reset.cpu_fields_delay[0]$_DFF_PN0_}
+  {u_clock_reset.cpu_fields_delay[1]$_DFF_PN0_}
+}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
