@@ -149,16 +149,21 @@ module fmt_wr_ingress (
   // whether the word now offered is taken, so it is high only when both the
   // next index and the one after it may be taken. A first word is offered for
   // one cycle at a time, which gives the three idle cycles of the lookup.
+  // Word 511 is the exception. When no word 0 may follow, bm_wr_valid at the
+  // pin decides whether word 511 is taken at this edge, so that bm_wr_ready
+  // stays high until it is and falls with it.
   logic first_ok;
+  logic last_offered;
   logic ready_next;
 
   assign first_ok = intake_open && bank_available;
+  assign last_offered = bm_wr_valid && bm_wr_ready;
 
   always_comb begin
     if (next_index == '0) begin
       ready_next = first_ok && !bm_wr_ready;
     end else if (next_index == 9'd511) begin
-      ready_next = pass && (!bm_wr_ready || first_ok);
+      ready_next = pass && (!last_offered || first_ok);
     end else begin
       ready_next = pass;
     end
