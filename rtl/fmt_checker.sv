@@ -269,7 +269,7 @@ module fmt_checker (
   end
 
   // COUNTERS AND EVENTS
-  // Each counter and its event toggle load together.
+  // Each counter and its event toggle load together, except the framing error toggle.
   logic framing_count;
   logic misdirected_clk;
   logic crc_error_clk;
@@ -321,10 +321,30 @@ module fmt_checker (
   always_ff @(posedge framing_error_clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_framing_error <= '0;
-      ev_framing_error <= 1'b0;
     end else begin
       cnt_framing_error <= cnt_framing_error + 16'(close && framing_error) + 16'(write_lost);
-      ev_framing_error <= !ev_framing_error;
+    end
+  end
+
+  // Lost write sectors come one a cycle and can meet a framing verdict, but the
+  // register file samples the toggle every other cycle. An event in the cycle
+  // after a flip waits for the next cycle, and events that meet a waiting one
+  // join it.
+  logic framing_flip;
+  logic framing_flipped;                   // ev_framing_error flipped at the last edge
+  logic framing_waiting;
+
+  assign framing_flip = (framing_count || framing_waiting) && !framing_flipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_framing_error <= 1'b0;
+      framing_flipped <= 1'b0;
+      framing_waiting <= 1'b0;
+    end else begin
+      ev_framing_error <= ev_framing_error ^ framing_flip;
+      framing_flipped <= framing_flip;
+      framing_waiting <= (framing_count || framing_waiting) && framing_flipped;
     end
   end
 

@@ -301,18 +301,35 @@ module fmt_hazard #(
   end
 
   // EVENT TOGGLES
+  // The register file samples a toggle every other core cycle, so a toggle
+  // flips at most every other cycle. An event in the cycle after a flip waits
+  // for the next cycle, and events that meet a waiting one join it.
+  logic retire_empty_flip;
+  logic retire_empty_flipped;              // ev_retire_empty flipped at the last edge
+  logic retire_empty_waiting;
+  logic push_overflow_flip;
+  logic push_overflow_flipped;             // ev_push_overflow flipped at the last edge
+  logic push_overflow_waiting;
+
+  assign retire_empty_flip = (retire_empty || retire_empty_waiting) && !retire_empty_flipped;
+  assign push_overflow_flip = (push_overflow || push_overflow_waiting) && !push_overflow_flipped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_retire_empty <= 1'b0;
+      retire_empty_flipped <= 1'b0;
+      retire_empty_waiting <= 1'b0;
       ev_push_overflow <= 1'b0;
+      push_overflow_flipped <= 1'b0;
+      push_overflow_waiting <= 1'b0;
     end else begin
-      if (retire_empty) begin
-        ev_retire_empty <= !ev_retire_empty;
-      end
+      ev_retire_empty <= ev_retire_empty ^ retire_empty_flip;
+      retire_empty_flipped <= retire_empty_flip;
+      retire_empty_waiting <= (retire_empty || retire_empty_waiting) && retire_empty_flipped;
 
-      if (push_overflow) begin
-        ev_push_overflow <= !ev_push_overflow;
-      end
+      ev_push_overflow <= ev_push_overflow ^ push_overflow_flip;
+      push_overflow_flipped <= push_overflow_flip;
+      push_overflow_waiting <= (push_overflow || push_overflow_waiting) && push_overflow_flipped;
     end
   end
 
