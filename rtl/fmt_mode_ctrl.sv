@@ -43,7 +43,7 @@ module fmt_mode_ctrl (
   } mode_t;
 
   mode_t mode;
-  logic  armed;                           // BAND_READ seen at 0 since the last band
+  logic  armed;                           // BAND_READ seen at 0 in write mode since the last band started
   logic  write_idle;
   logic  start_band;
   logic  read_ready;
@@ -101,7 +101,9 @@ module fmt_mode_ctrl (
         ev_band_done <= !ev_band_done;
       end
 
-      if (!ctl_band_read) begin
+      // A BAND_READ of 0 during a band read does not arm, since a write of 1
+      // that follows it before band done is absorbed by band done's clear.
+      if (!ctl_band_read && (mode == MODE_WRITE)) begin
         armed <= 1'b1;
       end else if (start_band) begin
         armed <= 1'b0;

@@ -266,15 +266,14 @@ module fmt_regs (
       ctl_write_enable <= 1'b0;
       ctl_band_read <= 1'b0;
     end else begin
-      // Band done clears BAND_READ, a write of 1 sets it, and a write of 0 leaves it.
-      if (events[7]) begin
-        ctl_band_read <= 1'b0;
-      end
+      // A write at the edge where band done clears BAND_READ is absorbed, so
+      // that BAND_READ is 0 for at least one cpu cycle after every band.
       if (write_ctrl) begin
         ctl_write_enable <= wdata_held[0];
-        if (wdata_held[1]) begin
-          ctl_band_read <= 1'b1;
-        end
+        ctl_band_read <= wdata_held[1];
+      end
+      if (events[7]) begin
+        ctl_band_read <= 1'b0;
       end
     end
   end
