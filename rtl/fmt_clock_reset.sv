@@ -120,7 +120,7 @@ module fmt_clock_reset (
 
   assign cpu_rst_n_fields = scan_mode ? cpu_rst_n : !cpu_fields_delay[1];
 
-  // Only the band-cache full flag takes the raw pin, as its asynchronous set.
+  // Only the bc_full port register takes the raw pin, as its asynchronous set.
   assign core_rst_n_raw = core_rst_n;
 
 endmodule

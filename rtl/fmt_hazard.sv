@@ -13,6 +13,7 @@ module fmt_hazard #(
   input  logic [7:0]  bc_count,
   input  logic        bc_retire,
   output logic        bc_full,
+  output logic        stat_bc_full,      // copy of bc_full set by the synchronised reset
 
   // lookup
   input  logic [47:0] lookup_lba,        // second register stage of the sector LBA
@@ -292,11 +293,25 @@ module fmt_hazard #(
     end
   end
 
+  logic full_next;
+
+  assign full_next = !released || (committed >= FULL_MARK);
+
+  // The port's flag is set by the pin itself and drives the port alone. The
+  // register file reads the copy, which changes only at core_clk edges.
   always_ff @(posedge clk or negedge rst_n_raw) begin
     if (!rst_n_raw) begin
       bc_full <= 1'b1;
     end else begin
-      bc_full <= !released || (committed >= FULL_MARK);
+      bc_full <= full_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_bc_full <= 1'b1;
+    end else begin
+      stat_bc_full <= full_next;
     end
   end
 

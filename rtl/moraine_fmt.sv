@@ -125,6 +125,7 @@ module moraine_fmt #(
   logic [63:0] desc_rdata;
   logic        stat_read_mode;
   logic        stat_write_idle;
+  logic        stat_bc_full;
   logic        stat_hazard_stall;
   logic [2:0]  stat_banks;
   logic [31:0] stat_write_count;
@@ -291,7 +292,7 @@ module moraine_fmt #(
     .desc_rdata        (desc_rdata),
     .stat_read_mode    (stat_read_mode),
     .stat_write_idle   (stat_write_idle),
-    .stat_bc_full      (bc_full),
+    .stat_bc_full      (stat_bc_full),
     .stat_hazard_stall (stat_hazard_stall),
     .stat_banks        (stat_banks),
     .stat_write_count  (stat_write_count),
@@ -375,6 +376,7 @@ module moraine_fmt #(
     .bc_count         (bc_count),
     .bc_retire        (bc_retire),
     .bc_full          (bc_full),
+    .stat_bc_full     (stat_bc_full),
     .lookup_lba       (lookup_lba),
     .lookup_load      (lookup_load),
     .lookup_load_lba  (lookup_load_lba),
