@@ -91,9 +91,8 @@ module fmt_regs (
   localparam logic [5:0] ADDRESS_CNT_SECTORS_READ  = 6'h11;
   localparam logic [5:0] ADDRESS_CNT_RECORD_CUT    = 6'h12;
 
-  // The low byte is the revision: 2 closes every record that an rc reset meets,
-  // and 3 keeps write intake closed after a cpu reset until firmware opens it.
-  localparam logic [31:0] BLOCK_ID = 32'h4D465403;
+  // The low byte is the revision, 4 as built.
+  localparam logic [31:0] BLOCK_ID = 32'h4D465404;
 
   // PIN REGISTERS
   logic        request_held;

@@ -30,7 +30,7 @@ package moraine_fmt_tb_pkg;
   localparam logic [7:0] ADDRESS_CNT_SECTORS_READ = 8'h44;
   localparam logic [7:0] ADDRESS_CNT_RECORD_CUT = 8'h48;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D465403;
+  localparam logic [31:0] ID_VALUE = 32'h4D465404;
   localparam logic [15:0] FORMAT_RESET = 16'h4D46;
 
   // CONTROL AND STATUS BITS

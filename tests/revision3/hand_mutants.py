@@ -34,9 +34,9 @@ MUTANTS = {
     ),
     "id_revision_bit": (
         "fmt_regs.sv",
-        "localparam logic [31:0] BLOCK_ID = 32'h4D465403;",
-        "localparam logic [31:0] BLOCK_ID = 32'h4D465401;",
-        "bit 1 of the ID's revision byte cleared, so ID reads revision 1",
+        "localparam logic [31:0] BLOCK_ID = 32'h4D465404;",
+        "localparam logic [31:0] BLOCK_ID = 32'h4D465400;",
+        "bit 2 of the ID's revision byte cleared, so ID reads revision 0",
     ),
     "write_enable_reset_one": (
         "fmt_regs.sv",

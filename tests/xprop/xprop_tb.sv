@@ -279,7 +279,7 @@ module xprop_tb;
 
     // Register port and band cache
     register_read(8'h00, value);
-    if (value !== 32'h4D46_5403)
+    if (value !== 32'h4D46_5404)
       $error("ID reads %h", value);
     open_write_intake();
     register_write(8'h10, 32'h0000_00FF);
