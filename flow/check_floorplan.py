@@ -566,13 +566,20 @@ def check_chains(layout, masters, settings, report):
         if chain and first_stage(chain[-1], layout, masters, pin_net, drivers, flops, domains):
             report.fail("chains", f"chain {index} ends on a synchroniser's first stage {chain[-1]}")
         report.note("chains", f"chain {index} {clock} {len(chain)} flops")
-    missing = flops - spares - seen
+    excluded = set(settings.get("scan_chain_exclude", []))
+    unchained = {name for name in flops if name.replace("\\", "") in excluded}
+    if len(unchained) != len(excluded):
+        report.fail("chains", f"{len(unchained)} of the {len(excluded)} flops kept off the chains found")
+    if unchained & seen:
+        report.fail("chains", f"{sorted(unchained & seen)[0]} is kept off the chains but stands on one")
+    missing = flops - spares - unchained - seen
     if missing:
         report.fail("chains", f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     if spares & seen:
         report.fail("chains", f"{len(spares & seen)} spare flops on a chain, such as {sorted(spares & seen)[0]}")
     report.note("chains", f"{len(spares - seen)} spare flops on no chain, apart from the "
                 f"{len(flops - spares)} scan flops")
+    report.note("chains", f"{len(unchained - seen)} flops kept off the chains by the settings")
     fanout = len(loads.get(pin_net.get(("PIN", settings["scan_enable_port"])), []))
     if fanout > int(settings["scan_enable_fanout"]):
         report.fail("chains", f"{settings['scan_enable_port']} drives {fanout} pins without a buffer tree")

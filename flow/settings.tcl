@@ -139,8 +139,8 @@ set scan_chain_clocks {
 # The fields' reset delay flops are held clear whenever the cpu reset is
 # released, and in shift mode too, so they could not pass a chain's bits
 set scan_chain_exclude {
-  {u_clock_reset.cpu_fields_delay[0]$_DFF_PN0_}
-  {u_clock_reset.cpu_fields_delay[1]$_DFF_PN0_}
+  u_clock_reset.cpu_fields_delay[0]$_DFF_PN0_
+  u_clock_reset.cpu_fields_delay[1]$_DFF_PN0_
 }
 set scan_enable_port scan_en
 set scan_in_port scan_in
