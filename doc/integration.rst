@@ -232,8 +232,9 @@ Read channel
 * Records must come back in the order of the read descriptors that firmware wrote for the band.
 * On nrz_tx, nrz_tx_valid stays high from the first transfer of a record to its last, except when a reset cuts
   the record. The read channel may hold nrz_tx_ready low at any time.
-* nrz_rx_ready can stay low for up to 5.0 us after a record when the block's six banks are full and the buffer
-  manager takes sectors at full rate. The read channel must be able to wait that long between records.
+* With bands of at most six descriptors, nrz_rx_ready is low after the band's last record until the next band
+  read. Only a band of more than six descriptors, which the firmware must not write, holds it low for up to
+  5.0 us after a record when the block's six banks are full and the buffer manager takes sectors at full rate.
 
 Firmware
 --------

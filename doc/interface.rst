@@ -121,7 +121,9 @@ rising edge with both signals high moves a word.
 bm_wr_ready is high for word 0 only while all of these hold: a track-buffer bank is free for staging,
 CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. In revision 3 WRITE_ENABLE is 0
 after every cpu reset, power-up included, so the port takes no word 0 until the firmware has written it 1 (see
-A word 0 met by cpu_rst_n). While no sector is in progress
+A word 0 met by cpu_rst_n). After a CTRL write that clears WRITE_ENABLE or sets BAND_READ, bm_wr_ready is low for
+word 0 from just after the second core_clk edge after the edge of its reg_ack, so a word 0 can still be taken at
+that edge and no later. While no sector is in progress
 it may be high only every other cycle, so an offered word 0 can wait one cycle more. After word 0 is taken,
 bm_wr_ready is low for three cycles while the hazard lookup runs. If the lookup finds no overlap, bm_wr_ready
 then stays high until word 511 has been taken, whatever bm_wr_valid does. If it finds an overlap, bm_wr_ready
@@ -142,7 +144,7 @@ NRZ write port
 
 A staged sector leaves as one record of 2,058 transfers. A record starts only when its sector is fully staged,
 so nrz_tx_valid stays high from the first transfer of a record to its last. nrz_tx_start is high with the first
-transfer, and both stay as they are while nrz_tx_ready is low. The read channel may lower nrz_tx_ready at any
+transfer, and nrz_tx_valid, nrz_tx_start and nrz_tx_data stay as they are while nrz_tx_ready is low. The read channel may lower nrz_tx_ready at any
 time. When the next sector is already staged, its first transfer follows the previous record's last transfer
 at the next rc_clk edge, so back-to-back records take 2,058 rc_clk cycles each. For the testbench's time-outs, a
 record starts within 32 core_clk cycles plus 8 rc_clk cycles after both its sector's word 511 has been taken
@@ -174,10 +176,14 @@ nrz_rx_ready is high only while a bank is reserved for the next record, which ne
 descriptor fetched into the release window, and a free bank. It goes low at the edge after a record starts and
 rises again when the next bank has been reserved, which can happen while the current record is still arriving.
 It is low for at least one rc_clk cycle after every record start, even when the next bank was already
-reserved, so the read channel always sees a new rise before it may start the next record. A record whose
+reserved, so the read channel always sees a new rise before it may start the next record. A start at the edge
+after a record's first transfer is refused although nrz_rx_ready still reads high there, so the read channel
+starts the next record only after it has seen nrz_rx_ready low and then high. A record whose
 transfers were all lost (see below) is no exception. nrz_rx_ready rises again after the same hold-off once the
 core side has taken that record's end, as after any other record. It is always low in write mode. From revision
-2 on it is also the first thing that a reset of the rc domain clears (see A read record met by rc_rst_n).
+2 on it is also the first thing that a reset of the rc domain clears (see A read record met by rc_rst_n). For
+the testbench's time-outs, nrz_rx_ready rises within 8 rc_clk plus 120 core_clk cycles once a bank is free for
+the next record and its descriptor is valid in the table.
 
 A record is closed in one of these ways:
 
@@ -253,7 +259,9 @@ The window releases only while it is complete, which means that it holds six des
 descriptor after it is fetched until every descriptor of the band has been released. A band of fewer than six
 records therefore drains, and two bands never interleave. While a descriptor of the band is not yet written, or
 not yet valid, nothing of the band is released, even when verdicts are out. When a release leaves room, the
-next descriptor is fetched into the window.
+next descriptor is fetched into the window. For the testbench's time-outs, the next sector in release order is
+offered on bm_rd within 40 core_clk cycles after the latest of its verdict, the previous sector's last word and 64
+core_clk cycles after the band's last descriptor was written.
 
 A band holds at most six descriptors, and firmware must set ``last_in_band`` on the sixth at the latest. The
 block does not check this. A longer band is released in LBA order only within each window (107 down to 100 as
@@ -274,10 +282,13 @@ after record 1's verdict
 Longest hold-off of nrz_rx_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold-off is longest when six banks hold the window and the window's lowest record arrives last. The next
-bank is then free only after that record's sector has been released. With bm_rd_ready held high and the next
-descriptor valid in the table, nrz_rx_ready is low for at most 5.0 us after the last transfer of the record
-that completes the window. The derivation is in the specification.
+With bands of at most six descriptors, as Release order requires, nrz_rx_ready is low after the band's last
+record until the next band read, and otherwise only for the hold-off after each record start. The long hold-off
+arises only with a band of more than six descriptors. It is longest when six banks hold the window and the
+window's lowest record arrives last, since the next bank is then free only after that record's sector has been
+released. With bm_rd_ready held high and the next descriptor valid in the table, nrz_rx_ready is then low for at
+most 5.0 us after the last transfer of the record that completes the window. The derivation is in the
+specification.
 
 Band-read mode
 --------------
@@ -514,7 +525,8 @@ Addr  Name               Access Reset         Fields
 0x38  CNT_CRC_ERROR      RO     0             [15:0] verdicts with crc_error
 0x3C  CNT_FRAMING_ERROR  RO     0             [15:0] verdicts with framing_error and write sectors lost
 0x40  CNT_SECTORS_SENT   RO     0             [31:0] write sectors logged as sent (status 8'h45)
-0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd
+0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd, counted at the edge that takes
+                                              word 511
 0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (revisions 1
                                               to 3, unmapped in revision 0)
 ===== ================== ====== ============= ================================================================
@@ -532,7 +544,9 @@ STATUS fields:
 * READ_MODE is 1 from the entry into read mode to band done.
 * WRITE_IDLE is 1 when no write sector is being taken, staged, or sent and not yet logged.
 * BC_FULL follows bc_full. HAZARD_STALL is 1 while a sector is held by a hazard.
-* Banks in use counts the banks held by either direction (0 to 6).
+* Banks in use counts the banks held by either direction (0 to 6). A write sector holds its bank from its word 0
+  to its write-log entry, and a read record holds its bank from the start of its record at the core side until
+  its sector has been read out of the bank.
 
 IRQ_STATUS bits are set by events and cleared by writing 1. A bit set by an event in the same cycle as a write
 that clears it stays set. Events that come closer together than one cpu_clk cycle may set a bit once, and every
@@ -802,8 +816,9 @@ First cycle after a reset
 A reset ends at the rising edge of its pin. In the first cycle after that, every port behind the reset is still
 closed, because the release passes a three-stage synchroniser and the port register. A port takes no transfer
 before the fourth rising edge of its clock after the pin rises, and is open by the eighth edge if its other
-conditions hold. The south ports need both ends of their elastic buffer released, so they open within 8 rc_clk
-plus 8 core_clk edges.
+conditions hold. The south ports need both ends of their elastic buffer released. nrz_tx opens within 8 rc_clk
+plus 8 core_clk edges, and nrz_rx_ready, which also waits for the read buffer's linked flag, within 18 rc_clk plus
+8 core_clk edges.
 
 ========== ============ ================================================================================================
 Reset      Port         First cycle after the pin rises, and after
@@ -820,7 +835,9 @@ core_rst_n nrz_tx,      nrz_tx_valid and nrz_rx_ready are low until both ends of
 rc_rst_n   nrz_tx,      As above. The first record after the release starts with nrz_tx_start, and the first read
            nrz_rx       record must wait for nrz_rx_ready.
 cpu_rst_n  reg          reg_ack is low. A request raised in the first cycle is held by the requester and acknowledged
-                        after the release, within 8 cpu_clk cycles plus the normal latency. A write of FORMAT,
+                        after the release, within 8 cpu_clk cycles plus the normal latency. A request in flight when
+                        the register file enters reset gets no reg_ack. If the requester keeps reg_req high through
+                        the reset, the request is performed after the release, like one raised in the first cycle. A write of FORMAT,
                         BAND_SEQ or CTRL takes effect at the edge of its reg_ack, since FORMAT and BAND_SEQ leave
                         reset with the rest of the register file (design review RV3-4).
 cpu_rst_n  bm_wr        In revision 3 bm_wr_ready is low for word 0 and an offered word 0 waits until the firmware

@@ -308,8 +308,10 @@ bm_rd_cycles_per_sector    core_clk cycles a sector while six reordered sectors 
 Longest hold-off of nrz_rx_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold-off is longest when the window's lowest record arrives last and a seventh record is waiting. The
-seventh bank is free only after that record has been checked and its sector released. At 80 MHz:
+The hold-off arises only with a band of more than six descriptors. With bands of at most six, nrz_rx_ready is low
+after the band's last record until the next band read. The hold-off is longest when the window's lowest record
+arrives last and a seventh record is waiting. The seventh bank is free only after that record has been checked
+and its sector released. At 80 MHz:
 
 ================================================== ============= =========
 Step                                               Cycles        Time (ns)
