@@ -5,7 +5,8 @@ module fmt_elastic #(
   parameter int READ_CLEAR_STAGES  = 2,  // reader cycles between a reset's freeze and its clear
   parameter int START_FILL         = 0,  // visible transfers before a record starts on the read side
   parameter bit END_GAP            = 0,  // keep read_end apart from read_valid
-  parameter bit CLOSE_ON_RESET     = 0   // a reset closes every queued record with an error END
+  parameter bit CLOSE_ON_RESET     = 0,  // a reset closes every queued record with an error END
+  parameter bit SENT_AT_TAKE       = 0   // an END mark retires once read_taken has passed its pointer
 ) (
   input  logic        scan_mode,
   input  logic        test_enable,
@@ -38,6 +39,9 @@ module fmt_elastic #(
   input  logic        read_ready,
   output logic        read_end,
   output logic        read_end_error,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        read_taken,        // a transfer taken at the pins of the port that reads
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        read_slot_ready
 );
 
@@ -386,7 +390,7 @@ module fmt_elastic #(
   end
 
   // RECORDS SENT
-  // An END mark leaves the queue only when the reader has passed its pointer.
+  // An END mark leaves the queue only when the reading end has passed it.
   logic mark_retire;
   logic mark_retire_clk;
 
@@ -511,6 +515,8 @@ module fmt_elastic #(
   assign consume_mark = issue_end | skip_start | (issue_data & (start_here | end_after));
 
   // Published pointers and the first flag
+  logic [2:0] mark_passed;
+
   always_ff @(posedge read_clk or negedge read_clear_n) begin
     if (!read_clear_n) begin
       read_gray <= '0;
@@ -518,7 +524,7 @@ module fmt_elastic #(
       first_pending <= 1'b0;
     end else begin
       read_gray <= to_gray(read_pointer);
-      mark_read_gray <= to_gray_mark(mark_read_pointer);
+      mark_read_gray <= to_gray_mark(mark_passed);
       if (issue_end) begin
         first_pending <= head_start;
       end else if (issue_data) begin
@@ -561,6 +567,57 @@ module fmt_elastic #(
     end else begin
       mark_read_pointer <= mark_read_pointer + 1'b1;
     end
+  end
+
+  // MARKS PASSED BACK
+  if (SENT_AT_TAKE) begin : g_sent_at_take
+    // An END is passed back only once the transfers taken at the port reach its
+    // pointer, since up to five are still on their way out when it is read. A
+    // START passes as soon as it is read, and one mark passes at each edge at most.
+    logic [POINTER_WIDTH-1:0] taken_pointer;
+    logic [2:0]               mark_done_pointer;
+    logic [11:0]              done_entry;
+    logic                     done_pass;
+    logic                     taken_clk;
+    logic                     mark_done_clk;
+
+    fmt_clock_gate u_taken_gate (
+      .clk         (read_clk),
+      .enable      (read_taken || read_clearing),
+      .test_enable (test_enable),
+      .gclk        (taken_clk)
+    );
+
+    always_ff @(posedge taken_clk or negedge read_clear_n) begin
+      if (!read_clear_n) begin
+        taken_pointer <= '0;
+      end else begin
+        taken_pointer <= taken_pointer + 1'b1;
+      end
+    end
+
+    assign done_entry = mark_entry[mark_done_pointer[1:0]];
+    assign done_pass = read_run && (mark_done_pointer != mark_read_pointer)
+                       && (!done_entry[10] || (done_entry[8:0] == taken_pointer));
+
+    fmt_clock_gate u_mark_done_gate (
+      .clk         (read_clk),
+      .enable      (done_pass || read_clearing),
+      .test_enable (test_enable),
+      .gclk        (mark_done_clk)
+    );
+
+    always_ff @(posedge mark_done_clk or negedge read_clear_n) begin
+      if (!read_clear_n) begin
+        mark_done_pointer <= '0;
+      end else begin
+        mark_done_pointer <= mark_done_pointer + 1'b1;
+      end
+    end
+
+    assign mark_passed = mark_done_pointer;
+  end else begin : g_sent_at_read
+    assign mark_passed = mark_read_pointer;
   end
 
   // Output credit

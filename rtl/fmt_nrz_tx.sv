@@ -10,6 +10,7 @@ module fmt_nrz_tx (
   input  logic [15:0] stream_data,
   input  logic        stream_first,
   output logic        stream_ready,
+  output logic        stream_taken,
 
   // PINS
   output logic        nrz_tx_valid,
@@ -29,9 +30,11 @@ module fmt_nrz_tx (
 
   assign in_reset = !rst_n;
 
-  // The ready pin only enables the output registers, since a transfer happens
-  // on the same edge that sees it, and a registered copy would come a cycle late.
+  // The ready pin drives the output registers' enables and the taken pulse
+  // directly, since a transfer happens on the same edge that sees it, and a
+  // registered copy would come a cycle late.
   assign stream_ready = ~nrz_tx_valid | nrz_tx_ready;
+  assign stream_taken = nrz_tx_valid & nrz_tx_ready;
   assign load = stream_ready & stream_valid;
 
   // OUTPUT REGISTERS

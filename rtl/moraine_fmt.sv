@@ -210,6 +210,7 @@ module moraine_fmt #(
   logic [15:0] tx_stream_data;
   logic        tx_stream_first;
   logic        tx_stream_ready;
+  logic        tx_stream_taken;
 
   // READ ELASTIC BUFFER SIGNALS
   logic        rx_write_valid;
@@ -480,7 +481,8 @@ module moraine_fmt #(
     .READ_CLEAR_STAGES  (2),
     .START_FILL         (8),
     .END_GAP            (1'b0),
-    .CLOSE_ON_RESET     (1'b0)
+    .CLOSE_ON_RESET     (1'b0),
+    .SENT_AT_TAKE       (1'b1)
   ) u_ebw (
     .scan_mode         (scan_mode),
     .test_enable       (scan_en),
@@ -509,6 +511,7 @@ module moraine_fmt #(
     .read_ready        (tx_stream_ready),
     .read_end          (),
     .read_end_error    (),
+    .read_taken        (tx_stream_taken),
     .read_slot_ready   (1'b0)
   );
 
@@ -522,6 +525,7 @@ module moraine_fmt #(
     .stream_data  (tx_stream_data),
     .stream_first (tx_stream_first),
     .stream_ready (tx_stream_ready),
+    .stream_taken (tx_stream_taken),
     .nrz_tx_valid (nrz_tx_valid),
     .nrz_tx_start (nrz_tx_start),
     .nrz_tx_data  (nrz_tx_data),
@@ -591,6 +595,7 @@ module moraine_fmt #(
     .read_ready        (rx_ready),
     .read_end          (rx_end),
     .read_end_error    (rx_end_error),
+    .read_taken        (1'b0),
     .read_slot_ready   (rx_slot_ready)
   );
 
