@@ -7,12 +7,13 @@ a verdict each. A register port on the west edge and the band cache's pending-wr
 complete the block. This note gives what is seen at the ports and in the registers, in enough detail to build a
 self-checking testbench from it. The architecture behind it is in the specification.
 
-All ports are active high unless the name ends in ``_n``. Every data input and output is registered at the pin,
-so each one is one flop away from the pin on its own clock. The exceptions are bm_rd_ready and nrz_tx_ready,
-which drive the load enable of their port's output registers directly, because a registered copy would arrive
-one cycle late and halve the rate. Their timing is held to the port budgets like any other input. An input is
-sampled at the rising edge of its clock, and a transfer on a valid/ready pair takes place at a rising edge
-where both are high.
+All ports are active high unless the name ends in ``_n``. Every data input and output is registered at the pin, so
+each one is one flop away from the pin on its own clock. The exceptions are bm_rd_ready and nrz_tx_ready, which
+drive the load enable of their port's output registers directly, because a registered copy would arrive one cycle
+late and halve the rate. bm_wr_valid also reaches the bm_wr_ready register directly besides its pin register, so
+that bm_wr_ready can stay high until word 511 is taken (see Buffer-manager write port). The timing of these three is
+held to the port budgets like any other input. An input is sampled at the rising edge of its clock, and a transfer
+on a valid/ready pair takes place at a rising edge where both are high.
 
 Ports
 -----
@@ -119,14 +120,15 @@ with it and nowhere else. The buffer manager need not hold a word while bm_wr_re
 rising edge with both signals high moves a word.
 
 bm_wr_ready is high for word 0 only while all of these hold: a track-buffer bank is free for staging,
-CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. In revision 3 WRITE_ENABLE is 0
-after every cpu reset, power-up included, so the port takes no word 0 until the firmware has written it 1 (see
+CTRL.WRITE_ENABLE is 1, the block is in write mode and no band read is pending. From revision 3 on WRITE_ENABLE
+is 0 after every cpu reset, power-up included, so the port takes no word 0 until the firmware has written it 1 (see
 A word 0 met by cpu_rst_n). After a CTRL write that clears WRITE_ENABLE or sets BAND_READ, bm_wr_ready is low for
 word 0 from just after the second core_clk edge after the edge of its reg_ack, so a word 0 can still be taken at
 that edge and no later. While no sector is in progress
 it may be high only every other cycle, so an offered word 0 can wait one cycle more. After word 0 is taken,
 bm_wr_ready is low for three cycles while the hazard lookup runs. If the lookup finds no overlap, bm_wr_ready
-then stays high until word 511 has been taken, whatever bm_wr_valid does. If it finds an overlap, bm_wr_ready
+then stays high until word 511 has been taken, whatever bm_wr_valid does. When no word 0 may follow, it falls
+just after the edge that takes word 511. If it finds an overlap, bm_wr_ready
 stays low, the lookup is repeated every cycle, and the sector continues within 5 core_clk cycles of the edge
 that samples the retire which removes the overlap. A sector that has passed its lookup is never stopped by a
 later push.
@@ -158,8 +160,10 @@ core_clk slower than rc_clk the buffer can run dry inside a record and nrz_tx_va
 the record's 8th transfer has been taken.
 
 Records leave in the order their sectors were taken. A sector keeps its bank until the block has seen the read
-channel take the record's last transfer, and it is then written to the write log (see Descriptor table).
-The only exception is a reset, which can cut a record (see Resets at the ports).
+channel take the record's last transfer, and it is then written to the write log (see Descriptor table). The log
+entry is written within 4 rc_clk plus 24 core_clk cycles after the edge at which the read channel takes the
+record's last transfer, never before it. The only exception is a reset, which can cut a record (see Resets at
+the ports).
 
 Read direction
 --------------
@@ -217,10 +221,10 @@ Verdict
 Each record gets one verdict. bm_vd_valid is high for one core_clk cycle, with bm_vd_index, bm_vd_misdirected
 and bm_vd_crc_error valid in that cycle. There is no ready. framing_error is given only in the descriptor status,
 and when it is set, misdirected and crc_error are reported as 0, since the record's content cannot be trusted.
-The verdict of a record that is not met by a reset is the same in every revision. Revisions 1 to 3 add
-IRQ_STATUS.RECORD_CUT and CNT_RECORD_CUT, which tell the records cut in the read channel from the other framing
-errors (see Records cut in the read channel), and revisions 2 and 3 give a verdict to every record that
-rc_rst_n meets after the pins took its first transfer.
+The verdict of a record that is not met by a reset is the same in every revision. From revision 1 on
+IRQ_STATUS.RECORD_CUT and CNT_RECORD_CUT tell the records cut in the read channel from the other framing errors
+(see Records cut in the read channel), and from revision 2 on every record that rc_rst_n meets after the pins
+took its first transfer gets a verdict.
 
 The verdict comes at most 5 core_clk cycles after the read elastic buffer delivers the record's 2,058th transfer
 on the core side, or its closing mark for a record closed early. At the pins, the testbench checks that
@@ -298,18 +302,21 @@ write intake at the next sector boundary (a sector whose word 0 has been taken i
 staged sector and logs it, then enters read mode. On entry it sets IRQ_STATUS.READ_READY and STATUS.READ_MODE
 and starts fetching read descriptors at RD_NEXT. All six banks serve the release window in read mode.
 
-The band is done when the window has been closed by the ``last_in_band`` descriptor and every descriptor of the
-band has been released, and the last word of the band's last sector has been taken on bm_rd. This is not the
-release of the ``last_in_band`` descriptor itself, which may have any LBA in the band. The block then sets
-IRQ_STATUS.BAND_DONE, clears CTRL.BAND_READ and STATUS.READ_MODE, and write intake opens again if
-CTRL.WRITE_ENABLE is 1. A bank is never held by both directions at once. A band read requested in the first
-cycle after BAND_DONE starts with an empty window.
+The band is done when the window has been closed by the ``last_in_band`` descriptor and every descriptor of the band
+has been released, and the last word of the band's last sector has been taken on bm_rd. This is not the release of
+the ``last_in_band`` descriptor itself, which may have any LBA in the band. The block then sets
+IRQ_STATUS.BAND_DONE, clears CTRL.BAND_READ and STATUS.READ_MODE within 8 core_clk cycles after the edge that takes
+that word, and write intake opens again if CTRL.WRITE_ENABLE is 1. A bank is never held by both directions at once.
+A band read requested in the first cycle after BAND_DONE starts with an empty window.
 
 The block starts a band read when it sees CTRL.BAND_READ at 1 in write mode. Once started, a band read ends
-only at band done or by core reset. Writing 0 to CTRL.BAND_READ, or a cpu reset, does not cancel it. After band
-done the block waits until it has seen CTRL.BAND_READ at 0 before it can start another band read. In revision 3
-a cpu reset during a band read leaves WRITE_ENABLE at 0, so write intake stays closed after band done until the
-firmware writes WRITE_ENABLE 1.
+only at band done or by core reset. A write of 0 to CTRL.BAND_READ clears the bit but does not cancel the band
+read, and neither does a cpu reset. Once a band read has started, the block waits until it has seen
+CTRL.BAND_READ at 0 in write mode before it can start another. A write of BAND_READ 1 acknowledged at or before
+the cpu_clk edge at which band done clears the bit is absorbed by the clear, and one acknowledged later starts
+the next band read. That edge is the first cpu_clk edge after the core_clk edge at which read mode ends, 1 or 2
+core_clk edges later. From revision 3 on a cpu reset during a band read leaves WRITE_ENABLE at 0, so write
+intake stays closed after band done until the firmware writes WRITE_ENABLE 1.
 
 Band-cache port and hazard lookup
 ---------------------------------
@@ -502,14 +509,15 @@ Register map
 ===== ================== ====== ============= ================================================================
 Addr  Name               Access Reset         Fields
 ===== ================== ====== ============= ================================================================
-0x00  ID                 RO     32'h4D465403  Block identifier, [7:0] the revision (see Revisions)
-0x04  CTRL               RW     0             [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done).
-                                              Reset 32'h00000001 in revisions 0 to 2
+0x00  ID                 RO     32'h4D465404  Block identifier, [7:0] the revision (see Revisions)
+0x04  CTRL               RW     0             [0] WRITE_ENABLE, [1] BAND_READ (clears itself at band done, and
+                                              a write of 0 clears it without ending a band read). Reset
+                                              32'h00000001 in revisions 0 to 2
 0x08  STATUS             RO     32'h00000002  [0] READ_MODE, [1] WRITE_IDLE, [2] BC_FULL, [3] HAZARD_STALL,
                                               [6:4] banks in use
 0x0C  IRQ_STATUS         W1C    0             [0] VERDICT, [1] MISDIRECTED, [2] CRC_ERROR, [3] FRAMING_ERROR,
                                               [4] RETIRE_EMPTY, [5] PUSH_OVERFLOW, [6] READ_READY,
-                                              [7] BAND_DONE, [8] RECORD_CUT (revisions 1 to 3)
+                                              [7] BAND_DONE, [8] RECORD_CUT (from revision 1)
 0x10  IRQ_ENABLE         RW     0             Same bits as IRQ_STATUS
 0x14  FORMAT             RW     32'h00004D46  [15:0] format field of header 0
 0x18  BAND_SEQ           RW     0             [7:0] band sequence of header 1
@@ -527,23 +535,25 @@ Addr  Name               Access Reset         Fields
 0x40  CNT_SECTORS_SENT   RO     0             [31:0] write sectors logged as sent (status 8'h45)
 0x44  CNT_SECTORS_READ   RO     0             [31:0] sectors released on bm_rd, counted at the edge that takes
                                               word 511
-0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (revisions 1
-                                              to 3, unmapped in revision 0)
+0x48  CNT_RECORD_CUT     RO     0             [15:0] read records cut in the read channel (from
+                                              revision 1, unmapped in revision 0)
 ===== ================== ====== ============= ================================================================
 
-The reset values are those of revision 3. ID and CTRL differ in the earlier revisions (see Revisions). CTRL,
+The reset values are those of revision 4. ID and CTRL differ in the earlier revisions (see Revisions). CTRL,
 IRQ_STATUS, IRQ_ENABLE, FORMAT, BAND_SEQ and DESC_INDEX, with the DESC_LO stage and the DESC_HI snapshot, are
-cleared by cpu reset. In revision 3 FORMAT and BAND_SEQ are cleared two cpu_clk cycles after the others (see A
-word 0 met by cpu_rst_n). STATUS, WRITE_COUNT, RD_NEXT, WLOG_NEXT and the counters live in the core domain and
-are cleared by core reset. The
-STATUS reset value is the one read after core reset, once bc_full has fallen, and BC_FULL may read either value
-while the core is in reset. Counters wrap at their width.
+cleared by cpu reset. From revision 3 on FORMAT and BAND_SEQ are cleared two cpu_clk cycles after the others (see
+A word 0 met by cpu_rst_n). STATUS, WRITE_COUNT, RD_NEXT, WLOG_NEXT and the counters live in the core domain and
+are cleared by core reset. The STATUS reset value is the one read after core reset, once BC_FULL has fallen.
+Counters wrap at their width.
 
 STATUS fields:
 
 * READ_MODE is 1 from the entry into read mode to band done.
 * WRITE_IDLE is 1 when no write sector is being taken, staged, or sent and not yet logged.
-* BC_FULL follows bc_full. HAZARD_STALL is 1 while a sector is held by a hazard.
+* BC_FULL reads a copy of bc_full that changes only at core_clk edges. The core reset sets the copy at the third
+  core_clk edge after core_rst_n falls, or the fourth when the pin falls close to an edge, and from then until the
+  next reset the copy equals bc_full.
+* HAZARD_STALL is 1 while a sector is held by a hazard.
 * Banks in use counts the banks held by either direction (0 to 6). A write sector holds its bank from its word 0
   to its write-log entry, and a read record holds its bank from the start of its record at the core side until
   its sector has been read out of the bank.
@@ -552,20 +562,29 @@ IRQ_STATUS bits are set by events and cleared by writing 1. A bit set by an even
 that clears it stays set. Events that come closer together than one cpu_clk cycle may set a bit once, and every
 event sets its bit.
 
-================== =================================================================================================
-Bit                Set by
-================== =================================================================================================
-VERDICT            Every verdict on bm_vd
-MISDIRECTED        A verdict with misdirected
-CRC_ERROR          A verdict with crc_error
-FRAMING_ERROR      A verdict with framing_error, or a write sector logged as lost to a reset
-RETIRE_EMPTY       A retire with an empty hazard table
-PUSH_OVERFLOW      A push dropped because the hazard table is full
-READ_READY         The entry into read mode
-BAND_DONE          Band done
-RECORD_CUT         A read record cut in the read channel (revisions 1 to 3, see Records cut in the read
-                   channel)
-================== =================================================================================================
+============= ============================================ ==================================================
+Bit           Set by                                       Level changes at (core_clk)
+============= ============================================ ==================================================
+VERDICT       Every verdict on bm_vd                       The edge at which bm_vd_valid rises
+MISDIRECTED   A verdict with misdirected                   The edge at which bm_vd_valid rises
+CRC_ERROR     A verdict with crc_error                     The edge at which bm_vd_valid rises
+FRAMING_ERROR A verdict with framing_error, or a write     The edge at which bm_vd_valid rises for a
+              sector logged as lost to a reset             verdict, and within 2 edges after its log entry is
+                                                           written for a lost write sector
+RETIRE_EMPTY  A retire with an empty hazard table          Two edges after the edge that samples bc_retire
+PUSH_OVERFLOW A push dropped because the hazard table is   Two edges after the edge that samples bc_push
+              full
+READ_READY    The entry into read mode                     One edge before STATUS.READ_MODE rises
+BAND_DONE     Band done                                    Within 4 edges after the edge that takes the
+                                                           band's last bm_rd word
+RECORD_CUT    A read record cut in the read channel (from  As given in Records cut in the read channel
+              revision 1)
+============= ============================================ ==================================================
+
+Each event changes a level in the core domain, which the register file takes by the rule given for RECORD_CUT
+(see Records cut in the read channel, Requests that meet), at the edge in the table or one edge later where a
+second event of the same kind is held back. The counters take every event at once, so a held-back event can
+set its bit one cpu_clk cycle after its count loads.
 
 reg_irq is ``|(IRQ_STATUS & IRQ_ENABLE)`` through one register, so it follows a change one cpu_clk cycle later.
 
@@ -586,25 +605,29 @@ A reset of one domain alone does the following.
 Reset      Outcome
 ========== =========================================================================================================
 core_rst_n Clears the core domain: write intake, the hazard table, staging, the tx sequencer, both gearboxes, the
-           checker, the release window, the descriptor pointers, WRITE_COUNT, the counters and the event toggles.
-           It also clears both ends of both elastic buffers. Sectors being taken, staged or sent are lost and not
+           checker, the release window, the descriptor pointers, WRITE_COUNT, the counters and the event toggles. It
+           also clears both ends of both elastic buffers. Sectors being taken, staged or sent are lost and not
            logged. Read records in banks are lost without a verdict. On the south edge, nrz_tx_valid drops even
-           inside a record, so the read channel sees the record cut, and nrz_rx_ready goes low and a record
-           arriving is dropped. bc_full is high from the assertion of the pin. The register port keeps working,
-           and core-domain registers read their reset values. Because the event toggles return to 0, a core
-           reset alone can set IRQ_STATUS bits whose events had come an odd number of times, so the firmware
-           clears IRQ_STATUS after a core reset. After release the block is in write mode, and if CTRL.BAND_READ
-           is still 1 it starts a new band read from read descriptor 0.
+           inside a record, so the read channel sees the record cut, and nrz_rx_ready goes low and a record arriving
+           is dropped. bc_full is high from the assertion of the pin, and STATUS.BC_FULL from the third or fourth
+           core_clk edge after it (see Register map). The register port keeps working, and core-domain registers
+           read their reset values. Because the event toggles return to 0, a core reset alone can set the IRQ_STATUS
+           bits whose toggles it finds at 1, so the firmware clears IRQ_STATUS after a core reset. After release the
+           block is in write mode, and if CTRL.BAND_READ is still 1 it starts a new band read from read descriptor
+           0. After an odd number of band dones since the last core reset, the register file takes the band-done
+           toggle's return to 0 as a band done, which clears CTRL.BAND_READ and sets IRQ_STATUS.BAND_DONE, so a band
+           read requested before the reset is not started again.
 rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elastic buffers with their mark queues.
            nrz_tx_valid and nrz_rx_ready go low, and from revision 2 on nrz_rx_ready goes low one rc_clk edge before
            the NRZ read port stops taking transfers. A write sector whose record had started into the write elastic
-           buffer and had not been logged as sent is logged with framing_error, and its bank is freed (the sector is
-           lost). Staged sectors whose records had not started stay in their banks and are sent after the release.
-           From revision 2 on every read record whose first transfer the pins took, and whose end the core side had
-           not delivered, gets a framing_error verdict on its own descriptor and is released in order. Revisions 0
-           and 1 differ here (see below). The buffer-manager, band-cache and register ports keep working.
+           buffer and whose last transfer the pins had not taken is logged with framing_error within 8 rc_clk plus
+           24 core_clk cycles after the pin falls, and its bank is freed (the sector is lost). Staged sectors whose
+           records had not started stay in their banks and are sent after the release. From revision 2 on every read
+           record whose first transfer the pins took, and whose end the core side had not delivered, gets a
+           framing_error verdict on its own descriptor and is released in order. Revisions 0 and 1 differ here (see
+           below). The buffer-manager, band-cache and register ports keep working.
 cpu_rst_n  Clears the register file. reg_ack and reg_irq go low, and CTRL, IRQ_ENABLE, FORMAT and BAND_SEQ return
-           to their reset values. In revision 3 CTRL.WRITE_ENABLE returns to 0, so write intake closes. A sector
+           to their reset values. From revision 3 on CTRL.WRITE_ENABLE returns to 0, so write intake closes. A sector
            whose word 0 has been taken is completed, and no word 0 is taken until the firmware writes
            WRITE_ENABLE 1. FORMAT and BAND_SEQ return to their reset values only two cpu_clk cycles later, after
            intake has closed, so every sector whose word 0 the block takes carries the FORMAT and BAND_SEQ that
@@ -615,8 +638,8 @@ cpu_rst_n  Clears the register file. reg_ack and reg_irq go low, and CTRL, IRQ_E
            never half written. The other ports keep working.
 ========== =========================================================================================================
 
-All three together clear the whole block. In revision 3 write intake then also stays closed until the firmware
-writes WRITE_ENABLE 1, as after every reset that includes cpu_rst_n, power-up among them.
+All three together clear the whole block. From revision 3 on write intake then also stays closed until the
+firmware writes WRITE_ENABLE 1, as after every reset that includes cpu_rst_n, power-up among them.
 
 A read record met by rc_rst_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -700,8 +723,8 @@ Two resets in a row                                The second reset closes only 
                                                    pulse needs its minimum length, and the time between them
                                                    has no minimum.
 rc_rst_n in write mode                             nrz_rx_ready is already low, so no read record is met and no
-                                                   END is given. A write sector whose record had started is
-                                                   logged as lost, as in every revision.
+                                                   END is given. A write sector whose record had started and
+                                                   whose last transfer the pins had not taken is logged as lost.
 core_rst_n during rc_rst_n                         The core reset's outcome holds. Read records in flight are
                                                    lost without a verdict or a count, and the band read ends.
 cpu_rst_n during rc_rst_n                          The cuts are counted in CNT_RECORD_CUT, and IRQ_STATUS[8] only
@@ -736,20 +759,20 @@ Firmware that finds ID[7:0] at 0 or 1 recognizes the case and recovers as follow
 #. If BAND_DONE has not come and a descriptor of the band that RD_NEXT has passed still reads done 0, a record
    was dropped. Every verdict of the band from the reset on is then void, and so is every sector released with
    one of them.
-#. Write CTRL with BAND_READ at 0 and WRITE_ENABLE as needed. This does not end the band read, but it keeps the
-   block in write mode after the core reset.
 #. Read the counters that are still needed, then have core_rst_n asserted for at least 400 ns. The core reset
    ends the band read and clears RD_NEXT and the counters. No write sector is lost, since none is in flight in
    read mode.
 #. Clear IRQ_STATUS and write the band's read descriptors again from entry 0, as after every core reset.
-#. Set CTRL.BAND_READ and read the whole band again.
+#. Read CTRL. A CTRL write cannot clear BAND_READ in these revisions, so after the core reset the block may
+   already have started the band read again from read descriptor 0 (see Resets at the ports). If BAND_READ
+   reads 0, set it. Then read the whole band again.
 
 A word 0 met by cpu_rst_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision 3 closes write intake at a cpu reset before it clears the header fields. The register file's reset
-clears CTRL.WRITE_ENABLE, and FORMAT and BAND_SEQ take a reset of their own, which asserts two cpu_clk edges
-later, once bm_wr_ready can no longer offer a word 0. That reset is released together with the rest of the
+From revision 3 on the block closes write intake at a cpu reset before it clears the header fields. The register
+file's reset clears CTRL.WRITE_ENABLE, and FORMAT and BAND_SEQ take a reset of their own, which asserts two cpu_clk
+edges later, once bm_wr_ready can no longer offer a word 0. That reset is released together with the rest of the
 register file. The rule at the pins follows from it. After cpu_rst_n alone, every sector whose word 0 the block
 takes carries in its headers the FORMAT and BAND_SEQ that the firmware last wrote before the reset.
 
@@ -840,7 +863,7 @@ cpu_rst_n  reg          reg_ack is low. A request raised in the first cycle is h
                         the reset, the request is performed after the release, like one raised in the first cycle. A write of FORMAT,
                         BAND_SEQ or CTRL takes effect at the edge of its reg_ack, since FORMAT and BAND_SEQ leave
                         reset with the rest of the register file (design review RV3-4).
-cpu_rst_n  bm_wr        In revision 3 bm_wr_ready is low for word 0 and an offered word 0 waits until the firmware
+cpu_rst_n  bm_wr        From revision 3 on bm_wr_ready is low for word 0 and an offered word 0 waits until the firmware
                         writes WRITE_ENABLE 1, alone or with core_rst_n, power-up included. The port is then open by
                         the eighth core_clk edge after the edge of that write's reg_ack, if its other conditions
                         hold, so the bound counts from the firmware's CTRL write and not from the pin (see A word 0
@@ -850,12 +873,12 @@ cpu_rst_n  bm_wr        In revision 3 bm_wr_ready is low for word 0 and an offer
 Records cut in the read channel
 -------------------------------
 
-Release 1.4 is revision 1 of the block, release 2.0 is revision 2 and release 2.1 is revision 3. All three have
-one interrupt bit and one counter more than revision 0, which tell a read record that was cut inside the block's
-read path from one that the read channel ended short and from one that arrived whole and failed its CRC or its
-LBA compare. Revisions 2 and 3 also close every read record that rc_rst_n meets after the pins took its first
-transfer (see A read record met by rc_rst_n). Revision 3 keeps revision 2's read path and changes only what a
-cpu reset does to write intake and the header fields. The section Revisions lists every difference.
+Releases 1.4, 2.0, 2.1 and 2.2 are revisions 1 to 4 of the block. Each has one interrupt bit and one counter
+more than revision 0, which tell a read record that was cut inside the block's read path from one that the read
+channel ended short and from one that arrived whole and failed its CRC or its LBA compare. From revision 2 on the
+block also closes every read record that rc_rst_n meets after the pins took its first transfer (see A read record
+met by rc_rst_n). Revisions 3 and 4 keep revision 2's read path and its record-cut event. The section Revisions
+lists every difference.
 
 Events
 ~~~~~~
@@ -875,7 +898,7 @@ block:
 Nothing else counts. A record that arrives whole, with or without crc_error or misdirected, a record that the read
 channel ends short without a lost transfer, and a refused record do not. A write sector lost to rc_rst_n counts in
 FRAMING_ERROR and CNT_FRAMING_ERROR as in revision 0, and not here. When rc_rst_n finds no read record, nothing
-counts. Revision 1 then raises the read buffer's error flag without an END, and revisions 2 and 3 raise
+counts. Revision 1 then raises the read buffer's error flag without an END, and the later revisions raise
 nothing.
 core_rst_n counts nothing, because it clears the counter.
 
@@ -947,8 +970,8 @@ A cut during cpu_rst_n                              Counted in CNT_RECORD_CUT, b
                                                     one counted at or after it sets the bit.
 A cut during core_rst_n                             None is counted, since the counter is held at 0.
 A cut and rc_rst_n                                  The reset's own cuts (above) are the only ones, one in
-                                                    revision 1 and one for each record it closes in revisions 2
-                                                    and 3.
+                                                    revision 1 and one for each record it closes from
+                                                    revision 2 on.
                                                     The read buffer then delivers nothing until both its ends are
                                                     released.
 =================================================== ===============================================================
@@ -990,52 +1013,82 @@ Revisions
 ---------
 
 The low byte of ID gives the revision. Release 1.3.1 and every release before it are revision 0, release 1.4 is
-revision 1, release 2.0 is revision 2 and release 2.1 is revision 3. No revision changes a port, a clock or a
-cycle count outside the reset paths, and only these registers and outcomes differ:
+revision 1, release 2.0 is revision 2, release 2.1 is revision 3 and release 2.2 is revision 4. No revision
+changes a port, a clock, the 2,058 rc_clk cycles of a record or the 515 core_clk cycles of a sector at the
+write port, and only these registers and outcomes differ:
 
-======================= ================== ================== ================== ==================
-Item                    Revision 0         Revision 1         Revision 2         Revision 3
-                        (to release 1.3.1) (release 1.4)      (release 2.0)      (release 2.1)
-======================= ================== ================== ================== ==================
-ID                      32'h4D465400       32'h4D465401       32'h4D465402       32'h4D465403
-CTRL after cpu reset    32'h00000001       As revision 0      As revision 0      32'h00000000
-Write intake after      Open               As revision 0      As revision 0      Closed until the
+======================= ================== ================== ================== ================== ==================
+Item                    Revision 0         Revision 1         Revision 2         Revision 3         Revision 4
+                        (to release 1.3.1) (release 1.4)      (release 2.0)      (release 2.1)      (release 2.2)
+======================= ================== ================== ================== ================== ==================
+ID                      32'h4D465400       32'h4D465401       32'h4D465402       32'h4D465403       32'h4D465404
+CTRL after cpu reset    32'h00000001       As revision 0      As revision 0      32'h00000000       As revision 3
+Write intake after      Open               As revision 0      As revision 0      Closed until the   As revision 3
 cpu_rst_n                                                                        firmware writes
                                                                                  WRITE_ENABLE 1
-FORMAT and BAND_SEQ at  Cleared with the   As revision 0      As revision 0      Cleared two
+FORMAT and BAND_SEQ at  Cleared with the   As revision 0      As revision 0      Cleared two        As revision 3
 cpu_rst_n               register file                                            cpu_clk cycles
                                                                                  later, after
                                                                                  intake has closed
-IRQ_STATUS[8]           Reads 0, a write   RECORD_CUT, write  As revision 1      As revision 1
+CTRL write of           Leaves BAND_READ   As revision 0      As revision 0      As revision 0      Clears BAND_READ,
+BAND_READ 0             at 1                                                                        and the band read
+                                                                                                    goes on
+CTRL write of           Leaves BAND_READ   As revision 0      As revision 0      As revision 0      Absorbed by the
+BAND_READ 1 at the      at 1 in write                                                               clear
+cpu_clk edge of band    mode, and no band
+done's clear            read starts
+bm_wr_ready for word    High every other   As revision 0      As revision 0      As revision 0      High at every
+511 when no word 0 may  edge until the                                                              edge until the
+follow                  word is taken                                                               word is taken
+Write-log entry and     When the record's  As revision 0      As revision 0      As revision 0      After the pins
+bank free               last transfer                                                               take the record's
+                        leaves the write                                                            last transfer
+                        buffer, up to five
+                        transfers before
+                        the pins take it,
+                        so an rc_rst_n can
+                        lose a sector
+                        logged as sent
+Two events of one kind  RETIRE_EMPTY,      As revision 0      As revision 0      As revision 0      Every event sets
+one core_clk cycle      PUSH_OVERFLOW and                                                           its bit
+apart                   FRAMING_ERROR may
+                        stay clear
+STATUS.BC_FULL          bc_full itself,    As revision 0      As revision 0      As revision 0      A copy set by the
+                        set at once by                                                              synchronised core
+                        core_rst_n                                                                  reset
+IRQ_STATUS[8]           Reads 0, a write   RECORD_CUT, write  As revision 1      As revision 1      As revision 1
                         is ignored         1 to clear
-IRQ_ENABLE[8]           Reads 0, a write   Enable of          As revision 1      As revision 1
+IRQ_ENABLE[8]           Reads 0, a write   Enable of          As revision 1      As revision 1      As revision 1
                         is ignored         RECORD_CUT, reset
                                            0
-reg_irq                 ``|(IRQ_STATUS     ``|(IRQ_STATUS     As revision 1      As revision 1
+reg_irq                 ``|(IRQ_STATUS     ``|(IRQ_STATUS     As revision 1      As revision 1      As revision 1
                         [7:0] & IRQ_ENABLE [8:0] & IRQ_ENABLE
                         [7:0])``           [8:0])``
-0x48                    Unmapped, reads 0  CNT_RECORD_CUT,    As revision 1      As revision 1
+0x48                    Unmapped, reads 0  CNT_RECORD_CUT,    As revision 1      As revision 1      As revision 1
                                            RO, [15:0], reset
                                            0
-Record at rc_rst_n      Dropped whole,     As revision 0      Closed with        As revision 2
+Record at rc_rst_n      Dropped whole,     As revision 0      Closed with        As revision 2      As revision 2
                         without a verdict,                    framing_error on
                         unless the core                       its own descriptor
                         side had read its                     when the pins took
                         first transfer                        its first transfer
-======================= ================== ================== ================== ==================
+======================= ================== ================== ================== ================== ==================
 
 ID[31:8] is 24'h4D4654 in every revision. Firmware that may run on more than one revision reads ID after every
 cpu reset and acts on ID[7:0]:
 
-* It uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1, 2 or 3.
+* It uses RECORD_CUT and CNT_RECORD_CUT only when ID[7:0] is 1 to 4.
 * It keeps the recovery of a dropped read record for ID[7:0] 0 and 1.
-* On 3 it writes FORMAT, BAND_SEQ and then CTRL with WRITE_ENABLE 1 after every cpu reset, power-up included.
-  The same writes are harmless on the earlier revisions, where WRITE_ENABLE is already 1, so firmware can make
-  them on every revision.
+* On 3 and 4 it writes FORMAT, BAND_SEQ and then CTRL with WRITE_ENABLE 1 after every cpu reset, power-up
+  included. The same writes are harmless on the earlier revisions, where WRITE_ENABLE is already 1, so firmware
+  can make them on every revision.
+* On every revision it requests a band read only in write mode, after the BAND_DONE of the band before. On 4 an
+  earlier request is absorbed by band done's clear. On 0 to 3 one that meets the clear leaves BAND_READ at 1 in
+  write mode with no band read started, which no CTRL write can clear and a cpu reset does.
 
 Reading 0x48 tells nothing, since revision 0 reads 0 there, as the later revisions do before their first cut.
 Firmware written for revision 0 runs on revisions 1 and 2 with two differences. A write of all ones to IRQ_ENABLE
 also enables RECORD_CUT, and a write of 8'hFF to IRQ_STATUS leaves RECORD_CUT set, so IRQ_STATUS is cleared with
-32'h1FF or all ones. On revisions 2 and 3 its recovery of a dropped record never finds one, since every
-descriptor of the band gets its verdict. Revision 3 also needs the CTRL write after every cpu reset, and firmware
-that never writes WRITE_ENABLE 1 leaves write intake closed for good.
+32'h1FF or all ones. From revision 2 on its recovery of a dropped record never finds one, since every descriptor
+of the band gets its verdict. Revisions 3 and 4 also need the CTRL write after every cpu reset, and firmware that
+never writes WRITE_ENABLE 1 leaves write intake closed for good.
