@@ -25,7 +25,7 @@ Units
 Module              Clock            Job
 =================== ================ ===============================================================================
 fmt_clock_reset     all              Test clock muxes, reset synchronisers with the scan bypass, the delay of
-                                     the header fields' reset (revision 3)
+                                     the header fields' reset
 fmt_regs            cpu_clk          Register port, control and status, descriptor access, interrupt
 fmt_wr_ingress      core_clk         bm_wr port registers, word count, LBA stages towards the lookup
 fmt_hazard          core_clk         Pending band-cache writes, one-cycle range lookup, stall, bc_full
@@ -76,8 +76,12 @@ beside the bank, and the CRC is ready one cycle after word 511.
 
 bm_wr_ready is set one cycle ahead of the word it offers, without knowing whether the word now on offer is
 taken. While the block waits for word 0 it therefore offers a word only every other cycle, and after word 511
-it offers word 0 of the next sector at once if a bank is free. bm_wr_valid reaches logic only through its pin
-register.
+it offers word 0 of the next sector at once if a bank is free. Word 511 is the exception. While it waits and no
+word 0 may follow (no free bank, intake closed or a band read pending), the next value of bm_wr_ready takes
+bm_wr_valid straight from the pin, so bm_wr_ready stays high at every edge until word 511 is taken and falls at
+that edge. bm_wr_valid thus reaches the D input of the bm_wr_ready register through about two gates as well as
+its pin register. The path is timed within the input budget of the ``bm_`` ports (3.4 ns maximum input delay),
+and word 0 is still offered one cycle at a time, so a sector keeps its 515 cycles.
 
 The bank write bus runs east along the channel from one shared launch stage and has no register at the bank
 pins, so its route delay counts towards the macro input hold. Only one direction writes banks at a time (see
@@ -93,8 +97,8 @@ of the gearbox early in a record cannot make nrz_tx_valid drop. fmt_nrz_tx then 
 cycle and raises nrz_tx_start with the first. From word 511 at the port to nrz_tx_valid takes 30 core cycles
 at 80 MHz in the testbench.
 
-A sent sector keeps its bank until the synchronised rc-side read pointer has passed the record's last transfer.
-Only then is the sector written to the write log and its bank freed (see Write logging).
+A sent sector keeps its bank until the read channel has taken the record's last transfer at the pins. Only then
+is the sector written to the write log and its bank freed (see Write logging).
 
 Hazard tracker
 ~~~~~~~~~~~~~~
@@ -570,11 +574,27 @@ create_clock at its port, with a period of 15.384 ns and its rising edge at 0 li
 related clocks in the sign-off configuration. The register port is timed against cpu_clk at the boundary. Paths between the
 two domains are timed both ways with no synchroniser and no exception. Each has one core period, because a
 cpu_clk edge always coincides with a core_clk edge. The two trees start at separate ports with no common path,
-so the cpu_clk tree is built to the core_clk insertion delay. The core domain signals each event to the register
-file by toggling a level. A toggle must change at most once in a cpu_clk cycle, because two changes between cpu
-edges would cancel, so the core side holds back a second event of the same kind for one core cycle. The
-record-cut event of revision 1 needs no hold-back, because the read elastic buffer already keeps its END marks
-two core cycles apart (see Records cut in the read channel).
+so the cpu_clk tree is built to the core_clk insertion delay.
+
+The core domain signals each event to the register file by toggling a level. A toggle must change at most once
+in a cpu_clk cycle, because two changes between cpu edges would cancel. Three toggles can see events on
+consecutive core cycles and hold back the second:
+
+* ev_retire_empty and ev_push_overflow in fmt_hazard, since a retire on an empty table and a dropped push can
+  come at every edge
+* ev_framing_error in fmt_checker, since the tx sequencer reports write sectors lost to rc_rst_n one a cycle,
+  and one can meet a framing verdict
+
+Each of them changes at most every other core cycle. An event in the cycle after a change waits one core cycle,
+and further events that come while one waits join it, so a burst of any length changes the toggle at least
+once. The counters still count every event, so an event that waited can set its IRQ_STATUS bit one cpu_clk cycle
+after its count loads. ev_framing_error runs on the free core clock, not on the framing counter's gated clock.
+The hold-back costs two flops a toggle.
+
+The other toggles need none, because their events are at least two core cycles apart. Verdicts come at least
+two core cycles apart, and misdirected and crc_error verdicts a whole record apart. The read elastic buffer keeps
+its END marks two core cycles apart for the record-cut event (see Records cut in the read channel), and
+READ_READY and BAND_DONE each need a full pass through the modes, at least three cycles.
 
 rc_clk is asynchronous to both. Every crossing is registered on both sides, with Gray-coded buffer and mark-queue
 pointers and two-stage synchronisers (fmt_sync). We constrain each crossing from its launching register to its
@@ -685,8 +705,8 @@ core_rst_n   core_rst_n_core,             The core domain, and the rc ends of bo
              core_rst_n_rc_late
 rc_rst_n     rc_rst_n_rc, rc_rst_n_core,  The NRZ port logic, and the core ends of both elastic buffers, their
              rc_rst_n_rc_late             mark queues and the read record in flight
-cpu_rst_n    cpu_rst_n_cpu,               The register file. In revision 3 cpu_rst_n_fields clears FORMAT and
-             cpu_rst_n_fields             BAND_SEQ, two cpu_clk edges after cpu_rst_n_cpu
+cpu_rst_n    cpu_rst_n_cpu,               The register file. cpu_rst_n_fields clears FORMAT and BAND_SEQ, two
+             cpu_rst_n_fields             cpu_clk edges after cpu_rst_n_cpu
 ============ ============================ ===================================================================
 
 A unit that needs two resets ANDs them itself. Each end of an elastic buffer ANDs its two domain resets and
@@ -722,7 +742,10 @@ no record before the core end will wait for its freeze (see Record marks, Reset 
 follows the reset directly.
 
 The one exception to synchronised assertion is bc_full, whose port register is set at once by the core_rst_n
-pin, because the band cache must stop pushing before any clock edge. It drives only the port.
+pin, because the band cache must stop pushing before any clock edge. It drives only the port, and STATUS reads a
+copy set by the synchronised core reset. The copy (stat_bc_full in fmt_hazard) takes the same next value at every
+core_clk edge, so the register file sees the full flag change only at core_clk edges, and the copy equals bc_full
+from its set until the next reset.
 
 A reset of one domain alone clears both ends of every crossing it touches and drops the record in flight there,
 with a framing error where the record had begun on the far side (the exception is below), and no port accepts
@@ -733,17 +756,17 @@ gives what each port shows during and after each reset. In short:
   in the banks without a verdict. The read channel sees nrz_tx_valid drop inside a record. The band cache must
   clear its pending list with core_rst_n, because the hazard table is emptied (see the integration notes).
   The register port stays up.
-* rc_rst_n alone logs every write sector whose record had entered the write elastic buffer and was not yet
-  logged as sent with framing_error and frees its bank. Staged sectors whose records had not started are kept
-  and sent afterwards. Every read record whose first transfer the pins took before nrz_rx_ready fell gets
-  exactly one verdict, on its own descriptor and in order, with framing_error where the reset cut it (see
-  Record marks, Reset ENDs). A record that the pins refused is sent again by the read channel after the
-  release. The band read goes on and ends with BAND_DONE. The buffer-manager port keeps working. In revisions 0
-  and 1 a read record whose first transfer had not reached the core side was dropped whole, and the band read
-  could not complete (design review E1).
-* cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on. In revision 3
-  write intake closes and stays closed until the firmware writes CTRL.WRITE_ENABLE 1, and FORMAT and BAND_SEQ
-  are cleared only after it has closed, so every sector taken carries the values that the firmware last wrote
+* rc_rst_n alone logs with framing_error every write sector whose record had entered the write elastic buffer and
+  whose last transfer the pins had not taken, and frees its bank. Staged sectors whose records had not started are
+  kept and sent afterwards. Every read record whose first transfer the pins took before nrz_rx_ready fell gets
+  exactly one verdict, on its own descriptor and in order, with framing_error where the reset cut it (see Record
+  marks, Reset ENDs). A record that the pins refused is sent again by the read channel after the release. The band
+  read goes on and ends with BAND_DONE. The buffer-manager port keeps working. In revisions 0 and 1 a read record
+  whose first transfer had not reached the core side was dropped whole, and the band read could not complete (design
+  review E1).
+* cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on. Write intake
+  closes and stays closed until the firmware writes CTRL.WRITE_ENABLE 1, and FORMAT and BAND_SEQ are cleared
+  only after it has closed, so every sector taken carries the values that the firmware last wrote
   (see Write intake after a cpu reset).
 
 Synchronised assertion
@@ -788,14 +811,14 @@ read buffer's writing end clears at q+8, at most 250 ns after the pin at 40 MHz,
 released no earlier than 8 rc_clk cycles later (q'+8, 200 ns), by which time the reading end's live flag has
 been low since its clear, so the writing end waits for the reading end's release. The write buffer's clears
 (11 core cycles, 85 ns, and 5 rc_clk cycles, 125 ns at 40 MHz) fall within the same length, and so does every
-reset together. cpu_rst_n needs three cpu_clk cycles for its synchroniser and, in revision 3, two more before the
-fields' reset clears FORMAT and BAND_SEQ, five cycles or 77 ns at 65 MHz (85 ns at 58.75 MHz), also within the
-400 ns. After the pin rises, each port stays closed until its domain reset has been released by the three-stage
+reset together. cpu_rst_n needs three cpu_clk cycles for its synchroniser and two more before the fields' reset
+clears FORMAT and BAND_SEQ, five cycles or 77 ns at 65 MHz (85 ns at 58.75 MHz), also within the 400 ns. After
+the pin rises, each port stays closed until its domain reset has been released by the three-stage
 synchroniser, and both ends of an elastic buffer are out of reset before either port accepts a transfer.
 
 Revisions 0 and 1 counted the same 400 ns from rc_clk steps alone (capture, two stages, the lag of the rc ends,
 the pointer and ready synchronisers and the return handshakes, 300 ns, and 100 ns of margin). A pulse of less than
-270 ns at 40 MHz can release the reading end of revisions 2 and 3 before it has seen the writing end frozen. It
+270 ns at 40 MHz can release the reading end from revision 2 on before it has seen the writing end frozen. It
 then closes no queued record and is not cleared while the writing end is, so the two ends' pointers no longer
 agree.
 
@@ -832,7 +855,8 @@ against scan_clk. This leaves the first and last segment of each chain 8 ns besi
 functional mode the scan ports are timed on their chain's clock. scan_mode and scan_en are constants in each
 mode.
 
-In revision 3 the two flops of the fields' reset are on no chain (see Write intake after a cpu reset).
+The two delay flops of the fields' reset are synthesized as scan flops, but the layout settings keep them off the
+chains (see Write intake after a cpu reset, Structure). The chains hold every other functional flop.
 
 Shift-mode hold between domains whose functional trees differ is the main test risk, because the long outline
 stretches the scan_clk tree along the block. Building the three functional trees to one insertion delay is our
@@ -856,10 +880,18 @@ still sat in the banks, which the protocol models found. The window's per-band s
 band done, before a new band read can fetch, so a band read requested in the first cycle after BAND_DONE starts
 with an open window.
 
-We take three decisions beyond this. The block starts a band read when it sees CTRL.BAND_READ at 1 in write
-mode, and once started the band read ends only at band done or core reset, so writing 0 or a cpu reset does not
-cancel it. After band done the block waits to see CTRL.BAND_READ at 0 before it starts another, so the one-cycle
-delay of the self-clear cannot start a second band read. Read descriptors are fetched only in read mode.
+We take four decisions beyond this:
+
+* The block starts a band read when it sees CTRL.BAND_READ at 1 in write mode, and once started the band read
+  ends only at band done or core reset, so a write of 0 or a cpu reset does not cancel it.
+* A CTRL write writes BAND_READ as given, so a write of 0 clears the bit without ending a band read. Band done's
+  clear wins over a write at the same cpu_clk edge, so BAND_READ is 0 for at least one cpu_clk cycle after every
+  band.
+* The mode control starts another band read only once it has seen BAND_READ at 0 in write mode since the last
+  one started (its armed flag). Neither the delay of the self-clear nor a write of 1 made during the band read
+  can then start a second one, and each write of 1 has one outcome. It is absorbed by band done's clear when it
+  is acknowledged at or before the clearing edge, and it starts the next band read when acknowledged later.
+* Read descriptors are fetched only in read mode.
 
 The mode keeps every bank with one direction. A write sector staged during a band read would break the LBA
 order of the release and, with six staged writes, leave no bank for the window. In write mode the read side is
@@ -1000,27 +1032,48 @@ reaches the reading end before it is linked finds no record taken since the last
 it linked is the case above. If either end misses the high time between the pulses, that end stays cleared
 and the other end is never linked, so neither takes a record.
 
-In design review E1's probe case (a band of three, LBAs 60h to 62h, and rc_rst_n low for 400 ns from the rc_clk
-edge after the pins take the first transfer of 61h), 60h is open with its last transfers and its END still in
-the buffer, and the START of 61h waits behind that END. Revisions 2 and 3 give 60h its END at p+3 and 61h its
-END at s+2. Both get framing_error, on descriptors 0 and 1, and both count in CNT_RECORD_CUT. 62h is sent after the
-release and takes descriptor 2, and the band ends with BAND_DONE and RD_NEXT 3. One error END at the head of the
-queue would have closed 60h and still dropped 61h.
+In design review E1's probe case (a band of three, LBAs 60h to 62h, and rc_rst_n low for 400 ns from the rc_clk edge
+after the pins take the first transfer of 61h), 60h is open with its last transfers and its END still in the buffer,
+and the START of 61h waits behind that END. From revision 2 on the block gives 60h its END at p+3 and 61h its END at
+s+2. Both get framing_error, on descriptors 0 and 1, and both count in CNT_RECORD_CUT. 62h is sent after the release
+and takes descriptor 2, and the band ends with BAND_DONE and RD_NEXT 3. One error END at the head of the queue would
+have closed 60h and still dropped 61h.
 
 Write logging
 -------------
 
-A sent write sector keeps its bank and is logged only when the synchronised rc-side read pointer of the write
-elastic buffer has passed the record's last transfer. The log entry goes into the next write-log entry of the
-descriptor table with status 8'h45, and CNT_SECTORS_SENT counts it. On rc_rst_n, every sector whose record had
-entered the write elastic buffer and not yet been logged is logged with framing_error (status 8'h65), counted
-in CNT_FRAMING_ERROR, and its bank is freed, because the read channel may not have received its end. Logging on
-the last transfer instead of the last write into the buffer keeps a sector from being logged as sent when an rc
-reset loses its end.
+A sent write sector keeps its bank and is logged only after the read channel has taken the record's last
+transfer at the pins. Up to five transfers can still be inside the block when the write elastic buffer issues a
+record's last transfer from the macro (the issued and captured registers, the four-entry output queue and
+fmt_nrz_tx's output register), and the read channel may hold them there with nrz_tx_ready low. A sector reported
+at the issue could be logged as sent and then lose its end to an rc reset.
 
-The write elastic buffer reports each sent record to the core side as a tx_record_sent pulse, in the order the
-records were sent, when its END mark leaves the mark queue. Each report frees the one bank waiting for that
-record, the oldest sent bank, so the write log is written in record order.
+The write buffer is built with SENT_AT_TAKE, which the read buffer leaves off:
+
+* fmt_nrz_tx gives a pulse at each rc_clk edge where nrz_tx_valid and nrz_tx_ready are both high, and the
+  reading end counts these takes in read-pointer space.
+* The mark pointer that the reading end publishes to the writing end is a done pointer. It moves at most one
+  mark per rc_clk edge, past a START as soon as the START is read and past an END only once the count of
+  transfers taken at the pins equals the END's pointer, which points past the record's last transfer.
+* The writing end retires the END once the done pointer has crossed its synchroniser and pulses
+  tx_record_sent. The tx sequencer then writes the sector's entry into the next write-log entry of the
+  descriptor table with status 8'h45, CNT_SECTORS_SENT counts it, and the bank is freed.
+
+The taken count (9 bits) and the done pointer (3 bits) are 12 rc_clk flops behind two clock gates. From the edge
+at which the pins take the last transfer, the done pointer is published two rc_clk edges later, and the log
+entry is written four or five core_clk edges after the pointer has crossed, 55.8 to 88.4 ns in all between
+40 and 80 MHz in simulation of the RTL. The interface note's bound, 4 rc_clk plus 24 core_clk cycles, covers it.
+Back-to-back records stay 2,058 rc_clk cycles apart and sectors 515 core_clk cycles apart at the write port. An
+END waits in the mark queue only until its record's last transfer is taken, so the write buffer holds at most two
+marks and its queue never fills.
+
+On rc_rst_n, every sector whose record had entered the write elastic buffer and whose END had not been retired
+is logged with framing_error (status 8'h65), counted in CNT_FRAMING_ERROR, and its bank is freed, because the
+read channel did not take its end. This includes a record stopped with transfers still waiting for
+nrz_tx_ready.
+
+tx_record_sent pulses come in the order the records were sent. Each frees the one bank waiting for that record,
+the oldest sent bank, so the write log is written in record order.
 
 Records cut in the read channel
 -------------------------------
@@ -1201,10 +1254,9 @@ grows by six and the core_clk chains by four between them.
 Write intake after a cpu reset
 ------------------------------
 
-Release 2.1 is revision 3 of the block, made in metal alone on the routed block of release 2.0. Its RTL is that
-of release 2.0 with one change, which keeps write intake closed after every cpu reset until the firmware opens it,
-so that no sector carries header fields that a reset has cleared. ID reads 32'h4D465403. No port, no other
-register or reset value and no cycle count outside the cpu reset changes, and the read path is revision 2's.
+From revision 3 on write intake stays closed after every cpu reset until the firmware opens it, so that no
+sector carries header fields that a reset has cleared. The change touches no port, no other register or reset
+value and no cycle count outside the cpu reset, and leaves the read path as it was.
 
 The fault follows from the reset table of the interface note. In revisions 0 to 2 a cpu reset alone returns
 FORMAT and BAND_SEQ to their reset values while CTRL.WRITE_ENABLE returns to 1, and the framer takes FORMAT and
@@ -1213,7 +1265,7 @@ the firmware has restored BAND_SEQ is therefore written with band sequence 0 and
 shingled band rewritten in that time carries a band sequence older than the band's. At power-up the same holds
 until the firmware has set them.
 
-Revision 3 makes two changes in the register file and its reset:
+The change has two parts, in the register file and its reset:
 
 * CTRL.WRITE_ENABLE resets to 0, so CTRL reads 32'h00000000 after a cpu reset. The firmware writes FORMAT,
   BAND_SEQ and then WRITE_ENABLE 1 after every cpu reset, power-up included (see the integration notes).
@@ -1255,7 +1307,7 @@ Structure
 ~~~~~~~~~
 
 =========================== ========================================= =========================================
-Unit                        Revision 2 (release 2.0)                  Revision 3 (release 2.1)
+Unit                        Revision 2 (release 2.0)                  From revision 3
 =========================== ========================================= =========================================
 fmt_clock_reset             cpu_rst_n_cpu from the cpu_clk reset      Also cpu_rst_n_fields, from two flops
                             synchroniser                              (cpu_fields_delay[1:0]) and the scan
@@ -1264,10 +1316,8 @@ fmt_regs, ctl_write_enable  Resets to 1                               Resets to 
 fmt_regs, cfg_format and    Cleared by rst_n. Their gates open on     Cleared by fields_rst_n. Their gates open
 cfg_band_seq                the write or while rst_n is held          on the write or while fields_rst_n is
                                                                       held
-fmt_regs, ID                32'h4D465402                              32'h4D465403
 moraine_fmt                                                           cpu_rst_n_fields drives
                                                                       u_regs.fields_rst_n
-Every other unit            As released                               Unchanged
 =========================== ========================================= =========================================
 
 The two flops run on cpu_gclk, take ``{cpu_fields_delay[0], 1'b1}`` at each edge, and are cleared
@@ -1282,21 +1332,22 @@ At power-up the two flops are unknown until cpu_rst_n_cpu has been low for two c
 FORMAT and BAND_SEQ are cleared, and all of it lies well inside the 400 ns of the pin, so nothing unknown is left
 when the register file is released.
 
-The metal change
-~~~~~~~~~~~~~~~~
+The release runs through the flops' clear-to-output arc, which the sign-off's timer leaves out, so the sign-off
+times the fields' reset only from the flops' clock. ``make fields-release-timing`` times the path from the cpu
+reset synchroniser's last stage through that arc to the 24 reset pins of FORMAT and BAND_SEQ and to their two
+clock gates with the clear arcs on, and its bad case finds the path untimed with the arcs off (design review
+RV3-5).
 
-Release 2.1 builds revision 3 on the final routed database of release 2.0 with its spare cells and new wires
-alone. Every cell stays where it is, fill cells included, and only wires and vias change. The two delay flops are
-spare flops on an ungated cpu_clk leaf net that has a free load. Only the functional loads of the CTRL register's
-output move in the change, and the next flop's scan data input stays on that output, so chain 6 shifts as
-before (design review RV3-3). The gate-level plan, every spare joined and the nets routed again are in the
-record of the release (record *Release 2.1*).
+The two flops are synthesized as scan flops, and the layout settings keep them off the scan chains. Their clear
+is active whenever cpu_rst_n_cpu is high, which in scan_mode is the pin that the tester holds high, so on a chain
+they would pass only 0 to the flops behind them and break it. Scan neither loads nor observes them, and in
+capture the scan bypass hides their output, so the delay stage and the functional input of the bypass are
+covered by the functional bench alone (the sweep of cpu_rst_n's fall across word 0). Their stuck-at faults and those
+of the logic from them to the bypass's functional input cannot be detected by scan (design review RV3-7).
 
-The two delay flops stay on no chain, with their scan enable tied low. Their clear is active while cpu_rst_n_cpu
-is high, which in scan_mode is the pin, held high while scan_clk runs. On a chain they would therefore pass only
-0 to the flops behind them and break it. Scan neither loads nor observes them, and in capture the scan bypass hides
-their output, so the delay stage and the functional input of the bypass are covered by the functional bench
-alone (the sweep of cpu_rst_n's fall across word 0). The chains keep revision 2's flops and lengths.
+Release 2.1 built revision 3 in metal alone on the final routed database of release 2.0, with two of its spare
+flops as the delay flops. Release 2.2 synthesizes the change with the rest of the RTL and lays the block out
+anew. The record of release 2.1 keeps the metal change (record *Release 2.1*).
 
 Protocol models
 ---------------
@@ -1496,8 +1547,9 @@ and out. The scan budgets are in Modes and test.
 
 Every data input is registered at the pin, with two exceptions. bm_rd_ready and nrz_tx_ready each drive the
 load enable of their port's output registers directly, because a transfer takes place at the edge that sees
-ready high, and a registered copy would arrive one cycle late and halve the rate. Their paths from the pin
-are timed against the port budgets above at sign-off like any other input.
+ready high, and a registered copy would arrive one cycle late and halve the rate. bm_wr_valid is registered at
+the pin but also reaches the bm_wr_ready register through about two gates (see Write path). These paths from
+the pin are timed against the port budgets above at sign-off like any other input.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1573,9 +1625,7 @@ check finds every listed spare placed, with no load on its outputs and each inpu
 also gives each group's distance to the nearest net with a free load on each tree, and the area share, which
 must lie between 1% and 2%.
 
-Release 2.1 uses spares of these groups for revision 3 (see Write intake after a cpu reset). Its list marks
-every spare that the change joined, and its spare check holds the free spares to the rules above and reports
-the used ones apart.
+Every spare of the block as built is free, and the spare check holds each of them to the rules above.
 
 The figures above come from the working layout run at commit cd53429 (revision 2's RTL of main at cf3849d),
 through the final stage and the own checks.
