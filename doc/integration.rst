@@ -21,21 +21,24 @@ rc_clk    40 to 80 MHz  Read channel    Asynchronous to the others, changed by z
 scan_clk  25 MHz        Test controller Used only with scan_mode at 1
 ========= ============= =============== ===================================================================
 
-Release 2.1 is revision 3 of the block, made in metal alone on the final routed block of release 2.0. It keeps
-release 2.0's cells, fill included, and its outline, pins, pin order, clocks, constraints, port budgets and
-limits, and only wires and vias change. What the firmware sees of it is in Register revisions. Release 2.0 is
-revision 2. Its RTL is new, and it is synthesized and laid out anew in release 1.3.1's outline, pins and pin
-order, with the same clocks, constraints, port budgets and limits. Release 1.3 was the first to run core_clk at
-130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz (8.51 ns) and cpu_clk at 58.75 MHz. Release 1.3.1
+Release 2.2 is revision 4 of the block, a new synthesis and layout of its RTL in release 2.0's outline, pins and pin
+order, with the same clocks, constraints, port budgets and limits, and with the spare cells placed as in release
+2.0. What the firmware sees of it is in Register revisions. Release 2.1 is revision 3, made in metal alone on the
+final routed block of release 2.0. It kept release 2.0's cells, fill included, and changed only wires and vias.
+Release 2.0 is revision 2. Its RTL is new, and it is synthesized and laid out anew in release 1.3.1's outline, pins
+and pin order, with the same clocks, constraints, port budgets and limits. Release 1.3 was the first to run core_clk
+at 130 MHz, where releases 1.0 to 1.2 ran it at 117.5 MHz (8.51 ns) and cpu_clk at 58.75 MHz. Release 1.3.1
 superseded release 1.3 with a new layout of the same RTL, and release 1.4 is a functional ECO on release 1.3.1's
 routed block. Releases 1.4 and 1.3.1 build from commit e36f50e, where ``make signoff`` builds both. Release 2.0's
-make builds revision 2 alone, and from release 2.1 on ``make signoff`` builds release 2.0 and then revision 3 on
-its routed block, and signs off both.
+make builds revision 2 alone. Releases 2.1 and 2.0 build from commit 95b9e32, where ``make signoff`` builds release
+2.0 and then revision 3 on its routed block, and signs off both. From release 2.2 on ``make signoff`` builds
+revision 4 alone.
 
 A figure in these notes names the run that made it. Those of release 1.3.1 come from its record run at commit
 17ef597, which passed the sign-off, those of release 1.4 from its record run at commit 98489c5, and those of
 release 2.0 from its record run at commit cb7b3f0. Those of release 2.1 are in its own record (record *Release
-2.1*).
+2.1*). Release 2.2 is laid out anew, so every figure of its layout comes from its own sign-off run, and these
+notes quote release 2.0's until that run is recorded.
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
@@ -119,8 +122,10 @@ layout with the old margin left only 0.212 ns for cpu_clk late.
 
 Release 2.1 (revision 3) keeps release 2.0's clock trees, and its two new flops join an ungated cpu_clk leaf net
 by metal. Its own sign-off measures the allowance again on the changed layout and holds the late side to at
-least 0.305 ns. The record of release 2.1 gives both limits, and a top built for release 2.0 must tighten its
-balance where they are smaller than release 2.0's.
+least 0.305 ns. The record of release 2.1 gives both limits. Release 2.2 (revision 4) has clock trees of its
+own, and ``make domain-skew`` derives its allowance from its sign-off run in the same way, with the same floor
+of 0.305 ns on the late side. A top built for release 2.0 must tighten its balance wherever a later release's
+limits are smaller than release 2.0's.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,13 +198,14 @@ records met by the reset. That path needs 269 ns at 40 MHz with late synchronise
 can leave the two ends of the buffer out of step (see the specification, section Minimum length).
 
 * core_rst_n also clears the rc ends of the elastic buffers and cuts a record in flight on nrz_tx.
-* rc_rst_n also clears the core ends of the elastic buffers. Sectors whose record had started and was not yet
-  fully sent are logged as lost. From revision 2 on every read record that the pins took before nrz_rx_ready fell
-  gets a framing_error verdict on its own descriptor, and the band read completes. In revisions 0 and 1 a read
-  record can be dropped whole, and the band read then stalls until a core reset (see Firmware).
-* cpu_rst_n clears only the register file. In revision 3 it also closes write intake until the firmware writes
-  CTRL.WRITE_ENABLE 1, and it clears FORMAT and BAND_SEQ only after intake has closed, so a sector never carries
-  header fields that the reset has cleared. bm_wr_ready then stays low for word 0 after every cpu reset,
+* rc_rst_n also clears the core ends of the elastic buffers. Sectors whose record had started and whose last
+  transfer the read channel had not taken are logged as lost. From revision 2 on every read record that the pins
+  took before nrz_rx_ready fell gets a framing_error verdict on its own descriptor, and the band read completes. In
+  revisions 0 and 1 a read record can be dropped whole, and the band read then stalls until a core reset (see
+  Firmware).
+* cpu_rst_n clears only the register file. From revision 3 on it also closes write intake until the firmware
+  writes CTRL.WRITE_ENABLE 1, and it clears FORMAT and BAND_SEQ only after intake has closed, so a sector never
+  carries header fields that the reset has cleared. bm_wr_ready then stays low for word 0 after every cpu reset,
   power-up included, until the firmware has written CTRL (see Firmware).
 * bc_full rises at once with core_rst_n and falls after the block is released.
 
@@ -225,7 +231,7 @@ Read channel
 * The read channel must honour nrz_rx_ready at record boundaries. It may not start a record (nrz_rx_start with
   nrz_rx_valid) while nrz_rx_ready is low. A start made while nrz_rx_ready is low is refused and its record is
   lost. Inside a record it sends regardless of nrz_rx_ready.
-* At an rc reset of revisions 2 and 3 the read channel decides from nrz_rx_ready at its pins alone. A record whose
+* From revision 2 on the read channel decides at an rc reset from nrz_rx_ready at its pins alone. A record whose
   first transfer it sent with nrz_rx_ready high was taken, gets its verdict and is not sent again. A record
   that was refused is sent again after the release.
 * Gaps inside a record must be shorter than 64 rc_clk cycles, since a longer gap closes the record as short.
@@ -245,15 +251,16 @@ After every cpu reset, power-up included, the firmware brings the register file 
 #. Write FORMAT and BAND_SEQ with the values that the next sectors must carry in their headers.
 #. Write CTRL with WRITE_ENABLE 1 (32'h00000001), which opens write intake.
 
-Revision 3 needs these steps. Its CTRL reads 32'h00000000 after a cpu reset and bm_wr_ready stays low for word 0
-until the CTRL write, so firmware that never writes WRITE_ENABLE 1 leaves the buffer manager waiting for good.
-Each write takes effect at the edge of its reg_ack, also in the first cycle that the port is open, so the first
-sector after the CTRL write carries the FORMAT and BAND_SEQ written before it. Revisions 0 to 2 leave a cpu reset
-with WRITE_ENABLE set and take sectors at once, and those sectors carry the reset FORMAT and BAND_SEQ until the
-firmware has written them. The same steps do no harm there.
+Revisions 3 and 4 need these steps. Their CTRL reads 32'h00000000 after a cpu reset and bm_wr_ready stays low for
+word 0 until the CTRL write, so firmware that never writes WRITE_ENABLE 1 leaves the buffer manager waiting for
+good. Each write takes effect at the edge of its reg_ack, also in the first cycle that the port is open, so the
+first sector after the CTRL write carries the FORMAT and BAND_SEQ written before it. Revisions 0 to 2 leave a cpu
+reset with WRITE_ENABLE set and take sectors at once, and those sectors carry the reset FORMAT and BAND_SEQ until
+the firmware has written them. The same steps do no harm there.
 
-Every write of CTRL also writes WRITE_ENABLE from bit 0, so the firmware keeps bit 0 at 1 in each CTRL write
-unless it means to close intake. The block starts in write mode. A band read follows these steps:
+Every write of CTRL also writes WRITE_ENABLE from bit 0, so the firmware keeps bit 0 at 1 in each CTRL write unless
+it means to close intake. In revision 4 it writes BAND_READ from bit 1 as well, and a write of 0 there clears the
+bit without ending a band read in progress. The block starts in write mode. A band read follows these steps:
 
 #. Write one read descriptor for each record of the band, from RD_NEXT on in the order the records will arrive
    (entries 0 to 127 form a ring). A band has at most six records. Each entry is ``{status, band_seq, lba}``
@@ -269,14 +276,21 @@ unless it means to close intake. The block starts in write mode. A band read fol
 #. Wait for BAND_DONE. CTRL.BAND_READ is then clear and write intake reopens, since WRITE_ENABLE is 1.
 #. Clear IRQ_STATUS by writing ones to all its bits (32'h1FF covers every revision).
 
+The firmware requests the next band read only after it has seen BAND_DONE of the band before. In revision 4 an
+earlier request is absorbed by band done's clear. In revisions 0 to 3 one that meets the clear leaves BAND_READ
+at 1 in write mode with no band read started, which no CTRL write can clear and a cpu reset does (see the
+interface note, section Revisions).
+
 Firmware must not rewrite a read descriptor between its fetch and its release. After a core reset alone it
 clears IRQ_STATUS, since the reset can set event bits, and rewrites the read descriptors it still needs, because
-RD_NEXT starts again from entry 0. Sent write sectors are logged in entries 128 to 255, from WLOG_NEXT.
+RD_NEXT starts again from entry 0. A band read requested before the core reset starts again from entry 0 only
+while CTRL.BAND_READ still reads 1, since the reset clears the bit after an odd number of band dones (see the
+interface note, section Resets at the ports). Sent write sectors are logged in entries 128 to 255, from WLOG_NEXT.
 
 A cpu reset does not end a band read in progress, and CTRL.BAND_READ reads 0 after it. A BAND_DONE that comes
 while the register file is in reset sets no IRQ_STATUS bit, so after the reset the firmware reads
-STATUS.READ_MODE to learn whether the band read is still running. In revision 3 write intake reopens at its
-band done only once the firmware has written WRITE_ENABLE 1.
+STATUS.READ_MODE to learn whether the band read is still running. From revision 3 on write intake reopens at
+its band done only once the firmware has written WRITE_ENABLE 1.
 
 An rc_rst_n during a band read closes, from revision 2 on, every read record that the read channel had started
 with nrz_rx_ready high, each with a framing_error verdict on its own descriptor and a count in CNT_RECORD_CUT. The
@@ -291,37 +305,53 @@ CNT_RECORD_CUT after it clears the bit and compares it with the value it read la
 Register revisions
 ~~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 1.3.1 are revision 0 of the register map, release 1.4 is revision 1, release 2.0 is revision 2
-and release 2.1 is revision 3. No later revision changes a port or a clock, and only these registers and
-outcomes differ:
+Releases 1.0 to 1.3.1 are revision 0 of the register map, release 1.4 is revision 1, release 2.0 is revision 2,
+release 2.1 is revision 3 and release 2.2 is revision 4. No later revision changes a port or a clock, and these
+registers and outcomes differ (the interface note, section Revisions, lists every difference):
 
-======== ========== ==================== ==================== ==================== ====================
-Address  Register   Revision 0           Revision 1           Revision 2           Revision 3
-======== ========== ==================== ==================== ==================== ====================
-0x00     ID         32'h4D465400         32'h4D465401         32'h4D465402         32'h4D465403
-0x04     CTRL       Reset 32'h00000001   As revision 0        As revision 0        Reset 32'h00000000
-0x0C     IRQ_STATUS Bits [7:0]           Bit 8 RECORD_CUT     As revision 1        As revision 1
-                                         added, write 1 to
-                                         clear
-0x10     IRQ_ENABLE Bits [7:0]           Bit 8 added, reset   As revision 1        As revision 1
-                                         0, and reg_irq
-                                         includes bit 8
-0x48     (none)     Unmapped, reads 0    CNT_RECORD_CUT,      As revision 1        As revision 1
-                                         read-only, [15:0],
-                                         cleared by core
-                                         reset, wraps
-(pins)   cpu_rst_n  Write intake stays   As revision 0        As revision 0        Write intake closed
-                    open, and sectors                                              until the firmware
-                    carry the reset                                                writes WRITE_ENABLE
-                    FORMAT and BAND_SEQ                                            1. FORMAT and
-                    until the firmware                                             BAND_SEQ are cleared
-                    writes them                                                    after it has closed.
-(pins)   rc_rst_n   A read record can be As revision 0        Every read record    As revision 2
-                    dropped whole, and                        taken at the pins
-                    the band read stalls                      gets its verdict,
-                                                              and the band read
-                                                              completes
-======== ========== ==================== ==================== ==================== ====================
+======== ========== ================== ================== ================== ================== ==================
+Address  Register   Revision 0         Revision 1         Revision 2         Revision 3         Revision 4
+======== ========== ================== ================== ================== ================== ==================
+0x00     ID         32'h4D465400       32'h4D465401       32'h4D465402       32'h4D465403       32'h4D465404
+0x04     CTRL       Reset 32'h00000001 As revision 0      As revision 0      Reset 32'h00000000 As revision 3,
+                    and a write of 0                                         and writes as      and a write of 0
+                    leaves BAND_READ                                         revision 0         clears BAND_READ
+                    at 1
+0x08     STATUS     BC_FULL is bc_full As revision 0      As revision 0      As revision 0      BC_FULL is a copy
+                    itself                                                                      set by the
+                                                                                                synchronised core
+                                                                                                reset
+0x0C     IRQ_STATUS Bits [7:0]         Bit 8 RECORD_CUT   As revision 1      As revision 1      As revision 1, and
+                                       added, write 1 to                                        every event sets
+                                       clear                                                    its bit
+0x10     IRQ_ENABLE Bits [7:0]         Bit 8 added, reset As revision 1      As revision 1      As revision 1
+                                       0, and reg_irq
+                                       includes bit 8
+0x48     (none)     Unmapped, reads 0  CNT_RECORD_CUT,    As revision 1      As revision 1      As revision 1
+                                       read-only, [15:0],
+                                       cleared by core
+                                       reset, wraps
+(pins)   cpu_rst_n  Write intake stays As revision 0      As revision 0      Write intake       As revision 3
+                    open, and sectors                                        closed until the
+                    carry the reset                                          firmware writes
+                    FORMAT and                                               WRITE_ENABLE 1.
+                    BAND_SEQ until the                                       FORMAT and
+                    firmware writes                                          BAND_SEQ are
+                    them                                                     cleared after it
+                                                                             has closed.
+(pins)   rc_rst_n   A read record can  As revision 0      Every read record  As revision 2      As revision 2
+                    be dropped whole,                     taken at the pins
+                    and the band read                     gets its verdict,
+                    stalls                                and the band read
+                                                          completes
+(pins)   bm_wr,     bm_wr_ready can    As revision 0      As revision 0      As revision 0      bm_wr_ready stays
+         nrz_tx     drop before word                                                            high to word 511,
+                    511, and a sector                                                           and a sector is
+                    can be logged                                                               logged only after
+                    before the read                                                             the read channel
+                    channel takes its                                                           takes its last
+                    last transfer                                                               transfer
+======== ========== ================== ================== ================== ================== ==================
 
 RECORD_CUT is set, and CNT_RECORD_CUT counts one, for each read record cut inside the block's read path, by
 rc_rst_n or by transfers lost to a full read buffer. Such a record also gets framing_error as before. A
@@ -330,18 +360,18 @@ arrived whole and failed its CRC or LBA compare has crc_error or misdirected ins
 the exact cases and the outcomes where a cut meets a register access or a reset (section Records cut in the
 read channel).
 
-Firmware tells the revisions apart by ID[7:0], 0, 1, 2 or 3, with ID[31:8] equal to 24'h4D4654 in all four. It
-reads ID after every cpu reset, uses RECORD_CUT and CNT_RECORD_CUT only on revisions 1, 2 and 3, and keeps the
+Firmware tells the revisions apart by ID[7:0], 0 to 4, with ID[31:8] equal to 24'h4D4654 in all five. It
+reads ID after every cpu reset, uses RECORD_CUT and CNT_RECORD_CUT only on revisions 1 to 4, and keeps the
 recovery of a dropped read record for revisions 0 and 1. Reading 0x48 is no test, since revision 0 reads 0
 there, as do the later revisions before their first cut. Firmware of revision 0 runs unchanged on revisions 1
 and 2, with two things to note. A write of all ones to IRQ_ENABLE also enables RECORD_CUT. A write of 8'hFF to
 IRQ_STATUS leaves RECORD_CUT set, so the bit stays visible in IRQ_STATUS, although without its enable it does
 not raise reg_irq.
 
-Revision 3 needs firmware that writes WRITE_ENABLE 1 after every cpu reset, power-up included, after FORMAT and
-BAND_SEQ (see Firmware). Firmware of the earlier revisions that leaves CTRL alone until a band read runs on
-revision 3 only with that write added, since write intake otherwise stays closed. Firmware that takes RECORD_CUT
-only at ID[7:0] 1 or 2 must take it at 3 as well.
+Revisions 3 and 4 need firmware that writes WRITE_ENABLE 1 after every cpu reset, power-up included, after
+FORMAT and BAND_SEQ (see Firmware). Firmware of the earlier revisions that leaves CTRL alone until a band read
+runs on revisions 3 and 4 only with that write added, since write intake otherwise stays closed. Firmware that
+takes RECORD_CUT only at ID[7:0] 1 or 2 must take it at 3 and 4 as well.
 
 Scan
 ----
@@ -351,34 +381,34 @@ scan_mode at 1, all three functional clocks are replaced by scan_clk and the cha
 scan_en is also the test enable of every clock gate, and in scan_mode the reset pins act directly on the flops,
 bypassing their synchronisers.
 
-============ ========== ============ ============ ============ ============
-Chain        Clock      Revision 0   Revision 1   Revision 2   Revision 3
-============ ========== ============ ============ ============ ============
-0            core_clk   1,226        1,230        1,231        1,231
-1            core_clk   1,226        1,230        1,230        1,230
-2            core_clk   1,225        1,230        1,230        1,230
-3            core_clk   1,226        1,228        1,231        1,231
-4            core_clk   1,226        1,230        1,229        1,229
-5            core_clk   1,225        1,230        1,230        1,230
-6            cpu_clk    268          271          271          271
-7            rc_clk     366          371          378          378
-Flops in all            7,988        8,020        8,030        8,030
-Shift cycles            1,226        1,230        1,231        1,231
-============ ========== ============ ============ ============ ============
+============ ========== ============ ============ ============ ============ ============
+Chain        Clock      Revision 0   Revision 1   Revision 2   Revision 3   Revision 4
+============ ========== ============ ============ ============ ============ ============
+0            core_clk   1,226        1,230        1,231        1,231        1,232
+1            core_clk   1,226        1,230        1,230        1,230        1,231
+2            core_clk   1,225        1,230        1,230        1,230        1,231
+3            core_clk   1,226        1,228        1,231        1,231        1,233
+4            core_clk   1,226        1,230        1,229        1,229        1,230
+5            core_clk   1,225        1,230        1,230        1,230        1,231
+6            cpu_clk    268          271          271          271          271
+7            rc_clk     366          371          378          378          390
+Flops in all            7,988        8,020        8,030        8,030        8,049
+Shift cycles            1,226        1,230        1,231        1,231        1,233
+============ ========== ============ ============ ============ ============ ============
 
 
-scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every functional flop but the two delay flops
-of revision 3. No chain crosses a domain or ends on a synchroniser's first stage. All eight shift together on
-scan_clk, so a pattern takes as many shift cycles as the longest chain has flops: 1,226 in revision 0, 49.0 us at
-25 MHz, 1,230 in revision 1, 49.2 us, and 1,231 in revisions 2 and 3, 49.2 us. Revision 2's lengths are those of
-the record run of release 2.0 at commit cb7b3f0, and its 66 spare flops are on no chain. Revision 0's figure is
-the same in release 1.3, and was 1,201 in release 1.2, before the lookup's copies of the LBA stage, and 1,070 in
-release 1.1, whose table had 16 entries. Revision 0's lengths are those of the record run of release 1.3.1 at
-commit 17ef597, and the stitch is written to ``scan_chains.txt`` in the layout's reports. The order within the
-chains differs from 1.3, since the registers were placed again. Since release 1.2 the registers of one clock gate
-follow each other in a chain, so that few scan hops cross between gate subtrees. Since release 1.1 each chain ends
-on a register with a reset that no clock gate holds, so scan_out is known in functional mode. Every clock gate is
-open while scan_en is 1, so the gated registers shift like the others.
+scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every functional flop but the two delay flops of
+the fields' reset (revisions 3 and 4). No chain crosses a domain or ends on a synchroniser's first stage. All eight
+shift together on scan_clk, so a pattern takes as many shift cycles as the longest chain has flops: 1,226 in
+revision 0, 49.0 us at 25 MHz, 1,230 in revision 1, 49.2 us, 1,231 in revisions 2 and 3, 49.2 us, and 1,233 in
+revision 4, 49.3 us. Revision 2's lengths are those of the record run of release 2.0 at commit cb7b3f0, and its 66
+spare flops are on no chain. Revision 0's figure is the same in release 1.3, and was 1,201 in release 1.2, before
+the lookup's copies of the LBA stage, and 1,070 in release 1.1, whose table had 16 entries. Revision 0's lengths are
+those of the record run of release 1.3.1 at commit 17ef597, and the stitch is written to ``scan_chains.txt`` in the
+layout's reports. The order within the chains differs from 1.3, since the registers were placed again. Since release
+1.2 the registers of one clock gate follow each other in a chain, so that few scan hops cross between gate subtrees.
+Since release 1.1 each chain ends on a register with a reset that no clock gate holds, so scan_out is known in
+functional mode. Every clock gate is open while scan_en is 1, so the gated registers shift like the others.
 
 Revision 1 kept revision 0's chains and added its 32 new flops to them, each behind a flop of its own domain
 and never behind a chain's last flop. Release 1.4's layout ECO spread the 24 core_clk flops over the six
@@ -391,9 +421,15 @@ that stay on no chain, because their clear is held while cpu_rst_n is high in sc
 specification, section Write intake after a cpu reset). Its logic differs from revision 2's, so its patterns
 differ too, although every chain has the same length.
 
+Revision 4 is stitched anew, by location, like revision 2. It adds seven core_clk flops (the hold-back of three
+event toggles and the copy of bc_full) and twelve rc_clk flops (the write buffer's count of transfers taken at
+the pins and its done pointer). Its two delay flops are synthesized scan flops, which the layout settings keep
+off the chains for the reason given for revision 3, and its spare flops are on no chain. Its lengths come from a
+layout of commit 1e91f60 through the scan stitch, ahead of the record run of release 2.2.
+
 Patterns are made for one revision's netlist and fit only its chains, so the tester must know the revision
 before it shifts. It reads ID at 0x00 through the register port in functional mode, before scan_mode is set,
-and loads the patterns of revision ID[7:0] (0 to 3, see Register revisions). A pattern of the wrong revision
+and loads the patterns of revision ID[7:0] (0 to 4, see Register revisions). A pattern of the wrong revision
 fails. Between revisions of different lengths it loads every chain off by the difference, and between revisions
 2 and 3 it loads the chains as they are and fails at the compare of the changed logic.
 
@@ -439,8 +475,9 @@ Prefix      Clock            Input delay Output delay             Note
 =========== ================ =========== ======================== ============================
 
 Delays are in ns, given as minimum / maximum where the two differ. Every data port is registered at the pin,
-except bm_rd_ready and nrz_tx_ready, which drive the load enable of their port's output registers directly and
-are held to the same budgets.
+except bm_rd_ready and nrz_tx_ready, which drive the load enable of their port's output registers directly.
+From revision 4 on bm_wr_valid also reaches the bm_wr_ready register through about two gates. These paths are
+held to the same budgets.
 
 Pin edges
 ---------
@@ -455,9 +492,10 @@ East   ``bc_`` (band cache)                    Along the central channel
 ====== ======================================= =============================================================
 
 The exact pin order is in ``pin_order.tsv`` among the hand-off views, with each pin's edge, layer, centre and
-order along the edge. Release 2.0 keeps release 1.3.1's outline, pins and pin order. ``make lef-pins-check``
-compares the outline and pin shapes of its hand-off LEF with release 1.3.1's and fails on a moved pin. Release
-2.1 changes no pin and no base layer, and its sign-off compares its pins and outline with release 2.0's LEF.
+order along the edge. Releases 2.0 and 2.2 keep release 1.3.1's outline, pins and pin order. ``make
+lef-pins-check`` compares the outline and pin shapes of their hand-off LEF with release 1.3.1's and fails on a
+moved pin. Release 2.1 changed no pin and no base layer, and its sign-off compared its pins and outline with
+release 2.0's LEF.
 
 Power
 -----
@@ -507,10 +545,8 @@ File                                            Serves
 ``hold_share.txt``                              Hold buffers and delay cells by class, their share of cell
                                                 area, and the typical-corner hold slack in both modes
 ``spare_cells.csv``                             Every spare cell with its group, kind, cell, place and the tie
-                                                nets of its inputs, for a metal-only ECO. In release 2.1 it
-                                                also marks the spares that revision 3 uses.
-``mask_list.rst`` (release 2.1)                 Every GDS layer of revision 3 against release 2.0's, with shape
-                                                counts and the XOR area, and the masks that change
+                                                nets of its inputs, for a metal-only ECO. Every spare of
+                                                release 2.2 is free.
 =============================================== ================================================================
 
 Since release 2.0 the block carries 33 groups of spare cells (759 cells, 1.5% of the standard-cell area), placed
@@ -522,11 +558,10 @@ one flop and three gates this way, and the sign-off's frozen and routing checks 
 dry run*). A fix that uses spares must be timed again, and a spare flop that the fix uses either joins a chain
 by the same ECO or stays off every chain with its reason written down, since the spares are on none.
 
-Release 2.1 is such a fix. Its spare list marks every spare that revision 3 joined, and the spares left free
-keep the rules above for a later change. Its two delay flops stay off every chain (see Scan). Release 2.1's
-hand-off set also holds the mask list, which compares its GDS with release 2.0's layer by layer. Revision 3
-changes no layer below Metal1, so a block made from release 2.0 needs new masks only for the layers that the
-list gives as changed.
+Release 2.1 was such a fix. Its spare list marked every spare that revision 3 joined, and its hand-off set
+held a mask list that compared its GDS with release 2.0's layer by layer. Release 2.2 is a new layout, so every
+mask is new and its hand-off set has no mask list. Its spares are placed as in release 2.0 and are all free for
+a later change.
 
 The timing views hold only the block's interface. Paths inside the block are closed by its own sign-off, and
 the top's timing through the Liberty views does not see them. They are written from the functional constraints
