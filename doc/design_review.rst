@@ -14,7 +14,10 @@ the hazard lookup as built gave L1 to L3 and no fault of function. Release 1.3.1
 drives, and a review of the whole bench diff against release 1.2 by a reviewer with no part in it found that only
 drive timing changed, and gave K1 to K5. The ECO revision of release 1.4 was reviewed against its RTL patch
 and its documents, and gave E1 to E5 (see ECO revision of release 1.4). Revision 2 of release 2.0 mends E1,
-whose row says how, and its review gave F1 (see Revision 2 of release 2.0). Each fault below is fixed in the specification unless the row says otherwise. No target
+whose row says how, and its review gave F1 (see Revision 2 of release 2.0). The plan of revision 3 for release
+2.1 and its change were reviewed and gave RV3-1 to RV3-7 (see Revision 3 of release 2.1). Release
+2.1 then showed five faults at its ports, R4-1 to R4-5, which revision 4 of release 2.2 mends (see Revision 4 of
+release 2.2). Each fault below is fixed in the specification unless the row says otherwise. No target
 was eased.
 
 Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs of the flow instead.
@@ -139,15 +142,18 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
        clock, and the other domain's logic, still running, could capture a half-cleared value.
      - high
      - Each reset is asserted as well as released through a synchroniser on every clock whose flops it clears.
-       Only bc_full is set at once by the pin, and it drives only the port.
-     - reset_cpu, reset_rc, and recovery and removal at sign-off
+       Only bc_full is set at once by the pin. It drives only the port, and STATUS reads a copy set by the
+       synchronised core reset (R4-5).
+     - reset_cpu, reset_rc, status_reset (listed after reset_core), and recovery and removal at sign-off
    * - S5
      - rc_rst_n could lose the end of a sector that had already been logged as sent, because the sector was
        logged once its last transfer was written into the write buffer.
      - high
-     - A sector is logged only when the synchronised rc-side read pointer has passed its last transfer. On
-       rc_rst_n every sector not yet logged is logged with framing_error and its bank is freed.
-     - reset_rc
+     - A sector is logged only after the read channel has taken its last transfer at the pins. The write buffer
+       counts the transfers taken at the pins and lets the writing end retire a record's END only once the count
+       has reached it (R4-1). On rc_rst_n every sector not yet logged is logged with framing_error and its bank
+       is freed.
+     - reset_rc, tx_stall (listed after reset_rc)
    * - M1
      - With the compare on the LBA's second register, a push sampled at word 0's edge was still in the
        transport register during the compare and reached the table one edge later, so the overlapping sector
@@ -793,16 +799,17 @@ Weaknesses
 * The power at the workload (19.6 mW in release 1.1) comes from an activity without cell delays, so glitch power
   is left out, and no run measured how often each gate is open.
 
-* Revision 3's sweep of cpu_rst_n across word 0 takes the reset synchroniser as resolving at its first edge, so
-  it does not say which edge is C when the first stage resolves late. The bench never runs in scan_mode, so the
-  scan bypass of the fields' reset is not simulated, and the hand mutant that inverts that select is caught only
-  because reset_cpu releases the pin in the same time step as a cpu_clk edge.
+* The sweep of cpu_rst_n across word 0 (``make cpu-reset-sweep``) takes the reset synchroniser as resolving at its
+  first edge, so it does not say which edge is C when the first stage resolves late. The bench never runs in
+  scan_mode, so the scan bypass of the fields' reset is not simulated, and the hand mutant that inverts that select
+  is caught only because reset_cpu releases the pin in the same time step as a cpu_clk edge.
 
-* The two delay flops of revision 3 stay off every scan chain (RV3-7): 22 of about 231,800 stuck-at faults at
-  the ECO netlist's cell pins cannot be detected by scan, and release 2.0's tester patterns do not apply.
+* The two delay flops of the fields' reset stay off every scan chain (RV3-7), so their stuck-at faults and those of
+  the logic from them to the bypass's functional input cannot be detected by scan (22 of about 231,800 at
+  the cell pins of release 2.1's ECO netlist).
 
-* The fields' reset of revision 3 is released through a delay flop's clear arc, which the sign-off's timer
-  leaves out (RV3-5). ``make rev3-release-timing`` times that path in an own session and stands in for it.
+* The fields' reset is released through a delay flop's clear arc, which the sign-off's timer leaves out (RV3-5).
+  ``make fields-release-timing`` times that path in an own session and stands in for it.
 
 Revision 3 of release 2.1
 -------------------------
@@ -813,13 +820,14 @@ the gate-level ECO plan, release 2.0's netlist and the ECO's routed netlist with
 specification and interface note as they stood for revision 2. C is the cpu_clk edge at which the cpu reset
 synchroniser's last stage falls, and edges after it count core_clk cycles, so C+2 and C+4 are cpu_clk edges.
 
-Cases marked as run come from a probe bench of the top on the patched RTL in the four-state simulator
-(``tests/revision3/review/cpu_reset_probe_tb.sv``, ``make rev3-review-probe``). It reads the headers of every
-record from nrz_tx_data and compares them with the FORMAT and BAND_SEQ that the firmware last wrote, cleared in
-the model at C+4. It fails when a word 0 is taken after C+2 and before the CTRL write that follows the reset.
-``make rev3-review-bad-fields`` sees the sweep fail on revision 3 with FORMAT and BAND_SEQ cleared together with
-the register file (record 0's FORMAT, word 0 at C+1). ``make rev3-review-bad-release`` sees the first-cycle run
-fail with their release two cpu_clk edges late (FORMAT written in the first open cycle reads 16'h4D46).
+Cases marked as run come from a probe bench of the top on revision 3's RTL in the four-state simulator
+(``tests/revision3/review/cpu_reset_probe_tb.sv``, which ``make fields-review-probe`` runs on the RTL as built). It
+reads the headers of every record from nrz_tx_data and compares them with the FORMAT and BAND_SEQ that the firmware
+last wrote, cleared in the model at C+4. It fails when a word 0 is taken after C+2 and before the CTRL write that
+follows the reset. ``make fields-review-bad-fields`` sees the sweep fail on revision 3 with FORMAT and BAND_SEQ
+cleared together with the register file (record 0's FORMAT, word 0 at C+1). ``make fields-review-bad-release`` sees
+the first-cycle run fail with their release two cpu_clk edges late (FORMAT written in the first open cycle reads
+16'h4D46).
 
 These cases were worked and hold as the documents give them:
 
@@ -832,8 +840,8 @@ These cases were worked and hold as the documents give them:
   release. CTRL, FORMAT and BAND_SEQ read 0, 16'h4D46 and 0 in the open port after every reset (run, 364
   checks).
 * **cpu_rst_n in mid-sector.** The fall at word 200 completes the sector with its headers, and the next sector
-  waits for the CTRL write (run). bm_wr_ready for word 511 waits one cycle when intake has closed, as for any
-  sector with no word 0 to follow.
+  waits for the CTRL write (run). In revision 3 bm_wr_ready for word 511 waited one cycle when intake had
+  closed, as for any sector with no word 0 to follow, which R4-2 shows to be a fault.
 * **cpu_rst_n in read mode, during a band read and at band done.** Write intake is closed in those modes
   whatever WRITE_ENABLE holds. The band read goes on, and after band done intake_open stays low until the CTRL
   write. A BAND_DONE toggle during the reset is taken as a level when the events rearm, so no IRQ_STATUS bit is
@@ -884,8 +892,9 @@ These cases were worked and hold as the documents give them:
        and is released with the register file's. In metal, two spare flops, an inverter, a mux for scan_mode and
        four buffers to the 24 RESET_B pins, with the two clock gates' reset term moved to the new reset.
      - The probe sweep above and its bad case. The bench's sweep of cpu_rst_n across word 0 (``make
-       rev3-sweep``, 18 points) and its bad case on WRITE_ENABLE's reset changed alone (``make
-       rev3-bench-bad``).
+       cpu-reset-sweep``, 18 points) and the mutants drawn by hand in the changed logic (``make
+       fields-reset-mutants``). The bad case on WRITE_ENABLE's reset changed alone ran on release 2.1 (``make
+       rev3-bench-bad`` at commit 95b9e32).
    * - RV3-2
      - With WRITE_ENABLE at 0 after every cpu reset, a bench or firmware that sends before it writes CTRL waits
        for ever, and the first-cycle bound for bm_wr after a reset with cpu_rst_n no longer holds.
@@ -900,7 +909,7 @@ These cases were worked and hold as the documents give them:
      - Only the functional loads move to the inverter, and the ECO script checks that the scan data input
        stayed on Q.
      - The ECO's routed netlist (net _00011_ above) and the scan shift simulation through every chain of the
-       ECO netlist.
+       ECO netlist. From release 2.2 synthesis builds the CTRL flop's reset value, so the case no longer arises.
    * - RV3-4
      - A fields' reset released two cpu_clk edges after the register port opens loses a write of FORMAT or
        BAND_SEQ accepted in the port's first open cycle.
@@ -921,9 +930,11 @@ These cases were worked and hold as the documents give them:
        The ECO's own timing report should time it once with set and clear arcs enabled, from
        ``u_clock_reset.u_cpu_reset_cpu.stage[2]`` to the RESET_B pins and to the gates, and the run record
        should give its slack.
-     - ``make rev3-release-timing`` times it with the clear arcs on: recovery +10.213 ns and removal
-       +3.955 ns at the slow corner, removal +1.457 ns at the fast one, the gates' enable +9.461 ns setup and
-       +1.702 ns hold at worst. ``make rev3-release-timing-bad`` finds it untimed with the arcs off.
+     - ``make fields-release-timing`` times it with the clear arcs on in every sign-off run, and ``make
+       fields-release-timing-bad`` finds it untimed with the arcs off. On release 2.1's ECO layout (``make
+       rev3-release-timing`` at commit 95b9e32) it gave recovery +10.213 ns and removal +3.955 ns at the slow
+       corner, removal +1.457 ns at the fast one, and the gates' enable +9.461 ns setup and +1.702 ns hold at
+       worst.
    * - RV3-6
      - A cpu_rst_n pulse that the synchroniser takes low at exactly two cpu_clk edges releases the register file
        at C+4, the same edge at which the second delay flop loads 1, so the fields' reset can be a runt on the
@@ -940,11 +951,111 @@ These cases were worked and hold as the documents give them:
      - low
      - The release record and the integration notes state both: two flops, one inverter and one mux input
        without scan coverage, and patterns made again for revision 3.
-     - Documents of release 2.1 (the release record's scan section and the integration notes' chain table).
+     - Documents of release 2.1 (the release record's scan section and the integration notes' chain table), and
+       the specification's section Write intake after a cpu reset. From release 2.2 the two flops are
+       synthesized scan flops that the layout settings keep off the chains, and the floorplan check fails when
+       one of them is missing or stands on a chain.
 
 After the review the ECO netlist's scan shift through all eight chains, its four-state start (``make
-rev3-xprop-sim-placed``) and the sign-off's netlist simulations of the bench passed, and RV3-5 was timed as
-above. Not run in this review: a shift simulation of the ECO netlist, the four-state start and the bench on the ECO
-netlist, the timing of RV3-5, and cpu_rst_n in read mode, during a band read or at band done in the probe (the
-bench's cpu reset run covers a band read through a cpu reset). The probe drives the cpu reset only at the
+rev3-xprop-sim-placed`` at commit 95b9e32) and the sign-off's netlist simulations of the bench passed, and RV3-5 was
+timed as above. Not run in this review: a shift simulation of the ECO netlist, the four-state start and the bench on
+the ECO netlist, the timing of RV3-5, and cpu_rst_n in read mode, during a band read or at band done in the probe
+(the bench's cpu reset run covers a band read through a cpu reset). The probe drives the cpu reset only at the
 default core_clk period and with cpu_clk rising at every other core_clk edge, with ideal synchronisers.
+
+Revision 4 of release 2.2
+-------------------------
+
+Release 2.1 broke rules of the interface note and the specification at its ports in the five cases below, with
+inputs that the documents allow. R4-1 to R4-4 fail in simulation of release 2.1's RTL at core_clk 130 MHz,
+cpu_clk at half rate, rc_clk 40 to 80 MHz and 24 and 16 hazard entries. R4-5 is a metastable capture, which a
+two-state simulation cannot show, and was found in the RTL and the crossing it makes. Revision 4 mends each at
+its cause, wherever the same cause occurs, and is synthesized and laid out anew as release 2.2. Each test below
+is a run of the testbench that fails on release 2.1's RTL. It is listed after an existing run (for example
+``+test=reset_rc,tx_stall``), starts from the state that run left, and also runs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A write sector was logged as sent, and its bank freed, before the read channel had taken its last
+       transfers. The write elastic buffer consumed a record's END mark when its reading end issued the last
+       transfer from the macro, and that transfer still had to pass the issued and captured registers, the
+       four-entry output queue and fmt_nrz_tx's output register, five transfers in all. With nrz_tx_ready held
+       low while 1 to 5 transfers were left, CNT_SECTORS_SENT and WLOG_NEXT advanced, the log entry read 8'h45
+       and the bank took a seventh sector. An rc_rst_n in that window logged the sector 8'h45, with
+       CNT_FRAMING_ERROR and FRAMING_ERROR unchanged, although the read channel never received the record's end.
+       S5's case still failed inside this window.
+     - high
+     - fmt_nrz_tx gives a pulse at each edge where the pins take a transfer. The write buffer counts those
+       takes and publishes to its writing end a done pointer that passes an END only once the count has reached
+       it, so the sector is logged and its bank freed only after the pins take the last transfer, and an
+       rc_rst_n before that logs it 8'h65. The log entry follows within 4 rc_clk plus 24 core_clk cycles, and
+       no cycle count of the write direction grows. 12 rc_clk flops, on the write buffer alone (SENT_AT_TAKE).
+       RTL at 1e91f60.
+     - tx_stall (listed after reset_rc): seven sectors with nrz_tx_ready low, each record stalled with 1 to 6
+       transfers left for 300 core_clk cycles, with nothing logged, counted or freed before the last transfer
+       and the log entry within its bound after it, and a record stopped 3 transfers short and cut by rc_rst_n,
+       logged 8'h65 with CNT_FRAMING_ERROR and FRAMING_ERROR.
+   * - R4-2
+     - bm_wr_ready fell before word 511 was taken whenever no word 0 could follow (no free bank, intake closed
+       by CTRL or a band read pending). For word 511 the ready register took ``pass && (!bm_wr_ready ||
+       first_ok)``, which cannot tell whether word 511 is taken at that edge, so bm_wr_ready was high only at
+       every other edge. A buffer manager that missed word 511 and then offered it only after sampling
+       bm_wr_ready high met it low every time, and the write path hung.
+     - high
+     - While word 511 waits and no word 0 may follow, the next value of bm_wr_ready takes bm_wr_valid from the
+       pin, so bm_wr_ready stays high until word 511 is taken and falls at that edge. bm_wr_valid now reaches
+       the bm_wr_ready register through about two gates, timed within the ``bm_`` input budget. Word 0 is still
+       offered one cycle at a time, so a sector keeps its 515 cycles. RTL at e1542bc.
+     - wr_ready_hold (listed after errors): word 511 withheld at the first edge where it could be taken, with
+       no free bank and with intake closed by CTRL, and a buffer manager that offers it only after sampling
+       bm_wr_ready high, with a monitor that bm_wr_ready stays high to word 511 whatever bm_wr_valid does.
+   * - R4-3
+     - Two events of one kind on consecutive core_clk cycles set no IRQ_STATUS bit at one phase of cpu_clk.
+       ev_retire_empty, ev_push_overflow and ev_framing_error flipped at every event, without the hold-back
+       that the specification gave, and two flips one core cycle apart fell between two cpu_clk edges. Two
+       retires on an empty table or two dropped pushes left their bit clear in 4 of 8 trials, and two write
+       sectors lost to one rc_rst_n left FRAMING_ERROR clear in 2 of 4.
+     - medium
+     - The three toggles change at most every other core cycle. An event in the cycle after a change waits one
+       cycle, and events that meet a waiting one join it. The counters still count every event, and
+       ev_framing_error moves to the free core clock. The other toggles' events are at least two core cycles
+       apart. RTL at c2ac50c.
+     - irq_pairs (listed after framing): two retires on an empty table and two pushes on a full one at
+       consecutive core_clk edges, at both phases of cpu_clk, and two write sectors lost to one rc_rst_n at
+       four points.
+   * - R4-4
+     - CTRL.BAND_READ could not be written 0, and a write of 1 at the cpu_clk edge of band done's clear left it
+       at 1 in write mode with no band read. A CTRL write only set the bit and won over the clear at that edge,
+       and fmt_mode_ctrl armed only on seeing the bit at 0. CTRL written 32'h1 during a band read then read
+       32'h3, and a core reset left the block in read mode, polling a done descriptor 0 with intake closed. A
+       write of 32'h3 acknowledged 3 or 4 core_clk edges after the band's last bm_rd word left CTRL 32'h3 and
+       STATUS 32'h2 for good.
+     - high
+     - A CTRL write writes BAND_READ as given, band done's clear wins over a write at its edge, and the mode
+       control arms only on BAND_READ at 0 in write mode since the last band read started. A write of 1
+       acknowledged at or before the clearing edge is absorbed, and a later one starts the next band read.
+       RTL at c3f4389.
+     - band_ctrl (listed after regs): a CTRL write of 32'h3 acknowledged from 4 core_clk edges before to 12
+       after the band's last bm_rd word, absorbed or starting the next band read and absorbed ones first, and
+       CTRL written 32'h1 during a band read, read back, then a core reset that leaves write mode with intake
+       open.
+   * - R4-5
+     - bc_full, set at once by the core_rst_n pin, also drove STATUS bit 2, which loads reg_rdata on cpu_clk.
+       The pin is asynchronous to cpu_clk, so reg_rdata[2] could go metastable at the port. The timer leaves
+       the set arc out, and the sign-off's crossing waiver said that the register drove only the port, so no
+       check bounded the path. S4 closed on the same sentence.
+     - medium
+     - The hazard tracker keeps a copy of the full flag with the same next value, set by the synchronised core
+       reset like every other core flop, and STATUS reads the copy. bc_full drives only the port, so the
+       waiver's reason holds. RTL at 4c1bc7e.
+     - status_reset (listed after reset_core): core_rst_n falls 1 ns after the core_clk edge before the one that
+       loads a STATUS read, and BC_FULL must read 0 there while the bc_full port is already high, and 1 later
+       in the reset.
