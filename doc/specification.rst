@@ -28,13 +28,15 @@ fmt_clock_reset     all              Test clock muxes, reset synchronisers with 
                                      the header fields' reset
 fmt_regs            cpu_clk          Register port, control and status, descriptor access, interrupt
 fmt_wr_ingress      core_clk         bm_wr port registers, word count, LBA stages towards the lookup
-fmt_hazard          core_clk         Pending band-cache writes, one-cycle range lookup, stall, bc_full
+fmt_hazard          core_clk         Pending band-cache writes, one-cycle range lookup, stall, bc_full and its
+                                     copy for STATUS
 fmt_framer          core_clk         Header words, CRC on intake, staging into a bank
 fmt_tx_sequencer    core_clk         Drains staged banks in intake order, write log of sent sectors
 fmt_crc64           core_clk         CRC-32 over 64 bits a cycle (one in the framer, one in the checker)
 fmt_wr_gearbox      core_clk         64 to 16 bits into the write elastic buffer, START marks
-fmt_elastic         core_clk, rc_clk Two-port macro, Gray pointers, mark queue, synchronisers (two instances)
-fmt_nrz_tx          rc_clk           NRZ write port registers, nrz_tx_start
+fmt_elastic         core_clk, rc_clk Two-port macro, Gray pointers, mark queue, synchronisers (two instances),
+                                     the count of transfers taken at the pins in the write instance
+fmt_nrz_tx          rc_clk           NRZ write port registers, nrz_tx_start, the pulse of each transfer taken
 fmt_nrz_rx          rc_clk           NRZ read port registers, record count, START and END marks, nrz_rx_ready
 fmt_rd_gearbox      core_clk         16 to 64 bits out of the read elastic buffer
 fmt_checker         core_clk         Tag and seed recovery, CRC, descriptor compare, verdict, bm_vd port, the
