@@ -52,14 +52,14 @@
       "+test=rate40",
       "+test=hazard",
       "+test=reorder",
-      "+test=framing",
+      "+test=framing,irq_pairs",
       "+test=overflow",
-      "+test=regs",
-      "+test=reset_core",
-      "+test=reset_rc",
+      "+test=regs,band_ctrl",
+      "+test=reset_core,status_reset",
+      "+test=reset_rc,tx_stall",
       "+test=reset_cpu",
       "+test=reset_all",
-      "+test=errors"
+      "+test=errors,wr_ready_hold"
     ]
   },
   "spec": "doc/specification.rst",

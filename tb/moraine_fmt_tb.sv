@@ -8,6 +8,12 @@ module moraine_fmt_tb;
 
   bit main_ready = 1'b0;
   string test_name = "workload";
+  // A run may list further tests after its first (+test=framing,irq_pairs). Each of them starts from the state
+  // that the test before it left.
+  string test_list[$];
+  int test_list_next = 1;
+  string listed_test = "";
+  event listed_test_changed;
   real core_period = 8.51;
   real rc_period = 12.5;
   real watchdog_ns = 2.5e6;
@@ -394,12 +400,41 @@ module moraine_fmt_tb;
   bit write_busy = 1'b0;
   int write_taken = 0;
 
+  // Word of the next sector that the buffer manager withholds, and how it offers that word afterwards
+  int write_hold_word = -1;
+  bit write_hold_lazy = 1'b0;
+  longint write_withheld_edge = -1;
+
   task automatic queue_sector(logic [47:0] lba, logic [31:0] tag, longint start_edge = 0);
     write_request_t request;
     request.lba = lba;
     request.tag = tag;
     request.start_edge = start_edge;
     write_queue.push_back(request);
+  endtask
+
+  // The buffer manager leaves bm_wr_valid low at the first edge at which the word could be taken. It then offers
+  // the word until it is taken or, as a lazy one, only in the cycle after each edge that samples bm_wr_ready
+  // high with bm_wr_valid low. Both may drop bm_wr_valid while bm_wr_ready is low.
+  task automatic offer_withheld_word(logic [31:0] tag, int word);
+    bit offered;
+    bm_wr_valid_drive = 1'b0;
+    bm_wr_data_drive = data_word(tag, word);
+    do
+      @(posedge core_clk);
+    while (!(bm_wr_ready === 1'b1 || write_abort));
+    write_withheld_edge = core_edge;
+    offered = 1'b0;
+    while (!write_abort) begin
+      if (write_hold_lazy)
+        bm_wr_valid_drive = !offered && bm_wr_ready === 1'b1;
+      else
+        bm_wr_valid_drive = 1'b1;
+      offered = bm_wr_valid_drive;
+      @(posedge core_clk);
+      if (offered && bm_wr_ready === 1'b1 && core_rst_n === 1'b1)
+        return;
+    end
   endtask
 
   // The loop runs at a rising edge, so the next word 0 follows word 511 at once.
@@ -421,6 +456,13 @@ module moraine_fmt_tb;
       write_active_lba = request.lba;
       word = 0;
       while (word < WORDS_PER_SECTOR && !write_abort) begin
+        if (word == write_hold_word) begin
+          write_hold_word = -1;
+          offer_withheld_word(request.tag, word);
+          if (!write_abort)
+            word++;
+          continue;
+        end
         bm_wr_valid_drive = 1'b1;
         bm_wr_data_drive = data_word(request.tag, word);
         bm_wr_lba_drive = (word == 0) ? request.lba : {16'($urandom), $urandom};
@@ -571,6 +613,7 @@ module moraine_fmt_tb;
   logic [8:0] irq_expected = '0;
   logic [8:0] irq_possible = '0;
   int band_done_count = 0;
+  int band_done_at_core_reset = 0;
   int lost_reported = 0;
 
   longint tx_start_edges[$];
@@ -705,6 +748,8 @@ module moraine_fmt_tb;
     end
   endfunction
 
+  bit write_drop_reported = 1'b0;   // one report of a dropped bm_wr_ready a sector
+
   function automatic void sample_write_port();
     if (core_rst_n !== 1'b1) begin
       if (write_word != 0 && sectors.size() > 0)
@@ -712,8 +757,15 @@ module moraine_fmt_tb;
       write_word = 0;
       return;
     end
-    if (bm_wr_valid === 1'b1 && write_word >= 2 && bm_wr_ready !== 1'b1)
-      fail($sformatf("bm_wr_ready dropped at word %0d inside a sector", write_word));
+    // once the lookup has passed, bm_wr_ready stays high to word 511 whatever bm_wr_valid does
+    if (write_word >= 2 && bm_wr_ready !== 1'b1 && !write_drop_reported) begin
+      write_drop_reported = 1'b1;
+      if (bm_wr_valid === 1'b1)
+        fail($sformatf("bm_wr_ready dropped at word %0d inside a sector", write_word));
+      else
+        fail($sformatf("bm_wr_ready low at core_clk edge %0d with word %0d of sector %0h withheld",
+                       core_edge, write_word, sectors[$].lba));
+    end
     // a sector that no entry covers must not wait past its lookup
     if (write_word == 1 && sectors.size() > 0 && sectors[$].hazard == HAZARD_NONE &&
         core_edge == sectors[$].first_edge + 5)
@@ -722,9 +774,10 @@ module moraine_fmt_tb;
       return;
     if (core_open_edges < 4)
       fail($sformatf("bm_wr took a word at edge %0d after core reset (not before 4)", core_open_edges));
-    if (write_word == 0)
+    if (write_word == 0) begin
       start_sector();
-    else if (write_word == 1)
+      write_drop_reported = 1'b0;
+    end else if (write_word == 1)
       check_second_word();
     write_word++;
     if (write_word == WORDS_PER_SECTOR) begin
@@ -824,6 +877,7 @@ module moraine_fmt_tb;
   logic [7:0] release_held_status;
   logic release_held_last;
   bit band_done_pending = 1'b0;
+  bit read_hold_last = 1'b0;   // the buffer manager holds back the last word of each sector
 
   function automatic void sample_read_port();
     logic [7:0] status;
@@ -876,6 +930,8 @@ module moraine_fmt_tb;
     end
     expect_equal($sformatf("bm_rd_last at word %0d", release_word), bm_rd_last, release_word == WORDS_PER_SECTOR - 1);
     release_word++;
+    if (read_hold_last && release_word == WORDS_PER_SECTOR - 1)
+      bm_rd_ready_drive = 1'b0;
     if (release_word == WORDS_PER_SECTOR) begin
       release_word = 0;
       release_last_edges.push_back(core_edge);
@@ -1288,6 +1344,9 @@ module moraine_fmt_tb;
   int register_limit_override = 0;
   longint register_ack_edge = 0;
   longint register_request_edge = 0;
+  // core_clk edge at which reg_ack rose, which performs the access, and its time
+  longint register_ack_core_edge = 0;
+  real register_ack_time = 0.0;
 
   task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] write_data,
                                  output logic [31:0] read_data, output bit acknowledged);
@@ -1327,6 +1386,8 @@ module moraine_fmt_tb;
       end
     end
     register_ack_edge = cpu_edge;
+    register_ack_core_edge = core_edge - 2;
+    register_ack_time = $realtime - 2.0 * core_period;
     if (write && acknowledged && address[7:2] == ADDRESS_CTRL[7:2] && write_data[CTRL_WRITE_ENABLE]) begin
       intake_closed = 1'b0;
       intake_write_edge = core_edge;
@@ -1804,6 +1865,7 @@ module moraine_fmt_tb;
       if (reads[id].state < READ_RELEASED)
         reads[id].state = READ_DROPPED;
     core_reset_count++;
+    band_done_at_core_reset = band_done_count;
   endfunction
 
   // An rc reset cuts the record on nrz_tx and closes the read record in flight.
@@ -4513,13 +4575,730 @@ module moraine_fmt_tb;
                    cpu_sweep_points, cpu_sweep_fillers));
   endtask
 
+  // LISTED TESTS
+
+  // Work beside a listed test's own steps runs in the side processes at the end of the module
+  event log_poll_start;
+  bit log_poll_busy = 1'b0;
+  logic [31:0] log_poll_entry;
+  string log_poll_what;
+  event side_access_start;
+  bit side_access_busy = 1'b0;
+  bit side_access_write;
+  logic [7:0] side_access_address;
+  logic [31:0] side_access_wdata;
+  logic [31:0] side_access_result;
+  longint side_access_edge;   // a cpu_clk edge
+
+  task automatic start_side_access(bit write, logic [7:0] address, logic [31:0] data, longint start_edge);
+    side_access_write = write;
+    side_access_address = address;
+    side_access_wdata = data;
+    side_access_edge = start_edge;
+    side_access_busy = 1'b1;
+    ->side_access_start;
+  endtask
+
+  // A listed test starts the block itself when it runs alone. After another test it waits until the write path
+  // has drained, and the watchdog gives it time of its own.
+  task automatic listed_start(string name, real length_ns);
+    watchdog_ns = watchdog_ns + length_ns;
+    if (test_list[0] == name) begin
+      start_block(1'b0);
+      return;
+    end
+    wait_until_sent(300);
+    bm_rd_ready_drive = 1'b1;
+    nrz_tx_ready_drive = 1'b1;
+    core_cycles(40);
+  endtask
+
+  // Next write-log entry after n more, from 128 to 255 and round again
+  function automatic logic [31:0] write_log_after(logic [31:0] entry, int count);
+    return 32'(WRITE_LOG_FIRST + (int'(entry) - WRITE_LOG_FIRST + count) % 128);
+  endfunction
+
+  task automatic expect_log_entry(logic [31:0] entry, logic [7:0] status, int sector, string what);
+    logic [63:0] value;
+    descriptor_read(int'(entry), value);
+    expect_equal($sformatf("%s: write log entry %0d", what, entry), value,
+                 {status, sectors[sector].header1[39:32], sectors[sector].lba});
+  endtask
+
+  // Retires every entry of the hazard table at consecutive edges.
+  task automatic drain_hazard_table();
+    int entries;
+    entries = hazard_table.size();
+    if (entries == 0)
+      return;
+    bc_retire_drive = 1'b1;
+    core_cycles(entries);
+    bc_retire_drive = 1'b0;
+    core_cycles(8);
+    expect_equal("hazard table of the bench model after the drain", hazard_table.size(), 0);
+  endtask
+
+  // TX STALL
+
+  // The bound from the read channel's taking of a record's last transfer to its log entry
+  function automatic real log_bound_ns();
+    return 4.0 * rc_period + 24.0 * core_period;
+  endfunction
+
+  real stall_last_time = -1.0;     // rc_clk edge that took the record's last transfer
+  longint stall_last_core_edge = 0;  // the first core_clk edge after it
+
+  // The read channel takes transfers until the record that starts next has `left` of its transfers left, then
+  // lowers nrz_tx_ready.
+  task automatic take_record_until(int left, int timeout_us);
+    int taken;
+    real limit;
+    taken = -1;
+    limit = $realtime + timeout_us * 1000.0;
+    nrz_tx_ready_drive = 1'b1;
+    while ($realtime < limit) begin
+      @(posedge rc_clk);
+      if (nrz_tx_valid === 1'b1 && nrz_tx_ready === 1'b1) begin
+        if (nrz_tx_start === 1'b1)
+          taken = 0;
+        if (taken >= 0)
+          taken++;
+        if (taken == TRANSFERS_PER_RECORD - left) begin
+          nrz_tx_ready_drive = 1'b0;
+          return;
+        end
+      end
+    end
+    fail($sformatf("no record reached %0d transfers left within %0d us", left, timeout_us));
+  endtask
+
+  // Lets the stalled record's last transfers go and notes the edge that takes the last one.
+  task automatic release_stall(int left);
+    int taken;
+    stall_last_time = -1.0;
+    taken = 0;
+    nrz_tx_ready_drive = 1'b1;
+    while (taken < left) begin
+      @(posedge rc_clk);
+      if (nrz_tx_valid === 1'b1 && nrz_tx_ready === 1'b1)
+        taken++;
+    end
+    stall_last_time = $realtime;
+    stall_last_core_edge = core_edge;
+  endtask
+
+  // Reads WLOG_NEXT back to back from the release of a stall until it advances. A read loaded at or before the
+  // edge that took the last transfer must show the old entry, and one loaded a core_clk cycle after the bound
+  // the new one.
+  task automatic poll_log_bound(logic [31:0] entry_before, string what);
+    logic [31:0] data;
+    for (int reads_made = 0; reads_made < 80; reads_made++) begin
+      register_read(ADDRESS_WLOG_NEXT, data);
+      if (data === write_log_after(entry_before, 1)) begin
+        if (stall_last_time < 0.0 || register_ack_time <= stall_last_time)
+          fail($sformatf({"%s: WLOG_NEXT advanced in a read loaded at %0.1f ns, before the read channel took the ",
+                          "record's last transfer"}, what, register_ack_time));
+        else
+          note($sformatf("%s: WLOG_NEXT advanced in a read loaded %0.1f ns after the last transfer (bound %0.1f ns)",
+                         what, register_ack_time - stall_last_time, log_bound_ns()));
+        return;
+      end
+      expect_equal($sformatf("%s: WLOG_NEXT before the log entry", what), data, entry_before);
+      if (stall_last_time >= 0.0 && register_ack_time - core_period >= stall_last_time + log_bound_ns()) begin
+        fail($sformatf({"%s: WLOG_NEXT still %0h in a read loaded %0.1f ns after the read channel took the record's ",
+                        "last transfer (bound %0.1f ns)"}, what, data, register_ack_time - stall_last_time,
+                       log_bound_ns()));
+        return;
+      end
+    end
+    fail($sformatf("%s: WLOG_NEXT never advanced", what));
+  endtask
+
+  // Case A: seven sectors with nrz_tx_ready low, so six fill the banks and the seventh waits. Each record stalls
+  // in turn with k transfers left (k = 1 to 6) for 300 core_clk cycles. Nothing may be logged, counted or freed
+  // before the read channel takes the last transfer.
+  task automatic tx_stall_case_a();
+    logic [31:0] sent_before;
+    logic [31:0] entry_before;
+    logic [31:0] data;
+    int first;
+    int taken_before;
+    int head;
+    string what;
+    register_read(ADDRESS_CNT_SECTORS_SENT, sent_before);
+    register_read(ADDRESS_WLOG_NEXT, entry_before);
+    nrz_tx_ready_drive = 1'b0;
+    first = sectors.size();
+    taken_before = write_taken;
+    for (int sector = 0; sector < 7; sector++)
+      queue_sector(48'h0000_B000 + 48'(sector), $urandom);
+    wait_sector_taken(taken_before + 6, 60);
+    take_record_until(1, 60);
+    for (int left = 1; left <= 6; left++) begin
+      head = first + left - 1;
+      what = $sformatf("record of sector %0h stalled with %0d transfer%s left", sectors[head].lba, left,
+                       (left == 1) ? "" : "s");
+      core_cycles(300);
+      register_read(ADDRESS_CNT_SECTORS_SENT, data);
+      expect_equal($sformatf("%s: CNT_SECTORS_SENT", what), data, sent_before + 32'(left - 1));
+      register_read(ADDRESS_WLOG_NEXT, data);
+      expect_equal($sformatf("%s: WLOG_NEXT", what), data, write_log_after(entry_before, left - 1));
+      register_read(ADDRESS_STATUS, data);
+      expect_equal($sformatf("%s: STATUS.WRITE_IDLE", what), data[STATUS_WRITE_IDLE], 1'b0);
+      // the stalled record's bank and the staged ones, the seventh sector's from the second stall on
+      expect_equal($sformatf("%s: STATUS banks in use", what), data[6:4], (left <= 2) ? 6 : 8 - left);
+      if (left == 1)
+        expect_equal($sformatf("%s: sectors taken with six banks staged", what), write_taken, taken_before + 6);
+      log_poll_entry = write_log_after(entry_before, left - 1);
+      log_poll_what = what;
+      log_poll_busy = 1'b1;
+      ->log_poll_start;
+      release_stall(left);
+      if (left < 6)
+        take_record_until(left + 1, 60);
+      wait (!log_poll_busy);
+      if (sectors[head].state != SECTOR_SENT)
+        fail($sformatf("%s: the record did not complete after the stall", what));
+      if (left == 1) begin
+        wait_sector_taken(taken_before + 7, 20);
+        if (sectors.size() > first + 6 && sectors[first + 6].first_edge < stall_last_core_edge)
+          fail($sformatf("%s: the seventh sector's word 0 was taken %0d core_clk edges before its bank was free",
+                         what, stall_last_core_edge - sectors[first + 6].first_edge));
+      end
+      register_read(ADDRESS_CNT_SECTORS_SENT, data);
+      expect_equal($sformatf("%s: CNT_SECTORS_SENT after the last transfer", what), data, sent_before + 32'(left));
+    end
+    nrz_tx_ready_drive = 1'b1;
+    wait_until_sent(60);
+    for (int sector = 0; sector < 7; sector++)
+      expect_log_entry(write_log_after(entry_before, sector), DESC_VALID | DESC_DONE | DESC_WRITE_LOG, first + sector,
+                       "stalled records");
+  endtask
+
+  // Case B: the read channel stops with 3 transfers left, and rc_rst_n falls 200 core_clk cycles later. The
+  // sector is lost, since the read channel never took its end.
+  task automatic tx_stall_case_b();
+    logic [31:0] sent_before;
+    logic [31:0] framing_before;
+    logic [31:0] entry_before;
+    logic [31:0] data;
+    int sector;
+    string what;
+    check_interrupts();
+    register_read(ADDRESS_CNT_SECTORS_SENT, sent_before);
+    register_read(ADDRESS_CNT_FRAMING_ERROR, framing_before);
+    register_read(ADDRESS_WLOG_NEXT, entry_before);
+    sector = sectors.size();
+    queue_sector(48'h0000_B100, $urandom);
+    take_record_until(3, 60);
+    what = "record stopped with 3 transfers left and cut by rc_rst_n";
+    core_cycles(200);
+    rc_reset_pulse(0);
+    nrz_tx_ready_drive = 1'b1;
+    core_cycles(300);
+    register_expect(ADDRESS_WLOG_NEXT, write_log_after(entry_before, 1), $sformatf("%s: WLOG_NEXT", what));
+    expect_log_entry(entry_before, DESC_VALID | DESC_DONE | DESC_FRAMING_ERROR | DESC_WRITE_LOG, sector, what);
+    register_expect(ADDRESS_CNT_SECTORS_SENT, sent_before, $sformatf("%s: CNT_SECTORS_SENT", what));
+    register_expect(ADDRESS_CNT_FRAMING_ERROR, framing_before + 1, $sformatf("%s: CNT_FRAMING_ERROR", what));
+    register_read(ADDRESS_IRQ_STATUS, data);
+    expect_equal($sformatf("%s: IRQ_STATUS.FRAMING_ERROR", what), data[IRQ_FRAMING_ERROR], 1'b1);
+    check_interrupts();
+  endtask
+
+  task automatic test_tx_stall();
+    listed_start("tx_stall", 600.0e3);
+    tx_stall_case_a();
+    tx_stall_case_b();
+    check_counters();
+    check_interrupts();
+  endtask
+
+  // WRITE READY HOLD
+
+  // Waits until the withheld word has been taken, and lets a lazy buffer manager go after 400 cycles.
+  task automatic wait_withheld_word(int taken_before, string what);
+    int waited;
+    waited = 0;
+    while ((write_taken < taken_before + 1 || write_withheld_edge < sectors[$].first_edge) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("%s: the sector never reached its word 511", what));
+      return;
+    end
+    waited = 0;
+    while (write_word != 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (write_word != 0) begin
+      fail($sformatf({"%s: word 511 of sector %0h not taken within 400 core_clk cycles of the edge at which it ",
+                      "could first be taken"}, what, sectors[$].lba));
+      write_hold_lazy = 1'b0;
+      while (write_word != 0)
+        @(posedge core_clk);
+    end else
+      note($sformatf("%s: word 511 taken at edge E+%0d, E being the first edge at which it could be", what,
+                     sectors[$].last_edge - write_withheld_edge));
+  endtask
+
+  task automatic test_wr_ready_hold();
+    int taken_before;
+    string what;
+    listed_start("wr_ready_hold", 500.0e3);
+    write_expect_gapless = 1'b0;
+
+    // five sectors staged and the sixth in the last free bank, its word 511 withheld for one edge
+    nrz_tx_ready_drive = 1'b0;
+    taken_before = write_taken;
+    for (int sector = 0; sector < 5; sector++)
+      queue_sector(48'h0000_C000 + 48'(sector), $urandom);
+    wait_sector_taken(taken_before + 5, 40);
+    what = "no free bank after the sector";
+    write_hold_word = WORDS_PER_SECTOR - 1;
+    write_hold_lazy = 1'b0;
+    queue_sector(48'h0000_C005, $urandom);
+    wait_withheld_word(taken_before + 5, what);
+    if (sectors[$].last_edge != write_withheld_edge + 1)
+      fail($sformatf("%s: word 511 offered again at the edge after it was withheld was taken %0d edges later", what,
+                     sectors[$].last_edge - write_withheld_edge));
+
+    // one record leaves, and the seventh sector takes the freed bank with a lazy buffer manager
+    what = "no free bank after the sector, lazy buffer manager";
+    write_hold_word = WORDS_PER_SECTOR - 1;
+    write_hold_lazy = 1'b1;
+    queue_sector(48'h0000_C006, $urandom);
+    take_record_until(0, 60);
+    wait_withheld_word(taken_before + 6, what);
+    nrz_tx_ready_drive = 1'b1;
+    wait_until_sent(250);
+
+    // intake closed by CTRL during the sector, with free banks
+    what = "CTRL.WRITE_ENABLE written 0 during the sector, lazy buffer manager";
+    taken_before = write_taken;
+    write_hold_word = WORDS_PER_SECTOR - 1;
+    write_hold_lazy = 1'b1;
+    queue_sector(48'h0000_C007, $urandom);
+    while (!(write_taken > taken_before && write_word >= 100))
+      @(posedge core_clk);
+    register_write(ADDRESS_CTRL, 32'h0);
+    wait_withheld_word(taken_before, what);
+    queue_sector(48'h0000_C008, $urandom);
+    core_cycles(100);
+    expect_equal($sformatf("%s: sectors taken while WRITE_ENABLE is 0", what), write_taken, taken_before + 1);
+    register_write(ADDRESS_CTRL, 32'h1);
+    wait_sector_taken(taken_before + 2, 10);
+    write_hold_lazy = 1'b0;
+    write_expect_gapless = 1'b1;
+    wait_until_sent(120);
+    check_last_write_log();
+    check_counters();
+    check_interrupts();
+  endtask
+
+  // IRQ PAIRS
+
+  // Two events of one kind at consecutive core_clk edges, k and k + 1, with k on either phase of cpu_clk. Each
+  // trial clears IRQ_STATUS first and reads it 30 cycles after the pair.
+  task automatic irq_pair_trials(int bit_index, string what);
+    logic [31:0] data;
+    for (int trial = 0; trial < 8; trial++) begin
+      register_write(ADDRESS_IRQ_STATUS, 32'h1FF);
+      irq_expected = '0;
+      irq_possible = '0;
+      @(posedge cpu_clk);
+      if (trial % 2 == 1)
+        @(posedge core_clk);
+      if (bit_index == IRQ_RETIRE_EMPTY)
+        bc_retire_drive = 1'b1;
+      else begin
+        bc_push_drive = 1'b1;
+        bc_start_lba_drive = 48'h0000_D100 + 48'(trial);
+        bc_count_drive = 8'd1;
+      end
+      core_cycles(2);
+      bc_retire_drive = 1'b0;
+      bc_push_drive = 1'b0;
+      core_cycles(30);
+      register_read(ADDRESS_IRQ_STATUS, data);
+      expect_equal($sformatf("IRQ_STATUS bit %0d after %s at core_clk edges k and k+1, k %s (trial %0d)",
+                             bit_index, what, (trial % 2 == 0) ? "between cpu_clk edges" : "on a cpu_clk edge",
+                             trial),
+                   data[bit_index], 1'b1);
+    end
+    register_write(ADDRESS_IRQ_STATUS, 32'h1FF);
+    irq_expected = '0;
+    irq_possible = '0;
+  endtask
+
+  // Case B: two sectors back to back, and rc_rst_n low while the first record has 1,900 to 2,050 of its
+  // transfers taken, so that it and the next record, already in the write elastic buffer, are lost. The pin
+  // falls 2 ns after a cpu_clk edge at even points and one core_clk cycle later at odd ones.
+  task automatic irq_lost_pairs();
+    logic [31:0] framing_before;
+    logic [31:0] sent_before;
+    logic [31:0] entry_before;
+    logic [31:0] data;
+    int first;
+    int transfers;
+    string what;
+    check_interrupts();
+    for (int point = 0; point < 4; point++) begin
+      transfers = 1900 + 40 * point;
+      what = $sformatf("rc_rst_n at transfer %0d of a record, %s", transfers,
+                       (point % 2 == 0) ? "2 ns after a cpu_clk edge" : "2 ns after a core_clk edge between them");
+      register_read(ADDRESS_CNT_FRAMING_ERROR, framing_before);
+      register_read(ADDRESS_CNT_SECTORS_SENT, sent_before);
+      register_read(ADDRESS_WLOG_NEXT, entry_before);
+      first = sectors.size();
+      queue_sector(48'h0000_D200 + 48'(2 * point), $urandom);
+      queue_sector(48'h0000_D201 + 48'(2 * point), $urandom);
+      wait_record_transfer(transfers, 80);
+      @(posedge cpu_clk);
+      if (point % 2 == 1)
+        @(posedge core_clk);
+      #(2.0);
+      rc_rst_n = 1'b0;
+      note_rc_reset();
+      // the second record has entered the write elastic buffer, so it is lost with the first
+      sectors[first + 1].state = SECTOR_LOST;
+      #(400.0);
+      rc_rst_n = 1'b1;
+      core_cycles(300);
+      register_expect(ADDRESS_CNT_FRAMING_ERROR, framing_before + 2, $sformatf("%s: CNT_FRAMING_ERROR", what));
+      register_expect(ADDRESS_CNT_SECTORS_SENT, sent_before, $sformatf("%s: CNT_SECTORS_SENT", what));
+      register_read(ADDRESS_IRQ_STATUS, data);
+      expect_equal($sformatf("%s: IRQ_STATUS.FRAMING_ERROR after two lost sectors", what), data[IRQ_FRAMING_ERROR],
+                   1'b1);
+      register_expect(ADDRESS_WLOG_NEXT, write_log_after(entry_before, 2), $sformatf("%s: WLOG_NEXT", what));
+      for (int sector = 0; sector < 2; sector++)
+        expect_log_entry(write_log_after(entry_before, sector), DESC_VALID | DESC_DONE | DESC_FRAMING_ERROR |
+                         DESC_WRITE_LOG, first + sector, what);
+      check_interrupts();
+    end
+    queue_sector(48'h0000_D300, $urandom);
+    wait_until_sent(60);
+  endtask
+
+  task automatic test_irq_pairs();
+    listed_start("irq_pairs", 500.0e3);
+    check_interrupts();
+    drain_hazard_table();
+
+    // retires on an empty table
+    irq_pair_trials(IRQ_RETIRE_EMPTY, "two retires on an empty hazard table");
+
+    // pushes on a full table, from a band cache that ignores bc_full
+    push_while_full_allowed = 1'b1;
+    bc_push_drive = 1'b1;
+    bc_count_drive = 8'd0;
+    for (int entry = 0; entry < hazard_capacity; entry++) begin
+      bc_start_lba_drive = 48'h0000_D000 + 48'(entry);
+      @(posedge core_clk);
+    end
+    bc_push_drive = 1'b0;
+    core_cycles(8);
+    expect_equal("hazard table of the bench model filled", hazard_table.size(), hazard_capacity);
+    irq_pair_trials(IRQ_PUSH_OVERFLOW, "two pushes on a full hazard table");
+    push_while_full_allowed = 1'b0;
+    drain_hazard_table();
+    expect_bc_full(1'b0, "after the table was drained");
+
+    irq_lost_pairs();
+    check_last_write_log();
+    check_counters();
+    check_interrupts();
+  endtask
+
+  // BAND CTRL
+
+  longint band_ctrl_latency = 0;   // core_clk edges from a CTRL write's start to the edge of its reg_ack
+
+  // Waits until the block is in read mode, for a band read that the firmware did not request itself.
+  task automatic expect_band_read_started(string what, output bit started);
+    logic [31:0] data;
+    real limit;
+    limit = $realtime + 10000.0;
+    started = 1'b0;
+    while ($realtime < limit) begin
+      register_read(ADDRESS_STATUS, data);
+      if (data[STATUS_READ_MODE]) begin
+        irq_expected[IRQ_READ_READY] = 1'b1;
+        started = 1'b1;
+        return;
+      end
+      cpu_cycles(20);
+    end
+    register_read(ADDRESS_CTRL, data);
+    fail($sformatf("%s: CTRL reads %0h in write mode and no band read started within 10 us", what, data));
+  endtask
+
+  // Case B: each band is one record, the next band's descriptor is written during it, and its last bm_rd word
+  // waits with bm_rd_ready low. bm_rd_ready rises so that a CTRL write of 32'h3 is acknowledged d core_clk
+  // edges after the edge that takes that word, for d = -4 to 12. The write is either absorbed by band done's
+  // clear (CTRL reads 32'h1 in write mode) or starts the next band read, and absorbed writes come before the
+  // others.
+  task automatic band_ctrl_spacing();
+    read_record_t band[$];
+    logic [31:0] data;
+    bit started;
+    bit outcome_started [int];
+    longint base;
+    longint ack_edge;
+    longint spacing;
+    int first;
+    int bands_before;
+    int releases_before;
+    string what;
+
+    // the latency of a CTRL write from a cpu_clk edge
+    @(posedge cpu_clk);
+    base = core_edge + 2;
+    start_side_access(1'b1, ADDRESS_CTRL, 32'h1, base);
+    wait (!side_access_busy);
+    band_ctrl_latency = register_ack_core_edge - base;
+    note($sformatf("CTRL write acknowledged %0d core_clk edges after its start", band_ctrl_latency));
+
+    first = reads.size();
+    band.push_back(new_read(48'h0000_0E00));
+    prepare_band(band);
+    read_hold_last = 1'b1;
+    request_band_read();
+    wait_read_mode(60);
+    for (int offset = -4; offset <= 12; offset++) begin
+      band.delete();
+      band.push_back(new_read(48'h0000_0E01 + 48'(offset + 4)));
+      prepare_band(band);
+      bands_before = band_done_count;
+      what = $sformatf("CTRL write of 32'h3 acknowledged %0d core_clk edges after the band's last bm_rd word",
+                       offset);
+
+      // the band's last word waits
+      while (!(release_word == WORDS_PER_SECTOR - 1 && bm_rd_valid === 1'b1 && bm_rd_ready === 1'b0))
+        @(posedge core_clk);
+      @(posedge cpu_clk);
+      ack_edge = core_edge + band_ctrl_latency + 24;
+      rx_ready_must_be_low = 1'b0;
+      releases_before = release_last_edges.size();
+      start_side_access(1'b1, ADDRESS_CTRL, 32'h3, ack_edge - band_ctrl_latency);
+      while (core_edge != ack_edge - offset - 1)
+        @(posedge core_clk);
+      bm_rd_ready_drive = 1'b1;
+      wait (!side_access_busy);
+      while (release_last_edges.size() == releases_before)
+        @(posedge core_clk);
+      @(negedge core_clk);
+      if (offset < 12)
+        read_hold_last = 1'b1;
+      else
+        read_hold_last = 1'b0;
+      spacing = register_ack_core_edge - release_last_edges[$];
+      if (spacing != offset)
+        fail($sformatf("%s: acknowledged %0d edges after it instead", what, spacing));
+      if (band_done_count != bands_before + 1)
+        fail($sformatf("%s: the band did not end with its last word", what));
+
+      // absorbed, or the next band read
+      core_cycles(60);
+      register_read(ADDRESS_CTRL, data);
+      if (!data[CTRL_BAND_READ]) begin
+        expect_equal($sformatf("%s: CTRL after the write was absorbed", what), data, 32'h1);
+        register_read(ADDRESS_STATUS, data);
+        expect_equal($sformatf("%s: STATUS.READ_MODE after the write was absorbed", what), data[STATUS_READ_MODE],
+                     1'b0);
+        outcome_started[offset] = 1'b0;
+        request_band_read();
+        wait_read_mode(60);
+      end else begin
+        expect_band_read_started(what, started);
+        outcome_started[offset] = 1'b1;
+        if (!started) begin
+          band_ctrl_recover();
+          return;
+        end
+      end
+      note($sformatf("%s: %s", what, outcome_started[offset] ? "the next band read started" : "absorbed"));
+    end
+    wait_band_done(bands_before + 1, 100);
+    check_band_finished(read_next_index);
+    for (int offset = -3; offset <= 12; offset++)
+      if (outcome_started[offset - 1] && !outcome_started[offset])
+        fail($sformatf({"a CTRL write of 32'h3 %0d edges after the band's last word was absorbed, and one at %0d ",
+                        "started a band read"}, offset, offset - 1));
+    check_read_descriptors(first);
+    check_counters();
+    check_interrupts();
+  endtask
+
+  // After a failed point, a cpu reset clears CTRL, and the firmware reads the band that was written.
+  task automatic band_ctrl_recover();
+    note("band read not started: cpu reset, then the written band is read");
+    read_hold_last = 1'b0;
+    bm_rd_ready_drive = 1'b1;
+    cpu_rst_n = 1'b0;
+    cpu_reset_view();
+    #(400.0);
+    cpu_rst_n = 1'b1;
+    irq_expected = '0;
+    irq_possible = '0;
+    open_write_intake();
+    request_band_read();
+    wait_read_mode(60);
+    wait_band_done(band_done_count, 100);
+    irq_possible = 9'h1FF;
+    check_interrupts();
+  endtask
+
+  // Case A: a band of three whose third record never comes. CTRL written 32'h1 must read back so while the band
+  // read goes on, and after a core reset the block must be in write mode with intake open.
+  task automatic band_ctrl_core_reset();
+    read_record_t band[$];
+    logic [31:0] data;
+    int first;
+    int taken_before;
+    real limit;
+    string what;
+
+    // A core reset returns the band-done toggle to 0, which the register file takes as a band done when there
+    // were an odd number since the last core reset. The case starts from an even number, so that only the CTRL
+    // write can clear BAND_READ.
+    if ((band_done_count - band_done_at_core_reset) % 2 == 1) begin
+      band.push_back(new_read(48'h0F));
+      run_band(band, 100);
+      band.delete();
+    end
+
+    first = reads.size();
+    for (int position = 0; position < 3; position++)
+      band.push_back(new_read(48'h10 + 48'(position)));
+    prepare_band(band);
+    void'(rx_queue.pop_back());
+    request_band_read();
+    wait_read_mode(60);
+    limit = $realtime + 120000.0;
+    while (reads[first + 1].state != READ_RELEASED && $realtime < limit)
+      @(posedge core_clk);
+    what = "band of 10h to 12h without its third record";
+    if (reads[first + 1].state != READ_RELEASED)
+      fail($sformatf("%s: the first two records were not released", what));
+    register_write(ADDRESS_CTRL, 32'h1);
+    register_expect(ADDRESS_CTRL, 32'h1, $sformatf("%s: CTRL after a write of 32'h1", what));
+    register_read(ADDRESS_STATUS, data);
+    expect_equal($sformatf("%s: STATUS.READ_MODE after CTRL was written 32'h1", what), data[STATUS_READ_MODE], 1'b1);
+
+    #(1.3);
+    core_rst_n = 1'b0;
+    forget_core_state();
+    rx_ready_low_from_edge = rc_edge + 6;
+    #(400.0);
+    core_rst_n = 1'b1;
+    while (bc_full !== 1'b0)
+      @(posedge core_clk);
+    core_cycles(8);
+    what = "core reset during the band read with CTRL 32'h1";
+    register_read(ADDRESS_STATUS, data);
+    expect_equal($sformatf("%s: STATUS.READ_MODE", what), data[STATUS_READ_MODE], 1'b0);
+    register_expect(ADDRESS_CTRL, 32'h1, $sformatf("%s: CTRL", what));
+    taken_before = write_taken;
+    queue_sector(48'h0000_0E40, $urandom);
+    wait_sector_taken(taken_before + 1, 10);
+    wait_until_sent(60);
+    irq_possible = 9'h1FF;
+    check_interrupts();
+    check_write_log();
+    check_counters();
+  endtask
+
+  task automatic test_band_ctrl();
+    listed_start("band_ctrl", 900.0e3);
+    check_interrupts();
+    band_ctrl_spacing();
+    band_ctrl_core_reset();
+  endtask
+
+  // STATUS THROUGH A CORE RESET
+
+  // core_rst_n falls 1 ns after the core_clk edge before the cpu_clk edge that loads a STATUS read's data. The
+  // bc_full port rises at once, but BC_FULL in that read must still be 0, and a later read in the reset 1.
+  task automatic test_status_reset();
+    logic [31:0] data;
+    longint start;
+    longint latency;
+    longint load_edge;
+    real fall_time;
+    listed_start("status_reset", 100.0e3);
+    check_interrupts();
+    drain_hazard_table();
+    expect_bc_full(1'b0, "with the hazard table empty");
+
+    // the latency of a STATUS read from a cpu_clk edge
+    @(posedge cpu_clk);
+    start = core_edge + 2;
+    start_side_access(1'b0, ADDRESS_STATUS, 32'h0, start);
+    wait (!side_access_busy);
+    latency = register_ack_core_edge - start;
+    expect_equal("STATUS.BC_FULL with the hazard table empty", side_access_result[STATUS_BC_FULL], 1'b0);
+
+    @(posedge cpu_clk);
+    start = core_edge + 2;
+    load_edge = start + latency;
+    start_side_access(1'b0, ADDRESS_STATUS, 32'h0, start);
+    while (core_edge != load_edge - 1)
+      @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    fall_time = $realtime;
+    forget_core_state();
+    #(0.5);
+    expect_equal("bc_full 0.5 ns after core_rst_n fell", bc_full, 1'b1);
+    wait (!side_access_busy);
+    data = side_access_result;
+    if (register_ack_core_edge != load_edge)
+      fail($sformatf("STATUS read acknowledged at core_clk edge %0d, planned at %0d", register_ack_core_edge,
+                     load_edge));
+    expect_equal("STATUS.BC_FULL in a read loaded at the first core_clk edge after core_rst_n fell",
+                 data[STATUS_BC_FULL], 1'b0);
+    while ($realtime < fall_time + 20.0 * core_period)
+      @(posedge core_clk);
+    register_read(ADDRESS_STATUS, data);
+    expect_equal("STATUS.BC_FULL 20 core_clk cycles into a core reset", data[STATUS_BC_FULL], 1'b1);
+    #(fall_time + 400.0 - $realtime);
+    core_rst_n = 1'b1;
+    while (bc_full !== 1'b0)
+      @(posedge core_clk);
+    core_cycles(8);
+    irq_possible = 9'h1FF;
+    check_interrupts();
+    check_idle_status();
+    check_counters();
+  endtask
+
   // MAIN
 
   bit test_known;
   int id_revision;
 
+  function automatic bit test_listable(string name);
+    return name == "tx_stall" || name == "wr_ready_hold" || name == "irq_pairs" || name == "band_ctrl" ||
+           name == "status_reset";
+  endfunction
+
+  function automatic void split_test_list(string text);
+    int start;
+    start = 0;
+    for (int position = 0; position <= text.len(); position++)
+      if (position == text.len() || text.getc(position) == ",") begin
+        test_list.push_back(text.substr(start, position - 1));
+        start = position + 1;
+      end
+  endfunction
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    split_test_list(test_name);
+    test_name = test_list[0];
+    listed_test = test_name;
     if ($value$plusargs("id_revision=%d", id_revision))
       id_expected[7:0] = 8'(id_revision);
     $timeformat(-9, 1, " ns", 12);
@@ -4543,8 +5322,12 @@ module moraine_fmt_tb;
     test_known |= (test_name == "e1_sweep");
     test_known |= (test_name == "f1_sweep");
     test_known |= (test_name == "cpu_reset_sweep");
+    test_known |= test_listable(test_name);
+    for (int position = 1; position < test_list.size(); position++)
+      test_known &= test_listable(test_list[position]);
     if (!test_known) begin
-      fail($sformatf("unknown test %s", test_name));
+      fail($sformatf("unknown test %s, or one that cannot follow another, in the list", test_name));
+      test_list_next = test_list.size();
       finish_run();
     end
     main_ready = 1'b1;
@@ -4683,6 +5466,14 @@ module moraine_fmt_tb;
       fail($sformatf("%0d sectors were never released", release_queue.size()));
     if (rx_queue.size() != 0)
       fail($sformatf("%0d read records were never sent", rx_queue.size()));
+    if (test_list_next < test_list.size()) begin
+      note($sformatf("test %s done, %0d checks and %0d mismatches so far, test %s follows", listed_test,
+                     check_count, error_count, test_list[test_list_next]));
+      listed_test = test_list[test_list_next];
+      test_list_next++;
+      ->listed_test_changed;
+      return;
+    end
     note($sformatf("%0d checks, %0d mismatches", check_count, error_count));
     if (error_count == 0)
       $display("BENCH PASS");
@@ -4820,6 +5611,68 @@ module moraine_fmt_tb;
     if (test_name == "cpu_reset_sweep") begin
       test_cpu_reset_sweep();
       finish_run();
+    end
+  end
+
+  // The tests that can follow another in a run stand last for the same reason
+  task automatic wait_listed_turn(string name);
+    wait (main_ready);
+    while (listed_test != name)
+      @(listed_test_changed);
+  endtask
+
+  initial begin : run_tx_stall
+    wait_listed_turn("tx_stall");
+    test_tx_stall();
+    finish_run();
+  end
+
+  initial begin : run_wr_ready_hold
+    wait_listed_turn("wr_ready_hold");
+    test_wr_ready_hold();
+    finish_run();
+  end
+
+  initial begin : run_irq_pairs
+    wait_listed_turn("irq_pairs");
+    test_irq_pairs();
+    finish_run();
+  end
+
+  initial begin : run_band_ctrl
+    wait_listed_turn("band_ctrl");
+    test_band_ctrl();
+    finish_run();
+  end
+
+  initial begin : run_status_reset
+    wait_listed_turn("status_reset");
+    test_status_reset();
+    finish_run();
+  end
+
+  // SIDE PROCESSES
+  // Work that a listed test starts and that runs beside its own steps. Each has a process of its own, because
+  // the sign-off's simulator splits a long test into parts and then fails to compile a fork that spans two.
+
+  // WLOG_NEXT read back to back while a stalled record is let go
+  initial begin : log_poll
+    forever begin
+      @(log_poll_start);
+      poll_log_bound(log_poll_entry, log_poll_what);
+      log_poll_busy = 1'b0;
+    end
+  end
+
+  // A register access started at a planned core_clk edge
+  initial begin : side_access
+    bit acknowledged;
+    forever begin
+      @(side_access_start);
+      while (core_edge != side_access_edge)
+        @(posedge core_clk);
+      register_access(side_access_write, side_access_address, side_access_wdata, side_access_result, acknowledged);
+      side_access_busy = 1'b0;
     end
   end
 
