@@ -1600,12 +1600,27 @@ module moraine_fmt_tb;
 
   // SCOREBOARD HELPERS
 
+  // A sector is logged within this bound after the edge at which the read channel takes its record's last
+  // transfer.
+  function automatic real log_bound_ns();
+    return 4.0 * rc_period + 24.0 * core_period;
+  endfunction
+
+  // Waits until every sector has left, and then for the last one's log entry.
   task automatic wait_until_sent(int timeout_us);
     real limit;
+    real last_end;
     limit = $realtime + timeout_us * 1000.0;
     while ($realtime < limit) begin
-      if (write_queue.size() == 0 && !write_busy && write_word == 0 && sectors_pending() == 0)
+      if (write_queue.size() == 0 && !write_busy && write_word == 0 && sectors_pending() == 0) begin
+        last_end = 0.0;
+        foreach (sectors[index])
+          if (sectors[index].state == SECTOR_SENT && sectors[index].end_time > last_end)
+            last_end = sectors[index].end_time;
+        while ($realtime < last_end + log_bound_ns())
+          @(posedge core_clk);
         return;
+      end
       @(posedge core_clk);
     end
     fail($sformatf("write sectors still pending after %0d us (%0d waiting)", timeout_us, sectors_pending()));
@@ -1882,7 +1897,7 @@ module moraine_fmt_tb;
     tx_ignore = 1'b1;
     tx_sector = -1;
     foreach (sectors[position])
-      if (sectors[position].state == SECTOR_SENT && $realtime - sectors[position].end_time < 200.0)
+      if (sectors[position].state == SECTOR_SENT && $realtime - sectors[position].end_time < log_bound_ns())
         sectors[position].state = SECTOR_EITHER;
     foreach (reads[id]) begin
       // a record still on its way to the pins is judged at its first transfer (note_read_start)
@@ -4639,11 +4654,6 @@ module moraine_fmt_tb;
   endtask
 
   // TX STALL
-
-  // The bound from the read channel's taking of a record's last transfer to its log entry
-  function automatic real log_bound_ns();
-    return 4.0 * rc_period + 24.0 * core_period;
-  endfunction
 
   real stall_last_time = -1.0;     // rc_clk edge that took the record's last transfer
   longint stall_last_core_edge = 0;  // the first core_clk edge after it
