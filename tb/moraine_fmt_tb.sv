@@ -4698,8 +4698,8 @@ module moraine_fmt_tb;
   endtask
 
   // Reads WLOG_NEXT back to back from the release of a stall until it advances. A read loaded at or before the
-  // edge that took the last transfer must show the old entry, and one loaded a core_clk cycle after the bound
-  // the new one.
+  // edge that took the last transfer must show the old entry. A read returns the value from the core_clk edge
+  // before the one that loads it, so one loaded a cycle or more after the bound must show the new entry.
   task automatic poll_log_bound(logic [31:0] entry_before, string what);
     logic [31:0] data;
     for (int reads_made = 0; reads_made < 80; reads_made++) begin
