@@ -27,6 +27,7 @@ module hazard_pair #(
   logic old_retire_empty;
   logic old_push_overflow;
   logic new_full;
+  logic new_stat_full;
   logic new_hit;
   logic new_retire_empty;
   logic new_push_overflow;
@@ -70,6 +71,7 @@ module hazard_pair #(
     .bc_count         (bc_count),
     .bc_retire        (bc_retire),
     .bc_full          (new_full),
+    .stat_bc_full     (new_stat_full),
     .lookup_lba       (lookup_lba),
     .lookup_load      (lookup_load),
     .lookup_load_lba  (load_lba),
@@ -78,27 +80,88 @@ module hazard_pair #(
     .ev_push_overflow (new_push_overflow)
   );
 
+  // EVENT TOGGLE REFERENCE
+  // Release 1.2 flips a toggle at every event. The toggles of rtl/ must flip
+  // at most every other cycle: an event in the cycle after a flip waits one
+  // cycle, and an event that meets a waiting one joins it. The reference
+  // applies that rule to release 1.2's event pulses, whose parity must match
+  // release 1.2's own toggles.
+  logic [1:0] events;
+  logic [1:0] parity;
+  logic [1:0] reference;                   // {ev_push_overflow, ev_retire_empty}
+  logic [1:0] owed;                        // an event not yet shown by a flip
+  logic [1:0] rested;                      // no flip at the last edge
+  int         event_count [2];
+  int         held_count [2];
+  int         joined_count [2];
+
+  assign events = {u_old.push_overflow, u_old.retire_empty};
+
+  initial begin
+    for (int kind = 0; kind < 2; kind++) begin
+      event_count[kind] = 0;
+      held_count[kind] = 0;
+      joined_count[kind] = 0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity <= '0;
+      reference <= '0;
+      owed <= '0;
+      rested <= '1;
+    end else begin
+      parity <= parity ^ events;
+      for (int kind = 0; kind < 2; kind++) begin
+        if ((events[kind] || owed[kind]) && rested[kind]) begin
+          reference[kind] <= !reference[kind];
+          owed[kind] <= 1'b0;
+          rested[kind] <= 1'b0;
+        end else begin
+          owed[kind] <= events[kind] || owed[kind];
+          rested[kind] <= 1'b1;
+        end
+
+        if (events[kind]) begin
+          event_count[kind]++;
+          if (owed[kind])
+            joined_count[kind]++;
+          else if (!rested[kind])
+            held_count[kind]++;
+        end
+      end
+    end
+  end
+
   // COMPARE
-  // Every output in every cycle from the first reset on, unknown values included
+  // Every output in every cycle from the first reset on, unknown values
+  // included. STATUS's copy of bc_full must equal it except while the pin
+  // leads the synchronised reset, when the port's flag is already set. The
+  // outputs are sampled at the rising edge, as they stood through the cycle,
+  // because the bench drives the resets at the falling edge and a sample
+  // there can come before the registers have taken them.
   logic armed = 1'b0;
   int   cycle = 0;
+  bit   copy_apart;
 
   initial begin
     mismatches = 0;
   end
 
-  always @(negedge clk) begin
+  always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
       armed = 1'b1;
     end
-    if (armed && {old_hit, old_full, old_retire_empty, old_push_overflow}
-                 !== {new_hit, new_full, new_retire_empty, new_push_overflow}) begin
+    copy_apart = (rst_n_raw || !rst_n) && new_stat_full !== new_full;
+    if (armed && ({old_hit, old_full, reference} !== {new_hit, new_full, new_push_overflow, new_retire_empty}
+                  || parity !== {old_push_overflow, old_retire_empty} || copy_apart)) begin
       mismatches++;
       if (mismatches <= 10) begin
-        $error("hazard equivalence, %0d entries, cycle %0d: lookup_hit %b/%b, bc_full %b/%b, ev_retire_empty %b/%b, ev_push_overflow %b/%b (release 1.2/rtl)",
-               HAZARD_ENTRIES, cycle, old_hit, new_hit, old_full, new_full, old_retire_empty, new_retire_empty,
-               old_push_overflow, new_push_overflow);
+        $error("hazard equivalence, %0d entries, cycle %0d: lookup_hit %b/%b, bc_full %b/%b, ev_retire_empty %b/%b, ev_push_overflow %b/%b (release 1.2 or hold-back reference/rtl), stat_bc_full %b",
+               HAZARD_ENTRIES, cycle, old_hit, new_hit, old_full, new_full, reference[0], new_retire_empty,
+               reference[1], new_push_overflow, new_stat_full);
       end
     end
   end
@@ -106,7 +169,7 @@ module hazard_pair #(
   // COVERAGE
   // Each case that the new lookup must follow is counted on release 1.2's
   // tracker where it could change the hit, and each must be seen
-  localparam int CASES = 14;
+  localparam int CASES = 18;
 
   int    seen [CASES];
   string case_name [CASES] = '{
@@ -123,7 +186,11 @@ module hazard_pair #(
     "LBA loaded into a range that ends past the top LBA",
     "reset with entries pending",
     "lookup hit",
-    "hit in the groups that read a copy of the second stage alone"
+    "hit in the groups that read a copy of the second stage alone",
+    "retire on an empty table held back after a flip",
+    "push overflow held back after a flip",
+    "event joining a waiting one",
+    "STATUS copy of bc_full apart while the pin leads the reset"
   };
 
   function automatic logic covers(logic [47:0] start, logic [48:0] stop, logic [47:0] lba);
@@ -181,6 +248,15 @@ module hazard_pair #(
         seen[12]++;
       if (|u_new.group_hit && !u_new.group_hit[0])
         seen[13]++;
+      if (events[0] && !owed[0] && !rested[0])
+        seen[14]++;
+      if (events[1] && !owed[1] && !rested[1])
+        seen[15]++;
+      if (|(events & owed))
+        seen[16]++;
+    end
+    if (!rst_n_raw && rst_n && new_stat_full !== new_full) begin
+      seen[17]++;
     end
   end
 
@@ -202,6 +278,7 @@ module hazard_pair #(
   logic [47:0] recent_start [8];
   logic [7:0]  recent_count [8];
   int          recent_next = 0;
+  int          lead_left = 0;
   int          reset_left = 0;
   int          release_left = 0;
 
@@ -273,12 +350,16 @@ module hazard_pair #(
   endtask
 
   // one cycle's inputs, driven at the falling edge
+  // The synchronised reset falls up to three cycles after the pin, as the
+  // synchroniser lets it, and rises up to three cycles after it.
   task automatic random_cycle();
-    if (reset_left == 0 && release_left == 0 && $urandom_range(999) < reset_per_mille) begin
+    if (lead_left == 0 && reset_left == 0 && release_left == 0 && $urandom_range(999) < reset_per_mille) begin
       rst_n_raw = 1'b0;
-      rst_n = 1'b0;
+      lead_left = $urandom_range(0, 3);
       reset_left = $urandom_range(1, 6);
       release_left = $urandom_range(0, 3);
+    end else if (lead_left > 0) begin
+      lead_left--;
     end else if (reset_left > 0) begin
       reset_left--;
       if (reset_left == 0)
@@ -286,8 +367,10 @@ module hazard_pair #(
     end else if (release_left > 0) begin
       release_left--;
     end
-    if (reset_left == 0 && release_left == 0)
+    if (lead_left == 0 && reset_left == 0 && release_left == 0)
       rst_n = rst_n_raw;
+    else if (lead_left == 0)
+      rst_n = 1'b0;
 
     bc_push = $urandom_range(99) < push_percent && !(honour_full && new_full);
     bc_start_lba = pick_start();
@@ -416,6 +499,9 @@ module hazard_pair #(
         $error("hazard equivalence, %0d entries: never seen: %s", HAZARD_ENTRIES, case_name[index]);
       end
     end
+    $display("hazard equivalence, %0d entries: %0d retire-empty and %0d push-overflow events, %0d and %0d held back, %0d and %0d joined",
+             HAZARD_ENTRIES, event_count[0], event_count[1], held_count[0], held_count[1], joined_count[0],
+             joined_count[1]);
     $display("hazard equivalence, %0d entries: %0d directed cases, %0d random cycles, %0d cycles compared, %0d mismatches",
              HAZARD_ENTRIES, directed_cases, random_cycles, cycle, mismatches);
     done = 1'b1;
