@@ -244,9 +244,11 @@ sim-bad:
 
 # HAZARD LOOKUP EQUIVALENCE
 # The tracker of rtl/ beside release 1.2's at 16, 24 and 32 entries, on the
-# same directed and random pushes, retires, LBA loads and resets: the hit,
-# bc_full and both event toggles must agree in every cycle, and every listed
-# coincidence must have occurred
+# same directed and random pushes, retires, LBA loads and resets. The hit and
+# bc_full must agree in every cycle, and both event toggles must follow a
+# reference that applies the hold-back of a second event to release 1.2's
+# events. STATUS's copy of bc_full must equal bc_full except while the reset
+# pin leads the synchronised reset. Every listed coincidence must have occurred.
 HAZARD_EQ_DIR ?= build/hazard_equivalence
 HAZARD_EQ_CYCLES ?= 200000
 HAZARD_EQ_BENCH = rtl/fmt_clock_gate.sv tests/fixtures/fmt_hazard_1_2.sv tests/hazard_equivalence/hazard_pair.sv \
