@@ -272,7 +272,7 @@ hazard-equivalence-sim-bad:
 	@echo "the compare without its step was caught"
 
 # DESIGN REVIEW E1
-# E1's probe case ends the listed reset_rc (80 MHz) and rate40 (40 MHz) runs.
+# E1's probe case ends the reset_rc (80 MHz) and rate40 (40 MHz) tests.
 # The sweep of rc_rst_n's fall across a read record's first transfer is a run
 # of its own, outside the sign-off's list: at rc_clk 80 and 40 MHz, each with
 # the synchroniser models resolving every change at its first edge (early)
@@ -312,9 +312,11 @@ $(addprefix e1-sweep-,$(E1_SWEEP_SETS)): e1-sweep-%:
 
 # The bench and the sweep must fail on release 1.4's RTL (revision 1), which
 # drops a read record that rc_rst_n meets before its first transfer reaches
-# the core side, with revision 1's ID expected. Both listed runs must pass up
+# the core side, with revision 1's ID expected. Both tests must pass up
 # to E1's probe and fail there, on 62h's verdict given to 61h's descriptor,
-# and the sweep must fail the same way.
+# and the sweep must fail the same way. The patched copy must match the
+# digest of release 1.4's files that the patch records, because a patch made
+# from an older rtl/ can still apply and leave newer RTL in the copy.
 E1_BAD_DIR ?= build/e1_bad
 E1_BAD_REASON = MISMATCH  bm_vd_misdirected of descriptor [0-9]*: expected 0, observed 1$$
 
@@ -325,6 +327,9 @@ e1-bench-bad:
 	cp -r rtl $(E1_BAD_DIR)/rtl
 	patch -d $(E1_BAD_DIR) -p1 --no-backup-if-mismatch --quiet < tests/rc_reset/release_1_4.patch
 	grep -q "32'h4D465401" $(E1_BAD_DIR)/rtl/fmt_regs.sv
+	@digest=$$(cd $(E1_BAD_DIR) && find rtl -type f | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -d' ' -f1); \
+	grep -q "^Release 1.4's rtl/ digest: $$digest$$" tests/rc_reset/release_1_4.patch \
+		|| { echo "the patched copy is not release 1.4's RTL: run tests/rc_reset/release_1_4_patch.sh again"; exit 1; }
 	sed 's|"rtl/|"$(E1_BAD_DIR)/rtl/|' design.json > $(E1_BAD_DIR)/design.json
 	! $(PYTHON3) tools/sim.py --threads 4 --design $(E1_BAD_DIR)/design.json --out $(E1_BAD_DIR)/bench \
 		--only +test=reset_rc --only +test=rate40 --plusarg +id_revision=1
@@ -409,12 +414,13 @@ $(addprefix f1-sweep-,$(F1_SWEEP_SETS)): f1-sweep-%:
 		! grep '^metastability: .* resolved [1-9][0-9]* of' $(F1_SWEEP_DIR)/$*/test=f1_sweep.log; \
 	fi
 
-# The 40 MHz late set must fail on revision 2's RTL before the read buffer's
-# linked flag (tests/rc_reset/read_buffer_unlinked.patch), where the reading
-# end counts and clears at once for the second reset and misses the START of
-# the record that the pins took between the resets. The next record's verdict
-# then lands on that record's descriptor, with the misdirected flag, and the
-# first mismatch must be that one.
+# The 40 MHz late set must fail on rtl/ with the read buffer's linked flag
+# taken out (tests/rc_reset/read_buffer_unlinked.patch, the change that added
+# it applied in reverse, so later changes to the file stay in the copy). The
+# reading end then counts and clears at once for the second reset and misses
+# the START of the record that the pins took between the resets. The next
+# record's verdict lands on that record's descriptor, with the misdirected
+# flag, and the first mismatch must be that one.
 F1_BAD_DIR ?= build/f1_bad
 F1_BAD_REASON = MISMATCH  bm_vd_misdirected of descriptor [0-9]*: expected 0, observed 1$$
 
