@@ -808,6 +808,42 @@ fields-reset-checks:
 	done; \
 	exit $$status
 
+# RELEASE 2.1'S FAULTS
+# The five runs of the faults mended in revision 4, each alone on release
+# 2.1's RTL (rtl/ of commit db6786b, revision 3, its ID expected), must fail
+# with the mismatch that names the fault
+RELEASE_2_1_COMMIT = db6786b
+RELEASE_2_1_DIR ?= build/release_2_1
+RELEASE_2_1_TESTS = tx_stall wr_ready_hold irq_pairs band_ctrl status_reset
+RELEASE_2_1_REASON_tx_stall = stalled with 1 transfer left: CNT_SECTORS_SENT: expected 0, observed 1
+RELEASE_2_1_REASON_wr_ready_hold = bm_wr_ready dropped at word 511 inside a sector
+RELEASE_2_1_REASON_irq_pairs = IRQ_STATUS bit 4 after two retires on an empty hazard table .*: expected 1, observed 0
+RELEASE_2_1_REASON_band_ctrl = CTRL reads 3 in write mode and no band read started
+RELEASE_2_1_REASON_status_reset = STATUS.BC_FULL in a read loaded at the first core_clk edge after core_rst_n fell: expected 0, observed 1
+
+# release_2_1_fault test, reason: one shell command that sets status=1 unless
+# the test fails on release 2.1 with a first mismatch that matches the reason
+define release_2_1_fault
+if $(BENCH_SIM) --design $(RELEASE_2_1_DIR)/design.json --out $(RELEASE_2_1_DIR)/$(1) --only +test=$(1) \
+		--plusarg +id_revision=3 > $(RELEASE_2_1_DIR)/$(1).txt 2>&1; then \
+	echo "$(1): passed on release 2.1"; status=1; \
+elif line=$$(grep -h -m 1 MISMATCH $(RELEASE_2_1_DIR)/$(1)/*.log) && echo "$$line" | grep -q -E '$(2)'; then \
+	echo "$(1): failed on release 2.1 ($${line#*MISMATCH  })"; \
+else \
+	echo "$(1): failed on release 2.1 for another reason ($${line#*MISMATCH  })"; status=1; \
+fi
+endef
+
+.PHONY: release-2-1-faults
+release-2-1-faults:
+	rm -rf $(RELEASE_2_1_DIR) && mkdir -p $(RELEASE_2_1_DIR)
+	git archive $(RELEASE_2_1_COMMIT) rtl | tar -x -C $(RELEASE_2_1_DIR)
+	grep -q "32'h4D465403" $(RELEASE_2_1_DIR)/rtl/fmt_regs.sv
+	sed 's|"rtl/|"$(RELEASE_2_1_DIR)/rtl/|' design.json > $(RELEASE_2_1_DIR)/design.json
+	@status=0; \
+	$(foreach test,$(RELEASE_2_1_TESTS),$(call release_2_1_fault,$(test),$(RELEASE_2_1_REASON_$(test))); ) \
+	exit $$status
+
 # SIGN-OFF
 # The layout is built again from the netlist, to GDS and the views, then the
 # sign-off command runs beside the own checks, the scan, unknown-state,
@@ -839,6 +875,7 @@ signoff:
 	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
 	$(MAKE) lef-pins-check lef-pins-check-bad || status=1; \
 	$(MAKE) fields-reset-checks || status=1; \
+	$(MAKE) release-2-1-faults || status=1; \
 	wait $$base || status=1; \
 	cat build/signoff.log; \
 	$(MAKE) domain-skew domain-skew-bad || status=1; \
@@ -902,7 +939,8 @@ ci-simulation: ci-layout
 	$(call ci_step,$@,$(MAKE) --no-print-directory scan-sim scan-sim-bad xprop-sim xprop-sim-placed xprop-sim-bad \
 		sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim \
 		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad crc-basis-check crc-basis-check-bad \
-		e1-sweep e1-bench-bad f1-sweep f1-bench-bad reset-rows-sim reset-rows-sim-bad $(FIELDS_CI_CHECKS))
+		e1-sweep e1-bench-bad f1-sweep f1-bench-bad reset-rows-sim reset-rows-sim-bad $(FIELDS_CI_CHECKS) \
+		release-2-1-faults)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)
