@@ -808,6 +808,47 @@ fields-reset-checks:
 	done; \
 	exit $$status
 
+# REVISION 4 REVIEW PROBE
+# The review's bench at the ports, on a copy of the RTL with the simulation
+# wrapper: its eight runs, tx_window again with rc_clk at 40 MHz and
+# irq_bursts again with 16 hazard entries. The bad case lets the write buffer
+# pass an END without waiting for the taken count, so a sector is logged as
+# sent before its last transfer is taken, and tx_window must fail on that.
+REVIEW_PROBE_SRC = tests/revision4/review
+REVIEW_PROBE_DIR ?= build/review_probe
+REVIEW_PROBE_RUNS = +test=tx_window +test=word511 +test=irq_bursts +test=irq_lost +test=band_ctrl +test=band_writes \
+	+test=bc_full +test=first_cycle
+
+# design file of the probe: the design's sources in folder $2 with the probe as the bench
+define review_probe_design
+	$(PYTHON3) -c 'import json, sys; d = json.load(open("design.json")); \
+	d["files"] = [f.replace("rtl/", sys.argv[2], 1) for f in d["files"]]; \
+	d["inc"] = [f.replace("rtl/", sys.argv[2], 1) for f in d["inc"]]; \
+	d["bench"] = {"top": "port_probe_tb", "files": ["$(REVIEW_PROBE_SRC)/port_probe_tb.sv"], \
+	"inc": d["inc"], "defines": ["FUNCTIONAL"], "plusargs": sys.argv[3:]}; \
+	json.dump(d, open(sys.argv[1], "w"), indent=1)'
+endef
+
+.PHONY: review-probe review-probe-bad
+review-probe:
+	rm -rf $(REVIEW_PROBE_DIR)/runs && mkdir -p $(REVIEW_PROBE_DIR)/runs
+	@$(review_probe_design) $(REVIEW_PROBE_DIR)/runs/probe.json rtl/ $(REVIEW_PROBE_RUNS) \
+		'+test=tx_window +rc_ns=25 +rc_phase=7.1'
+	@status=0; \
+	$(BENCH_SIM) --design $(REVIEW_PROBE_DIR)/runs/probe.json --out $(REVIEW_PROBE_DIR)/runs/probe || status=1; \
+	$(BENCH_SIM) --design $(REVIEW_PROBE_DIR)/runs/probe.json --out $(REVIEW_PROBE_DIR)/runs/entries16 \
+		--define FMT_HAZARD_ENTRIES=16 --only +test=irq_bursts || status=1; \
+	exit $$status
+
+review-probe-bad:
+	rm -rf $(REVIEW_PROBE_DIR)/bad && mkdir -p $(REVIEW_PROBE_DIR)/bad
+	cp -r rtl $(REVIEW_PROBE_DIR)/bad/rtl
+	patch -d $(REVIEW_PROBE_DIR)/bad -p1 --no-backup-if-mismatch --quiet < $(REVIEW_PROBE_SRC)/end_passed_at_read.patch
+	@$(review_probe_design) $(REVIEW_PROBE_DIR)/bad/probe.json $(REVIEW_PROBE_DIR)/bad/rtl/ +test=tx_window
+	! $(BENCH_SIM) --design $(REVIEW_PROBE_DIR)/bad/probe.json --out $(REVIEW_PROBE_DIR)/bad/run
+	@grep -m 1 'PROBE FAIL' $(REVIEW_PROBE_DIR)/bad/run/test=tx_window.log | grep 'whose last transfer was not taken' \
+		|| { echo "tx_window did not fail on a sector logged as sent before its last transfer was taken"; exit 1; }
+
 # RELEASE 2.1'S FAULTS
 # The five runs of the faults mended in revision 4, each alone on release
 # 2.1's RTL (rtl/ of commit db6786b, revision 3, its ID expected), must fail
@@ -848,10 +889,10 @@ release-2-1-faults:
 # The layout is built again from the netlist, to GDS and the views, then the
 # sign-off command runs beside the own checks, the scan, unknown-state,
 # metastability, zone-change, rc-reset, gate-enable, reset-read,
-# hazard-equivalence and fields' reset simulations, the proof of the hazard
-# tracker's range compare, the gated share, the hazard lookup's margin, the
-# spare cells, the hand-off LEF's pins, the fields' release timing and the
-# skew left to the top run. Synthesis reruns whenever its inputs changed.
+# hazard-equivalence, fields' reset and review-probe simulations, the proof of
+# the hazard tracker's range compare, the gated share, the hazard lookup's
+# margin, the spare cells, the hand-off LEF's pins, the fields' release timing
+# and the skew left to the top run. Synthesis reruns whenever its inputs changed.
 SIGNOFF_CONFIG ?= signoff/moraine_fmt.toml
 SIGNOFF_FLAGS ?= --record
 
@@ -874,7 +915,7 @@ signoff:
 	$(MAKE) crc-basis-check crc-basis-check-bad || status=1; \
 	$(MAKE) mutant14-proof mutant14-proof-bad || status=1; \
 	$(MAKE) lef-pins-check lef-pins-check-bad || status=1; \
-	$(MAKE) fields-reset-checks || status=1; \
+	$(MAKE) fields-reset-checks review-probe review-probe-bad || status=1; \
 	$(MAKE) release-2-1-faults || status=1; \
 	wait $$base || status=1; \
 	cat build/signoff.log; \
@@ -940,7 +981,7 @@ ci-simulation: ci-layout
 		sim sim-bad meta-sim meta-sim-bad zone-sim zone-sim-bad gate-enable-sim gate-enable-sim-bad reset-read-sim \
 		reset-read-sim-bad hazard-equivalence-sim hazard-equivalence-sim-bad crc-basis-check crc-basis-check-bad \
 		e1-sweep e1-bench-bad f1-sweep f1-bench-bad reset-rows-sim reset-rows-sim-bad $(FIELDS_CI_CHECKS) \
-		release-2-1-faults)
+		review-probe review-probe-bad release-2-1-faults)
 
 ci-early: ci-layout
 	$(call ci_step,$@,signoff run signoff/moraine_fmt.toml --early $(PNR_DIR)/6_detail_place.def -j $(SIGNOFF_CORES) --out build/signoff_early)

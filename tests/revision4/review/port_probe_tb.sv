@@ -375,19 +375,69 @@ module port_probe_tb;
   // ---------------------------------------------------------------------------
   // FAULT 1: rc_rst_n around a record's last take
   // ---------------------------------------------------------------------------
-  // One sector, its record stopped with one transfer left. The read channel takes the last
-  // transfer at one edge, and rc_rst_n falls offset ns after that edge for 400 ns. The log
-  // entry, CNT_SECTORS_SENT and CNT_FRAMING_ERROR are then read at the port.
-  task automatic tx_window_point(real offset, int sectors, int stopped, bit core_reset = 0);
+  // The write log after an rc reset. A sector whose last transfer the pins took 3 rc_clk cycles
+  // or more before rc_rst_n fell must be logged 8'h45, and one whose last transfer they never
+  // took 8'h65. Inside the window either is accepted. In every case the entries, the two
+  // counters and FRAMING_ERROR must agree, and CNT_SECTORS_SENT may count only records whose
+  // last transfer was taken.
+  task automatic tx_window_judge(string point, real offset, bit taken, string detail);
     logic [63:0] entry;
+    logic [31:0] wlog_next;
     logic [31:0] sent;
     logic [31:0] framing;
+    logic [31:0] status;
+    logic [7:0] first_status = 8'h00;
+    int logged_sent = 0;
+    int logged_lost = 0;
+    bit in_window;
+    register_read(ADDRESS_WLOG_NEXT, wlog_next);
+    for (int index = 128; index < int'(wlog_next[7:0]); index++) begin
+      descriptor_read(index, entry);
+      if (index == 128)
+        first_status = entry[63:56];
+      if (entry[63:56] == 8'h45)
+        logged_sent++;
+      else if (entry[63:56] == 8'h65)
+        logged_lost++;
+      else
+        fail($sformatf("%s: log entry %0d status %0h", point, index, entry[63:56]));
+    end
+    register_read(ADDRESS_CNT_SECTORS_SENT, sent);
+    register_read(ADDRESS_CNT_FRAMING_ERROR, framing);
+    register_read(ADDRESS_IRQ_STATUS, status);
+    in_window = taken && offset < 3.0 * rc_period;
+    $display("%s: log 128 status %0h, WLOG_NEXT %0h, sent %0d, framing %0d, FRAMING_ERROR %0d%s%s", point, first_status,
+             wlog_next, sent, framing, status[3], detail, in_window ? "  (inside the window)" : "");
+
+    checks++;
+    if (wlog_next[7:0] == 8'h80)
+      fail($sformatf("%s: the sector is not logged", point));
+    else if (!taken && first_status != 8'h65)
+      fail($sformatf("%s: sector whose last transfer was not taken is logged %0h", point, first_status));
+    else if (taken && !in_window && first_status != 8'h45)
+      fail($sformatf("%s: sector whose last transfer the pins took %0.2f ns before rc_rst_n fell is logged %0h", point,
+                     offset, first_status));
+    expect_value($sformatf("%s: CNT_SECTORS_SENT against the entries logged 8'h45", point), sent, logged_sent);
+    expect_value($sformatf("%s: CNT_FRAMING_ERROR against the entries logged 8'h65", point), framing, logged_lost);
+    expect_value($sformatf("%s: FRAMING_ERROR against CNT_FRAMING_ERROR", point), status[3], framing != 0);
+    checks++;
+    if (sent > records_taken)
+      fail($sformatf("%s: CNT_SECTORS_SENT %0d counts a sector whose last transfer was not taken (%0d taken)", point, sent,
+                     records_taken));
+  endtask
+
+  // One sector, its record stopped with one transfer left. The read channel takes the last
+  // transfer at one edge, and rc_rst_n (or core_rst_n) falls offset ns after that edge for 400 ns.
+  task automatic tx_window_point(real offset, int sectors, int stopped, bit core_reset = 0);
+    logic [63:0] entry;
     logic [31:0] wlog_next;
     real take_time;
     real fall_time;
     bit taken;
+    string point;
     reset_all();
     register_write(ADDRESS_CTRL, 32'h1);
+    register_write(ADDRESS_IRQ_STATUS, 32'h1FF);
     descriptor_write(128, 64'h11_22_0000_0000_0000);
     stop_left = 1;
     offer_sectors(48'h3000, sectors);
@@ -428,26 +478,27 @@ module port_probe_tb;
     take_one = 0;
     stop_left = 0;
     repeat (400) @(posedge core_clk);
-    descriptor_read(128, entry);
-    register_read(ADDRESS_CNT_SECTORS_SENT, sent);
-    register_read(ADDRESS_CNT_FRAMING_ERROR, framing);
-    register_read(ADDRESS_WLOG_NEXT, wlog_next);
-    $display("tx window %s rc %0.2f ns phase %0.2f, pin falls %7.2f ns after the last take's edge (%0d sectors, taken %0d): log 128 status %0h, WLOG_NEXT %0h, sent %0d, framing %0d, log at take%+0.1f ns%s",
-             core_reset ? "core_rst_n" : "rc_rst_n", rc_period, rc_phase, fall_time - take_time, sectors, taken, entry[63:56],
-             wlog_next, sent, framing, log_times.size() > 0 ? log_times[0] - take_time : -1.0,
-             (taken && entry[63:56] == 8'h65) ? "  <- taken but logged as lost" : "");
-    checks++;
-    if (!core_reset && taken && entry[63:56] != 8'h45)
-      fail($sformatf("sector whose last transfer the pins took %0.2f ns before rc_rst_n fell is logged %0h", fall_time - take_time, entry[63:56]));
+    point = $sformatf("tx window %s rc %0.2f ns phase %0.2f, pin falls %7.2f ns after the last take's edge (%0d sectors, taken %0d)",
+                      core_reset ? "core_rst_n" : "rc_rst_n", rc_period, rc_phase, fall_time - take_time, sectors, taken);
+
+    // a core reset clears the log pointer and the counters, so its points are shown only
+    if (core_reset) begin
+      descriptor_read(128, entry);
+      register_read(ADDRESS_WLOG_NEXT, wlog_next);
+      $display("%s: log 128 status %0h, WLOG_NEXT %0h", point, entry[63:56], wlog_next);
+    end else begin
+      tx_window_judge(point, fall_time - take_time, taken,
+                      $sformatf(", log at take%+0.1f ns", log_times.size() > 0 ? log_times[0] - take_time : -1.0));
+    end
   endtask
 
   // Back to back: the second record follows without a stop, and the reset falls offset ns after
   // the first record's last take.
   task automatic tx_window_back_to_back(real offset);
-    logic [63:0] entry;
     real take_time;
     reset_all();
     register_write(ADDRESS_CTRL, 32'h1);
+    register_write(ADDRESS_IRQ_STATUS, 32'h1FF);
     offer_sectors(48'h3400, 3);
     while (records_taken < 1)
       @(posedge rc_clk);
@@ -459,12 +510,8 @@ module port_probe_tb;
     #400;
     rc_rst_n = 1'b1;
     repeat (400) @(posedge core_clk);
-    descriptor_read(128, entry);
-    $display("tx window back to back rc %0.2f ns, reset %6.2f ns after record 1's last take: log 128 status %0h%s",
-             rc_period, offset, entry[63:56], (entry[63:56] == 8'h65) ? "  <- taken but logged as lost" : "");
-    checks++;
-    if (entry[63:56] != 8'h45)
-      fail($sformatf("back to back: record 1 taken %0.2f ns before rc_rst_n fell, logged %0h", offset, entry[63:56]));
+    tx_window_judge($sformatf("tx window back to back rc %0.2f ns, reset %6.2f ns after record 1's last take", rc_period,
+                              offset), offset, 1, "");
   endtask
 
   // Bound from the pin's fall to the lost entry (8 rc_clk plus 24 core_clk)
