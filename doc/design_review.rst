@@ -149,11 +149,16 @@ Tests are named by their testbench run (``+test=NAME``). DR-9 is covered by runs
      - rc_rst_n could lose the end of a sector that had already been logged as sent, because the sector was
        logged once its last transfer was written into the write buffer.
      - high
-     - A sector is logged only after the read channel has taken its last transfer at the pins. The write buffer
-       counts the transfers taken at the pins and lets the writing end retire a record's END only once the count
-       has reached it (R4-1). On rc_rst_n every sector not yet logged is logged with framing_error and its bank
-       is freed.
-     - reset_rc, tx_stall (listed after reset_rc)
+     - A sector is logged as sent only after the read channel has taken its last transfer at the pins. The write
+       buffer counts the transfers taken at the pins and lets the writing end retire a record's END only once the
+       count has reached it (R4-1). On rc_rst_n every sector whose record had started into the write buffer and
+       had not been logged as sent is logged with framing_error and its bank is freed. Staged sectors whose
+       records had not started stay in their banks and are sent after the release. A sector whose last transfer
+       the pins take just before the reset, or after it, can still be logged as lost, within the window that the
+       interface note gives (Resets at the ports), but no sector is logged as sent whose end the read channel did
+       not receive.
+     - reset_rc, tx_stall (listed after reset_rc), and tx_window of the review probe at 40 and 80 MHz
+       (``make review-probe``)
    * - M1
      - With the compare on the LBA's second register, a push sampled at word 0's edge was still in the
        transport register during the compare and reached the table one edge later, so the overlapping sector
@@ -995,14 +1000,19 @@ is a run of the testbench that fails on release 2.1's RTL. It is listed after an
      - high
      - fmt_nrz_tx gives a pulse at each edge where the pins take a transfer. The write buffer counts those
        takes and publishes to its writing end a done pointer that passes an END only once the count has reached
-       it, so the sector is logged and its bank freed only after the pins take the last transfer, and an
-       rc_rst_n before that logs it 8'h65. The log entry follows within 4 rc_clk plus 24 core_clk cycles, and
-       no cycle count of the write direction grows. 12 rc_clk flops, on the write buffer alone (SENT_AT_TAKE).
-       RTL at 1e91f60.
+       it, so the sector is logged as sent and its bank freed only after the pins take the last transfer, and an
+       rc_rst_n before that logs it 8'h65. The take reaches the writing end through two rc_clk edges and the
+       core_clk synchroniser, so an rc_rst_n shortly after the take can also log it 8'h65, within the window that
+       the interface note gives (Resets at the ports). The log entry follows within 4 rc_clk plus 24 core_clk
+       cycles, and no cycle count of the write direction grows. 12 rc_clk flops, on the write buffer alone
+       (SENT_AT_TAKE). RTL at 1e91f60.
      - tx_stall (listed after reset_rc): seven sectors with nrz_tx_ready low, each record stalled with 1 to 6
        transfers left for 300 core_clk cycles, with nothing logged, counted or freed before the last transfer
        and the log entry within its bound after it, and a record stopped 3 transfers short and cut by rc_rst_n,
-       logged 8'h65 with CNT_FRAMING_ERROR and FRAMING_ERROR.
+       logged 8'h65 with CNT_FRAMING_ERROR and FRAMING_ERROR. The review probe's tx_window
+       (``make review-probe``) sweeps rc_rst_n from 3 rc_clk cycles before the last take to 150 ns after it at
+       40 and 80 MHz, and fails when the write buffer passes an END without the taken count
+       (``make review-probe-bad``).
    * - R4-2
      - bm_wr_ready fell before word 511 was taken whenever no word 0 could follow (no free bank, intake closed
        by CTRL or a band read pending). For word 511 the ready register took ``pass && (!bm_wr_ready ||

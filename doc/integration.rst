@@ -198,8 +198,9 @@ records met by the reset. That path needs 269 ns at 40 MHz with late synchronise
 can leave the two ends of the buffer out of step (see the specification, section Minimum length).
 
 * core_rst_n also clears the rc ends of the elastic buffers and cuts a record in flight on nrz_tx.
-* rc_rst_n also clears the core ends of the elastic buffers. Sectors whose record had started and whose last
-  transfer the read channel had not taken are logged as lost. From revision 2 on every read record that the pins
+* rc_rst_n also clears the core ends of the elastic buffers. Sectors whose record had started and had not been
+  logged as sent are logged as lost, which can include a sector whose last transfer the read channel took just
+  before the reset (interface note, Resets at the ports). From revision 2 on every read record that the pins
   took before nrz_rx_ready fell gets a framing_error verdict on its own descriptor, and the band read completes. In
   revisions 0 and 1 a read record can be dropped whole, and the band read then stalls until a core reset (see
   Firmware).
@@ -347,10 +348,11 @@ Address  Register   Revision 0         Revision 1         Revision 2         Rev
 (pins)   bm_wr,     bm_wr_ready can    As revision 0      As revision 0      As revision 0      bm_wr_ready stays
          nrz_tx     drop before word                                                            high to word 511,
                     511, and a sector                                                           and a sector is
-                    can be logged                                                               logged only after
-                    before the read                                                             the read channel
-                    channel takes its                                                           takes its last
-                    last transfer                                                               transfer
+                    can be logged                                                               logged as sent
+                    before the read                                                             only after the
+                    channel takes its                                                           read channel
+                    last transfer                                                               takes its last
+                                                                                                transfer
 ======== ========== ================== ================== ================== ================== ==================
 
 RECORD_CUT is set, and CNT_RECORD_CUT counts one, for each read record cut inside the block's read path, by

@@ -149,8 +149,9 @@ so nrz_tx_valid stays high from the first transfer of a record to its last. nrz_
 transfer, and nrz_tx_valid, nrz_tx_start and nrz_tx_data stay as they are while nrz_tx_ready is low. The read channel may lower nrz_tx_ready at any
 time. When the next sector is already staged, its first transfer follows the previous record's last transfer
 at the next rc_clk edge, so back-to-back records take 2,058 rc_clk cycles each. For the testbench's time-outs, a
-record starts within 32 core_clk cycles plus 8 rc_clk cycles after both its sector's word 511 has been taken
-and the previous record has left.
+record starts within 32 core_clk cycles plus 8 rc_clk cycles after the last of these: its sector's word 511 has
+been taken, the previous record has left, and nrz_tx has been released after a reset (see First cycle after a
+reset).
 
 nrz_tx_start rises only once the write elastic buffer holds the record's first 8 transfers and they have
 crossed to rc_clk. The first 8 transfers of a record are therefore offered on consecutive rc_clk edges while
@@ -162,8 +163,9 @@ the record's 8th transfer has been taken.
 Records leave in the order their sectors were taken. A sector keeps its bank until the block has seen the read
 channel take the record's last transfer, and it is then written to the write log (see Descriptor table). The log
 entry is written within 4 rc_clk plus 24 core_clk cycles after the edge at which the read channel takes the
-record's last transfer, never before it. The only exception is a reset, which can cut a record (see Resets at
-the ports).
+record's last transfer, never before it. The only exception is a reset, which can cut a record, and rc_rst_n
+can also log a sector as lost when the read channel has just taken the whole record (see the rc_rst_n row of
+Resets at the ports).
 
 Read direction
 --------------
@@ -442,9 +444,9 @@ descriptor reads back with done 1.
 
 Entries 128 to 255 are the write log, a ring from entry 128 after core reset (WLOG_NEXT gives the next entry,
 and 255 wraps to 128). Each sent sector writes one entry, ``{status, band_seq, lba}`` with the band sequence
-and LBA from the sector's header. The status is 8'h45 (valid, done, write_log) for a sector the read channel has
-taken completely, and 8'h65 (framing_error added) for a sector lost to a reset. Log entries are written in the
-order of the records.
+and LBA from the sector's header. The status is 8'h45 (valid, done, write_log) for a sector logged as sent, and
+8'h65 (framing_error added) for a sector logged as lost to a reset (see Resets at the ports). Log entries are
+written in the order of the records.
 
 The table survives every reset. After a core reset the firmware rewrites the read descriptors it still needs,
 since RD_NEXT and WLOG_NEXT start again from 0 and 128.
@@ -620,12 +622,18 @@ core_rst_n Clears the core domain: write intake, the hazard table, staging, the 
 rc_rst_n   Clears the rc domain (the NRZ port logic) and both ends of both elastic buffers with their mark queues.
            nrz_tx_valid and nrz_rx_ready go low, and from revision 2 on nrz_rx_ready goes low one rc_clk edge before
            the NRZ read port stops taking transfers. A write sector whose record had started into the write elastic
-           buffer and whose last transfer the pins had not taken is logged with framing_error within 8 rc_clk plus
-           24 core_clk cycles after the pin falls, and its bank is freed (the sector is lost). Staged sectors whose
-           records had not started stay in their banks and are sent after the release. From revision 2 on every read
-           record whose first transfer the pins took, and whose end the core side had not delivered, gets a
-           framing_error verdict on its own descriptor and is released in order. Revisions 0 and 1 differ here (see
-           below). The buffer-manager, band-cache and register ports keep working.
+           buffer and had not been logged as sent is logged with framing_error within 8 rc_clk plus 24 core_clk
+           cycles after the pin falls, and its bank is freed (the sector is lost). The NRZ write port takes
+           transfers until the reset has passed its synchroniser, and the report of a take needs two rc_clk edges
+           and the core_clk synchroniser. A sector whose last transfer the pins take less than 3 rc_clk cycles
+           before the pin falls, or after it, can therefore be logged with framing_error although the read channel
+           took the whole record, and its entry can be written before the pins take that transfer. Outside this
+           window the outcome is fixed. A sector whose last transfer was taken 3 or more rc_clk cycles before the
+           pin falls is logged as sent, and one whose last transfer was not taken is logged as lost. Staged sectors
+           whose records had not started stay in their banks and are sent after the release. From revision 2 on
+           every read record whose first transfer the pins took, and whose end the core side had not delivered, gets
+           a framing_error verdict on its own descriptor and is released in order. Revisions 0 and 1 differ here
+           (see below). The buffer-manager, band-cache and register ports keep working.
 cpu_rst_n  Clears the register file. reg_ack and reg_irq go low, and CTRL, IRQ_ENABLE, FORMAT and BAND_SEQ return
            to their reset values. From revision 3 on CTRL.WRITE_ENABLE returns to 0, so write intake closes. A sector
            whose word 0 has been taken is completed, and no word 0 is taken until the firmware writes
@@ -723,8 +731,8 @@ Two resets in a row                                The second reset closes only 
                                                    pulse needs its minimum length, and the time between them
                                                    has no minimum.
 rc_rst_n in write mode                             nrz_rx_ready is already low, so no read record is met and no
-                                                   END is given. A write sector whose record had started and
-                                                   whose last transfer the pins had not taken is logged as lost.
+                                                   END is given. Write sectors are logged as the rc_rst_n row
+                                                   of Resets at the ports gives.
 core_rst_n during rc_rst_n                         The core reset's outcome holds. Read records in flight are
                                                    lost without a verdict or a count, and the band read ends.
 cpu_rst_n during rc_rst_n                          The cuts are counted in CNT_RECORD_CUT, and IRQ_STATUS[8] only
@@ -839,9 +847,9 @@ First cycle after a reset
 A reset ends at the rising edge of its pin. In the first cycle after that, every port behind the reset is still
 closed, because the release passes a three-stage synchroniser and the port register. A port takes no transfer
 before the fourth rising edge of its clock after the pin rises, and is open by the eighth edge if its other
-conditions hold. The south ports need both ends of their elastic buffer released. nrz_tx opens within 8 rc_clk
-plus 8 core_clk edges, and nrz_rx_ready, which also waits for the read buffer's linked flag, within 18 rc_clk plus
-8 core_clk edges.
+conditions hold. The south ports need both ends of their elastic buffer released. nrz_tx is released within 8
+rc_clk plus 8 core_clk edges, and a staged sector's record then starts within the bound given in NRZ write port.
+nrz_rx_ready, which also waits for the read buffer's linked flag, rises within 18 rc_clk plus 8 core_clk edges.
 
 ========== ============ ================================================================================================
 Reset      Port         First cycle after the pin rises, and after
@@ -1040,9 +1048,9 @@ done's clear            read starts
 bm_wr_ready for word    High every other   As revision 0      As revision 0      As revision 0      High at every
 511 when no word 0 may  edge until the                                                              edge until the
 follow                  word is taken                                                               word is taken
-Write-log entry and     When the record's  As revision 0      As revision 0      As revision 0      After the pins
-bank free               last transfer                                                               take the record's
-                        leaves the write                                                            last transfer
+Write-log entry of a    When the record's  As revision 0      As revision 0      As revision 0      After the pins
+sent sector and the     last transfer                                                               take the record's
+bank free               leaves the write                                                            last transfer
                         buffer, up to five
                         transfers before
                         the pins take it,

@@ -759,13 +759,13 @@ gives what each port shows during and after each reset. In short:
   clear its pending list with core_rst_n, because the hazard table is emptied (see the integration notes).
   The register port stays up.
 * rc_rst_n alone logs with framing_error every write sector whose record had entered the write elastic buffer and
-  whose last transfer the pins had not taken, and frees its bank. Staged sectors whose records had not started are
-  kept and sent afterwards. Every read record whose first transfer the pins took before nrz_rx_ready fell gets
-  exactly one verdict, on its own descriptor and in order, with framing_error where the reset cut it (see Record
-  marks, Reset ENDs). A record that the pins refused is sent again by the read channel after the release. The band
-  read goes on and ends with BAND_DONE. The buffer-manager port keeps working. In revisions 0 and 1 a read record
-  whose first transfer had not reached the core side was dropped whole, and the band read could not complete (design
-  review E1).
+  had not been logged as sent, and frees its bank (see Write logging). Staged sectors whose records had not
+  started are kept and sent afterwards. Every read record whose first transfer the pins took before nrz_rx_ready
+  fell gets exactly one verdict, on its own descriptor and in order, with framing_error where the reset cut it
+  (see Record marks, Reset ENDs). A record that the pins refused is sent again by the read channel after the
+  release. The band read goes on and ends with BAND_DONE. The buffer-manager port keeps working. In revisions 0
+  and 1 a read record whose first transfer had not reached the core side was dropped whole, and the band read
+  could not complete (design review E1).
 * cpu_rst_n alone returns the registers to their reset values. A band read in progress goes on. Write intake
   closes and stays closed until the firmware writes CTRL.WRITE_ENABLE 1, and FORMAT and BAND_SEQ are cleared
   only after it has closed, so every sector taken carries the values that the firmware last wrote
@@ -1045,12 +1045,10 @@ Write logging
 -------------
 
 A sent write sector keeps its bank and is logged only after the read channel has taken the record's last
-transfer at the pins. Up to five transfers can still be inside the block when the write elastic buffer issues a
+transfer at the pins. Up to five transfers are still inside the block when the write elastic buffer issues a
 record's last transfer from the macro (the issued and captured registers, the four-entry output queue and
-fmt_nrz_tx's output register), and the read channel may hold them there with nrz_tx_ready low. A sector reported
-at the issue could be logged as sent and then lose its end to an rc reset.
-
-The write buffer is built with SENT_AT_TAKE, which the read buffer leaves off:
+fmt_nrz_tx's output register), and the read channel may hold them there with nrz_tx_ready low. The write buffer
+therefore counts the takes at the pins. It is built with SENT_AT_TAKE, which the read buffer leaves off:
 
 * fmt_nrz_tx gives a pulse at each rc_clk edge where nrz_tx_valid and nrz_tx_ready are both high, and the
   reading end counts these takes in read-pointer space.
@@ -1070,9 +1068,14 @@ END waits in the mark queue only until its record's last transfer is taken, so t
 marks and its queue never fills.
 
 On rc_rst_n, every sector whose record had entered the write elastic buffer and whose END had not been retired
-is logged with framing_error (status 8'h65), counted in CNT_FRAMING_ERROR, and its bank is freed, because the
-read channel did not take its end. This includes a record stopped with transfers still waiting for
-nrz_tx_ready.
+is logged with framing_error (status 8'h65), counted in CNT_FRAMING_ERROR, and its bank is freed. This includes
+a record stopped with transfers still waiting for nrz_tx_ready. The NRZ write port keeps taking transfers until
+the reset has passed its rc_clk synchroniser, while the done pointer needs two rc_clk edges after the take and
+the two-stage core_clk synchroniser to reach the writing end, which freezes about three core_clk edges after the
+pin falls. An END whose last transfer the pins take shortly before the fall, or after it, can therefore stay
+unretired, and the sector is then logged as lost although the read channel took the whole record. The interface
+note gives this window at the pins (Resets at the ports, rc_rst_n). A sector whose last transfer was not taken is
+never logged as sent.
 
 tx_record_sent pulses come in the order the records were sent. Each frees the one bank waiting for that record,
 the oldest sent bank, so the write log is written in record order.
