@@ -4942,6 +4942,84 @@ module moraine_fmt_tb;
     irq_possible = '0;
   endtask
 
+  // First cpu_clk edge after core_clk edge `change`, at which the register file counts a level change there.
+  // cpu_clk edges are the core_clk edges of parity `cpu_phase`.
+  function automatic longint counting_edge(longint change, longint cpu_phase);
+    longint edge_number;
+    edge_number = change + 1;
+    if (edge_number % 2 != cpu_phase)
+      edge_number++;
+    return edge_number;
+  endfunction
+
+  // Two events of one kind sampled at core_clk edges s and s + 1, and a write of 1 to their bit acknowledged at
+  // E, for E - s from -6 to 8. The levels change at s + 2 and s + 3, and the second is held back to s + 4 where
+  // both would count at one cpu_clk edge. The bit must read 1 after the write when either event counts at E or
+  // later, and 0 when both count before it.
+  task automatic irq_pair_clear_sweep(int bit_index, string what);
+    logic [31:0] data;
+    longint cpu_phase;
+    longint latency;
+    longint base;
+    longint ack_edge;
+    longint sample_edge;
+    longint first_change;
+    longint second_change;
+    bit expected;
+    string point;
+
+    // latency of an IRQ_STATUS write from a cpu_clk edge
+    @(posedge cpu_clk);
+    cpu_phase = core_edge % 2;
+    base = core_edge + 2;
+    start_side_access(1'b1, ADDRESS_IRQ_STATUS, 32'h1FF, base);
+    wait (!side_access_busy);
+    latency = register_ack_core_edge - base;
+
+    for (int offset = -6; offset <= 8; offset++) begin
+      register_write(ADDRESS_IRQ_STATUS, 32'h1FF);
+      @(posedge cpu_clk);
+      ack_edge = core_edge + latency + 24;
+      sample_edge = ack_edge - offset;
+      point = $sformatf("%s sampled at core_clk edges s and s+1, write of 1 to bit %0d acknowledged at s%s%0d",
+                        what, bit_index, (offset < 0) ? "" : "+", offset);
+      start_side_access(1'b1, ADDRESS_IRQ_STATUS, 32'h1 << bit_index, ack_edge - latency);
+
+      // the pair
+      while (core_edge != sample_edge - 1)
+        @(posedge core_clk);
+      if (bit_index == IRQ_RETIRE_EMPTY)
+        bc_retire_drive = 1'b1;
+      else begin
+        bc_push_drive = 1'b1;
+        bc_start_lba_drive = 48'h0000_D180 + 48'(offset + 6);
+        bc_count_drive = 8'd1;
+      end
+      core_cycles(2);
+      bc_retire_drive = 1'b0;
+      bc_push_drive = 1'b0;
+      wait (!side_access_busy);
+      if (register_ack_core_edge != ack_edge)
+        fail($sformatf("%s: acknowledged at s%s%0d instead", point, (register_ack_core_edge < sample_edge) ? "" : "+",
+                       register_ack_core_edge - sample_edge));
+
+      // expected from the counting edges
+      first_change = sample_edge + 2;
+      second_change = sample_edge + 3;
+      if (counting_edge(second_change, cpu_phase) == counting_edge(first_change, cpu_phase))
+        second_change++;
+      expected = (counting_edge(first_change, cpu_phase) >= register_ack_core_edge) ||
+                 (counting_edge(second_change, cpu_phase) >= register_ack_core_edge);
+      core_cycles(30);
+      register_read(ADDRESS_IRQ_STATUS, data);
+      expect_equal($sformatf("%s: IRQ_STATUS bit %0d after the write", point, bit_index), data[bit_index],
+                   expected);
+    end
+    register_write(ADDRESS_IRQ_STATUS, 32'h1FF);
+    irq_expected = '0;
+    irq_possible = '0;
+  endtask
+
   // Case B: two sectors back to back, and rc_rst_n low while the first record has 1,900 to 2,050 of its
   // transfers taken, so that it and the next record, already in the write elastic buffer, are lost. The pin
   // falls 2 ns after a cpu_clk edge at even points and one core_clk cycle later at odd ones.
@@ -4998,6 +5076,7 @@ module moraine_fmt_tb;
 
     // retires on an empty table
     irq_pair_trials(IRQ_RETIRE_EMPTY, "two retires on an empty hazard table");
+    irq_pair_clear_sweep(IRQ_RETIRE_EMPTY, "two retires on an empty hazard table");
 
     // pushes on a full table, from a band cache that ignores bc_full
     push_while_full_allowed = 1'b1;
@@ -5011,6 +5090,7 @@ module moraine_fmt_tb;
     core_cycles(8);
     expect_equal("hazard table of the bench model filled", hazard_table.size(), hazard_capacity);
     irq_pair_trials(IRQ_PUSH_OVERFLOW, "two pushes on a full hazard table");
+    irq_pair_clear_sweep(IRQ_PUSH_OVERFLOW, "two pushes on a full hazard table");
     push_while_full_allowed = 1'b0;
     drain_hazard_table();
     expect_bc_full(1'b0, "after the table was drained");
