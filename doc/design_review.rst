@@ -1039,8 +1039,10 @@ is a run of the testbench that fails on release 2.1's RTL. It is listed after an
        ev_framing_error moves to the free core clock. The other toggles' events are at least two core cycles
        apart. RTL at c2ac50c.
      - irq_pairs (listed after framing): two retires on an empty table and two pushes on a full one at
-       consecutive core_clk edges, at both phases of cpu_clk, and two write sectors lost to one rc_rst_n at
-       four points.
+       consecutive core_clk edges, at both phases of cpu_clk, each pair also met by a write of 1 to its bit
+       swept from 6 core_clk edges before the pair to 8 after, and two write sectors lost to one rc_rst_n at
+       four points. The sweep catches a held-back event that is dropped, which the pairs alone cannot see
+       because the first event already sets the bit.
    * - R4-4
      - CTRL.BAND_READ could not be written 0, and a write of 1 at the cpu_clk edge of band done's clear left it
        at 1 in write mode with no band read. A CTRL write only set the bit and won over the clear at that edge,
