@@ -37,8 +37,7 @@ revision 4 alone.
 A figure in these notes names the run that made it. Those of release 1.3.1 come from its record run at commit
 17ef597, which passed the sign-off, those of release 1.4 from its record run at commit 98489c5, and those of
 release 2.0 from its record run at commit cb7b3f0. Those of release 2.1 are in its own record (record *Release
-2.1*). Release 2.2 is laid out anew, so every figure of its layout comes from its own sign-off run, and these
-notes quote release 2.0's until that run is recorded.
+2.1*). Release 2.2 is laid out anew, and the figures of its layout come from its record run at commit 135ae7f.
 
 The block's own trees are built to one insertion delay of at most 2.7 ns with at most 0.6 ns of skew within a
 domain. cpu_clk's tree is built to core_clk's insertion delay, so the two stay aligned inside the block when
@@ -46,16 +45,15 @@ they are aligned at the pins. Since release 1.1 the trees also branch at the clo
 (232 in release 1.3.1), which the top never sees. The track-buffer banks' clock pins are fed from tree
 buffers that lead their registers slightly (0.1 ns in release 1.3.1, 0.2 ns in the record run of release 1.3),
 inside the block's own skew. The mean arrival at the port registers, which the port budgets count from, was
-this in the record run of release 2.0 at commit cb7b3f0 (release 1.3.1's record run at 17ef597 for
-comparison):
+this in the record run of release 2.2 at commit 135ae7f (release 2.0's record run at cb7b3f0 for comparison):
 
 ========  =========  ========  =========  ================
-Clock     slow (ns)  typ (ns)  fast (ns)  slow, 1.3.1 (ns)
+Clock     slow (ns)  typ (ns)  fast (ns)  slow, 2.0 (ns)
 ========  =========  ========  =========  ================
-core_clk  2.154      1.387     0.950      2.210
-cpu_clk   2.124      1.330     0.897      2.263
-rc_clk    2.186      1.365     0.920      2.200
-scan_clk  2.176      1.393     0.955      2.237
+core_clk  2.366      1.495     1.001      2.154
+cpu_clk   2.410      1.501     0.999      2.124
+rc_clk    2.441      1.535     1.045      2.186
+scan_clk  2.393      1.507     1.011      2.176
 ========  =========  ========  =========  ================
 
 Every clock must run during a reset, because each reset is asserted and released through synchronisers on the
@@ -123,9 +121,21 @@ layout with the old margin left only 0.212 ns for cpu_clk late.
 Release 2.1 (revision 3) keeps release 2.0's clock trees, and its two new flops join an ungated cpu_clk leaf net
 by metal. Its own sign-off measures the allowance again on the changed layout and holds the late side to at
 least 0.305 ns. The record of release 2.1 gives both limits. Release 2.2 (revision 4) has clock trees of its
-own, and ``make domain-skew`` derives its allowance from its sign-off run in the same way, with the same floor
-of 0.305 ns on the late side. A top built for release 2.0 must tighten its balance wherever a later release's
-limits are smaller than release 2.0's.
+own, and ``make domain-skew`` on its record run at commit 135ae7f gives:
+
+=================  =================  ================  ===============
+Corner             Launch, capture    Setup slack (ns)  Hold slack (ns)
+=================  =================  ================  ===============
+slow 1.08 V 125 C  core_clk, cpu_clk  2.654             0.988
+slow 1.08 V 125 C  cpu_clk, core_clk  1.010             1.327
+typ 1.20 V 25 C    core_clk, cpu_clk  4.522             0.620
+typ 1.20 V 25 C    cpu_clk, core_clk  3.572             0.750
+fast 1.32 V -40 C  core_clk, cpu_clk  5.535             0.401
+fast 1.32 V -40 C  cpu_clk, core_clk  4.955             0.443
+=================  =================  ================  ===============
+
+So the top may let cpu_clk arrive up to 0.351 ns later or 0.393 ns earlier than core_clk at the pins of release
+2.2, both above release 2.0's 0.342 and 0.374 ns.
 
 Changing rc_clk between zones
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,8 +413,9 @@ scan_in[k] starts chain k and scan_out[k] ends it. The chains hold every functio
 the fields' reset (revisions 3 and 4). No chain crosses a domain or ends on a synchroniser's first stage. All eight
 shift together on scan_clk, so a pattern takes as many shift cycles as the longest chain has flops: 1,226 in
 revision 0, 49.0 us at 25 MHz, 1,230 in revision 1, 49.2 us, 1,231 in revisions 2 and 3, 49.2 us, and 1,233 in
-revision 4, 49.3 us. Revision 2's lengths are those of the record run of release 2.0 at commit cb7b3f0, and its 66
-spare flops are on no chain. Revision 0's figure is the same in release 1.3, and was 1,201 in release 1.2, before
+revision 4, 49.3 us. Revision 4's lengths are those of the record run of release 2.2 at commit 135ae7f, and
+revision 2's those of the record run of release 2.0 at commit cb7b3f0. In both the 66 spare flops are on no
+chain. Revision 0's figure is the same in release 1.3, and was 1,201 in release 1.2, before
 the lookup's copies of the LBA stage, and 1,070 in release 1.1, whose table had 16 entries. Revision 0's lengths are
 those of the record run of release 1.3.1 at commit 17ef597, and the stitch is written to ``scan_chains.txt`` in the
 layout's reports. The order within the chains differs from 1.3, since the registers were placed again. Since release
@@ -515,10 +526,10 @@ run side by side for more than 50 um (the kit's TM2.bR), in straps and rings too
 
 The specification's limit on static IR drop is 3% of 1.2 V, 36 mV, per net, and it covers the block and the top
 together. The sign-off measures the block's own drop from its TopMetal1 pins at the workload's power at
-130 MHz (19.9 mW in release 1.3.1, 20.0 mW in release 1.3, 19.3 mW at 117.5 MHz in release 1.2) and read 0.72 mV
-on VDD and 1.07 mV (0.09%) on VSS in the record run of release 1.3.1 at commit 17ef597 (0.55 and 0.59 mV in
-the record run of release 1.3). The top may therefore spend 34.9 mV (2.91%) on its own grid and package,
-measured to the block's stripes.
+130 MHz (20.05 mW in release 2.2, 19.9 mW in release 1.3.1, 19.3 mW at 117.5 MHz in release 1.2) and read 0.53 mV
+(0.04%) on VDD and 0.50 mV on VSS in the record run of release 2.2 at commit 135ae7f (0.72 and 1.07 mV in the
+record run of release 1.3.1 at commit 17ef597). The top may therefore spend 34.9 mV (2.91%) on its own grid and
+package, measured to the block's stripes, which covers every release since 1.3.1.
 
 Hand-off views
 --------------
