@@ -184,9 +184,13 @@ Grade      core_clk, cpu_clk  Setup, func, slow  Hold, worst corner  Source
                                                                      117.5 MHz (``--only timing``)
 =========  =================  =================  ==================  ======================================
 
-Release 2.0 gives +0.403 ns at 130 MHz in its record run at cb7b3f0, and +1.221 ns at 117.5 MHz on the same
-layout timed again, with +0.104 ns of hold at the fast corner at both grades. Its worst path at 130 MHz is a
-bank read again (bank 4, ``u_track_buffer.g_bank[4].u_sram.u_macro`` to ``pin_data[50]``).
+Release 2.2 gives +0.278 ns at 130 MHz in its record run at 135ae7f, and +0.856 ns at 117.5 MHz on the same
+layout timed again (``FMT_GRADE_MHZ=117.5``, ``--only timing`` on the release run's layout), with +0.101 ns of hold
+at the fast corner at both grades. Its worst path at 130 MHz is a bank read (bank 3,
+``u_track_buffer.g_bank[3].u_sram.u_macro`` to ``pin_data[48]``), which has +1.096 ns at 117.5 MHz. There the
+worst is the recovery of the bc_full port register from the core_rst_n pin, held by the reset pins' maximum delay.
+Release 2.0 gave +0.403 ns at 130 MHz in its record run at cb7b3f0 and +1.221 ns at 117.5 MHz, on a bank read
+at both (bank 4).
 
 Release 1.3 gave +0.402 ns at 130 MHz and +1.129 ns at 117.5 MHz in its record run at 3c8deb2, and its
 candidate 7e36bcd +0.343 ns and +1.123 ns. At 117.5 MHz the worst path of release 1.3.1 is the same bank read
