@@ -56,6 +56,7 @@ layout, 2.0 ECO aim   route      +0.360    0.000     +0.110     0         0    3
 layout, 2.0 spares    route      +0.410    0.000     +0.110     0         0    32,129  1,890,316   `spare_cells.rst`_
 layout, release 2.0   route      +0.410    0.000     +0.110     3         0    32,129  1,890,316   `release_2_0.rst`_
 layout, 2.1 metal     eco        +0.410    0.000     +0.110     --        0    32,129  1,890,316   `release_2_1.rst`_
+layout, release 2.2   route      +0.280    0.000     +0.100     1         0    32,388  1,895,712   `release_2_2.rst`_
 ====================  =========  ========  ========  =========  ========  ===  ======  ==========  ============================
 
 .. _synthesis_margin.rst: synthesis_margin.rst
@@ -131,6 +132,9 @@ result, timed by the flow's final stage (the ECO has no global route of its own,
 `release_2_1.rst`_ records the fault and the patches, the gate-level plan, every spare joined, the timing of the
 fields' release, release 2.0 against revision 3 at every corner and mode (`release_2_1_tables.rst`_), the mask
 list and the record and release runs.
+`release_2_2.rst`_ records revision 4's five mends with the runs that fail on release 2.1, the review of the
+mends, the surviving mutant that got a better test, what the new netlist needed of the layout and how its
+margins moved, and the record and release runs (`release_2_2_tables.rst`_).
 
 .. _signoff_whole.rst: signoff_whole.rst
 .. _worst_paths.rst: worst_paths.rst
@@ -151,6 +155,8 @@ list and the record and release runs.
 .. _release_2_0.rst: release_2_0.rst
 .. _release_2_1.rst: release_2_1.rst
 .. _release_2_1_tables.rst: release_2_1_tables.rst
+.. _release_2_2.rst: release_2_2.rst
+.. _release_2_2_tables.rst: release_2_2_tables.rst
 .. _eco_record_cut_tables.rst: eco_record_cut_tables.rst
 .. _release_1_1.rst: release_1_1.rst
 .. _scan_order_hold.rst: scan_order_hold.rst
