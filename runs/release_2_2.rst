@@ -91,7 +91,7 @@ which is how ``make release-2-1-faults`` runs it. The existing runs keep their F
 Review
 ------
 
-A review of revision 4 by a reviewer with no part in the mends probed each rule at its edges with a bench of
+A review of revision 4, made apart from the mends, probed each rule at its edges with a bench of
 its own at the ports (``tests/revision4/review/``). It found one outcome that the documents then misstated: an
 rc_rst_n that falls less than about two rc_clk cycles after the pins take a record's last transfer, or while the
 port still takes transfers after the pin has fallen, logs the sector 8'h65 although the read channel took it
